@@ -1,0 +1,348 @@
+Fennel-SCU interface
+====================
+
+Fennel-SCU sits between four DMA masters of the fabric, the system memory and the two cores of the MCU. Everything a
+neighbour sees at the block's ports and registers is given here. The ports are listed in the RTL of ``fennel_scu``.
+All timing is in ``clk_sys`` cycles unless a clock is named. A *line* is 32 aligned bytes, so ``addr[31:5]`` names it,
+``addr[12:5]`` is its set and ``addr[31:13]`` its tag.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Signals
+     - Clock
+     - Edge
+   * - Clocks and resets
+     - ``clk_sys``, ``rst_sys_n``, ``hclk``, ``hresetn``
+     - own
+     - north
+   * - Test
+     - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk_sys``
+     - north
+   * - Interrupt
+     - ``irq`` (active high, level)
+     - ``hclk``
+     - north
+   * - Power control
+     - ``pwr_sw_en`` (out), ``pwr_good`` (in, asynchronous)
+     - ``clk_sys``
+     - north
+   * - Register slave (AHB-Lite)
+     - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``,
+       ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``
+     - ``hclk``
+     - north
+   * - Core N (N = 0, 1)
+     - ``coreN_snp_*``, ``coreN_rsp_*``, ``coreN_evt_*``, ``coreN_evt_done_*``, ``coreN_ack_*``
+     - ``clk_sys``
+     - west
+   * - DMA port N (N = 0 to 3), AXI4 slave, 64 bits, 4-bit IDs
+     - ``dmaN_aw*``, ``dmaN_w*``, ``dmaN_b*``, ``dmaN_ar*``, ``dmaN_r*``
+     - ``clk_sys``
+     - east
+   * - Memory master, AXI4, 128 bits, 7-bit IDs
+     - ``mem_aw*``, ``mem_w*``, ``mem_b*``, ``mem_ar*``, ``mem_r*``
+     - ``clk_sys``
+     - east
+
+AXI and AHB signals keep their AMBA meaning. The DMA ports carry ``awlock`` and ``arlock`` but not the cache,
+protection, QoS, region and user signals, which the block would not use. The memory master drives no lock, cache or
+protection signals; the integrator ties them to normal, non-secure data access.
+
+DMA ports
+---------
+
+Each port is an AXI4 slave with 64-bit data and 4-bit IDs.
+
+* Burst types FIXED, INCR and WRAP are accepted, with sizes of 1 to 8 bytes, every AXI4 length, and unaligned start
+  addresses. A burst must not cross a 4 KB boundary, as AXI requires.
+* The port splits every burst into *line operations*, one for each line that the burst touches (a FIXED burst gives
+  one operation for each beat). Each line operation is ordered, looked up and served on its own.
+* Write strobes are honoured byte by byte. Bytes that no beat of the burst writes keep their old value in memory and
+  in the cores.
+* B responses leave in AW order and R data in AR order, whatever the IDs. That is stricter than AXI requires.
+* ``BRESP`` is the worst memory response over the burst's lines (SLVERR over OKAY). ``RRESP`` of each beat is the
+  memory's response for its line, or OKAY where a core supplied the line.
+* Exclusive access is not supported. A request with ``awlock`` or ``arlock`` set is served as a normal one and answered
+  OKAY, which AXI allows, so an exclusive write never reports success (EXOKAY).
+* While the port's logic is in reset, clearing the tags, or off, ``awready``, ``wready`` and ``arready`` are low and no
+  response is given. W data may arrive before its AW, as AXI allows; it is accepted once its line operations are in
+  the ordering table.
+
+Memory master
+-------------
+
+Each line operation that needs memory makes exactly one memory transaction, with the ordering entry's number as its
+ID, so IDs in flight are unique and responses may come back in any order.
+
+* A read is a two-beat INCR burst of 16-byte beats (``arlen`` 1, ``arsize`` 4) at the line's address.
+* A write is a two-beat INCR burst at the line's address. ``wstrb`` is all ones where the block has the whole line (all
+  32 DMA bytes written, or a core's dirty line merged under them), and otherwise marks only the DMA's bytes.
+* The master keeps W in AW order, issues at most one AW and one AR per cycle, and holds ``bready`` and ``rready`` high.
+
+Core channels
+-------------
+
+Each core has four channels. ``snp`` and ``evt`` have valid and ready, ``rsp``, ``evt_done`` and ``ack`` have only a
+valid and are always taken.
+
+Snoop requests, ``coreN_snp_*`` (block to core)
+   ``snp_type`` is one of the messages below, ``snp_addr`` names the line. ``snp_data`` and ``snp_strb`` carry update
+   bytes and are zero in other messages. ``snp_last`` marks a message's last beat. Every message is one beat except
+   CLOSE_UPDATE, which is two: bytes 0 to 15 of the line, then bytes 16 to 31.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Code
+        - Message
+        - Sent for
+        - Core's answer
+      * - 0
+        - READ
+        - a DMA read of a line that the core's duplicate tags show owned
+        - DATA with the line if the core holds it dirty, else HIT or MISS. The core keeps its state.
+      * - 1
+        - HOLD
+        - a DMA write of a line that the tags show in the core, where no data is needed
+        - HIT if the core holds the line, else MISS. From the answer on, the core may not store to the line until it
+          is closed.
+      * - 2
+        - HOLD_DATA
+        - as HOLD, where the tags show the line owned and the write has not yet shown all 32 strobes set
+        - as HOLD, and DATA with the line where the core holds it dirty
+      * - 3
+        - CLOSE_INVALIDATE
+        - the end of a held write in invalidate mode
+        - none. The core drops the line, wherever it holds it, also in its write-back buffer.
+      * - 4
+        - CLOSE_UPDATE
+        - the end of a held write in update mode
+        - none. The core writes the bytes whose strobes are set into its copy and releases the hold.
+      * - 5
+        - RELEASE
+        - the end of a held write that memory answered with an error
+        - none. The hold ends and the line is unchanged.
+
+   A closing message (CLOSE_INVALIDATE, CLOSE_UPDATE, RELEASE) is *accepted* when its last beat's handshake completes.
+   Every HOLD and HOLD_DATA is followed by exactly one closing message for the same line, and every line held by a
+   DMA write is closed before the next HOLD of that line is sent to the same core.
+
+Snoop responses, ``coreN_rsp_*`` (core to block)
+   The core answers READ, HOLD and HOLD_DATA in the order it accepted them, each within 16 cycles (the first beat's
+   valid no later than the 16th cycle after the request's handshake). ``rsp_resp`` is MISS (0), HIT (1) or DATA (2) on
+   every beat of an answer. MISS and HIT are one beat with ``rsp_last`` set. DATA is four beats carrying line bytes 0
+   to 7, 8 to 15, 16 to 23 and 24 to 31, the last with ``rsp_last``. Beats may have gaps between them. The block
+   always takes a beat.
+
+Events, ``coreN_evt_*`` (core to block)
+   ``evt_type`` is the event, ``evt_addr`` the line and ``evt_way`` the way of the core's cache that it concerns (0 to 3
+   data, 4 and 5 instruction).
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Code
+        - Event
+        - Tag write
+        - Waits for
+      * - 0
+        - FILL_SHARED
+        - way gets the line, shared
+        - DMA lines in flight on the line
+      * - 1
+        - FILL_OWNED
+        - way gets the line, owned (data ways only)
+        - DMA lines in flight on the line
+      * - 2
+        - UPGRADE
+        - way goes from shared to owned
+        - DMA lines in flight on the line
+      * - 3
+        - EVICT
+        - way made invalid (clean line dropped)
+        - nothing
+      * - 4
+        - WRITEBACK
+        - way made invalid, write-back pending
+        - DMA lines in flight on the line
+
+   Each core's events are handled strictly in that core's order, and an event that waits holds back that core's
+   later events. A fill stays pending from its acknowledgement to its fill-done event, and a write-back to its
+   write-back-done event.
+
+Completion events, ``coreN_evt_done_*`` (core to block)
+   ``evt_done_type`` is FILL (0), sent once the core has installed the fill, or WRITEBACK (1), sent once the core has
+   the write-back's B response. ``evt_done_addr`` names the line. A completion event is always taken at once and never
+   waits behind other events.
+
+Acknowledgements, ``coreN_ack_*`` (block to core)
+   One acknowledgement for every event, in event order, once its tag write is done. ``ack_cancel`` is set on the
+   acknowledgement of a WRITEBACK or UPGRADE for line X when a CLOSE_INVALIDATE for X was accepted by that core at any
+   cycle from the event's first valid cycle to its acknowledgement. A cancelled event writes no tag and leaves nothing
+   pending.
+
+Rules the core keeps
+~~~~~~~~~~~~~~~~~~~~
+
+The block is correct only with cores that keep these rules. The testbench's core model checks the block against them.
+
+#. A core has at most four fills and four write-backs acknowledged without their completion event.
+#. It presents an event only for a way and line that match its cache at that time, and waits for the event's
+   acknowledgement before it reads memory for a fill, stores to an upgraded line or writes a line back.
+#. On a cancelled WRITEBACK it drops the write-back and sends no completion. On a cancelled UPGRADE it restarts with a
+   FILL_OWNED. FILL and EVICT are never cancelled.
+#. It answers every snoop as given above, including one for a line that it dropped (MISS) or that waits in its
+   write-back buffer (answered from there). It never stores to a held line and never acknowledges what it has not
+   done.
+#. ``rst_sys_n`` resets the cores, the DMA masters and the memory with the block.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two line operations of one line, from one port or several
+     - Served one at a time in the order they enter the ordering table. Ports enter it round robin, one operation a
+       cycle; the order between ports in the same cycle is free.
+   * - Read and write of one line from one port, same or different ID
+     - AR and AW are independent channels, so their order is free unless the master waits for B before it issues AR.
+       Within a channel, operations of one port enter the table in order.
+   * - DMA operation and a core's FILL, UPGRADE or WRITEBACK on one line
+     - Whichever reaches the tag pipeline's issue stage first goes first. A DMA lookup that meets a pending fill or
+       write-back waits for that core's completion event. An event that meets a DMA operation in flight waits until
+       the operation retires, which is after the core has accepted its closing message.
+   * - Two lines in one set
+     - Independent. Tag writes name their way, so an event on one line never changes another line's entry.
+   * - A line that the tags show owned in both cores, or in two ways of one core
+     - Hits are combined over all ways of each core, owned over shared. A read snoops every core with an owned hit and
+       goes to memory only when none answers DATA. A write holds the line in every core with a hit.
+   * - Tag entry with bad parity
+     - Taken as an owned hit of that core, so the core is snooped and answers for itself. The error is logged in
+       PARITY_INFO and raises IRQ_STATUS.PARITY.
+   * - Register access during a ``clk_sys`` reset
+     - Completes normally on ``hclk``. Settings are kept and sent to ``clk_sys`` again after its reset. Status reads
+       show STATUS.READY low.
+
+Registers
+---------
+
+The registers sit on ``hclk`` behind the AHB-Lite slave, at word offsets in a 4 KB window. Every access completes in
+one cycle with OKAY (``ahb_hreadyout`` stays high). Writes of one or two bytes change only the bytes they cover.
+Unlisted offsets read as zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x4653_0001
+     - fixed identification
+   * - 0x04
+     - CTRL
+     - RW
+     - 0
+     - [3:0] UPDATE_MODE, one bit per DMA port: 1 update mode, 0 invalidate mode
+   * - 0x08
+     - POWER
+     - RW
+     - 0
+     - [0] STANDBY: 1 asks for the DMA side to be switched off, 0 for it to be on
+   * - 0x0C
+     - STATUS
+     - RO
+     - 0
+     - [0] READY (out of reset, tags cleared), [1] DMA_OFF, [2] DMA_IDLE, [3] PWR_GOOD, [4] SYNC_BUSY (a setting is
+       on its way to ``clk_sys``)
+   * - 0x10
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - [0] PARITY, [1] MEM_ERROR (a memory error response), [2] POWER_DONE (a standby entry or exit finished)
+   * - 0x14
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - same bits; ``irq`` is high while any enabled status bit is set
+   * - 0x18
+     - PARITY_INFO
+     - RO
+     - 0
+     - [7:0] set, [11:8] way (0 to 5 core 0, 6 to 11 core 1), [31] VALID. Holds the first error since PARITY was
+       cleared.
+
+A setting takes effect in ``clk_sys`` within 8 ``clk_sys`` cycles plus 3 ``hclk`` cycles of the write. UPDATE_MODE is
+sampled for each line operation when it enters the ordering table. Status seen on ``hclk`` is at most 3 ``hclk``
+cycles old.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through two-flop synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - Keeps
+   * - ``rst_sys_n``
+     - 10 ``clk_sys`` cycles and 3 ``hclk`` cycles
+     - every ``clk_sys`` register, the ordering table, the partition, the pending fills and write-backs. The tags are
+       then cleared, 256 cycles, with every port and core channel closed.
+     - registers on ``hclk``; their settings are sent again when the reset ends
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - registers (back to reset values, so a standby request is withdrawn), ``irq``
+     - all ``clk_sys`` state; traffic goes on, and lines that enter the table after the new settings arrive use them
+   * - partition reset
+     - 16 ``clk_sys`` cycles, applied by the block itself
+     - the DMA side, in standby only
+     - everything on VDD
+
+``rst_sys_n`` must last long enough for both clock domains to see it, because the register side drops any setting
+transfer in progress and starts it again. While ``rst_sys_n`` is low or the tags are being cleared, ``coreN_evt_ready``
+is low and no snoop or acknowledgement is sent. The first event or DMA request can be taken in the cycle after
+STATUS.READY would rise.
+
+Standby
+-------
+
+Writing POWER.STANDBY = 1 switches the DMA side off.
+
+#. The DMA ports stop taking AW and AR. Bursts already taken complete, including their W, B and R beats.
+#. Once the DMA side is idle the outputs of the DMA side are clamped (every DMA port and memory output low), the
+   partition is held in reset, its clock is stopped and ``pwr_sw_en`` falls. STATUS.DMA_OFF rises and
+   IRQ_STATUS.POWER_DONE is set.
+
+Writing POWER.STANDBY = 0 switches it on again.
+
+#. ``pwr_sw_en`` rises. The block waits for ``pwr_good`` (synchronized), then 16 more cycles.
+#. The partition's clock runs for 16 cycles with its reset held, the reset is released, and four cycles later the
+   clamps open. STATUS.DMA_OFF falls, IRQ_STATUS.POWER_DONE is set and the ports take requests again.
+
+Core events are served throughout, because the tags, event units and snoop channels stay on VDD. While the DMA side
+is off no DMA line is in flight, so no event waits for one.
+
+Test mode
+---------
+
+``test_mode`` comes from the chip's boundary-scan TAP. With it high, every flop is clocked from ``clk_sys`` (the
+register flops through a clock multiplexer), clock gates are forced on, the synchronized resets are held released
+and the clamps are open. ``scan_en`` selects shift. There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each in
+one power domain, with lengths within 5% of each other.

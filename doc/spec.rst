@@ -1,0 +1,272 @@
+Fennel-SCU specification
+========================
+
+Fennel-SCU keeps DMA traffic coherent with the data and instruction caches of the two cores of a motor-control MCU.
+Four AXI4 slave ports take DMA reads and writes from the fabric. Every line is ordered in a table of lines in flight,
+looked up in duplicate copies of both cores' tags, snooped in a core that may hold it, and carried to system memory
+over a 128-bit AXI4 master. The DMA side is on its own supply, VDD_SW, which the board cuts in standby while the tags
+keep following the cores. What the neighbours see is in the interface document (Fennel-SCU interface); this document
+says how the block does it.
+
+The block is built in IHP SG13G2 and closes at 150 MHz (6.6667 ns) at the slow corner, 1.08 V and 125 C.
+
+Levels and domains
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Supply
+     - Contents
+   * - ``fennel_scu`` (top)
+     - VDD
+     - ``scu_tag`` with the 12 tag macros, ``scu_event`` and ``scu_snoop`` for each core, ``scu_regs``, ``scu_power``,
+       the clamps, the partition's clock gate, and the partition ``u_dma``
+   * - ``fennel_dma`` (hardened partition ``u_dma``)
+     - VDD_SW
+     - four ``dma_port``, ``dma_order``, ``dma_stage`` with its 8 macros, ``dma_merge``, ``dma_master``
+
+Every cell of the partition is on VDD_SW and every top-level cell on VDD. Both rails are 1.2 V over a shared VSS, so
+no level shifters are needed. Every output of ``u_dma`` passes an always-on clamp at the top (``clamp_and``, or
+``clamp_or`` for ``dma_idle``), so a switched-off partition drives zeros (``dma_idle`` one). Inputs of the partition
+need no clamp.
+
+A line through the block
+------------------------
+
+We count the edges of ``clk_sys`` from the one that loads the port's address register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register that loads
+     - Unit
+   * - 0
+     - line operation register (address, port, direction) at the port
+     - ``dma_port``
+   * - 1
+     - ordering result: the new entry, and the lookup request ``lk_req_*`` when the line is free
+     - ``dma_order``
+   * - 2
+     - tag issue register, which drives the macro pins
+     - ``scu_tag``
+   * - 3
+     - the macros sample address and control
+     - tag macros
+   * - 4
+     - read data register beside each macro
+     - ``scu_tag``
+   * - 5
+     - snoop request register, after parity, compare and hit decision; lookup result ``lk_rsp_*``
+     - ``scu_snoop``, ``scu_tag``
+
+So a snoop request is valid five cycles after the port register, one inside the limit of six. A write's first snoop
+does not wait for its W data.
+
+The port splits bursts into line operations, one a cycle, and offers them to ``dma_order``. The table takes one
+operation a cycle from the eight requesters (each port's reads and writes) in round robin. In that cycle it compares
+the line with every entry. The entry that is the youngest of its line carries a *tail* bit. If a valid tail of the same
+line exists, the new entry records that entry as its predecessor and waits until it retires. Otherwise, when no older
+entry waits for a lookup, the new entry goes straight to the lookup request register, which saves the selection cycle
+on an idle table. Waiting entries are picked for lookup oldest first, one a cycle.
+
+Each entry needs a staging slot and, where the lookup may return data, a forwarded-line register in ``dma_merge``. The
+slot is the entry's own number, so slots 0 to ``ORDER_ENTRIES`` - 1 of the 256 are used. A line operation enters the
+table only if its port is within quota and, for a write, a forwarded-line register is free. Quotas: each port owns
+one read entry and one write entry, and the rest are shared between ports and directions. The same holds for the
+forwarded-line registers: one reserved for reads, one for each port's writes, the rest shared. So a port whose W data
+is slow can fill the shared pool, but never stops another port, nor its own reads.
+
+The tag pipeline reads all 12 macros at once, checks parity, compares the tag in every way of both cores and combines
+the hits of each core, owned over shared. In the same stage the line is compared with the core's pending fills and
+write-backs. The result goes back to the table as ``lk_rsp_kind``:
+
+* RETRY, where a pending fill or write-back of that line exists. The entry is looked up again after ``lk_wake``,
+  which pulses on every completion event (a wake that comes while the lookup is in flight counts too).
+* SNOOP, with the cores in ``lk_rsp_cores``. A read snoops every core with an owned hit (READ). A write holds the line
+  in every core with any hit, with HOLD_DATA where the hit is owned and ``lk_req_full`` is low, else HOLD.
+* NONE otherwise. A read goes to memory at once, a write once its W data is in.
+
+``scu_snoop`` sends the requests, collects each core's answer (four 64-bit DATA beats into a 256-bit line, or a single
+MISS or HIT beat) and passes it to the partition on the forwarding bus ``fwd_*``, one answer a cycle, shared by both
+cores. ``dma_merge`` writes a DATA line into the entry's forwarded-line register.
+
+When all answers of a read are in, the table either has a line from a core (the port returns it from the forwarded
+register) or sends the read to memory, whose two 128-bit beats are written into the slot through port A. When all
+answers of a write are in and its last W beat is written, ``dma_master`` reads the whole slot through port B, takes
+each byte from the DMA where the entry's byte mask is set and from the forwarded line elsewhere, and writes the line in
+two beats, with all strobes where a core's line came back and with the byte mask otherwise. After the B response the
+table sends the closing message through ``cl_*``: CLOSE_INVALIDATE in invalidate mode, CLOSE_UPDATE in update mode
+(the slot is read again for the DMA bytes, sent with the mask), RELEASE after an error response. ``cl_done`` comes
+back when every held core has accepted it, and the entry retires. A write that held no core retires at its B
+response, a read once its last R beat for the line is taken.
+
+Duplicate tags
+--------------
+
+Each of the 12 single-port macros is one way of one core, 256 sets deep. An entry holds the tag (bits 18:0, the line's
+``addr[31:13]``), the state (bits 20:19: invalid 0, shared 1, owned 2) and even parity over bits 20:0 in bit 21. Bits
+31:22 are zero. An all-zero word is a valid invalid entry, which is what the clear writes after reset, one set a cycle
+across all 12 macros, 256 cycles.
+
+Only core events write the tags. Each event names its way, so a tag write touches only that way. A snoop never writes
+the tags, and the core reports no line that a snoop took away, so an entry may stay after its line is gone and draw a
+snoop that the core answers with MISS. Because of such stale entries, two ways or two cores may both show a line owned.
+The hit logic therefore combines all ways of a core, owned over shared, and reads snoop every core with an owned hit.
+
+A parity error makes the way count as an owned hit of its core whatever its tag, and is logged.
+
+Core events
+-----------
+
+``scu_event`` takes each core's events in order into a two-entry queue. The head event is checked against the DMA
+lines in flight: the partition answers ``evchk_busy`` for the line on ``evchkN_addr`` (any entry of that line whose
+lookup was accepted and which has not retired), two cycles after the address is presented. Lookups accepted in the last
+four cycles are not yet in that answer, so ``scu_tag`` keeps their lines and the issue stage holds an event of the same
+line back as well. EVICT needs no check. A FILL, UPGRADE or WRITEBACK that meets a DMA line waits, and holds back its
+core's later events.
+
+The issue stage of the tag pipeline is the one point where DMA lookups and core events are put in order. It takes one
+operation a cycle, alternating priority between the lookup and the two cores' head events, so lookups get at least half
+the slots. An event's tag write and its pending entry are made at issue, so the next lookup already sees them.
+
+The acknowledgement leaves once the tag write is done. A WRITEBACK or UPGRADE is cancelled, writing nothing, when a
+CLOSE_INVALIDATE of its line was accepted by its core from the event's first valid cycle on. ``scu_snoop`` reports each
+accepted CLOSE_INVALIDATE to its core's ``scu_event``, which compares it with the event on the channel and those in
+the queue.
+
+Completion events clear the pending entry of their line and pulse ``lk_wake``. They are taken in any cycle.
+
+Snoop channel
+-------------
+
+Each ``scu_snoop`` queues the requests of the tag pipeline and the closing messages of the partition, and sends them
+on ``coreN_snp_*``. The tag pipeline issues a lookup only while both queues have room for it. A closing message to two
+cores is reported done once both have accepted it. Answers come back in request order, so the engine keeps a small
+queue of the entries and types that it awaits.
+
+The request channel carries at most three beats a line (a hold, then two update beats), and the response channel four.
+At the sustained rate of one line every two cycles, alternating between the cores, each core's response channel is
+fully busy, so neither loses a cycle to anything but data.
+
+Registers, power and clocks
+---------------------------
+
+``scu_regs`` runs on ``hclk``. Settings (UPDATE_MODE, STANDBY) cross to ``clk_sys`` by a request and acknowledge
+handshake with two-flop synchronizers, and status and events come back the same way. ``scu_power`` runs the standby
+sequence of the interface document, drives the clamp enable (forced open while ``test_mode`` is high), the partition's
+reset and its clock gate.
+
+The partition's clock comes from an always-on clock gate at the top. It opens on any DMA port valid, or while the
+partition is not idle, and closes only after ``dma_idle`` is reported with every ready low. During standby it stays
+closed. In test mode, ``hclk`` flops are clocked from ``clk_sys`` through ``clock_mux``, clock gates are forced on
+and the synchronized resets are held released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Registers
+   * - ``clk_sys``
+     - 6.6667 ns
+     - everything but the registers
+   * - ``hclk``
+     - 20 ns, asynchronous to ``clk_sys``
+     - ``scu_regs``
+   * - shift
+     - 40 ns on ``clk_sys``
+     - every scan flop, in scan shift
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 12
+     - 416.64 x 118.78
+     - one way of one core each, behind ``tag_sram``
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 8
+     - 702.83 x 136.97
+     - 32 bits of every staging slot each, behind ``stage_sram``; port A writes (W beats, memory read data), port B
+       reads (master, R beats); update reads take whichever port is free
+
+Every macro output goes straight into a register at its pins, and every macro input is driven from a register whose
+reset is asserted and released synchronously. ``A_DLY`` and ``B_DLY`` are tied high and the BIST inputs tied off.
+The two ports of a staging macro are never given the same address in one cycle; ``stage_sram`` asserts it.
+
+Wrappers
+--------
+
+SRAMs, clock gates, clamps, the test clock multiplexer and synchronizers are instantiated only through these modules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Wraps
+   * - ``tag_sram``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+   * - ``stage_sram``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+   * - ``clock_gate``
+     - sg13g2_slgcp_1 (latch-based gate with a test enable)
+   * - ``clamp_and``, ``clamp_or``
+     - sg13g2_and2_1, sg13g2_or2_1, kept through synthesis
+   * - ``clock_mux``
+     - sg13g2_mux2_1
+   * - ``sync_bit``
+     - two flops of one clock
+   * - ``reset_sync``
+     - two flops, asynchronous assertion, synchronous release
+
+Partition boundary
+------------------
+
+Besides the DMA ports and the memory master, which pass through the top unchanged apart from the clamps, these
+signals cross between ``fennel_scu`` and ``u_dma``. All are registered on the side that drives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Direction
+     - Meaning
+   * - ``cfg_update_mode[3:0]``, ``cfg_quiesce``
+     - into ``u_dma``
+     - the ports' snoop modes; stop taking AW and AR
+   * - ``dma_idle``, ``mem_error``
+     - out of ``u_dma``
+     - no line in flight and every ready low; a memory error response (one-cycle pulse)
+   * - ``lk_req_*``
+     - out, with ``lk_req_ready`` in
+     - lookup of an entry: line, direction, all strobes seen
+   * - ``lk_rsp_*``, ``lk_wake``
+     - into ``u_dma``
+     - lookup result (NONE, SNOOP with cores, RETRY); a completion event was taken
+   * - ``fwd_*``
+     - into ``u_dma``
+     - one core's answer for an entry, with the 256-bit line when DATA
+   * - ``cl_*``
+     - out, with ``cl_ready``, ``cl_done_*`` in
+     - closing message of an entry to its held cores, with the DMA bytes and mask in update mode; done when accepted
+   * - ``evchk0_addr``, ``evchk1_addr``, ``evchk_busy[1:0]``
+     - both ways
+     - each core's head event line; whether a DMA line of it is in flight
+
+Sizing
+------
+
+``ORDER_ENTRIES`` sets the table. A snooped write holds its entry for about 172 + S cycles, where S is the core's
+answer time (at most 16), so one line every two cycles needs 94 write entries, and 98 with the four read reserves. It
+is set within 98 to 128 at the first synthesis. ``MERGE_LINES`` sets the forwarded-line registers and
+``DMA_CHAINS`` the partition's share of the 16 scan chains.
