@@ -1,0 +1,62 @@
+# Fennel-SCU top level, with the DMA-side partition as a hardened block
+include = "signoff/fennel_scu.limits.toml"
+design = "design.json"
+
+[vars]
+layout = "build/layout/fennel_scu"
+partition = "build/layout/fennel_dma"
+
+[files]
+synth = "build/syn/fennel_scu/fennel_scu.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/fennel_scu.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "dma_off"
+sdc = ["flow/sdc/fennel_scu.sdc"]
+vars = { SDC_MODE = "dma_off" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/fennel_scu.sdc"]
+vars = { SDC_MODE = "shift" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "fennel_dma"
+lef = "$partition/fennel_dma.lef"
+gds = "$partition/final.gds"
+lib = { slow = "$partition/fennel_dma_slow.lib", typical = "$partition/fennel_dma_typ.lib", fast = "$partition/fennel_dma_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_sys_n", "hresetn"]
+modes = ["func", "dma_off"]
+reason = "chip resets, asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_sys_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode holds the synchronized resets released, so in shift the raw resets reach only the synchronizers and their bypass"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_good"]
+reason = "board regulator's power-good, asynchronous to every clock"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
