@@ -1,0 +1,92 @@
+# Fennel-SCU: synthesis, layout, models and sign-off of both levels
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := syn
+
+THREADS ?= 4
+export PDK_ROOT ?= /opt/pdk
+
+include tools/tools.mk
+
+# RTL of each level, in the order of its design description
+files_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+SCU_FILES := $(call files_of,design.json)
+DMA_FILES := $(call files_of,designs/fennel_dma.json)
+
+# Liberty views of the routed partition for the top; empty until the partition has been laid out
+DMA_SLOW_LIB ?=
+
+# synthesis
+SYN := build/syn
+DMA_NETLIST := $(SYN)/fennel_dma/fennel_dma.v
+SCU_NETLIST := $(SYN)/fennel_scu/fennel_scu.v
+
+syn: syn-dma syn-scu
+
+syn-dma: $(DMA_NETLIST)
+
+syn-scu: $(SCU_NETLIST)
+
+$(DMA_NETLIST): $(DMA_FILES) designs/fennel_dma.json flow/sdc/fennel_dma.sdc tools/synth.tcl
+	$(call synthesize,fennel_dma,,flow/sdc/fennel_dma.sdc,$(@D),,$(DMA_FILES))
+	cat $(@D)/counts.txt
+
+# The partition is a black box at the top until its own layout gives it a Liberty view.
+$(SCU_NETLIST): $(SCU_FILES) design.json flow/sdc/fennel_scu.sdc tools/synth.tcl $(DMA_SLOW_LIB)
+	$(call synthesize,fennel_scu,fennel_dma,flow/sdc/fennel_scu.sdc,$(@D),$(DMA_SLOW_LIB),$(SCU_FILES))
+	cat $(@D)/counts.txt
+
+# The layout include gives the stages of both levels, as far as the flow goes: layout-dma and
+# layout-scu, their placed DEFs in DMA_PLACED_DEF and SCU_PLACED_DEF, gds-dma and gds-scu for the
+# whole flow with the partition's views, and floorplan-check for the floorplan and scan targets.
+-include flow/layout.mk
+ifeq ($(wildcard flow/layout.mk),)
+layout-dma layout-scu gds-dma gds-scu floorplan-check:
+	@echo "$@: flow/layout.mk is missing, so the layout stages can't run" >&2
+	@exit 1
+endif
+
+# protocol models, outside CI
+-include model/model.mk
+ifeq ($(wildcard model/model.mk),)
+model:
+	@echo "model: model/model.mk is missing" >&2
+	@exit 1
+endif
+
+# testbench on the RTL, as CI runs it
+bench:
+	signoff run signoff/fennel_scu.toml --only lock,design,bench
+
+# Constraints and taps of each level before routing, on the placed DEF, or on the netlist where the
+# level has not been placed yet.
+DMA_EARLY = $(if $(DMA_PLACED_DEF),$(DMA_PLACED_DEF),$(DMA_NETLIST))
+SCU_EARLY = $(if $(SCU_PLACED_DEF),$(SCU_PLACED_DEF),$(SCU_NETLIST))
+
+early: early-dma early-scu
+
+early-dma:
+	signoff run signoff/fennel_dma.toml --early $(DMA_EARLY)
+
+early-scu:
+	signoff run signoff/fennel_scu.toml --early $(SCU_EARLY)
+
+# CI: the steps of .ci/steps, each logged in build/ci
+ci:
+	bash .ci/steps
+
+# Sign-off from a clean build: the partition first, since the top reads its views.
+signoff:
+	rm -rf $(SYN) build/signoff
+	$(MAKE) syn-dma
+	$(MAKE) gds-dma
+	$(MAKE) syn-scu gds-scu
+	signoff run signoff/fennel_dma.toml
+	signoff run signoff/fennel_scu.toml
+
+clean:
+	rm -rf $(SYN) build/ci
+
+.PHONY: syn syn-dma syn-scu bench early early-dma early-scu ci signoff clean \
+	layout-dma layout-scu gds-dma gds-scu floorplan-check model
