@@ -1,0 +1,508 @@
+Fennel-SCU budgets
+==================
+
+Fennel-SCU is built as two levels. The always-on top ``fennel_scu`` holds the 12 single-port tag macros and the
+logic that must follow the cores, and the switched partition ``fennel_dma`` holds the 8 two-port staging macros and
+the DMA datapath. The sizes and margins below are derived from the requirements, the kit's LEF and Liberty views and
+the fixed port lists. Figures marked *estimate* rest on cell and flop counts made before any synthesis, and the first
+synthesis figures replace them.
+
+Area and outline
+----------------
+
+Before synthesis we count cells as follows. Every flop is a scan flop with reset (sg13g2_sdfrbpq_1, 63.504 um2),
+because every flop is on a chain. A logic cell is taken as six placement sites (10.886 um2), which lies between the
+kit's two-input gates and its buffers and multiplexers. The macro areas come from their LEF outlines.
+
+.. list-table:: Contents of each region (estimate)
+   :header-rows: 1
+
+   * - Region
+     - Macros
+     - Flops
+     - Logic cells
+     - Cells and macros
+     - Region at 62%
+   * - partition
+     - 8 x 702.83 x 136.97 um = 0.770 mm2
+     - 14,000 = 0.889 mm2
+     - 66,000 = 0.719 mm2
+     - 2.378 mm2
+     - 3.835 mm2
+   * - top
+     - 12 x 416.64 x 118.78 um = 0.594 mm2
+     - 3,000 = 0.191 mm2
+     - 22,000 = 0.240 mm2
+     - 1.024 mm2
+     - 1.651 mm2
+
+The two regions need 5.486 mm2 of core. We keep the core 20 um inside the die edge on every side for the pins'
+access wires, and round the die up to a 3:2 rectangle of 2,925 x 1,950 um (5.70 mm2) with a core of
+2,885 x 1,910 um. The requirements' estimate of 4.5 mm2 is too small for two reasons. The two-port macro is
+0.0963 mm2 rather than 0.07 mm2, and the 17,000 scan flops alone take 1.08 mm2.
+
+The core is divided as the first floorplan shows.
+
+.. list-table:: Regions of the core (estimate)
+   :header-rows: 1
+
+   * - Part
+     - Size (um)
+     - Contents
+   * - partition ``u_dma``
+     - 2,051 x 1,870, at the south-east corner
+     - everything on VDD_SW, 62.0% used
+   * - north band
+     - 2,885 x 40
+     - ``scu_regs``, ``scu_power``, the clock gate and clock multiplexer, buffers of the north pins, and the clamp
+       enable wire to the east strip
+   * - east strip
+     - 20 x 1,870
+     - 582 output clamps with their port buffers and 864 input buffers, 21,600 um2 of cells
+   * - west column
+     - 814 x 1,870
+     - the tag macro column (416.64 um wide) and the tag, event and snoop logic beside it
+
+The top region as a whole is 61.1% used. The 12 tag macros stack to 1,425 um, which leaves 445 um of the column's
+height for seven channels (five between pairs and two at the ends), 63 um each against the 40 um minimum. Each inner
+channel takes the read registers, issue registers and way compare of the two macros that face it, about 110 flops,
+which fill 27 um of its height at 62%.
+
+The clock tree and timing repair add cells after synthesis. The outline is therefore set again from the first full
+pass, where the 62% target is met with those cells counted.
+
+Pins
+----
+
+The counts come from the port lists of both levels. Pins on the east and west edges use the horizontal layers
+(Metal3 and Metal5, 0.42 um track pitch), and pins on the north edge use the vertical layers (Metal2 and Metal4,
+0.48 um). Every group is spread over the part of the edge that faces its logic.
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Inputs
+     - Outputs
+     - Total
+     - Span (um)
+     - Pitch (um)
+     - Tracks per pin
+   * - top
+     - west (core channels)
+     - 264
+     - 358
+     - 622
+     - 1,870
+     - 3.01
+     - 7.2
+   * - top
+     - east (DMA ports, memory master)
+     - 864
+     - 582
+     - 1,446
+     - 1,870
+     - 1.29
+     - 3.1
+   * - top
+     - north (AHB, power, clocks, resets, test)
+     - 75
+     - 52
+     - 127
+     - 2,885
+     - 22.7
+     - 47
+   * - partition
+     - east (DMA ports, memory master)
+     - 864
+     - 582
+     - 1,446
+     - 1,870
+     - 1.29
+     - 3.1
+   * - partition
+     - west (``lk_*``, ``fwd_*``, ``cl_*``, ``evchk*``)
+     - 343
+     - 367
+     - 710
+     - 1,870
+     - 2.63
+     - 6.3
+   * - partition
+     - north (clock, reset, test, scan, settings, state)
+     - 22
+     - 15
+     - 37
+     - 2,051
+     - 55
+     - 115
+
+The east edge binds. One pin on every third Metal3 track carries all 1,446 signals, and alternating them between
+Metal3 and Metal5 leaves five free tracks between neighbours on each layer. The die's east pins should sit level
+with the partition's east pins, so that each net crosses the strip in a straight line.
+
+The partition's 710 west signals must reach the snoop and tag logic across the tag column, where the macros block
+Metal1 to Metal4. Metal5 offers 4,450 tracks over the column's height and the seven channels another 1,060 tracks on
+Metal3. The crossing nets take 16% of the Metal5 tracks, on top of what the power grid takes there.
+
+Macro timing
+------------
+
+The macro figures are read from the kit's Liberty views at three corners. The *reference* point is a clock slew of
+0.15 ns, a data slew of 0.10 ns and a 5 fF load, which is a register placed at the pins. The table maximum covers
+slews up to 0.595 ns and loads up to 64 fF.
+
+.. list-table:: Macro and flop timing from Liberty (ns)
+   :header-rows: 1
+
+   * - Cell
+     - Corner
+     - Clock to output, table range
+     - Clock to output, reference
+     - Worst setup (pin), table maximum
+     - Worst hold, reference
+     - Worst hold, table maximum
+   * - 1P tag macro
+     - slow 1.08 V 125 C
+     - 5.016 to 5.435
+     - 5.190
+     - 0.974 (A_MEN)
+     - 0.893 (A_ADDR)
+     - 1.380 (A_ADDR)
+   * - 1P tag macro
+     - typ 1.20 V 25 C
+     - 2.989 to 3.250
+     - 3.093
+     - 0.689 (A_MEN)
+     - 0.562 (A_ADDR)
+     - 0.927 (A_ADDR)
+   * - 1P tag macro
+     - fast 1.32 V -55 C
+     - 1.841 to 2.002
+     - 1.914
+     - 0.505 (A_MEN)
+     - 0.379 (A_ADDR)
+     - 0.642 (A_ADDR)
+   * - 2P staging macro
+     - slow
+     - 5.145 to 5.567
+     - 5.319
+     - 0.974 (A_MEN, B_MEN)
+     - 0.996 (A_DIN, A_BM)
+     - 1.380 (A_ADDR, B_ADDR)
+   * - 2P staging macro
+     - typ
+     - 2.983 to 3.244
+     - 3.086
+     - 0.689 (A_MEN, B_MEN)
+     - 0.562 (A_ADDR, B_ADDR)
+     - 0.927 (A_ADDR, B_ADDR)
+   * - 2P staging macro
+     - fast
+     - 1.874 to 2.034
+     - 1.947
+     - 0.505 (A_MEN, B_MEN)
+     - 0.379 (A_ADDR, B_ADDR)
+     - 0.642 (A_ADDR, B_ADDR)
+   * - sg13g2_sdfrbpq_1
+     - slow
+     -
+     - 0.370
+     - 0.325 (D, reference)
+     - -0.220 (D)
+     -
+   * - sg13g2_sdfrbpq_1
+     - typ
+     -
+     - 0.248
+     - 0.201 (D, reference)
+     - -0.142 (D)
+     -
+   * - sg13g2_sdfrbpq_1
+     - fast 1.32 V -40 C
+     -
+     - 0.173
+     - 0.132 (D, reference)
+     - -0.089 (D)
+     -
+
+The clock is 6.6667 ns with 3% setup uncertainty (0.200 ns) and 50 ps of hold uncertainty. OCV stretches late data
+paths by 5% and shortens early ones by 5%. We allow 0.05 ns of skew between a macro's clock pin and the registers at
+its pins, because both hang on one local branch of the tree.
+
+.. list-table:: Read path, macro clock to the read data register, slow corner (ns)
+   :header-rows: 1
+
+   * - Term
+     - Tag, reference
+     - Tag, table maximum
+     - Staging, reference
+     - Staging, table maximum
+   * - clock to output with OCV
+     - 5.450
+     - 5.707
+     - 5.585
+     - 5.845
+   * - wire to the register with OCV
+     - 0.021
+     - 0.021
+     - 0.021
+     - 0.021
+   * - setup of the read register
+     - 0.325
+     - 0.325
+     - 0.325
+     - 0.325
+   * - uncertainty and skew
+     - 0.250
+     - 0.250
+     - 0.250
+     - 0.250
+   * - slack
+     - 0.621
+     - 0.364
+     - 0.486
+     - 0.225
+
+The read path has no room for logic, so every macro output goes straight into a register at its pins. The staging
+macro's 0.225 ns at the table maximum holds only while its clock slew stays well below 0.595 ns, so the tree must
+drive the macro clock pins with a slew near the reference.
+
+The paths into the macros are bound by hold, not setup. From an issue register beside the macro, setup at the slow
+corner keeps 5.00 ns against the worst pin (A_MEN at the table maximum). Hold needs delay added at both sign-off
+corners, and a fix made at one corner does not cover the other, because the deficits and the delay cells scale
+alike.
+
+.. list-table:: Hold into the macros, delay to be added (ns)
+   :header-rows: 1
+
+   * - Pin
+     - Slow, reference
+     - Slow, table maximum
+     - Fast, reference
+     - Fast, table maximum
+   * - address (A_ADDR, B_ADDR)
+     - 0.632
+     - 1.119
+     - 0.309
+     - 0.572
+   * - data and byte mask of the staging macro
+     - 0.735
+     - 0.941
+     - 0.277
+     - 0.394
+   * - enables (A_MEN)
+     - 0.161
+     -
+     - 0.146
+     -
+
+One or two sg13g2_dlygate4sd3_1 cells (0.65 ns at slow) on each macro input net cover this. Even 1.3 ns of added
+delay leaves the input paths more than 3.6 ns of setup slack. Where one issue register fans out to several macros,
+the delay goes ahead of the fan-out.
+
+Boundary between the levels
+---------------------------
+
+Every signal between ``fennel_scu`` and ``u_dma`` is registered on the side that drives it, and every output of
+``u_dma`` passes a clamp (sg13g2_and2_1, 0.187 ns at slow into 5 fF). The partition's clock passes the top's clock
+gate and then the partition's own tree, which the top's tree builder sees only through the partition's timing model.
+We allow 0.3 ns of skew between the levels for that mismatch. A wire between the levels runs up to 1.2 mm across the
+west column, and we give it 0.8 ns with repeaters.
+
+.. list-table:: Crossings at the slow corner (ns)
+   :header-rows: 1
+
+   * - Term
+     - Partition to top
+     - Top to partition
+     - DMA port input to partition
+     - Partition to DMA port output
+   * - launch clock to Q with OCV
+     - 0.389
+     - 0.389
+     - port input delay 3.300
+     - 0.389
+   * - wire inside the partition with OCV
+     - 0.105
+     - 0.105
+     - 0.105
+     - 0.105
+   * - clamp with OCV
+     - 0.196
+     -
+     -
+     - 0.196
+   * - input buffer or port buffer (sg13g2_buf_4 into 20 fF) with OCV
+     -
+     -
+     - 0.215
+     - 0.215
+   * - wire at the top with OCV
+     - 0.840
+     - 0.840
+     - 0.053
+     - 0.053
+   * - capture setup, or port output delay
+     - 0.325
+     - 0.325
+     - 0.325
+     - 3.300
+   * - uncertainty and skew between the levels
+     - 0.500
+     - 0.500
+     - 0.200
+     - 0.200
+   * - left for logic
+     - 4.311
+     - 4.507
+     - 2.469
+     - 2.209
+
+The partition's constraints split these paths at its pins as follows. Its outputs to the top get an output delay of
+5.0 ns, which leaves the partition 1.47 ns from its clock to the pin (0.49 ns used) and the top 3.34 ns of logic
+after the clamp. Its inputs from the top get an input delay of 3.0 ns, which covers the top's register, wire and
+skew (1.53 ns) and leaves the partition 3.04 ns of logic before its first register. Its DMA port and memory master
+pins get 3.6 ns on inputs and 3.8 ns on outputs, which is the requirements' 3.3 ns plus the strip's buffers and
+clamps.
+
+Hold across the boundary needs no added delay. At slow, the launch register's early clock to Q (0.342 ns) exceeds
+the 0.130 ns that the capture flop's hold, the hold uncertainty and 0.3 ns of skew ask for. At fast the skew
+shrinks with the tree's delays to about 0.14 ns, and 0.161 ns of clock to Q covers the 0.10 ns needed.
+
+Ordering table
+--------------
+
+A snooped write holds its entry for about 172 + S cycles, of which 160 are the worst-case memory round trip and
+about 12 are the lookup, the answer's collection, the merge and the closing message. S is the core's answer time,
+at most 16 cycles, so the lifetime is at most 188 cycles. One line every two cycles then needs 188 / 2 = 94 entries
+holding writes. Each port also owns one read entry, which writes can never use, so the table needs 94 + 4 = 98
+entries. The requirements' plan of 96 entries falls short.
+
+.. list-table:: Sustained snooped writes against table size, at S = 16
+   :header-rows: 1
+
+   * - ``ORDER_ENTRIES``
+     - Entries open to writes
+     - Rate the writes can sustain (lines per kilocycle)
+     - Goal, min(500, entries x 1000 / 160)
+   * - 96
+     - 92
+     - 489
+     - 500, missed
+   * - 98
+     - 94
+     - 500
+     - 500
+   * - 112
+     - 108
+     - 500 (574 before the pipeline's limit)
+     - 500
+   * - 128
+     - 124
+     - 500 (660 before the pipeline's limit)
+     - 500
+
+At ``ORDER_ENTRIES`` = 112, the value set now, the sustained rate survives a memory round trip of up to 188 cycles. A sustained read
+stream holds each entry for about 170 cycles (lookup, round trip and the port's R beats), so it needs 85 entries and
+finds 94 open to reads at 98 entries.
+
+A write also holds a forwarded-line register from before its lookup until the master reads and merges its slot.
+Counting from the pipeline edges, the snoop request leaves 4 cycles after allocation, the first answer beat up to S
+cycles later, the four beats and the forwarding take 5 more, and the slot read and merge 4 more. That is 13 + S = 29
+cycles if the line's W beats are in by then, so one line every two cycles needs 15 registers for writes, and 16 with the read reserve. ``MERGE_LINES`` of
+20 leaves 4 spare.
+
+Bandwidth and occupancy
+-----------------------
+
+These figures hold at the sustained rate of one line every two cycles, with the lines alternating between the two
+cores, so each core sees one line every four cycles.
+
+.. list-table:: Occupancy at the sustained rate
+   :header-rows: 1
+
+   * - Resource
+     - Use per line
+     - Slots per line
+     - Occupancy
+   * - staging macro, snooped write
+     - port write, master read, update read
+     - 4 (2 ports x 2 cycles)
+     - 75%
+   * - staging macro, read from memory
+     - memory data write, read for the R beats
+     - 4
+     - 50%
+   * - tag pipeline
+     - one lookup
+     - 2 cycles
+     - 50% lookups, the rest for core events
+   * - a core's request channel, update mode
+     - HOLD_DATA, two CLOSE_UPDATE beats
+     - 4 cycles
+     - 75%
+   * - a core's request channel, invalidate mode
+     - HOLD_DATA, CLOSE_INVALIDATE
+     - 4 cycles
+     - 50%
+   * - a core's response channel
+     - four DATA beats
+     - 4 cycles
+     - 100%
+   * - forwarding bus ``fwd_*``
+     - one answer
+     - 2 cycles
+     - 50%
+   * - memory master W channel
+     - two 128-bit beats
+     - 2 cycles
+     - 100%
+   * - one DMA port's W channel, four ports streaming
+     - up to four 64-bit beats
+     - 8 cycles
+     - up to 50%
+
+Because the response channel and the master's W channel are fully busy, neither may lose a cycle to anything but
+data. A single port can deliver at most one line every four cycles, so the sustained rate needs at least two ports.
+Core events get the tag pipeline's other half, which is far above what two cores missing every 20 cycles need (a
+fill and an eviction each, 0.2 slots a cycle for both).
+
+Scan chains
+-----------
+
+The 16 chains must be balanced within 5%, and no chain may mix the levels. With k chains at the top and 16 - k in
+the partition, the partition-to-top flop ratio must lie within 5% of (16 - k) / k.
+
+.. list-table:: Flop ratio windows
+   :header-rows: 1
+
+   * - Top chains k
+     - Partition chains
+     - Ratio window
+   * - 2
+     - 14
+     - 6.67 to 7.35
+   * - 3
+     - 13
+     - 4.13 to 4.55
+   * - 4
+     - 12
+     - 2.86 to 3.15
+
+The estimate of 14,000 partition flops against 3,000 at the top gives 4.67, which is 2.6% above the window of three
+top chains (``DMA_CHAINS`` = 13) and inside no window. Landing in it needs about 350 fewer partition flops or 80
+more at the top. Each ordering entry carries at least its line address and byte mask (59 flops). If the estimate
+was made at 112 entries, six entries fewer (``ORDER_ENTRIES`` = 106) would do it, still above the 98 that throughput needs. Moving the forwarded-line
+registers to the top (5,120 flops at ``MERGE_LINES`` = 20) gives 1.09, which is in no window either. The first
+synthesis counts decide. A chain then holds about 1,060 flops and loads in 42 us at the shift clock.
+
+Static IR drop
+--------------
+
+The limit is 2% per rail at 1.25 times peak power, and the sustained workload is the peak. Static drop scales with
+current, so at workload power each rail may drop 2% / 1.25 = 1.6%. VDD_SW is fed through the top's TopMetal2 to
+the partition's TopMetal1 pins, and VSS is shared and joined in metal, so on those rails the drops of the two
+levels add. Each level is therefore held to 0.8% (9.6 mV at 1.2 V) at workload power. VDD feeds the top alone and
+could take 1.6%, but it is held to the same 0.8%, which keeps one limit per level.
