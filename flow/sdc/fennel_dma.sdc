@@ -46,44 +46,41 @@ if {!([info exists ::env(SDC_VIEW)] && $::env(SDC_VIEW))} {
 }
 set_load 0.020 [all_outputs]
 
-# Budgets at the partition's pins, from its own mean clock arrival. The top registers every
-# boundary signal on the side that drives it (slow corner, 5% derate included):
+# Budgets at the partition's pins, from its own mean clock arrival, at the slow corner with OCV.
+# The top registers every boundary signal on the side that drives it, and clamps every output.
 #
-#   into u_dma from top registers       clock to output           0.30
-#   (cfg_*, lk_req_ready, lk_rsp_*,     wire and repeaters,
-#    lk_wake, fwd_*, cl_ready,           up to 0.6 mm             0.55
-#    cl_done_*, evchk*_addr, rst_n)     skew between the levels   0.20
-#                                       margin                    0.15
-#                                       input delay               1.20
+#   into u_dma from top registers       clock to output           0.389
+#   (cfg_*, lk_req_ready, lk_rsp_*,     wire across the tag
+#    lk_wake, fwd_*, cl_ready,           column, 1.2 mm           0.840
+#    cl_done_*, evchk*_addr, rst_n)     skew between the levels   0.300
+#                                       top's share               1.529
+#                                       input delay               3.0, which leaves
+#                                       the partition 3.04 of logic before its register
 #
-#   out of u_dma to top registers       clamp (and2 or or2)       0.30
-#                                       wire and repeaters        0.55
-#                                       setup                     0.20
-#                                       skew between the levels   0.20
-#                                       logic before the register:
-#     cl_*, mem_error                     snoop queue write or
-#                                         status flag             0.75   output delay 2.00
-#     lk_req_*, evchk_busy                tag issue select        1.25   output delay 2.50
-#     dma_idle                            gate enable, with the
-#                                         gate 1.0 ns ahead of
-#                                         the mean arrival        1.55   output delay 2.80
+#   out of u_dma to top registers       clamp                     0.196
+#   (lk_req_*, cl_*, evchk_busy,        wire                      0.840
+#    dma_idle, mem_error)               setup                     0.325
+#                                       skew between the levels   0.300
+#                                       output delay              5.0, which leaves
+#                                       the top 3.34 of logic after the clamp
 #
-#   DMA ports and memory master         the block's budget        3.30
-#   inputs                              port buffer               0.15
-#                                       strip wire to u_dma       0.10
-#                                       skew between the levels   0.20
-#                                       input delay               3.75
-#   outputs                             the block's budget        3.30
-#                                       clamp                     0.30
-#                                       strip wire                0.10
-#                                       port buffer into 20 fF    0.20
-#                                       skew between the levels   0.20
-#                                       output delay              4.10
+#   DMA ports and memory master         the block's budget        3.300
+#   inputs                              port buffer into 20 fF    0.215
+#                                       strip wire                0.053
+#                                       skew between the levels   0.300
+#                                       input delay               3.9
+#   outputs                             the block's budget        3.300
+#                                       clamp                     0.196
+#                                       port buffer into 20 fF    0.215
+#                                       strip wire                0.053
+#                                       skew between the levels   0.300
+#                                       output delay              4.1
 #
-#   scan ports                          the top's budget          3.30 (shift 10.0)
-#                                       top buffers and wire      0.60 in, 0.90 out with the clamp
-#                                       input delay               3.90 (shift 10.6)
-#                                       output delay              4.20 (shift 10.9)
+#   scan ports                          the top's budget          3.3 (shift 10.0)
+#                                       top buffers and wire      0.6, and 0.9 out with the clamp
+#                                       input delay               3.9 (shift 10.6)
+#                                       output delay              4.2 (shift 10.9)
+
 source /opt/signoff/sdc.tcl
 set sys [at_mean_arrival clk_sys]
 
@@ -92,23 +89,18 @@ set inputs [get_ports {cfg_* lk_req_ready lk_rsp_* lk_wake fwd_* cl_ready cl_don
 if {$mode ne "shift"} {
     lappend inputs {*}[get_ports rst_n]
 }
-set_input_delay {*}$sys -max 1.2 $inputs
+set_input_delay {*}$sys -max 3.0 $inputs
 set_input_delay {*}$sys -min 0.0 $inputs
 
 # boundary outputs to top registers
-set outputs [get_ports {cl_* mem_error} -filter "direction == output"]
-set_output_delay {*}$sys -max 2.0 $outputs
+set outputs [get_ports {lk_req_* cl_* evchk_busy dma_idle mem_error} -filter "direction == output"]
+set_output_delay {*}$sys -max 5.0 $outputs
 set_output_delay {*}$sys -min 0.0 $outputs
-set outputs [get_ports {lk_req_* evchk_busy} -filter "direction == output"]
-set_output_delay {*}$sys -max 2.5 $outputs
-set_output_delay {*}$sys -min 0.0 $outputs
-set_output_delay {*}$sys -max 2.8 [get_ports dma_idle]
-set_output_delay {*}$sys -min 0.0 [get_ports dma_idle]
 
 # DMA ports and memory master, east
 set inputs [get_ports {dma?_* mem_*} -filter "direction == input"]
 set outputs [get_ports {dma?_* mem_*} -filter "direction == output"]
-set_input_delay {*}$sys -max 3.75 $inputs
+set_input_delay {*}$sys -max 3.9 $inputs
 set_input_delay {*}$sys -min 0.0 $inputs
 set_output_delay {*}$sys -max 4.1 $outputs
 set_output_delay {*}$sys -min 0.0 $outputs

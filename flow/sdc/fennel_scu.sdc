@@ -43,8 +43,8 @@ if {$mode eq "shift"} {
 if {$mode eq "dma_off"} {
     # In standby the power controller holds the clamp enable register at 1 and the partition's reset
     # register at 0, so every u_dma output is clamped and the partition sits in reset.
-    set_case_analysis 1 [get_pins u_power/clamp_en_q*/Q]
-    set_case_analysis 0 [get_pins u_power/dma_rst_n_q*/Q]
+    set_case_analysis 1 [get_pins u_power/clamp_on*/Q]
+    set_case_analysis 0 [get_pins u_power/partition_reset_n*/Q]
 }
 
 # drivers and loads
