@@ -37,6 +37,19 @@ $(SCU_NETLIST): $(SCU_FILES) design.json flow/sdc/fennel_scu.sdc tools/synth.tcl
 	$(call synthesize,fennel_scu,fennel_dma,flow/sdc/fennel_scu.sdc,$(@D),$(DMA_SLOW_LIB),$(SCU_FILES))
 	cat $(@D)/counts.txt
 
+# equivalence of each level's netlist with its RTL; the layout include may point these at its
+# final netlists
+DMA_EQUIV_NETLIST ?= $(DMA_NETLIST)
+SCU_EQUIV_NETLIST ?= $(SCU_NETLIST)
+
+equiv: equiv-dma equiv-scu
+
+equiv-dma: $(DMA_EQUIV_NETLIST)
+	$(call prove,fennel_dma,$<,$(SYN)/fennel_dma/stages,$(SYN)/fennel_dma/equiv,$(DMA_FILES),,clk_sys)
+
+equiv-scu: $(SCU_EQUIV_NETLIST)
+	$(call prove,fennel_scu,$<,$(SYN)/fennel_scu/stages,$(SYN)/fennel_scu/equiv,$(SCU_FILES),fennel_dma,clk_sys hclk)
+
 # The layout include gives the stages of both levels, as far as the flow goes: layout-dma and
 # layout-scu, their placed DEFs in DMA_PLACED_DEF and SCU_PLACED_DEF, gds-dma and gds-scu for the
 # whole flow with the partition's views, and floorplan-check for the floorplan and scan targets.
@@ -88,5 +101,5 @@ signoff:
 clean:
 	rm -rf $(SYN) build/ci
 
-.PHONY: syn syn-dma syn-scu bench early early-dma early-scu ci signoff clean \
+.PHONY: syn syn-dma syn-scu equiv equiv-dma equiv-scu bench early early-dma early-scu ci signoff clean \
 	layout-dma layout-scu gds-dma gds-scu floorplan-check model
