@@ -352,20 +352,21 @@ west column, and we give it 0.8 ns with repeaters.
    * - uncertainty and skew between the levels
      - 0.500
      - 0.500
-     - 0.200
-     - 0.200
+     - 0.500
+     - 0.500
    * - left for logic
      - 4.311
      - 4.507
-     - 2.469
-     - 2.209
+     - 2.169
+     - 1.909
 
 The partition's constraints split these paths at its pins as follows. Its outputs to the top get an output delay of
 5.0 ns, which leaves the partition 1.47 ns from its clock to the pin (0.49 ns used) and the top 3.34 ns of logic
 after the clamp. Its inputs from the top get an input delay of 3.0 ns, which covers the top's register, wire and
 skew (1.53 ns) and leaves the partition 3.04 ns of logic before its first register. Its DMA port and memory master
-pins get 3.6 ns on inputs and 3.8 ns on outputs, which is the requirements' 3.3 ns plus the strip's buffers and
-clamps.
+pins get 3.9 ns on inputs and 4.1 ns on outputs, which is the requirements' 3.3 ns plus the strip's buffers and
+clamps and the skew between the levels. The skew counts there too, because the top's port budgets are measured from
+the mean clock arrival at the top's own registers.
 
 Hold across the boundary needs no added delay. At slow, the launch register's early clock to Q (0.342 ns) exceeds
 the 0.130 ns that the capture flop's hold, the hold uncertainty and 0.3 ns of skew ask for. At fast the skew
