@@ -70,7 +70,10 @@ set counts [dict create cells 0 buffers 0 ties 0 flops 0 macros 0 blocks 0]
 set area 0.0
 foreach cell [get_cells *] {
     set name [get_property $cell ref_name]
-    set area [expr {$area + [get_property $cell area]}]
+    set cell_area [get_property $cell area]
+    if {$cell_area ne ""} {
+        set area [expr {$area + $cell_area}]
+    }
     if {[get_property $cell is_macro]} {
         if {$name in $srams} {
             dict incr counts macros
