@@ -12,7 +12,8 @@ Area and outline
 
 Before synthesis we count cells as follows. Every flop is a scan flop with reset (sg13g2_sdfrbpq_1, 63.504 um2),
 because every flop is on a chain. A logic cell is taken as six placement sites (10.886 um2), which lies between the
-kit's two-input gates and its buffers and multiplexers. The macro areas come from their LEF outlines.
+kit's two-input gates and its buffers and multiplexers. We add 20% to the cell area for the clock tree and for hold
+and timing repair, because the 62% target holds for the routed layout. The macro areas come from their LEF outlines.
 
 .. list-table:: Contents of each region (estimate)
    :header-rows: 1
@@ -21,25 +22,25 @@ kit's two-input gates and its buffers and multiplexers. The macro areas come fro
      - Macros
      - Flops
      - Logic cells
-     - Cells and macros
+     - Cells with 20% added, and macros
      - Region at 62%
    * - partition
      - 8 x 702.83 x 136.97 um = 0.770 mm2
      - 14,000 = 0.889 mm2
      - 66,000 = 0.719 mm2
-     - 2.378 mm2
-     - 3.835 mm2
+     - 2.699 mm2
+     - 4.354 mm2
    * - top
      - 12 x 416.64 x 118.78 um = 0.594 mm2
      - 3,000 = 0.191 mm2
      - 22,000 = 0.240 mm2
-     - 1.024 mm2
-     - 1.651 mm2
+     - 1.110 mm2
+     - 1.790 mm2
 
-The two regions need 5.486 mm2 of core. We keep the core 20 um inside the die edge on every side for the pins'
-access wires, and round the die up to a 3:2 rectangle of 2,925 x 1,950 um (5.70 mm2) with a core of
-2,885 x 1,910 um. The requirements' estimate of 4.5 mm2 is too small for two reasons. The two-port macro is
-0.0963 mm2 rather than 0.07 mm2, and the 17,000 scan flops alone take 1.08 mm2.
+The core is kept two rows (7.56 um) inside the die at the north and south edges and 21 sites (10.08 um) inside at
+the east and west edges, and the partition keeps the same margins inside its own outline. The smallest 3:2 die that
+holds both regions is then 3,078.72 x 2,052.54 um (6.32 mm2). The requirements' estimate of 4.5 mm2 is too small for
+two reasons. The two-port macro is 0.0963 mm2 rather than 0.07 mm2, and the 17,000 scan flops alone take 1.08 mm2.
 
 The core is divided as the first floorplan shows.
 
@@ -50,26 +51,24 @@ The core is divided as the first floorplan shows.
      - Size (um)
      - Contents
    * - partition ``u_dma``
-     - 2,051 x 1,870, at the south-east corner
+     - 2,239.20 x 1,976.94, from x = 769.44 at the south edge of the core
      - everything on VDD_SW, 62.0% used
    * - north band
-     - 2,885 x 40
+     - full core width x 60.48 (16 rows)
      - ``scu_regs``, ``scu_power``, the clock gate and clock multiplexer, buffers of the north pins, and the clamp
        enable wire to the east strip
    * - east strip
-     - 20 x 1,870
-     - 582 output clamps with their port buffers and 864 input buffers, 21,600 um2 of cells
+     - 60.00 (125 sites) x 1,976.94
+     - 582 output clamps with their port buffers and 864 input buffers
    * - west column
-     - 814 x 1,870
+     - 759.36 x 1,976.94
      - the tag macro column (416.64 um wide) and the tag, event and snoop logic beside it
 
-The top region as a whole is 61.1% used. The 12 tag macros stack to 1,425 um, which leaves 445 um of the column's
-height for seven channels (five between pairs and two at the ends), 63 um each against the 40 um minimum. Each inner
+The top region as a whole is 61.5% used. The strip's cells need only 21 um of its width at 62%, and the rest takes
+the repeaters and the clamp enable's tree. The 12 tag macros stack to 1,425 um, which leaves 552 um of the column's
+height for seven channels (five between pairs and two at the ends), 79 um each against the 40 um minimum. Each inner
 channel takes the read registers, issue registers and way compare of the two macros that face it, about 110 flops,
 which fill 27 um of its height at 62%.
-
-The clock tree and timing repair add cells after synthesis. The outline is therefore set again from the first full
-pass, where the 62% target is met with those cells counted.
 
 Pins
 ----
@@ -94,57 +93,57 @@ The counts come from the port lists of both levels. Pins on the east and west ed
      - 264
      - 358
      - 622
-     - 1,870
-     - 3.01
-     - 7.2
+     - 1,977
+     - 3.18
+     - 7.6
    * - top
      - east (DMA ports, memory master)
      - 864
      - 582
      - 1,446
-     - 1,870
-     - 1.29
-     - 3.1
+     - 1,977
+     - 1.37
+     - 3.3
    * - top
      - north (AHB, power, clocks, resets, test)
      - 75
      - 52
      - 127
-     - 2,885
-     - 22.7
-     - 47
+     - 3,059
+     - 24.1
+     - 50
    * - partition
      - east (DMA ports, memory master)
      - 864
      - 582
      - 1,446
-     - 1,870
-     - 1.29
-     - 3.1
+     - 1,977
+     - 1.37
+     - 3.3
    * - partition
      - west (``lk_*``, ``fwd_*``, ``cl_*``, ``evchk*``)
      - 343
      - 367
      - 710
-     - 1,870
-     - 2.63
-     - 6.3
+     - 1,977
+     - 2.78
+     - 6.6
    * - partition
      - north (clock, reset, test, scan, settings, state)
      - 22
      - 15
      - 37
-     - 2,051
-     - 55
-     - 115
+     - 2,239
+     - 60.5
+     - 126
 
 The east edge binds. One pin on every third Metal3 track carries all 1,446 signals, and alternating them between
 Metal3 and Metal5 leaves five free tracks between neighbours on each layer. The die's east pins should sit level
 with the partition's east pins, so that each net crosses the strip in a straight line.
 
 The partition's 710 west signals must reach the snoop and tag logic across the tag column, where the macros block
-Metal1 to Metal4. Metal5 offers 4,450 tracks over the column's height and the seven channels another 1,060 tracks on
-Metal3. The crossing nets take 16% of the Metal5 tracks, on top of what the power grid takes there.
+Metal1 to Metal4. Metal5 offers 4,700 tracks over the column's height and the seven channels another 1,310 tracks on
+Metal3. The crossing nets take 15% of the Metal5 tracks, on top of what the power grid takes there.
 
 Macro timing
 ------------
