@@ -1,0 +1,201 @@
+Fennel-SCU integration
+======================
+
+Fennel-SCU is delivered as one hard macro, ``fennel_scu``, for the MCU's top level. It sits between the two cores
+on its west edge, the DMA fabric and the system memory on its east edge, and the peripheral fabric on its north edge.
+Inside it the DMA side is a hardened partition on its own supply, VDD_SW, which the board regulator cuts in standby
+while the rest stays on VDD. What the block does at each port is given in the interface document (Fennel-SCU
+interface). This page lists what the chip must provide around it.
+
+Clocks
+------
+
+The block has two functional clocks, which are listed with their periods in the specification (Fennel-SCU
+specification, section Registers, power and clocks).
+
+* ``clk_sys`` must be the very clock of the cores' channels, the DMA fabric and the memory interconnect, because
+  every core, DMA and memory port is timed against it with no synchronizer.
+* ``hclk`` is the peripheral fabric's clock. It needs no phase or frequency relation to ``clk_sys``, since every
+  setting and status bit crosses by a handshake inside the block.
+* In test mode the block clocks every flop from ``clk_sys``, so the scan shift clock enters on that pin and ``hclk``
+  is unused.
+
+The block's timing models give the insertion delay of each clock pin, and the chip's clock tree should balance it
+against the flops that meet the block's ports.
+
+Resets
+------
+
+``rst_sys_n`` resets the ``clk_sys`` side and ``hresetn`` the registers. Both may be asserted asynchronously, and
+the block releases them through its own synchronizers. The minimum low times and what each reset clears are in the
+interface document (Fennel-SCU interface, section Resets). ``rst_sys_n`` must also reset the cores, the DMA masters
+and the memory interconnect, because the block forgets every line in flight. After ``rst_sys_n`` the block clears
+its tag copies before any port or core channel accepts a request, so software that starts DMA early simply waits.
+
+Port timing
+-----------
+
+Each interface leaves the chip a share of the ``clk_sys`` or ``hclk`` cycle on both sides of the block's pins. The
+shares count from the mean clock arrival at the block's port registers. Minimum input and output delays are zero.
+The block's inputs may change right at the clock edge and its outputs change no earlier than the edge, so hold on
+the chip's side rests on the chip's own wiring and skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Clock
+     - Chip's share, input and output (ns)
+   * - core channels, ``core0_*`` and ``core1_*``
+     - west
+     - ``clk_sys``
+     - 2.7
+   * - DMA ports ``dma0_*`` to ``dma3_*`` and memory master ``mem_*``
+     - east
+     - ``clk_sys``
+     - 3.3
+   * - register slave ``ahb_*`` and ``irq``
+     - north
+     - ``hclk``
+     - 9.0
+   * - ``pwr_sw_en``
+     - north
+     - ``clk_sys``
+     - 3.3
+   * - ``scan_in``, ``scan_out``
+     - north
+     - ``clk_sys``
+     - 3.3, and 10.0 in scan shift
+
+Every budget assumes an sg13g2_buf_4 driving each input and 20 fF on each output. A pin that sees a heavier load or
+a weaker driver needs a buffer on the chip side. ``pwr_good``, ``rst_sys_n`` and ``hresetn`` are asynchronous and
+meet synchronizers inside, and ``test_mode`` and ``scan_en`` are static in function.
+
+Core side
+---------
+
+Each core connects through four channels (snoop requests, snoop responses, events with their completion events, and
+acknowledgements), all on ``clk_sys``. The block is correct only with cores that keep the rules in the interface
+document (Fennel-SCU interface, section Core channels, Rules the core keeps). In short, a core bounds its open fills
+and write-backs, reports only events that match its cache, waits for the acknowledgement before it acts, answers
+every snoop in order and in time, never stores to a held line, and is reset with the block.
+
+DMA ports and memory
+--------------------
+
+The four DMA ports are AXI4 slaves and the memory port is an AXI4 master. Their behaviour is in the interface
+document (Fennel-SCU interface, sections DMA ports and Memory master). The chip ties the AXI signals that the block
+does not carry as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Connection
+   * - ``AWCACHE``, ``ARCACHE``, ``AWPROT``, ``ARPROT``, ``AxQOS``, ``AxREGION`` and user signals of the DMA masters
+     - left open at the block. Every DMA access is served as a coherent normal access whatever its attributes.
+   * - ``AWLOCK``, ``ARLOCK`` into the memory interconnect
+     - 0, normal access
+   * - ``AWPROT``, ``ARPROT`` into the memory interconnect
+     - ``3'b010``, unprivileged, non-secure, data
+   * - ``AWCACHE``, ``ARCACHE`` into the memory interconnect
+     - ``4'b0010``, normal, non-cacheable, non-bufferable
+   * - ``AWQOS``, ``ARQOS``, ``AWREGION``, ``ARREGION`` into the memory interconnect
+     - 0
+
+The memory writes must be non-bufferable. The block closes a held line in the cores only after the write's B
+response, and a core may then read the line from memory at once. A B response from a buffer on the way would let
+that read overtake the write.
+
+The memory interconnect must take 7-bit IDs and as many outstanding transactions as the ordering table has entries
+(``ORDER_ENTRIES`` in the package), with responses in any order. The block sustains one line every two cycles while
+the memory answers within 160 cycles, as derived in the budgets (Fennel-SCU budgets, section Ordering table).
+
+Registers and interrupt
+-----------------------
+
+The registers take a 4 KB window on the peripheral fabric, decoded by the chip into ``ahb_hsel``. ``ahb_hready`` is
+the bus's ready input and ``ahb_hreadyout`` the block's own. The register map is in the interface document
+(Fennel-SCU interface, section Registers). ``irq`` is a level, active high, on ``hclk``, and goes to the interrupt
+controller through a synchronizer where that runs on another clock.
+
+Power domains and standby
+-------------------------
+
+The block has two supplies at 1.2 V over a shared VSS. VDD feeds the top level, which keeps the tag copies, the
+snoop channels, the registers and the power controller. VDD_SW feeds the partition with the DMA ports, the ordering
+table, the staging buffer, the merge path and the memory master. The chip brings VDD to six taps on TopMetal2 and
+VDD_SW to four taps on TopMetal2 over the partition, and joins VSS in metal. VDD_SW must come from its own pads,
+because the board regulator switches it apart from VDD.
+
+The library has no isolation cells, so every output of the partition passes an always-on AND gate at the top (an OR
+gate for the idle flag). While VDD_SW is off every DMA port and memory output is held low, so no valid, ready or
+response reaches the fabric. The partition's inputs need no clamp.
+
+``pwr_sw_en`` drives the regulator's enable for VDD_SW, and ``pwr_good`` returns the regulator's power-good. Both
+pass through chip pins, and ``pwr_good`` may change at any time, since it is synchronized inside. The standby
+sequence is in the interface document (Fennel-SCU interface, section Standby). Two board-level rules follow from
+it.
+
+* ``pwr_good`` must be high only while VDD_SW is within its range. The block reads it only after ``pwr_sw_en``
+  rises and does not wait for it to fall at standby entry, so a regulator whose power-good lags its output must
+  drop it before software can end standby. Software can ensure this by keeping STANDBY set for at least the
+  regulator's discharge time.
+* DMA masters should be idle before STANDBY is written. A master that presents a request while the DMA side is off
+  stalls until standby ends, because the ports take nothing then.
+
+Test
+----
+
+``test_mode`` comes from the chip's boundary-scan TAP, selected by its internal-scan instruction, and must be low
+whenever the TAP is reset. It must stay static during a test. With ``test_mode`` high the block opens its clamps
+and holds its resets released, so VDD_SW must be on for every scan test. ``scan_en`` selects shift, and the 16
+chains run from ``scan_in[i]`` to ``scan_out[i]``, each in one power domain. Chains are balanced as the budgets
+derive (Fennel-SCU budgets, section Scan chains).
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from a clean checkout into ``build/handoff``. The views are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - layout
+     - ``fennel_scu.gds``
+     - both levels merged, with the macros
+   * - abstract
+     - ``fennel_scu.lef``
+     - outline, pins, blockages on Metal1 to Metal5, supply taps on TopMetal2
+   * - timing models
+     - ``fennel_scu_slow.lib``, ``fennel_scu_typ.lib``, ``fennel_scu_fast.lib``
+     - one per corner (1.08 V 125 C, 1.20 V 25 C, 1.32 V -40 C), written without the port drivers
+   * - netlists
+     - ``fennel_scu.v``, ``fennel_dma.v``
+     - the routed netlists of both levels, the partition instantiated as ``u_dma``
+   * - parasitics
+     - ``fennel_scu_CORNER.spef``, ``fennel_dma_CORNER.spef``
+     - one per level and corner; the partition's is read under the path ``u_dma``
+   * - constraints
+     - ``fennel_scu_func.sdc``, ``fennel_scu_dma_off.sdc``, ``fennel_scu_shift.sdc``
+     - one per mode, as the block was signed off
+   * - power intent
+     - ``fennel_scu.upf``
+     - the two supplies, the switched domain and its clamps
+   * - results
+     - isolation and IR reports
+     - the power-down and power-up simulation with the DMA side forced unknown, and the static IR drop of each rail
+       and level
+
+Static IR drop
+--------------
+
+The block's own drop limit is 2% per rail at 1.25 times peak power, which is 1.6% at the sustained workload's power.
+That share is split between the two levels (Fennel-SCU budgets, section Static IR drop), and it is measured from the
+block's taps. The chip's drop from its pads to the taps comes on top. A chip budget for the drop from pads to cells
+must therefore set aside 1.6% (19.2 mV) for the block on VDD_SW and VSS, and 0.8% on VDD, at workload power. The tap
+currents are in the block's IR report.
