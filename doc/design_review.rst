@@ -1,0 +1,206 @@
+Fennel-SCU design review
+========================
+
+The plan was reviewed before any design work by reviewers who had no part in it and got only the requirements and
+the plan. They worked concrete cases through it (area and pins against the floorplan, timing across the boundary and
+the corners, clocks and power, and the coherence hazards), recomputed its budgets and reported only faults they could
+show with a failing case. The findings are grouped by kind: ordinary operation (O), limits, errors and mode changes
+(L), and budgets (B). A second review of the same kind, on the plan as fixed, found the cases S1 to S6.
+
+A finding is *critical* where it loses or corrupts data in normal operation, deadlocks or breaks a sign-off mode,
+*major* where it misses a target or loses data only after an error response, and *minor* where the behaviour stays
+within the protocol but is less than a user would expect. Every fix
+below is in the specification and the interface document. A test that is named but not yet written is marked so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Core 0 writes back line A, and a DMA write to A waits only until the write-back is acknowledged. It then misses
+       in the tags, reaches memory before the core's write-back and is overwritten by the core's older data. With a
+       fill in place of the write-back, the core installs a line that the DMA has already changed.
+     - critical
+     - Fill-done and write-back-done completion events. A fill or write-back stays pending until its completion, and
+       a DMA lookup that meets it is retried after the completion.
+     - message model; directed test sweeping the DMA write from 0 to 200 cycles after each core event, with the
+       core's memory path slower than the master's (not yet written)
+   * - O2
+     - Lines A and B share a set. Core 0's write-back of A waits behind a DMA write while its later fill of B into
+       the same way goes ahead. The late tag write for A then erases B, and core 0 holds B with no duplicate tag, so
+       DMA writes to B no longer snoop it.
+     - critical
+     - Each core's events are handled in that core's order, and an event that waits holds back that core's later
+       events.
+     - pipeline model with two lines in one set; directed test of the case (not yet written)
+   * - O3
+     - In update mode the whole slot went to the core unmasked and in no order with the acknowledgements. A store
+       that the core made after its answer was overwritten, a clean hit received stale bytes of the slot's previous
+       line, and an upgrade's acknowledgement overtook the update.
+     - critical
+     - A write holds the line in the core, which stores nothing to it until it is closed. CLOSE_UPDATE carries only
+       the DMA bytes and their mask, and the entry retires only when every held core has accepted the closing
+       message.
+     - core model that stores between its answer and the update; clean-hit partial write in update mode; snoop
+       channel held back for 200 cycles (not yet written)
+   * - O4
+     - The merge and the master's read could run before the line's last W beats were written, and both ports of a
+       staging macro could write one slot in the same cycle, which the macro does not resolve. DMA bytes 24 to 31
+       were lost.
+     - critical
+     - The merge is on the read path, the master reads a slot only after its last W beat, and the two ports never
+       get the same address in one cycle.
+     - assertion in ``stage_sram``; W lag swept from 0 to 40 cycles on partial writes that hit dirty lines (not yet
+       written)
+   * - O5, B1
+     - At the invalidate-mode peak every line cost a lookup plus eviction, fill and upgrade tag writes and ordering
+       allocations, 1.5 to 2 pipeline slots for each slot available. The rate was capped at 0.25 to 0.33 lines a
+       cycle.
+     - critical
+     - Snoops never write the tags and the cores report no line that a snoop took away, so a DMA line costs one
+       lookup. Core events take no ordering entries. The peak workload streams over lines made dirty beforehand.
+     - sustained workload in both modes, reporting lines per kilocycle and tag pipeline occupancy (not yet written)
+   * - L1
+     - A slow W stream (AWLEN 255, unaligned, one beat every 150 cycles) filled the table. Core events waited for
+       microseconds, and a copy engine that issues its AW before its reads deadlocked.
+     - critical
+     - Each port's reads and writes get their own reserve of entries, and core events use none. S6 later replaced
+       the separate quotas by one reserved read entry and one reserved write entry per port.
+     - directed test with that traffic while both cores miss every 20 cycles, checking a bound on every
+       acknowledgement; random table-full stress (not yet written)
+   * - L2
+     - Core events switched between the table and an always-on path at standby entry and exit. A write-back held in
+       the table was clamped away and forgotten, and write-backs acknowledged while the DMA side was off were not
+       ordered after the exit.
+     - critical
+     - Core events are always handled on the always-on side. The table is asked only while DMA lines are past their
+       lookup, which never happens in standby.
+     - standby entry and exit with core events in every cycle from 10 before to 10 after the clamp edge, each event
+       acknowledged exactly once and write-backs kept in order (not yet written)
+   * - L3
+     - The tag macros were never initialized, so nearly every first lookup met a parity error, and the four-state
+       simulation showed an unknown snoop valid. An asynchronous reset into the issue register could also corrupt a
+       tag write in progress.
+     - critical
+     - All 12 macros are cleared after reset, one set a cycle, with the ports and core channels closed until done.
+       Macro inputs come from registers with a synchronous reset, and ``rst_sys_n`` also resets the cores.
+     - four-state reset run with an access in the first cycle after the clear; ``rst_sys_n`` asserted in every phase
+       of a tag write (not yet written)
+   * - L4
+     - The clamp enable was a scan flop, so shifting a 1 into it froze the partition's scan outputs. With the
+       planned split of cells between the levels no 16-chain arrangement stayed within 5%.
+     - critical
+     - The clamp enable is gated by ``test_mode``. The plan states the flop ratio windows and the two parameters
+       that move the ratio.
+     - shift simulation through all 16 chains with the clamp flop loaded with 1 (not yet written); chain check of
+       ``make floorplan-check`` in CI
+   * - L5
+     - A memory error after an invalidating snoop lost the core's dirty bytes. The core's copy was already invalid
+       and memory held stale data.
+     - major
+     - The closing message leaves only after the B response, and an error response gets RELEASE, which leaves the
+       core's line unchanged.
+     - memory model answering SLVERR to a merged write, checking that the core keeps its data and the port gets
+       SLVERR (not yet written)
+   * - L6
+     - With one AXI ID per entry, an exclusive read and its exclusive write leave on different IDs, so every
+       exclusive write fails.
+     - minor
+     - None in the datapath. Exclusive access is not supported and the ports answer OKAY, which AXI allows.
+     - directed exclusive read and write checking OKAY (not yet written)
+   * - B2
+     - Staging port B carried both the merge write and the master read, 100% busy at the peak, and the full-line
+       merge stalled W, capping the rate at 0.33 lines a cycle. The plan also gave the two-port macro's clock to
+       output as 5.1 to 5.4 ns, where its Liberty gives 5.15 to 5.57 ns.
+     - critical
+     - The merge moved to the read path. Port A writes, port B reads and update reads take either port, so a macro
+       is at most 75% busy. The figures were corrected (Fennel-SCU budgets, section Macro timing).
+     - peak run with per-port occupancy counters at 0.5 lines a cycle (not yet written)
+   * - B3
+     - A snooped write holds its entry for 172 + S cycles, so 96 entries sustain 0.5 lines a cycle only while S is
+       at most 20. Sizing the table by cell count also made the throughput follow the cell count.
+     - major
+     - S is bounded at 16 cycles. The table is sized from the entry lifetime, and S6 raised its minimum to 98.
+     - sustained run with the slowest allowed core answer, reporting the rate and the peak table occupancy (not yet
+       written)
+   * - B4
+     - Every core event took a table entry, so the partition's clock ran whenever the cores did. Its 4,800 flops
+       alone used the 15% idle budget.
+     - major
+     - Core events run on the always-on side while the DMA side is idle, the partition's clock is gated at its root
+       and every unit has its own clock gate.
+     - idle power run (core events, DMA idle) against the peak run (not yet written)
+   * - B5
+     - The estimated flops (about 15,500 in the partition and 2,500 at the top) gave a ratio of 6.2, which lies in
+       no window of 16 balanced chains.
+     - major
+     - The windows are stated, and ``ORDER_ENTRIES`` and the side of the forwarded-line registers are set at the
+       first synthesis. The present estimate is still outside every window (Fennel-SCU budgets, section Scan
+       chains), so this stays open until then.
+     - chain check of ``make floorplan-check`` in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A full-length write burst has sparse strobes in its last beat only. Taken as a full-line write, it held the
+       owning core without asking for data, so the bytes that no strobe covered went to memory stale and the core's
+       dirty bytes were lost.
+     - critical
+     - Every owned hit gets HOLD_DATA unless all 32 strobes of the line are already seen set at the lookup. Whether
+       the core's line is merged is decided after the last W beat.
+     - directed test of that burst on a dirty line (not yet written)
+   * - S2
+     - A core's WRITEBACK or UPGRADE of line X waits behind a DMA write that ends with CLOSE_INVALIDATE. Released
+       afterwards, the write-back would put the core's old data over the DMA's, and the upgrade would make the core
+       owner of a line it no longer holds.
+     - critical
+     - The acknowledgement of that WRITEBACK or UPGRADE carries ``ack_cancel`` when the core accepted a
+       CLOSE_INVALIDATE for X between the event's first valid cycle and its acknowledgement. A cancelled event
+       writes no tag and leaves nothing pending.
+     - directed test of both events behind an invalidating write (not yet written)
+   * - S3
+     - A copy engine's DMA write waits for a core's fill-done, which sits in that core's event queue behind a
+       write-back that waits for the same DMA write. Neither can move.
+     - critical
+     - Completion events have their own channel, ``coreN_evt_done_*``, and are always taken at once.
+     - directed test of the case (not yet written)
+   * - S4
+     - Writes whose W data had not arrived held every forwarded-line register. A snoop answer with data then had
+       nowhere to go, so the response channel stopped and every line behind it waited.
+     - critical
+     - A line operation reserves a forwarded-line register before its lookup, and enters the table only when one is
+       free. One register is kept for reads and one for each port's writes.
+     - directed test with writes that withhold W data on all ports while reads hit dirty lines (not yet written)
+   * - S5
+     - Because snoops never write the tags, stale owned entries can show a line owned in two ways or two cores.
+       Taking the first hit, a read snooped a core that answered MISS and went to memory for old data while the
+       other core held the line dirty.
+     - critical
+     - Hits are combined over all ways of each core, owned over shared. A read snoops every core with an owned hit
+       and goes to memory only when none answers DATA. A write holds the line in every core with a hit.
+     - directed test with the line owned in both cores' tags (not yet written)
+   * - S6
+     - With separate read and write quotas per port, neither direction alone has enough entries to sustain one line
+       every two cycles.
+     - major
+     - Each port owns one read entry and one write entry, and the rest are shared. ``ORDER_ENTRIES`` is at least 98
+       (Fennel-SCU budgets, section Ordering table).
+     - sustained write workload; sustained read stream measured the same way (not yet written)
