@@ -265,8 +265,8 @@ its pins, because both hang on one local branch of the tree.
      - 0.225
 
 The read path has no room for logic, so every macro output goes straight into a register at its pins. The staging
-macro's 0.225 ns at the table maximum holds only while its clock slew stays well below 0.595 ns, so the tree must
-drive the macro clock pins with a slew near the reference.
+read is the tightest path of the block, and its 0.225 ns at the table maximum is what remains with a 0.595 ns clock
+slew and a 64 fF load. The tree should therefore drive the macro clock pins with a slew near the reference.
 
 The paths into the macros are bound by hold, not setup. From an issue register beside the macro, setup at the slow
 corner keeps 5.00 ns against the worst pin (A_MEN at the table maximum). Hold needs delay added at both sign-off
@@ -465,7 +465,8 @@ cores, so each core sees one line every four cycles.
      - up to 50%
 
 Because the response channel and the master's W channel are fully busy, neither may lose a cycle to anything but
-data. A single port can deliver at most one line every four cycles, so the sustained rate needs at least two ports.
+data. A single port can deliver at most one full line every four cycles, so the sustained rate of full lines needs
+at least two ports.
 Core events get the tag pipeline's other half, which is far above what two cores missing every 20 cycles need (a
 fill and an eviction each, 0.2 slots a cycle for both).
 
