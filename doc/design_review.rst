@@ -31,8 +31,11 @@ First review
      - critical
      - Fill-done and write-back-done completion events. A fill or write-back stays pending until its completion, and
        a DMA lookup that meets it is retried after the completion.
-     - message model; directed test sweeping the DMA write from 0 to 200 cycles after each core event, with the
-       core's memory path slower than the master's (not yet written)
+     -
+       * message model
+       * directed test sweeping the DMA write from 0 to 200 cycles after each core event, with the core's memory
+         path slower than the master's (not yet written)
+
    * - O2
      - Lines A and B share a set. Core 0's write-back of A waits behind a DMA write while its later fill of B into
        the same way goes ahead. The late tag write for A then erases B, and core 0 holds B with no duplicate tag, so
@@ -40,7 +43,10 @@ First review
      - critical
      - Each core's events are handled in that core's order, and an event that waits holds back that core's later
        events.
-     - pipeline model with two lines in one set; directed test of the case (not yet written)
+     -
+       * pipeline model with two lines in one set
+       * directed test of the case (not yet written)
+
    * - O3
      - In update mode the whole slot went to the core unmasked and in no order with the acknowledgements. A store
        that the core made after its answer was overwritten, a clean hit received stale bytes of the slot's previous
@@ -49,8 +55,11 @@ First review
      - A write holds the line in the core, which stores nothing to it until it is closed. CLOSE_UPDATE carries only
        the DMA bytes and their mask, and the entry retires only when every held core has accepted the closing
        message.
-     - core model that stores between its answer and the update; clean-hit partial write in update mode; snoop
-       channel held back for 200 cycles (not yet written)
+     -
+       * core model that stores between its answer and the update
+       * clean-hit partial write in update mode
+       * snoop channel held back for 200 cycles (not yet written)
+
    * - O4
      - The merge and the master's read could run before the line's last W beats were written, and both ports of a
        staging macro could write one slot in the same cycle, which the macro does not resolve. DMA bytes 24 to 31
@@ -58,8 +67,10 @@ First review
      - critical
      - The merge is on the read path, the master reads a slot only after its last W beat, and the two ports never
        get the same address in one cycle.
-     - assertion in ``stage_sram``; W lag swept from 0 to 40 cycles on partial writes that hit dirty lines (not yet
-       written)
+     -
+       * assertion in ``stage_sram``
+       * W lag swept from 0 to 40 cycles on partial writes that hit dirty lines (not yet written)
+
    * - O5, B1
      - At the invalidate-mode peak every line cost a lookup plus eviction, fill and upgrade tag writes and ordering
        allocations, 1.5 to 2 pipeline slots for each slot available. The rate was capped at 0.25 to 0.33 lines a
@@ -74,8 +85,11 @@ First review
      - critical
      - Each port's reads and writes get their own reserve of entries, and core events use none. S6 later replaced
        the separate quotas by one reserved read entry and one reserved write entry per port.
-     - directed test with that traffic while both cores miss every 20 cycles, checking a bound on every
-       acknowledgement; random table-full stress (not yet written)
+     -
+       * directed test with that traffic while both cores miss every 20 cycles, checking a bound on every
+         acknowledgement
+       * random table-full stress (not yet written)
+
    * - L2
      - Core events switched between the table and an always-on path at standby entry and exit. A write-back held in
        the table was clamped away and forgotten, and write-backs acknowledged while the DMA side was off were not
@@ -92,16 +106,20 @@ First review
      - critical
      - All 12 macros are cleared after reset, one set a cycle, with the ports and core channels closed until done.
        Macro inputs come from registers with a synchronous reset, and ``rst_sys_n`` also resets the cores.
-     - four-state reset run with an access in the first cycle after the clear; ``rst_sys_n`` asserted in every phase
-       of a tag write (not yet written)
+     -
+       * four-state reset run with an access in the first cycle after the clear
+       * ``rst_sys_n`` asserted in every phase of a tag write (not yet written)
+
    * - L4
      - The clamp enable was a scan flop, so shifting a 1 into it froze the partition's scan outputs. With the
        planned split of cells between the levels no 16-chain arrangement stayed within 5%.
      - critical
      - The clamp enable is gated by ``test_mode``. The plan states the flop ratio windows and the two parameters
        that move the ratio.
-     - shift simulation through all 16 chains with the clamp flop loaded with 1 (not yet written); chain check of
-       ``make floorplan-check`` in CI
+     -
+       * shift simulation through all 16 chains with the clamp flop loaded with 1 (not yet written)
+       * chain check of ``make floorplan-check`` in CI
+
    * - L5
      - A memory error after an invalidating snoop lost the core's dirty bytes. The core's copy was already invalid
        and memory held stale data.
@@ -203,4 +221,7 @@ Second review
      - major
      - Each port owns one read entry and one write entry, and the rest are shared. ``ORDER_ENTRIES`` is at least 98
        (Fennel-SCU budgets, section Ordering table).
-     - sustained write workload; sustained read stream measured the same way (not yet written)
+     -
+       * sustained write workload
+       * sustained read stream measured the same way (not yet written)
+

@@ -179,7 +179,7 @@ Hand-off views
      - the routed netlists of both levels, the partition instantiated as ``u_dma``
    * - parasitics
      - ``fennel_scu_CORNER.spef``, ``fennel_dma_CORNER.spef``
-     - one per level and corner; the partition's is read under the path ``u_dma``
+     - one per level and corner, the partition's read under the path ``u_dma``
    * - constraints
      - ``fennel_scu_func.sdc``, ``fennel_scu_dma_off.sdc``, ``fennel_scu_shift.sdc``
      - one per mode, as the block was signed off
