@@ -101,11 +101,9 @@ set_output_delay {*}$sys -min 0.0 [get_ports scan_out*]
 
 # asynchronous inputs
 # pwr_good comes from the board regulator and the resets from the chip's reset controller, all
-# asynchronous to our clocks. Each meets a two-flop synchronizer, so we bound the wire to its first
-# stage by a clk_sys period (hresetn by an hclk period) and leave hold unchecked.
-set_max_delay 6.6667 -ignore_clock_latency -from [get_ports pwr_good]
-set_max_delay 6.6667 -ignore_clock_latency -from [get_ports rst_sys_n]
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports hresetn]
+# asynchronous to our clocks. Each meets two-flop synchronizers in both domains, so we bound the
+# wire to their first stages by the shorter period (clk_sys) and leave hold unchecked.
+set_max_delay 6.6667 -ignore_clock_latency -from [get_ports {pwr_good rst_sys_n hresetn}]
 set_false_path -hold -from [get_ports {pwr_good rst_sys_n hresetn}]
 
 # hclk and clk_sys crossings
