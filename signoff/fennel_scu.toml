@@ -55,6 +55,26 @@ scheme = "synchroniser"
 from = ["pwr_good"]
 reason = "board regulator's power-good, asynchronous to every clock"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs/settings_toggle", "u_regs/event_received"]
+reason = "request toggle of the settings handshake and acknowledge toggle of the event handshake, hclk to clk_sys"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs/settings_received", "u_regs/event_toggle", "u_regs/status_source_idle", "tags_ready", "dma_off"]
+reason = "acknowledge of the settings handshake, request of the event handshake and status levels, clk_sys to hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs/transfer_update_mode", "u_regs/transfer_standby"]
+reason = "settings held on hclk while the request toggle crosses, loaded on clk_sys only once the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs/transfer_events", "u_regs/transfer_info"]
+reason = "events held on clk_sys while the request toggle crosses, taken on hclk only once the synchronized toggle changes"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
