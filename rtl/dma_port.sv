@@ -1,0 +1,581 @@
+// AXI4 slave port of the DMA side.
+// Bursts are split into line operations that enter the ordering table, and the entry that each one gets is kept in
+// per-direction rings in arrival order. W beats are walked against the write ring and handed to the staging buffer,
+// R beats are read from the staging buffer one word at a time once the head read's line is there, and B responses
+// leave in AW order once every line of the burst has completed.
+module dma_port
+  import fennel_pkg::*;
+(
+  input  logic                   clk_sys,
+  input  logic                   rst_n,
+  input  logic                   cfg_quiesce,
+
+  // write address
+  input  logic                   awvalid,
+  output logic                   awready,
+  input  logic [3:0]             awid,
+  input  logic [31:0]            awaddr,
+  input  logic [7:0]             awlen,
+  input  logic [1:0]             awsize,
+  input  logic [1:0]             awburst,
+
+  // write data
+  input  logic                   wvalid,
+  output logic                   wready,
+  input  logic [63:0]            wdata,
+  input  logic [7:0]             wstrb,
+
+  // write response
+  output logic                   bvalid,
+  input  logic                   bready,
+  output logic [3:0]             bid,
+  output logic [1:0]             bresp,
+
+  // read address
+  input  logic                   arvalid,
+  output logic                   arready,
+  input  logic [3:0]             arid,
+  input  logic [31:0]            araddr,
+  input  logic [7:0]             arlen,
+  input  logic [1:0]             arsize,
+  input  logic [1:0]             arburst,
+
+  // read data
+  output logic                   rvalid,
+  input  logic                   rready,
+  output logic [3:0]             rid,
+  output logic [63:0]            rdata,
+  output logic [1:0]             rresp,
+  output logic                   rlast,
+
+  // line operations into the ordering table
+  output logic                   rd_op_valid,
+  input  logic                   rd_op_ready,
+  output logic [31:5]            rd_op_line,
+  output logic                   wr_op_valid,
+  input  logic                   wr_op_ready,
+  output logic [31:5]            wr_op_line,
+  output logic [4:0]             wr_op_tag,
+  input  logic [ENTRY_W-1:0]     alloc_entry,
+
+  // W beats into the staging buffer
+  output logic                   wbeat_valid,
+  input  logic                   wbeat_ready,
+  output logic [ENTRY_W-1:0]     wbeat_entry,
+  output logic [1:0]             wbeat_word,
+  output logic [63:0]            wbeat_data,
+  output logic [7:0]             wbeat_strb,
+  output logic                   wdone_valid,
+  output logic [ENTRY_W-1:0]     wdone_entry,
+
+  // write completions from the ordering table
+  input  logic                   wcomp_valid,
+  input  logic [4:0]             wcomp_tag,
+  input  logic                   wcomp_error,
+
+  // read lines
+  input  logic [2**ENTRY_W-1:0]  line_ready,
+  input  logic [2**ENTRY_W-1:0]  line_error,
+  output logic                   rbeat_valid,
+  input  logic                   rbeat_ready,
+  output logic [ENTRY_W-1:0]     rbeat_entry,
+  output logic [1:0]             rbeat_word,
+  input  logic                   rbeat_back,
+  input  logic [63:0]            rbeat_data,
+  output logic                   rdone_valid,
+  output logic [ENTRY_W-1:0]     rdone_entry,
+
+  output logic                   idle
+);
+
+  localparam int READ_OPS = 16;
+  localparam int WRITE_OPS = 8;
+  localparam int RESPONSES = 32;
+  localparam int RBUF = 3;
+
+  // burst splitters
+  logic        aw_op_valid;
+  logic [3:0]  aw_op_id;
+  logic [4:0]  aw_op_offset;
+  logic [4:0]  aw_op_count;
+  logic [1:0]  aw_op_size;
+  logic [4:0]  aw_op_wrap;
+  logic        aw_op_last;
+  logic        aw_idle;
+  logic        aw_room;
+
+  logic        ar_op_valid;
+  logic [3:0]  ar_op_id;
+  logic [4:0]  ar_op_offset;
+  logic [4:0]  ar_op_count;
+  logic [1:0]  ar_op_size;
+  logic [4:0]  ar_op_wrap;
+  logic        ar_op_last;
+  logic        ar_idle;
+  logic        ar_room;
+
+  dma_split u_aw_split (
+    .clk_sys   (clk_sys),
+    .rst_n     (rst_n),
+    .stop      (cfg_quiesce),
+    .avalid    (awvalid),
+    .aready    (awready),
+    .aid       (awid),
+    .aaddr     (awaddr),
+    .alen      (awlen),
+    .asize     (awsize),
+    .aburst    (awburst),
+    .room      (aw_room),
+    .op_valid  (aw_op_valid),
+    .op_ready  (wr_op_ready),
+    .op_line   (wr_op_line),
+    .op_id     (aw_op_id),
+    .op_offset (aw_op_offset),
+    .op_count  (aw_op_count),
+    .op_size   (aw_op_size),
+    .op_wrap   (aw_op_wrap),
+    .op_last   (aw_op_last),
+    .idle      (aw_idle)
+  );
+
+  dma_split u_ar_split (
+    .clk_sys   (clk_sys),
+    .rst_n     (rst_n),
+    .stop      (cfg_quiesce),
+    .avalid    (arvalid),
+    .aready    (arready),
+    .aid       (arid),
+    .aaddr     (araddr),
+    .alen      (arlen),
+    .asize     (arsize),
+    .aburst    (arburst),
+    .room      (ar_room),
+    .op_valid  (ar_op_valid),
+    .op_ready  (rd_op_ready),
+    .op_line   (rd_op_line),
+    .op_id     (ar_op_id),
+    .op_offset (ar_op_offset),
+    .op_count  (ar_op_count),
+    .op_size   (ar_op_size),
+    .op_wrap   (ar_op_wrap),
+    .op_last   (ar_op_last),
+    .idle      (ar_idle)
+  );
+
+  assign wr_op_valid = aw_op_valid;
+  assign rd_op_valid = ar_op_valid;
+
+  logic wr_grant;
+  logic rd_grant;
+  assign wr_grant = aw_op_valid && wr_op_ready;
+  assign rd_grant = ar_op_valid && rd_op_ready;
+
+  // beat address step inside a line
+  function automatic logic [4:0] next_beat(input logic [4:0] address, input logic [1:0] size,
+                                           input logic [4:0] wrap);
+    logic [4:0] aligned;
+    logic [4:0] bumped;
+    case (size)
+      2'd0:    aligned = address;
+      2'd1:    aligned = {address[4:1], 1'b0};
+      2'd2:    aligned = {address[4:2], 2'b00};
+      default: aligned = {address[4:3], 3'b000};
+    endcase
+    bumped = aligned + (5'd1 << size);
+    return (aligned & ~wrap) | (bumped & wrap);
+  endfunction
+
+  // response ring: one slot a write operation, in AW order
+  logic [RESPONSES-1:0] resp_done;
+  logic [RESPONSES-1:0] resp_error;
+  logic [RESPONSES-1:0] resp_last;
+  logic [3:0]           resp_id [RESPONSES];
+  logic [4:0]           resp_head;
+  logic [4:0]           resp_tail;
+  logic [5:0]           resp_count;
+  logic                 resp_pop;
+  logic                 resp_error_sum;
+
+  // write ring: operations whose W beats are still to come
+  logic [ENTRY_W-1:0] wq_entry [WRITE_OPS];
+  logic [4:0]         wq_offset [WRITE_OPS];
+  logic [4:0]         wq_count [WRITE_OPS];
+  logic [1:0]         wq_size [WRITE_OPS];
+  logic [4:0]         wq_wrap [WRITE_OPS];
+  logic [2:0]         wq_head;
+  logic [2:0]         wq_tail;
+  logic [3:0]         wq_used;
+  logic               wq_pop;
+
+  assign aw_room = (wq_used <= 4'(WRITE_OPS - 2)) && (resp_count <= 6'(RESPONSES - 2));
+  assign wr_op_tag = resp_tail;
+
+  // read ring: operations whose R beats are still to be sent
+  logic [ENTRY_W-1:0] rq_entry [READ_OPS];
+  logic [3:0]         rq_id [READ_OPS];
+  logic [4:0]         rq_offset [READ_OPS];
+  logic [4:0]         rq_count [READ_OPS];
+  logic [1:0]         rq_size [READ_OPS];
+  logic [4:0]         rq_wrap [READ_OPS];
+  logic               rq_last [READ_OPS];
+  logic [3:0]         rq_head;
+  logic [3:0]         rq_tail;
+  logic [4:0]         rq_used;
+  logic               rq_pop;
+
+  assign ar_room = rq_used <= 5'(READ_OPS - 2);
+
+  // ring writes
+  always_ff @(posedge clk_sys) begin
+    if (wr_grant) begin
+      wq_entry[wq_tail] <= alloc_entry;
+      wq_offset[wq_tail] <= aw_op_offset;
+      wq_count[wq_tail] <= aw_op_count;
+      wq_size[wq_tail] <= aw_op_size;
+      wq_wrap[wq_tail] <= aw_op_wrap;
+      resp_id[resp_tail] <= aw_op_id;
+      resp_last[resp_tail] <= aw_op_last;
+    end
+    if (rd_grant) begin
+      rq_entry[rq_tail] <= alloc_entry;
+      rq_id[rq_tail] <= ar_op_id;
+      rq_offset[rq_tail] <= ar_op_offset;
+      rq_count[rq_tail] <= ar_op_count;
+      rq_size[rq_tail] <= ar_op_size;
+      rq_wrap[rq_tail] <= ar_op_wrap;
+      rq_last[rq_tail] <= ar_op_last;
+    end
+  end
+
+  // ring pointers
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      wq_head <= '0;
+      wq_tail <= '0;
+      wq_used <= '0;
+      rq_head <= '0;
+      rq_tail <= '0;
+      rq_used <= '0;
+      resp_head <= '0;
+      resp_tail <= '0;
+      resp_count <= '0;
+    end else begin
+      if (wr_grant) begin
+        wq_tail <= wq_tail + 3'd1;
+        resp_tail <= resp_tail + 5'd1;
+      end
+      if (wq_pop) begin
+        wq_head <= wq_head + 3'd1;
+      end
+      wq_used <= wq_used + {3'b000, wr_grant} - {3'b000, wq_pop};
+      resp_count <= resp_count + {5'b00000, wr_grant} - {5'b00000, resp_pop};
+      if (resp_pop) begin
+        resp_head <= resp_head + 5'd1;
+      end
+      if (rd_grant) begin
+        rq_tail <= rq_tail + 4'd1;
+      end
+      if (rq_pop) begin
+        rq_head <= rq_head + 4'd1;
+      end
+      rq_used <= rq_used + {4'b0000, rd_grant} - {4'b0000, rq_pop};
+    end
+  end
+
+  // W walker over the head of the write ring
+  logic       w_fresh;
+  logic [4:0] w_addr;
+  logic [4:0] w_left;
+  logic [4:0] w_beat_addr;
+  logic [4:0] w_beat_left;
+  logic       w_take;
+  logic       w_op_end;
+
+  assign w_beat_addr = w_fresh ? wq_offset[wq_head] : w_addr;
+  assign w_beat_left = w_fresh ? wq_count[wq_head] : w_left;
+  assign w_take = wvalid && wready;
+  assign w_op_end = (w_beat_left == 5'd0);
+  assign wq_pop = w_take && w_op_end;
+
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      w_fresh <= 1'b1;
+    end else if (w_take) begin
+      w_fresh <= w_op_end;
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (w_take) begin
+      w_addr <= next_beat(w_beat_addr, wq_size[wq_head], wq_wrap[wq_head]);
+      w_left <= w_beat_left - 5'd1;
+    end
+  end
+
+  // two-beat W buffer in front of the staging buffer
+  logic [63:0]        wb_data [2];
+  logic [7:0]         wb_strb [2];
+  logic [ENTRY_W-1:0] wb_entry [2];
+  logic [1:0]         wb_word [2];
+  logic               wb_end [2];
+  logic               wb_head;
+  logic               wb_tail;
+  logic [1:0]         wb_used;
+  logic               wb_pop;
+  logic [1:0]         wb_used_next;
+  logic [3:0]         wq_used_next;
+
+  assign wb_pop = wbeat_valid && wbeat_ready;
+  assign wb_used_next = wb_used + {1'b0, w_take} - {1'b0, wb_pop};
+  assign wq_used_next = wq_used + {3'b000, wr_grant} - {3'b000, wq_pop};
+
+  always_ff @(posedge clk_sys) begin
+    if (w_take) begin
+      wb_data[wb_tail] <= wdata;
+      wb_strb[wb_tail] <= wstrb;
+      wb_entry[wb_tail] <= wq_entry[wq_head];
+      wb_word[wb_tail] <= w_beat_addr[4:3];
+      wb_end[wb_tail] <= w_op_end;
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      wb_head <= 1'b0;
+      wb_tail <= 1'b0;
+      wb_used <= 2'd0;
+      wready <= 1'b0;
+      wdone_valid <= 1'b0;
+    end else begin
+      if (w_take) begin
+        wb_tail <= !wb_tail;
+      end
+      if (wb_pop) begin
+        wb_head <= !wb_head;
+      end
+      wb_used <= wb_used_next;
+      wready <= (wb_used_next != 2'd2) && (wq_used_next != 4'd0);
+      wdone_valid <= wb_pop && wb_end[wb_head];
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (wb_pop) begin
+      wdone_entry <= wb_entry[wb_head];
+    end
+  end
+
+  assign wbeat_valid = (wb_used != 2'd0);
+  assign wbeat_entry = wb_entry[wb_head];
+  assign wbeat_word = wb_word[wb_head];
+  assign wbeat_data = wb_data[wb_head];
+  assign wbeat_strb = wb_strb[wb_head];
+
+  // write completions and B responses in AW order
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      resp_done <= '0;
+    end else begin
+      for (int i = 0; i < RESPONSES; i++) begin
+        if (wcomp_valid && (wcomp_tag == 5'(i))) begin
+          resp_done[i] <= 1'b1;
+        end else if (resp_pop && (resp_head == 5'(i))) begin
+          resp_done[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (wcomp_valid) begin
+      resp_error[wcomp_tag] <= wcomp_error;
+    end
+  end
+
+  logic b_free;
+  assign b_free = !bvalid || bready;
+  assign resp_pop = resp_done[resp_head] && (b_free || !resp_last[resp_head]);
+
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      bvalid <= 1'b0;
+      resp_error_sum <= 1'b0;
+    end else begin
+      if (resp_pop && resp_last[resp_head]) begin
+        bvalid <= 1'b1;
+      end else if (bready) begin
+        bvalid <= 1'b0;
+      end
+      if (resp_pop) begin
+        resp_error_sum <= !resp_last[resp_head] && (resp_error_sum || resp_error[resp_head]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (resp_pop && resp_last[resp_head]) begin
+      bid <= resp_id[resp_head];
+      bresp <= (resp_error_sum || resp_error[resp_head]) ? AXI_SLVERR : AXI_OKAY;
+    end
+  end
+
+  // head read line: ready bit is taken a cycle late, so it is dropped whenever the head moves
+  logic               head_ready;
+  logic               head_error;
+  logic [ENTRY_W-1:0] head_entry;
+
+  assign head_entry = rq_entry[rq_head];
+
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      head_ready <= 1'b0;
+    end else begin
+      head_ready <= (rq_used != 5'd0) && !rq_pop && line_ready[head_entry];
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    head_error <= line_error[head_entry];
+  end
+
+  // R beat reads, at most RBUF words in flight or buffered (two in the buffer, one in the output register)
+  logic       r_fresh;
+  logic [4:0] r_addr;
+  logic [4:0] r_left;
+  logic [4:0] r_beat_addr;
+  logic [4:0] r_beat_left;
+  logic       r_issue;
+  logic       r_op_end;
+  logic [2:0] r_credit;
+  logic       r_out_take;
+
+  assign r_beat_addr = r_fresh ? rq_offset[rq_head] : r_addr;
+  assign r_beat_left = r_fresh ? rq_count[rq_head] : r_left;
+  assign rbeat_valid = head_ready && (r_credit != 3'd0);
+  assign rbeat_entry = head_entry;
+  assign rbeat_word = r_beat_addr[4:3];
+  assign r_issue = rbeat_valid && rbeat_ready;
+  assign r_op_end = (r_beat_left == 5'd0);
+  assign rq_pop = r_issue && r_op_end;
+
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      r_fresh <= 1'b1;
+    end else if (r_issue) begin
+      r_fresh <= r_op_end;
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (r_issue) begin
+      r_addr <= next_beat(r_beat_addr, rq_size[rq_head], rq_wrap[rq_head]);
+      r_left <= r_beat_left - 5'd1;
+    end
+  end
+
+  // attributes of words in flight, matched to the staging buffer's fixed read latency
+  logic [3:0]         fl_id [3];
+  logic               fl_error [3];
+  logic               fl_last [3];
+  logic               fl_end [3];
+  logic [ENTRY_W-1:0] fl_entry [3];
+
+  always_ff @(posedge clk_sys) begin
+    fl_id[0] <= rq_id[rq_head];
+    fl_error[0] <= head_error;
+    fl_last[0] <= rq_last[rq_head] && r_op_end;
+    fl_end[0] <= r_op_end;
+    fl_entry[0] <= head_entry;
+    for (int i = 1; i < 3; i++) begin
+      fl_id[i] <= fl_id[i-1];
+      fl_error[i] <= fl_error[i-1];
+      fl_last[i] <= fl_last[i-1];
+      fl_end[i] <= fl_end[i-1];
+      fl_entry[i] <= fl_entry[i-1];
+    end
+  end
+
+  // R buffer behind the output register
+  logic [63:0]        rb_data [RBUF-1];
+  logic [3:0]         rb_id [RBUF-1];
+  logic               rb_error [RBUF-1];
+  logic               rb_last [RBUF-1];
+  logic               rb_end [RBUF-1];
+  logic [ENTRY_W-1:0] rb_entry [RBUF-1];
+  logic               rb_head;
+  logic               rb_tail;
+  logic [1:0]         rb_used;
+  logic               rb_push;
+  logic               rb_pop;
+  logic               r_end;
+  logic [ENTRY_W-1:0] r_entry;
+
+  assign r_out_take = !rvalid || rready;
+  assign rb_pop = (rb_used != 2'd0) && r_out_take;
+  assign rb_push = rbeat_back && !((rb_used == 2'd0) && r_out_take);
+
+  always_ff @(posedge clk_sys) begin
+    if (rb_push) begin
+      rb_data[rb_tail] <= rbeat_data;
+      rb_id[rb_tail] <= fl_id[2];
+      rb_error[rb_tail] <= fl_error[2];
+      rb_last[rb_tail] <= fl_last[2];
+      rb_end[rb_tail] <= fl_end[2];
+      rb_entry[rb_tail] <= fl_entry[2];
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      rb_head <= 1'b0;
+      rb_tail <= 1'b0;
+      rb_used <= '0;
+      rvalid <= 1'b0;
+      r_credit <= 3'(RBUF);
+      rdone_valid <= 1'b0;
+    end else begin
+      if (rb_push) begin
+        rb_tail <= !rb_tail;
+      end
+      if (rb_pop) begin
+        rb_head <= !rb_head;
+      end
+      rb_used <= rb_used + {1'b0, rb_push} - {1'b0, rb_pop};
+      if (rb_pop || (rbeat_back && r_out_take)) begin
+        rvalid <= 1'b1;
+      end else if (rready) begin
+        rvalid <= 1'b0;
+      end
+      r_credit <= r_credit - {2'b00, r_issue} + {2'b00, rvalid && rready};
+      rdone_valid <= rvalid && rready && r_end;
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (rb_pop) begin
+      rdata <= rb_data[rb_head];
+      rid <= rb_id[rb_head];
+      rresp <= rb_error[rb_head] ? AXI_SLVERR : AXI_OKAY;
+      rlast <= rb_last[rb_head];
+      r_end <= rb_end[rb_head];
+      r_entry <= rb_entry[rb_head];
+    end else if (rbeat_back && r_out_take) begin
+      rdata <= rbeat_data;
+      rid <= fl_id[2];
+      rresp <= fl_error[2] ? AXI_SLVERR : AXI_OKAY;
+      rlast <= fl_last[2];
+      r_end <= fl_end[2];
+      r_entry <= fl_entry[2];
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (rvalid && rready) begin
+      rdone_entry <= r_entry;
+    end
+  end
+
+  assign idle = aw_idle && ar_idle && (wq_used == 4'd0) && (resp_count == 6'd0) && (rq_used == 5'd0)
+                && (wb_used == 2'd0) && !bvalid && !rvalid && (r_credit == 3'(RBUF)) && !wready;
+
+endmodule

@@ -1,0 +1,148 @@
+// Burst to line operation splitter, one operation a cycle
+module dma_split (
+  input  logic        clk_sys,
+  input  logic        rst_n,
+  input  logic        stop,
+
+  // address channel
+  input  logic        avalid,
+  output logic        aready,
+  input  logic [3:0]  aid,
+  input  logic [31:0] aaddr,
+  input  logic [7:0]  alen,
+  input  logic [1:0]  asize,
+  input  logic [1:0]  aburst,
+
+  // line operation
+  input  logic        room,
+  output logic        op_valid,
+  input  logic        op_ready,
+  output logic [31:5] op_line,
+  output logic [3:0]  op_id,
+  output logic [4:0]  op_offset,
+  output logic [4:0]  op_count,
+  output logic [1:0]  op_size,
+  output logic [4:0]  op_wrap,
+  output logic        op_last,
+
+  output logic        idle
+);
+
+  logic        busy;
+  logic [3:0]  id;
+  logic [31:0] addr;
+  logic [8:0]  left;
+  logic [1:0]  size;
+  logic [1:0]  burst;
+  logic [6:0]  container;
+  logic        take;
+  logic        step;
+
+  // container mask of a WRAP burst: (beats * bytes) - 1, at most 127
+  logic [6:0] wrap_bytes;
+  always_comb begin
+    case (asize)
+      2'd0:    wrap_bytes = {3'b000, alen[3:0]};
+      2'd1:    wrap_bytes = {2'b00, alen[3:0], 1'b1};
+      2'd2:    wrap_bytes = {1'b0, alen[3:0], 2'b11};
+      default: wrap_bytes = {alen[3:0], 3'b111};
+    endcase
+  end
+
+  // beats that fall into the current line
+  logic [4:0] aligned;
+  logic [5:0] in_line;
+  logic [8:0] count;
+  logic       fixed;
+  logic       short_wrap;
+
+  always_comb begin
+    case (size)
+      2'd0:    aligned = addr[4:0];
+      2'd1:    aligned = {addr[4:1], 1'b0};
+      2'd2:    aligned = {addr[4:2], 2'b00};
+      default: aligned = {addr[4:3], 3'b000};
+    endcase
+  end
+
+  assign in_line = (6'd32 - {1'b0, aligned}) >> size;
+  assign fixed = (burst == 2'b00);
+  assign short_wrap = (burst == 2'b10) && !container[6] && !container[5];
+
+  always_comb begin
+    if (fixed) begin
+      count = 9'd1;
+    end else if (short_wrap || (left <= {3'b000, in_line})) begin
+      count = left;
+    end else begin
+      count = {3'b000, in_line};
+    end
+  end
+
+  // next line of the burst
+  logic [11:0] next_line;
+  logic [11:0] wrap_mask;
+  logic [11:0] next_addr;
+
+  assign next_line = {addr[11:5] + 7'd1, 5'b00000};
+  assign wrap_mask = (burst == 2'b10) ? {5'b00000, container} : 12'hfff;
+  assign next_addr = fixed ? addr[11:0] : ((addr[11:0] & ~wrap_mask) | (next_line & wrap_mask));
+
+  assign step = busy && room && (!op_valid || op_ready);
+  assign take = aready && avalid;
+
+  // burst state
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      aready <= 1'b0;
+    end else begin
+      aready <= !stop && avalid && !aready && !busy;
+      if (take) begin
+        busy <= 1'b1;
+      end else if (step && (count == left)) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (take) begin
+      id <= aid;
+      addr <= aaddr;
+      left <= {1'b0, alen} + 9'd1;
+      size <= asize;
+      burst <= aburst;
+      container <= wrap_bytes;
+    end else if (step) begin
+      addr[11:0] <= next_addr;
+      left <= left - count;
+    end
+  end
+
+  // operation register
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      op_valid <= 1'b0;
+    end else if (step) begin
+      op_valid <= 1'b1;
+    end else if (op_ready) begin
+      op_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (step) begin
+      op_line <= addr[31:5];
+      op_id <= id;
+      op_offset <= addr[4:0];
+      op_count <= count[4:0] - 5'd1;
+      op_size <= size;
+      op_wrap <= short_wrap ? container[4:0] : 5'h1f;
+      op_last <= (count == left);
+    end
+  end
+
+  assign idle = !busy && !op_valid && !aready;
+
+endmodule
