@@ -1,0 +1,222 @@
+// AXI4 128-bit memory master: two-beat line reads and writes, each tagged with its ordering entry
+module dma_master
+  import fennel_pkg::*;
+(
+  input  logic                   clk_sys,
+  input  logic                   rst_n,
+
+  // reads of the ordering table
+  input  logic                   ar_valid,
+  output logic                   ar_ready,
+  input  logic [ENTRY_W-1:0]     ar_entry,
+  input  logic [31:5]            ar_line,
+
+  // merged lines
+  output logic                   line_room,
+  input  logic                   line_start,
+  input  logic                   line_valid,
+  input  logic [ENTRY_W-1:0]     line_entry,
+  input  logic [31:5]            line_addr,
+  input  logic [255:0]           line_data,
+  input  logic [31:0]            line_strb,
+
+  // read data and write responses, registered
+  output logic                   memr_valid,
+  output logic [ENTRY_W-1:0]     memr_entry,
+  output logic                   memr_beat,
+  output logic [127:0]           memr_data,
+  output logic                   memr_error,
+  output logic                   memb_valid,
+  output logic [ENTRY_W-1:0]     memb_entry,
+  output logic                   memb_error,
+  output logic                   mem_error,
+
+  // write address
+  output logic                   mem_awvalid,
+  input  logic                   mem_awready,
+  output logic [6:0]             mem_awid,
+  output logic [31:0]            mem_awaddr,
+  output logic [7:0]             mem_awlen,
+  output logic [2:0]             mem_awsize,
+  output logic [1:0]             mem_awburst,
+
+  // write data
+  output logic                   mem_wvalid,
+  input  logic                   mem_wready,
+  output logic [127:0]           mem_wdata,
+  output logic [15:0]            mem_wstrb,
+  output logic                   mem_wlast,
+
+  // write response
+  input  logic                   mem_bvalid,
+  output logic                   mem_bready,
+  input  logic [6:0]             mem_bid,
+  input  logic                   mem_berror,
+
+  // read address
+  output logic                   mem_arvalid,
+  input  logic                   mem_arready,
+  output logic [6:0]             mem_arid,
+  output logic [31:0]            mem_araddr,
+  output logic [7:0]             mem_arlen,
+  output logic [2:0]             mem_arsize,
+  output logic [1:0]             mem_arburst,
+
+  // read data
+  input  logic                   mem_rvalid,
+  output logic                   mem_rready,
+  input  logic [6:0]             mem_rid,
+  input  logic [127:0]           mem_rdata,
+  input  logic                   mem_rerror,
+  input  logic                   mem_rlast,
+
+  output logic                   idle
+);
+
+  localparam int LINES = 3;
+
+  // every transaction is one line in two 16-byte INCR beats
+  assign mem_awlen = 8'd1;
+  assign mem_awsize = 3'd4;
+  assign mem_awburst = 2'b01;
+  assign mem_arlen = 8'd1;
+  assign mem_arsize = 3'd4;
+  assign mem_arburst = 2'b01;
+
+  // read address
+  assign ar_ready = !mem_arvalid || mem_arready;
+
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      mem_arvalid <= 1'b0;
+    end else if (ar_ready) begin
+      mem_arvalid <= ar_valid;
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (ar_valid && ar_ready) begin
+      mem_arid <= ar_entry;
+      mem_araddr <= {ar_line, 5'b00000};
+    end
+  end
+
+  // line queue: AW and W both leave in queue order
+  logic [ENTRY_W-1:0] q_entry [LINES];
+  logic [31:5]        q_addr [LINES];
+  logic [255:0]       q_data [LINES];
+  logic [31:0]        q_strb [LINES];
+  logic [1:0]         q_tail;
+  logic [1:0]         q_aw;
+  logic [1:0]         q_w;
+  logic [1:0]         q_used;
+  logic [1:0]         q_unsent;
+  logic [2:0]         inflight;
+  logic               aw_load;
+  logic               w_low;
+  logic               w_load;
+  logic               q_pop;
+
+  function automatic logic [1:0] bump(input logic [1:0] index);
+    return (index == 2'(LINES - 1)) ? 2'd0 : index + 2'd1;
+  endfunction
+
+  assign line_room = ({1'b0, q_used} + inflight) < 3'(LINES);
+
+  always_ff @(posedge clk_sys) begin
+    if (line_valid) begin
+      q_entry[q_tail] <= line_entry;
+      q_addr[q_tail] <= line_addr;
+      q_data[q_tail] <= line_data;
+      q_strb[q_tail] <= line_strb;
+    end
+  end
+
+  assign aw_load = (q_unsent != 2'd0) && (!mem_awvalid || mem_awready);
+  assign w_load = (q_used != q_unsent) && (!mem_wvalid || mem_wready);
+  assign q_pop = w_load && !w_low;
+
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      q_tail <= '0;
+      q_aw <= '0;
+      q_w <= '0;
+      q_used <= '0;
+      q_unsent <= '0;
+      inflight <= '0;
+      mem_awvalid <= 1'b0;
+      mem_wvalid <= 1'b0;
+      w_low <= 1'b1;
+    end else begin
+      if (line_valid) begin
+        q_tail <= bump(q_tail);
+      end
+      if (aw_load) begin
+        q_aw <= bump(q_aw);
+      end
+      if (q_pop) begin
+        q_w <= bump(q_w);
+      end
+      q_used <= q_used + {1'b0, line_valid} - {1'b0, q_pop};
+      q_unsent <= q_unsent + {1'b0, line_valid} - {1'b0, aw_load};
+      inflight <= inflight + {2'b00, line_start} - {2'b00, line_valid};
+      if (aw_load) begin
+        mem_awvalid <= 1'b1;
+      end else if (mem_awready) begin
+        mem_awvalid <= 1'b0;
+      end
+      if (w_load) begin
+        mem_wvalid <= 1'b1;
+        w_low <= !w_low;
+      end else if (mem_wready) begin
+        mem_wvalid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (aw_load) begin
+      mem_awid <= q_entry[q_aw];
+      mem_awaddr <= {q_addr[q_aw], 5'b00000};
+    end
+    if (w_load) begin
+      mem_wdata <= w_low ? q_data[q_w][127:0] : q_data[q_w][255:128];
+      mem_wstrb <= w_low ? q_strb[q_w][15:0] : q_strb[q_w][31:16];
+      mem_wlast <= !w_low;
+    end
+  end
+
+  // responses are registered at the boundary and always taken
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      mem_bready <= 1'b0;
+      mem_rready <= 1'b0;
+      memr_valid <= 1'b0;
+      memb_valid <= 1'b0;
+      mem_error <= 1'b0;
+    end else begin
+      mem_bready <= 1'b1;
+      mem_rready <= 1'b1;
+      memr_valid <= mem_rvalid && mem_rready;
+      memb_valid <= mem_bvalid && mem_bready;
+      mem_error <= (memr_valid && memr_error) || (memb_valid && memb_error);
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (mem_rvalid) begin
+      memr_entry <= mem_rid;
+      memr_beat <= mem_rlast;
+      memr_data <= mem_rdata;
+      memr_error <= mem_rerror;
+    end
+    if (mem_bvalid) begin
+      memb_entry <= mem_bid;
+      memb_error <= mem_berror;
+    end
+  end
+
+  assign idle = (q_used == 2'd0) && (inflight == 3'd0) && !mem_awvalid && !mem_wvalid && !mem_arvalid
+                && !memr_valid && !memb_valid;
+
+endmodule

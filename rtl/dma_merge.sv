@@ -1,0 +1,437 @@
+// Forwarded-line registers and the line-wide data paths around the staging buffer.
+// A lookup that may bring back a core's line takes one of the MERGE_LINES registers, found later by its owning entry.
+// When the master reads a write's slot, each byte comes from the DMA where the mask is set and from the core's line
+// elsewhere. A read's forwarded line is copied into its slot instead, and closing messages collect their update bytes
+// from the slot on the way out.
+module dma_merge
+  import fennel_pkg::*;
+(
+  input  logic                   clk_sys,
+  input  logic                   rst_n,
+
+  // answers from the snoop engines
+  input  logic                   fwd_valid,
+  input  logic [ENTRY_W-1:0]     fwd_entry,
+  input  logic                   fwd_core,
+  input  logic                   fwd_dirty,
+  input  logic [255:0]           fwd_data,
+  output logic                   answer_valid,
+  output logic [ENTRY_W-1:0]     answer_entry,
+  output logic                   answer_core,
+  output logic                   answer_dirty,
+
+  // register pool
+  output logic                   room_read,
+  output logic [3:0]             room_write,
+  input  logic                   take_valid,
+  input  logic [ENTRY_W-1:0]     take_entry,
+  input  logic                   take_write,
+  input  logic [1:0]             take_port,
+  input  logic [1:0]             drop_valid,
+  input  logic [ENTRY_W-1:0]     drop_entry [2],
+
+  // line jobs: merge a write for the master, or copy a read's line into its slot
+  input  logic                   job_valid,
+  input  logic                   job_copy,
+  input  logic [ENTRY_W-1:0]     job_entry,
+  input  logic [31:5]            job_line,
+  output logic                   copy_room,
+  output logic                   fetch_valid,
+  output logic [ENTRY_W-1:0]     fetch_entry,
+  input  logic [255:0]           fetch_data,
+  output logic [ENTRY_W-1:0]     mask_entry_a,
+  input  logic [31:0]            mask_a,
+
+  // merged line to the master
+  output logic                   line_valid,
+  output logic [ENTRY_W-1:0]     line_entry,
+  output logic [31:5]            line_addr,
+  output logic [255:0]           line_data,
+  output logic [31:0]            line_strb,
+
+  // forwarded read line into its slot
+  output logic [1:0]             copy_valid,
+  input  logic [1:0]             copy_ready,
+  output logic [ENTRY_W-1:0]     copy_entry,
+  output logic [255:0]           copy_data,
+  output logic                   copy_done_valid,
+  output logic [ENTRY_W-1:0]     copy_done_entry,
+
+  // closing messages
+  input  logic                   close_valid,
+  output logic                   close_ready,
+  input  logic [ENTRY_W-1:0]     close_entry,
+  input  logic [2:0]             close_type,
+  input  logic [1:0]             close_cores,
+  input  logic [31:5]            close_line,
+  output logic                   update_valid,
+  input  logic                   update_ready,
+  output logic [ENTRY_W-1:0]     update_entry,
+  input  logic                   update_back,
+  input  logic [255:0]           update_data,
+  output logic [ENTRY_W-1:0]     mask_entry_b,
+  input  logic [31:0]            mask_b,
+
+  output logic                   cl_valid,
+  input  logic                   cl_ready,
+  output logic [ENTRY_W-1:0]     cl_entry,
+  output logic [1:0]             cl_cores,
+  output logic [2:0]             cl_type,
+  output logic [31:5]            cl_addr,
+  output logic [255:0]           cl_data,
+  output logic [31:0]            cl_mask,
+
+  output logic                   idle
+);
+
+  localparam int SHARED_FIRST = 5;
+
+  // answers are registered for the table, while a DATA line goes straight into its register
+  logic               fq_valid;
+  logic [ENTRY_W-1:0] fq_entry;
+  logic               fq_core;
+  logic               fq_dirty;
+
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      fq_valid <= 1'b0;
+    end else begin
+      fq_valid <= fwd_valid;
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (fwd_valid) begin
+      fq_entry <= fwd_entry;
+      fq_core <= fwd_core;
+      fq_dirty <= fwd_dirty;
+    end
+  end
+
+  assign answer_valid = fq_valid;
+  assign answer_entry = fq_entry;
+  assign answer_core = fq_core;
+  assign answer_dirty = fq_dirty;
+
+  // pool: register 0 is kept for reads, 1 to 4 for each port's writes, the rest are shared
+  logic [MERGE_LINES-1:0] used;
+  logic [MERGE_LINES-1:0] has_data;
+  logic [ENTRY_W-1:0]     owner [MERGE_LINES];
+  logic [255:0]           line [MERGE_LINES];
+  logic                   shared_free;
+  logic [MERGE_LINES-1:0] shared_pick;
+  logic [MERGE_LINES-1:0] take_pick;
+  logic [4:0]             reserved;
+
+  always_comb begin
+    shared_pick = '0;
+    for (int i = MERGE_LINES - 1; i >= SHARED_FIRST; i--) begin
+      if (!used[i]) begin
+        shared_pick = '0;
+        shared_pick[i] = 1'b1;
+      end
+    end
+  end
+
+  assign shared_free = (shared_pick != '0);
+  assign room_read = !used[0] || shared_free;
+  assign reserved = take_write ? 5'd1 + 5'(take_port) : 5'd0;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      room_write[i] = !used[1 + i] || shared_free;
+    end
+    take_pick = shared_pick;
+    if (!used[reserved]) begin
+      take_pick = '0;
+      take_pick[reserved] = 1'b1;
+    end
+  end
+
+  // owner matches
+  logic [MERGE_LINES-1:0] fq_hit;
+  logic [MERGE_LINES-1:0] drop_hit;
+  logic [MERGE_LINES-1:0] drop_hit_b;
+  logic [MERGE_LINES-1:0] job_hit;
+
+  logic                   j1_valid;
+  logic                   j1_copy;
+  logic [ENTRY_W-1:0]     j1_entry;
+  logic [31:5]            j1_line;
+  logic                   j2_valid;
+  logic                   j2_copy;
+  logic [ENTRY_W-1:0]     j2_entry;
+  logic [31:5]            j2_line;
+  logic [MERGE_LINES-1:0] j2_hit;
+  logic                   j2_data;
+  logic                   j3_valid;
+  logic                   j3_copy;
+  logic [ENTRY_W-1:0]     j3_entry;
+  logic [31:5]            j3_line;
+  logic [MERGE_LINES-1:0] j3_hit;
+  logic                   j3_data;
+  logic [31:0]            j3_mask;
+  logic [MERGE_LINES-1:0] j3_release;
+
+  always_comb begin
+    for (int i = 0; i < MERGE_LINES; i++) begin
+      fq_hit[i] = used[i] && fwd_valid && fwd_dirty && (owner[i] == fwd_entry);
+      drop_hit[i] = used[i] && drop_valid[0] && (owner[i] == drop_entry[0]);
+      drop_hit_b[i] = used[i] && drop_valid[1] && (owner[i] == drop_entry[1]);
+      job_hit[i] = used[i] && (owner[i] == j1_entry);
+    end
+  end
+
+  assign j3_release = (j3_valid && !j3_copy) ? j3_hit : '0;
+
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      used <= '0;
+    end else begin
+      for (int i = 0; i < MERGE_LINES; i++) begin
+        if (take_valid && take_pick[i]) begin
+          used[i] <= 1'b1;
+        end else if (drop_hit[i] || drop_hit_b[i] || j3_release[i] || (copy_done_valid && copy_hit[i])) begin
+          used[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    for (int i = 0; i < MERGE_LINES; i++) begin
+      if (take_valid && take_pick[i]) begin
+        owner[i] <= take_entry;
+        has_data[i] <= 1'b0;
+      end else if (fq_hit[i]) begin
+        has_data[i] <= 1'b1;
+      end
+      if (fq_hit[i]) begin
+        line[i] <= fwd_data;
+      end
+    end
+  end
+
+  // line job pipeline, aligned with the staging read: job, address register, macro, read register
+  assign fetch_valid = job_valid && !job_copy;
+  assign fetch_entry = job_entry;
+  assign mask_entry_a = j2_entry;
+
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      j1_valid <= 1'b0;
+      j2_valid <= 1'b0;
+      j3_valid <= 1'b0;
+    end else begin
+      j1_valid <= job_valid;
+      j2_valid <= j1_valid;
+      j3_valid <= j2_valid;
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    j1_copy <= job_copy;
+    j1_entry <= job_entry;
+    j1_line <= job_line;
+    j2_copy <= j1_copy;
+    j2_entry <= j1_entry;
+    j2_line <= j1_line;
+    j2_hit <= job_hit;
+    j2_data <= |(job_hit & has_data);
+    j3_copy <= j2_copy;
+    j3_entry <= j2_entry;
+    j3_line <= j2_line;
+    j3_hit <= j2_hit;
+    j3_data <= j2_data;
+    j3_mask <= mask_a;
+  end
+
+  // one forwarded line out of the pool, for the merge or, in free cycles, for a copy
+  logic                   copy_busy;
+  logic [MERGE_LINES-1:0] copy_hit;
+  logic [MERGE_LINES-1:0] line_select;
+  logic [255:0]           forwarded;
+
+  assign line_select = j3_valid ? j3_hit : copy_hit;
+
+  always_comb begin
+    forwarded = '0;
+    for (int i = 0; i < MERGE_LINES; i++) begin
+      forwarded = forwarded | (line[i] & {256{line_select[i]}});
+    end
+  end
+
+  // merged line: DMA bytes where the mask is set, the core's bytes elsewhere
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      line_valid <= 1'b0;
+    end else begin
+      line_valid <= j3_valid && !j3_copy;
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (j3_valid && !j3_copy) begin
+      line_entry <= j3_entry;
+      line_addr <= j3_line;
+      line_strb <= j3_data ? 32'hffff_ffff : j3_mask;
+      for (int b = 0; b < 32; b++) begin
+        line_data[8 * b +: 8] <= (j3_mask[b] || !j3_data) ? fetch_data[8 * b +: 8] : forwarded[8 * b +: 8];
+      end
+    end
+  end
+
+  // A read's forwarded line is written into its slot by halves, in cycles when no merge needs the line select.
+  // Its register is let go once both halves are in.
+  logic [1:0] copy_left;
+
+  assign copy_busy = (copy_left != 2'b00);
+  assign copy_valid = j3_valid ? 2'b00 : copy_left;
+  assign copy_data = forwarded;
+  assign copy_room = !copy_busy && !(job_valid && job_copy) && !(j1_valid && j1_copy) && !(j2_valid && j2_copy)
+                     && !(j3_valid && j3_copy);
+
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      copy_left <= 2'b00;
+      copy_done_valid <= 1'b0;
+    end else begin
+      if (j3_valid && j3_copy) begin
+        copy_left <= 2'b11;
+      end else begin
+        copy_left <= copy_left & ~copy_ready;
+      end
+      copy_done_valid <= copy_busy && ((copy_left & ~copy_ready) == 2'b00);
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (j3_valid && j3_copy) begin
+      copy_entry <= j3_entry;
+      copy_hit <= j3_hit;
+    end
+  end
+
+  assign copy_done_entry = copy_entry;
+
+  // closing messages: update bytes are read from the slot, three cycles behind the request
+  logic               c_take;
+  logic               c_update;
+  logic [2:0]         c_valid;
+  logic [ENTRY_W-1:0] c_entry [3];
+  logic [2:0]         c_type [3];
+  logic [1:0]         c_cores [3];
+  logic [31:5]        c_line [3];
+  logic [31:0]        c_mask;
+  logic [1:0]         cq_used;
+  logic [2:0]         c_credit;
+
+  assign c_update = (close_type == SNP_CLOSE_UPDATE);
+  assign update_valid = close_valid && c_update && (c_credit != 3'd0);
+  assign update_entry = close_entry;
+  assign close_ready = (c_credit != 3'd0) && (!c_update || update_ready);
+  assign c_take = close_valid && close_ready;
+  assign mask_entry_b = c_entry[1];
+
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      c_valid <= '0;
+    end else begin
+      c_valid <= {c_valid[1:0], c_take};
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    c_entry[0] <= close_entry;
+    c_type[0] <= close_type;
+    c_cores[0] <= close_cores;
+    c_line[0] <= close_line;
+    for (int s = 1; s < 3; s++) begin
+      c_entry[s] <= c_entry[s-1];
+      c_type[s] <= c_type[s-1];
+      c_cores[s] <= c_cores[s-1];
+      c_line[s] <= c_line[s-1];
+    end
+    c_mask <= mask_b;
+  end
+
+  // two-deep queue behind the cl_* register
+  logic               c_is_update;
+  logic [255:0]       c_data;
+  logic [31:0]        c_bytes;
+  logic [ENTRY_W-1:0] cq_entry [2];
+  logic [2:0]         cq_type [2];
+  logic [1:0]         cq_cores [2];
+  logic [31:5]        cq_line [2];
+  logic [255:0]       cq_data [2];
+  logic [31:0]        cq_mask [2];
+  logic               cq_head;
+  logic               cq_tail;
+  logic               cq_push;
+  logic               cq_pop;
+  logic               cl_free;
+
+  assign c_is_update = (c_type[2] == SNP_CLOSE_UPDATE);
+  assign c_data = (c_is_update && update_back) ? update_data : '0;
+  assign c_bytes = c_is_update ? c_mask : '0;
+  assign cl_free = !cl_valid || cl_ready;
+  assign cq_pop = (cq_used != 2'd0) && cl_free;
+  assign cq_push = c_valid[2] && !((cq_used == 2'd0) && cl_free);
+
+  always_ff @(posedge clk_sys) begin
+    if (cq_push) begin
+      cq_entry[cq_tail] <= c_entry[2];
+      cq_type[cq_tail] <= c_type[2];
+      cq_cores[cq_tail] <= c_cores[2];
+      cq_line[cq_tail] <= c_line[2];
+      cq_data[cq_tail] <= c_data;
+      cq_mask[cq_tail] <= c_bytes;
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      cq_head <= 1'b0;
+      cq_tail <= 1'b0;
+      cq_used <= 2'd0;
+      cl_valid <= 1'b0;
+      c_credit <= 3'd3;
+    end else begin
+      if (cq_push) begin
+        cq_tail <= !cq_tail;
+      end
+      if (cq_pop) begin
+        cq_head <= !cq_head;
+      end
+      cq_used <= cq_used + {1'b0, cq_push} - {1'b0, cq_pop};
+      if (cq_pop || (c_valid[2] && cl_free)) begin
+        cl_valid <= 1'b1;
+      end else if (cl_ready) begin
+        cl_valid <= 1'b0;
+      end
+      c_credit <= c_credit - {2'b00, c_take} + {2'b00, cl_valid && cl_ready};
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (cq_pop) begin
+      cl_entry <= cq_entry[cq_head];
+      cl_type <= cq_type[cq_head];
+      cl_cores <= cq_cores[cq_head];
+      cl_addr <= cq_line[cq_head];
+      cl_data <= cq_data[cq_head];
+      cl_mask <= cq_mask[cq_head];
+    end else if (c_valid[2] && cl_free) begin
+      cl_entry <= c_entry[2];
+      cl_type <= c_type[2];
+      cl_cores <= c_cores[2];
+      cl_addr <= c_line[2];
+      cl_data <= c_data;
+      cl_mask <= c_bytes;
+    end
+  end
+
+  assign idle = (c_valid == 3'd0) && (cq_used == 2'd0) && !cl_valid && !j1_valid && !j2_valid && !j3_valid
+                && !line_valid && !copy_busy && !copy_done_valid;
+
+endmodule
