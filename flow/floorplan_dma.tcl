@@ -1,0 +1,85 @@
+# Floorplan of the partition fennel_dma
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(LAYOUT_PLAN)
+
+read_lefs
+read_libraries slow
+read_verilog $::env(NETLIST)
+link_design $level
+read_sdc $::env(SDC)
+
+# outline
+set width $plan(dma_width)
+set height $plan(dma_height)
+set margin_x $plan(core_margin_x)
+set margin_y $plan(core_margin_y)
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
+source $::env(FLOW_DIR)/tracks.tcl
+
+# staging macros
+# Two columns of two back-to-back pairs. Each pair has its lower macro upright and
+# its upper one mirrored, so both pin edges face a logic band: one band under the
+# lower pairs, the middle band (ordering table) and one over the upper pairs.
+set macros [macro_instances $stage_sram]
+if {[llength $macros] != 8} {
+  error "floorplan: expected 8 staging macros of $stage_sram, found [llength $macros]"
+}
+set master [[lindex $macros 0] getMaster]
+set macro_width [microns [$master getWidth]]
+set macro_height [microns [$master getHeight]]
+set pair_height [expr {2 * $macro_height}]
+
+set core_width [expr {$width - 2 * $margin_x}]
+set core_height [expr {$height - 2 * $margin_y}]
+set column_gap [expr {2 * $channel_min}]
+set band [expr {($core_height - 2 * $pair_height) / 3}]
+if {$band < $channel_min} {
+  error "floorplan: logic bands of [format %.1f $band] um are under $channel_min um"
+}
+
+set column_x [expr {$margin_x + ($core_width - 2 * $macro_width - $column_gap) / 2}]
+set columns [list $column_x [expr {$column_x + $macro_width + $column_gap}]]
+set rows [list [expr {$margin_y + $band}] [expr {$margin_y + 2 * $band + $pair_height}]]
+
+set index 0
+foreach row_y $rows {
+  foreach x $columns {
+    set x [expr {round($x / $plan(site_width)) * $plan(site_width)}]
+    set y [expr {$margin_y + round(($row_y - $margin_y) / $plan(row_height)) * $plan(row_height)}]
+    set lower [lindex $macros $index]
+    set upper [lindex $macros [expr {$index + 1}]]
+    place_macro -macro_name [$lower getName] -location [list $x $y] -orientation R0 -exact
+    place_macro -macro_name [$upper getName] -location [list $x [expr {$y + $macro_height}]] -orientation MX -exact
+    $lower setPlacementStatus FIRM
+    $upper setPlacementStatus FIRM
+    incr index 2
+  }
+}
+
+# rows: cut around the macros with their halo, no stub under the row limit
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# pins
+# The DMA ports and the memory master face the die's east edge, the boundary with the
+# tag pipeline and snoop engines faces west, settings, state, clock, reset and test north.
+set east_ports {}
+set west_ports {}
+set north_ports {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[regexp {^(dma[0-3]_|mem_)} $name] && ![string match mem_error* $name]} {
+    lappend east_ports $name
+  } elseif {[regexp {^(lk_|fwd_|cl_|evchk)} $name]} {
+    lappend west_ports $name
+  } else {
+    lappend north_ports $name
+  }
+}
+set_io_pin_constraint -pin_names $east_ports -region right:*
+set_io_pin_constraint -pin_names $west_ports -region left:*
+set_io_pin_constraint -pin_names $north_ports -region top:*
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 20
+
+write_db $layout_dir/1_floorplan.odb

@@ -1,0 +1,107 @@
+# Floorplan of the top fennel_scu
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(LAYOUT_PLAN)
+
+read_lefs
+read_libraries slow
+read_verilog $::env(NETLIST)
+link_design $level
+read_sdc $::env(SDC)
+
+# outline
+set width $plan(die_width)
+set height $plan(die_height)
+set margin_x $plan(core_margin_x)
+set margin_y $plan(core_margin_y)
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
+source $::env(FLOW_DIR)/tracks.tcl
+
+# partition, against the south edge of the core, with the east strip beside it
+set block [ord::get_db_block]
+set partition [$block findInst $partition_inst]
+if {$partition eq "NULL" || [[$partition getMaster] getName] ne $partition_cell} {
+  error "floorplan: no instance $partition_inst of $partition_cell"
+}
+place_macro -macro_name $partition_inst -location [list $plan(dma_x) $plan(dma_y)] -orientation R0 -exact
+$partition setPlacementStatus FIRM
+set partition_top [expr {$plan(dma_y) + $plan(dma_height)}]
+
+# tag macros
+# One column per core west of the partition, core 1 over core 0, each in three
+# back-to-back pairs whose pin edges face the channels between them. The read
+# registers and way compare sit in those channels, the hit logic in the middle one.
+set macros [macro_instances $tag_sram]
+if {[llength $macros] != 12} {
+  error "floorplan: expected 12 tag macros of $tag_sram, found [llength $macros]"
+}
+set master [[lindex $macros 0] getMaster]
+set macro_width [microns [$master getWidth]]
+set macro_height [microns [$master getHeight]]
+
+set column_gap 60.0
+set column_x [expr {$plan(dma_x) - $column_gap - $macro_width}]
+set column_x [expr {round($column_x / $plan(site_width)) * $plan(site_width)}]
+set column_height [expr {$partition_top - $margin_y}]
+set unit [expr {($column_height - 12 * $macro_height) / 12}]
+if {2 * $unit < $channel_min} {
+  error "floorplan: channels of [format %.1f [expr {2 * $unit}]] um between tag pairs are under $channel_min um"
+}
+
+# channel under each pair, from the south: edge, two in core 0, middle, two in core 1
+set gaps [list $unit [expr {2 * $unit}] [expr {2 * $unit}] [expr {2 * $unit}] [expr {2 * $unit}] [expr {2 * $unit}]]
+set y $margin_y
+set index 0
+foreach gap $gaps {
+  set y [expr {$y + $gap}]
+  set y [expr {$margin_y + round(($y - $margin_y) / $plan(row_height)) * $plan(row_height)}]
+  set lower [lindex $macros $index]
+  set upper [lindex $macros [expr {$index + 1}]]
+  place_macro -macro_name [$lower getName] -location [list $column_x $y] -orientation R0 -exact
+  place_macro -macro_name [$upper getName] -location [list $column_x [expr {$y + $macro_height}]] -orientation MX -exact
+  $lower setPlacementStatus FIRM
+  $upper setPlacementStatus FIRM
+  set y [expr {$y + 2 * $macro_height}]
+  incr index 2
+}
+
+# rows: cut around the macros and the partition with their halo
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# pins
+# DMA ports and the memory master stand level with the partition pins they feed, so
+# each crosses the east strip straight through its clamp or buffer.
+set east_free {}
+set west_core0 {}
+set west_core1 {}
+set north_ports {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[regexp {^(dma[0-3]_|mem_)} $name]} {
+    set bterm [$block findBTerm $name]
+    set partition_pin [partition_pin_y [$bterm getNet] $partition]
+    if {$partition_pin eq ""} {
+      lappend east_free $name
+    } else {
+      lassign $partition_pin y layer
+      place_pin -pin_name $name -layer $layer -location [list $width $y] -force_to_die_boundary
+    }
+  } elseif {[string match core0_* $name]} {
+    lappend west_core0 $name
+  } elseif {[string match core1_* $name]} {
+    lappend west_core1 $name
+  } else {
+    lappend north_ports $name
+  }
+}
+set middle [expr {$height / 2}]
+if {[llength $east_free] > 0} {
+  set_io_pin_constraint -pin_names $east_free -region right:*
+}
+set_io_pin_constraint -pin_names $west_core0 -region left:0-$middle
+set_io_pin_constraint -pin_names $west_core1 -region left:$middle-$height
+set_io_pin_constraint -pin_names $north_ports -region top:*
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 20
+
+write_db $layout_dir/1_floorplan.odb

@@ -1,0 +1,110 @@
+# Layout of both levels: floorplan, scan swap, power grid, placement, the partition's views
+# and pictures. Each stage saves its database, so make reruns only the stages whose inputs
+# changed. Included by the Makefile, after tools/tools.mk.
+
+include tools/layout.mk
+
+OPENROAD ?= openroad
+FLOW_HOME ?= /opt/orfs/flow
+KIT_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+LAYOUT := build/layout
+DMA := $(LAYOUT)/fennel_dma
+SCU := $(LAYOUT)/fennel_scu
+PLAN := $(LAYOUT)/plan.tcl
+
+# netlists and functional constraints; the netlists may be pointed elsewhere
+DMA_LAYOUT_NETLIST ?= $(DMA_NETLIST)
+SCU_LAYOUT_NETLIST ?= $(SCU_NETLIST)
+DMA_SDC := flow/sdc/fennel_dma.sdc
+SCU_SDC := flow/sdc/fennel_scu.sdc
+
+DMA_PLACED_DEF := $(DMA)/5_place.def
+SCU_PLACED_DEF := $(SCU)/5_place.def
+
+# target density of global placement, above the 62% that the regions are sized for
+PLACE_DENSITY ?= 0.68
+
+layout_env = LEVEL=$(1) LAYOUT_DIR=$(2) FLOW_DIR=flow LAYOUT_PLAN=$(PLAN) KIT_DIR=$(KIT_DIR) \
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PARTITION_DIR=$(DMA) SDC_MODE=func
+common := flow/settings.tcl
+
+# $(call stage,LEVEL,DIR,SCRIPT,LOG,EXTRA_ENV)
+stage = mkdir -p $(2) && $(call layout_env,$(1),$(2)) $(5) $(LAYOUT_RUN) $(3) 2>&1 | tee $(2)/$(4).log
+
+layout-dma: $(DMA_PLACED_DEF) $(DMA)/fennel_dma.lef $(DMA)/fennel_dma_slow.lib $(DMA)/fennel_dma_typ.lib \
+	$(DMA)/fennel_dma_fast.lib
+
+layout-scu: $(SCU_PLACED_DEF)
+
+pictures: doc/layout_fennel_dma.png doc/layout_fennel_scu.png
+
+# outline and regions of both levels
+$(PLAN): flow/plan_floorplan.py $(DMA_LAYOUT_NETLIST) $(SCU_LAYOUT_NETLIST)
+	mkdir -p $(LAYOUT)
+	python3 flow/plan_floorplan.py --dma $(DMA_LAYOUT_NETLIST) --scu $(SCU_LAYOUT_NETLIST) \
+		--lef $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+		--lef $(KIT_DIR)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+		--lef $(KIT_DIR)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+		--json $(LAYOUT)/plan.json --tcl $@
+
+# partition
+$(DMA)/1_floorplan.odb: flow/floorplan_dma.tcl flow/tracks.tcl $(common) $(PLAN) $(DMA_LAYOUT_NETLIST) $(DMA_SDC)
+	$(call stage,fennel_dma,$(DMA),$<,1_floorplan,NETLIST=$(DMA_LAYOUT_NETLIST) SDC=$(DMA_SDC))
+
+$(DMA)/2_scan.odb: flow/scan_swap.tcl $(common) $(DMA)/1_floorplan.odb
+	$(call stage,fennel_dma,$(DMA),$<,2_scan)
+
+$(DMA)/3_grid.odb: flow/grid_dma.tcl $(common) $(DMA)/2_scan.odb
+	$(call stage,fennel_dma,$(DMA),$<,3_grid)
+
+$(DMA)/4_global.odb: flow/global_place.tcl flow/timing.tcl flow/macro_registers.tcl $(common) $(DMA)/3_grid.odb $(DMA_SDC)
+	$(call stage,fennel_dma,$(DMA),$<,4_global,SDC=$(DMA_SDC) PLACE_DENSITY=$(PLACE_DENSITY))
+
+# Scan chains are stitched by location between global placement and repair, so that
+# stage will read its own database here.
+$(DMA)/5_place.odb $(DMA_PLACED_DEF) &: flow/place.tcl flow/timing.tcl $(common) $(DMA)/4_global.odb $(DMA_SDC)
+	$(call stage,fennel_dma,$(DMA),$<,5_place,SDC=$(DMA_SDC) PLACE_INPUT=$(DMA)/4_global.odb)
+
+# One timing model a corner, each in a session of its own and without the drivers.
+$(DMA)/fennel_dma_%.lib: flow/views.tcl $(common) $(DMA)/5_place.odb $(DMA_SDC)
+	$(call stage,fennel_dma,$(DMA),$<,views_$*,SDC_VIEW=1 VIEW_SDC=$(DMA_SDC) VIEW_DIR=$(DMA) CORNER=$*)
+
+$(DMA)/fennel_dma.lef: $(DMA)/fennel_dma_slow.lib
+
+# top
+$(SCU)/1_floorplan.odb: flow/floorplan_scu.tcl flow/tracks.tcl $(common) $(PLAN) $(SCU_LAYOUT_NETLIST) $(SCU_SDC) \
+		$(DMA)/fennel_dma.lef $(DMA)/fennel_dma_slow.lib
+	$(call stage,fennel_scu,$(SCU),$<,1_floorplan,NETLIST=$(SCU_LAYOUT_NETLIST) SDC=$(SCU_SDC))
+
+$(SCU)/2_scan.odb: flow/scan_swap.tcl $(common) $(SCU)/1_floorplan.odb
+	$(call stage,fennel_scu,$(SCU),$<,2_scan)
+
+$(SCU)/3_grid.odb: flow/grid_scu.tcl $(common) $(SCU)/2_scan.odb
+	$(call stage,fennel_scu,$(SCU),$<,3_grid)
+
+$(SCU)/4_global.odb: flow/global_place.tcl flow/timing.tcl flow/macro_registers.tcl $(common) $(SCU)/3_grid.odb $(SCU_SDC) \
+		$(DMA)/fennel_dma_slow.lib
+	$(call stage,fennel_scu,$(SCU),$<,4_global,SDC=$(SCU_SDC) PLACE_DENSITY=$(PLACE_DENSITY))
+
+$(SCU)/5_place.odb $(SCU_PLACED_DEF) &: flow/place.tcl flow/timing.tcl $(common) $(SCU)/4_global.odb $(SCU_SDC)
+	$(call stage,fennel_scu,$(SCU),$<,5_place,SDC=$(SCU_SDC) PLACE_INPUT=$(SCU)/4_global.odb)
+
+# pictures of the placed levels
+picture_env = QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR)
+
+doc/layout_fennel_dma.png: flow/picture.tcl $(DMA_PLACED_DEF)
+	$(picture_env) DEF=$(DMA_PLACED_DEF) PICTURE=$@ $(OPENROAD) -exit $<
+
+doc/layout_fennel_scu.png: flow/picture.tcl $(SCU_PLACED_DEF) $(DMA)/fennel_dma.lef
+	$(picture_env) DEF=$(SCU_PLACED_DEF) PARTITION_LEF=$(DMA)/fennel_dma.lef PICTURE=$@ $(OPENROAD) -exit $<
+
+# floorplan and scan targets on the placed levels, and once on a spoiled copy that must fail
+floorplan-check: $(DMA_PLACED_DEF) $(SCU_PLACED_DEF)
+	python3 flow/check_floorplan.py --plan $(LAYOUT)/plan.json --settings flow/settings.tcl --kit $(KIT_DIR) \
+		--partition-lef $(DMA)/fennel_dma.lef --dma $(DMA_PLACED_DEF) --scu $(SCU_PLACED_DEF)
+	python3 flow/check_floorplan.py --plan $(LAYOUT)/plan.json --settings flow/settings.tcl --kit $(KIT_DIR) \
+		--partition-lef $(DMA)/fennel_dma.lef --dma $(DMA_PLACED_DEF) --scu $(SCU_PLACED_DEF) --spoiled
+
+.PHONY: layout-dma layout-scu pictures floorplan-check

@@ -1,0 +1,24 @@
+# Repair and detailed placement
+source $::env(FLOW_DIR)/settings.tcl
+
+read_db $::env(PLACE_INPUT)
+source $::env(FLOW_DIR)/timing.tcl
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement
+
+# results at the slow corner on placement parasitics
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_wns
+report_tns
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} -digits 3
+
+write_db $layout_dir/5_place.odb
+write_def $layout_dir/5_place.def

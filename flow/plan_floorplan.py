@@ -1,0 +1,159 @@
+#!/usr/bin/env python3
+"""Outline and region sizes of both levels from the synthesized netlists."""
+import argparse
+import json
+import re
+import sys
+
+ROW = 3.78
+SITE = 0.48
+UTILIZATION = 0.62
+TREE_AND_REPAIR = 0.20
+SCAN_TWINS = {
+    'sg13g2_dfrbp_1': 'sg13g2_sdfrbp_1',
+    'sg13g2_dfrbp_2': 'sg13g2_sdfrbp_2',
+    'sg13g2_dfrbpq_1': 'sg13g2_sdfrbpq_1',
+    'sg13g2_dfrbpq_2': 'sg13g2_sdfrbpq_2',
+}
+
+# margins and bands of the top, in rows and sites
+CORE_MARGIN_ROWS = 2
+CORE_MARGIN_SITES = 21
+NORTH_BAND_ROWS = 16
+EAST_STRIP_SITES = 125
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == 'MACRO':
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == 'SIZE':
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def netlist_cells(path, top):
+    """Count the leaf instances of module TOP in a flat gate netlist."""
+    counts = {}
+    inside = False
+    pattern = re.compile(r'^\s*(\\?\S+)\s+(\\\S+\s|\S+)\s*\(')
+    for line in open(path):
+        if line.startswith('module '):
+            inside = line.split()[1].split('(')[0] == top
+            continue
+        if not inside:
+            continue
+        if line.startswith('endmodule'):
+            break
+        match = pattern.match(line)
+        if match and match.group(1) not in ('input', 'output', 'inout', 'wire', 'assign', 'module'):
+            counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+    return counts
+
+
+def level_area(counts, sizes, skip):
+    cells = macros = scan_growth = 0.0
+    flops = 0
+    missing = []
+    for master, count in counts.items():
+        if master in skip:
+            continue
+        if master not in sizes:
+            missing.append(master)
+            continue
+        width, height = sizes[master]
+        if master.startswith('sg13g2_'):
+            cells += count * width * height
+        else:
+            macros += count * width * height
+        if master in SCAN_TWINS:
+            flops += count
+            twin_width, twin_height = sizes[SCAN_TWINS[master]]
+            scan_growth += count * (twin_width * twin_height - width * height)
+    if missing:
+        sys.exit(f'plan_floorplan: no LEF size for {", ".join(sorted(missing))}')
+    grown = (cells + scan_growth) * (1 + TREE_AND_REPAIR)
+    return {'cells': round(cells), 'flops': flops, 'scan_growth': round(scan_growth),
+            'cells_grown': round(grown), 'macros': round(macros),
+            'region_area': (grown + macros) / UTILIZATION}
+
+
+def snap(value, step):
+    return round(round(value / step) * step, 3)
+
+
+def solve(dma, scu):
+    margin_x = CORE_MARGIN_SITES * SITE
+    margin_y = CORE_MARGIN_ROWS * ROW
+    north = NORTH_BAND_ROWS * ROW
+    east = EAST_STRIP_SITES * SITE
+
+    def layout(die_height):
+        die_height = snap(die_height, ROW)
+        die_width = snap(1.5 * die_height, SITE)
+        core_width = die_width - 2 * margin_x
+        core_height = die_height - 2 * margin_y
+        dma_height = core_height - north
+        dma_core_height = dma_height - 2 * margin_y
+        dma_width = snap(dma['region_area'] / dma_core_height + 2 * margin_x, SITE)
+        top_area = core_width * core_height - dma_width * dma_height
+        return die_width, die_height, core_width, core_height, dma_width, dma_height, top_area
+
+    low, high = 200.0, 20000.0
+    for _ in range(60):
+        middle = (low + high) / 2
+        if layout(middle)[-1] < scu['region_area']:
+            low = middle
+        else:
+            high = middle
+    die_width, die_height, core_width, core_height, dma_width, dma_height, top_area = layout(high)
+    dma_x = snap(margin_x + core_width - east - dma_width, SITE)
+    dma_core = (dma_width - 2 * margin_x) * (dma_height - 2 * margin_y)
+    return {
+        'row_height': ROW, 'site_width': SITE, 'utilization_target': UTILIZATION,
+        'tree_and_repair': TREE_AND_REPAIR,
+        'die_width': die_width, 'die_height': die_height,
+        'core_margin_x': margin_x, 'core_margin_y': margin_y,
+        'north_band': north, 'east_strip': east,
+        'dma_x': dma_x, 'dma_y': margin_y, 'dma_width': dma_width, 'dma_height': round(dma_height, 3),
+        'west_width': round(dma_x - margin_x, 3),
+        'dma_planned_utilization': round((dma['cells_grown'] + dma['macros']) / dma_core, 4),
+        'scu_planned_utilization': round((scu['cells_grown'] + scu['macros']) / top_area, 4),
+        'fennel_dma': dma, 'fennel_scu': scu,
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--dma', required=True, help='netlist of fennel_dma')
+    parser.add_argument('--scu', required=True, help='netlist of fennel_scu')
+    parser.add_argument('--lef', action='append', required=True)
+    parser.add_argument('--json', required=True)
+    parser.add_argument('--tcl', required=True)
+    args = parser.parse_args()
+
+    sizes = lef_sizes(args.lef)
+    dma = level_area(netlist_cells(args.dma, 'fennel_dma'), sizes, set())
+    scu = level_area(netlist_cells(args.scu, 'fennel_scu'), sizes, {'fennel_dma'})
+    plan = solve(dma, scu)
+
+    with open(args.json, 'w') as out:
+        json.dump(plan, out, indent=2)
+    with open(args.tcl, 'w') as out:
+        out.write(f'# written by flow/plan_floorplan.py from {args.dma} and {args.scu}\n')
+        for key, value in plan.items():
+            if isinstance(value, float):
+                out.write(f'set plan({key}) {value:.3f}\n')
+            elif not isinstance(value, dict):
+                out.write(f'set plan({key}) {value}\n')
+    print(f"die {plan['die_width']} x {plan['die_height']} um, partition {plan['dma_width']} x {plan['dma_height']} um "
+          f"at {plan['dma_x']}, planned utilization {plan['dma_planned_utilization']:.3f} (partition) "
+          f"{plan['scu_planned_utilization']:.3f} (top)")
+
+
+if __name__ == '__main__':
+    main()

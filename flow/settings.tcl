@@ -1,0 +1,117 @@
+# Libraries, layers and limits shared by the layout stages of both levels
+
+set level $::env(LEVEL)
+set layout_dir $::env(LAYOUT_DIR)
+set kit_dir $::env(KIT_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set_thread_count $::env(THREADS)
+
+# macros
+set stage_sram RM_IHPSG13_2P_256x32_c2_bm_bist
+set tag_sram RM_IHPSG13_1P_256x32_c2_bm_bist
+set partition_cell fennel_dma
+set partition_inst u_dma
+
+# floorplan limits
+set channel_min 40.0
+set macro_halo 7.56
+set row_min_width 14.0
+
+# power grid: TopMetal pairs repeat at this pitch on both levels
+set strap_pitch 100.0
+
+# layers
+set signal_layers Metal2-Metal5
+set pin_layers_horizontal {Metal3 Metal5}
+set pin_layers_vertical {Metal2 Metal4}
+
+# corners, named as the libraries end
+set corner_name(slow) slow_1p08V_125C
+set corner_name(typ) typ_1p20V_25C
+set corner_name(fast) fast_1p32V_m40C
+set sram_corner_name(slow) slow_1p08V_125C
+set sram_corner_name(typ) typ_1p20V_25C
+set sram_corner_name(fast) fast_1p32V_m55C
+
+# cells that the kit keeps out of synthesis and repair
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+proc read_lefs {} {
+  read_lef $::kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $::kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  read_lef $::kit_dir/sg13g2_sram/lef/$::stage_sram.lef
+  read_lef $::kit_dir/sg13g2_sram/lef/$::tag_sram.lef
+  if {$::level eq "fennel_scu"} {
+    read_lef $::env(PARTITION_DIR)/$::partition_cell.lef
+  }
+}
+
+proc read_libraries {corner} {
+  read_liberty $::kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$::corner_name($corner).lib
+  read_liberty $::kit_dir/sg13g2_sram/lib/${::stage_sram}_$::sram_corner_name($corner).lib
+  read_liberty $::kit_dir/sg13g2_sram/lib/${::tag_sram}_$::sram_corner_name($corner).lib
+  if {$::level eq "fennel_scu"} {
+    read_liberty $::env(PARTITION_DIR)/${::partition_cell}_$corner.lib
+  }
+}
+
+proc macro_instances {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_names $found]
+}
+
+# Names sort by their numbers, so way 10 comes after way 9.
+proc compare_names {a b} {
+  return [string compare [natural_key [$a getName]] [natural_key [$b getName]]]
+}
+
+proc natural_key {name} {
+  set key ""
+  foreach part [regexp -all -inline {\d+|\D+} $name] {
+    if {[string is digit $part]} {
+      append key [format %08d $part]
+    } else {
+      append key $part
+    }
+  }
+  return $key
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Height and layer of the partition pin that a top-level net reaches directly or
+# through one cell (a clamp or a buffer); empty where there is none.
+proc partition_pin_y {net partition} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $partition} {
+      continue
+    }
+    foreach other [[$iterm getInst] getITerms] {
+      if {[$other getNet] ne "NULL" && [$other getSigType] eq "SIGNAL"} {
+        lappend nets [$other getNet]
+      }
+    }
+  }
+  foreach candidate $nets {
+    foreach iterm [$candidate getITerms] {
+      if {[$iterm getInst] eq $partition} {
+        set box [$iterm getBBox]
+        set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+        return [list [microns [expr {([$box yMin] + [$box yMax]) / 2}]] [$layer getName]]
+      }
+    }
+  }
+  return ""
+}

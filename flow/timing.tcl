@@ -1,0 +1,19 @@
+# Timing set-up for placement: libraries, constraints, wire values, path groups
+
+read_libraries slow
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+
+# Paths out of the SRAMs get a group of their own, since the clock-to-output leaves
+# them about 0.65 ns of the cycle.
+set macro_names [lmap inst [concat [macro_instances $stage_sram] [macro_instances $tag_sram]] {$inst getName}]
+group_path -name macro_out -from [get_cells $macro_names]
+group_path -name in2reg -from [all_inputs] -to [all_registers -data_pins]
+group_path -name reg2out -from [all_registers -clock_pins] -to [all_outputs]
+group_path -name in2out -from [all_inputs] -to [all_outputs]
+
+if {[info exists ::env(TIMING_HOOK)]} {
+  source $::env(TIMING_HOOK)
+}
