@@ -66,9 +66,9 @@ The core is divided as the first floorplan shows.
 
 The top region as a whole is 61.5% used. The strip's cells need only 21 um of its width at 62%, and the rest takes
 the repeaters and the clamp enable's tree. The 12 tag macros stack to 1,425 um, which leaves 552 um of the column's
-height for seven channels (five between pairs and two at the ends), 79 um each against the 40 um minimum. Each inner
-channel takes the read registers, issue registers and way compare of the two macros that face it, about 110 flops,
-which fill 27 um of its height at 62%.
+height for seven channels against the 40 um minimum. The five channels between pairs face two macros each and get
+92 um, and the two at the ends face one macro and get 46 um. An inner channel takes the read registers, issue
+registers and way compare of its two macros, about 110 flops, which fill 27 um of its height at 62%.
 
 Pins
 ----
