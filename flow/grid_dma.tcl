@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD_SW -ground VSS
 # core grid
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -spacing 16.0 -pitch $strap_pitch -offset 25.0
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch $tm1_pitch -offset 5.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # staging macros

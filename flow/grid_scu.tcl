@@ -1,5 +1,5 @@
-# Power grid of the top: Metal1 rails, TopMetal1 and TopMetal2 straps on VDD and VSS,
-# Metal5 across the tag macros, and TopMetal2 over the partition for VDD_SW and VSS
+# Power grid of the top: Metal1 rails and TopMetal1 straps on VDD and VSS, TopMetal2
+# straps of VDD, VSS and VDD_SW across the die, Metal5 across the tag macros
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(LAYOUT_PLAN)
 
@@ -16,14 +16,35 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 
 # core grid
-# The TopMetal1 pairs repeat every 100 um from an offset that puts one pair inside
-# the east strip, which has no other way to VDD than along its own straps.
+# TopMetal1 straps alternate every 25 um, so the 60 um east strip always holds a pair.
+# The first pair stands 3 um inside the west edge of the core, where the rails would
+# else be fed from one end, and the offset moves on until no strap straddles an edge
+# of the partition, which would leave a sliver under the minimum width.
+set tm1_width 4.0
 set strip_x [expr {$plan(dma_x) + $plan(dma_width)}]
-set tm1_offset [expr {fmod($strip_x + 12.0 - $plan(core_margin_x), $strap_pitch)}]
+set tm1_offset 3.0
+set spacing [expr {$tm1_pitch / 2}]
+while {1} {
+  set clear 1
+  foreach edge [list $plan(dma_x) $strip_x] {
+    set into [expr {fmod($edge - $plan(core_margin_x) - $tm1_offset, $spacing)}]
+    if {$into < $tm1_width + 1.0 || $into > $spacing - 1.0} {
+      set clear 0
+    }
+  }
+  if {$clear} {
+    break
+  }
+  set tm1_offset [expr {$tm1_offset + $plan(site_width)}]
+}
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -spacing 16.0 -pitch $strap_pitch -offset $tm1_offset -nets {VDD VSS}
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 40.0 -pitch $strap_pitch -offset 20.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset $tm1_offset -nets {VDD VSS}
+
+# TopMetal2 runs VDD, VSS and VDD_SW across the whole die. VDD reaches the east strip
+# over the partition, VSS is one piece of metal over both levels, and VDD_SW lands
+# only where the partition's pins are.
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 23.33 -pitch $strap_pitch -offset 20.0 -nets {VDD VSS VDD_SW}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -35,51 +56,13 @@ add_pdn_connect -grid tags -layers {Metal5 TopMetal1}
 
 # partition, joined to its TopMetal1 pins by vias alone
 define_pdn_grid -name partition -macro -instances $partition_inst -grid_over_boundary
-add_pdn_stripe -grid partition -layer TopMetal2 -width 10.0 -spacing 40.0 -pitch $strap_pitch -offset 20.0 -nets {VDD_SW VSS}
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 pdngen
 
-# VSS over the partition joined in metal
-# The partition's VSS straps lie level with those of the core grid, which end short
-# of it. Each gap is bridged on TopMetal2, so the shared ground is one piece of metal.
-set tm2 [[ord::get_db_tech] findLayer TopMetal2]
-set partition_box [[$block findInst $partition_inst] getBBox]
-set vss [$block findNet VSS]
-set west_ends {}
-set partition_starts {}
-foreach swire [$vss getSWires] {
-  foreach sbox [$swire getWires] {
-    if {[$sbox getTechLayer] ne $tm2 || [$sbox isVia]} {
-      continue
-    }
-    set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
-    if {[$sbox xMin] >= [$partition_box xMin] && [$sbox xMax] <= [$partition_box xMax]} {
-      dict set partition_starts $y [$sbox xMin]
-    } elseif {[$sbox xMax] < [$partition_box xMin]} {
-      if {![dict exists $west_ends $y] || [dict get $west_ends $y] < [$sbox xMax]} {
-        dict set west_ends $y [$sbox xMax]
-      }
-    }
-  }
-}
-set half_width [expr {[dbu 10.0] / 2}]
-set bridge [odb::dbSWire_create $vss ROUTED]
-set bridges 0
-dict for {y start} $partition_starts {
-  if {![dict exists $west_ends $y]} {
-    error "grid: the partition's VSS strap at [microns $y] um has no core strap to join"
-  }
-  odb::dbSBox_create $bridge $tm2 [expr {[dict get $west_ends $y] - $half_width}] [expr {$y - $half_width}] \
-    [expr {$start + $half_width}] [expr {$y + $half_width}] STRIPE
-  incr bridges
-}
-puts "grid: $bridges VSS straps of the partition joined to the core grid"
-
 # supply taps
-# VDD has six taps: four over the west region and two along the north band, which
-# also feeds the east strip's TopMetal1 pair. VDD_SW has four over the partition.
-# Each tap has a VSS tap on the neighbouring VSS strap.
+# VDD has six taps, four over the west region and two along the north band, and
+# VDD_SW four over the partition. Each tap has a VSS tap on the neighbouring VSS strap.
 proc strap_near {net x y} {
   set best ""
   set best_distance 1e12
@@ -140,7 +123,7 @@ foreach {net taps} [list VDD $vdd_taps VDD_SW $vdd_sw_taps] {
     lassign $tap x y
     set placed [add_tap $net [dbu $x] [dbu $y]]
     lassign $placed tap_x tap_y
-    add_tap VSS [dbu $tap_x] [dbu [expr {$tap_y + 50.0}]]
+    add_tap VSS [dbu $tap_x] [dbu $tap_y]
     puts "grid: $net tap at $placed"
   }
 }

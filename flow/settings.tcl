@@ -17,7 +17,8 @@ set channel_min 40.0
 set macro_halo 7.56
 set row_min_width 14.0
 
-# power grid: TopMetal pairs repeat at this pitch on both levels
+# power grid: pitches of the supply pairs on both levels
+set tm1_pitch 50.0
 set strap_pitch 100.0
 
 # layers
