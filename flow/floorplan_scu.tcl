@@ -8,6 +8,17 @@ read_verilog $::env(NETLIST)
 link_design $level
 read_sdc $::env(SDC)
 
+# The wrappers' kit cells (clamps, clock gates, the test clock mux) stay as placed in
+# the RTL: repair may neither resize, merge nor rebuild them.
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *u_cell [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "floorplan: $kept wrapper cells kept as they are"
+
 # outline
 set width $plan(die_width)
 set height $plan(die_height)

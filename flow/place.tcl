@@ -4,6 +4,8 @@ source $::env(FLOW_DIR)/settings.tcl
 read_db $::env(PLACE_INPUT)
 source $::env(FLOW_DIR)/timing.tcl
 
+# every port that switches gets a buffer of its own
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
