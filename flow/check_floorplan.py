@@ -162,7 +162,7 @@ def check_level(report, level, layout, plan, macros, settings):
     report.check('placed', not unplaced, f'{len(unplaced)} instances unplaced' if unplaced else
                  f'all {len(components)} instances placed')
     if unplaced:
-        return
+        return None
 
     blocks = {name: c for name, c in components.items()
               if c['master'] in SRAMS or c['master'] == 'fennel_dma'}
@@ -290,7 +290,7 @@ def check_level(report, level, layout, plan, macros, settings):
     report_tm2(report, layout)
 
     # scan: every flop swapped, chains once stitched
-    check_scan(report, level, layout)
+    return check_scan(report, level, layout)
 
 
 def expected_side(level, name):
@@ -343,66 +343,96 @@ def report_tm2(report, layout):
 
 
 def check_scan(report, level, layout):
-    flops = {name: c for name, c in layout['components'].items() if c['master'].startswith('sg13g2_sdf')}
-    plain = [name for name, c in layout['components'].items() if c['master'] in PLAIN_FLOPS]
+    """Scan flops and the level's own chains; returns the chain lengths, or None before stitching."""
+    components = layout['components']
+    flops = {name for name, c in components.items() if c['master'].startswith('sg13g2_sdf')}
+    plain = [name for name, c in components.items() if c['master'] in PLAIN_FLOPS]
     report.check('scan_flops', not plain, f'{len(plain)} flops without scan' if plain else
                  f'{len(flops)} scan flops, no plain flop')
     pin_net = {}
     for net, connections in layout['nets'].items():
         for inst, pin in connections:
             pin_net[(inst, pin)] = net
-    masters = {name: c['master'] for name, c in layout['components'].items()}
+    masters = {name: c['master'] for name, c in components.items()}
+
+    def through(inst, pin):
+        """Output pin and inversion of a buffer, delay cell or inverter, for the repair's repeaters."""
+        master = masters.get(inst, '')
+        if pin == 'A' and master.startswith(('sg13g2_buf_', 'sg13g2_dlygate')):
+            return 'X', False
+        if pin == 'A' and master.startswith('sg13g2_inv_'):
+            return 'Y', True
+        return None, False
 
     def source(net):
-        """The net behind the buffers and inverter pairs that repair leaves, if the polarity holds."""
+        """The net behind the repeaters that drive this one, if the polarity holds."""
         inverted = False
         for _ in range(100):
-            drivers = [(inst, pin) for inst, pin in layout['nets'].get(net, ())
-                       if (pin == 'X' and masters.get(inst, '').startswith(('sg13g2_buf_', 'sg13g2_dlygate')))
-                       or (pin == 'Y' and masters.get(inst, '').startswith('sg13g2_inv_'))]
+            drivers = [inst for inst, pin in layout['nets'].get(net, ()) if pin in ('X', 'Y')
+                       and through(inst, 'A')[0] == pin]
             if not drivers:
                 return None if inverted else net
-            inst, pin = drivers[0]
-            inverted ^= pin == 'Y'
-            net = pin_net.get((inst, 'A'))
+            inverted ^= through(drivers[0], 'A')[1]
+            net = pin_net.get((drivers[0], 'A'))
         return None
+
+    def loads(net):
+        """Pins that a net reaches through repeaters with its polarity."""
+        found, frontier, seen = [], [(net, False)], set()
+        while frontier:
+            current, inverted = frontier.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in layout['nets'].get(current, ()):
+                out, flips = through(inst, pin)
+                if out:
+                    frontier.append((pin_net.get((inst, out)), inverted ^ flips))
+                elif not inverted:
+                    found.append((inst, pin))
+        return found
 
     enables = [name for name in flops if source(pin_net.get((name, 'SCE'))) != 'scan_en']
     report.check('scan_enable', not enables, f'{len(enables)} scan flops off scan_en, such as {enables[0]}'
                  if enables else 'every scan flop on scan_en, directly or through buffers')
-    looped = [name for name in flops if pin_net.get((name, 'SCD')) is not None
-              and source(pin_net.get((name, 'SCD'))) == pin_net.get((name, 'Q'))]
+    looped = [name for name in flops if source(pin_net.get((name, 'SCD'))) == pin_net.get((name, 'Q'))]
     if len(looped) == len(flops):
-        report.item('SKIP', 'chains', f'not judged: the chains are not stitched yet, every scan input of the '
-                    f'{len(flops)} flops loops to its own Q until stitching after global placement')
-        return
-    chains = trace_chains(layout, flops, pin_net)
-    lengths = sorted(len(chain) for chain in chains.values())
-    expected = CHAINS - (13 if level == 'fennel_scu' else 3)
-    balance = lengths[-1] / lengths[0] - 1 if lengths and lengths[0] else float('inf')
-    report.check('chains', len(chains) == expected and balance <= CHAIN_BALANCE and sum(lengths) == len(flops),
-                 f'{len(chains)} chains of {lengths[0] if lengths else 0} to {lengths[-1] if lengths else 0} '
-                 f'flops, {sum(lengths)} of {len(flops)} on chains')
+        report.item('SKIP', 'chain_paths', f'not judged: the chains are not stitched yet, every scan input of '
+                    f'the {len(flops)} flops loops to its own Q')
+        return None
 
-
-def trace_chains(layout, flops, pin_net):
-    loads = {}
-    for net, connections in layout['nets'].items():
-        loads[net] = [(inst, pin) for inst, pin in connections if inst in flops and pin == 'SCD']
+    # each chain from scan_in[i] through scan flops to scan_out[i]
     chains = {}
-    for name, pin in layout['pins'].items():
-        if not name.startswith('scan_in'):
+    faults = []
+    on_chain = set()
+    for name, pin in sorted(layout['pins'].items()):
+        match = re.match(r'scan_in\[(\d+)\]$', name)
+        if not match:
             continue
         chain = []
         net = pin['net']
-        while loads.get(net):
-            inst = loads[net][0][0]
-            if inst in chain:
+        while True:
+            following = [inst for inst, pin_name in loads(net) if pin_name == 'SCD' and inst in flops]
+            if not following or following[0] in on_chain:
                 break
-            chain.append(inst)
-            net = pin_net.get((inst, 'Q'))
-        chains[name] = chain
-    return chains
+            chain.append(following[0])
+            on_chain.add(following[0])
+            net = pin_net.get((following[0], 'Q'))
+        if not chain:
+            continue
+        end = f'scan_out[{match.group(1)}]'
+        if ('PIN', end) not in loads(net):
+            faults.append(f'the chain from {name} does not end at {end}')
+        if 'stage_1' in chain[-1]:
+            faults.append(f'the chain from {name} ends on a synchronizer\'s first stage, {chain[-1]}')
+        chains[name] = len(chain)
+    missing = len(flops) - len(on_chain)
+    if missing:
+        faults.append(f'{missing} scan flops on no chain')
+    lengths = sorted(chains.values())
+    report.check('chain_paths', not faults, '; '.join(faults[:5]) if faults else
+                 f'{len(chains)} chains of {lengths[0]} to {lengths[-1]} flops hold all {len(flops)} scan flops')
+    return lengths
 
 
 def spoil(layout, level):
@@ -453,18 +483,29 @@ def main():
         sys.exit(f'check_floorplan: no size for {", ".join(missing)}')
 
     results = []
+    chains = []
     for level, path in (('fennel_dma', args.dma), ('fennel_scu', args.scu)):
         layout = parse_def(path)
+        planted = []
         if args.spoiled:
             layout, planted = spoil(layout, level)
-            report = Report(f'{level} (spoiled)')
-            check_level(report, level, layout, plan, macros, settings)
-            missed = [name for name in planted if not any(f == name or f.startswith(name) for f in report.failed)]
-            results.append((report, missed))
-        else:
-            report = Report(level)
-            check_level(report, level, layout, plan, macros, settings)
-            results.append((report, None))
+        report = Report(f'{level} (spoiled)' if args.spoiled else level)
+        chains.append(check_level(report, level, layout, plan, macros, settings))
+        missed = [name for name in planted if not any(f == name or f.startswith(name) for f in report.failed)]
+        results.append((report, missed))
+
+    # chains of both levels together
+    report = Report('both levels')
+    if None in chains:
+        report.item('SKIP', 'chains', 'not judged until both levels are stitched')
+    else:
+        lengths = sorted(chains[0] + chains[1])
+        spread = lengths[-1] / lengths[0] - 1
+        report.check('chains', len(lengths) == CHAINS and spread <= CHAIN_BALANCE,
+                     f'{len(lengths)} chains ({len(chains[0])} in the partition, {len(chains[1])} at the top) '
+                     f'of {lengths[0]} to {lengths[-1]} flops, {spread:.1%} apart, target {CHAINS} within '
+                     f'{CHAIN_BALANCE:.0%}')
+    results.append((report, []))
 
     passed = sum(report.counts['PASS'] for report, _ in results)
     failed = sum(report.counts['FAIL'] for report, _ in results)

@@ -62,10 +62,11 @@ $(DMA)/3_grid.odb: flow/grid_dma.tcl $(common) $(DMA)/2_scan.odb
 $(DMA)/4_global.odb: flow/global_place.tcl flow/timing.tcl flow/macro_registers.tcl $(common) $(DMA)/3_grid.odb $(DMA_SDC)
 	$(call stage,fennel_dma,$(DMA),$<,4_global,SDC=$(DMA_SDC) PLACE_DENSITY=$(PLACE_DENSITY))
 
-# Scan chains are stitched by location between global placement and repair, so that
-# stage will read its own database here.
-$(DMA)/5_place.odb $(DMA_PLACED_DEF) &: flow/place.tcl flow/timing.tcl $(common) $(DMA)/4_global.odb $(DMA_SDC)
-	$(call stage,fennel_dma,$(DMA),$<,5_place,SDC=$(DMA_SDC) PLACE_INPUT=$(DMA)/4_global.odb)
+$(DMA)/4_stitch.odb: flow/scan_stitch.tcl $(common) $(DMA)/4_global.odb
+	$(call stage,fennel_dma,$(DMA),$<,4_stitch)
+
+$(DMA)/5_place.odb $(DMA_PLACED_DEF) &: flow/place.tcl flow/timing.tcl $(common) $(DMA)/4_stitch.odb $(DMA_SDC)
+	$(call stage,fennel_dma,$(DMA),$<,5_place,SDC=$(DMA_SDC) PLACE_INPUT=$(DMA)/4_stitch.odb)
 
 # One timing model a corner, each in a session of its own and without the drivers.
 $(DMA)/fennel_dma_%.lib: flow/views.tcl $(common) $(DMA)/5_place.odb $(DMA_SDC)
@@ -88,8 +89,11 @@ $(SCU)/4_global.odb: flow/global_place.tcl flow/timing.tcl flow/macro_registers.
 		$(DMA)/fennel_dma_slow.lib
 	$(call stage,fennel_scu,$(SCU),$<,4_global,SDC=$(SCU_SDC) PLACE_DENSITY=$(PLACE_DENSITY))
 
-$(SCU)/5_place.odb $(SCU_PLACED_DEF) &: flow/place.tcl flow/timing.tcl $(common) $(SCU)/4_global.odb $(SCU_SDC)
-	$(call stage,fennel_scu,$(SCU),$<,5_place,SDC=$(SCU_SDC) PLACE_INPUT=$(SCU)/4_global.odb)
+$(SCU)/4_stitch.odb: flow/scan_stitch.tcl $(common) $(SCU)/4_global.odb
+	$(call stage,fennel_scu,$(SCU),$<,4_stitch)
+
+$(SCU)/5_place.odb $(SCU_PLACED_DEF) &: flow/place.tcl flow/timing.tcl $(common) $(SCU)/4_stitch.odb $(SCU_SDC)
+	$(call stage,fennel_scu,$(SCU),$<,5_place,SDC=$(SCU_SDC) PLACE_INPUT=$(SCU)/4_stitch.odb)
 
 # pictures of the placed levels
 picture_env = QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR)

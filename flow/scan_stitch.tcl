@@ -1,0 +1,93 @@
+# Scan chains stitched by location after global placement
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(LAYOUT_PLAN)
+
+read_db $layout_dir/4_global.odb
+set block [ord::get_db_block]
+
+# Chains of this level: the scan_in bits that reach no cell yet, each with the scan_out
+# bit of the same number, which the RTL ties low. Bits wired to the partition carry its
+# own chains and are left alone.
+proc tie_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set chains {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+    continue
+  }
+  if {[llength [[$bterm getNet] getITerms]] > 0} {
+    continue
+  }
+  set tail [$block findBTerm "scan_out\[$index\]"]
+  if {$tail eq "NULL"} {
+    error "scan stitch: scan_in\[$index\] has no scan_out\[$index\]"
+  }
+  lappend chains [list $index $bterm $tail]
+}
+set chains [lsort -integer -index 0 $chains]
+if {[llength $chains] == 0} {
+  error "scan stitch: no free scan_in bit in $level"
+}
+
+# Flops in a serpentine over bands of ten rows, west to east in even bands and back in
+# odd ones, cut into as many runs of equal length as there are chains.
+set band [expr {10 * [dbu $::plan(row_height)]}]
+set ordered {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set row [expr {$y / $band}]
+  set along [expr {$row % 2 ? -$x : $x}]
+  lappend ordered [list $row $along $inst]
+}
+set ordered [lsort -integer -index 1 $ordered]
+set ordered [lsort -integer -index 0 $ordered]
+set flops [lmap entry $ordered {lindex $entry 2}]
+
+set count [llength $chains]
+set total [llength $flops]
+set start 0
+set lengths {}
+for {set chain 0} {$chain < $count} {incr chain} {
+  set end [expr {($chain + 1) * $total / $count}]
+  set members [lrange $flops $start [expr {$end - 1}]]
+  set start $end
+
+  # A chain must not end on a synchronizer's first stage.
+  set last [lindex $members end]
+  if {[string match *stage_1* [$last getName]]} {
+    set members [lreplace $members end-1 end $last [lindex $members end-1]]
+  }
+
+  lassign [lindex $chains $chain] index head tail
+  set previous [$head getNet]
+  foreach flop $members {
+    set scan_in [$flop findITerm SCD]
+    $scan_in disconnect
+    $scan_in connect $previous
+    set previous [[$flop findITerm Q] getNet]
+  }
+
+  # the last Q takes over scan_out from its tie cell
+  set tied [$tail getNet]
+  set tie [tie_driver $tied]
+  $tail disconnect
+  $tail connect $previous
+  if {$tie ne "" && [llength [$tied getITerms]] == 1} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tied
+  }
+  lappend lengths [llength $members]
+}
+puts "scan stitch: $total flops on $count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+
+write_db $layout_dir/4_stitch.odb
