@@ -1,0 +1,780 @@
+// Fennel-SCU reference model
+package fennel_ref;
+  import fennel_pkg::*;
+
+  typedef bit [26:0] line_t;
+
+  localparam longint NEVER = -64'sd1;
+  localparam int VERSIONS_KEPT = 24;
+  localparam int TAG_HISTORY_KEPT = 8;
+
+  // bench time and verdict
+  longint cycle;
+  int unsigned failures;
+  string first_failure;
+  int unsigned checks;
+
+  function automatic void fail(string message);
+    if (failures == 0) first_failure = message;
+    failures++;
+    if (failures <= 20) $display("MISMATCH [cycle %0d] %s", cycle, message);
+  endfunction
+
+  function automatic void expect_true(bit condition, string message);
+    checks++;
+    if (!condition) fail(message);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // system memory
+
+  bit [255:0] memory [line_t];
+
+  function automatic bit [255:0] initial_line(line_t line);
+    bit [255:0] value;
+    bit [63:0] state;
+    state = {37'd0, line} * 64'h9E37_79B9_7F4A_7C15 + 64'h632B_E59B_D9B4_E019;
+    for (int i = 0; i < 4; i++) begin
+      state = state ^ (state >> 29);
+      state = state * 64'hBF58_476D_1CE4_E5B9;
+      state = state ^ (state >> 32);
+      value[i*64 +: 64] = state;
+    end
+    return value;
+  endfunction
+
+  function automatic bit [255:0] memory_line(line_t line);
+    if (memory.exists(line)) return memory[line];
+    return initial_line(line);
+  endfunction
+
+  function automatic bit [255:0] merge(bit [255:0] base, bit [255:0] bytes, bit [31:0] mask);
+    bit [255:0] result = base;
+    for (int b = 0; b < 32; b++)
+      if (mask[b]) result[b*8 +: 8] = bytes[b*8 +: 8];
+    return result;
+  endfunction
+
+  function automatic bit [255:0] byte_mask_bits(bit [31:0] mask);
+    bit [255:0] bits = '0;
+    for (int b = 0; b < 32; b++)
+      if (mask[b]) bits[b*8 +: 8] = 8'hff;
+    return bits;
+  endfunction
+
+  function automatic void memory_write(line_t line, bit [255:0] data, bit [31:0] mask);
+    memory[line] = merge(memory_line(line), data, mask);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // DMA bursts and their line operations
+
+  typedef class DmaOp;
+
+  class DmaBurst;
+    int port;
+    bit write;
+    bit [3:0] id;
+    bit [31:0] addr;
+    bit [7:0] len;
+    bit [2:0] size;
+    bit [1:0] kind;
+    bit lock;
+    bit [63:0] wdata[$];
+    bit [7:0] wstrb[$];
+    DmaOp ops[$];
+    int beat_op[$];
+    bit beat_ends_op[$];
+    bit [31:0] beat_address[$];
+    bit [7:0] beat_lanes[$];
+    longint accepted;
+    int beats_returned;
+  endclass
+
+  class DmaOp;
+    DmaBurst burst;
+    int port;
+    bit write;
+    line_t line;
+    bit [31:0] mask;
+    bit [255:0] data;
+    longint accepted;
+    longint served;
+    bit matched;
+    bit resp_valid;
+    bit [1:0] resp;
+    bit done;
+    bit [255:0] read_data;
+    bit [31:0] read_mask;
+    bit [1:0] read_resp;
+    bit read_resp_mixed;
+  endclass
+
+  function automatic bit [31:0] burst_beat_address(DmaBurst burst, int beat);
+    int unsigned bytes = 1 << burst.size;
+    bit [31:0] aligned = (burst.addr / bytes) * bytes;
+    int unsigned total;
+    bit [31:0] lower;
+    case (burst.kind)
+      2'b00: return burst.addr;
+      2'b10: begin
+        total = bytes * (int'(burst.len) + 1);
+        lower = (burst.addr / total) * total;
+        return lower + ((burst.addr - lower + beat * bytes) % total);
+      end
+      default: return (beat == 0) ? burst.addr : aligned + beat * bytes;
+    endcase
+  endfunction
+
+  function automatic bit [7:0] address_lanes(bit [31:0] address, bit [2:0] size);
+    int unsigned bytes = 1 << size;
+    int unsigned first = address[2:0];
+    int unsigned container = (address[2:0] / bytes) * bytes;
+    bit [7:0] lanes = '0;
+    for (int lane = 0; lane < 8; lane++)
+      if (lane >= first && lane < container + bytes) lanes[lane] = 1'b1;
+    return lanes;
+  endfunction
+
+  // One operation for each line that the burst touches, or one for each beat of a FIXED burst.
+  function automatic void build_ops(DmaBurst burst);
+    int op_of_line [line_t];
+    for (int beat = 0; beat <= burst.len; beat++) begin
+      bit [31:0] address = burst_beat_address(burst, beat);
+      bit [7:0] lanes = address_lanes(address, burst.size);
+      line_t line = address[31:5];
+      int index;
+      if (burst.kind != 2'b00 && op_of_line.exists(line)) begin
+        index = op_of_line[line];
+      end else begin
+        DmaOp op = new;
+        op.burst = burst;
+        op.port = burst.port;
+        op.write = burst.write;
+        op.line = line;
+        op.accepted = NEVER;
+        op.served = NEVER;
+        index = burst.ops.size();
+        burst.ops.push_back(op);
+        op_of_line[line] = index;
+      end
+      burst.beat_op.push_back(index);
+      burst.beat_address.push_back(address);
+      burst.beat_lanes.push_back(lanes);
+      if (burst.write) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          if (lanes[lane] && burst.wstrb[beat][lane]) begin
+            int offset = int'(address[4:3]) * 8 + lane;
+            burst.ops[index].mask[offset] = 1'b1;
+            burst.ops[index].data[offset*8 +: 8] = burst.wdata[beat][lane*8 +: 8];
+          end
+        end
+      end
+    end
+    for (int beat = 0; beat <= burst.len; beat++) begin
+      bit last = 1'b1;
+      for (int later = beat + 1; later <= burst.len; later++)
+        if (burst.beat_op[later] == burst.beat_op[beat]) last = 1'b0;
+      burst.beat_ends_op.push_back(last);
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // snoop modes of the ports, as set through CTRL
+
+  class ModeChange;
+    longint from;
+    longint settle;
+    bit [3:0] previous;
+    bit [3:0] value;
+  endclass
+
+  ModeChange mode_changes[$];
+  bit [3:0] mode_setting;
+
+  function automatic void mode_change(bit [3:0] value, longint from, longint settle);
+    ModeChange change = new;
+    change.from = from;
+    change.settle = settle;
+    change.previous = mode_setting;
+    change.value = value;
+    mode_setting = value;
+    mode_changes.push_back(change);
+  endfunction
+
+  // bit 0: invalidate mode possible, bit 1: update mode possible
+  function automatic bit [1:0] allowed_modes(int port, longint from, longint settle);
+    bit [3:0] settled = '0;
+    bit [1:0] allowed = '0;
+    foreach (mode_changes[i])
+      if (mode_changes[i].settle < from) settled = mode_changes[i].value;
+    allowed[settled[port]] = 1'b1;
+    foreach (mode_changes[i]) begin
+      if (mode_changes[i].from <= settle && mode_changes[i].settle >= from) begin
+        allowed[mode_changes[i].previous[port]] = 1'b1;
+        allowed[mode_changes[i].value[port]] = 1'b1;
+      end
+    end
+    return allowed;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // duplicate tags as the cores' events write them
+
+  class TagWay;
+    bit [20:0] value[$];
+    longint from_handshake[$];
+    longint from_ack[$];
+    bit trimmed;
+    bit [20:0] next[$];
+    longint next_handshake[$];
+  endclass
+
+  TagWay tags [CORES][256][WAYS];
+
+  function automatic bit [20:0] tag_entry(line_t line, bit [1:0] state);
+    return {state, line[26:8]};
+  endfunction
+
+  function automatic bit tag_matches(bit [20:0] entry, line_t line, bit owned);
+    if (entry[18:0] != line[26:8]) return 1'b0;
+    if (owned) return entry[20:19] == TAG_OWNED;
+    return entry[20:19] != TAG_INVALID;
+  endfunction
+
+  function automatic void tags_clear(longint at);
+    for (int core = 0; core < CORES; core++)
+      for (int set = 0; set < 256; set++)
+        for (int way = 0; way < WAYS; way++) begin
+          TagWay entry = new;
+          entry.value.push_back('0);
+          entry.from_handshake.push_back(at);
+          entry.from_ack.push_back(at);
+          tags[core][set][way] = entry;
+        end
+  endfunction
+
+  // Whether a way may have matched at some time in [from, settle].
+  function automatic bit way_possible(TagWay entry, line_t line, bit owned, longint from, longint settle);
+    int count = entry.value.size();
+    if (entry.trimmed && entry.from_handshake[0] > from) return 1'b1;
+    for (int k = 0; k < count; k++) begin
+      bit reaches = (k == count - 1) || (entry.from_ack[k+1] >= from);
+      if (entry.from_handshake[k] <= settle && reaches && tag_matches(entry.value[k], line, owned)) return 1'b1;
+    end
+    foreach (entry.next[k])
+      if (entry.next_handshake[k] <= settle && tag_matches(entry.next[k], line, owned)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Whether a way matched at every time in [from, settle].
+  function automatic bit way_certain(TagWay entry, line_t line, bit owned, longint from, longint settle);
+    int count = entry.value.size();
+    if (entry.next.size() != 0) return 1'b0;
+    if (!tag_matches(entry.value[count-1], line, owned)) return 1'b0;
+    return entry.from_ack[count-1] < from;
+  endfunction
+
+  function automatic bit core_possible(int core, line_t line, bit owned, longint from, longint settle);
+    for (int way = 0; way < WAYS; way++)
+      if (way_possible(tags[core][line[7:0]][way], line, owned, from, settle)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit core_certain(int core, line_t line, bit owned, longint from, longint settle);
+    for (int way = 0; way < WAYS; way++)
+      if (way_certain(tags[core][line[7:0]][way], line, owned, from, settle)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // what each line is doing
+
+  class LineState;
+    line_t line;
+    bit [255:0] value[$];
+    longint since[$];
+    DmaOp pending[$];
+    bit memory_busy;
+
+    // current DMA line operation, as seen at the ports of the block
+    bit open;
+    bit write;
+    longint start;
+    longint last_end;
+    bit [CORES-1:0] snooped;
+    bit [2:0] snoop_type [CORES];
+    bit [CORES-1:0] answered;
+    bit [1:0] answer [CORES];
+    bit [255:0] answer_data [CORES];
+    bit memory_read;
+    bit memory_read_done;
+    bit [255:0] memory_read_data;
+    bit [1:0] memory_read_resp;
+    bit memory_written;
+    bit memory_responded;
+    bit [1:0] memory_write_resp;
+    bit [CORES-1:0] closed;
+    DmaOp op;
+
+    // core side
+    bit core_pending [CORES];
+    longint close_invalidate_at [CORES];
+  endclass
+
+  LineState lines [line_t];
+
+  function automatic LineState line_state(line_t line);
+    if (!lines.exists(line)) begin
+      LineState state = new;
+      state.line = line;
+      state.value.push_back(memory_line(line));
+      state.since.push_back(0);
+      state.last_end = 0;
+      for (int core = 0; core < CORES; core++) state.close_invalidate_at[core] = NEVER;
+      lines[line] = state;
+    end
+    return lines[line];
+  endfunction
+
+  function automatic bit [255:0] coherent_value(line_t line);
+    LineState state = line_state(line);
+    return state.value[state.value.size()-1];
+  endfunction
+
+  function automatic void set_coherent_value(LineState state, bit [255:0] value);
+    longint oldest = cycle;
+    foreach (state.pending[i])
+      if (!state.pending[i].write && state.pending[i].accepted < oldest) oldest = state.pending[i].accepted;
+    state.value.push_back(value);
+    state.since.push_back(cycle);
+    while (state.value.size() > 2 && state.since[1] <= oldest) begin
+      void'(state.value.pop_front());
+      void'(state.since.pop_front());
+    end
+    if (state.value.size() > VERSIONS_KEPT) begin
+      void'(state.value.pop_front());
+      void'(state.since.pop_front());
+    end
+  endfunction
+
+  // A read may return any version of the line that was current at some time in [from, settle].
+  function automatic bit value_seen(LineState state, bit [255:0] data, bit [31:0] mask, longint from, longint settle);
+    bit [255:0] bits = byte_mask_bits(mask);
+    int count = state.value.size();
+    for (int k = 0; k < count; k++) begin
+      bit reaches = (k == count - 1) || (state.since[k+1] >= from);
+      if (state.since[k] <= settle && reaches && ((state.value[k] ^ data) & bits) == '0) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic longint window_start(LineState state);
+    longint from = cycle;
+    foreach (state.pending[i])
+      if (state.pending[i].accepted < from) from = state.pending[i].accepted;
+    return (state.last_end > from) ? state.last_end : from;
+  endfunction
+
+  function automatic string line_name(line_t line);
+    return $sformatf("line %08h", {line, 5'd0});
+  endfunction
+
+  function automatic void open_op(LineState state, bit write);
+    state.open = 1'b1;
+    state.write = write;
+    state.start = cycle;
+    state.snooped = '0;
+    state.answered = '0;
+    state.closed = '0;
+    state.memory_read = 1'b0;
+    state.memory_read_done = 1'b0;
+    state.memory_written = 1'b0;
+    state.memory_responded = 1'b0;
+    state.op = null;
+  endfunction
+
+  function automatic void remove_pending(LineState state, DmaOp op);
+    foreach (state.pending[i]) begin
+      if (state.pending[i] == op) begin
+        state.pending.delete(i);
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void close_op(LineState state);
+    if (state.op != null) begin
+      state.op.done = 1'b1;
+      remove_pending(state, state.op);
+    end
+    state.open = 1'b0;
+    state.op = null;
+    state.last_end = cycle;
+  endfunction
+
+  function automatic void check_not_pending(LineState state, string what);
+    for (int core = 0; core < CORES; core++)
+      expect_true(!state.core_pending[core],
+        $sformatf("%s while core %0d's fill or write-back of the line is pending", what, core));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // DMA ports
+
+  function automatic void op_accepted(DmaOp op);
+    LineState state = line_state(op.line);
+    op.accepted = cycle;
+    state.pending.push_back(op);
+  endfunction
+
+  function automatic bit older_unmatched(LineState state, DmaOp op);
+    foreach (state.pending[i]) begin
+      if (state.pending[i] == op) return 1'b0;
+      if (state.pending[i].port == op.port && state.pending[i].write == op.write && !state.pending[i].matched)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Called at the handshake of the last R beat of a read operation.
+  function automatic void read_op_returned(DmaOp op);
+    LineState state = line_state(op.line);
+    bit [255:0] expected;
+    bit [1:0] expected_resp;
+    bit from_core = 1'b0;
+    string where = $sformatf("port %0d read of %s", op.port, line_name(op.line));
+    if (!state.open || state.write) begin
+      fail($sformatf("%s returned data with no core answer or memory read for it", where));
+      return;
+    end
+    for (int core = 0; core < CORES; core++) begin
+      if (state.answered[core] && state.answer[core] == RSP_DATA) begin
+        expected = state.answer_data[core];
+        from_core = 1'b1;
+      end
+    end
+    if (from_core) begin
+      expected_resp = AXI_OKAY;
+    end else if (state.memory_read_done) begin
+      expected = state.memory_read_data;
+      expected_resp = state.memory_read_resp;
+    end else begin
+      fail($sformatf("%s returned data previous any core answered DATA or memory returned it", where));
+      return;
+    end
+    expect_true(!op.read_resp_mixed && op.read_resp == expected_resp,
+      $sformatf("%s: RRESP %0d, expected %0d", where, op.read_resp, expected_resp));
+    expect_true(state.answered == state.snooped, $sformatf("%s returned previous every snoop was answered", where));
+    if (expected_resp == AXI_OKAY) begin
+      bit [255:0] bits = byte_mask_bits(op.read_mask);
+      expect_true(((op.read_data ^ expected) & bits) == '0,
+        $sformatf("%s: data %h, expected %h under mask %h", where, op.read_data, expected, op.read_mask));
+      expect_true(value_seen(state, op.read_data, op.read_mask, op.accepted, cycle),
+        $sformatf("%s: data %h was not the line's value at any time since the AR", where, op.read_data));
+    end
+    state.op = op;
+    op.served = state.start;
+    close_op(state);
+  endfunction
+
+  function automatic void write_burst_response(DmaBurst burst, bit [3:0] id, bit [1:0] resp);
+    bit [1:0] expected = AXI_OKAY;
+    string where = $sformatf("port %0d B for AW %08h", burst.port, burst.addr);
+    expect_true(id == burst.id, $sformatf("%s: BID %0d, expected %0d", where, id, burst.id));
+    foreach (burst.ops[i]) begin
+      if (!burst.ops[i].resp_valid) begin
+        fail($sformatf("%s came previous memory answered its %s", where, line_name(burst.ops[i].line)));
+        return;
+      end
+      if (burst.ops[i].resp == AXI_SLVERR) expected = AXI_SLVERR;
+    end
+    expect_true(resp == expected, $sformatf("%s: BRESP %0d, expected %0d", where, resp, expected));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // memory master
+
+  function automatic void memory_read_issued(line_t line);
+    LineState state = line_state(line);
+    longint from = window_start(state);
+    string where = $sformatf("memory read of %s", line_name(line));
+    check_not_pending(state, where);
+    expect_true(!state.memory_busy, $sformatf("%s while the line has a memory transaction in flight", where));
+    state.memory_busy = 1'b1;
+    if (!state.open) open_op(state, 1'b0);
+    if (state.write) begin
+      fail($sformatf("%s inside a write operation of the line", where));
+      return;
+    end
+    expect_true(!state.memory_read, $sformatf("%s issued twice for one line operation", where));
+    expect_true(state.answered == state.snooped, $sformatf("%s previous every snoop was answered", where));
+    for (int core = 0; core < CORES; core++) begin
+      expect_true(!(state.answered[core] && state.answer[core] == RSP_DATA),
+        $sformatf("%s although core %0d answered DATA", where, core));
+      expect_true(state.snooped[core] || !core_certain(core, line, 1'b1, from, cycle),
+        $sformatf("%s without a READ snoop of core %0d, whose tags show it owned", where, core));
+    end
+    state.memory_read = 1'b1;
+  endfunction
+
+  function automatic void memory_read_returned(line_t line, bit [255:0] data, bit [1:0] resp);
+    LineState state = line_state(line);
+    state.memory_busy = 1'b0;
+    state.memory_read_done = 1'b1;
+    state.memory_read_data = data;
+    state.memory_read_resp = resp;
+  endfunction
+
+  function automatic void memory_write_issued(line_t line);
+    LineState state = line_state(line);
+    string where = $sformatf("memory write of %s", line_name(line));
+    check_not_pending(state, where);
+    expect_true(!state.memory_busy, $sformatf("%s while the line has a memory transaction in flight", where));
+    state.memory_busy = 1'b1;
+  endfunction
+
+  // Called when the second W beat is taken. Finds the DMA operation that it serves, checks data and strobes,
+  // and applies it to memory and to the line's value unless memory will answer with an error.
+  function automatic void memory_write_data(line_t line, bit [255:0] data, bit [31:0] strobes, bit [1:0] resp);
+    LineState state = line_state(line);
+    longint from = window_start(state);
+    string where = $sformatf("memory write of %s", line_name(line));
+    bit have_core_data = 1'b0;
+    bit [255:0] core_data;
+    DmaOp candidates[$];
+    DmaOp chosen;
+    string tried = "";
+    check_not_pending(state, where);
+    if (!state.open) open_op(state, 1'b1);
+    if (!state.write) begin
+      fail($sformatf("%s inside a read operation of the line", where));
+      return;
+    end
+    if (state.memory_written) begin
+      fail($sformatf("%s issued twice for one line operation", where));
+      return;
+    end
+    expect_true(state.answered == state.snooped, $sformatf("%s previous every snoop was answered", where));
+    for (int core = 0; core < CORES; core++) begin
+      expect_true(state.snooped[core] || !core_certain(core, line, 1'b0, from, cycle),
+        $sformatf("%s without holding the line in core %0d, whose tags show it", where, core));
+      if (state.answered[core] && state.answer[core] == RSP_DATA) begin
+        have_core_data = 1'b1;
+        core_data = state.answer_data[core];
+      end
+    end
+
+    foreach (state.pending[i])
+      if (state.pending[i].write && !state.pending[i].matched && !older_unmatched(state, state.pending[i]))
+        candidates.push_back(state.pending[i]);
+    foreach (candidates[i]) begin
+      DmaOp op = candidates[i];
+      bit [31:0] expected_strobes = (have_core_data || op.mask == '1) ? '1 : op.mask;
+      bit [255:0] expected_data = merge(core_data, op.data, op.mask);
+      bit [255:0] bits = byte_mask_bits(expected_strobes);
+      if (strobes == expected_strobes && ((data ^ expected_data) & bits) == '0) begin
+        if (chosen == null) chosen = op;
+      end else if (tried.len() < 600) begin
+        tried = {tried, $sformatf(" [port %0d: strobes %h data %h]", op.port, expected_strobes, expected_data & bits)};
+      end
+    end
+    if (chosen == null) begin
+      fail($sformatf("%s (strobes %h data %h) matches no DMA write of the line;%s", where, strobes, data,
+        (candidates.size() == 0) ? " none is waiting" : tried));
+      return;
+    end
+
+    // HOLD_DATA where the tags show the line owned and the write is partial
+    for (int core = 0; core < CORES; core++)
+      if (state.snooped[core] && state.snoop_type[core] == SNP_HOLD && chosen.mask != '1)
+        expect_true(!core_certain(core, line, 1'b1, from, state.start),
+          $sformatf("%s: core %0d got HOLD for a partial write although its tags show the line owned", where, core));
+
+    chosen.matched = 1'b1;
+    chosen.served = state.start;
+    state.op = chosen;
+    state.memory_written = 1'b1;
+    if (resp == AXI_OKAY) begin
+      bit [255:0] expected = merge(coherent_value(line), chosen.data, chosen.mask);
+      memory_write(line, data, strobes);
+      expect_true(memory_line(line) == expected,
+        $sformatf("%s left memory at %h, but the line's value is %h", where, memory_line(line), expected));
+      set_coherent_value(state, expected);
+    end
+  endfunction
+
+  function automatic void memory_write_responded(line_t line, bit [1:0] resp);
+    LineState state = line_state(line);
+    state.memory_busy = 1'b0;
+    if (!state.open || !state.write || state.op == null) return;
+    state.memory_responded = 1'b1;
+    state.memory_write_resp = resp;
+    state.op.resp_valid = 1'b1;
+    state.op.resp = resp;
+    if (state.snooped == '0) close_op(state);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // snoop channels
+
+  function automatic void snoop_accepted(int core, bit [2:0] kind, line_t line, bit [255:0] data, bit [31:0] strobes);
+    LineState state = line_state(line);
+    string where = $sformatf("core %0d snoop %0d for %s", core, kind, line_name(line));
+    if (kind == SNP_READ || kind == SNP_HOLD || kind == SNP_HOLD_DATA) begin
+      longint from;
+      check_not_pending(state, where);
+      if (!state.open) open_op(state, kind != SNP_READ);
+      from = window_start(state);
+      expect_true(state.write == (kind != SNP_READ), $sformatf("%s mixes reads and writes in one line operation", where));
+      expect_true(!state.snooped[core], $sformatf("%s: second snoop of this core for one line operation", where));
+      expect_true(!state.memory_read && !state.memory_written, $sformatf("%s value the memory access of the operation", where));
+      expect_true(data == '0 && strobes == '0, $sformatf("%s carries data or strobes", where));
+      case (kind)
+        SNP_READ: expect_true(core_possible(core, line, 1'b1, from, cycle), $sformatf("%s: READ, but the tags never showed the line owned", where));
+        SNP_HOLD: expect_true(core_possible(core, line, 1'b0, from, cycle), $sformatf("%s: HOLD, but the tags never showed the line", where));
+        default: expect_true(core_possible(core, line, 1'b1, from, cycle), $sformatf("%s: HOLD_DATA, but the tags never showed the line owned", where));
+      endcase
+      state.snooped[core] = 1'b1;
+      state.snoop_type[core] = kind;
+    end else if (kind == SNP_CLOSE_INVALIDATE || kind == SNP_CLOSE_UPDATE || kind == SNP_RELEASE) begin
+      bit [1:0] modes;
+      if (!state.open || !state.write || !state.snooped[core] || state.closed[core] || state.op == null) begin
+        fail($sformatf("%s: closing message for a line that no DMA write holds in this core", where));
+        return;
+      end
+      if (!state.memory_responded) begin
+        fail($sformatf("%s: closing message previous memory answered the write", where));
+        return;
+      end
+      modes = allowed_modes(state.op.port, state.op.accepted, state.start);
+      if (state.memory_write_resp != AXI_OKAY)
+        expect_true(kind == SNP_RELEASE, $sformatf("%s value a memory error, expected RELEASE", where));
+      else if (kind == SNP_CLOSE_INVALIDATE)
+        expect_true(modes[0], $sformatf("%s: CLOSE_INVALIDATE for a port in update mode", where));
+      else if (kind == SNP_CLOSE_UPDATE)
+        expect_true(modes[1], $sformatf("%s: CLOSE_UPDATE for a port in invalidate mode", where));
+      else
+        fail($sformatf("%s: RELEASE value an OKAY write response", where));
+      if (kind == SNP_CLOSE_UPDATE) begin
+        bit [255:0] bits = byte_mask_bits(state.op.mask);
+        expect_true(strobes == state.op.mask && ((data ^ state.op.data) & bits) == '0,
+          $sformatf("%s: update strobes %h data %h, expected %h and %h", where, strobes, data & bits, state.op.mask,
+            state.op.data & bits));
+      end else begin
+        expect_true(data == '0 && strobes == '0, $sformatf("%s carries data or strobes", where));
+      end
+      if (kind == SNP_CLOSE_INVALIDATE) state.close_invalidate_at[core] = cycle;
+      state.closed[core] = 1'b1;
+      if (state.closed == state.snooped) close_op(state);
+    end else begin
+      fail($sformatf("%s: unknown snoop type", where));
+    end
+  endfunction
+
+  function automatic void snoop_answered(int core, line_t line, bit [1:0] answer, bit [255:0] data);
+    LineState state = line_state(line);
+    if (!state.open || !state.snooped[core]) return;
+    state.answered[core] = 1'b1;
+    state.answer[core] = answer;
+    state.answer_data[core] = data;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // core events
+
+  function automatic void event_accepted(int core, bit [2:0] kind, line_t line, int way);
+    TagWay entry = tags[core][line[7:0]][way];
+    bit [1:0] state;
+    case (kind)
+      EVT_FILL_SHARED: state = TAG_SHARED;
+      EVT_FILL_OWNED, EVT_UPGRADE: state = TAG_OWNED;
+      default: state = TAG_INVALID;
+    endcase
+    entry.next.push_back(tag_entry(line, state));
+    entry.next_handshake.push_back(cycle);
+  endfunction
+
+  function automatic bit cancel_expected(int core, bit [2:0] kind, line_t line, longint first_valid);
+    LineState state = line_state(line);
+    if (kind != EVT_WRITEBACK && kind != EVT_UPGRADE) return 1'b0;
+    return state.close_invalidate_at[core] != NEVER && state.close_invalidate_at[core] >= first_valid;
+  endfunction
+
+  function automatic void event_acknowledged(int core, bit [2:0] kind, line_t line, int way, bit cancel);
+    TagWay entry = tags[core][line[7:0]][way];
+    LineState state = line_state(line);
+    bit [20:0] value = entry.next.pop_front();
+    longint handshake = entry.next_handshake.pop_front();
+    string where = $sformatf("core %0d event %0d for %s", core, kind, line_name(line));
+    if (!cancel) begin
+      entry.value.push_back(value);
+      entry.from_handshake.push_back(handshake);
+      entry.from_ack.push_back(cycle);
+      if (entry.value.size() > TAG_HISTORY_KEPT) begin
+        void'(entry.value.pop_front());
+        void'(entry.from_handshake.pop_front());
+        void'(entry.from_ack.pop_front());
+        entry.trimmed = 1'b1;
+      end
+    end
+    if ((kind == EVT_FILL_SHARED || kind == EVT_FILL_OWNED || kind == EVT_WRITEBACK) && !cancel) begin
+      expect_true(!state.open, $sformatf("%s acknowledged while a DMA operation on the line is in flight", where));
+      state.core_pending[core] = 1'b1;
+    end
+  endfunction
+
+  function automatic void event_completed(int core, line_t line);
+    LineState state = line_state(line);
+    state.core_pending[core] = 1'b0;
+  endfunction
+
+  // Cores store only to owned lines that no DMA write holds.
+  function automatic void core_stored(line_t line, bit [255:0] value);
+    set_coherent_value(line_state(line), value);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // resets
+
+  // rst_sys_n resets the block, the cores, the DMA masters and the memory's interface. Memory keeps its contents,
+  // and the dirty lines of the cores are lost with them.
+  function automatic void system_reset();
+    foreach (lines[line]) begin
+      LineState state = lines[line];
+      state.pending.delete();
+      state.memory_busy = 1'b0;
+      state.open = 1'b0;
+      state.op = null;
+      state.last_end = cycle;
+      for (int core = 0; core < CORES; core++) begin
+        state.core_pending[core] = 1'b0;
+        state.close_invalidate_at[core] = NEVER;
+      end
+      state.value.delete();
+      state.since.delete();
+      state.value.push_back(memory_line(line));
+      state.since.push_back(cycle);
+    end
+    tags_clear(cycle);
+  endfunction
+
+  function automatic int open_ops();
+    int count = 0;
+    foreach (lines[line]) if (lines[line].open || lines[line].pending.size() != 0) count++;
+    return count;
+  endfunction
+
+  function automatic string first_open_op();
+    foreach (lines[line]) begin
+      if (lines[line].open)
+        return $sformatf("%s has a line operation open (snooped %b, answered %b, closed %b, memory read %0d written %0d)",
+          line_name(line), lines[line].snooped, lines[line].answered, lines[line].closed, lines[line].memory_read,
+          lines[line].memory_written);
+      if (lines[line].pending.size() != 0)
+        return $sformatf("%s has %0d DMA operations waiting", line_name(line), lines[line].pending.size());
+    end
+    return "";
+  endfunction
+
+endpackage
