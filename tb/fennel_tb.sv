@@ -1,0 +1,905 @@
+// Fennel-SCU top-level testbench
+module fennel_tb;
+  import fennel_pkg::*;
+  import fennel_ref::*;
+  import fennel_tb_pkg::*;
+
+  // clocks, resets and test
+  logic clk_sys;
+  logic rst_sys_n;
+  logic hclk;
+  logic hresetn;
+  logic irq;
+  logic test_mode;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  // power control
+  logic pwr_sw_en;
+  logic pwr_good;
+
+  // register slave
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+
+  // core 0 snoop requests
+  logic core0_snp_valid;
+  logic core0_snp_ready;
+  logic [2:0] core0_snp_type;
+  logic [31:5] core0_snp_addr;
+  logic [127:0] core0_snp_data;
+  logic [15:0] core0_snp_strb;
+  logic core0_snp_last;
+
+  // core 0 snoop responses
+  logic core0_rsp_valid;
+  logic [1:0] core0_rsp_resp;
+  logic [63:0] core0_rsp_data;
+  logic core0_rsp_last;
+
+  // core 0 events
+  logic core0_evt_valid;
+  logic core0_evt_ready;
+  logic [2:0] core0_evt_type;
+  logic [31:5] core0_evt_addr;
+  logic [2:0] core0_evt_way;
+
+  // core 0 completion events
+  logic core0_evt_done_valid;
+  logic core0_evt_done_type;
+  logic [31:5] core0_evt_done_addr;
+
+  // core 0 acknowledgements
+  logic core0_ack_valid;
+  logic core0_ack_cancel;
+
+  // core 1 snoop requests
+  logic core1_snp_valid;
+  logic core1_snp_ready;
+  logic [2:0] core1_snp_type;
+  logic [31:5] core1_snp_addr;
+  logic [127:0] core1_snp_data;
+  logic [15:0] core1_snp_strb;
+  logic core1_snp_last;
+
+  // core 1 snoop responses
+  logic core1_rsp_valid;
+  logic [1:0] core1_rsp_resp;
+  logic [63:0] core1_rsp_data;
+  logic core1_rsp_last;
+
+  // core 1 events
+  logic core1_evt_valid;
+  logic core1_evt_ready;
+  logic [2:0] core1_evt_type;
+  logic [31:5] core1_evt_addr;
+  logic [2:0] core1_evt_way;
+
+  // core 1 completion events
+  logic core1_evt_done_valid;
+  logic core1_evt_done_type;
+  logic [31:5] core1_evt_done_addr;
+
+  // core 1 acknowledgements
+  logic core1_ack_valid;
+  logic core1_ack_cancel;
+
+  // dma0 write address
+  logic dma0_awvalid;
+  logic dma0_awready;
+  logic [3:0] dma0_awid;
+  logic [31:0] dma0_awaddr;
+  logic [7:0] dma0_awlen;
+  logic [2:0] dma0_awsize;
+  logic [1:0] dma0_awburst;
+  logic dma0_awlock;
+
+  // dma0 write data
+  logic dma0_wvalid;
+  logic dma0_wready;
+  logic [63:0] dma0_wdata;
+  logic [7:0] dma0_wstrb;
+  logic dma0_wlast;
+
+  // dma0 write response
+  logic dma0_bvalid;
+  logic dma0_bready;
+  logic [3:0] dma0_bid;
+  logic [1:0] dma0_bresp;
+
+  // dma0 read address
+  logic dma0_arvalid;
+  logic dma0_arready;
+  logic [3:0] dma0_arid;
+  logic [31:0] dma0_araddr;
+  logic [7:0] dma0_arlen;
+  logic [2:0] dma0_arsize;
+  logic [1:0] dma0_arburst;
+  logic dma0_arlock;
+
+  // dma0 read data
+  logic dma0_rvalid;
+  logic dma0_rready;
+  logic [3:0] dma0_rid;
+  logic [63:0] dma0_rdata;
+  logic [1:0] dma0_rresp;
+  logic dma0_rlast;
+
+  // dma1 write address
+  logic dma1_awvalid;
+  logic dma1_awready;
+  logic [3:0] dma1_awid;
+  logic [31:0] dma1_awaddr;
+  logic [7:0] dma1_awlen;
+  logic [2:0] dma1_awsize;
+  logic [1:0] dma1_awburst;
+  logic dma1_awlock;
+
+  // dma1 write data
+  logic dma1_wvalid;
+  logic dma1_wready;
+  logic [63:0] dma1_wdata;
+  logic [7:0] dma1_wstrb;
+  logic dma1_wlast;
+
+  // dma1 write response
+  logic dma1_bvalid;
+  logic dma1_bready;
+  logic [3:0] dma1_bid;
+  logic [1:0] dma1_bresp;
+
+  // dma1 read address
+  logic dma1_arvalid;
+  logic dma1_arready;
+  logic [3:0] dma1_arid;
+  logic [31:0] dma1_araddr;
+  logic [7:0] dma1_arlen;
+  logic [2:0] dma1_arsize;
+  logic [1:0] dma1_arburst;
+  logic dma1_arlock;
+
+  // dma1 read data
+  logic dma1_rvalid;
+  logic dma1_rready;
+  logic [3:0] dma1_rid;
+  logic [63:0] dma1_rdata;
+  logic [1:0] dma1_rresp;
+  logic dma1_rlast;
+
+  // dma2 write address
+  logic dma2_awvalid;
+  logic dma2_awready;
+  logic [3:0] dma2_awid;
+  logic [31:0] dma2_awaddr;
+  logic [7:0] dma2_awlen;
+  logic [2:0] dma2_awsize;
+  logic [1:0] dma2_awburst;
+  logic dma2_awlock;
+
+  // dma2 write data
+  logic dma2_wvalid;
+  logic dma2_wready;
+  logic [63:0] dma2_wdata;
+  logic [7:0] dma2_wstrb;
+  logic dma2_wlast;
+
+  // dma2 write response
+  logic dma2_bvalid;
+  logic dma2_bready;
+  logic [3:0] dma2_bid;
+  logic [1:0] dma2_bresp;
+
+  // dma2 read address
+  logic dma2_arvalid;
+  logic dma2_arready;
+  logic [3:0] dma2_arid;
+  logic [31:0] dma2_araddr;
+  logic [7:0] dma2_arlen;
+  logic [2:0] dma2_arsize;
+  logic [1:0] dma2_arburst;
+  logic dma2_arlock;
+
+  // dma2 read data
+  logic dma2_rvalid;
+  logic dma2_rready;
+  logic [3:0] dma2_rid;
+  logic [63:0] dma2_rdata;
+  logic [1:0] dma2_rresp;
+  logic dma2_rlast;
+
+  // dma3 write address
+  logic dma3_awvalid;
+  logic dma3_awready;
+  logic [3:0] dma3_awid;
+  logic [31:0] dma3_awaddr;
+  logic [7:0] dma3_awlen;
+  logic [2:0] dma3_awsize;
+  logic [1:0] dma3_awburst;
+  logic dma3_awlock;
+
+  // dma3 write data
+  logic dma3_wvalid;
+  logic dma3_wready;
+  logic [63:0] dma3_wdata;
+  logic [7:0] dma3_wstrb;
+  logic dma3_wlast;
+
+  // dma3 write response
+  logic dma3_bvalid;
+  logic dma3_bready;
+  logic [3:0] dma3_bid;
+  logic [1:0] dma3_bresp;
+
+  // dma3 read address
+  logic dma3_arvalid;
+  logic dma3_arready;
+  logic [3:0] dma3_arid;
+  logic [31:0] dma3_araddr;
+  logic [7:0] dma3_arlen;
+  logic [2:0] dma3_arsize;
+  logic [1:0] dma3_arburst;
+  logic dma3_arlock;
+
+  // dma3 read data
+  logic dma3_rvalid;
+  logic dma3_rready;
+  logic [3:0] dma3_rid;
+  logic [63:0] dma3_rdata;
+  logic [1:0] dma3_rresp;
+  logic dma3_rlast;
+
+  // memory master write address
+  logic mem_awvalid;
+  logic mem_awready;
+  logic [6:0] mem_awid;
+  logic [31:0] mem_awaddr;
+  logic [7:0] mem_awlen;
+  logic [2:0] mem_awsize;
+  logic [1:0] mem_awburst;
+
+  // memory master write data
+  logic mem_wvalid;
+  logic mem_wready;
+  logic [127:0] mem_wdata;
+  logic [15:0] mem_wstrb;
+  logic mem_wlast;
+
+  // memory master write response
+  logic mem_bvalid;
+  logic mem_bready;
+  logic [6:0] mem_bid;
+  logic [1:0] mem_bresp;
+
+  // memory master read address
+  logic mem_arvalid;
+  logic mem_arready;
+  logic [6:0] mem_arid;
+  logic [31:0] mem_araddr;
+  logic [7:0] mem_arlen;
+  logic [2:0] mem_arsize;
+  logic [1:0] mem_arburst;
+
+  // memory master read data
+  logic mem_rvalid;
+  logic mem_rready;
+  logic [6:0] mem_rid;
+  logic [127:0] mem_rdata;
+  logic [1:0] mem_rresp;
+  logic mem_rlast;
+
+  fennel_scu dut (.*);
+
+  // ------------------------------------------------------------------
+  // clocks
+
+  real clk_period = 6.6667;
+  real hclk_period = 20.0;
+  real hclk_offset = 3.1;
+  string test_name = "";
+  int unsigned seed = 1;
+  longint hclk_cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 6.6667;
+  end
+
+  initial begin
+    clk_sys = 1'b0;
+    #(clk_period / 2.0);
+    forever #(clk_period / 2.0) clk_sys = ~clk_sys;
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #(hclk_offset);
+    forever #(hclk_period / 2.0) hclk = ~hclk;
+  end
+
+  always @(negedge clk_sys) cycle++;
+  always @(posedge hclk) hclk_cycle++;
+
+  // ------------------------------------------------------------------
+  // neighbours
+
+  logic channels_closed;
+  logic dma_closed;
+  logic dma_quiesced;
+  logic dma_clamped;
+  longint open_at = 0;
+
+  assign channels_closed = !rst_sys_n || cycle < open_at;
+  assign dma_closed = channels_closed || dma_clamped;
+
+  core_model #(.CORE(0)) u_core0 (
+    .clk(clk_sys), .rst_n(rst_sys_n), .channels_closed(channels_closed),
+    .snp_valid(core0_snp_valid), .snp_ready(core0_snp_ready), .snp_type(core0_snp_type), .snp_addr(core0_snp_addr),
+    .snp_data(core0_snp_data), .snp_strb(core0_snp_strb), .snp_last(core0_snp_last),
+    .rsp_valid(core0_rsp_valid), .rsp_resp(core0_rsp_resp), .rsp_data(core0_rsp_data), .rsp_last(core0_rsp_last),
+    .evt_valid(core0_evt_valid), .evt_ready(core0_evt_ready), .evt_type(core0_evt_type), .evt_addr(core0_evt_addr),
+    .evt_way(core0_evt_way),
+    .evt_done_valid(core0_evt_done_valid), .evt_done_type(core0_evt_done_type), .evt_done_addr(core0_evt_done_addr),
+    .ack_valid(core0_ack_valid), .ack_cancel(core0_ack_cancel)
+  );
+
+  core_model #(.CORE(1)) u_core1 (
+    .clk(clk_sys), .rst_n(rst_sys_n), .channels_closed(channels_closed),
+    .snp_valid(core1_snp_valid), .snp_ready(core1_snp_ready), .snp_type(core1_snp_type), .snp_addr(core1_snp_addr),
+    .snp_data(core1_snp_data), .snp_strb(core1_snp_strb), .snp_last(core1_snp_last),
+    .rsp_valid(core1_rsp_valid), .rsp_resp(core1_rsp_resp), .rsp_data(core1_rsp_data), .rsp_last(core1_rsp_last),
+    .evt_valid(core1_evt_valid), .evt_ready(core1_evt_ready), .evt_type(core1_evt_type), .evt_addr(core1_evt_addr),
+    .evt_way(core1_evt_way),
+    .evt_done_valid(core1_evt_done_valid), .evt_done_type(core1_evt_done_type), .evt_done_addr(core1_evt_done_addr),
+    .ack_valid(core1_ack_valid), .ack_cancel(core1_ack_cancel)
+  );
+
+`define DMA_PORT(N) \
+  dma_master_model #(.PORT(N)) u_port``N ( \
+    .clk(clk_sys), .rst_n(rst_sys_n), .port_closed(dma_closed), .port_quiesced(dma_quiesced), \
+    .awvalid(dma``N``_awvalid), .awready(dma``N``_awready), .awid(dma``N``_awid), .awaddr(dma``N``_awaddr), \
+    .awlen(dma``N``_awlen), .awsize(dma``N``_awsize), .awburst(dma``N``_awburst), .awlock(dma``N``_awlock), \
+    .wvalid(dma``N``_wvalid), .wready(dma``N``_wready), .wdata(dma``N``_wdata), .wstrb(dma``N``_wstrb), \
+    .wlast(dma``N``_wlast), \
+    .bvalid(dma``N``_bvalid), .bready(dma``N``_bready), .bid(dma``N``_bid), .bresp(dma``N``_bresp), \
+    .arvalid(dma``N``_arvalid), .arready(dma``N``_arready), .arid(dma``N``_arid), .araddr(dma``N``_araddr), \
+    .arlen(dma``N``_arlen), .arsize(dma``N``_arsize), .arburst(dma``N``_arburst), .arlock(dma``N``_arlock), \
+    .rvalid(dma``N``_rvalid), .rready(dma``N``_rready), .rid(dma``N``_rid), .rdata(dma``N``_rdata), \
+    .rresp(dma``N``_rresp), .rlast(dma``N``_rlast) \
+  );
+
+  `DMA_PORT(0)
+  `DMA_PORT(1)
+  `DMA_PORT(2)
+  `DMA_PORT(3)
+
+  memory_model u_memory (
+    .clk(clk_sys), .rst_n(rst_sys_n), .master_off(dma_closed),
+    .awvalid(mem_awvalid), .awready(mem_awready), .awid(mem_awid), .awaddr(mem_awaddr), .awlen(mem_awlen),
+    .awsize(mem_awsize), .awburst(mem_awburst),
+    .wvalid(mem_wvalid), .wready(mem_wready), .wdata(mem_wdata), .wstrb(mem_wstrb), .wlast(mem_wlast),
+    .bvalid(mem_bvalid), .bready(mem_bready), .bid(mem_bid), .bresp(mem_bresp),
+    .arvalid(mem_arvalid), .arready(mem_arready), .arid(mem_arid), .araddr(mem_araddr), .arlen(mem_arlen),
+    .arsize(mem_arsize), .arburst(mem_arburst),
+    .rvalid(mem_rvalid), .rready(mem_rready), .rid(mem_rid), .rdata(mem_rdata), .rresp(mem_rresp), .rlast(mem_rlast)
+  );
+
+  // ------------------------------------------------------------------
+  // board: regulator, test pins, register bus
+
+  int regulator_delay = 40;
+  int regulator_count = 0;
+
+  always @(posedge clk_sys) begin
+    if (!pwr_sw_en) begin
+      regulator_count <= 0;
+      pwr_good <= #(1.7) 1'b0;
+    end else if (regulator_count < regulator_delay) begin
+      regulator_count <= regulator_count + 1;
+    end else begin
+      pwr_good <= #(1.7) 1'b1;
+    end
+  end
+
+  initial begin
+    pwr_good = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = '0;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = '0;
+  end
+
+  assign ahb_hready = ahb_hreadyout;
+
+  // ------------------------------------------------------------------
+  // DMA side switched off: every output of it is clamped low
+
+  logic [1023:0] dma_side_outputs;
+  assign dma_side_outputs = {
+    dma0_awready, dma0_wready, dma0_bvalid, dma0_bid, dma0_bresp, dma0_arready, dma0_rvalid, dma0_rid, dma0_rdata,
+    dma0_rresp, dma0_rlast,
+    dma1_awready, dma1_wready, dma1_bvalid, dma1_bid, dma1_bresp, dma1_arready, dma1_rvalid, dma1_rid, dma1_rdata,
+    dma1_rresp, dma1_rlast,
+    dma2_awready, dma2_wready, dma2_bvalid, dma2_bid, dma2_bresp, dma2_arready, dma2_rvalid, dma2_rid, dma2_rdata,
+    dma2_rresp, dma2_rlast,
+    dma3_awready, dma3_wready, dma3_bvalid, dma3_bid, dma3_bresp, dma3_arready, dma3_rvalid, dma3_rid, dma3_rdata,
+    dma3_rresp, dma3_rlast,
+    mem_awvalid, mem_awid, mem_awaddr, mem_awlen, mem_awsize, mem_awburst,
+    mem_wvalid, mem_wdata, mem_wstrb, mem_wlast, mem_bready,
+    mem_arvalid, mem_arid, mem_araddr, mem_arlen, mem_arsize, mem_arburst, mem_rready
+  };
+
+  initial begin
+    dma_clamped = 1'b0;
+    dma_quiesced = 1'b0;
+  end
+
+  always @(posedge clk_sys)
+    if (dma_clamped && rst_sys_n)
+      expect_true(dma_side_outputs == '0, "a DMA port or memory output is not clamped low while the DMA side is off");
+
+  // ------------------------------------------------------------------
+  // verdict and watchdog
+
+  longint watchdog = 100000;
+  bit finished = 1'b0;
+
+  task automatic finish_run();
+    finished = 1'b1;
+    if (failures == 0) begin
+      $display("bench: %0d checks, %0d cycles", checks, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s", first_failure);
+    end
+    $finish;
+  endtask
+
+  always @(posedge clk_sys) begin
+    if (!finished && failures != 0) finish_run();
+    if (!finished && cycle > watchdog) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog));
+      finish_run();
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // register access
+
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CTRL = 12'h004;
+  localparam bit [11:0] REG_POWER = 12'h008;
+  localparam bit [11:0] REG_STATUS = 12'h00C;
+  localparam bit [11:0] REG_IRQ_STATUS = 12'h010;
+  localparam bit [11:0] REG_IRQ_ENABLE = 12'h014;
+  localparam bit [11:0] REG_PARITY_INFO = 12'h018;
+
+  localparam int STATUS_READY = 0;
+  localparam int STATUS_DMA_OFF = 1;
+  localparam int STATUS_DMA_IDLE = 2;
+  localparam int STATUS_PWR_GOOD = 3;
+  localparam int STATUS_SYNC_BUSY = 4;
+
+  localparam int IRQ_PARITY = 0;
+  localparam int IRQ_MEM_ERROR = 1;
+  localparam int IRQ_POWER_DONE = 2;
+
+  // The bench drives the bus at falling edges and samples it a quarter cycle later, away from the slave's edges.
+  task automatic ahb_transfer(bit write, bit [11:0] address, bit [2:0] size, bit [31:0] value, output bit [31:0] data);
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = value;
+    #(hclk_period / 4.0);
+    expect_true(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0,
+      $sformatf("register %s at %03h: HREADYOUT %b HRESP %b, expected a one-cycle OKAY", write ? "write" : "read",
+        address, ahb_hreadyout, ahb_hresp));
+    data = ahb_hrdata;
+    @(posedge hclk);
+  endtask
+
+  task automatic ahb_write(bit [11:0] address, bit [31:0] value, bit [2:0] size = 3'd2);
+    bit [31:0] unused;
+    ahb_transfer(1'b1, address, size, value, unused);
+  endtask
+
+  task automatic ahb_read(bit [11:0] address, output bit [31:0] data);
+    ahb_transfer(1'b0, address, 3'd2, 32'd0, data);
+  endtask
+
+  task automatic ahb_expect(bit [11:0] address, bit [31:0] expected, bit [31:0] mask = 32'hffff_ffff);
+    bit [31:0] data;
+    ahb_read(address, data);
+    expect_true((data & mask) == (expected & mask), $sformatf("register %03h reads %08h, expected %08h under %08h",
+      address, data, expected, mask));
+  endtask
+
+  // A setting reaches clk_sys within 8 clk_sys cycles and 3 hclk cycles of the write.
+  function automatic int setting_cycles();
+    return 8 + int'($ceil(3.0 * hclk_period / clk_period)) + 1;
+  endfunction
+
+  task automatic wait_setting();
+    repeat (3) @(posedge hclk);
+    repeat (9) @(posedge clk_sys);
+  endtask
+
+  task automatic set_update_mode(bit [3:0] value);
+    mode_change(value, cycle, cycle + setting_cycles() + int'($ceil(2.0 * hclk_period / clk_period)) + 2);
+    ahb_write(REG_CTRL, {28'd0, value});
+    wait_setting();
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets
+
+  // Both resets are asserted at a random point of the cycle and held for their minimum lengths.
+  task automatic pulse_resets(bit system, bit registers);
+    longint start_cycle;
+    longint start_hclk;
+    #(clk_period * real'(random_below(100)) / 100.0);
+    if (system) begin
+      rst_sys_n = 1'b0;
+      system_reset();
+    end
+    if (registers) begin
+      hresetn = 1'b0;
+      mode_change(4'd0, cycle, cycle + 1000000);
+    end
+    start_cycle = cycle;
+    start_hclk = hclk_cycle;
+    while (cycle < start_cycle + (system ? 10 : 0) + 1 || hclk_cycle < start_hclk + (system ? 3 : 4) + 1) @(posedge clk_sys);
+    #(clk_period * real'(random_below(100)) / 100.0);
+    if (system) begin
+      rst_sys_n = 1'b1;
+      open_at = cycle + 256;
+    end
+    if (registers) begin
+      hresetn = 1'b1;
+      mode_changes[mode_changes.size()-1].settle = cycle + setting_cycles() + 4;
+    end
+    if (system && mode_changes.size() != 0 && mode_changes[mode_changes.size()-1].settle < cycle + setting_cycles() + 4)
+      mode_changes[mode_changes.size()-1].settle = cycle + setting_cycles() + 4;
+  endtask
+
+  // The tags are cleared in 256 cycles after rst_sys_n, and the block then opens its channels.
+  task automatic wait_open();
+    while (cycle < open_at + 16) @(posedge clk_sys);
+  endtask
+
+  task automatic start_block();
+    rst_sys_n = 1'b0;
+    hresetn = 1'b0;
+    system_reset();
+    repeat (12) @(posedge clk_sys);
+    repeat (4) @(posedge hclk);
+    pulse_resets(1'b1, 1'b1);
+    wait_open();
+    wait_setting();
+  endtask
+
+  // ------------------------------------------------------------------
+  // common steps
+
+  function automatic bit models_idle();
+    return u_port0.idle() && u_port1.idle() && u_port2.idle() && u_port3.idle() && u_memory.idle() && u_core0.idle()
+        && u_core1.idle() && open_ops() == 0;
+  endfunction
+
+  function automatic void stop_traffic();
+    u_port0.random_traffic = 1'b0;
+    u_port1.random_traffic = 1'b0;
+    u_port2.random_traffic = 1'b0;
+    u_port3.random_traffic = 1'b0;
+    u_core0.random_activity = 1'b0;
+    u_core1.random_activity = 1'b0;
+    u_core0.event_stream = 1'b0;
+    u_core1.event_stream = 1'b0;
+  endfunction
+
+  task automatic drain(int limit = 20000);
+    longint deadline = cycle + limit;
+    stop_traffic();
+    while (!models_idle() && cycle < deadline && failures == 0) @(posedge clk_sys);
+    if (!models_idle())
+      fail($sformatf("traffic did not drain in %0d cycles: ports %0d %0d %0d %0d busy, memory %0d, cores %0d %0d; %s",
+        limit, !u_port0.idle(), !u_port1.idle(), !u_port2.idle(), !u_port3.idle(), !u_memory.idle(), !u_core0.idle(),
+        !u_core1.idle(), first_open_op()));
+    repeat (4) @(posedge clk_sys);
+  endtask
+
+  // Every line's value must be in memory unless a core holds it dirty, and every core copy must match.
+  task automatic final_checks();
+    drain();
+    u_core0.final_check();
+    u_core1.final_check();
+    foreach (lines[line])
+      if (!u_core0.holds_dirty(line) && !u_core1.holds_dirty(line))
+        expect_true(memory_line(line) == coherent_value(line), $sformatf("%s ends in memory as %h, but its value is %h",
+          line_name(line), memory_line(line), coherent_value(line)));
+    expect_true(u_port0.writes_issued == u_port0.writes_answered && u_port1.writes_issued == u_port1.writes_answered
+      && u_port2.writes_issued == u_port2.writes_answered && u_port3.writes_issued == u_port3.writes_answered,
+      "a write burst was not answered");
+    expect_true(u_port0.reads_issued == u_port0.reads_answered && u_port1.reads_issued == u_port1.reads_answered
+      && u_port2.reads_issued == u_port2.reads_answered && u_port3.reads_issued == u_port3.reads_answered,
+      "a read burst was not answered");
+    ahb_expect(REG_STATUS, 32'h0000_000d, 32'h0000_001f);
+  endtask
+
+  function automatic void configure_ports(int traffic, int writes, int gaps, bit early);
+    u_port0.traffic_percent = traffic;
+    u_port1.traffic_percent = traffic;
+    u_port2.traffic_percent = traffic;
+    u_port3.traffic_percent = traffic;
+    u_port0.write_percent = writes;
+    u_port1.write_percent = writes;
+    u_port2.write_percent = writes;
+    u_port3.write_percent = writes;
+    u_port0.address_gap_percent = gaps;
+    u_port1.address_gap_percent = gaps;
+    u_port2.address_gap_percent = gaps;
+    u_port3.address_gap_percent = gaps;
+    u_port0.data_gap_percent = gaps;
+    u_port1.data_gap_percent = gaps;
+    u_port2.data_gap_percent = gaps;
+    u_port3.data_gap_percent = gaps;
+    u_port0.bready_percent = 100 - gaps;
+    u_port1.bready_percent = 100 - gaps;
+    u_port2.bready_percent = 100 - gaps;
+    u_port3.bready_percent = 100 - gaps;
+    u_port0.rready_percent = 100 - gaps;
+    u_port1.rready_percent = 100 - gaps;
+    u_port2.rready_percent = 100 - gaps;
+    u_port3.rready_percent = 100 - gaps;
+    u_port1.early_data = early;
+    u_port3.early_data = early;
+  endfunction
+
+  function automatic void start_traffic();
+    u_port0.random_traffic = 1'b1;
+    u_port1.random_traffic = 1'b1;
+    u_port2.random_traffic = 1'b1;
+    u_port3.random_traffic = 1'b1;
+  endfunction
+
+  function automatic void configure_cores(int latency, bit random_latency, int ready, int gaps);
+    u_core0.response_latency = latency;
+    u_core1.response_latency = latency;
+    u_core0.random_latency = random_latency;
+    u_core1.random_latency = random_latency;
+    u_core0.snoop_ready_percent = ready;
+    u_core1.snoop_ready_percent = ready;
+    u_core0.answer_gap_percent = gaps;
+    u_core1.answer_gap_percent = gaps;
+    u_core0.event_gap_percent = gaps;
+    u_core1.event_gap_percent = gaps;
+  endfunction
+
+  // Lines that share sets, so that one line and two lines of one set meet at the ports and in the cores.
+  function automatic void make_pool(int sets, int tags_per_set);
+    line_pool.delete();
+    for (int set = 0; set < sets; set++)
+      for (int tag = 0; tag < tags_per_set; tag++)
+        line_pool.push_back({19'(19'h00400 + tag * 3), 8'(8'h40 + set)});
+  endfunction
+
+  function automatic int random_ctrl();
+    return random_below(16);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // workload: every data way of both cores dirty, then all four ports write partial lines over them
+
+  function automatic line_t workload_line(int core, int index);
+    return {19'(19'h01000 + core * 8 + index / 256), 8'(index % 256)};
+  endfunction
+
+  task automatic fill_dirty(int core, int count);
+    int next[2] = '{0, 0};
+    longint deadline = cycle + 40000;
+    while ((next[0] < count || next[1] < count) && cycle < deadline) begin
+      while (next[0] < count && (core & 1) != 0 && u_core0.start_fill(workload_line(0, next[0]), next[0] / 256, 1'b1))
+        next[0]++;
+      while (next[1] < count && (core & 2) != 0 && u_core1.start_fill(workload_line(1, next[1]), next[1] / 256, 1'b1))
+        next[1]++;
+      if ((core & 1) == 0) next[0] = count;
+      if ((core & 2) == 0) next[1] = count;
+      @(posedge clk_sys);
+    end
+    while (!(u_core0.idle() && u_core1.idle()) && cycle < deadline) @(posedge clk_sys);
+    for (int index = 0; index < count; index++) begin
+      if ((core & 1) != 0)
+        expect_true(u_core0.store(workload_line(0, index), {random64(), random64(), random64(), random64()}, 32'h0f0f_f00f),
+          "core 0 could not store to a line that it filled owned");
+      if ((core & 2) != 0)
+        expect_true(u_core1.store(workload_line(1, index), {random64(), random64(), random64(), random64()}, 32'hf00f_0ff0),
+          "core 1 could not store to a line that it filled owned");
+    end
+  endtask
+
+  // Four beats over one line, with at least one byte left out.
+  task automatic queue_partial_line(int port, line_t line);
+    bit [7:0] strobes[$];
+    for (int beat = 0; beat < 4; beat++) strobes.push_back(8'(random64()) | 8'h11);
+    strobes[random_below(4)][random_below(8)] = 1'b0;
+    case (port)
+      0: void'(u_port0.write_strobes({line, 5'd0}, strobes));
+      1: void'(u_port1.write_strobes({line, 5'd0}, strobes));
+      2: void'(u_port2.write_strobes({line, 5'd0}, strobes));
+      default: void'(u_port3.write_strobes({line, 5'd0}, strobes));
+    endcase
+  endtask
+
+  function automatic int port_outstanding(int port);
+    case (port)
+      0: return u_port0.outstanding();
+      1: return u_port1.outstanding();
+      2: return u_port2.outstanding();
+      default: return u_port3.outstanding();
+    endcase
+  endfunction
+
+  // Streams partial-line writes from all ports, alternating between the cores' lines, and returns the
+  // memory writes counted over the window.
+  task automatic stream_writes(int warmup, int window, output int lines_written, output longint window_start);
+    int issued[4] = '{0, 0, 0, 0};
+    int writes_before;
+    longint start = cycle;
+    window_start = start + warmup;
+    writes_before = 0;
+    while (cycle < start + warmup + window && failures == 0) begin
+      for (int port = 0; port < 4; port++) begin
+        if (port_outstanding(port) < 64) begin
+          int index = ((issued[port] * 4 + port) / 2) % 1024;
+          int core = (issued[port] + port) % 2;
+          queue_partial_line(port, workload_line(core, index));
+          issued[port]++;
+        end
+      end
+      @(posedge clk_sys);
+      if (cycle == start + warmup) writes_before = u_memory.writes;
+    end
+    lines_written = u_memory.writes - writes_before;
+  endtask
+
+  task automatic run_workload();
+    int lines_written;
+    longint window_start;
+    int window = 4000;
+    watchdog = 40000;
+    start_block();
+    u_memory.latency = 160;
+    u_memory.latency_jitter = 0;
+    configure_cores(16, 1'b0, 100, 0);
+    u_core0.fill_latency = 2;
+    u_core1.fill_latency = 2;
+    set_update_mode(4'hf);
+    fill_dirty(3, 1024);
+    expect_true(u_core0.dirty_lines() == 1024 && u_core1.dirty_lines() == 1024,
+      $sformatf("workload: %0d and %0d dirty lines after the fill, expected 1024 each", u_core0.dirty_lines(),
+        u_core1.dirty_lines()));
+    stream_writes(600, window, lines_written, window_start);
+    $display("FIGURE workload_start_ns %0d", longint'(real'(window_start) * clk_period));
+    $display("FIGURE workload_end_ns %0d", longint'(real'(window_start + window) * clk_period));
+    $display("FIGURE lines_per_kcycle %0d", lines_written * 1000 / window);
+    $display("FIGURE order_entries %0d", ORDER_ENTRIES);
+    $display("workload: %0d lines in %0d cycles, %0d memory transactions at most in flight, answers up to %0d cycles",
+      lines_written, window, u_memory.max_in_flight, u_core0.max_answer_delay);
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------
+  // latency: cycles from the port's address register to the snoop request, without contention
+
+  bit probe_armed = 1'b0;
+  longint probe_start = NEVER;
+  int probe_latency = -1;
+
+  // The port register holds the request in the cycle after the AW or AR handshake, and the snoop's first
+  // valid cycle is the one before the edge that first samples it high.
+  always @(posedge clk_sys) begin
+    if (probe_armed && probe_start == NEVER && ((dma0_arvalid && dma0_arready) || (dma0_awvalid && dma0_awready)))
+      probe_start = cycle;
+    if (probe_armed && probe_start != NEVER && probe_latency < 0 && (core0_snp_valid || core1_snp_valid))
+      probe_latency = int'(cycle - probe_start - 1);
+  end
+
+  task automatic probe(bit write, line_t line, output int latency);
+    probe_start = NEVER;
+    probe_latency = -1;
+    probe_armed = 1'b1;
+    if (write) void'(u_port0.write({line, 5'd0}, 0, 3, 2'b01, 0));
+    else void'(u_port0.read({line, 5'd0}, 0, 3, 2'b01));
+    drain(2000);
+    probe_armed = 1'b0;
+    latency = probe_latency;
+    expect_true(latency >= 0, $sformatf("latency: no snoop request for the %s", write ? "write" : "read"));
+  endtask
+
+  task automatic run_latency();
+    int read_latency;
+    int write_latency;
+    line_t owned = {19'h00777, 8'h21};
+    line_t shared = {19'h00778, 8'h22};
+    watchdog = 8000;
+    start_block();
+    u_memory.latency = 20;
+    u_memory.latency_jitter = 0;
+    void'(u_core0.start_fill(owned, 0, 1'b1));
+    void'(u_core1.start_fill(shared, 1, 1'b0));
+    drain(500);
+    void'(u_core0.store(owned, {4{random64()}}, 32'h0000_ff00));
+    probe(1'b0, owned, read_latency);
+    probe(1'b1, shared, write_latency);
+    $display("latency: read %0d cycles, write %0d cycles", read_latency, write_latency);
+    $display("FIGURE snoop_latency_cycles %0d", (read_latency > write_latency) ? read_latency : write_latency);
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------
+  // random traffic from all ports and both cores over a few sets
+
+  task automatic run_random();
+    int length = 6000;
+    watchdog = 40000;
+    start_block();
+    make_pool(3, 4);
+    u_memory.latency = 4;
+    u_memory.latency_jitter = 40;
+    u_memory.ready_percent = 80;
+    u_memory.error_percent = (seed % 3 == 2) ? 3 : 0;
+    configure_cores(4, 1'b1, 70, 20);
+    u_core0.fill_latency = 12;
+    u_core1.fill_latency = 30;
+    u_core0.writeback_latency = 25;
+    u_core1.writeback_latency = 8;
+    u_core0.random_activity = 1'b1;
+    u_core1.random_activity = 1'b1;
+    configure_ports(6, 50, 15, 1'b1);
+    set_update_mode(4'(random_ctrl()));
+    start_traffic();
+    repeat (length / 2) @(posedge clk_sys);
+    set_update_mode(4'(random_ctrl()));
+    repeat (length / 2) @(posedge clk_sys);
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------
+
+  initial begin
+    rst_sys_n = 1'b0;
+    hresetn = 1'b0;
+    tags_clear(0);
+    #1;
+    random_seed(seed);
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "random": run_random();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
