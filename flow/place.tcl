@@ -21,6 +21,9 @@ report_wns
 report_tns
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} -digits 3
+if {[info exists ::env(REPORT_HOOK)]} {
+  source $::env(REPORT_HOOK)
+}
 
 write_db $layout_dir/5_place.odb
 write_def $layout_dir/5_place.def
