@@ -26,7 +26,7 @@
   "model": null,
   "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "fennel_dma"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": ["flow/sdc/fennel_scu.sdc"]},
+  "flow": {"config": "flow/layout.mk", "sdc": ["flow/sdc/fennel_scu.sdc"]},
   "goal": {"figure": "throughput_margin", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -22,7 +22,7 @@
   "model": null,
   "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": ["flow/sdc/fennel_dma.sdc"]},
+  "flow": {"config": "flow/layout.mk", "sdc": ["flow/sdc/fennel_dma.sdc"]},
   "goal": {"figure": "logic_cells", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
