@@ -466,6 +466,7 @@ def main():
     parser.add_argument('--plan', required=True)
     parser.add_argument('--settings', required=True)
     parser.add_argument('--kit', required=True)
+    parser.add_argument('--platform', required=True)
     parser.add_argument('--partition-lef', required=True)
     parser.add_argument('--dma', required=True, help='placed DEF of fennel_dma')
     parser.add_argument('--scu', required=True, help='placed DEF of fennel_scu')
@@ -475,7 +476,7 @@ def main():
 
     plan = json.load(open(args.plan))
     settings = settings_values(args.settings)
-    macros = lef_macros([os.path.join(args.kit, 'sg13g2_stdcell/lef/sg13g2_stdcell.lef')] +
+    macros = lef_macros([os.path.join(args.platform, 'lef/sg13g2_stdcell.lef')] +
                         [os.path.join(args.kit, f'sg13g2_sram/lef/{sram}.lef') for sram in SRAMS] +
                         [args.partition_lef])
     missing = [name for name, macro in macros.items() if macro['size'] is None]

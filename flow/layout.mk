@@ -44,7 +44,7 @@ pictures: doc/layout_fennel_dma.png doc/layout_fennel_scu.png
 $(PLAN): flow/plan_floorplan.py $(DMA_LAYOUT_NETLIST) $(SCU_LAYOUT_NETLIST)
 	mkdir -p $(LAYOUT)
 	python3 flow/plan_floorplan.py --dma $(DMA_LAYOUT_NETLIST) --scu $(SCU_LAYOUT_NETLIST) \
-		--lef $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 		--lef $(KIT_DIR)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
 		--lef $(KIT_DIR)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
 		--json $(LAYOUT)/plan.json --tcl $@
@@ -96,7 +96,7 @@ $(SCU)/5_place.odb $(SCU_PLACED_DEF) &: flow/place.tcl flow/timing.tcl $(common)
 	$(call stage,fennel_scu,$(SCU),$<,5_place,SDC=$(SCU_SDC) PLACE_INPUT=$(SCU)/4_stitch.odb)
 
 # pictures of the placed levels
-picture_env = QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR)
+picture_env = QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
 
 doc/layout_fennel_dma.png: flow/picture.tcl $(DMA_PLACED_DEF)
 	$(picture_env) DEF=$(DMA_PLACED_DEF) PICTURE=$@ $(OPENROAD) -exit $<
@@ -106,9 +106,9 @@ doc/layout_fennel_scu.png: flow/picture.tcl $(SCU_PLACED_DEF) $(DMA)/fennel_dma.
 
 # floorplan and scan targets on the placed levels, and once on a spoiled copy that must fail
 floorplan-check: $(DMA_PLACED_DEF) $(SCU_PLACED_DEF)
-	python3 flow/check_floorplan.py --plan $(LAYOUT)/plan.json --settings flow/settings.tcl --kit $(KIT_DIR) \
+	python3 flow/check_floorplan.py --plan $(LAYOUT)/plan.json --settings flow/settings.tcl --kit $(KIT_DIR) --platform $(PLATFORM_DIR) \
 		--partition-lef $(DMA)/fennel_dma.lef --dma $(DMA_PLACED_DEF) --scu $(SCU_PLACED_DEF)
-	python3 flow/check_floorplan.py --plan $(LAYOUT)/plan.json --settings flow/settings.tcl --kit $(KIT_DIR) \
+	python3 flow/check_floorplan.py --plan $(LAYOUT)/plan.json --settings flow/settings.tcl --kit $(KIT_DIR) --platform $(PLATFORM_DIR) \
 		--partition-lef $(DMA)/fennel_dma.lef --dma $(DMA_PLACED_DEF) --scu $(SCU_PLACED_DEF) --spoiled
 
 .PHONY: layout-dma layout-scu pictures floorplan-check

@@ -37,9 +37,10 @@ set sram_corner_name(fast) fast_1p32V_m55C
 # cells that the kit keeps out of synthesis and repair
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# Cells come from the flow's platform, which sign-off reads too, and the SRAMs from the kit.
 proc read_lefs {} {
-  read_lef $::kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-  read_lef $::kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  read_lef $::platform_dir/lef/sg13g2_tech.lef
+  read_lef $::platform_dir/lef/sg13g2_stdcell.lef
   read_lef $::kit_dir/sg13g2_sram/lef/$::stage_sram.lef
   read_lef $::kit_dir/sg13g2_sram/lef/$::tag_sram.lef
   if {$::level eq "fennel_scu"} {
@@ -48,7 +49,7 @@ proc read_lefs {} {
 }
 
 proc read_libraries {corner} {
-  read_liberty $::kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$::corner_name($corner).lib
+  read_liberty $::platform_dir/lib/sg13g2_stdcell_$::corner_name($corner).lib
   read_liberty $::kit_dir/sg13g2_sram/lib/${::stage_sram}_$::sram_corner_name($corner).lib
   read_liberty $::kit_dir/sg13g2_sram/lib/${::tag_sram}_$::sram_corner_name($corner).lib
   if {$::level eq "fennel_scu"} {
