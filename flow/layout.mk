@@ -95,14 +95,18 @@ $(SCU)/4_stitch.odb: flow/scan_stitch.tcl $(common) $(SCU)/4_global.odb
 $(SCU)/5_place.odb $(SCU_PLACED_DEF) &: flow/place.tcl flow/timing.tcl $(common) $(SCU)/4_stitch.odb $(SCU_SDC)
 	$(call stage,fennel_scu,$(SCU),$<,5_place,SDC=$(SCU_SDC) PLACE_INPUT=$(SCU)/4_stitch.odb)
 
-# pictures of the placed levels
+# pictures of the placed levels, 800 pixels wide
+KLAYOUT ?= klayout
 picture_env = QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
+scale_picture = $(KLAYOUT) -zz -rd src=$(1) -rd dst=$(2) -rd width=800 -r flow/scale_picture.py
 
-doc/layout_fennel_dma.png: flow/picture.tcl $(DMA_PLACED_DEF)
-	$(picture_env) DEF=$(DMA_PLACED_DEF) PICTURE=$@ $(OPENROAD) -exit $<
+doc/layout_fennel_dma.png: flow/picture.tcl flow/scale_picture.py $(DMA_PLACED_DEF)
+	$(picture_env) DEF=$(DMA_PLACED_DEF) PICTURE=$(DMA)/picture.png $(OPENROAD) -exit $<
+	$(call scale_picture,$(DMA)/picture.png,$@)
 
-doc/layout_fennel_scu.png: flow/picture.tcl $(SCU_PLACED_DEF) $(DMA)/fennel_dma.lef
-	$(picture_env) DEF=$(SCU_PLACED_DEF) PARTITION_LEF=$(DMA)/fennel_dma.lef PICTURE=$@ $(OPENROAD) -exit $<
+doc/layout_fennel_scu.png: flow/picture.tcl flow/scale_picture.py $(SCU_PLACED_DEF) $(DMA)/fennel_dma.lef
+	$(picture_env) DEF=$(SCU_PLACED_DEF) PARTITION_LEF=$(DMA)/fennel_dma.lef PICTURE=$(SCU)/picture.png $(OPENROAD) -exit $<
+	$(call scale_picture,$(SCU)/picture.png,$@)
 
 # floorplan and scan targets on the placed levels, and once on a spoiled copy that must fail
 floorplan-check: $(DMA_PLACED_DEF) $(SCU_PLACED_DEF)

@@ -1,4 +1,5 @@
-# Picture of a placed level, about 800 pixels wide: cells, macros and the top supply straps
+# Picture of a placed level: cells and macros, drawn 1600 pixels wide, since the viewer
+# leaves out cells under a pixel and the picture is scaled to 800 afterwards
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 read_lef $::env(KIT_DIR)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
@@ -9,7 +10,7 @@ if {[info exists ::env(PARTITION_LEF)]} {
 read_def $::env(DEF)
 
 set hidden {}
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -width 800 {*}$hidden -display_option {Nets/Signal false} $::env(PICTURE)
+save_image -width 1600 {*}$hidden -display_option {Nets/Signal false} $::env(PICTURE)
