@@ -2,31 +2,89 @@
   "top": "fennel_scu",
   "files": [
     "rtl/fennel_pkg.sv",
+    "rtl/clamp_and.sv",
+    "rtl/clamp_or.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sync_bit.sv",
+    "rtl/tag_sram.sv",
+    "rtl/stage_sram.sv",
+    "rtl/dma_split.sv",
+    "rtl/dma_port.sv",
+    "rtl/dma_stage.sv",
+    "rtl/dma_merge.sv",
+    "rtl/dma_master.sv",
     "rtl/fennel_dma.sv",
+    "rtl/scu_regs.sv",
+    "rtl/scu_power.sv",
     "rtl/fennel_scu.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_sys", "period_ns": 6.6667, "target_ns": 6.6667},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_sys",
+      "period_ns": 6.6667,
+      "target_ns": 6.6667
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_sys_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_sys_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
-    "top": "fennel_scu_tb",
-    "files": ["tb/fennel_scu_tb.sv"],
+    "top": "fennel_tb",
+    "files": [
+      "model/fennel_ref.sv",
+      "tb/fennel_tb_pkg.sv",
+      "tb/core_model.sv",
+      "tb/dma_master_model.sv",
+      "tb/memory_model.sv",
+      "tb/fennel_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/spec.rst",
-  "model": null,
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "fennel_dma"],
+  "model": "model/fennel_ref.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "fennel_dma"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/layout.mk", "sdc": ["flow/sdc/fennel_scu.sdc"]},
-  "goal": {"figure": "throughput_margin", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/layout.mk",
+    "sdc": [
+      "flow/sdc/fennel_scu.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "throughput_margin",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

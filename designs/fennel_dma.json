@@ -2,27 +2,76 @@
   "top": "fennel_dma",
   "files": [
     "rtl/fennel_pkg.sv",
+    "rtl/stage_sram.sv",
+    "rtl/dma_split.sv",
+    "rtl/dma_port.sv",
+    "rtl/dma_stage.sv",
+    "rtl/dma_merge.sv",
+    "rtl/dma_master.sv",
     "rtl/fennel_dma.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_sys", "period_ns": 6.6667, "target_ns": 6.6667}
+    {
+      "port": "clk_sys",
+      "period_ns": 6.6667,
+      "target_ns": 6.6667
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
-    "top": "fennel_scu_tb",
-    "files": ["rtl/fennel_scu.sv", "tb/fennel_scu_tb.sv"],
+    "top": "fennel_tb",
+    "files": [
+      "rtl/clamp_and.sv",
+      "rtl/clamp_or.sv",
+      "rtl/clock_gate.sv",
+      "rtl/clock_mux.sv",
+      "rtl/reset_sync.sv",
+      "rtl/sync_bit.sv",
+      "rtl/tag_sram.sv",
+      "rtl/scu_regs.sv",
+      "rtl/scu_power.sv",
+      "rtl/fennel_scu.sv",
+      "model/fennel_ref.sv",
+      "tb/fennel_tb_pkg.sv",
+      "tb/core_model.sv",
+      "tb/dma_master_model.sv",
+      "tb/memory_model.sv",
+      "tb/fennel_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_dma",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/spec.rst",
-  "model": null,
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "model": "model/fennel_ref.sv",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/layout.mk", "sdc": ["flow/sdc/fennel_dma.sdc"]},
-  "goal": {"figure": "logic_cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/layout.mk",
+    "sdc": [
+      "flow/sdc/fennel_dma.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
