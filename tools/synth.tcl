@@ -6,10 +6,12 @@ set out $::env(SYN_OUT)
 file mkdir $out
 set_thread_count $::env(THREADS)
 
-# slow corner, cells first since the first library sets the units, macros last
+# Slow corner, cells first since the first library sets the units, macros last. The cells' views
+# are the flow platform's, which sign-off reads too; the SRAMs come from the kit.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set srams {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach sram $srams {
     read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 }
@@ -19,7 +21,7 @@ foreach view $::env(SYN_LIBS) {
 
 # Without the technology LEF the wire load model of the library counts, which more than doubles
 # a large IHP block.
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef
 foreach sram $srams {
     read_lef $kit/sg13g2_sram/lef/$sram.lef
 }
