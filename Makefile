@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 THREADS ?= 4
 export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 
