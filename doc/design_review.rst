@@ -10,7 +10,9 @@ show with a failing case. The findings are grouped by kind: ordinary operation (
 A finding is *critical* where it loses or corrupts data in normal operation, deadlocks or breaks a sign-off mode,
 *major* where it misses a target or loses data only after an error response, and *minor* where the behaviour stays
 within the protocol but is less than a user would expect. Every fix
-below is in the specification and the interface document. A test that is named but not yet written is marked so.
+below is in the specification and the interface document. Runs are named by their arguments in the bench's list
+of runs, and a test that is named but not yet written is marked so. Whether a run passes is reported by the bench,
+not here.
 
 First review
 ------------
@@ -32,6 +34,7 @@ First review
      - Fill-done and write-back-done completion events. A fill or write-back stays pending until its completion, and
        a DMA lookup that meets it is retried after the completion.
      -
+       * ``+test=random`` (seeds 1 and 2), with random core events on lines that DMA traffic also reaches
        * message model
        * directed test sweeping the DMA write from 0 to 200 cycles after each core event, with the core's memory
          path slower than the master's (not yet written)
@@ -44,6 +47,7 @@ First review
      - Each core's events are handled in that core's order, and an event that waits holds back that core's later
        events.
      -
+       * ``+test=random`` (seeds 1 and 2), whose lines share three sets
        * pipeline model with two lines in one set
        * directed test of the case (not yet written)
 
@@ -56,9 +60,9 @@ First review
        the DMA bytes and their mask, and the entry retires only when every held core has accepted the closing
        message.
      -
-       * core model that stores between its answer and the update
-       * clean-hit partial write in update mode
-       * snoop channel held back for 200 cycles (not yet written)
+       * ``+test=random`` (seeds 1 and 2), in both modes with stores between answers
+       * core model that stores between its answer and the update, clean-hit partial writes in update mode and a
+         snoop channel held back for 200 cycles (not yet written)
 
    * - O4
      - The merge and the master's read could run before the line's last W beats were written, and both ports of a
@@ -78,7 +82,10 @@ First review
      - critical
      - Snoops never write the tags and the cores report no line that a snoop took away, so a DMA line costs one
        lookup. Core events take no ordering entries. The peak workload streams over lines made dirty beforehand.
-     - sustained workload in both modes, reporting lines per kilocycle and tag pipeline occupancy (not yet written)
+     -
+       * ``+test=workload``, update mode, reporting lines per kilocycle
+       * the same workload in invalidate mode, and tag pipeline occupancy (not yet written)
+
    * - L1
      - A slow W stream (AWLEN 255, unaligned, one beat every 150 cycles) filled the table. Core events waited for
        microseconds, and a copy engine that issues its AW before its reads deadlocked.
@@ -87,7 +94,7 @@ First review
        the separate quotas by one reserved read entry and one reserved write entry per port.
      -
        * directed test with that traffic while both cores miss every 20 cycles, checking a bound on every
-         acknowledgement
+         acknowledgement (not yet written)
        * random table-full stress (not yet written)
 
    * - L2
@@ -97,8 +104,10 @@ First review
      - critical
      - Core events are always handled on the always-on side. The table is asked only while DMA lines are past their
        lookup, which never happens in standby.
-     - standby entry and exit with core events in every cycle from 10 before to 10 after the clamp edge, each event
-       acknowledged exactly once and write-backs kept in order (not yet written)
+     -
+       * standby entry and exit with core events in every cycle from 10 before to 10 after the clamp edge, each
+         event acknowledged exactly once and write-backs kept in order (not yet written)
+
    * - L3
      - The tag macros were never initialized, so nearly every first lookup met a parity error, and the four-state
        simulation showed an unknown snoop valid. An asynchronous reset into the issue register could also corrupt a
@@ -107,7 +116,7 @@ First review
      - All 12 macros are cleared after reset, one set a cycle, with the ports and core channels closed until done.
        Macro inputs come from registers with a synchronous reset, and ``rst_sys_n`` also resets the cores.
      -
-       * four-state reset run with an access in the first cycle after the clear
+       * four-state reset run with an access in the first cycle after the clear (not yet written)
        * ``rst_sys_n`` asserted in every phase of a tag write (not yet written)
 
    * - L4
@@ -126,14 +135,19 @@ First review
      - major
      - The closing message leaves only after the B response, and an error response gets RELEASE, which leaves the
        core's line unchanged.
-     - memory model answering SLVERR to a merged write, checking that the core keeps its data and the port gets
-       SLVERR (not yet written)
+     -
+       * ``+test=random +seed=2``, where memory answers 3% of transactions with SLVERR
+       * directed merged write answered SLVERR, checking that the core keeps its data and the port gets SLVERR
+         (not yet written)
+
    * - L6
      - With one AXI ID per entry, an exclusive read and its exclusive write leave on different IDs, so every
        exclusive write fails.
      - minor
      - None in the datapath. Exclusive access is not supported and the ports answer OKAY, which AXI allows.
-     - directed exclusive read and write checking OKAY (not yet written)
+     -
+       * directed exclusive read and write checking OKAY (not yet written)
+
    * - B2
      - Staging port B carried both the merge write and the master read, 100% busy at the peak, and the full-line
        merge stalled W, capping the rate at 0.33 lines a cycle. The plan also gave the two-port macro's clock to
@@ -141,21 +155,28 @@ First review
      - critical
      - The merge moved to the read path. Port A writes, port B reads and update reads take either port, so a macro
        is at most 75% busy. The figures were corrected (Fennel-SCU budgets, section Macro timing).
-     - peak run with per-port occupancy counters at 0.5 lines a cycle (not yet written)
+     -
+       * peak run with per-port occupancy counters at 0.5 lines a cycle (not yet written)
+
    * - B3
      - A snooped write holds its entry for 172 + S cycles, so 96 entries sustain 0.5 lines a cycle only while S is
        at most 20. Sizing the table by cell count also made the throughput follow the cell count.
      - major
      - S is bounded at 16 cycles. The table is sized from the entry lifetime, and S6 raised its minimum to 98.
-     - sustained run with the slowest allowed core answer, reporting the rate and the peak table occupancy (not yet
-       written)
+     -
+       * ``+test=workload``, with every core answer at the 16-cycle bound and memory at 160 cycles, reporting
+         lines per kilocycle
+       * peak table occupancy in that run (not yet written)
+
    * - B4
      - Every core event took a table entry, so the partition's clock ran whenever the cores did. Its 4,800 flops
        alone used the 15% idle budget.
      - major
      - Core events run on the always-on side while the DMA side is idle, the partition's clock is gated at its root
        and every unit has its own clock gate.
-     - idle power run (core events, DMA idle) against the peak run (not yet written)
+     -
+       * idle power run (core events, DMA idle) against the peak run (not yet written)
+
    * - B5
      - The estimated flops (about 15,500 in the partition and 2,500 at the top) gave a ratio of 6.2, which lies in
        no window of 16 balanced chains.
@@ -163,7 +184,8 @@ First review
      - The windows are stated, and ``ORDER_ENTRIES`` and the side of the forwarded-line registers are set at the
        first synthesis. The present estimate is still outside every window (Fennel-SCU budgets, section Scan
        chains), so this stays open until then.
-     - chain check of ``make floorplan-check`` in CI
+     -
+       * chain check of ``make floorplan-check`` in CI
 
 Second review
 -------------
@@ -184,7 +206,9 @@ Second review
      - critical
      - Every owned hit gets HOLD_DATA unless all 32 strobes of the line are already seen set at the lookup. Whether
        the core's line is merged is decided after the last W beat.
-     - directed test of that burst on a dirty line (not yet written)
+     -
+       * directed test of that burst on a dirty line (not yet written)
+
    * - S2
      - A core's WRITEBACK or UPGRADE of line X waits behind a DMA write that ends with CLOSE_INVALIDATE. Released
        afterwards, the write-back would put the core's old data over the DMA's, and the upgrade would make the core
@@ -193,20 +217,28 @@ Second review
      - The acknowledgement of that WRITEBACK or UPGRADE carries ``ack_cancel`` when the core accepted a
        CLOSE_INVALIDATE for X between the event's first valid cycle and its acknowledgement. A cancelled event
        writes no tag and leaves nothing pending.
-     - directed test of both events behind an invalidating write (not yet written)
+     -
+       * ``+test=random`` (seeds 1 and 2), where invalidating writes meet write-backs and upgrades
+       * directed test of both events behind an invalidating write (not yet written)
+
    * - S3
      - A copy engine's DMA write waits for a core's fill-done, which sits in that core's event queue behind a
        write-back that waits for the same DMA write. Neither can move.
      - critical
      - Completion events have their own channel, ``coreN_evt_done_*``, and are always taken at once.
-     - directed test of the case (not yet written)
+     -
+       * directed test of the case (not yet written)
+
    * - S4
      - Writes whose W data had not arrived held every forwarded-line register. A snoop answer with data then had
        nowhere to go, so the response channel stopped and every line behind it waited.
      - critical
      - A line operation reserves a forwarded-line register before its lookup, and enters the table only when one is
        free. One register is kept for reads and one for each port's writes.
-     - directed test with writes that withhold W data on all ports while reads hit dirty lines (not yet written)
+     -
+       * directed test with writes that withhold W data on all ports while reads hit dirty lines (not yet
+         written)
+
    * - S5
      - Because snoops never write the tags, stale owned entries can show a line owned in two ways or two cores.
        Taking the first hit, a read snooped a core that answered MISS and went to memory for old data while the
@@ -214,7 +246,9 @@ Second review
      - critical
      - Hits are combined over all ways of each core, owned over shared. A read snoops every core with an owned hit
        and goes to memory only when none answers DATA. A write holds the line in every core with a hit.
-     - directed test with the line owned in both cores' tags (not yet written)
+     -
+       * directed test with the line owned in both cores' tags (not yet written)
+
    * - S6
      - With separate read and write quotas per port, neither direction alone has enough entries to sustain one line
        every two cycles.
@@ -222,6 +256,5 @@ Second review
      - Each port owns one read entry and one write entry, and the rest are shared. ``ORDER_ENTRIES`` is at least 98
        (Fennel-SCU budgets, section Ordering table).
      -
-       * sustained write workload
+       * ``+test=workload`` for writes
        * sustained read stream measured the same way (not yet written)
-
