@@ -37,22 +37,35 @@ def lef_sizes(paths):
 
 
 def netlist_cells(path, top):
-    """Count the leaf instances of module TOP in a flat gate netlist."""
-    counts = {}
-    inside = False
-    pattern = re.compile(r'^\s*(\\?\S+)\s+(\\\S+\s|\S+)\s*\(')
+    """Count the leaf instances under module TOP of a gate netlist, through its hierarchy."""
+    modules = {}
+    module = None
+    pattern = re.compile(r'^\s*(\\\S+|[A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(')
     for line in open(path):
         if line.startswith('module '):
-            inside = line.split()[1].split('(')[0] == top
-            continue
-        if not inside:
+            module = line.split()[1].split('(')[0]
+            modules[module] = {}
             continue
         if line.startswith('endmodule'):
-            break
-        match = pattern.match(line)
+            module = None
+            continue
+        match = pattern.match(line) if module else None
         if match and match.group(1) not in ('input', 'output', 'inout', 'wire', 'assign', 'module'):
-            counts[match.group(1)] = counts.get(match.group(1), 0) + 1
-    return counts
+            modules[module][match.group(1)] = modules[module].get(match.group(1), 0) + 1
+    if top not in modules:
+        sys.exit(f'plan_floorplan: no module {top} in {path}')
+
+    def flatten(name, seen):
+        if name in seen:
+            sys.exit(f'plan_floorplan: module {name} instantiates itself')
+        counts = {}
+        for master, count in modules[name].items():
+            inner = flatten(master, seen | {name}) if master in modules and modules[master] else {master: 1}
+            for leaf, number in inner.items():
+                counts[leaf] = counts.get(leaf, 0) + count * number
+        return counts
+
+    return flatten(top, set())
 
 
 def level_area(counts, sizes, skip):
