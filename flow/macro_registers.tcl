@@ -1,8 +1,41 @@
 # Read registers at the macro pins
-# Every macro data output feeds one register with no logic between, and the SRAM's
-# clock-to-output leaves that path little more than the register's setup. Each such
-# register is fixed in the first two rows outside the macro's halo on its pin edge,
-# under its own pin, before global placement spreads the rest.
+# Every macro data output feeds one register, and the SRAM's clock-to-output leaves
+# that path little more than the register's setup. Each such register is fixed in the
+# first two rows outside the macro's halo on its pin edge, under its own pin, before
+# global placement spreads the rest. A register with a load enable has its hold
+# multiplexer between pin and register; that cell is left to the placer, which puts
+# it between the two.
+
+proc only_load {net} {
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads $load
+    }
+  }
+  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
+# register fed by a data output, directly or through one cell alone
+proc read_register {net} {
+  set load [only_load $net]
+  if {$load eq ""} {
+    return ""
+  }
+  set inst [$load getInst]
+  if {[[$inst getMaster] isSequential]} {
+    return $inst
+  }
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      set next [only_load [$output getNet]]
+      if {$next ne "" && [[[$next getInst] getMaster] isSequential]} {
+        return [$next getInst]
+      }
+    }
+  }
+  return ""
+}
 
 proc rows_facing {inst} {
   set box [$inst getBBox]
@@ -37,17 +70,8 @@ foreach inst [concat [macro_instances $stage_sram] [macro_instances $tag_sram]] 
     if {![$iterm isOutputSignal] || $net eq "NULL"} {
       continue
     }
-    set loads {}
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal]} {
-        lappend loads $load
-      }
-    }
-    if {[llength $loads] != 1} {
-      continue
-    }
-    set register [[lindex $loads 0] getInst]
-    if {![[$register getMaster] isSequential]} {
+    set register [read_register $net]
+    if {$register eq ""} {
       continue
     }
     set pin_box [$iterm getBBox]
