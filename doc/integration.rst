@@ -184,8 +184,8 @@ Hand-off views
      - ``fennel_scu_func.sdc``, ``fennel_scu_dma_off.sdc``, ``fennel_scu_shift.sdc``
      - one per mode, as the block was signed off
    * - power intent
-     - ``fennel_scu.upf``
-     - the two supplies, the switched domain and its clamps
+     - ``fennel_scu.upf``, ``fennel_dma.upf``
+     - the two supplies, the switched domain and its clamps, with the partition's own supplies
    * - results
      - isolation and IR reports
      - the power-down and power-up simulation with the DMA side forced unknown, and the static IR drop of each rail
