@@ -153,6 +153,7 @@ module dma_merge
   logic [MERGE_LINES-1:0] drop_hit;
   logic [MERGE_LINES-1:0] drop_hit_b;
   logic [MERGE_LINES-1:0] job_hit;
+  logic [MERGE_LINES-1:0] copy_hit;
 
   logic                   j1_valid;
   logic                   j1_copy;
@@ -248,7 +249,6 @@ module dma_merge
 
   // one forwarded line out of the pool, for the merge or, in free cycles, for a copy
   logic                   copy_busy;
-  logic [MERGE_LINES-1:0] copy_hit;
   logic [MERGE_LINES-1:0] line_select;
   logic [255:0]           forwarded;
 

@@ -1,0 +1,900 @@
+// Ordering table: one entry per DMA line in flight, which is also the line's staging slot and memory ID.
+// Each cycle one line operation of the eight requesters is compared with every entry and allocated. A write goes
+// behind the youngest entry of its line (the tail). A read goes there too, unless the line has a write whose W beats
+// are not all in: then it is placed just ahead of the oldest such write (the gate), so a master whose W data waits
+// for its own read cannot deadlock. Every entry then runs through lookup, snoop answers, memory and closing message,
+// and retires once its line is done.
+module dma_order
+  import fennel_pkg::*;
+(
+  input  logic                     clk_sys,
+  input  logic                     rst_n,
+  input  logic [3:0]               cfg_update_mode,
+
+  // line operations of the ports
+  input  logic [3:0]               rd_op_valid,
+  output logic [3:0]               rd_op_ready,
+  input  logic [31:5]              rd_op_line [4],
+  input  logic [3:0]               wr_op_valid,
+  output logic [3:0]               wr_op_ready,
+  input  logic [31:5]              wr_op_line [4],
+  input  logic [4:0]               wr_op_tag [4],
+  output logic                     alloc_valid,
+  output logic [ENTRY_W-1:0]       alloc_entry,
+
+  // progress of the ports
+  input  logic [3:0]               wdone_valid,
+  input  logic [ENTRY_W-1:0]       wdone_entry [4],
+  input  logic [3:0]               rdone_valid,
+  input  logic [ENTRY_W-1:0]       rdone_entry [4],
+  output logic [3:0]               wcomp_valid,
+  output logic [4:0]               wcomp_tag,
+  output logic                     wcomp_error,
+  output logic [2**ENTRY_W-1:0]    line_ready,
+  output logic [2**ENTRY_W-1:0]    line_error,
+  input  logic [ORDER_ENTRIES-1:0] full,
+
+  // lookups
+  output logic                     lk_req_valid,
+  input  logic                     lk_req_ready,
+  output logic [ENTRY_W-1:0]       lk_req_entry,
+  output logic [31:5]              lk_req_addr,
+  output logic                     lk_req_write,
+  output logic                     lk_req_full,
+  input  logic                     lk_rsp_valid,
+  input  logic [ENTRY_W-1:0]       lk_rsp_entry,
+  input  logic [1:0]               lk_rsp_kind,
+  input  logic [1:0]               lk_rsp_cores,
+  input  logic                     lk_wake,
+
+  // snoop answers
+  input  logic                     answer_valid,
+  input  logic [ENTRY_W-1:0]       answer_entry,
+  input  logic                     answer_core,
+  input  logic                     answer_dirty,
+
+  // forwarded-line registers
+  input  logic                     room_read,
+  input  logic [3:0]               room_write,
+  output logic                     take_valid,
+  output logic [ENTRY_W-1:0]       take_entry,
+  output logic                     take_write,
+  output logic [1:0]               take_port,
+  output logic [1:0]               drop_valid,
+  output logic [ENTRY_W-1:0]       drop_entry [2],
+
+  // line jobs
+  output logic                     job_valid,
+  output logic                     job_copy,
+  output logic [ENTRY_W-1:0]       job_entry,
+  output logic [31:5]              job_line,
+  input  logic                     copy_room,
+  input  logic                     copy_done_valid,
+  input  logic [ENTRY_W-1:0]       copy_done_entry,
+  input  logic                     line_room,
+  output logic                     line_start,
+
+  // memory
+  output logic                     ar_valid,
+  input  logic                     ar_ready,
+  output logic [ENTRY_W-1:0]       ar_entry,
+  output logic [31:5]              ar_line,
+  input  logic                     memr_valid,
+  input  logic [ENTRY_W-1:0]       memr_entry,
+  input  logic                     memr_beat,
+  input  logic                     memr_error,
+  input  logic                     memb_valid,
+  input  logic [ENTRY_W-1:0]       memb_entry,
+  input  logic                     memb_error,
+
+  // closing messages
+  output logic                     close_valid,
+  input  logic                     close_ready,
+  output logic [ENTRY_W-1:0]       close_entry,
+  output logic [2:0]               close_type,
+  output logic [1:0]               close_cores,
+  output logic [31:5]              close_line,
+  input  logic                     cl_done_valid,
+  input  logic [ENTRY_W-1:0]       cl_done_entry,
+
+  // core event checks
+  input  logic [31:5]              evchk0_addr,
+  input  logic [31:5]              evchk1_addr,
+  output logic [1:0]               evchk_busy,
+
+  output logic                     idle
+);
+
+  localparam int N = ORDER_ENTRIES;
+  localparam int SHARED = N - 8;
+
+  // entry phases
+  localparam logic [3:0] FREE = 4'd0;
+  localparam logic [3:0] LK_WAIT = 4'd1;
+  localparam logic [3:0] LK_BUSY = 4'd2;
+  localparam logic [3:0] RETRY = 4'd3;
+  localparam logic [3:0] ANSWER = 4'd4;
+  localparam logic [3:0] AR_WAIT = 4'd5;
+  localparam logic [3:0] FILLING = 4'd6;
+  localparam logic [3:0] COPY_WAIT = 4'd7;
+  localparam logic [3:0] READY = 4'd8;
+  localparam logic [3:0] B_WAIT = 4'd9;
+  localparam logic [3:0] CLOSE_WAIT = 4'd10;
+  localparam logic [3:0] CLOSING = 4'd11;
+  localparam logic [3:0] RETIRE_WAIT = 4'd12;
+  localparam logic [3:0] RETIRING = 4'd13;
+
+  // entry state
+  logic [3:0]         phase [N];
+  logic [31:5]        line [N];
+  logic [N-1:0]       write;
+  logic [1:0]         port [N];
+  logic [N-1:0]       mode;
+  logic [4:0]         tag [N];
+  logic [N-1:0]       tail;
+  logic [N-1:0]       gate;
+  logic [ENTRY_W-1:0] pred [N];
+  logic [N-1:0]       has_pred;
+  logic [N-1:0]       landed;
+  logic [N-1:0]       seek_pending;
+  logic [N-1:0]       woken;
+  logic [N-1:0]       accepted;
+  logic [1:0]         pend [N];
+  logic [1:0]         held [N];
+  logic [N-1:0]       got_data;
+  logic [N-1:0]       error;
+
+  logic [N-1:0] valid;
+  logic [N-1:0] retiring;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      valid[i] = (phase[i] != FREE);
+      retiring[i] = (phase[i] == RETIRING);
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // allocation (edge 1)
+
+  // Requester r is port r/2, reads when r is even. Entry r is kept for requester r, the rest are shared.
+  logic [7:0]        op_valid;
+  logic [31:5]       op_line [8];
+  logic [7:0]        reserved_free;
+  logic [SHARED-1:0] shared_grant;
+  logic [6:0]        shared_index;
+  logic              shared_any;
+  logic              reads_blocked;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      op_valid[2 * p] = rd_op_valid[p] && !reads_blocked;
+      op_valid[2 * p + 1] = wr_op_valid[p];
+      op_line[2 * p] = rd_op_line[p];
+      op_line[2 * p + 1] = wr_op_line[p];
+    end
+    for (int r = 0; r < 8; r++) begin
+      reserved_free[r] = !valid[r];
+    end
+  end
+
+  dma_pick #(.N(SHARED), .W(7)) u_free (
+    .request (~valid[N-1:8]),
+    .grant   (shared_grant),
+    .index   (shared_index),
+    .any     (shared_any)
+  );
+
+  // round robin over the requesters that have room
+  logic [7:0] eligible;
+  logic [7:0] grant;
+  logic [2:0] last;
+
+  always_comb begin
+    eligible = op_valid & (reserved_free | {8{shared_any}});
+    grant = '0;
+    for (int step = 1; step <= 8; step++) begin
+      if ((grant == 8'd0) && eligible[3'(last + 3'(step))]) begin
+        grant[3'(last + 3'(step))] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      last <= 3'd7;
+    end else begin
+      for (int r = 0; r < 8; r++) begin
+        if (grant[r]) begin
+          last <= 3'(r);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      rd_op_ready[p] = grant[2 * p];
+      wr_op_ready[p] = grant[2 * p + 1];
+    end
+  end
+
+  // the granted operation
+  logic              new_write;
+  logic [1:0]        new_port;
+  logic [31:5]       new_line;
+  logic [4:0]        new_tag;
+  logic              use_reserved;
+  logic [N-1:0]      alloc_onehot;
+
+  always_comb begin
+    new_line = '0;
+    new_port = '0;
+    new_tag = '0;
+    for (int r = 0; r < 8; r++) begin
+      new_line = new_line | (grant[r] ? op_line[r] : '0);
+      new_port = new_port | (grant[r] ? 2'(r / 2) : 2'd0);
+    end
+    for (int p = 0; p < 4; p++) begin
+      new_tag = new_tag | (grant[2 * p + 1] ? wr_op_tag[p] : 5'd0);
+    end
+    new_write = |(grant & 8'b1010_1010);
+    use_reserved = |(grant & reserved_free);
+    alloc_valid = |grant;
+    alloc_entry = use_reserved ? {4'd0, new_port, new_write} : shared_index + 7'd8;
+    alloc_onehot = '0;
+    alloc_onehot[7:0] = grant & reserved_free;
+    alloc_onehot[N-1:8] = use_reserved ? '0 : (alloc_valid ? shared_grant : '0);
+  end
+
+  // compare against every entry: the tail of the line, its gate, and any write still waiting for W beats
+  logic [N-1:0]       same;
+  logic [N-1:0]       tail_hit;
+  logic [N-1:0]       gate_hit;
+  logic [N-1:0]       open_hit;
+  logic               any_tail;
+  logic               any_gate;
+  logic               any_open;
+  logic [ENTRY_W-1:0] tail_index;
+  logic [ENTRY_W-1:0] gate_pred;
+  logic               gate_has_pred;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      same[i] = valid[i] && (line[i] == new_line);
+      tail_hit[i] = same[i] && tail[i] && !retiring[i];
+      gate_hit[i] = same[i] && gate[i];
+      open_hit[i] = same[i] && write[i] && !landed[i];
+    end
+    any_tail = |tail_hit;
+    any_gate = |gate_hit;
+    any_open = |open_hit;
+    tail_index = '0;
+    gate_pred = '0;
+    gate_has_pred = 1'b0;
+    for (int i = 0; i < N; i++) begin
+      tail_index = tail_index | (tail_hit[i] ? ENTRY_W'(i) : '0);
+      gate_pred = gate_pred | (gate_hit[i] ? pred[i] : '0);
+      gate_has_pred = gate_has_pred | (gate_hit[i] && has_pred[i]);
+    end
+  end
+
+  logic               ahead;
+  logic [ENTRY_W-1:0] new_pred;
+  logic               new_has_pred;
+
+  assign ahead = !new_write && any_gate;
+  assign new_pred = ahead ? gate_pred : tail_index;
+  assign new_has_pred = ahead ? gate_has_pred : any_tail;
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // lookup requests: the registered pick of a waiting entry goes first, then a new entry straight from allocation
+
+  logic [N-1:0]       room;
+  logic [N-1:0]       lk_cand;
+  logic [N-1:0]       lk_grant;
+  logic [ENTRY_W-1:0] lk_index;
+  logic               lk_any;
+  logic               any_waiting;
+
+  logic               sel_valid;
+  logic [ENTRY_W-1:0] sel_entry;
+  logic [31:5]        sel_line;
+  logic               sel_write;
+  logic [1:0]         sel_port;
+  logic               sel_full;
+  logic               sel_room;
+  logic               sel_issue;
+  logic               lk_free;
+  logic               new_room;
+  logic               direct;
+
+  assign lk_free = !lk_req_valid || lk_req_ready;
+  assign sel_room = sel_write ? room_write[sel_port] : room_read;
+  assign sel_issue = sel_valid && lk_free && sel_room;
+  assign new_room = new_write ? room_write[new_port] : room_read;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      room[i] = write[i] ? room_write[port[i]] : room_read;
+      lk_cand[i] = (phase[i] == LK_WAIT) && !has_pred[i] && room[i]
+                   && !(sel_issue && (sel_entry == ENTRY_W'(i)));
+    end
+    any_waiting = 1'b0;
+    for (int i = 0; i < N; i++) begin
+      any_waiting = any_waiting || ((phase[i] == LK_WAIT) && !has_pred[i]);
+    end
+  end
+
+  assign direct = alloc_valid && !new_has_pred && !any_waiting && lk_free && new_room && !sel_issue;
+
+  dma_pick #(.N(N), .W(ENTRY_W)) u_lookup_pick (
+    .request (lk_cand),
+    .grant   (lk_grant),
+    .index   (lk_index),
+    .any     (lk_any)
+  );
+
+  logic [31:5] lk_pick_line;
+  logic        lk_pick_write;
+  logic [1:0]  lk_pick_port;
+  logic        lk_pick_full;
+
+  always_comb begin
+    lk_pick_line = '0;
+    lk_pick_write = 1'b0;
+    lk_pick_port = '0;
+    lk_pick_full = 1'b0;
+    for (int i = 0; i < N; i++) begin
+      lk_pick_line = lk_pick_line | (lk_grant[i] ? line[i] : '0);
+      lk_pick_write = lk_pick_write | (lk_grant[i] && write[i]);
+      lk_pick_port = lk_pick_port | (lk_grant[i] ? port[i] : 2'd0);
+      lk_pick_full = lk_pick_full | (lk_grant[i] && full[i]);
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      sel_valid <= 1'b0;
+      lk_req_valid <= 1'b0;
+    end else begin
+      sel_valid <= lk_any;
+      if (sel_issue || direct) begin
+        lk_req_valid <= 1'b1;
+      end else if (lk_req_ready) begin
+        lk_req_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    sel_entry <= lk_index;
+    sel_line <= lk_pick_line;
+    sel_write <= lk_pick_write;
+    sel_port <= lk_pick_port;
+    sel_full <= lk_pick_full && lk_pick_write;
+    if (sel_issue) begin
+      lk_req_entry <= sel_entry;
+      lk_req_addr <= sel_line;
+      lk_req_write <= sel_write;
+      lk_req_full <= sel_full;
+    end else if (direct) begin
+      lk_req_entry <= alloc_entry;
+      lk_req_addr <= new_line;
+      lk_req_write <= new_write;
+      lk_req_full <= 1'b0;
+    end
+  end
+
+  // a lookup that may bring back a core's line takes a forwarded-line register
+  assign take_valid = sel_issue || direct;
+  assign take_entry = sel_issue ? sel_entry : alloc_entry;
+  assign take_write = sel_issue ? sel_write : new_write;
+  assign take_port = sel_issue ? sel_port : new_port;
+
+  // results that cannot return a line give the register back at once, the others once all answers are in
+  logic [N-1:0] answer_last;
+
+  assign drop_valid[0] = lk_rsp_valid && (lk_rsp_kind != LOOKUP_SNOOP);
+  assign drop_entry[0] = lk_rsp_entry;
+  assign drop_valid[1] = |answer_last;
+  assign drop_entry[1] = answer_entry;
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // memory reads and closing messages share one pick
+
+  logic [N-1:0]       ac_cand;
+  logic [N-1:0]       ac_grant;
+  logic [ENTRY_W-1:0] ac_index;
+  logic               ac_any;
+  logic               ar_free;
+  logic               close_free;
+  logic               ac_read;
+  logic [31:5]        ac_line;
+  logic [1:0]         ac_held;
+  logic               ac_error;
+  logic               ac_mode;
+
+  assign ar_free = !ar_valid || ar_ready;
+  assign close_free = !close_valid || close_ready;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      ac_cand[i] = ((phase[i] == AR_WAIT) && ar_free) || ((phase[i] == CLOSE_WAIT) && close_free);
+    end
+  end
+
+  dma_pick #(.N(N), .W(ENTRY_W)) u_ac_pick (
+    .request (ac_cand),
+    .grant   (ac_grant),
+    .index   (ac_index),
+    .any     (ac_any)
+  );
+
+  always_comb begin
+    ac_read = 1'b0;
+    ac_line = '0;
+    ac_held = '0;
+    ac_error = 1'b0;
+    ac_mode = 1'b0;
+    for (int i = 0; i < N; i++) begin
+      ac_read = ac_read | (ac_grant[i] && !write[i]);
+      ac_line = ac_line | (ac_grant[i] ? line[i] : '0);
+      ac_held = ac_held | (ac_grant[i] ? held[i] : 2'd0);
+      ac_error = ac_error | (ac_grant[i] && error[i]);
+      ac_mode = ac_mode | (ac_grant[i] && mode[i]);
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      ar_valid <= 1'b0;
+      close_valid <= 1'b0;
+    end else begin
+      if (ac_any && ac_read) begin
+        ar_valid <= 1'b1;
+      end else if (ar_ready) begin
+        ar_valid <= 1'b0;
+      end
+      if (ac_any && !ac_read) begin
+        close_valid <= 1'b1;
+      end else if (close_ready) begin
+        close_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (ac_any && ac_read) begin
+      ar_entry <= ac_index;
+      ar_line <= ac_line;
+    end
+    if (ac_any && !ac_read) begin
+      close_entry <= ac_index;
+      close_line <= ac_line;
+      close_cores <= ac_held;
+      close_type <= ac_error ? SNP_RELEASE : (ac_mode ? SNP_CLOSE_UPDATE : SNP_CLOSE_INVALIDATE);
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // line jobs: a write's merge for the master, or a read's forwarded line into its slot
+
+  // A gate whose W beats are in keeps its memory write back until the next gate of its line is found, so no entry
+  // behind it can retire during the search.
+  logic               seek_valid;
+  logic [ENTRY_W-1:0] seek_entry;
+  logic [ENTRY_W-1:0] seek_origin;
+  logic [N-1:0]       seek_hold;
+
+  logic [N-1:0]       job_cand;
+  logic [N-1:0]       job_grant;
+  logic [ENTRY_W-1:0] job_index;
+  logic               job_any;
+  logic [31:5]        job_pick_line;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      seek_hold[i] = seek_pending[i] || (seek_valid && (seek_origin == ENTRY_W'(i)));
+      job_cand[i] = (write[i] && (phase[i] == ANSWER) && (pend[i] == 2'd0) && landed[i] && !has_pred[i]
+                     && !seek_hold[i] && line_room)
+                    || ((phase[i] == COPY_WAIT) && copy_room);
+    end
+  end
+
+  dma_pick #(.N(N), .W(ENTRY_W)) u_job_pick (
+    .request (job_cand),
+    .grant   (job_grant),
+    .index   (job_index),
+    .any     (job_any)
+  );
+
+  always_comb begin
+    job_pick_line = '0;
+    for (int i = 0; i < N; i++) begin
+      job_pick_line = job_pick_line | (job_grant[i] ? line[i] : '0);
+    end
+  end
+
+  assign line_start = |(job_grant & write);
+
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      job_valid <= 1'b0;
+    end else begin
+      job_valid <= job_any;
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    job_copy <= !line_start;
+    job_entry <= job_index;
+    job_line <= job_pick_line;
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // retirement, one entry a cycle
+
+  logic [N-1:0]       retire_cand;
+  logic [N-1:0]       retire_grant;
+  logic [ENTRY_W-1:0] retire_index;
+  logic               retire_any;
+  logic               retire_valid;
+  logic [ENTRY_W-1:0] retire_entry;
+  logic               retired_valid;
+  logic [ENTRY_W-1:0] retired_entry;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      retire_cand[i] = (phase[i] == RETIRE_WAIT);
+    end
+  end
+
+  dma_pick #(.N(N), .W(ENTRY_W)) u_retire_pick (
+    .request (retire_cand),
+    .grant   (retire_grant),
+    .index   (retire_index),
+    .any     (retire_any)
+  );
+
+  // An entry that linked to a retiring one in the cycle it was freed is released one cycle later as well.
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      retire_valid <= 1'b0;
+      retired_valid <= 1'b0;
+    end else begin
+      retire_valid <= retire_any;
+      retired_valid <= retire_valid;
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    retire_entry <= retire_index;
+    retired_entry <= retire_entry;
+  end
+
+  // completed writes go back to their port, which answers B in AW order
+  always_comb begin
+    logic       retire_write;
+    logic [1:0] retire_port;
+    retire_write = 1'b0;
+    retire_port = '0;
+    wcomp_tag = '0;
+    wcomp_error = 1'b0;
+    for (int i = 0; i < N; i++) begin
+      if (retire_entry == ENTRY_W'(i)) begin
+        retire_write = write[i];
+        retire_port = port[i];
+        wcomp_tag = tag[i];
+        wcomp_error = error[i];
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      wcomp_valid[p] = retire_valid && retire_write && (retire_port == 2'(p));
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // gate search: once a gate's W beats are in, the next write of its line still waiting for W becomes the gate
+
+  logic [N-1:0]       seek_cand;
+  logic [N-1:0]       seek_grant;
+  logic [ENTRY_W-1:0] seek_index;
+  logic               seek_any;
+  logic [N-1:0]       next_hit;
+  logic [N-1:0]       next_open;
+  logic               next_any;
+  logic               next_is_open;
+  logic [ENTRY_W-1:0] next_index;
+  logic [N-1:0]       landing;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      landing[i] = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        landing[i] = landing[i] || (wdone_valid[p] && (wdone_entry[p] == ENTRY_W'(i)));
+      end
+      seek_cand[i] = seek_pending[i] && !seek_valid;
+      next_hit[i] = seek_valid && valid[i] && has_pred[i] && (pred[i] == seek_entry);
+      next_open[i] = write[i] && !landed[i] && !landing[i];
+    end
+    next_any = |next_hit;
+    next_is_open = |(next_hit & next_open);
+    next_index = '0;
+    for (int i = 0; i < N; i++) begin
+      next_index = next_index | (next_hit[i] ? ENTRY_W'(i) : '0);
+    end
+  end
+
+  dma_pick #(.N(N), .W(ENTRY_W)) u_seek_pick (
+    .request (seek_cand),
+    .grant   (seek_grant),
+    .index   (seek_index),
+    .any     (seek_any)
+  );
+
+  logic [N-1:0] seek_pending_next;
+  logic [N-1:0] tail_next;
+
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      seek_valid <= 1'b0;
+      reads_blocked <= 1'b0;
+    end else begin
+      if (seek_any) begin
+        seek_valid <= 1'b1;
+      end else if (seek_valid && (!next_any || next_is_open)) begin
+        seek_valid <= 1'b0;
+      end
+      reads_blocked <= (seek_pending_next != '0) || seek_any || (seek_valid && next_any && !next_is_open);
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (seek_any) begin
+      seek_entry <= seek_index;
+      seek_origin <= seek_index;
+    end else if (seek_valid) begin
+      seek_entry <= next_index;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // entry updates
+
+  logic [N-1:0] rsp_hit;
+  logic [N-1:0] answer_hit;
+  logic [N-1:0] accept_hit;
+  logic [N-1:0] memr_hit;
+  logic [N-1:0] memb_hit;
+  logic [N-1:0] copy_hit;
+  logic [N-1:0] done_hit;
+  logic [N-1:0] rdone_hit;
+  logic [N-1:0] release_hit;
+  logic [N-1:0] sel_hit;
+  logic [N-1:0] direct_hit;
+  logic [1:0]   answer_bit;
+
+  assign answer_bit = answer_core ? 2'b10 : 2'b01;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      rsp_hit[i] = lk_rsp_valid && (lk_rsp_entry == ENTRY_W'(i));
+      answer_hit[i] = answer_valid && (answer_entry == ENTRY_W'(i));
+      accept_hit[i] = lk_req_valid && lk_req_ready && (lk_req_entry == ENTRY_W'(i));
+      memr_hit[i] = memr_valid && (memr_entry == ENTRY_W'(i));
+      memb_hit[i] = memb_valid && (memb_entry == ENTRY_W'(i));
+      copy_hit[i] = copy_done_valid && (copy_done_entry == ENTRY_W'(i));
+      done_hit[i] = cl_done_valid && (cl_done_entry == ENTRY_W'(i));
+      rdone_hit[i] = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        rdone_hit[i] = rdone_hit[i] || (rdone_valid[p] && (rdone_entry[p] == ENTRY_W'(i)));
+      end
+      release_hit[i] = has_pred[i] && ((retire_valid && (pred[i] == retire_entry))
+                                       || (retired_valid && (pred[i] == retired_entry)));
+      sel_hit[i] = sel_issue && (sel_entry == ENTRY_W'(i));
+      direct_hit[i] = direct && alloc_onehot[i];
+      answer_last[i] = answer_hit[i] && ((pend[i] & ~answer_bit) == 2'd0) && !got_data[i] && !answer_dirty;
+      tail_next[i] = tail[i] && !(alloc_valid && !ahead && tail_hit[i]);
+      seek_pending_next[i] = (seek_pending[i] && !seek_grant[i])
+                             || (landing[i] && gate[i] && !tail_next[i]);
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      for (int i = 0; i < N; i++) begin
+        phase[i] <= FREE;
+      end
+      seek_pending <= '0;
+    end else begin
+      seek_pending <= seek_pending_next;
+      for (int i = 0; i < N; i++) begin
+        if (alloc_onehot[i]) begin
+          phase[i] <= direct ? LK_BUSY : LK_WAIT;
+        end else begin
+          case (phase[i])
+            LK_WAIT: begin
+              if (sel_hit[i]) begin
+                phase[i] <= LK_BUSY;
+              end
+            end
+            LK_BUSY: begin
+              if (rsp_hit[i]) begin
+                if (lk_rsp_kind == LOOKUP_RETRY) begin
+                  phase[i] <= (woken[i] || lk_wake) ? LK_WAIT : RETRY;
+                end else begin
+                  phase[i] <= ANSWER;
+                end
+              end
+            end
+            RETRY: begin
+              if (lk_wake) begin
+                phase[i] <= LK_WAIT;
+              end
+            end
+            ANSWER: begin
+              if (!write[i] && (pend[i] == 2'd0)) begin
+                phase[i] <= got_data[i] ? COPY_WAIT : AR_WAIT;
+              end else if (job_grant[i]) begin
+                phase[i] <= B_WAIT;
+              end
+            end
+            AR_WAIT: begin
+              if (ac_grant[i]) begin
+                phase[i] <= FILLING;
+              end
+            end
+            COPY_WAIT: begin
+              if (job_grant[i]) begin
+                phase[i] <= FILLING;
+              end
+            end
+            FILLING: begin
+              if ((memr_hit[i] && memr_beat) || copy_hit[i]) begin
+                phase[i] <= READY;
+              end
+            end
+            READY: begin
+              if (rdone_hit[i]) begin
+                phase[i] <= RETIRE_WAIT;
+              end
+            end
+            B_WAIT: begin
+              if (memb_hit[i]) begin
+                phase[i] <= (held[i] != 2'd0) ? CLOSE_WAIT : RETIRE_WAIT;
+              end
+            end
+            CLOSE_WAIT: begin
+              if (ac_grant[i]) begin
+                phase[i] <= CLOSING;
+              end
+            end
+            CLOSING: begin
+              if (done_hit[i]) begin
+                phase[i] <= RETIRE_WAIT;
+              end
+            end
+            RETIRE_WAIT: begin
+              if (retire_grant[i]) begin
+                phase[i] <= RETIRING;
+              end
+            end
+            RETIRING: begin
+              phase[i] <= FREE;
+            end
+            default: begin
+              phase[i] <= FREE;
+            end
+          endcase
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    for (int i = 0; i < N; i++) begin
+      if (alloc_onehot[i]) begin
+        line[i] <= new_line;
+        write[i] <= new_write;
+        port[i] <= new_port;
+        mode[i] <= cfg_update_mode[new_port];
+        tag[i] <= new_tag;
+        tail[i] <= !ahead;
+        gate[i] <= new_write && !any_open;
+        pred[i] <= new_pred;
+        has_pred[i] <= new_has_pred;
+        landed[i] <= !new_write;
+        woken[i] <= 1'b0;
+        accepted[i] <= 1'b0;
+        pend[i] <= '0;
+        held[i] <= '0;
+        got_data[i] <= 1'b0;
+        error[i] <= 1'b0;
+      end else begin
+        tail[i] <= tail_next[i];
+
+        // a read placed ahead of this gate becomes its predecessor
+        if (alloc_valid && ahead && gate_hit[i]) begin
+          pred[i] <= alloc_entry;
+          has_pred[i] <= 1'b1;
+        end else if (release_hit[i]) begin
+          has_pred[i] <= 1'b0;
+        end
+
+        if (landing[i]) begin
+          landed[i] <= 1'b1;
+          gate[i] <= 1'b0;
+        end else if (seek_valid && next_hit[i] && next_open[i]) begin
+          gate[i] <= 1'b1;
+        end
+
+        if (sel_hit[i] || direct_hit[i]) begin
+          woken[i] <= 1'b0;
+        end else if (lk_wake && (phase[i] == LK_BUSY)) begin
+          woken[i] <= 1'b1;
+        end
+
+        if (accept_hit[i]) begin
+          accepted[i] <= 1'b1;
+        end
+
+        if (rsp_hit[i] && (lk_rsp_kind == LOOKUP_SNOOP)) begin
+          pend[i] <= lk_rsp_cores;
+          held[i] <= write[i] ? lk_rsp_cores : 2'd0;
+        end else if (answer_hit[i]) begin
+          pend[i] <= pend[i] & ~answer_bit;
+        end
+
+        if (answer_hit[i] && answer_dirty) begin
+          got_data[i] <= 1'b1;
+        end
+
+        if (memr_hit[i] && memr_error) begin
+          error[i] <= 1'b1;
+        end else if (memb_hit[i]) begin
+          error[i] <= memb_error;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // outputs to the ports
+
+  always_comb begin
+    line_ready = '0;
+    line_error = '0;
+    for (int i = 0; i < N; i++) begin
+      line_ready[i] = (phase[i] == READY);
+      line_error[i] = error[i];
+    end
+  end
+
+  // core event checks: any entry of the line whose lookup was accepted, two edges after the address
+  logic [31:5] check_line [2];
+
+  always_ff @(posedge clk_sys) begin
+    check_line[0] <= evchk0_addr;
+    check_line[1] <= evchk1_addr;
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      evchk_busy <= 2'b00;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        logic busy;
+        busy = 1'b0;
+        for (int i = 0; i < N; i++) begin
+          busy = busy || (valid[i] && accepted[i] && (line[i] == check_line[c]));
+        end
+        evchk_busy[c] <= busy;
+      end
+    end
+  end
+
+  assign idle = (valid == '0) && !lk_req_valid && !sel_valid && !ar_valid && !close_valid && !job_valid
+                && !retire_valid && !retired_valid && !seek_valid;
+
+endmodule
