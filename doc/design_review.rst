@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 the plan. They worked concrete cases through it (area and pins against the floorplan, timing across the boundary and
 the corners, clocks and power, and the coherence hazards), recomputed its budgets and reported only faults they could
 show with a failing case. The findings are grouped by kind: ordinary operation (O), limits, errors and mode changes
-(L), and budgets (B). A second review of the same kind, on the plan as fixed, found the cases S1 to S6.
+(L), and budgets (B). A second review of the same kind, on the plan as fixed, found the cases S1 to S6. The protocol models
+(Protocol models, section Counterexamples) added the cases M1 to M5.
 
 A finding is *critical* where it loses or corrupts data in normal operation, deadlocks or breaks a sign-off mode,
 *major* where it misses a target or loses data only after an error response, and *minor* where the behaviour stays
@@ -258,3 +259,62 @@ Second review
      -
        * ``+test=workload`` for writes
        * sustained read stream measured the same way (not yet written)
+
+Protocol models
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A copy engine reads line X and writes X, and holds its W data until the read returns. With every read ordered
+       behind the tail of its line, the read waited for the write, the write for its W data, and the W data for the
+       read.
+     - critical
+     - A new read is placed ahead of the oldest write of its line that still lacks W data, and that write goes to
+       memory only after its new predecessor retires (Protocol models, section Rules the models forced, rule 1).
+     -
+       * message model (``make model``)
+       * ``tests/cases/model/copy_engine_same_line.txt``, replayed by the bench (not yet written)
+   * - M2
+     - ``lk_req_full`` rose once every beat of the line was in, although the beats' strobes left bytes clear. The
+       write held the owning core with HOLD, and the core's dirty bytes under the clear strobes were lost at the
+       close.
+     - critical
+     - ``lk_req_full`` is high only when the W beats already written have set all 32 strobes of the line (rule 2).
+     -
+       * message model (``make model``)
+       * ``tests/cases/model/hold_data_partial_beats.txt``, replayed by the bench (not yet written)
+   * - M3
+     - The model's data check expected memory to be current when a read reached it, and failed where a core stored
+       after answering HIT. The block behaved correctly.
+     - none
+     - None in the design. The check was corrected, and the read's order at the cores' answers is written down
+       (rule 7).
+     -
+       * message model (``make model``)
+       * ``tests/cases/model/read_answer_then_store.txt``, replayed by the bench (not yet written)
+   * - M4
+     - A completion event came while a read's lookup was in flight. Only entries already in RETRY took ``lk_wake``,
+       so the read's RETRY arrived after its wake and the read was never looked up again.
+     - critical
+     - An entry records ``lk_wake`` from the edge that accepts its lookup until its RETRY, as the specification
+       already states (rule 3).
+     -
+       * cycle model (``make model``)
+       * ``tests/cases/model/completion_during_lookup.txt``, replayed by the bench (not yet written)
+   * - M5
+     - With a window of one cycle of recent lookups, a FILL_OWNED issued while a read of its line was in flight and
+       not yet counted in ``evchk_busy``.
+     - critical
+     - The issue stage keeps the lines of the lookups accepted in the last four cycles, as the specification already
+       states (rule 4).
+     -
+       * cycle model with two entries (``make model``)
+       * ``tests/cases/model/event_check_window.txt``, replayed by the bench (not yet written)
