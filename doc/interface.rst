@@ -65,7 +65,9 @@ Each port is an AXI4 slave with 64-bit data and 4-bit IDs.
   one operation for each beat). Each line operation is ordered, looked up and served on its own.
 * Write strobes are honoured byte by byte. Bytes that no beat of the burst writes keep their old value in memory and
   in the cores.
-* B responses leave in AW order and R data in AR order, whatever the IDs. That is stricter than AXI requires.
+* B responses leave in AW order and R data in AR order, whatever the IDs. That is stricter than AXI requires. A burst's
+  B response leaves once every line of it has reached memory and every core that held one of its lines has accepted
+  the closing message.
 * ``BRESP`` is the worst memory response over the burst's lines (SLVERR over OKAY). ``RRESP`` of each beat is the
   memory's response for its line, or OKAY where a core supplied the line.
 * Exclusive access is not supported. A request with ``awlock`` or ``arlock`` set is served as a normal one and answered
@@ -200,6 +202,9 @@ The block is correct only with cores that keep these rules. The testbench's core
 #. It answers every snoop as given above, including one for a line that it dropped (MISS) or that waits in its
    write-back buffer (answered from there). It never stores to a held line and never acknowledges what it has not
    done.
+#. It presents a WRITEBACK in the cycle in which it takes the line out of its way, and an EVICT in the cycle it drops
+   the line. If a CLOSE_INVALIDATE drops a buffered line before its WRITEBACK was presented, the core presents none.
+   A CLOSE_UPDATE writes its bytes into the buffered line too, which the write-back then carries.
 #. ``rst_sys_n`` resets the cores, the DMA masters and the memory with the block.
 
 Outcomes where requests meet
@@ -216,6 +221,12 @@ Outcomes where requests meet
    * - Read and write of one line from one port, same or different ID
      - AR and AW are independent channels, so their order is free unless the master waits for B before it issues AR.
        Within a channel, operations of one port enter the table in order.
+   * - A read of a line that has a write still waiting for some of its W data, from any port
+     - The read is served ahead of that write and returns the line without the write's bytes. So a copy engine that
+       sends W data only after reading the same line cannot deadlock.
+   * - A write whose B response is due while a core still holds the line
+     - B is sent only after the core has accepted the closing message, so a master that sees B can rely on every core
+       seeing the new bytes.
    * - DMA operation and a core's FILL, UPGRADE or WRITEBACK on one line
      - Whichever reaches the tag pipeline's issue stage first goes first. A DMA lookup that meets a pending fill or
        write-back waits for that core's completion event. An event that meets a DMA operation in flight waits until

@@ -72,6 +72,14 @@ line exists, the new entry records that entry as its predecessor and waits until
 entry waits for a lookup, the new entry goes straight to the lookup request register, which saves the selection cycle
 on an idle table. Waiting entries are picked for lookup oldest first, one a cycle.
 
+One exception keeps a copy engine from deadlocking. Each entry has a bit that is set once the last W beat of its line
+is written (always set for a read). A new read whose line has a write with that bit clear is placed ahead of the oldest
+such write: the read takes that write's predecessor (or none) as its own, and becomes the write's predecessor. The
+tail bit stays where it is. The read therefore returns the line as it was before that write. A write that a read was
+placed ahead of may already hold a core, so every write waits for its predecessor to retire before its memory write.
+Without this rule a master that issues AW to line A, then AR to line A, and sends the W data only once the read data
+is back, would wait forever.
+
 Each entry needs a staging slot and, where the lookup may return data, a forwarded-line register in ``dma_merge``. The
 slot is the entry's own number, so slots 0 to ``ORDER_ENTRIES`` - 1 of the 256 are used. A line operation enters the
 table only if its port is within quota and, for a write, a forwarded-line register is free. Quotas: each port owns
@@ -84,9 +92,13 @@ the hits of each core, owned over shared. In the same stage the line is compared
 write-backs. The result goes back to the table as ``lk_rsp_kind``:
 
 * RETRY, where a pending fill or write-back of that line exists. The entry is looked up again after ``lk_wake``,
-  which pulses on every completion event (a wake that comes while the lookup is in flight counts too).
+  which pulses on every completion event. The pending compare uses the table as it stands before the completion's
+  edge, so an entry records every wake from the edge that accepts its lookup on, and a RETRY that comes back with a
+  wake recorded makes the entry eligible again at once.
 * SNOOP, with the cores in ``lk_rsp_cores``. A read snoops every core with an owned hit (READ). A write holds the line
   in every core with any hit, with HOLD_DATA where the hit is owned and ``lk_req_full`` is low, else HOLD.
+  ``lk_req_full`` is set only where all 32 strobes of the line have already been seen set in beats that were written,
+  never from the burst's length or size, so a partial write whose beats are all in still collects the core's data.
 * NONE otherwise. A read goes to memory at once, a write once its W data is in.
 
 ``scu_snoop`` sends the requests, collects each core's answer (four 64-bit DATA beats into a 256-bit line, or a single
@@ -99,9 +111,10 @@ answers of a write are in and its last W beat is written, ``dma_master`` reads t
 each byte from the DMA where the entry's byte mask is set and from the forwarded line elsewhere, and writes the line in
 two beats, with all strobes where a core's line came back and with the byte mask otherwise. After the B response the
 table sends the closing message through ``cl_*``: CLOSE_INVALIDATE in invalidate mode, CLOSE_UPDATE in update mode
-(the slot is read again for the DMA bytes, sent with the mask), RELEASE after an error response. ``cl_done`` comes
-back when every held core has accepted it, and the entry retires. A write that held no core retires at its B
-response, a read once its last R beat for the line is taken.
+(the slot is read again for the DMA bytes, sent with the mask), RELEASE after an error response, which writes
+nothing to memory. ``cl_done`` comes back when every held core has accepted it, and the entry retires. A write that
+held no core retires at its B response, a read once its last R beat for the line is taken. The port sends a burst's B
+response only once all its lines have retired, because until the close is accepted a held core's copy is stale.
 
 Duplicate tags
 --------------
@@ -123,9 +136,11 @@ Core events
 
 ``scu_event`` takes each core's events in order into a two-entry queue. The head event is checked against the DMA
 lines in flight: the partition answers ``evchk_busy`` for the line on ``evchkN_addr`` (any entry of that line whose
-lookup was accepted and which has not retired), two cycles after the address is presented. Lookups accepted in the last
-four cycles are not yet in that answer, so ``scu_tag`` keeps their lines and the issue stage holds an event of the same
-line back as well. EVICT needs no check. A FILL, UPGRADE or WRITEBACK that meets a DMA line waits, and holds back its
+lookup was accepted and which has not retired, entries waiting after a RETRY included), two cycles after the
+address is presented. Lookups accepted in the last four cycles may not be in that answer yet, so ``scu_tag`` keeps
+their lines and the issue stage holds an event of the same line back as well. The protocol model needs two cycles of
+this window, so four leave two of margin. An event issues only on an answer computed for its own line: when the head
+changes to another line it waits for the new answer. EVICT needs no check. A FILL, UPGRADE or WRITEBACK that meets a DMA line waits, and holds back its
 core's later events.
 
 The issue stage of the tag pipeline is the one point where DMA lookups and core events are put in order. It takes one
@@ -262,6 +277,15 @@ signals cross between ``fennel_scu`` and ``u_dma``. All are registered on the si
    * - ``evchk0_addr``, ``evchk1_addr``, ``evchk_busy[1:0]``
      - both ways
      - each core's head event line; whether a DMA line of it is in flight
+
+Protocol models
+---------------
+
+The rules above were checked in two Murphi models before the RTL of ``dma_order``, ``scu_tag``, ``scu_event`` and
+``scu_snoop`` was written, one of the messages and one of the pipeline cycle by cycle. The document Fennel-SCU protocol
+models says what they contain and leave out, and which rules they forced: the read placed ahead of a write without its
+W data, ``lk_req_full`` from strobes seen, wakes counted during a lookup, the event check window, B after the close, and
+the core's rule on a write-back dropped by a close. Each counterexample is a directed case of the testbench.
 
 Sizing
 ------
