@@ -1,0 +1,486 @@
+// Snoop engine for one core.
+// Requests from the tag pipeline and closing messages from the partition wait in their own queues and take turns at
+// the request channel's output register, which reloads in the cycle its beat is taken, so the channel carries back
+// to back beats. A CLOSE_UPDATE leaves as two beats of 16 bytes. Each READ, HOLD or HOLD_DATA reserves a place for
+// its answer before it is sent, and the answers come back in request order. A DATA answer's four beats are collected
+// into one line, which goes to the forwarding bus ahead of any single-beat answer of this engine.
+module scu_snoop
+  import fennel_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               test_mode,
+
+  // requests from the tag pipeline
+  input  logic               request_valid,
+  input  logic [2:0]         request_type,
+  input  logic [31:5]        request_line,
+  input  logic [ENTRY_W-1:0] request_entry,
+  output logic [2:0]         request_free,
+
+  // closing messages from the partition
+  input  logic               close_load,
+  input  logic               close_push,
+  input  logic [2:0]         close_type,
+  input  logic [31:5]        close_addr,
+  input  logic [ENTRY_W-1:0] close_entry,
+  input  logic               close_shared,
+  input  logic [255:0]       close_data,
+  input  logic [31:0]        close_mask,
+  output logic [1:0]         close_free,
+
+  // core channels
+  output logic               snp_valid,
+  input  logic               snp_ready,
+  output logic [2:0]         snp_type,
+  output logic [31:5]        snp_addr,
+  output logic [127:0]       snp_data,
+  output logic [15:0]        snp_strb,
+  output logic               snp_last,
+  input  logic               rsp_valid,
+  input  logic [1:0]         rsp_resp,
+  input  logic [63:0]        rsp_data,
+  input  logic               rsp_last,
+
+  // closing messages the core has accepted
+  output logic               close_accept,
+  output logic [ENTRY_W-1:0] close_accept_entry,
+  output logic               close_accept_shared,
+  output logic               close_invalidate,
+  output logic [31:5]        close_line,
+
+  // answers for the forwarding bus
+  output logic               small_valid,
+  output logic [ENTRY_W-1:0] small_entry,
+  input  logic               small_pop,
+  output logic               line_valid,
+  output logic               line_urgent,
+  output logic [ENTRY_W-1:0] line_entry,
+  output logic [255:0]       line_data,
+  input  logic               line_grant
+);
+
+  localparam int REQUEST_DEPTH = 5;
+  localparam int CLOSE_DEPTH = 2;
+  localparam int ANSWER_DEPTH = 8;
+
+  // output register of the request channel
+  logic               out_request;
+  logic               out_close;
+  logic [ENTRY_W-1:0] out_entry;
+  logic               out_shared;
+  logic               out_free;
+  logic               out_taken;
+
+  assign out_free = ~snp_valid | snp_ready;
+  assign out_taken = snp_valid & snp_ready;
+
+  // request queue
+  logic [2:0]         request_slot_type [REQUEST_DEPTH];
+  logic [31:5]        request_slot_line [REQUEST_DEPTH];
+  logic [ENTRY_W-1:0] request_slot_entry [REQUEST_DEPTH];
+  logic [2:0]         request_read_index;
+  logic [2:0]         request_write_index;
+  logic [2:0]         request_count;
+  logic               request_push;
+  logic               request_pop;
+  logic               request_bypass;
+  logic               request_available;
+  logic [2:0]         next_type;
+  logic [31:5]        next_line;
+  logic [ENTRY_W-1:0] next_entry;
+
+  function automatic logic [2:0] advance(input logic [2:0] index);
+    return (index == 3'(REQUEST_DEPTH - 1)) ? 3'd0 : index + 3'd1;
+  endfunction
+
+  // with an empty queue a request goes straight to the output register, five cycles after the port register
+  always_comb begin
+    if (request_count != 3'd0) begin
+      next_type = request_slot_type[0];
+      next_line = request_slot_line[0];
+      next_entry = request_slot_entry[0];
+      for (int i = 1; i < REQUEST_DEPTH; i++) begin
+        if (request_read_index == 3'(i)) begin
+          next_type = request_slot_type[i];
+          next_line = request_slot_line[i];
+          next_entry = request_slot_entry[i];
+        end
+      end
+    end else begin
+      next_type = request_type;
+      next_line = request_line;
+      next_entry = request_entry;
+    end
+  end
+
+  // answer places
+  logic [3:0] credits;
+  logic       credit_return;
+
+  assign request_available = ((request_count != 3'd0) | request_valid) & (credits != 4'd0);
+
+  // closing queue; each slot has its own clock, which runs only when a message is written into it
+  logic [2:0]         close_slot_type [CLOSE_DEPTH];
+  logic [31:5]        close_slot_addr [CLOSE_DEPTH];
+  logic [ENTRY_W-1:0] close_slot_entry [CLOSE_DEPTH];
+  logic               close_slot_shared [CLOSE_DEPTH];
+  logic [255:0]       close_slot_data [CLOSE_DEPTH];
+  logic [31:0]        close_slot_mask [CLOSE_DEPTH];
+  logic               close_read_index;
+  logic               close_write_index;
+  logic [1:0]         close_count;
+  logic [1:0]         close_count_next;
+  logic               close_pop;
+  logic               close_available;
+  logic               update_half;
+  logic               close_turn;
+  logic               head_update;
+
+  for (genvar k = 0; k < CLOSE_DEPTH; k++) begin : g_close_slot
+    logic               slot_clk;
+    logic [2:0]         slot_type;
+    logic [31:5]        slot_addr;
+    logic [ENTRY_W-1:0] slot_entry;
+    logic               slot_shared;
+    logic [255:0]       slot_data;
+    logic [31:0]        slot_mask;
+
+    clock_gate u_slot_clock_gate (
+      .clk         (clk),
+      .enable      (close_load & (close_write_index == 1'(k))),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_type <= close_type;
+      slot_addr <= close_addr;
+      slot_entry <= close_entry;
+      slot_shared <= close_shared;
+      slot_data <= close_data;
+      slot_mask <= close_mask;
+    end
+
+    assign close_slot_type[k] = slot_type;
+    assign close_slot_addr[k] = slot_addr;
+    assign close_slot_entry[k] = slot_entry;
+    assign close_slot_shared[k] = slot_shared;
+    assign close_slot_data[k] = slot_data;
+    assign close_slot_mask[k] = slot_mask;
+  end
+
+  assign close_available = close_count != 2'd0;
+  assign head_update = close_slot_type[close_read_index] == SNP_CLOSE_UPDATE;
+
+  // choose the next beat: the second half of an update, else closing messages and requests in turn
+  logic load_second;
+  logic load_close;
+  logic load_request;
+
+  // A request that arrives from the tag pipeline in this cycle does not hold back a closing message, so that the
+  // choice, and with it the output data, waits only for requests already queued.
+  logic queued_available;
+
+  assign queued_available = (request_count != 3'd0) & (credits != 4'd0);
+  assign load_second = out_free & update_half;
+  assign load_close = out_free & ~update_half & close_available & (close_turn | ~queued_available);
+  assign load_request = out_free & ~update_half & ~load_close & request_available;
+  assign close_pop = load_second | (load_close & ~head_update);
+  assign request_pop = load_request & (request_count != 3'd0);
+  assign request_bypass = load_request & (request_count == 3'd0);
+  assign request_push = request_valid & ~request_bypass;
+  assign close_count_next = close_count + {1'b0, close_push} - {1'b0, close_pop};
+
+  // the free slot takes the tag pipeline's fields in every cycle, and push only moves the pointer
+  always_ff @(posedge clk) begin
+    if (request_count != 3'(REQUEST_DEPTH)) begin
+      request_slot_type[request_write_index] <= request_type;
+      request_slot_line[request_write_index] <= request_line;
+      request_slot_entry[request_write_index] <= request_entry;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_read_index <= '0;
+      request_write_index <= '0;
+      request_count <= '0;
+      request_free <= 3'(REQUEST_DEPTH);
+      close_read_index <= 1'b0;
+      close_write_index <= 1'b0;
+      close_count <= '0;
+      close_free <= 2'(CLOSE_DEPTH);
+      update_half <= 1'b0;
+      close_turn <= 1'b0;
+    end else begin
+      if (request_push) begin
+        request_write_index <= advance(request_write_index);
+      end
+      if (request_pop) begin
+        request_read_index <= advance(request_read_index);
+      end
+      if (request_push & ~request_pop) begin
+        request_count <= request_count + 3'd1;
+        request_free <= request_free - 3'd1;
+      end else if (request_pop & ~request_push) begin
+        request_count <= request_count - 3'd1;
+        request_free <= request_free + 3'd1;
+      end
+      if (close_push) begin
+        close_write_index <= ~close_write_index;
+      end
+      if (close_pop) begin
+        close_read_index <= ~close_read_index;
+      end
+      close_count <= close_count_next;
+      close_free <= 2'(CLOSE_DEPTH) - close_count_next;
+      if (load_second) begin
+        update_half <= 1'b0;
+      end else if (load_close & head_update) begin
+        update_half <= 1'b1;
+      end
+      if (load_close) begin
+        close_turn <= 1'b0;
+      end else if (load_request) begin
+        close_turn <= 1'b1;
+      end
+    end
+  end
+
+  // output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snp_valid <= 1'b0;
+      snp_type <= SNP_READ;
+      snp_addr <= '0;
+      snp_last <= 1'b0;
+      out_request <= 1'b0;
+      out_close <= 1'b0;
+      out_entry <= '0;
+      out_shared <= 1'b0;
+    end else if (out_free) begin
+      snp_valid <= load_second | load_close | load_request;
+      out_request <= load_request;
+      if (load_second | load_close) begin
+        snp_type <= close_slot_type[close_read_index];
+        snp_addr <= close_slot_addr[close_read_index];
+        snp_last <= load_second | ~head_update;
+        out_close <= 1'b1;
+        out_entry <= close_slot_entry[close_read_index];
+        out_shared <= close_slot_shared[close_read_index];
+      end else begin
+        snp_type <= next_type;
+        snp_addr <= next_line;
+        snp_last <= 1'b1;
+        out_close <= 1'b0;
+        out_entry <= next_entry;
+        out_shared <= 1'b0;
+      end
+    end
+  end
+
+  // update bytes travel only in CLOSE_UPDATE beats and are zero in every other message
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snp_data <= '0;
+      snp_strb <= '0;
+    end else if (load_second) begin
+      snp_data <= close_slot_data[close_read_index][255:128];
+      snp_strb <= close_slot_mask[close_read_index][31:16];
+    end else if (load_close & head_update) begin
+      snp_data <= close_slot_data[close_read_index][127:0];
+      snp_strb <= close_slot_mask[close_read_index][15:0];
+    end else if (out_free) begin
+      snp_data <= '0;
+      snp_strb <= '0;
+    end
+  end
+
+  // the event unit sees an accepted CLOSE_INVALIDATE in its own cycle, the done count one cycle later
+  logic close_taken;
+
+  assign close_taken = out_taken & out_close & snp_last;
+  assign close_invalidate = close_taken & (snp_type == SNP_CLOSE_INVALIDATE);
+  assign close_line = snp_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_accept <= 1'b0;
+      close_accept_entry <= '0;
+      close_accept_shared <= 1'b0;
+    end else begin
+      close_accept <= close_taken;
+      close_accept_entry <= out_entry;
+      close_accept_shared <= out_shared;
+    end
+  end
+
+  // answers awaited, in request order
+  logic [ENTRY_W-1:0] awaited_entry [ANSWER_DEPTH];
+  logic [2:0]         awaited_read_index;
+  logic [2:0]         awaited_write_index;
+  logic [3:0]         awaited_count;
+  logic               awaited_push;
+  logic               awaited_pop;
+  logic [ENTRY_W-1:0] awaited_head;
+
+  assign awaited_push = out_taken & out_request;
+  assign awaited_head = awaited_entry[awaited_read_index];
+
+  always_ff @(posedge clk) begin
+    if (awaited_push) begin
+      awaited_entry[awaited_write_index] <= out_entry;
+    end
+  end
+
+  // response beats are registered at the port first
+  logic        beat_valid;
+  logic [1:0]  beat_resp;
+  logic [63:0] beat_data;
+  logic        beat_last;
+  logic        beat_line;
+  logic [1:0]  beat_index;
+  logic        line_done;
+  logic        small_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_resp <= RSP_MISS;
+      beat_last <= 1'b0;
+    end else begin
+      beat_valid <= rsp_valid;
+      beat_resp <= rsp_resp;
+      beat_last <= rsp_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data <= rsp_data;
+  end
+
+  assign beat_line = beat_valid & (beat_resp == RSP_DATA);
+  assign line_done = beat_line & beat_last;
+  assign small_done = beat_valid & beat_last & (beat_resp != RSP_DATA);
+  assign awaited_pop = beat_valid & beat_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      awaited_read_index <= '0;
+      awaited_write_index <= '0;
+      awaited_count <= '0;
+      beat_index <= '0;
+    end else begin
+      // the protocol model showed that every answer finds its request waiting
+      if (awaited_pop) begin
+        assert (awaited_count != 4'd0)
+          else $error("snoop answer with no request waiting");
+      end
+      if (awaited_push) begin
+        awaited_write_index <= awaited_write_index + 3'd1;
+      end
+      if (awaited_pop) begin
+        awaited_read_index <= awaited_read_index + 3'd1;
+      end
+      awaited_count <= awaited_count + {3'd0, awaited_push} - {3'd0, awaited_pop};
+      if (line_done) begin
+        beat_index <= '0;
+      end else if (beat_line) begin
+        beat_index <= beat_index + 2'd1;
+      end
+    end
+  end
+
+  // line collection, each beat register clocked only when its beat arrives
+  logic [63:0] line_beat [4];
+
+  for (genvar b = 0; b < 4; b++) begin : g_beat
+    logic        beat_clk;
+    logic [63:0] beat_word;
+
+    clock_gate u_beat_clock_gate (
+      .clk         (clk),
+      .enable      (beat_line & (beat_index == 2'(b))),
+      .test_enable (test_mode),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      beat_word <= beat_data;
+    end
+
+    assign line_beat[b] = beat_word;
+  end
+
+  // a line that loses the forwarding bus is held one cycle and then goes first
+  logic               held;
+  logic [ENTRY_W-1:0] held_entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else begin
+      held <= line_done & ~line_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_done) begin
+      held_entry <= awaited_head;
+    end
+  end
+
+  assign line_valid = held | line_done;
+  assign line_urgent = held;
+  assign line_entry = held ? held_entry : awaited_head;
+  assign line_data = held ? {line_beat[3], line_beat[2], line_beat[1], line_beat[0]}
+                          : {beat_data, line_beat[2], line_beat[1], line_beat[0]};
+
+  // single-beat answers
+  logic [ENTRY_W-1:0] small_slot [ANSWER_DEPTH];
+  logic [2:0]         small_read_index;
+  logic [2:0]         small_write_index;
+  logic [3:0]         small_count;
+
+  always_ff @(posedge clk) begin
+    if (small_done) begin
+      small_slot[small_write_index] <= awaited_head;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      small_read_index <= '0;
+      small_write_index <= '0;
+      small_count <= '0;
+    end else begin
+      if (small_done) begin
+        small_write_index <= small_write_index + 3'd1;
+      end
+      if (small_pop) begin
+        small_read_index <= small_read_index + 3'd1;
+      end
+      small_count <= small_count + {3'd0, small_done} - {3'd0, small_pop};
+    end
+  end
+
+  assign small_valid = small_count != 4'd0;
+  assign small_entry = small_slot[small_read_index];
+
+  // a place is taken when a request enters the output register and returned when its answer is forwarded
+  assign credit_return = small_pop | (line_valid & line_grant);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credits <= 4'(ANSWER_DEPTH);
+    end else begin
+      if (load_request & ~credit_return) begin
+        credits <= credits - 4'd1;
+      end else if (credit_return & ~load_request) begin
+        credits <= credits + 4'd1;
+      end
+    end
+  end
+
+endmodule
