@@ -52,7 +52,9 @@ Ports
 
 AXI and AHB signals keep their AMBA meaning. The DMA ports carry ``awlock`` and ``arlock`` but not the cache,
 protection, QoS, region and user signals, which the block would not use. The memory master drives no lock, cache or
-protection signals; the integrator ties them to normal, non-secure data access.
+protection signals. The integrator ties AxCACHE to 4'b0010 (normal, non-cacheable, non-bufferable), because a
+write's closing snoop follows its B response and B must therefore come from the memory itself, and AxPROT to 3'b010
+(data, non-secure, unprivileged).
 
 DMA ports
 ---------
