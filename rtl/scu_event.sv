@@ -195,7 +195,8 @@ module scu_event
   end
 
   for (genvar i = 0; i < PENDING_FILLS; i++) begin : g_fill
-    assign fill_done[i] = fill_valid[i] & evt_done_valid & (evt_done_type == DONE_FILL) & (fill_line[i] == evt_done_addr);
+    assign fill_done[i] = fill_valid[i] & evt_done_valid & (evt_done_type == DONE_FILL)
+                        & (fill_line[i] == evt_done_addr);
     assign fill_hit[i] = fill_valid[i] & (fill_line[i] == lookup_line);
   end
 
@@ -216,7 +217,8 @@ module scu_event
           else $error("completion event with no pending entry of its kind and line");
       end
       fill_valid <= (fill_valid & ~fill_done) | (pop & head_fill & ~head_cancel ? fill_free : '0);
-      writeback_valid <= (writeback_valid & ~writeback_done) | (pop & head_writeback & ~head_cancel ? writeback_free : '0);
+      writeback_valid <= (writeback_valid & ~writeback_done)
+                       | (pop & head_writeback & ~head_cancel ? writeback_free : '0);
     end
   end
 

@@ -155,7 +155,8 @@ module scu_power (
       endcase
       cfg_quiesce <= (state_next != ON) | standby | ~tags_ready;
       dma_off <= (state_next != ON) & (state_next != QUIESCE) & (state_next != ISOLATE);
-      power_done <= ((state == ISOLATE) & (state_next == OFF)) | ((state == RELEASE) & (state_next == ON) & leaving_standby);
+      power_done <= ((state == ISOLATE) & (state_next == OFF))
+                  | ((state == RELEASE) & (state_next == ON) & leaving_standby);
     end
   end
 

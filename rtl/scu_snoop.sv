@@ -178,14 +178,17 @@ module scu_snoop
   logic load_close;
   logic load_request;
 
-  // A request that arrives from the tag pipeline in this cycle does not hold back a closing message, so that the
-  // choice, and with it the output data, waits only for requests already queued.
+  // A request that arrives from the tag pipeline in this cycle does not hold back a closing message, so the choice
+  // between a closing beat and a request is made from registers alone. snp_ready only enables the load, because it
+  // arrives late in the cycle and reaches every bit of the output register.
   logic queued_available;
+  logic close_wins;
 
   assign queued_available = (request_count != 3'd0) & (credits != 4'd0);
+  assign close_wins = update_half | (close_available & (close_turn | ~queued_available));
   assign load_second = out_free & update_half;
   assign load_close = out_free & ~update_half & close_available & (close_turn | ~queued_available);
-  assign load_request = out_free & ~update_half & ~load_close & request_available;
+  assign load_request = out_free & ~close_wins & request_available;
   assign close_pop = load_second | (load_close & ~head_update);
   assign request_pop = load_request & (request_count != 3'd0);
   assign request_bypass = load_request & (request_count == 3'd0);
@@ -262,10 +265,10 @@ module scu_snoop
     end else if (out_free) begin
       snp_valid <= load_second | load_close | load_request;
       out_request <= load_request;
-      if (load_second | load_close) begin
+      if (close_wins) begin
         snp_type <= close_slot_type[close_read_index];
         snp_addr <= close_slot_addr[close_read_index];
-        snp_last <= load_second | ~head_update;
+        snp_last <= update_half | ~head_update;
         out_close <= 1'b1;
         out_entry <= close_slot_entry[close_read_index];
         out_shared <= close_slot_shared[close_read_index];
@@ -285,15 +288,17 @@ module scu_snoop
     if (!rst_n) begin
       snp_data <= '0;
       snp_strb <= '0;
-    end else if (load_second) begin
-      snp_data <= close_slot_data[close_read_index][255:128];
-      snp_strb <= close_slot_mask[close_read_index][31:16];
-    end else if (load_close & head_update) begin
-      snp_data <= close_slot_data[close_read_index][127:0];
-      snp_strb <= close_slot_mask[close_read_index][15:0];
     end else if (out_free) begin
-      snp_data <= '0;
-      snp_strb <= '0;
+      if (update_half) begin
+        snp_data <= close_slot_data[close_read_index][255:128];
+        snp_strb <= close_slot_mask[close_read_index][31:16];
+      end else if (close_wins & head_update) begin
+        snp_data <= close_slot_data[close_read_index][127:0];
+        snp_strb <= close_slot_mask[close_read_index][15:0];
+      end else begin
+        snp_data <= '0;
+        snp_strb <= '0;
+      end
     end
   end
 

@@ -125,7 +125,8 @@ module scu_tag
   logic [2:0] in_flight;
   logic       room;
 
-  assign in_flight = {2'd0, stage_2_valid} + {2'd0, stage_3_valid} + {2'd0, stage_4_valid} + {2'd0, lk_req_ready} + 3'd1;
+  assign in_flight = {2'd0, stage_2_valid} + {2'd0, stage_3_valid} + {2'd0, stage_4_valid}
+                   + {2'd0, lk_req_ready} + 3'd1;
   assign room = (request_free[0] >= in_flight) & (request_free[1] >= in_flight);
 
   always_ff @(posedge clk) begin
@@ -236,26 +237,44 @@ module scu_tag
     end
   end
 
+  // the lookup fields reset too, so that an idle request channel shows no unknown type or line
   always_ff @(posedge clk) begin
-    if (lk_req_ready) begin
-      stage_2_entry <= lk_req_entry;
-      stage_2_line <= lk_req_addr;
-      stage_2_write <= lk_req_write;
-      stage_2_full <= lk_req_full;
-    end
-    if (stage_2_valid) begin
-      stage_3_entry <= stage_2_entry;
-      stage_3_line <= stage_2_line;
-      stage_3_write <= stage_2_write;
-      stage_3_full <= stage_2_full;
-      stage_3_pending <= |lookup_pending;
-    end
-    if (stage_3_valid) begin
-      stage_4_entry <= stage_3_entry;
-      stage_4_line <= stage_3_line;
-      stage_4_write <= stage_3_write;
-      stage_4_full <= stage_3_full;
-      stage_4_pending <= stage_3_pending;
+    if (!rst_n) begin
+      stage_2_entry <= '0;
+      stage_2_line <= '0;
+      stage_2_write <= 1'b0;
+      stage_2_full <= 1'b0;
+      stage_3_entry <= '0;
+      stage_3_line <= '0;
+      stage_3_write <= 1'b0;
+      stage_3_full <= 1'b0;
+      stage_3_pending <= 1'b0;
+      stage_4_entry <= '0;
+      stage_4_line <= '0;
+      stage_4_write <= 1'b0;
+      stage_4_full <= 1'b0;
+      stage_4_pending <= 1'b0;
+    end else begin
+      if (lk_req_ready) begin
+        stage_2_entry <= lk_req_entry;
+        stage_2_line <= lk_req_addr;
+        stage_2_write <= lk_req_write;
+        stage_2_full <= lk_req_full;
+      end
+      if (stage_2_valid) begin
+        stage_3_entry <= stage_2_entry;
+        stage_3_line <= stage_2_line;
+        stage_3_write <= stage_2_write;
+        stage_3_full <= stage_2_full;
+        stage_3_pending <= |lookup_pending;
+      end
+      if (stage_3_valid) begin
+        stage_4_entry <= stage_3_entry;
+        stage_4_line <= stage_3_line;
+        stage_4_write <= stage_3_write;
+        stage_4_full <= stage_3_full;
+        stage_4_pending <= stage_3_pending;
+      end
     end
   end
 
