@@ -40,7 +40,7 @@ def netlist_cells(path, top):
     """Count the leaf instances under module TOP of a gate netlist, through its hierarchy."""
     modules = {}
     module = None
-    pattern = re.compile(r'^\s*(\\\S+|[A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(')
+    pattern = re.compile(r'^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(')
     for line in open(path):
         if line.startswith('module '):
             module = line.split()[1].split('(')[0]
