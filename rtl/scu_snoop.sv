@@ -179,8 +179,7 @@ module scu_snoop
   logic load_request;
 
   // A request that arrives from the tag pipeline in this cycle does not hold back a closing message, so the choice
-  // between a closing beat and a request is made from registers alone. snp_ready only enables the load, because it
-  // arrives late in the cycle and reaches every bit of the output register.
+  // between a closing beat and a request is made from registers alone.
   logic queued_available;
   logic close_wins;
 
@@ -251,8 +250,18 @@ module scu_snoop
     end
   end
 
-  // output register
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The output register runs on a clock gated by out_free. snp_ready arrives late in the cycle, and this way it
+  // reaches one gate instead of the load enable of every bit.
+  logic out_clk;
+
+  clock_gate u_out_clock_gate (
+    .clk         (clk),
+    .enable      (out_free),
+    .test_enable (test_mode),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
       snp_valid <= 1'b0;
       snp_type <= SNP_READ;
@@ -262,9 +271,9 @@ module scu_snoop
       out_close <= 1'b0;
       out_entry <= '0;
       out_shared <= 1'b0;
-    end else if (out_free) begin
-      snp_valid <= load_second | load_close | load_request;
-      out_request <= load_request;
+    end else begin
+      snp_valid <= close_wins | request_available;
+      out_request <= ~close_wins & request_available;
       if (close_wins) begin
         snp_type <= close_slot_type[close_read_index];
         snp_addr <= close_slot_addr[close_read_index];
@@ -284,11 +293,11 @@ module scu_snoop
   end
 
   // update bytes travel only in CLOSE_UPDATE beats and are zero in every other message
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
       snp_data <= '0;
       snp_strb <= '0;
-    end else if (out_free) begin
+    end else begin
       if (update_half) begin
         snp_data <= close_slot_data[close_read_index][255:128];
         snp_strb <= close_slot_mask[close_read_index][31:16];
