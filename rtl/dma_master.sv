@@ -83,14 +83,16 @@ module dma_master
   assign mem_arsize = 3'd4;
   assign mem_arburst = 2'b01;
 
-  // read address
-  assign ar_ready = !mem_arvalid || mem_arready;
+  // read address: a new one is taken only into an empty register, to keep arready off the table's pick
+  assign ar_ready = !mem_arvalid;
 
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
       mem_arvalid <= 1'b0;
-    end else if (ar_ready) begin
-      mem_arvalid <= ar_valid;
+    end else if (ar_valid && ar_ready) begin
+      mem_arvalid <= 1'b1;
+    end else if (mem_arready) begin
+      mem_arvalid <= 1'b0;
     end
   end
 

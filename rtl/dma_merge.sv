@@ -254,12 +254,20 @@ module dma_merge
 
   assign line_select = j3_valid ? j3_hit : copy_hit;
 
+  logic [4:0]   select_index;
+  logic [255:0] line_at [32];
+
   always_comb begin
-    forwarded = '0;
+    select_index = '0;
     for (int i = 0; i < MERGE_LINES; i++) begin
-      forwarded = forwarded | (line[i] & {256{line_select[i]}});
+      select_index = select_index | (line_select[i] ? 5'(i) : 5'd0);
+    end
+    for (int i = 0; i < 32; i++) begin
+      line_at[i] = (i < MERGE_LINES) ? line[i % MERGE_LINES] : '0;
     end
   end
+
+  assign forwarded = line_at[select_index];
 
   // merged line: DMA bytes where the mask is set, the core's bytes elsewhere
   always_ff @(posedge clk_sys) begin

@@ -147,6 +147,31 @@ module dma_order
   logic [N-1:0] valid;
   logic [N-1:0] retiring;
 
+  // entry fields padded to a power of two, so an entry number selects without running off the end
+  localparam int P = 2**ENTRY_W;
+
+  logic [31:5]  line_at [P];
+  logic [P-1:0] write_at;
+  logic [1:0]   port_at [P];
+  logic [P-1:0] full_at;
+  logic [1:0]   held_at [P];
+  logic [P-1:0] error_at;
+  logic [P-1:0] mode_at;
+  logic [4:0]   tag_at [P];
+
+  always_comb begin
+    for (int i = 0; i < P; i++) begin
+      line_at[i] = (i < N) ? line[i % N] : '0;
+      write_at[i] = (i < N) ? write[i % N] : 1'b0;
+      port_at[i] = (i < N) ? port[i % N] : 2'd0;
+      full_at[i] = (i < N) ? full[i % N] : 1'b0;
+      held_at[i] = (i < N) ? held[i % N] : 2'd0;
+      error_at[i] = (i < N) ? error[i % N] : 1'b0;
+      mode_at[i] = (i < N) ? mode[i % N] : 1'b0;
+      tag_at[i] = (i < N) ? tag[i % N] : 5'd0;
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < N; i++) begin
       valid[i] = (phase[i] != FREE);
@@ -178,12 +203,33 @@ module dma_order
     end
   end
 
+  // The shared entry to allocate next is chosen a cycle ahead, from the entries that will be free after this edge.
+  logic [SHARED-1:0] shared_free_next;
+  logic [6:0]        shared_index_next;
+  logic              shared_any_next;
+
   dma_pick #(.N(SHARED), .W(7)) u_free (
-    .request (~valid[N-1:8]),
-    .grant   (shared_grant),
-    .index   (shared_index),
-    .any     (shared_any)
+    .request (shared_free_next),
+    .grant   (),
+    .index   (shared_index_next),
+    .any     (shared_any_next)
   );
+
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      shared_any <= 1'b1;
+      shared_index <= '0;
+    end else begin
+      shared_any <= shared_any_next;
+      shared_index <= shared_index_next;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < SHARED; i++) begin
+      shared_grant[i] = shared_any && (shared_index == 7'(i));
+    end
+  end
 
   // round robin over the requesters that have room
   logic [7:0] eligible;
@@ -245,6 +291,9 @@ module dma_order
     alloc_onehot = '0;
     alloc_onehot[7:0] = grant & reserved_free;
     alloc_onehot[N-1:8] = use_reserved ? '0 : (alloc_valid ? shared_grant : '0);
+    for (int i = 0; i < SHARED; i++) begin
+      shared_free_next[i] = (!valid[8 + i] || retiring[8 + i]) && !alloc_onehot[8 + i];
+    end
   end
 
   // compare against every entry: the tail of the line, its gate, and any write still waiting for W beats
@@ -292,7 +341,6 @@ module dma_order
 
   logic [N-1:0]       room;
   logic [N-1:0]       lk_cand;
-  logic [N-1:0]       lk_grant;
   logic [ENTRY_W-1:0] lk_index;
   logic               lk_any;
   logic               any_waiting;
@@ -330,7 +378,7 @@ module dma_order
 
   dma_pick #(.N(N), .W(ENTRY_W)) u_lookup_pick (
     .request (lk_cand),
-    .grant   (lk_grant),
+    .grant   (),
     .index   (lk_index),
     .any     (lk_any)
   );
@@ -340,18 +388,10 @@ module dma_order
   logic [1:0]  lk_pick_port;
   logic        lk_pick_full;
 
-  always_comb begin
-    lk_pick_line = '0;
-    lk_pick_write = 1'b0;
-    lk_pick_port = '0;
-    lk_pick_full = 1'b0;
-    for (int i = 0; i < N; i++) begin
-      lk_pick_line = lk_pick_line | (lk_grant[i] ? line[i] : '0);
-      lk_pick_write = lk_pick_write | (lk_grant[i] && write[i]);
-      lk_pick_port = lk_pick_port | (lk_grant[i] ? port[i] : 2'd0);
-      lk_pick_full = lk_pick_full | (lk_grant[i] && full[i]);
-    end
-  end
+  assign lk_pick_line = line_at[lk_index];
+  assign lk_pick_write = write_at[lk_index];
+  assign lk_pick_port = port_at[lk_index];
+  assign lk_pick_full = full_at[lk_index];
 
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
@@ -431,20 +471,11 @@ module dma_order
     .any     (ac_any)
   );
 
-  always_comb begin
-    ac_read = 1'b0;
-    ac_line = '0;
-    ac_held = '0;
-    ac_error = 1'b0;
-    ac_mode = 1'b0;
-    for (int i = 0; i < N; i++) begin
-      ac_read = ac_read | (ac_grant[i] && !write[i]);
-      ac_line = ac_line | (ac_grant[i] ? line[i] : '0);
-      ac_held = ac_held | (ac_grant[i] ? held[i] : 2'd0);
-      ac_error = ac_error | (ac_grant[i] && error[i]);
-      ac_mode = ac_mode | (ac_grant[i] && mode[i]);
-    end
-  end
+  assign ac_read = !write_at[ac_index];
+  assign ac_line = line_at[ac_index];
+  assign ac_held = held_at[ac_index];
+  assign ac_error = error_at[ac_index];
+  assign ac_mode = mode_at[ac_index];
 
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
@@ -509,12 +540,7 @@ module dma_order
     .any     (job_any)
   );
 
-  always_comb begin
-    job_pick_line = '0;
-    for (int i = 0; i < N; i++) begin
-      job_pick_line = job_pick_line | (job_grant[i] ? line[i] : '0);
-    end
-  end
+  assign job_pick_line = line_at[job_index];
 
   assign line_start = |(job_grant & write);
 
@@ -574,23 +600,12 @@ module dma_order
   end
 
   // completed writes go back to their port, which answers B in AW order
+  assign wcomp_tag = tag_at[retire_entry];
+  assign wcomp_error = error_at[retire_entry];
+
   always_comb begin
-    logic       retire_write;
-    logic [1:0] retire_port;
-    retire_write = 1'b0;
-    retire_port = '0;
-    wcomp_tag = '0;
-    wcomp_error = 1'b0;
-    for (int i = 0; i < N; i++) begin
-      if (retire_entry == ENTRY_W'(i)) begin
-        retire_write = write[i];
-        retire_port = port[i];
-        wcomp_tag = tag[i];
-        wcomp_error = error[i];
-      end
-    end
     for (int p = 0; p < 4; p++) begin
-      wcomp_valid[p] = retire_valid && retire_write && (retire_port == 2'(p));
+      wcomp_valid[p] = retire_valid && write_at[retire_entry] && (port_at[retire_entry] == 2'(p));
     end
   end
 

@@ -317,17 +317,15 @@ module dma_stage
     end
   end
 
+  logic [31:0] mask_at [2**ENTRY_W];
+
   always_comb begin
-    mask_a = '0;
-    mask_b = '0;
-    for (int e = 0; e < ORDER_ENTRIES; e++) begin
-      if (mask_entry_a == ENTRY_W'(e)) begin
-        mask_a = mask[e];
-      end
-      if (mask_entry_b == ENTRY_W'(e)) begin
-        mask_b = mask[e];
-      end
+    for (int e = 0; e < 2**ENTRY_W; e++) begin
+      mask_at[e] = (e < ORDER_ENTRIES) ? mask[e % ORDER_ENTRIES] : '0;
     end
   end
+
+  assign mask_a = mask_at[mask_entry_a];
+  assign mask_b = mask_at[mask_entry_b];
 
 endmodule
