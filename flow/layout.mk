@@ -23,8 +23,11 @@ SCU_SDC := flow/sdc/fennel_scu.sdc
 DMA_PLACED_DEF := $(DMA)/5_place.def
 SCU_PLACED_DEF := $(SCU)/5_place.def
 
-# target density of global placement, above the 62% that the regions are sized for
-PLACE_DENSITY ?= 0.68
+# Target densities of global placement. The partition is filled evenly at 62%. The top's
+# region counts the north band and the east strip, which hold few cells, so its west
+# column runs near 70% and needs room above that, or its logic spreads along the bands.
+DMA_PLACE_DENSITY ?= 0.68
+SCU_PLACE_DENSITY ?= 0.80
 
 layout_env = LEVEL=$(1) LAYOUT_DIR=$(2) FLOW_DIR=flow LAYOUT_PLAN=$(PLAN) KIT_DIR=$(KIT_DIR) \
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PARTITION_DIR=$(DMA) SDC_MODE=func $(LAYOUT_HOOKS)
@@ -60,7 +63,7 @@ $(DMA)/3_grid.odb: flow/grid_dma.tcl $(common) $(DMA)/2_scan.odb
 	$(call stage,fennel_dma,$(DMA),$<,3_grid)
 
 $(DMA)/4_global.odb: flow/global_place.tcl flow/timing.tcl flow/macro_registers.tcl $(common) $(DMA)/3_grid.odb $(DMA_SDC)
-	$(call stage,fennel_dma,$(DMA),$<,4_global,SDC=$(DMA_SDC) PLACE_DENSITY=$(PLACE_DENSITY))
+	$(call stage,fennel_dma,$(DMA),$<,4_global,SDC=$(DMA_SDC) PLACE_DENSITY=$(DMA_PLACE_DENSITY))
 
 $(DMA)/4_stitch.odb: flow/scan_stitch.tcl $(common) $(DMA)/4_global.odb
 	$(call stage,fennel_dma,$(DMA),$<,4_stitch)
@@ -87,7 +90,7 @@ $(SCU)/3_grid.odb: flow/grid_scu.tcl $(common) $(SCU)/2_scan.odb
 
 $(SCU)/4_global.odb: flow/global_place.tcl flow/timing.tcl flow/macro_registers.tcl $(common) $(SCU)/3_grid.odb $(SCU_SDC) \
 		$(DMA)/fennel_dma_slow.lib
-	$(call stage,fennel_scu,$(SCU),$<,4_global,SDC=$(SCU_SDC) PLACE_DENSITY=$(PLACE_DENSITY))
+	$(call stage,fennel_scu,$(SCU),$<,4_global,SDC=$(SCU_SDC) PLACE_DENSITY=$(SCU_PLACE_DENSITY))
 
 $(SCU)/4_stitch.odb: flow/scan_stitch.tcl $(common) $(SCU)/4_global.odb
 	$(call stage,fennel_scu,$(SCU),$<,4_stitch)

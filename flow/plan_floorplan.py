@@ -16,11 +16,14 @@ SCAN_TWINS = {
     'sg13g2_dfrbpq_2': 'sg13g2_sdfrbpq_2',
 }
 
-# margins and bands of the top, in rows and sites
+# Margins and bands of the top, in rows and sites. The registers and power controller
+# fill about 6 um of the north band at 62%, and the clamps and port buffers about 18 um
+# of the east strip; the rest of each is for repeaters, the north pins' buffers and the
+# clamp enable. Every other top cell belongs in the west column.
 CORE_MARGIN_ROWS = 2
 CORE_MARGIN_SITES = 21
-NORTH_BAND_ROWS = 16
-EAST_STRIP_SITES = 125
+NORTH_BAND_ROWS = 8
+EAST_STRIP_SITES = 84
 
 
 def lef_sizes(paths):

@@ -36,30 +36,41 @@ if {[llength $chains] == 0} {
   error "scan stitch: no free scan_in bit in $level"
 }
 
-# Flops in a serpentine over bands of ten rows, west to east in even bands and back in
-# odd ones, cut into as many runs of equal length as there are chains.
-set band [expr {10 * [dbu $::plan(row_height)]}]
-set ordered {}
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    continue
+# Each chain takes one column of flops, by x, so that it starts and ends at the north
+# edge where its ports stand: down the west half of its column and up the east half,
+# in a serpentine over bands of ten rows within each half.
+set band [expr {10 * [dbu $plan(row_height)]}]
+
+proc serpentine {flops southward} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $::band}]
+    lappend keyed [list [expr {$southward ? -$row : $row}] [expr {$row % 2 ? -$x : $x}] $inst]
   }
-  lassign [$inst getLocation] x y
-  set row [expr {$y / $band}]
-  set along [expr {$row % 2 ? -$x : $x}]
-  lappend ordered [list $row $along $inst]
+  set keyed [lsort -integer -index 1 $keyed]
+  return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 2}]
 }
-set ordered [lsort -integer -index 1 $ordered]
-set ordered [lsort -integer -index 0 $ordered]
-set flops [lmap entry $ordered {lindex $entry 2}]
+
+set by_x {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lappend by_x [list [lindex [$inst getLocation] 0] $inst]
+  }
+}
+set flops [lmap entry [lsort -integer -index 0 $by_x] {lindex $entry 1}]
 
 set count [llength $chains]
 set total [llength $flops]
+set die_top [microns [[$block getDieArea] yMax]]
 set start 0
 set lengths {}
 for {set chain 0} {$chain < $count} {incr chain} {
   set end [expr {($chain + 1) * $total / $count}]
-  set members [lrange $flops $start [expr {$end - 1}]]
+  set column [lrange $flops $start [expr {$end - 1}]]
+  set half [expr {[llength $column] / 2}]
+  set members [concat [serpentine [lrange $column 0 [expr {$half - 1}]] 1] \
+    [serpentine [lrange $column $half end] 0]]
   set start $end
 
   # A chain must not end on a synchronizer's first stage.
@@ -85,6 +96,12 @@ for {set chain 0} {$chain < $count} {incr chain} {
   if {$tie ne "" && [llength [$tied getITerms]] == 1} {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tied
+  }
+
+  # ports over the chain's two ends
+  foreach {port flop} [list [$head getName] [lindex $members 0] [$tail getName] [lindex $members end]] {
+    place_pin -pin_name $port -layer [lindex $pin_layers_vertical 0] \
+      -location [list [microns [lindex [$flop getLocation] 0]] $die_top] -force_to_die_boundary
   }
   lappend lengths [llength $members]
 }
