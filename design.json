@@ -12,10 +12,16 @@
     "rtl/stage_sram.sv",
     "rtl/dma_split.sv",
     "rtl/dma_port.sv",
+    "rtl/dma_pick.sv",
+    "rtl/dma_order.sv",
     "rtl/dma_stage.sv",
     "rtl/dma_merge.sv",
     "rtl/dma_master.sv",
     "rtl/fennel_dma.sv",
+    "rtl/scu_tag.sv",
+    "rtl/scu_event.sv",
+    "rtl/scu_snoop.sv",
+    "rtl/scu_link.sv",
     "rtl/scu_regs.sv",
     "rtl/scu_power.sv",
     "rtl/fennel_scu.sv"

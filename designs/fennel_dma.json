@@ -5,6 +5,8 @@
     "rtl/stage_sram.sv",
     "rtl/dma_split.sv",
     "rtl/dma_port.sv",
+    "rtl/dma_pick.sv",
+    "rtl/dma_order.sv",
     "rtl/dma_stage.sv",
     "rtl/dma_merge.sv",
     "rtl/dma_master.sv",
@@ -33,6 +35,10 @@
       "rtl/reset_sync.sv",
       "rtl/sync_bit.sv",
       "rtl/tag_sram.sv",
+      "rtl/scu_tag.sv",
+      "rtl/scu_event.sv",
+      "rtl/scu_snoop.sv",
+      "rtl/scu_link.sv",
       "rtl/scu_regs.sv",
       "rtl/scu_power.sv",
       "rtl/fennel_scu.sv",

@@ -23,6 +23,70 @@ vars = { SDC_MODE = "shift" }
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# Port budgets of the partition, as the constraints derive them from the top's paths
+[[timing.port]]
+name = "dma_idle"
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "mem_error"
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "dma*"
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 4.1]
+
+[[timing.port]]
+name = "mem_*"
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 4.1]
+
+[[timing.port]]
+name = "lk_*"
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "cl_*"
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "evchk*"
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "fwd_*"
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.6]
+output_ns = [0.0, 10.9]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

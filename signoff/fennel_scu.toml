@@ -26,6 +26,57 @@ name = "shift"
 sdc = ["flow/sdc/fennel_scu.sdc"]
 vars = { SDC_MODE = "shift" }
 
+# Port budgets that the limits leave to the project: the north pins in every mode, and every port
+# in shift, where the register flops run on clk_sys
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "dma_off"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "pwr_sw_en"
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "irq"
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "core*"
+modes = ["shift"]
+input_ns = [0.0, 2.7]
+output_ns = [0.0, 2.7]
+
+[[timing.port]]
+name = "dma*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "mem_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 

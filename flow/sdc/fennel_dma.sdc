@@ -98,8 +98,8 @@ set_output_delay {*}$sys -max 5.0 $outputs
 set_output_delay {*}$sys -min 0.0 $outputs
 
 # DMA ports and memory master, east
-set inputs [get_ports {dma?_* mem_*} -filter "direction == input"]
-set outputs [get_ports {dma?_* mem_*} -filter "direction == output"]
+set inputs [get_ports {dma?_* mem_a* mem_w* mem_b* mem_r*} -filter "direction == input"]
+set outputs [get_ports {dma?_* mem_a* mem_w* mem_b* mem_r*} -filter "direction == output"]
 set_input_delay {*}$sys -max 3.9 $inputs
 set_input_delay {*}$sys -min 0.0 $inputs
 set_output_delay {*}$sys -max 4.1 $outputs
