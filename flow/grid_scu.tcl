@@ -43,8 +43,12 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -
 
 # TopMetal2 runs VDD, VSS and VDD_SW across the whole die. VDD reaches the east strip
 # over the partition, VSS is one piece of metal over both levels, and VDD_SW lands
-# only where the partition's pins are.
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 23.33 -pitch $strap_pitch -offset 20.0 -nets {VDD VSS VDD_SW}
+# only where the partition's pins are. The pattern starts so that a VDD strap and the
+# VSS strap 26 um above it both cross the north band's rows, which have no other feed
+# where they pass over the partition.
+set band_rows [expr {$plan(dma_y) + $plan(dma_height) + $macro_halo}]
+set tm2_offset [expr {fmod($band_rows + 6.0 - $plan(core_margin_y), $strap_pitch)}]
+add_pdn_stripe -grid core -layer TopMetal2 -width 16.0 -spacing 10.0 -pitch $strap_pitch -offset $tm2_offset -nets {VDD VSS VDD_SW}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

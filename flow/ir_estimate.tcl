@@ -14,6 +14,18 @@ set_power_activity -global -activity $activity
 set_power_activity -input -activity $activity
 report_power
 
+# Before the clock tree each clock gate drives every clock pin behind it, so the power of
+# a whole clock net sits in one cell and its rail. Those cells are left out here: the
+# figures cover all but the clock nets until the tree is built.
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power 0.0
+    incr gates
+  }
+}
+puts "ir estimate: $gates clock gates left out"
+
 # The partition draws at the top what its own run reports.
 if {$level eq "fennel_scu"} {
   set_pdnsim_inst_power -inst $partition_inst -power $::env(PARTITION_POWER)

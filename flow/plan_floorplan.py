@@ -18,11 +18,12 @@ SCAN_TWINS = {
 
 # Margins and bands of the top, in rows and sites. The registers and power controller
 # fill about 6 um of the north band at 62%, and the clamps and port buffers about 18 um
-# of the east strip; the rest of each is for repeaters, the north pins' buffers and the
-# clamp enable. Every other top cell belongs in the west column.
+# of the east strip; the rest is for repeaters, the north pins' buffers and the clamp
+# enable. The band's rows are 38 um high, so that a VDD and a VSS strap of TopMetal2
+# both cross them (see grid_scu.tcl). Every other top cell belongs in the west column.
 CORE_MARGIN_ROWS = 2
 CORE_MARGIN_SITES = 21
-NORTH_BAND_ROWS = 8
+NORTH_BAND_ROWS = 12
 EAST_STRIP_SITES = 84
 
 
