@@ -3,8 +3,8 @@
 # that path little more than the register's setup. Each such register is fixed in the
 # first two rows outside the macro's halo on its pin edge, under its own pin, before
 # global placement spreads the rest. A register with a load enable has its hold
-# multiplexer between pin and register; that cell is left to the placer, which puts
-# it between the two.
+# multiplexer between pin and register; those cells are left to the placer, which
+# puts them between the two.
 
 proc only_load {net} {
   set loads {}
@@ -16,22 +16,27 @@ proc only_load {net} {
   return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
 }
 
-# register fed by a data output, directly or through one cell alone
+# Register fed by a data output, directly or through up to three cells in a row that
+# each drive nothing else. Synthesis builds a hold multiplexer from an AND-OR gate and
+# an inverter, for instance.
 proc read_register {net} {
-  set load [only_load $net]
-  if {$load eq ""} {
-    return ""
-  }
-  set inst [$load getInst]
-  if {[[$inst getMaster] isSequential]} {
-    return $inst
-  }
-  foreach output [$inst getITerms] {
-    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-      set next [only_load [$output getNet]]
-      if {$next ne "" && [[[$next getInst] getMaster] isSequential]} {
-        return [$next getInst]
+  for {set depth 0} {$depth <= 3} {incr depth} {
+    set load [only_load $net]
+    if {$load eq ""} {
+      return ""
+    }
+    set inst [$load getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return $inst
+    }
+    set net ""
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        set net [$output getNet]
       }
+    }
+    if {$net eq "" || $net eq "NULL"} {
+      return ""
     }
   }
   return ""
