@@ -48,8 +48,8 @@ about a tenth, so the west column ran at about 76% while global placement aimed 
 r06: fixes
 ----------
 
-``macro_registers.tcl`` now follows a data output through up to three cells that drive nothing else, so all 512
-staging read registers and the 264 tag read registers stand at their pins. The north band went from 16 to 8 rows
+``macro_registers.tcl`` now follows a data output through up to three cells that drive nothing else (commit
+f9bd13f), so all 512 staging read registers and the 264 tag read registers stand at their pins. The north band went from 16 to 8 rows
 and the east strip from 125 to 84 sites, sized from what they hold, and the top's global placement density went to
 0.80. The scan chains now run down and up a column each, with their ports placed over their ends.
 

@@ -7,7 +7,7 @@ r04,a305e34,fennel_dma,stand-in,placed,-5.03,-712.45,not run,not run,not run,240
 r04,a305e34,fennel_scu,stand-in,placed,-2.20,-50.81,not run,not run,not run,5099425,every port buffered; floorplan check fails on 66.7% placed utilization
 r05,59361c6,fennel_dma,RTL of the working tree,placed,-2.46,-3669.68,not run,not run,not run,4215374,"188,811 cells and 26,515 flops; read registers behind an enable not found (6 of 512 fixed); macro_out -0.45"
 r05,59361c6,fennel_scu,RTL of the working tree,placed,-7.02,-295.65,not run,not run,not run,8742557,top logic spread along a 3.7 mm north band and the east strip
-r06,9e130b2,fennel_dma,RTL of the working tree,placed,-3.00,-4176.09,not run,not run,not run,4198745,512 read registers at their pins; macro_out +0.29
-r06,9e130b2,fennel_scu,RTL of the working tree,placed,-1.96,-633.17,not run,not run,not run,8670010,north band 8 rows; east strip 84 sites; density 0.80; macro_out +0.74
-r07,86e147c,fennel_dma,RTL of the working tree,placed,-3.17,-4352.01,not run,not run,not run,4213271,static drop 2.6 mV (VDD_SW) and 5.6 mV (VSS) at 321 mW
-r07,86e147c,fennel_scu,RTL of the working tree,placed,-3.42,-94.54,not run,not run,not run,8669967,north band 12 rows; drop 3.6 mV (VDD) 6.4 mV (VSS) 7.6 mV (VDD_SW)
+r06,9e130b2 with f9bd13f,fennel_dma,RTL of the working tree,placed,-3.00,-4176.09,not run,not run,not run,4198745,512 read registers at their pins; macro_out +0.29
+r06,9e130b2 with f9bd13f,fennel_scu,RTL of the working tree,placed,-1.96,-633.17,not run,not run,not run,8670010,north band 8 rows; east strip 84 sites; density 0.80; macro_out +0.74
+r07,86e147c with f9bd13f,fennel_dma,RTL of the working tree,placed,-3.17,-4352.01,not run,not run,not run,4213271,static drop 2.6 mV (VDD_SW) and 5.6 mV (VSS) at 321 mW
+r07,86e147c with f9bd13f,fennel_scu,RTL of the working tree,placed,-3.42,-94.54,not run,not run,not run,8669967,north band 12 rows; drop 3.6 mV (VDD) 6.4 mV (VSS) 7.6 mV (VDD_SW)
