@@ -71,11 +71,13 @@ $(DMA)/4_stitch.odb: flow/scan_stitch.tcl $(common) $(DMA)/4_global.odb
 $(DMA)/5_place.odb $(DMA_PLACED_DEF) &: flow/place.tcl flow/timing.tcl $(common) $(DMA)/4_stitch.odb $(DMA_SDC)
 	$(call stage,fennel_dma,$(DMA),$<,5_place,SDC=$(DMA_SDC) PLACE_INPUT=$(DMA)/4_stitch.odb)
 
-# One timing model a corner, each in a session of its own and without the drivers.
+# One timing model a corner, each in a session of its own and without the drivers; the
+# slow corner's session also writes the abstract.
+$(DMA)/fennel_dma_slow.lib $(DMA)/fennel_dma.lef &: flow/views.tcl $(common) $(DMA)/5_place.odb $(DMA_SDC)
+	$(call stage,fennel_dma,$(DMA),$<,views_slow,SDC_VIEW=1 VIEW_SDC=$(DMA_SDC) VIEW_DIR=$(DMA) CORNER=slow)
+
 $(DMA)/fennel_dma_%.lib: flow/views.tcl $(common) $(DMA)/5_place.odb $(DMA_SDC)
 	$(call stage,fennel_dma,$(DMA),$<,views_$*,SDC_VIEW=1 VIEW_SDC=$(DMA_SDC) VIEW_DIR=$(DMA) CORNER=$*)
-
-$(DMA)/fennel_dma.lef: $(DMA)/fennel_dma_slow.lib
 
 # top
 $(SCU)/1_floorplan.odb: flow/floorplan_scu.tcl flow/tracks.tcl $(common) $(PLAN) $(SCU_LAYOUT_NETLIST) $(SCU_SDC) \
