@@ -73,7 +73,8 @@ module dma_master
   output logic                   idle
 );
 
-  localparam int LINES = 3;
+  // four lines cover the seven cycles from a merge job to the line's first W beat, at one line every two cycles
+  localparam int LINES = 4;
 
   // every transaction is one line in two 16-byte INCR beats
   assign mem_awlen = 8'd1;
@@ -111,19 +112,13 @@ module dma_master
   logic [1:0]         q_tail;
   logic [1:0]         q_aw;
   logic [1:0]         q_w;
-  logic [1:0]         q_used;
-  logic [1:0]         q_unsent;
+  logic [2:0]         q_used;
+  logic [2:0]         q_unsent;
   logic [2:0]         inflight;
   logic               aw_load;
-  logic               w_low;
-  logic               w_load;
   logic               q_pop;
 
-  function automatic logic [1:0] bump(input logic [1:0] index);
-    return (index == 2'(LINES - 1)) ? 2'd0 : index + 2'd1;
-  endfunction
-
-  assign line_room = ({1'b0, q_used} + inflight) < 3'(LINES);
+  assign line_room = (q_used + inflight + {2'b00, line_start}) < 3'(LINES);
 
   always_ff @(posedge clk_sys) begin
     if (line_valid) begin
@@ -134,9 +129,19 @@ module dma_master
     end
   end
 
-  assign aw_load = (q_unsent != 2'd0) && (!mem_awvalid || mem_awready);
-  assign w_load = (q_used != q_unsent) && (!mem_wvalid || mem_wready);
-  assign q_pop = w_load && !w_low;
+  assign aw_load = (q_unsent != 3'd0) && (!mem_awvalid || mem_awready);
+
+  // The upper half of a line waits in its own register, so the line leaves the queue with its first beat, once its
+  // AW has gone.
+  logic         upper_valid;
+  logic [127:0] upper_data;
+  logic [15:0]  upper_strb;
+  logic         w_free;
+  logic         w_first;
+
+  assign w_free = !mem_wvalid || mem_wready;
+  assign w_first = (q_used != q_unsent) && w_free && !upper_valid;
+  assign q_pop = w_first;
 
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
@@ -148,30 +153,34 @@ module dma_master
       inflight <= '0;
       mem_awvalid <= 1'b0;
       mem_wvalid <= 1'b0;
-      w_low <= 1'b1;
+      upper_valid <= 1'b0;
     end else begin
       if (line_valid) begin
-        q_tail <= bump(q_tail);
+        q_tail <= q_tail + 2'd1;
       end
       if (aw_load) begin
-        q_aw <= bump(q_aw);
+        q_aw <= q_aw + 2'd1;
       end
       if (q_pop) begin
-        q_w <= bump(q_w);
+        q_w <= q_w + 2'd1;
       end
-      q_used <= q_used + {1'b0, line_valid} - {1'b0, q_pop};
-      q_unsent <= q_unsent + {1'b0, line_valid} - {1'b0, aw_load};
+      q_used <= q_used + {2'b00, line_valid} - {2'b00, q_pop};
+      q_unsent <= q_unsent + {2'b00, line_valid} - {2'b00, aw_load};
       inflight <= inflight + {2'b00, line_start} - {2'b00, line_valid};
       if (aw_load) begin
         mem_awvalid <= 1'b1;
       end else if (mem_awready) begin
         mem_awvalid <= 1'b0;
       end
-      if (w_load) begin
+      if (w_first || (upper_valid && w_free)) begin
         mem_wvalid <= 1'b1;
-        w_low <= !w_low;
       end else if (mem_wready) begin
         mem_wvalid <= 1'b0;
+      end
+      if (w_first) begin
+        upper_valid <= 1'b1;
+      end else if (w_free) begin
+        upper_valid <= 1'b0;
       end
     end
   end
@@ -181,24 +190,33 @@ module dma_master
       mem_awid <= q_entry[q_aw];
       mem_awaddr <= {q_addr[q_aw], 5'b00000};
     end
-    if (w_load) begin
-      mem_wdata <= w_low ? q_data[q_w][127:0] : q_data[q_w][255:128];
-      mem_wstrb <= w_low ? q_strb[q_w][15:0] : q_strb[q_w][31:16];
-      mem_wlast <= !w_low;
+    if (w_first) begin
+      mem_wdata <= q_data[q_w][127:0];
+      mem_wstrb <= q_strb[q_w][15:0];
+      mem_wlast <= 1'b0;
+      upper_data <= q_data[q_w][255:128];
+      upper_strb <= q_strb[q_w][31:16];
+    end else if (upper_valid && w_free) begin
+      mem_wdata <= upper_data;
+      mem_wstrb <= upper_strb;
+      mem_wlast <= 1'b1;
     end
   end
 
-  // responses are registered at the boundary and always taken
+  // responses are registered at the boundary and always taken, except in reset
+  logic responses_open;
+
+  assign mem_bready = responses_open && rst_n;
+  assign mem_rready = responses_open && rst_n;
+
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
-      mem_bready <= 1'b0;
-      mem_rready <= 1'b0;
+      responses_open <= 1'b0;
       memr_valid <= 1'b0;
       memb_valid <= 1'b0;
       mem_error <= 1'b0;
     end else begin
-      mem_bready <= 1'b1;
-      mem_rready <= 1'b1;
+      responses_open <= 1'b1;
       memr_valid <= mem_rvalid && mem_rready;
       memb_valid <= mem_bvalid && mem_bready;
       mem_error <= (memr_valid && memr_error) || (memb_valid && memb_error);
@@ -218,7 +236,7 @@ module dma_master
     end
   end
 
-  assign idle = (q_used == 2'd0) && (inflight == 3'd0) && !mem_awvalid && !mem_wvalid && !mem_arvalid
+  assign idle = (q_used == 3'd0) && (inflight == 3'd0) && !mem_awvalid && !mem_wvalid && !upper_valid && !mem_arvalid
                 && !memr_valid && !memb_valid;
 
 endmodule

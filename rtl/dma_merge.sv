@@ -115,6 +115,10 @@ module dma_merge
 
   // pool: register 0 is kept for reads, 1 to 4 for each port's writes, the rest are shared
   logic [MERGE_LINES-1:0] used;
+  logic                   named_valid;
+  logic [MERGE_LINES-1:0] named_pick;
+  logic [ENTRY_W-1:0]     named_entry;
+  logic [MERGE_LINES-1:0] named;
   logic [MERGE_LINES-1:0] has_data;
   logic [ENTRY_W-1:0]     owner [MERGE_LINES];
   logic [255:0]           line [MERGE_LINES];
@@ -176,10 +180,10 @@ module dma_merge
 
   always_comb begin
     for (int i = 0; i < MERGE_LINES; i++) begin
-      fq_hit[i] = used[i] && fwd_valid && fwd_dirty && (owner[i] == fwd_entry);
-      drop_hit[i] = used[i] && drop_valid[0] && (owner[i] == drop_entry[0]);
-      drop_hit_b[i] = used[i] && drop_valid[1] && (owner[i] == drop_entry[1]);
-      job_hit[i] = used[i] && (owner[i] == j1_entry);
+      fq_hit[i] = used[i] && named[i] && fwd_valid && fwd_dirty && (owner[i] == fwd_entry);
+      drop_hit[i] = used[i] && named[i] && drop_valid[0] && (owner[i] == drop_entry[0]);
+      drop_hit_b[i] = used[i] && named[i] && drop_valid[1] && (owner[i] == drop_entry[1]);
+      job_hit[i] = used[i] && named[i] && (owner[i] == j1_entry);
     end
   end
 
@@ -199,10 +203,33 @@ module dma_merge
     end
   end
 
+  // The owner is written a cycle after the register is taken, to keep it off the table's allocation path. No answer
+  // or release can name the entry that early, and matches wait for the name.
+
   always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      named_valid <= 1'b0;
+    end else begin
+      named_valid <= take_valid;
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    named_pick <= take_pick;
+    named_entry <= take_entry;
     for (int i = 0; i < MERGE_LINES; i++) begin
       if (take_valid && take_pick[i]) begin
-        owner[i] <= take_entry;
+        named[i] <= 1'b0;
+      end else if (named_valid && named_pick[i]) begin
+        named[i] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    for (int i = 0; i < MERGE_LINES; i++) begin
+      if (named_valid && named_pick[i]) begin
+        owner[i] <= named_entry;
         has_data[i] <= 1'b0;
       end else if (fq_hit[i]) begin
         has_data[i] <= 1'b1;

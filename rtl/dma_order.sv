@@ -18,7 +18,7 @@ module dma_order
   input  logic [3:0]               wr_op_valid,
   output logic [3:0]               wr_op_ready,
   input  logic [31:5]              wr_op_line [4],
-  input  logic [4:0]               wr_op_tag [4],
+  input  logic [5:0]               wr_op_tag [4],
   output logic                     alloc_valid,
   output logic [ENTRY_W-1:0]       alloc_entry,
 
@@ -28,7 +28,7 @@ module dma_order
   input  logic [3:0]               rdone_valid,
   input  logic [ENTRY_W-1:0]       rdone_entry [4],
   output logic [3:0]               wcomp_valid,
-  output logic [4:0]               wcomp_tag,
+  output logic [5:0]               wcomp_tag,
   output logic                     wcomp_error,
   output logic [2**ENTRY_W-1:0]    line_ready,
   output logic [2**ENTRY_W-1:0]    line_error,
@@ -130,7 +130,7 @@ module dma_order
   logic [N-1:0]       write;
   logic [1:0]         port [N];
   logic [N-1:0]       mode;
-  logic [4:0]         tag [N];
+  logic [5:0]         tag [N];
   logic [N-1:0]       tail;
   logic [N-1:0]       gate;
   logic [ENTRY_W-1:0] pred [N];
@@ -157,7 +157,7 @@ module dma_order
   logic [1:0]   held_at [P];
   logic [P-1:0] error_at;
   logic [P-1:0] mode_at;
-  logic [4:0]   tag_at [P];
+  logic [5:0]   tag_at [P];
 
   always_comb begin
     for (int i = 0; i < P; i++) begin
@@ -168,7 +168,7 @@ module dma_order
       held_at[i] = (i < N) ? held[i % N] : 2'd0;
       error_at[i] = (i < N) ? error[i % N] : 1'b0;
       mode_at[i] = (i < N) ? mode[i % N] : 1'b0;
-      tag_at[i] = (i < N) ? tag[i % N] : 5'd0;
+      tag_at[i] = (i < N) ? tag[i % N] : 6'd0;
     end
   end
 
@@ -198,30 +198,73 @@ module dma_order
       op_line[2 * p] = rd_op_line[p];
       op_line[2 * p + 1] = wr_op_line[p];
     end
-    for (int r = 0; r < 8; r++) begin
-      reserved_free[r] = !valid[r];
+  end
+
+  // reserved entries free after this edge, registered for the next grant
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      reserved_free <= 8'hff;
+    end else begin
+      for (int r = 0; r < 8; r++) begin
+        reserved_free[r] <= retiring[r] || (!valid[r] && !alloc_onehot[r]);
+      end
     end
   end
 
-  // The shared entry to allocate next is chosen a cycle ahead, from the entries that will be free after this edge.
+  // Shared entries are allocated round the table in turn, so the order from the allocation pointer is the order of
+  // age. The next one is chosen a cycle ahead, once as if this cycle allocates and once as if it does not, so the
+  // grant only selects between the two.
   logic [SHARED-1:0] shared_free_next;
+  logic [SHARED-1:0] shared_free_after;
+  logic [6:0]        shared_after;
+  logic [6:0]        index_if_taken;
+  logic              any_if_taken;
+  logic [6:0]        index_if_kept;
+  logic              any_if_kept;
   logic [6:0]        shared_index_next;
   logic              shared_any_next;
+  logic [6:0]        oldest;
+  logic [6:0]        oldest_next;
+  logic              alloc_shared;
 
-  dma_pick #(.N(SHARED), .W(7)) u_free (
-    .request (shared_free_next),
+  assign shared_after = (shared_index == 7'(SHARED - 1)) ? 7'd0 : shared_index + 7'd1;
+  assign oldest_next = alloc_shared ? shared_after : oldest;
+
+  always_comb begin
+    for (int i = 0; i < SHARED; i++) begin
+      shared_free_next[i] = !valid[8 + i] || retiring[8 + i];
+      shared_free_after[i] = shared_free_next[i] && !shared_grant[i];
+    end
+  end
+
+  dma_pick_after #(.N(SHARED), .W(7)) u_free_taken (
+    .request (shared_free_after),
+    .start   (shared_after),
     .grant   (),
-    .index   (shared_index_next),
-    .any     (shared_any_next)
+    .index   (index_if_taken),
+    .any     (any_if_taken)
   );
+
+  dma_pick_after #(.N(SHARED), .W(7)) u_free_kept (
+    .request (shared_free_next),
+    .start   (oldest),
+    .grant   (),
+    .index   (index_if_kept),
+    .any     (any_if_kept)
+  );
+
+  assign shared_index_next = alloc_shared ? index_if_taken : index_if_kept;
+  assign shared_any_next = alloc_shared ? any_if_taken : any_if_kept;
 
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
       shared_any <= 1'b1;
       shared_index <= '0;
+      oldest <= '0;
     end else begin
       shared_any <= shared_any_next;
       shared_index <= shared_index_next;
+      oldest <= oldest_next;
     end
   end
 
@@ -269,7 +312,7 @@ module dma_order
   logic              new_write;
   logic [1:0]        new_port;
   logic [31:5]       new_line;
-  logic [4:0]        new_tag;
+  logic [5:0]        new_tag;
   logic              use_reserved;
   logic [N-1:0]      alloc_onehot;
 
@@ -282,18 +325,16 @@ module dma_order
       new_port = new_port | (grant[r] ? 2'(r / 2) : 2'd0);
     end
     for (int p = 0; p < 4; p++) begin
-      new_tag = new_tag | (grant[2 * p + 1] ? wr_op_tag[p] : 5'd0);
+      new_tag = new_tag | (grant[2 * p + 1] ? wr_op_tag[p] : 6'd0);
     end
     new_write = |(grant & 8'b1010_1010);
-    use_reserved = |(grant & reserved_free);
+    use_reserved = !shared_any;
     alloc_valid = |grant;
     alloc_entry = use_reserved ? {4'd0, new_port, new_write} : shared_index + 7'd8;
     alloc_onehot = '0;
-    alloc_onehot[7:0] = grant & reserved_free;
+    alloc_onehot[7:0] = use_reserved ? (grant & reserved_free) : 8'd0;
     alloc_onehot[N-1:8] = use_reserved ? '0 : (alloc_valid ? shared_grant : '0);
-    for (int i = 0; i < SHARED; i++) begin
-      shared_free_next[i] = (!valid[8 + i] || retiring[8 + i]) && !alloc_onehot[8 + i];
-    end
+    alloc_shared = alloc_valid && !use_reserved;
   end
 
   // compare against every entry: the tail of the line, its gate, and any write still waiting for W beats
@@ -337,7 +378,9 @@ module dma_order
   assign new_has_pred = ahead ? gate_has_pred : any_tail;
 
   // ---------------------------------------------------------------------------------------------------------------
-  // lookup requests: the registered pick of a waiting entry goes first, then a new entry straight from allocation
+  // lookup requests: the registered pick of a waiting entry goes first, then a new entry straight from allocation.
+  // The entry held in the pick register is left out of the next pick even if it does not issue, which keeps the
+  // issue decision out of the pick.
 
   logic [N-1:0]       room;
   logic [N-1:0]       lk_cand;
@@ -366,7 +409,7 @@ module dma_order
     for (int i = 0; i < N; i++) begin
       room[i] = write[i] ? room_write[port[i]] : room_read;
       lk_cand[i] = (phase[i] == LK_WAIT) && !has_pred[i] && room[i]
-                   && !(sel_issue && (sel_entry == ENTRY_W'(i)));
+                   && !(sel_valid && (sel_entry == ENTRY_W'(i)));
     end
     any_waiting = 1'b0;
     for (int i = 0; i < N; i++) begin
@@ -376,22 +419,20 @@ module dma_order
 
   assign direct = alloc_valid && !new_has_pred && !any_waiting && lk_free && new_room && !sel_issue;
 
-  dma_pick #(.N(N), .W(ENTRY_W)) u_lookup_pick (
+  // every pick takes the oldest entry, so none can be passed over for ever
+  dma_pick_age u_lookup_pick (
     .request (lk_cand),
+    .oldest  (oldest),
     .grant   (),
     .index   (lk_index),
     .any     (lk_any)
   );
 
-  logic [31:5] lk_pick_line;
-  logic        lk_pick_write;
-  logic [1:0]  lk_pick_port;
-  logic        lk_pick_full;
-
-  assign lk_pick_line = line_at[lk_index];
-  assign lk_pick_write = write_at[lk_index];
-  assign lk_pick_port = port_at[lk_index];
-  assign lk_pick_full = full_at[lk_index];
+  // the picked entry is registered by number and its fields are read from it in the next cycle
+  assign sel_line = line_at[sel_entry];
+  assign sel_write = write_at[sel_entry];
+  assign sel_port = port_at[sel_entry];
+  assign sel_full = full_at[sel_entry] && sel_write;
 
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
@@ -409,10 +450,6 @@ module dma_order
 
   always_ff @(posedge clk_sys) begin
     sel_entry <= lk_index;
-    sel_line <= lk_pick_line;
-    sel_write <= lk_pick_write;
-    sel_port <= lk_pick_port;
-    sel_full <= lk_pick_full && lk_pick_write;
     if (sel_issue) begin
       lk_req_entry <= sel_entry;
       lk_req_addr <= sel_line;
@@ -441,53 +478,60 @@ module dma_order
   assign drop_entry[1] = answer_entry;
 
   // ---------------------------------------------------------------------------------------------------------------
-  // memory reads and closing messages share one pick
+  // memory reads and closing messages
 
-  logic [N-1:0]       ac_cand;
-  logic [N-1:0]       ac_grant;
-  logic [ENTRY_W-1:0] ac_index;
-  logic               ac_any;
+  // A closing message is picked whether or not its register is free, and the pick counts only if it is, which keeps
+  // cl_ready and the update read's arbitration out of the pick.
+  logic [N-1:0]       ar_cand;
+  logic [N-1:0]       ar_grant;
+  logic [ENTRY_W-1:0] ar_index;
+  logic               ar_any;
+  logic [N-1:0]       close_cand;
+  logic [N-1:0]       close_grant;
+  logic [ENTRY_W-1:0] close_index;
+  logic               close_any;
+  logic               close_take;
   logic               ar_free;
   logic               close_free;
-  logic               ac_read;
-  logic [31:5]        ac_line;
-  logic [1:0]         ac_held;
-  logic               ac_error;
-  logic               ac_mode;
 
   assign ar_free = !ar_valid || ar_ready;
   assign close_free = !close_valid || close_ready;
+  assign close_take = close_any && close_free;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      ac_cand[i] = ((phase[i] == AR_WAIT) && ar_free) || ((phase[i] == CLOSE_WAIT) && close_free);
+      ar_cand[i] = (phase[i] == AR_WAIT) && ar_free;
+      close_cand[i] = (phase[i] == CLOSE_WAIT);
     end
   end
 
-  dma_pick #(.N(N), .W(ENTRY_W)) u_ac_pick (
-    .request (ac_cand),
-    .grant   (ac_grant),
-    .index   (ac_index),
-    .any     (ac_any)
+  dma_pick_age u_ar_pick (
+    .request (ar_cand),
+    .oldest  (oldest),
+    .grant   (ar_grant),
+    .index   (ar_index),
+    .any     (ar_any)
   );
 
-  assign ac_read = !write_at[ac_index];
-  assign ac_line = line_at[ac_index];
-  assign ac_held = held_at[ac_index];
-  assign ac_error = error_at[ac_index];
-  assign ac_mode = mode_at[ac_index];
+  dma_pick_age u_close_pick (
+    .request (close_cand),
+    .oldest  (oldest),
+    .grant   (close_grant),
+    .index   (close_index),
+    .any     (close_any)
+  );
 
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
       ar_valid <= 1'b0;
       close_valid <= 1'b0;
     end else begin
-      if (ac_any && ac_read) begin
+      if (ar_any) begin
         ar_valid <= 1'b1;
       end else if (ar_ready) begin
         ar_valid <= 1'b0;
       end
-      if (ac_any && !ac_read) begin
+      if (close_take) begin
         close_valid <= 1'b1;
       end else if (close_ready) begin
         close_valid <= 1'b0;
@@ -496,17 +540,19 @@ module dma_order
   end
 
   always_ff @(posedge clk_sys) begin
-    if (ac_any && ac_read) begin
-      ar_entry <= ac_index;
-      ar_line <= ac_line;
+    if (ar_any) begin
+      ar_entry <= ar_index;
     end
-    if (ac_any && !ac_read) begin
-      close_entry <= ac_index;
-      close_line <= ac_line;
-      close_cores <= ac_held;
-      close_type <= ac_error ? SNP_RELEASE : (ac_mode ? SNP_CLOSE_UPDATE : SNP_CLOSE_INVALIDATE);
+    if (close_take) begin
+      close_entry <= close_index;
     end
   end
+
+  assign ar_line = line_at[ar_entry];
+  assign close_line = line_at[close_entry];
+  assign close_cores = held_at[close_entry];
+  assign close_type = error_at[close_entry] ? SNP_RELEASE
+                      : (mode_at[close_entry] ? SNP_CLOSE_UPDATE : SNP_CLOSE_INVALIDATE);
 
   // ---------------------------------------------------------------------------------------------------------------
   // line jobs: a write's merge for the master, or a read's forwarded line into its slot
@@ -522,7 +568,6 @@ module dma_order
   logic [N-1:0]       job_grant;
   logic [ENTRY_W-1:0] job_index;
   logic               job_any;
-  logic [31:5]        job_pick_line;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
@@ -533,16 +578,17 @@ module dma_order
     end
   end
 
-  dma_pick #(.N(N), .W(ENTRY_W)) u_job_pick (
+  dma_pick_age u_job_pick (
     .request (job_cand),
+    .oldest  (oldest),
     .grant   (job_grant),
     .index   (job_index),
     .any     (job_any)
   );
 
-  assign job_pick_line = line_at[job_index];
 
-  assign line_start = |(job_grant & write);
+  assign line_start = job_valid && !job_copy;
+  assign job_line = line_at[job_entry];
 
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
@@ -553,9 +599,8 @@ module dma_order
   end
 
   always_ff @(posedge clk_sys) begin
-    job_copy <= !line_start;
+    job_copy <= !(|(job_grant & write));
     job_entry <= job_index;
-    job_line <= job_pick_line;
   end
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -576,8 +621,9 @@ module dma_order
     end
   end
 
-  dma_pick #(.N(N), .W(ENTRY_W)) u_retire_pick (
+  dma_pick_age u_retire_pick (
     .request (retire_cand),
+    .oldest  (oldest),
     .grant   (retire_grant),
     .index   (retire_index),
     .any     (retire_any)
@@ -756,7 +802,7 @@ module dma_order
               end
             end
             AR_WAIT: begin
-              if (ac_grant[i]) begin
+              if (ar_grant[i]) begin
                 phase[i] <= FILLING;
               end
             end
@@ -781,7 +827,7 @@ module dma_order
               end
             end
             CLOSE_WAIT: begin
-              if (ac_grant[i]) begin
+              if (close_take && close_grant[i]) begin
                 phase[i] <= CLOSING;
               end
             end
@@ -830,7 +876,7 @@ module dma_order
         tail[i] <= tail_next[i];
 
         // a read placed ahead of this gate becomes its predecessor
-        if (alloc_valid && ahead && gate_hit[i]) begin
+        if (alloc_valid && !new_write && gate_hit[i]) begin
           pred[i] <= alloc_entry;
           has_pred[i] <= 1'b1;
         end else if (release_hit[i]) begin

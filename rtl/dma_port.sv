@@ -55,7 +55,7 @@ module dma_port
   output logic                   wr_op_valid,
   input  logic                   wr_op_ready,
   output logic [31:5]            wr_op_line,
-  output logic [4:0]             wr_op_tag,
+  output logic [5:0]             wr_op_tag,
   input  logic [ENTRY_W-1:0]     alloc_entry,
 
   // W beats into the staging buffer
@@ -70,7 +70,7 @@ module dma_port
 
   // write completions from the ordering table
   input  logic                   wcomp_valid,
-  input  logic [4:0]             wcomp_tag,
+  input  logic [5:0]             wcomp_tag,
   input  logic                   wcomp_error,
 
   // read lines
@@ -89,9 +89,10 @@ module dma_port
 );
 
   localparam int READ_OPS = 16;
-  localparam int WRITE_OPS = 8;
-  localparam int RESPONSES = 32;
+  localparam int WRITE_OPS = 4;
+  localparam int RESPONSES = 64;
   localparam int RBUF = 3;
+  localparam int WQ_W = $clog2(WRITE_OPS);
 
   // burst splitters
   logic        aw_op_valid;
@@ -190,9 +191,9 @@ module dma_port
   logic [RESPONSES-1:0] resp_error;
   logic [RESPONSES-1:0] resp_last;
   logic [3:0]           resp_id [RESPONSES];
-  logic [4:0]           resp_head;
-  logic [4:0]           resp_tail;
-  logic [5:0]           resp_count;
+  logic [5:0]           resp_head;
+  logic [5:0]           resp_tail;
+  logic [6:0]           resp_count;
   logic                 resp_pop;
   logic                 resp_error_sum;
 
@@ -202,12 +203,12 @@ module dma_port
   logic [4:0]         wq_count [WRITE_OPS];
   logic [1:0]         wq_size [WRITE_OPS];
   logic [4:0]         wq_wrap [WRITE_OPS];
-  logic [2:0]         wq_head;
-  logic [2:0]         wq_tail;
-  logic [3:0]         wq_used;
+  logic [WQ_W-1:0]    wq_head;
+  logic [WQ_W-1:0]    wq_tail;
+  logic [WQ_W:0]      wq_used;
   logic               wq_pop;
 
-  assign aw_room = (wq_used <= 4'(WRITE_OPS - 2)) && (resp_count <= 6'(RESPONSES - 2));
+  assign aw_room = (wq_used <= (WQ_W + 1)'(WRITE_OPS - 2)) && (resp_count <= 7'(RESPONSES - 2));
   assign wr_op_tag = resp_tail;
 
   // read ring: operations whose R beats are still to be sent
@@ -261,16 +262,16 @@ module dma_port
       resp_count <= '0;
     end else begin
       if (wr_grant) begin
-        wq_tail <= wq_tail + 3'd1;
-        resp_tail <= resp_tail + 5'd1;
+        wq_tail <= wq_tail + 1'b1;
+        resp_tail <= resp_tail + 6'd1;
       end
       if (wq_pop) begin
-        wq_head <= wq_head + 3'd1;
+        wq_head <= wq_head + 1'b1;
       end
-      wq_used <= wq_used + {3'b000, wr_grant} - {3'b000, wq_pop};
-      resp_count <= resp_count + {5'b00000, wr_grant} - {5'b00000, resp_pop};
+      wq_used <= wq_used + (WQ_W + 1)'(wr_grant) - (WQ_W + 1)'(wq_pop);
+      resp_count <= resp_count + {6'b000000, wr_grant} - {6'b000000, resp_pop};
       if (resp_pop) begin
-        resp_head <= resp_head + 5'd1;
+        resp_head <= resp_head + 6'd1;
       end
       if (rd_grant) begin
         rq_tail <= rq_tail + 4'd1;
@@ -322,12 +323,13 @@ module dma_port
   logic               wb_tail;
   logic [1:0]         wb_used;
   logic               wb_pop;
+  logic               w_open;
   logic [1:0]         wb_used_next;
-  logic [3:0]         wq_used_next;
+  logic [WQ_W:0]      wq_used_next;
 
   assign wb_pop = wbeat_valid && wbeat_ready;
   assign wb_used_next = wb_used + {1'b0, w_take} - {1'b0, wb_pop};
-  assign wq_used_next = wq_used + {3'b000, wr_grant} - {3'b000, wq_pop};
+  assign wq_used_next = wq_used + (WQ_W + 1)'(wr_grant) - (WQ_W + 1)'(wq_pop);
 
   always_ff @(posedge clk_sys) begin
     if (w_take) begin
@@ -344,7 +346,7 @@ module dma_port
       wb_head <= 1'b0;
       wb_tail <= 1'b0;
       wb_used <= 2'd0;
-      wready <= 1'b0;
+      w_open <= 1'b0;
       wdone_valid <= 1'b0;
     end else begin
       if (w_take) begin
@@ -354,7 +356,7 @@ module dma_port
         wb_head <= !wb_head;
       end
       wb_used <= wb_used_next;
-      wready <= (wb_used_next != 2'd2) && (wq_used_next != 4'd0);
+      w_open <= (wb_used_next != 2'd2) && (wq_used_next != '0);
       wdone_valid <= wb_pop && wb_end[wb_head];
     end
   end
@@ -365,6 +367,7 @@ module dma_port
     end
   end
 
+  assign wready = w_open && rst_n;
   assign wbeat_valid = (wb_used != 2'd0);
   assign wbeat_entry = wb_entry[wb_head];
   assign wbeat_word = wb_word[wb_head];
@@ -377,9 +380,9 @@ module dma_port
       resp_done <= '0;
     end else begin
       for (int i = 0; i < RESPONSES; i++) begin
-        if (wcomp_valid && (wcomp_tag == 5'(i))) begin
+        if (wcomp_valid && (wcomp_tag == 6'(i))) begin
           resp_done[i] <= 1'b1;
-        end else if (resp_pop && (resp_head == 5'(i))) begin
+        end else if (resp_pop && (resp_head == 6'(i))) begin
           resp_done[i] <= 1'b0;
         end
       end
@@ -575,7 +578,7 @@ module dma_port
     end
   end
 
-  assign idle = aw_idle && ar_idle && (wq_used == 4'd0) && (resp_count == 6'd0) && (rq_used == 5'd0)
-                && (wb_used == 2'd0) && !bvalid && !rvalid && (r_credit == 3'(RBUF)) && !wready;
+  assign idle = aw_idle && ar_idle && (wq_used == '0) && (resp_count == 7'd0) && (rq_used == 5'd0)
+                && (wb_used == 2'd0) && !bvalid && !rvalid && (r_credit == 3'(RBUF)) && !w_open;
 
 endmodule

@@ -29,6 +29,7 @@ module dma_split (
 );
 
   logic        busy;
+  logic        offered;
   logic [3:0]  id;
   logic [31:0] addr;
   logic [8:0]  left;
@@ -89,15 +90,17 @@ module dma_split (
   assign next_addr = fixed ? addr[11:0] : ((addr[11:0] & ~wrap_mask) | (next_line & wrap_mask));
 
   assign step = busy && room && (!op_valid || op_ready);
+  // The ready is registered but also cut at once by reset or quiesce, so nothing is taken in their first cycle.
+  assign aready = offered && rst_n && !stop;
   assign take = aready && avalid;
 
   // burst state
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      aready <= 1'b0;
+      offered <= 1'b0;
     end else begin
-      aready <= !stop && avalid && !aready && !busy;
+      offered <= !stop && avalid && !offered && !busy;
       if (take) begin
         busy <= 1'b1;
       end else if (step && (count == left)) begin
@@ -143,6 +146,6 @@ module dma_split (
     end
   end
 
-  assign idle = !busy && !op_valid && !aready;
+  assign idle = !busy && !op_valid && !offered;
 
 endmodule
