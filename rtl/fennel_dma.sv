@@ -268,7 +268,7 @@ module fennel_dma
   logic [3:0]               wr_op_valid;
   logic [3:0]               wr_op_ready;
   logic [31:5]              wr_op_line [4];
-  logic [4:0]               wr_op_tag [4];
+  logic [5:0]               wr_op_tag [4];
 
   logic [3:0]               wbeat_valid;
   logic [3:0]               wbeat_ready;
@@ -280,7 +280,7 @@ module fennel_dma
   logic [ENTRY_W-1:0]       wdone_entry [4];
 
   logic [3:0]               wcomp_valid;
-  logic [4:0]               wcomp_tag;
+  logic [5:0]               wcomp_tag;
   logic                     wcomp_error;
 
   logic [2**ENTRY_W-1:0]    line_ready;
