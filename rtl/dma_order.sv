@@ -186,6 +186,7 @@ module dma_order
   logic [7:0]        op_valid;
   logic [31:5]       op_line [8];
   logic [7:0]        reserved_free;
+  logic [N-1:0]      alloc_onehot;
   logic [SHARED-1:0] shared_grant;
   logic [6:0]        shared_index;
   logic              shared_any;
@@ -314,7 +315,6 @@ module dma_order
   logic [31:5]       new_line;
   logic [5:0]        new_tag;
   logic              use_reserved;
-  logic [N-1:0]      alloc_onehot;
 
   always_comb begin
     new_line = '0;
