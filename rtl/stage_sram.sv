@@ -93,27 +93,11 @@ module stage_sram (
     .B_BIST_BM   (32'd0)
   );
 
-  // read data registers at the macro pins
-  logic a_was_read;
-  logic b_was_read;
-
+  // Read data registers sit at the macro pins and load every cycle, with no enable in front of them, because the
+  // slow corner leaves only about 0.65 ns after the macro's output. The macro holds its output between reads.
   always_ff @(posedge clk_sys) begin
-    if (!rst_n) begin
-      a_was_read <= 1'b0;
-      b_was_read <= 1'b0;
-    end else begin
-      a_was_read <= a_ren;
-      b_was_read <= b_men;
-    end
-  end
-
-  always_ff @(posedge clk_sys) begin
-    if (a_was_read) begin
-      a_read <= a_dout;
-    end
-    if (b_was_read) begin
-      b_read <= b_dout;
-    end
+    a_read <= a_dout;
+    b_read <= b_dout;
   end
 
   // the macro has no collision logic between its ports
