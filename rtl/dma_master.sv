@@ -4,6 +4,7 @@ module dma_master
 (
   input  logic                   clk_sys,
   input  logic                   rst_n,
+  input  logic                   test_mode,
 
   // reads of the ordering table
   input  logic                   ar_valid,
@@ -120,13 +121,33 @@ module dma_master
 
   assign line_room = (q_used + inflight + {2'b00, line_start}) < 3'(LINES);
 
-  always_ff @(posedge clk_sys) begin
-    if (line_valid) begin
-      q_entry[q_tail] <= line_entry;
-      q_addr[q_tail] <= line_addr;
-      q_data[q_tail] <= line_data;
-      q_strb[q_tail] <= line_strb;
+  // each queued line has its own clock gate
+  for (genvar i = 0; i < LINES; i++) begin : g_line
+    logic line_clk;
+
+    clock_gate u_gate (
+      .clk         (clk_sys),
+      .enable      (line_valid && (q_tail == 2'(i))),
+      .test_enable (test_mode),
+      .gated_clk   (line_clk)
+    );
+
+    logic [ENTRY_W-1:0] entry_q;
+    logic [31:5]        addr_q;
+    logic [255:0]       data_q;
+    logic [31:0]        strb_q;
+
+    always_ff @(posedge line_clk) begin
+      entry_q <= line_entry;
+      addr_q <= line_addr;
+      data_q <= line_data;
+      strb_q <= line_strb;
     end
+
+    assign q_entry[i] = entry_q;
+    assign q_addr[i] = addr_q;
+    assign q_data[i] = data_q;
+    assign q_strb[i] = strb_q;
   end
 
   assign aw_load = (q_unsent != 3'd0) && (!mem_awvalid || mem_awready);

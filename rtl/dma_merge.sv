@@ -8,6 +8,7 @@ module dma_merge
 (
   input  logic                   clk_sys,
   input  logic                   rst_n,
+  input  logic                   test_mode,
 
   // answers from the snoop engines
   input  logic                   fwd_valid,
@@ -234,10 +235,27 @@ module dma_merge
       end else if (fq_hit[i]) begin
         has_data[i] <= 1'b1;
       end
-      if (fq_hit[i]) begin
-        line[i] <= fwd_data;
-      end
     end
+  end
+
+  // each forwarded line has its own clock gate, opened only for its DATA answer
+  for (genvar i = 0; i < MERGE_LINES; i++) begin : g_line
+    logic line_clk;
+
+    clock_gate u_gate (
+      .clk         (clk_sys),
+      .enable      (fq_hit[i]),
+      .test_enable (test_mode),
+      .gated_clk   (line_clk)
+    );
+
+    logic [255:0] line_q;
+
+    always_ff @(posedge line_clk) begin
+      line_q <= fwd_data;
+    end
+
+    assign line[i] = line_q;
   end
 
   // line job pipeline, aligned with the staging read: job, address register, macro, read register

@@ -9,6 +9,7 @@ module dma_order
 (
   input  logic                     clk_sys,
   input  logic                     rst_n,
+  input  logic                     test_mode,
   input  logic [3:0]               cfg_update_mode,
 
   // line operations of the ports
@@ -856,11 +857,6 @@ module dma_order
   always_ff @(posedge clk_sys) begin
     for (int i = 0; i < N; i++) begin
       if (alloc_onehot[i]) begin
-        line[i] <= new_line;
-        write[i] <= new_write;
-        port[i] <= new_port;
-        mode[i] <= cfg_update_mode[new_port];
-        tag[i] <= new_tag;
         tail[i] <= !ahead;
         gate[i] <= new_write && !any_open;
         pred[i] <= new_pred;
@@ -918,6 +914,38 @@ module dma_order
         end
       end
     end
+  end
+
+  // an entry's own fields are written once, at allocation, through the entry's clock gate
+  for (genvar i = 0; i < N; i++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk_sys),
+      .enable      (alloc_onehot[i]),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [31:5] line_q;
+    logic        write_q;
+    logic [1:0]  port_q;
+    logic        mode_q;
+    logic [5:0]  tag_q;
+
+    always_ff @(posedge entry_clk) begin
+      line_q <= new_line;
+      write_q <= new_write;
+      port_q <= new_port;
+      mode_q <= cfg_update_mode[new_port];
+      tag_q <= new_tag;
+    end
+
+    assign line[i] = line_q;
+    assign write[i] = write_q;
+    assign port[i] = port_q;
+    assign mode[i] = mode_q;
+    assign tag[i] = tag_q;
   end
 
   // ---------------------------------------------------------------------------------------------------------------

@@ -8,6 +8,7 @@ module dma_port
 (
   input  logic                   clk_sys,
   input  logic                   rst_n,
+  input  logic                   test_mode,
   input  logic                   cfg_quiesce,
 
   // write address
@@ -226,26 +227,80 @@ module dma_port
 
   assign ar_room = rq_used <= 5'(READ_OPS - 2);
 
-  // ring writes
+  // ring writes, each ring slot of the read and write rings behind its own clock gate
   always_ff @(posedge clk_sys) begin
     if (wr_grant) begin
-      wq_entry[wq_tail] <= alloc_entry;
-      wq_offset[wq_tail] <= aw_op_offset;
-      wq_count[wq_tail] <= aw_op_count;
-      wq_size[wq_tail] <= aw_op_size;
-      wq_wrap[wq_tail] <= aw_op_wrap;
       resp_id[resp_tail] <= aw_op_id;
       resp_last[resp_tail] <= aw_op_last;
     end
-    if (rd_grant) begin
-      rq_entry[rq_tail] <= alloc_entry;
-      rq_id[rq_tail] <= ar_op_id;
-      rq_offset[rq_tail] <= ar_op_offset;
-      rq_count[rq_tail] <= ar_op_count;
-      rq_size[rq_tail] <= ar_op_size;
-      rq_wrap[rq_tail] <= ar_op_wrap;
-      rq_last[rq_tail] <= ar_op_last;
+  end
+
+  for (genvar i = 0; i < WRITE_OPS; i++) begin : g_write_slot
+    logic slot_clk;
+
+    clock_gate u_gate (
+      .clk         (clk_sys),
+      .enable      (wr_grant && (wq_tail == WQ_W'(i))),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    logic [ENTRY_W-1:0] entry_q;
+    logic [4:0]         offset_q;
+    logic [4:0]         count_q;
+    logic [1:0]         size_q;
+    logic [4:0]         wrap_q;
+
+    always_ff @(posedge slot_clk) begin
+      entry_q <= alloc_entry;
+      offset_q <= aw_op_offset;
+      count_q <= aw_op_count;
+      size_q <= aw_op_size;
+      wrap_q <= aw_op_wrap;
     end
+
+    assign wq_entry[i] = entry_q;
+    assign wq_offset[i] = offset_q;
+    assign wq_count[i] = count_q;
+    assign wq_size[i] = size_q;
+    assign wq_wrap[i] = wrap_q;
+  end
+
+  for (genvar i = 0; i < READ_OPS; i++) begin : g_read_slot
+    logic slot_clk;
+
+    clock_gate u_gate (
+      .clk         (clk_sys),
+      .enable      (rd_grant && (rq_tail == 4'(i))),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    logic [ENTRY_W-1:0] entry_q;
+    logic [3:0]         id_q;
+    logic [4:0]         offset_q;
+    logic [4:0]         count_q;
+    logic [1:0]         size_q;
+    logic [4:0]         wrap_q;
+    logic               last_q;
+
+    always_ff @(posedge slot_clk) begin
+      entry_q <= alloc_entry;
+      id_q <= ar_op_id;
+      offset_q <= ar_op_offset;
+      count_q <= ar_op_count;
+      size_q <= ar_op_size;
+      wrap_q <= ar_op_wrap;
+      last_q <= ar_op_last;
+    end
+
+    assign rq_entry[i] = entry_q;
+    assign rq_id[i] = id_q;
+    assign rq_offset[i] = offset_q;
+    assign rq_count[i] = count_q;
+    assign rq_size[i] = size_q;
+    assign rq_wrap[i] = wrap_q;
+    assign rq_last[i] = last_q;
   end
 
   // ring pointers

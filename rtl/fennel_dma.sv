@@ -298,6 +298,7 @@ module fennel_dma
   dma_port u_port0 (
     .clk_sys      (clk_sys),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .cfg_quiesce  (cfg_quiesce),
     .awvalid      (dma0_awvalid),
     .awready      (dma0_awready),
@@ -362,6 +363,7 @@ module fennel_dma
   dma_port u_port1 (
     .clk_sys      (clk_sys),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .cfg_quiesce  (cfg_quiesce),
     .awvalid      (dma1_awvalid),
     .awready      (dma1_awready),
@@ -426,6 +428,7 @@ module fennel_dma
   dma_port u_port2 (
     .clk_sys      (clk_sys),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .cfg_quiesce  (cfg_quiesce),
     .awvalid      (dma2_awvalid),
     .awready      (dma2_awready),
@@ -490,6 +493,7 @@ module fennel_dma
   dma_port u_port3 (
     .clk_sys      (clk_sys),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .cfg_quiesce  (cfg_quiesce),
     .awvalid      (dma3_awvalid),
     .awready      (dma3_awready),
@@ -596,6 +600,7 @@ module fennel_dma
   dma_order u_order (
     .clk_sys         (clk_sys),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .cfg_update_mode (cfg_update_mode),
     .rd_op_valid     (rd_op_valid),
     .rd_op_ready     (rd_op_ready),
@@ -742,6 +747,7 @@ module fennel_dma
   dma_merge u_merge (
     .clk_sys         (clk_sys),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .fwd_valid       (fwd_valid),
     .fwd_entry       (fwd_entry),
     .fwd_core        (fwd_core),
@@ -810,6 +816,7 @@ module fennel_dma
   dma_master u_master (
     .clk_sys      (clk_sys),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .ar_valid     (ar_valid),
     .ar_ready     (ar_ready),
     .ar_entry     (ar_entry),
