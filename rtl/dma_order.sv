@@ -657,7 +657,9 @@ module dma_order
   end
 
   // ---------------------------------------------------------------------------------------------------------------
-  // gate search: once a gate's W beats are in, the next write of its line still waiting for W becomes the gate
+  // gate search: once a gate's W beats are in, the next write of its line still waiting for W becomes the gate.
+  // The search walks the line's successors one a cycle, and no read is allocated meanwhile, since its line may have
+  // no gate for those cycles.
 
   logic [N-1:0]       seek_cand;
   logic [N-1:0]       seek_grant;
