@@ -239,7 +239,7 @@ module dma_order
     end
   end
 
-  dma_pick_after #(.N(SHARED), .W(7)) u_free_taken (
+  dma_pick #(.N(SHARED), .W(7)) u_free_taken (
     .request (shared_free_after),
     .start   (shared_after),
     .grant   (),
@@ -247,7 +247,7 @@ module dma_order
     .any     (any_if_taken)
   );
 
-  dma_pick_after #(.N(SHARED), .W(7)) u_free_kept (
+  dma_pick #(.N(SHARED), .W(7)) u_free_kept (
     .request (shared_free_next),
     .start   (oldest),
     .grant   (),
@@ -255,6 +255,10 @@ module dma_order
     .any     (any_if_kept)
   );
 
+  // the oldest shared entry as an entry number, where the table's picks start
+  logic [ENTRY_W-1:0] oldest_entry;
+
+  assign oldest_entry = ENTRY_W'(oldest) + ENTRY_W'(8);
   assign shared_index_next = alloc_shared ? index_if_taken : index_if_kept;
   assign shared_any_next = alloc_shared ? any_if_taken : any_if_kept;
 
@@ -420,10 +424,10 @@ module dma_order
 
   assign direct = alloc_valid && !new_has_pred && !any_waiting && lk_free && new_room && !sel_issue;
 
-  // every pick takes the oldest entry, so none can be passed over for ever
-  dma_pick_age u_lookup_pick (
+  // every pick takes the oldest entry, reserved ones first, so none can be passed over for ever
+  dma_pick #(.N(N), .W(ENTRY_W), .LOW(8)) u_lookup_pick (
     .request (lk_cand),
-    .oldest  (oldest),
+    .start   (oldest_entry),
     .grant   (),
     .index   (lk_index),
     .any     (lk_any)
@@ -506,17 +510,17 @@ module dma_order
     end
   end
 
-  dma_pick_age u_ar_pick (
+  dma_pick #(.N(N), .W(ENTRY_W), .LOW(8)) u_ar_pick (
     .request (ar_cand),
-    .oldest  (oldest),
+    .start   (oldest_entry),
     .grant   (ar_grant),
     .index   (ar_index),
     .any     (ar_any)
   );
 
-  dma_pick_age u_close_pick (
+  dma_pick #(.N(N), .W(ENTRY_W), .LOW(8)) u_close_pick (
     .request (close_cand),
-    .oldest  (oldest),
+    .start   (oldest_entry),
     .grant   (close_grant),
     .index   (close_index),
     .any     (close_any)
@@ -579,9 +583,9 @@ module dma_order
     end
   end
 
-  dma_pick_age u_job_pick (
+  dma_pick #(.N(N), .W(ENTRY_W), .LOW(8)) u_job_pick (
     .request (job_cand),
-    .oldest  (oldest),
+    .start   (oldest_entry),
     .grant   (job_grant),
     .index   (job_index),
     .any     (job_any)
@@ -622,9 +626,9 @@ module dma_order
     end
   end
 
-  dma_pick_age u_retire_pick (
+  dma_pick #(.N(N), .W(ENTRY_W), .LOW(8)) u_retire_pick (
     .request (retire_cand),
-    .oldest  (oldest),
+    .start   (oldest_entry),
     .grant   (retire_grant),
     .index   (retire_index),
     .any     (retire_any)
@@ -692,6 +696,7 @@ module dma_order
 
   dma_pick #(.N(N), .W(ENTRY_W)) u_seek_pick (
     .request (seek_cand),
+    .start   ('0),
     .grant   (seek_grant),
     .index   (seek_index),
     .any     (seek_any)
