@@ -89,23 +89,27 @@ module dma_split (
   assign wrap_mask = (burst == 2'b10) ? {5'b00000, container} : 12'hfff;
   assign next_addr = fixed ? addr[11:0] : ((addr[11:0] & ~wrap_mask) | (next_line & wrap_mask));
 
-  assign step = busy && room && (!op_valid || op_ready);
+  // The burst registers are the port's line operation register: the table sees the current line straight from
+  // them, and a grant steps the burst on by one line.
+  assign step = op_valid && op_ready;
   // The ready is registered but also cut at once by reset or quiesce, so nothing is taken in their first cycle.
   assign aready = offered && rst_n && !stop;
   assign take = aready && avalid;
 
   // burst state
+  logic busy_next;
+
+  assign busy_next = take || (busy && !(step && (count == left)));
+
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
       busy <= 1'b0;
       offered <= 1'b0;
+      op_valid <= 1'b0;
     end else begin
       offered <= !stop && avalid && !offered && !busy;
-      if (take) begin
-        busy <= 1'b1;
-      end else if (step && (count == left)) begin
-        busy <= 1'b0;
-      end
+      busy <= busy_next;
+      op_valid <= busy_next && room;
     end
   end
 
@@ -123,29 +127,15 @@ module dma_split (
     end
   end
 
-  // operation register
-  always_ff @(posedge clk_sys) begin
-    if (!rst_n) begin
-      op_valid <= 1'b0;
-    end else if (step) begin
-      op_valid <= 1'b1;
-    end else if (op_ready) begin
-      op_valid <= 1'b0;
-    end
-  end
+  // fields of the current line operation
+  assign op_line = addr[31:5];
+  assign op_id = id;
+  assign op_offset = addr[4:0];
+  assign op_count = count[4:0] - 5'd1;
+  assign op_size = size;
+  assign op_wrap = short_wrap ? container[4:0] : 5'h1f;
+  assign op_last = (count == left);
 
-  always_ff @(posedge clk_sys) begin
-    if (step) begin
-      op_line <= addr[31:5];
-      op_id <= id;
-      op_offset <= addr[4:0];
-      op_count <= count[4:0] - 5'd1;
-      op_size <= size;
-      op_wrap <= short_wrap ? container[4:0] : 5'h1f;
-      op_last <= (count == left);
-    end
-  end
-
-  assign idle = !busy && !op_valid && !offered;
+  assign idle = !busy && !offered;
 
 endmodule
