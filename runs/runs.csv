@@ -11,3 +11,5 @@ r06,9e130b2 with f9bd13f,fennel_dma,RTL of the working tree,placed,-3.00,-4176.0
 r06,9e130b2 with f9bd13f,fennel_scu,RTL of the working tree,placed,-1.96,-633.17,not run,not run,not run,8670010,north band 8 rows; east strip 84 sites; density 0.80; macro_out +0.74
 r07,86e147c with f9bd13f,fennel_dma,RTL of the working tree,placed,-3.17,-4352.01,not run,not run,not run,4213271,static drop 2.6 mV (VDD_SW) and 5.6 mV (VSS) at 321 mW
 r07,86e147c with f9bd13f,fennel_scu,RTL of the working tree,placed,-3.42,-94.54,not run,not run,not run,8669967,north band 12 rows; drop 3.6 mV (VDD) 6.4 mV (VSS) 7.6 mV (VDD_SW)
+r08,d3446f6,fennel_dma,RTL at d0a974d,placed,-2.51,-2334.23,not run,not run,not run,4052782,"170,556 cells, 27,144 flops; worst path rst_n to dma0_wready (in2out); register paths -1.98"
+r08,d3446f6,fennel_scu,RTL at d0a974d,placed,-2.00,-222.74,not run,not run,not run,8453206,worst path the clamp enable to mem_awsize; register paths -0.58; placed utilization 64.5%
