@@ -40,9 +40,12 @@ $partition setPlacementStatus FIRM
 set partition_top [expr {$plan(dma_y) + $plan(dma_height)}]
 
 # tag macros
-# One column per core west of the partition, core 1 over core 0, each in three
+# One column against the west edge, core 1's ways over core 0's, each core's in three
 # back-to-back pairs whose pin edges face the channels between them. The read
 # registers and way compare sit in those channels, the hit logic in the middle one.
+# The macros close Metal1 to Metal4, so the tag, event and snoop logic stands east of
+# the column, where wires between channels run straight; the core channels' pins
+# reach it across the column on Metal5 and through the channels.
 set macros [macro_instances $tag_sram]
 if {[llength $macros] != 12} {
   error "floorplan: expected 12 tag macros of $tag_sram, found [llength $macros]"
@@ -51,9 +54,7 @@ set master [[lindex $macros 0] getMaster]
 set macro_width [microns [$master getWidth]]
 set macro_height [microns [$master getHeight]]
 
-set column_gap 60.0
-set column_x [expr {$plan(dma_x) - $column_gap - $macro_width}]
-set column_x [expr {round($column_x / $plan(site_width)) * $plan(site_width)}]
+set column_x $margin_x
 set column_height [expr {$partition_top - $margin_y}]
 set unit [expr {($column_height - 12 * $macro_height) / 12}]
 if {2 * $unit < $channel_min} {
@@ -79,6 +80,24 @@ foreach gap $gaps {
 
 # rows: cut around the macros and the partition with their halo
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# power controller
+# scu_power reads the valid of every DMA port, at the east edge, and drives the clamps,
+# most of them in the east strip, and the partition's clock gate and reset. It is held
+# with that clock gate to the east end of the north band; in the middle of the band
+# its port inputs crossed 3.6 mm.
+set band_bottom [expr {$partition_top + $macro_halo}]
+set region [odb::dbRegion_create $block power_controller]
+odb::dbBox_create $region [dbu [expr {$plan(dma_x) + $plan(dma_width) - 400.0}]] [dbu $band_bottom] \
+  [dbu [expr {$width - $margin_x}]] [dbu [expr {$height - $margin_y}]]
+set held 0
+foreach inst [$block getInsts] {
+  if {[string match u_power/* [$inst getName]] || [string match u_dma_clock_gate/* [$inst getName]]} {
+    $region addInst $inst
+    incr held
+  }
+}
+puts "floorplan: $held cells of the power controller and the partition's clock gate held to the north-east"
 
 # pins
 # DMA ports and the memory master stand level with the partition pins they feed, so
