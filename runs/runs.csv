@@ -13,3 +13,5 @@ r07,86e147c with f9bd13f,fennel_dma,RTL of the working tree,placed,-3.17,-4352.0
 r07,86e147c with f9bd13f,fennel_scu,RTL of the working tree,placed,-3.42,-94.54,not run,not run,not run,8669967,north band 12 rows; drop 3.6 mV (VDD) 6.4 mV (VSS) 7.6 mV (VDD_SW)
 r08,d3446f6,fennel_dma,RTL at d0a974d,placed,-2.51,-2334.23,not run,not run,not run,4052782,"170,556 cells, 27,144 flops; worst path rst_n to dma0_wready (in2out); register paths -1.98"
 r08,d3446f6,fennel_scu,RTL at d0a974d,placed,-2.00,-222.74,not run,not run,not run,8453206,worst path the clamp enable to mem_awsize; register paths -0.58; placed utilization 64.5%
+r09,ffc665e with the power controller's region,fennel_scu,RTL at d0a974d,placed,-1.90,-58.98,not run,not run,not run,,power controller held to the north-east; worst input path -0.74; register paths between tag channels -1.90
+r10,6f7049a,fennel_scu,RTL at d0a974d,placed,-1.24,-72.24,not run,not run,not run,8455761,tag column at the west edge; all paths under -0.54 ns start at the clamp enable
