@@ -9,7 +9,7 @@ r09: the power controller
 In r08 the worst input path ran from ``dma2_wvalid``, at the east edge with 3.3 ns of input delay, to
 ``u_power/dma_clock_enable``, 3.6 mm away in the middle of the north band. scu_power reads the valid of every DMA
 port, drives the clamps, most of them in the east strip, and the partition's clock gate and reset, so
-``floorplan_scu.tcl`` now holds its 116 cells and the partition's clock gate in a region at the east end of the
+``floorplan_scu.tcl`` now holds its cells and the partition's clock gate, 118 in all, in a region at the east end of the
 north band. The worst input path went from -1.50 to -0.74 ns. The register paths of the tag pipeline, however, read
 -1.90 ns in this run:
 
@@ -27,7 +27,8 @@ r10: the column against the west edge
 
 We moved the column to the west edge of the core, so that all of the top's logic stands between it and the
 partition, and the channels open east onto it. The core channels' pins now cross the column on Metal5 and through
-the channels, 622 signals against the 5,300 tracks of Metal5 and Metal3 over the column's height.
+the channels: 622 signals against 5,750 Metal5 tracks over the column's 2.4 mm, some of them taken by the
+macros' straps, and the Metal3 tracks of the channels.
 
 .. list-table::
    :header-rows: 1
