@@ -103,6 +103,7 @@ module dma_port
   logic [1:0]  aw_op_size;
   logic [4:0]  aw_op_wrap;
   logic        aw_op_last;
+  logic [4:0]  aw_op_tail;
   logic        aw_idle;
   logic        aw_room;
 
@@ -113,6 +114,7 @@ module dma_port
   logic [1:0]  ar_op_size;
   logic [4:0]  ar_op_wrap;
   logic        ar_op_last;
+  logic [4:0]  ar_op_tail;
   logic        ar_idle;
   logic        ar_room;
 
@@ -137,6 +139,7 @@ module dma_port
     .op_size   (aw_op_size),
     .op_wrap   (aw_op_wrap),
     .op_last   (aw_op_last),
+    .op_tail   (aw_op_tail),
     .idle      (aw_idle)
   );
 
@@ -161,6 +164,7 @@ module dma_port
     .op_size   (ar_op_size),
     .op_wrap   (ar_op_wrap),
     .op_last   (ar_op_last),
+    .op_tail   (ar_op_tail),
     .idle      (ar_idle)
   );
 
@@ -204,6 +208,8 @@ module dma_port
   logic [4:0]         wq_count [WRITE_OPS];
   logic [1:0]         wq_size [WRITE_OPS];
   logic [4:0]         wq_wrap [WRITE_OPS];
+  logic [4:0]         wq_tail_beats [WRITE_OPS];
+  logic               wq_last [WRITE_OPS];
   logic [WQ_W-1:0]    wq_head;
   logic [WQ_W-1:0]    wq_tail;
   logic [WQ_W:0]      wq_used;
@@ -220,6 +226,7 @@ module dma_port
   logic [1:0]         rq_size [READ_OPS];
   logic [4:0]         rq_wrap [READ_OPS];
   logic               rq_last [READ_OPS];
+  logic [4:0]         rq_tail_beats [READ_OPS];
   logic [3:0]         rq_head;
   logic [3:0]         rq_tail;
   logic [4:0]         rq_used;
@@ -250,6 +257,8 @@ module dma_port
     logic [4:0]         count_q;
     logic [1:0]         size_q;
     logic [4:0]         wrap_q;
+    logic [4:0]         tail_q;
+    logic               last_q;
 
     always_ff @(posedge slot_clk) begin
       entry_q <= alloc_entry;
@@ -257,7 +266,12 @@ module dma_port
       count_q <= aw_op_count;
       size_q <= aw_op_size;
       wrap_q <= aw_op_wrap;
+      tail_q <= aw_op_tail;
+      last_q <= aw_op_last;
     end
+
+    assign wq_tail_beats[i] = tail_q;
+    assign wq_last[i] = last_q;
 
     assign wq_entry[i] = entry_q;
     assign wq_offset[i] = offset_q;
@@ -283,8 +297,10 @@ module dma_port
     logic [1:0]         size_q;
     logic [4:0]         wrap_q;
     logic               last_q;
+    logic [4:0]         tail_q;
 
     always_ff @(posedge slot_clk) begin
+      tail_q <= ar_op_tail;
       entry_q <= alloc_entry;
       id_q <= ar_op_id;
       offset_q <= ar_op_offset;
@@ -301,6 +317,7 @@ module dma_port
     assign rq_size[i] = size_q;
     assign rq_wrap[i] = wrap_q;
     assign rq_last[i] = last_q;
+    assign rq_tail_beats[i] = tail_q;
   end
 
   // ring pointers
@@ -338,33 +355,66 @@ module dma_port
     end
   end
 
-  // W walker over the head of the write ring
-  logic       w_fresh;
-  logic [4:0] w_addr;
-  logic [4:0] w_left;
-  logic [4:0] w_beat_addr;
-  logic [4:0] w_beat_left;
-  logic       w_take;
-  logic       w_op_end;
+  // W walker over the head of the write ring. The tail of a line (the last beats of a WRAP burst that came back to
+  // its first line) is kept aside when that line's first beats end, and walked once the burst's last ring entry is.
+  logic               w_fresh;
+  logic [4:0]         w_addr;
+  logic [4:0]         w_left;
+  logic               w_in_tail;
+  logic               w_tail_valid;
+  logic [ENTRY_W-1:0] w_tail_entry;
+  logic [4:0]         w_tail_count;
+  logic [1:0]         w_tail_size;
+  logic [ENTRY_W-1:0] w_beat_entry;
+  logic [4:0]         w_beat_addr;
+  logic [4:0]         w_beat_left;
+  logic [1:0]         w_beat_size;
+  logic [4:0]         w_beat_wrap;
+  logic               w_take;
+  logic               w_op_end;
+  logic               w_has_tail;
+  logic               w_to_tail;
+  logic               w_in_tail_next;
 
-  assign w_beat_addr = w_fresh ? wq_offset[wq_head] : w_addr;
-  assign w_beat_left = w_fresh ? wq_count[wq_head] : w_left;
+  assign w_beat_entry = w_in_tail ? w_tail_entry : wq_entry[wq_head];
+  assign w_beat_addr = w_fresh ? (w_in_tail ? 5'd0 : wq_offset[wq_head]) : w_addr;
+  assign w_beat_left = w_fresh ? (w_in_tail ? w_tail_count : wq_count[wq_head]) : w_left;
+  assign w_beat_size = w_in_tail ? w_tail_size : wq_size[wq_head];
+  assign w_beat_wrap = w_in_tail ? 5'h1f : wq_wrap[wq_head];
   assign w_take = wvalid && wready;
   assign w_op_end = (w_beat_left == 5'd0);
-  assign wq_pop = w_take && w_op_end;
+  assign w_has_tail = !w_in_tail && (wq_tail_beats[wq_head] != 5'd0);
+  assign wq_pop = w_take && w_op_end && !w_in_tail;
+  assign w_to_tail = wq_pop && wq_last[wq_head] && (w_tail_valid || w_has_tail);
+  assign w_in_tail_next = w_in_tail ? !(w_take && w_op_end) : w_to_tail;
 
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
       w_fresh <= 1'b1;
-    end else if (w_take) begin
-      w_fresh <= w_op_end;
+      w_in_tail <= 1'b0;
+      w_tail_valid <= 1'b0;
+    end else begin
+      if (w_take) begin
+        w_fresh <= w_op_end;
+      end
+      w_in_tail <= w_in_tail_next;
+      if (wq_pop && w_has_tail) begin
+        w_tail_valid <= 1'b1;
+      end else if (w_in_tail && w_take && w_op_end) begin
+        w_tail_valid <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk_sys) begin
     if (w_take) begin
-      w_addr <= next_beat(w_beat_addr, wq_size[wq_head], wq_wrap[wq_head]);
+      w_addr <= next_beat(w_beat_addr, w_beat_size, w_beat_wrap);
       w_left <= w_beat_left - 5'd1;
+    end
+    if (wq_pop && w_has_tail) begin
+      w_tail_entry <= wq_entry[wq_head];
+      w_tail_count <= wq_tail_beats[wq_head] - 5'd1;
+      w_tail_size <= wq_size[wq_head];
     end
   end
 
@@ -390,9 +440,9 @@ module dma_port
     if (w_take) begin
       wb_data[wb_tail] <= wdata;
       wb_strb[wb_tail] <= wstrb;
-      wb_entry[wb_tail] <= wq_entry[wq_head];
+      wb_entry[wb_tail] <= w_beat_entry;
       wb_word[wb_tail] <= w_beat_addr[4:3];
-      wb_end[wb_tail] <= w_op_end;
+      wb_end[wb_tail] <= w_op_end && !w_has_tail;
     end
   end
 
@@ -411,7 +461,7 @@ module dma_port
         wb_head <= !wb_head;
       end
       wb_used <= wb_used_next;
-      w_open <= (wb_used_next != 2'd2) && (wq_used_next != '0);
+      w_open <= (wb_used_next != 2'd2) && ((wq_used_next != '0) || w_in_tail_next);
       wdone_valid <= wb_pop && wb_end[wb_head];
     end
   end
@@ -496,38 +546,71 @@ module dma_port
     head_error <= line_error[head_entry];
   end
 
-  // R beat reads, at most RBUF words in flight or buffered (two in the buffer, one in the output register)
-  logic       r_fresh;
-  logic [4:0] r_addr;
-  logic [4:0] r_left;
-  logic [4:0] r_beat_addr;
-  logic [4:0] r_beat_left;
-  logic       r_issue;
-  logic       r_op_end;
-  logic [2:0] r_credit;
-  logic       r_out_take;
+  // R beat reads, at most RBUF words in flight or buffered (two in the buffer, one in the output register). A line's
+  // tail is kept aside as on the W side; its line is known to be in the slot already.
+  logic               r_fresh;
+  logic [4:0]         r_addr;
+  logic [4:0]         r_left;
+  logic               r_in_tail;
+  logic               r_tail_valid;
+  logic [ENTRY_W-1:0] r_tail_entry;
+  logic [4:0]         r_tail_count;
+  logic [1:0]         r_tail_size;
+  logic [3:0]         r_tail_id;
+  logic               r_tail_error;
+  logic [4:0]         r_beat_addr;
+  logic [4:0]         r_beat_left;
+  logic [1:0]         r_beat_size;
+  logic [4:0]         r_beat_wrap;
+  logic               r_issue;
+  logic               r_op_end;
+  logic               r_has_tail;
+  logic               r_to_tail;
+  logic [2:0]         r_credit;
+  logic               r_out_take;
 
-  assign r_beat_addr = r_fresh ? rq_offset[rq_head] : r_addr;
-  assign r_beat_left = r_fresh ? rq_count[rq_head] : r_left;
-  assign rbeat_valid = head_ready && (r_credit != 3'd0);
-  assign rbeat_entry = head_entry;
+  assign r_beat_addr = r_fresh ? (r_in_tail ? 5'd0 : rq_offset[rq_head]) : r_addr;
+  assign r_beat_left = r_fresh ? (r_in_tail ? r_tail_count : rq_count[rq_head]) : r_left;
+  assign r_beat_size = r_in_tail ? r_tail_size : rq_size[rq_head];
+  assign r_beat_wrap = r_in_tail ? 5'h1f : rq_wrap[rq_head];
+  assign rbeat_valid = (r_in_tail || head_ready) && (r_credit != 3'd0);
+  assign rbeat_entry = r_in_tail ? r_tail_entry : head_entry;
   assign rbeat_word = r_beat_addr[4:3];
   assign r_issue = rbeat_valid && rbeat_ready;
   assign r_op_end = (r_beat_left == 5'd0);
-  assign rq_pop = r_issue && r_op_end;
+  assign r_has_tail = !r_in_tail && (rq_tail_beats[rq_head] != 5'd0);
+  assign rq_pop = r_issue && r_op_end && !r_in_tail;
+  assign r_to_tail = rq_pop && rq_last[rq_head] && (r_tail_valid || r_has_tail);
 
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
       r_fresh <= 1'b1;
-    end else if (r_issue) begin
-      r_fresh <= r_op_end;
+      r_in_tail <= 1'b0;
+      r_tail_valid <= 1'b0;
+    end else begin
+      if (r_issue) begin
+        r_fresh <= r_op_end;
+      end
+      r_in_tail <= r_in_tail ? !(r_issue && r_op_end) : r_to_tail;
+      if (rq_pop && r_has_tail) begin
+        r_tail_valid <= 1'b1;
+      end else if (r_in_tail && r_issue && r_op_end) begin
+        r_tail_valid <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk_sys) begin
     if (r_issue) begin
-      r_addr <= next_beat(r_beat_addr, rq_size[rq_head], rq_wrap[rq_head]);
+      r_addr <= next_beat(r_beat_addr, r_beat_size, r_beat_wrap);
       r_left <= r_beat_left - 5'd1;
+    end
+    if (rq_pop && r_has_tail) begin
+      r_tail_entry <= head_entry;
+      r_tail_count <= rq_tail_beats[rq_head] - 5'd1;
+      r_tail_size <= rq_size[rq_head];
+      r_tail_id <= rq_id[rq_head];
+      r_tail_error <= head_error;
     end
   end
 
@@ -539,11 +622,11 @@ module dma_port
   logic [ENTRY_W-1:0] fl_entry [3];
 
   always_ff @(posedge clk_sys) begin
-    fl_id[0] <= rq_id[rq_head];
-    fl_error[0] <= head_error;
-    fl_last[0] <= rq_last[rq_head] && r_op_end;
-    fl_end[0] <= r_op_end;
-    fl_entry[0] <= head_entry;
+    fl_id[0] <= r_in_tail ? r_tail_id : rq_id[rq_head];
+    fl_error[0] <= r_in_tail ? r_tail_error : head_error;
+    fl_last[0] <= r_op_end && (r_in_tail || (rq_last[rq_head] && !r_tail_valid && !r_has_tail));
+    fl_end[0] <= r_op_end && !r_has_tail;
+    fl_entry[0] <= rbeat_entry;
     for (int i = 1; i < 3; i++) begin
       fl_id[i] <= fl_id[i-1];
       fl_error[i] <= fl_error[i-1];
@@ -634,6 +717,7 @@ module dma_port
   end
 
   assign idle = aw_idle && ar_idle && (wq_used == '0) && (resp_count == 7'd0) && (rq_used == 5'd0)
-                && (wb_used == 2'd0) && !bvalid && !rvalid && (r_credit == 3'(RBUF)) && !w_open;
+                && (wb_used == 2'd0) && !bvalid && !rvalid && (r_credit == 3'(RBUF)) && !w_open && !w_in_tail
+                && !r_in_tail;
 
 endmodule

@@ -24,6 +24,7 @@ module dma_split (
   output logic [1:0]  op_size,
   output logic [4:0]  op_wrap,
   output logic        op_last,
+  output logic [4:0]  op_tail,
 
   output logic        idle
 );
@@ -80,6 +81,16 @@ module dma_split (
     end
   end
 
+  // A WRAP burst over more than one line that starts inside a line comes back to that line at its end. Those last
+  // beats (the tail) belong to the first line operation, so the burst gives one operation for each line it touches.
+  logic       long_wrap;
+  logic [4:0] tail;
+  logic [8:0] total;
+
+  assign long_wrap = (burst == 2'b10) && !short_wrap;
+  assign tail = long_wrap ? (aligned >> size) : 5'd0;
+  assign total = count + {4'd0, tail};
+
   // next line of the burst
   logic [11:0] next_line;
   logic [11:0] wrap_mask;
@@ -99,7 +110,7 @@ module dma_split (
   // burst state
   logic busy_next;
 
-  assign busy_next = take || (busy && !(step && (count == left)));
+  assign busy_next = take || (busy && !(step && (total == left)));
 
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
@@ -123,7 +134,7 @@ module dma_split (
       container <= wrap_bytes;
     end else if (step) begin
       addr[11:0] <= next_addr;
-      left <= left - count;
+      left <= left - total;
     end
   end
 
@@ -134,7 +145,8 @@ module dma_split (
   assign op_count = count[4:0] - 5'd1;
   assign op_size = size;
   assign op_wrap = short_wrap ? container[4:0] : 5'h1f;
-  assign op_last = (count == left);
+  assign op_last = (total == left);
+  assign op_tail = tail;
 
   assign idle = !busy && !offered;
 
