@@ -15,9 +15,9 @@ module dma_master
   // merged lines
   output logic                   line_room,
   input  logic                   line_start,
+  input  logic [ENTRY_W-1:0]     start_entry,
+  input  logic [31:5]            start_line,
   input  logic                   line_valid,
-  input  logic [ENTRY_W-1:0]     line_entry,
-  input  logic [31:5]            line_addr,
   input  logic [255:0]           line_data,
   input  logic [31:0]            line_strb,
 
@@ -105,23 +105,36 @@ module dma_master
     end
   end
 
-  // line queue: AW and W both leave in queue order
-  logic [ENTRY_W-1:0] q_entry [LINES];
-  logic [31:5]        q_addr [LINES];
-  logic [255:0]       q_data [LINES];
-  logic [31:0]        q_strb [LINES];
-  logic [1:0]         q_tail;
-  logic [1:0]         q_aw;
-  logic [1:0]         q_w;
-  logic [2:0]         q_used;
-  logic [2:0]         q_unsent;
-  logic [2:0]         inflight;
+  // A write's AW is queued when its merge starts, so it is taken well before the line's data arrives. AW and W
+  // both leave in the order of the merges.
+  logic [ENTRY_W-1:0] aq_entry [LINES];
+  logic [31:5]        aq_line [LINES];
+  logic [1:0]         aq_head;
+  logic [1:0]         aq_tail;
+  logic [2:0]         aq_used;
   logic               aw_load;
-  logic               q_pop;
+  logic [2:0]         aw_taken;
+
+  always_ff @(posedge clk_sys) begin
+    if (line_start) begin
+      aq_entry[aq_tail] <= start_entry;
+      aq_line[aq_tail] <= start_line;
+    end
+  end
+
+  assign aw_load = (aq_used != 3'd0) && (!mem_awvalid || mem_awready);
+
+  // merged lines, each behind its own clock gate
+  logic [255:0] q_data [LINES];
+  logic [31:0]  q_strb [LINES];
+  logic [1:0]   q_tail;
+  logic [1:0]   q_w;
+  logic [2:0]   q_used;
+  logic [2:0]   inflight;
+  logic         q_pop;
 
   assign line_room = (q_used + inflight + {2'b00, line_start}) < 3'(LINES);
 
-  // each queued line has its own clock gate
   for (genvar i = 0; i < LINES; i++) begin : g_line
     logic line_clk;
 
@@ -132,28 +145,20 @@ module dma_master
       .gated_clk   (line_clk)
     );
 
-    logic [ENTRY_W-1:0] entry_q;
-    logic [31:5]        addr_q;
-    logic [255:0]       data_q;
-    logic [31:0]        strb_q;
+    logic [255:0] data_q;
+    logic [31:0]  strb_q;
 
     always_ff @(posedge line_clk) begin
-      entry_q <= line_entry;
-      addr_q <= line_addr;
       data_q <= line_data;
       strb_q <= line_strb;
     end
 
-    assign q_entry[i] = entry_q;
-    assign q_addr[i] = addr_q;
     assign q_data[i] = data_q;
     assign q_strb[i] = strb_q;
   end
 
-  assign aw_load = (q_unsent != 3'd0) && (!mem_awvalid || mem_awready);
-
-  // The upper half of a line waits in its own register, so the line leaves the queue with its first beat, once its
-  // AW has gone.
+  // A line's first W beat goes only after its AW was taken, and the line leaves the queue with it; the upper half
+  // waits in its own register.
   logic         upper_valid;
   logic [127:0] upper_data;
   logic [15:0]  upper_strb;
@@ -161,32 +166,38 @@ module dma_master
   logic         w_first;
 
   assign w_free = !mem_wvalid || mem_wready;
-  assign w_first = (q_used != q_unsent) && w_free && !upper_valid;
+  assign w_first = (q_used != 3'd0) && (aw_taken != 3'd0) && w_free && !upper_valid;
   assign q_pop = w_first;
 
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
+      aq_head <= '0;
+      aq_tail <= '0;
+      aq_used <= '0;
+      aw_taken <= '0;
       q_tail <= '0;
-      q_aw <= '0;
       q_w <= '0;
       q_used <= '0;
-      q_unsent <= '0;
       inflight <= '0;
       mem_awvalid <= 1'b0;
       mem_wvalid <= 1'b0;
       upper_valid <= 1'b0;
     end else begin
-      if (line_valid) begin
-        q_tail <= q_tail + 2'd1;
+      if (line_start) begin
+        aq_tail <= aq_tail + 2'd1;
       end
       if (aw_load) begin
-        q_aw <= q_aw + 2'd1;
+        aq_head <= aq_head + 2'd1;
+      end
+      aq_used <= aq_used + {2'b00, line_start} - {2'b00, aw_load};
+      aw_taken <= aw_taken + {2'b00, mem_awvalid && mem_awready} - {2'b00, w_first};
+      if (line_valid) begin
+        q_tail <= q_tail + 2'd1;
       end
       if (q_pop) begin
         q_w <= q_w + 2'd1;
       end
       q_used <= q_used + {2'b00, line_valid} - {2'b00, q_pop};
-      q_unsent <= q_unsent + {2'b00, line_valid} - {2'b00, aw_load};
       inflight <= inflight + {2'b00, line_start} - {2'b00, line_valid};
       if (aw_load) begin
         mem_awvalid <= 1'b1;
@@ -208,8 +219,8 @@ module dma_master
 
   always_ff @(posedge clk_sys) begin
     if (aw_load) begin
-      mem_awid <= q_entry[q_aw];
-      mem_awaddr <= {q_addr[q_aw], 5'b00000};
+      mem_awid <= aq_entry[aq_head];
+      mem_awaddr <= {aq_line[aq_head], 5'b00000};
     end
     if (w_first) begin
       mem_wdata <= q_data[q_w][127:0];
@@ -257,7 +268,7 @@ module dma_master
     end
   end
 
-  assign idle = (q_used == 3'd0) && (inflight == 3'd0) && !mem_awvalid && !mem_wvalid && !upper_valid && !mem_arvalid
+  assign idle = (q_used == 3'd0) && (inflight == 3'd0) && (aq_used == 3'd0) && (aw_taken == 3'd0) && !mem_awvalid && !mem_wvalid && !upper_valid && !mem_arvalid
                 && !memr_valid && !memb_valid;
 
 endmodule

@@ -35,7 +35,6 @@ module dma_merge
   input  logic                   job_valid,
   input  logic                   job_copy,
   input  logic [ENTRY_W-1:0]     job_entry,
-  input  logic [31:5]            job_line,
   output logic                   copy_room,
   output logic                   fetch_valid,
   output logic [ENTRY_W-1:0]     fetch_entry,
@@ -45,8 +44,6 @@ module dma_merge
 
   // merged line to the master
   output logic                   line_valid,
-  output logic [ENTRY_W-1:0]     line_entry,
-  output logic [31:5]            line_addr,
   output logic [255:0]           line_data,
   output logic [31:0]            line_strb,
 
@@ -163,17 +160,14 @@ module dma_merge
   logic                   j1_valid;
   logic                   j1_copy;
   logic [ENTRY_W-1:0]     j1_entry;
-  logic [31:5]            j1_line;
   logic                   j2_valid;
   logic                   j2_copy;
   logic [ENTRY_W-1:0]     j2_entry;
-  logic [31:5]            j2_line;
   logic [MERGE_LINES-1:0] j2_hit;
   logic                   j2_data;
   logic                   j3_valid;
   logic                   j3_copy;
   logic [ENTRY_W-1:0]     j3_entry;
-  logic [31:5]            j3_line;
   logic [MERGE_LINES-1:0] j3_hit;
   logic                   j3_data;
   logic [31:0]            j3_mask;
@@ -278,15 +272,12 @@ module dma_merge
   always_ff @(posedge clk_sys) begin
     j1_copy <= job_copy;
     j1_entry <= job_entry;
-    j1_line <= job_line;
     j2_copy <= j1_copy;
     j2_entry <= j1_entry;
-    j2_line <= j1_line;
     j2_hit <= job_hit;
     j2_data <= |(job_hit & has_data);
     j3_copy <= j2_copy;
     j3_entry <= j2_entry;
-    j3_line <= j2_line;
     j3_hit <= j2_hit;
     j3_data <= j2_data;
     j3_mask <= mask_a;
@@ -314,7 +305,7 @@ module dma_merge
 
   assign forwarded = line_at[select_index];
 
-  // merged line: DMA bytes where the mask is set, the core's bytes elsewhere
+  // merged line: DMA bytes where the mask is set, the core's bytes elsewhere, zeros where neither wrote
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
       line_valid <= 1'b0;
@@ -325,11 +316,9 @@ module dma_merge
 
   always_ff @(posedge clk_sys) begin
     if (j3_valid && !j3_copy) begin
-      line_entry <= j3_entry;
-      line_addr <= j3_line;
       line_strb <= j3_data ? 32'hffff_ffff : j3_mask;
       for (int b = 0; b < 32; b++) begin
-        line_data[8 * b +: 8] <= (j3_mask[b] || !j3_data) ? fetch_data[8 * b +: 8] : forwarded[8 * b +: 8];
+        line_data[8 * b +: 8] <= j3_mask[b] ? fetch_data[8 * b +: 8] : (j3_data ? forwarded[8 * b +: 8] : 8'd0);
       end
     end
   end
@@ -425,7 +414,13 @@ module dma_merge
   logic               cl_free;
 
   assign c_is_update = (c_type[2] == SNP_CLOSE_UPDATE);
-  assign c_data = (c_is_update && update_back) ? update_data : '0;
+  // bytes outside the mask were never written by the DMA, so they leave as zeros
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      c_data[8 * b +: 8] = (c_is_update && update_back && c_mask[b]) ? update_data[8 * b +: 8] : 8'd0;
+    end
+  end
+
   assign c_bytes = c_is_update ? c_mask : '0;
   assign cl_free = !cl_valid || cl_ready;
   assign cq_pop = (cq_used != 2'd0) && cl_free;

@@ -738,8 +738,6 @@ module fennel_dma
 
   // forwarded lines, merge and closing messages
   logic                     line_valid;
-  logic [ENTRY_W-1:0]       line_entry;
-  logic [31:5]              line_addr;
   logic [255:0]             line_data;
   logic [31:0]              line_strb;
   logic                     merge_idle;
@@ -768,7 +766,6 @@ module fennel_dma
     .job_valid       (job_valid),
     .job_copy        (job_copy),
     .job_entry       (job_entry),
-    .job_line        (job_line),
     .copy_room       (copy_room),
     .fetch_valid     (fetch_valid),
     .fetch_entry     (fetch_entry),
@@ -776,8 +773,6 @@ module fennel_dma
     .mask_entry_a    (mask_entry_a),
     .mask_a          (mask_a),
     .line_valid      (line_valid),
-    .line_entry      (line_entry),
-    .line_addr       (line_addr),
     .line_data       (line_data),
     .line_strb       (line_strb),
     .copy_valid      (copy_valid),
@@ -823,9 +818,9 @@ module fennel_dma
     .ar_line      (ar_line),
     .line_room    (line_room),
     .line_start   (line_start),
+    .start_entry  (job_entry),
+    .start_line   (job_line),
     .line_valid   (line_valid),
-    .line_entry   (line_entry),
-    .line_addr    (line_addr),
     .line_data    (line_data),
     .line_strb    (line_strb),
     .memr_valid   (memr_valid),
