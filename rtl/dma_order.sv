@@ -731,6 +731,9 @@ module dma_order
   // ---------------------------------------------------------------------------------------------------------------
   // entry updates
 
+  // A write behind a read waits only until the read's line is in its slot, not until the read retires. A read placed
+  // ahead of an older write retires in its port's R order, which can wait on reads that wait on that very write.
+
   logic [N-1:0] rsp_hit;
   logic [N-1:0] answer_hit;
   logic [N-1:0] accept_hit;
@@ -760,7 +763,9 @@ module dma_order
         rdone_hit[i] = rdone_hit[i] || (rdone_valid[p] && (rdone_entry[p] == ENTRY_W'(i)));
       end
       release_hit[i] = has_pred[i] && ((retire_valid && (pred[i] == retire_entry))
-                                       || (retired_valid && (pred[i] == retired_entry)));
+                                       || (retired_valid && (pred[i] == retired_entry))
+                                       || (write[i] && memr_valid && memr_beat && (pred[i] == memr_entry))
+                                       || (write[i] && copy_done_valid && (pred[i] == copy_done_entry)));
       sel_hit[i] = sel_issue && (sel_entry == ENTRY_W'(i));
       direct_hit[i] = direct && alloc_onehot[i];
       answer_last[i] = answer_hit[i] && ((pend[i] & ~answer_bit) == 2'd0) && !got_data[i] && !answer_dirty;
