@@ -75,22 +75,27 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row
 # pins
 # The DMA ports and the memory master face the die's east edge, the boundary with the
 # tag pipeline and snoop engines faces west, settings, state, clock, reset and test north.
+# The clock, reset and idle pins meet the top's power controller and the partition's
+# clock gate, which stand at the east end of the north band, so they take the east
+# third of the north edge.
 set east_ports {}
 set west_ports {}
 set north_ports {}
+set power_ports {clk_sys rst_n dma_idle}
 foreach port [get_ports *] {
   set name [get_full_name $port]
   if {[regexp {^(dma[0-3]_|mem_)} $name] && ![string match mem_error* $name]} {
     lappend east_ports $name
   } elseif {[regexp {^(lk_|fwd_|cl_|evchk)} $name]} {
     lappend west_ports $name
-  } else {
+  } elseif {$name ni $power_ports} {
     lappend north_ports $name
   }
 }
 set_io_pin_constraint -pin_names $east_ports -region right:*
 set_io_pin_constraint -pin_names $west_ports -region left:*
 set_io_pin_constraint -pin_names $north_ports -region top:*
+set_io_pin_constraint -pin_names $power_ports -region top:[expr {2 * $width / 3}]-$width
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 20
 
 write_db $layout_dir/1_floorplan.odb
