@@ -290,34 +290,33 @@ package fennel_ref;
   // ------------------------------------------------------------------
   // what each line is doing
 
+  // One DMA line operation as seen at the ports of the block. A line has at most one read and one write
+  // operation in flight, and the read may only be one that went ahead of a write still waiting for W data.
+  class Episode;
+    bit open;
+    longint start;
+    bit [CORES-1:0] snooped;
+    bit [2:0] snoop_type [CORES];
+    bit [CORES-1:0] answered;
+    bit [1:0] answer [CORES];
+    bit [255:0] answer_data [CORES];
+    bit memory_access;
+    bit memory_done;
+    bit [255:0] memory_data;
+    bit [1:0] memory_resp;
+    bit [CORES-1:0] closed;
+    DmaOp op;
+  endclass
+
   class LineState;
     line_t line;
     bit [255:0] value[$];
     longint since[$];
     DmaOp pending[$];
     bit memory_busy;
-
-    // current DMA line operation, as seen at the ports of the block
-    bit open;
-    bit write;
-    longint start;
+    Episode read;
+    Episode write;
     longint last_end;
-    bit [CORES-1:0] snooped;
-    bit [2:0] snoop_type [CORES];
-    bit [CORES-1:0] answered;
-    bit [1:0] answer [CORES];
-    bit [255:0] answer_data [CORES];
-    bit memory_read;
-    bit memory_read_done;
-    bit [255:0] memory_read_data;
-    bit [1:0] memory_read_resp;
-    bit memory_written;
-    bit memory_responded;
-    bit [1:0] memory_write_resp;
-    bit [CORES-1:0] closed;
-    DmaOp op;
-
-    // core side
     bit core_pending [CORES];
     longint close_invalidate_at [CORES];
   endclass
@@ -331,6 +330,8 @@ package fennel_ref;
       state.value.push_back(memory_line(line));
       state.since.push_back(0);
       state.last_end = 0;
+      state.read = new;
+      state.write = new;
       for (int core = 0; core < CORES; core++) state.close_invalidate_at[core] = NEVER;
       lines[line] = state;
     end
@@ -380,18 +381,15 @@ package fennel_ref;
     return $sformatf("line %08h", {line, 5'd0});
   endfunction
 
-  function automatic void open_op(LineState state, bit write);
-    state.open = 1'b1;
-    state.write = write;
-    state.start = cycle;
-    state.snooped = '0;
-    state.answered = '0;
-    state.closed = '0;
-    state.memory_read = 1'b0;
-    state.memory_read_done = 1'b0;
-    state.memory_written = 1'b0;
-    state.memory_responded = 1'b0;
-    state.op = null;
+  function automatic void open_episode(Episode episode);
+    episode.open = 1'b1;
+    episode.start = cycle;
+    episode.snooped = '0;
+    episode.answered = '0;
+    episode.closed = '0;
+    episode.memory_access = 1'b0;
+    episode.memory_done = 1'b0;
+    episode.op = null;
   endfunction
 
   function automatic void remove_pending(LineState state, DmaOp op);
@@ -403,13 +401,13 @@ package fennel_ref;
     end
   endfunction
 
-  function automatic void close_op(LineState state);
-    if (state.op != null) begin
-      state.op.done = 1'b1;
-      remove_pending(state, state.op);
+  function automatic void close_episode(LineState state, Episode episode);
+    if (episode.op != null) begin
+      episode.op.done = 1'b1;
+      remove_pending(state, episode.op);
     end
-    state.open = 1'b0;
-    state.op = null;
+    episode.open = 1'b0;
+    episode.op = null;
     state.last_end = cycle;
   endfunction
 
@@ -417,6 +415,20 @@ package fennel_ref;
     for (int core = 0; core < CORES; core++)
       expect_true(!state.core_pending[core],
         $sformatf("%s while core %0d's fill or write-back of the line is pending", what, core));
+  endfunction
+
+  // A read starts only while no write of the line has reached memory.
+  function automatic void start_read(LineState state, string where);
+    if (state.read.open) return;
+    expect_true(!(state.write.open && state.write.memory_access),
+      $sformatf("%s while a write of the line is past its memory write", where));
+    open_episode(state.read);
+  endfunction
+
+  function automatic void start_write(LineState state, string where);
+    if (state.write.open) return;
+    expect_true(!state.read.open, $sformatf("%s while a read of the line is in flight", where));
+    open_episode(state.write);
   endfunction
 
   // ------------------------------------------------------------------
@@ -440,32 +452,33 @@ package fennel_ref;
   // Called at the handshake of the last R beat of a read operation.
   function automatic void read_op_returned(DmaOp op);
     LineState state = line_state(op.line);
+    Episode episode = state.read;
     bit [255:0] expected;
     bit [1:0] expected_resp;
     bit from_core = 1'b0;
     string where = $sformatf("port %0d read of %s", op.port, line_name(op.line));
-    if (!state.open || state.write) begin
+    if (!episode.open) begin
       fail($sformatf("%s returned data with no core answer or memory read for it", where));
       return;
     end
     for (int core = 0; core < CORES; core++) begin
-      if (state.answered[core] && state.answer[core] == RSP_DATA) begin
-        expected = state.answer_data[core];
+      if (episode.answered[core] && episode.answer[core] == RSP_DATA) begin
+        expected = episode.answer_data[core];
         from_core = 1'b1;
       end
     end
     if (from_core) begin
       expected_resp = AXI_OKAY;
-    end else if (state.memory_read_done) begin
-      expected = state.memory_read_data;
-      expected_resp = state.memory_read_resp;
+    end else if (episode.memory_done) begin
+      expected = episode.memory_data;
+      expected_resp = episode.memory_resp;
     end else begin
-      fail($sformatf("%s returned data previous any core answered DATA or memory returned it", where));
+      fail($sformatf("%s returned data before any core answered DATA or memory returned it", where));
       return;
     end
     expect_true(!op.read_resp_mixed && op.read_resp == expected_resp,
       $sformatf("%s: RRESP %0d, expected %0d", where, op.read_resp, expected_resp));
-    expect_true(state.answered == state.snooped, $sformatf("%s returned previous every snoop was answered", where));
+    expect_true(episode.answered == episode.snooped, $sformatf("%s returned before every snoop was answered", where));
     if (expected_resp == AXI_OKAY) begin
       bit [255:0] bits = byte_mask_bits(op.read_mask);
       expect_true(((op.read_data ^ expected) & bits) == '0,
@@ -473,18 +486,19 @@ package fennel_ref;
       expect_true(value_seen(state, op.read_data, op.read_mask, op.accepted, cycle),
         $sformatf("%s: data %h was not the line's value at any time since the AR", where, op.read_data));
     end
-    state.op = op;
-    op.served = state.start;
-    close_op(state);
+    episode.op = op;
+    op.served = episode.start;
+    close_episode(state, episode);
   endfunction
 
+  // A held write answers B only after its closing message was accepted.
   function automatic void write_burst_response(DmaBurst burst, bit [3:0] id, bit [1:0] resp);
     bit [1:0] expected = AXI_OKAY;
     string where = $sformatf("port %0d B for AW %08h", burst.port, burst.addr);
     expect_true(id == burst.id, $sformatf("%s: BID %0d, expected %0d", where, id, burst.id));
     foreach (burst.ops[i]) begin
-      if (!burst.ops[i].resp_valid) begin
-        fail($sformatf("%s came previous memory answered its %s", where, line_name(burst.ops[i].line)));
+      if (!burst.ops[i].resp_valid || !burst.ops[i].done) begin
+        fail($sformatf("%s came before its write of %s retired", where, line_name(burst.ops[i].line)));
         return;
       end
       if (burst.ops[i].resp == AXI_SLVERR) expected = AXI_SLVERR;
@@ -497,33 +511,30 @@ package fennel_ref;
 
   function automatic void memory_read_issued(line_t line);
     LineState state = line_state(line);
+    Episode episode = state.read;
     longint from = window_start(state);
     string where = $sformatf("memory read of %s", line_name(line));
     check_not_pending(state, where);
     expect_true(!state.memory_busy, $sformatf("%s while the line has a memory transaction in flight", where));
     state.memory_busy = 1'b1;
-    if (!state.open) open_op(state, 1'b0);
-    if (state.write) begin
-      fail($sformatf("%s inside a write operation of the line", where));
-      return;
-    end
-    expect_true(!state.memory_read, $sformatf("%s issued twice for one line operation", where));
-    expect_true(state.answered == state.snooped, $sformatf("%s previous every snoop was answered", where));
+    start_read(state, where);
+    expect_true(!episode.memory_access, $sformatf("%s issued twice for one line operation", where));
+    expect_true(episode.answered == episode.snooped, $sformatf("%s before every snoop was answered", where));
     for (int core = 0; core < CORES; core++) begin
-      expect_true(!(state.answered[core] && state.answer[core] == RSP_DATA),
+      expect_true(!(episode.answered[core] && episode.answer[core] == RSP_DATA),
         $sformatf("%s although core %0d answered DATA", where, core));
-      expect_true(state.snooped[core] || !core_certain(core, line, 1'b1, from, cycle),
+      expect_true(episode.snooped[core] || !core_certain(core, line, 1'b1, from, cycle),
         $sformatf("%s without a READ snoop of core %0d, whose tags show it owned", where, core));
     end
-    state.memory_read = 1'b1;
+    episode.memory_access = 1'b1;
   endfunction
 
   function automatic void memory_read_returned(line_t line, bit [255:0] data, bit [1:0] resp);
     LineState state = line_state(line);
     state.memory_busy = 1'b0;
-    state.memory_read_done = 1'b1;
-    state.memory_read_data = data;
-    state.memory_read_resp = resp;
+    state.read.memory_done = 1'b1;
+    state.read.memory_data = data;
+    state.read.memory_resp = resp;
   endfunction
 
   function automatic void memory_write_issued(line_t line);
@@ -538,30 +549,28 @@ package fennel_ref;
   // and applies it to memory and to the line's value unless memory will answer with an error.
   function automatic void memory_write_data(line_t line, bit [255:0] data, bit [31:0] strobes, bit [1:0] resp);
     LineState state = line_state(line);
+    Episode episode = state.write;
     longint from = window_start(state);
     string where = $sformatf("memory write of %s", line_name(line));
     bit have_core_data = 1'b0;
-    bit [255:0] core_data;
+    bit [255:0] core_data = '0;
     DmaOp candidates[$];
     DmaOp chosen;
     string tried = "";
     check_not_pending(state, where);
-    if (!state.open) open_op(state, 1'b1);
-    if (!state.write) begin
-      fail($sformatf("%s inside a read operation of the line", where));
-      return;
-    end
-    if (state.memory_written) begin
+    start_write(state, where);
+    expect_true(!state.read.open, $sformatf("%s while a read of the line is in flight", where));
+    if (episode.memory_access) begin
       fail($sformatf("%s issued twice for one line operation", where));
       return;
     end
-    expect_true(state.answered == state.snooped, $sformatf("%s previous every snoop was answered", where));
+    expect_true(episode.answered == episode.snooped, $sformatf("%s before every snoop was answered", where));
     for (int core = 0; core < CORES; core++) begin
-      expect_true(state.snooped[core] || !core_certain(core, line, 1'b0, from, cycle),
+      expect_true(episode.snooped[core] || !core_certain(core, line, 1'b0, from, cycle),
         $sformatf("%s without holding the line in core %0d, whose tags show it", where, core));
-      if (state.answered[core] && state.answer[core] == RSP_DATA) begin
+      if (episode.answered[core] && episode.answer[core] == RSP_DATA) begin
         have_core_data = 1'b1;
-        core_data = state.answer_data[core];
+        core_data = episode.answer_data[core];
       end
     end
 
@@ -575,26 +584,27 @@ package fennel_ref;
       bit [255:0] bits = byte_mask_bits(expected_strobes);
       if (strobes == expected_strobes && ((data ^ expected_data) & bits) == '0) begin
         if (chosen == null) chosen = op;
-      end else if (tried.len() < 600) begin
-        tried = {tried, $sformatf(" [port %0d: strobes %h data %h]", op.port, expected_strobes, expected_data & bits)};
+      end else if (tried.len() < 900) begin
+        tried = {tried, $sformatf(" [port %0d burst %08h len %0d size %0d type %0d: strobes %h data %h]", op.port,
+          op.burst.addr, op.burst.len, op.burst.size, op.burst.kind, expected_strobes, expected_data & bits)};
       end
     end
     if (chosen == null) begin
-      fail($sformatf("%s (strobes %h data %h) matches no DMA write of the line;%s", where, strobes, data,
-        (candidates.size() == 0) ? " none is waiting" : tried));
+      fail($sformatf("%s (strobes %h data %h%s) matches no DMA write of the line;%s", where, strobes, data,
+        have_core_data ? ", a core answered DATA" : "", (candidates.size() == 0) ? " none is waiting" : tried));
       return;
     end
 
     // HOLD_DATA where the tags show the line owned and the write is partial
     for (int core = 0; core < CORES; core++)
-      if (state.snooped[core] && state.snoop_type[core] == SNP_HOLD && chosen.mask != '1)
-        expect_true(!core_certain(core, line, 1'b1, from, state.start),
+      if (episode.snooped[core] && episode.snoop_type[core] == SNP_HOLD && chosen.mask != '1)
+        expect_true(!core_certain(core, line, 1'b1, from, episode.start),
           $sformatf("%s: core %0d got HOLD for a partial write although its tags show the line owned", where, core));
 
     chosen.matched = 1'b1;
-    chosen.served = state.start;
-    state.op = chosen;
-    state.memory_written = 1'b1;
+    chosen.served = episode.start;
+    episode.op = chosen;
+    episode.memory_access = 1'b1;
     if (resp == AXI_OKAY) begin
       bit [255:0] expected = merge(coherent_value(line), chosen.data, chosen.mask);
       memory_write(line, data, strobes);
@@ -606,13 +616,14 @@ package fennel_ref;
 
   function automatic void memory_write_responded(line_t line, bit [1:0] resp);
     LineState state = line_state(line);
+    Episode episode = state.write;
     state.memory_busy = 1'b0;
-    if (!state.open || !state.write || state.op == null) return;
-    state.memory_responded = 1'b1;
-    state.memory_write_resp = resp;
-    state.op.resp_valid = 1'b1;
-    state.op.resp = resp;
-    if (state.snooped == '0) close_op(state);
+    if (!episode.open || episode.op == null) return;
+    episode.memory_done = 1'b1;
+    episode.memory_resp = resp;
+    episode.op.resp_valid = 1'b1;
+    episode.op.resp = resp;
+    if (episode.snooped == '0) close_episode(state, episode);
   endfunction
 
   // ------------------------------------------------------------------
@@ -622,62 +633,65 @@ package fennel_ref;
     LineState state = line_state(line);
     string where = $sformatf("core %0d snoop %0d for %s", core, kind, line_name(line));
     if (kind == SNP_READ || kind == SNP_HOLD || kind == SNP_HOLD_DATA) begin
+      Episode episode = (kind == SNP_READ) ? state.read : state.write;
       longint from;
       check_not_pending(state, where);
-      if (!state.open) open_op(state, kind != SNP_READ);
+      if (kind == SNP_READ) start_read(state, where);
+      else start_write(state, where);
       from = window_start(state);
-      expect_true(state.write == (kind != SNP_READ), $sformatf("%s mixes reads and writes in one line operation", where));
-      expect_true(!state.snooped[core], $sformatf("%s: second snoop of this core for one line operation", where));
-      expect_true(!state.memory_read && !state.memory_written, $sformatf("%s value the memory access of the operation", where));
+      expect_true(!episode.snooped[core], $sformatf("%s: second snoop of this core for one line operation", where));
+      expect_true(!episode.memory_access, $sformatf("%s after the memory access of the operation", where));
       expect_true(data == '0 && strobes == '0, $sformatf("%s carries data or strobes", where));
       case (kind)
         SNP_READ: expect_true(core_possible(core, line, 1'b1, from, cycle), $sformatf("%s: READ, but the tags never showed the line owned", where));
         SNP_HOLD: expect_true(core_possible(core, line, 1'b0, from, cycle), $sformatf("%s: HOLD, but the tags never showed the line", where));
         default: expect_true(core_possible(core, line, 1'b1, from, cycle), $sformatf("%s: HOLD_DATA, but the tags never showed the line owned", where));
       endcase
-      state.snooped[core] = 1'b1;
-      state.snoop_type[core] = kind;
+      episode.snooped[core] = 1'b1;
+      episode.snoop_type[core] = kind;
     end else if (kind == SNP_CLOSE_INVALIDATE || kind == SNP_CLOSE_UPDATE || kind == SNP_RELEASE) begin
+      Episode episode = state.write;
       bit [1:0] modes;
-      if (!state.open || !state.write || !state.snooped[core] || state.closed[core] || state.op == null) begin
+      if (!episode.open || !episode.snooped[core] || episode.closed[core] || episode.op == null) begin
         fail($sformatf("%s: closing message for a line that no DMA write holds in this core", where));
         return;
       end
-      if (!state.memory_responded) begin
-        fail($sformatf("%s: closing message previous memory answered the write", where));
+      if (!episode.memory_done) begin
+        fail($sformatf("%s: closing message before memory answered the write", where));
         return;
       end
-      modes = allowed_modes(state.op.port, state.op.accepted, state.start);
-      if (state.memory_write_resp != AXI_OKAY)
-        expect_true(kind == SNP_RELEASE, $sformatf("%s value a memory error, expected RELEASE", where));
+      modes = allowed_modes(episode.op.port, episode.op.accepted, episode.start);
+      if (episode.memory_resp != AXI_OKAY)
+        expect_true(kind == SNP_RELEASE, $sformatf("%s after a memory error, expected RELEASE", where));
       else if (kind == SNP_CLOSE_INVALIDATE)
         expect_true(modes[0], $sformatf("%s: CLOSE_INVALIDATE for a port in update mode", where));
       else if (kind == SNP_CLOSE_UPDATE)
         expect_true(modes[1], $sformatf("%s: CLOSE_UPDATE for a port in invalidate mode", where));
       else
-        fail($sformatf("%s: RELEASE value an OKAY write response", where));
+        fail($sformatf("%s: RELEASE after an OKAY write response", where));
       if (kind == SNP_CLOSE_UPDATE) begin
-        bit [255:0] bits = byte_mask_bits(state.op.mask);
-        expect_true(strobes == state.op.mask && ((data ^ state.op.data) & bits) == '0,
-          $sformatf("%s: update strobes %h data %h, expected %h and %h", where, strobes, data & bits, state.op.mask,
-            state.op.data & bits));
+        bit [255:0] bits = byte_mask_bits(episode.op.mask);
+        expect_true(strobes == episode.op.mask && ((data ^ episode.op.data) & bits) == '0,
+          $sformatf("%s: update strobes %h data %h, expected %h and %h", where, strobes, data & bits, episode.op.mask,
+            episode.op.data & bits));
       end else begin
         expect_true(data == '0 && strobes == '0, $sformatf("%s carries data or strobes", where));
       end
       if (kind == SNP_CLOSE_INVALIDATE) state.close_invalidate_at[core] = cycle;
-      state.closed[core] = 1'b1;
-      if (state.closed == state.snooped) close_op(state);
+      episode.closed[core] = 1'b1;
+      if (episode.closed == episode.snooped) close_episode(state, episode);
     end else begin
       fail($sformatf("%s: unknown snoop type", where));
     end
   endfunction
 
-  function automatic void snoop_answered(int core, line_t line, bit [1:0] answer, bit [255:0] data);
+  function automatic void snoop_answered(int core, bit [2:0] kind, line_t line, bit [1:0] answer, bit [255:0] data);
     LineState state = line_state(line);
-    if (!state.open || !state.snooped[core]) return;
-    state.answered[core] = 1'b1;
-    state.answer[core] = answer;
-    state.answer_data[core] = data;
+    Episode episode = (kind == SNP_READ) ? state.read : state.write;
+    if (!episode.open || !episode.snooped[core]) return;
+    episode.answered[core] = 1'b1;
+    episode.answer[core] = answer;
+    episode.answer_data[core] = data;
   endfunction
 
   // ------------------------------------------------------------------
@@ -719,7 +733,8 @@ package fennel_ref;
       end
     end
     if ((kind == EVT_FILL_SHARED || kind == EVT_FILL_OWNED || kind == EVT_WRITEBACK) && !cancel) begin
-      expect_true(!state.open, $sformatf("%s acknowledged while a DMA operation on the line is in flight", where));
+      expect_true(!state.read.open && !state.write.open,
+        $sformatf("%s acknowledged while a DMA operation on the line is in flight", where));
       state.core_pending[core] = 1'b1;
     end
   endfunction
@@ -744,8 +759,8 @@ package fennel_ref;
       LineState state = lines[line];
       state.pending.delete();
       state.memory_busy = 1'b0;
-      state.open = 1'b0;
-      state.op = null;
+      state.read.open = 1'b0;
+      state.write.open = 1'b0;
       state.last_end = cycle;
       for (int core = 0; core < CORES; core++) begin
         state.core_pending[core] = 1'b0;
@@ -761,16 +776,20 @@ package fennel_ref;
 
   function automatic int open_ops();
     int count = 0;
-    foreach (lines[line]) if (lines[line].open || lines[line].pending.size() != 0) count++;
+    foreach (lines[line])
+      if (lines[line].read.open || lines[line].write.open || lines[line].pending.size() != 0) count++;
     return count;
+  endfunction
+
+  function automatic string episode_text(string kind, Episode episode);
+    return $sformatf("%s open (snooped %b, answered %b, closed %b, memory %0d/%0d)", kind, episode.snooped,
+      episode.answered, episode.closed, episode.memory_access, episode.memory_done);
   endfunction
 
   function automatic string first_open_op();
     foreach (lines[line]) begin
-      if (lines[line].open)
-        return $sformatf("%s has a line operation open (snooped %b, answered %b, closed %b, memory read %0d written %0d)",
-          line_name(line), lines[line].snooped, lines[line].answered, lines[line].closed, lines[line].memory_read,
-          lines[line].memory_written);
+      if (lines[line].write.open) return {line_name(line), " has a write ", episode_text("", lines[line].write)};
+      if (lines[line].read.open) return {line_name(line), " has a read ", episode_text("", lines[line].read)};
       if (lines[line].pending.size() != 0)
         return $sformatf("%s has %0d DMA operations waiting", line_name(line), lines[line].pending.size());
     end

@@ -55,16 +55,17 @@ module core_model
   int stream_next = 0;
 
   // counts for the end of a run
-  int events_accepted;
-  int acks_received;
-  int cancels_received;
-  int holds_received;
-  int closes_received;
-  int answers_sent;
-  int stores_done;
-  int fills_done;
-  int writebacks_done;
-  int max_answer_delay;
+  int events_accepted = 0;
+  int acks_received = 0;
+  int cancels_received = 0;
+  int holds_received = 0;
+  int closes_received = 0;
+  int answers_sent = 0;
+  int stores_done = 0;
+  int fills_done = 0;
+  int writebacks_done = 0;
+  int max_answer_delay = 0;
+  int max_ack_delay = 0;
 
   // ------------------------------------------------------------------
   // cache and write-back buffer
@@ -72,6 +73,7 @@ module core_model
   bit [1:0] way_state [256][WAYS];
   bit way_dirty [256][WAYS];
   int way_busy [256][WAYS];
+  bit way_filling [256][WAYS];
   line_t way_line [256][WAYS];
   bit [255:0] way_data [256][WAYS];
   bit held [line_t];
@@ -94,6 +96,7 @@ module core_model
     bit owned;
     WriteBack write_back;
     longint first_valid;
+    longint accepted;
   endclass
 
   CoreEvent outgoing[$];
@@ -108,8 +111,8 @@ module core_model
   endclass
 
   Fill filling[$];
-  int fills_outstanding;
-  int writebacks_outstanding;
+  int fills_outstanding = 0;
+  int writebacks_outstanding = 0;
 
   typedef struct {
     bit kind;
@@ -135,8 +138,7 @@ module core_model
 
   function automatic bit line_filling(line_t line);
     for (int way = 0; way < WAYS; way++)
-      if (way_busy[line[7:0]][way] != 0 && way_state[line[7:0]][way] == TAG_INVALID && way_line[line[7:0]][way] == line)
-        return 1'b1;
+      if (way_filling[line[7:0]][way] && way_line[line[7:0]][way] == line) return 1'b1;
     return 1'b0;
   endfunction
 
@@ -174,8 +176,8 @@ module core_model
   // Empties a way: EVICT for a clean line, WRITEBACK for a dirty one.
   function automatic bit release_way(int set, int way);
     line_t line = way_line[set][way];
-    if (way_busy[set][way] != 0) return 1'b0;
     if (way_state[set][way] == TAG_INVALID) return 1'b1;
+    if (way_busy[set][way] != 0) return 1'b0;
     if (way_dirty[set][way]) begin
       WriteBack item;
       if (writebacks_outstanding >= PENDING_WRITEBACKS) return 1'b0;
@@ -201,9 +203,10 @@ module core_model
     if (holds_line(line) || fills_outstanding >= PENDING_FILLS) return 1'b0;
     if (owned && (other_holds(CORE, line) || way >= 4)) return 1'b0;
     if (!owned && other_owns(CORE, line)) return 1'b0;
-    if (way_busy[set][way] != 0) return 1'b0;
+    if (way_filling[set][way] || (way_busy[set][way] != 0 && way_state[set][way] != TAG_INVALID)) return 1'b0;
     if (!release_way(set, way)) return 1'b0;
     way_line[set][way] = line;
+    way_filling[set][way] = 1'b1;
     way_busy[set][way]++;
     fills_outstanding++;
     queue_event(owned ? EVT_FILL_OWNED : EVT_FILL_SHARED, line, way, owned, null);
@@ -293,12 +296,13 @@ module core_model
 
   typedef struct {
     line_t line;
+    bit [2:0] kind;
     bit [1:0] resp;
     bit [255:0] data;
     longint accepted;
   } answer_t;
   answer_t answers[$];
-  longint answer_end;
+  longint answer_end = 0;
 
   bit [2:0] message_type;
   line_t message_line;
@@ -313,12 +317,13 @@ module core_model
   bit [15:0] previous_snp_strb;
   bit previous_snp_last;
 
-  function automatic void schedule_answer(line_t line, bit [1:0] resp, bit [255:0] data);
+  function automatic void schedule_answer(bit [2:0] kind, line_t line, bit [1:0] resp, bit [255:0] data);
     int latency = random_latency ? random_range(1, 16) : response_latency;
     longint start = cycle + latency - 1;
     answer_t answer;
     if (start <= answer_end) start = answer_end + 1;
     answer.line = line;
+    answer.kind = kind;
     answer.resp = resp;
     answer.data = data;
     answer.accepted = cycle;
@@ -346,7 +351,7 @@ module core_model
     bit [1:0] resp = RSP_MISS;
     if (in_cache || buffered != null) resp = RSP_HIT;
     if (dirty && kind != SNP_HOLD) resp = RSP_DATA;
-    schedule_answer(line, resp, data);
+    schedule_answer(kind, line, resp, data);
   endfunction
 
   function automatic void close_line(bit [2:0] kind, line_t line, bit [255:0] data, bit [31:0] strobes);
@@ -434,6 +439,7 @@ module core_model
       return;
     end
     item = awaiting_ack.pop_front();
+    if (cycle - item.accepted > max_ack_delay) max_ack_delay = int'(cycle - item.accepted);
     expected = cancel_expected(CORE, item.kind, item.line, item.first_valid);
     expect_true(ack_cancel == expected, $sformatf("%s: ack_cancel %0d on event %0d for %s, expected %0d", name(),
       ack_cancel, item.kind, line_name(item.line), expected));
@@ -453,6 +459,7 @@ module core_model
         if (ack_cancel || way_state[set][item.way] != TAG_SHARED || way_line[set][item.way] != item.line) begin
           // the line was taken by CLOSE_INVALIDATE: start again from memory
           way_line[set][item.way] = item.line;
+          way_filling[set][item.way] = 1'b1;
           queue_event(EVT_FILL_OWNED, item.line, item.way, 1'b1, null);
           outgoing.push_front(outgoing.pop_back());
         end else begin
@@ -487,6 +494,7 @@ module core_model
       // dropped by CLOSE_INVALIDATE while queued
       item.kind = EVT_FILL_OWNED;
       way_line[set][item.way] = item.line;
+      way_filling[set][item.way] = 1'b1;
       return 1'b1;
     end
     if (item.kind == EVT_WRITEBACK && item.write_back.dropped) begin
@@ -504,6 +512,7 @@ module core_model
     if (evt_valid && !evt_ready) return;
     if (evt_valid && evt_ready) begin
       events_accepted++;
+      presented.accepted = cycle;
       event_accepted(CORE, presented.kind, presented.line, presented.way);
       awaiting_ack.push_back(presented);
       presented = null;
@@ -534,6 +543,7 @@ module core_model
       way_dirty[set][fill.way] = 1'b0;
       way_data[set][fill.way] = data;
       way_line[set][fill.way] = fill.line;
+      way_filling[set][fill.way] = 1'b0;
       way_busy[set][fill.way]--;
       fills_outstanding--;
       fills_done++;
@@ -570,7 +580,7 @@ module core_model
   task automatic send_answers();
     if (rsp_valid && rsp_last) begin
       answer_t answer = answers.pop_front();
-      snoop_answered(CORE, answer.line, answer.resp, answer.data);
+      snoop_answered(CORE, answer.kind, answer.line, answer.resp, answer.data);
       answers_sent++;
     end
     if (beats.size() != 0 && beats[0].drive_at <= cycle) begin
@@ -594,6 +604,7 @@ module core_model
         way_state[set][way] = TAG_INVALID;
         way_dirty[set][way] = 1'b0;
         way_busy[set][way] = 0;
+        way_filling[set][way] = 1'b0;
       end
     foreach (write_backs[i]) set_holder(CORE, write_backs[i].line, 1'b0, 1'b0);
     held.delete();
@@ -608,6 +619,10 @@ module core_model
     presented = null;
     fills_outstanding = 0;
     writebacks_outstanding = 0;
+    events_accepted = 0;
+    acks_received = 0;
+    holds_received = 0;
+    closes_received = 0;
     answer_end = 0;
     message_second = 1'b0;
     previous_snp_wait = 1'b0;
@@ -630,6 +645,7 @@ module core_model
       for (int way = 0; way < WAYS; way++) begin
         way_state[set][way] = TAG_INVALID;
         way_busy[set][way] = 0;
+        way_filling[set][way] = 1'b0;
         way_line[set][way] = '0;
       end
   end
@@ -658,8 +674,9 @@ module core_model
   // for the tests
 
   function automatic bit idle();
-    return outgoing.size() == 0 && presented == null && awaiting_ack.size() == 0 && filling.size() == 0
-        && writing.size() == 0 && done_queue.size() == 0 && beats.size() == 0 && !evt_done_valid;
+    if (presented != null) return 1'b0;
+    return outgoing.size() == 0 && awaiting_ack.size() == 0 && filling.size() == 0 && writing.size() == 0
+        && done_queue.size() == 0 && beats.size() == 0 && !evt_done_valid;
   endfunction
 
   function automatic bit holds_dirty(line_t line);

@@ -63,18 +63,19 @@ module dma_master_model
   int rready_percent = 100;
 
   // counts
-  int writes_issued;
-  int writes_answered;
-  int reads_issued;
-  int reads_answered;
-  int write_lines;
-  int read_lines;
-  int slverr_seen;
+  int writes_issued = 0;
+  int writes_answered = 0;
+  int reads_issued = 0;
+  int reads_answered = 0;
+  int write_lines = 0;
+  int read_lines = 0;
+  int slverr_seen = 0;
 
   class Schedule;
     DmaBurst burst;
     int data_delay;
     int beat_gap;
+    int slow_beats;
     DmaBurst after_read;
     bit aw_done;
     int beats_sent;
@@ -160,6 +161,15 @@ module dma_master_model
     return burst;
   endfunction
 
+  function automatic DmaBurst slow_write(bit [31:0] address, int len, int beat_gap, int slow_beats);
+    DmaBurst burst = make_burst(1'b1, address, len, 3, 2'b01);
+    Schedule item;
+    fill_data(burst, 30);
+    item = queue_write(burst, 0, beat_gap);
+    item.slow_beats = slow_beats;
+    return burst;
+  endfunction
+
   function automatic DmaBurst read(bit [31:0] address, int len, int size, bit [1:0] kind);
     DmaBurst burst = make_burst(1'b0, address, len, size, kind);
     queue_read(burst);
@@ -202,8 +212,9 @@ module dma_master_model
   endfunction
 
   function automatic bit idle();
+    if (aw_current != null || ar_current != null) return 1'b0;
     return aw_queue.size() == 0 && w_queue.size() == 0 && b_queue.size() == 0 && ar_queue.size() == 0
-        && r_queue.size() == 0 && aw_current == null && ar_current == null;
+        && r_queue.size() == 0;
   endfunction
 
   // ------------------------------------------------------------------
@@ -240,7 +251,7 @@ module dma_master_model
       if (port_closed) fail($sformatf("%s took a W beat while closed", name()));
       item = w_queue[0];
       item.beats_sent++;
-      item.next_beat = cycle + item.beat_gap;
+      item.next_beat = (item.slow_beats == 0 || item.beats_sent < item.slow_beats) ? cycle + item.beat_gap : cycle;
       if (item.beats_sent > item.burst.len) void'(w_queue.pop_front());
     end else if (wvalid) begin
       return;
@@ -362,6 +373,10 @@ module dma_master_model
     r_queue.delete();
     aw_current = null;
     ar_current = null;
+    writes_issued = 0;
+    writes_answered = 0;
+    reads_issued = 0;
+    reads_answered = 0;
     previous_b_wait = 1'b0;
     previous_r_wait = 1'b0;
     awvalid <= 1'b0;

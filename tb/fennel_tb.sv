@@ -498,25 +498,54 @@ module fennel_tb;
   localparam int IRQ_MEM_ERROR = 1;
   localparam int IRQ_POWER_DONE = 2;
 
-  // The bench drives the bus at falling edges and samples it a quarter cycle later, away from the slave's edges.
+  // One process runs every transfer, so the tests only queue them. The bench drives the bus at falling
+  // edges and samples it a quarter cycle later, away from the slave's edges.
+  typedef struct {
+    bit write;
+    bit [11:0] address;
+    bit [2:0] size;
+    bit [31:0] value;
+  } ahb_request_t;
+
+  ahb_request_t ahb_requests[$];
+  int ahb_issued = 0;
+  int ahb_completed = 0;
+  bit [31:0] ahb_result = '0;
+
+  initial begin
+    forever begin
+      ahb_request_t request;
+      wait (ahb_requests.size() != 0);
+      request = ahb_requests.pop_front();
+      @(negedge hclk);
+      ahb_hsel = 1'b1;
+      ahb_haddr = request.address;
+      ahb_htrans = 2'b10;
+      ahb_hwrite = request.write;
+      ahb_hsize = request.size;
+      @(negedge hclk);
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hwrite = 1'b0;
+      ahb_hwdata = request.value;
+      #(hclk_period / 4.0);
+      expect_true(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0, register_fault(request.write, request.address));
+      ahb_result = ahb_hrdata;
+      @(posedge hclk);
+      ahb_completed++;
+    end
+  end
+
+  function automatic string register_fault(bit write, bit [11:0] address);
+    return $sformatf("register %s at %03h: HREADYOUT %b HRESP %b, expected a one-cycle OKAY", write ? "write" : "read",
+      address, ahb_hreadyout, ahb_hresp);
+  endfunction
+
   task automatic ahb_transfer(bit write, bit [11:0] address, bit [2:0] size, bit [31:0] value, output bit [31:0] data);
-    @(negedge hclk);
-    ahb_hsel = 1'b1;
-    ahb_haddr = address;
-    ahb_htrans = 2'b10;
-    ahb_hwrite = write;
-    ahb_hsize = size;
-    @(negedge hclk);
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
-    ahb_hwrite = 1'b0;
-    ahb_hwdata = value;
-    #(hclk_period / 4.0);
-    expect_true(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0,
-      $sformatf("register %s at %03h: HREADYOUT %b HRESP %b, expected a one-cycle OKAY", write ? "write" : "read",
-        address, ahb_hreadyout, ahb_hresp));
-    data = ahb_hrdata;
-    @(posedge hclk);
+    int ticket = ++ahb_issued;
+    ahb_requests.push_back('{write, address, size, value});
+    wait (ahb_completed >= ticket);
+    data = ahb_result;
   endtask
 
   task automatic ahb_write(bit [11:0] address, bit [31:0] value, bit [2:0] size = 3'd2);
@@ -886,6 +915,420 @@ module fennel_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // helpers for directed cases
+
+  function automatic bit core_fill(int core, line_t line, int way, bit owned);
+    return (core == 0) ? u_core0.start_fill(line, way, owned) : u_core1.start_fill(line, way, owned);
+  endfunction
+
+  function automatic bit core_evict(int core, line_t line);
+    return (core == 0) ? u_core0.start_eviction(line) : u_core1.start_eviction(line);
+  endfunction
+
+  function automatic bit core_upgrade(int core, line_t line);
+    return (core == 0) ? u_core0.start_upgrade(line) : u_core1.start_upgrade(line);
+  endfunction
+
+  function automatic bit core_store(int core, line_t line);
+    bit [255:0] bytes = {random64(), random64(), random64(), random64()};
+    bit [31:0] mask = 32'(random64()) | 32'h0000_0101;
+    return (core == 0) ? u_core0.store(line, bytes, mask) : u_core1.store(line, bytes, mask);
+  endfunction
+
+  function automatic int core_holds(int core);
+    return (core == 0) ? u_core0.holds_received : u_core1.holds_received;
+  endfunction
+
+  task automatic wait_cores();
+    longint deadline = cycle + 3000;
+    while (!(u_core0.idle() && u_core1.idle()) && cycle < deadline) @(posedge clk_sys);
+    expect_true(u_core0.idle() && u_core1.idle(), "cores did not finish their events");
+  endtask
+
+  // A line held by the core, dirty when asked.
+  task automatic prepare_line(int core, line_t line, int way, bit owned, bit dirty);
+    expect_true(core_fill(core, line, way, owned), $sformatf("could not start a fill of %s in core %0d", line_name(line), core));
+    wait_cores();
+    if (dirty) expect_true(core_store(core, line), $sformatf("could not store to %s in core %0d", line_name(line), core));
+  endtask
+
+  function automatic DmaBurst port_write(int port, line_t line, int sparse, int data_delay = 0, DmaBurst after_read = null);
+    case (port)
+      0: return u_port0.write({line, 5'd0}, 3, 3, 2'b01, sparse, data_delay, 0, after_read);
+      1: return u_port1.write({line, 5'd0}, 3, 3, 2'b01, sparse, data_delay, 0, after_read);
+      2: return u_port2.write({line, 5'd0}, 3, 3, 2'b01, sparse, data_delay, 0, after_read);
+      default: return u_port3.write({line, 5'd0}, 3, 3, 2'b01, sparse, data_delay, 0, after_read);
+    endcase
+  endfunction
+
+  function automatic DmaBurst port_read(int port, line_t line);
+    case (port)
+      0: return u_port0.read({line, 5'd0}, 3, 3, 2'b01);
+      1: return u_port1.read({line, 5'd0}, 3, 3, 2'b01);
+      2: return u_port2.read({line, 5'd0}, 3, 3, 2'b01);
+      default: return u_port3.read({line, 5'd0}, 3, 3, 2'b01);
+    endcase
+  endfunction
+
+  task automatic wait_holds(int core, int count, int limit = 400);
+    longint deadline = cycle + limit;
+    while (core_holds(core) < count && cycle < deadline) @(posedge clk_sys);
+    expect_true(core_holds(core) >= count, $sformatf("core %0d was not held within %0d cycles", core, limit));
+  endtask
+
+  function automatic line_t directed_line(int group, int set, int tag = 0);
+    return {19'(19'h03000 + group * 16 + tag), 8'(set)};
+  endfunction
+
+  // ------------------------------------------------------------------
+  // ordering cases: O1, O2 and the copy engine
+
+  // A DMA operation meets each kind of core event at offsets from 0 to 200 cycles, with the cores'
+  // memory path slower than the master's.
+  task automatic sweep_events(bit [3:0] modes);
+    int offsets[$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 10, 12, 16, 24, 40, 70, 110, 150, 200};
+    set_update_mode(modes);
+    u_memory.latency = 20;
+    u_memory.latency_jitter = 0;
+    u_core0.fill_latency = 60;
+    u_core1.fill_latency = 60;
+    u_core0.writeback_latency = 60;
+    u_core1.writeback_latency = 60;
+    foreach (offsets[i]) begin
+      int set = (modes == 0) ? i : 64 + i;
+      line_t fill_owned = directed_line(1, set, 0);
+      line_t fill_shared = directed_line(1, set, 1);
+      line_t write_back = directed_line(1, set, 2);
+      line_t upgrade = directed_line(1, set, 3);
+      bit write = (i % 2) == 0;
+      prepare_line(0, write_back, 1, 1'b1, 1'b1);
+      prepare_line(1, upgrade, 2, 1'b0, 1'b0);
+      void'(core_fill(0, fill_owned, 0, 1'b1));
+      void'(core_evict(0, write_back));
+      void'(core_fill(1, fill_shared, 3, 1'b0));
+      void'(core_upgrade(1, upgrade));
+      repeat (offsets[i]) @(posedge clk_sys);
+      if (write) begin
+        void'(port_write(0, fill_owned, 40));
+        void'(port_write(1, write_back, 40));
+        void'(port_write(2, fill_shared, 0));
+        void'(port_write(3, upgrade, 40));
+      end else begin
+        void'(port_read(0, fill_owned));
+        void'(port_read(1, write_back));
+        void'(port_read(2, fill_shared));
+        void'(port_read(3, upgrade));
+      end
+      drain(3000);
+      void'(core_store(0, fill_owned));
+      void'(core_store(1, upgrade));
+      if (failures != 0) return;
+    end
+  endtask
+
+  // O2: write-back(A) waits behind a DMA write of A while fill(B) of the same set and way must wait behind it.
+  task automatic same_set_order(bit [3:0] modes, int set);
+    line_t line_a = directed_line(2, set, 0);
+    line_t line_b = directed_line(2, set, 1);
+    int holds = core_holds(0);
+    set_update_mode(modes);
+    prepare_line(0, line_a, 2, 1'b1, 1'b1);
+    void'(port_write(0, line_a, 40, 150));
+    wait_holds(0, holds + 1);
+    void'(core_evict(0, line_a));
+    expect_true(core_fill(0, line_b, 2, 1'b1), "O2: could not queue the fill of B behind the write-back of A");
+    wait_cores();
+    drain(2000);
+    expect_true(core_store(0, line_b), "O2: core 0 does not hold B after its fill");
+    void'(port_read(1, line_b));
+    void'(port_write(2, line_b, 40));
+    drain(2000);
+  endtask
+
+  // A copy engine reads X and writes Y, with the W data only after the read data, while a fill of X and a
+  // write-back of Y are pending in the cores.
+  task automatic copy_engine();
+    line_t source = directed_line(3, 5, 0);
+    line_t target = directed_line(3, 6, 0);
+    DmaBurst read_burst;
+    int accepted;
+    set_update_mode(4'h0);
+    prepare_line(1, target, 0, 1'b1, 1'b1);
+    u_core0.fill_latency = 300;
+    u_core1.writeback_latency = 300;
+    void'(core_fill(0, source, 0, 1'b1));
+    void'(core_evict(1, target));
+    accepted = u_core0.acks_received;
+    while (u_core0.acks_received == accepted) @(posedge clk_sys);
+    repeat (4) @(posedge clk_sys);
+    read_burst = u_port2.read({source, 5'd0}, 3, 3, 2'b01);
+    void'(u_port2.write({target, 5'd0}, 3, 3, 2'b01, 30, 0, 0, read_burst));
+    drain(3000);
+    u_core0.fill_latency = 6;
+    u_core1.writeback_latency = 6;
+  endtask
+
+  task automatic run_ordering();
+    watchdog = 60000;
+    start_block();
+    sweep_events(4'h0);
+    sweep_events(4'hf);
+    same_set_order(4'h0, 200);
+    same_set_order(4'hf, 201);
+    copy_engine();
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------
+  // data cases: merges, cancels, stale tags, updates, W lag, errors, exclusive access
+
+  // A full-length burst with sparse strobes over dirty lines of both cores, in invalidate mode.
+  task automatic full_burst();
+    bit [31:0] start = 32'h0060_0008;
+    for (int index = 0; index < 65; index++) begin
+      line_t line = start[31:5] + 27'(index);
+      prepare_line(index % 2, line, index % 4, 1'b1, 1'b1);
+    end
+    set_update_mode(4'h0);
+    void'(u_port1.write(start, 255, 3, 2'b01, 50));
+    void'(u_port2.write(start + 32'd64, 15, 3, 2'b10, 50));
+    void'(u_port3.write(start + 32'd900, 15, 2, 2'b00, 40));
+    drain(6000);
+  endtask
+
+  // A write-back and an upgrade that waited behind an invalidating DMA write are acknowledged with cancel.
+  task automatic cancel_cases();
+    line_t dirty = directed_line(4, 10, 0);
+    line_t shared = directed_line(4, 11, 0);
+    int cancels = u_core0.cancels_received + u_core1.cancels_received;
+    int holds[2];
+    set_update_mode(4'h0);
+    prepare_line(0, dirty, 1, 1'b1, 1'b1);
+    prepare_line(1, shared, 1, 1'b0, 1'b0);
+    holds = '{u_core0.holds_received, u_core1.holds_received};
+    void'(port_write(0, dirty, 40, 120));
+    void'(port_write(1, shared, 40, 120));
+    wait_holds(0, holds[0] + 1);
+    expect_true(core_evict(0, dirty), "cancel cases: could not write back the held line");
+    wait_holds(1, holds[1] + 1);
+    expect_true(core_upgrade(1, shared), "cancel cases: could not upgrade the held line");
+    drain(2000);
+    expect_true(u_core0.cancels_received + u_core1.cancels_received == cancels + 2,
+      $sformatf("cancel cases: %0d cancelled acknowledgements, expected 2",
+        u_core0.cancels_received + u_core1.cancels_received - cancels));
+  endtask
+
+  // A line owned in both cores by a stale tag, and in two ways of one core.
+  task automatic stale_tags();
+    line_t both = directed_line(5, 20, 0);
+    line_t ways = directed_line(5, 21, 0);
+    set_update_mode(4'h0);
+    prepare_line(0, both, 0, 1'b1, 1'b1);
+    prepare_line(0, ways, 0, 1'b1, 1'b1);
+    void'(port_write(0, both, 40));
+    void'(port_write(1, ways, 40));
+    drain(2000);
+    prepare_line(1, both, 1, 1'b1, 1'b1);
+    prepare_line(0, ways, 2, 1'b1, 1'b1);
+    void'(port_read(2, both));
+    void'(port_read(3, ways));
+    drain(2000);
+    void'(port_write(2, both, 40));
+    void'(port_write(3, ways, 40));
+    drain(2000);
+  endtask
+
+  // O3: stores right after each close, clean hits in update mode, and a snoop channel held off for 200 cycles.
+  task automatic update_cases();
+    line_t clean_owned = directed_line(6, 30, 0);
+    line_t clean_shared = directed_line(6, 31, 0);
+    line_t dirty = directed_line(6, 32, 0);
+    set_update_mode(4'hf);
+    u_core0.store_after_close = 1'b1;
+    u_core1.store_after_close = 1'b1;
+    prepare_line(0, clean_owned, 0, 1'b1, 1'b0);
+    prepare_line(1, clean_shared, 0, 1'b0, 1'b0);
+    prepare_line(0, dirty, 1, 1'b1, 1'b1);
+    void'(port_write(0, clean_owned, 40));
+    void'(port_write(1, clean_shared, 40));
+    drain(2000);
+    u_core0.stall_snoops_until = cycle + 200;
+    void'(port_write(2, dirty, 40));
+    void'(port_read(3, clean_owned));
+    drain(2000);
+    u_core0.store_after_close = 1'b0;
+    u_core1.store_after_close = 1'b0;
+  endtask
+
+  // O4: W data lagging 0 to 40 cycles behind AW on dirty-hit partial writes.
+  task automatic w_lag_sweep();
+    set_update_mode(4'h5);
+    for (int lag = 0; lag <= 40; lag += 2) begin
+      line_t line = directed_line(7, 40 + lag, 0);
+      prepare_line(lag % 4 == 0 ? 0 : 1, line, 3, 1'b1, 1'b1);
+      void'(port_write((lag / 2) % 4, line, 40, lag));
+    end
+    drain(3000);
+  endtask
+
+  // L5: memory answers SLVERR on a merged write; the core keeps its data and the port gets SLVERR.
+  task automatic error_cases();
+    line_t merged = directed_line(8, 50, 0);
+    line_t plain = directed_line(8, 51, 0);
+    line_t read = directed_line(8, 52, 0);
+    set_update_mode(4'h0);
+    ahb_write(REG_IRQ_STATUS, 32'h7);
+    prepare_line(0, merged, 0, 1'b1, 1'b1);
+    u_memory.error_lines[merged] = 1'b1;
+    u_memory.error_lines[plain] = 1'b1;
+    u_memory.error_lines[read] = 1'b1;
+    void'(port_write(0, merged, 40));
+    void'(port_write(1, plain, 40));
+    void'(port_read(2, read));
+    drain(2000);
+    u_memory.error_lines.delete();
+    expect_true(u_port0.slverr_seen != 0 && u_port1.slverr_seen != 0 && u_port2.slverr_seen != 0,
+      "error cases: a port did not see SLVERR");
+    void'(port_read(3, merged));
+    drain(2000);
+    repeat (4) @(posedge hclk);
+    ahb_expect(REG_IRQ_STATUS, 32'h2, 32'h2);
+    ahb_write(REG_IRQ_STATUS, 32'h2);
+    ahb_expect(REG_IRQ_STATUS, 32'h0, 32'h2);
+  endtask
+
+  // L6: exclusive reads and writes are served as normal ones and answered OKAY.
+  task automatic exclusive_cases();
+    line_t line = directed_line(9, 60, 0);
+    u_port0.lock_percent = 100;
+    u_port1.lock_percent = 100;
+    prepare_line(1, line, 0, 1'b1, 1'b1);
+    void'(port_read(0, line));
+    void'(port_write(1, line, 0));
+    void'(port_write(0, directed_line(9, 61, 0), 20));
+    drain(2000);
+    u_port0.lock_percent = 10;
+    u_port1.lock_percent = 10;
+  endtask
+
+  task automatic run_data();
+    watchdog = 60000;
+    start_block();
+    u_memory.latency = 10;
+    u_memory.latency_jitter = 20;
+    full_burst();
+    cancel_cases();
+    stale_tags();
+    update_cases();
+    w_lag_sweep();
+    error_cases();
+    exclusive_cases();
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------
+  // flow cases: slow W streams, writes without data, and sustained streams
+
+  // L1: a 256-beat write whose first beats come every 150 cycles, other ports busy, both cores missing
+  // every 20 cycles. An event whose line no DMA operation touches is acknowledged within 64 cycles.
+  task automatic slow_stream();
+    int limit = 64;
+    longint deadline;
+    int next = 0;
+    make_pool(2, 3);
+    set_update_mode(4'h3);
+    u_core0.max_ack_delay = 0;
+    u_core1.max_ack_delay = 0;
+    void'(u_port0.slow_write(32'h0070_0010, 255, 150, 12));
+    configure_ports(8, 60, 0, 1'b0);
+    u_port1.random_traffic = 1'b1;
+    u_port2.random_traffic = 1'b1;
+    deadline = cycle + 2400;
+    while (cycle < deadline && failures == 0) begin
+      line_t line = directed_line(10 + next / 256, next % 256, next % 2);
+      if (next % 2 == 0) void'(core_fill(0, line, 3, 1'b0));
+      else void'(core_fill(1, line, 3, 1'b0));
+      next++;
+      repeat (20) @(posedge clk_sys);
+    end
+    drain(6000);
+    expect_true(u_core0.max_ack_delay <= limit && u_core1.max_ack_delay <= limit,
+      $sformatf("slow stream: acknowledgements took up to %0d and %0d cycles, bound %0d", u_core0.max_ack_delay,
+        u_core1.max_ack_delay, limit));
+  endtask
+
+  // Writes whose W data is held back must not stop reads, nor the cores' answers.
+  task automatic dataless_writes();
+    longint deadline;
+    int answered;
+    set_update_mode(4'h0);
+    for (int index = 0; index < 32; index++)
+      prepare_line(index % 2, directed_line(12, index, 0), 0, 1'b1, 1'b1);
+    for (int index = 0; index < 24; index++) void'(port_write(index % 4, directed_line(12, index, 0), 40, 700));
+    repeat (40) @(posedge clk_sys);
+    answered = u_port0.reads_answered + u_port1.reads_answered + u_port2.reads_answered + u_port3.reads_answered;
+    for (int index = 24; index < 32; index++) void'(port_read(index % 4, directed_line(12, index, 0)));
+    deadline = cycle + 400;
+    while (u_port0.reads_answered + u_port1.reads_answered + u_port2.reads_answered + u_port3.reads_answered < answered + 8
+           && cycle < deadline) @(posedge clk_sys);
+    expect_true(cycle < deadline, "reads waited behind writes whose W data had not come");
+    drain(4000);
+  endtask
+
+  // Reads from all ports over lines that no core holds, against memory answering in 160 cycles.
+  task automatic read_stream();
+    int issued[4] = '{0, 0, 0, 0};
+    int reads_before = 0;
+    int lines_read;
+    int window = 2000;
+    int goal = (ORDER_ENTRIES * 1000 / 160 < 500) ? ORDER_ENTRIES * 1000 / 160 : 500;
+    longint start = cycle;
+    u_memory.latency = 160;
+    u_memory.latency_jitter = 0;
+    while (cycle < start + 400 + window && failures == 0) begin
+      for (int port = 0; port < 4; port++) begin
+        if (port_outstanding(port) < 48) begin
+          void'(port_read(port, {19'h05000 + 19'(port), 8'(issued[port])} + 27'(issued[port] / 256 * 1024)));
+          issued[port]++;
+        end
+      end
+      @(posedge clk_sys);
+      if (cycle == start + 400) reads_before = u_memory.reads;
+    end
+    lines_read = u_memory.reads - reads_before;
+    $display("read stream: %0d lines per kilocycle", lines_read * 1000 / window);
+    expect_true(lines_read * 1000 / window >= goal, $sformatf("read stream: %0d lines per kilocycle, goal %0d",
+      lines_read * 1000 / window, goal));
+    drain(4000);
+    u_memory.latency = 10;
+  endtask
+
+  // The workload in invalidate mode, over fewer lines.
+  task automatic invalidate_stream();
+    int lines_written;
+    longint window_start;
+    set_update_mode(4'h0);
+    u_memory.latency = 160;
+    u_memory.latency_jitter = 0;
+    fill_dirty(3, 256);
+    stream_writes(400, 1000, lines_written, window_start);
+    $display("invalidate stream: %0d lines per kilocycle", lines_written);
+    drain(6000);
+  endtask
+
+  task automatic run_flow();
+    watchdog = 60000;
+    start_block();
+    u_memory.latency = 10;
+    u_memory.latency_jitter = 10;
+    slow_stream();
+    dataless_writes();
+    read_stream();
+    invalidate_stream();
+    final_checks();
+  endtask
+
+  // ------------------------------------------------------------------
 
   initial begin
     rst_sys_n = 1'b0;
@@ -897,6 +1340,9 @@ module fennel_tb;
       "workload": run_workload();
       "latency": run_latency();
       "random": run_random();
+      "ordering": run_ordering();
+      "data": run_data();
+      "flow": run_flow();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();

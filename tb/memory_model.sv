@@ -51,11 +51,10 @@ module memory_model
   bit error_lines [line_t];
 
   // counts
-  int reads;
-  int writes;
-  int errors;
-  int max_in_flight;
-  longint write_count_window;
+  int reads = 0;
+  int writes = 0;
+  int errors = 0;
+  int max_in_flight = 0;
 
   class Access;
     bit write;
@@ -69,11 +68,12 @@ module memory_model
   endclass
 
   Access write_wait[$];
+  bit [287:0] write_lines[$];
   Access write_reply[$];
   Access read_reply[$];
   Access b_current;
   Access r_current;
-  int r_beat;
+  int r_beat = 0;
   bit id_busy [int];
 
   function automatic bit [1:0] planned_resp(line_t line);
@@ -139,27 +139,30 @@ module memory_model
       write_wait.push_back(item);
     end
 
+    // W may come ahead of its AW, as AXI allows; lines are paired with AWs in order.
     if (wvalid && wready) begin
-      if (write_wait.size() == 0) begin
-        fail("memory W beat before its AW");
-      end else if (!write_second) begin
+      if (!write_second) begin
         expect_true(!wlast, "memory W: first beat of a line with WLAST");
         write_low = wdata;
         write_low_strobes = wstrb;
         write_second = 1'b1;
       end else begin
-        Access item = write_wait.pop_front();
         expect_true(wlast, "memory W: second beat of a line without WLAST");
         write_second = 1'b0;
-        item.data = {wdata, write_low};
-        item.strobes = {wstrb, write_low_strobes};
-        memory_write_data(item.line, item.data, item.strobes, item.resp);
-        if (item.resp != AXI_OKAY) errors++;
-        item.due = due_time();
-        schedule(write_reply, item);
-        writes++;
-        write_count_window++;
+        write_lines.push_back({wstrb, write_low_strobes, wdata, write_low});
       end
+    end
+
+    while (write_wait.size() != 0 && write_lines.size() != 0) begin
+      Access item = write_wait.pop_front();
+      bit [287:0] beats = write_lines.pop_front();
+      item.data = beats[255:0];
+      item.strobes = beats[287:256];
+      memory_write_data(item.line, item.data, item.strobes, item.resp);
+      if (item.resp != AXI_OKAY) errors++;
+      item.due = due_time();
+      schedule(write_reply, item);
+      writes++;
     end
 
     if (arvalid && arready) begin
@@ -218,6 +221,7 @@ module memory_model
 
   task automatic reset_state();
     write_wait.delete();
+    write_lines.delete();
     write_reply.delete();
     read_reply.delete();
     id_busy.delete();
@@ -255,8 +259,8 @@ module memory_model
   end
 
   function automatic bit idle();
-    return write_wait.size() == 0 && write_reply.size() == 0 && read_reply.size() == 0 && b_current == null
-        && r_current == null;
+    if (b_current != null || r_current != null) return 1'b0;
+    return write_wait.size() == 0 && write_lines.size() == 0 && write_reply.size() == 0 && read_reply.size() == 0;
   endfunction
 
 endmodule
