@@ -2,6 +2,7 @@
   "top": "fennel_dma",
   "files": [
     "rtl/fennel_pkg.sv",
+    "rtl/clock_gate.sv",
     "rtl/stage_sram.sv",
     "rtl/dma_split.sv",
     "rtl/dma_port.sv",
