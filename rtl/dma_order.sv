@@ -705,6 +705,16 @@ module dma_order
   logic [N-1:0] seek_pending_next;
   logic [N-1:0] tail_next;
 
+  // Reads are held back from a gate's landing on. For that the landing gate counts as having a successor whenever
+  // a write is allocated in the same cycle, which keeps the compare off this path.
+  logic [N-1:0] seek_landing;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      seek_landing[i] = landing[i] && gate[i] && (!tail[i] || (alloc_valid && new_write));
+    end
+  end
+
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
       seek_valid <= 1'b0;
@@ -715,7 +725,8 @@ module dma_order
       end else if (seek_valid && (!next_any || next_is_open)) begin
         seek_valid <= 1'b0;
       end
-      reads_blocked <= (seek_pending_next != '0) || seek_any || (seek_valid && next_any && !next_is_open);
+      reads_blocked <= ((seek_pending & ~seek_grant) != '0) || (seek_landing != '0) || seek_any
+                       || (seek_valid && next_any && !next_is_open);
     end
   end
 
