@@ -15,3 +15,5 @@ r08,d3446f6,fennel_dma,RTL at d0a974d,placed,-2.51,-2334.23,not run,not run,not 
 r08,d3446f6,fennel_scu,RTL at d0a974d,placed,-2.00,-222.74,not run,not run,not run,8453206,worst path the clamp enable to mem_awsize; register paths -0.58; placed utilization 64.5%
 r09,ffc665e with the power controller's region,fennel_scu,RTL at d0a974d,placed,-1.90,-58.98,not run,not run,not run,,power controller held to the north-east; worst input path -0.74; register paths between tag channels -1.90
 r10,6f7049a,fennel_scu,RTL at d0a974d,placed,-1.24,-72.24,not run,not run,not run,8455761,tag column at the west edge; all paths under -0.54 ns start at the clamp enable
+r11,85fac10,fennel_dma,RTL at d0a974d,placed,-2.23,-2396.86,not run,not run,not run,4064131,clock reset and idle pins in the east third of the north edge; rst_n to the readies still -2.23
+r11,85fac10,fennel_scu,RTL at d0a974d,placed,-0.46,-1.10,not run,not run,not run,8456254,every register path meets; dma0_rready into the partition -0.46; clamp enable to mem_wdata -0.10
