@@ -226,6 +226,10 @@ Outcomes where requests meet
    * - A read of a line that has a write still waiting for some of its W data, from any port
      - The read is served ahead of that write and returns the line without the write's bytes. So a copy engine that
        sends W data only after reading the same line cannot deadlock.
+   * - A read followed by a write of one line
+     - The read takes its data first, from memory or from a core. The write's snoop and memory write come only
+       after the read's last memory beat or the core's last DATA beat, but may come before the port has returned
+       the read's R beats.
    * - A write whose B response is due while a core still holds the line
      - B is sent only after the core has accepted the closing message, so a master that sees B can rely on every core
        seeing the new bytes.

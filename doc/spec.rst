@@ -76,7 +76,12 @@ One exception keeps a copy engine from deadlocking. Each entry has a bit that is
 is written (always set for a read). A new read whose line has a write with that bit clear is placed ahead of the oldest
 such write: the read takes that write's predecessor (or none) as its own, and becomes the write's predecessor. The
 tail bit stays where it is. The read therefore returns the line as it was before that write. A write that a read was
-placed ahead of may already hold a core, so every write waits for its predecessor to retire before its memory write.
+placed ahead of may already hold a core, so a write never starts its merge while it has a predecessor.
+
+A write behind a read waits only until the read's line is in its slot, that is, until the last memory beat of the
+read is written or its forwarded line is copied. It does not wait for the read to retire. A read retires only once
+its port has sent its R beats, in the port's R order, and that order can depend on reads that wait behind the very
+write. Behind a write, an entry waits until the write retires.
 Without this rule a master that issues AW to line A, then AR to line A, and sends the W data only once the read data
 is back, would wait forever.
 
