@@ -408,7 +408,7 @@ At ``ORDER_ENTRIES`` = 112, the value set now, the sustained rate survives a mem
 stream holds each entry for about 170 cycles (lookup, round trip and the port's R beats), so it needs 85 entries and
 finds 94 open to reads at 98 entries.
 
-A write also holds a forwarded-line register from before its lookup until the master reads and merges its slot.
+A write also holds a forwarded-line register from its lookup's issue until the master reads and merges its slot.
 Counting from the pipeline edges, the snoop request leaves 4 cycles after allocation, the first answer beat up to S
 cycles later, the four beats and the forwarding take 5 more, and the slot read and merge 4 more. That is 13 + S = 29
 cycles if the line's W beats are in by then, so one line every two cycles needs 15 registers for writes, and 16 with the read reserve. ``MERGE_LINES`` of

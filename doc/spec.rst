@@ -87,7 +87,9 @@ is back, would wait forever.
 
 Each entry needs a staging slot and, where the lookup may return data, a forwarded-line register in ``dma_merge``. The
 slot is the entry's own number, so slots 0 to ``ORDER_ENTRIES`` - 1 of the 256 are used. A line operation enters the
-table only if its port is within quota and, for a write, a forwarded-line register is free. Quotas: each port owns
+table only if its port is within quota. Its lookup, which may return a core's line, issues only once a
+forwarded-line register is free for it, and takes the register at issue. Until then the entry waits in the table.
+Quotas: each port owns
 one read entry and one write entry, and the rest are shared between ports and directions. The same holds for the
 forwarded-line registers: one reserved for reads, one for each port's writes, the rest shared. So a port whose W data
 is slow can fill the shared pool, but never stops another port, nor its own reads.
