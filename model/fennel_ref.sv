@@ -290,11 +290,14 @@ package fennel_ref;
   // ------------------------------------------------------------------
   // what each line is doing
 
-  // One DMA line operation as seen at the ports of the block. A line has at most one read and one write
-  // operation in flight, and the read may only be one that went ahead of a write still waiting for W data.
+  // One DMA line operation as seen at the ports of the block. A line has at most one write in flight, and at
+  // most one read that has not yet taken its data. A write behind a read may start once the read has its data,
+  // so reads that still return R beats can stay open beside it.
   class Episode;
     bit open;
     longint start;
+    longint from;
+    bit data_taken;
     bit [CORES-1:0] snooped;
     bit [2:0] snoop_type [CORES];
     bit [CORES-1:0] answered;
@@ -314,9 +317,10 @@ package fennel_ref;
     longint since[$];
     DmaOp pending[$];
     bit memory_busy;
-    Episode read;
+    Episode reads[$];
     Episode write;
-    longint last_end;
+    longint read_release;
+    longint write_release;
     bit core_pending [CORES];
     longint close_invalidate_at [CORES];
   endclass
@@ -329,8 +333,8 @@ package fennel_ref;
       state.line = line;
       state.value.push_back(memory_line(line));
       state.since.push_back(0);
-      state.last_end = 0;
-      state.read = new;
+      state.read_release = 0;
+      state.write_release = 0;
       state.write = new;
       for (int core = 0; core < CORES; core++) state.close_invalidate_at[core] = NEVER;
       lines[line] = state;
@@ -370,20 +374,26 @@ package fennel_ref;
     return 1'b0;
   endfunction
 
-  function automatic longint window_start(LineState state);
+  // An operation is looked up no earlier than its oldest waiting operation was accepted, nor before the
+  // operation ahead of it let it go: a read waits for every earlier operation to retire, and a write for
+  // earlier writes to retire and earlier reads to take their data.
+  function automatic longint window_start(LineState state, bit write);
     longint from = cycle;
+    longint released = write ? state.write_release : state.read_release;
     foreach (state.pending[i])
       if (state.pending[i].accepted < from) from = state.pending[i].accepted;
-    return (state.last_end > from) ? state.last_end : from;
+    return (released > from) ? released : from;
   endfunction
 
   function automatic string line_name(line_t line);
     return $sformatf("line %08h", {line, 5'd0});
   endfunction
 
-  function automatic void open_episode(Episode episode);
+  function automatic void open_episode(LineState state, Episode episode, bit write);
     episode.open = 1'b1;
     episode.start = cycle;
+    episode.from = window_start(state, write);
+    episode.data_taken = 1'b0;
     episode.snooped = '0;
     episode.answered = '0;
     episode.closed = '0;
@@ -408,7 +418,32 @@ package fennel_ref;
     end
     episode.open = 1'b0;
     episode.op = null;
-    state.last_end = cycle;
+    foreach (state.reads[i]) begin
+      if (state.reads[i] == episode) begin
+        state.reads.delete(i);
+        break;
+      end
+    end
+    state.read_release = cycle;
+    if (episode == state.write) state.write_release = cycle;
+  endfunction
+
+  function automatic void take_read_data(LineState state, Episode episode);
+    episode.data_taken = 1'b1;
+    state.write_release = cycle;
+  endfunction
+
+  // The read that has not taken its data yet; there is at most one.
+  function automatic Episode current_read(LineState state);
+    foreach (state.reads[i])
+      if (!state.reads[i].data_taken) return state.reads[i];
+    return null;
+  endfunction
+
+  function automatic bit reads_have_data(LineState state);
+    foreach (state.reads[i])
+      if (!state.reads[i].data_taken) return 1'b0;
+    return 1'b1;
   endfunction
 
   function automatic void check_not_pending(LineState state, string what);
@@ -418,17 +453,22 @@ package fennel_ref;
   endfunction
 
   // A read starts only while no write of the line has reached memory.
-  function automatic void start_read(LineState state, string where);
-    if (state.read.open) return;
+  function automatic Episode start_read(LineState state, string where);
+    Episode episode = current_read(state);
+    if (episode != null) return episode;
     expect_true(!(state.write.open && state.write.memory_access),
       $sformatf("%s while a write of the line is past its memory write", where));
-    open_episode(state.read);
+    episode = new;
+    open_episode(state, episode, 1'b0);
+    state.reads.push_back(episode);
+    return episode;
   endfunction
 
+  // A write starts only once every read ahead of it has its line in its slot.
   function automatic void start_write(LineState state, string where);
     if (state.write.open) return;
-    expect_true(!state.read.open, $sformatf("%s while a read of the line is in flight", where));
-    open_episode(state.write);
+    expect_true(reads_have_data(state), $sformatf("%s while a read of the line has not taken its data", where));
+    open_episode(state, state.write, 1'b1);
   endfunction
 
   // ------------------------------------------------------------------
@@ -449,33 +489,48 @@ package fennel_ref;
     return 1'b0;
   endfunction
 
-  // Called at the handshake of the last R beat of a read operation.
-  function automatic void read_op_returned(DmaOp op);
-    LineState state = line_state(op.line);
-    Episode episode = state.read;
-    bit [255:0] expected;
-    bit [1:0] expected_resp;
-    bit from_core = 1'b0;
-    string where = $sformatf("port %0d read of %s", op.port, line_name(op.line));
-    if (!episode.open) begin
-      fail($sformatf("%s returned data with no core answer or memory read for it", where));
-      return;
-    end
+  // The data and response that a read episode returns.
+  function automatic bit read_expectation(Episode episode, output bit [255:0] expected, output bit [1:0] resp);
     for (int core = 0; core < CORES; core++) begin
       if (episode.answered[core] && episode.answer[core] == RSP_DATA) begin
         expected = episode.answer_data[core];
-        from_core = 1'b1;
+        resp = AXI_OKAY;
+        return 1'b1;
       end
     end
-    if (from_core) begin
-      expected_resp = AXI_OKAY;
-    end else if (episode.memory_done) begin
-      expected = episode.memory_data;
-      expected_resp = episode.memory_resp;
-    end else begin
+    expected = episode.memory_data;
+    resp = episode.memory_resp;
+    return episode.memory_done;
+  endfunction
+
+  function automatic bit read_matches(DmaOp op, Episode episode);
+    bit [255:0] expected;
+    bit [1:0] resp;
+    if (!episode.data_taken || !read_expectation(episode, expected, resp)) return 1'b0;
+    if (op.read_resp_mixed || op.read_resp != resp) return 1'b0;
+    return resp != AXI_OKAY || ((op.read_data ^ expected) & byte_mask_bits(op.read_mask)) == '0;
+  endfunction
+
+  // Called at the handshake of the last R beat of a read operation. Reads of one line that have their data
+  // may return at different ports in any order, so the operation takes the oldest episode that it matches.
+  function automatic void read_op_returned(DmaOp op);
+    LineState state = line_state(op.line);
+    Episode episode;
+    bit [255:0] expected;
+    bit [1:0] expected_resp;
+    string where = $sformatf("port %0d read of %s", op.port, line_name(op.line));
+    foreach (state.reads[i]) begin
+      if (state.reads[i].data_taken && episode == null) episode = state.reads[i];
+      if (read_matches(op, state.reads[i])) begin
+        episode = state.reads[i];
+        break;
+      end
+    end
+    if (episode == null) begin
       fail($sformatf("%s returned data before any core answered DATA or memory returned it", where));
       return;
     end
+    void'(read_expectation(episode, expected, expected_resp));
     expect_true(!op.read_resp_mixed && op.read_resp == expected_resp,
       $sformatf("%s: RRESP %0d, expected %0d", where, op.read_resp, expected_resp));
     expect_true(episode.answered == episode.snooped, $sformatf("%s returned before every snoop was answered", where));
@@ -511,13 +566,14 @@ package fennel_ref;
 
   function automatic void memory_read_issued(line_t line);
     LineState state = line_state(line);
-    Episode episode = state.read;
-    longint from = window_start(state);
+    Episode episode;
+    longint from;
     string where = $sformatf("memory read of %s", line_name(line));
     check_not_pending(state, where);
     expect_true(!state.memory_busy, $sformatf("%s while the line has a memory transaction in flight", where));
     state.memory_busy = 1'b1;
-    start_read(state, where);
+    episode = start_read(state, where);
+    from = episode.from;
     expect_true(!episode.memory_access, $sformatf("%s issued twice for one line operation", where));
     expect_true(episode.answered == episode.snooped, $sformatf("%s before every snoop was answered", where));
     for (int core = 0; core < CORES; core++) begin
@@ -532,9 +588,16 @@ package fennel_ref;
   function automatic void memory_read_returned(line_t line, bit [255:0] data, bit [1:0] resp);
     LineState state = line_state(line);
     state.memory_busy = 1'b0;
-    state.read.memory_done = 1'b1;
-    state.read.memory_data = data;
-    state.read.memory_resp = resp;
+    foreach (state.reads[i]) begin
+      if (state.reads[i].memory_access && !state.reads[i].memory_done) begin
+        state.reads[i].memory_done = 1'b1;
+        state.reads[i].memory_data = data;
+        state.reads[i].memory_resp = resp;
+        take_read_data(state, state.reads[i]);
+        return;
+      end
+    end
+    fail($sformatf("memory read data for %s, which no read is waiting for", line_name(line)));
   endfunction
 
   function automatic void memory_write_issued(line_t line);
@@ -550,7 +613,7 @@ package fennel_ref;
   function automatic void memory_write_data(line_t line, bit [255:0] data, bit [31:0] strobes, bit [1:0] resp);
     LineState state = line_state(line);
     Episode episode = state.write;
-    longint from = window_start(state);
+    longint from;
     string where = $sformatf("memory write of %s", line_name(line));
     bit have_core_data = 1'b0;
     bit [255:0] core_data = '0;
@@ -559,7 +622,8 @@ package fennel_ref;
     string tried = "";
     check_not_pending(state, where);
     start_write(state, where);
-    expect_true(!state.read.open, $sformatf("%s while a read of the line is in flight", where));
+    from = episode.from;
+    expect_true(reads_have_data(state), $sformatf("%s while a read of the line has not taken its data", where));
     if (episode.memory_access) begin
       fail($sformatf("%s issued twice for one line operation", where));
       return;
@@ -633,12 +697,16 @@ package fennel_ref;
     LineState state = line_state(line);
     string where = $sformatf("core %0d snoop %0d for %s", core, kind, line_name(line));
     if (kind == SNP_READ || kind == SNP_HOLD || kind == SNP_HOLD_DATA) begin
-      Episode episode = (kind == SNP_READ) ? state.read : state.write;
+      Episode episode;
       longint from;
       check_not_pending(state, where);
-      if (kind == SNP_READ) start_read(state, where);
-      else start_write(state, where);
-      from = window_start(state);
+      if (kind == SNP_READ) begin
+        episode = start_read(state, where);
+      end else begin
+        start_write(state, where);
+        episode = state.write;
+      end
+      from = episode.from;
       expect_true(!episode.snooped[core], $sformatf("%s: second snoop of this core for one line operation", where));
       expect_true(!episode.memory_access, $sformatf("%s after the memory access of the operation", where));
       expect_true(data == '0 && strobes == '0, $sformatf("%s carries data or strobes", where));
@@ -687,11 +755,18 @@ package fennel_ref;
 
   function automatic void snoop_answered(int core, bit [2:0] kind, line_t line, bit [1:0] answer, bit [255:0] data);
     LineState state = line_state(line);
-    Episode episode = (kind == SNP_READ) ? state.read : state.write;
-    if (!episode.open || !episode.snooped[core]) return;
+    Episode episode = (kind == SNP_READ) ? null : state.write;
+    if (kind == SNP_READ)
+      foreach (state.reads[i])
+        if (episode == null && state.reads[i].snooped[core] && !state.reads[i].answered[core]) episode = state.reads[i];
+    if (episode == null || !episode.open || !episode.snooped[core] || episode.answered[core]) begin
+      fail($sformatf("core %0d answer for %s, which no snoop of this core waits for", core, line_name(line)));
+      return;
+    end
     episode.answered[core] = 1'b1;
     episode.answer[core] = answer;
     episode.answer_data[core] = data;
+    if (kind == SNP_READ && answer == RSP_DATA) take_read_data(state, episode);
   endfunction
 
   // ------------------------------------------------------------------
@@ -733,7 +808,7 @@ package fennel_ref;
       end
     end
     if ((kind == EVT_FILL_SHARED || kind == EVT_FILL_OWNED || kind == EVT_WRITEBACK) && !cancel) begin
-      expect_true(!state.read.open && !state.write.open,
+      expect_true(state.reads.size() == 0 && !state.write.open,
         $sformatf("%s acknowledged while a DMA operation on the line is in flight", where));
       state.core_pending[core] = 1'b1;
     end
@@ -759,9 +834,10 @@ package fennel_ref;
       LineState state = lines[line];
       state.pending.delete();
       state.memory_busy = 1'b0;
-      state.read.open = 1'b0;
+      state.reads.delete();
       state.write.open = 1'b0;
-      state.last_end = cycle;
+      state.read_release = cycle;
+      state.write_release = cycle;
       for (int core = 0; core < CORES; core++) begin
         state.core_pending[core] = 1'b0;
         state.close_invalidate_at[core] = NEVER;
@@ -777,7 +853,7 @@ package fennel_ref;
   function automatic int open_ops();
     int count = 0;
     foreach (lines[line])
-      if (lines[line].read.open || lines[line].write.open || lines[line].pending.size() != 0) count++;
+      if (lines[line].reads.size() != 0 || lines[line].write.open || lines[line].pending.size() != 0) count++;
     return count;
   endfunction
 
@@ -789,7 +865,8 @@ package fennel_ref;
   function automatic string first_open_op();
     foreach (lines[line]) begin
       if (lines[line].write.open) return {line_name(line), " has a write ", episode_text("", lines[line].write)};
-      if (lines[line].read.open) return {line_name(line), " has a read ", episode_text("", lines[line].read)};
+      if (lines[line].reads.size() != 0)
+        return {line_name(line), " has a read ", episode_text("", lines[line].reads[0])};
       if (lines[line].pending.size() != 0)
         return $sformatf("%s has %0d DMA operations waiting", line_name(line), lines[line].pending.size());
     end
