@@ -529,314 +529,13 @@ module fennel_tb;
       ahb_hwrite = 1'b0;
       ahb_hwdata = request.value;
       #(hclk_period / 4.0);
-      expect_true(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0, register_fault(request.write, request.address));
+      expect_true(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0, Steps::register_fault(request.write, request.address));
       ahb_result = ahb_hrdata;
       @(posedge hclk);
       ahb_completed++;
     end
   end
 
-  function automatic string register_fault(bit write, bit [11:0] address);
-    return $sformatf("register %s at %03h: HREADYOUT %b HRESP %b, expected a one-cycle OKAY", write ? "write" : "read",
-      address, ahb_hreadyout, ahb_hresp);
-  endfunction
-
-  task automatic ahb_transfer(bit write, bit [11:0] address, bit [2:0] size, bit [31:0] value, output bit [31:0] data);
-    int ticket = ++ahb_issued;
-    ahb_requests.push_back('{write, address, size, value});
-    wait (ahb_completed >= ticket);
-    data = ahb_result;
-  endtask
-
-  task automatic ahb_write(bit [11:0] address, bit [31:0] value, bit [2:0] size = 3'd2);
-    bit [31:0] unused;
-    ahb_transfer(1'b1, address, size, value, unused);
-  endtask
-
-  task automatic ahb_read(bit [11:0] address, output bit [31:0] data);
-    ahb_transfer(1'b0, address, 3'd2, 32'd0, data);
-  endtask
-
-  task automatic ahb_expect(bit [11:0] address, bit [31:0] expected, bit [31:0] mask = 32'hffff_ffff);
-    bit [31:0] data;
-    ahb_read(address, data);
-    expect_true((data & mask) == (expected & mask), $sformatf("register %03h reads %08h, expected %08h under %08h",
-      address, data, expected, mask));
-  endtask
-
-  // A setting reaches clk_sys within 8 clk_sys cycles and 3 hclk cycles of the write.
-  function automatic int setting_cycles();
-    return 8 + int'($ceil(3.0 * hclk_period / clk_period)) + 1;
-  endfunction
-
-  task automatic wait_setting();
-    repeat (3) @(posedge hclk);
-    repeat (9) @(posedge clk_sys);
-  endtask
-
-  task automatic set_update_mode(bit [3:0] value);
-    mode_change(value, cycle, cycle + setting_cycles() + int'($ceil(2.0 * hclk_period / clk_period)) + 2);
-    ahb_write(REG_CTRL, {28'd0, value});
-    wait_setting();
-  endtask
-
-  // ------------------------------------------------------------------
-  // resets
-
-  // Both resets are asserted at a random point of the cycle and held for their minimum lengths.
-  task automatic pulse_resets(bit system, bit registers);
-    longint start_cycle;
-    longint start_hclk;
-    #(clk_period * real'(random_below(100)) / 100.0);
-    if (system) begin
-      rst_sys_n = 1'b0;
-      system_reset();
-    end
-    if (registers) begin
-      hresetn = 1'b0;
-      mode_change(4'd0, cycle, cycle + 1000000);
-    end
-    start_cycle = cycle;
-    start_hclk = hclk_cycle;
-    while (cycle < start_cycle + (system ? 10 : 0) + 1 || hclk_cycle < start_hclk + (system ? 3 : 4) + 1) @(posedge clk_sys);
-    #(clk_period * real'(random_below(100)) / 100.0);
-    if (system) begin
-      rst_sys_n = 1'b1;
-      open_at = cycle + 256;
-    end
-    if (registers) begin
-      hresetn = 1'b1;
-      mode_changes[mode_changes.size()-1].settle = cycle + setting_cycles() + 4;
-    end
-    if (system && mode_changes.size() != 0 && mode_changes[mode_changes.size()-1].settle < cycle + setting_cycles() + 4)
-      mode_changes[mode_changes.size()-1].settle = cycle + setting_cycles() + 4;
-  endtask
-
-  // The tags are cleared in 256 cycles after rst_sys_n, and the block then opens its channels.
-  task automatic wait_open();
-    while (cycle < open_at + 16) @(posedge clk_sys);
-  endtask
-
-  task automatic start_block();
-    rst_sys_n = 1'b0;
-    hresetn = 1'b0;
-    system_reset();
-    repeat (12) @(posedge clk_sys);
-    repeat (4) @(posedge hclk);
-    pulse_resets(1'b1, 1'b1);
-    wait_open();
-    wait_setting();
-  endtask
-
-  // ------------------------------------------------------------------
-  // common steps
-
-  function automatic bit models_idle();
-    return u_port0.idle() && u_port1.idle() && u_port2.idle() && u_port3.idle() && u_memory.idle() && u_core0.idle()
-        && u_core1.idle() && open_ops() == 0;
-  endfunction
-
-  function automatic void stop_traffic();
-    u_port0.random_traffic = 1'b0;
-    u_port1.random_traffic = 1'b0;
-    u_port2.random_traffic = 1'b0;
-    u_port3.random_traffic = 1'b0;
-    u_core0.random_activity = 1'b0;
-    u_core1.random_activity = 1'b0;
-    u_core0.event_stream = 1'b0;
-    u_core1.event_stream = 1'b0;
-  endfunction
-
-  task automatic drain(int limit = 20000);
-    longint deadline = cycle + limit;
-    stop_traffic();
-    while (!models_idle() && cycle < deadline && failures == 0) @(posedge clk_sys);
-    if (!models_idle())
-      fail($sformatf("traffic did not drain in %0d cycles: ports %0d %0d %0d %0d busy, memory %0d, cores %0d %0d; %s",
-        limit, !u_port0.idle(), !u_port1.idle(), !u_port2.idle(), !u_port3.idle(), !u_memory.idle(), !u_core0.idle(),
-        !u_core1.idle(), first_open_op()));
-    repeat (4) @(posedge clk_sys);
-  endtask
-
-  // Every line's value must be in memory unless a core holds it dirty, and every core copy must match.
-  task automatic final_checks();
-    drain();
-    u_core0.final_check();
-    u_core1.final_check();
-    foreach (lines[line])
-      if (!u_core0.holds_dirty(line) && !u_core1.holds_dirty(line))
-        expect_true(memory_line(line) == coherent_value(line), $sformatf("%s ends in memory as %h, but its value is %h",
-          line_name(line), memory_line(line), coherent_value(line)));
-    expect_true(u_port0.writes_issued == u_port0.writes_answered && u_port1.writes_issued == u_port1.writes_answered
-      && u_port2.writes_issued == u_port2.writes_answered && u_port3.writes_issued == u_port3.writes_answered,
-      "a write burst was not answered");
-    expect_true(u_port0.reads_issued == u_port0.reads_answered && u_port1.reads_issued == u_port1.reads_answered
-      && u_port2.reads_issued == u_port2.reads_answered && u_port3.reads_issued == u_port3.reads_answered,
-      "a read burst was not answered");
-    ahb_expect(REG_STATUS, 32'h0000_000d, 32'h0000_001f);
-  endtask
-
-  function automatic void configure_ports(int traffic, int writes, int gaps, bit early);
-    u_port0.traffic_percent = traffic;
-    u_port1.traffic_percent = traffic;
-    u_port2.traffic_percent = traffic;
-    u_port3.traffic_percent = traffic;
-    u_port0.write_percent = writes;
-    u_port1.write_percent = writes;
-    u_port2.write_percent = writes;
-    u_port3.write_percent = writes;
-    u_port0.address_gap_percent = gaps;
-    u_port1.address_gap_percent = gaps;
-    u_port2.address_gap_percent = gaps;
-    u_port3.address_gap_percent = gaps;
-    u_port0.data_gap_percent = gaps;
-    u_port1.data_gap_percent = gaps;
-    u_port2.data_gap_percent = gaps;
-    u_port3.data_gap_percent = gaps;
-    u_port0.bready_percent = 100 - gaps;
-    u_port1.bready_percent = 100 - gaps;
-    u_port2.bready_percent = 100 - gaps;
-    u_port3.bready_percent = 100 - gaps;
-    u_port0.rready_percent = 100 - gaps;
-    u_port1.rready_percent = 100 - gaps;
-    u_port2.rready_percent = 100 - gaps;
-    u_port3.rready_percent = 100 - gaps;
-    u_port1.early_data = early;
-    u_port3.early_data = early;
-  endfunction
-
-  function automatic void start_traffic();
-    u_port0.random_traffic = 1'b1;
-    u_port1.random_traffic = 1'b1;
-    u_port2.random_traffic = 1'b1;
-    u_port3.random_traffic = 1'b1;
-  endfunction
-
-  function automatic void configure_cores(int latency, bit random_latency, int ready, int gaps);
-    u_core0.response_latency = latency;
-    u_core1.response_latency = latency;
-    u_core0.random_latency = random_latency;
-    u_core1.random_latency = random_latency;
-    u_core0.snoop_ready_percent = ready;
-    u_core1.snoop_ready_percent = ready;
-    u_core0.answer_gap_percent = gaps;
-    u_core1.answer_gap_percent = gaps;
-    u_core0.event_gap_percent = gaps;
-    u_core1.event_gap_percent = gaps;
-  endfunction
-
-  // Lines that share sets, so that one line and two lines of one set meet at the ports and in the cores.
-  function automatic void make_pool(int sets, int tags_per_set);
-    line_pool.delete();
-    for (int set = 0; set < sets; set++)
-      for (int tag = 0; tag < tags_per_set; tag++)
-        line_pool.push_back({19'(19'h00400 + tag * 3), 8'(8'h40 + set)});
-  endfunction
-
-  function automatic int random_ctrl();
-    return random_below(16);
-  endfunction
-
-  // ------------------------------------------------------------------
-  // workload: every data way of both cores dirty, then all four ports write partial lines over them
-
-  function automatic line_t workload_line(int core, int index);
-    return {19'(19'h01000 + core * 8 + index / 256), 8'(index % 256)};
-  endfunction
-
-  task automatic fill_dirty(int core, int count);
-    int next[2] = '{0, 0};
-    longint deadline = cycle + 40000;
-    while ((next[0] < count || next[1] < count) && cycle < deadline) begin
-      while (next[0] < count && (core & 1) != 0 && u_core0.start_fill(workload_line(0, next[0]), next[0] / 256, 1'b1))
-        next[0]++;
-      while (next[1] < count && (core & 2) != 0 && u_core1.start_fill(workload_line(1, next[1]), next[1] / 256, 1'b1))
-        next[1]++;
-      if ((core & 1) == 0) next[0] = count;
-      if ((core & 2) == 0) next[1] = count;
-      @(posedge clk_sys);
-    end
-    while (!(u_core0.idle() && u_core1.idle()) && cycle < deadline) @(posedge clk_sys);
-    for (int index = 0; index < count; index++) begin
-      if ((core & 1) != 0)
-        expect_true(u_core0.store(workload_line(0, index), {random64(), random64(), random64(), random64()}, 32'h0f0f_f00f),
-          "core 0 could not store to a line that it filled owned");
-      if ((core & 2) != 0)
-        expect_true(u_core1.store(workload_line(1, index), {random64(), random64(), random64(), random64()}, 32'hf00f_0ff0),
-          "core 1 could not store to a line that it filled owned");
-    end
-  endtask
-
-  // Four beats over one line, with at least one byte left out.
-  task automatic queue_partial_line(int port, line_t line);
-    bit [7:0] strobes[$];
-    for (int beat = 0; beat < 4; beat++) strobes.push_back(8'(random64()) | 8'h11);
-    strobes[random_below(4)][random_below(8)] = 1'b0;
-    case (port)
-      0: void'(u_port0.write_strobes({line, 5'd0}, strobes));
-      1: void'(u_port1.write_strobes({line, 5'd0}, strobes));
-      2: void'(u_port2.write_strobes({line, 5'd0}, strobes));
-      default: void'(u_port3.write_strobes({line, 5'd0}, strobes));
-    endcase
-  endtask
-
-  function automatic int port_outstanding(int port);
-    case (port)
-      0: return u_port0.outstanding();
-      1: return u_port1.outstanding();
-      2: return u_port2.outstanding();
-      default: return u_port3.outstanding();
-    endcase
-  endfunction
-
-  // Streams partial-line writes from all ports, alternating between the cores' lines, and returns the
-  // memory writes counted over the window.
-  task automatic stream_writes(int warmup, int window, output int lines_written, output longint window_start);
-    int issued[4] = '{0, 0, 0, 0};
-    int writes_before;
-    longint start = cycle;
-    window_start = start + warmup;
-    writes_before = 0;
-    while (cycle < start + warmup + window && failures == 0) begin
-      for (int port = 0; port < 4; port++) begin
-        if (port_outstanding(port) < 64) begin
-          int index = ((issued[port] * 4 + port) / 2) % 1024;
-          int core = (issued[port] + port) % 2;
-          queue_partial_line(port, workload_line(core, index));
-          issued[port]++;
-        end
-      end
-      @(posedge clk_sys);
-      if (cycle == start + warmup) writes_before = u_memory.writes;
-    end
-    lines_written = u_memory.writes - writes_before;
-  endtask
-
-  task automatic run_workload();
-    int lines_written;
-    longint window_start;
-    int window = 4000;
-    watchdog = 40000;
-    start_block();
-    u_memory.latency = 160;
-    u_memory.latency_jitter = 0;
-    configure_cores(16, 1'b0, 100, 0);
-    u_core0.fill_latency = 2;
-    u_core1.fill_latency = 2;
-    set_update_mode(4'hf);
-    fill_dirty(3, 1024);
-    expect_true(u_core0.dirty_lines() == 1024 && u_core1.dirty_lines() == 1024,
-      $sformatf("workload: %0d and %0d dirty lines after the fill, expected 1024 each", u_core0.dirty_lines(),
-        u_core1.dirty_lines()));
-    stream_writes(600, window, lines_written, window_start);
-    $display("FIGURE workload_start_ns %0d", longint'(real'(window_start) * clk_period));
-    $display("FIGURE workload_end_ns %0d", longint'(real'(window_start + window) * clk_period));
-    $display("FIGURE lines_per_kcycle %0d", lines_written * 1000 / window);
-    $display("FIGURE order_entries %0d", ORDER_ENTRIES);
-    $display("workload: %0d lines in %0d cycles, %0d memory transactions at most in flight, answers up to %0d cycles",
-      lines_written, window, u_memory.max_in_flight, u_core0.max_answer_delay);
-    final_checks();
-  endtask
 
   // ------------------------------------------------------------------
   // latency: cycles from the port's address register to the snoop request, without contention
@@ -854,479 +553,800 @@ module fennel_tb;
       probe_latency = int'(cycle - probe_start - 1);
   end
 
-  task automatic probe(bit write, line_t line, output int latency);
-    probe_start = NEVER;
-    probe_latency = -1;
-    probe_armed = 1'b1;
-    if (write) void'(u_port0.write({line, 5'd0}, 0, 3, 2'b01, 0));
-    else void'(u_port0.read({line, 5'd0}, 0, 3, 2'b01));
-    drain(2000);
-    probe_armed = 1'b0;
-    latency = probe_latency;
-    expect_true(latency >= 0, $sformatf("latency: no snoop request for the %s", write ? "write" : "read"));
-  endtask
 
-  task automatic run_latency();
-    int read_latency;
-    int write_latency;
-    line_t owned = {19'h00777, 8'h21};
-    line_t shared = {19'h00778, 8'h22};
-    watchdog = 8000;
-    start_block();
-    u_memory.latency = 20;
-    u_memory.latency_jitter = 0;
-    void'(u_core0.start_fill(owned, 0, 1'b1));
-    void'(u_core1.start_fill(shared, 1, 1'b0));
-    drain(500);
-    void'(u_core0.store(owned, {4{random64()}}, 32'h0000_ff00));
-    probe(1'b0, owned, read_latency);
-    probe(1'b1, shared, write_latency);
-    $display("latency: read %0d cycles, write %0d cycles", read_latency, write_latency);
-    $display("FIGURE snoop_latency_cycles %0d", (read_latency > write_latency) ? read_latency : write_latency);
-    final_checks();
-  endtask
+  class Steps;
+    static function string register_fault(bit write, bit [11:0] address);
+      return $sformatf("register %s at %03h: HREADYOUT %b HRESP %b, expected a one-cycle OKAY", write ? "write" : "read",
+        address, ahb_hreadyout, ahb_hresp);
+    endfunction
 
-  // ------------------------------------------------------------------
-  // random traffic from all ports and both cores over a few sets
+    static task ahb_transfer(bit write, bit [11:0] address, bit [2:0] size, bit [31:0] value, output bit [31:0] data);
+      int ticket = ++ahb_issued;
+      ahb_requests.push_back('{write, address, size, value});
+      wait (ahb_completed >= ticket);
+      data = ahb_result;
+    endtask
 
-  task automatic run_random();
-    int length = 6000;
-    watchdog = 40000;
-    start_block();
-    make_pool(3, 4);
-    u_memory.latency = 4;
-    u_memory.latency_jitter = 40;
-    u_memory.ready_percent = 80;
-    u_memory.error_percent = (seed % 3 == 2) ? 3 : 0;
-    configure_cores(4, 1'b1, 70, 20);
-    u_core0.fill_latency = 12;
-    u_core1.fill_latency = 30;
-    u_core0.writeback_latency = 25;
-    u_core1.writeback_latency = 8;
-    u_core0.random_activity = 1'b1;
-    u_core1.random_activity = 1'b1;
-    configure_ports(6, 50, 15, 1'b1);
-    set_update_mode(4'(random_ctrl()));
-    start_traffic();
-    repeat (length / 2) @(posedge clk_sys);
-    set_update_mode(4'(random_ctrl()));
-    repeat (length / 2) @(posedge clk_sys);
-    final_checks();
-  endtask
+    static task ahb_write(bit [11:0] address, bit [31:0] value, bit [2:0] size = 3'd2);
+      bit [31:0] unused;
+      ahb_transfer(1'b1, address, size, value, unused);
+    endtask
 
-  // ------------------------------------------------------------------
-  // helpers for directed cases
+    static task ahb_read(bit [11:0] address, output bit [31:0] data);
+      ahb_transfer(1'b0, address, 3'd2, 32'd0, data);
+    endtask
 
-  function automatic bit core_fill(int core, line_t line, int way, bit owned);
-    return (core == 0) ? u_core0.start_fill(line, way, owned) : u_core1.start_fill(line, way, owned);
-  endfunction
+    static task ahb_expect(bit [11:0] address, bit [31:0] expected, bit [31:0] mask = 32'hffff_ffff);
+      bit [31:0] data;
+      ahb_read(address, data);
+      expect_true((data & mask) == (expected & mask), $sformatf("register %03h reads %08h, expected %08h under %08h",
+        address, data, expected, mask));
+    endtask
 
-  function automatic bit core_evict(int core, line_t line);
-    return (core == 0) ? u_core0.start_eviction(line) : u_core1.start_eviction(line);
-  endfunction
+    // A setting reaches clk_sys within 8 clk_sys cycles and 3 hclk cycles of the write.
+    static function int setting_cycles();
+      return 8 + int'($ceil(3.0 * hclk_period / clk_period)) + 1;
+    endfunction
 
-  function automatic bit core_upgrade(int core, line_t line);
-    return (core == 0) ? u_core0.start_upgrade(line) : u_core1.start_upgrade(line);
-  endfunction
+    static task wait_setting();
+      repeat (3) @(posedge hclk);
+      repeat (9) @(posedge clk_sys);
+    endtask
 
-  function automatic bit core_store(int core, line_t line);
-    bit [255:0] bytes = {random64(), random64(), random64(), random64()};
-    bit [31:0] mask = 32'(random64()) | 32'h0000_0101;
-    return (core == 0) ? u_core0.store(line, bytes, mask) : u_core1.store(line, bytes, mask);
-  endfunction
+    static task set_update_mode(bit [3:0] value);
+      mode_change(value, cycle, cycle + setting_cycles() + int'($ceil(2.0 * hclk_period / clk_period)) + 2);
+      ahb_write(REG_CTRL, {28'd0, value});
+      wait_setting();
+    endtask
 
-  function automatic int core_holds(int core);
-    return (core == 0) ? u_core0.holds_received : u_core1.holds_received;
-  endfunction
+    // ------------------------------------------------------------------
+    // resets
 
-  task automatic wait_cores();
-    longint deadline = cycle + 3000;
-    while (!(u_core0.idle() && u_core1.idle()) && cycle < deadline) @(posedge clk_sys);
-    expect_true(u_core0.idle() && u_core1.idle(), "cores did not finish their events");
-  endtask
+    // Both resets are asserted at a random point of the cycle and held for their minimum lengths.
+    static task pulse_resets(bit system, bit registers);
+      longint start_cycle;
+      longint start_hclk;
+      #(clk_period * real'(random_below(100)) / 100.0);
+      if (system) begin
+        rst_sys_n = 1'b0;
+        system_reset();
+      end
+      if (registers) begin
+        hresetn = 1'b0;
+        mode_change(4'd0, cycle, cycle + 1000000);
+      end
+      start_cycle = cycle;
+      start_hclk = hclk_cycle;
+      while (cycle < start_cycle + (system ? 10 : 0) + 1 || hclk_cycle < start_hclk + (system ? 3 : 4) + 1) @(posedge clk_sys);
+      #(clk_period * real'(random_below(100)) / 100.0);
+      if (system) begin
+        rst_sys_n = 1'b1;
+        open_at = cycle + 256;
+      end
+      if (registers) begin
+        hresetn = 1'b1;
+        mode_changes[mode_changes.size()-1].settle = cycle + setting_cycles() + 4;
+      end
+      if (system && mode_changes.size() != 0 && mode_changes[mode_changes.size()-1].settle < cycle + setting_cycles() + 4)
+        mode_changes[mode_changes.size()-1].settle = cycle + setting_cycles() + 4;
+    endtask
 
-  // A line held by the core, dirty when asked.
-  task automatic prepare_line(int core, line_t line, int way, bit owned, bit dirty);
-    expect_true(core_fill(core, line, way, owned), $sformatf("could not start a fill of %s in core %0d", line_name(line), core));
-    wait_cores();
-    if (dirty) expect_true(core_store(core, line), $sformatf("could not store to %s in core %0d", line_name(line), core));
-  endtask
+    // The tags are cleared in 256 cycles after rst_sys_n, and the block then opens its channels.
+    static task wait_open();
+      while (cycle < open_at + 16) @(posedge clk_sys);
+    endtask
 
-  function automatic DmaBurst port_write(int port, line_t line, int sparse, int data_delay = 0, DmaBurst after_read = null);
-    case (port)
-      0: return u_port0.write({line, 5'd0}, 3, 3, 2'b01, sparse, data_delay, 0, after_read);
-      1: return u_port1.write({line, 5'd0}, 3, 3, 2'b01, sparse, data_delay, 0, after_read);
-      2: return u_port2.write({line, 5'd0}, 3, 3, 2'b01, sparse, data_delay, 0, after_read);
-      default: return u_port3.write({line, 5'd0}, 3, 3, 2'b01, sparse, data_delay, 0, after_read);
-    endcase
-  endfunction
+    static task start_block();
+      rst_sys_n = 1'b0;
+      hresetn = 1'b0;
+      system_reset();
+      repeat (12) @(posedge clk_sys);
+      repeat (4) @(posedge hclk);
+      pulse_resets(1'b1, 1'b1);
+      wait_open();
+      wait_setting();
+    endtask
 
-  function automatic DmaBurst port_read(int port, line_t line);
-    case (port)
-      0: return u_port0.read({line, 5'd0}, 3, 3, 2'b01);
-      1: return u_port1.read({line, 5'd0}, 3, 3, 2'b01);
-      2: return u_port2.read({line, 5'd0}, 3, 3, 2'b01);
-      default: return u_port3.read({line, 5'd0}, 3, 3, 2'b01);
-    endcase
-  endfunction
+    // ------------------------------------------------------------------
+    // common steps
 
-  task automatic wait_holds(int core, int count, int limit = 400);
-    longint deadline = cycle + limit;
-    while (core_holds(core) < count && cycle < deadline) @(posedge clk_sys);
-    expect_true(core_holds(core) >= count, $sformatf("core %0d was not held within %0d cycles", core, limit));
-  endtask
+    static function bit models_idle();
+      return u_port0.idle() && u_port1.idle() && u_port2.idle() && u_port3.idle() && u_memory.idle() && u_core0.idle()
+          && u_core1.idle() && open_ops() == 0;
+    endfunction
 
-  function automatic line_t directed_line(int group, int set, int tag = 0);
-    return {19'(19'h03000 + group * 16 + tag), 8'(set)};
-  endfunction
+    static function void stop_traffic();
+      u_port0.random_traffic = 1'b0;
+      u_port1.random_traffic = 1'b0;
+      u_port2.random_traffic = 1'b0;
+      u_port3.random_traffic = 1'b0;
+      u_core0.random_activity = 1'b0;
+      u_core1.random_activity = 1'b0;
+      u_core0.event_stream = 1'b0;
+      u_core1.event_stream = 1'b0;
+    endfunction
 
-  // ------------------------------------------------------------------
-  // ordering cases: O1, O2 and the copy engine
+    static task drain(int limit = 20000);
+      longint deadline = cycle + limit;
+      stop_traffic();
+      while (!models_idle() && cycle < deadline && failures == 0) @(posedge clk_sys);
+      if (!models_idle())
+        fail($sformatf("traffic did not drain in %0d cycles: ports %0d %0d %0d %0d busy, memory %0d, cores %0d %0d; %s",
+          limit, !u_port0.idle(), !u_port1.idle(), !u_port2.idle(), !u_port3.idle(), !u_memory.idle(), !u_core0.idle(),
+          !u_core1.idle(), first_open_op()));
+      repeat (4) @(posedge clk_sys);
+    endtask
 
-  // A DMA operation meets each kind of core event at offsets from 0 to 200 cycles, with the cores'
-  // memory path slower than the master's.
-  task automatic sweep_events(bit [3:0] modes);
-    int offsets[$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 10, 12, 16, 24, 40, 70, 110, 150, 200};
-    set_update_mode(modes);
-    u_memory.latency = 20;
-    u_memory.latency_jitter = 0;
-    u_core0.fill_latency = 60;
-    u_core1.fill_latency = 60;
-    u_core0.writeback_latency = 60;
-    u_core1.writeback_latency = 60;
-    foreach (offsets[i]) begin
-      int set = (modes == 0) ? i : 64 + i;
-      line_t fill_owned = directed_line(1, set, 0);
-      line_t fill_shared = directed_line(1, set, 1);
-      line_t write_back = directed_line(1, set, 2);
-      line_t upgrade = directed_line(1, set, 3);
-      bit write = (i % 2) == 0;
-      prepare_line(0, write_back, 1, 1'b1, 1'b1);
-      prepare_line(1, upgrade, 2, 1'b0, 1'b0);
-      void'(core_fill(0, fill_owned, 0, 1'b1));
-      void'(core_evict(0, write_back));
-      void'(core_fill(1, fill_shared, 3, 1'b0));
-      void'(core_upgrade(1, upgrade));
-      repeat (offsets[i]) @(posedge clk_sys);
-      if (write) begin
-        void'(port_write(0, fill_owned, 40));
-        void'(port_write(1, write_back, 40));
-        void'(port_write(2, fill_shared, 0));
-        void'(port_write(3, upgrade, 40));
-      end else begin
-        void'(port_read(0, fill_owned));
-        void'(port_read(1, write_back));
-        void'(port_read(2, fill_shared));
-        void'(port_read(3, upgrade));
+    // Every line's value must be in memory unless a core holds it dirty, and every core copy must match.
+    static task final_checks();
+      drain();
+      u_core0.final_check();
+      u_core1.final_check();
+      foreach (lines[line])
+        if (!u_core0.holds_dirty(line) && !u_core1.holds_dirty(line))
+          expect_true(memory_line(line) == coherent_value(line), $sformatf("%s ends in memory as %h, but its value is %h",
+            line_name(line), memory_line(line), coherent_value(line)));
+      expect_true(u_port0.writes_issued == u_port0.writes_answered && u_port1.writes_issued == u_port1.writes_answered
+        && u_port2.writes_issued == u_port2.writes_answered && u_port3.writes_issued == u_port3.writes_answered,
+        "a write burst was not answered");
+      expect_true(u_port0.reads_issued == u_port0.reads_answered && u_port1.reads_issued == u_port1.reads_answered
+        && u_port2.reads_issued == u_port2.reads_answered && u_port3.reads_issued == u_port3.reads_answered,
+        "a read burst was not answered");
+      ahb_expect(REG_STATUS, 32'h0000_000d, 32'h0000_001f);
+    endtask
+
+    static function void configure_ports(int traffic, int writes, int gaps, bit early);
+      u_port0.traffic_percent = traffic;
+      u_port1.traffic_percent = traffic;
+      u_port2.traffic_percent = traffic;
+      u_port3.traffic_percent = traffic;
+      u_port0.write_percent = writes;
+      u_port1.write_percent = writes;
+      u_port2.write_percent = writes;
+      u_port3.write_percent = writes;
+      u_port0.address_gap_percent = gaps;
+      u_port1.address_gap_percent = gaps;
+      u_port2.address_gap_percent = gaps;
+      u_port3.address_gap_percent = gaps;
+      u_port0.data_gap_percent = gaps;
+      u_port1.data_gap_percent = gaps;
+      u_port2.data_gap_percent = gaps;
+      u_port3.data_gap_percent = gaps;
+      u_port0.bready_percent = 100 - gaps;
+      u_port1.bready_percent = 100 - gaps;
+      u_port2.bready_percent = 100 - gaps;
+      u_port3.bready_percent = 100 - gaps;
+      u_port0.rready_percent = 100 - gaps;
+      u_port1.rready_percent = 100 - gaps;
+      u_port2.rready_percent = 100 - gaps;
+      u_port3.rready_percent = 100 - gaps;
+      u_port1.early_data = early;
+      u_port3.early_data = early;
+    endfunction
+
+    static function void start_traffic();
+      u_port0.random_traffic = 1'b1;
+      u_port1.random_traffic = 1'b1;
+      u_port2.random_traffic = 1'b1;
+      u_port3.random_traffic = 1'b1;
+    endfunction
+
+    static function void configure_cores(int latency, bit random_latency, int ready, int gaps);
+      u_core0.response_latency = latency;
+      u_core1.response_latency = latency;
+      u_core0.random_latency = random_latency;
+      u_core1.random_latency = random_latency;
+      u_core0.snoop_ready_percent = ready;
+      u_core1.snoop_ready_percent = ready;
+      u_core0.answer_gap_percent = gaps;
+      u_core1.answer_gap_percent = gaps;
+      u_core0.event_gap_percent = gaps;
+      u_core1.event_gap_percent = gaps;
+    endfunction
+
+    // Lines that share sets, so that one line and two lines of one set meet at the ports and in the cores.
+    static function void make_pool(int sets, int tags_per_set);
+      line_pool.delete();
+      for (int set = 0; set < sets; set++)
+        for (int tag = 0; tag < tags_per_set; tag++)
+          line_pool.push_back({19'(19'h00400 + tag * 3), 8'(8'h40 + set)});
+    endfunction
+
+    static function int random_ctrl();
+      return random_below(16);
+    endfunction
+
+
+    // ------------------------------------------------------------------
+    // helpers for directed cases
+
+    static function bit core_fill(int core, line_t line, int way, bit owned);
+      return (core == 0) ? u_core0.start_fill(line, way, owned) : u_core1.start_fill(line, way, owned);
+    endfunction
+
+    static function bit core_evict(int core, line_t line);
+      return (core == 0) ? u_core0.start_eviction(line) : u_core1.start_eviction(line);
+    endfunction
+
+    static function bit core_upgrade(int core, line_t line);
+      return (core == 0) ? u_core0.start_upgrade(line) : u_core1.start_upgrade(line);
+    endfunction
+
+    static function bit core_store(int core, line_t line);
+      bit [255:0] bytes = {random64(), random64(), random64(), random64()};
+      bit [31:0] mask = 32'(random64()) | 32'h0000_0101;
+      return (core == 0) ? u_core0.store(line, bytes, mask) : u_core1.store(line, bytes, mask);
+    endfunction
+
+    static function int core_holds(int core);
+      return (core == 0) ? u_core0.holds_received : u_core1.holds_received;
+    endfunction
+
+    static task wait_cores();
+      longint deadline = cycle + 3000;
+      while (!(u_core0.idle() && u_core1.idle()) && cycle < deadline) @(posedge clk_sys);
+      expect_true(u_core0.idle() && u_core1.idle(), "cores did not finish their events");
+    endtask
+
+    // A line held by the core, dirty when asked.
+    static task prepare_line(int core, line_t line, int way, bit owned, bit dirty);
+      expect_true(core_fill(core, line, way, owned), $sformatf("could not start a fill of %s in core %0d", line_name(line), core));
+      wait_cores();
+      if (dirty) expect_true(core_store(core, line), $sformatf("could not store to %s in core %0d", line_name(line), core));
+    endtask
+
+    static function DmaBurst port_write(int port, line_t line, int sparse, int data_delay = 0, DmaBurst after_read = null);
+      case (port)
+        0: return u_port0.write({line, 5'd0}, 3, 3, 2'b01, sparse, data_delay, 0, after_read);
+        1: return u_port1.write({line, 5'd0}, 3, 3, 2'b01, sparse, data_delay, 0, after_read);
+        2: return u_port2.write({line, 5'd0}, 3, 3, 2'b01, sparse, data_delay, 0, after_read);
+        default: return u_port3.write({line, 5'd0}, 3, 3, 2'b01, sparse, data_delay, 0, after_read);
+      endcase
+    endfunction
+
+    static function DmaBurst port_read(int port, line_t line);
+      case (port)
+        0: return u_port0.read({line, 5'd0}, 3, 3, 2'b01);
+        1: return u_port1.read({line, 5'd0}, 3, 3, 2'b01);
+        2: return u_port2.read({line, 5'd0}, 3, 3, 2'b01);
+        default: return u_port3.read({line, 5'd0}, 3, 3, 2'b01);
+      endcase
+    endfunction
+
+    static task wait_holds(int core, int count, int limit = 400);
+      longint deadline = cycle + limit;
+      while (core_holds(core) < count && cycle < deadline) @(posedge clk_sys);
+      expect_true(core_holds(core) >= count, $sformatf("core %0d was not held within %0d cycles", core, limit));
+    endtask
+
+    static function line_t directed_line(int group, int set, int tag = 0);
+      return {19'(19'h03000 + group * 16 + tag), 8'(set)};
+    endfunction
+
+    // ------------------------------------------------------------------
+    // workload: every data way of both cores dirty, then all four ports write partial lines over them
+
+    static function line_t workload_line(int core, int index);
+      return {19'(19'h01000 + core * 8 + index / 256), 8'(index % 256)};
+    endfunction
+
+    static task fill_dirty(int core, int count);
+      int next[2] = '{0, 0};
+      longint deadline = cycle + 40000;
+      while ((next[0] < count || next[1] < count) && cycle < deadline) begin
+        while (next[0] < count && (core & 1) != 0 && u_core0.start_fill(workload_line(0, next[0]), next[0] / 256, 1'b1))
+          next[0]++;
+        while (next[1] < count && (core & 2) != 0 && u_core1.start_fill(workload_line(1, next[1]), next[1] / 256, 1'b1))
+          next[1]++;
+        if ((core & 1) == 0) next[0] = count;
+        if ((core & 2) == 0) next[1] = count;
+        @(posedge clk_sys);
+      end
+      while (!(u_core0.idle() && u_core1.idle()) && cycle < deadline) @(posedge clk_sys);
+      for (int index = 0; index < count; index++) begin
+        if ((core & 1) != 0)
+          expect_true(u_core0.store(workload_line(0, index), {random64(), random64(), random64(), random64()}, 32'h0f0f_f00f),
+            "core 0 could not store to a line that it filled owned");
+        if ((core & 2) != 0)
+          expect_true(u_core1.store(workload_line(1, index), {random64(), random64(), random64(), random64()}, 32'hf00f_0ff0),
+            "core 1 could not store to a line that it filled owned");
+      end
+    endtask
+
+    // Four beats over one line, with at least one byte left out.
+    static task queue_partial_line(int port, line_t line);
+      bit [7:0] strobes[$];
+      for (int beat = 0; beat < 4; beat++) strobes.push_back(8'(random64()) | 8'h11);
+      strobes[random_below(4)][random_below(8)] = 1'b0;
+      case (port)
+        0: void'(u_port0.write_strobes({line, 5'd0}, strobes));
+        1: void'(u_port1.write_strobes({line, 5'd0}, strobes));
+        2: void'(u_port2.write_strobes({line, 5'd0}, strobes));
+        default: void'(u_port3.write_strobes({line, 5'd0}, strobes));
+      endcase
+    endtask
+
+    static function int port_outstanding(int port);
+      case (port)
+        0: return u_port0.outstanding();
+        1: return u_port1.outstanding();
+        2: return u_port2.outstanding();
+        default: return u_port3.outstanding();
+      endcase
+    endfunction
+
+    // Streams partial-line writes from all ports, alternating between the cores' lines, and returns the
+    // memory writes counted over the window.
+    static task stream_writes(int warmup, int window, output int lines_written, output longint window_start);
+      int issued[4] = '{0, 0, 0, 0};
+      int writes_before;
+      longint start = cycle;
+      window_start = start + warmup;
+      writes_before = 0;
+      while (cycle < start + warmup + window && failures == 0) begin
+        for (int port = 0; port < 4; port++) begin
+          if (port_outstanding(port) < 64) begin
+            int index = ((issued[port] * 4 + port) / 2) % 1024;
+            int core = (issued[port] + port) % 2;
+            queue_partial_line(port, workload_line(core, index));
+            issued[port]++;
+          end
+        end
+        @(posedge clk_sys);
+        if (cycle == start + warmup) writes_before = u_memory.writes;
+      end
+      lines_written = u_memory.writes - writes_before;
+    endtask
+  endclass
+
+  class LatencyAndWorkload extends Steps;
+    static task run_workload();
+      int lines_written;
+      longint window_start;
+      int window = 4000;
+      watchdog = 40000;
+      start_block();
+      u_memory.latency = 160;
+      u_memory.latency_jitter = 0;
+      configure_cores(16, 1'b0, 100, 0);
+      u_core0.fill_latency = 2;
+      u_core1.fill_latency = 2;
+      set_update_mode(4'hf);
+      fill_dirty(3, 1024);
+      expect_true(u_core0.dirty_lines() == 1024 && u_core1.dirty_lines() == 1024,
+        $sformatf("workload: %0d and %0d dirty lines after the fill, expected 1024 each", u_core0.dirty_lines(),
+          u_core1.dirty_lines()));
+      stream_writes(600, window, lines_written, window_start);
+      $display("FIGURE workload_start_ns %0d", longint'(real'(window_start) * clk_period));
+      $display("FIGURE workload_end_ns %0d", longint'(real'(window_start + window) * clk_period));
+      $display("FIGURE lines_per_kcycle %0d", lines_written * 1000 / window);
+      $display("FIGURE order_entries %0d", ORDER_ENTRIES);
+      $display("workload: %0d lines in %0d cycles, %0d memory transactions at most in flight, answers up to %0d cycles",
+        lines_written, window, u_memory.max_in_flight, u_core0.max_answer_delay);
+      final_checks();
+    endtask
+
+    static task probe(bit write, line_t line, output int latency);
+      probe_start = NEVER;
+      probe_latency = -1;
+      probe_armed = 1'b1;
+      if (write) void'(u_port0.write({line, 5'd0}, 0, 3, 2'b01, 0));
+      else void'(u_port0.read({line, 5'd0}, 0, 3, 2'b01));
+      drain(2000);
+      probe_armed = 1'b0;
+      latency = probe_latency;
+      expect_true(latency >= 0, $sformatf("latency: no snoop request for the %s", write ? "write" : "read"));
+    endtask
+
+    static task run_latency();
+      int read_latency;
+      int write_latency;
+      line_t owned = {19'h00777, 8'h21};
+      line_t shared = {19'h00778, 8'h22};
+      watchdog = 8000;
+      start_block();
+      u_memory.latency = 20;
+      u_memory.latency_jitter = 0;
+      void'(u_core0.start_fill(owned, 0, 1'b1));
+      void'(u_core1.start_fill(shared, 1, 1'b0));
+      drain(500);
+      void'(u_core0.store(owned, {4{random64()}}, 32'h0000_ff00));
+      probe(1'b0, owned, read_latency);
+      probe(1'b1, shared, write_latency);
+      $display("latency: read %0d cycles, write %0d cycles", read_latency, write_latency);
+      $display("FIGURE snoop_latency_cycles %0d", (read_latency > write_latency) ? read_latency : write_latency);
+      final_checks();
+    endtask
+
+  endclass
+
+  class RandomRun extends Steps;
+    // ------------------------------------------------------------------
+    // random traffic from all ports and both cores over a few sets
+
+    static task run_random();
+      int length = 6000;
+      watchdog = 40000;
+      start_block();
+      make_pool(3, 4);
+      u_memory.latency = 4;
+      u_memory.latency_jitter = 40;
+      u_memory.ready_percent = 80;
+      u_memory.error_percent = (seed % 3 == 2) ? 3 : 0;
+      configure_cores(4, 1'b1, 70, 20);
+      u_core0.fill_latency = 12;
+      u_core1.fill_latency = 30;
+      u_core0.writeback_latency = 25;
+      u_core1.writeback_latency = 8;
+      u_core0.random_activity = 1'b1;
+      u_core1.random_activity = 1'b1;
+      configure_ports(6, 50, 15, 1'b1);
+      set_update_mode(4'(random_ctrl()));
+      start_traffic();
+      repeat (length / 2) @(posedge clk_sys);
+      set_update_mode(4'(random_ctrl()));
+      repeat (length / 2) @(posedge clk_sys);
+      final_checks();
+    endtask
+
+  endclass
+
+  class OrderingRun extends Steps;
+    // ------------------------------------------------------------------
+    // ordering cases: O1, O2 and the copy engine
+
+    // A DMA operation meets each kind of core event at offsets from 0 to 200 cycles, with the cores'
+    // memory path slower than the master's.
+    static task sweep_events(bit [3:0] modes);
+      int offsets[$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 10, 12, 16, 24, 40, 70, 110, 150, 200};
+      set_update_mode(modes);
+      u_memory.latency = 20;
+      u_memory.latency_jitter = 0;
+      u_core0.fill_latency = 60;
+      u_core1.fill_latency = 60;
+      u_core0.writeback_latency = 60;
+      u_core1.writeback_latency = 60;
+      foreach (offsets[i]) begin
+        int set = (modes == 0) ? i : 64 + i;
+        line_t fill_owned = directed_line(1, set, 0);
+        line_t fill_shared = directed_line(1, set, 1);
+        line_t write_back = directed_line(1, set, 2);
+        line_t upgrade = directed_line(1, set, 3);
+        bit write = (i % 2) == 0;
+        prepare_line(0, write_back, 1, 1'b1, 1'b1);
+        prepare_line(1, upgrade, 2, 1'b0, 1'b0);
+        void'(core_fill(0, fill_owned, 0, 1'b1));
+        void'(core_evict(0, write_back));
+        void'(core_fill(1, fill_shared, 3, 1'b0));
+        void'(core_upgrade(1, upgrade));
+        repeat (offsets[i]) @(posedge clk_sys);
+        if (write) begin
+          void'(port_write(0, fill_owned, 40));
+          void'(port_write(1, write_back, 40));
+          void'(port_write(2, fill_shared, 0));
+          void'(port_write(3, upgrade, 40));
+        end else begin
+          void'(port_read(0, fill_owned));
+          void'(port_read(1, write_back));
+          void'(port_read(2, fill_shared));
+          void'(port_read(3, upgrade));
+        end
+        drain(3000);
+        void'(core_store(0, fill_owned));
+        void'(core_store(1, upgrade));
+        if (failures != 0) return;
+      end
+    endtask
+
+    // O2: write-back(A) waits behind a DMA write of A while fill(B) of the same set and way must wait behind it.
+    static task same_set_order(bit [3:0] modes, int set);
+      line_t line_a = directed_line(2, set, 0);
+      line_t line_b = directed_line(2, set, 1);
+      int holds = core_holds(0);
+      set_update_mode(modes);
+      prepare_line(0, line_a, 2, 1'b1, 1'b1);
+      void'(port_write(0, line_a, 40, 150));
+      wait_holds(0, holds + 1);
+      void'(core_evict(0, line_a));
+      expect_true(core_fill(0, line_b, 2, 1'b1), "O2: could not queue the fill of B behind the write-back of A");
+      wait_cores();
+      drain(2000);
+      expect_true(core_store(0, line_b), "O2: core 0 does not hold B after its fill");
+      void'(port_read(1, line_b));
+      void'(port_write(2, line_b, 40));
+      drain(2000);
+    endtask
+
+    // A copy engine reads X and writes Y, with the W data only after the read data, while a fill of X and a
+    // write-back of Y are pending in the cores.
+    static task copy_engine();
+      line_t source = directed_line(3, 5, 0);
+      line_t target = directed_line(3, 6, 0);
+      DmaBurst read_burst;
+      int accepted;
+      set_update_mode(4'h0);
+      prepare_line(1, target, 0, 1'b1, 1'b1);
+      u_core0.fill_latency = 300;
+      u_core1.writeback_latency = 300;
+      void'(core_fill(0, source, 0, 1'b1));
+      void'(core_evict(1, target));
+      accepted = u_core0.acks_received;
+      while (u_core0.acks_received == accepted) @(posedge clk_sys);
+      repeat (4) @(posedge clk_sys);
+      read_burst = u_port2.read({source, 5'd0}, 3, 3, 2'b01);
+      void'(u_port2.write({target, 5'd0}, 3, 3, 2'b01, 30, 0, 0, read_burst));
+      drain(3000);
+      u_core0.fill_latency = 6;
+      u_core1.writeback_latency = 6;
+    endtask
+
+    static task run_ordering();
+      watchdog = 60000;
+      start_block();
+      sweep_events(4'h0);
+      sweep_events(4'hf);
+      same_set_order(4'h0, 200);
+      same_set_order(4'hf, 201);
+      copy_engine();
+      final_checks();
+    endtask
+
+  endclass
+
+  class DataRun extends Steps;
+    // ------------------------------------------------------------------
+    // data cases: merges, cancels, stale tags, updates, W lag, errors, exclusive access
+
+    // A full-length burst with sparse strobes over dirty lines of both cores, in invalidate mode.
+    static task full_burst();
+      bit [31:0] start = 32'h0060_0008;
+      for (int index = 0; index < 65; index++) begin
+        line_t line = start[31:5] + 27'(index);
+        prepare_line(index % 2, line, index % 4, 1'b1, 1'b1);
+      end
+      set_update_mode(4'h0);
+      void'(u_port1.write(start, 255, 3, 2'b01, 50));
+      void'(u_port2.write(start + 32'd64, 15, 3, 2'b10, 50));
+      void'(u_port3.write(start + 32'd900, 15, 2, 2'b00, 40));
+      drain(6000);
+    endtask
+
+    // A write-back and an upgrade that waited behind an invalidating DMA write are acknowledged with cancel.
+    static task cancel_cases();
+      line_t dirty = directed_line(4, 10, 0);
+      line_t shared = directed_line(4, 11, 0);
+      int cancels = u_core0.cancels_received + u_core1.cancels_received;
+      int holds[2];
+      set_update_mode(4'h0);
+      prepare_line(0, dirty, 1, 1'b1, 1'b1);
+      prepare_line(1, shared, 1, 1'b0, 1'b0);
+      holds = '{u_core0.holds_received, u_core1.holds_received};
+      void'(port_write(0, dirty, 40, 120));
+      void'(port_write(1, shared, 40, 120));
+      wait_holds(0, holds[0] + 1);
+      expect_true(core_evict(0, dirty), "cancel cases: could not write back the held line");
+      wait_holds(1, holds[1] + 1);
+      expect_true(core_upgrade(1, shared), "cancel cases: could not upgrade the held line");
+      drain(2000);
+      expect_true(u_core0.cancels_received + u_core1.cancels_received == cancels + 2,
+        $sformatf("cancel cases: %0d cancelled acknowledgements, expected 2",
+          u_core0.cancels_received + u_core1.cancels_received - cancels));
+    endtask
+
+    // A line owned in both cores by a stale tag, and in two ways of one core.
+    static task stale_tags();
+      line_t both = directed_line(5, 20, 0);
+      line_t ways = directed_line(5, 21, 0);
+      set_update_mode(4'h0);
+      prepare_line(0, both, 0, 1'b1, 1'b1);
+      prepare_line(0, ways, 0, 1'b1, 1'b1);
+      void'(port_write(0, both, 40));
+      void'(port_write(1, ways, 40));
+      drain(2000);
+      prepare_line(1, both, 1, 1'b1, 1'b1);
+      prepare_line(0, ways, 2, 1'b1, 1'b1);
+      void'(port_read(2, both));
+      void'(port_read(3, ways));
+      drain(2000);
+      void'(port_write(2, both, 40));
+      void'(port_write(3, ways, 40));
+      drain(2000);
+    endtask
+
+    // O3: stores right after each close, clean hits in update mode, and a snoop channel held off for 200 cycles.
+    static task update_cases();
+      line_t clean_owned = directed_line(6, 30, 0);
+      line_t clean_shared = directed_line(6, 31, 0);
+      line_t dirty = directed_line(6, 32, 0);
+      set_update_mode(4'hf);
+      u_core0.store_after_close = 1'b1;
+      u_core1.store_after_close = 1'b1;
+      prepare_line(0, clean_owned, 0, 1'b1, 1'b0);
+      prepare_line(1, clean_shared, 0, 1'b0, 1'b0);
+      prepare_line(0, dirty, 1, 1'b1, 1'b1);
+      void'(port_write(0, clean_owned, 40));
+      void'(port_write(1, clean_shared, 40));
+      drain(2000);
+      u_core0.stall_snoops_until = cycle + 200;
+      void'(port_write(2, dirty, 40));
+      void'(port_read(3, clean_owned));
+      drain(2000);
+      u_core0.store_after_close = 1'b0;
+      u_core1.store_after_close = 1'b0;
+    endtask
+
+    // O4: W data lagging 0 to 40 cycles behind AW on dirty-hit partial writes.
+    static task w_lag_sweep();
+      set_update_mode(4'h5);
+      for (int lag = 0; lag <= 40; lag += 2) begin
+        line_t line = directed_line(7, 40 + lag, 0);
+        prepare_line(lag % 4 == 0 ? 0 : 1, line, 3, 1'b1, 1'b1);
+        void'(port_write((lag / 2) % 4, line, 40, lag));
       end
       drain(3000);
-      void'(core_store(0, fill_owned));
-      void'(core_store(1, upgrade));
-      if (failures != 0) return;
-    end
-  endtask
+    endtask
 
-  // O2: write-back(A) waits behind a DMA write of A while fill(B) of the same set and way must wait behind it.
-  task automatic same_set_order(bit [3:0] modes, int set);
-    line_t line_a = directed_line(2, set, 0);
-    line_t line_b = directed_line(2, set, 1);
-    int holds = core_holds(0);
-    set_update_mode(modes);
-    prepare_line(0, line_a, 2, 1'b1, 1'b1);
-    void'(port_write(0, line_a, 40, 150));
-    wait_holds(0, holds + 1);
-    void'(core_evict(0, line_a));
-    expect_true(core_fill(0, line_b, 2, 1'b1), "O2: could not queue the fill of B behind the write-back of A");
-    wait_cores();
-    drain(2000);
-    expect_true(core_store(0, line_b), "O2: core 0 does not hold B after its fill");
-    void'(port_read(1, line_b));
-    void'(port_write(2, line_b, 40));
-    drain(2000);
-  endtask
+    // L5: memory answers SLVERR on a merged write; the core keeps its data and the port gets SLVERR.
+    static task error_cases();
+      line_t merged = directed_line(8, 50, 0);
+      line_t plain = directed_line(8, 51, 0);
+      line_t read = directed_line(8, 52, 0);
+      set_update_mode(4'h0);
+      ahb_write(REG_IRQ_STATUS, 32'h7);
+      prepare_line(0, merged, 0, 1'b1, 1'b1);
+      u_memory.error_lines[merged] = 1'b1;
+      u_memory.error_lines[plain] = 1'b1;
+      u_memory.error_lines[read] = 1'b1;
+      void'(port_write(0, merged, 40));
+      void'(port_write(1, plain, 40));
+      void'(port_read(2, read));
+      drain(2000);
+      u_memory.error_lines.delete();
+      expect_true(u_port0.slverr_seen != 0 && u_port1.slverr_seen != 0 && u_port2.slverr_seen != 0,
+        "error cases: a port did not see SLVERR");
+      void'(port_read(3, merged));
+      drain(2000);
+      repeat (4) @(posedge hclk);
+      ahb_expect(REG_IRQ_STATUS, 32'h2, 32'h2);
+      ahb_write(REG_IRQ_STATUS, 32'h2);
+      ahb_expect(REG_IRQ_STATUS, 32'h0, 32'h2);
+    endtask
 
-  // A copy engine reads X and writes Y, with the W data only after the read data, while a fill of X and a
-  // write-back of Y are pending in the cores.
-  task automatic copy_engine();
-    line_t source = directed_line(3, 5, 0);
-    line_t target = directed_line(3, 6, 0);
-    DmaBurst read_burst;
-    int accepted;
-    set_update_mode(4'h0);
-    prepare_line(1, target, 0, 1'b1, 1'b1);
-    u_core0.fill_latency = 300;
-    u_core1.writeback_latency = 300;
-    void'(core_fill(0, source, 0, 1'b1));
-    void'(core_evict(1, target));
-    accepted = u_core0.acks_received;
-    while (u_core0.acks_received == accepted) @(posedge clk_sys);
-    repeat (4) @(posedge clk_sys);
-    read_burst = u_port2.read({source, 5'd0}, 3, 3, 2'b01);
-    void'(u_port2.write({target, 5'd0}, 3, 3, 2'b01, 30, 0, 0, read_burst));
-    drain(3000);
-    u_core0.fill_latency = 6;
-    u_core1.writeback_latency = 6;
-  endtask
+    // L6: exclusive reads and writes are served as normal ones and answered OKAY.
+    static task exclusive_cases();
+      line_t line = directed_line(9, 60, 0);
+      u_port0.lock_percent = 100;
+      u_port1.lock_percent = 100;
+      prepare_line(1, line, 0, 1'b1, 1'b1);
+      void'(port_read(0, line));
+      void'(port_write(1, line, 0));
+      void'(port_write(0, directed_line(9, 61, 0), 20));
+      drain(2000);
+      u_port0.lock_percent = 10;
+      u_port1.lock_percent = 10;
+    endtask
 
-  task automatic run_ordering();
-    watchdog = 60000;
-    start_block();
-    sweep_events(4'h0);
-    sweep_events(4'hf);
-    same_set_order(4'h0, 200);
-    same_set_order(4'hf, 201);
-    copy_engine();
-    final_checks();
-  endtask
+    static task run_data();
+      watchdog = 60000;
+      start_block();
+      u_memory.latency = 10;
+      u_memory.latency_jitter = 20;
+      full_burst();
+      cancel_cases();
+      stale_tags();
+      update_cases();
+      w_lag_sweep();
+      error_cases();
+      exclusive_cases();
+      final_checks();
+    endtask
 
-  // ------------------------------------------------------------------
-  // data cases: merges, cancels, stale tags, updates, W lag, errors, exclusive access
+  endclass
 
-  // A full-length burst with sparse strobes over dirty lines of both cores, in invalidate mode.
-  task automatic full_burst();
-    bit [31:0] start = 32'h0060_0008;
-    for (int index = 0; index < 65; index++) begin
-      line_t line = start[31:5] + 27'(index);
-      prepare_line(index % 2, line, index % 4, 1'b1, 1'b1);
-    end
-    set_update_mode(4'h0);
-    void'(u_port1.write(start, 255, 3, 2'b01, 50));
-    void'(u_port2.write(start + 32'd64, 15, 3, 2'b10, 50));
-    void'(u_port3.write(start + 32'd900, 15, 2, 2'b00, 40));
-    drain(6000);
-  endtask
+  class FlowRun extends Steps;
+    // ------------------------------------------------------------------
+    // flow cases: slow W streams, writes without data, and sustained streams
 
-  // A write-back and an upgrade that waited behind an invalidating DMA write are acknowledged with cancel.
-  task automatic cancel_cases();
-    line_t dirty = directed_line(4, 10, 0);
-    line_t shared = directed_line(4, 11, 0);
-    int cancels = u_core0.cancels_received + u_core1.cancels_received;
-    int holds[2];
-    set_update_mode(4'h0);
-    prepare_line(0, dirty, 1, 1'b1, 1'b1);
-    prepare_line(1, shared, 1, 1'b0, 1'b0);
-    holds = '{u_core0.holds_received, u_core1.holds_received};
-    void'(port_write(0, dirty, 40, 120));
-    void'(port_write(1, shared, 40, 120));
-    wait_holds(0, holds[0] + 1);
-    expect_true(core_evict(0, dirty), "cancel cases: could not write back the held line");
-    wait_holds(1, holds[1] + 1);
-    expect_true(core_upgrade(1, shared), "cancel cases: could not upgrade the held line");
-    drain(2000);
-    expect_true(u_core0.cancels_received + u_core1.cancels_received == cancels + 2,
-      $sformatf("cancel cases: %0d cancelled acknowledgements, expected 2",
-        u_core0.cancels_received + u_core1.cancels_received - cancels));
-  endtask
-
-  // A line owned in both cores by a stale tag, and in two ways of one core.
-  task automatic stale_tags();
-    line_t both = directed_line(5, 20, 0);
-    line_t ways = directed_line(5, 21, 0);
-    set_update_mode(4'h0);
-    prepare_line(0, both, 0, 1'b1, 1'b1);
-    prepare_line(0, ways, 0, 1'b1, 1'b1);
-    void'(port_write(0, both, 40));
-    void'(port_write(1, ways, 40));
-    drain(2000);
-    prepare_line(1, both, 1, 1'b1, 1'b1);
-    prepare_line(0, ways, 2, 1'b1, 1'b1);
-    void'(port_read(2, both));
-    void'(port_read(3, ways));
-    drain(2000);
-    void'(port_write(2, both, 40));
-    void'(port_write(3, ways, 40));
-    drain(2000);
-  endtask
-
-  // O3: stores right after each close, clean hits in update mode, and a snoop channel held off for 200 cycles.
-  task automatic update_cases();
-    line_t clean_owned = directed_line(6, 30, 0);
-    line_t clean_shared = directed_line(6, 31, 0);
-    line_t dirty = directed_line(6, 32, 0);
-    set_update_mode(4'hf);
-    u_core0.store_after_close = 1'b1;
-    u_core1.store_after_close = 1'b1;
-    prepare_line(0, clean_owned, 0, 1'b1, 1'b0);
-    prepare_line(1, clean_shared, 0, 1'b0, 1'b0);
-    prepare_line(0, dirty, 1, 1'b1, 1'b1);
-    void'(port_write(0, clean_owned, 40));
-    void'(port_write(1, clean_shared, 40));
-    drain(2000);
-    u_core0.stall_snoops_until = cycle + 200;
-    void'(port_write(2, dirty, 40));
-    void'(port_read(3, clean_owned));
-    drain(2000);
-    u_core0.store_after_close = 1'b0;
-    u_core1.store_after_close = 1'b0;
-  endtask
-
-  // O4: W data lagging 0 to 40 cycles behind AW on dirty-hit partial writes.
-  task automatic w_lag_sweep();
-    set_update_mode(4'h5);
-    for (int lag = 0; lag <= 40; lag += 2) begin
-      line_t line = directed_line(7, 40 + lag, 0);
-      prepare_line(lag % 4 == 0 ? 0 : 1, line, 3, 1'b1, 1'b1);
-      void'(port_write((lag / 2) % 4, line, 40, lag));
-    end
-    drain(3000);
-  endtask
-
-  // L5: memory answers SLVERR on a merged write; the core keeps its data and the port gets SLVERR.
-  task automatic error_cases();
-    line_t merged = directed_line(8, 50, 0);
-    line_t plain = directed_line(8, 51, 0);
-    line_t read = directed_line(8, 52, 0);
-    set_update_mode(4'h0);
-    ahb_write(REG_IRQ_STATUS, 32'h7);
-    prepare_line(0, merged, 0, 1'b1, 1'b1);
-    u_memory.error_lines[merged] = 1'b1;
-    u_memory.error_lines[plain] = 1'b1;
-    u_memory.error_lines[read] = 1'b1;
-    void'(port_write(0, merged, 40));
-    void'(port_write(1, plain, 40));
-    void'(port_read(2, read));
-    drain(2000);
-    u_memory.error_lines.delete();
-    expect_true(u_port0.slverr_seen != 0 && u_port1.slverr_seen != 0 && u_port2.slverr_seen != 0,
-      "error cases: a port did not see SLVERR");
-    void'(port_read(3, merged));
-    drain(2000);
-    repeat (4) @(posedge hclk);
-    ahb_expect(REG_IRQ_STATUS, 32'h2, 32'h2);
-    ahb_write(REG_IRQ_STATUS, 32'h2);
-    ahb_expect(REG_IRQ_STATUS, 32'h0, 32'h2);
-  endtask
-
-  // L6: exclusive reads and writes are served as normal ones and answered OKAY.
-  task automatic exclusive_cases();
-    line_t line = directed_line(9, 60, 0);
-    u_port0.lock_percent = 100;
-    u_port1.lock_percent = 100;
-    prepare_line(1, line, 0, 1'b1, 1'b1);
-    void'(port_read(0, line));
-    void'(port_write(1, line, 0));
-    void'(port_write(0, directed_line(9, 61, 0), 20));
-    drain(2000);
-    u_port0.lock_percent = 10;
-    u_port1.lock_percent = 10;
-  endtask
-
-  task automatic run_data();
-    watchdog = 60000;
-    start_block();
-    u_memory.latency = 10;
-    u_memory.latency_jitter = 20;
-    full_burst();
-    cancel_cases();
-    stale_tags();
-    update_cases();
-    w_lag_sweep();
-    error_cases();
-    exclusive_cases();
-    final_checks();
-  endtask
-
-  // ------------------------------------------------------------------
-  // flow cases: slow W streams, writes without data, and sustained streams
-
-  // L1: a 256-beat write whose first beats come every 150 cycles, other ports busy, both cores missing
-  // every 20 cycles. An event whose line no DMA operation touches is acknowledged within 64 cycles.
-  task automatic slow_stream();
-    int limit = 64;
-    longint deadline;
-    int next = 0;
-    make_pool(2, 3);
-    set_update_mode(4'h3);
-    u_core0.max_ack_delay = 0;
-    u_core1.max_ack_delay = 0;
-    void'(u_port0.slow_write(32'h0070_0010, 255, 150, 12));
-    configure_ports(8, 60, 0, 1'b0);
-    u_port1.random_traffic = 1'b1;
-    u_port2.random_traffic = 1'b1;
-    deadline = cycle + 2400;
-    while (cycle < deadline && failures == 0) begin
-      line_t line = directed_line(10 + next / 256, next % 256, next % 2);
-      if (next % 2 == 0) void'(core_fill(0, line, 3, 1'b0));
-      else void'(core_fill(1, line, 3, 1'b0));
-      next++;
-      repeat (20) @(posedge clk_sys);
-    end
-    drain(6000);
-    expect_true(u_core0.max_ack_delay <= limit && u_core1.max_ack_delay <= limit,
-      $sformatf("slow stream: acknowledgements took up to %0d and %0d cycles, bound %0d", u_core0.max_ack_delay,
-        u_core1.max_ack_delay, limit));
-  endtask
-
-  // Writes whose W data is held back must not stop reads, nor the cores' answers.
-  task automatic dataless_writes();
-    longint deadline;
-    int answered;
-    set_update_mode(4'h0);
-    for (int index = 0; index < 32; index++)
-      prepare_line(index % 2, directed_line(12, index, 0), 0, 1'b1, 1'b1);
-    for (int index = 0; index < 24; index++) void'(port_write(index % 4, directed_line(12, index, 0), 40, 700));
-    repeat (40) @(posedge clk_sys);
-    answered = u_port0.reads_answered + u_port1.reads_answered + u_port2.reads_answered + u_port3.reads_answered;
-    for (int index = 24; index < 32; index++) void'(port_read(index % 4, directed_line(12, index, 0)));
-    deadline = cycle + 400;
-    while (u_port0.reads_answered + u_port1.reads_answered + u_port2.reads_answered + u_port3.reads_answered < answered + 8
-           && cycle < deadline) @(posedge clk_sys);
-    expect_true(cycle < deadline, "reads waited behind writes whose W data had not come");
-    drain(4000);
-  endtask
-
-  // Reads from all ports over lines that no core holds, against memory answering in 160 cycles.
-  task automatic read_stream();
-    int issued[4] = '{0, 0, 0, 0};
-    int reads_before = 0;
-    int lines_read;
-    int window = 2000;
-    int goal = (ORDER_ENTRIES * 1000 / 160 < 500) ? ORDER_ENTRIES * 1000 / 160 : 500;
-    longint start = cycle;
-    u_memory.latency = 160;
-    u_memory.latency_jitter = 0;
-    while (cycle < start + 400 + window && failures == 0) begin
-      for (int port = 0; port < 4; port++) begin
-        if (port_outstanding(port) < 48) begin
-          void'(port_read(port, {19'h05000 + 19'(port), 8'(issued[port])} + 27'(issued[port] / 256 * 1024)));
-          issued[port]++;
-        end
+    // L1: a 256-beat write whose first beats come every 150 cycles, other ports busy, both cores missing
+    // every 20 cycles. An event whose line no DMA operation touches is acknowledged within 64 cycles.
+    static task slow_stream();
+      int limit = 64;
+      longint deadline;
+      int next = 0;
+      make_pool(2, 3);
+      set_update_mode(4'h3);
+      u_core0.max_ack_delay = 0;
+      u_core1.max_ack_delay = 0;
+      void'(u_port0.slow_write(32'h0070_0010, 255, 150, 12));
+      configure_ports(8, 60, 0, 1'b0);
+      u_port1.random_traffic = 1'b1;
+      u_port2.random_traffic = 1'b1;
+      deadline = cycle + 2400;
+      while (cycle < deadline && failures == 0) begin
+        line_t line = directed_line(10 + next / 256, next % 256, next % 2);
+        if (next % 2 == 0) void'(core_fill(0, line, 3, 1'b0));
+        else void'(core_fill(1, line, 3, 1'b0));
+        next++;
+        repeat (20) @(posedge clk_sys);
       end
-      @(posedge clk_sys);
-      if (cycle == start + 400) reads_before = u_memory.reads;
-    end
-    lines_read = u_memory.reads - reads_before;
-    $display("read stream: %0d lines per kilocycle", lines_read * 1000 / window);
-    expect_true(lines_read * 1000 / window >= goal, $sformatf("read stream: %0d lines per kilocycle, goal %0d",
-      lines_read * 1000 / window, goal));
-    drain(4000);
-    u_memory.latency = 10;
-  endtask
+      drain(6000);
+      expect_true(u_core0.max_ack_delay <= limit && u_core1.max_ack_delay <= limit,
+        $sformatf("slow stream: acknowledgements took up to %0d and %0d cycles, bound %0d", u_core0.max_ack_delay,
+          u_core1.max_ack_delay, limit));
+    endtask
 
-  // The workload in invalidate mode, over fewer lines.
-  task automatic invalidate_stream();
-    int lines_written;
-    longint window_start;
-    set_update_mode(4'h0);
-    u_memory.latency = 160;
-    u_memory.latency_jitter = 0;
-    fill_dirty(3, 256);
-    stream_writes(400, 1000, lines_written, window_start);
-    $display("invalidate stream: %0d lines per kilocycle", lines_written);
-    drain(6000);
-  endtask
+    // Writes whose W data is held back must not stop reads, nor the cores' answers.
+    static task dataless_writes();
+      longint deadline;
+      int answered;
+      set_update_mode(4'h0);
+      for (int index = 0; index < 32; index++)
+        prepare_line(index % 2, directed_line(12, index, 0), 0, 1'b1, 1'b1);
+      for (int index = 0; index < 24; index++) void'(port_write(index % 4, directed_line(12, index, 0), 40, 700));
+      repeat (40) @(posedge clk_sys);
+      answered = u_port0.reads_answered + u_port1.reads_answered + u_port2.reads_answered + u_port3.reads_answered;
+      for (int index = 24; index < 32; index++) void'(port_read(index % 4, directed_line(12, index, 0)));
+      deadline = cycle + 400;
+      while (u_port0.reads_answered + u_port1.reads_answered + u_port2.reads_answered + u_port3.reads_answered < answered + 8
+             && cycle < deadline) @(posedge clk_sys);
+      expect_true(cycle < deadline, "reads waited behind writes whose W data had not come");
+      drain(4000);
+    endtask
 
-  task automatic run_flow();
-    watchdog = 60000;
-    start_block();
-    u_memory.latency = 10;
-    u_memory.latency_jitter = 10;
-    slow_stream();
-    dataless_writes();
-    read_stream();
-    invalidate_stream();
-    final_checks();
-  endtask
+    // Reads from all ports over lines that no core holds, against memory answering in 160 cycles.
+    static task read_stream();
+      int issued[4] = '{0, 0, 0, 0};
+      int reads_before = 0;
+      int lines_read;
+      int window = 2000;
+      int goal = (ORDER_ENTRIES * 1000 / 160 < 500) ? ORDER_ENTRIES * 1000 / 160 : 500;
+      longint start = cycle;
+      u_memory.latency = 160;
+      u_memory.latency_jitter = 0;
+      while (cycle < start + 400 + window && failures == 0) begin
+        for (int port = 0; port < 4; port++) begin
+          if (port_outstanding(port) < 48) begin
+            void'(port_read(port, {19'h05000 + 19'(port), 8'(issued[port])} + 27'(issued[port] / 256 * 1024)));
+            issued[port]++;
+          end
+        end
+        @(posedge clk_sys);
+        if (cycle == start + 400) reads_before = u_memory.reads;
+      end
+      lines_read = u_memory.reads - reads_before;
+      $display("read stream: %0d lines per kilocycle", lines_read * 1000 / window);
+      expect_true(lines_read * 1000 / window >= goal, $sformatf("read stream: %0d lines per kilocycle, goal %0d",
+        lines_read * 1000 / window, goal));
+      drain(4000);
+      u_memory.latency = 10;
+    endtask
+
+    // The workload in invalidate mode, over fewer lines.
+    static task invalidate_stream();
+      int lines_written;
+      longint window_start;
+      set_update_mode(4'h0);
+      u_memory.latency = 160;
+      u_memory.latency_jitter = 0;
+      fill_dirty(3, 256);
+      stream_writes(400, 1000, lines_written, window_start);
+      $display("invalidate stream: %0d lines per kilocycle", lines_written);
+      drain(6000);
+    endtask
+
+    static task run_flow();
+      watchdog = 60000;
+      start_block();
+      u_memory.latency = 10;
+      u_memory.latency_jitter = 10;
+      slow_stream();
+      dataless_writes();
+      read_stream();
+      invalidate_stream();
+      final_checks();
+    endtask
+
+  endclass
 
   // ------------------------------------------------------------------
 
@@ -1337,12 +1357,12 @@ module fennel_tb;
     #1;
     random_seed(seed);
     case (test_name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "random": run_random();
-      "ordering": run_ordering();
-      "data": run_data();
-      "flow": run_flow();
+      "workload": LatencyAndWorkload::run_workload();
+      "latency": LatencyAndWorkload::run_latency();
+      "random": RandomRun::run_random();
+      "ordering": OrderingRun::run_ordering();
+      "data": DataRun::run_data();
+      "flow": FlowRun::run_flow();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
