@@ -1,6 +1,6 @@
-# Layout of both levels: floorplan, scan swap, power grid, placement, the partition's views
-# and pictures. Each stage saves its database, so make reruns only the stages whose inputs
-# changed. Included by the Makefile, after tools/tools.mk.
+# Layout of both levels: floorplan, scan swap, power grid, placement, clock tree, routing, GDS,
+# the partition's views, hand-off views and pictures. Each stage saves its database, so make
+# reruns only the stages whose inputs changed. Included by the Makefile, after tools/tools.mk.
 
 include tools/layout.mk
 
@@ -34,12 +34,17 @@ layout_env = LEVEL=$(1) LAYOUT_DIR=$(2) FLOW_DIR=flow LAYOUT_PLAN=$(PLAN) KIT_DI
 common := flow/settings.tcl
 
 # $(call stage,LEVEL,DIR,SCRIPT,LOG,EXTRA_ENV)
-stage = mkdir -p $(2) && $(call layout_env,$(1),$(2)) $(5) $(LAYOUT_RUN) $(3) 2>&1 | tee $(2)/$(4).log
+stage = mkdir -p $(2) && $(call layout_env,$(1),$(2)) STAGE=$(4) $(5) $(LAYOUT_RUN) $(3) 2>&1 | tee $(2)/$(4).log
 
 layout-dma: $(DMA_PLACED_DEF) $(DMA)/fennel_dma.lef $(DMA)/fennel_dma_slow.lib $(DMA)/fennel_dma_typ.lib \
 	$(DMA)/fennel_dma_fast.lib
 
 layout-scu: $(SCU_PLACED_DEF)
+
+gds-dma: $(DMA)/final.gds $(DMA)/fennel_dma.lef $(DMA)/fennel_dma_slow.lib $(DMA)/fennel_dma_typ.lib \
+	$(DMA)/fennel_dma_fast.lib
+
+gds-scu: $(SCU)/final.gds
 
 pictures: doc/layout_fennel_dma.png doc/layout_fennel_scu.png
 
@@ -72,12 +77,16 @@ $(DMA)/5_place.odb $(DMA_PLACED_DEF) &: flow/place.tcl flow/timing.tcl $(common)
 	$(call stage,fennel_dma,$(DMA),$<,5_place,SDC=$(DMA_SDC) PLACE_INPUT=$(DMA)/4_stitch.odb)
 
 # One timing model a corner, each in a session of its own and without the drivers; the
-# slow corner's session also writes the abstract.
-$(DMA)/fennel_dma_slow.lib $(DMA)/fennel_dma.lef &: flow/views.tcl $(common) $(DMA)/5_place.odb $(DMA_SDC)
-	$(call stage,fennel_dma,$(DMA),$<,views_slow,SDC_VIEW=1 VIEW_SDC=$(DMA_SDC) VIEW_DIR=$(DMA) CORNER=slow)
+# slow corner's session also writes the abstract. The top reads the routed partition. Early
+# work on the top may take the placed one instead (DMA_VIEW_STAGE=5_place).
+DMA_VIEW_STAGE ?= 9_route
+dma_view = SDC_VIEW=1 VIEW_SDC=$(DMA_SDC) VIEW_DIR=$(DMA) VIEW_INPUT=$(DMA)/$(DMA_VIEW_STAGE).odb VIEW_STAGE=$(DMA_VIEW_STAGE)
 
-$(DMA)/fennel_dma_%.lib: flow/views.tcl $(common) $(DMA)/5_place.odb $(DMA_SDC)
-	$(call stage,fennel_dma,$(DMA),$<,views_$*,SDC_VIEW=1 VIEW_SDC=$(DMA_SDC) VIEW_DIR=$(DMA) CORNER=$*)
+$(DMA)/fennel_dma_slow.lib $(DMA)/fennel_dma.lef &: flow/views.tcl $(common) $(DMA)/$(DMA_VIEW_STAGE).odb $(DMA_SDC)
+	$(call stage,fennel_dma,$(DMA),$<,views_slow,$(dma_view) CORNER=slow)
+
+$(DMA)/fennel_dma_%.lib: flow/views.tcl $(common) $(DMA)/$(DMA_VIEW_STAGE).odb $(DMA_SDC)
+	$(call stage,fennel_dma,$(DMA),$<,views_$*,$(dma_view) CORNER=$*)
 
 # top
 $(SCU)/1_floorplan.odb: flow/floorplan_scu.tcl flow/tracks.tcl $(common) $(PLAN) $(SCU_LAYOUT_NETLIST) $(SCU_SDC) \
@@ -100,6 +109,46 @@ $(SCU)/4_stitch.odb: flow/scan_stitch.tcl $(common) $(SCU)/4_global.odb
 $(SCU)/5_place.odb $(SCU_PLACED_DEF) &: flow/place.tcl flow/timing.tcl $(common) $(SCU)/4_stitch.odb $(SCU_SDC)
 	$(call stage,fennel_scu,$(SCU),$<,5_place,SDC=$(SCU_SDC) PLACE_INPUT=$(SCU)/4_stitch.odb)
 
+# Stages after placement, alike at both levels: clock tree and setup repair, hold repair in
+# the functional and then the shift mode, global route with antenna repair and fill, detailed
+# route, GDS. $(call route_stages,DIR,LEVEL,SDC,CELL_GDS)
+# Detailed routing starts only where the global route's worst setup slack is above
+# ROUTE_SETUP_LIMIT (ns), and stops after ROUTE_TIME_LIMIT (s).
+ROUTE_SETUP_LIMIT ?= -0.2
+ROUTE_TIME_LIMIT ?= 5400
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
+	$(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(KIT_DIR)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(KIT_DIR)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+both_corners := TIMING_CORNERS='slow fast'
+
+define route_stages
+$(1)/6_cts.odb: flow/clock_tree.tcl flow/timing.tcl $$(common) $(1)/5_place.odb $(3)
+	$$(call stage,$(2),$(1),$$<,6_cts,SDC=$(3))
+
+$(1)/7_hold.odb: flow/hold.tcl $$(common) $(1)/6_cts.odb $(3)
+	$$(call stage,$(2),$(1),$$<,7_hold_func,SDC=$(3) $$(both_corners) HOLD_INPUT=$(1)/6_cts.odb HOLD_OUTPUT=$(1)/7_hold_func.odb)
+	$$(call stage,$(2),$(1),$$<,7_hold_shift,SDC=$(3) $$(both_corners) SDC_MODE=shift HOLD_INPUT=$(1)/7_hold_func.odb HOLD_OUTPUT=$$@)
+
+$(1)/8_groute.odb: flow/global_route.tcl flow/timing.tcl $$(common) $(1)/7_hold.odb $(3)
+	$$(call stage,$(2),$(1),$$<,8_groute,SDC=$(3) $$(both_corners))
+
+$(1)/9_route.odb $(1)/final.def $(1)/final.v &: flow/detailed_route.tcl flow/timing.tcl $$(common) $(1)/8_groute.odb $(3)
+	$$(call stage,$(2),$(1),$$<,9_route,SDC=$(3) ROUTE_SETUP_LIMIT=$$(ROUTE_SETUP_LIMIT) ROUTE_TIME_LIMIT=$$(ROUTE_TIME_LIMIT))
+
+$(1)/final.gds: flow/gds.py $(1)/final.def $(4)
+	QT_QPA_PLATFORM=offscreen $$(KLAYOUT) -zz -rd source=$(1)/final.def -rd tech=$$(PLATFORM_DIR)/sg13g2.lyt \
+		-rd lefs="$$(LEFS) $(5)" -rd cells="$(4)" -rd top=$(2) -rd out=$$@ -r flow/gds.py 2>&1 | tee $(1)/gds.log
+endef
+
+$(eval $(call route_stages,$(DMA),fennel_dma,$(DMA_SDC),$(CELL_GDS),))
+$(eval $(call route_stages,$(SCU),fennel_scu,$(SCU_SDC),$(CELL_GDS) $(DMA)/final.gds,$(DMA)/fennel_dma.lef))
+
+# the top's stages read the partition's views of every corner that they time
+$(SCU)/6_cts.odb $(SCU)/8_groute.odb $(SCU)/9_route.odb: $(DMA)/fennel_dma_slow.lib
+$(SCU)/7_hold.odb: $(DMA)/fennel_dma_slow.lib $(DMA)/fennel_dma_fast.lib
+
 # pictures of the placed levels, 800 pixels wide
 KLAYOUT ?= klayout
 picture_env = QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
@@ -120,4 +169,4 @@ floorplan-check: $(DMA_PLACED_DEF) $(SCU_PLACED_DEF)
 	python3 flow/check_floorplan.py --plan $(LAYOUT)/plan.json --settings flow/settings.tcl --kit $(KIT_DIR) --platform $(PLATFORM_DIR) \
 		--partition-lef $(DMA)/fennel_dma.lef --dma $(DMA_PLACED_DEF) --scu $(SCU_PLACED_DEF) --spoiled
 
-.PHONY: layout-dma layout-scu pictures floorplan-check
+.PHONY: layout-dma layout-scu gds-dma gds-scu pictures floorplan-check

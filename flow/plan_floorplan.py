@@ -8,7 +8,11 @@ import sys
 ROW = 3.78
 SITE = 0.48
 UTILIZATION = 0.62
-TREE_AND_REPAIR = 0.20
+# Area that the clock tree and the repairs add to the scan netlist. The partition's logic is
+# local and grows by the kit's usual 15 to 20%. The top's nets cross a 3.7 mm die between the
+# tag column, the partition and the bands, and placement alone buffered them by 35% (run r12),
+# so the top is sized for 40%.
+TREE_AND_REPAIR = {'fennel_dma': 0.20, 'fennel_scu': 0.40}
 SCAN_TWINS = {
     'sg13g2_dfrbp_1': 'sg13g2_sdfrbp_1',
     'sg13g2_dfrbp_2': 'sg13g2_sdfrbp_2',
@@ -72,7 +76,7 @@ def netlist_cells(path, top):
     return flatten(top, set())
 
 
-def level_area(counts, sizes, skip):
+def level_area(counts, sizes, skip, growth):
     cells = macros = scan_growth = 0.0
     flops = 0
     missing = []
@@ -93,9 +97,9 @@ def level_area(counts, sizes, skip):
             scan_growth += count * (twin_width * twin_height - width * height)
     if missing:
         sys.exit(f'plan_floorplan: no LEF size for {", ".join(sorted(missing))}')
-    grown = (cells + scan_growth) * (1 + TREE_AND_REPAIR)
+    grown = (cells + scan_growth) * (1 + growth)
     return {'cells': round(cells), 'flops': flops, 'scan_growth': round(scan_growth),
-            'cells_grown': round(grown), 'macros': round(macros),
+            'tree_and_repair': growth, 'cells_grown': round(grown), 'macros': round(macros),
             'region_area': (grown + macros) / UTILIZATION}
 
 
@@ -132,7 +136,6 @@ def solve(dma, scu):
     dma_core = (dma_width - 2 * margin_x) * (dma_height - 2 * margin_y)
     return {
         'row_height': ROW, 'site_width': SITE, 'utilization_target': UTILIZATION,
-        'tree_and_repair': TREE_AND_REPAIR,
         'die_width': die_width, 'die_height': die_height,
         'core_margin_x': margin_x, 'core_margin_y': margin_y,
         'north_band': north, 'east_strip': east,
@@ -154,8 +157,8 @@ def main():
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
-    dma = level_area(netlist_cells(args.dma, 'fennel_dma'), sizes, set())
-    scu = level_area(netlist_cells(args.scu, 'fennel_scu'), sizes, {'fennel_dma'})
+    dma = level_area(netlist_cells(args.dma, 'fennel_dma'), sizes, set(), TREE_AND_REPAIR['fennel_dma'])
+    scu = level_area(netlist_cells(args.scu, 'fennel_scu'), sizes, {'fennel_dma'}, TREE_AND_REPAIR['fennel_scu'])
     plan = solve(dma, scu)
 
     with open(args.json, 'w') as out:

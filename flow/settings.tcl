@@ -22,7 +22,7 @@ set tm1_pitch 50.0
 set strap_pitch 100.0
 
 # layers
-set signal_layers Metal2-Metal5
+set signal_layers Metal1-Metal5
 set pin_layers_horizontal {Metal3 Metal5}
 set pin_layers_vertical {Metal2 Metal4}
 
@@ -33,6 +33,15 @@ set corner_name(fast) fast_1p32V_m40C
 set sram_corner_name(slow) slow_1p08V_125C
 set sram_corner_name(typ) typ_1p20V_25C
 set sram_corner_name(fast) fast_1p32V_m55C
+
+# extraction rules of the kit, one set a corner
+set extraction_rules(slow) $kit_dir/../libs.tech/librelane/openrcx/ihp-sg13g2.max.magic.rules
+set extraction_rules(typ) $kit_dir/../libs.tech/librelane/openrcx/ihp-sg13g2.nom.magic.rules
+set extraction_rules(fast) $kit_dir/../libs.tech/librelane/openrcx/ihp-sg13g2.min.magic.rules
+
+# physical cells: fill without decap, which breaks M1.b, and the antenna diode
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_cell sg13g2_antennanp
 
 # cells that the kit keeps out of synthesis and repair
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -48,12 +57,14 @@ proc read_lefs {} {
   }
 }
 
-proc read_libraries {corner} {
-  read_liberty $::platform_dir/lib/sg13g2_stdcell_$::corner_name($corner).lib
-  read_liberty $::kit_dir/sg13g2_sram/lib/${::stage_sram}_$::sram_corner_name($corner).lib
-  read_liberty $::kit_dir/sg13g2_sram/lib/${::tag_sram}_$::sram_corner_name($corner).lib
+# With several corners in the session, each library goes to the corner of its name.
+proc read_libraries {corner {scene ""}} {
+  set to [expr {$scene eq "" ? {} : [list -corner $scene]}]
+  read_liberty {*}$to $::platform_dir/lib/sg13g2_stdcell_$::corner_name($corner).lib
+  read_liberty {*}$to $::kit_dir/sg13g2_sram/lib/${::stage_sram}_$::sram_corner_name($corner).lib
+  read_liberty {*}$to $::kit_dir/sg13g2_sram/lib/${::tag_sram}_$::sram_corner_name($corner).lib
   if {$::level eq "fennel_scu"} {
-    read_liberty $::env(PARTITION_DIR)/${::partition_cell}_$corner.lib
+    read_liberty {*}$to $::env(PARTITION_DIR)/${::partition_cell}_$corner.lib
   }
 }
 

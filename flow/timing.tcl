@@ -1,7 +1,19 @@
-# Timing set-up for placement: libraries, constraints, wire values, path groups
+# Timing set-up: libraries, constraints, wire values, path groups
 
-read_libraries slow
+# Stages from the tree on set ::clock_tree_built before this file, so that the port budgets
+# count from the tree's mean arrival, and may load the fast corner beside the slow one.
+if {[info exists ::env(TIMING_CORNERS)] && [llength $::env(TIMING_CORNERS)] > 1} {
+  define_corners {*}$::env(TIMING_CORNERS)
+  foreach corner $::env(TIMING_CORNERS) {
+    read_libraries $corner $corner
+  }
+} else {
+  read_libraries slow
+}
 read_sdc $::env(SDC)
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers

@@ -1,15 +1,36 @@
-# Views of the placed partition for the top: abstract and one corner's timing model
+# Views of a level for the level above and for hand-off: one corner's timing model, with the
+# abstract at the slow corner, and on a routed level its parasitics and netlist
 source $::env(FLOW_DIR)/settings.tcl
 
 set corner $::env(CORNER)
-read_db $layout_dir/5_place.odb
+read_db $::env(VIEW_INPUT)
 read_libraries $corner
+set ::clock_tree_built [expr {$::env(VIEW_STAGE) ne "5_place"}]
 read_sdc $::env(VIEW_SDC)
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# A routed level is extracted with its corner's rules, a placed one estimated.
+set routed [expr {$::env(VIEW_STAGE) eq "9_route"}]
+if {$routed} {
+  extract_parasitics -ext_model_file $extraction_rules($corner)
+} else {
+  estimate_parasitics -placement
+}
+
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
 
 set views $::env(VIEW_DIR)
+file mkdir $views
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+if {$routed && [info exists ::env(VIEW_SPEF)]} {
+  write_spef $views/${level}_$corner.spef
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
