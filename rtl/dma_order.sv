@@ -285,14 +285,20 @@ module dma_order
   logic [7:0] grant;
   logic [2:0] last;
 
+  // The search runs over the requesters twice, once from the one after the last grant and once from the first, so
+  // every position is found in a flat search rather than a chain of eight steps.
+  logic [7:0]  after_last;
+  logic [15:0] doubled;
+  logic [15:0] doubled_first;
+
   always_comb begin
     eligible = op_valid & (reserved_free | {8{shared_any}});
-    grant = '0;
-    for (int step = 1; step <= 8; step++) begin
-      if ((grant == 8'd0) && eligible[3'(last + 3'(step))]) begin
-        grant[3'(last + 3'(step))] = 1'b1;
-      end
+    for (int r = 0; r < 8; r++) begin
+      after_last[r] = (3'(r) > last);
     end
+    doubled = {eligible, eligible & after_last};
+    doubled_first = doubled & ~(doubled - 16'd1);
+    grant = doubled_first[7:0] | doubled_first[15:8];
   end
 
   always_ff @(posedge clk_sys) begin
@@ -400,14 +406,18 @@ module dma_order
   logic [1:0]         sel_port;
   logic               sel_full;
   logic               sel_room;
+  logic               sel_go;
   logic               sel_issue;
   logic               lk_free;
   logic               new_room;
+  logic               direct_go;
   logic               direct;
 
+  // lk_req_ready comes late from the top, so it only gates the two decisions at their end
   assign lk_free = !lk_req_valid || lk_req_ready;
   assign sel_room = sel_write ? room_write[sel_port] : room_read;
-  assign sel_issue = sel_valid && lk_free && sel_room;
+  assign sel_go = sel_valid && sel_room;
+  assign sel_issue = sel_go && lk_free;
   assign new_room = new_write ? room_write[new_port] : room_read;
 
   always_comb begin
@@ -422,7 +432,8 @@ module dma_order
     end
   end
 
-  assign direct = alloc_valid && !new_has_pred && !any_waiting && lk_free && new_room && !sel_issue;
+  assign direct_go = alloc_valid && !new_has_pred && !any_waiting && new_room && !sel_go;
+  assign direct = direct_go && lk_free;
 
   // every pick takes the oldest entry, reserved ones first, so none can be passed over for ever
   dma_pick #(.N(N), .W(ENTRY_W), .LOW(8)) u_lookup_pick (
@@ -453,26 +464,29 @@ module dma_order
     end
   end
 
+  // The request fields load whenever the register is free, and only lk_req_valid waits for the compare.
   always_ff @(posedge clk_sys) begin
     sel_entry <= lk_index;
-    if (sel_issue) begin
-      lk_req_entry <= sel_entry;
-      lk_req_addr <= sel_line;
-      lk_req_write <= sel_write;
-      lk_req_full <= sel_full;
-    end else if (direct) begin
-      lk_req_entry <= alloc_entry;
-      lk_req_addr <= new_line;
-      lk_req_write <= new_write;
-      lk_req_full <= 1'b0;
+    if (lk_free) begin
+      if (sel_go) begin
+        lk_req_entry <= sel_entry;
+        lk_req_addr <= sel_line;
+        lk_req_write <= sel_write;
+        lk_req_full <= sel_full;
+      end else begin
+        lk_req_entry <= alloc_entry;
+        lk_req_addr <= new_line;
+        lk_req_write <= new_write;
+        lk_req_full <= 1'b0;
+      end
     end
   end
 
   // a lookup that may bring back a core's line takes a forwarded-line register
   assign take_valid = sel_issue || direct;
-  assign take_entry = sel_issue ? sel_entry : alloc_entry;
-  assign take_write = sel_issue ? sel_write : new_write;
-  assign take_port = sel_issue ? sel_port : new_port;
+  assign take_entry = sel_go ? sel_entry : alloc_entry;
+  assign take_write = sel_go ? sel_write : new_write;
+  assign take_port = sel_go ? sel_port : new_port;
 
   // results that cannot return a line give the register back at once, the others once all answers are in
   logic [N-1:0] answer_last;

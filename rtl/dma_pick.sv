@@ -1,5 +1,5 @@
 // First request of a vector: the LOW lowest positions in fixed order, then the rest from a start position round.
-// Each search is a tree of eight-wide groups.
+// The search runs on groups of eight, first for the group and then inside it. LOW must be a multiple of eight.
 module dma_pick #(
   parameter int N = 112,
   parameter int W = 7,
@@ -13,77 +13,96 @@ module dma_pick #(
 );
 
   localparam int GROUPS = (N + 7) / 8;
+  localparam int FIXED = LOW / 8;
+  localparam int GW = (GROUPS > 1) ? $clog2(GROUPS) : 1;
 
-  typedef struct packed {
-    logic [N-1:0] grant;
-    logic [W-1:0] index;
-    logic         any;
-  } pick_t;
+  logic [8*GROUPS-1:0] padded;
+  logic [GROUPS-1:0]   group_any;
+  logic [GROUPS-1:0]   group_fixed;
+  logic [GROUPS-1:0]   group_lower;
+  logic [GROUPS-1:0]   group_upper;
+  logic [7:0]          from_start;
+  logic [GW-1:0]       start_group;
 
-  function automatic pick_t first(input logic [N-1:0] vector);
-    logic [8*GROUPS-1:0] padded;
-    logic                seen;
-    pick_t               result;
+  // groups with a request, and those at or after the start
+  assign start_group = GW'(start >> 3);
+
+  always_comb begin
     padded = '0;
-    padded[N-1:0] = vector;
-    seen = 1'b0;
-    result = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      logic [7:0] group_grant;
-      logic [2:0] group_index;
-      group_grant = '0;
-      group_index = '0;
-      for (int b = 7; b >= 0; b--) begin
-        if (padded[8 * g + b]) begin
-          group_grant = '0;
-          group_grant[b] = 1'b1;
-          group_index = 3'(b);
-        end
-      end
-      if (!seen) begin
-        for (int b = 0; b < 8; b++) begin
-          if (8 * g + b < N) begin
-            result.grant[(8 * g + b) % N] = group_grant[b];
-          end
-        end
-        result.index = result.index | ((padded[8 * g +: 8] != 8'd0) ? (W'(8 * g) | W'(group_index)) : W'(0));
-      end
-      seen = seen || (padded[8 * g +: 8] != 8'd0);
+    padded[N-1:0] = request;
+    for (int b = 0; b < 8; b++) begin
+      from_start[b] = (3'(b) >= start[2:0]);
     end
-    result.any = seen;
-    return result;
-  endfunction
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any[g] = (padded[8 * g +: 8] != 8'd0);
+      group_fixed[g] = group_any[g] && (g < FIXED);
+      group_lower[g] = group_any[g] && (g >= FIXED);
+      if (GW'(g) == start_group) begin
+        group_upper[g] = group_lower[g] && ((padded[8 * g +: 8] & from_start) != 8'd0);
+      end else begin
+        group_upper[g] = group_lower[g] && (GW'(g) > start_group);
+      end
+    end
+  end
 
-  logic [N-1:0] fixed;
-  logic [N-1:0] upper;
-  logic [N-1:0] lower;
-  pick_t        fixed_pick;
-  pick_t        upper_pick;
-  pick_t        lower_pick;
+  // first group of the class that goes first
+  logic [GROUPS-1:0] group_request;
+  logic [GROUPS-1:0] group_grant;
+  logic [GW-1:0]     group_index;
+  logic              masked;
+
+  always_comb begin
+    if (group_fixed != '0) begin
+      group_request = group_fixed;
+      masked = 1'b0;
+    end else if (group_upper != '0) begin
+      group_request = group_upper;
+      masked = 1'b1;
+    end else begin
+      group_request = group_lower;
+      masked = 1'b0;
+    end
+    group_grant = '0;
+    group_index = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (group_request[g]) begin
+        group_grant = '0;
+        group_grant[g] = 1'b1;
+        group_index = GW'(g);
+      end
+    end
+  end
+
+  // first request inside that group; only the start group is cut at the start position
+  logic [7:0] bits;
+  logic [7:0] bit_grant;
+  logic [2:0] bit_index;
+
+  always_comb begin
+    bits = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (group_grant[g]) begin
+        bits = bits | (padded[8 * g +: 8] & ((masked && (GW'(g) == start_group)) ? from_start : 8'hff));
+      end
+    end
+    bit_grant = '0;
+    bit_index = '0;
+    for (int b = 7; b >= 0; b--) begin
+      if (bits[b]) begin
+        bit_grant = '0;
+        bit_grant[b] = 1'b1;
+        bit_index = 3'(b);
+      end
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      fixed[i] = request[i] && (i < LOW);
-      lower[i] = request[i] && (i >= LOW);
-      upper[i] = lower[i] && (W'(i) >= start);
+      grant[i] = group_grant[i / 8] && bit_grant[i % 8];
     end
-    fixed_pick = first(fixed);
-    upper_pick = first(upper);
-    lower_pick = first(lower);
   end
 
-  always_comb begin
-    if (fixed_pick.any) begin
-      grant = fixed_pick.grant;
-      index = fixed_pick.index;
-    end else if (upper_pick.any) begin
-      grant = upper_pick.grant;
-      index = upper_pick.index;
-    end else begin
-      grant = lower_pick.grant;
-      index = lower_pick.index;
-    end
-    any = fixed_pick.any || lower_pick.any;
-  end
+  assign index = W'({group_index, bit_index});
+  assign any = (group_any != '0);
 
 endmodule
