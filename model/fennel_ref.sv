@@ -25,6 +25,14 @@ package fennel_ref;
     if (!condition) fail(message);
   endfunction
 
+  // +trace=LINE prints every event of one line, for triage
+  bit tracing;
+  bit [26:0] traced_line;
+
+  function automatic void trace(bit [26:0] line, string message);
+    if (tracing && line == traced_line) $display("trace [cycle %0d] %s", cycle, message);
+  endfunction
+
   // ------------------------------------------------------------------
   // system memory
 
@@ -70,6 +78,7 @@ package fennel_ref;
   // DMA bursts and their line operations
 
   typedef class DmaOp;
+  typedef class Episode;
 
   class DmaBurst;
     int port;
@@ -108,6 +117,8 @@ package fennel_ref;
     bit [31:0] read_mask;
     bit [1:0] read_resp;
     bit read_resp_mixed;
+    Episode candidates[$];
+    int choice;
   endclass
 
   function automatic bit [31:0] burst_beat_address(DmaBurst burst, int beat);
@@ -318,6 +329,8 @@ package fennel_ref;
     DmaOp pending[$];
     bit memory_busy;
     Episode reads[$];
+    DmaOp returned[$];
+    longint bound_after [4];
     Episode write;
     longint read_release;
     longint write_release;
@@ -336,6 +349,7 @@ package fennel_ref;
       state.read_release = 0;
       state.write_release = 0;
       state.write = new;
+      for (int port = 0; port < 4; port++) state.bound_after[port] = NEVER;
       for (int core = 0; core < CORES; core++) state.close_invalidate_at[core] = NEVER;
       lines[line] = state;
     end
@@ -476,6 +490,7 @@ package fennel_ref;
 
   function automatic void op_accepted(DmaOp op);
     LineState state = line_state(op.line);
+    trace(op.line, $sformatf("port %0d %s accepted, burst %08h len %0d size %0d type %0d, mask %h data %h", op.port, op.write ? "write" : "read", op.burst.addr, op.burst.len, op.burst.size, op.burst.kind, op.mask, op.data));
     op.accepted = cycle;
     state.pending.push_back(op);
   endfunction
@@ -511,39 +526,105 @@ package fennel_ref;
     return resp != AXI_OKAY || ((op.read_data ^ expected) & byte_mask_bits(op.read_mask)) == '0;
   endfunction
 
+  // Whether every returned read can be given its own episode, each port's reads in that port's order. The
+  // search backtracks over the candidates that each read matched when it returned.
+  function automatic bit pair_reads(LineState state);
+    int count = state.returned.size();
+    int k = 0;
+    foreach (state.returned[i]) state.returned[i].choice = -1;
+    while (k >= 0 && k < count) begin
+      DmaOp op = state.returned[k];
+      int next = op.choice + 1;
+      bit found = 1'b0;
+      while (!found && next < op.candidates.size()) begin
+        Episode episode = op.candidates[next];
+        bit usable = 1'b1;
+        for (int j = 0; j < k; j++) begin
+          Episode taken = state.returned[j].candidates[state.returned[j].choice];
+          if (taken == episode) usable = 1'b0;
+          if (state.returned[j].port == op.port && taken.start >= episode.start) usable = 1'b0;
+        end
+        if (usable) found = 1'b1;
+        else next++;
+      end
+      if (found) begin
+        op.choice = next;
+        k++;
+      end else begin
+        op.choice = -1;
+        k--;
+      end
+    end
+    return k == count;
+  endfunction
+
+  // Once as many reads have returned as episodes have their data, the pairing is fixed.
+  function automatic void settle_reads(LineState state);
+    int with_data = 0;
+    foreach (state.reads[i])
+      if (state.reads[i].data_taken) with_data++;
+    if (with_data != state.returned.size()) return;
+    foreach (state.returned[k]) begin
+      DmaOp op = state.returned[k];
+      Episode episode = op.candidates[op.choice];
+      episode.op = op;
+      episode.open = 1'b0;
+      op.served = episode.start;
+      if (episode.start > state.bound_after[op.port]) state.bound_after[op.port] = episode.start;
+      foreach (state.reads[i]) begin
+        if (state.reads[i] == episode) begin
+          state.reads.delete(i);
+          break;
+        end
+      end
+      op.candidates.delete();
+    end
+    state.returned.delete();
+  endfunction
+
   // Called at the handshake of the last R beat of a read operation. Reads of one line that have their data
-  // may return at different ports in any order, so the operation takes the oldest episode that it matches.
+  // may return at different ports in any order, so each returned read keeps every episode that it matches,
+  // and the reads must pair off with distinct episodes.
   function automatic void read_op_returned(DmaOp op);
     LineState state = line_state(op.line);
-    Episode episode;
+    Episode first;
     bit [255:0] expected;
     bit [1:0] expected_resp;
     string where = $sformatf("port %0d read of %s", op.port, line_name(op.line));
+    trace(op.line, $sformatf("port %0d read returned %h under %h, resp %0d", op.port, op.read_data, op.read_mask, op.read_resp));
+    op.done = 1'b1;
+    remove_pending(state, op);
+    state.read_release = cycle;
+    op.candidates.delete();
     foreach (state.reads[i]) begin
-      if (state.reads[i].data_taken && episode == null) episode = state.reads[i];
-      if (read_matches(op, state.reads[i])) begin
-        episode = state.reads[i];
-        break;
-      end
+      Episode episode = state.reads[i];
+      if (!episode.data_taken || episode.start <= state.bound_after[op.port]) continue;
+      if (first == null) first = episode;
+      if (read_matches(op, episode) && episode.answered == episode.snooped) op.candidates.push_back(episode);
     end
-    if (episode == null) begin
+    if (first == null) begin
       fail($sformatf("%s returned data before any core answered DATA or memory returned it", where));
       return;
     end
-    void'(read_expectation(episode, expected, expected_resp));
-    expect_true(!op.read_resp_mixed && op.read_resp == expected_resp,
-      $sformatf("%s: RRESP %0d, expected %0d", where, op.read_resp, expected_resp));
-    expect_true(episode.answered == episode.snooped, $sformatf("%s returned before every snoop was answered", where));
-    if (expected_resp == AXI_OKAY) begin
-      bit [255:0] bits = byte_mask_bits(op.read_mask);
-      expect_true(((op.read_data ^ expected) & bits) == '0,
-        $sformatf("%s: data %h, expected %h under mask %h", where, op.read_data, expected, op.read_mask));
+    if (op.candidates.size() == 0) begin
+      void'(read_expectation(first, expected, expected_resp));
+      expect_true(!op.read_resp_mixed && op.read_resp == expected_resp,
+        $sformatf("%s: RRESP %0d, expected %0d", where, op.read_resp, expected_resp));
+      expect_true(first.answered == first.snooped, $sformatf("%s returned before every snoop was answered", where));
+      fail($sformatf("%s: data %h under mask %h matches no read of the line that has its data; the oldest has %h",
+        where, op.read_data, op.read_mask, expected));
+      return;
+    end
+    if (op.read_resp == AXI_OKAY)
       expect_true(value_seen(state, op.read_data, op.read_mask, op.accepted, cycle),
         $sformatf("%s: data %h was not the line's value at any time since the AR", where, op.read_data));
+    state.returned.push_back(op);
+    if (!pair_reads(state)) begin
+      fail($sformatf("%s: %0d reads of the line returned, and they cannot each be given a read of their own",
+        where, state.returned.size()));
+      return;
     end
-    episode.op = op;
-    op.served = episode.start;
-    close_episode(state, episode);
+    settle_reads(state);
   endfunction
 
   // A held write answers B only after its closing message was accepted.
@@ -569,6 +650,7 @@ package fennel_ref;
     Episode episode;
     longint from;
     string where = $sformatf("memory read of %s", line_name(line));
+    trace(line, "memory read issued");
     check_not_pending(state, where);
     expect_true(!state.memory_busy, $sformatf("%s while the line has a memory transaction in flight", where));
     state.memory_busy = 1'b1;
@@ -587,6 +669,7 @@ package fennel_ref;
 
   function automatic void memory_read_returned(line_t line, bit [255:0] data, bit [1:0] resp);
     LineState state = line_state(line);
+    trace(line, $sformatf("memory read returned %h resp %0d", data, resp));
     state.memory_busy = 1'b0;
     foreach (state.reads[i]) begin
       if (state.reads[i].memory_access && !state.reads[i].memory_done) begin
@@ -603,6 +686,7 @@ package fennel_ref;
   function automatic void memory_write_issued(line_t line);
     LineState state = line_state(line);
     string where = $sformatf("memory write of %s", line_name(line));
+    trace(line, "memory write issued");
     check_not_pending(state, where);
     expect_true(!state.memory_busy, $sformatf("%s while the line has a memory transaction in flight", where));
     state.memory_busy = 1'b1;
@@ -620,6 +704,7 @@ package fennel_ref;
     DmaOp candidates[$];
     DmaOp chosen;
     string tried = "";
+    trace(line, $sformatf("memory write data %h strobes %h, planned resp %0d", data, strobes, resp));
     check_not_pending(state, where);
     start_write(state, where);
     from = episode.from;
@@ -681,6 +766,7 @@ package fennel_ref;
   function automatic void memory_write_responded(line_t line, bit [1:0] resp);
     LineState state = line_state(line);
     Episode episode = state.write;
+    trace(line, $sformatf("memory write response %0d", resp));
     state.memory_busy = 1'b0;
     if (!episode.open || episode.op == null) return;
     episode.memory_done = 1'b1;
@@ -696,6 +782,7 @@ package fennel_ref;
   function automatic void snoop_accepted(int core, bit [2:0] kind, line_t line, bit [255:0] data, bit [31:0] strobes);
     LineState state = line_state(line);
     string where = $sformatf("core %0d snoop %0d for %s", core, kind, line_name(line));
+    trace(line, $sformatf("core %0d snoop %0d taken, data %h strobes %h", core, kind, data, strobes));
     if (kind == SNP_READ || kind == SNP_HOLD || kind == SNP_HOLD_DATA) begin
       Episode episode;
       longint from;
@@ -756,6 +843,7 @@ package fennel_ref;
   function automatic void snoop_answered(int core, bit [2:0] kind, line_t line, bit [1:0] answer, bit [255:0] data);
     LineState state = line_state(line);
     Episode episode = (kind == SNP_READ) ? null : state.write;
+    trace(line, $sformatf("core %0d answers snoop %0d with %0d, data %h", core, kind, answer, data));
     if (kind == SNP_READ)
       foreach (state.reads[i])
         if (episode == null && state.reads[i].snooped[core] && !state.reads[i].answered[core]) episode = state.reads[i];
@@ -775,6 +863,7 @@ package fennel_ref;
   function automatic void event_accepted(int core, bit [2:0] kind, line_t line, int way);
     TagWay entry = tags[core][line[7:0]][way];
     bit [1:0] state;
+    trace(line, $sformatf("core %0d event %0d way %0d taken", core, kind, way));
     case (kind)
       EVT_FILL_SHARED: state = TAG_SHARED;
       EVT_FILL_OWNED, EVT_UPGRADE: state = TAG_OWNED;
@@ -796,6 +885,7 @@ package fennel_ref;
     bit [20:0] value = entry.next.pop_front();
     longint handshake = entry.next_handshake.pop_front();
     string where = $sformatf("core %0d event %0d for %s", core, kind, line_name(line));
+    trace(line, $sformatf("core %0d event %0d way %0d acknowledged, cancel %0d", core, kind, way, cancel));
     if (!cancel) begin
       entry.value.push_back(value);
       entry.from_handshake.push_back(handshake);
@@ -808,7 +898,7 @@ package fennel_ref;
       end
     end
     if ((kind == EVT_FILL_SHARED || kind == EVT_FILL_OWNED || kind == EVT_WRITEBACK) && !cancel) begin
-      expect_true(state.reads.size() == 0 && !state.write.open,
+      expect_true(state.reads.size() == state.returned.size() && !state.write.open,
         $sformatf("%s acknowledged while a DMA operation on the line is in flight", where));
       state.core_pending[core] = 1'b1;
     end
@@ -816,11 +906,13 @@ package fennel_ref;
 
   function automatic void event_completed(int core, line_t line);
     LineState state = line_state(line);
+    trace(line, $sformatf("core %0d completion", core));
     state.core_pending[core] = 1'b0;
   endfunction
 
   // Cores store only to owned lines that no DMA write holds.
   function automatic void core_stored(line_t line, bit [255:0] value);
+    trace(line, $sformatf("core store, value now %h", value));
     set_coherent_value(line_state(line), value);
   endfunction
 
@@ -835,6 +927,8 @@ package fennel_ref;
       state.pending.delete();
       state.memory_busy = 1'b0;
       state.reads.delete();
+      state.returned.delete();
+      for (int port = 0; port < 4; port++) state.bound_after[port] = cycle;
       state.write.open = 1'b0;
       state.read_release = cycle;
       state.write_release = cycle;

@@ -310,6 +310,13 @@ module core_model
   bit [15:0] message_low_strb;
   bit message_second;
 
+  // A message that needs an answer is taken only while the answer can still start within 16 cycles;
+  // closing messages need no answer and are taken whenever the core is ready.
+  logic ready_any;
+  logic ready_answer;
+
+  assign snp_ready = ready_any && (ready_answer || snp_type >= SNP_CLOSE_INVALIDATE);
+
   bit previous_snp_wait;
   bit [2:0] previous_snp_type;
   line_t previous_snp_addr;
@@ -322,6 +329,8 @@ module core_model
     longint start = cycle + latency - 1;
     answer_t answer;
     if (start <= answer_end) start = answer_end + 1;
+    expect_true(start <= cycle + 15, $sformatf("%s: bench fault, answer to a snoop would start %0d cycles late",
+      name(), start - cycle - 15));
     answer.line = line;
     answer.kind = kind;
     answer.resp = resp;
@@ -626,7 +635,8 @@ module core_model
     answer_end = 0;
     message_second = 1'b0;
     previous_snp_wait = 1'b0;
-    snp_ready <= 1'b0;
+    ready_any <= 1'b0;
+    ready_answer <= 1'b0;
     rsp_valid <= 1'b0;
     rsp_resp <= '0;
     rsp_data <= '0;
@@ -665,8 +675,8 @@ module core_model
       send_answers();
       if (random_activity && chance(activity_percent)) random_action();
       if (event_stream && outgoing.size() < 2) stream_step();
-      snp_ready <= (cycle < stall_snoops_until) ? 1'b0
-                 : (answer_end <= cycle + 15) && (snoop_ready_percent >= 100 || chance(snoop_ready_percent));
+      ready_any <= (cycle >= stall_snoops_until) && (snoop_ready_percent >= 100 || chance(snoop_ready_percent));
+      ready_answer <= answer_end <= cycle + 15;
     end
   end
 

@@ -307,11 +307,17 @@ module fennel_tb;
   string test_name = "";
   int unsigned seed = 1;
   longint hclk_cycle = 0;
+  bit [31:0] traced_address;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 6.6667;
+    keep_going = $test$plusargs("keep_going");
+    if ($value$plusargs("trace=%h", traced_address)) begin
+      tracing = 1'b1;
+      traced_line = traced_address[31:5];
+    end
   end
 
   initial begin
@@ -452,11 +458,37 @@ module fennel_tb;
     if (dma_clamped && rst_sys_n)
       expect_true(dma_side_outputs == '0, "a DMA port or memory output is not clamped low while the DMA side is off");
 
+  // channel activity, printed by the streaming runs to show where a rate is lost
+  longint ar_stalls = 0;
+  longint aw_stalls = 0;
+  longint snoop_beats [2] = '{0, 0};
+  longint snoop_waits [2] = '{0, 0};
+  longint answer_beats [2] = '{0, 0};
+  longint memory_write_beats = 0;
+
+  always @(posedge clk_sys) begin
+    aw_stalls <= aw_stalls + (dma0_awvalid && !dma0_awready) + (dma1_awvalid && !dma1_awready)
+               + (dma2_awvalid && !dma2_awready) + (dma3_awvalid && !dma3_awready);
+    snoop_beats[0] <= snoop_beats[0] + (core0_snp_valid && core0_snp_ready);
+    snoop_beats[1] <= snoop_beats[1] + (core1_snp_valid && core1_snp_ready);
+    snoop_waits[0] <= snoop_waits[0] + (core0_snp_valid && !core0_snp_ready);
+    snoop_waits[1] <= snoop_waits[1] + (core1_snp_valid && !core1_snp_ready);
+    answer_beats[0] <= answer_beats[0] + core0_rsp_valid;
+    answer_beats[1] <= answer_beats[1] + core1_rsp_valid;
+    memory_write_beats <= memory_write_beats + (mem_wvalid && mem_wready);
+  end
+
+  always @(posedge clk_sys)
+    ar_stalls <= ar_stalls + (dma0_arvalid && !dma0_arready) + (dma1_arvalid && !dma1_arready)
+               + (dma2_arvalid && !dma2_arready) + (dma3_arvalid && !dma3_arready);
+
   // ------------------------------------------------------------------
   // verdict and watchdog
 
+  // +keep_going runs on after a mismatch, for triage; the verdict is the same
   longint watchdog = 100000;
   bit finished = 1'b0;
+  bit keep_going = 1'b0;
 
   task automatic finish_run();
     finished = 1'b1;
@@ -469,8 +501,12 @@ module fennel_tb;
     $finish;
   endtask
 
+  function automatic bit stopped();
+    return failures != 0 && !keep_going;
+  endfunction
+
   always @(posedge clk_sys) begin
-    if (!finished && failures != 0) finish_run();
+    if (!finished && failures != 0 && !keep_going) finish_run();
     if (!finished && cycle > watchdog) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog));
       finish_run();
@@ -669,8 +705,8 @@ module fennel_tb;
     static task drain(int limit = 20000);
       longint deadline = cycle + limit;
       stop_traffic();
-      while (!models_idle() && cycle < deadline && failures == 0) @(posedge clk_sys);
-      if (!models_idle())
+      while (!models_idle() && cycle < deadline && !stopped()) @(posedge clk_sys);
+      if (!models_idle() && !stopped())
         fail($sformatf("traffic did not drain in %0d cycles: ports %0d %0d %0d %0d busy, memory %0d, cores %0d %0d; %s",
           limit, !u_port0.idle(), !u_port1.idle(), !u_port2.idle(), !u_port3.idle(), !u_memory.idle(), !u_core0.idle(),
           !u_core1.idle(), first_open_op()));
@@ -692,6 +728,8 @@ module fennel_tb;
       expect_true(u_port0.reads_issued == u_port0.reads_answered && u_port1.reads_issued == u_port1.reads_answered
         && u_port2.reads_issued == u_port2.reads_answered && u_port3.reads_issued == u_port3.reads_answered,
         "a read burst was not answered");
+      // status on hclk may be three hclk cycles old
+      repeat (4) @(posedge hclk);
       ahb_expect(REG_STATUS, 32'h0000_000d, 32'h0000_001f);
     endtask
 
@@ -880,10 +918,11 @@ module fennel_tb;
     static task stream_writes(int warmup, int window, output int lines_written, output longint window_start);
       int issued[4] = '{0, 0, 0, 0};
       int writes_before;
+      longint counts[7];
       longint start = cycle;
       window_start = start + warmup;
       writes_before = 0;
-      while (cycle < start + warmup + window && failures == 0) begin
+      while (cycle < start + warmup + window && !stopped()) begin
         for (int port = 0; port < 4; port++) begin
           if (port_outstanding(port) < 64) begin
             int index = ((issued[port] * 4 + port) / 2) % 1024;
@@ -893,9 +932,18 @@ module fennel_tb;
           end
         end
         @(posedge clk_sys);
-        if (cycle == start + warmup) writes_before = u_memory.writes;
+        if (cycle == start + warmup) begin
+          writes_before = u_memory.writes;
+          counts = '{aw_stalls, snoop_beats[0], snoop_beats[1], snoop_waits[0], snoop_waits[1], answer_beats[0],
+                     answer_beats[1]};
+        end
       end
       lines_written = u_memory.writes - writes_before;
+      $display("stream: per kilocycle, AWs waited %0d port cycles, snoop beats %0d and %0d, snoops waited %0d and %0d, answer beats %0d and %0d",
+        (aw_stalls - counts[0]) * 1000 / window, (snoop_beats[0] - counts[1]) * 1000 / window,
+        (snoop_beats[1] - counts[2]) * 1000 / window, (snoop_waits[0] - counts[3]) * 1000 / window,
+        (snoop_waits[1] - counts[4]) * 1000 / window, (answer_beats[0] - counts[5]) * 1000 / window,
+        (answer_beats[1] - counts[6]) * 1000 / window);
     endtask
   endclass
 
@@ -1034,7 +1082,7 @@ module fennel_tb;
         drain(3000);
         void'(core_store(0, fill_owned));
         void'(core_store(1, upgrade));
-        if (failures != 0) return;
+        if (stopped()) return;
       end
     endtask
 
@@ -1262,7 +1310,7 @@ module fennel_tb;
       u_port1.random_traffic = 1'b1;
       u_port2.random_traffic = 1'b1;
       deadline = cycle + 2400;
-      while (cycle < deadline && failures == 0) begin
+      while (cycle < deadline && !stopped()) begin
         line_t line = directed_line(10 + next / 256, next % 256, next % 2);
         if (next % 2 == 0) void'(core_fill(0, line, 3, 1'b0));
         else void'(core_fill(1, line, 3, 1'b0));
@@ -1297,13 +1345,14 @@ module fennel_tb;
     static task read_stream();
       int issued[4] = '{0, 0, 0, 0};
       int reads_before = 0;
+      longint stalls_before = 0;
       int lines_read;
       int window = 2000;
       int goal = (ORDER_ENTRIES * 1000 / 160 < 500) ? ORDER_ENTRIES * 1000 / 160 : 500;
       longint start = cycle;
       u_memory.latency = 160;
       u_memory.latency_jitter = 0;
-      while (cycle < start + 400 + window && failures == 0) begin
+      while (cycle < start + 400 + window && !stopped()) begin
         for (int port = 0; port < 4; port++) begin
           if (port_outstanding(port) < 48) begin
             void'(port_read(port, {19'h05000 + 19'(port), 8'(issued[port])} + 27'(issued[port] / 256 * 1024)));
@@ -1311,10 +1360,14 @@ module fennel_tb;
           end
         end
         @(posedge clk_sys);
-        if (cycle == start + 400) reads_before = u_memory.reads;
+        if (cycle == start + 400) begin
+          reads_before = u_memory.reads;
+          stalls_before = ar_stalls;
+        end
       end
       lines_read = u_memory.reads - reads_before;
-      $display("read stream: %0d lines per kilocycle", lines_read * 1000 / window);
+      $display("read stream: %0d lines per kilocycle, %0d memory reads at most in flight, ARs waited %0d port cycles",
+        lines_read * 1000 / window, u_memory.max_in_flight, ar_stalls - stalls_before);
       expect_true(lines_read * 1000 / window >= goal, $sformatf("read stream: %0d lines per kilocycle, goal %0d",
         lines_read * 1000 / window, goal));
       drain(4000);
