@@ -149,6 +149,21 @@ $(eval $(call route_stages,$(SCU),fennel_scu,$(SCU_SDC),$(CELL_GDS) $(DMA)/final
 $(SCU)/6_cts.odb $(SCU)/8_groute.odb $(SCU)/9_route.odb: $(DMA)/fennel_dma_slow.lib
 $(SCU)/7_hold.odb: $(DMA)/fennel_dma_slow.lib $(DMA)/fennel_dma_fast.lib
 
+# hand-off views of both routed levels: abstract, one timing model and one SPEF a corner (each in
+# a session of its own, without the drivers), constraints by mode, netlist and GDS
+HANDOFF := build/handoff
+handoff_corner = $(call stage,$(1),$(2),flow/views.tcl,handoff_$(4),SDC_VIEW=1 VIEW_SDC=$(3) VIEW_DIR=$(HANDOFF)/$(1) \
+	VIEW_INPUT=$(2)/9_route.odb VIEW_STAGE=9_route VIEW_SPEF=1 CORNER=$(4))
+handoff_mode = $(call stage,$(1),$(2),flow/view_sdc.tcl,handoff_$(4),VIEW_SDC=$(3) VIEW_DIR=$(HANDOFF)/$(1) \
+	VIEW_INPUT=$(2)/9_route.odb SDC_MODE=$(4))
+handoff_level = $(foreach corner,slow typ fast,$(call handoff_corner,$(1),$(2),$(3),$(corner)) && ) \
+	$(foreach mode,$(4),$(call handoff_mode,$(1),$(2),$(3),$(mode)) && ) \
+	cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
+
+handoff: $(DMA)/final.gds $(SCU)/final.gds
+	$(call handoff_level,fennel_dma,$(DMA),$(DMA_SDC),func shift)
+	$(call handoff_level,fennel_scu,$(SCU),$(SCU_SDC),func dma_off shift)
+
 # pictures of the placed levels, 800 pixels wide
 KLAYOUT ?= klayout
 picture_env = QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
@@ -169,4 +184,4 @@ floorplan-check: $(DMA_PLACED_DEF) $(SCU_PLACED_DEF)
 	python3 flow/check_floorplan.py --plan $(LAYOUT)/plan.json --settings flow/settings.tcl --kit $(KIT_DIR) --platform $(PLATFORM_DIR) \
 		--partition-lef $(DMA)/fennel_dma.lef --dma $(DMA_PLACED_DEF) --scu $(SCU_PLACED_DEF) --spoiled
 
-.PHONY: layout-dma layout-scu gds-dma gds-scu pictures floorplan-check
+.PHONY: layout-dma layout-scu gds-dma gds-scu handoff pictures floorplan-check

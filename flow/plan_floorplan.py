@@ -147,6 +147,16 @@ def solve(dma, scu):
     }
 
 
+def write_if_changed(path, text):
+    try:
+        if open(path).read() == text:
+            return
+    except FileNotFoundError:
+        pass
+    with open(path, 'w') as out:
+        out.write(text)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--dma', required=True, help='netlist of fennel_dma')
@@ -161,15 +171,16 @@ def main():
     scu = level_area(netlist_cells(args.scu, 'fennel_scu'), sizes, {'fennel_dma'}, TREE_AND_REPAIR['fennel_scu'])
     plan = solve(dma, scu)
 
-    with open(args.json, 'w') as out:
-        json.dump(plan, out, indent=2)
-    with open(args.tcl, 'w') as out:
-        out.write(f'# written by flow/plan_floorplan.py from {args.dma} and {args.scu}\n')
-        for key, value in plan.items():
-            if isinstance(value, float):
-                out.write(f'set plan({key}) {value:.3f}\n')
-            elif not isinstance(value, dict):
-                out.write(f'set plan({key}) {value}\n')
+    lines = [f'# written by flow/plan_floorplan.py from {args.dma} and {args.scu}\n']
+    for key, value in plan.items():
+        if isinstance(value, float):
+            lines.append(f'set plan({key}) {value:.3f}\n')
+        elif not isinstance(value, dict):
+            lines.append(f'set plan({key}) {value}\n')
+    # A plan that comes out as before is not written again, so that a new netlist of the same
+    # size does not lay out both levels again.
+    write_if_changed(args.json, json.dumps(plan, indent=2))
+    write_if_changed(args.tcl, ''.join(lines))
     print(f"die {plan['die_width']} x {plan['die_height']} um, partition {plan['dma_width']} x {plan['dma_height']} um "
           f"at {plan['dma_x']}, planned utilization {plan['dma_planned_utilization']:.3f} (partition) "
           f"{plan['scu_planned_utilization']:.3f} (top)")

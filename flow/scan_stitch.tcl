@@ -60,6 +60,23 @@ foreach inst [$block getInsts] {
 }
 set flops [lmap entry [lsort -integer -index 0 $by_x] {lindex $entry 1}]
 
+# Two ends of chains can lie over one track, or over another north pin, and the router
+# refuses two pins in one place, so the tracks of the other pins are taken first.
+set pin_pitch 0.48
+array set taken {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[} [$bterm getName]]} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMax] >= [[$block getDieArea] yMax]} {
+        set taken([expr {round([microns [expr {([$box xMin] + [$box xMax]) / 2}]] / $pin_pitch)}]) 1
+      }
+    }
+  }
+}
+
 set count [llength $chains]
 set total [llength $flops]
 set die_top [microns [[$block getDieArea] yMax]]
@@ -98,10 +115,15 @@ for {set chain 0} {$chain < $count} {incr chain} {
     odb::dbNet_destroy $tied
   }
 
-  # ports over the chain's two ends
+  # ports over the chain's two ends, each on a track of its own
   foreach {port flop} [list [$head getName] [lindex $members 0] [$tail getName] [lindex $members end]] {
+    set track [expr {round([microns [lindex [$flop getLocation] 0]] / $pin_pitch)}]
+    while {[info exists taken($track)]} {
+      incr track 2
+    }
+    set taken($track) 1
     place_pin -pin_name $port -layer [lindex $pin_layers_vertical 0] \
-      -location [list [microns [lindex [$flop getLocation] 0]] $die_top] -force_to_die_boundary
+      -location [list [expr {$track * $pin_pitch}] $die_top] -force_to_die_boundary
   }
   lappend lengths [llength $members]
 }

@@ -48,7 +48,11 @@ if {$mode eq "dma_off"} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Timing views are written with SDC_VIEW=1, which leaves the drivers out because the view would
+# otherwise count the clock port's driver into every arc.
+if {!([info exists ::env(SDC_VIEW)] && $::env(SDC_VIEW))} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # port budgets from the mean clock arrival at the port registers
