@@ -834,6 +834,9 @@ module fennel_scu
   );
 
   // tag pipeline, core events and snoop engines
+  localparam int CLOSE_SLOTS = 4;
+  localparam int CLOSE_W = $clog2(CLOSE_SLOTS);
+
   logic [1:0]                    head_eligible;
   logic [1:0]                    head_cancel;
   logic [1:0][2:0]               head_type;
@@ -850,12 +853,15 @@ module fennel_scu
   logic [1:0][2:0]               request_free;
   logic [1:0]                    close_invalidate;
   logic [1:0][31:5]              close_line;
-  logic                          close_load;
-  logic [1:0]                    close_push;
-  logic [1:0][1:0]               close_free;
+  logic [1:0]                    close_valid;
+  logic [1:0][2:0]               close_type;
+  logic [1:0][31:5]              close_addr;
+  logic [1:0][CLOSE_W-1:0]       close_slot;
+  logic [1:0][255:0]             close_data;
+  logic [1:0][31:0]              close_mask;
+  logic [1:0]                    close_pop;
   logic [1:0]                    close_accept;
-  logic [1:0][ENTRY_W-1:0]       close_accept_entry;
-  logic [1:0]                    close_accept_shared;
+  logic [1:0][CLOSE_W-1:0]       close_accept_slot;
   logic [1:0]                    small_valid;
   logic [1:0][ENTRY_W-1:0]       small_entry;
   logic [1:0]                    small_pop;
@@ -929,7 +935,9 @@ module fennel_scu
     .completion       (completion[0])
   );
 
-  scu_snoop u_snoop0 (
+  scu_snoop #(
+    .CLOSE_W (CLOSE_W)
+  ) u_snoop0 (
     .clk                 (clk_sys),
     .rst_n               (sys_rst_n),
     .test_mode           (test_mode),
@@ -938,15 +946,13 @@ module fennel_scu
     .request_line        (request_line),
     .request_entry       (request_entry),
     .request_free        (request_free[0]),
-    .close_load          (close_load),
-    .close_push          (close_push[0]),
-    .close_type          (cl_type),
-    .close_addr          (cl_addr),
-    .close_entry         (cl_entry),
-    .close_shared        (&cl_cores),
-    .close_data          (cl_data),
-    .close_mask          (cl_mask),
-    .close_free          (close_free[0]),
+    .close_valid         (close_valid[0]),
+    .close_type          (close_type[0]),
+    .close_addr          (close_addr[0]),
+    .close_slot          (close_slot[0]),
+    .close_data          (close_data[0]),
+    .close_mask          (close_mask[0]),
+    .close_pop           (close_pop[0]),
     .snp_valid           (core0_snp_valid),
     .snp_ready           (core0_snp_ready),
     .snp_type            (core0_snp_type),
@@ -959,8 +965,7 @@ module fennel_scu
     .rsp_data            (core0_rsp_data),
     .rsp_last            (core0_rsp_last),
     .close_accept        (close_accept[0]),
-    .close_accept_entry  (close_accept_entry[0]),
-    .close_accept_shared (close_accept_shared[0]),
+    .close_accept_slot   (close_accept_slot[0]),
     .close_invalidate    (close_invalidate[0]),
     .close_line          (close_line[0]),
     .small_valid         (small_valid[0]),
@@ -1002,7 +1007,9 @@ module fennel_scu
     .completion       (completion[1])
   );
 
-  scu_snoop u_snoop1 (
+  scu_snoop #(
+    .CLOSE_W (CLOSE_W)
+  ) u_snoop1 (
     .clk                 (clk_sys),
     .rst_n               (sys_rst_n),
     .test_mode           (test_mode),
@@ -1011,15 +1018,13 @@ module fennel_scu
     .request_line        (request_line),
     .request_entry       (request_entry),
     .request_free        (request_free[1]),
-    .close_load          (close_load),
-    .close_push          (close_push[1]),
-    .close_type          (cl_type),
-    .close_addr          (cl_addr),
-    .close_entry         (cl_entry),
-    .close_shared        (&cl_cores),
-    .close_data          (cl_data),
-    .close_mask          (cl_mask),
-    .close_free          (close_free[1]),
+    .close_valid         (close_valid[1]),
+    .close_type          (close_type[1]),
+    .close_addr          (close_addr[1]),
+    .close_slot          (close_slot[1]),
+    .close_data          (close_data[1]),
+    .close_mask          (close_mask[1]),
+    .close_pop           (close_pop[1]),
     .snp_valid           (core1_snp_valid),
     .snp_ready           (core1_snp_ready),
     .snp_type            (core1_snp_type),
@@ -1032,8 +1037,7 @@ module fennel_scu
     .rsp_data            (core1_rsp_data),
     .rsp_last            (core1_rsp_last),
     .close_accept        (close_accept[1]),
-    .close_accept_entry  (close_accept_entry[1]),
-    .close_accept_shared (close_accept_shared[1]),
+    .close_accept_slot   (close_accept_slot[1]),
     .close_invalidate    (close_invalidate[1]),
     .close_line          (close_line[1]),
     .small_valid         (small_valid[1]),
@@ -1046,21 +1050,32 @@ module fennel_scu
     .line_grant          (line_grant[1])
   );
 
-  scu_link u_link (
+  scu_link #(
+    .CLOSE_SLOTS (CLOSE_SLOTS),
+    .CLOSE_W     (CLOSE_W)
+  ) u_link (
     .clk                 (clk_sys),
     .rst_n               (sys_rst_n),
     .test_mode           (test_mode),
     .cl_valid            (cl_valid),
     .cl_ready            (cl_ready),
+    .cl_entry            (cl_entry),
     .cl_cores            (cl_cores),
+    .cl_type             (cl_type),
+    .cl_addr             (cl_addr),
+    .cl_data             (cl_data),
+    .cl_mask             (cl_mask),
     .cl_done_valid       (cl_done_valid),
     .cl_done_entry       (cl_done_entry),
-    .close_load          (close_load),
-    .close_push          (close_push),
-    .close_free          (close_free),
+    .close_valid         (close_valid),
+    .close_type          (close_type),
+    .close_addr          (close_addr),
+    .close_slot          (close_slot),
+    .close_data          (close_data),
+    .close_mask          (close_mask),
+    .close_pop           (close_pop),
     .close_accept        (close_accept),
-    .close_accept_entry  (close_accept_entry),
-    .close_accept_shared (close_accept_shared),
+    .close_accept_slot   (close_accept_slot),
     .fwd_valid           (fwd_valid),
     .fwd_entry           (fwd_entry),
     .fwd_core            (fwd_core),

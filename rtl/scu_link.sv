@@ -1,11 +1,15 @@
 // Exchange between the two snoop engines and the partition.
-// A closing message on cl_* is written into both engines' closing queues at once and each targeted engine keeps it.
-// cl_done reports the entry once every targeted core has accepted the message; messages sent to both cores are in
-// the same order in both queues, so a signed count of such acceptances tells which engine finishes each one. The
-// answers of both engines share the forwarding register, with collected lines ahead of single-beat answers.
+// A closing message on cl_* is written into one slot of a closing store shared by both cores, and the slot's number
+// joins the order queue of every core that the message goes to, so a full queue of one core never holds back a
+// message for the other. The slot is freed and cl_done reports its entry once every targeted core has accepted the
+// message. The answers of both engines share the forwarding register, with collected lines ahead of single-beat
+// answers.
 module scu_link
   import fennel_pkg::*;
-(
+#(
+  parameter int CLOSE_SLOTS = 4,
+  parameter int CLOSE_W = 2
+) (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    test_mode,
@@ -13,15 +17,25 @@ module scu_link
   // closing messages
   input  logic                    cl_valid,
   output logic                    cl_ready,
+  input  logic [ENTRY_W-1:0]      cl_entry,
   input  logic [1:0]              cl_cores,
+  input  logic [2:0]              cl_type,
+  input  logic [31:5]             cl_addr,
+  input  logic [255:0]            cl_data,
+  input  logic [31:0]             cl_mask,
   output logic                    cl_done_valid,
   output logic [ENTRY_W-1:0]      cl_done_entry,
-  output logic                    close_load,
-  output logic [1:0]              close_push,
-  input  logic [1:0][1:0]         close_free,
+
+  // oldest closing message of each core
+  output logic [1:0]              close_valid,
+  output logic [1:0][2:0]         close_type,
+  output logic [1:0][31:5]        close_addr,
+  output logic [1:0][CLOSE_W-1:0] close_slot,
+  output logic [1:0][255:0]       close_data,
+  output logic [1:0][31:0]        close_mask,
+  input  logic [1:0]              close_pop,
   input  logic [1:0]              close_accept,
-  input  logic [1:0][ENTRY_W-1:0] close_accept_entry,
-  input  logic [1:0]              close_accept_shared,
+  input  logic [1:0][CLOSE_W-1:0] close_accept_slot,
 
   // forwarding bus
   output logic                    fwd_valid,
@@ -39,67 +53,167 @@ module scu_link
   output logic [1:0]              line_grant
 );
 
-  localparam int DONE_DEPTH = 4;
+  localparam int DONE_DEPTH = 8;
+  localparam int DONE_W = $clog2(DONE_DEPTH);
 
-  // closing messages in
-  logic       accept;
-  logic [2:0] outstanding;
-  logic [2:0] outstanding_next;
-  logic       done_pop;
+  // closing store
+  logic               accept;
+  logic [CLOSE_W-1:0] alloc_slot;
+  logic [CLOSE_SLOTS-1:0] slot_valid;
+  logic [CLOSE_SLOTS-1:0] slot_valid_next;
+  logic [CLOSE_SLOTS-1:0] slot_freed;
+  logic [1:0]         slot_waiting [CLOSE_SLOTS];
+  logic [2:0]         slot_type [CLOSE_SLOTS];
+  logic [31:5]        slot_addr [CLOSE_SLOTS];
+  logic [ENTRY_W-1:0] slot_entry [CLOSE_SLOTS];
+  logic [255:0]       slot_data [CLOSE_SLOTS];
+  logic [31:0]        slot_mask [CLOSE_SLOTS];
 
   assign accept = cl_valid & cl_ready;
-  assign close_load = accept;
-  assign close_push = accept ? cl_cores : 2'b00;
-  assign outstanding_next = outstanding + {2'd0, accept} - {2'd0, done_pop};
 
-  // both queues must keep a free slot, since a message is written into both of them
+  always_comb begin
+    alloc_slot = '0;
+    for (int k = CLOSE_SLOTS - 1; k >= 0; k--) begin
+      if (!slot_valid[k]) begin
+        alloc_slot = CLOSE_W'(k);
+      end
+    end
+  end
+
+  // each slot has its own clock, which runs only when a message is written into it
+  for (genvar k = 0; k < CLOSE_SLOTS; k++) begin : g_slot
+    logic slot_clk;
+
+    clock_gate u_slot_clock_gate (
+      .clk         (clk),
+      .enable      (accept & (alloc_slot == CLOSE_W'(k))),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_type[k] <= cl_type;
+      slot_addr[k] <= cl_addr;
+      slot_entry[k] <= cl_entry;
+      slot_data[k] <= cl_data;
+      slot_mask[k] <= cl_mask;
+    end
+  end
+
+  // order queue of each core
+  for (genvar c = 0; c < CORES; c++) begin : g_order
+    logic [CLOSE_W-1:0] order_slot [CLOSE_SLOTS];
+    logic [CLOSE_W-1:0] read_index;
+    logic [CLOSE_W-1:0] write_index;
+    logic [CLOSE_W:0]   count;
+    logic               push;
+
+    assign push = accept & cl_cores[c];
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        order_slot[write_index] <= alloc_slot;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_index <= '0;
+        write_index <= '0;
+        count <= '0;
+      end else begin
+        if (push) begin
+          write_index <= (write_index == CLOSE_W'(CLOSE_SLOTS - 1)) ? '0 : write_index + CLOSE_W'(1);
+        end
+        if (close_pop[c]) begin
+          read_index <= (read_index == CLOSE_W'(CLOSE_SLOTS - 1)) ? '0 : read_index + CLOSE_W'(1);
+        end
+        count <= count + (CLOSE_W + 1)'(push) - (CLOSE_W + 1)'(close_pop[c]);
+      end
+    end
+
+    assign close_valid[c] = count != '0;
+    assign close_slot[c] = order_slot[read_index];
+    assign close_type[c] = slot_type[close_slot[c]];
+    assign close_addr[c] = slot_addr[close_slot[c]];
+    assign close_data[c] = slot_data[close_slot[c]];
+    assign close_mask[c] = slot_mask[close_slot[c]];
+  end
+
+  // acceptances; a message to both cores finishes with the second one, or with both in one cycle
+  logic [1:0]         finished;
+  logic [1:0]         accepted_by [CLOSE_SLOTS];
+  logic               same_slot;
+  logic [ENTRY_W-1:0] finished_entry [2];
+
+  assign same_slot = close_accept[0] & close_accept[1] & (close_accept_slot[0] == close_accept_slot[1]);
+
+  always_comb begin
+    for (int k = 0; k < CLOSE_SLOTS; k++) begin
+      for (int c = 0; c < CORES; c++) begin
+        accepted_by[k][c] = close_accept[c] & (close_accept_slot[c] == CLOSE_W'(k));
+      end
+      slot_freed[k] = slot_valid[k] & ((slot_waiting[k] & ~accepted_by[k]) == 2'b00) & |accepted_by[k];
+    end
+    finished[0] = close_accept[0] & slot_freed[close_accept_slot[0]];
+    finished[1] = close_accept[1] & slot_freed[close_accept_slot[1]] & ~same_slot;
+    finished_entry[0] = slot_entry[close_accept_slot[0]];
+    finished_entry[1] = slot_entry[close_accept_slot[1]];
+    slot_valid_next = slot_valid & ~slot_freed;
+    if (accept) begin
+      slot_valid_next[alloc_slot] = 1'b1;
+    end
+  end
+
+  // outstanding counts every message from its acceptance on cl_* to its cl_done
+  logic [DONE_W:0] outstanding;
+  logic [DONE_W:0] outstanding_next;
+  logic            done_pop;
+
+  assign outstanding_next = outstanding + (DONE_W + 1)'(accept) - (DONE_W + 1)'(done_pop);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cl_ready <= 1'b0;
       outstanding <= '0;
+      slot_valid <= '0;
     end else begin
+      if (accept) begin
+        assert (cl_cores != 2'b00)
+          else $error("closing message for no core");
+      end
       outstanding <= outstanding_next;
-      cl_ready <= (outstanding_next < 3'(DONE_DEPTH))
-                & ((close_free[0] - {1'b0, close_push[0]}) != 2'd0)
-                & ((close_free[1] - {1'b0, close_push[1]}) != 2'd0);
+      slot_valid <= slot_valid_next;
+      cl_ready <= (outstanding_next < (DONE_W + 1)'(DONE_DEPTH)) & ~&slot_valid_next;
     end
   end
 
-  // which acceptance completes a message
-  logic signed [2:0] shared_lead;
-  logic [1:0]        finished;
-
-  always_comb begin
-    finished[0] = close_accept[0] & (~close_accept_shared[0] | (shared_lead < 0)
-                | (close_accept[1] & close_accept_shared[1] & (shared_lead == 0)));
-    finished[1] = close_accept[1] & (~close_accept_shared[1] | (shared_lead > 0));
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      shared_lead <= '0;
-    end else begin
-      shared_lead <= shared_lead + 3'(close_accept[0] & close_accept_shared[0])
-                                 - 3'(close_accept[1] & close_accept_shared[1]);
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < CLOSE_SLOTS; k++) begin
+      if (accept & (alloc_slot == CLOSE_W'(k))) begin
+        slot_waiting[k] <= cl_cores;
+      end else begin
+        slot_waiting[k] <= slot_waiting[k] & ~accepted_by[k];
+      end
     end
   end
 
-  // completed entries wait here for cl_done, which has room for every message accepted on cl_*
+  // finished entries wait here for cl_done, which has room for every message accepted on cl_*
   logic [ENTRY_W-1:0] done_slot [DONE_DEPTH];
-  logic [1:0]         done_read_index;
-  logic [1:0]         done_write_index;
-  logic [2:0]         done_count;
-  logic [1:0]         done_write_second;
+  logic [DONE_W-1:0]  done_read_index;
+  logic [DONE_W-1:0]  done_write_index;
+  logic [DONE_W:0]    done_count;
+  logic [DONE_W-1:0]  done_write_second;
 
-  assign done_pop = done_count != 3'd0;
-  assign done_write_second = done_write_index + 2'd1;
+  assign done_pop = done_count != '0;
+  assign done_write_second = done_write_index + DONE_W'(1);
 
   always_ff @(posedge clk) begin
     if (finished[0]) begin
-      done_slot[done_write_index] <= close_accept_entry[0];
+      done_slot[done_write_index] <= finished_entry[0];
     end
     if (finished[1]) begin
-      done_slot[finished[0] ? done_write_second : done_write_index] <= close_accept_entry[1];
+      done_slot[finished[0] ? done_write_second : done_write_index] <= finished_entry[1];
     end
   end
 
@@ -111,11 +225,11 @@ module scu_link
       cl_done_valid <= 1'b0;
       cl_done_entry <= '0;
     end else begin
-      done_write_index <= done_write_index + {1'b0, finished[0]} + {1'b0, finished[1]};
-      done_count <= done_count + {2'd0, finished[0]} + {2'd0, finished[1]} - {2'd0, done_pop};
+      done_write_index <= done_write_index + DONE_W'(finished[0]) + DONE_W'(finished[1]);
+      done_count <= done_count + (DONE_W + 1)'(finished[0]) + (DONE_W + 1)'(finished[1]) - (DONE_W + 1)'(done_pop);
       cl_done_valid <= done_pop;
       if (done_pop) begin
-        done_read_index <= done_read_index + 2'd1;
+        done_read_index <= done_read_index + DONE_W'(1);
         cl_done_entry <= done_slot[done_read_index];
       end
     end

@@ -1,12 +1,14 @@
 // Snoop engine for one core.
-// Requests from the tag pipeline and closing messages from the partition wait in their own queues and take turns at
-// the request channel's output register, which reloads in the cycle its beat is taken, so the channel carries back
-// to back beats. A CLOSE_UPDATE leaves as two beats of 16 bytes. Each READ, HOLD or HOLD_DATA reserves a place for
-// its answer before it is sent, and the answers come back in request order. A DATA answer's four beats are collected
-// into one line, which goes to the forwarding bus ahead of any single-beat answer of this engine.
+// Requests from the tag pipeline wait in a queue, and closing messages in the link's closing store, and both take
+// turns at the request channel's output register, which reloads in the cycle its beat is taken, so the channel
+// carries back to back beats. A CLOSE_UPDATE leaves as two beats of 16 bytes. Each READ, HOLD or HOLD_DATA reserves
+// a place for its answer before it is sent, and the answers come back in request order. A DATA answer's four beats
+// are collected into one line, which goes to the forwarding bus ahead of any single-beat answer of this engine.
 module scu_snoop
   import fennel_pkg::*;
-(
+#(
+  parameter int CLOSE_W = 2
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               test_mode,
@@ -18,16 +20,14 @@ module scu_snoop
   input  logic [ENTRY_W-1:0] request_entry,
   output logic [2:0]         request_free,
 
-  // closing messages from the partition
-  input  logic               close_load,
-  input  logic               close_push,
+  // oldest closing message for this core, held in the shared closing store
+  input  logic               close_valid,
   input  logic [2:0]         close_type,
   input  logic [31:5]        close_addr,
-  input  logic [ENTRY_W-1:0] close_entry,
-  input  logic               close_shared,
+  input  logic [CLOSE_W-1:0] close_slot,
   input  logic [255:0]       close_data,
   input  logic [31:0]        close_mask,
-  output logic [1:0]         close_free,
+  output logic               close_pop,
 
   // core channels
   output logic               snp_valid,
@@ -44,8 +44,7 @@ module scu_snoop
 
   // closing messages the core has accepted
   output logic               close_accept,
-  output logic [ENTRY_W-1:0] close_accept_entry,
-  output logic               close_accept_shared,
+  output logic [CLOSE_W-1:0] close_accept_slot,
   output logic               close_invalidate,
   output logic [31:5]        close_line,
 
@@ -61,14 +60,13 @@ module scu_snoop
 );
 
   localparam int REQUEST_DEPTH = 5;
-  localparam int CLOSE_DEPTH = 2;
   localparam int ANSWER_DEPTH = 8;
 
   // output register of the request channel
   logic               out_request;
   logic               out_close;
   logic [ENTRY_W-1:0] out_entry;
-  logic               out_shared;
+  logic [CLOSE_W-1:0] out_slot;
   logic               out_free;
   logic               out_taken;
 
@@ -120,79 +118,38 @@ module scu_snoop
 
   assign request_available = ((request_count != 3'd0) | request_valid) & (credits != 4'd0);
 
-  // closing queue; each slot has its own clock, which runs only when a message is written into it
-  logic [2:0]         close_slot_type [CLOSE_DEPTH];
-  logic [31:5]        close_slot_addr [CLOSE_DEPTH];
-  logic [ENTRY_W-1:0] close_slot_entry [CLOSE_DEPTH];
-  logic               close_slot_shared [CLOSE_DEPTH];
-  logic [255:0]       close_slot_data [CLOSE_DEPTH];
-  logic [31:0]        close_slot_mask [CLOSE_DEPTH];
-  logic               close_read_index;
-  logic               close_write_index;
-  logic [1:0]         close_count;
-  logic [1:0]         close_count_next;
-  logic               close_pop;
-  logic               close_available;
-  logic               update_half;
-  logic               close_turn;
-  logic               head_update;
+  // closing messages
+  logic close_available;
+  logic update_half;
+  logic head_update;
 
-  for (genvar k = 0; k < CLOSE_DEPTH; k++) begin : g_close_slot
-    logic               slot_clk;
-    logic [2:0]         slot_type;
-    logic [31:5]        slot_addr;
-    logic [ENTRY_W-1:0] slot_entry;
-    logic               slot_shared;
-    logic [255:0]       slot_data;
-    logic [31:0]        slot_mask;
+  assign close_available = close_valid;
+  assign head_update = close_type == SNP_CLOSE_UPDATE;
 
-    clock_gate u_slot_clock_gate (
-      .clk         (clk),
-      .enable      (close_load & (close_write_index == 1'(k))),
-      .test_enable (test_mode),
-      .gated_clk   (slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
-      slot_type <= close_type;
-      slot_addr <= close_addr;
-      slot_entry <= close_entry;
-      slot_shared <= close_shared;
-      slot_data <= close_data;
-      slot_mask <= close_mask;
-    end
-
-    assign close_slot_type[k] = slot_type;
-    assign close_slot_addr[k] = slot_addr;
-    assign close_slot_entry[k] = slot_entry;
-    assign close_slot_shared[k] = slot_shared;
-    assign close_slot_data[k] = slot_data;
-    assign close_slot_mask[k] = slot_mask;
-  end
-
-  assign close_available = close_count != 2'd0;
-  assign head_update = close_slot_type[close_read_index] == SNP_CLOSE_UPDATE;
-
-  // choose the next beat: the second half of an update, else closing messages and requests in turn
+  // choose the next beat: the second half of an update first
   logic load_second;
   logic load_close;
   logic load_request;
 
-  // A request that arrives from the tag pipeline in this cycle does not hold back a closing message, so the choice
-  // between a closing beat and a request is made from registers alone.
-  logic queued_available;
-  logic close_wins;
+  // A DATA answer fills the response channel for four cycles, so a request presented sooner than three cycles after
+  // the last one was taken only waits at the core and blocks closing beats behind it. Closing messages therefore go
+  // first until the second cycle after a request's handshake, and requests go first from then on. The choice is
+  // made from registers alone, because snp_ready arrives late.
+  logic       queued_available;
+  logic       close_wins;
+  logic [1:0] request_age;
+  logic       request_due;
 
   assign queued_available = (request_count != 3'd0) & (credits != 4'd0);
-  assign close_wins = update_half | (close_available & (close_turn | ~queued_available));
+  assign request_due = (request_age != 2'd0) & ~(snp_valid & out_request);
+  assign close_wins = update_half | (close_available & ~(request_due & queued_available));
   assign load_second = out_free & update_half;
-  assign load_close = out_free & ~update_half & close_available & (close_turn | ~queued_available);
+  assign load_close = out_free & ~update_half & close_available & ~(request_due & queued_available);
   assign load_request = out_free & ~close_wins & request_available;
   assign close_pop = load_second | (load_close & ~head_update);
   assign request_pop = load_request & (request_count != 3'd0);
   assign request_bypass = load_request & (request_count == 3'd0);
   assign request_push = request_valid & ~request_bypass;
-  assign close_count_next = close_count + {1'b0, close_push} - {1'b0, close_pop};
 
   // the free slot takes the tag pipeline's fields in every cycle, and push only moves the pointer
   always_ff @(posedge clk) begin
@@ -209,12 +166,8 @@ module scu_snoop
       request_write_index <= '0;
       request_count <= '0;
       request_free <= 3'(REQUEST_DEPTH);
-      close_read_index <= 1'b0;
-      close_write_index <= 1'b0;
-      close_count <= '0;
-      close_free <= 2'(CLOSE_DEPTH);
       update_half <= 1'b0;
-      close_turn <= 1'b0;
+      request_age <= 2'd3;
     end else begin
       if (request_push) begin
         request_write_index <= advance(request_write_index);
@@ -229,23 +182,15 @@ module scu_snoop
         request_count <= request_count - 3'd1;
         request_free <= request_free + 3'd1;
       end
-      if (close_push) begin
-        close_write_index <= ~close_write_index;
-      end
-      if (close_pop) begin
-        close_read_index <= ~close_read_index;
-      end
-      close_count <= close_count_next;
-      close_free <= 2'(CLOSE_DEPTH) - close_count_next;
       if (load_second) begin
         update_half <= 1'b0;
       end else if (load_close & head_update) begin
         update_half <= 1'b1;
       end
-      if (load_close) begin
-        close_turn <= 1'b0;
-      end else if (load_request) begin
-        close_turn <= 1'b1;
+      if (out_taken & out_request) begin
+        request_age <= 2'd0;
+      end else if (request_age != 2'd3) begin
+        request_age <= request_age + 2'd1;
       end
     end
   end
@@ -270,24 +215,22 @@ module scu_snoop
       out_request <= 1'b0;
       out_close <= 1'b0;
       out_entry <= '0;
-      out_shared <= 1'b0;
+      out_slot <= '0;
     end else begin
       snp_valid <= close_wins | request_available;
       out_request <= ~close_wins & request_available;
       if (close_wins) begin
-        snp_type <= close_slot_type[close_read_index];
-        snp_addr <= close_slot_addr[close_read_index];
+        snp_type <= close_type;
+        snp_addr <= close_addr;
         snp_last <= update_half | ~head_update;
         out_close <= 1'b1;
-        out_entry <= close_slot_entry[close_read_index];
-        out_shared <= close_slot_shared[close_read_index];
+        out_slot <= close_slot;
       end else begin
         snp_type <= next_type;
         snp_addr <= next_line;
         snp_last <= 1'b1;
         out_close <= 1'b0;
         out_entry <= next_entry;
-        out_shared <= 1'b0;
       end
     end
   end
@@ -299,11 +242,11 @@ module scu_snoop
       snp_strb <= '0;
     end else begin
       if (update_half) begin
-        snp_data <= close_slot_data[close_read_index][255:128];
-        snp_strb <= close_slot_mask[close_read_index][31:16];
+        snp_data <= close_data[255:128];
+        snp_strb <= close_mask[31:16];
       end else if (close_wins & head_update) begin
-        snp_data <= close_slot_data[close_read_index][127:0];
-        snp_strb <= close_slot_mask[close_read_index][15:0];
+        snp_data <= close_data[127:0];
+        snp_strb <= close_mask[15:0];
       end else begin
         snp_data <= '0;
         snp_strb <= '0;
@@ -321,12 +264,10 @@ module scu_snoop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_accept <= 1'b0;
-      close_accept_entry <= '0;
-      close_accept_shared <= 1'b0;
+      close_accept_slot <= '0;
     end else begin
       close_accept <= close_taken;
-      close_accept_entry <= out_entry;
-      close_accept_shared <= out_shared;
+      close_accept_slot <= out_slot;
     end
   end
 
