@@ -430,11 +430,17 @@ module dma_port
   logic               wb_pop;
   logic               w_open;
   logic [1:0]         wb_used_next;
-  logic [WQ_W:0]      wq_used_next;
+  logic [WQ_W:0]      wq_used_after;
+  logic               w_in_tail_after;
 
   assign wb_pop = wbeat_valid && wbeat_ready;
   assign wb_used_next = wb_used + {1'b0, w_take} - {1'b0, wb_pop};
-  assign wq_used_next = wq_used + (WQ_W + 1)'(wr_grant) - (WQ_W + 1)'(wq_pop);
+
+  // The next cycle's wready is decided as if the beat now offered were taken, so wvalid only enables registers.
+  // If no beat comes, the port may close for a cycle that it did not need to.
+  assign wq_used_after = wq_used + (WQ_W + 1)'(wr_grant) - (WQ_W + 1)'(w_open && w_op_end && !w_in_tail);
+  assign w_in_tail_after = w_in_tail ? !(w_open && w_op_end)
+                                     : (w_open && w_op_end && wq_last[wq_head] && (w_tail_valid || w_has_tail));
 
   always_ff @(posedge clk_sys) begin
     if (w_take) begin
@@ -461,7 +467,7 @@ module dma_port
         wb_head <= !wb_head;
       end
       wb_used <= wb_used_next;
-      w_open <= (wb_used_next != 2'd2) && ((wq_used_next != '0) || w_in_tail_next);
+      w_open <= ((wb_used + {1'b0, w_open} - {1'b0, wb_pop}) != 2'd2) && ((wq_used_after != '0) || w_in_tail_after);
       wdone_valid <= wb_pop && wb_end[wb_head];
     end
   end
@@ -472,7 +478,7 @@ module dma_port
     end
   end
 
-  assign wready = w_open && rst_n;
+  assign wready = w_open;
   assign wbeat_valid = (wb_used != 2'd0);
   assign wbeat_entry = wb_entry[wb_head];
   assign wbeat_word = wb_word[wb_head];
@@ -500,19 +506,32 @@ module dma_port
     end
   end
 
-  logic b_free;
+  // B output register with a spare behind it, so bready only loads the output register
+  logic       b_spare_valid;
+  logic [3:0] b_spare_id;
+  logic [1:0] b_spare_resp;
+  logic       b_push;
+  logic       b_free;
+  logic [1:0] b_resp_new;
+
+  assign resp_pop = resp_done[resp_head] && (!b_spare_valid || !resp_last[resp_head]);
+  assign b_push = resp_pop && resp_last[resp_head];
   assign b_free = !bvalid || bready;
-  assign resp_pop = resp_done[resp_head] && (b_free || !resp_last[resp_head]);
+  assign b_resp_new = (resp_error_sum || resp_error[resp_head]) ? AXI_SLVERR : AXI_OKAY;
 
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
       bvalid <= 1'b0;
+      b_spare_valid <= 1'b0;
       resp_error_sum <= 1'b0;
     end else begin
-      if (resp_pop && resp_last[resp_head]) begin
-        bvalid <= 1'b1;
-      end else if (bready) begin
-        bvalid <= 1'b0;
+      if (b_free) begin
+        bvalid <= b_spare_valid || b_push;
+      end
+      if (b_free) begin
+        b_spare_valid <= 1'b0;
+      end else if (b_push) begin
+        b_spare_valid <= 1'b1;
       end
       if (resp_pop) begin
         resp_error_sum <= !resp_last[resp_head] && (resp_error_sum || resp_error[resp_head]);
@@ -521,9 +540,13 @@ module dma_port
   end
 
   always_ff @(posedge clk_sys) begin
-    if (resp_pop && resp_last[resp_head]) begin
-      bid <= resp_id[resp_head];
-      bresp <= (resp_error_sum || resp_error[resp_head]) ? AXI_SLVERR : AXI_OKAY;
+    if (b_free) begin
+      bid <= b_spare_valid ? b_spare_id : resp_id[resp_head];
+      bresp <= b_spare_valid ? b_spare_resp : b_resp_new;
+    end
+    if (b_push) begin
+      b_spare_id <= resp_id[resp_head];
+      b_spare_resp <= b_resp_new;
     end
   end
 
@@ -648,12 +671,15 @@ module dma_port
   logic [1:0]         rb_used;
   logic               rb_push;
   logic               rb_pop;
+  logic               rb_any;
   logic               r_end;
   logic [ENTRY_W-1:0] r_entry;
 
+  // rready only enables the output register and the buffer's pointers; what the output loads is chosen by state
   assign r_out_take = !rvalid || rready;
-  assign rb_pop = (rb_used != 2'd0) && r_out_take;
-  assign rb_push = rbeat_back && !((rb_used == 2'd0) && r_out_take);
+  assign rb_any = (rb_used != 2'd0);
+  assign rb_pop = rb_any && r_out_take;
+  assign rb_push = rbeat_back && (rb_any || !r_out_take);
 
   always_ff @(posedge clk_sys) begin
     if (rb_push) begin
@@ -682,10 +708,8 @@ module dma_port
         rb_head <= !rb_head;
       end
       rb_used <= rb_used + {1'b0, rb_push} - {1'b0, rb_pop};
-      if (rb_pop || (rbeat_back && r_out_take)) begin
-        rvalid <= 1'b1;
-      end else if (rready) begin
-        rvalid <= 1'b0;
+      if (r_out_take) begin
+        rvalid <= rb_any || rbeat_back;
       end
       r_credit <= r_credit - {2'b00, r_issue} + {2'b00, rvalid && rready};
       rdone_valid <= rvalid && rready && r_end;
@@ -693,20 +717,13 @@ module dma_port
   end
 
   always_ff @(posedge clk_sys) begin
-    if (rb_pop) begin
-      rdata <= rb_data[rb_head];
-      rid <= rb_id[rb_head];
-      rresp <= rb_error[rb_head] ? AXI_SLVERR : AXI_OKAY;
-      rlast <= rb_last[rb_head];
-      r_end <= rb_end[rb_head];
-      r_entry <= rb_entry[rb_head];
-    end else if (rbeat_back && r_out_take) begin
-      rdata <= rbeat_data;
-      rid <= fl_id[2];
-      rresp <= fl_error[2] ? AXI_SLVERR : AXI_OKAY;
-      rlast <= fl_last[2];
-      r_end <= fl_end[2];
-      r_entry <= fl_entry[2];
+    if (r_out_take) begin
+      rdata <= rb_any ? rb_data[rb_head] : rbeat_data;
+      rid <= rb_any ? rb_id[rb_head] : fl_id[2];
+      rresp <= (rb_any ? rb_error[rb_head] : fl_error[2]) ? AXI_SLVERR : AXI_OKAY;
+      rlast <= rb_any ? rb_last[rb_head] : fl_last[2];
+      r_end <= rb_any ? rb_end[rb_head] : fl_end[2];
+      r_entry <= rb_any ? rb_entry[rb_head] : fl_entry[2];
     end
   end
 

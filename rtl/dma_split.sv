@@ -103,8 +103,9 @@ module dma_split (
   // The burst registers are the port's line operation register: the table sees the current line straight from
   // them, and a grant steps the burst on by one line.
   assign step = op_valid && op_ready;
-  // The ready is registered but also cut at once by reset or quiesce, so nothing is taken in their first cycle.
-  assign aready = offered && rst_n && !stop;
+  // The ready comes straight from its register. Reset and quiesce clear that register, so the port stops taking
+  // addresses one cycle after either is seen, which keeps both inputs off the path to the pin.
+  assign aready = offered;
   assign take = aready && avalid;
 
   // burst state
