@@ -74,7 +74,8 @@ module dma_master
   output logic                   idle
 );
 
-  // four lines cover the seven cycles from a merge job to the line's first W beat, at one line every two cycles
+  // A line is counted for six cycles, from its merge job to its second W beat, so four lines cover one line every
+  // two cycles with a line to spare.
   localparam int LINES = 4;
 
   // every transaction is one line in two 16-byte INCR beats
@@ -157,17 +158,17 @@ module dma_master
     assign q_strb[i] = strb_q;
   end
 
-  // A line's first W beat goes only after its AW was taken, and the line leaves the queue with it; the upper half
-  // waits in its own register.
+  // A line's first W beat goes only after its AW was taken, and the line leaves the queue with its second beat.
+  // mem_wready only enables the W register; which half it loads, and whether it is valid, comes from state.
   logic         upper_valid;
-  logic [127:0] upper_data;
-  logic [15:0]  upper_strb;
   logic         w_free;
+  logic         w_ready_line;
   logic         w_first;
 
   assign w_free = !mem_wvalid || mem_wready;
-  assign w_first = (q_used != 3'd0) && (aw_taken != 3'd0) && w_free && !upper_valid;
-  assign q_pop = w_first;
+  assign w_ready_line = (q_used != 3'd0) && (aw_taken != 3'd0) && !upper_valid;
+  assign w_first = w_ready_line && w_free;
+  assign q_pop = upper_valid && w_free;
 
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
@@ -204,15 +205,9 @@ module dma_master
       end else if (mem_awready) begin
         mem_awvalid <= 1'b0;
       end
-      if (w_first || (upper_valid && w_free)) begin
-        mem_wvalid <= 1'b1;
-      end else if (mem_wready) begin
-        mem_wvalid <= 1'b0;
-      end
-      if (w_first) begin
-        upper_valid <= 1'b1;
-      end else if (w_free) begin
-        upper_valid <= 1'b0;
+      if (w_free) begin
+        mem_wvalid <= w_ready_line || upper_valid;
+        upper_valid <= w_ready_line;
       end
     end
   end
@@ -222,24 +217,18 @@ module dma_master
       mem_awid <= aq_entry[aq_head];
       mem_awaddr <= {aq_line[aq_head], 5'b00000};
     end
-    if (w_first) begin
-      mem_wdata <= q_data[q_w][127:0];
-      mem_wstrb <= q_strb[q_w][15:0];
-      mem_wlast <= 1'b0;
-      upper_data <= q_data[q_w][255:128];
-      upper_strb <= q_strb[q_w][31:16];
-    end else if (upper_valid && w_free) begin
-      mem_wdata <= upper_data;
-      mem_wstrb <= upper_strb;
-      mem_wlast <= 1'b1;
+    if (w_free) begin
+      mem_wdata <= upper_valid ? q_data[q_w][255:128] : q_data[q_w][127:0];
+      mem_wstrb <= upper_valid ? q_strb[q_w][31:16] : q_strb[q_w][15:0];
+      mem_wlast <= upper_valid;
     end
   end
 
-  // responses are registered at the boundary and always taken, except in reset
+  // responses are registered at the boundary and always taken, except in reset and the cycle after it
   logic responses_open;
 
-  assign mem_bready = responses_open && rst_n;
-  assign mem_rready = responses_open && rst_n;
+  assign mem_bready = responses_open;
+  assign mem_rready = responses_open;
 
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin

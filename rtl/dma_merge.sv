@@ -305,21 +305,14 @@ module dma_merge
 
   assign forwarded = line_at[select_index];
 
-  // merged line: DMA bytes where the mask is set, the core's bytes elsewhere, zeros where neither wrote
-  always_ff @(posedge clk_sys) begin
-    if (!rst_n) begin
-      line_valid <= 1'b0;
-    end else begin
-      line_valid <= j3_valid && !j3_copy;
-    end
-  end
+  // Merged line: DMA bytes where the mask is set, the core's bytes elsewhere, zeros where neither wrote. The master
+  // registers it in its line queue, so it is not registered here.
+  assign line_valid = j3_valid && !j3_copy;
+  assign line_strb = j3_data ? 32'hffff_ffff : j3_mask;
 
-  always_ff @(posedge clk_sys) begin
-    if (j3_valid && !j3_copy) begin
-      line_strb <= j3_data ? 32'hffff_ffff : j3_mask;
-      for (int b = 0; b < 32; b++) begin
-        line_data[8 * b +: 8] <= j3_mask[b] ? fetch_data[8 * b +: 8] : (j3_data ? forwarded[8 * b +: 8] : 8'd0);
-      end
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      line_data[8 * b +: 8] = j3_mask[b] ? fetch_data[8 * b +: 8] : (j3_data ? forwarded[8 * b +: 8] : 8'd0);
     end
   end
 
@@ -480,6 +473,6 @@ module dma_merge
   end
 
   assign idle = (c_valid == 3'd0) && (cq_used == 2'd0) && !cl_valid && !j1_valid && !j2_valid && !j3_valid
-                && !line_valid && !copy_busy && !copy_done_valid;
+                && !copy_busy && !copy_done_valid;
 
 endmodule
