@@ -98,6 +98,7 @@ package fennel_ref;
     bit [7:0] beat_lanes[$];
     longint accepted;
     int beats_returned;
+    bit answered;
   endclass
 
   class DmaOp;
@@ -119,6 +120,7 @@ package fennel_ref;
     bit read_resp_mixed;
     Episode candidates[$];
     int choice;
+    longint order_number;
   endclass
 
   function automatic bit [31:0] burst_beat_address(DmaBurst burst, int beat);
@@ -330,6 +332,7 @@ package fennel_ref;
     bit memory_busy;
     Episode reads[$];
     DmaOp returned[$];
+    DmaOp served_writes[$];
     longint bound_after [4];
     Episode write;
     longint read_release;
@@ -429,6 +432,7 @@ package fennel_ref;
     if (episode.op != null) begin
       episode.op.done = 1'b1;
       remove_pending(state, episode.op);
+      if (episode.op.write) state.served_writes.push_back(episode.op);
     end
     episode.open = 1'b0;
     episode.op = null;
@@ -488,8 +492,11 @@ package fennel_ref;
   // ------------------------------------------------------------------
   // DMA ports
 
+  longint op_sequence = 0;
+
   function automatic void op_accepted(DmaOp op);
     LineState state = line_state(op.line);
+    op.order_number = op_sequence++;
     trace(op.line, $sformatf("port %0d %s accepted, burst %08h len %0d size %0d type %0d, mask %h data %h", op.port, op.write ? "write" : "read", op.burst.addr, op.burst.len, op.burst.size, op.burst.kind, op.mask, op.data));
     op.accepted = cycle;
     state.pending.push_back(op);
@@ -524,6 +531,78 @@ package fennel_ref;
     if (!episode.data_taken || !read_expectation(episode, expected, resp)) return 1'b0;
     if (op.read_resp_mixed || op.read_resp != resp) return 1'b0;
     return resp != AXI_OKAY || ((op.read_data ^ expected) & byte_mask_bits(op.read_mask)) == '0;
+  endfunction
+
+  // Writes of one line with the same strobes and bytes (in practice those with no strobe set) look the same
+  // at the memory master. Where the port order seems broken, the model exchanges such a write with one of
+  // another port that it matched earlier, as long as neither burst has been answered.
+  function automatic bit same_effect(DmaOp first, DmaOp second);
+    return first.mask == second.mask && ((first.data ^ second.data) & byte_mask_bits(first.mask)) == '0;
+  endfunction
+
+  function automatic bit younger_matched(LineState state, DmaOp op);
+    foreach (state.pending[i])
+      if (state.pending[i].write && state.pending[i].matched && state.pending[i].port == op.port
+          && state.pending[i].order_number > op.order_number) return 1'b1;
+    foreach (state.served_writes[i])
+      if (state.served_writes[i].port == op.port && state.served_writes[i].order_number > op.order_number) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void insert_pending(LineState state, DmaOp op);
+    int index = 0;
+    while (index < state.pending.size() && state.pending[index].order_number < op.order_number) index++;
+    state.pending.insert(index, op);
+  endfunction
+
+  function automatic bit swap_in(LineState state, DmaOp op);
+    DmaOp other;
+    foreach (state.pending[i])
+      if (other == null && state.pending[i].write && state.pending[i].matched && state.pending[i].port != op.port
+          && !state.pending[i].burst.answered && same_effect(op, state.pending[i]) && !younger_matched(state, state.pending[i]))
+        other = state.pending[i];
+    foreach (state.served_writes[i])
+      if (other == null && state.served_writes[i].port != op.port && !state.served_writes[i].burst.answered
+          && same_effect(op, state.served_writes[i]) && !younger_matched(state, state.served_writes[i]))
+        other = state.served_writes[i];
+    if (other == null) return 1'b0;
+    trace(op.line, $sformatf("port %0d write takes the place of a like write of port %0d", op.port, other.port));
+    op.matched = 1'b1;
+    op.served = other.served;
+    op.resp_valid = other.resp_valid;
+    op.resp = other.resp;
+    op.done = other.done;
+    other.matched = 1'b0;
+    other.resp_valid = 1'b0;
+    other.done = 1'b0;
+    if (state.write.op == other) state.write.op = op;
+    if (op.done) begin
+      remove_pending(state, op);
+      foreach (state.served_writes[i])
+        if (state.served_writes[i] == other) state.served_writes[i] = op;
+      insert_pending(state, other);
+    end
+    return 1'b1;
+  endfunction
+
+  // Whether a write of the port behind the blocking one would explain this memory write.
+  function automatic bit write_matches(LineState state, int port, DmaOp blocker, bit [255:0] data, bit [31:0] strobes,
+                                       bit have_core_data, bit [255:0] core_data);
+    foreach (state.pending[i]) begin
+      DmaOp op = state.pending[i];
+      if (op.write && !op.matched && op.port == port && op.order_number > blocker.order_number) begin
+        bit [31:0] expected_strobes = (have_core_data || op.mask == '1) ? '1 : op.mask;
+        bit [255:0] bits = byte_mask_bits(expected_strobes);
+        if (strobes == expected_strobes && ((data ^ merge(core_data, op.data, op.mask)) & bits) == '0) return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic DmaOp oldest_unmatched_write(LineState state, int port);
+    foreach (state.pending[i])
+      if (state.pending[i].write && !state.pending[i].matched && state.pending[i].port == port) return state.pending[i];
+    return null;
   endfunction
 
   // Whether every returned read can be given its own episode, each port's reads in that port's order. The
@@ -633,6 +712,7 @@ package fennel_ref;
     string where = $sformatf("port %0d B for AW %08h", burst.port, burst.addr);
     expect_true(id == burst.id, $sformatf("%s: BID %0d, expected %0d", where, id, burst.id));
     foreach (burst.ops[i]) begin
+      if (!burst.ops[i].matched) void'(swap_in(line_state(burst.ops[i].line), burst.ops[i]));
       if (!burst.ops[i].resp_valid || !burst.ops[i].done) begin
         fail($sformatf("%s came before its write of %s retired", where, line_name(burst.ops[i].line)));
         return;
@@ -640,6 +720,16 @@ package fennel_ref;
       if (burst.ops[i].resp == AXI_SLVERR) expected = AXI_SLVERR;
     end
     expect_true(resp == expected, $sformatf("%s: BRESP %0d, expected %0d", where, resp, expected));
+    burst.answered = 1'b1;
+    foreach (burst.ops[i]) begin
+      LineState state = line_state(burst.ops[i].line);
+      foreach (state.served_writes[k]) begin
+        if (state.served_writes[k] == burst.ops[i]) begin
+          state.served_writes.delete(k);
+          break;
+        end
+      end
+    end
   endfunction
 
   // ------------------------------------------------------------------
@@ -723,20 +813,31 @@ package fennel_ref;
       end
     end
 
-    foreach (state.pending[i])
-      if (state.pending[i].write && !state.pending[i].matched && !older_unmatched(state, state.pending[i]))
-        candidates.push_back(state.pending[i]);
-    foreach (candidates[i]) begin
-      DmaOp op = candidates[i];
-      bit [31:0] expected_strobes = (have_core_data || op.mask == '1) ? '1 : op.mask;
-      bit [255:0] expected_data = merge(core_data, op.data, op.mask);
-      bit [255:0] bits = byte_mask_bits(expected_strobes);
-      if (strobes == expected_strobes && ((data ^ expected_data) & bits) == '0) begin
-        if (chosen == null) chosen = op;
-      end else if (tried.len() < 900) begin
-        tried = {tried, $sformatf(" [port %0d burst %08h len %0d size %0d type %0d: strobes %h data %h]", op.port,
-          op.burst.addr, op.burst.len, op.burst.size, op.burst.kind, expected_strobes, expected_data & bits)};
+    for (int attempt = 0; attempt < 4 && chosen == null; attempt++) begin
+      bit swapped = 1'b0;
+      candidates.delete();
+      tried = "";
+      foreach (state.pending[i])
+        if (state.pending[i].write && !state.pending[i].matched && !older_unmatched(state, state.pending[i]))
+          candidates.push_back(state.pending[i]);
+      foreach (candidates[i]) begin
+        DmaOp op = candidates[i];
+        bit [31:0] expected_strobes = (have_core_data || op.mask == '1) ? '1 : op.mask;
+        bit [255:0] expected_data = merge(core_data, op.data, op.mask);
+        bit [255:0] bits = byte_mask_bits(expected_strobes);
+        if (strobes == expected_strobes && ((data ^ expected_data) & bits) == '0) begin
+          if (chosen == null) chosen = op;
+        end else if (tried.len() < 900) begin
+          tried = {tried, $sformatf(" [port %0d burst %08h len %0d size %0d type %0d: strobes %h data %h]", op.port,
+            op.burst.addr, op.burst.len, op.burst.size, op.burst.kind, expected_strobes, expected_data & bits)};
+        end
       end
+      for (int port = 0; port < 4 && chosen == null && !swapped; port++) begin
+        DmaOp blocker = oldest_unmatched_write(state, port);
+        if (blocker != null && write_matches(state, port, blocker, data, strobes, have_core_data, core_data))
+          swapped = swap_in(state, blocker);
+      end
+      if (!swapped) break;
     end
     if (chosen == null) begin
       fail($sformatf("%s (strobes %h data %h%s) matches no DMA write of the line;%s", where, strobes, data,

@@ -37,6 +37,8 @@ module core_model
   input  logic         ack_cancel
 );
 
+  RandomStream draw;
+
   // settings, written by the tests
   int response_latency = 4;
   bit random_latency = 1'b0;
@@ -257,17 +259,17 @@ module core_model
 
   function automatic void random_action();
     line_t line = pool_line();
-    int choice = random_below(100);
-    bit owned = chance(60);
+    int choice = draw.below(100);
+    bit owned = draw.chance(60);
     if (outgoing.size() >= 4) return;
     if (choice < 35) begin
-      void'(start_fill(line, (owned || data_ways_only) ? random_below(4) : random_below(WAYS), owned));
+      void'(start_fill(line, (owned || data_ways_only) ? draw.below(4) : draw.below(WAYS), owned));
     end else if (choice < 50) begin
       void'(start_upgrade(line));
     end else if (choice < 70) begin
       void'(start_eviction(line));
     end else if (choice < 95) begin
-      void'(store(line, {random64(), random64(), random64(), random64()}, random64()));
+      void'(store(line, {draw.next(), draw.next(), draw.next(), draw.next()}, draw.next()));
     end else begin
       check_copy(line);
     end
@@ -325,7 +327,7 @@ module core_model
   bit previous_snp_last;
 
   function automatic void schedule_answer(bit [2:0] kind, line_t line, bit [1:0] resp, bit [255:0] data);
-    int latency = random_latency ? random_range(1, 16) : response_latency;
+    int latency = random_latency ? draw.range(1, 16) : response_latency;
     longint start = cycle + latency - 1;
     answer_t answer;
     if (start <= answer_end) start = answer_end + 1;
@@ -347,7 +349,7 @@ module core_model
       beats.push_back(beat);
       answer_end = start;
       start++;
-      if (answer_gap_percent != 0 && k < 3 && chance(answer_gap_percent) && start - answer.accepted < 14) start++;
+      if (answer_gap_percent != 0 && k < 3 && draw.chance(answer_gap_percent) && start - answer.accepted < 14) start++;
     end
   endfunction
 
@@ -397,7 +399,7 @@ module core_model
         held.delete(line);
         closes_received++;
         close_line(kind, line, data, strobes);
-        if (store_after_close) void'(store(line, {random64(), random64(), random64(), random64()}, random64()));
+        if (store_after_close) void'(store(line, {draw.next(), draw.next(), draw.next(), draw.next()}, draw.next()));
       end
     endcase
   endfunction
@@ -526,7 +528,7 @@ module core_model
       awaiting_ack.push_back(presented);
       presented = null;
     end
-    while (outgoing.size() != 0 && (event_gap_percent == 0 || !chance(event_gap_percent))) begin
+    while (outgoing.size() != 0 && (event_gap_percent == 0 || !draw.chance(event_gap_percent))) begin
       CoreEvent item = outgoing.pop_front();
       if (still_valid(item)) begin
         presented = item;
@@ -607,6 +609,7 @@ module core_model
   endtask
 
   task automatic reset_state();
+    if (draw == null) draw = new(1 + CORE);
     for (int set = 0; set < 256; set++)
       for (int way = 0; way < WAYS; way++) begin
         if (way_state[set][way] != TAG_INVALID || way_busy[set][way] != 0) set_holder(CORE, way_line[set][way], 1'b0, 1'b0);
@@ -673,10 +676,17 @@ module core_model
       progress_memory();
       send_done();
       send_answers();
-      if (random_activity && chance(activity_percent)) random_action();
-      if (event_stream && outgoing.size() < 2) stream_step();
-      ready_any <= (cycle >= stall_snoops_until) && (snoop_ready_percent >= 100 || chance(snoop_ready_percent));
+      ready_any <= (cycle >= stall_snoops_until) && (snoop_ready_percent >= 100 || draw.chance(snoop_ready_percent));
       ready_answer <= answer_end <= cycle + 15;
+    end
+  end
+
+  // The core's own choices are made at the falling edge, apart from the channels, so that they do not
+  // depend on the order in which the models run at the rising edge.
+  always @(negedge clk) begin
+    if (rst_n) begin
+      if (random_activity && draw.chance(activity_percent)) random_action();
+      if (event_stream && outgoing.size() < 2) stream_step();
     end
   end
 

@@ -48,6 +48,8 @@ module dma_master_model
   input  logic        rlast
 );
 
+  RandomStream draw;
+
   // settings, written by the tests
   int address_gap_percent = 0;
   int data_gap_percent = 0;
@@ -103,12 +105,12 @@ module dma_master_model
     DmaBurst burst = new;
     burst.port = PORT;
     burst.write = write;
-    burst.id = 4'(random_below(16));
+    burst.id = 4'(draw.below(16));
     burst.addr = address;
     burst.len = 8'(len);
     burst.size = 3'(size);
     burst.kind = kind;
-    burst.lock = chance(lock_percent);
+    burst.lock = draw.chance(lock_percent);
     return burst;
   endfunction
 
@@ -119,8 +121,8 @@ module dma_master_model
       bit [7:0] strobes = lanes;
       if (sparse != 0)
         for (int lane = 0; lane < 8; lane++)
-          if (random_below(100) < sparse) strobes[lane] = 1'b0;
-      burst.wdata.push_back(random64());
+          if (draw.below(100) < sparse) strobes[lane] = 1'b0;
+      burst.wdata.push_back(draw.next());
       burst.wstrb.push_back(strobes);
     end
   endfunction
@@ -154,7 +156,7 @@ module dma_master_model
   function automatic DmaBurst write_strobes(bit [31:0] address, bit [7:0] strobes[$], int data_delay = 0, int beat_gap = 0);
     DmaBurst burst = make_burst(1'b1, address, strobes.size() - 1, 3, 2'b01);
     foreach (strobes[i]) begin
-      burst.wdata.push_back(random64());
+      burst.wdata.push_back(draw.next());
       burst.wstrb.push_back(strobes[i]);
     end
     void'(queue_write(burst, data_delay, beat_gap));
@@ -179,28 +181,28 @@ module dma_master_model
   // A legal random burst over the line pool: every type, size and length, unaligned starts, no 4 KB crossing.
   function automatic void random_burst(bit write_burst);
     line_t line = pool_line();
-    int size = random_below(4);
+    int size = draw.below(4);
     int bytes = 1 << size;
-    int kind_choice = random_below(10);
+    int kind_choice = draw.below(10);
     bit [1:0] kind = (kind_choice < 2) ? 2'b00 : (kind_choice < 4) ? 2'b10 : 2'b01;
-    bit [31:0] address = {line, 5'd0} + random_below(32);
+    bit [31:0] address = {line, 5'd0} + draw.below(32);
     int len;
     DmaBurst burst;
     if (kind == 2'b10) begin
-      len = (2 << random_below(4)) - 1;
+      len = (2 << draw.below(4)) - 1;
       address = (address / bytes) * bytes;
     end else if (kind == 2'b00) begin
-      len = random_below(4);
+      len = draw.below(4);
     end else begin
       int room;
-      len = chance(long_burst_percent) ? random_below(256) : random_below(8);
+      len = draw.chance(long_burst_percent) ? draw.below(256) : draw.below(8);
       room = (4096 - (address % 4096)) / bytes - 1;
       if (len > room) len = room;
     end
     burst = make_burst(write_burst, address, len, size, kind);
     if (write_burst) begin
-      fill_data(burst, chance(sparse_percent) ? random_range(10, 60) : 0);
-      void'(queue_write(burst, chance(20) ? random_below(20) : 0, chance(10) ? random_below(6) : 0));
+      fill_data(burst, draw.chance(sparse_percent) ? draw.range(10, 60) : 0);
+      void'(queue_write(burst, draw.chance(20) ? draw.below(20) : 0, draw.chance(10) ? draw.below(6) : 0));
     end else begin
       queue_read(burst);
     end
@@ -209,6 +211,23 @@ module dma_master_model
   function automatic int outstanding();
     return aw_queue.size() + w_queue.size() + b_queue.size() + ar_queue.size() + r_queue.size()
          + ((aw_current != null) ? 1 : 0) + ((ar_current != null) ? 1 : 0);
+  endfunction
+
+  // What the port still waits for, for the drain message.
+  function automatic string describe();
+    string text = $sformatf("port %0d:", PORT);
+    if (aw_current != null) text = {text, $sformatf(" AW %08h offered", aw_current.burst.addr)};
+    if (aw_queue.size() != 0) text = {text, $sformatf(" %0d AWs queued", aw_queue.size())};
+    if (w_queue.size() != 0)
+      text = {text, $sformatf(" W of %08h at beat %0d of %0d (AW %s)", w_queue[0].burst.addr, w_queue[0].beats_sent,
+        w_queue[0].burst.len + 1, w_queue[0].aw_done ? "taken" : "not taken")};
+    if (b_queue.size() != 0) text = {text, $sformatf(" %0d Bs due, first for %08h", b_queue.size(), b_queue[0].addr)};
+    if (ar_current != null) text = {text, $sformatf(" AR %08h offered", ar_current.addr)};
+    if (ar_queue.size() != 0) text = {text, $sformatf(" %0d ARs queued", ar_queue.size())};
+    if (r_queue.size() != 0)
+      text = {text, $sformatf(" %0d reads due, first %08h at beat %0d of %0d", r_queue.size(), r_queue[0].addr,
+        r_queue[0].beats_returned, r_queue[0].len + 1)};
+    return text;
   endfunction
 
   function automatic bit idle();
@@ -231,7 +250,7 @@ module dma_master_model
       write_lines += aw_current.burst.ops.size();
       aw_current = null;
     end
-    if (aw_current == null && aw_queue.size() != 0 && !(address_gap_percent != 0 && chance(address_gap_percent))) begin
+    if (aw_current == null && aw_queue.size() != 0 && !(address_gap_percent != 0 && draw.chance(address_gap_percent))) begin
       aw_current = aw_queue.pop_front();
       awvalid <= 1'b1;
       awid <= aw_current.burst.id;
@@ -263,7 +282,7 @@ module dma_master_model
     if (item.beats_sent == 0 && item.aw_done && cycle < item.burst.accepted + item.data_delay) return;
     if (item.after_read != null && item.after_read.beats_returned <= item.after_read.len) return;
     if (cycle < item.next_beat) return;
-    if (data_gap_percent != 0 && chance(data_gap_percent)) return;
+    if (data_gap_percent != 0 && draw.chance(data_gap_percent)) return;
     wvalid <= 1'b1;
     wdata <= item.burst.wdata[item.beats_sent];
     wstrb <= item.burst.wstrb[item.beats_sent];
@@ -280,7 +299,7 @@ module dma_master_model
       read_lines += ar_current.ops.size();
       ar_current = null;
     end
-    if (ar_current == null && ar_queue.size() != 0 && !(address_gap_percent != 0 && chance(address_gap_percent))) begin
+    if (ar_current == null && ar_queue.size() != 0 && !(address_gap_percent != 0 && draw.chance(address_gap_percent))) begin
       ar_current = ar_queue.pop_front();
       arvalid <= 1'b1;
       arid <= ar_current.id;
@@ -320,7 +339,7 @@ module dma_master_model
         writes_answered++;
       end
     end
-    bready <= (bready_percent >= 100) || chance(bready_percent);
+    bready <= (bready_percent >= 100) || draw.chance(bready_percent);
   endtask
 
   task automatic receive_r();
@@ -362,10 +381,11 @@ module dma_master_model
         end
       end
     end
-    rready <= (rready_percent >= 100) || chance(rready_percent);
+    rready <= (rready_percent >= 100) || draw.chance(rready_percent);
   endtask
 
   task automatic reset_state();
+    if (draw == null) draw = new(10 + PORT);
     aw_queue.delete();
     w_queue.delete();
     b_queue.delete();
@@ -401,6 +421,11 @@ module dma_master_model
     rready <= 1'b0;
   endtask
 
+  // new bursts are drawn at the falling edge, away from the channels
+  always @(negedge clk)
+    if (rst_n && random_traffic && outstanding() < max_outstanding && draw.chance(traffic_percent))
+      random_burst(draw.chance(write_percent));
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_state();
@@ -412,8 +437,6 @@ module dma_master_model
       drive_ar();
       receive_b();
       receive_r();
-      if (random_traffic && outstanding() < max_outstanding && chance(traffic_percent))
-        random_burst(chance(write_percent));
     end
   end
 

@@ -332,7 +332,9 @@ module fennel_tb;
     forever #(hclk_period / 2.0) hclk = ~hclk;
   end
 
-  always @(negedge clk_sys) cycle++;
+  // The cycle count moves a quarter cycle before the rising edge. Models use the channels at the rising
+  // edge, tests act a quarter cycle after it, and the models make their own choices at the falling edge.
+  always @(negedge clk_sys) cycle <= #(clk_period / 4.0) cycle + 1;
   always @(posedge hclk) hclk_cycle++;
 
   // ------------------------------------------------------------------
@@ -466,6 +468,19 @@ module fennel_tb;
   longint answer_beats [2] = '{0, 0};
   longint memory_write_beats = 0;
 
+  longint last_r_beat = 0;
+  longint last_w_beat = 0;
+  longint last_b = 0;
+
+  always @(posedge clk_sys) begin
+    if ((dma0_rvalid && dma0_rready) || (dma1_rvalid && dma1_rready) || (dma2_rvalid && dma2_rready)
+        || (dma3_rvalid && dma3_rready)) last_r_beat <= cycle;
+    if ((dma0_wvalid && dma0_wready) || (dma1_wvalid && dma1_wready) || (dma2_wvalid && dma2_wready)
+        || (dma3_wvalid && dma3_wready)) last_w_beat <= cycle;
+    if ((dma0_bvalid && dma0_bready) || (dma1_bvalid && dma1_bready) || (dma2_bvalid && dma2_bready)
+        || (dma3_bvalid && dma3_bready)) last_b <= cycle;
+  end
+
   always @(posedge clk_sys) begin
     aw_stalls <= aw_stalls + (dma0_awvalid && !dma0_awready) + (dma1_awvalid && !dma1_awready)
                + (dma2_awvalid && !dma2_awready) + (dma3_awvalid && !dma3_awready);
@@ -534,44 +549,58 @@ module fennel_tb;
   localparam int IRQ_MEM_ERROR = 1;
   localparam int IRQ_POWER_DONE = 2;
 
-  // One process runs every transfer, so the tests only queue them. The bench drives the bus at falling
-  // edges and samples it a quarter cycle later, away from the slave's edges.
+  // One process runs every transfer, so the tests only queue them. Queued transfers go back to back, each
+  // address phase beside the data phase of the one before. The bench drives the bus at falling edges and
+  // samples it a quarter cycle later, away from the slave's edges. Read data phases carry random HWDATA.
   typedef struct {
     bit write;
     bit [11:0] address;
     bit [2:0] size;
     bit [31:0] value;
+    bit select;
+    bit [1:0] trans;
   } ahb_request_t;
 
   ahb_request_t ahb_requests[$];
   int ahb_issued = 0;
   int ahb_completed = 0;
-  bit [31:0] ahb_result = '0;
+  bit [31:0] ahb_results [int];
+  RandomStream ahb_draw;
 
   initial begin
+    ahb_request_t current;
+    bit in_data = 1'b0;
     forever begin
-      ahb_request_t request;
-      wait (ahb_requests.size() != 0);
-      request = ahb_requests.pop_front();
+      ahb_request_t next;
+      bit next_data;
+      next_data = 1'b0;
       @(negedge hclk);
-      ahb_hsel = 1'b1;
-      ahb_haddr = request.address;
-      ahb_htrans = 2'b10;
-      ahb_hwrite = request.write;
-      ahb_hsize = request.size;
-      @(negedge hclk);
-      ahb_hsel = 1'b0;
-      ahb_htrans = 2'b00;
-      ahb_hwrite = 1'b0;
-      ahb_hwdata = request.value;
-      #(hclk_period / 4.0);
-      expect_true(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0, Steps::register_fault(request.write, request.address));
-      ahb_result = ahb_hrdata;
-      @(posedge hclk);
-      ahb_completed++;
+      if (ahb_draw == null) ahb_draw = new(30);
+      if (in_data) ahb_hwdata = (current.write && current.select && current.trans[1]) ? current.value : 32'(ahb_draw.next());
+      if (ahb_requests.size() != 0) begin
+        next = ahb_requests.pop_front();
+        next_data = 1'b1;
+        ahb_hsel = next.select;
+        ahb_haddr = next.address;
+        ahb_htrans = next.trans;
+        ahb_hwrite = next.write;
+        ahb_hsize = next.size;
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+      end
+      if (in_data) begin
+        #(hclk_period / 4.0);
+        expect_true(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0, Steps::register_fault(current.write, current.address));
+        ahb_results[ahb_completed + 1] = ahb_hrdata;
+        if (tracing) $display("ahb [cycle %0d] %s %03h size %0d sel %0d trans %0d value %08h read %08h", cycle, current.write ? "write" : "read", current.address, current.size, current.select, current.trans, current.value, ahb_hrdata);
+        ahb_completed++;
+      end
+      current = next;
+      in_data = next_data;
     end
   end
-
 
   // ------------------------------------------------------------------
   // latency: cycles from the port's address register to the snoop request, without contention
@@ -591,16 +620,32 @@ module fennel_tb;
 
 
   class Steps;
+    // Tests act a quarter cycle after the rising edge, once every model has run at the edge.
+    static task tick();
+      @(posedge clk_sys);
+      #(clk_period / 4.0);
+    endtask
+
     static function string register_fault(bit write, bit [11:0] address);
       return $sformatf("register %s at %03h: HREADYOUT %b HRESP %b, expected a one-cycle OKAY", write ? "write" : "read",
         address, ahb_hreadyout, ahb_hresp);
     endfunction
 
-    static task ahb_transfer(bit write, bit [11:0] address, bit [2:0] size, bit [31:0] value, output bit [31:0] data);
-      int ticket = ++ahb_issued;
-      ahb_requests.push_back('{write, address, size, value});
+    // Queues a transfer and returns its ticket; transfers queued in one cycle go back to back.
+    static function int ahb_post(bit write, bit [11:0] address, bit [2:0] size = 3'd2, bit [31:0] value = 32'd0,
+                                 bit select = 1'b1, bit [1:0] trans = 2'b10);
+      ahb_requests.push_back('{write, address, size, value, select, trans});
+      return ++ahb_issued;
+    endfunction
+
+    static task ahb_collect(int ticket, output bit [31:0] data);
       wait (ahb_completed >= ticket);
-      data = ahb_result;
+      data = ahb_results[ticket];
+      ahb_results.delete(ticket);
+    endtask
+
+    static task ahb_transfer(bit write, bit [11:0] address, bit [2:0] size, bit [31:0] value, output bit [31:0] data);
+      ahb_collect(ahb_post(write, address, size, value), data);
     endtask
 
     static task ahb_write(bit [11:0] address, bit [31:0] value, bit [2:0] size = 3'd2);
@@ -626,7 +671,7 @@ module fennel_tb;
 
     static task wait_setting();
       repeat (3) @(posedge hclk);
-      repeat (9) @(posedge clk_sys);
+      repeat (9) tick();
     endtask
 
     static task set_update_mode(bit [3:0] value);
@@ -653,7 +698,7 @@ module fennel_tb;
       end
       start_cycle = cycle;
       start_hclk = hclk_cycle;
-      while (cycle < start_cycle + (system ? 10 : 0) + 1 || hclk_cycle < start_hclk + (system ? 3 : 4) + 1) @(posedge clk_sys);
+      while (cycle < start_cycle + (system ? 10 : 0) + 1 || hclk_cycle < start_hclk + (system ? 3 : 4) + 1) tick();
       #(clk_period * real'(random_below(100)) / 100.0);
       if (system) begin
         rst_sys_n = 1'b1;
@@ -669,14 +714,14 @@ module fennel_tb;
 
     // The tags are cleared in 256 cycles after rst_sys_n, and the block then opens its channels.
     static task wait_open();
-      while (cycle < open_at + 16) @(posedge clk_sys);
+      while (cycle < open_at + 16) tick();
     endtask
 
     static task start_block();
       rst_sys_n = 1'b0;
       hresetn = 1'b0;
       system_reset();
-      repeat (12) @(posedge clk_sys);
+      repeat (12) tick();
       repeat (4) @(posedge hclk);
       pulse_resets(1'b1, 1'b1);
       wait_open();
@@ -705,12 +750,12 @@ module fennel_tb;
     static task drain(int limit = 20000);
       longint deadline = cycle + limit;
       stop_traffic();
-      while (!models_idle() && cycle < deadline && !stopped()) @(posedge clk_sys);
+      while (!models_idle() && cycle < deadline && !stopped()) tick();
       if (!models_idle() && !stopped())
-        fail($sformatf("traffic did not drain in %0d cycles: ports %0d %0d %0d %0d busy, memory %0d, cores %0d %0d; %s",
-          limit, !u_port0.idle(), !u_port1.idle(), !u_port2.idle(), !u_port3.idle(), !u_memory.idle(), !u_core0.idle(),
-          !u_core1.idle(), first_open_op()));
-      repeat (4) @(posedge clk_sys);
+        fail($sformatf("traffic did not drain in %0d cycles (last R beat at cycle %0d, W beat %0d, B %0d): memory %0d, cores %0d %0d busy; %s; %s; %s; %s; %s",
+          limit, last_r_beat, last_w_beat, last_b, !u_memory.idle(), !u_core0.idle(), !u_core1.idle(), u_port0.describe(), u_port1.describe(), u_port2.describe(),
+          u_port3.describe(), first_open_op()));
+      repeat (4) tick();
     endtask
 
     // Every line's value must be in memory unless a core holds it dirty, and every core copy must match.
@@ -822,7 +867,7 @@ module fennel_tb;
 
     static task wait_cores();
       longint deadline = cycle + 3000;
-      while (!(u_core0.idle() && u_core1.idle()) && cycle < deadline) @(posedge clk_sys);
+      while (!(u_core0.idle() && u_core1.idle()) && cycle < deadline) tick();
       expect_true(u_core0.idle() && u_core1.idle(), "cores did not finish their events");
     endtask
 
@@ -853,7 +898,7 @@ module fennel_tb;
 
     static task wait_holds(int core, int count, int limit = 400);
       longint deadline = cycle + limit;
-      while (core_holds(core) < count && cycle < deadline) @(posedge clk_sys);
+      while (core_holds(core) < count && cycle < deadline) tick();
       expect_true(core_holds(core) >= count, $sformatf("core %0d was not held within %0d cycles", core, limit));
     endtask
 
@@ -878,9 +923,9 @@ module fennel_tb;
           next[1]++;
         if ((core & 1) == 0) next[0] = count;
         if ((core & 2) == 0) next[1] = count;
-        @(posedge clk_sys);
+        tick();
       end
-      while (!(u_core0.idle() && u_core1.idle()) && cycle < deadline) @(posedge clk_sys);
+      while (!(u_core0.idle() && u_core1.idle()) && cycle < deadline) tick();
       for (int index = 0; index < count; index++) begin
         if ((core & 1) != 0)
           expect_true(u_core0.store(workload_line(0, index), {random64(), random64(), random64(), random64()}, 32'h0f0f_f00f),
@@ -931,7 +976,7 @@ module fennel_tb;
             issued[port]++;
           end
         end
-        @(posedge clk_sys);
+        tick();
         if (cycle == start + warmup) begin
           writes_before = u_memory.writes;
           counts = '{aw_stalls, snoop_beats[0], snoop_beats[1], snoop_waits[0], snoop_waits[1], answer_beats[0],
@@ -1031,9 +1076,9 @@ module fennel_tb;
       configure_ports(6, 50, 15, 1'b1);
       set_update_mode(4'(random_ctrl()));
       start_traffic();
-      repeat (length / 2) @(posedge clk_sys);
+      repeat (length / 2) tick();
       set_update_mode(4'(random_ctrl()));
-      repeat (length / 2) @(posedge clk_sys);
+      repeat (length / 2) tick();
       final_checks();
     endtask
 
@@ -1067,7 +1112,7 @@ module fennel_tb;
         void'(core_evict(0, write_back));
         void'(core_fill(1, fill_shared, 3, 1'b0));
         void'(core_upgrade(1, upgrade));
-        repeat (offsets[i]) @(posedge clk_sys);
+        repeat (offsets[i]) tick();
         if (write) begin
           void'(port_write(0, fill_owned, 40));
           void'(port_write(1, write_back, 40));
@@ -1119,8 +1164,8 @@ module fennel_tb;
       void'(core_fill(0, source, 0, 1'b1));
       void'(core_evict(1, target));
       accepted = u_core0.acks_received;
-      while (u_core0.acks_received == accepted) @(posedge clk_sys);
-      repeat (4) @(posedge clk_sys);
+      while (u_core0.acks_received == accepted) tick();
+      repeat (4) tick();
       read_burst = u_port2.read({source, 5'd0}, 3, 3, 2'b01);
       void'(u_port2.write({target, 5'd0}, 3, 3, 2'b01, 30, 0, 0, read_burst));
       drain(3000);
@@ -1315,7 +1360,7 @@ module fennel_tb;
         if (next % 2 == 0) void'(core_fill(0, line, 3, 1'b0));
         else void'(core_fill(1, line, 3, 1'b0));
         next++;
-        repeat (20) @(posedge clk_sys);
+        repeat (20) tick();
       end
       drain(6000);
       expect_true(u_core0.max_ack_delay <= limit && u_core1.max_ack_delay <= limit,
@@ -1331,12 +1376,12 @@ module fennel_tb;
       for (int index = 0; index < 32; index++)
         prepare_line(index % 2, directed_line(12, index, 0), 0, 1'b1, 1'b1);
       for (int index = 0; index < 24; index++) void'(port_write(index % 4, directed_line(12, index, 0), 40, 700));
-      repeat (40) @(posedge clk_sys);
+      repeat (40) tick();
       answered = u_port0.reads_answered + u_port1.reads_answered + u_port2.reads_answered + u_port3.reads_answered;
       for (int index = 24; index < 32; index++) void'(port_read(index % 4, directed_line(12, index, 0)));
       deadline = cycle + 400;
       while (u_port0.reads_answered + u_port1.reads_answered + u_port2.reads_answered + u_port3.reads_answered < answered + 8
-             && cycle < deadline) @(posedge clk_sys);
+             && cycle < deadline) tick();
       expect_true(cycle < deadline, "reads waited behind writes whose W data had not come");
       drain(4000);
     endtask
@@ -1359,7 +1404,7 @@ module fennel_tb;
             issued[port]++;
           end
         end
-        @(posedge clk_sys);
+        tick();
         if (cycle == start + 400) begin
           reads_before = u_memory.reads;
           stalls_before = ar_stalls;
@@ -1409,6 +1454,7 @@ module fennel_tb;
     tags_clear(0);
     #1;
     random_seed(seed);
+    bench_seed = seed;
     case (test_name)
       "workload": LatencyAndWorkload::run_workload();
       "latency": LatencyAndWorkload::run_latency();

@@ -30,6 +30,40 @@ package fennel_tb_pkg;
     return random_below(100) < percent;
   endfunction
 
+  // Each neighbour model draws from a stream of its own, so that the order in which the simulator runs the
+  // models in one time step does not change what they draw.
+  int unsigned bench_seed = 1;
+
+  class RandomStream;
+    bit [63:0] state;
+
+    function new(int unsigned stream);
+      state = 64'h2545_F491_4F6C_DD1D ^ ({32'd0, bench_seed} * 64'h9E37_79B9_7F4A_7C15)
+            ^ ({32'd0, stream} * 64'hC2B2_AE3D_27D4_EB4F);
+      if (state == 0) state = 1;
+    endfunction
+
+    function bit [63:0] next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state;
+    endfunction
+
+    function int unsigned below(int unsigned limit);
+      if (limit <= 1) return 0;
+      return int'(next() % limit);
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(below(high - low + 1));
+    endfunction
+
+    function bit chance(int unsigned percent);
+      return below(100) < percent;
+    endfunction
+  endclass
+
   // Which core holds or is filling a line, and which may store to it. The cores keep each other coherent
   // outside the block, so a line is owned by at most one core and never shared while owned.
   bit [1:0] holders [line_t];

@@ -43,6 +43,8 @@ module memory_model
   output logic         rlast
 );
 
+  RandomStream draw;
+
   // settings, written by the tests
   int latency = 12;
   int latency_jitter = 20;
@@ -78,12 +80,12 @@ module memory_model
 
   function automatic bit [1:0] planned_resp(line_t line);
     if (error_lines.exists(line)) return AXI_SLVERR;
-    if (error_percent != 0 && chance(error_percent)) return AXI_SLVERR;
+    if (error_percent != 0 && draw.chance(error_percent)) return AXI_SLVERR;
     return AXI_OKAY;
   endfunction
 
   function automatic longint due_time();
-    return cycle + latency + ((latency_jitter != 0) ? random_below(latency_jitter + 1) : 0);
+    return cycle + latency + ((latency_jitter != 0) ? draw.below(latency_jitter + 1) : 0);
   endfunction
 
   function automatic void check_request(string kind, bit [6:0] id, bit [31:0] address, bit [7:0] len, bit [2:0] size,
@@ -220,6 +222,7 @@ module memory_model
   endtask
 
   task automatic reset_state();
+    if (draw == null) draw = new(20);
     write_wait.delete();
     write_lines.delete();
     write_reply.delete();
@@ -252,9 +255,9 @@ module memory_model
         expect_true(!awvalid && !wvalid && !arvalid, "memory request while the DMA side is in reset or off");
       accept_requests();
       send_responses();
-      awready <= (ready_percent >= 100) || chance(ready_percent);
-      wready <= (ready_percent >= 100) || chance(ready_percent);
-      arready <= (ready_percent >= 100) || chance(ready_percent);
+      awready <= (ready_percent >= 100) || draw.chance(ready_percent);
+      wready <= (ready_percent >= 100) || draw.chance(ready_percent);
+      arready <= (ready_percent >= 100) || draw.chance(ready_percent);
     end
   end
 
