@@ -9,6 +9,7 @@ module idle_tb;
   // Both cores fill, upgrade, evict, write back and store over lines of their own, and stream fills and
   // evictions of their instruction ways, while no DMA port presents anything.
   localparam int WINDOW = 4000;
+  bit open_partition_clock;
   longint window_start;
   int events_before;
 
@@ -16,6 +17,9 @@ module idle_tb;
     automatic int unsigned seed = 1;
     void'($value$plusargs("seed=%d", seed));
     random_seed(seed);
+    // the bad input of the idle power check: the partition's clock gate held open
+    open_partition_clock = $test$plusargs("open_partition_clock");
+    if (open_partition_clock) force dut.u_dma_clock_gate.enable = 1'b1;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -76,6 +80,7 @@ module idle_tb;
     u_core0.final_check();
     u_core1.final_check();
     expect_true(dut.dma_idle === 1'b1, "the DMA side is not idle");
+    expect_true(open_partition_clock || dut.dma_clock_enable === 1'b0, "the partition's clock runs while it is idle");
     if (failures == 0) $display("IDLE PASS: %0d checks", checks);
     else $display("IDLE FAIL: %0d failures, first: %s", failures, first_failure);
     $finish;
