@@ -39,8 +39,6 @@ module dma_merge
   output logic                   fetch_valid,
   output logic [ENTRY_W-1:0]     fetch_entry,
   input  logic [255:0]           fetch_data,
-  output logic [ENTRY_W-1:0]     mask_entry_a,
-  input  logic [31:0]            mask_a,
 
   // merged line to the master
   output logic                   line_valid,
@@ -67,8 +65,10 @@ module dma_merge
   output logic [ENTRY_W-1:0]     update_entry,
   input  logic                   update_back,
   input  logic [255:0]           update_data,
-  output logic [ENTRY_W-1:0]     mask_entry_b,
-  input  logic [31:0]            mask_b,
+
+  // byte masks, one read a cycle
+  output logic [ENTRY_W-1:0]     mask_entry,
+  input  logic [31:0]            mask,
 
   output logic                   cl_valid,
   input  logic                   cl_ready,
@@ -255,7 +255,6 @@ module dma_merge
   // line job pipeline, aligned with the staging read: job, address register, macro, read register
   assign fetch_valid = job_valid && !job_copy;
   assign fetch_entry = job_entry;
-  assign mask_entry_a = j2_entry;
 
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
@@ -280,7 +279,7 @@ module dma_merge
     j3_entry <= j2_entry;
     j3_hit <= j2_hit;
     j3_data <= j2_data;
-    j3_mask <= mask_a;
+    j3_mask <= mask;
   end
 
   // one forwarded line out of the pool, for the merge or, in free cycles, for a copy
@@ -361,12 +360,53 @@ module dma_merge
   logic [1:0]         cq_used;
   logic [2:0]         c_credit;
 
+  // The mask has one read a cycle. A write job reads it two cycles after the job, and an update close one cycle
+  // after it is taken if that cycle is free, else two. A close that finds neither cycle free waits.
+  logic        job_write;
+  logic        j1_write;
+  logic        j2_write;
+  logic        c_early_free;
+  logic        c_late_free;
+  logic        c_mask_free;
+  logic        c_early;
+  logic [1:0]  c_late;
+  logic [31:0] c_mask_early;
+
+  assign job_write = job_valid && !job_copy;
+  assign j1_write = j1_valid && !j1_copy;
+  assign j2_write = j2_valid && !j2_copy;
+  assign c_early_free = !j1_write && !c_late[0];
+  assign c_late_free = !job_write;
+  assign c_mask_free = c_early_free || c_late_free;
+
   assign c_update = (close_type == SNP_CLOSE_UPDATE);
-  assign update_valid = close_valid && c_update && (c_credit != 3'd0);
+  assign update_valid = close_valid && c_update && (c_credit != 3'd0) && c_mask_free;
   assign update_entry = close_entry;
-  assign close_ready = (c_credit != 3'd0) && (!c_update || update_ready);
+  assign close_ready = (c_credit != 3'd0) && (!c_update || (update_ready && c_mask_free));
   assign c_take = close_valid && close_ready;
-  assign mask_entry_b = c_entry[1];
+
+  always_comb begin
+    if (j2_write) begin
+      mask_entry = j2_entry;
+    end else if (c_early) begin
+      mask_entry = c_entry[0];
+    end else begin
+      mask_entry = c_entry[1];
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      c_early <= '0;
+      c_late <= '0;
+    end else begin
+      c_early <= c_take && c_update && c_early_free;
+      c_late <= {c_late[0], c_take && c_update && !c_early_free};
+    end
+  end
+
+  assert property (@(posedge clk_sys) disable iff (!rst_n) !(c_early && (j2_write || c_late[1])));
+  assert property (@(posedge clk_sys) disable iff (!rst_n) !(c_late[1] && j2_write));
 
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
@@ -387,7 +427,8 @@ module dma_merge
       c_cores[s] <= c_cores[s-1];
       c_line[s] <= c_line[s-1];
     end
-    c_mask <= mask_b;
+    c_mask_early <= mask;
+    c_mask <= c_late[1] ? mask : c_mask_early;
   end
 
   // two-deep queue behind the cl_* register

@@ -7,6 +7,7 @@ module dma_stage
 (
   input  logic                       clk_sys,
   input  logic                       rst_n,
+  input  logic                       test_mode,
 
   // new entries clear their mask
   input  logic                       alloc_valid,
@@ -53,10 +54,8 @@ module dma_stage
   output logic [63:0]                rbeat_data [4],
 
   // byte masks
-  input  logic [ENTRY_W-1:0]         mask_entry_a,
-  output logic [31:0]                mask_a,
-  input  logic [ENTRY_W-1:0]         mask_entry_b,
-  output logic [31:0]                mask_b,
+  input  logic [ENTRY_W-1:0]         mask_entry,
+  output logic [31:0]                mask,
   output logic [ORDER_ENTRIES-1:0]   full
 );
 
@@ -294,38 +293,57 @@ module dma_stage
     end
   end
 
-  // byte masks
-  logic [31:0] mask [ORDER_ENTRIES];
+  // Byte masks. Each word of a mask has its own clock gate and a fresh bit, which allocation sets and the word's
+  // first beat clears. A fresh word reads as zero, so a beat needs only one gate a bit to merge its strobes, and
+  // allocation writes nothing else.
+  logic [31:0] written [ORDER_ENTRIES];
+  logic [3:0]  fresh [ORDER_ENTRIES];
 
-  always_ff @(posedge clk_sys) begin
-    for (int e = 0; e < ORDER_ENTRIES; e++) begin
-      if (alloc_valid && (alloc_entry == ENTRY_W'(e))) begin
-        mask[e] <= '0;
-      end else begin
-        for (int p = 0; p < 4; p++) begin
-          if (w_any[p] && (w_entry[p] == ENTRY_W'(e))) begin
-            mask[e][8 * p +: 8] <= mask[e][8 * p +: 8] | w_strb[p];
-          end
-        end
+  for (genvar e = 0; e < ORDER_ENTRIES; e++) begin : g_mask
+    logic clear;
+
+    assign clear = alloc_valid && (alloc_entry == ENTRY_W'(e));
+
+    for (genvar p = 0; p < 4; p++) begin : g_word
+      logic hit;
+      logic word_clk;
+      logic fresh_q;
+      logic [7:0] written_q;
+
+      assign hit = w_any[p] && (w_entry[p] == ENTRY_W'(e));
+
+      clock_gate u_gate (
+        .clk         (clk_sys),
+        .enable      (clear || hit),
+        .test_enable (test_mode),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        fresh_q <= clear;
+        written_q <= w_strb[p] | (written_q & {8{!fresh_q}});
       end
+
+      assign written[e][8 * p +: 8] = written_q;
+      assign fresh[e][p] = fresh_q;
     end
+
+    assign full[e] = (written[e] == '1) && (fresh[e] == 4'd0);
   end
 
-  always_comb begin
-    for (int e = 0; e < ORDER_ENTRIES; e++) begin
-      full[e] = &mask[e];
-    end
-  end
-
-  logic [31:0] mask_at [2**ENTRY_W];
+  logic [31:0] written_at [2**ENTRY_W];
+  logic [3:0]  fresh_at [2**ENTRY_W];
+  logic [3:0]  read_fresh;
 
   always_comb begin
     for (int e = 0; e < 2**ENTRY_W; e++) begin
-      mask_at[e] = (e < ORDER_ENTRIES) ? mask[e % ORDER_ENTRIES] : '0;
+      written_at[e] = (e < ORDER_ENTRIES) ? written[e % ORDER_ENTRIES] : '0;
+      fresh_at[e] = (e < ORDER_ENTRIES) ? fresh[e % ORDER_ENTRIES] : '0;
+    end
+    read_fresh = fresh_at[mask_entry];
+    for (int p = 0; p < 4; p++) begin
+      mask[8 * p +: 8] = read_fresh[p] ? 8'd0 : written_at[mask_entry][8 * p +: 8];
     end
   end
-
-  assign mask_a = mask_at[mask_entry_a];
-  assign mask_b = mask_at[mask_entry_b];
 
 endmodule

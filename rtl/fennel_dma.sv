@@ -682,10 +682,8 @@ module fennel_dma
   logic                     fetch_valid;
   logic [ENTRY_W-1:0]       fetch_entry;
   logic [255:0]             fetch_data;
-  logic [ENTRY_W-1:0]       mask_entry_a;
-  logic [31:0]              mask_a;
-  logic [ENTRY_W-1:0]       mask_entry_b;
-  logic [31:0]              mask_b;
+  logic [ENTRY_W-1:0]       mask_entry;
+  logic [31:0]              mask;
   logic [1:0]               copy_valid;
   logic [1:0]               copy_ready;
   logic [ENTRY_W-1:0]       copy_entry;
@@ -699,6 +697,7 @@ module fennel_dma
   dma_stage u_stage (
     .clk_sys      (clk_sys),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .alloc_valid  (alloc_valid),
     .alloc_entry  (alloc_entry),
     .wbeat_valid  (wbeat_valid),
@@ -729,10 +728,8 @@ module fennel_dma
     .rbeat_word   (rbeat_word),
     .rbeat_back   (rbeat_back),
     .rbeat_data   (rbeat_data),
-    .mask_entry_a (mask_entry_a),
-    .mask_a       (mask_a),
-    .mask_entry_b (mask_entry_b),
-    .mask_b       (mask_b),
+    .mask_entry   (mask_entry),
+    .mask         (mask),
     .full         (full)
   );
 
@@ -770,8 +767,6 @@ module fennel_dma
     .fetch_valid     (fetch_valid),
     .fetch_entry     (fetch_entry),
     .fetch_data      (fetch_data),
-    .mask_entry_a    (mask_entry_a),
-    .mask_a          (mask_a),
     .line_valid      (line_valid),
     .line_data       (line_data),
     .line_strb       (line_strb),
@@ -792,8 +787,8 @@ module fennel_dma
     .update_entry    (update_entry),
     .update_back     (update_back),
     .update_data     (update_data),
-    .mask_entry_b    (mask_entry_b),
-    .mask_b          (mask_b),
+    .mask_entry      (mask_entry),
+    .mask            (mask),
     .cl_valid        (cl_valid),
     .cl_ready        (cl_ready),
     .cl_entry        (cl_entry),
