@@ -31,8 +31,11 @@ source $::env(FLOW_DIR)/tracks.tcl
 
 # staging macros
 # Two columns of two back-to-back pairs. Each pair has its lower macro upright and
-# its upper one mirrored, so both pin edges face a logic band: one band under the
-# lower pairs, the middle band (ordering table) and one over the upper pairs.
+# its upper one mirrored, so both pin edges face a logic band: an edge band under the
+# lower pairs, the middle band and an edge band over the upper pairs. The ordering table
+# alone takes 1.2 mm2 and spread across a middle band of a third of the height, so its
+# entries' clock trees crossed the lower pairs (run r14). The edge bands now hold only
+# the read registers and the logic at the macros' outer pins, and the middle band the rest.
 set macros [macro_instances $stage_sram]
 if {[llength $macros] != 8} {
   error "floorplan: expected 8 staging macros of $stage_sram, found [llength $macros]"
@@ -44,15 +47,20 @@ set pair_height [expr {2 * $macro_height}]
 
 set core_width [expr {$width - 2 * $margin_x}]
 set core_height [expr {$height - 2 * $margin_y}]
-set column_gap [expr {2 * $channel_min}]
-set band [expr {($core_height - 2 * $pair_height) / 3}]
+# The macros close every vertical layer, so the wires between the bands pass the channel
+# between the columns or go round the columns' outer ends. At 80 um the channel held 140%
+# of what the router can fill and clock nets of the table went round the ends, 3 ns late
+# (run r13), so it is six times the channel minimum.
+set column_gap [expr {6 * $channel_min}]
+set edge_band 150.0
+set band [expr {$core_height - 2 * $pair_height - 2 * $edge_band}]
 if {$band < $channel_min} {
-  error "floorplan: logic bands of [format %.1f $band] um are under $channel_min um"
+  error "floorplan: a middle band of [format %.1f $band] um is under $channel_min um"
 }
 
 set column_x [expr {$margin_x + ($core_width - 2 * $macro_width - $column_gap) / 2}]
 set columns [list $column_x [expr {$column_x + $macro_width + $column_gap}]]
-set rows [list [expr {$margin_y + $band}] [expr {$margin_y + 2 * $band + $pair_height}]]
+set rows [list [expr {$margin_y + $edge_band}] [expr {$margin_y + $edge_band + $pair_height + $band}]]
 
 set index 0
 foreach row_y $rows {
