@@ -17,3 +17,6 @@ r09,ffc665e with the power controller's region,fennel_scu,RTL at d0a974d,placed,
 r10,6f7049a,fennel_scu,RTL at d0a974d,placed,-1.24,-72.24,not run,not run,not run,8455761,tag column at the west edge; all paths under -0.54 ns start at the clamp enable
 r11,85fac10,fennel_dma,RTL at d0a974d,placed,-2.23,-2396.86,not run,not run,not run,4064131,clock reset and idle pins in the east third of the north edge; rst_n to the readies still -2.23
 r11,85fac10,fennel_scu,RTL at d0a974d,placed,-0.46,-1.10,not run,not run,not run,8456254,every register path meets; dma0_rready into the partition -0.46; clamp enable to mem_wdata -0.10
+r12,40e08ee,fennel_dma,RTL of the working tree (173843 cells),global route,-4.09,-8519.24,-1.67,0,not run,4360323,"tree 2.19 to 2.37 ns, 175 ps; hold repaired to +0.02 before routing; 0.65/0.5/0.15 overflowed, 0.4/0.3/0.15 routed; -6.73 on the first global route"
+r13,36735c2,fennel_dma,RTL of the working tree (155269 cells),global route,-8.49,-12294.06,-2.71,0,not run,4192650,"-0.33 after the tree; gated trees of the ordering table 3 to 5 ns late on the global routes; detailed route refused at -8.49"
+r14,36735c2 with a 240 um channel,fennel_dma,as r13,global route,-3.64,-5405.98,-0.56,0,not run,4206685,"skew 2.27 ns; half of the table's flops under the lower macro pairs"
