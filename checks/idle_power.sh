@@ -1,0 +1,111 @@
+#!/bin/bash
+# Idle power against the sustained workload's: cell power of both levels with the cores running, the DMA side
+# idle and both rails on must be at most 15% of that of the testbench's workload run. "--spoiled" repeats the
+# idle run with the partition's clock gate held open, and passes only if that run exceeds the limit.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+layout=${LAYOUT:-build/layout}
+kit=${KIT_DIR:-${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref}
+platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2}
+limit=0.15
+spoiled=0
+[ "${1:-}" = --spoiled ] && spoiled=1
+work=build/checks/activity
+mkdir -p "$work"
+
+final_def() {
+    for stage in final 5_place; do
+        [ -f "$layout/$1/$stage.def" ] && echo "$layout/$1/$stage.def" && return 0
+    done
+    echo "idle power: no final.def or 5_place.def of $1 in $layout" >&2
+    return 1
+}
+dma_def=$(final_def fennel_dma) || exit 2
+scu_def=$(final_def fennel_scu) || exit 2
+for view in fennel_dma.lef fennel_dma_typ.lib; do
+    [ -f "$layout/fennel_dma/$view" ] || { echo "idle power: no $view in $layout/fennel_dma"; exit 2; }
+done
+echo "idle power: $dma_def and $scu_def"
+
+# both runs, each built once into the activity dump
+bash checks/build_activity.sh fennel_tb "$work/workload" || exit 2
+bash checks/build_activity.sh idle_tb "$work/idle" tests/cases/idle_tb.sv || exit 2
+
+# RUN NAME FIGURE PASSLINE PLUSARGS...: the run's window from its figures, then two dumps from zero to the
+# window's ends, and the window's activity of each level
+activity() {
+    local name=$1 figure=$2 verdict=$3 bench="$work/$1/obj/bench"
+    shift 3
+    "$bench" "$@" > "$work/$name/run.log" 2>&1
+    if ! grep -q "^$verdict" "$work/$name/run.log"; then
+        echo "idle power: the $name run did not pass, see $work/$name/run.log"
+        return 1
+    fi
+    local from to
+    from=$(sed -n "s/^FIGURE ${figure}_start_ns //p" "$work/$name/run.log")
+    to=$(sed -n "s/^FIGURE ${figure}_end_ns //p" "$work/$name/run.log")
+    [ -n "$from" ] && [ -n "$to" ] || { echo "idle power: the $name run gave no window"; return 1; }
+    "$bench" "$@" +dump="$work/$name/start.saif" +dump_to_ns="$from" > "$work/$name/start.log" 2>&1 || return 1
+    "$bench" "$@" +dump="$work/$name/end.saif" +dump_to_ns="$to" > "$work/$name/end.log" 2>&1 || return 1
+    python3 checks/saif_window.py --before "$work/$name/start.saif" --after "$work/$name/end.saif" \
+        --scope activity_dump/bench/dut --from-ns "$from" --to-ns "$to" --out "$work/$name/fennel_scu.saif" || return 1
+    python3 checks/saif_window.py --before "$work/$name/start.saif" --after "$work/$name/end.saif" \
+        --scope activity_dump/bench/dut/u_dma --from-ns "$from" --to-ns "$to" --out "$work/$name/fennel_dma.saif" \
+        || return 1
+    echo "idle power: $name window $from ns to $to ns"
+}
+
+# netlists of both levels, for the names of their drivers
+for level in fennel_dma fennel_scu; do
+    def=$([ $level = fennel_dma ] && echo "$dma_def" || echo "$scu_def")
+    extra=()
+    [ $level = fennel_scu ] && extra=(PARTITION_LEF="$layout/fennel_dma/fennel_dma.lef")
+    env PLATFORM_DIR="$platform" KIT_DIR="$kit" DEF="$def" NETLIST="$work/$level.v" "${extra[@]}" \
+        openroad -exit -no_init checks/write_netlist.tcl > "$work/$level.netlist.log" 2>&1 \
+        || { echo "idle power: writing the netlist of $level failed"; exit 2; }
+done
+
+# RUN LEVEL: cell power in watts of one level on one run's activity
+power() {
+    local name=$1 level=$2 def clocks=(--clock clk_sys) extra=()
+    def=$([ $level = fennel_dma ] && echo "$dma_def" || echo "$scu_def")
+    [ $level = fennel_scu ] && clocks+=(--clock hclk) && extra=(PARTITION_LEF="$layout/fennel_dma/fennel_dma.lef" \
+        PARTITION_LIB="$layout/fennel_dma/fennel_dma_typ.lib")
+    python3 checks/activity_map.py "${clocks[@]}" --saif "$work/$name/$level.saif" --netlist "$work/$level.v" \
+        --out "$work/$name/$level.tcl" > "$work/$name/$level.map.log" || return 1
+    env PLATFORM_DIR="$platform" KIT_DIR="$kit" DEF="$def" SDC="flow/sdc/$level.sdc" SDC_MODE=func \
+        ACTIVITY="$work/$name/$level.tcl" "${extra[@]}" openroad -exit -no_init -threads 2 checks/power.tcl \
+        > "$work/$name/$level.power.log" 2>&1 || return 1
+    awk '$1 == "Total" && NF >= 5 { print $5; exit }' "$work/$name/$level.power.log"
+}
+
+idle_args=()
+[ $spoiled = 1 ] && idle_args=(+open_partition_clock)
+activity workload workload "BENCH PASS" +test=workload || exit 2
+activity idle idle "IDLE PASS" "${idle_args[@]}" || exit 2
+
+declare -A watts
+for name in workload idle; do
+    for level in fennel_dma fennel_scu; do
+        watts[$name,$level]=$(power $name $level) || { echo "idle power: no power of $level on the $name run"; exit 2; }
+        [ -n "${watts[$name,$level]}" ] || { echo "idle power: no total in $work/$name/$level.power.log"; exit 2; }
+    done
+done
+
+python3 - "$limit" "$spoiled" "${watts[workload,fennel_dma]}" "${watts[workload,fennel_scu]}" \
+    "${watts[idle,fennel_dma]}" "${watts[idle,fennel_scu]}" <<'PY'
+import sys
+limit, spoiled = float(sys.argv[1]), sys.argv[2] == '1'
+work_dma, work_scu, idle_dma, idle_scu = (float(value) * 1e3 for value in sys.argv[3:7])
+work, idle = work_dma + work_scu, idle_dma + idle_scu
+ratio = idle / work
+print(f'{"run":<10}{"partition mW":>14}{"top mW":>10}{"total mW":>10}')
+print(f'{"workload":<10}{work_dma:>14.1f}{work_scu:>10.1f}{work:>10.1f}')
+print(f'{"idle":<10}{idle_dma:>14.1f}{idle_scu:>10.1f}{idle:>10.1f}')
+print(f'idle power: {ratio:.1%} of the workload\'s, limit {limit:.0%}')
+if spoiled:
+    print('idle power: the run with the partition clock held open ' +
+          ('exceeds the limit, as it must' if ratio > limit else 'stays within the limit, so the check misses it'))
+    sys.exit(0 if ratio > limit else 1)
+sys.exit(0 if ratio <= limit else 1)
+PY
