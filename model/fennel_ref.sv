@@ -27,10 +27,12 @@ package fennel_ref;
 
   // +trace=LINE prints every event of one line, for triage
   bit tracing;
+  bit tracing_all;
   bit [26:0] traced_line;
 
   function automatic void trace(bit [26:0] line, string message);
-    if (tracing && line == traced_line) $display("trace [cycle %0d] %s", cycle, message);
+    if (tracing_all || (tracing && line == traced_line))
+      $display("trace [cycle %0d] %s: %s", cycle, line_name(line), message);
   endfunction
 
   // ------------------------------------------------------------------
@@ -99,6 +101,8 @@ package fennel_ref;
     longint accepted;
     int beats_returned;
     bit answered;
+    longint finished = NEVER;
+    longint data_sent = NEVER;
   endclass
 
   class DmaOp;
@@ -505,7 +509,8 @@ package fennel_ref;
   function automatic bit older_unmatched(LineState state, DmaOp op);
     foreach (state.pending[i]) begin
       if (state.pending[i] == op) return 1'b0;
-      if (state.pending[i].port == op.port && state.pending[i].write == op.write && !state.pending[i].matched)
+      if (state.pending[i].port == op.port && state.pending[i].write == op.write && !state.pending[i].matched
+          && !(op.write && state.pending[i].mask == '0))
         return 1'b1;
     end
     return 1'b0;
@@ -533,20 +538,11 @@ package fennel_ref;
     return resp != AXI_OKAY || ((op.read_data ^ expected) & byte_mask_bits(op.read_mask)) == '0;
   endfunction
 
-  // Writes of one line with the same strobes and bytes (in practice those with no strobe set) look the same
-  // at the memory master. Where the port order seems broken, the model exchanges such a write with one of
-  // another port that it matched earlier, as long as neither burst has been answered.
+  // A write with no strobe set looks like any other such write at the memory master. The model lets these
+  // writes go in any order, and where a burst's B finds one of them unmatched it exchanges it with a matched
+  // one of a burst that has not been answered.
   function automatic bit same_effect(DmaOp first, DmaOp second);
-    return first.mask == second.mask && ((first.data ^ second.data) & byte_mask_bits(first.mask)) == '0;
-  endfunction
-
-  function automatic bit younger_matched(LineState state, DmaOp op);
-    foreach (state.pending[i])
-      if (state.pending[i].write && state.pending[i].matched && state.pending[i].port == op.port
-          && state.pending[i].order_number > op.order_number) return 1'b1;
-    foreach (state.served_writes[i])
-      if (state.served_writes[i].port == op.port && state.served_writes[i].order_number > op.order_number) return 1'b1;
-    return 1'b0;
+    return first.mask == '0 && second.mask == '0;
   endfunction
 
   function automatic void insert_pending(LineState state, DmaOp op);
@@ -558,15 +554,15 @@ package fennel_ref;
   function automatic bit swap_in(LineState state, DmaOp op);
     DmaOp other;
     foreach (state.pending[i])
-      if (other == null && state.pending[i].write && state.pending[i].matched && state.pending[i].port != op.port
-          && !state.pending[i].burst.answered && same_effect(op, state.pending[i]) && !younger_matched(state, state.pending[i]))
+      if (other == null && state.pending[i].write && state.pending[i].matched && state.pending[i].burst != op.burst
+          && !state.pending[i].burst.answered && same_effect(op, state.pending[i]))
         other = state.pending[i];
     foreach (state.served_writes[i])
-      if (other == null && state.served_writes[i].port != op.port && !state.served_writes[i].burst.answered
-          && same_effect(op, state.served_writes[i]) && !younger_matched(state, state.served_writes[i]))
+      if (other == null && state.served_writes[i].burst != op.burst && !state.served_writes[i].burst.answered
+          && same_effect(op, state.served_writes[i]))
         other = state.served_writes[i];
     if (other == null) return 1'b0;
-    trace(op.line, $sformatf("port %0d write takes the place of a like write of port %0d", op.port, other.port));
+    trace(op.line, $sformatf("port %0d write without strobes takes the place of one of port %0d", op.port, other.port));
     op.matched = 1'b1;
     op.served = other.served;
     op.resp_valid = other.resp_valid;
@@ -583,26 +579,6 @@ package fennel_ref;
       insert_pending(state, other);
     end
     return 1'b1;
-  endfunction
-
-  // Whether a write of the port behind the blocking one would explain this memory write.
-  function automatic bit write_matches(LineState state, int port, DmaOp blocker, bit [255:0] data, bit [31:0] strobes,
-                                       bit have_core_data, bit [255:0] core_data);
-    foreach (state.pending[i]) begin
-      DmaOp op = state.pending[i];
-      if (op.write && !op.matched && op.port == port && op.order_number > blocker.order_number) begin
-        bit [31:0] expected_strobes = (have_core_data || op.mask == '1) ? '1 : op.mask;
-        bit [255:0] bits = byte_mask_bits(expected_strobes);
-        if (strobes == expected_strobes && ((data ^ merge(core_data, op.data, op.mask)) & bits) == '0) return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
-  function automatic DmaOp oldest_unmatched_write(LineState state, int port);
-    foreach (state.pending[i])
-      if (state.pending[i].write && !state.pending[i].matched && state.pending[i].port == port) return state.pending[i];
-    return null;
   endfunction
 
   // Whether every returned read can be given its own episode, each port's reads in that port's order. The
@@ -813,31 +789,20 @@ package fennel_ref;
       end
     end
 
-    for (int attempt = 0; attempt < 4 && chosen == null; attempt++) begin
-      bit swapped = 1'b0;
-      candidates.delete();
-      tried = "";
-      foreach (state.pending[i])
-        if (state.pending[i].write && !state.pending[i].matched && !older_unmatched(state, state.pending[i]))
-          candidates.push_back(state.pending[i]);
-      foreach (candidates[i]) begin
-        DmaOp op = candidates[i];
-        bit [31:0] expected_strobes = (have_core_data || op.mask == '1) ? '1 : op.mask;
-        bit [255:0] expected_data = merge(core_data, op.data, op.mask);
-        bit [255:0] bits = byte_mask_bits(expected_strobes);
-        if (strobes == expected_strobes && ((data ^ expected_data) & bits) == '0) begin
-          if (chosen == null) chosen = op;
-        end else if (tried.len() < 900) begin
-          tried = {tried, $sformatf(" [port %0d burst %08h len %0d size %0d type %0d: strobes %h data %h]", op.port,
-            op.burst.addr, op.burst.len, op.burst.size, op.burst.kind, expected_strobes, expected_data & bits)};
-        end
+    foreach (state.pending[i])
+      if (state.pending[i].write && !state.pending[i].matched && !older_unmatched(state, state.pending[i]))
+        candidates.push_back(state.pending[i]);
+    foreach (candidates[i]) begin
+      DmaOp op = candidates[i];
+      bit [31:0] expected_strobes = (have_core_data || op.mask == '1) ? '1 : op.mask;
+      bit [255:0] expected_data = merge(core_data, op.data, op.mask);
+      bit [255:0] bits = byte_mask_bits(expected_strobes);
+      if (strobes == expected_strobes && ((data ^ expected_data) & bits) == '0) begin
+        if (chosen == null) chosen = op;
+      end else if (tried.len() < 900) begin
+        tried = {tried, $sformatf(" [port %0d burst %08h len %0d size %0d type %0d: strobes %h data %h]", op.port,
+          op.burst.addr, op.burst.len, op.burst.size, op.burst.kind, expected_strobes, expected_data & bits)};
       end
-      for (int port = 0; port < 4 && chosen == null && !swapped; port++) begin
-        DmaOp blocker = oldest_unmatched_write(state, port);
-        if (blocker != null && write_matches(state, port, blocker, data, strobes, have_core_data, core_data))
-          swapped = swap_in(state, blocker);
-      end
-      if (!swapped) break;
     end
     if (chosen == null) begin
       fail($sformatf("%s (strobes %h data %h%s) matches no DMA write of the line;%s", where, strobes, data,

@@ -69,6 +69,13 @@ module core_model
   int max_answer_delay = 0;
   int max_ack_delay = 0;
 
+  // for directed cases: the first event taken since the test cleared it, message kinds seen for each line,
+  // the cycle of each line's last acknowledgement, and a store right after each answer to READ
+  longint event_taken = NEVER;
+  bit [7:0] kinds_seen [line_t];
+  longint acknowledged_at [line_t];
+  bit store_after_answer = 1'b0;
+
   // ------------------------------------------------------------------
   // cache and write-back buffer
 
@@ -200,9 +207,21 @@ module core_model
     return 1'b1;
   endfunction
 
+  // A fill or upgrade of the line that is still on its way, which would make a second fill of one line.
+  function automatic bit acquiring(line_t line);
+    foreach (outgoing[i])
+      if (outgoing[i].line == line && outgoing[i].kind inside {EVT_FILL_SHARED, EVT_FILL_OWNED, EVT_UPGRADE}) return 1'b1;
+    foreach (awaiting_ack[i])
+      if (awaiting_ack[i].line == line && awaiting_ack[i].kind inside {EVT_FILL_SHARED, EVT_FILL_OWNED, EVT_UPGRADE})
+        return 1'b1;
+    if (presented != null && presented.line == line && presented.kind inside {EVT_FILL_SHARED, EVT_FILL_OWNED, EVT_UPGRADE})
+      return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic bit start_fill(line_t line, int way, bit owned);
     int set = line[7:0];
-    if (holds_line(line) || fills_outstanding >= PENDING_FILLS) return 1'b0;
+    if (holds_line(line) || acquiring(line) || fills_outstanding >= PENDING_FILLS) return 1'b0;
     if (owned && (other_holds(CORE, line) || way >= 4)) return 1'b0;
     if (!owned && other_owns(CORE, line)) return 1'b0;
     if (way_filling[set][way] || (way_busy[set][way] != 0 && way_state[set][way] != TAG_INVALID)) return 1'b0;
@@ -385,6 +404,8 @@ module core_model
 
   function automatic void snoop_message(bit [2:0] kind, line_t line, bit [255:0] data, bit [31:0] strobes);
     snoop_accepted(CORE, kind, line, data, strobes);
+    if (!kinds_seen.exists(line)) kinds_seen[line] = '0;
+    kinds_seen[line][kind] = 1'b1;
     case (kind)
       SNP_READ: answer_snoop(kind, line);
       SNP_HOLD, SNP_HOLD_DATA: begin
@@ -450,6 +471,7 @@ module core_model
       return;
     end
     item = awaiting_ack.pop_front();
+    acknowledged_at[item.line] = cycle;
     if (cycle - item.accepted > max_ack_delay) max_ack_delay = int'(cycle - item.accepted);
     expected = cancel_expected(CORE, item.kind, item.line, item.first_valid);
     expect_true(ack_cancel == expected, $sformatf("%s: ack_cancel %0d on event %0d for %s, expected %0d", name(),
@@ -523,6 +545,7 @@ module core_model
     if (evt_valid && !evt_ready) return;
     if (evt_valid && evt_ready) begin
       events_accepted++;
+      if (event_taken == NEVER) event_taken = cycle;
       presented.accepted = cycle;
       event_accepted(CORE, presented.kind, presented.line, presented.way);
       awaiting_ack.push_back(presented);
@@ -592,6 +615,8 @@ module core_model
     if (rsp_valid && rsp_last) begin
       answer_t answer = answers.pop_front();
       snoop_answered(CORE, answer.kind, answer.line, answer.resp, answer.data);
+      if (store_after_answer && answer.kind == SNP_READ)
+        void'(store(answer.line, {draw.next(), draw.next(), draw.next(), draw.next()}, 32'hffff_0000));
       answers_sent++;
     end
     if (beats.size() != 0 && beats[0].drive_at <= cycle) begin

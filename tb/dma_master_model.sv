@@ -73,6 +73,9 @@ module dma_master_model
   int read_lines = 0;
   int slverr_seen = 0;
 
+  // the first AW or AR taken since the test cleared it
+  longint address_taken = NEVER;
+
   class Schedule;
     DmaBurst burst;
     int data_delay;
@@ -230,6 +233,14 @@ module dma_master_model
     return text;
   endfunction
 
+  // Bursts that the block took and has not finished: W beats, B or R still due.
+  function automatic bit taken_bursts_open();
+    if (b_queue.size() != 0 || r_queue.size() != 0) return 1'b1;
+    foreach (w_queue[i])
+      if (w_queue[i].aw_done) return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic bit idle();
     if (aw_current != null || ar_current != null) return 1'b0;
     return aw_queue.size() == 0 && w_queue.size() == 0 && b_queue.size() == 0 && ar_queue.size() == 0
@@ -243,6 +254,7 @@ module dma_master_model
     if (awvalid && awready) begin
       if (port_closed || port_quiesced) fail($sformatf("%s took an AW while closed or quiesced", name()));
       aw_current.aw_done = 1'b1;
+      if (address_taken == NEVER) address_taken = cycle;
       aw_current.burst.accepted = cycle;
       foreach (aw_current.burst.ops[i]) op_accepted(aw_current.burst.ops[i]);
       b_queue.push_back(aw_current.burst);
@@ -271,7 +283,10 @@ module dma_master_model
       item = w_queue[0];
       item.beats_sent++;
       item.next_beat = (item.slow_beats == 0 || item.beats_sent < item.slow_beats) ? cycle + item.beat_gap : cycle;
-      if (item.beats_sent > item.burst.len) void'(w_queue.pop_front());
+      if (item.beats_sent > item.burst.len) begin
+        item.burst.data_sent = cycle;
+        void'(w_queue.pop_front());
+      end
     end else if (wvalid) begin
       return;
     end
@@ -293,6 +308,7 @@ module dma_master_model
     if (arvalid && arready) begin
       if (port_closed || port_quiesced) fail($sformatf("%s took an AR while closed or quiesced", name()));
       ar_current.accepted = cycle;
+      if (address_taken == NEVER) address_taken = cycle;
       foreach (ar_current.ops[i]) op_accepted(ar_current.ops[i]);
       r_queue.push_back(ar_current);
       reads_issued++;
@@ -337,6 +353,7 @@ module dma_master_model
         write_burst_response(burst, bid, bresp);
         if (bresp == AXI_SLVERR) slverr_seen++;
         writes_answered++;
+        burst.finished = cycle;
       end
     end
     bready <= (bready_percent >= 100) || draw.chance(bready_percent);
@@ -378,6 +395,7 @@ module dma_master_model
         if (beat == burst.len) begin
           void'(r_queue.pop_front());
           reads_answered++;
+          burst.finished = cycle;
         end
       end
     end

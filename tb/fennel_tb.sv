@@ -314,6 +314,7 @@ module fennel_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 6.6667;
     keep_going = $test$plusargs("keep_going");
+    tracing_all = $test$plusargs("trace_all");
     if ($value$plusargs("trace=%h", traced_address)) begin
       tracing = 1'b1;
       traced_line = traced_address[31:5];
@@ -345,6 +346,8 @@ module fennel_tb;
   logic dma_quiesced;
   logic dma_clamped;
   longint open_at = 0;
+  longint system_released = 0;
+  longint registers_released = 0;
 
   assign channels_closed = !rst_sys_n || cycle < open_at;
   assign dma_closed = channels_closed || dma_clamped;
@@ -683,33 +686,41 @@ module fennel_tb;
     // ------------------------------------------------------------------
     // resets
 
-    // Both resets are asserted at a random point of the cycle and held for their minimum lengths.
+    // Asserts the chosen resets at a random point of a clk_sys cycle and releases each after exactly its
+    // minimum low time: rst_sys_n after 10 clk_sys and 3 hclk cycles, hresetn after 4 hclk cycles.
     static task pulse_resets(bit system, bit registers);
-      longint start_cycle;
-      longint start_hclk;
+      int change = -1;
       #(clk_period * real'(random_below(100)) / 100.0);
       if (system) begin
         rst_sys_n = 1'b0;
         system_reset();
       end
+      if (registers && !system) begin
+        // alone, it starts just after an hclk edge, so that a transfer can follow in the first cycle after it
+        @(posedge hclk);
+        #(0.5);
+      end
       if (registers) begin
         hresetn = 1'b0;
         mode_change(4'd0, cycle, cycle + 1000000);
+        change = mode_changes.size() - 1;
       end
-      start_cycle = cycle;
-      start_hclk = hclk_cycle;
-      while (cycle < start_cycle + (system ? 10 : 0) + 1 || hclk_cycle < start_hclk + (system ? 3 : 4) + 1) tick();
-      #(clk_period * real'(random_below(100)) / 100.0);
-      if (system) begin
-        rst_sys_n = 1'b1;
-        open_at = cycle + 256;
-      end
-      if (registers) begin
-        hresetn = 1'b1;
-        mode_changes[mode_changes.size()-1].settle = cycle + setting_cycles() + 4;
-      end
-      if (system && mode_changes.size() != 0 && mode_changes[mode_changes.size()-1].settle < cycle + setting_cycles() + 4)
-        mode_changes[mode_changes.size()-1].settle = cycle + setting_cycles() + 4;
+      fork
+        if (system) begin
+          #(((10.0 * clk_period) > (3.0 * hclk_period)) ? 10.0 * clk_period : 3.0 * hclk_period);
+          rst_sys_n = 1'b1;
+          system_released = cycle;
+          open_at = cycle + 256;
+          if (mode_changes.size() != 0 && mode_changes[mode_changes.size()-1].settle < cycle + setting_cycles() + 4)
+            mode_changes[mode_changes.size()-1].settle = cycle + setting_cycles() + 4;
+        end
+        if (registers) begin
+          #(4.0 * hclk_period);
+          hresetn = 1'b1;
+          registers_released = cycle;
+          mode_changes[change].settle = cycle + setting_cycles() + 4;
+        end
+      join
     endtask
 
     // The tags are cleared in 256 cycles after rst_sys_n, and the block then opens its channels.
@@ -1448,6 +1459,579 @@ module fennel_tb;
 
   // ------------------------------------------------------------------
 
+  // ------------------------------------------------------------------
+  // steps shared by the reset, standby, register and replay runs
+
+  class Checks extends Steps;
+    static function void clear_taken();
+      u_port0.address_taken = NEVER;
+      u_port1.address_taken = NEVER;
+      u_port2.address_taken = NEVER;
+      u_port3.address_taken = NEVER;
+      u_core0.event_taken = NEVER;
+      u_core1.event_taken = NEVER;
+    endfunction
+
+    static function longint first_address_taken();
+      longint first = NEVER;
+      longint taken[4] = '{u_port0.address_taken, u_port1.address_taken, u_port2.address_taken,
+                           u_port3.address_taken};
+      foreach (taken[i])
+        if (taken[i] != NEVER && (first == NEVER || taken[i] < first)) first = taken[i];
+      return first;
+    endfunction
+
+    static function bit bursts_open();
+      return u_port0.taken_bursts_open() || u_port1.taken_bursts_open() || u_port2.taken_bursts_open()
+          || u_port3.taken_bursts_open();
+    endfunction
+
+    static function bit [7:0] kinds_seen(int core, line_t line);
+      if (core == 0) return u_core0.kinds_seen.exists(line) ? u_core0.kinds_seen[line] : 8'd0;
+      return u_core1.kinds_seen.exists(line) ? u_core1.kinds_seen[line] : 8'd0;
+    endfunction
+
+    static function longint acknowledged_at(int core, line_t line);
+      if (core == 0) return u_core0.acknowledged_at.exists(line) ? u_core0.acknowledged_at[line] : NEVER;
+      return u_core1.acknowledged_at.exists(line) ? u_core1.acknowledged_at[line] : NEVER;
+    endfunction
+
+    // An access presented from the first cycle after a reset is taken within a few cycles of the opening.
+    static task expect_taken(string what, longint taken, longint earliest, int slack);
+      expect_true(taken != NEVER && taken >= earliest && taken <= earliest + slack,
+        $sformatf("%s: taken at cycle %0d, expected from %0d to %0d", what, taken, earliest, earliest + slack));
+    endtask
+
+    // A write of a line that core 0 holds shared from each port, so that each port's close shows its mode.
+    static task probe_modes(int group, int set);
+      for (int port = 0; port < 4; port++) begin
+        line_t line = directed_line(group, set, port);
+        prepare_line(0, line, port, 1'b0, 1'b0);
+        void'(port_write(port, line, 30));
+      end
+      drain(3000);
+    endtask
+
+    static function void random_cores(int activity);
+      u_core0.random_activity = 1'b1;
+      u_core1.random_activity = 1'b1;
+      u_core0.activity_percent = activity;
+      u_core1.activity_percent = activity;
+    endfunction
+  endclass
+
+  // ------------------------------------------------------------------
+  // resets: each alone in mid-traffic, together, and in each cycle of a setting's transfer
+
+  // slack allowed between the opening after a reset and the first access taken
+  localparam int OPEN_SLACK = 8;
+
+  class ResetRun extends Checks;
+    static task traffic_for(int cycles);
+      start_traffic();
+      random_cores(30);
+      repeat (cycles) tick();
+    endtask
+
+    // rst_sys_n in mid-traffic. Registers are read and written while the reset is low and while the tags are
+    // cleared, a request of every kind waits from the first cycle after the release, and the setting written
+    // during the reset is in force afterwards.
+    static task system_reset_alone();
+      bit [3:0] value = 4'(random_below(16));
+      bit [31:0] data;
+      fork
+        pulse_resets(1'b1, 1'b0);
+        begin
+          wait (rst_sys_n == 1'b0);
+          ahb_write(REG_IRQ_ENABLE, 32'h4);
+        end
+      join
+      clear_taken();
+      void'(u_port0.read({pool_line(), 5'd0}, 3, 3, 2'b01));
+      void'(u_port1.write({pool_line(), 5'd0}, 3, 3, 2'b01, 20));
+      void'(u_core0.start_fill(directed_line(28, 1, 0), 0, 1'b1));
+      void'(u_core1.start_fill(directed_line(28, 2, 0), 4, 1'b0));
+      repeat (6) @(posedge hclk);
+      ahb_expect(REG_STATUS, 32'h0, 32'h1);
+      mode_change(value, cycle, open_at);
+      ahb_write(REG_CTRL, {28'd0, value});
+      ahb_expect(REG_CTRL, {28'd0, value});
+      ahb_expect(REG_IRQ_ENABLE, 32'h4);
+      while (cycle < open_at + OPEN_SLACK + 2) tick();
+      expect_taken("rst_sys_n: first AW or AR", first_address_taken(), open_at, OPEN_SLACK);
+      expect_taken("rst_sys_n: core 0's first event", u_core0.event_taken, open_at, OPEN_SLACK);
+      expect_taken("rst_sys_n: core 1's first event", u_core1.event_taken, open_at, OPEN_SLACK);
+      repeat (4) @(posedge hclk);
+      ahb_read(REG_STATUS, data);
+      expect_true(data[STATUS_READY], $sformatf("rst_sys_n: STATUS %08h does not show READY after the clear", data));
+    endtask
+
+    // hresetn in mid-traffic: traffic goes on, the settings go back to their reset values, and a register
+    // access in the first hclk cycle after the release completes.
+    static task register_reset_alone();
+      int tickets[3];
+      bit [31:0] data;
+      ahb_write(REG_IRQ_ENABLE, 32'h7);
+      wait (ahb_requests.size() == 0 && ahb_completed == ahb_issued);
+      pulse_resets(1'b0, 1'b1);
+      tickets[0] = ahb_post(1'b0, REG_CTRL);
+      tickets[1] = ahb_post(1'b1, REG_IRQ_ENABLE, 3'd2, 32'h2);
+      tickets[2] = ahb_post(1'b0, REG_IRQ_ENABLE);
+      ahb_collect(tickets[0], data);
+      expect_true(data == 0, $sformatf("hresetn: CTRL reads %08h in the first cycle after the release", data));
+      ahb_collect(tickets[1], data);
+      ahb_collect(tickets[2], data);
+      expect_true(data == 32'h2, $sformatf("hresetn: IRQ_ENABLE reads %08h after a write in the first cycles", data));
+      expect_true(irq === 1'b0, "hresetn: irq is not low after the reset");
+      ahb_write(REG_IRQ_ENABLE, 32'h0);
+      ahb_write(REG_IRQ_STATUS, 32'h7);
+    endtask
+
+    // Both resets at once, at a random point of random traffic.
+    static task resets_together();
+      clear_taken();
+      pulse_resets(1'b1, 1'b1);
+      void'(u_port2.read({pool_line(), 5'd0}, 0, 3, 2'b01));
+      void'(u_core1.start_fill(directed_line(28, 3, 0), 1, 1'b1));
+      @(posedge hclk);
+      #(hclk_period / 4.0);
+      ahb_expect(REG_CTRL, 32'h0);
+      while (cycle < open_at + OPEN_SLACK + 2) tick();
+      expect_taken("both resets: first AW or AR", first_address_taken(), open_at, OPEN_SLACK);
+      expect_taken("both resets: core 1's first event", u_core1.event_taken, open_at, OPEN_SLACK);
+    endtask
+
+    // A reset in each cycle of a CTRL write's transfer to clk_sys. After rst_sys_n the written value is in
+    // force; after hresetn the reset value is.
+    static task reset_during_setting(bit system, int group);
+      bit [3:0] current = 4'h0;
+      stop_traffic();
+      drain(4000);
+      for (int offset = 0; offset < 28 && !stopped(); offset++) begin
+        bit [3:0] value = 4'(random_below(15)) + 4'd1;
+        if (value == current) value = ~value;
+        mode_change(value, cycle, cycle + setting_cycles() + 2);
+        ahb_write(REG_CTRL, {28'd0, value});
+        repeat (offset) tick();
+        pulse_resets(system, !system);
+        if (system) begin
+          wait_open();
+          current = value;
+        end else begin
+          current = 4'h0;
+        end
+        ahb_expect(REG_CTRL, {28'd0, current});
+        wait_setting();
+        repeat (4) @(posedge hclk);
+        ahb_expect(REG_STATUS, 32'h0, 32'h1 << STATUS_SYNC_BUSY);
+        probe_modes(group, offset);
+      end
+    endtask
+
+    static task run_reset();
+      watchdog = 80000;
+      start_block();
+      make_pool(3, 4);
+      u_memory.latency = 6;
+      u_memory.latency_jitter = 30;
+      configure_cores(4, 1'b1, 80, 10);
+      configure_ports(6, 50, 10, 1'b1);
+      set_update_mode(4'(random_ctrl()));
+      traffic_for(700);
+      system_reset_alone();
+      traffic_for(600);
+      register_reset_alone();
+      traffic_for(200 + random_below(700));
+      resets_together();
+      traffic_for(500);
+      reset_during_setting(1'b1, 20);
+      reset_during_setting(1'b0, 21);
+      final_checks();
+    endtask
+  endclass
+
+  // ------------------------------------------------------------------
+  // standby: entry and exit under traffic, with both cores presenting an event in every cycle
+
+  // cycles from pwr_good to the clamps opening: synchronizer, 16 cycles, 16 clocked reset cycles, 4 more
+  localparam int CLAMP_OPEN_CYCLES = 36;
+
+  // both cores' event valid over the last 21 cycles, to show that events met the clamp edges
+  bit [20:0] event_history = '0;
+
+  always @(posedge clk_sys) event_history <= {event_history[19:0], core0_evt_valid && core1_evt_valid};
+
+  class StandbyRun extends Checks;
+    static task expect_events_around(string moment);
+      repeat (10) tick();
+      expect_true(event_history == '1, $sformatf("standby: the cores did not present an event in every cycle from 10 before to 10 after the %s (%b)",
+        moment, event_history));
+    endtask
+
+    static task standby_cycle(bit withdraw_by_reset);
+      longint off_at;
+      longint good_at;
+      int acks_before;
+      bit [31:0] data;
+      ahb_write(REG_IRQ_ENABLE, 32'h1 << IRQ_POWER_DONE);
+      ahb_write(REG_POWER, 32'h1);
+      ahb_expect(REG_POWER, 32'h1);
+      repeat (setting_cycles()) tick();
+      dma_quiesced = 1'b1;
+
+      // entry
+      while (pwr_sw_en) tick();
+      dma_clamped = 1'b1;
+      off_at = cycle;
+      expect_true(!bursts_open(), "standby: the DMA side was switched off with a taken burst unfinished");
+      expect_true(u_memory.idle(), "standby: the DMA side was switched off with a memory transaction unfinished");
+      fork
+        expect_events_around("clamp at entry");
+      join_none
+      repeat (8) @(posedge hclk);
+      ahb_read(REG_STATUS, data);
+      expect_true(data[4:0] == 5'b00111, $sformatf("standby: STATUS %08h while off, expected READY, DMA_OFF and DMA_IDLE", data));
+      ahb_expect(REG_IRQ_STATUS, 32'h1 << IRQ_POWER_DONE, 32'h7);
+      expect_true(irq === 1'b1, "standby: irq is not high with POWER_DONE enabled");
+      ahb_write(REG_IRQ_STATUS, 32'h1 << IRQ_POWER_DONE);
+      @(posedge hclk);
+      #(hclk_period / 4.0);
+      expect_true(irq === 1'b0, "standby: irq stays high after POWER_DONE was cleared");
+
+      // off, with core events served
+      acks_before = u_core0.acks_received + u_core1.acks_received;
+      repeat (150 + random_below(150)) tick();
+      expect_true(u_core0.acks_received + u_core1.acks_received > acks_before + 40,
+        "standby: core events were not served while the DMA side was off");
+
+      // exit
+      clear_taken();
+      if (withdraw_by_reset) pulse_resets(1'b0, 1'b1);
+      else ahb_write(REG_POWER, 32'h0);
+      while (!pwr_good) tick();
+      good_at = cycle;
+      while (cycle < good_at + CLAMP_OPEN_CYCLES) tick();
+      dma_clamped = 1'b0;
+      dma_quiesced = 1'b0;
+      while (first_address_taken() == NEVER && cycle < good_at + CLAMP_OPEN_CYCLES + 40) tick();
+      expect_taken("standby exit: first AW or AR", first_address_taken(), good_at + CLAMP_OPEN_CYCLES, 16);
+      fork
+        expect_events_around("clamp opening at exit");
+      join_none
+      repeat (8) @(posedge hclk);
+      ahb_read(REG_STATUS, data);
+      expect_true(data[STATUS_DMA_OFF] == 1'b0 && data[STATUS_PWR_GOOD] == 1'b1,
+        $sformatf("standby: STATUS %08h after the exit", data));
+      ahb_expect(REG_IRQ_STATUS, 32'h1 << IRQ_POWER_DONE, 32'h1 << IRQ_POWER_DONE);
+      ahb_expect(REG_POWER, 32'h0);
+      ahb_write(REG_IRQ_STATUS, 32'h7);
+    endtask
+
+    static task run_standby();
+      watchdog = 40000;
+      start_block();
+      make_pool(3, 4);
+      u_memory.latency = 8;
+      u_memory.latency_jitter = 24;
+      configure_cores(4, 1'b1, 90, 0);
+      configure_ports(8, 50, 10, 1'b1);
+      u_core0.fill_latency = 2;
+      u_core1.fill_latency = 2;
+      u_core0.writeback_latency = 3;
+      u_core1.writeback_latency = 3;
+      for (int index = 0; index < 8; index++) begin
+        u_core0.stream_lines.push_back(directed_line(22, 100 + index, 0));
+        u_core1.stream_lines.push_back(directed_line(22, 100 + index, 1));
+      end
+      u_core0.event_stream = 1'b1;
+      u_core1.event_stream = 1'b1;
+      random_cores(40);
+      set_update_mode(4'(random_ctrl()));
+      start_traffic();
+      repeat (400) tick();
+      standby_cycle(1'b0);
+      repeat (300 + random_below(300)) tick();
+      standby_cycle(1'b1);
+      repeat (300) tick();
+      final_checks();
+    endtask
+  endclass
+
+  // ------------------------------------------------------------------
+  // registers: every register of the map, its reset value, access sizes, and its effect
+
+  class RegisterRun extends Checks;
+    static task expect_all(bit [31:0] ctrl, bit [31:0] enable);
+      ahb_expect(REG_ID, 32'h4653_0001);
+      ahb_expect(REG_CTRL, ctrl);
+      ahb_expect(REG_POWER, 32'h0);
+      ahb_expect(REG_STATUS, 32'h0000_000d);
+      ahb_expect(REG_IRQ_STATUS, 32'h0);
+      ahb_expect(REG_IRQ_ENABLE, enable);
+      ahb_expect(REG_PARITY_INFO, 32'h0);
+      ahb_expect(12'h01c, 32'h0);
+      ahb_expect(12'h020, 32'h0);
+      ahb_expect(12'h400, 32'h0);
+      ahb_expect(12'hffc, 32'h0);
+    endtask
+
+    static task expect_irq(bit level, string when);
+      repeat (2) @(posedge hclk);
+      #(hclk_period / 4.0);
+      expect_true(irq === level, $sformatf("registers: irq %b %s, expected %b", irq, when, level));
+    endtask
+
+    // Transfers queued in one cycle go back to back on the bus.
+    static task back_to_back();
+      int tickets[4];
+      bit [31:0] data[4];
+      mode_change(4'h3, cycle, cycle + setting_cycles() + 4);
+      tickets[0] = ahb_post(1'b1, REG_CTRL, 3'd2, 32'h3);
+      tickets[1] = ahb_post(1'b0, REG_CTRL);
+      tickets[2] = ahb_post(1'b0, REG_STATUS);
+      tickets[3] = ahb_post(1'b1, REG_IRQ_ENABLE, 3'd2, 32'h6);
+      foreach (tickets[i]) ahb_collect(tickets[i], data[i]);
+      expect_true(data[1] == 32'h3, $sformatf("registers: CTRL reads %08h right after a write of 3", data[1]));
+      expect_true(data[2][STATUS_SYNC_BUSY], $sformatf("registers: STATUS %08h right after a CTRL write shows no SYNC_BUSY", data[2]));
+      tickets[0] = ahb_post(1'b0, REG_IRQ_ENABLE);
+      tickets[1] = ahb_post(1'b0, REG_ID);
+      tickets[2] = ahb_post(1'b0, REG_CTRL);
+      foreach (tickets[i]) if (i < 3) ahb_collect(tickets[i], data[i]);
+      expect_true(data[0] == 32'h6 && data[1] == 32'h4653_0001 && data[2] == 32'h3,
+        $sformatf("registers: back-to-back reads give %08h %08h %08h", data[0], data[1], data[2]));
+      wait_setting();
+      repeat (4) @(posedge hclk);
+      ahb_expect(REG_STATUS, 32'h0, 32'h1 << STATUS_SYNC_BUSY);
+    endtask
+
+    // Byte and halfword writes change only the bytes they cover; IDLE and BUSY transfers and transfers
+    // without HSEL change nothing.
+    static task sizes_and_idle();
+      ahb_write(REG_CTRL, 32'hf);
+      ahb_write(REG_CTRL + 12'd1, 32'h0000_0000, 3'd0);
+      ahb_expect(REG_CTRL, 32'hf);
+      ahb_write(REG_CTRL, 32'hffff_ffa6, 3'd0);
+      ahb_expect(REG_CTRL, 32'h6);
+      ahb_write(REG_CTRL + 12'd2, 32'h0000_0000, 3'd1);
+      ahb_expect(REG_CTRL, 32'h6);
+      ahb_write(REG_CTRL, 32'h0000_fff9, 3'd1);
+      ahb_expect(REG_CTRL, 32'h9);
+      ahb_write(REG_IRQ_ENABLE + 12'd1, 32'hffff_ffff, 3'd0);
+      ahb_expect(REG_IRQ_ENABLE, 32'h6);
+      ahb_write(REG_IRQ_ENABLE, 32'h0000_0001, 3'd0);
+      ahb_expect(REG_IRQ_ENABLE, 32'h1);
+      void'(ahb_post(1'b1, REG_CTRL, 3'd2, 32'h0, 1'b1, 2'b00));
+      void'(ahb_post(1'b1, REG_CTRL, 3'd2, 32'h0, 1'b1, 2'b01));
+      void'(ahb_post(1'b1, REG_CTRL, 3'd2, 32'h0, 1'b0, 2'b10));
+      void'(ahb_post(1'b1, REG_IRQ_ENABLE, 3'd2, 32'h0, 1'b0, 2'b10));
+      ahb_expect(REG_CTRL, 32'h9);
+      ahb_expect(REG_IRQ_ENABLE, 32'h1);
+      ahb_write(REG_IRQ_ENABLE, 32'h0);
+      ahb_write(REG_CTRL, 32'h0);
+    endtask
+
+    // IRQ_STATUS is set by a memory error and cleared by writing ones; irq follows the enabled bits.
+    static task interrupts();
+      line_t line = directed_line(23, 10, 0);
+      bit [31:0] data;
+      ahb_write(REG_IRQ_STATUS, 32'hffff_ffff);
+      ahb_expect(REG_IRQ_STATUS, 32'h0);
+      u_memory.error_lines[line] = 1'b1;
+      void'(port_write(2, line, 0));
+      drain(2000);
+      u_memory.error_lines.delete();
+      repeat (4) @(posedge hclk);
+      ahb_expect(REG_IRQ_STATUS, 32'h1 << IRQ_MEM_ERROR);
+      expect_irq(1'b0, "with no bit enabled");
+      ahb_write(REG_IRQ_ENABLE, 32'h5);
+      expect_irq(1'b0, "with only PARITY and POWER_DONE enabled");
+      ahb_write(REG_IRQ_ENABLE, 32'h2);
+      expect_irq(1'b1, "with MEM_ERROR set and enabled");
+      ahb_write(REG_IRQ_STATUS, 32'h5);
+      ahb_expect(REG_IRQ_STATUS, 32'h1 << IRQ_MEM_ERROR);
+      expect_irq(1'b1, "after writing ones to other bits");
+      ahb_write(REG_IRQ_STATUS, 32'h1 << IRQ_MEM_ERROR);
+      ahb_expect(REG_IRQ_STATUS, 32'h0);
+      expect_irq(1'b0, "after MEM_ERROR was cleared");
+      ahb_write(REG_IRQ_ENABLE, 32'h0);
+    endtask
+
+    // Each port's UPDATE_MODE bit decides its closes.
+    static task modes();
+      bit [3:0] values[4] = '{4'h5, 4'ha, 4'h3, 4'hc};
+      foreach (values[i]) begin
+        set_update_mode(values[i]);
+        ahb_expect(REG_CTRL, {28'd0, values[i]});
+        probe_modes(24, 20 + i);
+      end
+    endtask
+
+    static task run_registers();
+      watchdog = 30000;
+      start_block();
+      u_memory.latency = 6;
+      u_memory.latency_jitter = 0;
+      expect_all(32'h0, 32'h0);
+      expect_true(irq === 1'b0, "registers: irq is not low after reset");
+      ahb_write(REG_ID, 32'hffff_ffff);
+      ahb_write(REG_STATUS, 32'hffff_ffff);
+      ahb_write(REG_PARITY_INFO, 32'hffff_ffff);
+      ahb_write(12'h01c, 32'hffff_ffff);
+      ahb_write(12'hffc, 32'hffff_ffff);
+      ahb_write(REG_POWER, 32'hffff_fffe);
+      mode_change(4'hf, cycle, cycle + setting_cycles() + 2);
+      ahb_write(REG_CTRL, 32'hffff_ffff);
+      ahb_write(REG_IRQ_ENABLE, 32'hffff_ffff);
+      wait_setting();
+      repeat (4) @(posedge hclk);
+      expect_all(32'hf, 32'h7);
+      ahb_write(REG_IRQ_ENABLE, 32'h0);
+      set_update_mode(4'h0);
+      back_to_back();
+      sizes_and_idle();
+      set_update_mode(4'h0);
+      interrupts();
+      modes();
+      final_checks();
+    endtask
+  endclass
+
+  // ------------------------------------------------------------------
+  // replays of the protocol models' counterexamples (tests/cases/model)
+
+  class ModelRun extends Checks;
+    // completion_during_lookup: a fill-done arrives while a read's lookup of its line is in flight. The DMA
+    // read is swept over the cycles around the fill, and must always go to memory and return.
+    static task completion_during_lookup();
+      set_update_mode(4'h0);
+      u_memory.latency = 6;
+      u_memory.latency_jitter = 0;
+      for (int offset = 0; offset < 12 && !stopped(); offset++) begin
+        line_t line_a = directed_line(25, offset, 0);
+        line_t line_b = directed_line(25, offset, 1);
+        DmaBurst read_a;
+        u_core0.fill_latency = offset % 4;
+        void'(u_port0.read({line_b, 5'd0}, 3, 3, 2'b01));
+        void'(core_fill(0, line_a, 0, 1'b0));
+        repeat (offset / 4) tick();
+        read_a = u_port0.read({line_a, 5'd0}, 3, 3, 2'b01);
+        drain(400);
+        expect_true(read_a.finished != NEVER, $sformatf("completion during lookup, offset %0d: read A never returned", offset));
+        expect_true(kinds_seen(0, line_a) == 0, $sformatf("completion during lookup, offset %0d: core 0 was snooped for A", offset));
+      end
+      u_core0.fill_latency = 6;
+    endtask
+
+    // copy_engine_same_line: the write's W data waits for the read of the same line; both cores fill the line.
+    static task copy_engine_same_line();
+      line_t line = directed_line(25, 40, 0);
+      DmaBurst read_a;
+      DmaBurst write_a;
+      bit [7:0] strobes[$] = '{8'hff, 8'hff};
+      set_update_mode(4'h0);
+      u_memory.latency = 20;
+      write_a = u_port0.make_burst(1'b1, {line, 5'd0}, 1, 3, 2'b01);
+      foreach (strobes[i]) begin
+        write_a.wdata.push_back(random64());
+        write_a.wstrb.push_back(strobes[i]);
+      end
+      read_a = u_port0.read({line, 5'd0}, 3, 3, 2'b01);
+      void'(u_port0.queue_write(write_a, 0, 0, read_a));
+      repeat (6) tick();
+      void'(core_fill(0, line, 0, 1'b0));
+      void'(core_fill(1, line, 0, 1'b0));
+      drain(1500);
+      expect_true(read_a.finished != NEVER && write_a.finished != NEVER, "copy engine on one line: a burst did not finish");
+      expect_true(read_a.finished < write_a.finished, "copy engine on one line: the write finished before the read");
+      expect_true(acknowledged_at(0, line) > write_a.data_sent && acknowledged_at(1, line) > write_a.data_sent,
+        $sformatf("copy engine on one line: fills acknowledged at %0d and %0d, before the write's last W beat at %0d",
+          acknowledged_at(0, line), acknowledged_at(1, line), write_a.data_sent));
+      u_memory.latency = 6;
+    endtask
+
+    // event_check_window: FILL_OWNED right behind a read of its line. Either the fill goes first and the read
+    // snoops core 0, or the fill waits until the read has returned.
+    static task event_check_window();
+      set_update_mode(4'h0);
+      for (int offset = 0; offset < 8 && !stopped(); offset++) begin
+        line_t line_a = directed_line(26, offset, 0);
+        line_t line_b = directed_line(26, offset, 1);
+        bit [7:0] seen;
+        DmaBurst read_a;
+        void'(u_port0.read({line_b, 5'd0}, 0, 3, 2'b01));
+        tick();
+        read_a = u_port0.read({line_a, 5'd0}, 0, 3, 2'b01);
+        repeat (offset) tick();
+        void'(core_fill(0, line_a, 0, 1'b1));
+        drain(600);
+        seen = kinds_seen(0, line_a);
+        expect_true(seen[SNP_READ] || acknowledged_at(0, line_a) > read_a.finished,
+          $sformatf("event check window, offset %0d: FILL_OWNED acknowledged at %0d, before read A returned at %0d without snooping core 0",
+            offset, acknowledged_at(0, line_a), read_a.finished));
+      end
+    endtask
+
+    // hold_data_partial_beats: a partial write whose beats are all in still asks the owning core for its data.
+    static task hold_data_partial_beats();
+      line_t line = directed_line(27, 1, 0);
+      bit [7:0] seen;
+      DmaBurst read_a;
+      DmaBurst write_a;
+      set_update_mode(4'h0);
+      prepare_line(0, line, 0, 1'b1, 1'b1);
+      write_a = u_port0.make_burst(1'b1, {line, 5'd0}, 1, 3, 2'b01);
+      write_a.wdata = '{random64(), random64()};
+      write_a.wstrb = '{8'hff, 8'hff};
+      read_a = u_port0.read({line, 5'd0}, 3, 3, 2'b01);
+      void'(u_port0.queue_write(write_a, 0, 0, read_a));
+      drain(1500);
+      seen = kinds_seen(0, line);
+      expect_true(seen[SNP_HOLD_DATA] && !seen[SNP_HOLD],
+        $sformatf("partial beats: core 0 saw messages %b for A, expected HOLD_DATA and no HOLD", seen));
+      expect_true(seen[SNP_CLOSE_INVALIDATE], "partial beats: no CLOSE_INVALIDATE for A");
+      expect_true(write_a.finished != NEVER, "partial beats: the write did not finish");
+    endtask
+
+    // read_answer_then_store: a read that both cores' tags show owned, answered HIT by core 0, which stores
+    // right after, returns the line from memory as the DMA wrote it.
+    static task read_answer_then_store();
+      line_t line = directed_line(27, 2, 0);
+      DmaBurst read_a;
+      bit [255:0] written;
+      set_update_mode(4'h0);
+      prepare_line(1, line, 0, 1'b1, 1'b0);
+      void'(port_write(0, line, 0));
+      drain(1000);
+      written = memory_line(line);
+      prepare_line(0, line, 0, 1'b1, 1'b0);
+      u_core0.response_latency = 2;
+      u_core1.response_latency = 12;
+      u_core0.store_after_answer = 1'b1;
+      read_a = u_port1.read({line, 5'd0}, 3, 3, 2'b01);
+      drain(1000);
+      u_core0.store_after_answer = 1'b0;
+      u_core0.response_latency = 4;
+      u_core1.response_latency = 4;
+      expect_true(kinds_seen(0, line) & kinds_seen(1, line) & (8'd1 << SNP_READ),
+        "read then store: the read did not snoop both cores");
+      expect_true(read_a.ops[0].read_data == written,
+        $sformatf("read then store: read returned %h, memory held %h", read_a.ops[0].read_data, written));
+      expect_true(coherent_value(line) != written, "read then store: core 0 did not store after its answer");
+    endtask
+
+    static task run_model();
+      watchdog = 30000;
+      start_block();
+      configure_cores(4, 1'b0, 100, 0);
+      completion_during_lookup();
+      copy_engine_same_line();
+      event_check_window();
+      hold_data_partial_beats();
+      read_answer_then_store();
+      final_checks();
+    endtask
+  endclass
+
   initial begin
     rst_sys_n = 1'b0;
     hresetn = 1'b0;
@@ -1462,6 +2046,10 @@ module fennel_tb;
       "ordering": OrderingRun::run_ordering();
       "data": DataRun::run_data();
       "flow": FlowRun::run_flow();
+      "reset": ResetRun::run_reset();
+      "standby": StandbyRun::run_standby();
+      "registers": RegisterRun::run_registers();
+      "model": ModelRun::run_model();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
