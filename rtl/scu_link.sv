@@ -82,7 +82,12 @@ module scu_link
 
   // each slot has its own clock, which runs only when a message is written into it
   for (genvar k = 0; k < CLOSE_SLOTS; k++) begin : g_slot
-    logic slot_clk;
+    logic               slot_clk;
+    logic [2:0]         message_type;
+    logic [31:5]        message_addr;
+    logic [ENTRY_W-1:0] message_entry;
+    logic [255:0]       message_data;
+    logic [31:0]        message_mask;
 
     clock_gate u_slot_clock_gate (
       .clk         (clk),
@@ -92,15 +97,22 @@ module scu_link
     );
 
     always_ff @(posedge slot_clk) begin
-      slot_type[k] <= cl_type;
-      slot_addr[k] <= cl_addr;
-      slot_entry[k] <= cl_entry;
-      slot_data[k] <= cl_data;
-      slot_mask[k] <= cl_mask;
+      message_type <= cl_type;
+      message_addr <= cl_addr;
+      message_entry <= cl_entry;
+      message_data <= cl_data;
+      message_mask <= cl_mask;
     end
+
+    assign slot_type[k] = message_type;
+    assign slot_addr[k] = message_addr;
+    assign slot_entry[k] = message_entry;
+    assign slot_data[k] = message_data;
+    assign slot_mask[k] = message_mask;
   end
 
-  // order queue of each core
+  // Order queue of each core. A message for a core with an empty queue is shown to its engine straight from cl_*,
+  // so the engine can load its first beat at the edge that writes the slot.
   for (genvar c = 0; c < CORES; c++) begin : g_order
     logic [CLOSE_W-1:0] order_slot [CLOSE_SLOTS];
     logic [CLOSE_W-1:0] read_index;
@@ -132,12 +144,17 @@ module scu_link
       end
     end
 
-    assign close_valid[c] = count != '0;
-    assign close_slot[c] = order_slot[read_index];
-    assign close_type[c] = slot_type[close_slot[c]];
-    assign close_addr[c] = slot_addr[close_slot[c]];
-    assign close_data[c] = slot_data[close_slot[c]];
-    assign close_mask[c] = slot_mask[close_slot[c]];
+    logic               queued;
+    logic [CLOSE_W-1:0] head_slot;
+
+    assign queued = count != '0;
+    assign head_slot = order_slot[read_index];
+    assign close_valid[c] = queued | push;
+    assign close_slot[c] = queued ? head_slot : alloc_slot;
+    assign close_type[c] = queued ? slot_type[head_slot] : cl_type;
+    assign close_addr[c] = queued ? slot_addr[head_slot] : cl_addr;
+    assign close_data[c] = queued ? slot_data[head_slot] : cl_data;
+    assign close_mask[c] = queued ? slot_mask[head_slot] : cl_mask;
   end
 
   // acceptances; a message to both cores finishes with the second one, or with both in one cycle
@@ -169,8 +186,9 @@ module scu_link
   logic [DONE_W:0] outstanding;
   logic [DONE_W:0] outstanding_next;
   logic            done_pop;
+  logic            done_direct;
 
-  assign outstanding_next = outstanding + (DONE_W + 1)'(accept) - (DONE_W + 1)'(done_pop);
+  assign outstanding_next = outstanding + (DONE_W + 1)'(accept) - (DONE_W + 1)'(done_pop | done_direct);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -198,22 +216,27 @@ module scu_link
     end
   end
 
-  // finished entries wait here for cl_done, which has room for every message accepted on cl_*
+  // A finished entry goes straight to cl_done when none is waiting, and otherwise waits here. The queue has room for
+  // every message accepted on cl_*.
   logic [ENTRY_W-1:0] done_slot [DONE_DEPTH];
   logic [DONE_W-1:0]  done_read_index;
   logic [DONE_W-1:0]  done_write_index;
   logic [DONE_W:0]    done_count;
+  logic [1:0]         done_push;
   logic [DONE_W-1:0]  done_write_second;
 
   assign done_pop = done_count != '0;
+  assign done_direct = ~done_pop & |finished;
+  assign done_push[0] = finished[0] & done_pop;
+  assign done_push[1] = finished[1] & (done_pop | finished[0]);
   assign done_write_second = done_write_index + DONE_W'(1);
 
   always_ff @(posedge clk) begin
-    if (finished[0]) begin
+    if (done_push[0]) begin
       done_slot[done_write_index] <= finished_entry[0];
     end
-    if (finished[1]) begin
-      done_slot[finished[0] ? done_write_second : done_write_index] <= finished_entry[1];
+    if (done_push[1]) begin
+      done_slot[done_push[0] ? done_write_second : done_write_index] <= finished_entry[1];
     end
   end
 
@@ -225,12 +248,16 @@ module scu_link
       cl_done_valid <= 1'b0;
       cl_done_entry <= '0;
     end else begin
-      done_write_index <= done_write_index + DONE_W'(finished[0]) + DONE_W'(finished[1]);
-      done_count <= done_count + (DONE_W + 1)'(finished[0]) + (DONE_W + 1)'(finished[1]) - (DONE_W + 1)'(done_pop);
-      cl_done_valid <= done_pop;
+      done_write_index <= done_write_index + DONE_W'(done_push[0]) + DONE_W'(done_push[1]);
+      done_count <= done_count + (DONE_W + 1)'(done_push[0]) + (DONE_W + 1)'(done_push[1]) - (DONE_W + 1)'(done_pop);
+      cl_done_valid <= done_pop | done_direct;
       if (done_pop) begin
         done_read_index <= done_read_index + DONE_W'(1);
         cl_done_entry <= done_slot[done_read_index];
+      end else if (finished[0]) begin
+        cl_done_entry <= finished_entry[0];
+      end else if (finished[1]) begin
+        cl_done_entry <= finished_entry[1];
       end
     end
   end
