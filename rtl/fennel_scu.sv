@@ -850,7 +850,7 @@ module fennel_scu
   logic [1:0][2:0]               request_type;
   logic [31:5]                   request_line;
   logic [ENTRY_W-1:0]            request_entry;
-  logic [1:0][2:0]               request_free;
+  logic [1:0][3:0]               request_free;
   logic [1:0]                    close_invalidate;
   logic [1:0][31:5]              close_line;
   logic [1:0]                    close_valid;

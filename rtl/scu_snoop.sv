@@ -18,7 +18,7 @@ module scu_snoop
   input  logic [2:0]         request_type,
   input  logic [31:5]        request_line,
   input  logic [ENTRY_W-1:0] request_entry,
-  output logic [2:0]         request_free,
+  output logic [3:0]         request_free,
 
   // oldest closing message for this core, held in the shared closing store
   input  logic               close_valid,
@@ -59,7 +59,8 @@ module scu_snoop
   input  logic               line_grant
 );
 
-  localparam int REQUEST_DEPTH = 5;
+  localparam int REQUEST_DEPTH = 8;
+  localparam int REQUEST_W = $clog2(REQUEST_DEPTH);
   localparam int ANSWER_DEPTH = 8;
 
   // output register of the request channel
@@ -77,9 +78,9 @@ module scu_snoop
   logic [2:0]         request_slot_type [REQUEST_DEPTH];
   logic [31:5]        request_slot_line [REQUEST_DEPTH];
   logic [ENTRY_W-1:0] request_slot_entry [REQUEST_DEPTH];
-  logic [2:0]         request_read_index;
-  logic [2:0]         request_write_index;
-  logic [2:0]         request_count;
+  logic [REQUEST_W-1:0] request_read_index;
+  logic [REQUEST_W-1:0] request_write_index;
+  logic [REQUEST_W:0]   request_count;
   logic               request_push;
   logic               request_pop;
   logic               request_bypass;
@@ -88,18 +89,18 @@ module scu_snoop
   logic [31:5]        next_line;
   logic [ENTRY_W-1:0] next_entry;
 
-  function automatic logic [2:0] advance(input logic [2:0] index);
-    return (index == 3'(REQUEST_DEPTH - 1)) ? 3'd0 : index + 3'd1;
+  function automatic logic [REQUEST_W-1:0] advance(input logic [REQUEST_W-1:0] index);
+    return (index == REQUEST_W'(REQUEST_DEPTH - 1)) ? '0 : index + REQUEST_W'(1);
   endfunction
 
   // with an empty queue a request goes straight to the output register, five cycles after the port register
   always_comb begin
-    if (request_count != 3'd0) begin
+    if (request_count != '0) begin
       next_type = request_slot_type[0];
       next_line = request_slot_line[0];
       next_entry = request_slot_entry[0];
       for (int i = 1; i < REQUEST_DEPTH; i++) begin
-        if (request_read_index == 3'(i)) begin
+        if (request_read_index == REQUEST_W'(i)) begin
           next_type = request_slot_type[i];
           next_line = request_slot_line[i];
           next_entry = request_slot_entry[i];
@@ -116,7 +117,7 @@ module scu_snoop
   logic [3:0] credits;
   logic       credit_return;
 
-  assign request_available = ((request_count != 3'd0) | request_valid) & (credits != 4'd0);
+  assign request_available = ((request_count != '0) | request_valid) & (credits != 4'd0);
 
   // closing messages
   logic close_available;
@@ -140,20 +141,20 @@ module scu_snoop
   logic [1:0] request_age;
   logic       request_due;
 
-  assign queued_available = (request_count != 3'd0) & (credits != 4'd0);
+  assign queued_available = (request_count != '0) & (credits != 4'd0);
   assign request_due = (request_age != 2'd0) & ~(snp_valid & out_request);
   assign close_wins = update_half | (close_available & ~(request_due & queued_available));
   assign load_second = out_free & update_half;
   assign load_close = out_free & ~update_half & close_available & ~(request_due & queued_available);
   assign load_request = out_free & ~close_wins & request_available;
   assign close_pop = load_second | (load_close & ~head_update);
-  assign request_pop = load_request & (request_count != 3'd0);
-  assign request_bypass = load_request & (request_count == 3'd0);
+  assign request_pop = load_request & (request_count != '0);
+  assign request_bypass = load_request & (request_count == '0);
   assign request_push = request_valid & ~request_bypass;
 
   // the free slot takes the tag pipeline's fields in every cycle, and push only moves the pointer
   always_ff @(posedge clk) begin
-    if (request_count != 3'(REQUEST_DEPTH)) begin
+    if (request_count != (REQUEST_W + 1)'(REQUEST_DEPTH)) begin
       request_slot_type[request_write_index] <= request_type;
       request_slot_line[request_write_index] <= request_line;
       request_slot_entry[request_write_index] <= request_entry;
@@ -165,7 +166,7 @@ module scu_snoop
       request_read_index <= '0;
       request_write_index <= '0;
       request_count <= '0;
-      request_free <= 3'(REQUEST_DEPTH);
+      request_free <= 4'(REQUEST_DEPTH);
       update_half <= 1'b0;
       request_age <= 2'd3;
     end else begin
@@ -176,11 +177,11 @@ module scu_snoop
         request_read_index <= advance(request_read_index);
       end
       if (request_push & ~request_pop) begin
-        request_count <= request_count + 3'd1;
-        request_free <= request_free - 3'd1;
+        request_count <= request_count + (REQUEST_W + 1)'(1);
+        request_free <= request_free - 4'd1;
       end else if (request_pop & ~request_push) begin
-        request_count <= request_count - 3'd1;
-        request_free <= request_free + 3'd1;
+        request_count <= request_count - (REQUEST_W + 1)'(1);
+        request_free <= request_free + 4'd1;
       end
       if (load_second) begin
         update_half <= 1'b0;

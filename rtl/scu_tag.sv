@@ -41,7 +41,7 @@ module scu_tag
   output logic [1:0][2:0]      request_type,
   output logic [31:5]          request_line,
   output logic [ENTRY_W-1:0]   request_entry,
-  input  logic [1:0][2:0]      request_free,
+  input  logic [1:0][3:0]      request_free,
 
   output logic                 parity_error,
   output logic [7:0]           parity_set,
@@ -122,11 +122,11 @@ module scu_tag
   logic       stage_2_valid;
   logic       stage_3_valid;
   logic       stage_4_valid;
-  logic [2:0] in_flight;
+  logic [3:0] in_flight;
   logic       room;
 
-  assign in_flight = {2'd0, stage_2_valid} + {2'd0, stage_3_valid} + {2'd0, stage_4_valid}
-                   + {2'd0, lk_req_ready} + 3'd1;
+  assign in_flight = {3'd0, stage_2_valid} + {3'd0, stage_3_valid} + {3'd0, stage_4_valid}
+                   + {3'd0, lk_req_ready} + 4'd1;
   assign room = (request_free[0] >= in_flight) & (request_free[1] >= in_flight);
 
   always_ff @(posedge clk) begin
