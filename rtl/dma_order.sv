@@ -123,7 +123,6 @@ module dma_order
   localparam logic [3:0] CLOSE_WAIT = 4'd10;
   localparam logic [3:0] CLOSING = 4'd11;
   localparam logic [3:0] RETIRE_WAIT = 4'd12;
-  localparam logic [3:0] RETIRING = 4'd13;
 
   // entry state
   logic [3:0]         phase [N];
@@ -176,7 +175,7 @@ module dma_order
   always_comb begin
     for (int i = 0; i < N; i++) begin
       valid[i] = (phase[i] != FREE);
-      retiring[i] = (phase[i] == RETIRING);
+      retiring[i] = retire_valid && (retire_entry == ENTRY_W'(i));
     end
   end
 
@@ -187,6 +186,9 @@ module dma_order
   logic [7:0]        op_valid;
   logic [31:5]       op_line [8];
   logic [7:0]        reserved_free;
+  logic [7:0]        reserved_free_next;
+  logic [7:0]        alloc_room;
+  logic              reads_blocked_next;
   logic [N-1:0]      alloc_onehot;
   logic [SHARED-1:0] shared_grant;
   logic [6:0]        shared_index;
@@ -195,7 +197,7 @@ module dma_order
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      op_valid[2 * p] = rd_op_valid[p] && !reads_blocked;
+      op_valid[2 * p] = rd_op_valid[p];
       op_valid[2 * p + 1] = wr_op_valid[p];
       op_line[2 * p] = rd_op_line[p];
       op_line[2 * p + 1] = wr_op_line[p];
@@ -203,26 +205,25 @@ module dma_order
   end
 
   // reserved entries free after this edge, registered for the next grant
+  always_comb begin
+    for (int r = 0; r < 8; r++) begin
+      reserved_free_next[r] = retiring[r] || (!valid[r] && !alloc_onehot[r]);
+    end
+  end
+
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
       reserved_free <= 8'hff;
     end else begin
-      for (int r = 0; r < 8; r++) begin
-        reserved_free[r] <= retiring[r] || (!valid[r] && !alloc_onehot[r]);
-      end
+      reserved_free <= reserved_free_next;
     end
   end
 
   // Shared entries are allocated round the table in turn, so the order from the allocation pointer is the order of
-  // age. The next one is chosen a cycle ahead, once as if this cycle allocates and once as if it does not, so the
-  // grant only selects between the two.
+  // age. The next one is chosen a cycle ahead, so the grant only takes the registered choice.
   logic [SHARED-1:0] shared_free_next;
   logic [SHARED-1:0] shared_free_after;
   logic [6:0]        shared_after;
-  logic [6:0]        index_if_taken;
-  logic              any_if_taken;
-  logic [6:0]        index_if_kept;
-  logic              any_if_kept;
   logic [6:0]        shared_index_next;
   logic              shared_any_next;
   logic [6:0]        oldest;
@@ -239,38 +240,41 @@ module dma_order
     end
   end
 
-  dma_pick #(.N(SHARED), .W(7)) u_free_taken (
-    .request (shared_free_after),
-    .start   (shared_after),
+  // One search serves both cases. When this cycle allocates, the granted entry is masked out and the search starts
+  // from it, which finds the first free entry after it without an adder in front of the search.
+  logic [SHARED-1:0] free_request;
+  logic [6:0]        free_start;
+
+  assign free_request = alloc_shared ? shared_free_after : shared_free_next;
+  assign free_start = alloc_shared ? shared_index : oldest;
+
+  dma_pick #(.N(SHARED), .W(7)) u_free_pick (
+    .request (free_request),
+    .mark    ('0),
+    .start   (free_start),
     .grant   (),
-    .index   (index_if_taken),
-    .any     (any_if_taken)
+    .index   (shared_index_next),
+    .any     (shared_any_next),
+    .marked  ()
   );
 
-  dma_pick #(.N(SHARED), .W(7)) u_free_kept (
-    .request (shared_free_next),
-    .start   (oldest),
-    .grant   (),
-    .index   (index_if_kept),
-    .any     (any_if_kept)
-  );
-
-  // the oldest shared entry as an entry number, where the table's picks start
+  // the oldest shared entry as an entry number, where the table's picks start, kept in its own register so that no
+  // adder sits in front of the picks
   logic [ENTRY_W-1:0] oldest_entry;
-
-  assign oldest_entry = ENTRY_W'(oldest) + ENTRY_W'(8);
-  assign shared_index_next = alloc_shared ? index_if_taken : index_if_kept;
-  assign shared_any_next = alloc_shared ? any_if_taken : any_if_kept;
 
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
       shared_any <= 1'b1;
+      alloc_room <= 8'hff;
       shared_index <= '0;
       oldest <= '0;
+      oldest_entry <= ENTRY_W'(8);
     end else begin
       shared_any <= shared_any_next;
+      alloc_room <= (reserved_free_next | {8{shared_any_next}}) & ~{4{1'b0, reads_blocked_next}};
       shared_index <= shared_index_next;
       oldest <= oldest_next;
+      oldest_entry <= ENTRY_W'(oldest_next) + ENTRY_W'(8);
     end
   end
 
@@ -283,31 +287,40 @@ module dma_order
   // round robin over the requesters that have room
   logic [7:0] eligible;
   logic [7:0] grant;
-  logic [2:0] last;
 
-  // The search runs over the requesters twice, once from the one after the last grant and once from the first, so
-  // every position is found in a flat search rather than a chain of eight steps.
-  logic [7:0]  after_last;
-  logic [15:0] doubled;
-  logic [15:0] doubled_first;
+  // For each requester, the ones that come before it in this round are kept in a register, set from the last grant,
+  // so that each grant is one AND of its own request with none of those.
+  logic [7:0] served_first [8];
 
   always_comb begin
-    eligible = op_valid & (reserved_free | {8{shared_any}});
+    eligible = op_valid & alloc_room;
     for (int r = 0; r < 8; r++) begin
-      after_last[r] = (3'(r) > last);
+      grant[r] = eligible[r] && ((eligible & served_first[r]) == 8'd0);
     end
-    doubled = {eligible, eligible & after_last};
-    doubled_first = doubled & ~(doubled - 16'd1);
-    grant = doubled_first[7:0] | doubled_first[15:8];
   end
 
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
-      last <= 3'd7;
-    end else begin
       for (int r = 0; r < 8; r++) begin
-        if (grant[r]) begin
-          last <= 3'(r);
+        for (int q = 0; q < 8; q++) begin
+          served_first[r][q] <= (q < r);
+        end
+      end
+    end else if (grant != 8'd0) begin
+      for (int r = 0; r < 8; r++) begin
+        for (int q = 0; q < 8; q++) begin
+          logic       follows;
+          logic [2:0] place_q;
+          logic [2:0] place_r;
+          follows = 1'b0;
+          for (int g = 0; g < 8; g++) begin
+            place_q = 3'(q - g - 1);
+            place_r = 3'(r - g - 1);
+            if (place_q < place_r) begin
+              follows = follows || grant[g];
+            end
+          end
+          served_first[r][q] <= follows;
         end
       end
     end
@@ -359,6 +372,9 @@ module dma_order
   logic [ENTRY_W-1:0] tail_index;
   logic [ENTRY_W-1:0] gate_pred;
   logic               gate_has_pred;
+  logic               tail_landed;
+  logic [N-1:0]       in_slot;
+  logic [N-1:0]       retire_release;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
@@ -373,10 +389,12 @@ module dma_order
     tail_index = '0;
     gate_pred = '0;
     gate_has_pred = 1'b0;
+    tail_landed = 1'b0;
     for (int i = 0; i < N; i++) begin
       tail_index = tail_index | (tail_hit[i] ? ENTRY_W'(i) : '0);
       gate_pred = gate_pred | (gate_hit[i] ? pred[i] : '0);
-      gate_has_pred = gate_has_pred | (gate_hit[i] && has_pred[i]);
+      gate_has_pred = gate_has_pred | (gate_hit[i] && has_pred[i] && !retire_release[i]);
+      tail_landed = tail_landed | (tail_hit[i] && in_slot[i]);
     end
   end
 
@@ -386,6 +404,7 @@ module dma_order
 
   assign ahead = !new_write && any_gate;
   assign new_pred = ahead ? gate_pred : tail_index;
+  // A write behind a read whose line is already in its slot has nothing left to wait for.
   assign new_has_pred = ahead ? gate_has_pred : any_tail;
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -412,6 +431,8 @@ module dma_order
   logic               new_room;
   logic               direct_go;
   logic               direct;
+  logic               direct_sent;
+  logic [N-1:0]       direct_busy;
 
   // lk_req_ready comes late from the top, so it only gates the two decisions at their end
   assign lk_free = !lk_req_valid || lk_req_ready;
@@ -420,15 +441,29 @@ module dma_order
   assign sel_issue = sel_go && lk_free;
   assign new_room = new_write ? room_write[new_port] : room_read;
 
+  // The pick sees the forwarded-line room of the cycle before, because the room comes late from its counters. The
+  // issue checks the room of its own cycle, so a stale room costs at most a cycle and never lets a lookup through.
+  logic       room_read_seen;
+  logic [3:0] room_write_seen;
+
+  always_ff @(posedge clk_sys) begin
+    room_read_seen <= room_read;
+    room_write_seen <= room_write;
+  end
+
+  // A new entry that went straight to lookup is written as waiting and becomes busy one cycle later, from the
+  // registered request, so the compare's result reaches one register and not every entry's phase. In that cycle it
+  // counts as busy already.
   always_comb begin
     for (int i = 0; i < N; i++) begin
+      direct_busy[i] = direct_sent && (lk_req_entry == ENTRY_W'(i));
       room[i] = write[i] ? room_write[port[i]] : room_read;
-      lk_cand[i] = (phase[i] == LK_WAIT) && !has_pred[i] && room[i]
+      lk_cand[i] = (phase[i] == LK_WAIT) && !direct_busy[i] && !has_pred[i] && room[i]
                    && !(sel_valid && (sel_entry == ENTRY_W'(i)));
     end
     any_waiting = 1'b0;
     for (int i = 0; i < N; i++) begin
-      any_waiting = any_waiting || ((phase[i] == LK_WAIT) && !has_pred[i]);
+      any_waiting = any_waiting || ((phase[i] == LK_WAIT) && !direct_busy[i] && !has_pred[i]);
     end
   end
 
@@ -438,13 +473,22 @@ module dma_order
   // every pick takes the oldest entry, reserved ones first, so none can be passed over for ever
   dma_pick #(.N(N), .W(ENTRY_W), .LOW(8)) u_lookup_pick (
     .request (lk_cand),
+    .mark    ('0),
     .start   (oldest_entry),
     .grant   (),
     .index   (lk_index),
-    .any     (lk_any)
+    .any     (lk_any),
+    .marked  ()
   );
 
   // the picked entry is registered by number and its fields are read from it in the next cycle
+  // A write's line job and a lookup share one read of the line. The job takes it first, and a lookup that loses it
+  // is picked again.
+  logic [ENTRY_W-1:0] start_read;
+  logic [31:5]        start_line;
+
+  assign start_read = line_start ? job_entry : sel_entry;
+  assign start_line = line_at[start_read];
   assign sel_line = line_at[sel_entry];
   assign sel_write = write_at[sel_entry];
   assign sel_port = port_at[sel_entry];
@@ -454,8 +498,10 @@ module dma_order
     if (!rst_n) begin
       sel_valid <= 1'b0;
       lk_req_valid <= 1'b0;
+      direct_sent <= 1'b0;
     end else begin
       sel_valid <= lk_any;
+      direct_sent <= direct;
       if (sel_issue || direct) begin
         lk_req_valid <= 1'b1;
       end else if (lk_req_ready) begin
@@ -501,51 +547,77 @@ module dma_order
 
   // A closing message is picked whether or not its register is free, and the pick counts only if it is, which keeps
   // cl_ready and the update read's arbitration out of the pick.
+  //
+  // These picks, the line jobs and retirement change the picked entry's phase one cycle after the pick, from the
+  // registered entry number, which keeps the one-hot grant and its fan-out off the pick's path. The entry held in
+  // the register is left out of the next pick, so it can't be picked twice.
   logic [N-1:0]       ar_cand;
-  logic [N-1:0]       ar_grant;
   logic [ENTRY_W-1:0] ar_index;
   logic               ar_any;
   logic [N-1:0]       close_cand;
-  logic [N-1:0]       close_grant;
   logic [ENTRY_W-1:0] close_index;
   logic               close_any;
   logic               close_take;
   logic               ar_free;
   logic               close_free;
+  logic               ar_new;
+  logic               close_new;
+  logic [N-1:0]       ar_started;
+  logic [N-1:0]       close_started;
+
+  logic               ar_take;
+  logic               close_due;
+  logic               close_turn;
 
   assign ar_free = !ar_valid || ar_ready;
   assign close_free = !close_valid || close_ready;
-  assign close_take = close_any && close_free;
+  assign close_due = close_any && close_free;
+  assign ar_take = ar_any;
+  assign close_take = close_due;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      ar_cand[i] = (phase[i] == AR_WAIT) && ar_free;
-      close_cand[i] = (phase[i] == CLOSE_WAIT);
+      ar_started[i] = ar_new && (ar_entry == ENTRY_W'(i));
+      close_started[i] = close_new && (close_entry == ENTRY_W'(i));
+      ar_cand[i] = (phase[i] == AR_WAIT) && ar_free && !ar_started[i];
+      close_cand[i] = (phase[i] == CLOSE_WAIT) && !close_started[i];
     end
   end
 
   dma_pick #(.N(N), .W(ENTRY_W), .LOW(8)) u_ar_pick (
     .request (ar_cand),
+    .mark    ('0),
     .start   (oldest_entry),
-    .grant   (ar_grant),
+    .grant   (),
     .index   (ar_index),
-    .any     (ar_any)
+    .any     (ar_any),
+    .marked  ()
   );
 
   dma_pick #(.N(N), .W(ENTRY_W), .LOW(8)) u_close_pick (
     .request (close_cand),
+    .mark    ('0),
     .start   (oldest_entry),
-    .grant   (close_grant),
+    .grant   (),
     .index   (close_index),
-    .any     (close_any)
+    .any     (close_any),
+    .marked  ()
   );
 
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
       ar_valid <= 1'b0;
       close_valid <= 1'b0;
+      ar_new <= 1'b0;
+      close_new <= 1'b0;
+      close_turn <= 1'b0;
     end else begin
-      if (ar_any) begin
+      ar_new <= ar_take;
+      close_new <= close_take;
+      if (ar_any && close_due) begin
+        close_turn <= !close_turn;
+      end
+      if (ar_take) begin
         ar_valid <= 1'b1;
       end else if (ar_ready) begin
         ar_valid <= 1'b0;
@@ -559,7 +631,7 @@ module dma_order
   end
 
   always_ff @(posedge clk_sys) begin
-    if (ar_any) begin
+    if (ar_take) begin
       ar_entry <= ar_index;
     end
     if (close_take) begin
@@ -567,8 +639,25 @@ module dma_order
     end
   end
 
+  // Memory reads and closing messages share one read of the line, which each needs once, in the cycle after its
+  // pick. Where both are picked in one cycle they take turns. The line is kept for the cycles that its register
+  // waits for its ready.
+  logic [31:5] held_line;
+  logic [31:5] ar_line_kept;
+  logic [31:5] close_line_kept;
+
+  assign held_line = line_at[ar_new ? ar_entry : close_entry];
   assign ar_line = line_at[ar_entry];
   assign close_line = line_at[close_entry];
+
+  always_ff @(posedge clk_sys) begin
+    if (ar_new) begin
+      ar_line_kept <= held_line;
+    end
+    if (close_new) begin
+      close_line_kept <= held_line;
+    end
+  end
   assign close_cores = held_at[close_entry];
   assign close_type = error_at[close_entry] ? SNP_RELEASE
                       : (mode_at[close_entry] ? SNP_CLOSE_UPDATE : SNP_CLOSE_INVALIDATE);
@@ -584,25 +673,30 @@ module dma_order
   logic [N-1:0]       seek_hold;
 
   logic [N-1:0]       job_cand;
-  logic [N-1:0]       job_grant;
   logic [ENTRY_W-1:0] job_index;
   logic               job_any;
+  logic               job_write;
+  logic [N-1:0]       job_started;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
       seek_hold[i] = seek_pending[i] || (seek_valid && (seek_origin == ENTRY_W'(i)));
-      job_cand[i] = (write[i] && (phase[i] == ANSWER) && (pend[i] == 2'd0) && landed[i] && !has_pred[i]
-                     && !seek_hold[i] && line_room)
-                    || ((phase[i] == COPY_WAIT) && copy_room);
+      job_started[i] = job_valid && (job_entry == ENTRY_W'(i));
+      job_cand[i] = ((write[i] && (phase[i] == ANSWER) && (pend[i] == 2'd0) && landed[i] && !has_pred[i]
+                      && !seek_hold[i] && line_room)
+                     || ((phase[i] == COPY_WAIT) && copy_room))
+                    && !job_started[i];
     end
   end
 
   dma_pick #(.N(N), .W(ENTRY_W), .LOW(8)) u_job_pick (
     .request (job_cand),
+    .mark    (write),
     .start   (oldest_entry),
-    .grant   (job_grant),
+    .grant   (),
     .index   (job_index),
-    .any     (job_any)
+    .any     (job_any),
+    .marked  (job_write)
   );
 
 
@@ -618,7 +712,7 @@ module dma_order
   end
 
   always_ff @(posedge clk_sys) begin
-    job_copy <= !(|(job_grant & write));
+    job_copy <= !job_write;
     job_entry <= job_index;
   end
 
@@ -626,42 +720,37 @@ module dma_order
   // retirement, one entry a cycle
 
   logic [N-1:0]       retire_cand;
-  logic [N-1:0]       retire_grant;
   logic [ENTRY_W-1:0] retire_index;
   logic               retire_any;
   logic               retire_valid;
   logic [ENTRY_W-1:0] retire_entry;
-  logic               retired_valid;
-  logic [ENTRY_W-1:0] retired_entry;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      retire_cand[i] = (phase[i] == RETIRE_WAIT);
+      retire_cand[i] = (phase[i] == RETIRE_WAIT) && !retiring[i];
     end
   end
 
   dma_pick #(.N(N), .W(ENTRY_W), .LOW(8)) u_retire_pick (
     .request (retire_cand),
+    .mark    ('0),
     .start   (oldest_entry),
-    .grant   (retire_grant),
+    .grant   (),
     .index   (retire_index),
-    .any     (retire_any)
+    .any     (retire_any),
+    .marked  ()
   );
 
-  // An entry that linked to a retiring one in the cycle it was freed is released one cycle later as well.
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
       retire_valid <= 1'b0;
-      retired_valid <= 1'b0;
     end else begin
       retire_valid <= retire_any;
-      retired_valid <= retire_valid;
     end
   end
 
   always_ff @(posedge clk_sys) begin
     retire_entry <= retire_index;
-    retired_entry <= retire_entry;
   end
 
   // completed writes go back to their port, which answers B in AW order
@@ -710,10 +799,12 @@ module dma_order
 
   dma_pick #(.N(N), .W(ENTRY_W)) u_seek_pick (
     .request (seek_cand),
+    .mark    ('0),
     .start   ('0),
     .grant   (seek_grant),
     .index   (seek_index),
-    .any     (seek_any)
+    .any     (seek_any),
+    .marked  ()
   );
 
   logic [N-1:0] seek_pending_next;
@@ -729,6 +820,9 @@ module dma_order
     end
   end
 
+  assign reads_blocked_next = ((seek_pending & ~seek_grant) != '0) || (seek_landing != '0) || seek_any
+                              || (seek_valid && next_any && !next_is_open);
+
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
       seek_valid <= 1'b0;
@@ -739,8 +833,7 @@ module dma_order
       end else if (seek_valid && (!next_any || next_is_open)) begin
         seek_valid <= 1'b0;
       end
-      reads_blocked <= ((seek_pending & ~seek_grant) != '0) || (seek_landing != '0) || seek_any
-                       || (seek_valid && next_any && !next_is_open);
+      reads_blocked <= reads_blocked_next;
     end
   end
 
@@ -769,10 +862,20 @@ module dma_order
   logic [N-1:0] rdone_hit;
   logic [N-1:0] release_hit;
   logic [N-1:0] sel_hit;
-  logic [N-1:0] direct_hit;
   logic [1:0]   answer_bit;
 
   assign answer_bit = answer_core ? 2'b10 : 2'b01;
+
+  // releases and landed reads that the allocation sees in the same cycle
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      retire_release[i] = has_pred[i] && retire_valid && (pred[i] == retire_entry);
+      in_slot[i] = !write[i] && ((phase[i] == READY) || (phase[i] == RETIRE_WAIT)
+                                 || ((phase[i] == FILLING)
+                                     && ((memr_valid && memr_beat && (memr_entry == ENTRY_W'(i)))
+                                         || (copy_done_valid && (copy_done_entry == ENTRY_W'(i))))));
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
@@ -787,16 +890,15 @@ module dma_order
       for (int p = 0; p < 4; p++) begin
         rdone_hit[i] = rdone_hit[i] || (rdone_valid[p] && (rdone_entry[p] == ENTRY_W'(i)));
       end
-      release_hit[i] = has_pred[i] && ((retire_valid && (pred[i] == retire_entry))
-                                       || (retired_valid && (pred[i] == retired_entry))
-                                       || (write[i] && memr_valid && memr_beat && (pred[i] == memr_entry))
-                                       || (write[i] && copy_done_valid && (pred[i] == copy_done_entry)));
+      release_hit[i] = retire_release[i]
+                       || (has_pred[i] && write[i] && memr_valid && memr_beat && (pred[i] == memr_entry))
+                       || (has_pred[i] && write[i] && copy_done_valid && (pred[i] == copy_done_entry));
       sel_hit[i] = sel_issue && (sel_entry == ENTRY_W'(i));
-      direct_hit[i] = direct && alloc_onehot[i];
       answer_last[i] = answer_hit[i] && ((pend[i] & ~answer_bit) == 2'd0) && !got_data[i] && !answer_dirty;
       tail_next[i] = tail[i] && !(alloc_valid && !ahead && tail_hit[i]);
+      // a gate that is the tail loses its tail bit only to a write, since a read is placed ahead of it
       seek_pending_next[i] = (seek_pending[i] && !seek_grant[i])
-                             || (landing[i] && gate[i] && !tail_next[i]);
+                             || (landing[i] && gate[i] && (!tail[i] || (alloc_valid && new_write && tail_hit[i])));
     end
   end
 
@@ -810,11 +912,11 @@ module dma_order
       seek_pending <= seek_pending_next;
       for (int i = 0; i < N; i++) begin
         if (alloc_onehot[i]) begin
-          phase[i] <= direct ? LK_BUSY : LK_WAIT;
+          phase[i] <= LK_WAIT;
         end else begin
           case (phase[i])
             LK_WAIT: begin
-              if (sel_hit[i]) begin
+              if (sel_hit[i] || direct_busy[i]) begin
                 phase[i] <= LK_BUSY;
               end
             end
@@ -835,17 +937,17 @@ module dma_order
             ANSWER: begin
               if (!write[i] && (pend[i] == 2'd0)) begin
                 phase[i] <= got_data[i] ? COPY_WAIT : AR_WAIT;
-              end else if (job_grant[i]) begin
+              end else if (job_started[i]) begin
                 phase[i] <= B_WAIT;
               end
             end
             AR_WAIT: begin
-              if (ar_grant[i]) begin
+              if (ar_started[i]) begin
                 phase[i] <= FILLING;
               end
             end
             COPY_WAIT: begin
-              if (job_grant[i]) begin
+              if (job_started[i]) begin
                 phase[i] <= FILLING;
               end
             end
@@ -865,7 +967,7 @@ module dma_order
               end
             end
             CLOSE_WAIT: begin
-              if (close_take && close_grant[i]) begin
+              if (close_started[i]) begin
                 phase[i] <= CLOSING;
               end
             end
@@ -875,12 +977,9 @@ module dma_order
               end
             end
             RETIRE_WAIT: begin
-              if (retire_grant[i]) begin
-                phase[i] <= RETIRING;
+              if (retiring[i]) begin
+                phase[i] <= FREE;
               end
-            end
-            RETIRING: begin
-              phase[i] <= FREE;
             end
             default: begin
               phase[i] <= FREE;
@@ -923,9 +1022,9 @@ module dma_order
           gate[i] <= 1'b1;
         end
 
-        if (sel_hit[i] || direct_hit[i]) begin
+        if (sel_hit[i]) begin
           woken[i] <= 1'b0;
-        end else if (lk_wake && (phase[i] == LK_BUSY)) begin
+        end else if (lk_wake && ((phase[i] == LK_BUSY) || direct_busy[i])) begin
           woken[i] <= 1'b1;
         end
 
@@ -1021,6 +1120,6 @@ module dma_order
   end
 
   assign idle = (valid == '0) && !lk_req_valid && !sel_valid && !ar_valid && !close_valid && !job_valid
-                && !retire_valid && !retired_valid && !seek_valid;
+                && !retire_valid && !seek_valid;
 
 endmodule

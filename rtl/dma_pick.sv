@@ -1,15 +1,18 @@
 // First request of a vector: the LOW lowest positions in fixed order, then the rest from a start position round.
 // The search runs on groups of eight, first for the group and then inside it. LOW must be a multiple of eight.
+// The mark of the first request comes out beside its index, for a caller that needs one bit of the picked entry.
 module dma_pick #(
   parameter int N = 112,
   parameter int W = 7,
   parameter int LOW = 0
 ) (
   input  logic [N-1:0] request,
+  input  logic [N-1:0] mark,
   input  logic [W-1:0] start,
   output logic [N-1:0] grant,
   output logic [W-1:0] index,
-  output logic         any
+  output logic         any,
+  output logic         marked
 );
 
   localparam int GROUPS = (N + 7) / 8;
@@ -17,6 +20,7 @@ module dma_pick #(
   localparam int GW = (GROUPS > 1) ? $clog2(GROUPS) : 1;
 
   logic [8*GROUPS-1:0] padded;
+  logic [8*GROUPS-1:0] padded_mark;
   logic [GROUPS-1:0]   group_any;
   logic [GROUPS-1:0]   group_fixed;
   logic [GROUPS-1:0]   group_lower;
@@ -30,6 +34,8 @@ module dma_pick #(
   always_comb begin
     padded = '0;
     padded[N-1:0] = request;
+    padded_mark = '0;
+    padded_mark[N-1:0] = mark;
     for (int b = 0; b < 8; b++) begin
       from_start[b] = (3'(b) >= start[2:0]);
     end
@@ -75,14 +81,17 @@ module dma_pick #(
 
   // first request inside that group; only the start group is cut at the start position
   logic [7:0] bits;
+  logic [7:0] marks;
   logic [7:0] bit_grant;
   logic [2:0] bit_index;
 
   always_comb begin
     bits = '0;
+    marks = '0;
     for (int g = 0; g < GROUPS; g++) begin
       if (group_grant[g]) begin
         bits = bits | (padded[8 * g +: 8] & ((masked && (GW'(g) == start_group)) ? from_start : 8'hff));
+        marks = marks | padded_mark[8 * g +: 8];
       end
     end
     bit_grant = '0;
@@ -104,5 +113,6 @@ module dma_pick #(
 
   assign index = W'({group_index, bit_index});
   assign any = (group_any != '0);
+  assign marked = ((bit_grant & marks) != 8'd0);
 
 endmodule
