@@ -353,7 +353,8 @@ module dma_order
     end
     new_write = |(grant & 8'b1010_1010);
     use_reserved = !shared_any;
-    alloc_valid = |grant;
+    // some requester is granted whenever one is eligible, and this form skips the round robin
+    alloc_valid = |eligible;
     alloc_entry = use_reserved ? {4'd0, new_port, new_write} : shared_index + 7'd8;
     alloc_onehot = '0;
     alloc_onehot[7:0] = use_reserved ? (grant & reserved_free) : 8'd0;
@@ -405,7 +406,7 @@ module dma_order
   assign ahead = !new_write && any_gate;
   assign new_pred = ahead ? gate_pred : tail_index;
   // A write behind a read whose line is already in its slot has nothing left to wait for.
-  assign new_has_pred = ahead ? gate_has_pred : any_tail;
+  assign new_has_pred = ahead ? gate_has_pred : (any_tail && !(new_write && tail_landed));
 
   // ---------------------------------------------------------------------------------------------------------------
   // lookup requests: the registered pick of a waiting entry goes first, then a new entry straight from allocation.
@@ -437,7 +438,7 @@ module dma_order
   // lk_req_ready comes late from the top, so it only gates the two decisions at their end
   assign lk_free = !lk_req_valid || lk_req_ready;
   assign sel_room = sel_write ? room_write[sel_port] : room_read;
-  assign sel_go = sel_valid && sel_room;
+  assign sel_go = sel_valid && sel_room && !line_start;
   assign sel_issue = sel_go && lk_free;
   assign new_room = new_write ? room_write[new_port] : room_read;
 
@@ -457,7 +458,7 @@ module dma_order
   always_comb begin
     for (int i = 0; i < N; i++) begin
       direct_busy[i] = direct_sent && (lk_req_entry == ENTRY_W'(i));
-      room[i] = write[i] ? room_write[port[i]] : room_read;
+      room[i] = write[i] ? room_write_seen[port[i]] : room_read_seen;
       lk_cand[i] = (phase[i] == LK_WAIT) && !direct_busy[i] && !has_pred[i] && room[i]
                    && !(sel_valid && (sel_entry == ENTRY_W'(i)));
     end
@@ -481,15 +482,14 @@ module dma_order
     .marked  ()
   );
 
-  // the picked entry is registered by number and its fields are read from it in the next cycle
-  // A write's line job and a lookup share one read of the line. The job takes it first, and a lookup that loses it
-  // is picked again.
+  // The picked entry is registered by number and its fields are read from it in the next cycle. A write's line job
+  // and a lookup share that read of the line. The job takes it first, and a lookup that loses it is picked again.
   logic [ENTRY_W-1:0] start_read;
   logic [31:5]        start_line;
 
   assign start_read = line_start ? job_entry : sel_entry;
   assign start_line = line_at[start_read];
-  assign sel_line = line_at[sel_entry];
+  assign sel_line = start_line;
   assign sel_write = write_at[sel_entry];
   assign sel_port = port_at[sel_entry];
   assign sel_full = full_at[sel_entry] && sel_write;
@@ -572,8 +572,8 @@ module dma_order
   assign ar_free = !ar_valid || ar_ready;
   assign close_free = !close_valid || close_ready;
   assign close_due = close_any && close_free;
-  assign ar_take = ar_any;
-  assign close_take = close_due;
+  assign ar_take = ar_any && !(close_due && close_turn);
+  assign close_take = close_due && !(ar_any && !close_turn);
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
@@ -647,8 +647,8 @@ module dma_order
   logic [31:5] close_line_kept;
 
   assign held_line = line_at[ar_new ? ar_entry : close_entry];
-  assign ar_line = line_at[ar_entry];
-  assign close_line = line_at[close_entry];
+  assign ar_line = ar_new ? held_line : ar_line_kept;
+  assign close_line = close_new ? held_line : close_line_kept;
 
   always_ff @(posedge clk_sys) begin
     if (ar_new) begin
@@ -658,6 +658,7 @@ module dma_order
       close_line_kept <= held_line;
     end
   end
+
   assign close_cores = held_at[close_entry];
   assign close_type = error_at[close_entry] ? SNP_RELEASE
                       : (mode_at[close_entry] ? SNP_CLOSE_UPDATE : SNP_CLOSE_INVALIDATE);
@@ -701,7 +702,7 @@ module dma_order
 
 
   assign line_start = job_valid && !job_copy;
-  assign job_line = line_at[job_entry];
+  assign job_line = start_line;
 
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
