@@ -18,10 +18,14 @@ if {$slack < $limit} {
 
 set_routing_layers -signal $signal_layers
 detailed_route -output_drc $layout_dir/9_route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+
 check_antennas -report_file $layout_dir/9_route_antennas.rpt
 
-# The database is written ahead of extraction, which drops the router's patches.
+# The database, its DEF and netlist are written ahead of extraction, which drops the
+# router's patches.
 write_db $layout_dir/9_route.odb
+write_def $layout_dir/final.def
+write_verilog $layout_dir/final.v
 
 # results at the slow corner on extracted parasitics
 extract_parasitics -ext_model_file $extraction_rules(slow)
@@ -30,6 +34,7 @@ report_worst_slack -max
 report_wns
 report_tns
 report_worst_slack -min
+report_checks -path_delay min -group_path_count 1 -fields {slew capacitance fanout} -digits 3
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} -digits 3
 if {[info exists ::env(REPORT_HOOK)]} {
