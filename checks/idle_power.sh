@@ -31,11 +31,26 @@ echo "idle power: $dma_def and $scu_def"
 bash checks/build_activity.sh fennel_tb "$work/workload" || exit 2
 bash checks/build_activity.sh idle_tb "$work/idle" tests/cases/idle_tb.sv || exit 2
 
-# RUN NAME FIGURE PASSLINE PLUSARGS...: the run's window from its figures, then two dumps from zero to the
+# true where FILE exists and is newer than every other argument, so a result is reused
+fresh() {
+    local file=$1
+    shift
+    [ -f "$file" ] || return 1
+    for input in "$@"; do
+        [ "$file" -nt "$input" ] || return 1
+    done
+}
+
+# NAME BENCH FIGURE PASSLINE PLUSARGS...: the run's window from its figures, then two dumps from zero to the
 # window's ends, and the window's activity of each level
 activity() {
-    local name=$1 figure=$2 verdict=$3 bench="$work/$1/obj/bench"
-    shift 3
+    local name=$1 bench="$work/$2/obj/bench" figure=$3 verdict=$4
+    shift 4
+    mkdir -p "$work/$name"
+    if fresh "$work/$name/fennel_dma.saif" "$bench" && fresh "$work/$name/fennel_scu.saif" "$bench"; then
+        echo "idle power: $name activity as before"
+        return 0
+    fi
     "$bench" "$@" > "$work/$name/run.log" 2>&1
     if ! grep -q "^$verdict" "$work/$name/run.log"; then
         echo "idle power: the $name run did not pass, see $work/$name/run.log"
@@ -58,6 +73,7 @@ activity() {
 # netlists of both levels, for the names of their drivers
 for level in fennel_dma fennel_scu; do
     def=$([ $level = fennel_dma ] && echo "$dma_def" || echo "$scu_def")
+    fresh "$work/$level.v" "$def" && continue
     extra=()
     [ $level = fennel_scu ] && extra=(PARTITION_LEF="$layout/fennel_dma/fennel_dma.lef")
     env PLATFORM_DIR="$platform" KIT_DIR="$kit" DEF="$def" NETLIST="$work/$level.v" "${extra[@]}" \
@@ -71,6 +87,10 @@ power() {
     def=$([ $level = fennel_dma ] && echo "$dma_def" || echo "$scu_def")
     [ $level = fennel_scu ] && clocks+=(--clock hclk) && extra=(PARTITION_LEF="$layout/fennel_dma/fennel_dma.lef" \
         PARTITION_LIB="$layout/fennel_dma/fennel_dma_typ.lib")
+    if fresh "$work/$name/$level.power.log" "$work/$name/$level.saif" "$def" checks/power.tcl checks/activity_map.py; then
+        awk '$1 == "Total" && NF >= 5 { print $5; exit }' "$work/$name/$level.power.log"
+        return 0
+    fi
     python3 checks/activity_map.py "${clocks[@]}" --saif "$work/$name/$level.saif" --netlist "$work/$level.v" \
         --out "$work/$name/$level.tcl" > "$work/$name/$level.map.log" || return 1
     env PLATFORM_DIR="$platform" KIT_DIR="$kit" DEF="$def" SDC="flow/sdc/$level.sdc" SDC_MODE=func \
@@ -79,13 +99,17 @@ power() {
     awk '$1 == "Total" && NF >= 5 { print $5; exit }' "$work/$name/$level.power.log"
 }
 
-idle_args=()
-[ $spoiled = 1 ] && idle_args=(+open_partition_clock)
-activity workload workload "BENCH PASS" +test=workload || exit 2
-activity idle idle "IDLE PASS" "${idle_args[@]}" || exit 2
+idle=idle
+activity workload workload workload "BENCH PASS" +test=workload || exit 2
+if [ $spoiled = 1 ]; then
+    idle=idle_open
+    activity $idle idle idle "IDLE PASS" +open_partition_clock || exit 2
+else
+    activity $idle idle idle "IDLE PASS" || exit 2
+fi
 
 declare -A watts
-for name in workload idle; do
+for name in workload $idle; do
     for level in fennel_dma fennel_scu; do
         watts[$name,$level]=$(power $name $level) || { echo "idle power: no power of $level on the $name run"; exit 2; }
         [ -n "${watts[$name,$level]}" ] || { echo "idle power: no total in $work/$name/$level.power.log"; exit 2; }
@@ -93,7 +117,7 @@ for name in workload idle; do
 done
 
 python3 - "$limit" "$spoiled" "${watts[workload,fennel_dma]}" "${watts[workload,fennel_scu]}" \
-    "${watts[idle,fennel_dma]}" "${watts[idle,fennel_scu]}" <<'PY'
+    "${watts[$idle,fennel_dma]}" "${watts[$idle,fennel_scu]}" <<'PY'
 import sys
 limit, spoiled = float(sys.argv[1]), sys.argv[2] == '1'
 work_dma, work_scu, idle_dma, idle_scu = (float(value) * 1e3 for value in sys.argv[3:7])

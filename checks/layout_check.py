@@ -68,6 +68,19 @@ def spacing_faults(layout, metal):
     return faults
 
 
+def closest_wide_gap(layout, metal):
+    """Smallest gap between a wide line and other TopMetal2 over a run of more than RUN, up to 4 times SPACING."""
+    unit = layout.dbu
+    half = int(round(WIDE / 2 / unit))
+    wide = metal.sized(-half).sized(half) & metal
+    pairs = metal.space_check(int(round(4 * SPACING / unit)), False, db.Metrics.Projection, None,
+                              int(round(RUN / unit)) + 1, None)
+    gaps = [pair.distance() * unit for pair in pairs.each()
+            if not wide.interacting(db.Region(pair.first.bbox().enlarged(1, 1))
+                                    + db.Region(pair.second.bbox().enlarged(1, 1))).is_empty()]
+    return min(gaps) if gaps else None
+
+
 def taps(layout, partition_box):
     """TopMetal2 pin shapes by the net named on them, and those of VDD_SW outside the partition."""
     pins = region(layout, TM2_PIN)
@@ -157,9 +170,14 @@ def check_level(level, path, args):
                           f'{pair.first.p1.y * unit:.1f})' for pair in faults[:4])
         results.append(('tm2_spacing', False, f'{len(faults)} places where wide TopMetal2 comes within {SPACING} um '
                                               f'over more than {RUN} um: {where}'))
+    elif metal.is_empty():
+        results.append(('tm2_spacing', True, 'no TopMetal2 in this level'))
     else:
+        gap = closest_wide_gap(layout, metal)
+        closest = f', the closest {gap:.2f} um apart' if gap is not None else ''
         results.append(('tm2_spacing', True, f'{metal.count()} TopMetal2 shapes, wide lines at least {SPACING} um '
-                                             f'from other TopMetal2 where they run side by side for over {RUN} um'))
+                                             f'from other TopMetal2 where they run side by side for over {RUN} um'
+                                             f'{closest}'))
 
     if level == 'fennel_scu':
         counts, outside = taps(layout, box)

@@ -1,0 +1,54 @@
+# The project's own checks of the targets that sign-off does not measure. Each has a target that runs it on
+# the design and one that runs it on the bad input that it makes itself, which passes only if the check fails
+# there. LAYOUT points them at another layout folder.
+
+CHECK_THREADS := 2
+KIT_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+check_env = SIM_THREADS=$(CHECK_THREADS) THREADS=$(CHECK_THREADS) $(if $(LAYOUT),LAYOUT=$(LAYOUT))
+
+# scan shift through every chain of both levels' final netlists
+scan-check:
+	$(check_env) bash checks/scan_shift.sh
+
+scan-check-spoiled:
+	$(check_env) bash checks/scan_shift.sh --spoiled
+
+# standby entry and exit with the switched domain unknown while off
+powerdown-check:
+	$(check_env) bash checks/powerdown.sh
+
+powerdown-check-spoiled:
+	$(check_env) bash checks/powerdown.sh --spoiled
+
+# TopMetal2 spacing of wide lines and the top's supply taps
+layout-check:
+	$(check_env) $(KLAYOUT_PYTHON) checks/layout_check.py --layout $(or $(LAYOUT),build/layout) \
+		--platform $(PLATFORM_DIR) --kit $(KIT_DIR)
+
+layout-check-spoiled:
+	$(check_env) $(KLAYOUT_PYTHON) checks/layout_check.py --layout $(or $(LAYOUT),build/layout) \
+		--platform $(PLATFORM_DIR) --kit $(KIT_DIR) --spoiled
+
+# clk_sys insertion delay and skew between the levels, and clock-pin slew where limited, once routed
+clock-check:
+	$(check_env) bash checks/clock_check.sh
+
+clock-check-spoiled:
+	$(check_env) bash checks/clock_check.sh --spoiled
+
+# idle cell power against the sustained workload's
+idle-power-check:
+	$(check_env) bash checks/idle_power.sh
+
+idle-power-check-spoiled:
+	$(check_env) bash checks/idle_power.sh --spoiled
+
+checks: scan-check powerdown-check layout-check clock-check idle-power-check
+
+checks-spoiled: scan-check-spoiled powerdown-check-spoiled layout-check-spoiled clock-check-spoiled \
+	idle-power-check-spoiled
+
+.PHONY: scan-check scan-check-spoiled powerdown-check powerdown-check-spoiled layout-check layout-check-spoiled \
+	clock-check clock-check-spoiled idle-power-check idle-power-check-spoiled checks checks-spoiled
