@@ -170,6 +170,16 @@ module dma_master
   assign w_first = w_ready_line && w_free;
   assign q_pop = upper_valid && w_free;
 
+  logic [2:0] aq_more;
+  logic [2:0] aq_less;
+  logic [2:0] q_more;
+  logic [2:0] q_less;
+
+  assign aq_more = aq_used + {2'b00, line_start};
+  assign aq_less = aq_more - 3'd1;
+  assign q_more = q_used + {2'b00, line_valid};
+  assign q_less = q_more - 3'd1;
+
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
       aq_head <= '0;
@@ -190,15 +200,18 @@ module dma_master
       if (aw_load) begin
         aq_head <= aq_head + 2'd1;
       end
-      aq_used <= aq_used + {2'b00, line_start} - {2'b00, aw_load};
-      aw_taken <= aw_taken + {2'b00, mem_awvalid && mem_awready} - {2'b00, w_first};
+      // Counts that the ready inputs change pick between values made from state alone, so each ready only
+      // drives the last multiplexer.
+      aq_used <= aw_load ? aq_less : aq_more;
+      aw_taken <= (mem_awvalid && mem_awready) ? (w_first ? aw_taken : aw_taken + 3'd1)
+                                               : (w_first ? aw_taken - 3'd1 : aw_taken);
       if (line_valid) begin
         q_tail <= q_tail + 2'd1;
       end
       if (q_pop) begin
         q_w <= q_w + 2'd1;
       end
-      q_used <= q_used + {2'b00, line_valid} - {2'b00, q_pop};
+      q_used <= q_pop ? q_less : q_more;
       inflight <= inflight + {2'b00, line_start} - {2'b00, line_valid};
       if (aw_load) begin
         mem_awvalid <= 1'b1;
@@ -212,8 +225,9 @@ module dma_master
     end
   end
 
+  // The AW register loads whenever it is free, so mem_awready does not reach its enable through the queue count.
   always_ff @(posedge clk_sys) begin
-    if (aw_load) begin
+    if (!mem_awvalid || mem_awready) begin
       mem_awid <= aq_entry[aq_head];
       mem_awaddr <= {aq_line[aq_head], 5'b00000};
     end

@@ -340,7 +340,7 @@ module dma_port
       if (wq_pop) begin
         wq_head <= wq_head + 1'b1;
       end
-      wq_used <= wq_used + (WQ_W + 1)'(wr_grant) - (WQ_W + 1)'(wq_pop);
+      wq_used <= wq_pop ? wq_less : wq_more;
       resp_count <= resp_count + {6'b000000, wr_grant} - {6'b000000, resp_pop};
       if (resp_pop) begin
         resp_head <= resp_head + 6'd1;
@@ -373,7 +373,6 @@ module dma_port
   logic               w_take;
   logic               w_op_end;
   logic               w_has_tail;
-  logic               w_to_tail;
   logic               w_in_tail_next;
 
   assign w_beat_entry = w_in_tail ? w_tail_entry : wq_entry[wq_head];
@@ -384,9 +383,20 @@ module dma_port
   assign w_take = wvalid && wready;
   assign w_op_end = (w_beat_left == 5'd0);
   assign w_has_tail = !w_in_tail && (wq_tail_beats[wq_head] != 5'd0);
-  assign wq_pop = w_take && w_op_end && !w_in_tail;
-  assign w_to_tail = wq_pop && wq_last[wq_head] && (w_tail_valid || w_has_tail);
-  assign w_in_tail_next = w_in_tail ? !(w_take && w_op_end) : w_to_tail;
+  // What a taken beat would do is made from state alone, so wvalid only selects it.
+  logic            pop_if_taken;
+  logic            in_tail_if_taken;
+  logic            tail_valid_if_taken;
+  logic [WQ_W:0]   wq_more;
+  logic [WQ_W:0]   wq_less;
+
+  assign pop_if_taken = w_op_end && !w_in_tail;
+  assign in_tail_if_taken = w_in_tail ? !w_op_end : (w_op_end && wq_last[wq_head] && (w_tail_valid || w_has_tail));
+  assign tail_valid_if_taken = (pop_if_taken && w_has_tail) || (w_tail_valid && !(w_in_tail && w_op_end));
+  assign wq_more = wq_used + (WQ_W + 1)'(wr_grant);
+  assign wq_less = wq_more - (WQ_W + 1)'(1);
+  assign wq_pop = w_take && pop_if_taken;
+  assign w_in_tail_next = w_take ? in_tail_if_taken : w_in_tail;
 
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
@@ -398,10 +408,8 @@ module dma_port
         w_fresh <= w_op_end;
       end
       w_in_tail <= w_in_tail_next;
-      if (wq_pop && w_has_tail) begin
-        w_tail_valid <= 1'b1;
-      end else if (w_in_tail && w_take && w_op_end) begin
-        w_tail_valid <= 1'b0;
+      if (w_take) begin
+        w_tail_valid <= tail_valid_if_taken;
       end
     end
   end
@@ -411,7 +419,8 @@ module dma_port
       w_addr <= next_beat(w_beat_addr, w_beat_size, w_beat_wrap);
       w_left <= w_beat_left - 5'd1;
     end
-    if (wq_pop && w_has_tail) begin
+    // loaded as if the beat were taken, so wvalid stays off the enable; the saved tail is not in use then
+    if (w_open && w_op_end && w_has_tail) begin
       w_tail_entry <= wq_entry[wq_head];
       w_tail_count <= wq_tail_beats[wq_head] - 5'd1;
       w_tail_size <= wq_size[wq_head];
@@ -434,16 +443,16 @@ module dma_port
   logic               w_in_tail_after;
 
   assign wb_pop = wbeat_valid && wbeat_ready;
-  assign wb_used_next = wb_used + {1'b0, w_take} - {1'b0, wb_pop};
+  assign wb_used_next = w_take ? (wb_used - {1'b0, wb_pop} + 2'd1) : (wb_used - {1'b0, wb_pop});
 
   // The next cycle's wready is decided as if the beat now offered were taken, so wvalid only enables registers.
   // If no beat comes, the port may close for a cycle that it did not need to.
-  assign wq_used_after = wq_used + (WQ_W + 1)'(wr_grant) - (WQ_W + 1)'(w_open && w_op_end && !w_in_tail);
-  assign w_in_tail_after = w_in_tail ? !(w_open && w_op_end)
-                                     : (w_open && w_op_end && wq_last[wq_head] && (w_tail_valid || w_has_tail));
+  assign wq_used_after = (w_open && pop_if_taken) ? wq_less : wq_more;
+  assign w_in_tail_after = w_open ? in_tail_if_taken : w_in_tail;
 
+  // While wready is up the slot at the tail is free, so it loads every such cycle and wvalid only moves the tail.
   always_ff @(posedge clk_sys) begin
-    if (w_take) begin
+    if (w_open) begin
       wb_data[wb_tail] <= wdata;
       wb_strb[wb_tail] <= wstrb;
       wb_entry[wb_tail] <= w_beat_entry;
@@ -681,8 +690,10 @@ module dma_port
   assign rb_pop = rb_any && r_out_take;
   assign rb_push = rbeat_back && (rb_any || !r_out_take);
 
+  // A returning word always finds the slot at the tail free, so the slot loads on every word and rready only
+  // decides whether the tail moves.
   always_ff @(posedge clk_sys) begin
-    if (rb_push) begin
+    if (rbeat_back) begin
       rb_data[rb_tail] <= rbeat_data;
       rb_id[rb_tail] <= fl_id[2];
       rb_error[rb_tail] <= fl_error[2];

@@ -33,7 +33,7 @@ module dma_split (
   logic        offered;
   logic [3:0]  id;
   logic [31:0] addr;
-  logic [8:0]  left;
+  logic [8:0]  left_less;
   logic [1:0]  size;
   logic [1:0]  burst;
   logic [6:0]  container;
@@ -51,10 +51,11 @@ module dma_split (
     endcase
   end
 
-  // beats that fall into the current line
+  // Beats that fall into the current line. Beat counts are kept less one, so the burst length loads as it comes
+  // and no adder sits behind the pins.
   logic [4:0] aligned;
-  logic [5:0] in_line;
-  logic [8:0] count;
+  logic [4:0] in_line_less;
+  logic [8:0] count_less;
   logic       fixed;
   logic       short_wrap;
 
@@ -67,17 +68,17 @@ module dma_split (
     endcase
   end
 
-  assign in_line = (6'd32 - {1'b0, aligned}) >> size;
+  assign in_line_less = ~aligned >> size;
   assign fixed = (burst == 2'b00);
   assign short_wrap = (burst == 2'b10) && !container[6] && !container[5];
 
   always_comb begin
     if (fixed) begin
-      count = 9'd1;
-    end else if (short_wrap || (left <= {3'b000, in_line})) begin
-      count = left;
+      count_less = 9'd0;
+    end else if (short_wrap || (left_less <= {4'b0000, in_line_less})) begin
+      count_less = left_less;
     end else begin
-      count = {3'b000, in_line};
+      count_less = {4'b0000, in_line_less};
     end
   end
 
@@ -85,11 +86,11 @@ module dma_split (
   // beats (the tail) belong to the first line operation, so the burst gives one operation for each line it touches.
   logic       long_wrap;
   logic [4:0] tail;
-  logic [8:0] total;
+  logic [8:0] total_less;
 
   assign long_wrap = (burst == 2'b10) && !short_wrap;
   assign tail = long_wrap ? (aligned >> size) : 5'd0;
-  assign total = count + {4'd0, tail};
+  assign total_less = count_less + {4'd0, tail};
 
   // next line of the burst
   logic [11:0] next_line;
@@ -111,7 +112,7 @@ module dma_split (
   // burst state
   logic busy_next;
 
-  assign busy_next = take || (busy && !(step && (total == left)));
+  assign busy_next = take || (busy && !(step && (total_less == left_less)));
 
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
@@ -125,17 +126,19 @@ module dma_split (
     end
   end
 
+  // The burst registers load whenever the ready is up, so avalid never reaches their enables. Without a valid the
+  // split is idle and what they load is not used.
   always_ff @(posedge clk_sys) begin
-    if (take) begin
+    if (offered) begin
       id <= aid;
       addr <= aaddr;
-      left <= {1'b0, alen} + 9'd1;
+      left_less <= {1'b0, alen};
       size <= asize;
       burst <= aburst;
       container <= wrap_bytes;
     end else if (step) begin
       addr[11:0] <= next_addr;
-      left <= left - total;
+      left_less <= left_less + ~total_less;
     end
   end
 
@@ -143,10 +146,10 @@ module dma_split (
   assign op_line = addr[31:5];
   assign op_id = id;
   assign op_offset = addr[4:0];
-  assign op_count = count[4:0] - 5'd1;
+  assign op_count = count_less[4:0];
   assign op_size = size;
   assign op_wrap = short_wrap ? container[4:0] : 5'h1f;
-  assign op_last = (total == left);
+  assign op_last = (total_less == left_less);
   assign op_tail = tail;
 
   assign idle = !busy && !offered;
