@@ -431,7 +431,7 @@ module dma_merge
     c_mask <= c_late[1] ? mask : c_mask_early;
   end
 
-  // two-deep queue behind the cl_* register
+  // two-deep queue behind the cl_* register, each entry and the register behind its own clock gate
   logic               c_is_update;
   logic [255:0]       c_data;
   logic [31:0]        c_bytes;
@@ -446,6 +446,7 @@ module dma_merge
   logic               cq_push;
   logic               cq_pop;
   logic               cl_free;
+  logic               cl_load;
 
   assign c_is_update = (c_type[2] == SNP_CLOSE_UPDATE);
   // bytes outside the mask were never written by the DMA, so they leave as zeros
@@ -459,16 +460,39 @@ module dma_merge
   assign cl_free = !cl_valid || cl_ready;
   assign cq_pop = (cq_used != 2'd0) && cl_free;
   assign cq_push = c_valid[2] && !((cq_used == 2'd0) && cl_free);
+  assign cl_load = cq_pop || (c_valid[2] && cl_free);
 
-  always_ff @(posedge clk_sys) begin
-    if (cq_push) begin
-      cq_entry[cq_tail] <= c_entry[2];
-      cq_type[cq_tail] <= c_type[2];
-      cq_cores[cq_tail] <= c_cores[2];
-      cq_line[cq_tail] <= c_line[2];
-      cq_data[cq_tail] <= c_data;
-      cq_mask[cq_tail] <= c_bytes;
+  for (genvar i = 0; i < 2; i++) begin : g_queue
+    logic               slot_clk;
+    logic [ENTRY_W-1:0] entry_q;
+    logic [2:0]         type_q;
+    logic [1:0]         cores_q;
+    logic [31:5]        line_q;
+    logic [255:0]       data_q;
+    logic [31:0]        mask_q;
+
+    clock_gate u_gate (
+      .clk         (clk_sys),
+      .enable      (cq_push && (cq_tail == 1'(i))),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      entry_q <= c_entry[2];
+      type_q <= c_type[2];
+      cores_q <= c_cores[2];
+      line_q <= c_line[2];
+      data_q <= c_data;
+      mask_q <= c_bytes;
     end
+
+    assign cq_entry[i] = entry_q;
+    assign cq_type[i] = type_q;
+    assign cq_cores[i] = cores_q;
+    assign cq_line[i] = line_q;
+    assign cq_data[i] = data_q;
+    assign cq_mask[i] = mask_q;
   end
 
   always_ff @(posedge clk_sys) begin
@@ -486,7 +510,7 @@ module dma_merge
         cq_head <= !cq_head;
       end
       cq_used <= cq_used + {1'b0, cq_push} - {1'b0, cq_pop};
-      if (cq_pop || (c_valid[2] && cl_free)) begin
+      if (cl_load) begin
         cl_valid <= 1'b1;
       end else if (cl_ready) begin
         cl_valid <= 1'b0;
@@ -495,22 +519,22 @@ module dma_merge
     end
   end
 
-  always_ff @(posedge clk_sys) begin
-    if (cq_pop) begin
-      cl_entry <= cq_entry[cq_head];
-      cl_type <= cq_type[cq_head];
-      cl_cores <= cq_cores[cq_head];
-      cl_addr <= cq_line[cq_head];
-      cl_data <= cq_data[cq_head];
-      cl_mask <= cq_mask[cq_head];
-    end else if (c_valid[2] && cl_free) begin
-      cl_entry <= c_entry[2];
-      cl_type <= c_type[2];
-      cl_cores <= c_cores[2];
-      cl_addr <= c_line[2];
-      cl_data <= c_data;
-      cl_mask <= c_bytes;
-    end
+  logic cl_clk;
+
+  clock_gate u_cl_gate (
+    .clk         (clk_sys),
+    .enable      (cl_load),
+    .test_enable (test_mode),
+    .gated_clk   (cl_clk)
+  );
+
+  always_ff @(posedge cl_clk) begin
+    cl_entry <= cq_pop ? cq_entry[cq_head] : c_entry[2];
+    cl_type <= cq_pop ? cq_type[cq_head] : c_type[2];
+    cl_cores <= cq_pop ? cq_cores[cq_head] : c_cores[2];
+    cl_addr <= cq_pop ? cq_line[cq_head] : c_line[2];
+    cl_data <= cq_pop ? cq_data[cq_head] : c_data;
+    cl_mask <= cq_pop ? cq_mask[cq_head] : c_bytes;
   end
 
   assign idle = (c_valid == 3'd0) && (cq_used == 2'd0) && !cl_valid && !j1_valid && !j2_valid && !j3_valid
