@@ -277,7 +277,7 @@ module core_model
   endfunction
 
   function automatic void random_action();
-    line_t line = pool_line();
+    line_t line = line_pool[draw.below(line_pool.size())];
     int choice = draw.below(100);
     bit owned = draw.chance(60);
     if (outgoing.size() >= 4) return;

@@ -183,7 +183,7 @@ module dma_master_model
 
   // A legal random burst over the line pool: every type, size and length, unaligned starts, no 4 KB crossing.
   function automatic void random_burst(bit write_burst);
-    line_t line = pool_line();
+    line_t line = line_pool[draw.below(line_pool.size())];
     int size = draw.below(4);
     int bytes = 1 << size;
     int kind_choice = draw.below(10);

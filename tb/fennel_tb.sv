@@ -552,7 +552,7 @@ module fennel_tb;
   localparam int IRQ_MEM_ERROR = 1;
   localparam int IRQ_POWER_DONE = 2;
 
-  // One process runs every transfer, so the tests only queue them. Queued transfers go back to back, each
+  // One process runs every transfer, so the tests only queue them. Transfers queued together go back to back, each
   // address phase beside the data phase of the one before. The bench drives the bus at falling edges and
   // samples it a quarter cycle later, away from the slave's edges. Read data phases carry random HWDATA.
   typedef struct {
@@ -562,6 +562,7 @@ module fennel_tb;
     bit [31:0] value;
     bit select;
     bit [1:0] trans;
+    realtime posted;
   } ahb_request_t;
 
   ahb_request_t ahb_requests[$];
@@ -580,7 +581,8 @@ module fennel_tb;
       @(negedge hclk);
       if (ahb_draw == null) ahb_draw = new(30);
       if (in_data) ahb_hwdata = (current.write && current.select && current.trans[1]) ? current.value : 32'(ahb_draw.next());
-      if (ahb_requests.size() != 0) begin
+      // A request posted at this very instant waits for the next edge, whichever process ran first.
+      if (ahb_requests.size() != 0 && ahb_requests[0].posted < $realtime) begin
         next = ahb_requests.pop_front();
         next_data = 1'b1;
         ahb_hsel = next.select;
@@ -637,7 +639,7 @@ module fennel_tb;
     // Queues a transfer and returns its ticket; transfers queued in one cycle go back to back.
     static function int ahb_post(bit write, bit [11:0] address, bit [2:0] size = 3'd2, bit [31:0] value = 32'd0,
                                  bit select = 1'b1, bit [1:0] trans = 2'b10);
-      ahb_requests.push_back('{write, address, size, value, select, trans});
+      ahb_requests.push_back('{write, address, size, value, select, trans, $realtime});
       return ++ahb_issued;
     endfunction
 
@@ -1671,6 +1673,7 @@ module fennel_tb;
     static task standby_cycle(bit withdraw_by_reset);
       longint off_at;
       longint good_at;
+      longint deadline;
       int acks_before;
       bit [31:0] data;
       ahb_write(REG_IRQ_ENABLE, 32'h1 << IRQ_POWER_DONE);
@@ -1679,8 +1682,14 @@ module fennel_tb;
       repeat (setting_cycles()) tick();
       dma_quiesced = 1'b1;
 
-      // entry
-      while (pwr_sw_en) tick();
+      // entry: bursts taken before the quiesce finish, then the side goes off
+      deadline = cycle + 3000;
+      while (pwr_sw_en && cycle < deadline) tick();
+      if (pwr_sw_en) begin
+        fail($sformatf("standby: pwr_sw_en still high 3000 cycles after the request (taken bursts open %0d, memory idle %0d); %s; %s; %s; %s",
+          bursts_open(), u_memory.idle(), u_port0.describe(), u_port1.describe(), u_port2.describe(), u_port3.describe()));
+        return;
+      end
       dma_clamped = 1'b1;
       off_at = cycle;
       expect_true(!bursts_open(), "standby: the DMA side was switched off with a taken burst unfinished");
