@@ -1,8 +1,8 @@
 // Exchange between the two snoop engines and the partition.
 // A closing message on cl_* is written into one slot of a closing store shared by both cores, and the slot's number
 // joins the order queue of every core that the message goes to, so a full queue of one core never holds back a
-// message for the other. The slot is freed and cl_done reports its entry once every targeted core has accepted the
-// message. The answers of both engines share the forwarding register, with collected lines ahead of single-beat
+// message for the other. Once every targeted core has accepted the message, cl_done reports its entry and the slot
+// is freed. The answers of both engines share the forwarding register, with collected lines ahead of single-beat
 // answers.
 module scu_link
   import fennel_pkg::*;
@@ -53,16 +53,12 @@ module scu_link
   output logic [1:0]              line_grant
 );
 
-  localparam int DONE_DEPTH = 8;
-  localparam int DONE_W = $clog2(DONE_DEPTH);
-
   // closing store
-  logic               accept;
-  logic [CLOSE_W-1:0] alloc_slot;
+  logic                   accept;
+  logic [CLOSE_W-1:0]     alloc_slot;
   logic [CLOSE_SLOTS-1:0] slot_valid;
-  logic [CLOSE_SLOTS-1:0] slot_valid_next;
-  logic [CLOSE_SLOTS-1:0] slot_freed;
-  logic [1:0]         slot_waiting [CLOSE_SLOTS];
+  logic [CLOSE_SLOTS-1:0] slot_finished;
+  logic [1:0]             slot_waiting [CLOSE_SLOTS];
   logic [2:0]         slot_type [CLOSE_SLOTS];
   logic [31:5]        slot_addr [CLOSE_SLOTS];
   logic [ENTRY_W-1:0] slot_entry [CLOSE_SLOTS];
@@ -111,16 +107,29 @@ module scu_link
     assign slot_mask[k] = message_mask;
   end
 
-  // Order queue of each core. A message for a core with an empty queue is shown to its engine straight from cl_*,
-  // so the engine can load its first beat at the edge that writes the slot.
+  // order queue of each core
   for (genvar c = 0; c < CORES; c++) begin : g_order
     logic [CLOSE_W-1:0] order_slot [CLOSE_SLOTS];
     logic [CLOSE_W-1:0] read_index;
+    logic [CLOSE_W-1:0] read_next;
     logic [CLOSE_W-1:0] write_index;
     logic [CLOSE_W:0]   count;
     logic               push;
+    logic [CLOSE_W:0]   count_if_pop;
+    logic [CLOSE_W:0]   count_if_none;
+    logic               queued;
+    logic [CLOSE_W-1:0] head_slot;
+    logic [CLOSE_W-1:0] head_if_pop;
+    logic [CLOSE_W-1:0] head_if_none;
 
+    // The engine's pop comes late, after snp_ready, so it only selects. The head's slot number and whether the
+    // queue holds anything are registers of their own, because they steer the store's wide read multiplexers.
     assign push = accept & cl_cores[c];
+    assign read_next = (read_index == CLOSE_W'(CLOSE_SLOTS - 1)) ? '0 : read_index + CLOSE_W'(1);
+    assign count_if_none = count + (CLOSE_W + 1)'(push);
+    assign count_if_pop = count_if_none - (CLOSE_W + 1)'(1);
+    assign head_if_pop = (count > (CLOSE_W + 1)'(1)) ? order_slot[read_next] : alloc_slot;
+    assign head_if_none = queued ? head_slot : alloc_slot;
 
     always_ff @(posedge clk) begin
       if (push) begin
@@ -133,76 +142,93 @@ module scu_link
         read_index <= '0;
         write_index <= '0;
         count <= '0;
+        queued <= 1'b0;
+        head_slot <= '0;
       end else begin
         if (push) begin
           write_index <= (write_index == CLOSE_W'(CLOSE_SLOTS - 1)) ? '0 : write_index + CLOSE_W'(1);
         end
         if (close_pop[c]) begin
-          read_index <= (read_index == CLOSE_W'(CLOSE_SLOTS - 1)) ? '0 : read_index + CLOSE_W'(1);
+          read_index <= read_next;
+          count <= count_if_pop;
+          queued <= count_if_pop != '0;
+          head_slot <= head_if_pop;
+        end else begin
+          count <= count_if_none;
+          queued <= count_if_none != '0;
+          head_slot <= head_if_none;
         end
-        count <= count + (CLOSE_W + 1)'(push) - (CLOSE_W + 1)'(close_pop[c]);
       end
     end
 
-    logic               queued;
-    logic [CLOSE_W-1:0] head_slot;
-
-    assign queued = count != '0;
-    assign head_slot = order_slot[read_index];
-    assign close_valid[c] = queued | push;
-    assign close_slot[c] = queued ? head_slot : alloc_slot;
-    assign close_type[c] = queued ? slot_type[head_slot] : cl_type;
-    assign close_addr[c] = queued ? slot_addr[head_slot] : cl_addr;
-    assign close_data[c] = queued ? slot_data[head_slot] : cl_data;
-    assign close_mask[c] = queued ? slot_mask[head_slot] : cl_mask;
+    assign close_valid[c] = queued;
+    assign close_slot[c] = head_slot;
+    assign close_type[c] = slot_type[head_slot];
+    assign close_addr[c] = slot_addr[head_slot];
+    assign close_data[c] = slot_data[head_slot];
+    assign close_mask[c] = slot_mask[head_slot];
   end
 
-  // acceptances; a message to both cores finishes with the second one, or with both in one cycle
-  logic [1:0]         finished;
-  logic [1:0]         accepted_by [CLOSE_SLOTS];
-  logic               same_slot;
-  logic [ENTRY_W-1:0] finished_entry [2];
-
-  assign same_slot = close_accept[0] & close_accept[1] & (close_accept_slot[0] == close_accept_slot[1]);
+  // A slot is finished once every targeted core has accepted its message, and stays allocated until cl_done has
+  // reported its entry, one slot a cycle. Finished slots go before those finishing now.
+  logic [1:0]             accepted_by [CLOSE_SLOTS];
+  logic [CLOSE_SLOTS-1:0] finishing;
+  logic [CLOSE_SLOTS-1:0] reported;
+  logic [CLOSE_W-1:0]     report_slot;
+  logic                   report_any;
+  logic [CLOSE_SLOTS-1:0] slot_valid_next;
 
   always_comb begin
     for (int k = 0; k < CLOSE_SLOTS; k++) begin
       for (int c = 0; c < CORES; c++) begin
         accepted_by[k][c] = close_accept[c] & (close_accept_slot[c] == CLOSE_W'(k));
       end
-      slot_freed[k] = slot_valid[k] & ((slot_waiting[k] & ~accepted_by[k]) == 2'b00) & |accepted_by[k];
+      finishing[k] = slot_valid[k] & ~slot_finished[k] & |accepted_by[k]
+                   & ((slot_waiting[k] & ~accepted_by[k]) == 2'b00);
     end
-    finished[0] = close_accept[0] & slot_freed[close_accept_slot[0]];
-    finished[1] = close_accept[1] & slot_freed[close_accept_slot[1]] & ~same_slot;
-    finished_entry[0] = slot_entry[close_accept_slot[0]];
-    finished_entry[1] = slot_entry[close_accept_slot[1]];
-    slot_valid_next = slot_valid & ~slot_freed;
+    report_slot = '0;
+    report_any = 1'b0;
+    for (int k = CLOSE_SLOTS - 1; k >= 0; k--) begin
+      if (finishing[k]) begin
+        report_slot = CLOSE_W'(k);
+        report_any = 1'b1;
+      end
+    end
+    for (int k = CLOSE_SLOTS - 1; k >= 0; k--) begin
+      if (slot_finished[k]) begin
+        report_slot = CLOSE_W'(k);
+        report_any = 1'b1;
+      end
+    end
+    reported = '0;
+    if (report_any) begin
+      reported[report_slot] = 1'b1;
+    end
+    slot_valid_next = slot_valid & ~reported;
     if (accept) begin
       slot_valid_next[alloc_slot] = 1'b1;
     end
   end
 
-  // outstanding counts every message from its acceptance on cl_* to its cl_done
-  logic [DONE_W:0] outstanding;
-  logic [DONE_W:0] outstanding_next;
-  logic            done_pop;
-  logic            done_direct;
-
-  assign outstanding_next = outstanding + (DONE_W + 1)'(accept) - (DONE_W + 1)'(done_pop | done_direct);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cl_ready <= 1'b0;
-      outstanding <= '0;
       slot_valid <= '0;
+      slot_finished <= '0;
+      cl_done_valid <= 1'b0;
+      cl_done_entry <= '0;
     end else begin
       if (accept) begin
         assert (cl_cores != 2'b00)
           else $error("closing message for no core");
       end
-      outstanding <= outstanding_next;
       slot_valid <= slot_valid_next;
-      cl_ready <= (outstanding_next < (DONE_W + 1)'(DONE_DEPTH)) & ~&slot_valid_next;
+      slot_finished <= (slot_finished | finishing) & ~reported;
+      cl_ready <= ~&slot_valid_next;
+      cl_done_valid <= report_any;
+      if (report_any) begin
+        cl_done_entry <= slot_entry[report_slot];
+      end
     end
   end
 
@@ -212,52 +238,6 @@ module scu_link
         slot_waiting[k] <= cl_cores;
       end else begin
         slot_waiting[k] <= slot_waiting[k] & ~accepted_by[k];
-      end
-    end
-  end
-
-  // A finished entry goes straight to cl_done when none is waiting, and otherwise waits here. The queue has room for
-  // every message accepted on cl_*.
-  logic [ENTRY_W-1:0] done_slot [DONE_DEPTH];
-  logic [DONE_W-1:0]  done_read_index;
-  logic [DONE_W-1:0]  done_write_index;
-  logic [DONE_W:0]    done_count;
-  logic [1:0]         done_push;
-  logic [DONE_W-1:0]  done_write_second;
-
-  assign done_pop = done_count != '0;
-  assign done_direct = ~done_pop & |finished;
-  assign done_push[0] = finished[0] & done_pop;
-  assign done_push[1] = finished[1] & (done_pop | finished[0]);
-  assign done_write_second = done_write_index + DONE_W'(1);
-
-  always_ff @(posedge clk) begin
-    if (done_push[0]) begin
-      done_slot[done_write_index] <= finished_entry[0];
-    end
-    if (done_push[1]) begin
-      done_slot[done_push[0] ? done_write_second : done_write_index] <= finished_entry[1];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      done_read_index <= '0;
-      done_write_index <= '0;
-      done_count <= '0;
-      cl_done_valid <= 1'b0;
-      cl_done_entry <= '0;
-    end else begin
-      done_write_index <= done_write_index + DONE_W'(done_push[0]) + DONE_W'(done_push[1]);
-      done_count <= done_count + (DONE_W + 1)'(done_push[0]) + (DONE_W + 1)'(done_push[1]) - (DONE_W + 1)'(done_pop);
-      cl_done_valid <= done_pop | done_direct;
-      if (done_pop) begin
-        done_read_index <= done_read_index + DONE_W'(1);
-        cl_done_entry <= done_slot[done_read_index];
-      end else if (finished[0]) begin
-        cl_done_entry <= finished_entry[0];
-      end else if (finished[1]) begin
-        cl_done_entry <= finished_entry[1];
       end
     end
   end
