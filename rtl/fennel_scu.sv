@@ -479,7 +479,7 @@ module fennel_scu
   logic [31:5]           evchk1_addr;
 
   // power control and the partition's clock
-  logic clamp_pass;
+  logic [6:0] clamp_pass;
   logic clamp_force;
   logic dma_clock_enable;
   logic dma_activity;
@@ -765,7 +765,7 @@ module fennel_scu
     .data_in  ({mem_error_raw, lk_req_valid_raw, lk_req_entry_raw, lk_req_addr_raw, lk_req_write_raw,
                 lk_req_full_raw, cl_valid_raw, cl_entry_raw, cl_cores_raw, cl_type_raw, cl_addr_raw, cl_data_raw,
                 cl_mask_raw, evchk_busy_raw}),
-    .pass     (clamp_pass),
+    .pass     (clamp_pass[0]),
     .data_out ({mem_error, lk_req_valid, lk_req_entry, lk_req_addr, lk_req_write, lk_req_full, cl_valid, cl_entry,
                 cl_cores, cl_type, cl_addr, cl_data, cl_mask, evchk_busy})
   );
@@ -774,7 +774,7 @@ module fennel_scu
     .WIDTH (DMA_CHAINS)
   ) u_clamp_scan (
     .data_in  (dma_scan_out_raw),
-    .pass     (clamp_pass),
+    .pass     (clamp_pass[1]),
     .data_out (scan_out[15:16-DMA_CHAINS])
   );
 
@@ -786,7 +786,7 @@ module fennel_scu
   ) u_clamp_dma0 (
     .data_in  ({dma0_awready_raw, dma0_wready_raw, dma0_bvalid_raw, dma0_bid_raw, dma0_bresp_raw,
                 dma0_arready_raw, dma0_rvalid_raw, dma0_rid_raw, dma0_rdata_raw, dma0_rresp_raw, dma0_rlast_raw}),
-    .pass     (clamp_pass),
+    .pass     (clamp_pass[2]),
     .data_out ({dma0_awready, dma0_wready, dma0_bvalid, dma0_bid, dma0_bresp, dma0_arready, dma0_rvalid,
                 dma0_rid, dma0_rdata, dma0_rresp, dma0_rlast})
   );
@@ -796,7 +796,7 @@ module fennel_scu
   ) u_clamp_dma1 (
     .data_in  ({dma1_awready_raw, dma1_wready_raw, dma1_bvalid_raw, dma1_bid_raw, dma1_bresp_raw,
                 dma1_arready_raw, dma1_rvalid_raw, dma1_rid_raw, dma1_rdata_raw, dma1_rresp_raw, dma1_rlast_raw}),
-    .pass     (clamp_pass),
+    .pass     (clamp_pass[3]),
     .data_out ({dma1_awready, dma1_wready, dma1_bvalid, dma1_bid, dma1_bresp, dma1_arready, dma1_rvalid,
                 dma1_rid, dma1_rdata, dma1_rresp, dma1_rlast})
   );
@@ -806,7 +806,7 @@ module fennel_scu
   ) u_clamp_dma2 (
     .data_in  ({dma2_awready_raw, dma2_wready_raw, dma2_bvalid_raw, dma2_bid_raw, dma2_bresp_raw,
                 dma2_arready_raw, dma2_rvalid_raw, dma2_rid_raw, dma2_rdata_raw, dma2_rresp_raw, dma2_rlast_raw}),
-    .pass     (clamp_pass),
+    .pass     (clamp_pass[4]),
     .data_out ({dma2_awready, dma2_wready, dma2_bvalid, dma2_bid, dma2_bresp, dma2_arready, dma2_rvalid,
                 dma2_rid, dma2_rdata, dma2_rresp, dma2_rlast})
   );
@@ -816,7 +816,7 @@ module fennel_scu
   ) u_clamp_dma3 (
     .data_in  ({dma3_awready_raw, dma3_wready_raw, dma3_bvalid_raw, dma3_bid_raw, dma3_bresp_raw,
                 dma3_arready_raw, dma3_rvalid_raw, dma3_rid_raw, dma3_rdata_raw, dma3_rresp_raw, dma3_rlast_raw}),
-    .pass     (clamp_pass),
+    .pass     (clamp_pass[5]),
     .data_out ({dma3_awready, dma3_wready, dma3_bvalid, dma3_bid, dma3_bresp, dma3_arready, dma3_rvalid,
                 dma3_rid, dma3_rdata, dma3_rresp, dma3_rlast})
   );
@@ -827,7 +827,7 @@ module fennel_scu
     .data_in  ({mem_awvalid_raw, mem_awid_raw, mem_awaddr_raw, mem_awlen_raw, mem_awsize_raw, mem_awburst_raw,
                 mem_wvalid_raw, mem_wdata_raw, mem_wstrb_raw, mem_wlast_raw, mem_bready_raw, mem_arvalid_raw,
                 mem_arid_raw, mem_araddr_raw, mem_arlen_raw, mem_arsize_raw, mem_arburst_raw, mem_rready_raw}),
-    .pass     (clamp_pass),
+    .pass     (clamp_pass[6]),
     .data_out ({mem_awvalid, mem_awid, mem_awaddr, mem_awlen, mem_awsize, mem_awburst, mem_wvalid, mem_wdata,
                 mem_wstrb, mem_wlast, mem_bready, mem_arvalid, mem_arid, mem_araddr, mem_arlen, mem_arsize,
                 mem_arburst, mem_rready})
@@ -932,6 +932,7 @@ module fennel_scu
     .lookup_pending   (lookup_pending[0]),
     .close_invalidate (close_invalidate[0]),
     .close_line       (close_line[0]),
+    .close_ready      (core0_snp_ready),
     .completion       (completion[0])
   );
 
@@ -1004,6 +1005,7 @@ module fennel_scu
     .lookup_pending   (lookup_pending[1]),
     .close_invalidate (close_invalidate[1]),
     .close_line       (close_line[1]),
+    .close_ready      (core1_snp_ready),
     .completion       (completion[1])
   );
 

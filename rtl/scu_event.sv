@@ -40,9 +40,10 @@ module scu_event
   input  logic [31:5] lookup_line,
   output logic        lookup_pending,
 
-  // closing messages accepted by this core
+  // CLOSE_INVALIDATE offered to this core, accepted with snp_ready
   input  logic        close_invalidate,
   input  logic [31:5] close_line,
+  input  logic        close_ready,
 
   output logic        completion
 );
@@ -59,7 +60,9 @@ module scu_event
   logic        push;
   logic        pop;
   logic        channel_cancel;
+  logic        channel_offered;
   logic        channel_match;
+  logic [1:0]  slot_offered;
   logic [1:0]  slot_match;
 
   function automatic logic cancellable(input logic [2:0] kind);
@@ -70,10 +73,12 @@ module scu_event
   assign pop = head_issue;
   assign count_next = count + {1'b0, push} - {1'b0, pop};
 
-  assign channel_match = close_invalidate & (close_line == evt_addr) & cancellable(evt_type);
+  assign channel_offered = close_invalidate & (close_line == evt_addr) & cancellable(evt_type);
+  assign channel_match = channel_offered & close_ready;
 
   for (genvar i = 0; i < 2; i++) begin : g_match
-    assign slot_match[i] = close_invalidate & (close_line == slot_line[i]) & cancellable(slot_type[i]);
+    assign slot_offered[i] = close_invalidate & (close_line == slot_line[i]) & cancellable(slot_type[i]);
+    assign slot_match[i] = slot_offered[i] & close_ready;
   end
 
   // the free slot loads the channel on every ready cycle, and push only moves the pointer
@@ -110,49 +115,57 @@ module scu_event
     end
   end
 
-  // head
-  logic head_valid;
+  // The head's line, type and way are kept in registers of their own, loaded with the next head, so that the
+  // issue decision starts from flops rather than from the queue's read multiplexer.
+  logic       head_valid;
+  logic [2:0] head_type_copy;
+  logic [2:0] head_way_copy;
 
   assign head_valid = count != 2'd0;
-  assign head_type = slot_type[read_index];
+  assign head_type = head_type_copy;
   assign head_line = evchk_addr;
-  assign head_way = slot_way[read_index];
-  assign head_cancel = slot_cancel[read_index] | slot_match[read_index];
+  assign head_way = head_way_copy;
+  assign head_cancel = slot_cancel[read_index] | (slot_offered[read_index] & close_ready);
 
-  // Event check: the busy answer belongs to the line shown two cycles before. evchk_addr follows the head, so it
-  // is also the head's line.
+  // Event check: the partition's busy answer belongs to the line shown two cycles before, and it is registered here
+  // before use, because it arrives late from the partition and the issue decision fans out widely. So the answer
+  // in check_busy belongs to the line shown three cycles before. evchk_addr follows the head, so it is also the
+  // head's line.
   logic [1:0] check_age;
+  logic       check_busy;
+  logic       issued;
   logic       check_from_queue;
   logic       check_from_channel;
   logic       check_changed;
 
-  assign check_from_queue = pop & (count == 2'd2);
-  assign check_from_channel = push & ((count == 2'd0) | pop);
-
-  // both candidate lines are compared ahead, so that the late pop only selects
-  always_comb begin
-    if (check_from_queue) begin
-      check_changed = slot_line[~read_index] != evchk_addr;
-    end else if (check_from_channel) begin
-      check_changed = evt_addr != evchk_addr;
-    end else begin
-      check_changed = 1'b0;
-    end
-  end
+  // The head registers take the next head one cycle after an issue, from the queue, which keeps the late issue
+  // decision off their load enables. The head is not eligible in that cycle, since it still shows the issued event.
+  assign check_from_channel = push & (count == 2'd0);
+  assign check_from_queue = issued & ~check_from_channel;
+  assign check_changed = check_from_channel ? (evt_addr != evchk_addr)
+                                            : (check_from_queue & (slot_line[read_index] != evchk_addr));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       evchk_addr <= '0;
+      head_type_copy <= EVT_EVICT;
+      head_way_copy <= '0;
       check_age <= '0;
+      check_busy <= 1'b1;
     end else begin
+      check_busy <= evchk_busy;
       if (check_from_queue) begin
-        evchk_addr <= slot_line[~read_index];
+        evchk_addr <= slot_line[read_index];
+        head_type_copy <= slot_type[read_index];
+        head_way_copy <= slot_way[read_index];
       end else if (check_from_channel) begin
         evchk_addr <= evt_addr;
+        head_type_copy <= evt_type;
+        head_way_copy <= evt_way;
       end
       if (check_changed) begin
         check_age <= '0;
-      end else if (check_age != 2'd2) begin
+      end else if (check_age != 2'd3) begin
         check_age <= check_age + 2'd1;
       end
     end
@@ -242,10 +255,9 @@ module scu_event
   // the core keeps at most four of each, so a full table only guards against a broken core
   assign room = head_fill ? |fill_free : (head_writeback ? |writeback_free : 1'b1);
 
-  assign head_eligible = head_valid & room & ((head_type == EVT_EVICT) | ((check_age == 2'd2) & ~evchk_busy));
+  assign head_eligible = head_valid & ~issued & room & ((head_type == EVT_EVICT) | ((check_age == 2'd3) & ~check_busy));
 
   // acknowledgement once the macro has taken the tag write
-  logic issued;
   logic issued_cancel;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -3,7 +3,9 @@
 // clocks the partition in reset, releases it and then opens the clamps. For standby it stops new DMA requests, waits
 // until the partition is idle, clamps its outputs, resets it, stops its clock and switches the supply off. It also
 // enables the partition's clock gate while there is DMA work, and opens the clamps and the reset in test mode.
-module scu_power (
+module scu_power #(
+  parameter int CLAMP_GROUPS = 7
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -13,7 +15,7 @@ module scu_power (
   input  logic        dma_idle,
   input  logic        dma_activity,
   output logic        pwr_sw_en,
-  output logic        clamp_pass,
+  output logic [CLAMP_GROUPS-1:0] clamp_pass,
   output logic        clamp_force,
   output logic        dma_rst_n,
   output logic        dma_clock_enable,
@@ -46,7 +48,7 @@ module scu_power (
   logic       count_done;
   logic       good;
   logic       leaving_standby;
-  logic       clamp_on;
+  logic [CLAMP_GROUPS:0] clamp_on;
   logic       partition_reset_n;
   logic [1:0] hangover;
   logic       dma_busy;
@@ -125,7 +127,7 @@ module scu_power (
       count <= SETTLE_CYCLES;
       leaving_standby <= 1'b0;
       pwr_sw_en <= 1'b1;
-      clamp_on <= 1'b1;
+      clamp_on <= '1;
       partition_reset_n <= 1'b0;
       dma_clock_enable <= 1'b0;
       hangover <= '0;
@@ -141,7 +143,7 @@ module scu_power (
         leaving_standby <= 1'b0;
       end
       pwr_sw_en <= state_next != OFF;
-      clamp_on <= (state_next != ON) & (state_next != QUIESCE);
+      clamp_on <= {(CLAMP_GROUPS + 1){(state_next != ON) & (state_next != QUIESCE)}};
       partition_reset_n <= (state_next == RELEASE) | (state_next == ON) | (state_next == QUIESCE) | (state == QUIESCE);
       if (dma_busy) begin
         hangover <= HANGOVER_CYCLES;
@@ -160,9 +162,10 @@ module scu_power (
     end
   end
 
-  // test mode opens the clamps and the partition's reset
-  assign clamp_pass = ~clamp_on | test_mode;
-  assign clamp_force = clamp_on & ~test_mode;
+  // Test mode opens the clamps and the partition's reset. Each group of clamps has its own copy of the enable
+  // register, which keeps the enable trees small enough for the port outputs' budget.
+  assign clamp_pass = ~clamp_on[CLAMP_GROUPS-1:0] | {CLAMP_GROUPS{test_mode}};
+  assign clamp_force = clamp_on[CLAMP_GROUPS] & ~test_mode;
   assign dma_rst_n = partition_reset_n | test_mode;
 
 endmodule

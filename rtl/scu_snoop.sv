@@ -147,14 +147,47 @@ module scu_snoop
   assign load_second = out_free & update_half;
   assign load_close = out_free & ~update_half & close_available & ~(request_due & queued_available);
   assign load_request = out_free & ~close_wins & request_available;
+
+  // The tag pipeline's request arrives late, after the tag compare, and snp_ready late from the core, so the counts
+  // are worked out ahead for every value of both and they only select at the end.
+  logic                 request_slot_open;
+  logic                 queued;
+  logic [REQUEST_W:0]   count_plus;
+  logic [REQUEST_W:0]   count_minus;
+  logic [3:0]           free_plus;
+  logic [3:0]           free_minus;
+  logic [REQUEST_W:0]   count_if_request;
+  logic [REQUEST_W:0]   count_if_none;
+  logic [3:0]           free_if_request;
+  logic [3:0]           free_if_none;
+  logic [3:0]           credits_if_load;
+  logic [3:0]           credits_if_none;
+
+  assign queued = request_count != '0;
+  assign request_slot_open = out_free & ~close_wins & (credits != 4'd0);
+  assign count_plus = request_count + (REQUEST_W + 1)'(1);
+  assign count_minus = request_count - (REQUEST_W + 1)'(1);
+  assign free_plus = request_free + 4'd1;
+  assign free_minus = request_free - 4'd1;
+  assign count_if_request = queued ? (request_slot_open ? request_count : count_plus)
+                                   : (request_slot_open ? '0 : (REQUEST_W + 1)'(1));
+  assign count_if_none = queued ? (request_slot_open ? count_minus : request_count) : '0;
+  assign free_if_request = queued ? (request_slot_open ? request_free : free_minus)
+                                  : (request_slot_open ? 4'(REQUEST_DEPTH) : 4'(REQUEST_DEPTH - 1));
+  assign free_if_none = queued ? (request_slot_open ? free_plus : request_free) : 4'(REQUEST_DEPTH);
+  assign credits_if_load = credits - 4'd1 + 4'(credit_return);
+  assign credits_if_none = credits + 4'(credit_return);
   assign close_pop = load_second | (load_close & ~head_update);
   assign request_pop = load_request & (request_count != '0);
   assign request_bypass = load_request & (request_count == '0);
   assign request_push = request_valid & ~request_bypass;
 
-  // the free slot takes the tag pipeline's fields in every cycle, and push only moves the pointer
+  // The free slot takes the tag pipeline's fields in every cycle, and push only moves the pointer. Whether a slot
+  // is free is a register of its own, since it enables every slot flop.
+  logic request_open;
+
   always_ff @(posedge clk) begin
-    if (request_count != (REQUEST_W + 1)'(REQUEST_DEPTH)) begin
+    if (request_open) begin
       request_slot_type[request_write_index] <= request_type;
       request_slot_line[request_write_index] <= request_line;
       request_slot_entry[request_write_index] <= request_entry;
@@ -167,6 +200,7 @@ module scu_snoop
       request_write_index <= '0;
       request_count <= '0;
       request_free <= 4'(REQUEST_DEPTH);
+      request_open <= 1'b1;
       update_half <= 1'b0;
       request_age <= 2'd3;
     end else begin
@@ -176,12 +210,14 @@ module scu_snoop
       if (request_pop) begin
         request_read_index <= advance(request_read_index);
       end
-      if (request_push & ~request_pop) begin
-        request_count <= request_count + (REQUEST_W + 1)'(1);
-        request_free <= request_free - 4'd1;
-      end else if (request_pop & ~request_push) begin
-        request_count <= request_count - (REQUEST_W + 1)'(1);
-        request_free <= request_free + 4'd1;
+      if (request_valid) begin
+        request_count <= count_if_request;
+        request_free <= free_if_request;
+        request_open <= free_if_request != 4'd0;
+      end else begin
+        request_count <= count_if_none;
+        request_free <= free_if_none;
+        request_open <= free_if_none != 4'd0;
       end
       if (load_second) begin
         update_half <= 1'b0;
@@ -255,11 +291,12 @@ module scu_snoop
     end
   end
 
-  // the event unit sees an accepted CLOSE_INVALIDATE in its own cycle, the done count one cycle later
+  // The event unit sees a CLOSE_INVALIDATE on the channel from the output register alone, and combines it with
+  // snp_ready itself, so that the late ready meets its cancel logic only at the last gate.
   logic close_taken;
 
   assign close_taken = out_taken & out_close & snp_last;
-  assign close_invalidate = close_taken & (snp_type == SNP_CLOSE_INVALIDATE);
+  assign close_invalidate = snp_valid & out_close & snp_last & (snp_type == SNP_CLOSE_INVALIDATE);
   assign close_line = snp_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -424,17 +461,24 @@ module scu_snoop
   assign small_valid = small_count != 4'd0;
   assign small_entry = small_slot[small_read_index];
 
-  // a place is taken when a request enters the output register and returned when its answer is forwarded
-  assign credit_return = small_pop | (line_valid & line_grant);
+  // A place is taken when a request enters the output register and returned one cycle after its answer is
+  // forwarded, which keeps the forwarding arbitration off the count.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_return <= 1'b0;
+    end else begin
+      credit_return <= small_pop | (line_valid & line_grant);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credits <= 4'(ANSWER_DEPTH);
     end else begin
-      if (load_request & ~credit_return) begin
-        credits <= credits - 4'd1;
-      end else if (credit_return & ~load_request) begin
-        credits <= credits + 4'd1;
+      if (request_slot_open & (queued | request_valid)) begin
+        credits <= credits_if_load;
+      end else begin
+        credits <= credits_if_none;
       end
     end
   end

@@ -49,7 +49,7 @@ module scu_tag
 );
 
   localparam int MACROS = CORES * WAYS;
-  localparam int RECENT = 4;
+  localparam int RECENT = 5;
 
   // Every register here resets synchronously, because an asynchronous reset of the issue register could cut a
   // tag write short at the macro pins.
@@ -97,9 +97,10 @@ module scu_tag
   assign head_issue[1] = event_take & (event_core == 1'b1);
   assign events_waiting = |event_ready;
 
-  // Lookups accepted in the last four cycles are not yet in the partition's busy answer. The match is found one
-  // cycle ahead, against the lookup being accepted and the three before it; a head that waits for its busy answer
-  // has kept its line for two cycles, so the match still holds for it.
+  // Lookups accepted in the last five cycles are not yet in the busy answer as the event unit registers it, which
+  // keeps two cycles of margin over what the protocol model needs. The match is found one cycle ahead, against the
+  // lookup being accepted and the four before it; a head that waits for its busy answer has kept its line for three
+  // cycles, so the match still holds for it.
   logic [RECENT-2:0] recent_valid;
   logic [31:5]       recent_line [RECENT-1];
 
@@ -224,6 +225,7 @@ module scu_tag
   logic               stage_4_write;
   logic               stage_4_full;
   logic               stage_4_pending;
+  logic [1:0][31:13]  stage_4_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -254,6 +256,7 @@ module scu_tag
       stage_4_write <= 1'b0;
       stage_4_full <= 1'b0;
       stage_4_pending <= 1'b0;
+      stage_4_tag <= '0;
     end else begin
       if (lk_req_ready) begin
         stage_2_entry <= lk_req_entry;
@@ -274,6 +277,7 @@ module scu_tag
         stage_4_write <= stage_3_write;
         stage_4_full <= stage_3_full;
         stage_4_pending <= stage_3_pending;
+        stage_4_tag <= {2{stage_3_line[31:13]}};
       end
     end
   end
@@ -316,12 +320,13 @@ module scu_tag
   logic [1:0]        core_owned;
   logic [1:0]        snoop_cores;
 
+  // each core's six compares have a copy of the tag of their own, to halve the load on the stage register
   for (genvar m = 0; m < MACROS; m++) begin : g_compare
     logic match;
 
     // a word with bad parity counts as an owned hit, so its core is snooped and answers for itself
     assign parity_bad[m] = ^read_word[m];
-    assign match = (read_word[m][20:19] != TAG_INVALID) & (read_word[m][18:0] == stage_4_line[31:13]);
+    assign match = (read_word[m][20:19] != TAG_INVALID) & (read_word[m][18:0] == stage_4_tag[m / WAYS]);
     assign way_hit[m] = match | parity_bad[m];
     assign way_owned[m] = (match & read_word[m][20]) | parity_bad[m];
   end
