@@ -438,19 +438,9 @@ module dma_order
   // lk_req_ready comes late from the top, so it only gates the two decisions at their end
   assign lk_free = !lk_req_valid || lk_req_ready;
   assign sel_room = sel_write ? room_write[sel_port] : room_read;
-  assign sel_go = sel_valid && sel_room && !line_start;
+  assign sel_go = sel_valid && sel_room;
   assign sel_issue = sel_go && lk_free;
   assign new_room = new_write ? room_write[new_port] : room_read;
-
-  // The pick sees the forwarded-line room of the cycle before, because the room comes late from its counters. The
-  // issue checks the room of its own cycle, so a stale room costs at most a cycle and never lets a lookup through.
-  logic       room_read_seen;
-  logic [3:0] room_write_seen;
-
-  always_ff @(posedge clk_sys) begin
-    room_read_seen <= room_read;
-    room_write_seen <= room_write;
-  end
 
   // A new entry that went straight to lookup is written as waiting and becomes busy one cycle later, from the
   // registered request, so the compare's result reaches one register and not every entry's phase. In that cycle it
@@ -458,7 +448,7 @@ module dma_order
   always_comb begin
     for (int i = 0; i < N; i++) begin
       direct_busy[i] = direct_sent && (lk_req_entry == ENTRY_W'(i));
-      room[i] = write[i] ? room_write_seen[port[i]] : room_read_seen;
+      room[i] = write[i] ? room_write[port[i]] : room_read;
       lk_cand[i] = (phase[i] == LK_WAIT) && !direct_busy[i] && !has_pred[i] && room[i]
                    && !(sel_valid && (sel_entry == ENTRY_W'(i)));
     end
@@ -482,14 +472,8 @@ module dma_order
     .marked  ()
   );
 
-  // The picked entry is registered by number and its fields are read from it in the next cycle. A write's line job
-  // and a lookup share that read of the line. The job takes it first, and a lookup that loses it is picked again.
-  logic [ENTRY_W-1:0] start_read;
-  logic [31:5]        start_line;
-
-  assign start_read = line_start ? job_entry : sel_entry;
-  assign start_line = line_at[start_read];
-  assign sel_line = start_line;
+  // the picked entry is registered by number and its fields are read from it in the next cycle
+  assign sel_line = line_at[sel_entry];
   assign sel_write = write_at[sel_entry];
   assign sel_port = port_at[sel_entry];
   assign sel_full = full_at[sel_entry] && sel_write;
@@ -702,7 +686,7 @@ module dma_order
 
 
   assign line_start = job_valid && !job_copy;
-  assign job_line = start_line;
+  assign job_line = line_at[job_entry];
 
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
