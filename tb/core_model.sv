@@ -724,6 +724,19 @@ module core_model
         && done_queue.size() == 0 && beats.size() == 0 && !evt_done_valid;
   endfunction
 
+  // What the core still waits for, for the drain message.
+  function automatic string describe();
+    string text = $sformatf("core %0d:", CORE);
+    if (presented != null)
+      text = {text, $sformatf(" event %0d for %s way %0d offered", presented.kind, line_name(presented.line), presented.way)};
+    if (outgoing.size() != 0) text = {text, $sformatf(" %0d events queued", outgoing.size())};
+    foreach (awaiting_ack[i])
+      text = {text, $sformatf(" event %0d for %s awaits its ack", awaiting_ack[i].kind, line_name(awaiting_ack[i].line))};
+    if (filling.size() != 0 || writing.size() != 0)
+      text = {text, $sformatf(" %0d fills and %0d write-backs in memory", filling.size(), writing.size())};
+    return text;
+  endfunction
+
   function automatic bit holds_dirty(line_t line);
     int way = find_way(line);
     return (way >= 0 && way_dirty[line[7:0]][way]) || find_write_back(line) != null;

@@ -768,6 +768,8 @@ module fennel_tb;
         fail($sformatf("traffic did not drain in %0d cycles (last R beat at cycle %0d, W beat %0d, B %0d): memory %0d, cores %0d %0d busy; %s; %s; %s; %s; %s",
           limit, last_r_beat, last_w_beat, last_b, !u_memory.idle(), !u_core0.idle(), !u_core1.idle(), u_port0.describe(), u_port1.describe(), u_port2.describe(),
           u_port3.describe(), first_open_op()));
+      if (!models_idle() && !(u_core0.idle() && u_core1.idle()))
+        $display("drain: %s; %s", u_core0.describe(), u_core1.describe());
       repeat (4) tick();
     endtask
 
