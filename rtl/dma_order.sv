@@ -193,7 +193,6 @@ module dma_order
   logic [SHARED-1:0] shared_grant;
   logic [6:0]        shared_index;
   logic              shared_any;
-  logic              reads_blocked;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -271,6 +270,7 @@ module dma_order
       oldest_entry <= ENTRY_W'(8);
     end else begin
       shared_any <= shared_any_next;
+      // reads are also held back here while a gate search runs
       alloc_room <= (reserved_free_next | {8{shared_any_next}}) & ~{4{1'b0, reads_blocked_next}};
       shared_index <= shared_index_next;
       oldest <= oldest_next;
@@ -811,14 +811,12 @@ module dma_order
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
       seek_valid <= 1'b0;
-      reads_blocked <= 1'b0;
     end else begin
       if (seek_any) begin
         seek_valid <= 1'b1;
       end else if (seek_valid && (!next_any || next_is_open)) begin
         seek_valid <= 1'b0;
       end
-      reads_blocked <= reads_blocked_next;
     end
   end
 
