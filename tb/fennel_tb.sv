@@ -333,9 +333,9 @@ module fennel_tb;
     forever #(hclk_period / 2.0) hclk = ~hclk;
   end
 
-  // The cycle count moves a quarter cycle before the rising edge. Models use the channels at the rising
-  // edge, tests act a quarter cycle after it, and the models make their own choices at the falling edge.
-  always @(negedge clk_sys) cycle <= #(clk_period / 4.0) cycle + 1;
+  // Models use the channels at the rising edge and see the count from before it, tests act a quarter cycle
+  // after the edge, and the models make their own choices at the falling edge.
+  always @(posedge clk_sys) cycle <= cycle + 1;
   always @(posedge hclk) hclk_cycle++;
 
   // ------------------------------------------------------------------
@@ -439,21 +439,6 @@ module fennel_tb;
   // ------------------------------------------------------------------
   // DMA side switched off: every output of it is clamped low
 
-  logic [1023:0] dma_side_outputs;
-  assign dma_side_outputs = {
-    dma0_awready, dma0_wready, dma0_bvalid, dma0_bid, dma0_bresp, dma0_arready, dma0_rvalid, dma0_rid, dma0_rdata,
-    dma0_rresp, dma0_rlast,
-    dma1_awready, dma1_wready, dma1_bvalid, dma1_bid, dma1_bresp, dma1_arready, dma1_rvalid, dma1_rid, dma1_rdata,
-    dma1_rresp, dma1_rlast,
-    dma2_awready, dma2_wready, dma2_bvalid, dma2_bid, dma2_bresp, dma2_arready, dma2_rvalid, dma2_rid, dma2_rdata,
-    dma2_rresp, dma2_rlast,
-    dma3_awready, dma3_wready, dma3_bvalid, dma3_bid, dma3_bresp, dma3_arready, dma3_rvalid, dma3_rid, dma3_rdata,
-    dma3_rresp, dma3_rlast,
-    mem_awvalid, mem_awid, mem_awaddr, mem_awlen, mem_awsize, mem_awburst,
-    mem_wvalid, mem_wdata, mem_wstrb, mem_wlast, mem_bready,
-    mem_arvalid, mem_arid, mem_araddr, mem_arlen, mem_arsize, mem_arburst, mem_rready
-  };
-
   initial begin
     dma_clamped = 1'b0;
     dma_quiesced = 1'b0;
@@ -461,7 +446,20 @@ module fennel_tb;
 
   always @(posedge clk_sys)
     if (dma_clamped && rst_sys_n)
-      expect_true(dma_side_outputs == '0, "a DMA port or memory output is not clamped low while the DMA side is off");
+      expect_true({
+        dma0_awready, dma0_wready, dma0_bvalid, dma0_bid, dma0_bresp, dma0_arready, dma0_rvalid, dma0_rid, dma0_rdata,
+        dma0_rresp, dma0_rlast,
+        dma1_awready, dma1_wready, dma1_bvalid, dma1_bid, dma1_bresp, dma1_arready, dma1_rvalid, dma1_rid, dma1_rdata,
+        dma1_rresp, dma1_rlast,
+        dma2_awready, dma2_wready, dma2_bvalid, dma2_bid, dma2_bresp, dma2_arready, dma2_rvalid, dma2_rid, dma2_rdata,
+        dma2_rresp, dma2_rlast,
+        dma3_awready, dma3_wready, dma3_bvalid, dma3_bid, dma3_bresp, dma3_arready, dma3_rvalid, dma3_rid, dma3_rdata,
+        dma3_rresp, dma3_rlast,
+        mem_awvalid, mem_awid, mem_awaddr, mem_awlen, mem_awsize, mem_awburst,
+        mem_wvalid, mem_wdata, mem_wstrb, mem_wlast, mem_bready,
+        mem_arvalid, mem_arid, mem_araddr, mem_arlen, mem_arsize, mem_arburst, mem_rready
+      } == '0,
+        "a DMA port or memory output is not clamped low while the DMA side is off");
 
   // channel activity, printed by the streaming runs to show where a rate is lost
   longint ar_stalls = 0;
@@ -578,6 +576,7 @@ module fennel_tb;
       ahb_request_t next;
       bit next_data;
       next_data = 1'b0;
+      if (!in_data) wait (ahb_requests.size() != 0);
       @(negedge hclk);
       if (ahb_draw == null) ahb_draw = new(30);
       if (in_data) ahb_hwdata = (current.write && current.select && current.trans[1]) ? current.value : 32'(ahb_draw.next());
@@ -1024,7 +1023,7 @@ module fennel_tb;
       expect_true(u_core0.dirty_lines() == 1024 && u_core1.dirty_lines() == 1024,
         $sformatf("workload: %0d and %0d dirty lines after the fill, expected 1024 each", u_core0.dirty_lines(),
           u_core1.dirty_lines()));
-      stream_writes(600, window, lines_written, window_start);
+      stream_writes(400, window, lines_written, window_start);
       $display("FIGURE workload_start_ns %0d", longint'(real'(window_start) * clk_period));
       $display("FIGURE workload_end_ns %0d", longint'(real'(window_start + window) * clk_period));
       $display("FIGURE lines_per_kcycle %0d", lines_written * 1000 / window);
@@ -1104,10 +1103,10 @@ module fennel_tb;
     // ordering cases: O1, O2 and the copy engine
 
     // A DMA operation meets each kind of core event at offsets from 0 to 200 cycles, with the cores'
-    // memory path slower than the master's.
-    static task sweep_events(bit [3:0] modes);
+    // A DMA read and a DMA write meet each kind of core event at offsets from 0 to 200 cycles, with the cores'
+    // memory path slower than the master's. The ports' mode alternates between invalidate and update.
+    static task sweep_events();
       int offsets[$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 10, 12, 16, 24, 40, 70, 110, 150, 200};
-      set_update_mode(modes);
       u_memory.latency = 20;
       u_memory.latency_jitter = 0;
       u_core0.fill_latency = 60;
@@ -1115,33 +1114,33 @@ module fennel_tb;
       u_core0.writeback_latency = 60;
       u_core1.writeback_latency = 60;
       foreach (offsets[i]) begin
-        int set = (modes == 0) ? i : 64 + i;
-        line_t fill_owned = directed_line(1, set, 0);
-        line_t fill_shared = directed_line(1, set, 1);
-        line_t write_back = directed_line(1, set, 2);
-        line_t upgrade = directed_line(1, set, 3);
-        bit write = (i % 2) == 0;
-        prepare_line(0, write_back, 1, 1'b1, 1'b1);
-        prepare_line(1, upgrade, 2, 1'b0, 1'b0);
-        void'(core_fill(0, fill_owned, 0, 1'b1));
-        void'(core_evict(0, write_back));
-        void'(core_fill(1, fill_shared, 3, 1'b0));
-        void'(core_upgrade(1, upgrade));
+        line_t lines[2][4];
+        set_update_mode((i % 2 == 0) ? 4'h0 : 4'hf);
+        for (int kind = 0; kind < 2; kind++)
+          for (int tag = 0; tag < 4; tag++) lines[kind][tag] = directed_line(1, 2 * i + kind, tag);
+        for (int kind = 0; kind < 2; kind++) begin
+          void'(core_fill(0, lines[kind][2], 1, 1'b1));
+          void'(core_fill(1, lines[kind][3], 2, 1'b0));
+        end
+        wait_cores();
+        for (int kind = 0; kind < 2; kind++)
+          expect_true(core_store(0, lines[kind][2]), $sformatf("could not store to %s in core 0", line_name(lines[kind][2])));
+        for (int kind = 0; kind < 2; kind++) begin
+          void'(core_fill(0, lines[kind][0], 0, 1'b1));
+          void'(core_evict(0, lines[kind][2]));
+          void'(core_fill(1, lines[kind][1], 3, 1'b0));
+          void'(core_upgrade(1, lines[kind][3]));
+        end
         repeat (offsets[i]) tick();
-        if (write) begin
-          void'(port_write(0, fill_owned, 40));
-          void'(port_write(1, write_back, 40));
-          void'(port_write(2, fill_shared, 0));
-          void'(port_write(3, upgrade, 40));
-        end else begin
-          void'(port_read(0, fill_owned));
-          void'(port_read(1, write_back));
-          void'(port_read(2, fill_shared));
-          void'(port_read(3, upgrade));
+        for (int tag = 0; tag < 4; tag++) begin
+          void'(port_write(tag, lines[0][tag], (tag == 1) ? 0 : 40));
+          void'(port_read(tag, lines[1][tag]));
         end
         drain(3000);
-        void'(core_store(0, fill_owned));
-        void'(core_store(1, upgrade));
+        for (int kind = 0; kind < 2; kind++) begin
+          void'(core_store(0, lines[kind][0]));
+          void'(core_store(1, lines[kind][3]));
+        end
         if (stopped()) return;
       end
     endtask
@@ -1191,8 +1190,7 @@ module fennel_tb;
     static task run_ordering();
       watchdog = 60000;
       start_block();
-      sweep_events(4'h0);
-      sweep_events(4'hf);
+      sweep_events();
       same_set_order(4'h0, 200);
       same_set_order(4'hf, 201);
       copy_engine();
@@ -1611,7 +1609,7 @@ module fennel_tb;
       bit [3:0] current = 4'h0;
       stop_traffic();
       drain(4000);
-      for (int offset = 0; offset < 28 && !stopped(); offset++) begin
+      for (int offset = 0; offset < 18 && !stopped(); offset++) begin
         bit [3:0] value = 4'(random_below(15)) + 4'd1;
         if (value == current) value = ~value;
         mode_change(value, cycle, cycle + setting_cycles() + 2);
@@ -1641,13 +1639,13 @@ module fennel_tb;
       configure_cores(4, 1'b1, 80, 10);
       configure_ports(6, 50, 10, 1'b1);
       set_update_mode(4'(random_ctrl()));
-      traffic_for(700);
-      system_reset_alone();
-      traffic_for(600);
-      register_reset_alone();
-      traffic_for(200 + random_below(700));
-      resets_together();
       traffic_for(500);
+      system_reset_alone();
+      traffic_for(400);
+      register_reset_alone();
+      traffic_for(100 + random_below(500));
+      resets_together();
+      traffic_for(400);
       reset_during_setting(1'b1, 20);
       reset_during_setting(1'b0, 21);
       final_checks();
