@@ -855,6 +855,7 @@ module fennel_scu
   logic [1:0][31:5]              close_line;
   logic [1:0]                    close_valid;
   logic [1:0][2:0]               close_type;
+  logic [1:0]                    close_update;
   logic [1:0][31:5]              close_addr;
   logic [1:0][CLOSE_W-1:0]       close_slot;
   logic [1:0][255:0]             close_data;
@@ -949,6 +950,7 @@ module fennel_scu
     .request_free        (request_free[0]),
     .close_valid         (close_valid[0]),
     .close_type          (close_type[0]),
+    .close_update        (close_update[0]),
     .close_addr          (close_addr[0]),
     .close_slot          (close_slot[0]),
     .close_data          (close_data[0]),
@@ -1022,6 +1024,7 @@ module fennel_scu
     .request_free        (request_free[1]),
     .close_valid         (close_valid[1]),
     .close_type          (close_type[1]),
+    .close_update        (close_update[1]),
     .close_addr          (close_addr[1]),
     .close_slot          (close_slot[1]),
     .close_data          (close_data[1]),
@@ -1071,6 +1074,7 @@ module fennel_scu
     .cl_done_entry       (cl_done_entry),
     .close_valid         (close_valid),
     .close_type          (close_type),
+    .close_update        (close_update),
     .close_addr          (close_addr),
     .close_slot          (close_slot),
     .close_data          (close_data),

@@ -96,11 +96,13 @@ module scu_event
       read_index <= 1'b0;
       write_index <= 1'b0;
       evt_ready <= 1'b0;
+      channel_open <= 1'b0;
       slot_cancel <= '0;
       channel_cancel <= 1'b0;
     end else begin
       count <= count_next;
       evt_ready <= tags_ready & (count_next != 2'd2);
+      channel_open <= tags_ready & (count_next == 2'd0);
       if (push) begin
         write_index <= ~write_index;
       end
@@ -134,13 +136,14 @@ module scu_event
   logic [1:0] check_age;
   logic       check_busy;
   logic       issued;
+  logic       channel_open;
   logic       check_from_queue;
   logic       check_from_channel;
   logic       check_changed;
 
   // The head registers take the next head one cycle after an issue, from the queue, which keeps the late issue
   // decision off their load enables. The head is not eligible in that cycle, since it still shows the issued event.
-  assign check_from_channel = push & (count == 2'd0);
+  assign check_from_channel = evt_valid & channel_open;
   assign check_from_queue = issued & ~check_from_channel;
   assign check_changed = check_from_channel ? (evt_addr != evchk_addr)
                                             : (check_from_queue & (slot_line[read_index] != evchk_addr));

@@ -29,6 +29,7 @@ module scu_link
   // oldest closing message of each core
   output logic [1:0]              close_valid,
   output logic [1:0][2:0]         close_type,
+  output logic [1:0]              close_update,
   output logic [1:0][31:5]        close_addr,
   output logic [1:0][CLOSE_W-1:0] close_slot,
   output logic [1:0][255:0]       close_data,
@@ -121,6 +122,9 @@ module scu_link
     logic [CLOSE_W-1:0] head_slot;
     logic [CLOSE_W-1:0] head_if_pop;
     logic [CLOSE_W-1:0] head_if_none;
+    logic               head_update;
+    logic               update_if_pop;
+    logic               update_if_none;
 
     // The engine's pop comes late, after snp_ready, so it only selects. The head's slot number and whether the
     // queue holds anything are registers of their own, because they steer the store's wide read multiplexers.
@@ -130,6 +134,9 @@ module scu_link
     assign count_if_pop = count_if_none - (CLOSE_W + 1)'(1);
     assign head_if_pop = (count > (CLOSE_W + 1)'(1)) ? order_slot[read_next] : alloc_slot;
     assign head_if_none = queued ? head_slot : alloc_slot;
+    assign update_if_pop = (count > (CLOSE_W + 1)'(1)) ? (slot_type[order_slot[read_next]] == SNP_CLOSE_UPDATE)
+                                                       : (cl_type == SNP_CLOSE_UPDATE);
+    assign update_if_none = queued ? head_update : (cl_type == SNP_CLOSE_UPDATE);
 
     always_ff @(posedge clk) begin
       if (push) begin
@@ -144,6 +151,7 @@ module scu_link
         count <= '0;
         queued <= 1'b0;
         head_slot <= '0;
+        head_update <= 1'b0;
       end else begin
         if (push) begin
           write_index <= (write_index == CLOSE_W'(CLOSE_SLOTS - 1)) ? '0 : write_index + CLOSE_W'(1);
@@ -153,10 +161,12 @@ module scu_link
           count <= count_if_pop;
           queued <= count_if_pop != '0;
           head_slot <= head_if_pop;
+          head_update <= update_if_pop;
         end else begin
           count <= count_if_none;
           queued <= count_if_none != '0;
           head_slot <= head_if_none;
+          head_update <= update_if_none;
         end
       end
     end
@@ -164,6 +174,7 @@ module scu_link
     assign close_valid[c] = queued;
     assign close_slot[c] = head_slot;
     assign close_type[c] = slot_type[head_slot];
+    assign close_update[c] = head_update;
     assign close_addr[c] = slot_addr[head_slot];
     assign close_data[c] = slot_data[head_slot];
     assign close_mask[c] = slot_mask[head_slot];

@@ -23,6 +23,7 @@ module scu_snoop
   // oldest closing message for this core, held in the shared closing store
   input  logic               close_valid,
   input  logic [2:0]         close_type,
+  input  logic               close_update,
   input  logic [31:5]        close_addr,
   input  logic [CLOSE_W-1:0] close_slot,
   input  logic [255:0]       close_data,
@@ -60,7 +61,8 @@ module scu_snoop
 );
 
   localparam int REQUEST_DEPTH = 8;
-  localparam int REQUEST_W = $clog2(REQUEST_DEPTH);
+  localparam int REQUEST_SLOTS = REQUEST_DEPTH + 1;
+  localparam int REQUEST_W = $clog2(REQUEST_SLOTS);
   localparam int ANSWER_DEPTH = 8;
 
   // output register of the request channel
@@ -75,11 +77,12 @@ module scu_snoop
   assign out_taken = snp_valid & snp_ready;
 
   // request queue
-  logic [2:0]         request_slot_type [REQUEST_DEPTH];
-  logic [31:5]        request_slot_line [REQUEST_DEPTH];
-  logic [ENTRY_W-1:0] request_slot_entry [REQUEST_DEPTH];
-  logic [REQUEST_W-1:0] request_read_index;
-  logic [REQUEST_W-1:0] request_write_index;
+  logic [2:0]         request_slot_type [REQUEST_SLOTS];
+  logic [31:5]        request_slot_line [REQUEST_SLOTS];
+  logic [ENTRY_W-1:0] request_slot_entry [REQUEST_SLOTS];
+  logic [REQUEST_SLOTS-1:0] request_read_select;
+  logic                 queued;
+  logic [REQUEST_SLOTS-1:0] request_write_select;
   logic [REQUEST_W:0]   request_count;
   logic               request_push;
   logic               request_pop;
@@ -89,22 +92,17 @@ module scu_snoop
   logic [31:5]        next_line;
   logic [ENTRY_W-1:0] next_entry;
 
-  function automatic logic [REQUEST_W-1:0] advance(input logic [REQUEST_W-1:0] index);
-    return (index == REQUEST_W'(REQUEST_DEPTH - 1)) ? '0 : index + REQUEST_W'(1);
-  endfunction
-
-  // with an empty queue a request goes straight to the output register, five cycles after the port register
+  // With an empty queue a request goes straight to the output register, five cycles after the port register. The
+  // head is read through a one-hot copy of the read pointer, and whether the queue holds anything is a register.
   always_comb begin
-    if (request_count != '0) begin
-      next_type = request_slot_type[0];
-      next_line = request_slot_line[0];
-      next_entry = request_slot_entry[0];
-      for (int i = 1; i < REQUEST_DEPTH; i++) begin
-        if (request_read_index == REQUEST_W'(i)) begin
-          next_type = request_slot_type[i];
-          next_line = request_slot_line[i];
-          next_entry = request_slot_entry[i];
-        end
+    if (queued) begin
+      next_type = '0;
+      next_line = '0;
+      next_entry = '0;
+      for (int i = 0; i < REQUEST_SLOTS; i++) begin
+        next_type = next_type | ({3{request_read_select[i]}} & request_slot_type[i]);
+        next_line = next_line | ({27{request_read_select[i]}} & request_slot_line[i]);
+        next_entry = next_entry | ({ENTRY_W{request_read_select[i]}} & request_slot_entry[i]);
       end
     end else begin
       next_type = request_type;
@@ -117,7 +115,7 @@ module scu_snoop
   logic [3:0] credits;
   logic       credit_return;
 
-  assign request_available = ((request_count != '0) | request_valid) & (credits != 4'd0);
+  assign request_available = (queued | request_valid) & (credits != 4'd0);
 
   // closing messages
   logic close_available;
@@ -125,7 +123,7 @@ module scu_snoop
   logic head_update;
 
   assign close_available = close_valid;
-  assign head_update = close_type == SNP_CLOSE_UPDATE;
+  assign head_update = close_update;
 
   // choose the next beat: the second half of an update first
   logic load_second;
@@ -141,7 +139,7 @@ module scu_snoop
   logic [1:0] request_age;
   logic       request_due;
 
-  assign queued_available = (request_count != '0) & (credits != 4'd0);
+  assign queued_available = queued & (credits != 4'd0);
   assign request_due = (request_age != 2'd0) & ~(snp_valid & out_request);
   assign close_wins = update_half | (close_available & ~(request_due & queued_available));
   assign load_second = out_free & update_half;
@@ -151,7 +149,6 @@ module scu_snoop
   // The tag pipeline's request arrives late, after the tag compare, and snp_ready late from the core, so the counts
   // are worked out ahead for every value of both and they only select at the end.
   logic                 request_slot_open;
-  logic                 queued;
   logic [REQUEST_W:0]   count_plus;
   logic [REQUEST_W:0]   count_minus;
   logic [3:0]           free_plus;
@@ -163,7 +160,6 @@ module scu_snoop
   logic [3:0]           credits_if_load;
   logic [3:0]           credits_if_none;
 
-  assign queued = request_count != '0;
   assign request_slot_open = out_free & ~close_wins & (credits != 4'd0);
   assign count_plus = request_count + (REQUEST_W + 1)'(1);
   assign count_minus = request_count - (REQUEST_W + 1)'(1);
@@ -178,46 +174,47 @@ module scu_snoop
   assign credits_if_load = credits - 4'd1 + 4'(credit_return);
   assign credits_if_none = credits + 4'(credit_return);
   assign close_pop = load_second | (load_close & ~head_update);
-  assign request_pop = load_request & (request_count != '0);
-  assign request_bypass = load_request & (request_count == '0);
+  assign request_pop = load_request & queued;
+  assign request_bypass = load_request & ~queued;
   assign request_push = request_valid & ~request_bypass;
 
-  // The free slot takes the tag pipeline's fields in every cycle, and push only moves the pointer. Whether a slot
-  // is free is a register of its own, since it enables every slot flop.
-  logic request_open;
-
+  // The slot under the write pointer takes the tag pipeline's fields in every cycle, and push only moves the
+  // pointer. The ring has one slot more than the queue holds, so that slot is always free and its load needs no
+  // enable but the pointer.
   always_ff @(posedge clk) begin
-    if (request_open) begin
-      request_slot_type[request_write_index] <= request_type;
-      request_slot_line[request_write_index] <= request_line;
-      request_slot_entry[request_write_index] <= request_entry;
+    for (int i = 0; i < REQUEST_SLOTS; i++) begin
+      if (request_write_select[i]) begin
+        request_slot_type[i] <= request_type;
+        request_slot_line[i] <= request_line;
+        request_slot_entry[i] <= request_entry;
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_read_index <= '0;
-      request_write_index <= '0;
+      request_read_select <= REQUEST_SLOTS'(1);
+      queued <= 1'b0;
+      request_write_select <= REQUEST_SLOTS'(1);
       request_count <= '0;
       request_free <= 4'(REQUEST_DEPTH);
-      request_open <= 1'b1;
       update_half <= 1'b0;
       request_age <= 2'd3;
     end else begin
       if (request_push) begin
-        request_write_index <= advance(request_write_index);
+        request_write_select <= {request_write_select[REQUEST_SLOTS-2:0], request_write_select[REQUEST_SLOTS-1]};
       end
       if (request_pop) begin
-        request_read_index <= advance(request_read_index);
+        request_read_select <= {request_read_select[REQUEST_SLOTS-2:0], request_read_select[REQUEST_SLOTS-1]};
       end
       if (request_valid) begin
         request_count <= count_if_request;
         request_free <= free_if_request;
-        request_open <= free_if_request != 4'd0;
+        queued <= queued | ~request_slot_open;
       end else begin
         request_count <= count_if_none;
         request_free <= free_if_none;
-        request_open <= free_if_none != 4'd0;
+        queued <= queued & ~(request_slot_open & (request_count == (REQUEST_W + 1)'(1)));
       end
       if (load_second) begin
         update_half <= 1'b0;
@@ -337,15 +334,21 @@ module scu_snoop
   logic        line_done;
   logic        small_done;
 
+  // The end of a DATA answer is decoded as its last beat is registered, because it steers the forwarding bus's
+  // wide multiplexer in the next cycle.
+  logic beat_line_last;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
       beat_resp <= RSP_MISS;
       beat_last <= 1'b0;
+      beat_line_last <= 1'b0;
     end else begin
       beat_valid <= rsp_valid;
       beat_resp <= rsp_resp;
       beat_last <= rsp_last;
+      beat_line_last <= rsp_valid & (rsp_resp == RSP_DATA) & rsp_last;
     end
   end
 
@@ -354,7 +357,7 @@ module scu_snoop
   end
 
   assign beat_line = beat_valid & (beat_resp == RSP_DATA);
-  assign line_done = beat_line & beat_last;
+  assign line_done = beat_line_last;
   assign small_done = beat_valid & beat_last & (beat_resp != RSP_DATA);
   assign awaited_pop = beat_valid & beat_last;
 
@@ -406,15 +409,19 @@ module scu_snoop
     assign line_beat[b] = beat_word;
   end
 
-  // a line that loses the forwarding bus is held one cycle and then goes first
+  // A line that loses the forwarding bus is held one cycle and then goes first. The data multiplexer has a copy of
+  // the held flag of its own, so that the wide select does not load the arbitration.
   logic               held;
+  logic               held_data;
   logic [ENTRY_W-1:0] held_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held <= 1'b0;
+      held_data <= 1'b0;
     end else begin
       held <= line_done & ~line_grant;
+      held_data <= line_done & ~line_grant;
     end
   end
 
@@ -427,7 +434,7 @@ module scu_snoop
   assign line_valid = held | line_done;
   assign line_urgent = held;
   assign line_entry = held ? held_entry : awaited_head;
-  assign line_data = held ? {line_beat[3], line_beat[2], line_beat[1], line_beat[0]}
+  assign line_data = held_data ? {line_beat[3], line_beat[2], line_beat[1], line_beat[0]}
                           : {beat_data, line_beat[2], line_beat[1], line_beat[0]};
 
   // single-beat answers
