@@ -9,13 +9,33 @@ set block [ord::get_db_block]
 # antenna diodes at the partition's edge
 # The partition's abstract has no antenna values, so the router sees neither the gates behind
 # its inputs nor the drivers of its outputs. Each partition input gets a diode beside its pin,
-# and each top-level gate that the partition drives gets one beside that gate.
+# and each top-level gate that the partition drives gets one beside that gate, where the top's
+# wire spans over 50 um. A shorter wire stays under the kit's ratio on the smallest gate, and
+# a diode on each of the east strip's clamps filled the strip and drew its nets round it.
 proc add_diode {net x y} {
   set name diode_[$net getName]_[incr ::diodes]
   set diode [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::antenna_cell] [regsub -all {[^A-Za-z0-9_]} $name _]]
   [$diode findITerm A] connect $net
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
+}
+
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
 
 if {$level eq "fennel_scu"} {
@@ -25,7 +45,7 @@ if {$level eq "fennel_scu"} {
   set ::diodes 0
   foreach iterm [$partition getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [net_span $net] <= 50.0} {
       continue
     }
     if {[$iterm isInputSignal]} {
