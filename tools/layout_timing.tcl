@@ -1,4 +1,6 @@
 # Timing hook of every stage
-# The router's repairs also buffer nets against crosstalk, at block inputs and over blocks,
-# which no limit of this design asks for; at a top they took thousands of buffers.
-set_signoff_parts -noise_cures 0
+# At the top the repairs also buffer nets against crosstalk, at the partition's inputs and
+# over it, which no limit of this design asks for; placement took a third more area for it.
+if {$::level eq "fennel_scu"} {
+  set_signoff_parts -noise_cures 0
+}
