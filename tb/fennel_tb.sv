@@ -1006,6 +1006,67 @@ module fennel_tb;
     endtask
   endclass
 
+  // ------------------------------------------------------------------
+  // steps shared by the directed runs
+
+  class Checks extends Steps;
+    static function void clear_taken();
+      u_port0.address_taken = NEVER;
+      u_port1.address_taken = NEVER;
+      u_port2.address_taken = NEVER;
+      u_port3.address_taken = NEVER;
+      u_core0.event_taken = NEVER;
+      u_core1.event_taken = NEVER;
+    endfunction
+
+    static function longint first_address_taken();
+      longint first = NEVER;
+      longint taken[4] = '{u_port0.address_taken, u_port1.address_taken, u_port2.address_taken,
+                           u_port3.address_taken};
+      foreach (taken[i])
+        if (taken[i] != NEVER && (first == NEVER || taken[i] < first)) first = taken[i];
+      return first;
+    endfunction
+
+    static function bit bursts_open();
+      return u_port0.taken_bursts_open() || u_port1.taken_bursts_open() || u_port2.taken_bursts_open()
+          || u_port3.taken_bursts_open();
+    endfunction
+
+    static function bit [7:0] kinds_seen(int core, line_t line);
+      if (core == 0) return u_core0.kinds_seen.exists(line) ? u_core0.kinds_seen[line] : 8'd0;
+      return u_core1.kinds_seen.exists(line) ? u_core1.kinds_seen[line] : 8'd0;
+    endfunction
+
+    static function longint acknowledged_at(int core, line_t line);
+      if (core == 0) return u_core0.acknowledged_at.exists(line) ? u_core0.acknowledged_at[line] : NEVER;
+      return u_core1.acknowledged_at.exists(line) ? u_core1.acknowledged_at[line] : NEVER;
+    endfunction
+
+    // An access presented from the first cycle after a reset is taken within a few cycles of the opening.
+    static task expect_taken(string what, longint taken, longint earliest, int slack);
+      expect_true(taken != NEVER && taken >= earliest && taken <= earliest + slack,
+        $sformatf("%s: taken at cycle %0d, expected from %0d to %0d", what, taken, earliest, earliest + slack));
+    endtask
+
+    // A write of a line that core 0 holds shared from each port, so that each port's close shows its mode.
+    static task probe_modes(int group, int set);
+      for (int port = 0; port < 4; port++) begin
+        line_t line = directed_line(group, set, port);
+        prepare_line(0, line, port, 1'b0, 1'b0);
+        void'(port_write(port, line, 30));
+      end
+      drain(3000);
+    endtask
+
+    static function void random_cores(int activity);
+      u_core0.random_activity = 1'b1;
+      u_core1.random_activity = 1'b1;
+      u_core0.activity_percent = activity;
+      u_core1.activity_percent = activity;
+    endfunction
+  endclass
+
   class LatencyAndWorkload extends Steps;
     static task run_workload();
       int lines_written;
@@ -1332,12 +1393,38 @@ module fennel_tb;
       u_port1.lock_percent = 10;
     endtask
 
+    // S1: a full-length burst whose beats all carry full strobes but the last, which is sparse, over lines
+    // that the cores hold dirty. The last line must be held with HOLD_DATA and merged with the core's bytes.
+    static task sparse_last_beat();
+      bit [31:0] start = 32'h0062_0000;
+      line_t last = start[31:5] + 27'd63;
+      bit [7:0] strobes[$];
+      DmaBurst burst;
+      bit [7:0] seen;
+      for (int index = 0; index < 64; index++) begin
+        line_t line = start[31:5] + 27'(index);
+        while (!core_fill(index % 2, line, 1 + index % 3, 1'b1)) tick();
+      end
+      wait_cores();
+      for (int index = 0; index < 64; index++)
+        expect_true(core_store(index % 2, start[31:5] + 27'(index)), "S1: could not make a line dirty");
+      set_update_mode(4'h0);
+      for (int beat = 0; beat < 256; beat++) strobes.push_back((beat == 255) ? 8'h5a : 8'hff);
+      burst = u_port0.write_strobes(start, strobes);
+      drain(4000);
+      seen = Checks::kinds_seen(63 % 2, last);
+      expect_true(burst.finished != NEVER, "S1: the burst was not answered");
+      expect_true(seen[SNP_HOLD_DATA] && !seen[SNP_HOLD],
+        $sformatf("S1: the core holding the last line saw messages %b, expected HOLD_DATA and no HOLD", seen));
+    endtask
+
     static task run_data();
       watchdog = 60000;
       start_block();
       u_memory.latency = 10;
       u_memory.latency_jitter = 20;
       full_burst();
+      sparse_last_beat();
       cancel_cases();
       stale_tags();
       update_cases();
@@ -1441,7 +1528,7 @@ module fennel_tb;
       u_memory.latency_jitter = 0;
       fill_dirty(3, 256);
       stream_writes(400, 1000, lines_written, window_start);
-      $display("invalidate stream: %0d lines per kilocycle", lines_written);
+      $display("invalidate stream: %0d lines per kilocycle", lines_written * 1000 / 1000);
       drain(6000);
     endtask
 
@@ -1460,67 +1547,6 @@ module fennel_tb;
   endclass
 
   // ------------------------------------------------------------------
-
-  // ------------------------------------------------------------------
-  // steps shared by the reset, standby, register and replay runs
-
-  class Checks extends Steps;
-    static function void clear_taken();
-      u_port0.address_taken = NEVER;
-      u_port1.address_taken = NEVER;
-      u_port2.address_taken = NEVER;
-      u_port3.address_taken = NEVER;
-      u_core0.event_taken = NEVER;
-      u_core1.event_taken = NEVER;
-    endfunction
-
-    static function longint first_address_taken();
-      longint first = NEVER;
-      longint taken[4] = '{u_port0.address_taken, u_port1.address_taken, u_port2.address_taken,
-                           u_port3.address_taken};
-      foreach (taken[i])
-        if (taken[i] != NEVER && (first == NEVER || taken[i] < first)) first = taken[i];
-      return first;
-    endfunction
-
-    static function bit bursts_open();
-      return u_port0.taken_bursts_open() || u_port1.taken_bursts_open() || u_port2.taken_bursts_open()
-          || u_port3.taken_bursts_open();
-    endfunction
-
-    static function bit [7:0] kinds_seen(int core, line_t line);
-      if (core == 0) return u_core0.kinds_seen.exists(line) ? u_core0.kinds_seen[line] : 8'd0;
-      return u_core1.kinds_seen.exists(line) ? u_core1.kinds_seen[line] : 8'd0;
-    endfunction
-
-    static function longint acknowledged_at(int core, line_t line);
-      if (core == 0) return u_core0.acknowledged_at.exists(line) ? u_core0.acknowledged_at[line] : NEVER;
-      return u_core1.acknowledged_at.exists(line) ? u_core1.acknowledged_at[line] : NEVER;
-    endfunction
-
-    // An access presented from the first cycle after a reset is taken within a few cycles of the opening.
-    static task expect_taken(string what, longint taken, longint earliest, int slack);
-      expect_true(taken != NEVER && taken >= earliest && taken <= earliest + slack,
-        $sformatf("%s: taken at cycle %0d, expected from %0d to %0d", what, taken, earliest, earliest + slack));
-    endtask
-
-    // A write of a line that core 0 holds shared from each port, so that each port's close shows its mode.
-    static task probe_modes(int group, int set);
-      for (int port = 0; port < 4; port++) begin
-        line_t line = directed_line(group, set, port);
-        prepare_line(0, line, port, 1'b0, 1'b0);
-        void'(port_write(port, line, 30));
-      end
-      drain(3000);
-    endtask
-
-    static function void random_cores(int activity);
-      u_core0.random_activity = 1'b1;
-      u_core1.random_activity = 1'b1;
-      u_core0.activity_percent = activity;
-      u_core1.activity_percent = activity;
-    endfunction
-  endclass
 
   // ------------------------------------------------------------------
   // resets: each alone in mid-traffic, together, and in each cycle of a setting's transfer
