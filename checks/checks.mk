@@ -1,6 +1,4 @@
-# The project's own checks of the targets that sign-off does not measure. Each has a target that runs it on
-# the design and one that runs it on the bad input that it makes itself, which passes only if the check fails
-# there. LAYOUT points them at another layout folder.
+# Own checks of the targets that sign-off does not measure, each with a target for its bad input
 
 CHECK_THREADS := 2
 KIT_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -1,8 +1,5 @@
 #!/bin/bash
-# Insertion delay and skew of clk_sys at both levels on the routed layouts in LAYOUT (default build/layout), at
-# the slow and fast corners, and the slew at every clock pin in every mode where the constraints limit it.
-# The clock tree exists only from routing on, so a missing final.def fails. "--spoiled" judges the top against
-# a partition whose clock arrives 1 ns late, and passes only if that fails.
+# Insertion delay and skew of clk_sys at both routed levels, and clock-pin slew where the constraints limit it
 set -uo pipefail
 cd "$(dirname "$0")/.."
 layout=${LAYOUT:-build/layout}
@@ -19,6 +16,7 @@ if [ -z "$limit" ]; then
     echo "clock: the constraints set no clock-path slew limit (set_max_transition -clock_path), so only insertion delay and skew are checked"
 fi
 
+# The clock tree exists only from routing on, so a placed DEF can't stand in.
 missing=0
 for level in fennel_dma fennel_scu; do
     if [ ! -f "$layout/$level/final.def" ]; then
@@ -74,6 +72,7 @@ for corner in ('slow', 'fast'):
         print(f'clock {corner} {level}: {row["pins"]} clock pins, insertion {early:.3f} to {late:.3f} ns '
               f'(mean {mean:.3f}), skew {late - early:.3f} ns')
     top, partition = own['fennel_scu'], own['fennel_dma']
+    # the spoiled run puts the partition's registers 1 ns late, which must fail
     delay = 1.0 if spoiled else 0.0
     inside = pin + float(partition['mean']) + delay
     mismatch = abs(inside - float(top['mean']))

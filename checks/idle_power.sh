@@ -1,7 +1,5 @@
 #!/bin/bash
-# Idle power against the sustained workload's: cell power of both levels with the cores running, the DMA side
-# idle and both rails on must be at most 15% of that of the testbench's workload run. "--spoiled" repeats the
-# idle run with the partition's clock gate held open, and passes only if that run exceeds the limit.
+# Cell power with the cores running, the DMA side idle and both rails on, against the workload run's
 set -uo pipefail
 cd "$(dirname "$0")/.."
 layout=${LAYOUT:-build/layout}
@@ -88,17 +86,25 @@ power() {
     [ $level = fennel_scu ] && clocks+=(--clock hclk) && extra=(PARTITION_LEF="$layout/fennel_dma/fennel_dma.lef" \
         PARTITION_LIB="$layout/fennel_dma/fennel_dma_typ.lib")
     if fresh "$work/$name/$level.power.log" "$work/$name/$level.saif" "$def" checks/power.tcl checks/activity_map.py; then
+        grep "only .* match the run" "$work/$name/$level.map.log" >&2
         awk '$1 == "Total" && NF >= 5 { print $5; exit }' "$work/$name/$level.power.log"
         return 0
     fi
-    python3 checks/activity_map.py "${clocks[@]}" --saif "$work/$name/$level.saif" --netlist "$work/$level.v" \
-        --out "$work/$name/$level.tcl" > "$work/$name/$level.map.log" || return 1
+    python3 checks/activity_map.py "${clocks[@]}" --rtl "$work/workload/src/rtl/"*.sv --saif "$work/$name/$level.saif" \
+        --netlist "$work/$level.v" --out "$work/$name/$level.tcl" > "$work/$name/$level.map.log"
+    case $? in
+        0) ;;
+        3) cat "$work/$name/$level.map.log" >&2 ;;
+        *) return 1 ;;
+    esac
     env PLATFORM_DIR="$platform" KIT_DIR="$kit" DEF="$def" SDC="flow/sdc/$level.sdc" SDC_MODE=func \
         ACTIVITY="$work/$name/$level.tcl" "${extra[@]}" openroad -exit -no_init -threads 2 checks/power.tcl \
         > "$work/$name/$level.power.log" 2>&1 || return 1
     awk '$1 == "Total" && NF >= 5 { print $5; exit }' "$work/$name/$level.power.log"
 }
 
+# The limit is the requirements' 15% of the workload's cell power. The spoiled run holds the partition's
+# clock gate open in the idle run, which must exceed it.
 idle=idle
 activity workload workload workload "BENCH PASS" +test=workload || exit 2
 if [ $spoiled = 1 ]; then
@@ -116,17 +122,23 @@ for name in workload $idle; do
     done
 done
 
-python3 - "$limit" "$spoiled" "${watts[workload,fennel_dma]}" "${watts[workload,fennel_scu]}" \
+# A figure from a layout whose registers the run no longer matches is printed but not judged.
+stale=$(cat "$work/workload/"*.map.log "$work/$idle/"*.map.log | grep -c "only .* match the run")
+
+python3 - "$limit" "$spoiled" "$stale" "${watts[workload,fennel_dma]}" "${watts[workload,fennel_scu]}" \
     "${watts[$idle,fennel_dma]}" "${watts[$idle,fennel_scu]}" <<'PY'
 import sys
-limit, spoiled = float(sys.argv[1]), sys.argv[2] == '1'
-work_dma, work_scu, idle_dma, idle_scu = (float(value) * 1e3 for value in sys.argv[3:7])
+limit, spoiled, stale = float(sys.argv[1]), sys.argv[2] == '1', int(sys.argv[3])
+work_dma, work_scu, idle_dma, idle_scu = (float(value) * 1e3 for value in sys.argv[4:8])
 work, idle = work_dma + work_scu, idle_dma + idle_scu
 ratio = idle / work
 print(f'{"run":<10}{"partition mW":>14}{"top mW":>10}{"total mW":>10}')
 print(f'{"workload":<10}{work_dma:>14.1f}{work_scu:>10.1f}{work:>10.1f}')
-print(f'{"idle":<10}{idle_dma:>14.1f}{idle_scu:>10.1f}{idle:>10.1f}')
+print(f'{"idle":<10}{idle_dma:>14.1f}{idle_scu:>10.1f}{idle:>10.1f}{"  (partition clock held open)" if spoiled else ""}')
 print(f'idle power: {ratio:.1%} of the workload\'s, limit {limit:.0%}')
+if stale:
+    print('idle power: not judged, because the layout is older than the RTL of the runs')
+    sys.exit(2)
 if spoiled:
     print('idle power: the run with the partition clock held open ' +
           ('exceeds the limit, as it must' if ratio > limit else 'stays within the limit, so the check misses it'))

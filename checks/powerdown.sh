@@ -1,7 +1,5 @@
 #!/bin/bash
-# Standby entry and exit of fennel_scu in the four-state simulator, with the switched domain forced unknown
-# while its supply is off. "--spoiled" runs it on a copy of the RTL whose dma_idle clamp never closes, and
-# passes only if that run finds an unknown value while clamped.
+# Standby entry and exit of fennel_scu in the four-state simulator, with the switched domain unknown while off
 set -uo pipefail
 cd "$(dirname "$0")/.."
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
@@ -15,7 +13,8 @@ mkdir -p "$work"
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 2
 bench=$(python3 -c 'import json; b = json.load(open("design.json"))["bench"]["files"]; print(" ".join(f for f in b if not f.endswith("fennel_tb.sv")))') || exit 2
 
-# the spoiled copy lets the partition's idle flag through to the power controller and the registers
+# The spoiled copy's dma_idle clamp never closes, so the partition's idle flag reaches the power controller
+# and the registers unknown. Its run must find that while clamped.
 if [ $spoiled = 1 ]; then
     rm -rf "$work/rtl"
     mkdir -p "$work/rtl"
@@ -47,7 +46,7 @@ python3 checks/state_registers.py --kit "$kit" --out "$work/power_state.svh" $fi
 } > "$work/files.f"
 
 source tools/checks_sim.sh
-simulate_four_state "$work/files.f" powerdown_tb "$work" "+incdir+$work" > "$work/run.log" 2>&1
+simulate_four_state "$work/files.f" powerdown_tb "$work" "+incdir+$work" +incdir+tests/cases > "$work/run.log" 2>&1
 grep -E "^powerdown:|MISMATCH|POWERDOWN|rror" "$work/run.log" | head -30
 
 if grep -q "^POWERDOWN PASS" "$work/run.log"; then

@@ -1,8 +1,5 @@
 #!/bin/bash
-# Scan shift simulation through every chain of each level's final netlist, as the layout flow left it in
-# LAYOUT (default build/layout): the routed DEF where there is one, else the placed and stitched DEF.
-# "--spoiled" runs it on copies with the scan inputs of two flops in two chains swapped, and passes only if
-# every spoiled level fails.
+# Scan shift through every chain of each level's final netlist, from the layout in LAYOUT (default build/layout)
 set -uo pipefail
 cd "$(dirname "$0")/.."
 source tools/checks_sim.sh
@@ -36,8 +33,8 @@ netlist() {
         || { echo "scan: writing the netlist of $level failed, see $work/$level.netlist.log"; return 1; }
 }
 
-# simulate LEVEL NETLISTS...: the chains are traced in the netlists as given, and in a spoiled run the
-# first netlist is then replaced by its spoiled copy. Returns 0 on SCAN PASS, 1 on SCAN FAIL, 2 otherwise.
+# simulate LEVEL NETLISTS...: the chains are traced in the netlists as given. A spoiled run then simulates a
+# copy of the first netlist with the scan inputs of two flops in two chains swapped, which must fail. Returns 0 on SCAN PASS, 1 on SCAN FAIL, 2 otherwise.
 simulate() {
     local level=$1
     shift
