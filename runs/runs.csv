@@ -22,3 +22,4 @@ r13,36735c2,fennel_dma,RTL of the working tree (155269 cells),global route,-8.49
 r14,36735c2 with a 240 um channel,fennel_dma,as r13,global route,-3.64,-5405.98,-0.56,0,not run,4206685,"skew 2.27 ns; half of the table's flops under the lower macro pairs"
 r15,676488b,fennel_dma,as r13,GDS,+0.34,0.00,-0.69 slow / -0.28 fast,0,0,4231555,"edge bands of 150 um and a 240 um channel; -0.97 at global route, routed with the gate at -1.0; extracted slow setup met; hold misses into the staging macros' inputs"
 r16,954cdb9 with a routed-repair hook,fennel_dma,as r13,detailed route,-10.41,-58577.68,+0.01,0,0,4318263,"the router's routed repair read -13.05 ns before any change; hook taken out, route of r15 kept"
+r17,cd55c76,fennel_scu,RTL of the working tree (as r13),GDS,+0.65,0.00,-0.47 slow / -0.20 fast,0,0,8153431,"crosstalk buffering off at the top; 573 antenna diodes at the partition's edge; region sized for 40%, 54.8% placed; hand-off views of both levels written"
