@@ -77,9 +77,10 @@ $(DMA)/5_place.odb $(DMA_PLACED_DEF) &: flow/place.tcl flow/timing.tcl $(common)
 	$(call stage,fennel_dma,$(DMA),$<,5_place,SDC=$(DMA_SDC) PLACE_INPUT=$(DMA)/4_stitch.odb)
 
 # One timing model a corner, each in a session of its own and without the drivers; the
-# slow corner's session also writes the abstract. The top reads the routed partition. Early
-# work on the top may take the placed one instead (DMA_VIEW_STAGE=5_place).
-DMA_VIEW_STAGE ?= 9_route
+# slow corner's session also writes the abstract. The top reads the routed partition once its
+# database exists, and the placed one until then, so that the top can be placed before the
+# partition routes; DMA_VIEW_STAGE=5_place or 9_route chooses.
+DMA_VIEW_STAGE ?= $(if $(wildcard $(DMA)/9_route.odb),9_route,5_place)
 dma_view = SDC_VIEW=1 VIEW_SDC=$(DMA_SDC) VIEW_DIR=$(DMA) VIEW_INPUT=$(DMA)/$(DMA_VIEW_STAGE).odb VIEW_STAGE=$(DMA_VIEW_STAGE)
 
 $(DMA)/fennel_dma_slow.lib $(DMA)/fennel_dma.lef &: flow/views.tcl $(common) $(DMA)/$(DMA_VIEW_STAGE).odb $(DMA_SDC)

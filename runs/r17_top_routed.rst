@@ -47,8 +47,8 @@ the route overflowed there:
    [WARNING GRT-1285] 705 nets must cross the edge of the area from (705.6, 0.0) to (3691.2, 1807.2) um, but at
    these settings the router counts 153 tracks across it, so the route can't finish. Macros there: u_dma.
 
-A wire of under 50 um stays below the kit's ratio of 200 even on the smallest gate, so a diode now goes only where
-the top's wire spans more than that: 573 diodes, and the global route had no overflow.
+By our estimate a wire of under 50 um stays below the kit's ratio of 200 even on the smallest gate, so a diode now
+goes only where the top's wire spans more than that: 573 diodes, and the global route had no overflow.
 
 Results
 -------
