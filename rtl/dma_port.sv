@@ -90,6 +90,7 @@ module dma_port
 );
 
   localparam int READ_OPS = 16;
+  localparam int RQ_W = $clog2(READ_OPS);
   localparam int WRITE_OPS = 4;
   localparam int RESPONSES = 64;
   localparam int RBUF = 3;
@@ -227,19 +228,33 @@ module dma_port
   logic [4:0]         rq_wrap [READ_OPS];
   logic               rq_last [READ_OPS];
   logic [4:0]         rq_tail_beats [READ_OPS];
-  logic [3:0]         rq_head;
-  logic [3:0]         rq_tail;
-  logic [4:0]         rq_used;
+  logic [RQ_W-1:0]    rq_head;
+  logic [RQ_W-1:0]    rq_tail;
+  logic [RQ_W:0]      rq_used;
   logic               rq_pop;
 
-  assign ar_room = rq_used <= 5'(READ_OPS - 2);
+  assign ar_room = rq_used <= (RQ_W + 1)'(READ_OPS - 2);
 
-  // ring writes, each ring slot of the read and write rings behind its own clock gate
-  always_ff @(posedge clk_sys) begin
-    if (wr_grant) begin
-      resp_id[resp_tail] <= aw_op_id;
-      resp_last[resp_tail] <= aw_op_last;
+  // ring writes, each slot of the three rings behind its own clock gate
+  for (genvar i = 0; i < RESPONSES; i++) begin : g_resp_slot
+    logic       slot_clk;
+    logic [3:0] id_q;
+    logic       last_q;
+
+    clock_gate u_gate (
+      .clk         (clk_sys),
+      .enable      (wr_grant && (resp_tail == 6'(i))),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      id_q <= aw_op_id;
+      last_q <= aw_op_last;
     end
+
+    assign resp_id[i] = id_q;
+    assign resp_last[i] = last_q;
   end
 
   for (genvar i = 0; i < WRITE_OPS; i++) begin : g_write_slot
@@ -285,7 +300,7 @@ module dma_port
 
     clock_gate u_gate (
       .clk         (clk_sys),
-      .enable      (rd_grant && (rq_tail == 4'(i))),
+      .enable      (rd_grant && (rq_tail == RQ_W'(i))),
       .test_enable (test_mode),
       .gated_clk   (slot_clk)
     );
@@ -346,12 +361,12 @@ module dma_port
         resp_head <= resp_head + 6'd1;
       end
       if (rd_grant) begin
-        rq_tail <= rq_tail + 4'd1;
+        rq_tail <= rq_tail + 1'b1;
       end
       if (rq_pop) begin
-        rq_head <= rq_head + 4'd1;
+        rq_head <= rq_head + 1'b1;
       end
-      rq_used <= rq_used + {4'b0000, rd_grant} - {4'b0000, rq_pop};
+      rq_used <= rq_used + (RQ_W + 1)'(rd_grant) - (RQ_W + 1)'(rq_pop);
     end
   end
 
@@ -451,14 +466,34 @@ module dma_port
   assign w_in_tail_after = w_open ? in_tail_if_taken : w_in_tail;
 
   // While wready is up the slot at the tail is free, so it loads every such cycle and wvalid only moves the tail.
-  always_ff @(posedge clk_sys) begin
-    if (w_open) begin
-      wb_data[wb_tail] <= wdata;
-      wb_strb[wb_tail] <= wstrb;
-      wb_entry[wb_tail] <= w_beat_entry;
-      wb_word[wb_tail] <= w_beat_addr[4:3];
-      wb_end[wb_tail] <= w_op_end && !w_has_tail;
+  for (genvar i = 0; i < 2; i++) begin : g_w_slot
+    logic               slot_clk;
+    logic [63:0]        data_q;
+    logic [7:0]         strb_q;
+    logic [ENTRY_W-1:0] entry_q;
+    logic [1:0]         word_q;
+    logic               end_q;
+
+    clock_gate u_gate (
+      .clk         (clk_sys),
+      .enable      (w_open && (wb_tail == 1'(i))),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      data_q <= wdata;
+      strb_q <= wstrb;
+      entry_q <= w_beat_entry;
+      word_q <= w_beat_addr[4:3];
+      end_q <= w_op_end && !w_has_tail;
     end
+
+    assign wb_data[i] = data_q;
+    assign wb_strb[i] = strb_q;
+    assign wb_entry[i] = entry_q;
+    assign wb_word[i] = word_q;
+    assign wb_end[i] = end_q;
   end
 
   always_ff @(posedge clk_sys) begin
@@ -570,7 +605,7 @@ module dma_port
     if (!rst_n) begin
       head_ready <= 1'b0;
     end else begin
-      head_ready <= (rq_used != 5'd0) && !rq_pop && line_ready[head_entry];
+      head_ready <= (rq_used != '0) && !rq_pop && line_ready[head_entry];
     end
   end
 
@@ -692,15 +727,37 @@ module dma_port
 
   // A returning word always finds the slot at the tail free, so the slot loads on every word and rready only
   // decides whether the tail moves.
-  always_ff @(posedge clk_sys) begin
-    if (rbeat_back) begin
-      rb_data[rb_tail] <= rbeat_data;
-      rb_id[rb_tail] <= fl_id[2];
-      rb_error[rb_tail] <= fl_error[2];
-      rb_last[rb_tail] <= fl_last[2];
-      rb_end[rb_tail] <= fl_end[2];
-      rb_entry[rb_tail] <= fl_entry[2];
+  for (genvar i = 0; i < RBUF - 1; i++) begin : g_r_slot
+    logic               slot_clk;
+    logic [63:0]        data_q;
+    logic [3:0]         id_q;
+    logic               error_q;
+    logic               last_q;
+    logic               end_q;
+    logic [ENTRY_W-1:0] entry_q;
+
+    clock_gate u_gate (
+      .clk         (clk_sys),
+      .enable      (rbeat_back && (rb_tail == 1'(i))),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      data_q <= rbeat_data;
+      id_q <= fl_id[2];
+      error_q <= fl_error[2];
+      last_q <= fl_last[2];
+      end_q <= fl_end[2];
+      entry_q <= fl_entry[2];
     end
+
+    assign rb_data[i] = data_q;
+    assign rb_id[i] = id_q;
+    assign rb_error[i] = error_q;
+    assign rb_last[i] = last_q;
+    assign rb_end[i] = end_q;
+    assign rb_entry[i] = entry_q;
   end
 
   always_ff @(posedge clk_sys) begin
@@ -744,7 +801,7 @@ module dma_port
     end
   end
 
-  assign idle = aw_idle && ar_idle && (wq_used == '0) && (resp_count == 7'd0) && (rq_used == 5'd0)
+  assign idle = aw_idle && ar_idle && (wq_used == '0) && (resp_count == 7'd0) && (rq_used == '0)
                 && (wb_used == 2'd0) && !bvalid && !rvalid && (r_credit == 3'(RBUF)) && !w_open && !w_in_tail
                 && !r_in_tail;
 
