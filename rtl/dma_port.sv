@@ -89,7 +89,10 @@ module dma_port
   output logic                   idle
 );
 
-  localparam int READ_OPS = 16;
+  // A read holds its ring slot for about 170 cycles, from its grant through the memory round trip to its last R
+  // beat. One line every two cycles over four ports then needs 0.125 x 170 = 22 slots a port, and the ring takes
+  // a new operation only with two slots free, so 32 slots leave margin for 190-cycle reads.
+  localparam int READ_OPS = 32;
   localparam int RQ_W = $clog2(READ_OPS);
   localparam int WRITE_OPS = 4;
   localparam int RESPONSES = 64;
