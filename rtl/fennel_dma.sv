@@ -860,7 +860,8 @@ module fennel_dma
   );
 
   // Idle is registered one cycle late, so it also drops on any address valid: a port raises its ready only in the
-  // cycle after it sees one.
+  // cycle after it sees one. While quiescing no ready rises, so a waiting request then keeps nothing busy and the
+  // side can go off with it still presented.
   logic any_request;
 
   assign any_request = dma0_awvalid || dma0_arvalid || dma1_awvalid || dma1_arvalid
@@ -870,7 +871,7 @@ module fennel_dma
     if (!rst_n) begin
       dma_idle <= 1'b1;
     end else begin
-      dma_idle <= (port_idle == 4'hf) && order_idle && merge_idle && master_idle && !any_request;
+      dma_idle <= (port_idle == 4'hf) && order_idle && merge_idle && master_idle && (cfg_quiesce || !any_request);
     end
   end
 
