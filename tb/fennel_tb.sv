@@ -498,6 +498,35 @@ module fennel_tb;
     ar_stalls <= ar_stalls + (dma0_arvalid && !dma0_arready) + (dma1_arvalid && !dma1_arready)
                + (dma2_arvalid && !dma2_arready) + (dma3_arvalid && !dma3_arready);
 
+  // Levels that hold in every cycle: HREADYOUT high and HRESP OKAY out of reset, irq low while no interrupt
+  // is enabled, the DMA side's readies low while it is closed, BREADY and RREADY high while memory
+  // transactions are in flight, and pwr_sw_en high unless a standby was asked for.
+  bit [1:0] irq_enable_age = '0;
+  bit clamps_opening = 1'b0;
+
+  always @(posedge hclk) begin
+    if (hresetn) begin
+      expect_true(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0, "HREADYOUT low or HRESP set outside a transfer");
+      irq_enable_age <= (irq_enable_shadow != 0) ? 2'd0 : (irq_enable_age == 2'd3) ? 2'd3 : irq_enable_age + 2'd1;
+      if (irq_enable_shadow == 0 && irq_enable_age == 2'd3)
+        expect_true(irq === 1'b0, "irq high while no interrupt is enabled");
+    end else begin
+      irq_enable_age <= '0;
+    end
+  end
+
+  always @(posedge clk_sys) begin
+    if (channels_closed)
+      expect_true({dma0_awready, dma0_wready, dma0_arready, dma1_awready, dma1_wready, dma1_arready, dma2_awready,
+                   dma2_wready, dma2_arready, dma3_awready, dma3_wready, dma3_arready} == '0,
+        "a DMA port's AWREADY, WREADY or ARREADY is high while the block is in reset or clearing its tags");
+    if (!dma_closed && !clamps_opening && rst_sys_n && !u_memory.idle())
+      expect_true(mem_bready === 1'b1 && mem_rready === 1'b1,
+        "the memory master does not hold BREADY and RREADY high while memory transactions are in flight");
+    if (rst_sys_n && !channels_closed && !standby_asked && cycle > standby_quiet_since + 40)
+      expect_true(pwr_sw_en === 1'b1, "pwr_sw_en low although no standby was asked for");
+  end
+
   // ------------------------------------------------------------------
   // verdict and watchdog
 
@@ -563,6 +592,26 @@ module fennel_tb;
     realtime posted;
   } ahb_request_t;
 
+  // What the bench knows of the settings, for the checks that hold in every cycle
+  bit [2:0] irq_enable_shadow = '0;
+  bit standby_asked = 1'b0;
+  longint standby_quiet_since = 0;
+
+  function automatic void note_register_write(ahb_request_t request);
+    if (request.address[11:2] == REG_IRQ_ENABLE[11:2] && request.address[1:0] == 2'd0)
+      irq_enable_shadow = request.value[2:0];
+    if (request.address[11:2] == REG_POWER[11:2] && request.address[1:0] == 2'd0) begin
+      if (standby_asked && !request.value[0]) standby_quiet_since = cycle;
+      standby_asked = request.value[0];
+    end
+  endfunction
+
+  always @(negedge hresetn) begin
+    irq_enable_shadow = '0;
+    if (standby_asked) standby_quiet_since = cycle;
+    standby_asked = 1'b0;
+  end
+
   ahb_request_t ahb_requests[$];
   int ahb_issued = 0;
   int ahb_completed = 0;
@@ -594,6 +643,7 @@ module fennel_tb;
         ahb_htrans = 2'b00;
         ahb_hwrite = 1'b0;
       end
+      if (in_data && current.write && current.select && current.trans[1]) note_register_write(current);
       if (in_data) begin
         #(hclk_period / 4.0);
         expect_true(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0, Steps::register_fault(current.write, current.address));
@@ -1748,7 +1798,9 @@ module fennel_tb;
       while (cycle < good_at + CLAMP_OPEN_CYCLES) tick();
       dma_clamped = 1'b0;
       dma_quiesced = 1'b0;
+      clamps_opening = 1'b1;
       while (first_address_taken() == NEVER && cycle < good_at + CLAMP_OPEN_CYCLES + 40) tick();
+      clamps_opening = 1'b0;
       expect_taken("standby exit: first AW or AR", first_address_taken(), good_at + CLAMP_OPEN_CYCLES, 16);
       fork
         expect_events_around("clamp opening at exit");
