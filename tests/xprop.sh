@@ -29,5 +29,5 @@ fi
     echo tests/cases/xprop_tb.sv
 } > "$work/files.f"
 
-poppy sim --timescale 1ns/1ps -DFUNCTIONAL -nospecify --threads 4 -f "$work/files.f" --top xprop_tb | tee "$work/run.log"
+poppy sim --timescale 1ns/1ps -DFUNCTIONAL -nospecify --threads 3 -f "$work/files.f" --top xprop_tb | tee "$work/run.log"
 grep -q "^XPROP PASS" "$work/run.log"
