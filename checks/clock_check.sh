@@ -37,20 +37,29 @@ measure() {
     grep '^CLOCK' "$work/$level.$corner.$mode.log" | sed "s/^CLOCK /CLOCK level=$level /"
 }
 
+# the figures of an earlier session on the same layouts and scripts are reused
 results=$work/results.txt
-: > "$results"
-for corner in slow fast; do
-    for level in fennel_dma fennel_scu; do
-        measure $level $corner func >> "$results" || exit 2
-    done
-done
-if [ -n "$limit" ]; then
+if [ -f "$results" ] && [ "$(cat "$work/layout" 2>/dev/null)" = "$layout" ] \
+    && [ -z "$(find "$layout/fennel_dma/final.def" "$layout/fennel_scu/final.def" checks/clock_tree.tcl flow/sdc \
+        -newer "$results" 2>/dev/null)" ]; then
+    echo "clock: figures of $layout as measured before"
+else
+    rm -f "$work/layout"
+    : > "$results"
     for corner in slow fast; do
-        measure fennel_dma $corner shift >> "$results" || exit 2
-        for mode in dma_off shift; do
-            measure fennel_scu $corner $mode >> "$results" || exit 2
+        for level in fennel_dma fennel_scu; do
+            measure $level $corner func >> "$results" || exit 2
         done
     done
+    if [ -n "$limit" ]; then
+        for corner in slow fast; do
+            measure fennel_dma $corner shift >> "$results" || exit 2
+            for mode in dma_off shift; do
+                measure fennel_scu $corner $mode >> "$results" || exit 2
+            done
+        done
+    fi
+    echo "$layout" > "$work/layout"
 fi
 
 python3 - "$results" "${limit:-}" "$spoiled" <<'PY'
