@@ -331,12 +331,9 @@ module fennel_scu
     .rst_out_n (tag_rst_n)
   );
 
-  reset_sync u_register_reset_sync (
-    .clk       (register_clk),
-    .rst_in_n  (hresetn),
-    .test_mode (test_mode),
-    .rst_out_n (hrst_n)
-  );
+  // AHB releases hresetn synchronously to hclk, so the register flops take it directly and serve an access in the
+  // first cycle after the release. The crossing handshakes below keep synchronized resets of their own.
+  assign hrst_n = hresetn | test_mode;
 
   // both halves of each crossing handshake restart on either reset
   assign link_reset_n = rst_sys_n & hresetn;
