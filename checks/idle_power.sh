@@ -25,6 +25,10 @@ for view in fennel_dma.lef fennel_dma_typ.lib; do
 done
 echo "idle power: $dma_def and $scu_def"
 
+# netlists and power figures belong to one layout folder, the runs' activity to none
+out=$work/layout_$(echo "$layout" | tr '/' '_')
+mkdir -p "$out"
+
 # both runs, each built once into the activity dump
 bash checks/build_activity.sh fennel_tb "$work/workload" || exit 2
 bash checks/build_activity.sh idle_tb "$work/idle" tests/cases/idle_tb.sv || exit 2
@@ -71,11 +75,11 @@ activity() {
 # netlists of both levels, for the names of their drivers
 for level in fennel_dma fennel_scu; do
     def=$([ $level = fennel_dma ] && echo "$dma_def" || echo "$scu_def")
-    fresh "$work/$level.v" "$def" && continue
+    fresh "$out/$level.v" "$def" && continue
     extra=()
     [ $level = fennel_scu ] && extra=(PARTITION_LEF="$layout/fennel_dma/fennel_dma.lef")
-    env PLATFORM_DIR="$platform" KIT_DIR="$kit" DEF="$def" NETLIST="$work/$level.v" "${extra[@]}" \
-        openroad -exit -no_init checks/write_netlist.tcl > "$work/$level.netlist.log" 2>&1 \
+    env PLATFORM_DIR="$platform" KIT_DIR="$kit" DEF="$def" NETLIST="$out/$level.v" "${extra[@]}" \
+        openroad -exit -no_init checks/write_netlist.tcl > "$out/$level.netlist.log" 2>&1 \
         || { echo "idle power: writing the netlist of $level failed"; exit 2; }
 done
 
@@ -85,22 +89,24 @@ power() {
     def=$([ $level = fennel_dma ] && echo "$dma_def" || echo "$scu_def")
     [ $level = fennel_scu ] && clocks+=(--clock hclk) && extra=(PARTITION_LEF="$layout/fennel_dma/fennel_dma.lef" \
         PARTITION_LIB="$layout/fennel_dma/fennel_dma_typ.lib")
-    if fresh "$work/$name/$level.power.log" "$work/$name/$level.saif" "$def" checks/power.tcl checks/activity_map.py; then
-        grep "only .* match the run" "$work/$name/$level.map.log" >&2
-        awk '$1 == "Total" && NF >= 5 { print $5; exit }' "$work/$name/$level.power.log"
+    if fresh "$out/$name.$level.power.log" "$work/$name/$level.saif" "$def" checks/power.tcl checks/activity_map.py; then
+        grep "only .* match the run" "$out/$name.$level.map.log" >&2
+        awk '$1 == "Total" && NF >= 5 { print $5; exit }' "$out/$name.$level.power.log"
         return 0
     fi
     python3 checks/activity_map.py "${clocks[@]}" --rtl "$work/workload/src/rtl/"*.sv --saif "$work/$name/$level.saif" \
-        --netlist "$work/$level.v" --out "$work/$name/$level.tcl" > "$work/$name/$level.map.log"
+        --netlist "$out/$level.v" --out "$out/$name.$level.tcl" > "$out/$name.$level.map.log"
     case $? in
         0) ;;
-        3) cat "$work/$name/$level.map.log" >&2 ;;
+        3) cat "$out/$name.$level.map.log" >&2 ;;
         *) return 1 ;;
     esac
+    [ "$(basename "$def")" = final.def ] \
+        && extra+=(EXTRACTION_RULES="$kit/../libs.tech/librelane/openrcx/ihp-sg13g2.nom.magic.rules")
     env PLATFORM_DIR="$platform" KIT_DIR="$kit" DEF="$def" SDC="flow/sdc/$level.sdc" SDC_MODE=func \
-        ACTIVITY="$work/$name/$level.tcl" "${extra[@]}" openroad -exit -no_init -threads 2 checks/power.tcl \
-        > "$work/$name/$level.power.log" 2>&1 || return 1
-    awk '$1 == "Total" && NF >= 5 { print $5; exit }' "$work/$name/$level.power.log"
+        ACTIVITY="$out/$name.$level.tcl" "${extra[@]}" openroad -exit -no_init -threads 2 checks/power.tcl \
+        > "$out/$name.$level.power.log" 2>&1 || return 1
+    awk '$1 == "Total" && NF >= 5 { print $5; exit }' "$out/$name.$level.power.log"
 }
 
 # The limit is the requirements' 15% of the workload's cell power. The spoiled run holds the partition's
@@ -118,12 +124,12 @@ declare -A watts
 for name in workload $idle; do
     for level in fennel_dma fennel_scu; do
         watts[$name,$level]=$(power $name $level) || { echo "idle power: no power of $level on the $name run"; exit 2; }
-        [ -n "${watts[$name,$level]}" ] || { echo "idle power: no total in $work/$name/$level.power.log"; exit 2; }
+        [ -n "${watts[$name,$level]}" ] || { echo "idle power: no total in $out/$name.$level.power.log"; exit 2; }
     done
 done
 
 # A figure from a layout whose registers the run no longer matches is printed but not judged.
-stale=$(cat "$work/workload/"*.map.log "$work/$idle/"*.map.log | grep -c "only .* match the run")
+stale=$(cat "$out/workload."*.map.log "$out/$idle."*.map.log | grep -c "only .* match the run")
 
 python3 - "$limit" "$spoiled" "$stale" "${watts[workload,fennel_dma]}" "${watts[workload,fennel_scu]}" \
     "${watts[$idle,fennel_dma]}" "${watts[$idle,fennel_scu]}" <<'PY'

@@ -16,10 +16,20 @@ if {[info exists ::env(PARTITION_LEF)]} {
 read_def $::env(DEF)
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+set routed [info exists ::env(EXTRACTION_RULES)]
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+} else {
+  estimate_parasitics -placement
+}
 
 # the simulated run: clocks at the rate that each clock port and clock gate output had, and the activity of
 # the named drivers and inputs, which the timer propagates through the rest of the logic
 source $::env(ACTIVITY)
+
+# A routed level has its clock tree, whose slews count; before it the clock nets stay ideal.
+if {$routed} {
+  set_propagated_clock [all_clocks]
+}
 report_activity_annotation
 report_power
