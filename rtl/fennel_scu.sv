@@ -833,6 +833,7 @@ module fennel_scu
   // tag pipeline, core events and snoop engines
   localparam int CLOSE_SLOTS = 4;
   localparam int CLOSE_W = $clog2(CLOSE_SLOTS);
+  localparam int REQUEST_DEPTH = 8;
 
   logic [1:0]                    head_eligible;
   logic [1:0]                    head_cancel;
@@ -847,7 +848,7 @@ module fennel_scu
   logic [1:0][2:0]               request_type;
   logic [31:5]                   request_line;
   logic [ENTRY_W-1:0]            request_entry;
-  logic [1:0][3:0]               request_free;
+  logic [1:0][REQUEST_DEPTH-1:0] request_used;
   logic [1:0]                    close_invalidate;
   logic [1:0][31:5]              close_line;
   logic [1:0]                    close_valid;
@@ -865,11 +866,15 @@ module fennel_scu
   logic [1:0]                    small_pop;
   logic [1:0]                    line_valid;
   logic [1:0]                    line_urgent;
+  logic [1:0]                    line_valid_next;
+  logic [1:0]                    line_urgent_next;
   logic [1:0][ENTRY_W-1:0]       line_entry;
   logic [1:0][255:0]             line_data;
   logic [1:0]                    line_grant;
 
-  scu_tag u_tag (
+  scu_tag #(
+    .REQUEST_DEPTH (REQUEST_DEPTH)
+  ) u_tag (
     .clk            (clk_sys),
     .rst_n          (tag_rst_n),
     .test_mode      (test_mode),
@@ -898,7 +903,7 @@ module fennel_scu
     .request_type   (request_type),
     .request_line   (request_line),
     .request_entry  (request_entry),
-    .request_free   (request_free),
+    .request_used   (request_used),
     .parity_error   (parity_error),
     .parity_set     (parity_set),
     .parity_way     (parity_way)
@@ -935,7 +940,8 @@ module fennel_scu
   );
 
   scu_snoop #(
-    .CLOSE_W (CLOSE_W)
+    .CLOSE_W       (CLOSE_W),
+    .REQUEST_DEPTH (REQUEST_DEPTH)
   ) u_snoop0 (
     .clk                 (clk_sys),
     .rst_n               (sys_rst_n),
@@ -944,7 +950,7 @@ module fennel_scu
     .request_type        (request_type[0]),
     .request_line        (request_line),
     .request_entry       (request_entry),
-    .request_free        (request_free[0]),
+    .request_used        (request_used[0]),
     .close_valid         (close_valid[0]),
     .close_type          (close_type[0]),
     .close_update        (close_update[0]),
@@ -973,6 +979,8 @@ module fennel_scu
     .small_pop           (small_pop[0]),
     .line_valid          (line_valid[0]),
     .line_urgent         (line_urgent[0]),
+    .line_valid_next     (line_valid_next[0]),
+    .line_urgent_next    (line_urgent_next[0]),
     .line_entry          (line_entry[0]),
     .line_data           (line_data[0]),
     .line_grant          (line_grant[0])
@@ -1009,7 +1017,8 @@ module fennel_scu
   );
 
   scu_snoop #(
-    .CLOSE_W (CLOSE_W)
+    .CLOSE_W       (CLOSE_W),
+    .REQUEST_DEPTH (REQUEST_DEPTH)
   ) u_snoop1 (
     .clk                 (clk_sys),
     .rst_n               (sys_rst_n),
@@ -1018,7 +1027,7 @@ module fennel_scu
     .request_type        (request_type[1]),
     .request_line        (request_line),
     .request_entry       (request_entry),
-    .request_free        (request_free[1]),
+    .request_used        (request_used[1]),
     .close_valid         (close_valid[1]),
     .close_type          (close_type[1]),
     .close_update        (close_update[1]),
@@ -1047,6 +1056,8 @@ module fennel_scu
     .small_pop           (small_pop[1]),
     .line_valid          (line_valid[1]),
     .line_urgent         (line_urgent[1]),
+    .line_valid_next     (line_valid_next[1]),
+    .line_urgent_next    (line_urgent_next[1]),
     .line_entry          (line_entry[1]),
     .line_data           (line_data[1]),
     .line_grant          (line_grant[1])
@@ -1089,6 +1100,8 @@ module fennel_scu
     .small_pop           (small_pop),
     .line_valid          (line_valid),
     .line_urgent         (line_urgent),
+    .line_valid_next     (line_valid_next),
+    .line_urgent_next    (line_urgent_next),
     .line_entry          (line_entry),
     .line_data           (line_data),
     .line_grant          (line_grant)

@@ -54,6 +54,7 @@ module scu_event
   logic [2:0]  slot_way [2];
   logic [1:0]  slot_cancel;
   logic        read_index;
+  logic        reload_index;
   logic        write_index;
   logic [1:0]  count;
   logic [1:0]  count_next;
@@ -94,6 +95,7 @@ module scu_event
     if (!rst_n) begin
       count <= '0;
       read_index <= 1'b0;
+      reload_index <= 1'b0;
       write_index <= 1'b0;
       evt_ready <= 1'b0;
       channel_open <= 1'b0;
@@ -108,6 +110,7 @@ module scu_event
       end
       if (pop) begin
         read_index <= ~read_index;
+        reload_index <= ~read_index;
       end
       slot_cancel <= slot_cancel | slot_match;
       if (push) begin
@@ -143,10 +146,11 @@ module scu_event
 
   // The head registers take the next head one cycle after an issue, from the queue, which keeps the late issue
   // decision off their load enables. The head is not eligible in that cycle, since it still shows the issued event.
+  // Their multiplexer has a copy of the read pointer of its own.
   assign check_from_channel = evt_valid & channel_open;
   assign check_from_queue = issued & ~check_from_channel;
   assign check_changed = check_from_channel ? (evt_addr != evchk_addr)
-                                            : (check_from_queue & (slot_line[read_index] != evchk_addr));
+                                            : (check_from_queue & (slot_line[reload_index] != evchk_addr));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -158,9 +162,9 @@ module scu_event
     end else begin
       check_busy <= evchk_busy;
       if (check_from_queue) begin
-        evchk_addr <= slot_line[read_index];
-        head_type_copy <= slot_type[read_index];
-        head_way_copy <= slot_way[read_index];
+        evchk_addr <= slot_line[reload_index];
+        head_type_copy <= slot_type[reload_index];
+        head_way_copy <= slot_way[reload_index];
       end else if (check_from_channel) begin
         evchk_addr <= evt_addr;
         head_type_copy <= evt_type;

@@ -49,6 +49,8 @@ module scu_link
   output logic [1:0]              small_pop,
   input  logic [1:0]              line_valid,
   input  logic [1:0]              line_urgent,
+  input  logic [1:0]              line_valid_next,
+  input  logic [1:0]              line_urgent_next,
   input  logic [1:0][ENTRY_W-1:0] line_entry,
   input  logic [1:0][255:0]       line_data,
   output logic [1:0]              line_grant
@@ -120,6 +122,7 @@ module scu_link
     logic [CLOSE_W:0]   count_if_none;
     logic               queued;
     logic [CLOSE_W-1:0] head_slot;
+    logic [3:0][CLOSE_W-1:0] data_slot;
     logic [CLOSE_W-1:0] head_if_pop;
     logic [CLOSE_W-1:0] head_if_none;
     logic               head_update;
@@ -127,7 +130,8 @@ module scu_link
     logic               update_if_none;
 
     // The engine's pop comes late, after snp_ready, so it only selects. The head's slot number and whether the
-    // queue holds anything are registers of their own, because they steer the store's wide read multiplexers.
+    // queue holds anything are registers of their own, because they steer the store's wide read multiplexers, and
+    // each quarter of the data has its own copy of the slot number.
     assign push = accept & cl_cores[c];
     assign read_next = (read_index == CLOSE_W'(CLOSE_SLOTS - 1)) ? '0 : read_index + CLOSE_W'(1);
     assign count_if_none = count + (CLOSE_W + 1)'(push);
@@ -151,6 +155,7 @@ module scu_link
         count <= '0;
         queued <= 1'b0;
         head_slot <= '0;
+        data_slot <= '0;
         head_update <= 1'b0;
       end else begin
         if (push) begin
@@ -161,11 +166,13 @@ module scu_link
           count <= count_if_pop;
           queued <= count_if_pop != '0;
           head_slot <= head_if_pop;
+          data_slot <= {4{head_if_pop}};
           head_update <= update_if_pop;
         end else begin
           count <= count_if_none;
           queued <= count_if_none != '0;
           head_slot <= head_if_none;
+          data_slot <= {4{head_if_none}};
           head_update <= update_if_none;
         end
       end
@@ -176,8 +183,10 @@ module scu_link
     assign close_type[c] = slot_type[head_slot];
     assign close_update[c] = head_update;
     assign close_addr[c] = slot_addr[head_slot];
-    assign close_data[c] = slot_data[head_slot];
-    assign close_mask[c] = slot_mask[head_slot];
+    for (genvar q = 0; q < 4; q++) begin : g_quarter
+      assign close_data[c][64 * q +: 64] = slot_data[data_slot[q]][64 * q +: 64];
+      assign close_mask[c][8 * q +: 8] = slot_mask[data_slot[q]][8 * q +: 8];
+    end
   end
 
   // A slot is finished once every targeted core has accepted its message, and stays allocated until cl_done has
@@ -322,8 +331,40 @@ module scu_link
     .gated_clk   (data_clk)
   );
 
+  // The line multiplexer's select is worked out a cycle ahead from the engines' next line flags, so that the wide
+  // select starts from registers, one for each 32 bits; it always equals line_pick.
+  logic       line_turn_next;
+  logic       line_pick_next;
+  logic [7:0] line_select;
+
+  assign line_turn_next = any_line ? ~line_pick : line_turn;
+
+  always_comb begin
+    if (line_urgent_next[0] | line_urgent_next[1]) begin
+      line_pick_next = line_urgent_next[1];
+    end else if (line_valid_next[0] & line_valid_next[1]) begin
+      line_pick_next = line_turn_next;
+    end else begin
+      line_pick_next = line_valid_next[1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_select <= '0;
+    end else begin
+      if (any_line) begin
+        assert (line_select[0] == line_pick)
+          else $error("forwarding select differs from the pick");
+      end
+      line_select <= {8{line_pick_next}};
+    end
+  end
+
   always_ff @(posedge data_clk) begin
-    fwd_data <= line_data[line_pick];
+    for (int g = 0; g < 8; g++) begin
+      fwd_data[32 * g +: 32] <= line_data[line_select[g]][32 * g +: 32];
+    end
   end
 
 endmodule

@@ -7,7 +7,8 @@
 module scu_snoop
   import fennel_pkg::*;
 #(
-  parameter int CLOSE_W = 2
+  parameter int CLOSE_W = 2,
+  parameter int REQUEST_DEPTH = 8
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -18,7 +19,7 @@ module scu_snoop
   input  logic [2:0]         request_type,
   input  logic [31:5]        request_line,
   input  logic [ENTRY_W-1:0] request_entry,
-  output logic [3:0]         request_free,
+  output logic [REQUEST_DEPTH-1:0] request_used,
 
   // oldest closing message for this core, held in the shared closing store
   input  logic               close_valid,
@@ -55,14 +56,14 @@ module scu_snoop
   input  logic               small_pop,
   output logic               line_valid,
   output logic               line_urgent,
+  output logic               line_valid_next,
+  output logic               line_urgent_next,
   output logic [ENTRY_W-1:0] line_entry,
   output logic [255:0]       line_data,
   input  logic               line_grant
 );
 
-  localparam int REQUEST_DEPTH = 8;
   localparam int REQUEST_SLOTS = REQUEST_DEPTH + 1;
-  localparam int REQUEST_W = $clog2(REQUEST_SLOTS);
   localparam int ANSWER_DEPTH = 8;
 
   // output register of the request channel
@@ -83,10 +84,8 @@ module scu_snoop
   logic [REQUEST_SLOTS-1:0] request_read_select;
   logic                 queued;
   logic [REQUEST_SLOTS-1:0] request_write_select;
-  logic [REQUEST_W:0]   request_count;
   logic               request_push;
   logic               request_pop;
-  logic               request_bypass;
   logic               request_available;
   logic [2:0]         next_type;
   logic [31:5]        next_line;
@@ -111,15 +110,19 @@ module scu_snoop
     end
   end
 
-  // answer places
+  // Answer places. A place is taken when a request's handshake completes, so the count never waits for the late
+  // request of the tag pipeline, and a request in the output register is counted before another one may load.
   logic [3:0] credits;
   logic       credit_return;
+  logic       credit_ok;
 
-  assign request_available = (queued | request_valid) & (credits != 4'd0);
+  assign credit_ok = (snp_valid & out_request) ? (credits > 4'd1) : (credits != 4'd0);
+  assign request_available = (queued | request_valid) & credit_ok;
 
   // closing messages
   logic close_available;
   logic update_half;
+  logic update_half_data;
   logic head_update;
 
   assign close_available = close_valid;
@@ -139,44 +142,27 @@ module scu_snoop
   logic [1:0] request_age;
   logic       request_due;
 
-  assign queued_available = queued & (credits != 4'd0);
+  assign queued_available = queued & credit_ok;
   assign request_due = (request_age != 2'd0) & ~(snp_valid & out_request);
   assign close_wins = update_half | (close_available & ~(request_due & queued_available));
   assign load_second = out_free & update_half;
   assign load_close = out_free & ~update_half & close_available & ~(request_due & queued_available);
   assign load_request = out_free & ~close_wins & request_available;
 
-  // The tag pipeline's request arrives late, after the tag compare, and snp_ready late from the core, so the counts
-  // are worked out ahead for every value of both and they only select at the end.
-  logic                 request_slot_open;
-  logic [REQUEST_W:0]   count_plus;
-  logic [REQUEST_W:0]   count_minus;
-  logic [3:0]           free_plus;
-  logic [3:0]           free_minus;
-  logic [REQUEST_W:0]   count_if_request;
-  logic [REQUEST_W:0]   count_if_none;
-  logic [3:0]           free_if_request;
-  logic [3:0]           free_if_none;
-  logic [3:0]           credits_if_load;
-  logic [3:0]           credits_if_none;
+  // The queue's fill is kept as a thermometer code (request_used[i] is set while more than i requests wait), so a
+  // push or pop only shifts it. The tag pipeline's request arrives late, after the tag compare, and snp_ready late
+  // from the core, and each bit only selects between its neighbours on them.
+  logic                     request_slot_open;
+  logic [REQUEST_DEPTH-1:0] used_up;
+  logic [REQUEST_DEPTH-1:0] used_down;
 
-  assign request_slot_open = out_free & ~close_wins & (credits != 4'd0);
-  assign count_plus = request_count + (REQUEST_W + 1)'(1);
-  assign count_minus = request_count - (REQUEST_W + 1)'(1);
-  assign free_plus = request_free + 4'd1;
-  assign free_minus = request_free - 4'd1;
-  assign count_if_request = queued ? (request_slot_open ? request_count : count_plus)
-                                   : (request_slot_open ? '0 : (REQUEST_W + 1)'(1));
-  assign count_if_none = queued ? (request_slot_open ? count_minus : request_count) : '0;
-  assign free_if_request = queued ? (request_slot_open ? request_free : free_minus)
-                                  : (request_slot_open ? 4'(REQUEST_DEPTH) : 4'(REQUEST_DEPTH - 1));
-  assign free_if_none = queued ? (request_slot_open ? free_plus : request_free) : 4'(REQUEST_DEPTH);
-  assign credits_if_load = credits - 4'd1 + 4'(credit_return);
-  assign credits_if_none = credits + 4'(credit_return);
+  assign queued = request_used[0];
+  assign request_slot_open = out_free & ~close_wins & credit_ok;
+  assign request_pop = request_slot_open & queued;
+  assign request_push = request_valid & (queued | ~request_slot_open);
+  assign used_up = {request_used[REQUEST_DEPTH-2:0], 1'b1};
+  assign used_down = {1'b0, request_used[REQUEST_DEPTH-1:1]};
   assign close_pop = load_second | (load_close & ~head_update);
-  assign request_pop = load_request & queued;
-  assign request_bypass = load_request & ~queued;
-  assign request_push = request_valid & ~request_bypass;
 
   // The slot under the write pointer takes the tag pipeline's fields in every cycle, and push only moves the
   // pointer. The ring has one slot more than the queue holds, so that slot is always free and its load needs no
@@ -194,11 +180,10 @@ module scu_snoop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_read_select <= REQUEST_SLOTS'(1);
-      queued <= 1'b0;
       request_write_select <= REQUEST_SLOTS'(1);
-      request_count <= '0;
-      request_free <= 4'(REQUEST_DEPTH);
+      request_used <= '0;
       update_half <= 1'b0;
+      update_half_data <= 1'b0;
       request_age <= 2'd3;
     end else begin
       if (request_push) begin
@@ -208,18 +193,16 @@ module scu_snoop
         request_read_select <= {request_read_select[REQUEST_SLOTS-2:0], request_read_select[REQUEST_SLOTS-1]};
       end
       if (request_valid) begin
-        request_count <= count_if_request;
-        request_free <= free_if_request;
-        queued <= queued | ~request_slot_open;
+        request_used <= request_slot_open ? request_used : used_up;
       end else begin
-        request_count <= count_if_none;
-        request_free <= free_if_none;
-        queued <= queued & ~(request_slot_open & (request_count == (REQUEST_W + 1)'(1)));
+        request_used <= request_slot_open ? used_down : request_used;
       end
       if (load_second) begin
         update_half <= 1'b0;
+        update_half_data <= 1'b0;
       end else if (load_close & head_update) begin
         update_half <= 1'b1;
+        update_half_data <= 1'b1;
       end
       if (out_taken & out_request) begin
         request_age <= 2'd0;
@@ -269,13 +252,14 @@ module scu_snoop
     end
   end
 
-  // update bytes travel only in CLOSE_UPDATE beats and are zero in every other message
+  // Update bytes travel only in CLOSE_UPDATE beats and are zero in every other message. The data multiplexer has a
+  // copy of update_half of its own, so that its wide select does not load the channel's control.
   always_ff @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
       snp_data <= '0;
       snp_strb <= '0;
     end else begin
-      if (update_half) begin
+      if (update_half_data) begin
         snp_data <= close_data[255:128];
         snp_strb <= close_mask[31:16];
       end else if (close_wins & head_update) begin
@@ -306,21 +290,31 @@ module scu_snoop
     end
   end
 
-  // answers awaited, in request order
-  logic [ENTRY_W-1:0] awaited_entry [ANSWER_DEPTH];
-  logic [2:0]         awaited_read_index;
-  logic [2:0]         awaited_write_index;
-  logic [3:0]         awaited_count;
+  // Answers awaited, in request order. The ring has one slot more than can be awaited, so the slot under the write
+  // pointer is always free and takes the output register's entry in every cycle, without waiting for snp_ready.
+  localparam int AWAITED_SLOTS = ANSWER_DEPTH + 1;
+
+  logic [ENTRY_W-1:0]       awaited_entry [AWAITED_SLOTS];
+  logic [AWAITED_SLOTS-1:0] awaited_read_select;
+  logic [AWAITED_SLOTS-1:0] awaited_write_select;
+  logic [3:0]               awaited_count;
   logic               awaited_push;
   logic               awaited_pop;
   logic [ENTRY_W-1:0] awaited_head;
 
   assign awaited_push = out_taken & out_request;
-  assign awaited_head = awaited_entry[awaited_read_index];
+  always_comb begin
+    awaited_head = '0;
+    for (int i = 0; i < AWAITED_SLOTS; i++) begin
+      awaited_head = awaited_head | ({ENTRY_W{awaited_read_select[i]}} & awaited_entry[i]);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (awaited_push) begin
-      awaited_entry[awaited_write_index] <= out_entry;
+    for (int i = 0; i < AWAITED_SLOTS; i++) begin
+      if (awaited_write_select[i]) begin
+        awaited_entry[i] <= out_entry;
+      end
     end
   end
 
@@ -363,8 +357,8 @@ module scu_snoop
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      awaited_read_index <= '0;
-      awaited_write_index <= '0;
+      awaited_read_select <= AWAITED_SLOTS'(1);
+      awaited_write_select <= AWAITED_SLOTS'(1);
       awaited_count <= '0;
       beat_index <= '0;
     end else begin
@@ -374,10 +368,10 @@ module scu_snoop
           else $error("snoop answer with no request waiting");
       end
       if (awaited_push) begin
-        awaited_write_index <= awaited_write_index + 3'd1;
+        awaited_write_select <= {awaited_write_select[AWAITED_SLOTS-2:0], awaited_write_select[AWAITED_SLOTS-1]};
       end
       if (awaited_pop) begin
-        awaited_read_index <= awaited_read_index + 3'd1;
+        awaited_read_select <= {awaited_read_select[AWAITED_SLOTS-2:0], awaited_read_select[AWAITED_SLOTS-1]};
       end
       awaited_count <= awaited_count + {3'd0, awaited_push} - {3'd0, awaited_pop};
       if (line_done) begin
@@ -409,19 +403,20 @@ module scu_snoop
     assign line_beat[b] = beat_word;
   end
 
-  // A line that loses the forwarding bus is held one cycle and then goes first. The data multiplexer has a copy of
-  // the held flag of its own, so that the wide select does not load the arbitration.
+  // A line that loses the forwarding bus is held one cycle and then goes first. Only the last beat differs between
+  // a held line and a new one, and its multiplexer has copies of the held flag of its own, so that the select does
+  // not load the arbitration.
   logic               held;
-  logic               held_data;
+  logic [3:0]         held_data;
   logic [ENTRY_W-1:0] held_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held <= 1'b0;
-      held_data <= 1'b0;
+      held_data <= '0;
     end else begin
-      held <= line_done & ~line_grant;
-      held_data <= line_done & ~line_grant;
+      held <= line_urgent_next;
+      held_data <= {4{line_urgent_next}};
     end
   end
 
@@ -433,9 +428,14 @@ module scu_snoop
 
   assign line_valid = held | line_done;
   assign line_urgent = held;
+  assign line_urgent_next = line_done & ~line_grant;
+  assign line_valid_next = line_urgent_next | (rsp_valid & (rsp_resp == RSP_DATA) & rsp_last);
   assign line_entry = held ? held_entry : awaited_head;
-  assign line_data = held_data ? {line_beat[3], line_beat[2], line_beat[1], line_beat[0]}
-                          : {beat_data, line_beat[2], line_beat[1], line_beat[0]};
+  for (genvar q = 0; q < 4; q++) begin : g_last_beat
+    assign line_data[192 + 16 * q +: 16] = held_data[q] ? line_beat[3][16 * q +: 16] : beat_data[16 * q +: 16];
+  end
+
+  assign line_data[191:0] = {line_beat[2], line_beat[1], line_beat[0]};
 
   // single-beat answers
   logic [ENTRY_W-1:0] small_slot [ANSWER_DEPTH];
@@ -468,8 +468,7 @@ module scu_snoop
   assign small_valid = small_count != 4'd0;
   assign small_entry = small_slot[small_read_index];
 
-  // A place is taken when a request enters the output register and returned one cycle after its answer is
-  // forwarded, which keeps the forwarding arbitration off the count.
+  // a place is returned one cycle after its answer is forwarded, which keeps the forwarding arbitration off the count
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit_return <= 1'b0;
@@ -482,11 +481,7 @@ module scu_snoop
     if (!rst_n) begin
       credits <= 4'(ANSWER_DEPTH);
     end else begin
-      if (request_slot_open & (queued | request_valid)) begin
-        credits <= credits_if_load;
-      end else begin
-        credits <= credits_if_none;
-      end
+      credits <= credits - 4'(awaited_push) + 4'(credit_return);
     end
   end
 

@@ -6,7 +6,9 @@
 // tags_ready rises.
 module scu_tag
   import fennel_pkg::*;
-(
+#(
+  parameter int REQUEST_DEPTH = 8
+) (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 test_mode,
@@ -41,7 +43,7 @@ module scu_tag
   output logic [1:0][2:0]      request_type,
   output logic [31:5]          request_line,
   output logic [ENTRY_W-1:0]   request_entry,
-  input  logic [1:0][3:0]      request_free,
+  input  logic [1:0][REQUEST_DEPTH-1:0] request_used,
 
   output logic                 parity_error,
   output logic [7:0]           parity_set,
@@ -128,7 +130,10 @@ module scu_tag
 
   assign in_flight = {3'd0, stage_2_valid} + {3'd0, stage_3_valid} + {3'd0, stage_4_valid}
                    + {3'd0, lk_req_ready} + 4'd1;
-  assign room = (request_free[0] >= in_flight) & (request_free[1] >= in_flight);
+  logic [3:0] room_index;
+
+  assign room_index = 4'(REQUEST_DEPTH) - in_flight;
+  assign room = ~request_used[0][room_index[2:0]] & ~request_used[1][room_index[2:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -226,6 +231,8 @@ module scu_tag
   logic               stage_4_full;
   logic               stage_4_pending;
   logic [1:0][31:13]  stage_4_tag;
+  logic               stage_4_read_go;
+  logic               stage_4_write_go;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -257,7 +264,11 @@ module scu_tag
       stage_4_full <= 1'b0;
       stage_4_pending <= 1'b0;
       stage_4_tag <= '0;
+      stage_4_read_go <= 1'b0;
+      stage_4_write_go <= 1'b0;
     end else begin
+      stage_4_read_go <= stage_3_valid & ~stage_3_pending & ~stage_3_write;
+      stage_4_write_go <= stage_3_valid & ~stage_3_pending & stage_3_write;
       if (lk_req_ready) begin
         stage_2_entry <= lk_req_entry;
         stage_2_line <= lk_req_addr;
@@ -319,6 +330,7 @@ module scu_tag
   logic [1:0]        core_hit;
   logic [1:0]        core_owned;
   logic [1:0]        snoop_cores;
+  logic [MACROS-1:0] way_request;
 
   // each core's six compares have a copy of the tag of their own, to halve the load on the stage register
   for (genvar m = 0; m < MACROS; m++) begin : g_compare
@@ -329,13 +341,16 @@ module scu_tag
     assign match = (read_word[m][20:19] != TAG_INVALID) & (read_word[m][18:0] == stage_4_tag[m / WAYS]);
     assign way_hit[m] = match | parity_bad[m];
     assign way_owned[m] = (match & read_word[m][20]) | parity_bad[m];
+
+    // the request's conditions are folded into each way, so that the snoop request leaves the compare at once
+    assign way_request[m] = (stage_4_write_go & way_hit[m]) | (stage_4_read_go & way_owned[m]);
   end
 
   for (genvar c = 0; c < CORES; c++) begin : g_core
     assign core_hit[c] = |way_hit[c * WAYS +: WAYS];
     assign core_owned[c] = |way_owned[c * WAYS +: WAYS];
     assign snoop_cores[c] = stage_4_write ? core_hit[c] : core_owned[c];
-    assign request_valid[c] = stage_4_valid & ~stage_4_pending & snoop_cores[c];
+    assign request_valid[c] = |way_request[c * WAYS +: WAYS];
     assign request_type[c] = ~stage_4_write ? SNP_READ : ((core_owned[c] & ~stage_4_full) ? SNP_HOLD_DATA : SNP_HOLD);
   end
 
