@@ -61,6 +61,23 @@ layout-dma layout-scu gds-dma gds-scu floorplan-check:
 	@exit 1
 endif
 
+# Flat timing of both routed levels together, from the hand-off netlists and parasitics, in every
+# mode at the slow and fast corners, a session each
+HANDOFF_DIR ?= build/handoff
+FLAT := build/flat
+FLAT_MODES := func dma_off shift
+FLAT_CORNERS := slow fast
+flat_run = LEVEL=fennel_flat LAYOUT_DIR=$(FLAT) FLOW_DIR=flow KIT_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 THREADS=$(THREADS) REPORT_DIR=$(FLAT) SDC=flow/sdc/fennel_scu.sdc \
+	DMA_NETLIST=$(HANDOFF_DIR)/fennel_dma/fennel_dma.v SCU_NETLIST=$(HANDOFF_DIR)/fennel_scu/fennel_scu.v \
+	DMA_SPEF=$(HANDOFF_DIR)/fennel_dma/fennel_dma_$(2).spef SCU_SPEF=$(HANDOFF_DIR)/fennel_scu/fennel_scu_$(2).spef \
+	SDC_MODE=$(1) CORNER=$(2) $(PNR) -exit flow/flat_timing.tcl > $(FLAT)/flat_$(1)_$(2).log 2>&1
+
+flat-timing:
+	mkdir -p $(FLAT)
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_run,$(mode),$(corner)) && )) true
+	cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/flat_$(mode)_$(corner).txt))
+
 # protocol models, outside CI
 -include model/model.mk
 ifeq ($(wildcard model/model.mk),)
@@ -102,5 +119,5 @@ signoff:
 clean:
 	rm -rf $(SYN) build/ci
 
-.PHONY: syn syn-dma syn-scu equiv equiv-dma equiv-scu bench early early-dma early-scu ci signoff clean \
+.PHONY: flat-timing syn syn-dma syn-scu equiv equiv-dma equiv-scu bench early early-dma early-scu ci signoff clean \
 	layout-dma layout-scu gds-dma gds-scu floorplan-check model
