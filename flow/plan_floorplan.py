@@ -8,11 +8,11 @@ import sys
 ROW = 3.78
 SITE = 0.48
 UTILIZATION = 0.62
-# Area that the clock tree and the repairs add to the scan netlist. The partition's logic is
-# local and grows by the kit's usual 15 to 20%. The top's nets cross a 3.7 mm die between the
-# tag column, the partition and the bands, and placement alone buffered them by 35% (run r12),
-# so the top is sized for 40%.
-TREE_AND_REPAIR = {'fennel_dma': 0.20, 'fennel_scu': 0.40}
+# Area that the clock tree and the repairs add to the scan netlist, the kit's usual 15 to 20%.
+# The top's first placement grew by 35%, but that was the repairs' buffering against crosstalk,
+# which the flow now leaves off there. Without it the top grew by 9% at placement and 20% to the
+# routed level, the partition by 10% and 17% (run r17).
+TREE_AND_REPAIR = {'fennel_dma': 0.20, 'fennel_scu': 0.20}
 SCAN_TWINS = {
     'sg13g2_dfrbp_1': 'sg13g2_sdfrbp_1',
     'sg13g2_dfrbp_2': 'sg13g2_sdfrbp_2',

@@ -41,58 +41,24 @@ What still missed at global route is the ordering table's own logic, 31 to 35 ga
 The detailed route's gate stands at -0.2 ns. We let this run route at -1.0 ns, since the misses were the RTL's and
 the route was to show whether the floorplan routes at all. It did: the router closed at 0 violations in 2 minutes
 (about 10 minutes of CPU time on 5 threads), with no antenna violation, and the GDS (249 cells) was merged in under
-a minute. On extracted wires the slow corner met setup, as the closing notes lead one to expect after a global route
-that read 0.6 to 1 ns worse.
+a minute. The route's first pass wrote no DEF or netlist, which the stage now does. Area 4,231,555 um2, 61% of the
+core.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Corner (extracted)
-     - Setup WNS (ns)
-     - Hold WNS (ns)
-     - Hold TNS (ns)
-   * - slow
-     - +0.37
-     - -0.69
-     - -101.6
-   * - typical
-     - +0.87
-     - -0.36
-     - -37.8
-   * - fast
-     - +1.07
-     - -0.28
-     - -41.3
-
-Hold failed on the routed wires. The worst path is the staging macros' write data, whose hold time is 1.0 ns at the
-slow corner, against a macro clock pin that the routed tree reaches 0.17 ns after the data register:
-
-::
-
-   1.180 ^ u_stage/g_macro[0].u_sram/a_din[26]$_SDFFE_PP0P_/CLK
-   1.700 ^ u_stage/g_macro[0].u_sram/u_macro/A_DIN[26] (RM_IHPSG13_2P_256x32_c2_bm_bist)
-   1.382 ^ u_stage/g_macro[0].u_sram/u_macro/A_CLK
-   1.009    2.391   library hold time
-                    -0.691   slack (VIOLATED)
-
-The hold stage had left +0.05 ns on placement estimates and the global route -0.10 ns, so the estimates miss how the
-routed tree reaches the macros. The route's first pass also wrote no DEF or netlist, which the stage now does. Area
-4,231,555 um2, 61% of the core.
+The timing that the stage and the views reported after extraction (setup +0.37 ns, hold -0.69 ns at the slow
+corner) was read without the extracted wires: the router's ``extract_parasitics`` hands its result to the timer
+only with ``-for_timing`` or through a SPEF, which run r18 found. Those figures are withdrawn, and so are the
+partition views of this run.
 
 r16: repair on the extracted wires
 ----------------------------------
 
 We tried the router's own repair of routed timing after the detailed route, through a hook, with the fill cells
-taken out to make room. Before it changed anything, its first reading of the same routed database was far from the
-stage's own extraction:
+taken out to make room. Its first reading of the routed database was far from the stage's report:
 
 ::
 
    [INFO RCX-0910] Routed: setup slack -13.050, total -70981.400, hold slack -0.660, pins at or over limits 19945.
 
-It then repaired hold to +0.01 ns and ended at -10.4 ns of setup on its own parasitics, in both a session with the
-slow corner alone and one with the slow and fast corners. We have not found why it reads the wires so differently
-from ``extract_parasitics`` with the same rules, and took the hook out again. The route of r16 is therefore that
-of r15, and its hold misses stand: -0.69 ns at the slow corner, -0.28 ns at the fast one, all into the staging
-macros' inputs. The next attempt is a larger hold margin at the macros' inputs before routing, or repair in an
-incremental route of our own.
+It repaired hold to +0.01 ns and ended at -10.4 ns of setup. We took the hook out again. Run r18 showed that this
+reading came from the kit's extraction rules for the other flow (``ihp-sg13g2.max.magic.rules``), which the stage
+passed to the repair, and not from the route.

@@ -76,28 +76,22 @@ Results
      - -0.19
      - -1.07
      - +0.06
-   * - detailed route, extracted, slow
-     - +0.65
-     - 0.00
-     - -0.47
-   * - typical
-     - +1.80
-     - 0.00
-     - -0.29
-   * - fast
-     - +2.25
-     - 0.00
-     - -0.20
+   * - detailed route
+     - not read
+     -
+     -
+
+The stage's figures after the detailed route (+0.65 ns of setup, -0.47 ns of hold at the slow corner) were read
+without the extracted wires, as in r15, and are withdrawn; run r19 reads the routed top correctly.
 
 The tree has 909 buffers and 18 levels. The top's registers are clocked 1.30 to 2.70 ns after the root, and the
 partition's clock gate at 0.76 ns, so that the registers behind it, about 2 ns further by the partition's timing
 model, come near the top's latest. The detailed route of the top closed at 0 violations in 20 s, and its GDS
-holds 462 cells, the partition's GDS among them. The top's hold misses are at the partition's inputs, where the
-partition's view passes on its own misses at the staging macros (``library hold time 0.908`` at ``u_dma/clk_sys``
-for ``mem_rdata``), and at the tag macros' inputs.
+holds 462 cells, the partition's GDS among them.
 
 ``make handoff`` wrote every view of both levels in 1 minute 53 seconds: abstract, netlist, GDS, a timing model and
-a SPEF for each corner, and the constraints of each mode. Not run: sign-off's checks on either level, the strict
+a SPEF for each corner, and the constraints of each mode. Its timing models were written without wires, like the
+figures above, and were written again in r19. Not run: sign-off's checks on either level, the strict
 antenna deck, and the static drop on the routed levels. ``hclk`` got no tree of its own (``Clock net "hclk" has 1
 sinks``), since it reaches only the test clock multiplexer; whether the register flops behind it are reached by a
 tree of their own is unchecked.

@@ -20,6 +20,8 @@ r11,85fac10,fennel_scu,RTL at d0a974d,placed,-0.46,-1.10,not run,not run,not run
 r12,40e08ee,fennel_dma,RTL of the working tree (173843 cells),global route,-4.09,-8519.24,-1.67,0,not run,4360323,"tree 2.19 to 2.37 ns, 175 ps; hold repaired to +0.02 before routing; 0.65/0.5/0.15 overflowed, 0.4/0.3/0.15 routed; -6.73 on the first global route"
 r13,36735c2,fennel_dma,RTL of the working tree (155269 cells),global route,-8.49,-12294.06,-2.71,0,not run,4192650,"-0.33 after the tree; gated trees of the ordering table 3 to 5 ns late on the global routes; detailed route refused at -8.49"
 r14,36735c2 with a 240 um channel,fennel_dma,as r13,global route,-3.64,-5405.98,-0.56,0,not run,4206685,"skew 2.27 ns; half of the table's flops under the lower macro pairs"
-r15,676488b,fennel_dma,as r13,GDS,+0.34,0.00,-0.69 slow / -0.28 fast,0,0,4231555,"edge bands of 150 um and a 240 um channel; -0.97 at global route, routed with the gate at -1.0; extracted slow setup met; hold misses into the staging macros' inputs"
-r16,954cdb9 with a routed-repair hook,fennel_dma,as r13,detailed route,-10.41,-58577.68,+0.01,0,0,4318263,"the router's routed repair read -13.05 ns before any change; hook taken out, route of r15 kept"
-r17,cd55c76,fennel_scu,RTL of the working tree (as r13),GDS,+0.65,0.00,-0.47 slow / -0.20 fast,0,0,8153431,"crosstalk buffering off at the top; 573 antenna diodes at the partition's edge; region sized for 40%, 54.8% placed; hand-off views of both levels written"
+r15,676488b,fennel_dma,as r13,GDS,not read,not read,not read,0,0,4231555,"edge bands of 150 um and a 240 um channel; -0.97 at global route, routed with the gate at -1.0; the routed timing was read without wires (r18), figures withdrawn"
+r16,954cdb9 with a routed-repair hook,fennel_dma,as r13,detailed route,-10.41,-58577.68,+0.01,0,0,4318263,"routed repair on the kit's magic-derived extraction rules, which read 15 ns slow (r18); hook taken out, route of r15 kept"
+r17,cd55c76,fennel_scu,RTL of the working tree (as r13),GDS,not read,not read,not read,0,0,8153431,"routed timing read without wires (r18); -0.19 at global route; crosstalk buffering off at the top; 573 antenna diodes at the partition's edge; region sized for 40%, 54.8% placed; hand-off views of both levels written"
+r18,c247dcc with the region at 20%,fennel_dma,RTL of the working tree (as r13),GDS,-1.63,-2144.84,+0.07 slow,0,0,4212469,"read afterwards with the platform's extraction rules; -1.86 at global route, routed with the gate at -2.0; 8.5 min detailed route"
+r18,c247dcc with the region at 20%,fennel_scu,as r13,GDS,not read,not read,not read,0,0,8154683,"placed 59.0% of a 1.787 mm2 region; -0.58 at global route; 3.4 min detailed route"
