@@ -84,6 +84,7 @@ module scu_snoop
   logic [REQUEST_SLOTS-1:0] request_read_select;
   logic                 queued;
   logic [REQUEST_SLOTS-1:0] request_write_select;
+  logic [REQUEST_SLOTS-1:0] request_slot_busy;
   logic               request_push;
   logic               request_pop;
   logic               request_available;
@@ -164,12 +165,26 @@ module scu_snoop
   assign used_down = {1'b0, request_used[REQUEST_DEPTH-1:1]};
   assign close_pop = load_second | (load_close & ~head_update);
 
-  // The slot under the write pointer takes the tag pipeline's fields in every cycle, and push only moves the
-  // pointer. The ring has one slot more than the queue holds, so that slot is always free and its load needs no
-  // enable but the pointer.
+  // Every free slot takes the tag pipeline's fields in every cycle, so a slot's load is enabled by a register
+  // alone. A queued request keeps the first free slot, the read pointer turned on by the fill. The ring has one slot
+  // more than the queue holds, so that slot is always free.
+  logic [REQUEST_DEPTH:0] fill_exact;
+
+  assign fill_exact = {1'b0, request_used} ^ {request_used, 1'b1};
+
+  always_comb begin
+    request_write_select = '0;
+    for (int k = 0; k <= REQUEST_DEPTH; k++) begin
+      for (int i = 0; i < REQUEST_SLOTS; i++) begin
+        request_write_select[(i + k) % REQUEST_SLOTS] = request_write_select[(i + k) % REQUEST_SLOTS]
+                                                      | (fill_exact[k] & request_read_select[i]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < REQUEST_SLOTS; i++) begin
-      if (request_write_select[i]) begin
+      if (!request_slot_busy[i]) begin
         request_slot_type[i] <= request_type;
         request_slot_line[i] <= request_line;
         request_slot_entry[i] <= request_entry;
@@ -180,18 +195,17 @@ module scu_snoop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_read_select <= REQUEST_SLOTS'(1);
-      request_write_select <= REQUEST_SLOTS'(1);
+      request_slot_busy <= '0;
       request_used <= '0;
       update_half <= 1'b0;
       update_half_data <= 1'b0;
       request_age <= 2'd3;
     end else begin
-      if (request_push) begin
-        request_write_select <= {request_write_select[REQUEST_SLOTS-2:0], request_write_select[REQUEST_SLOTS-1]};
-      end
       if (request_pop) begin
         request_read_select <= {request_read_select[REQUEST_SLOTS-2:0], request_read_select[REQUEST_SLOTS-1]};
       end
+      request_slot_busy <= (request_slot_busy & ~({REQUEST_SLOTS{request_pop}} & request_read_select))
+                         | ({REQUEST_SLOTS{request_push}} & request_write_select);
       if (request_valid) begin
         request_used <= request_slot_open ? request_used : used_up;
       end else begin
