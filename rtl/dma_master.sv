@@ -113,7 +113,6 @@ module dma_master
   logic [1:0]         aq_head;
   logic [1:0]         aq_tail;
   logic [2:0]         aq_used;
-  logic               aw_load;
   logic [2:0]         aw_taken;
 
   always_ff @(posedge clk_sys) begin
@@ -123,7 +122,6 @@ module dma_master
     end
   end
 
-  assign aw_load = (aq_used != 3'd0) && (!mem_awvalid || mem_awready);
 
   // merged lines, each behind its own clock gate
   logic [255:0] q_data [LINES];
@@ -132,9 +130,6 @@ module dma_master
   logic [1:0]   q_w;
   logic [2:0]   q_used;
   logic [2:0]   inflight;
-  logic         q_pop;
-
-  assign line_room = (q_used + inflight + {2'b00, line_start}) < 3'(LINES);
 
   for (genvar i = 0; i < LINES; i++) begin : g_line
     logic line_clk;
@@ -159,26 +154,32 @@ module dma_master
   end
 
   // A line's first W beat goes only after its AW was taken, and the line leaves the queue with its second beat.
-  // mem_wready only enables the W register; which half it loads, and whether it is valid, comes from state.
-  logic         upper_valid;
-  logic         w_free;
-  logic         w_ready_line;
-  logic         w_first;
+  // The readies only enable the AW and W registers and set flags of what was sent. The counts take those flags a
+  // cycle later, and every decision uses the counts with the flags applied, so no ready reaches a count.
+  logic       upper_valid;
+  logic       aw_free;
+  logic       w_free;
+  logic       w_ready_line;
+  logic       aw_loaded;
+  logic       aw_sent;
+  logic       lower_sent;
+  logic       line_sent;
+  logic [2:0] aq_now;
+  logic [1:0] aq_head_now;
+  logic [2:0] aw_taken_now;
+  logic [2:0] q_now;
+  logic [1:0] q_w_now;
 
+  assign aq_now = aq_used - {2'b00, aw_loaded};
+  assign aq_head_now = aq_head + {1'b0, aw_loaded};
+  assign aw_taken_now = aw_taken + {2'b00, aw_sent} - {2'b00, lower_sent};
+  assign q_now = q_used - {2'b00, line_sent};
+  assign q_w_now = q_w + {1'b0, line_sent};
+
+  assign aw_free = !mem_awvalid || mem_awready;
   assign w_free = !mem_wvalid || mem_wready;
-  assign w_ready_line = (q_used != 3'd0) && (aw_taken != 3'd0) && !upper_valid;
-  assign w_first = w_ready_line && w_free;
-  assign q_pop = upper_valid && w_free;
-
-  logic [2:0] aq_more;
-  logic [2:0] aq_less;
-  logic [2:0] q_more;
-  logic [2:0] q_less;
-
-  assign aq_more = aq_used + {2'b00, line_start};
-  assign aq_less = aq_more - 3'd1;
-  assign q_more = q_used + {2'b00, line_valid};
-  assign q_less = q_more - 3'd1;
+  assign w_ready_line = (q_now != 3'd0) && (aw_taken_now != 3'd0) && !upper_valid;
+  assign line_room = (q_now + inflight + {2'b00, line_start}) < 3'(LINES);
 
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
@@ -190,6 +191,10 @@ module dma_master
       q_w <= '0;
       q_used <= '0;
       inflight <= '0;
+      aw_loaded <= 1'b0;
+      aw_sent <= 1'b0;
+      lower_sent <= 1'b0;
+      line_sent <= 1'b0;
       mem_awvalid <= 1'b0;
       mem_wvalid <= 1'b0;
       upper_valid <= 1'b0;
@@ -197,26 +202,21 @@ module dma_master
       if (line_start) begin
         aq_tail <= aq_tail + 2'd1;
       end
-      if (aw_load) begin
-        aq_head <= aq_head + 2'd1;
-      end
-      // Counts that the ready inputs change pick between values made from state alone, so each ready only
-      // drives the last multiplexer.
-      aq_used <= aw_load ? aq_less : aq_more;
-      aw_taken <= (mem_awvalid && mem_awready) ? (w_first ? aw_taken : aw_taken + 3'd1)
-                                               : (w_first ? aw_taken - 3'd1 : aw_taken);
+      aq_head <= aq_head_now;
+      aq_used <= aq_now + {2'b00, line_start};
+      aw_taken <= aw_taken_now;
       if (line_valid) begin
         q_tail <= q_tail + 2'd1;
       end
-      if (q_pop) begin
-        q_w <= q_w + 2'd1;
-      end
-      q_used <= q_pop ? q_less : q_more;
+      q_w <= q_w_now;
+      q_used <= q_now + {2'b00, line_valid};
       inflight <= inflight + {2'b00, line_start} - {2'b00, line_valid};
-      if (aw_load) begin
-        mem_awvalid <= 1'b1;
-      end else if (mem_awready) begin
-        mem_awvalid <= 1'b0;
+      aw_loaded <= aw_free && (aq_now != 3'd0);
+      aw_sent <= mem_awvalid && mem_awready;
+      lower_sent <= w_free && w_ready_line;
+      line_sent <= w_free && upper_valid;
+      if (aw_free) begin
+        mem_awvalid <= (aq_now != 3'd0);
       end
       if (w_free) begin
         mem_wvalid <= w_ready_line || upper_valid;
@@ -225,15 +225,14 @@ module dma_master
     end
   end
 
-  // The AW register loads whenever it is free, so mem_awready does not reach its enable through the queue count.
   always_ff @(posedge clk_sys) begin
-    if (!mem_awvalid || mem_awready) begin
-      mem_awid <= aq_entry[aq_head];
-      mem_awaddr <= {aq_line[aq_head], 5'b00000};
+    if (aw_free) begin
+      mem_awid <= aq_entry[aq_head_now];
+      mem_awaddr <= {aq_line[aq_head_now], 5'b00000};
     end
     if (w_free) begin
-      mem_wdata <= upper_valid ? q_data[q_w][255:128] : q_data[q_w][127:0];
-      mem_wstrb <= upper_valid ? q_strb[q_w][31:16] : q_strb[q_w][15:0];
+      mem_wdata <= upper_valid ? q_data[q_w_now][255:128] : q_data[q_w_now][127:0];
+      mem_wstrb <= upper_valid ? q_strb[q_w_now][31:16] : q_strb[q_w_now][15:0];
       mem_wlast <= upper_valid;
     end
   end
@@ -271,7 +270,7 @@ module dma_master
     end
   end
 
-  assign idle = (q_used == 3'd0) && (inflight == 3'd0) && (aq_used == 3'd0) && (aw_taken == 3'd0) && !mem_awvalid && !mem_wvalid && !upper_valid && !mem_arvalid
-                && !memr_valid && !memb_valid;
+  assign idle = (q_now == 3'd0) && (inflight == 3'd0) && (aq_now == 3'd0) && (aw_taken_now == 3'd0) && !mem_awvalid
+                && !mem_wvalid && !upper_valid && !mem_arvalid && !memr_valid && !memb_valid;
 
 endmodule

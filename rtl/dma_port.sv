@@ -218,8 +218,16 @@ module dma_port
   logic [WQ_W-1:0]    wq_tail;
   logic [WQ_W:0]      wq_used;
   logic               wq_pop;
+  logic               wq_popped;
+  logic [WQ_W-1:0]    wq_head_now;
+  logic [WQ_W:0]      wq_used_now;
 
-  assign aw_room = (wq_used <= (WQ_W + 1)'(WRITE_OPS - 2)) && (resp_count <= 7'(RESPONSES - 2));
+  // The W handshake only sets a flag when it ends an operation; head and count take it a cycle later, and
+  // every reader uses them with the flag applied.
+  assign wq_head_now = wq_head + WQ_W'(wq_popped);
+  assign wq_used_now = wq_used - (WQ_W + 1)'(wq_popped);
+
+  assign aw_room = (wq_used_now <= (WQ_W + 1)'(WRITE_OPS - 2)) && (resp_count <= 7'(RESPONSES - 2));
   assign wr_op_tag = resp_tail;
 
   // read ring: operations whose R beats are still to be sent
@@ -342,6 +350,7 @@ module dma_port
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
       wq_head <= '0;
+      wq_popped <= 1'b0;
       wq_tail <= '0;
       wq_used <= '0;
       rq_head <= '0;
@@ -355,10 +364,9 @@ module dma_port
         wq_tail <= wq_tail + 1'b1;
         resp_tail <= resp_tail + 6'd1;
       end
-      if (wq_pop) begin
-        wq_head <= wq_head + 1'b1;
-      end
-      wq_used <= wq_pop ? wq_less : wq_more;
+      wq_head <= wq_head_now;
+      wq_used <= wq_more;
+      wq_popped <= wq_pop;
       resp_count <= resp_count + {6'b000000, wr_grant} - {6'b000000, resp_pop};
       if (resp_pop) begin
         resp_head <= resp_head + 6'd1;
@@ -393,14 +401,14 @@ module dma_port
   logic               w_has_tail;
   logic               w_in_tail_next;
 
-  assign w_beat_entry = w_in_tail ? w_tail_entry : wq_entry[wq_head];
-  assign w_beat_addr = w_fresh ? (w_in_tail ? 5'd0 : wq_offset[wq_head]) : w_addr;
-  assign w_beat_left = w_fresh ? (w_in_tail ? w_tail_count : wq_count[wq_head]) : w_left;
-  assign w_beat_size = w_in_tail ? w_tail_size : wq_size[wq_head];
-  assign w_beat_wrap = w_in_tail ? 5'h1f : wq_wrap[wq_head];
+  assign w_beat_entry = w_in_tail ? w_tail_entry : wq_entry[wq_head_now];
+  assign w_beat_addr = w_fresh ? (w_in_tail ? 5'd0 : wq_offset[wq_head_now]) : w_addr;
+  assign w_beat_left = w_fresh ? (w_in_tail ? w_tail_count : wq_count[wq_head_now]) : w_left;
+  assign w_beat_size = w_in_tail ? w_tail_size : wq_size[wq_head_now];
+  assign w_beat_wrap = w_in_tail ? 5'h1f : wq_wrap[wq_head_now];
   assign w_take = wvalid && wready;
   assign w_op_end = (w_beat_left == 5'd0);
-  assign w_has_tail = !w_in_tail && (wq_tail_beats[wq_head] != 5'd0);
+  assign w_has_tail = !w_in_tail && (wq_tail_beats[wq_head_now] != 5'd0);
   // What a taken beat would do is made from state alone, so wvalid only selects it.
   logic            pop_if_taken;
   logic            in_tail_if_taken;
@@ -409,9 +417,9 @@ module dma_port
   logic [WQ_W:0]   wq_less;
 
   assign pop_if_taken = w_op_end && !w_in_tail;
-  assign in_tail_if_taken = w_in_tail ? !w_op_end : (w_op_end && wq_last[wq_head] && (w_tail_valid || w_has_tail));
+  assign in_tail_if_taken = w_in_tail ? !w_op_end : (w_op_end && wq_last[wq_head_now] && (w_tail_valid || w_has_tail));
   assign tail_valid_if_taken = (pop_if_taken && w_has_tail) || (w_tail_valid && !(w_in_tail && w_op_end));
-  assign wq_more = wq_used + (WQ_W + 1)'(wr_grant);
+  assign wq_more = wq_used_now + (WQ_W + 1)'(wr_grant);
   assign wq_less = wq_more - (WQ_W + 1)'(1);
   assign wq_pop = w_take && pop_if_taken;
   assign w_in_tail_next = w_take ? in_tail_if_taken : w_in_tail;
@@ -439,9 +447,9 @@ module dma_port
     end
     // loaded as if the beat were taken, so wvalid stays off the enable; the saved tail is not in use then
     if (w_open && w_op_end && w_has_tail) begin
-      w_tail_entry <= wq_entry[wq_head];
-      w_tail_count <= wq_tail_beats[wq_head] - 5'd1;
-      w_tail_size <= wq_size[wq_head];
+      w_tail_entry <= wq_entry[wq_head_now];
+      w_tail_count <= wq_tail_beats[wq_head_now] - 5'd1;
+      w_tail_size <= wq_size[wq_head_now];
     end
   end
 
@@ -637,13 +645,14 @@ module dma_port
   logic               r_has_tail;
   logic               r_to_tail;
   logic [2:0]         r_credit;
+  logic [2:0]         r_credit_now;
   logic               r_out_take;
 
   assign r_beat_addr = r_fresh ? (r_in_tail ? 5'd0 : rq_offset[rq_head]) : r_addr;
   assign r_beat_left = r_fresh ? (r_in_tail ? r_tail_count : rq_count[rq_head]) : r_left;
   assign r_beat_size = r_in_tail ? r_tail_size : rq_size[rq_head];
   assign r_beat_wrap = r_in_tail ? 5'h1f : rq_wrap[rq_head];
-  assign rbeat_valid = (r_in_tail || head_ready) && (r_credit != 3'd0);
+  assign rbeat_valid = (r_in_tail || head_ready) && (r_credit_now != 3'd0);
   assign rbeat_entry = r_in_tail ? r_tail_entry : head_entry;
   assign rbeat_word = r_beat_addr[4:3];
   assign r_issue = rbeat_valid && rbeat_ready;
@@ -716,17 +725,24 @@ module dma_port
   logic               rb_head;
   logic               rb_tail;
   logic [1:0]         rb_used;
-  logic               rb_push;
-  logic               rb_pop;
+  logic               rb_pushed;
+  logic               rb_popped;
+  logic               r_fired;
+  logic               rb_head_now;
+  logic               rb_tail_now;
+  logic [1:0]         rb_used_now;
   logic               rb_any;
   logic               r_end;
   logic [ENTRY_W-1:0] r_entry;
 
-  // rready only enables the output register and the buffer's pointers; what the output loads is chosen by state
+  // rready only enables the output register and sets flags of what moved. The buffer's pointers and the credits
+  // take those flags a cycle later, and every decision uses them with the flags applied.
+  assign rb_head_now = rb_head ^ rb_popped;
+  assign rb_tail_now = rb_tail ^ rb_pushed;
+  assign rb_used_now = rb_used + {1'b0, rb_pushed} - {1'b0, rb_popped};
+  assign r_credit_now = r_credit + {2'b00, r_fired};
   assign r_out_take = !rvalid || rready;
-  assign rb_any = (rb_used != 2'd0);
-  assign rb_pop = rb_any && r_out_take;
-  assign rb_push = rbeat_back && (rb_any || !r_out_take);
+  assign rb_any = (rb_used_now != 2'd0);
 
   // A returning word always finds the slot at the tail free, so the slot loads on every word and rready only
   // decides whether the tail moves.
@@ -741,7 +757,7 @@ module dma_port
 
     clock_gate u_gate (
       .clk         (clk_sys),
-      .enable      (rbeat_back && (rb_tail == 1'(i))),
+      .enable      (rbeat_back && (rb_tail_now == 1'(i))),
       .test_enable (test_mode),
       .gated_clk   (slot_clk)
     );
@@ -768,44 +784,47 @@ module dma_port
       rb_head <= 1'b0;
       rb_tail <= 1'b0;
       rb_used <= '0;
+      rb_pushed <= 1'b0;
+      rb_popped <= 1'b0;
+      r_fired <= 1'b0;
       rvalid <= 1'b0;
       r_credit <= 3'(RBUF);
       rdone_valid <= 1'b0;
     end else begin
-      if (rb_push) begin
-        rb_tail <= !rb_tail;
-      end
-      if (rb_pop) begin
-        rb_head <= !rb_head;
-      end
-      rb_used <= rb_used + {1'b0, rb_push} - {1'b0, rb_pop};
+      rb_tail <= rb_tail_now;
+      rb_head <= rb_head_now;
+      rb_used <= rb_used_now;
+      rb_pushed <= rbeat_back && (rb_any || !r_out_take);
+      rb_popped <= rb_any && r_out_take;
+      r_fired <= rvalid && rready;
       if (r_out_take) begin
         rvalid <= rb_any || rbeat_back;
       end
-      r_credit <= r_credit - {2'b00, r_issue} + {2'b00, rvalid && rready};
+      r_credit <= r_credit_now - {2'b00, r_issue};
       rdone_valid <= rvalid && rready && r_end;
     end
   end
 
   always_ff @(posedge clk_sys) begin
     if (r_out_take) begin
-      rdata <= rb_any ? rb_data[rb_head] : rbeat_data;
-      rid <= rb_any ? rb_id[rb_head] : fl_id[2];
-      rresp <= (rb_any ? rb_error[rb_head] : fl_error[2]) ? AXI_SLVERR : AXI_OKAY;
-      rlast <= rb_any ? rb_last[rb_head] : fl_last[2];
-      r_end <= rb_any ? rb_end[rb_head] : fl_end[2];
-      r_entry <= rb_any ? rb_entry[rb_head] : fl_entry[2];
+      rdata <= rb_any ? rb_data[rb_head_now] : rbeat_data;
+      rid <= rb_any ? rb_id[rb_head_now] : fl_id[2];
+      rresp <= (rb_any ? rb_error[rb_head_now] : fl_error[2]) ? AXI_SLVERR : AXI_OKAY;
+      rlast <= rb_any ? rb_last[rb_head_now] : fl_last[2];
+      r_end <= rb_any ? rb_end[rb_head_now] : fl_end[2];
+      r_entry <= rb_any ? rb_entry[rb_head_now] : fl_entry[2];
     end
   end
 
+  // r_entry holds while rvalid is up, so the done entry can follow it without rready
   always_ff @(posedge clk_sys) begin
-    if (rvalid && rready) begin
+    if (rvalid) begin
       rdone_entry <= r_entry;
     end
   end
 
-  assign idle = aw_idle && ar_idle && (wq_used == '0) && (resp_count == 7'd0) && (rq_used == '0)
-                && (wb_used == 2'd0) && !bvalid && !rvalid && (r_credit == 3'(RBUF)) && !w_open && !w_in_tail
+  assign idle = aw_idle && ar_idle && (wq_used_now == '0) && (resp_count == 7'd0) && (rq_used == '0)
+                && (wb_used == 2'd0) && !bvalid && !rvalid && (r_credit_now == 3'(RBUF)) && !w_open && !w_in_tail
                 && !r_in_tail;
 
 endmodule
