@@ -147,15 +147,6 @@ module powerdown_tb;
     end
   endtask
 
-  function automatic bit addresses_taken();
-    return u_port0.aw_queue.size() == 0 && u_port0.ar_queue.size() == 0 && u_port0.aw_current == null
-        && u_port0.ar_current == null && u_port1.aw_queue.size() == 0 && u_port1.ar_queue.size() == 0
-        && u_port1.aw_current == null && u_port1.ar_current == null && u_port2.aw_queue.size() == 0
-        && u_port2.ar_queue.size() == 0 && u_port2.aw_current == null && u_port2.ar_current == null
-        && u_port3.aw_queue.size() == 0 && u_port3.ar_queue.size() == 0 && u_port3.aw_current == null
-        && u_port3.ar_current == null;
-  endfunction
-
   function automatic bit models_idle();
     return u_port0.idle() && u_port1.idle() && u_port2.idle() && u_port3.idle() && u_memory.idle() && u_core0.idle()
         && u_core1.idle() && open_ops() == 0;
@@ -224,10 +215,7 @@ module powerdown_tb;
     reads_before_off = u_memory.reads;
     writes_before_off = u_memory.writes;
 
-    // Standby with bursts in flight and core events running. The masters stop issuing first, because an
-    // AW or AR held valid keeps the DMA side from ever reporting idle.
-    streaming = 1'b0;
-    while (!addresses_taken()) @(posedge clk_sys);
+    // standby with traffic and core events running
     ahb_write(REG_POWER, 32'h0000_0001);
     wait_status(1, 1'b1, 6000);
     repeat (300) @(posedge clk_sys);
@@ -236,7 +224,6 @@ module powerdown_tb;
     // back on, and traffic again
     ahb_write(REG_POWER, 32'h0000_0000);
     wait_status(1, 1'b0, 2000);
-    streaming = 1'b1;
     repeat (2500) @(posedge clk_sys);
 
     // drain, then check every line in memory and in the cores
