@@ -78,6 +78,10 @@ flat-timing:
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_run,$(mode),$(corner)) && )) true
 	cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/flat_$(mode)_$(corner).txt))
 
+# the project's own checks of the targets that sign-off does not measure, each with a spoiled input
+# that must fail
+include checks/checks.mk
+
 # protocol models, outside CI
 -include model/model.mk
 ifeq ($(wildcard model/model.mk),)
