@@ -360,24 +360,27 @@ module dma_merge
   logic [1:0]         cq_used;
   logic [2:0]         c_credit;
 
-  // The mask has one read a cycle. A write job reads it two cycles after the job, and an update close one cycle
-  // after it is taken if that cycle is free, else two. A close that finds neither cycle free waits.
+  // The mask has one read a cycle. A write job reads it two cycles after the job, and an update close in the
+  // cycle it is taken, one cycle later or two, whichever is free first. A close that finds none free waits.
   logic        job_write;
   logic        j1_write;
   logic        j2_write;
+  logic        c_now_free;
   logic        c_early_free;
   logic        c_late_free;
   logic        c_mask_free;
-  logic        c_early;
+  logic [1:0]  c_early;
   logic [1:0]  c_late;
-  logic [31:0] c_mask_early;
+  logic [31:0] c_mask_0;
+  logic [31:0] c_mask_1;
 
   assign job_write = job_valid && !job_copy;
   assign j1_write = j1_valid && !j1_copy;
   assign j2_write = j2_valid && !j2_copy;
+  assign c_now_free = !j2_write && !c_early[0] && !c_late[1];
   assign c_early_free = !j1_write && !c_late[0];
   assign c_late_free = !job_write;
-  assign c_mask_free = c_early_free || c_late_free;
+  assign c_mask_free = c_now_free || c_early_free || c_late_free;
 
   assign c_update = (close_type == SNP_CLOSE_UPDATE);
   assign update_valid = close_valid && c_update && (c_credit != 3'd0) && c_mask_free;
@@ -388,10 +391,12 @@ module dma_merge
   always_comb begin
     if (j2_write) begin
       mask_entry = j2_entry;
-    end else if (c_early) begin
+    end else if (c_early[0]) begin
       mask_entry = c_entry[0];
-    end else begin
+    end else if (c_late[1]) begin
       mask_entry = c_entry[1];
+    end else begin
+      mask_entry = close_entry;
     end
   end
 
@@ -400,13 +405,13 @@ module dma_merge
       c_early <= '0;
       c_late <= '0;
     end else begin
-      c_early <= c_take && c_update && c_early_free;
-      c_late <= {c_late[0], c_take && c_update && !c_early_free};
+      c_early <= {c_early[0], c_take && c_update && !c_now_free && c_early_free};
+      c_late <= {c_late[0], c_take && c_update && !c_now_free && !c_early_free};
     end
   end
 
-  assert property (@(posedge clk_sys) disable iff (!rst_n) !(c_early && (j2_write || c_late[1])));
-  assert property (@(posedge clk_sys) disable iff (!rst_n) !(c_late[1] && j2_write));
+  assert property (@(posedge clk_sys) disable iff (!rst_n)
+                   $onehot0({j2_write, c_early[0], c_late[1], c_take && c_update && c_now_free}));
 
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
@@ -427,8 +432,9 @@ module dma_merge
       c_cores[s] <= c_cores[s-1];
       c_line[s] <= c_line[s-1];
     end
-    c_mask_early <= mask;
-    c_mask <= c_late[1] ? mask : c_mask_early;
+    c_mask_0 <= mask;
+    c_mask_1 <= c_mask_0;
+    c_mask <= c_late[1] ? mask : (c_early[1] ? c_mask_0 : c_mask_1);
   end
 
   // two-deep queue behind the cl_* register, each entry and the register behind its own clock gate
