@@ -28,7 +28,7 @@ write_def $layout_dir/final.def
 write_verilog $layout_dir/final.v
 
 # results at the slow corner on extracted parasitics
-extract_parasitics -ext_model_file $extraction_rules(slow)
+extract_parasitics -for_timing -ext_model_file $extraction_rules
 report_design_area
 report_worst_slack -max
 report_wns

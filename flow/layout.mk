@@ -154,7 +154,7 @@ $(SCU)/7_hold.odb: $(DMA)/fennel_dma_slow.lib $(DMA)/fennel_dma_fast.lib
 # a session of its own, without the drivers), constraints by mode, netlist and GDS
 HANDOFF := build/handoff
 handoff_corner = $(call stage,$(1),$(2),flow/views.tcl,handoff_$(4),SDC_VIEW=1 VIEW_SDC=$(3) VIEW_DIR=$(HANDOFF)/$(1) \
-	VIEW_INPUT=$(2)/9_route.odb VIEW_STAGE=9_route VIEW_SPEF=1 CORNER=$(4))
+	VIEW_INPUT=$(2)/9_route.odb VIEW_STAGE=9_route CORNER=$(4))
 handoff_mode = $(call stage,$(1),$(2),flow/view_sdc.tcl,handoff_$(4),VIEW_SDC=$(3) VIEW_DIR=$(HANDOFF)/$(1) \
 	VIEW_INPUT=$(2)/9_route.odb SDC_MODE=$(4))
 handoff_level = $(foreach corner,slow typ fast,$(call handoff_corner,$(1),$(2),$(3),$(corner)) && ) \

@@ -1,5 +1,5 @@
 # Views of a level for the level above and for hand-off: one corner's timing model, with the
-# abstract at the slow corner, and on a routed level its parasitics and netlist
+# abstract at the slow corner, and on a routed level its parasitics
 source $::env(FLOW_DIR)/settings.tcl
 
 set corner $::env(CORNER)
@@ -12,10 +12,15 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# A routed level is extracted with its corner's rules, a placed one estimated.
+# A routed level is extracted, a placed one estimated. The timer sees the extracted wires
+# only once they are read back from the SPEF.
+set views $::env(VIEW_DIR)
+file mkdir $views
 set routed [expr {$::env(VIEW_STAGE) eq "9_route"}]
 if {$routed} {
-  extract_parasitics -ext_model_file $extraction_rules($corner)
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $views/${level}_$corner.spef
+  read_spef $views/${level}_$corner.spef
 } else {
   estimate_parasitics -placement
 }
@@ -25,12 +30,7 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 
-set views $::env(VIEW_DIR)
-file mkdir $views
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
-if {$routed && [info exists ::env(VIEW_SPEF)]} {
-  write_spef $views/${level}_$corner.spef
-}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
