@@ -1298,6 +1298,27 @@ module fennel_tb;
       u_core1.writeback_latency = 6;
     endtask
 
+    // Two writes of one line from two ports wait for W data while reads of the line from the other two ports
+    // come in. Each read is placed ahead of the waiting writes and returns before their W data is sent.
+    static task reads_ahead_of_writes();
+      line_t line = directed_line(3, 20, 0);
+      DmaBurst writes[2];
+      DmaBurst reads[2];
+      set_update_mode(4'h0);
+      prepare_line(0, line, 1, 1'b1, 1'b1);
+      writes[0] = port_write(0, line, 30, 300);
+      writes[1] = port_write(1, line, 30, 300);
+      repeat (20) tick();
+      reads[0] = port_read(2, line);
+      reads[1] = port_read(3, line);
+      drain(2000);
+      foreach (reads[i])
+        expect_true(reads[i].finished != NEVER && reads[i].finished < writes[0].data_sent
+          && reads[i].finished < writes[1].data_sent,
+          $sformatf("reads ahead of writes: read %0d finished at %0d, the writes' W data went at %0d and %0d", i,
+            reads[i].finished, writes[0].data_sent, writes[1].data_sent));
+    endtask
+
     static task run_ordering();
       watchdog = 60000;
       start_block();
@@ -1305,6 +1326,7 @@ module fennel_tb;
       same_set_order(4'h0, 200);
       same_set_order(4'hf, 201);
       copy_engine();
+      reads_ahead_of_writes();
       final_checks();
     endtask
 
@@ -1330,24 +1352,34 @@ module fennel_tb;
 
     // A write-back and an upgrade that waited behind an invalidating DMA write are acknowledged with cancel.
     static task cancel_cases();
-      line_t dirty = directed_line(4, 10, 0);
-      line_t shared = directed_line(4, 11, 0);
-      int cancels = u_core0.cancels_received + u_core1.cancels_received;
-      int holds[2];
-      set_update_mode(4'h0);
-      prepare_line(0, dirty, 1, 1'b1, 1'b1);
-      prepare_line(1, shared, 1, 1'b0, 1'b0);
-      holds = '{u_core0.holds_received, u_core1.holds_received};
-      void'(port_write(0, dirty, 40, 120));
-      void'(port_write(1, shared, 40, 120));
-      wait_holds(0, holds[0] + 1);
-      expect_true(core_evict(0, dirty), "cancel cases: could not write back the held line");
-      wait_holds(1, holds[1] + 1);
-      expect_true(core_upgrade(1, shared), "cancel cases: could not upgrade the held line");
-      drain(2000);
-      expect_true(u_core0.cancels_received + u_core1.cancels_received == cancels + 2,
-        $sformatf("cancel cases: %0d cancelled acknowledgements, expected 2",
-          u_core0.cancels_received + u_core1.cancels_received - cancels));
+      for (int round = 0; round < 4 && !stopped(); round++) begin
+        int writer = round % 2;
+        int upgrader = 1 - writer;
+        line_t dirty = directed_line(4, 10 + 4 * round, 0);
+        line_t shared = directed_line(4, 11 + 4 * round, 0);
+        line_t spacer = directed_line(4, 12 + 4 * round, 0);
+        int cancels = u_core0.cancels_received + u_core1.cancels_received;
+        int holds[2];
+        set_update_mode(4'h0);
+        prepare_line(writer, dirty, 1, 1'b1, 1'b1);
+        prepare_line(upgrader, shared, 1, 1'b0, 1'b0);
+        // every other round, one more event shifts which slot of the event queues the cancelled ones take
+        if (round >= 2) begin
+          prepare_line(0, spacer, 2, 1'b0, 1'b0);
+          prepare_line(1, spacer, 2, 1'b0, 1'b0);
+        end
+        holds = '{u_core0.holds_received, u_core1.holds_received};
+        void'(port_write(0, dirty, 40, 120));
+        void'(port_write(1, shared, 40, 120));
+        wait_holds(writer, holds[writer] + 1);
+        expect_true(core_evict(writer, dirty), "cancel cases: could not write back the held line");
+        wait_holds(upgrader, holds[upgrader] + 1);
+        expect_true(core_upgrade(upgrader, shared), "cancel cases: could not upgrade the held line");
+        drain(2000);
+        expect_true(u_core0.cancels_received + u_core1.cancels_received == cancels + 2,
+          $sformatf("cancel cases, round %0d: %0d cancelled acknowledgements, expected 2", round,
+            u_core0.cancels_received + u_core1.cancels_received - cancels));
+      end
     endtask
 
     // A line owned in both cores by a stale tag, and in two ways of one core.
@@ -1387,6 +1419,16 @@ module fennel_tb;
       u_core0.stall_snoops_until = cycle + 200;
       void'(port_write(2, dirty, 40));
       void'(port_read(3, clean_owned));
+      drain(2000);
+
+      // core 1 held off while holds, reads and closes of six of its lines queue up
+      for (int index = 0; index < 6; index++)
+        prepare_line(1, directed_line(6, 40 + index, 0), index % 4, index % 2 == 0, index % 2 == 0 && index != 4);
+      u_core1.stall_snoops_until = cycle + 200;
+      for (int index = 0; index < 6; index++) begin
+        if (index % 3 == 1) void'(port_read(index % 4, directed_line(6, 40 + index, 0)));
+        else void'(port_write(index % 4, directed_line(6, 40 + index, 0), 40));
+      end
       drain(2000);
       u_core0.store_after_close = 1'b0;
       u_core1.store_after_close = 1'b0;
