@@ -80,7 +80,28 @@ The top's tree now reaches its sinks 1.28 to 3.75 ns after the root. The partiti
 latency, and the top's registers are delayed toward it, but not evenly; we have not yet measured the top's
 registers against the partition's at the boundary. ``hclk`` again has no tree of its own.
 
-Not run or unchecked: sign-off's checks other than slack and electrical on the partition (below), any check of the
+Sign-off's reading of the partition
+-----------------------------------
+
+``signoff run signoff/fennel_dma.toml --only slack,electrical`` on the routed partition (11 minutes at 5 cores)
+reads it worse than the flow, since it extracts the slow corner with the rules' maximum and adds its derates:
+
+::
+
+   fail setup/func/slow_1p08V_125C: -2.2857 ns (at least 0), u_order/shared_any$_SDFF_PP1_/Q to u_order/pred[63][2]$_DFFE_PP_/D; 4329 of 55834 endpoints miss, by 3570 ns in all
+   fail output_setup/func/slow_1p08V_125C: -0.90073 ns (at least 0), u_order/lk_req_addr[21]$_DFFE_PP_/Q to lk_req_addr[21]; 65 of 938 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.037279 ns (at least 0), u_order/g_entry[73].line_q[18]$_DFF_P_/Q to u_order/g_entry[87].line_q[18]$_DFF_P_/SCD; 7 of 55834 endpoints miss
+   fail slew/func/slow_1p08V_125C: 16 pins over; worst rebuffer2444/A 2.995 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 8 pins over; worst rebuffer11988/X 411.3 fF (at most 300)
+   fail port_buffers: 3 ports meet logic with no buffer or pad between: cfg_update_mode[1], cfg_update_mode[2], cfg_update_mode[3]
+
+So the flow's own slow-corner figure is about 0.65 ns optimistic against sign-off, and hold along seven scan links
+of the table misses by up to 37 ps at the fast corner, inside the 0.1 ns margin that the flow aimed for on estimated
+wires. The slew and load misses are nets that the detailed route made longer than the global route's repair saw,
+and three inputs lost their port buffers to repair. None is mended yet; a repair of slew, load and hold on the
+extracted wires, routed incrementally, is the next step.
+
+Not run or unchecked: sign-off's checks other than slack and electrical on the partition, any check of the
 top by sign-off, the kit's DRC and LVS decks on either GDS, the strict antenna deck at the top, the static drop on
 the routed levels, and flat timing across the boundary. Both levels were routed with the detailed route's gate at
 -2.0 ns, beyond its default of -0.2 ns.

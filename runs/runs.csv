@@ -25,5 +25,5 @@ r16,954cdb9 with a routed-repair hook,fennel_dma,as r13,detailed route,-10.41,-5
 r17,cd55c76,fennel_scu,RTL of the working tree (as r13),GDS,not read,not read,not read,0,0,8153431,"routed timing read without wires (r18); -0.19 at global route; crosstalk buffering off at the top; 573 antenna diodes at the partition's edge; region sized for 40%, 54.8% placed; hand-off views of both levels written"
 r18,c247dcc with the region at 20%,fennel_dma,RTL of the working tree (as r13),GDS,-1.63,-2144.84,+0.07 slow,0,0,4212469,"read afterwards with the platform's extraction rules; -1.86 at global route, routed with the gate at -2.0; 8.5 min detailed route"
 r18,c247dcc with the region at 20%,fennel_scu,as r13,GDS,not read,not read,not read,0,0,8154683,"placed 59.0% of a 1.787 mm2 region; -0.58 at global route; 3.4 min detailed route"
-r19,43eda88 with the platform's extraction rules,fennel_dma,RTL of the working tree (as r13),GDS,-1.63,-2142.72,+0.01 fast / +0.07 slow,0,0,4212469,"typ +0.03, fast +0.51; misses are the ordering table's; routed with the gate at -2.0; hand-off views written"
+r19,43eda88 with the platform's extraction rules,fennel_dma,RTL of the working tree (as r13),GDS,-1.63,-2142.72,+0.01 fast / +0.07 slow,0,0,4212469,"typ +0.03, fast +0.51; sign-off reads -2.29 setup, -0.037 hold (fast), 16 slew and 8 load misses; routed with the gate at -2.0; hand-off views written"
 r19,43eda88 with the platform's extraction rules,fennel_scu,as r13,GDS,-0.71,-11.38,+0.07 fast / +0.18 slow,0,0,8169296,"59.0% placed; worst paths from the clamp enable; tree 1.28 to 3.75 ns; hand-off views written"
