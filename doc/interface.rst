@@ -75,7 +75,8 @@ Each port is an AXI4 slave with 64-bit data and 4-bit IDs.
 * Exclusive access is not supported. A request with ``awlock`` or ``arlock`` set is served as a normal one and answered
   OKAY, which AXI allows, so an exclusive write never reports success (EXOKAY).
 * While the port's logic is in reset, clearing the tags, or off, ``awready``, ``wready`` and ``arready`` are low and no
-  response is given. W data may arrive before its AW, as AXI allows; it is accepted once its line operations are in
+  response is given. The readies come from registers, so they fall at the first ``clk_sys`` edge that sees the
+  reset or the standby request. The DMA masters are reset with the block by ``rst_sys_n``, so no transfer is lost. W data may arrive before its AW, as AXI allows; it is accepted once its line operations are in
   the ordering table.
 
 Memory master
@@ -309,7 +310,9 @@ cycles old.
 Resets
 ------
 
-Both resets are asserted asynchronously and released through two-flop synchronizers.
+Both resets are asserted asynchronously. ``rst_sys_n`` is released through a two-flop synchronizer. ``hresetn`` goes
+straight to the register flops, because AHB-Lite releases it in step with ``hclk``, so an access in the first
+``hclk`` cycle after its release is served. The handshakes that cross to ``clk_sys`` keep their synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +345,8 @@ Standby
 
 Writing POWER.STANDBY = 1 switches the DMA side off.
 
-#. The DMA ports stop taking AW and AR. Bursts already taken complete, including their W, B and R beats.
+#. The DMA ports stop taking AW and AR. Bursts already taken complete, including their W, B and R beats. An AW or
+   AR that a master presents from then on waits, and does not keep the DMA side from going off.
 #. Once the DMA side is idle the outputs of the DMA side are clamped (every DMA port and memory output low), the
    partition is held in reset, its clock is stopped and ``pwr_sw_en`` falls. STATUS.DMA_OFF rises and
    IRQ_STATUS.POWER_DONE is set.

@@ -78,10 +78,10 @@ such write: the read takes that write's predecessor (or none) as its own, and be
 tail bit stays where it is. The read therefore returns the line as it was before that write. A write that a read was
 placed ahead of may already hold a core, so a write never starts its merge while it has a predecessor.
 
-A write behind a read waits only until the read's line is in its slot, that is, until the last memory beat of the
-read is written or its forwarded line is copied. It does not wait for the read to retire. A read retires only once
-its port has sent its R beats, in the port's R order, and that order can depend on reads that wait behind the very
-write. Behind a write, an entry waits until the write retires.
+An entry behind a read, read or write, waits only until the read's line is in its slot, that is, until the last
+memory beat of the read is written or its forwarded line is copied. It does not wait for the read to retire. A read
+retires only once its port has sent its R beats, in the port's R order, and that order can depend on reads that wait
+behind the very entry, on another port. Behind a write, an entry waits until the write retires.
 Without this rule a master that issues AW to line A, then AR to line A, and sends the W data only once the read data
 is back, would wait forever.
 
@@ -144,9 +144,11 @@ Core events
 ``scu_event`` takes each core's events in order into a two-entry queue. The head event is checked against the DMA
 lines in flight: the partition answers ``evchk_busy`` for the line on ``evchkN_addr`` (any entry of that line whose
 lookup was accepted and which has not retired, entries waiting after a RETRY included), two cycles after the
-address is presented. Lookups accepted in the last four cycles may not be in that answer yet, so ``scu_tag`` keeps
-their lines and the issue stage holds an event of the same line back as well. The protocol model needs two cycles of
-this window, so four leave two of margin. An event issues only on an answer computed for its own line: when the head
+address is presented. The answer is registered, so a head's line must have been shown for three cycles before the head can
+issue, and a head cannot issue in the cycle after an issue, which gives each core at most one event every two
+cycles. Lookups accepted in the last five cycles may not be in that answer yet, so ``scu_tag`` keeps their lines and
+the issue stage holds an event of the same line back as well. The protocol model needs two cycles of this window
+beyond the answer's own delay, and five leave two of margin. An event issues only on an answer computed for its own line: when the head
 changes to another line it waits for the new answer. EVICT needs no check. A FILL, UPGRADE or WRITEBACK that meets a DMA line waits, and holds back its
 core's later events.
 
@@ -164,10 +166,14 @@ Completion events clear the pending entry of their line and pulse ``lk_wake``. T
 Snoop channel
 -------------
 
-Each ``scu_snoop`` queues the requests of the tag pipeline and the closing messages of the partition, and sends them
-on ``coreN_snp_*``. The tag pipeline issues a lookup only while both queues have room for it. A closing message to two
-cores is reported done once both have accepted it. Answers come back in request order, so the engine keeps a small
-queue of the entries and types that it awaits.
+Each ``scu_snoop`` queues up to eight requests of the tag pipeline and sends them on ``coreN_snp_*``. The tag
+pipeline issues a lookup only while both queues have room for it. Closing messages from the partition wait in one
+store of four slots in ``scu_link``, shared by both cores, with an order queue per core, so ``cl_ready`` depends only
+on that store. A closing message to two cores is reported done once both have accepted it. On each core's channel a
+closing message goes ahead of a request until the second cycle after a request's handshake, and requests go first
+after that, so a close never waits for an answer slot and the answers of requests stay back to back. Answers come back
+in request order, so the engine keeps a queue of the entries and types that it awaits, and takes an answer place at
+the request's handshake.
 
 The request channel carries at most three beats a line (a hold, then two update beats), and the response channel four.
 At the sustained rate of one line every two cycles, alternating between the cores, each core's response channel is
