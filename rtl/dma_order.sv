@@ -376,6 +376,7 @@ module dma_order
   logic               tail_landed;
   logic [N-1:0]       in_slot;
   logic [N-1:0]       retire_release;
+  logic [N-1:0]       release_hit;
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
@@ -394,7 +395,7 @@ module dma_order
     for (int i = 0; i < N; i++) begin
       tail_index = tail_index | (tail_hit[i] ? ENTRY_W'(i) : '0);
       gate_pred = gate_pred | (gate_hit[i] ? pred[i] : '0);
-      gate_has_pred = gate_has_pred | (gate_hit[i] && has_pred[i] && !retire_release[i]);
+      gate_has_pred = gate_has_pred | (gate_hit[i] && has_pred[i] && !release_hit[i]);
       tail_landed = tail_landed | (tail_hit[i] && in_slot[i]);
     end
   end
@@ -405,8 +406,8 @@ module dma_order
 
   assign ahead = !new_write && any_gate;
   assign new_pred = ahead ? gate_pred : tail_index;
-  // A write behind a read whose line is already in its slot has nothing left to wait for.
-  assign new_has_pred = ahead ? gate_has_pred : (any_tail && !(new_write && tail_landed));
+  // An entry behind a read whose line is already in its slot has nothing left to wait for.
+  assign new_has_pred = ahead ? gate_has_pred : (any_tail && !tail_landed);
 
   // ---------------------------------------------------------------------------------------------------------------
   // lookup requests: the registered pick of a waiting entry goes first, then a new entry straight from allocation.
@@ -832,8 +833,8 @@ module dma_order
   // ---------------------------------------------------------------------------------------------------------------
   // entry updates
 
-  // A write behind a read waits only until the read's line is in its slot, not until the read retires. A read placed
-  // ahead of an older write retires in its port's R order, which can wait on reads that wait on that very write.
+  // An entry behind a read waits only until the read's line is in its slot, not until the read retires. A read
+  // retires in its port's R order, which can wait on reads that wait on that very entry.
 
   logic [N-1:0] rsp_hit;
   logic [N-1:0] answer_hit;
@@ -843,7 +844,6 @@ module dma_order
   logic [N-1:0] copy_hit;
   logic [N-1:0] done_hit;
   logic [N-1:0] rdone_hit;
-  logic [N-1:0] release_hit;
   logic [N-1:0] sel_hit;
   logic [1:0]   answer_bit;
 
@@ -874,8 +874,8 @@ module dma_order
         rdone_hit[i] = rdone_hit[i] || (rdone_valid[p] && (rdone_entry[p] == ENTRY_W'(i)));
       end
       release_hit[i] = retire_release[i]
-                       || (has_pred[i] && write[i] && memr_valid && memr_beat && (pred[i] == memr_entry))
-                       || (has_pred[i] && write[i] && copy_done_valid && (pred[i] == copy_done_entry));
+                       || (has_pred[i] && memr_valid && memr_beat && (pred[i] == memr_entry))
+                       || (has_pred[i] && copy_done_valid && (pred[i] == copy_done_entry));
       sel_hit[i] = sel_issue && (sel_entry == ENTRY_W'(i));
       answer_last[i] = answer_hit[i] && ((pend[i] & ~answer_bit) == 2'd0) && !got_data[i] && !answer_dirty;
       tail_next[i] = tail[i] && !(alloc_valid && !ahead && tail_hit[i]);
