@@ -78,6 +78,13 @@ flat-timing:
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_run,$(mode),$(corner)) && )) true
 	cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/flat_$(mode)_$(corner).txt))
 
+# router violations and routed slack of each level, from its detailed route
+route-check-dma:
+	bash flow/route_check.sh $(or $(LAYOUT),build/layout)/fennel_dma
+
+route-check-scu:
+	bash flow/route_check.sh $(or $(LAYOUT),build/layout)/fennel_scu
+
 # the project's own checks of the targets that sign-off does not measure, each with a spoiled input
 # that must fail
 include checks/checks.mk
@@ -123,5 +130,5 @@ signoff:
 clean:
 	rm -rf $(SYN) build/ci
 
-.PHONY: flat-timing syn syn-dma syn-scu equiv equiv-dma equiv-scu bench early early-dma early-scu ci signoff clean \
+.PHONY: route-check-dma route-check-scu flat-timing syn syn-dma syn-scu equiv equiv-dma equiv-scu bench early early-dma early-scu ci signoff clean \
 	layout-dma layout-scu gds-dma gds-scu floorplan-check model

@@ -1,0 +1,34 @@
+#!/bin/bash
+# Routed level: router violations and slow-corner setup and hold slack from the detailed route's log.
+# route_check.sh DIR fails on any violation or negative slack, and on a log it can't read.
+set -u
+dir=$1
+log=$dir/9_route.log
+report=$dir/9_route_drc.rpt
+if [ ! -f "$log" ] || [ ! -f "$report" ]; then
+    echo "route check: no detailed route in $dir"
+    exit 2
+fi
+
+violations=$(grep 'DRT-0199' "$log" | tail -n 1 | sed -n 's/.*Number of violations = \([0-9]*\).*/\1/p')
+setup=$(sed -n 's/^worst slack max \(-*[0-9.]*\)$/\1/p' "$log" | tail -n 1)
+hold=$(sed -n 's/^worst slack min \(-*[0-9.]*\)$/\1/p' "$log" | tail -n 1)
+tns=$(sed -n 's/^tns max \(-*[0-9.]*\)$/\1/p' "$log" | tail -n 1)
+if [ -z "$violations" ] || [ -z "$setup" ] || [ -z "$hold" ] || [ -z "$tns" ]; then
+    echo "route check: violations, setup, hold or tns missing from $log"
+    exit 2
+fi
+reported=$(grep -c 'violation type' "$report")
+
+echo "router violations $violations (report $reported), setup WNS $setup ns, TNS $tns ns, hold WNS $hold ns"
+status=0
+if [ "$violations" != 0 ] || [ "$reported" != 0 ]; then
+    echo "route check: FAIL, router violations"
+    status=1
+fi
+if awk -v s="$setup" -v h="$hold" 'BEGIN { exit !(s < 0 || h < 0) }'; then
+    echo "route check: FAIL, negative slack"
+    status=1
+fi
+[ $status = 0 ] && echo "route check: PASS"
+exit $status
