@@ -1672,7 +1672,7 @@ module fennel_tb;
       void'(u_core0.start_fill(directed_line(28, 1, 0), 0, 1'b1));
       void'(u_core1.start_fill(directed_line(28, 2, 0), 4, 1'b0));
       repeat (6) @(posedge hclk);
-      ahb_expect(REG_STATUS, 32'h0, 32'h1);
+      ahb_expect(REG_STATUS, 32'h1 << STATUS_DMA_IDLE, (32'h1 << STATUS_DMA_IDLE) | 32'h1);
       mode_change(value, cycle, open_at);
       ahb_write(REG_CTRL, {28'd0, value});
       ahb_expect(REG_CTRL, {28'd0, value});
