@@ -97,6 +97,14 @@ model:
 	@exit 1
 endif
 
+# four-state reset run: no control output unknown after the synchronizers release; the spoiled run, whose
+# reset synchronizers never assert, must fail
+xprop:
+	bash tests/xprop.sh
+
+xprop-spoiled:
+	if bash tests/xprop.sh bad; then echo "xprop-spoiled: the run without resets passed" >&2; exit 1; fi
+
 # testbench on the RTL, as CI runs it
 bench:
 	signoff run signoff/fennel_scu.toml --only lock,design,bench
@@ -130,5 +138,5 @@ signoff:
 clean:
 	rm -rf $(SYN) build/ci
 
-.PHONY: route-check-dma route-check-scu flat-timing syn syn-dma syn-scu equiv equiv-dma equiv-scu bench early early-dma early-scu ci signoff clean \
+.PHONY: xprop xprop-spoiled route-check-dma route-check-scu flat-timing syn syn-dma syn-scu equiv equiv-dma equiv-scu bench early early-dma early-scu ci signoff clean \
 	layout-dma layout-scu gds-dma gds-scu floorplan-check model

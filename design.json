@@ -68,7 +68,15 @@
       "+test=workload",
       "+test=latency",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=12",
+      "+test=ordering",
+      "+test=data",
+      "+test=flow",
+      "+test=reset",
+      "+test=standby",
+      "+test=registers",
+      "+test=model"
     ]
   },
   "spec": "doc/spec.rst",

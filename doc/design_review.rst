@@ -1,18 +1,18 @@
 Fennel-SCU design review
 ========================
 
-The plan was reviewed before any design work by reviewers who had no part in it and got only the requirements and
-the plan. They worked concrete cases through it (area and pins against the floorplan, timing across the boundary and
-the corners, clocks and power, and the coherence hazards), recomputed its budgets and reported only faults they could
-show with a failing case. The findings are grouped by kind: ordinary operation (O), limits, errors and mode changes
-(L), and budgets (B). A second review of the same kind, on the plan as fixed, found the cases S1 to S6. The protocol models
-(Protocol models, section Counterexamples) added the cases M1 to M5.
+The plan was reviewed before any design work against the requirements alone. The review worked concrete cases
+through it (area and pins against the floorplan, timing across the boundary and the corners, clocks and power, and
+the coherence hazards), recomputed its budgets and reports only faults shown with a failing case. The findings are
+grouped by kind: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A second review of
+the same kind, on the plan as fixed, found the cases S1 to S6. The protocol models (Protocol models, section
+Counterexamples) added the cases M1 to M5.
 
 A finding is *critical* where it loses or corrupts data in normal operation, deadlocks or breaks a sign-off mode,
 *major* where it misses a target or loses data only after an error response, and *minor* where the behaviour stays
 within the protocol but is less than a user would expect. Every fix
 below is in the specification and the interface document. Runs are named by their arguments in the bench's list
-of runs, and a test that is named but not yet written is marked so. Whether a run passes is reported by the bench,
+of runs, and a test that is named but not written is marked so. Whether a run passes is reported by the bench,
 not here.
 
 First review
@@ -35,10 +35,10 @@ First review
      - Fill-done and write-back-done completion events. A fill or write-back stays pending until its completion, and
        a DMA lookup that meets it is retried after the completion.
      -
-       * ``+test=random`` (seeds 1 and 2), with random core events on lines that DMA traffic also reaches
+       * ``+test=random`` (seeds 1, 2 and 12), with random core events on lines that DMA traffic also reaches
        * message model
-       * directed test sweeping the DMA write from 0 to 200 cycles after each core event, with the core's memory
-         path slower than the master's (not yet written)
+       * ``+test=ordering``: a read and a write meeting each kind of core event 0 to 200 cycles after it, with the
+         cores' memory path slower than the master's
 
    * - O2
      - Lines A and B share a set. Core 0's write-back of A waits behind a DMA write while its later fill of B into
@@ -48,9 +48,10 @@ First review
      - Each core's events are handled in that core's order, and an event that waits holds back that core's later
        events.
      -
-       * ``+test=random`` (seeds 1 and 2), whose lines share three sets
+       * ``+test=random`` (seeds 1, 2 and 12), whose lines share three sets
        * pipeline model with two lines in one set
-       * directed test of the case (not yet written)
+       * ``+test=ordering``: a copy engine whose read meets a pending fill and whose write meets a pending
+         write-back
 
    * - O3
      - In update mode the whole slot went to the core unmasked and in no order with the acknowledgements. A store
@@ -61,9 +62,9 @@ First review
        the DMA bytes and their mask, and the entry retires only when every held core has accepted the closing
        message.
      -
-       * ``+test=random`` (seeds 1 and 2), in both modes with stores between answers
-       * core model that stores between its answer and the update, clean-hit partial writes in update mode and a
-         snoop channel held back for 200 cycles (not yet written)
+       * ``+test=random`` (seeds 1, 2 and 12), in both modes with stores between answers
+       * ``+test=data``: stores right after each close, clean-hit partial writes in update mode, and each core's
+         snoop channel held off for 200 cycles while messages queue up
 
    * - O4
      - The merge and the master's read could run before the line's last W beats were written, and both ports of a
@@ -74,7 +75,7 @@ First review
        get the same address in one cycle.
      -
        * assertion in ``stage_sram``
-       * W lag swept from 0 to 40 cycles on partial writes that hit dirty lines (not yet written)
+       * ``+test=data``: W lag from 0 to 40 cycles on partial writes that hit dirty lines
 
    * - O5, B1
      - At the invalidate-mode peak every line cost a lookup plus eviction, fill and upgrade tag writes and ordering
@@ -85,7 +86,8 @@ First review
        lookup. Core events take no ordering entries. The peak workload streams over lines made dirty beforehand.
      -
        * ``+test=workload``, update mode, reporting lines per kilocycle
-       * the same workload in invalidate mode, and tag pipeline occupancy (not yet written)
+       * ``+test=flow``: the same workload in invalidate mode
+       * tag pipeline occupancy (not written)
 
    * - L1
      - A slow W stream (AWLEN 255, unaligned, one beat every 150 cycles) filled the table. Core events waited for
@@ -94,9 +96,9 @@ First review
      - Each port's reads and writes get their own reserve of entries, and core events use none. S6 later replaced
        the separate quotas by one reserved read entry and one reserved write entry per port.
      -
-       * directed test with that traffic while both cores miss every 20 cycles, checking a bound on every
-         acknowledgement (not yet written)
-       * random table-full stress (not yet written)
+       * ``+test=flow``: that W stream while both cores miss every 20 cycles, every acknowledgement within 64
+         cycles
+       * random table-full stress (not written)
 
    * - L2
      - Core events switched between the table and an always-on path at standby entry and exit. A write-back held in
@@ -106,8 +108,9 @@ First review
      - Core events are always handled on the always-on side. The table is asked only while DMA lines are past their
        lookup, which never happens in standby.
      -
-       * standby entry and exit with core events in every cycle from 10 before to 10 after the clamp edge, each
-         event acknowledged exactly once and write-backs kept in order (not yet written)
+       * ``+test=standby``: core events in every cycle from 10 before to 10 after the clamp edges, each
+         acknowledged exactly once and served while the DMA side is off
+       * ``make powerdown-check``: standby with the switched side forced unknown while off
 
    * - L3
      - The tag macros were never initialized, so nearly every first lookup met a parity error, and the four-state
@@ -117,8 +120,10 @@ First review
      - All 12 macros are cleared after reset, one set a cycle, with the ports and core channels closed until done.
        Macro inputs come from registers with a synchronous reset, and ``rst_sys_n`` also resets the cores.
      -
-       * four-state reset run with an access in the first cycle after the clear (not yet written)
-       * ``rst_sys_n`` asserted in every phase of a tag write (not yet written)
+       * ``tests/xprop.sh``: four-state reset run, every control output known after the synchronizers release
+       * ``+test=reset``: a request of every kind waiting from the first cycle after the reset, taken within 8
+         cycles of the end of the clear
+       * ``rst_sys_n`` asserted in every phase of a tag write (not written)
 
    * - L4
      - The clamp enable was a scan flop, so shifting a 1 into it froze the partition's scan outputs. With the
@@ -127,7 +132,8 @@ First review
      - The clamp enable is gated by ``test_mode``. The plan states the flop ratio windows and the two parameters
        that move the ratio.
      -
-       * shift simulation through all 16 chains with the clamp flop loaded with 1 (not yet written)
+       * ``make scan-check``: shift through every chain of both levels' final netlists (whether the clamp flop
+         is loaded with 1 is not checked on its own)
        * chain check of ``make floorplan-check`` in CI
 
    * - L5
@@ -138,8 +144,7 @@ First review
        core's line unchanged.
      -
        * ``+test=random +seed=2``, where memory answers 3% of transactions with SLVERR
-       * directed merged write answered SLVERR, checking that the core keeps its data and the port gets SLVERR
-         (not yet written)
+       * ``+test=data``: a merged write answered SLVERR
 
    * - L6
      - With one AXI ID per entry, an exclusive read and its exclusive write leave on different IDs, so every
@@ -147,7 +152,7 @@ First review
      - minor
      - None in the datapath. Exclusive access is not supported and the ports answer OKAY, which AXI allows.
      -
-       * directed exclusive read and write checking OKAY (not yet written)
+       * ``+test=data``: exclusive access
 
    * - B2
      - Staging port B carried both the merge write and the master read, 100% busy at the peak, and the full-line
@@ -157,7 +162,8 @@ First review
      - The merge moved to the read path. Port A writes, port B reads and update reads take either port, so a macro
        is at most 75% busy. The figures were corrected (Fennel-SCU budgets, section Macro timing).
      -
-       * peak run with per-port occupancy counters at 0.5 lines a cycle (not yet written)
+       * peak run with per-port occupancy counters at 0.5 lines a cycle (not written; ``+test=workload`` and
+         ``+test=flow`` measure the rate, not the macro occupancy)
 
    * - B3
      - A snooped write holds its entry for 172 + S cycles, so 96 entries sustain 0.5 lines a cycle only while S is
@@ -167,7 +173,7 @@ First review
      -
        * ``+test=workload``, with every core answer at the 16-cycle bound and memory at 160 cycles, reporting
          lines per kilocycle
-       * peak table occupancy in that run (not yet written)
+       * peak table occupancy in that run (not written)
 
    * - B4
      - Every core event took a table entry, so the partition's clock ran whenever the cores did. Its 4,800 flops
@@ -176,7 +182,7 @@ First review
      - Core events run on the always-on side while the DMA side is idle, the partition's clock is gated at its root
        and every unit has its own clock gate.
      -
-       * idle power run (core events, DMA idle) against the peak run (not yet written)
+       * ``make idle-power-check``: idle run (core events, DMA idle) against the workload run
 
    * - B5
      - The estimated flops (about 15,500 in the partition and 2,500 at the top) gave a ratio of 6.2, which lies in
@@ -208,7 +214,7 @@ Second review
      - Every owned hit gets HOLD_DATA unless all 32 strobes of the line are already seen set at the lookup. Whether
        the core's line is merged is decided after the last W beat.
      -
-       * directed test of that burst on a dirty line (not yet written)
+       * ``+test=data``: a 256-beat write whose last beat alone is sparse, over dirty lines in invalidate mode
 
    * - S2
      - A core's WRITEBACK or UPGRADE of line X waits behind a DMA write that ends with CLOSE_INVALIDATE. Released
@@ -219,8 +225,8 @@ Second review
        CLOSE_INVALIDATE for X between the event's first valid cycle and its acknowledgement. A cancelled event
        writes no tag and leaves nothing pending.
      -
-       * ``+test=random`` (seeds 1 and 2), where invalidating writes meet write-backs and upgrades
-       * directed test of both events behind an invalidating write (not yet written)
+       * ``+test=random`` (seeds 1, 2 and 12), where invalidating writes meet write-backs and upgrades
+       * ``+test=data``: a write-back and an upgrade behind invalidating writes, four rounds, two cancels a round
 
    * - S3
      - A copy engine's DMA write waits for a core's fill-done, which sits in that core's event queue behind a
@@ -228,7 +234,8 @@ Second review
      - critical
      - Completion events have their own channel, ``coreN_evt_done_*``, and are always taken at once.
      -
-       * directed test of the case (not yet written)
+       * ``+test=ordering``: a copy engine whose read meets a pending fill and whose write meets a pending
+         write-back
 
    * - S4
      - Writes whose W data had not arrived held every forwarded-line register. A snoop answer with data then had
@@ -237,8 +244,8 @@ Second review
      - A line operation reserves a forwarded-line register before its lookup, and enters the table only when one is
        free. One register is kept for reads and one for each port's writes.
      -
-       * directed test with writes that withhold W data on all ports while reads hit dirty lines (not yet
-         written)
+       * ``+test=flow``: writes that withhold W data on all ports while reads of dirty lines must finish within
+         400 cycles
 
    * - S5
      - Because snoops never write the tags, stale owned entries can show a line owned in two ways or two cores.
@@ -248,7 +255,7 @@ Second review
      - Hits are combined over all ways of each core, owned over shared. A read snoops every core with an owned hit
        and goes to memory only when none answers DATA. A write holds the line in every core with a hit.
      -
-       * directed test with the line owned in both cores' tags (not yet written)
+       * ``+test=data``: a line owned in both cores' tags and in two ways of one core
 
    * - S6
      - With separate read and write quotas per port, neither direction alone has enough entries to sustain one line
@@ -258,7 +265,7 @@ Second review
        (Fennel-SCU budgets, section Ordering table).
      -
        * ``+test=workload`` for writes
-       * sustained read stream measured the same way (not yet written)
+       * ``+test=flow``: a read stream from all ports held to the same rate
 
 Protocol models
 ---------------
@@ -281,7 +288,7 @@ Protocol models
        memory only after its new predecessor retires (Protocol models, section Rules the models forced, rule 1).
      -
        * message model (``make model``)
-       * ``tests/cases/model/copy_engine_same_line.txt``, replayed by the bench (not yet written)
+       * ``tests/cases/model/copy_engine_same_line.txt``, replayed by ``+test=model``
    * - M2
      - ``lk_req_full`` rose once every beat of the line was in, although the beats' strobes left bytes clear. The
        write held the owning core with HOLD, and the core's dirty bytes under the clear strobes were lost at the
@@ -290,7 +297,7 @@ Protocol models
      - ``lk_req_full`` is high only when the W beats already written have set all 32 strobes of the line (rule 2).
      -
        * message model (``make model``)
-       * ``tests/cases/model/hold_data_partial_beats.txt``, replayed by the bench (not yet written)
+       * ``tests/cases/model/hold_data_partial_beats.txt``, replayed by ``+test=model``
    * - M3
      - The model's data check expected memory to be current when a read reached it, and failed where a core stored
        after answering HIT. The block behaved correctly.
@@ -299,7 +306,7 @@ Protocol models
        (rule 7).
      -
        * message model (``make model``)
-       * ``tests/cases/model/read_answer_then_store.txt``, replayed by the bench (not yet written)
+       * ``tests/cases/model/read_answer_then_store.txt``, replayed by ``+test=model``
    * - M4
      - A completion event came while a read's lookup was in flight. Only entries already in RETRY took ``lk_wake``,
        so the read's RETRY arrived after its wake and the read was never looked up again.
@@ -308,7 +315,7 @@ Protocol models
        already states (rule 3).
      -
        * cycle model (``make model``)
-       * ``tests/cases/model/completion_during_lookup.txt``, replayed by the bench (not yet written)
+       * ``tests/cases/model/completion_during_lookup.txt``, replayed by ``+test=model``
    * - M5
      - With a window of one cycle of recent lookups, a FILL_OWNED issued while a read of its line was in flight and
        not yet counted in ``evchk_busy``.
@@ -317,4 +324,4 @@ Protocol models
        states (rule 4).
      -
        * cycle model with two entries (``make model``)
-       * ``tests/cases/model/event_check_window.txt``, replayed by the bench (not yet written)
+       * ``tests/cases/model/event_check_window.txt``, replayed by ``+test=model``

@@ -29,5 +29,7 @@ fi
     echo tests/cases/xprop_tb.sv
 } > "$work/files.f"
 
-poppy sim --timescale 1ns/1ps -DFUNCTIONAL -nospecify --threads 3 -f "$work/files.f" --top xprop_tb | tee "$work/run.log"
+# the simulator command stands in the tools' hooks
+source tools/checks_sim.sh
+SIM_THREADS=${SIM_THREADS:-3} simulate_four_state "$work/files.f" xprop_tb "$work" | tee "$work/run.log"
 grep -q "^XPROP PASS" "$work/run.log"
