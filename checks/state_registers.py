@@ -21,7 +21,7 @@ def elaborate(files, kit):
     with tempfile.TemporaryDirectory() as work:
         design = os.path.join(work, 'design.json')
         script = ''.join(f'read_liberty -lib {lib}; ' for lib in libs)
-        script += f'read_slang --allow-use-before-declare {" ".join(files)} --top fennel_scu; hierarchy -top fennel_scu; proc; write_json {design}'
+        script += f'read_slang --allow-use-before-declare --ignore-assertions {" ".join(files)} --top fennel_scu; hierarchy -top fennel_scu; proc; write_json {design}'
         result = subprocess.run(['yosys', '-q', '-p', script], capture_output=True, text=True)
         if result.returncode != 0:
             sys.exit(f'state_registers: yosys failed\n{result.stdout[-3000:]}{result.stderr[-3000:]}')
