@@ -377,8 +377,10 @@ module core_model
     WriteBack buffered = find_write_back(line);
     bit in_cache = way >= 0;
     bit dirty = (in_cache && way_dirty[line[7:0]][way]) || buffered != null;
-    bit [255:0] data = (buffered != null) ? buffered.data : (in_cache ? way_data[line[7:0]][way] : '0);
+    bit [255:0] data = '0;
     bit [1:0] resp = RSP_MISS;
+    if (buffered != null) data = buffered.data;
+    else if (in_cache) data = way_data[line[7:0]][way];
     if (in_cache || buffered != null) resp = RSP_HIT;
     if (dirty && kind != SNP_HOLD) resp = RSP_DATA;
     schedule_answer(kind, line, resp, data);

@@ -196,8 +196,14 @@ module memory_model
     end
     if (b_current == null && write_reply.size() != 0 && write_reply[0].due <= cycle) b_current = write_reply.pop_front();
     bvalid <= b_current != null;
-    bid <= (b_current != null) ? b_current.id : '0;
-    bresp <= (b_current != null) ? b_current.resp : '0;
+    // if and else, not ?:, because the coverage build reads both arms and dereferences a null handle
+    if (b_current != null) begin
+      bid <= b_current.id;
+      bresp <= b_current.resp;
+    end else begin
+      bid <= '0;
+      bresp <= '0;
+    end
 
     if (rvalid) begin
       expect_true(rready, "memory master dropped RREADY");
@@ -215,9 +221,15 @@ module memory_model
       r_beat = 0;
     end
     rvalid <= r_current != null;
-    rid <= (r_current != null) ? r_current.id : '0;
-    rdata <= (r_current != null) ? r_current.data[r_beat*128 +: 128] : '0;
-    rresp <= (r_current != null) ? r_current.resp : '0;
+    if (r_current != null) begin
+      rid <= r_current.id;
+      rdata <= r_current.data[r_beat*128 +: 128];
+      rresp <= r_current.resp;
+    end else begin
+      rid <= '0;
+      rdata <= '0;
+      rresp <= '0;
+    end
     rlast <= (r_current != null) && r_beat == 1;
   endtask
 
