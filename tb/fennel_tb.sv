@@ -1173,6 +1173,9 @@ module fennel_tb;
       probe(1'b1, shared, write_latency);
       $display("latency: read %0d cycles, write %0d cycles", read_latency, write_latency);
       $display("FIGURE snoop_latency_cycles %0d", (read_latency > write_latency) ? read_latency : write_latency);
+      expect_true(read_latency <= 5 && write_latency <= 5,
+        $sformatf("latency: snoop request %0d cycles after the port register for the read, %0d for the write, expected 5",
+          read_latency, write_latency));
       final_checks();
     endtask
 
@@ -1319,6 +1322,47 @@ module fennel_tb;
             reads[i].finished, writes[0].data_sent, writes[1].data_sent));
     endtask
 
+    static function void hold_read_data(bit hold);
+      u_port0.rready_percent = hold ? 0 : 100;
+      u_port1.rready_percent = hold ? 0 : 100;
+      u_port2.rready_percent = hold ? 0 : 100;
+      u_port3.rready_percent = hold ? 0 : 100;
+    endfunction
+
+    // Every port reads 26 lines with RREADY held low, 104 reads in all, so that every shared entry holds a read
+    // whose line is in its slot. Each line is then written from the next port, and these writes must finish
+    // while no read can retire.
+    static task writes_behind_held_reads();
+      bit [31:0] base = 32'h0070_0000;
+      DmaBurst writes[4];
+      longint deadline;
+      bit finished;
+      hold_read_data(1'b1);
+      void'(u_port0.read(base, 103, 3, 2'b01));
+      void'(u_port1.read(base + 32'd832, 103, 3, 2'b01));
+      void'(u_port2.read(base + 32'd1664, 103, 3, 2'b01));
+      void'(u_port3.read(base + 32'd2496, 103, 3, 2'b01));
+      repeat (20) tick();
+      deadline = cycle + 1000;
+      while (!u_memory.idle() && cycle < deadline) tick();
+
+      writes[0] = u_port1.write(base, 103, 3, 2'b01);
+      writes[1] = u_port2.write(base + 32'd832, 103, 3, 2'b01);
+      writes[2] = u_port3.write(base + 32'd1664, 103, 3, 2'b01);
+      writes[3] = u_port0.write(base + 32'd2496, 103, 3, 2'b01);
+      deadline = cycle + 3000;
+      do begin
+        tick();
+        finished = 1'b1;
+        foreach (writes[i]) finished &= writes[i].finished != NEVER;
+      end while (!finished && cycle < deadline);
+      foreach (writes[i])
+        expect_true(writes[i].finished != NEVER,
+          $sformatf("writes behind held reads: no B in 3000 cycles for the write of port %0d's lines", i));
+      hold_read_data(1'b0);
+      drain(3000);
+    endtask
+
     static task run_ordering();
       watchdog = 60000;
       start_block();
@@ -1327,6 +1371,7 @@ module fennel_tb;
       same_set_order(4'hf, 201);
       copy_engine();
       reads_ahead_of_writes();
+      writes_behind_held_reads();
       final_checks();
     endtask
 
@@ -1434,6 +1479,42 @@ module fennel_tb;
       u_core1.store_after_close = 1'b0;
     endtask
 
+    // Two closes wait on core 1's stalled channel, and a READ is queued behind them. Once the channel opens, the
+    // close already presented goes first and the READ must follow it, since no request was taken for long.
+    static task close_then_request();
+      line_t first = directed_line(6, 48, 0);
+      line_t second = directed_line(6, 49, 0);
+      line_t owned = directed_line(6, 50, 0);
+      bit [2:0] order[$];
+      longint deadline;
+      int holds;
+      prepare_line(1, first, 0, 1'b0, 1'b0);
+      prepare_line(1, second, 1, 1'b0, 1'b0);
+      prepare_line(1, owned, 2, 1'b1, 1'b1);
+      holds = u_core1.holds_received;
+      void'(port_write(0, first, 0));
+      void'(port_write(1, second, 0));
+      wait_holds(1, holds + 2);
+      u_core1.stall_snoops_until = cycle + 100000;
+
+      deadline = cycle + 400;
+      while (!(core1_snp_valid && core1_snp_type >= SNP_CLOSE_INVALIDATE) && cycle < deadline) tick();
+      repeat (80) tick();
+      void'(port_read(2, owned));
+      repeat (40) tick();
+      u_core1.stall_snoops_until = cycle;
+
+      deadline = cycle + 200;
+      while (order.size() < 3 && cycle < deadline) begin
+        if (core1_snp_valid && core1_snp_ready && core1_snp_last) order.push_back(core1_snp_type);
+        tick();
+      end
+      expect_true(order.size() == 3 && order[0] >= SNP_CLOSE_INVALIDATE && order[1] == SNP_READ
+        && order[2] >= SNP_CLOSE_INVALIDATE,
+        $sformatf("close and request order: core 1 took %p, expected a close, the READ, a close", order));
+      drain(2000);
+    endtask
+
     // O4: W data lagging 0 to 40 cycles behind AW on dirty-hit partial writes.
     static task w_lag_sweep();
       set_update_mode(4'h5);
@@ -1520,6 +1601,7 @@ module fennel_tb;
       cancel_cases();
       stale_tags();
       update_cases();
+      close_then_request();
       w_lag_sweep();
       error_cases();
       exclusive_cases();
