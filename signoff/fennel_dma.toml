@@ -23,6 +23,10 @@ vars = { SDC_MODE = "shift" }
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the tag macros of the top, which the testbench builds around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # Port budgets of the partition, as the constraints derive them from the top's paths
 [[timing.port]]
 name = "dma_idle"
@@ -92,3 +96,29 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
+
+# ports that the protocol fixes or that carry nothing the partition needs
+[[allow]]
+what = "constant_output"
+names = ["mem_arlen", "mem_arsize", "mem_arburst", "mem_awlen", "mem_awsize", "mem_awburst"]
+reason = "every memory transaction is one line in two 128-bit beats of an INCR burst"
+
+[[allow]]
+what = "unread_input"
+names = ["dma*_arlock", "dma*_awlock"]
+reason = "exclusive access is not supported, and the ports answer OKAY as AXI allows"
+
+[[allow]]
+what = "unread_input"
+names = ["dma*_wlast"]
+reason = "each port counts the W beats from AWLEN"
+
+[[allow]]
+what = "unread_input"
+names = ["dma*_arsize[2]", "dma*_awsize[2]"]
+reason = "a 64-bit port takes sizes up to 8 bytes, so bit 2 of the size is always low"
+
+[[allow]]
+what = "unread_input"
+names = ["mem_bresp[0]", "mem_rresp[0]"]
+reason = "SLVERR and DECERR are both taken as an error, and EXOKAY never comes back for a normal access"

@@ -41,6 +41,11 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 [[timing.port]]
+name = "hresetn"
+modes = ["func", "dma_off"]
+input_ns = [0.0, 9.0]
+
+[[timing.port]]
 name = "pwr_sw_en"
 output_ns = [0.0, 3.3]
 
@@ -91,9 +96,9 @@ lib = { slow = "$partition/fennel_dma_slow.lib", typical = "$partition/fennel_dm
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_sys_n", "hresetn"]
+from = ["rst_sys_n"]
 modes = ["func", "dma_off"]
-reason = "chip resets, asserted asynchronously and released through reset_sync"
+reason = "chip reset, asserted asynchronously and released through reset_sync; hresetn is released in step with hclk and timed on it"
 
 [[crossing]]
 scheme = "other"
@@ -113,7 +118,7 @@ reason = "request toggle of the settings handshake and acknowledge toggle of the
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs/settings_received", "u_regs/event_toggle", "u_regs/status_source_idle", "tags_ready", "dma_off"]
+from = ["u_regs/settings_received", "u_regs/event_toggle", "u_regs/status_source_idle", "u_tag/tags_ready", "u_power/dma_off"]
 reason = "acknowledge of the settings handshake, request of the event handshake and status levels, clk_sys to hclk"
 
 [[crossing]]
@@ -125,6 +130,39 @@ reason = "settings held on hclk while the request toggle crosses, loaded on clk_
 scheme = "qualified"
 from = ["u_regs/transfer_events", "u_regs/transfer_info"]
 reason = "events held on clk_sys while the request toggle crosses, taken on hclk only once the synchronized toggle changes"
+
+[[crossing]]
+scheme = "static"
+from = ["u_dma/mem_arlen", "u_dma/mem_arsize", "u_dma/mem_arburst", "u_dma/mem_awlen", "u_dma/mem_awsize", "u_dma/mem_awburst"]
+to = ["mem_arlen", "mem_arsize", "mem_arburst", "mem_awlen", "mem_awsize", "mem_awburst"]
+reason = "constant outputs of the partition, whose views give them no clock: every memory transaction is one line in two beats of an INCR burst"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs/*"]
+to = ["scan_out"]
+reason = "a top chain may end on a register on hclk, whose value scan_out carries only in shift, where every flop runs on clk_sys"
+
+# ports that the protocol fixes or that carry nothing the block needs
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "every register access completes in one cycle with OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, so only htrans[1] tells a transfer from IDLE or BUSY"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]",
+    "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]",
+    "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]",
+    "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"
+]
+reason = "every writable field lies in bits 3 to 0"
 
 [[inserted]]
 hold = { scan_en = 0 }
