@@ -105,9 +105,15 @@ xprop:
 xprop-spoiled:
 	if bash tests/xprop.sh bad; then echo "xprop-spoiled: the run without resets passed" >&2; exit 1; fi
 
-# testbench on the RTL, as CI runs it
+# testbench on the RTL, as CI runs it, then its coverage and mutants, each in a folder of its own
 bench:
 	signoff run signoff/fennel_scu.toml --only lock,design,bench
+
+coverage:
+	signoff run signoff/fennel_scu.toml --only coverage -j $(THREADS) --out build/signoff/coverage
+
+mutants:
+	signoff run signoff/fennel_scu.toml --only mutants -j $(THREADS) --out build/signoff/mutants
 
 # Constraints and taps of each level before routing, on the placed DEF, or on the netlist where the
 # level has not been placed yet.
@@ -126,17 +132,22 @@ early-scu:
 ci:
 	bash .ci/steps
 
-# Sign-off from a clean build: the partition first, since the top reads its views.
+# Sign-off from a clean build: the partition first, since the top reads its views. The two sign-off
+# runs go one after the other, because the partition's alone needs most of the machine's memory.
 signoff:
-	rm -rf $(SYN) build/signoff
+	rm -rf $(SYN) $(or $(LAYOUT),build/layout) build/signoff build/handoff
 	$(MAKE) syn-dma
 	$(MAKE) gds-dma
-	$(MAKE) syn-scu gds-scu
-	signoff run signoff/fennel_dma.toml
-	signoff run signoff/fennel_scu.toml
+	$(MAKE) syn-scu gds-scu handoff
+	dma=0; scu=0; own=0; \
+	signoff run signoff/fennel_dma.toml -j $(THREADS) || dma=$$?; \
+	signoff run signoff/fennel_scu.toml -j $(THREADS) || scu=$$?; \
+	$(MAKE) -k flat-timing floorplan-check route-check-dma route-check-scu xprop checks || own=$$?; \
+	echo "sign-off exit: partition $$dma, top $$scu, own checks $$own"; \
+	[ $$dma -eq 0 ] && [ $$scu -eq 0 ] && [ $$own -eq 0 ]
 
 clean:
 	rm -rf $(SYN) build/ci
 
-.PHONY: xprop xprop-spoiled route-check-dma route-check-scu flat-timing syn syn-dma syn-scu equiv equiv-dma equiv-scu bench early early-dma early-scu ci signoff clean \
+.PHONY: coverage mutants xprop xprop-spoiled route-check-dma route-check-scu flat-timing syn syn-dma syn-scu equiv equiv-dma equiv-scu bench early early-dma early-scu ci signoff clean \
 	layout-dma layout-scu gds-dma gds-scu floorplan-check model

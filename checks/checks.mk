@@ -1,6 +1,6 @@
 # Own checks of the targets that sign-off does not measure, each with a target for its bad input
 
-CHECK_THREADS := 2
+CHECK_THREADS ?= $(THREADS)
 KIT_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
