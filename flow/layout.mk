@@ -46,7 +46,7 @@ gds-dma: $(DMA)/final.gds $(DMA)/fennel_dma.lef $(DMA)/fennel_dma_slow.lib $(DMA
 
 gds-scu: $(SCU)/final.gds
 
-pictures: doc/layout_fennel_dma.png doc/layout_fennel_scu.png
+pictures: doc/layout_fennel_dma.png doc/layout_fennel_scu.png doc/routed_fennel_dma.png doc/routed_fennel_scu.png
 
 # outline and regions of both levels
 $(PLAN): flow/plan_floorplan.py $(DMA_LAYOUT_NETLIST) $(SCU_LAYOUT_NETLIST)
@@ -177,6 +177,14 @@ doc/layout_fennel_dma.png: flow/picture.tcl flow/scale_picture.py $(DMA_PLACED_D
 doc/layout_fennel_scu.png: flow/picture.tcl flow/scale_picture.py $(SCU_PLACED_DEF) $(DMA)/fennel_dma.lef
 	$(picture_env) DEF=$(SCU_PLACED_DEF) PARTITION_LEF=$(DMA)/fennel_dma.lef PICTURE=$(SCU)/picture.png $(OPENROAD) -exit $<
 	$(call scale_picture,$(SCU)/picture.png,$@)
+
+doc/routed_fennel_dma.png: flow/picture.tcl flow/scale_picture.py $(DMA)/final.def
+	$(picture_env) WIRES=1 DEF=$(DMA)/final.def PICTURE=$(DMA)/routed.png $(OPENROAD) -exit $<
+	$(call scale_picture,$(DMA)/routed.png,$@)
+
+doc/routed_fennel_scu.png: flow/picture.tcl flow/scale_picture.py $(SCU)/final.def $(DMA)/fennel_dma.lef
+	$(picture_env) WIRES=1 DEF=$(SCU)/final.def PARTITION_LEF=$(DMA)/fennel_dma.lef PICTURE=$(SCU)/routed.png $(OPENROAD) -exit $<
+	$(call scale_picture,$(SCU)/routed.png,$@)
 
 # floorplan and scan targets on the placed levels, and once on a spoiled copy that must fail
 floorplan-check: $(DMA_PLACED_DEF) $(SCU_PLACED_DEF)

@@ -9,8 +9,16 @@ if {[info exists ::env(PARTITION_LEF)]} {
 }
 read_def $::env(DEF)
 
+# routed pictures keep the signal layers and leave out the supply layers
 set hidden {}
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+set layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+if {[info exists ::env(WIRES)]} {
+  set layers {TopMetal1 TopMetal2}
+}
+foreach layer $layers {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -width 1600 {*}$hidden -display_option {Nets/Signal false} $::env(PICTURE)
+if {![info exists ::env(WIRES)]} {
+  lappend hidden -display_option {Nets/Signal false}
+}
+save_image -width 1600 {*}$hidden $::env(PICTURE)
