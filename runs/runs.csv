@@ -27,3 +27,5 @@ r18,c247dcc with the region at 20%,fennel_dma,RTL of the working tree (as r13),G
 r18,c247dcc with the region at 20%,fennel_scu,as r13,GDS,not read,not read,not read,0,0,8154683,"placed 59.0% of a 1.787 mm2 region; -0.58 at global route; 3.4 min detailed route"
 r19,43eda88 with the platform's extraction rules,fennel_dma,RTL of the working tree (as r13),GDS,-1.63,-2142.72,+0.01 fast / +0.07 slow,0,0,4212469,"typ +0.03, fast +0.51; sign-off reads -2.29 setup, -0.037 hold (fast), 16 slew and 8 load misses; routed with the gate at -2.0; hand-off views written"
 r19,43eda88 with the platform's extraction rules,fennel_scu,as r13,GDS,-0.71,-11.38,+0.07 fast / +0.18 slow,0,0,8169296,"59.0% placed; worst paths from the clamp enable; tree 1.28 to 3.75 ns; hand-off views written"
+r20,1ccfe46,fennel_dma,RTL at 1ccfe46 (144466 cells),GDS,-1.17,-120.75,+0.11 slow,"2614 edges over adjusted capacity, all with free tracks",0,4301957,"+0.07 placed after repair, +0.10 at global route; routed paths are long unbuffered wires (dma_idle 4.34 ns of wire); 58.0% placed; flat func slow -1.173"
+r20,1ccfe46,fennel_scu,RTL at 1ccfe46 (20745 cells),GDS,-0.73,-4.95,+0.07 slow,"tightest window 154%, 0.7% of the die over 100%",0,8369177,"-1.06 placed (tag read word to lk_rsp_kind); worst routed path scan_in[2] to a scan input in func; 58.9% placed; flat shift hold -0.227"
