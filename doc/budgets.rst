@@ -414,6 +414,11 @@ cycles later, the four beats and the forwarding take 5 more, and the slot read a
 cycles if the line's W beats are in by then, so one line every two cycles needs 15 registers for writes, and 16 with the read reserve. ``MERGE_LINES`` of
 20 leaves 4 spare.
 
+Measured in the workload run, an entry lives about 220 cycles, 169 of them waiting for its B response, against the
+188 cycles planned. At 112 entries that gives 490 lines per kilocycle instead of 500, which the sign-off goal
+reports as a margin of -10. A trial at 120 entries gave 478, so the table's size alone is not what limits the
+rate, and the time an entry spends after its close is what the next change must shorten.
+
 Bandwidth and occupancy
 -----------------------
 
@@ -498,6 +503,14 @@ more at the top. Each ordering entry carries at least its line address and byte 
 was made at 112 entries, six entries fewer (``ORDER_ENTRIES`` = 106) would do it, still above the 98 that throughput needs. Moving the forwarded-line
 registers to the top (5,120 flops at ``MERGE_LINES`` = 20) gives 1.09, which is in no window either. The first
 synthesis counts decide. A chain then holds about 1,060 flops and loads in 42 us at the shift clock.
+
+The synthesis of run r20 counts 30,042 partition flops against 5,241 at the top, a ratio of 5.73, which lies in no
+window. The partition's flops are twice the estimate, most of them in the ordering table, the staging path and the
+32 read operations of each port. The 13 partition chains hold 2,310 or 2,311 flops and the 3 top chains 1,747, so
+the chains are 32.3% apart. The window of two top chains needs the ratio between 6.67 and 7.35, which is about 740
+flops fewer at the top or 4,900 more in the partition, and the window of three needs it below 4.55, about 1,360
+flops more at the top or 6,200 fewer in the partition. Neither can be reached with ``ORDER_ENTRIES`` inside 96 to
+128 alone, and the move of registers between the levels that reaches one is the next change of the chain plan.
 
 Static IR drop
 --------------

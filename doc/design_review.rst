@@ -189,8 +189,8 @@ First review
        no window of 16 balanced chains.
      - major
      - The windows are stated, and ``ORDER_ENTRIES`` and the side of the forwarded-line registers are set at the
-       first synthesis. The present estimate is still outside every window (Fennel-SCU budgets, section Scan
-       chains), so this stays open until then.
+       first synthesis. The flops counted at synthesis in run r20 give a ratio of 5.73, which is still outside every
+       window (Fennel-SCU budgets, section Scan chains), so this stays open.
      -
        * chain check of ``make floorplan-check`` in CI
 
