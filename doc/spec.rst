@@ -291,6 +291,32 @@ signals cross between ``fennel_scu`` and ``u_dma``. All are registered on the si
      - both ways
      - each core's head event line; whether a DMA line of it is in flight
 
+Floorplan
+---------
+
+The die is 3,713.76 x 2,475.90 um (9.195 mm2, 3:2), as run r20 laid it out. The partition ``u_dma`` is a block of
+2,979.84 x 2,415.42 um at x = 683.52 um, below the top's north band and west of its east strip.
+West of it stands the tag column, the 12 tag macros stacked in pairs with their pins facing the channels between
+them, and the tag, event and snoop logic east of the column, next to the partition's west pins. The registers, the
+power controller, the clock gate and the test clock multiplexer sit in a north band, and the output clamps with
+the port buffers in the east strip. Core channels come in on the west edge, the DMA ports and the memory master on
+the east edge, and the AHB slave, clocks, resets, supplies' control and test pins on the north edge.
+
+Inside the partition the eight staging macros stand in two columns of two back-to-back pairs (lower macro N, upper
+FS, so both pin edges face logic). Edge bands of 150 um lie under the lower and over the upper pairs, for the read
+registers and the logic at the macros' outer pins, and the middle band between the pairs holds the ordering table
+and most of the logic. The columns stand 240 um apart. The merge path lies west of the macros, facing the top's
+snoop logic, and the ports and the master east of them. The sizes behind this are derived in the budgets document
+(Fennel-SCU budgets, section Area and outline), and the layout stages in the flow's notes.
+
+Clocking
+--------
+
+``clk_sys`` runs the whole block at 6.6667 ns, ``hclk`` the registers at 20 ns with no phase relation. The top's
+tree drives the partition's clock pin through the always-on gate, and both trees are balanced so that the
+registers of the two levels see their clock within 0.3 ns of each other (Fennel-SCU budgets, section Boundary
+between the levels). In shift every flop runs on ``clk_sys``.
+
 Protocol models
 ---------------
 
