@@ -103,6 +103,8 @@ Open, as `signoff/pending` lists with figures:
 * the sustained rate (490 against 500) and the mutant score (25 of 30);
 * the partition's full sign-off, which must run alone on this machine for its memory, and with it the top's LVS
   and levels checks and both DRC verdicts;
-* the sign-off rtl check, whose pairing of offset array bits is a tool item, with the equivalence proofs standing
-  in;
+* the sign-off rtl check, which pairs the bits of unpacked arrays of offset vectors (``logic [31:5] x [N]``) by
+  different indices in the RTL and the netlist. It stands in `signoff/pending` as a tool item, and the proofs of
+  `make equiv-dma` and `make equiv-scu` (synthesized netlist against the RTL, in CI) and sign-off's own equiv
+  check (final netlist against the synthesized one) stand in for it;
 * RTL freeze, which waits for the timing fixes that the RTL still needs.
