@@ -101,6 +101,13 @@ modes = ["func", "dma_off"]
 reason = "chip reset, asserted asynchronously and released through reset_sync; hresetn is released in step with hclk and timed on it"
 
 [[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_sys_link_reset_sync/*"]
+modes = ["func", "dma_off"]
+reason = "hresetn, released in step with hclk, resets the clk_sys side of the register link only through its own reset_sync"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_sys_n", "hresetn"]
 modes = ["shift"]

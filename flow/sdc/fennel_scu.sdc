@@ -92,6 +92,10 @@ set_output_delay {*}$reg -min 0.0 $outputs
 if {$mode ne "shift"} {
     set_input_delay {*}$reg -max 9.0 [get_ports hresetn]
     set_input_delay {*}$reg -min 0.0 [get_ports hresetn]
+
+    # hresetn also resets the clk_sys side of the register link, but only through that side's own
+    # two-flop reset synchronizer, so the path into clk_sys is not timed against the hclk budget
+    set_false_path -from [get_ports hresetn] -to [get_clocks clk_sys]
 }
 
 # power switch enable, north
