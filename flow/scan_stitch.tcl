@@ -113,6 +113,11 @@ for {set chain 0} {$chain < $count} {incr chain} {
   if {$tie ne "" && [llength [$tied getITerms]] == 1} {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tied
+  } elseif {[$tied getName] eq [$tail getName]} {
+    # Synthesis may share the tie with other constant outputs through the port's net. That net stays,
+    # under a name of its own, because a net named after the port is joined to it again in the
+    # written netlist, which then drives scan_out from the tie and the chain at once.
+    $tied rename "scan_tie_$index"
   }
 
   # ports over the chain's two ends, each on a track of its own

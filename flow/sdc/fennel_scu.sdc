@@ -88,16 +88,6 @@ set_input_delay {*}$reg -min 0.0 $inputs
 set_output_delay {*}$reg -max 9.0 $outputs
 set_output_delay {*}$reg -min 0.0 $outputs
 
-# AHB-Lite releases hresetn in step with hclk, and the register flops take it without a synchronizer
-if {$mode ne "shift"} {
-    set_input_delay {*}$reg -max 9.0 [get_ports hresetn]
-    set_input_delay {*}$reg -min 0.0 [get_ports hresetn]
-
-    # hresetn also resets the clk_sys side of the register link, but only through that side's own
-    # two-flop reset synchronizer, so the path into clk_sys is not timed against the hclk budget
-    set_false_path -from [get_ports hresetn] -to [get_clocks clk_sys]
-}
-
 # power switch enable, north
 set_output_delay {*}$sys -max 3.3 [get_ports pwr_sw_en]
 set_output_delay {*}$sys -min 0.0 [get_ports pwr_sw_en]
@@ -114,16 +104,11 @@ set_output_delay {*}$sys -max $scan [get_ports scan_out*]
 set_output_delay {*}$sys -min 0.0 [get_ports scan_out*]
 
 # asynchronous inputs
-# pwr_good comes from the board regulator and rst_sys_n from the chip's reset controller, both
-# asynchronous to our clocks. Each meets two-flop synchronizers, so we bound the wire to their first
-# stages by the shorter period (clk_sys) and leave hold unchecked. In shift hclk is not running and
-# test_mode holds the register resets released, so hresetn joins them there.
-set asynchronous {pwr_good rst_sys_n}
-if {$mode eq "shift"} {
-    lappend asynchronous hresetn
-}
-set_max_delay 6.6667 -ignore_clock_latency -from [get_ports $asynchronous]
-set_false_path -hold -from [get_ports $asynchronous]
+# pwr_good comes from the board regulator and the resets from the chip's reset controller, all
+# asynchronous to our clocks. Each meets two-flop synchronizers in both domains, so we bound the
+# wire to their first stages by the shorter period (clk_sys) and leave hold unchecked.
+set_max_delay 6.6667 -ignore_clock_latency -from [get_ports {pwr_good rst_sys_n hresetn}]
+set_false_path -hold -from [get_ports {pwr_good rst_sys_n hresetn}]
 
 # hclk and clk_sys crossings
 if {$mode ne "shift"} {
