@@ -28,8 +28,8 @@ Resets
 
 ``rst_sys_n`` resets the ``clk_sys`` side and ``hresetn`` the registers. Both may be asserted asynchronously. The
 block releases ``rst_sys_n`` through its own synchronizers, while ``hresetn`` must be released in step with ``hclk``,
-as AHB-Lite requires, because it reaches the register flops directly and is timed as an input on ``hclk`` with the
-AHB budget. The minimum low times and what each reset clears are in the
+as AHB-Lite requires, because it reaches the register flops directly. Inside, its wire is bounded by the
+``clk_sys`` period like those of the asynchronous inputs. The minimum low times and what each reset clears are in the
 interface document (Fennel-SCU interface, section Resets). ``rst_sys_n`` must also reset the cores, the DMA masters
 and the memory interconnect, because the block forgets every line in flight. After ``rst_sys_n`` the block clears
 its tag copies before any port or core channel accepts a request, so software that starts DMA early simply waits.
@@ -71,8 +71,8 @@ the chip's side rests on the chip's own wiring and skew.
      - 3.3, and 10.0 in scan shift
 
 Every budget assumes an sg13g2_buf_4 driving each input and 20 fF on each output. A pin that sees a heavier load or
-a weaker driver needs a buffer on the chip side. ``pwr_good`` and ``rst_sys_n`` are asynchronous and
-meet synchronizers inside, ``hresetn`` has the AHB budget on ``hclk``, and ``test_mode`` and ``scan_en`` are static in function.
+a weaker driver needs a buffer on the chip side. ``pwr_good``, ``rst_sys_n`` and ``hresetn`` are asynchronous and
+bounded by the ``clk_sys`` period inside, and ``test_mode`` and ``scan_en`` are static in function.
 
 Core side
 ---------

@@ -105,8 +105,9 @@ set_output_delay {*}$sys -min 0.0 [get_ports scan_out*]
 
 # asynchronous inputs
 # pwr_good comes from the board regulator and the resets from the chip's reset controller, all
-# asynchronous to our clocks. Each meets two-flop synchronizers in both domains, so we bound the
-# wire to their first stages by the shorter period (clk_sys) and leave hold unchecked.
+# asynchronous to our clocks. pwr_good and rst_sys_n meet two-flop synchronizers. hresetn meets one
+# on the clk_sys side and goes straight to the register flops on hclk, because AHB-Lite releases it
+# in step with hclk. We bound every such wire by the shorter period (clk_sys) and leave hold unchecked.
 set_max_delay 6.6667 -ignore_clock_latency -from [get_ports {pwr_good rst_sys_n hresetn}]
 set_false_path -hold -from [get_ports {pwr_good rst_sys_n hresetn}]
 
