@@ -177,7 +177,8 @@ The top's run, as far as it went before a second job took the memory and one of 
    FAIL  mutants      24 of 30 over all modules (bar 85%)
 
 Since then the coverage build runs and reaches 99.5% of lines and 99.4% of branches, structure and the crossings
-have their entries, hresetn is timed on ``hclk``, and the bench catches 25 of 30 mutants. The rtl check's pairing
+have their entries, hresetn's direct use by the register flops is a crossing of its own (run r21), and the bench
+catches 25 of 30 mutants. The rtl check's pairing
 is recorded as a tool item in ``signoff/pending``. Not run on r20: the DRC and LVS verdicts of the top, the
 partition's timing, electrical, DRC, LVS, power and IR checks, and both levels' ``levels``, ``goals`` and
 ``record``.

@@ -29,3 +29,6 @@ r19,43eda88 with the platform's extraction rules,fennel_dma,RTL of the working t
 r19,43eda88 with the platform's extraction rules,fennel_scu,as r13,GDS,-0.71,-11.38,+0.07 fast / +0.18 slow,0,0,8169296,"59.0% placed; worst paths from the clamp enable; tree 1.28 to 3.75 ns; hand-off views written"
 r20,1ccfe46,fennel_dma,RTL at 1ccfe46 (144466 cells),GDS,-1.17,-120.75,+0.11 slow,"2614 edges over adjusted capacity, all with free tracks",0,4301957,"+0.07 placed after repair, +0.10 at global route; routed paths are long unbuffered wires (dma_idle 4.34 ns of wire); 58.0% placed; flat func slow -1.173"
 r20,1ccfe46,fennel_scu,RTL at 1ccfe46 (20745 cells),GDS,-0.73,-4.95,+0.07 slow,"tightest window 154%, 0.7% of the die over 100%",0,8369177,"-1.06 placed (tag read word to lk_rsp_kind); worst routed path scan_in[2] to a scan input in func; 58.9% placed; flat shift hold -0.227"
+r21a,301b104,fennel_scu,RTL at 1ccfe46 with hresetn on hclk,global route,-3.36,,,,,,"clean CI build at 8 threads; hresetn into the clk_sys link synchronizer under the crossing bound; route stopped by its gate"
+r21b,244f533 with the stitch fix,fennel_scu,as r21a with a false path,GDS,+0.09,0.00,+0.22 slow,,0,,"placed +0.57; early check fails the unbounded crossing; all 16 chains shift"
+r21c,fd9a391,both,RTL at 1ccfe46,GDS,-1.17 / -0.73,-120.75 / -4.95,+0.11 / +0.07 slow,as r20,0,as r20,"clean CI build at 8 threads, the same as r20 at both levels; early and scan checks pass"

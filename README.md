@@ -25,8 +25,8 @@ on the RTL at 7ae3640.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_sys, slow corner, routed | 6.6667 ns, no negative slack | partition -1.17 ns (TNS -120.75), top -0.73 ns (TNS -4.95): missed | r20 |
-| clk_sys, slow corner, placed | WNS no worse than -0.33 ns | partition +0.07 ns after repair, top -1.06 ns: top missed | r20 |
+| clk_sys, slow corner, routed | 6.6667 ns, no negative slack | partition -1.17 ns (TNS -120.75), top -0.73 ns (TNS -4.95): missed | r20, r21c |
+| clk_sys, slow corner, placed | WNS no worse than -0.33 ns | partition +0.07 ns after repair, top -1.06 ns: top missed (+0.57 ns with one constraint changed, r21b) | r20, r21c |
 | Hold, fast corner, routed | no negative slack | flow +0.11 / +0.07 ns; sign-off -0.052 ns at one tag macro input: missed | r20 |
 | Flat timing of both levels | no negative slack | func slow -1.173 ns, dma_off slow -1.256 ns, shift hold -0.227 ns: missed | r20 |
 | Cells, synthesized | about 105,000 in all | partition 144,466 (30,042 flops), top 20,745 (5,241 flops) | r20 |
@@ -90,7 +90,7 @@ results go to `build/`, which may be a link to a cache folder.
 
 ## Closed and open
 
-Closed at 301b104: the specification, interface, budgets and review documents; both protocol models; the full RTL
+Closed as of the clean build r21c (fd9a391): the specification, interface, budgets and review documents; both protocol models; the full RTL
 of every unit at full size; the testbench with twelve runs, all passing; coverage; the constraints of every mode
 at both levels; both levels synthesized, placed, routed to GDS with no router violation and with their hand-off
 views; flat timing; the UPF and the own checks, each seen to fail on its spoiled input.
