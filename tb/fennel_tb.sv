@@ -348,12 +348,17 @@ module fennel_tb;
   longint open_at = 0;
   longint system_released = 0;
   longint registers_released = 0;
+  // long enough for the power controller to release the partition (regulator, settle and reset counts)
+  localparam int POWER_ON_CYCLES = 120;
+  bit powered_up = 1'b0;
+  logic neighbours_rst_n;
 
-  assign channels_closed = !rst_sys_n || cycle < open_at;
+  assign channels_closed = !rst_sys_n || !powered_up || cycle < open_at;
+  assign neighbours_rst_n = rst_sys_n && powered_up;
   assign dma_closed = channels_closed || dma_clamped;
 
   core_model #(.CORE(0)) u_core0 (
-    .clk(clk_sys), .rst_n(rst_sys_n), .channels_closed(channels_closed),
+    .clk(clk_sys), .rst_n(neighbours_rst_n), .channels_closed(channels_closed),
     .snp_valid(core0_snp_valid), .snp_ready(core0_snp_ready), .snp_type(core0_snp_type), .snp_addr(core0_snp_addr),
     .snp_data(core0_snp_data), .snp_strb(core0_snp_strb), .snp_last(core0_snp_last),
     .rsp_valid(core0_rsp_valid), .rsp_resp(core0_rsp_resp), .rsp_data(core0_rsp_data), .rsp_last(core0_rsp_last),
@@ -364,7 +369,7 @@ module fennel_tb;
   );
 
   core_model #(.CORE(1)) u_core1 (
-    .clk(clk_sys), .rst_n(rst_sys_n), .channels_closed(channels_closed),
+    .clk(clk_sys), .rst_n(neighbours_rst_n), .channels_closed(channels_closed),
     .snp_valid(core1_snp_valid), .snp_ready(core1_snp_ready), .snp_type(core1_snp_type), .snp_addr(core1_snp_addr),
     .snp_data(core1_snp_data), .snp_strb(core1_snp_strb), .snp_last(core1_snp_last),
     .rsp_valid(core1_rsp_valid), .rsp_resp(core1_rsp_resp), .rsp_data(core1_rsp_data), .rsp_last(core1_rsp_last),
@@ -376,7 +381,7 @@ module fennel_tb;
 
 `define DMA_PORT(N) \
   dma_master_model #(.PORT(N)) u_port``N ( \
-    .clk(clk_sys), .rst_n(rst_sys_n), .port_closed(dma_closed), .port_quiesced(dma_quiesced), \
+    .clk(clk_sys), .rst_n(neighbours_rst_n), .port_closed(dma_closed), .port_quiesced(dma_quiesced), \
     .awvalid(dma``N``_awvalid), .awready(dma``N``_awready), .awid(dma``N``_awid), .awaddr(dma``N``_awaddr), \
     .awlen(dma``N``_awlen), .awsize(dma``N``_awsize), .awburst(dma``N``_awburst), .awlock(dma``N``_awlock), \
     .wvalid(dma``N``_wvalid), .wready(dma``N``_wready), .wdata(dma``N``_wdata), .wstrb(dma``N``_wstrb), \
@@ -394,7 +399,7 @@ module fennel_tb;
   `DMA_PORT(3)
 
   memory_model u_memory (
-    .clk(clk_sys), .rst_n(rst_sys_n), .master_off(dma_closed),
+    .clk(clk_sys), .rst_n(neighbours_rst_n), .master_off(dma_closed),
     .awvalid(mem_awvalid), .awready(mem_awready), .awid(mem_awid), .awaddr(mem_awaddr), .awlen(mem_awlen),
     .awsize(mem_awsize), .awburst(mem_awburst),
     .wvalid(mem_wvalid), .wready(mem_wready), .wdata(mem_wdata), .wstrb(mem_wstrb), .wlast(mem_wlast),
@@ -505,7 +510,7 @@ module fennel_tb;
   bit clamps_opening = 1'b0;
 
   always @(posedge hclk) begin
-    if (hresetn) begin
+    if (hresetn && powered_up) begin
       expect_true(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0, "HREADYOUT low or HRESP set outside a transfer");
       irq_enable_age <= (irq_enable_shadow != 0) ? 2'd0 : (irq_enable_age == 2'd3) ? 2'd3 : irq_enable_age + 2'd1;
       if (irq_enable_shadow == 0 && irq_enable_age == 2'd3)
@@ -516,7 +521,7 @@ module fennel_tb;
   end
 
   always @(posedge clk_sys) begin
-    if (channels_closed)
+    if (channels_closed && powered_up)
       expect_true({dma0_awready, dma0_wready, dma0_arready, dma1_awready, dma1_wready, dma1_arready, dma2_awready,
                    dma2_wready, dma2_arready, dma3_awready, dma3_wready, dma3_arready} == '0,
         "a DMA port's AWREADY, WREADY or ARREADY is high while the block is in reset or clearing its tags");
@@ -779,7 +784,23 @@ module fennel_tb;
       while (cycle < open_at + 16) tick();
     endtask
 
+    // The block runs out of a first reset before the test's own, with the neighbours held in reset and
+    // nothing checked. In two-state simulation a reset that starts low has no falling edge, so flops behind
+    // a clock gate that is closed in reset would keep their random start values until the test's reset.
+    static task power_on();
+      rst_sys_n = 1'b0;
+      hresetn = 1'b0;
+      repeat (12) @(posedge clk_sys);
+      repeat (4) @(posedge hclk);
+      rst_sys_n = 1'b1;
+      hresetn = 1'b1;
+      repeat (POWER_ON_CYCLES) @(posedge clk_sys);
+      #(clk_period / 4.0);
+      powered_up = 1'b1;
+    endtask
+
     static task start_block();
+      power_on();
       rst_sys_n = 1'b0;
       hresetn = 1'b0;
       system_reset();
@@ -2243,7 +2264,12 @@ module fennel_tb;
     endtask
   endclass
 
+  // Both resets fall just after time zero, so that flops with an asynchronous reset see an edge
+  // whatever their start value.
   initial begin
+    rst_sys_n = 1'b1;
+    hresetn = 1'b1;
+    #0.001;
     rst_sys_n = 1'b0;
     hresetn = 1'b0;
     tags_clear(0);
