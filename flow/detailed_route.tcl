@@ -19,6 +19,11 @@ if {$slack < $limit} {
 set_routing_layers -signal $signal_layers
 detailed_route -output_drc $layout_dir/9_route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
 
+# Repair on the routed wires, as extracted, where the router has commands of its own for it
+if {[info exists ::env(ROUTE_HOOK)]} {
+  source $::env(ROUTE_HOOK)
+}
+
 check_antennas -report_file $layout_dir/9_route_antennas.rpt
 
 # The database, its DEF and netlist are written ahead of extraction, which drops the

@@ -99,6 +99,7 @@ report_tns
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
+buffer_bare_inputs
 detailed_placement
 check_placement
 global_route -congestion_report_file $layout_dir/8_groute_congestion.rpt -verbose

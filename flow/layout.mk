@@ -136,7 +136,7 @@ $(1)/8_groute.odb: flow/global_route.tcl flow/timing.tcl $$(common) $(1)/7_hold.
 	$$(call stage,$(2),$(1),$$<,8_groute,SDC=$(3) $$(both_corners))
 
 $(1)/9_route.odb $(1)/final.def $(1)/final.v &: flow/detailed_route.tcl flow/timing.tcl $$(common) $(1)/8_groute.odb $(3)
-	$$(call stage,$(2),$(1),$$<,9_route,SDC=$(3) ROUTE_SETUP_LIMIT=$$(ROUTE_SETUP_LIMIT) ROUTE_TIME_LIMIT=$$(ROUTE_TIME_LIMIT))
+	$$(call stage,$(2),$(1),$$<,9_route,SDC=$(3) $$(both_corners) ROUTE_SETUP_LIMIT=$$(ROUTE_SETUP_LIMIT) ROUTE_TIME_LIMIT=$$(ROUTE_TIME_LIMIT))
 
 $(1)/final.gds: flow/gds.py $(1)/final.def $(4)
 	QT_QPA_PLATFORM=offscreen $$(KLAYOUT) -zz -rd source=$(1)/final.def -rd tech=$$(PLATFORM_DIR)/sg13g2.lyt \
@@ -147,8 +147,8 @@ $(eval $(call route_stages,$(DMA),fennel_dma,$(DMA_SDC),$(CELL_GDS),))
 $(eval $(call route_stages,$(SCU),fennel_scu,$(SCU_SDC),$(CELL_GDS) $(DMA)/final.gds,$(DMA)/fennel_dma.lef))
 
 # the top's stages read the partition's views of every corner that they time
-$(SCU)/6_cts.odb $(SCU)/8_groute.odb $(SCU)/9_route.odb: $(DMA)/fennel_dma_slow.lib
-$(SCU)/7_hold.odb: $(DMA)/fennel_dma_slow.lib $(DMA)/fennel_dma_fast.lib
+$(SCU)/6_cts.odb: $(DMA)/fennel_dma_slow.lib
+$(SCU)/7_hold.odb $(SCU)/8_groute.odb $(SCU)/9_route.odb: $(DMA)/fennel_dma_slow.lib $(DMA)/fennel_dma_fast.lib
 
 # hand-off views of both routed levels: abstract, one timing model and one SPEF a corner (each in
 # a session of its own, without the drivers), constraints by mode, netlist and GDS

@@ -13,6 +13,17 @@ detailed_placement
 improve_placement
 check_placement
 
+# Legalization moves cells that global placement left in the macros' halos, up to 190 um at the
+# top (run r20), which can undo the repairs of the paths through them: where paths fail on the
+# legal positions, repair them there, and legalize the cells that this adds or resizes.
+estimate_parasitics -placement
+if {[worst_slack -max] < 0.0} {
+  repair_design
+  repair_timing -setup
+  detailed_placement
+  check_placement
+}
+
 # results at the slow corner on placement parasitics
 estimate_parasitics -placement
 report_design_area

@@ -52,6 +52,39 @@ proc serpentine {flops southward} {
   return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 2}]
 }
 
+# A flop clocked through the test clock mux runs on hclk in the functional modes, and in shift its
+# clock passes the mux, later than the mean arrival at the port registers that the scan ports are
+# timed against. A chain therefore starts on a flop that clk_sys clocks directly (run r20: scan_in[2]
+# into a register flop missed setup in func by 0.96 ns and hold in shift by 0.15 ns).
+proc behind_clock_mux {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match *clock_mux* [$driver getName]]} {
+      return 1
+    }
+    # through clock gates and buffers, by their clock or only input
+    set next "NULL"
+    foreach pin {CLK A} {
+      set iterm [$driver findITerm $pin]
+      if {$iterm ne "NULL"} {
+        set next [$iterm getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
 set by_x {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
@@ -89,6 +122,21 @@ for {set chain 0} {$chain < $count} {incr chain} {
   set members [concat [serpentine [lrange $column 0 [expr {$half - 1}]] 1] \
     [serpentine [lrange $column $half end] 0]]
   set start $end
+
+  # A chain starts on a flop that clk_sys clocks directly, the nearest one in the chain's order.
+  if {[behind_clock_mux [lindex $members 0]]} {
+    set first -1
+    for {set i 1} {$i < [llength $members]} {incr i} {
+      if {![behind_clock_mux [lindex $members $i]]} {
+        set first $i
+        break
+      }
+    }
+    if {$first < 0} {
+      error "scan stitch: chain $chain has no flop clocked directly by clk_sys"
+    }
+    set members [linsert [lreplace $members $first $first] 0 [lindex $members $first]]
+  }
 
   # A chain must not end on a synchronizer's first stage.
   set last [lindex $members end]

@@ -128,3 +128,44 @@ proc partition_pin_y {net partition} {
   }
   return ""
 }
+
+# Every input has a buffer of its own between it and the logic (the electrical check of sign-off).
+# Repair can split an input's loads or take its buffer away, so such inputs get one again. Inputs that
+# reach no cell, clock inputs and inputs with a buffer or delay cell of their own are left alone.
+# At the top the outputs that the clamps drive stay without one, because 600 buffers beside the
+# clamps overflowed the global route of the east strip (run r22).
+proc buffer_bare_inputs {} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isFiller] && [$master getName] ne $::antenna_cell} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set first [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] == 1 && [regexp {^sg13g2_(buf|dlygate)} [$first getName]]} {
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -buffer_name port_buffer
+    incr added
+  }
+  puts "port buffers: $added added"
+  return $added
+}
