@@ -1,4 +1,7 @@
-# Routed repair: setup, hold at both corners, slew and load on extracted wires, routed again
-# after each round
-repair_routed_timing -extract_args [list -ext_model_file $::extraction_rules] -hold_margin 0.03 \
-  -route_args [list -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
+# Routed repair of the partition: setup, hold at both corners, slew and load on extracted wires,
+# routed again after each round. At the top the same repair left sign-off with 0.21 ns of setup,
+# 0.06 ns of hold and 79 slew misses that the routes without it do not have (run r22).
+if {$::level eq "fennel_dma"} {
+  repair_routed_timing -extract_args [list -ext_model_file $::extraction_rules] -hold_margin 0.03 \
+    -route_args [list -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
+}

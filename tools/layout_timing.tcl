@@ -5,6 +5,9 @@ if {$::level eq "fennel_scu"} {
   set_signoff_parts -noise_cures 0
 }
 
-# Estimates foretell extraction by the rules that sign-off reads. With the platform's wire
-# values alone the partition's long wires came out 1.3 ns slower once routed (run r20).
-set_extraction_rules_file $::extraction_rules
+# In the partition, estimates foretell extraction by the rules that sign-off reads. With the
+# platform's wire values alone its long wires came out 1.3 ns slower once routed (run r20). The
+# top is left on those values, since it read worse at sign-off with the rules (run r22).
+if {$::level eq "fennel_dma"} {
+  set_extraction_rules_file $::extraction_rules
+}
