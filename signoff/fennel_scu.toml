@@ -103,6 +103,13 @@ modes = ["func", "dma_off"]
 reason = "hresetn resets the clk_sys side of the register link only through its own reset_sync"
 
 [[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_register_link_reset_sync/*"]
+modes = ["func", "dma_off"]
+reason = "hresetn, with rst_sys_n, resets the hclk side of the register link only through its own reset_sync"
+
+[[crossing]]
 scheme = "other"
 from = ["hresetn"]
 to = ["u_regs/*"]
