@@ -294,12 +294,13 @@ signals cross between ``fennel_scu`` and ``u_dma``. All are registered on the si
 Floorplan
 ---------
 
-The die is 3,713.76 x 2,475.90 um (9.195 mm2, 3:2), as run r20 laid it out. The partition ``u_dma`` is a block of
+The die is 3,713.76 x 2,475.90 um (9.195 mm2, 3:2), as runs r20 and r22 laid it out, and it is fixed with the RTL
+freeze. The partition ``u_dma`` is a block of
 2,979.84 x 2,415.42 um at x = 683.52 um, below the top's north band and west of its east strip.
 West of it stands the tag column, the 12 tag macros stacked in pairs with their pins facing the channels between
 them, and the tag, event and snoop logic east of the column, next to the partition's west pins. The registers, the
-power controller, the clock gate and the test clock multiplexer sit in a north band, and the output clamps with
-the port buffers in the east strip. Core channels come in on the west edge, the DMA ports and the memory master on
+power controller, the clock gate and the test clock multiplexer sit in a north band, and the output clamps and
+the input buffers in the east strip. Core channels come in on the west edge, the DMA ports and the memory master on
 the east edge, and the AHB slave, clocks, resets, supplies' control and test pins on the north edge.
 
 Inside the partition the eight staging macros stand in two columns of two back-to-back pairs (lower macro N, upper

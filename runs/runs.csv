@@ -32,3 +32,7 @@ r20,1ccfe46,fennel_scu,RTL at 1ccfe46 (20745 cells),GDS,-0.73,-4.95,+0.07 slow,"
 r21a,301b104,fennel_scu,RTL at 1ccfe46 with hresetn on hclk,global route,-3.36,,,,,,"clean CI build at 8 threads; hresetn into the clk_sys link synchronizer under the crossing bound; route stopped by its gate"
 r21b,244f533 with the stitch fix,fennel_scu,as r21a with a false path,GDS,+0.09,0.00,+0.22 slow,,0,,"placed +0.57; early check fails the unbounded crossing; all 16 chains shift"
 r21c,fd9a391,both,RTL at 1ccfe46,GDS,-1.17 / -0.73,-120.75 / -4.95,+0.11 / +0.07 slow,as r20,0,as r20,"clean CI build at 8 threads, the same as r20 at both levels; early and scan checks pass"
+r22a,working tree of 7c06d2e with buffers on the clamp-driven outputs,fennel_scu,RTL at b5f96b9,global route,-1.41,,,"second global route over capacity at the partition's east edge (322% to 397%)",,,"600 output buffers at the ports or beside the clamps; hold margins 0.1/0.05/0 and Metal2/Metal3 at 30%/20% free all overflowed; left out"
+r22b,7c06d2e,fennel_scu,RTL at b5f96b9,GDS,+0.25,0.00,+0.03 (both corners),as r22,0,8355096,"extraction-rule estimates and routed repair at the top; sign-off read -0.21 setup, -0.058 hold fast, 79 slew misses; left out"
+r22,c8d9a2f,fennel_dma,RTL at b5f96b9 (144466 cells),GDS,+0.02,0.00,+0.08 (both corners),"2481 edges over adjusted capacity, all with free tracks",0,4272103,"placed +0.17; -0.10 at global route; -0.15 routed before the routed repair; sign-off setup -0.650 (flow's extraction +0.02); RTL freeze"
+r22,c8d9a2f,fennel_scu,RTL at b5f96b9 (20745 cells),GDS,+0.24,0.00,+0.08 (both corners),"5644 edges over adjusted capacity, all with free tracks",0,8359463,"placed +0.74; sign-off setup +0.032, hold +0.040 in every mode; 4 slew and 1 load misses; 595 outputs without a port buffer; RTL freeze"

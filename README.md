@@ -9,40 +9,44 @@ switched supply VDD_SW, which the board cuts in standby while the tags on VDD ke
 
 ![Routed top level](doc/routed_fennel_scu.png)
 
-The picture shows the top level routed in run r20, with the tag column on the west and the partition as a block
+The picture shows the top level routed in run r22, with the tag column on the west and the partition as a block
 filling the rest. `doc/routed_fennel_dma.png` shows the partition, and `doc/layout_*.png` both levels as placed.
 
-**The design is not signed off.** Both levels have been taken once through synthesis, placement, clock trees,
-routing, GDS and the hand-off views (run r20, RTL at 1ccfe46), and the top's sign-off has run in full on that
-layout. Timing closure, the partition's full sign-off, the chain balance and RTL freeze are still to come. Every
-open item stands in `signoff/pending` with its figure.
+**The design is not signed off.** The RTL is frozen at b5f96b9 (see below). In run r22 both levels were built from
+it to GDS and the hand-off views, and both route with no router violation and no negative slack in the flow. The
+full sign-off of each level has run on that layout. The top meets setup and hold in every mode and corner there;
+what is still open stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs.csv` and a page for each run
 that decided something). Bench figures come from `signoff run signoff/fennel_scu.toml --only lock,design,bench`
-on the RTL at 7ae3640.
+on the bench of d4712c3, and sign-off figures from the full runs of r22 (flow and bench at c8d9a2f).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_sys, slow corner, routed | 6.6667 ns, no negative slack | partition -1.17 ns (TNS -120.75), top -0.73 ns (TNS -4.95): missed | r20, r21c |
-| clk_sys, slow corner, placed | WNS no worse than -0.33 ns | partition +0.07 ns after repair, top -1.06 ns: top missed (+0.57 ns with one constraint changed, r21b) | r20, r21c |
-| Hold, fast corner, routed | no negative slack | flow +0.11 / +0.07 ns; sign-off -0.052 ns at one tag macro input: missed | r20 |
-| Flat timing of both levels | no negative slack | func slow -1.173 ns, dma_off slow -1.256 ns, shift hold -0.227 ns: missed | r20 |
-| Cells, synthesized | about 105,000 in all | partition 144,466 (30,042 flops), top 20,745 (5,241 flops) | r20 |
+| clk_sys, slow corner, routed, flow | 6.6667 ns, no negative slack | partition +0.02 ns, top +0.24 ns | r22 |
+| Setup and hold at sign-off, top, every mode and corner | no negative slack | setup +0.032 ns (func slow), hold +0.040 ns (func fast) | r22, top sign-off |
+| Setup and hold at sign-off, partition | no negative slack | setup -0.650 ns (306 of 61,767 endpoints), output setup -0.232 ns; hold met: missed | r22, partition sign-off |
+| clk_sys, slow corner, placed | WNS no worse than -0.33 ns | partition +0.17 ns, top +0.74 ns | r22 |
+| Hold, routed, flow | no negative slack | partition +0.08 ns, top +0.08 ns | r22 |
+| Flat timing of both levels | no negative slack | func slow +0.024 ns, fast hold +0.050 ns; dma_off slow -0.460 ns on paths inside the partition, which that mode holds in reset: missed | r22, flat timing |
+| Cells, synthesized | about 105,000 in all | partition 144,466 (30,042 flops), top 20,745 (5,241 flops) | r20, r22 |
 | Sustained rate, workload | min(500, ORDER_ENTRIES x 1000/160) lines per kilocycle | 490 (ORDER_ENTRIES 112, goal 500): missed | bench |
 | Snoop latency | at most 6 cycles | 5 | bench |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.4% of branches | sign-off coverage at 6b05da9 |
-| Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83%): missed; 18 of 20 | sign-off mutants at 7ae3640 |
-| Scan chains | 16, within 5% | 1,747 to 2,311 flops, 32.3% apart: missed | r20, floorplan check |
-| Utilization per region | 62% | partition 58.0%, top 58.9% placed; 62.0% and 61.9% planned | r20 |
-| Die | 3:2 | 3713.76 x 2475.90 um (9.195 mm2) | r20 |
-| Router violations, antennas | none | 0 and 0 at both levels; sign-off finds one antenna ratio of 205 at the top | r20 |
-| Static IR drop, top | 0.8% | passes | r20, top sign-off |
-| Idle cell power | at most 15% of the workload's | 11.0% (28.7 of 261.6 mW) | r20, idle power check |
-| Clock arrival between levels | within 0.3 ns | 0.103 ns slow, 0.035 ns fast | r20, clock check |
-| TopMetal2 spacing, supply taps | 5 um; 6 VDD, 4 VDD_SW | pass; 6 VDD, 4 VDD_SW, 10 VSS | r20, layout check |
-| DRC, LVS | clean | not judged: the DRC run lost a part to the machine's memory, LVS needs the partition signed off | r20 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.4% of branches | r22, top sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83%): missed; 18 of 20 | sign-off mutants at d4712c3 |
+| Scan chains | 16, within 5% | 1,747 to 2,311 flops, 32.3% apart: missed | r22, floorplan check |
+| Utilization per region | 62% | partition 57.5%, top 58.7% placed; 62.0% and 61.9% planned | r22 |
+| Die | 3:2 | 3713.76 x 2475.90 um (9.195 mm2) | r22 |
+| Router violations, antennas | none | 0 at both levels; sign-off's antenna check passes at both | r22 |
+| Port buffers | a buffer or pad at every port | the top's 595 outputs that the clamps drive have none: missed | r22, top sign-off |
+| Static IR drop, top | 0.8% | 0.16% (1.9 mV) | r22, top sign-off |
+| Idle cell power | at most 15% of the workload's | 10.8% (28.4 of 262.8 mW) | r22, idle power check |
+| Clock arrival between levels | within 0.3 ns | 0.097 ns slow, 0.041 ns fast | r22, clock check |
+| TopMetal2 spacing, supply taps | 5 um; 6 VDD, 4 VDD_SW | pass; 6 VDD, 4 VDD_SW, 10 VSS | r22, layout check |
+| DRC | clean | not judged: neither level's deck run reached a verdict (memory and time, see the run record) | r22 |
+| LVS | clean | partition: passes (10 of 10); top: every item but the partition's inside, which waits for the partition's sign-off to pass | r22 |
 
 ## Documents
 
@@ -88,23 +92,36 @@ with the IHP SG13G2 kit under `$PDK_ROOT`, KLayout with its Python module, rumur
 synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with their versions. Build
 results go to `build/`, which may be a link to a cache folder.
 
+## RTL freeze
+
+The RTL is frozen at b5f96b9, the RTL of runs r20 and r22 (runs/r22_rtl_freeze.rst). The die is 3713.76 x 2475.90
+um (9.195 mm2), the partition block 2979.84 x 2415.42 um at x = 683.52 um; the partition's region is placed at
+57.5% and the top's at 58.7% (62.0% and 61.9% planned). Later RTL changes need a reason from a report, a review or
+a failing test.
+
 ## Closed and open
 
-Closed as of the clean build r21c (fd9a391): the specification, interface, budgets and review documents; both protocol models; the full RTL
-of every unit at full size; the testbench with twelve runs, all passing; coverage; the constraints of every mode
-at both levels; both levels synthesized, placed, routed to GDS with no router violation and with their hand-off
-views; flat timing; the UPF and the own checks, each seen to fail on its spoiled input.
+Closed as of run r22 (c8d9a2f): the specification, interface, budgets and review documents; both protocol models;
+the full RTL of every unit at full size, now frozen; the testbench with twelve runs, all passing, also from the
+random and all-ones starts of the gate-level runs; coverage; the constraints of every mode at both levels; both
+levels synthesized, placed, routed to GDS with no router violation and no negative slack in the flow, with their
+hand-off views; the top's setup and hold at sign-off in every mode and corner; flat timing; the UPF and the own
+checks, each seen to fail on its spoiled input.
 
 Open, as `signoff/pending` lists with figures:
 
-* timing: routed setup at both levels, the top's placed WNS, one hold miss at a tag macro input, the flat shift
-  hold at the top's first chain flop, slew and load misses, one antenna ratio;
+* the partition's setup at sign-off (-0.650 ns), which reads worse than the flow's own extraction of the same
+  routes, because sign-off's slow corner takes the extraction rules' capacitance times 1.12;
+* the top's slew and load misses at four pins and the tag macros' data inputs, and the 595 top outputs that the
+  clamps drive without a port buffer (buffers there overflowed the east strip's global route);
+* flat timing in dma_off, on paths inside the partition, which that mode holds in reset;
 * the chain balance, because the flop ratio of the two levels lies in no window of 16 chains;
 * the sustained rate (490 against 500) and the mutant score (25 of 30);
-* the partition's full sign-off, which must run alone on this machine for its memory, and with it the top's LVS
-  and levels checks and both DRC verdicts;
+* DRC of both levels: the decks need more memory than this machine has beside another run, and the partition's
+  took over two hours without ending, so no verdict was reached in r22; with it the top's LVS of the partition's
+  inside and its levels check, which wait for the partition's sign-off to pass;
+* the record rows of `runs/signoff.csv`, which no run has written yet;
 * the sign-off rtl check, which pairs the bits of unpacked arrays of offset vectors (``logic [31:5] x [N]``) by
   different indices in the RTL and the netlist. It stands in `signoff/pending` as a tool item, and the proofs of
   `make equiv-dma` and `make equiv-scu` (synthesized netlist against the RTL, in CI) and sign-off's own equiv
-  check (final netlist against the synthesized one) stand in for it;
-* RTL freeze, which waits for the timing fixes that the RTL still needs.
+  check (final netlist against the synthesized one) stand in for it.
