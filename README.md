@@ -14,7 +14,7 @@ filling the rest. `doc/routed_fennel_dma.png` shows the partition, and `doc/layo
 
 **The design is not signed off.** The RTL is frozen at b5f96b9 (see below). In run r22 both levels were built from
 it to GDS and the hand-off views, and both route with no router violation and no negative slack in the flow. The
-full sign-off of each level has run on that layout. The top meets setup and hold in every mode and corner there;
+full sign-off of each level has run on that layout, all but DRC to a verdict. The top meets setup and hold in every mode and corner there;
 what is still open stands in `signoff/pending` with its figure.
 
 ## Targets and results
