@@ -137,6 +137,10 @@ The partition's sign-off then ran again alone (``build/signoff/fennel_dma``, eve
                  and [1], which those registers feed)
     FAIL  electrical   only because its pending row had nothing left under it; the row is gone
 
+Its ir, clocks, sdc, constrained, exceptions, levels, goals and record checks had not reported when this record was
+written: the constraint audit of each mode takes over half an hour at this size, and it was stopped in the shift
+mode's. Their verdicts on the partition are not known from r22 (the top's own passed).
+
 The partition's flow read +0.02 ns on the same routes. Sign-off's corners note says why: the platform's rules are
 nominal only, and sign-off takes their capacitance times 1.12 for the slow corner and 0.88 for the fast one, where
 the flow's extraction and the routed repair use the nominal values. The worst path is a chain of weak gates on long
@@ -211,6 +215,7 @@ Not done
 --------
 
 * DRC of both levels, and with it the top's LVS of the partition's inside and its levels check.
+* The partition's ir, clocks, sdc, constrained, exceptions, levels, goals and record checks (not reached).
 * The top's outputs that the clamps drive have no port buffer (see above), and its four slew and one load misses.
 * The partition's setup at sign-off, and flat timing in dma_off.
 * The record rows of ``runs/signoff.csv``.

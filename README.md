@@ -14,7 +14,8 @@ filling the rest. `doc/routed_fennel_dma.png` shows the partition, and `doc/layo
 
 **The design is not signed off.** The RTL is frozen at b5f96b9 (see below). In run r22 both levels were built from
 it to GDS and the hand-off views, and both route with no router violation and no negative slack in the flow. The
-full sign-off of each level has run on that layout, all but DRC to a verdict. The top meets setup and hold in every mode and corner there;
+full sign-off of each level has run on that layout: the top's every check but DRC to a verdict, the
+partition's up to its timing, power and LVS. The top meets setup and hold in every mode and corner there;
 what is still open stands in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -120,6 +121,8 @@ Open, as `signoff/pending` lists with figures:
 * DRC of both levels: the decks need more memory than this machine has beside another run, and the partition's
   took over two hours without ending, so no verdict was reached in r22; with it the top's LVS of the partition's
   inside and its levels check, which wait for the partition's sign-off to pass;
+* the partition's ir, clocks, sdc, constrained, exceptions and goals checks, which its r22 run had not reached
+  when it was stopped (the constraint audit of each mode takes over half an hour at this size);
 * the record rows of `runs/signoff.csv`, which no run has written yet;
 * the sign-off rtl check, which pairs the bits of unpacked arrays of offset vectors (``logic [31:5] x [N]``) by
   different indices in the RTL and the netlist. It stands in `signoff/pending` as a tool item, and the proofs of
