@@ -122,3 +122,8 @@ reason = "a 64-bit port takes sizes up to 8 bytes, so bit 2 of the size is alway
 what = "unread_input"
 names = ["mem_bresp[0]", "mem_rresp[0]"]
 reason = "SLVERR and DECERR are both taken as an error, and EXOKAY never comes back for a normal access"
+
+# The deck's extra rules are left out at this size, as the release bars do. With them the
+# partition's deck ran for over two hours and, beside the other checks, past the machine's memory.
+[decks]
+extra_rules = false

@@ -185,3 +185,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
+
+# The deck's extra rules are left out at this size, as the release bars do. With them the
+# partition's deck ran for over two hours and, beside the other checks, past the machine's memory.
+[decks]
+extra_rules = false
