@@ -13,16 +13,16 @@ The picture shows the top level routed in run r22, with the tag column on the we
 filling the rest. `doc/routed_fennel_dma.png` shows the partition, and `doc/layout_*.png` both levels as placed.
 
 **The design is not signed off.** The RTL is frozen at b5f96b9 (see below). In run r22 both levels were built from
-it to GDS and the hand-off views, and both route with no router violation and no negative slack in the flow. The
-full sign-off of each level has run on that layout: the top's every check but DRC to a verdict, the
-partition's up to its timing, power and LVS. The top meets setup and hold in every mode and corner there;
-what is still open stands in `signoff/pending` with its figure.
+it to GDS and the hand-off views, and both route with no router violation and no negative slack in the flow. Every
+sign-off check has run on that layout at both levels, the partition's in two parts because its whole run does not
+fit this machine's memory. DRC (the kit's main rules) and LVS are clean at both levels, and the top meets setup and
+hold in every mode and corner. What is still open stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs.csv` and a page for each run
 that decided something). Bench figures come from `signoff run signoff/fennel_scu.toml --only lock,design,bench`
-on the bench of d4712c3, and sign-off figures from the full runs of r22 (flow and bench at c8d9a2f).
+on the bench of d4712c3, and sign-off figures from the sign-off runs of the r22 layout (flow and bench at c8d9a2f).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,7 +36,7 @@ on the bench of d4712c3, and sign-off figures from the full runs of r22 (flow an
 | Sustained rate, workload | min(500, ORDER_ENTRIES x 1000/160) lines per kilocycle | 490 (ORDER_ENTRIES 112, goal 500): missed | bench |
 | Snoop latency | at most 6 cycles | 5 | bench |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.4% of branches | r22, top sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83%): missed; 18 of 20 | sign-off mutants at d4712c3 |
+| Mutants | 85% of 30, 70% of 20 in control | top 25 of 30 (83%), partition 20 of 30 (67%): missed; control 18 of 20 at both | sign-off mutants, bench of d4712c3 |
 | Scan chains | 16, within 5% | 1,747 to 2,311 flops, 32.3% apart: missed | r22, floorplan check |
 | Utilization per region | 62% | partition 57.5%, top 58.7% placed; 62.0% and 61.9% planned | r22 |
 | Die | 3:2 | 3713.76 x 2475.90 um (9.195 mm2) | r22 |
@@ -46,8 +46,8 @@ on the bench of d4712c3, and sign-off figures from the full runs of r22 (flow an
 | Idle cell power | at most 15% of the workload's | 10.8% (28.4 of 262.8 mW) | r22, idle power check |
 | Clock arrival between levels | within 0.3 ns | 0.097 ns slow, 0.041 ns fast | r22, clock check |
 | TopMetal2 spacing, supply taps | 5 um; 6 VDD, 4 VDD_SW | pass; 6 VDD, 4 VDD_SW, 10 VSS | r22, layout check |
-| DRC | clean | not judged: neither level's deck run reached a verdict (memory and time, see the run record) | r22 |
-| LVS | clean | partition: passes (10 of 10); top: every item but the partition's inside, which waits for the partition's sign-off to pass | r22 |
+| DRC | clean | clean at both levels with the kit's main rules; the extra and density rules not run | r22, decks runs |
+| LVS | clean | clean at both levels (partition 10 of 10, top 12 of 12 with the partition's inside) | r22, decks runs |
 
 ## Documents
 
@@ -106,8 +106,9 @@ Closed as of run r22 (c8d9a2f): the specification, interface, budgets and review
 the full RTL of every unit at full size, now frozen; the testbench with twelve runs, all passing, also from the
 random and all-ones starts of the gate-level runs; coverage; the constraints of every mode at both levels; both
 levels synthesized, placed, routed to GDS with no router violation and no negative slack in the flow, with their
-hand-off views; the top's setup and hold at sign-off in every mode and corner; flat timing; the UPF and the own
-checks, each seen to fail on its spoiled input.
+hand-off views; DRC (the kit's main rules) and LVS at both levels; the top's setup and hold at sign-off in every
+mode and corner; the partition's constraint, clock and IR checks; flat timing; the UPF and the own checks, each
+seen to fail on its spoiled input.
 
 Open, as `signoff/pending` lists with figures:
 
@@ -117,13 +118,15 @@ Open, as `signoff/pending` lists with figures:
   clamps drive without a port buffer (buffers there overflowed the east strip's global route);
 * flat timing in dma_off, on paths inside the partition, which that mode holds in reset;
 * the chain balance, because the flop ratio of the two levels lies in no window of 16 chains;
-* the sustained rate (490 against 500) and the mutant score (25 of 30);
-* DRC of both levels: the decks need more memory than this machine has beside another run, and the partition's
-  took over two hours without ending, so no verdict was reached in r22; with it the top's LVS of the partition's
-  inside and its levels check, which wait for the partition's sign-off to pass;
-* the partition's ir, clocks, sdc, constrained, exceptions and goals checks, which its r22 run had not reached
-  when it was stopped (the constraint audit of each mode takes over half an hour at this size);
-* the record rows of `runs/signoff.csv`, which no run has written yet;
+* the sustained rate (490 against 500), the top's mutant score (25 of 30) and the partition's (20 of 30), whose
+  bench configuration runs only 4 of the bench's 12 tests;
+* the top's levels check, which needs a whole passing run of the partition;
+* the kit's extra DRC rules and its density rules, which no run has applied (neither level has metal fill). The
+  extra rules are left out as the command's release bars do for a design of this size, because with them the
+  partition's deck had not ended after two hours;
+* a whole sign-off run of the partition in one piece. At 8 cores the command's own process grows to 31 GB while
+  the decks run beside it, and this machine's 47 GB ran out, so the partition's checks ran in two parts (the
+  decks, then the rest), and neither part can say SIGNOFF PASS;
 * the sign-off rtl check, which pairs the bits of unpacked arrays of offset vectors (``logic [31:5] x [N]``) by
   different indices in the RTL and the netlist. It stands in `signoff/pending` as a tool item, and the proofs of
   `make equiv-dma` and `make equiv-scu` (synthesized netlist against the RTL, in CI) and sign-off's own equiv
