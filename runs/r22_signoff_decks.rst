@@ -104,10 +104,13 @@ reported over a thousand Metal1 and Metal2 spacing and width markers at the rout
 three is no violation.
 
 The partition's mutant score is new: no earlier partition run had reached it. Its bench configuration runs only 4
-of the bench's 12 tests (workload, latency, random seeds 1 and 2), and of the ten survivors seven lie in the ordering
-table (``accept_hit``, ``accepted``, ``gate_has_pred``, ``next_any``, ``seek_pending_next``, ``full``), which the
-directed ordering, data and flow tests exercise. The miss stands in ``signoff/pending``; the better test is the
-partition's bench running all twelve tests. The top's draw, with all twelve, catches 25 of 30.
+of the bench's 12 tests (workload, latency, random seeds 1 and 2), and of the ten survivors six lie in the ordering
+table (``accept_hit``, ``accepted``, ``gate_has_pred``, ``next_any``, ``seek_pending_next``, ``full``). A trial
+with all twelve tests in a scratch copy of the configuration (``--only mutants``, 10 minutes) caught 21 of 30,
+only survivor 14 more, so the test list is not the main cause. The survivors change internal choices of the table
+(which entry is accepted, when a seek is pending) that the bench's end-to-end checks of order and data do not
+observe, and they need checks of their own. The miss stands in ``signoff/pending``; the configuration keeps its
+four tests. The top's draw, with all twelve, catches 25 of 30.
 
 Not done
 --------
