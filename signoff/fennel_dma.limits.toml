@@ -21,3 +21,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+[[goal]]
+figure = "die_area_um2"            # partition block at RTL freeze, from 62% of its region
+max = 7200000

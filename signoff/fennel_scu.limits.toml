@@ -68,3 +68,7 @@ min = 0
 [[goal]]
 figure = "bench_snoop_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 3:2 die from 62% per region
+max = 9200000
