@@ -45,6 +45,10 @@ if {$mode eq "dma_off"} {
     # register at 0, so every u_dma output is clamped and the partition sits in reset.
     set_case_analysis 1 [get_pins u_power/clamp_on*/Q]
     set_case_analysis 0 [get_pins u_power/partition_reset_n*/Q]
+
+    # The controller also holds dma_clock_enable at 0 in OFF, so the partition's clock gate is closed and
+    # nothing behind it is timed. Without this the mode timed the partition's logic in reset (run r22).
+    set_case_analysis 0 [get_pins u_power/dma_clock_enable*/Q]
 }
 
 # drivers and loads
