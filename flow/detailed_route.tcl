@@ -26,11 +26,8 @@ if {[info exists ::env(ROUTE_HOOK)]} {
 
 check_antennas -report_file $layout_dir/9_route_antennas.rpt
 
-# The database, its DEF and netlist are written ahead of extraction, which drops the
-# router's patches.
+# The database is written ahead of extraction, which drops the router's patches.
 write_db $layout_dir/9_route.odb
-write_def $layout_dir/final.def
-write_verilog $layout_dir/final.v
 
 # results at the slow corner on extracted parasitics
 extract_parasitics -for_timing -ext_model_file $extraction_rules

@@ -79,8 +79,8 @@ $(DMA)/5_place.odb $(DMA_PLACED_DEF) &: flow/place.tcl flow/timing.tcl $(common)
 # One timing model a corner, each in a session of its own and without the drivers; the
 # slow corner's session also writes the abstract. The top reads the routed partition once its
 # database exists, and the placed one until then, so that the top can be placed before the
-# partition routes; DMA_VIEW_STAGE=5_place or 9_route chooses.
-DMA_VIEW_STAGE ?= $(if $(wildcard $(DMA)/9_route.odb),9_route,5_place)
+# partition routes; DMA_VIEW_STAGE=5_place or 10_eco chooses.
+DMA_VIEW_STAGE ?= $(if $(wildcard $(DMA)/10_eco.odb),10_eco,5_place)
 dma_view = SDC_VIEW=1 VIEW_SDC=$(DMA_SDC) VIEW_DIR=$(DMA) VIEW_INPUT=$(DMA)/$(DMA_VIEW_STAGE).odb VIEW_STAGE=$(DMA_VIEW_STAGE)
 
 $(DMA)/fennel_dma_slow.lib $(DMA)/fennel_dma.lef &: flow/views.tcl $(common) $(DMA)/$(DMA_VIEW_STAGE).odb $(DMA_SDC)
@@ -117,6 +117,12 @@ $(SCU)/5_place.odb $(SCU_PLACED_DEF) &: flow/place.tcl flow/timing.tcl $(common)
 # ROUTE_SETUP_LIMIT (ns), and stops after ROUTE_TIME_LIMIT (s).
 ROUTE_SETUP_LIMIT ?= -0.2
 ROUTE_TIME_LIMIT ?= 5400
+
+# The routed ECO repairs on sign-off's corners, in at most ECO_ROUNDS rounds, each routed again.
+# Its margins (ns) cover the difference between its extraction and sign-off's.
+ECO_ROUNDS ?= 2
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN ?= 0.03
 CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
 	$(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -135,8 +141,12 @@ $(1)/7_hold.odb: flow/hold.tcl $$(common) $(1)/6_cts.odb $(3)
 $(1)/8_groute.odb: flow/global_route.tcl flow/timing.tcl $$(common) $(1)/7_hold.odb $(3)
 	$$(call stage,$(2),$(1),$$<,8_groute,SDC=$(3) $$(both_corners))
 
-$(1)/9_route.odb $(1)/final.def $(1)/final.v &: flow/detailed_route.tcl flow/timing.tcl $$(common) $(1)/8_groute.odb $(3)
+$(1)/9_route.odb: flow/detailed_route.tcl flow/timing.tcl $$(common) $(1)/8_groute.odb $(3)
 	$$(call stage,$(2),$(1),$$<,9_route,SDC=$(3) $$(both_corners) ROUTE_SETUP_LIMIT=$$(ROUTE_SETUP_LIMIT) ROUTE_TIME_LIMIT=$$(ROUTE_TIME_LIMIT))
+
+$(1)/10_eco.odb $(1)/final.def $(1)/final.v &: flow/eco.tcl flow/timing.tcl $$(common) $(1)/9_route.odb $(3)
+	$$(call stage,$(2),$(1),$$<,10_eco,SDC=$(3) $$(both_corners) ECO_ROUNDS=$$(ECO_ROUNDS) ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) \
+		ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ROUTE_TIME_LIMIT=$$(ROUTE_TIME_LIMIT))
 
 $(1)/final.gds: flow/gds.py $(1)/final.def $(4)
 	QT_QPA_PLATFORM=offscreen $$(KLAYOUT) -zz -rd source=$(1)/final.def -rd tech=$$(PLATFORM_DIR)/sg13g2.lyt \
@@ -148,15 +158,15 @@ $(eval $(call route_stages,$(SCU),fennel_scu,$(SCU_SDC),$(CELL_GDS) $(DMA)/final
 
 # the top's stages read the partition's views of every corner that they time
 $(SCU)/6_cts.odb: $(DMA)/fennel_dma_slow.lib
-$(SCU)/7_hold.odb $(SCU)/8_groute.odb $(SCU)/9_route.odb: $(DMA)/fennel_dma_slow.lib $(DMA)/fennel_dma_fast.lib
+$(SCU)/7_hold.odb $(SCU)/8_groute.odb $(SCU)/9_route.odb $(SCU)/10_eco.odb: $(DMA)/fennel_dma_slow.lib $(DMA)/fennel_dma_fast.lib
 
 # hand-off views of both routed levels: abstract, one timing model and one SPEF a corner (each in
 # a session of its own, without the drivers), constraints by mode, netlist and GDS
 HANDOFF := build/handoff
 handoff_corner = $(call stage,$(1),$(2),flow/views.tcl,handoff_$(4),SDC_VIEW=1 VIEW_SDC=$(3) VIEW_DIR=$(HANDOFF)/$(1) \
-	VIEW_INPUT=$(2)/9_route.odb VIEW_STAGE=9_route CORNER=$(4))
+	VIEW_INPUT=$(2)/10_eco.odb VIEW_STAGE=10_eco CORNER=$(4))
 handoff_mode = $(call stage,$(1),$(2),flow/view_sdc.tcl,handoff_$(4),VIEW_SDC=$(3) VIEW_DIR=$(HANDOFF)/$(1) \
-	VIEW_INPUT=$(2)/9_route.odb SDC_MODE=$(4))
+	VIEW_INPUT=$(2)/10_eco.odb SDC_MODE=$(4))
 handoff_level = $(foreach corner,slow typ fast,$(call handoff_corner,$(1),$(2),$(3),$(corner)) && ) \
 	$(foreach mode,$(4),$(call handoff_mode,$(1),$(2),$(3),$(mode)) && ) \
 	cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds

@@ -1,21 +1,29 @@
 #!/bin/bash
-# Routed level: router violations and slow-corner setup and hold slack from the detailed route's log.
+# Routed level: router violations, and setup and hold slack at sign-off's corners after the routed ECO.
 # route_check.sh DIR fails on any violation or negative slack, and on a log it can't read.
 set -u
 dir=$1
-log=$dir/9_route.log
-report=$dir/9_route_drc.rpt
-if [ ! -f "$log" ] || [ ! -f "$report" ]; then
-    echo "route check: no detailed route in $dir"
+route_log=$dir/9_route.log
+eco_log=$dir/10_eco.log
+if [ ! -f "$route_log" ] || [ ! -f "$dir/9_route_drc.rpt" ] || [ ! -f "$eco_log" ]; then
+    echo "route check: no detailed route or routed ECO in $dir"
     exit 2
 fi
 
+# The routed ECO routes again only where it repaired, so the router's last count and report are
+# the ECO's where it has them. Slack always comes from the ECO's last extraction.
+log=$route_log
+report=$dir/9_route_drc.rpt
+if grep -q 'DRT-0199' "$eco_log"; then
+    log=$eco_log
+    report=$dir/10_eco_drc.rpt
+fi
 violations=$(grep 'DRT-0199' "$log" | tail -n 1 | sed -n 's/.*Number of violations = \([0-9]*\).*/\1/p')
-setup=$(sed -n 's/^worst slack max \(-*[0-9.]*\)$/\1/p' "$log" | tail -n 1)
-hold=$(sed -n 's/^worst slack min \(-*[0-9.]*\)$/\1/p' "$log" | tail -n 1)
-tns=$(sed -n 's/^tns max \(-*[0-9.]*\)$/\1/p' "$log" | tail -n 1)
-if [ -z "$violations" ] || [ -z "$setup" ] || [ -z "$hold" ] || [ -z "$tns" ]; then
-    echo "route check: violations, setup, hold or tns missing from $log"
+setup=$(sed -n 's/^worst slack max \(-*[0-9.]*\)$/\1/p' "$eco_log" | tail -n 1)
+hold=$(sed -n 's/^worst slack min \(-*[0-9.]*\)$/\1/p' "$eco_log" | tail -n 1)
+tns=$(sed -n 's/^tns max \(-*[0-9.]*\)$/\1/p' "$eco_log" | tail -n 1)
+if [ -z "$violations" ] || [ -z "$setup" ] || [ -z "$hold" ] || [ -z "$tns" ] || [ ! -f "$report" ]; then
+    echo "route check: violations, setup, hold or tns missing from $log and $eco_log"
     exit 2
 fi
 reported=$(grep -c 'violation type' "$report")

@@ -15,6 +15,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 source $platform_dir/setRC.tcl
+source $::env(FLOW_DIR)/extraction.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 

@@ -8,6 +8,7 @@ read_libraries $corner
 set ::clock_tree_built [expr {$::env(VIEW_STAGE) ne "5_place"}]
 read_sdc $::env(VIEW_SDC)
 source $platform_dir/setRC.tcl
+source $::env(FLOW_DIR)/extraction.tcl
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -16,11 +17,9 @@ if {$::clock_tree_built} {
 # only once they are read back from the SPEF.
 set views $::env(VIEW_DIR)
 file mkdir $views
-set routed [expr {$::env(VIEW_STAGE) eq "9_route"}]
+set routed [expr {$::env(VIEW_STAGE) ne "5_place"}]
 if {$routed} {
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $views/${level}_$corner.spef
-  read_spef $views/${level}_$corner.spef
+  extract_corners $views/$level $corner
 } else {
   estimate_parasitics -placement
 }

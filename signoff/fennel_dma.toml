@@ -59,7 +59,7 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name = "evchk*"
 input_ns = [0.0, 3.0]
-output_ns = [0.0, 5.0]
+output_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = "fwd_*"

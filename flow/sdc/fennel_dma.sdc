@@ -58,7 +58,7 @@ set_load 0.020 [all_outputs]
 #                                       the partition 3.04 of logic before its register
 #
 #   out of u_dma to top registers       clamp                     0.196
-#   (lk_req_*, cl_*, evchk_busy,        wire                      0.840
+#   (lk_req_*, cl_*,                    wire                      0.840
 #    dma_idle, mem_error)               setup                     0.325
 #                                       skew between the levels   0.300
 #                                       output delay              5.0, which leaves
@@ -75,6 +75,14 @@ set_load 0.020 [all_outputs]
 #                                       strip wire                0.053
 #                                       skew between the levels   0.300
 #                                       output delay              4.1
+#
+#   evchk_busy, into one top register   clamp                     0.196
+#   with no logic ahead of it           wire                      0.840
+#                                       setup                     0.325
+#                                       skew between the levels   0.300
+#                                       output delay              2.5, which leaves
+#                                       the partition the rest of the cycle for its
+#                                       OR over the whole ordering table
 #
 #   scan ports                          the top's budget          3.3 (shift 10.0)
 #                                       top buffers and wire      0.6, and 0.9 out with the clamp
@@ -93,9 +101,11 @@ set_input_delay {*}$sys -max 3.0 $inputs
 set_input_delay {*}$sys -min 0.0 $inputs
 
 # boundary outputs to top registers
-set outputs [get_ports {lk_req_* cl_* evchk_busy dma_idle mem_error} -filter "direction == output"]
+set outputs [get_ports {lk_req_* cl_* dma_idle mem_error} -filter "direction == output"]
 set_output_delay {*}$sys -max 5.0 $outputs
 set_output_delay {*}$sys -min 0.0 $outputs
+set_output_delay {*}$sys -max 2.5 [get_ports evchk_busy*]
+set_output_delay {*}$sys -min 0.0 [get_ports evchk_busy*]
 
 # DMA ports and memory master, east
 set inputs [get_ports {dma?_* mem_a* mem_w* mem_b* mem_r*} -filter "direction == input"]

@@ -1,0 +1,125 @@
+# Routed ECO: repair on the parasitics of sign-off's corners, then an incremental route
+source $::env(FLOW_DIR)/settings.tcl
+
+read_db $layout_dir/9_route.odb
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/timing.tcl
+set block [ord::get_db_block]
+
+proc report_corners {tag} {
+  puts "eco $tag:"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_checks -corner slow -path_delay max -group_path_count 10 -format end
+  report_checks -corner fast -path_delay min -group_path_count 10 -format end
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# Each net whose cells moved, changed size or joined it; its wires are taken up after the repair.
+proc net_shapes {} {
+  set shapes [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+
+extract_corners $layout_dir/10_eco_start $::env(TIMING_CORNERS)
+report_corners start
+
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$setup >= 0 && $hold >= 0 && $limits == 0} {
+    break
+  }
+  set before [net_shapes]
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # repair on the extracted wires of both corners
+  remove_fillers
+  global_route -start_incremental
+  if {$limits > 0} {
+    repair_design
+  }
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  repair_timing -hold -hold_margin $hold_margin
+
+  # Only new and resized cells move: the others are locked while the rows are legalized.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # wires of changed nets are routed anew
+  set after [net_shapes]
+  set changed 0
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [$block findNet $name]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr changed
+    }
+  }
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+      incr added
+    }
+  }
+  puts "eco round $round: $added cells added, $changed nets routed anew"
+  global_route -end_incremental
+  detailed_route -output_drc $layout_dir/10_eco_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+
+  # antennas of the new wires
+  if {[check_antennas -report_file $layout_dir/10_eco_antennas.rpt] > 0} {
+    repair_antennas $antenna_cell
+    detailed_route -output_drc $layout_dir/10_eco_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+    check_antennas -report_file $layout_dir/10_eco_antennas.rpt
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+
+  extract_corners $layout_dir/10_eco_round$round $::env(TIMING_CORNERS)
+  report_corners round$round
+}
+
+write_db $layout_dir/10_eco.odb
+write_def $layout_dir/final.def
+write_verilog $layout_dir/final.v
+report_design_area
+if {[info exists ::env(REPORT_HOOK)]} {
+  source $::env(REPORT_HOOK)
+}
