@@ -43,10 +43,35 @@ idle-power-check:
 idle-power-check-spoiled:
 	$(check_env) bash checks/idle_power.sh --spoiled
 
-checks: scan-check powerdown-check layout-check clock-check idle-power-check
+checks: scan-check powerdown-check layout-check clock-check idle-power-check isolation-check \
+	always-on-clock-check upf-check
 
 checks-spoiled: scan-check-spoiled powerdown-check-spoiled layout-check-spoiled clock-check-spoiled \
-	idle-power-check-spoiled
+	idle-power-check-spoiled isolation-check-spoiled always-on-clock-check-spoiled upf-check-spoiled
 
 .PHONY: scan-check scan-check-spoiled powerdown-check powerdown-check-spoiled layout-check layout-check-spoiled \
 	clock-check clock-check-spoiled idle-power-check idle-power-check-spoiled checks checks-spoiled
+
+# clamps on every partition output of the routed top, against the isolation strategies
+isolation-check:
+	python3 checks/isolation.py --layout $(or $(LAYOUT),build/layout) --kit $(KIT_DIR)
+
+isolation-check-spoiled:
+	python3 checks/isolation.py --layout $(or $(LAYOUT),build/layout) --kit $(KIT_DIR) --spoiled
+
+# the always-on clk_sys tree, the partition's gated clock, and nets through the partition
+always-on-clock-check:
+	python3 checks/always_on_clock.py --layout $(or $(LAYOUT),build/layout) --kit $(KIT_DIR)
+
+always-on-clock-check-spoiled:
+	python3 checks/always_on_clock.py --layout $(or $(LAYOUT),build/layout) --kit $(KIT_DIR) --spoiled
+
+# both levels' power intent against the routed netlists and DEFs, the RTL clamps and the sign-off modes
+upf-check:
+	python3 checks/upf_check.py --layout $(or $(LAYOUT),build/layout) --kit $(KIT_DIR)
+
+upf-check-spoiled:
+	python3 checks/upf_check.py --layout $(or $(LAYOUT),build/layout) --kit $(KIT_DIR) --spoiled
+
+.PHONY: isolation-check isolation-check-spoiled always-on-clock-check always-on-clock-check-spoiled upf-check \
+	upf-check-spoiled
