@@ -135,10 +135,38 @@ The library has no isolation cells, so every output of the partition passes an a
 gate for the idle flag). While VDD_SW is off every DMA port and memory output is held low, so no valid, ready or
 response reaches the fabric. The partition's inputs need no clamp.
 
-``pwr_sw_en`` drives the regulator's enable for VDD_SW, and ``pwr_good`` returns the regulator's power-good. Both
-pass through chip pins, and ``pwr_good`` may change at any time, since it is synchronized inside. The standby
-sequence is in the interface document (Fennel-SCU interface, section Standby). Two board-level rules follow from
-it.
+Switched supply
+~~~~~~~~~~~~~~~
+
+The chip holds no power switch, since the kit has no switch cell. VDD_SW is switched on the board instead, where
+its pads are fed by the switched output of the regulator or by a load switch after it. Nothing in the pad ring may
+join VDD_SW to VDD, or VDD would feed the switched side while it is off. The block drives the switch's enable and
+reads its power-good through two chip pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Direction
+     - Connect to
+     - Behaviour
+   * - ``pwr_sw_en``
+     - output, from a ``clk_sys`` register
+     - the enable of the VDD_SW regulator or switch, high for on
+     - high during and after ``rst_sys_n``. It falls at the end of standby entry, 16 cycles after the clamps
+       close, with the partition in reset and its clock stopped, and rises as soon as a cleared STANDBY reaches
+       ``clk_sys``.
+   * - ``pwr_good``
+     - input, asynchronous
+     - the power-good output of the same regulator, high while VDD_SW is in range
+     - passes a two-flop synchronizer on ``clk_sys``. After reset and after standby the block waits for it, then
+       16 cycles, then clocks the partition in reset, and opens the clamps 20 cycles later. STATUS.PWR_GOOD shows
+       it through a synchronizer of its own.
+
+So the DMA side starts only once the board reports VDD_SW good, and at power-up the ports take nothing until then. A
+drop of ``pwr_good`` while the DMA side is on shows in STATUS.PWR_GOOD but closes no clamp, so the board must cut
+VDD_SW only after ``pwr_sw_en`` falls. The standby sequence is in the interface document (Fennel-SCU interface,
+section Standby). Two board-level rules follow from it.
 
 * ``pwr_good`` must be high only while VDD_SW is within its range. The block reads it only after ``pwr_sw_en``
   rises and does not wait for it to fall at standby entry, so a regulator whose power-good lags its output must
@@ -189,9 +217,36 @@ Hand-off views
      - ``fennel_scu.upf``, ``fennel_dma.upf``
      - the two supplies, the switched domain and its clamps, with the partition's own supplies
    * - results
-     - isolation and IR reports
-     - the power-down and power-up simulation with the DMA side forced unknown, and the static IR drop of each rail
-       and level
+     - isolation, clock and IR reports
+     - the clamp of every partition output, the always-on clock tree, the power-down and power-up simulation with
+       the DMA side forced unknown, and the static IR drop of each rail and level
+
+Isolation and clock reports
+---------------------------
+
+Two reports show how the routed top keeps the always-on side apart from VDD_SW. They are built from the final
+netlists and DEFs by ``make isolation-check`` and ``make always-on-clock-check``, each into its own folder under
+``build/checks``, and a check fails where a row does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Files
+     - Lists
+   * - isolation
+     - ``isolation/isolation_report.csv``, ``isolation/isolation_summary.txt``
+     - every output of ``u_dma`` with its clamp cell (instance and master), clamp value, enable net, the power
+       controller's register behind that enable, the cell's supply, and the UPF strategy that covers the output
+   * - always-on clock
+     - ``always_on_clock/clock_tree_cells.csv``, ``always_on_clock/always_on_clock_summary.txt``
+     - every cell of the ``clk_sys`` tree that feeds a top register or a tag SRAM, the cells from the partition's
+       clock gate to its clock pin, and the top registers and tag SRAMs, each with its place, its supply net and
+       whether it lies over the partition
+
+``make upf-check`` holds both UPF files to the same netlists and DEFs, and writes
+``build/checks/upf/upf_report.txt``. The checks and their latest results are described with the block's other
+checks (Own checks, sections Isolation, Always-on clock and Power intent).
 
 Static IR drop
 --------------
