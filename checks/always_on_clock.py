@@ -25,7 +25,7 @@ COLUMNS = ['cell', 'master', 'role', 'x', 'y', 'supply', 'over_partition', 'stat
 
 def passes(partition, library, port):
     """Partition outputs that a partition input reaches through logic alone, with the cells on the way."""
-    outputs, cells, frontier, seen = set(), [], [port], set()
+    outputs, cells, frontier, seen = set(), [], [partition.port_nets.get(port, port)], set()
     while frontier:
         net = frontier.pop()
         if net in seen:
@@ -53,7 +53,7 @@ class Trace:
         self.entries = []
         self.through = []
         self.data = []
-        frontier = [CLOCK]
+        frontier = [top.port_nets.get(CLOCK, CLOCK)]
         while frontier:
             net = frontier.pop()
             if net in self.nets:

@@ -33,7 +33,6 @@ def split_bus(name):
 class Macro:
     def __init__(self, name):
         self.name = name
-        self.cls = ''
         self.size = (0.0, 0.0)
         self.pins = {}
         self.supplies = {}
@@ -62,8 +61,6 @@ def read_lef(paths, macros=None):
                     macro = macros.setdefault(words[1], Macro(words[1]))
                 elif macro is None:
                     continue
-                elif words[0] == 'CLASS' and pin is None:
-                    macro.cls = words[1]
                 elif words[0] == 'SIZE' and pin is None:
                     try:
                         macro.size = (float(words[1]), float(words[3]))
@@ -234,15 +231,17 @@ class Netlist:
         self.vectors = {}
         self.drivers = {}
         self.loads = {}
+        self.port_nets = {}
 
     def connect(self, directions):
         """Index drivers and loads by net; directions maps a master to its pin directions."""
         self.drivers, self.loads = {}, {}
         for port, direction in self.ports.items():
+            net = self.port_nets.get(port, port)
             if direction == 'input':
-                self.drivers.setdefault(port, []).append(('', port))
+                self.drivers.setdefault(net, []).append(('', port))
             else:
-                self.loads.setdefault(port, []).append(('', port))
+                self.loads.setdefault(net, []).append(('', port))
         for cell, pins in self.pins.items():
             master = self.cells[cell]
             if master not in directions:
@@ -257,10 +256,6 @@ class Netlist:
                     self.drivers.setdefault(net, []).append((cell, pin))
                 else:
                     self.loads.setdefault(net, []).append((cell, pin))
-
-    def driver(self, net):
-        found = self.drivers.get(net, [])
-        return found[0] if len(found) == 1 else None
 
 
 def read_verilog(path, macros):
@@ -332,6 +327,7 @@ def read_verilog(path, macros):
         take('module')
         module = Netlist(name(take()))
         declared = {}
+        joins = []
         if tokens[position] == '(':
             while take() != ')':
                 pass
@@ -362,7 +358,14 @@ def read_verilog(path, macros):
                         fail('expected , or ;')
                 continue
             if token == 'assign':
-                fail('assign statements are not expected in a routed netlist')
+                target = reference(module)
+                take('=')
+                source = reference(module)
+                take(';')
+                if len(target) != len(source):
+                    fail('an assign of unequal widths')
+                joins += zip(target, source)
+                continue
             master = token
             if tokens[position] == '#':
                 fail(f'parameters on {master} are not expected in a routed netlist')
@@ -399,8 +402,37 @@ def read_verilog(path, macros):
                     module.ports[f'{port}[{index}]'] = direction
             else:
                 module.ports[port] = direction
+        if joins:
+            join_nets(module, joins)
         modules[module.name] = module
     return modules
+
+
+def join_nets(module, joins):
+    """Give the nets that assign statements join one name: a constant's, else a port's."""
+    parent = {}
+
+    def root(net):
+        while parent.get(net, net) != net:
+            net = parent[net]
+        return net
+
+    def rank(net):
+        return 2 if CONSTANT.match(net) else 1 if net in module.ports else 0
+
+    for target, source in joins:
+        first, second = root(target), root(source)
+        if first == second:
+            continue
+        if rank(first) == rank(second) == 2:
+            raise InputError(f'{module.name}: an assign joins the constants {first} and {second}')
+        if rank(first) > rank(second):
+            first, second = second, first
+        parent[first] = second
+    for pins in module.pins.values():
+        for pin, net in pins.items():
+            pins[pin] = root(net)
+    module.port_nets = {port: root(port) for port in module.ports}
 
 
 def pin_directions(macros):
@@ -412,9 +444,7 @@ def pin_directions(macros):
 class Def:
     def __init__(self):
         self.units = 1000
-        self.die = None
         self.components = {}
-        self.regions = {}
         self.special = {}
         self.pins = {}
 
@@ -430,10 +460,11 @@ def def_statements(path, wanted):
                 if not head:
                     continue
                 if head[0] == 'NETS':
+                    yield 'NETS', head, number
                     return
                 if head[0] in wanted and len(head) > 1:
                     section = head[0]
-                elif head[0] in ('UNITS', 'DIEAREA'):
+                elif head[0] == 'UNITS':
                     yield head[0], head, number
                 continue
             stripped = line.strip()
@@ -448,13 +479,13 @@ def def_statements(path, wanted):
 
 def read_def(path):
     design = Def()
-    for section, words, number in def_statements(path, ('COMPONENTS', 'REGIONS', 'SPECIALNETS', 'PINS')):
+    complete = False
+    for section, words, number in def_statements(path, ('COMPONENTS', 'SPECIALNETS', 'PINS')):
         try:
-            if section == 'UNITS':
+            if section == 'NETS':
+                complete = True
+            elif section == 'UNITS':
                 design.units = int(words[3])
-            elif section == 'DIEAREA':
-                numbers = [int(w) for w in words if re.match(r'^-?\d+$', w)]
-                design.die = tuple(numbers[:4])
             elif section == 'COMPONENTS':
                 name, master = words[1], words[2]
                 place = None
@@ -462,9 +493,6 @@ def read_def(path):
                     if word in ('PLACED', 'FIXED', 'COVER'):
                         place = (int(words[index + 2]), int(words[index + 3]), words[index + 5])
                 design.components[name.replace('\\', '')] = (master, place)
-            elif section == 'REGIONS':
-                numbers = [int(w) for w in words if re.match(r'^-?\d+$', w)]
-                design.regions[words[1]] = tuple(numbers[:4])
             elif section == 'PINS':
                 net = words[words.index('NET') + 1] if 'NET' in words else None
                 use = words[words.index('USE') + 1] if 'USE' in words else 'SIGNAL'
@@ -477,21 +505,9 @@ def read_def(path):
                 design.special[net] = [(inst.replace('\\', ''), pin) for inst, pin in pairs]
         except (IndexError, ValueError):
             raise InputError(f'{path}:{number}: unreadable {section} statement')
-    if not design.components:
-        raise InputError(f'{path}: no COMPONENTS section')
+    if not design.components or not design.special or not complete:
+        raise InputError(f'{path}: no COMPONENTS, no SPECIALNETS, or no NETS after them')
     return design
-
-
-def supply_nets(design, cell, master_view):
-    """The special nets that each supply pin of a placed cell joins, explicit connections before wildcards."""
-    joined = {}
-    for pin in master_view.supplies:
-        explicit = [net for net, pairs in design.special.items() if (cell, pin) in pairs]
-        if explicit:
-            joined[pin] = explicit
-        else:
-            joined[pin] = [net for net, pairs in design.special.items() if ('*', pin) in pairs]
-    return joined
 
 
 def supply_index(design):
@@ -556,7 +572,6 @@ class PowerIntent:
         self.pst_states = {}
         self.isolation = []
         self.level_shifters = []
-        self.commands = []
 
 
 def upf_commands(path):
@@ -609,7 +624,6 @@ def read_upf(path):
         if command not in KNOWN_UPF:
             raise InputError(f'{path}:{number}: command {command} is not read by this check')
         try:
-            intent.commands.append(command)
             if command == 'create_power_domain':
                 options = options_of(rest[1:], ('-include_scope',))
                 intent.domains[rest[0]] = {'include_scope': '-include_scope' in options,

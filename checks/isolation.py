@@ -72,7 +72,7 @@ def enable_logic(netlist, library, net, gate, cells, leaves):
     for state in (0, 1):
         leaf = library.function(master, pin, {'IQ': state, 'IQN': 1 - state})
         for test in (0, 1):
-            values = {netlist.pins[register][pin]: leaf, TEST_MODE: test}
+            values = {netlist.pins[register][pin]: leaf, netlist.port_nets.get(TEST_MODE, TEST_MODE): test}
             closed = settle(netlist, library, cells, net, values) == CLOSING[gate]
             if closed and test:
                 return register, 'test mode does not open the clamp'
