@@ -58,7 +58,10 @@
       "+test=workload",
       "+test=latency",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=ordering",
+      "+test=data",
+      "+test=standby"
     ]
   },
   "spec": "doc/spec.rst",

@@ -79,6 +79,13 @@ Each port is an AXI4 slave with 64-bit data and 4-bit IDs.
   reset or the standby request. The DMA masters are reset with the block by ``rst_sys_n``, so no transfer is lost. W data may arrive before its AW, as AXI allows; it is accepted once its line operations are in
   the ordering table.
 
+A port raises AWREADY or ARREADY in the cycle after it first samples the valid, once it has split its previous burst
+on that channel. The DMA side's clock is stopped while the side is idle, and an address that finds it stopped waits
+one cycle more while the clock starts. The clock stops a few cycles after the last line has left the table, provided
+no port valid and no memory response has been seen meanwhile. For example, an AR presented to an idle block, 12 or
+more cycles after its last R beat and B response, is taken at the third rising edge that samples ARVALID high, while
+an AR to another port's free channel that comes while a line is in flight is taken at the second.
+
 Memory master
 -------------
 
@@ -114,12 +121,15 @@ Snoop requests, ``coreN_snp_*`` (block to core)
         - DATA with the line if the core holds it dirty, else HIT or MISS. The core keeps its state.
       * - 1
         - HOLD
-        - a DMA write of a line that the tags show in the core, where no data is needed
+        - a DMA write of a line that the tags show in the core, where no data is needed (the line is not owned, or
+          all 32 strobes of the line were written before the lookup)
         - HIT if the core holds the line, else MISS. From the answer on, the core may not store to the line until it
           is closed.
       * - 2
         - HOLD_DATA
-        - as HOLD, where the tags show the line owned and the write has not yet shown all 32 strobes set
+        - as HOLD, where the tags show the line owned and not all 32 strobes of the line were written when its
+          lookup was taken. So a write of all 32 bytes that waits in the table until its W beats are in, behind
+          an earlier write of its line for example, is held with HOLD.
         - as HOLD, and DATA with the line where the core holds it dirty
       * - 3
         - CLOSE_INVALIDATE
@@ -144,6 +154,11 @@ Snoop responses, ``coreN_rsp_*`` (core to block)
    every beat of an answer. MISS and HIT are one beat with ``rsp_last`` set. DATA is four beats carrying line bytes 0
    to 7, 8 to 15, 16 to 23 and 24 to 31, the last with ``rsp_last``. Beats may have gaps between them. The block
    always takes a beat.
+
+   The block passes on one answer a cycle, a collected DATA line ahead of single-beat answers. Single-beat answers
+   of both cores in the same cycle are taken in turn: the core whose single-beat answer was not the last one taken
+   goes first, and after ``rst_sys_n`` core 0 goes first. Where two reads wait for nothing else, the read whose
+   answer is taken first makes its memory read first.
 
 Events, ``coreN_evt_*`` (core to block)
    ``evt_type`` is the event, ``evt_addr`` the line and ``evt_way`` the way of the core's cache that it concerns (0 to 3
@@ -225,8 +240,10 @@ Outcomes where requests meet
      - AR and AW are independent channels, so their order is free unless the master waits for B before it issues AR.
        Within a channel, operations of one port enter the table in order.
    * - A read of a line that has a write still waiting for some of its W data, from any port
-     - The read is served ahead of that write and returns the line without the write's bytes. So a copy engine that
-       sends W data only after reading the same line cannot deadlock.
+     - The read is served ahead of the oldest write of the line that still waits for W data, and after the older
+       writes, whose W data is all in. It returns the line with their bytes and without those of the waiting
+       write or any later one. So a copy engine that sends W data only after reading the same line cannot
+       deadlock.
    * - A read followed by a write of one line
      - The read takes its data first, from memory or from a core. The write's snoop and memory write come only
        after the read's last memory beat or the core's last DATA beat, but may come before the port has returned
@@ -235,9 +252,12 @@ Outcomes where requests meet
      - B is sent only after the core has accepted the closing message, so a master that sees B can rely on every core
        seeing the new bytes.
    * - DMA operation and a core's FILL, UPGRADE or WRITEBACK on one line
-     - Whichever reaches the tag pipeline's issue stage first goes first. A DMA lookup that meets a pending fill or
-       write-back waits for that core's completion event. An event that meets a DMA operation in flight waits until
-       the operation retires, which is after the core has accepted its closing message.
+     - Whichever reaches the tag pipeline's issue stage first goes first. A DMA operation reaches it when its
+       lookup is taken. Lookups are taken one a cycle, oldest first, and none while a core's snoop queue is full,
+       so an operation may wait in the table for a while. Such an operation holds back no event, and its lookup
+       sees the event's tag write. A DMA lookup that meets a pending fill or write-back waits for that core's
+       completion event. An event that meets a DMA operation whose lookup was taken waits until the operation
+       retires, which is after the core has accepted its closing message.
    * - Two lines in one set
      - Independent. Tag writes name their way, so an event on one line never changes another line's entry.
    * - A line that the tags show owned in both cores, or in two ways of one core

@@ -110,7 +110,8 @@ write-backs. The result goes back to the table as ``lk_rsp_kind``:
 
 ``scu_snoop`` sends the requests, collects each core's answer (four 64-bit DATA beats into a 256-bit line, or a single
 MISS or HIT beat) and passes it to the partition on the forwarding bus ``fwd_*``, one answer a cycle, shared by both
-cores. ``dma_merge`` writes a DATA line into the entry's forwarded-line register.
+cores. ``scu_link`` takes a collected line ahead of single-beat answers, and single-beat answers of the two engines
+in turn, core 0 first after reset. ``dma_merge`` writes a DATA line into the entry's forwarded-line register.
 
 When all answers of a read are in, the table either has a line from a core (the port returns it from the forwarded
 register) or sends the read to memory, whose two 128-bit beats are written into the slot through port A. When all
@@ -188,8 +189,9 @@ sequence of the interface document, drives the clamp enable (forced open while `
 reset and its clock gate.
 
 The partition's clock comes from an always-on clock gate at the top. It opens on any DMA port valid, or while the
-partition is not idle, and closes only after ``dma_idle`` is reported with every ready low. During standby it stays
-closed. In test mode, ``hclk`` flops are clocked from ``clk_sys`` through ``clock_mux``, clock gates are forced on
+partition is not idle, and closes only after ``dma_idle`` is reported with every ready low. It is kept open for three
+more cycles, so the partition's event-check answer settles to idle. An address that reaches a closed gate therefore
+waits one cycle more while the gate opens (Fennel-SCU interface, section DMA ports). During standby it stays closed. In test mode, ``hclk`` flops are clocked from ``clk_sys`` through ``clock_mux``, clock gates are forced on
 and the synchronized resets are held released.
 
 .. list-table::

@@ -678,6 +678,26 @@ module fennel_tb;
   end
 
 
+  // address wait at port 0: edges from the first that samples ARVALID high to the one that takes the AR
+  longint ar_valid_from = NEVER;
+  int ar_wait = -1;
+  int ar_waits[$];
+
+  always @(posedge clk_sys) begin
+    if (dma0_arvalid && ar_valid_from == NEVER) ar_valid_from = cycle;
+    if (dma0_arvalid && dma0_arready) begin
+      ar_wait = int'(cycle - ar_valid_from);
+      ar_waits.push_back(ar_wait);
+      ar_valid_from = NEVER;
+    end
+  end
+
+  // lines of the memory reads, in the order the master issues them
+  line_t memory_read_lines[$];
+
+  always @(posedge clk_sys)
+    if (mem_arvalid && mem_arready) memory_read_lines.push_back(mem_araddr[31:5]);
+
   class Steps;
     // Tests act a quarter cycle after the rising edge, once every model has run at the edge.
     static task tick();
@@ -1177,6 +1197,20 @@ module fennel_tb;
       expect_true(latency >= 0, $sformatf("latency: no snoop request for the %s", write ? "write" : "read"));
     endtask
 
+    // An AR that finds the DMA side's clock stopped is taken one edge later than one that comes while a line
+    // is in flight.
+    static task wake_waits();
+      repeat (40) tick();
+      ar_waits.delete();
+      void'(u_port0.read({19'h00779, 8'h23, 5'd0}, 0, 3, 2'b01));
+      repeat (6) tick();
+      void'(u_port0.read({19'h0077a, 8'h24, 5'd0}, 0, 3, 2'b01));
+      drain(400);
+      expect_true(ar_waits.size() == 2 && ar_waits[0] == 2 && ar_waits[1] == 1,
+        $sformatf("latency: ARs taken %p edges after ARVALID was first seen, expected 2 from idle and 1 while busy",
+          ar_waits));
+    endtask
+
     static task run_latency();
       int read_latency;
       int write_latency;
@@ -1192,6 +1226,7 @@ module fennel_tb;
       void'(u_core0.store(owned, {4{random64()}}, 32'h0000_ff00));
       probe(1'b0, owned, read_latency);
       probe(1'b1, shared, write_latency);
+      wake_waits();
       $display("latency: read %0d cycles, write %0d cycles", read_latency, write_latency);
       $display("FIGURE snoop_latency_cycles %0d", (read_latency > write_latency) ? read_latency : write_latency);
       expect_true(read_latency <= 5 && write_latency <= 5,
@@ -1384,6 +1419,54 @@ module fennel_tb;
       drain(3000);
     endtask
 
+    // Core 1's snoop channel is held off while 24 reads of lines that it owns come in, so its snoop queue fills,
+    // lookups stop and most of the reads wait in the table. A read of a line that no core holds comes after them.
+    // Once the channel opens, the waiting reads are looked up first, oldest first, and a fill of the last read's
+    // line by core 0, presented just after the opening, goes ahead of that read: it is acknowledged before the
+    // read returns, and the read, looked up after the fill, snoops core 0.
+    static task event_ahead_of_waiting_read();
+      line_t line = directed_line(13, 0, 0);
+      longint opening;
+      longint deadline;
+      DmaBurst read;
+      set_update_mode(4'h0);
+      for (int index = 0; index < 24; index++) prepare_line(1, directed_line(13, 10 + index, 0), index % 4, 1'b1, 1'b0);
+      opening = cycle + 200;
+      u_core1.stall_snoops_until = opening;
+      for (int index = 0; index < 24; index++) void'(port_read(1 + index % 3, directed_line(13, 10 + index, 0)));
+      repeat (60) tick();
+      read = port_read(0, line);
+      while (cycle < opening + 5) tick();
+      expect_true(core_fill(0, line, 0, 1'b1), "event ahead of a waiting read: could not start the fill");
+      drain(3000);
+      expect_true(Checks::acknowledged_at(0, line) != NEVER && Checks::acknowledged_at(0, line) < read.finished,
+        $sformatf("event ahead of a waiting read: fill acknowledged at %0d, the read returned at %0d",
+          Checks::acknowledged_at(0, line), read.finished));
+      expect_true(Checks::kinds_seen(0, line) == (8'd1 << SNP_READ),
+        $sformatf("event ahead of a waiting read: core 0 saw messages %b, expected a READ", Checks::kinds_seen(0, line)));
+    endtask
+
+    // Three writes of one line: the first's W data comes after 60 cycles, the second's at once and the third's
+    // after 500. Once the first's beats are in, the third is the oldest write still waiting for W data, so a read
+    // that comes then is placed ahead of it and returns before the third's W data is sent.
+    static task gate_behind_landed_write();
+      line_t line = directed_line(13, 60, 0);
+      DmaBurst third;
+      DmaBurst read;
+      set_update_mode(4'h0);
+      void'(port_write(0, line, 30, 60));
+      repeat (4) tick();
+      void'(port_write(1, line, 30, 0));
+      repeat (4) tick();
+      third = port_write(2, line, 30, 500);
+      repeat (150) tick();
+      read = port_read(3, line);
+      drain(3000);
+      expect_true(read.finished != NEVER && read.finished < third.data_sent,
+        $sformatf("gate behind a landed write: the read finished at %0d, the third write's W data went at %0d",
+          read.finished, third.data_sent));
+    endtask
+
     static task run_ordering();
       watchdog = 60000;
       start_block();
@@ -1393,6 +1476,8 @@ module fennel_tb;
       copy_engine();
       reads_ahead_of_writes();
       writes_behind_held_reads();
+      event_ahead_of_waiting_read();
+      gate_behind_landed_write();
       final_checks();
     endtask
 
@@ -1612,6 +1697,24 @@ module fennel_tb;
         $sformatf("S1: the core holding the last line saw messages %b, expected HOLD_DATA and no HOLD", seen));
     endtask
 
+    // A write whose 32 strobes are all written before its lookup holds the owning core with HOLD. It waits behind
+    // an earlier write of the line whose W data comes late, so its own W beats are in by then.
+    static task full_before_lookup();
+      line_t line = directed_line(9, 70, 0);
+      DmaBurst second;
+      bit [7:0] seen;
+      set_update_mode(4'hf);
+      prepare_line(0, line, 2, 1'b1, 1'b1);
+      void'(port_write(0, line, 40, 200));
+      repeat (10) tick();
+      second = u_port1.write({line, 5'd0}, 3, 3, 2'b01);
+      drain(2000);
+      seen = Checks::kinds_seen(0, line);
+      expect_true(second.finished != NEVER && seen[SNP_HOLD_DATA] && seen[SNP_HOLD],
+        $sformatf("full before lookup: core 0 saw messages %b, expected HOLD_DATA for the first write and HOLD for the second",
+          seen));
+    endtask
+
     static task run_data();
       watchdog = 60000;
       start_block();
@@ -1626,6 +1729,7 @@ module fennel_tb;
       w_lag_sweep();
       error_cases();
       exclusive_cases();
+      full_before_lookup();
       final_checks();
     endtask
 
@@ -1851,6 +1955,34 @@ module fennel_tb;
       end
     endtask
 
+    // Single-beat answers of both cores in one cycle are forwarded in turn, starting with core 0 after rst_sys_n.
+    // Core 0 answers alone before the reset, so a turn that outlived the reset would start with core 1. The two
+    // reads are held until both snoops are taken in one cycle, and the one forwarded first reaches memory first.
+    static task answer_turns();
+      line_t alone = directed_line(29, 1, 0);
+      line_t lines[2] = '{directed_line(29, 2, 0), directed_line(29, 3, 0)};
+      stop_traffic();
+      drain(4000);
+      configure_cores(4, 1'b0, 100, 0);
+      prepare_line(0, alone, 0, 1'b1, 1'b0);
+      void'(port_read(0, alone));
+      drain(1000);
+      pulse_resets(1'b1, 1'b0);
+      wait_open();
+      prepare_line(0, lines[0], 0, 1'b1, 1'b0);
+      prepare_line(1, lines[1], 0, 1'b1, 1'b0);
+      u_core0.stall_snoops_until = cycle + 30;
+      u_core1.stall_snoops_until = cycle + 30;
+      memory_read_lines.delete();
+      void'(port_read(0, lines[0]));
+      void'(port_read(1, lines[1]));
+      drain(1000);
+      expect_true(memory_read_lines.size() == 2 && memory_read_lines[0] == lines[0] && memory_read_lines[1] == lines[1],
+        $sformatf("answer turns: memory reads of %p after tied answers, expected core 0's line %s first",
+          memory_read_lines, line_name(lines[0])));
+      configure_cores(4, 1'b1, 80, 10);
+    endtask
+
     static task run_reset();
       watchdog = 80000;
       start_block();
@@ -1869,6 +2001,7 @@ module fennel_tb;
       traffic_for(400);
       reset_during_setting(1'b1, 20);
       reset_during_setting(1'b0, 21);
+      answer_turns();
       final_checks();
     endtask
   endclass
