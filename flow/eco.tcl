@@ -43,7 +43,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
   set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  if {$setup >= 0 && $hold >= 0 && $limits == 0} {
+  # Setup aims at the margin, since the router's extraction reads up to 0.06 ns faster than
+  # sign-off's at the partition's worst ends (run r23).
+  if {$setup >= $setup_margin && $hold >= 0 && $limits == 0} {
     break
   }
   set before [net_shapes]
@@ -58,7 +60,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {$limits > 0} {
     repair_design
   }
-  if {$setup < 0} {
+  if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
   }
   repair_timing -hold -hold_margin $hold_margin

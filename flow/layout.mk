@@ -120,8 +120,8 @@ ROUTE_TIME_LIMIT ?= 5400
 
 # The routed ECO repairs on sign-off's corners, in at most ECO_ROUNDS rounds, each routed again.
 # Its margins (ns) cover the difference between its extraction and sign-off's.
-ECO_ROUNDS ?= 2
-ECO_SETUP_MARGIN ?= 0.05
+ECO_ROUNDS ?= 3
+ECO_SETUP_MARGIN ?= 0.08
 ECO_HOLD_MARGIN ?= 0.03
 CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
 	$(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
