@@ -11,3 +11,10 @@ if {$::level eq "fennel_scu"} {
 if {$::level eq "fennel_dma"} {
   set_extraction_rules_file $::extraction_rules
 }
+
+# The routed ECO may spend more area on speed than the stages before it: with the router's default
+# price, its setup repair stopped at +0.01 ns on the partition with three quarters of the rows free
+# (run r23).
+if {$::env(STAGE) eq "10_eco"} {
+  set_opt_config -area_per_period 20
+}
