@@ -5,8 +5,8 @@ import os
 import re
 import sys
 
-from design_views import (InputError, joined_supplies, kit_library, read_def, read_upf, read_verilog, rtl_clamps,
-                          split_bus, strategy_for, supply_index, writable)
+from design_views import (InputError, joined_supplies, kit_library, need, read_def, read_upf, read_verilog,
+                          rtl_clamps, split_bus, strategy_for, supply_index, writable)
 
 PARTITION = 'u_dma'
 CLAMP_VALUE = {'clamp_and': '0', 'clamp_or': '1'}
@@ -35,7 +35,7 @@ class Report:
 
 
 def modes_of(toml_path):
-    with open(toml_path) as source:
+    with open(need(toml_path)) as source:
         text = source.read()
     names = re.findall(r'^\[\[mode\]\]\s*\nname\s*=\s*"(\w+)"', text, flags=re.M)
     if not names:
