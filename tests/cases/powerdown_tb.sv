@@ -6,26 +6,39 @@ module powerdown_tb;
 
   `include "harness.svh"
 
-  // registers by power domain, from the RTL
+  // state by power domain, from the RTL or from the final netlists
   `include "power_state.svh"
+
+  localparam bit [11:0] REG_IRQ_STATUS = 12'h010;
+  localparam int STATUS_DMA_OFF = 1;
+  localparam int STATUS_SYNC_BUSY = 4;
+  localparam int IRQ_POWER_DONE = 2;
 
   // Power state of the switched domain. Its supply is off from the fall of pwr_sw_en until pwr_good
   // rises again, and its clock is stopped for all of that time.
   logic supply_off = 1'b0;
-  logic clamped;
-  int clamp_edges = 0;
-  longint clamp_edge_cycle[$];
-  int clamped_cycles = 0;
-  int clamped_faults = 0;
-
-  assign clamped = rst_sys_n && dut.clamp_pass === 1'b0 && open_at != 0 && cycle >= open_at;
+  int supply_cuts = 0;
+  longint supply_cut_at;
+  int shortest_cut = 0;
+  int longest_cut = 0;
 
   always @(negedge pwr_sw_en) begin
     if (rst_sys_n && open_at != 0) begin
       supply_off = 1'b1;
+      supply_cuts++;
+      supply_cut_at = cycle;
       force_switched_state();
       clear_switched_arrays();
       $display("powerdown: supply off at cycle %0d, switched state forced unknown", cycle);
+    end
+  end
+
+  always @(posedge pwr_sw_en) begin
+    if (supply_off) begin
+      automatic int length = int'(cycle - supply_cut_at);
+      if (shortest_cut == 0 || length < shortest_cut) shortest_cut = length;
+      if (length > longest_cut) longest_cut = length;
+      $display("powerdown: supply switched on at cycle %0d, after %0d cycles off", cycle, length);
     end
   end
 
@@ -40,48 +53,120 @@ module powerdown_tb;
   always @(negedge clk_sys)
     if (supply_off) clear_switched_arrays();
 
-  // While clamped, no output of the block and no always-on register that was known may become unknown.
+  // address handshakes of each port, to see when the ports take requests
+  wire [3:0] port_takes = {
+    (dma3_awvalid & dma3_awready) | (dma3_arvalid & dma3_arready),
+    (dma2_awvalid & dma2_awready) | (dma2_arvalid & dma2_arready),
+    (dma1_awvalid & dma1_awready) | (dma1_arvalid & dma1_arready),
+    (dma0_awvalid & dma0_awready) | (dma0_arvalid & dma0_arready)};
+  int addresses_taken [4] = '{0, 0, 0, 0};
+
+  always @(posedge clk_sys)
+    foreach (addresses_taken[port])
+      if (port_takes[port] === 1'b1) addresses_taken[port]++;
+
+  function automatic int taken_total();
+    return addresses_taken.sum();
+  endfunction
+
+  function automatic int lines_in_flight();
+    return u_port0.b_queue.size() + u_port0.r_queue.size() + u_port1.b_queue.size() + u_port1.r_queue.size()
+         + u_port2.b_queue.size() + u_port2.r_queue.size() + u_port3.b_queue.size() + u_port3.r_queue.size();
+  endfunction
+
+  // While clamped, no output of the block, no partition output past its clamp and no always-on register that was
+  // known when the clamps closed may become unknown.
+  logic clamped;
   logic clamped_before = 1'b0;
+  int clamp_edges = 0;
+  longint clamp_edge_cycle[$];
+  int taken_at_edge[$];
+  int clamped_cycles = 0;
+  int clamped_faults = 0;
+  int register_faults = 0;
+  int output_faults = 0;
+  int clamp_faults = 0;
+
+  assign clamped = rst_sys_n && dut.clamp_pass === 1'b0 && open_at != 0 && cycle >= open_at;
 
   always @(posedge clk_sys) begin
+    if (clamped != clamped_before && rst_sys_n) begin
+      clamp_edges++;
+      clamp_edge_cycle.push_back(cycle);
+      taken_at_edge.push_back(taken_total());
+    end
     if (clamped && !clamped_before) begin
-      string unknown = snapshot_always_on();
-      clamp_edges++;
-      clamp_edge_cycle.push_back(cycle);
-      $display("powerdown: clamps closed at cycle %0d; of %0d always-on registers and arrays, these were not yet known:%s",
-        cycle, ALWAYS_ON_COUNT, unknown);
+      automatic string unknown = snapshot_always_on();
+      $display("powerdown: clamps closed at cycle %0d; %0d of %0d always-on registers and arrays not yet known:%s",
+        cycle, always_on_unknown_count, ALWAYS_ON_COUNT, unknown);
     end
-    if (!clamped && clamped_before && rst_sys_n) begin
-      clamp_edges++;
-      clamp_edge_cycle.push_back(cycle);
+    if (!clamped && clamped_before && rst_sys_n)
       $display("powerdown: clamps opened at cycle %0d", cycle);
-    end
     if (clamped) begin
-      string registers = always_on_gone_unknown();
-      string outputs = unknown_outputs();
+      automatic string registers = always_on_gone_unknown();
+      automatic string outputs = unknown_outputs();
+      automatic string clamps = unknown_clamp_outputs();
       clamped_cycles++;
-      if (registers != "" || outputs != "") clamped_faults++;
+      if (registers != "" || outputs != "" || clamps != "") clamped_faults++;
+      if (registers != "") register_faults++;
+      if (outputs != "") output_faults++;
+      if (clamps != "") clamp_faults++;
       expect_true(registers == "", {"always-on registers unknown while clamped:", registers});
       expect_true(outputs == "", {"block outputs unknown while clamped:", outputs});
+      expect_true(clamps == "", {"partition outputs unknown past their clamps:", clamps});
     end
     clamped_before = clamped;
   end
 
-  // Both cores present an event in every cycle from 10 before to 10 after each clamp edge.
+  // Both cores present an event in every cycle from 10 before to 10 after each clamp edge, and every event taken
+  // is acknowledged exactly once. Acknowledgements come in event order, so each is matched to the oldest event
+  // that has none.
   localparam int EDGE_WINDOW = 10;
   bit [1:0] presented [longint];
+  longint awaiting_ack [2][$];
+  int acks [2][longint];
+  int stray_acks = 0;
 
-  always @(posedge clk_sys)
-    if (rst_sys_n) presented[cycle] = {core1_evt_valid === 1'b1, core0_evt_valid === 1'b1};
+  function automatic void track_events(int core, logic taken, logic acknowledged);
+    if (acknowledged === 1'b1) begin
+      if (awaiting_ack[core].size() == 0) begin
+        stray_acks++;
+        fail($sformatf("core %0d: acknowledgement with no event awaiting one", core));
+      end else begin
+        acks[core][awaiting_ack[core].pop_front()]++;
+      end
+    end
+    if (taken === 1'b1) begin
+      awaiting_ack[core].push_back(cycle);
+      acks[core][cycle] = 0;
+    end
+  endfunction
 
-  task automatic check_edge_windows();
-    expect_true(clamp_edges == 2, $sformatf("%0d clamp edges seen, expected the closing and the opening one",
-      clamp_edges));
+  always @(posedge clk_sys) begin
+    if (rst_sys_n) begin
+      presented[cycle] = {core1_evt_valid === 1'b1, core0_evt_valid === 1'b1};
+      track_events(0, core0_evt_valid & core0_evt_ready, core0_ack_valid);
+      track_events(1, core1_evt_valid & core1_evt_ready, core1_ack_valid);
+    end
+  end
+
+  int window_events = 0;
+
+  task automatic check_edge_windows(int expected_edges);
+    expect_true(clamp_edges == expected_edges, $sformatf("%0d clamp edges seen, expected %0d", clamp_edges,
+      expected_edges));
     foreach (clamp_edge_cycle[i])
-      for (longint at = clamp_edge_cycle[i] - EDGE_WINDOW; at <= clamp_edge_cycle[i] + EDGE_WINDOW; at++)
+      for (longint at = clamp_edge_cycle[i] - EDGE_WINDOW; at <= clamp_edge_cycle[i] + EDGE_WINDOW; at++) begin
         expect_true(presented.exists(at) && presented[at] == 2'b11,
           $sformatf("no event from both cores in cycle %0d of the clamp edge at %0d", at - clamp_edge_cycle[i],
             clamp_edge_cycle[i]));
+        for (int core = 0; core < 2; core++)
+          if (acks[core].exists(at)) begin
+            window_events++;
+            expect_true(acks[core][at] == 1, $sformatf("core %0d: the event taken in cycle %0d, %0d from a clamp edge, was acknowledged %0d times",
+              core, at, at - clamp_edge_cycle[i], acks[core][at]));
+          end
+      end
   endtask
 
   // stimulus: each port reads and writes whole lines that the cores hold dirty, a line of its own at a
@@ -122,7 +207,7 @@ module powerdown_tb;
     if (streaming)
       for (int port = 0; port < 4; port++)
         if (port_outstanding(port) < 6 && chance(30)) begin
-          int index = (issued[port] * 4 + port) / 2 % DIRTY_LINES;
+          automatic int index = (issued[port] * 4 + port) / 2 % DIRTY_LINES;
           port_burst(port, dirty_line((issued[port] + port) % 2, index), chance(50));
           issued[port]++;
         end
@@ -152,6 +237,7 @@ module powerdown_tb;
         && u_core1.idle() && open_ops() == 0;
   endfunction
 
+  // registers
   task automatic wait_status(int bit_index, bit value, int limit);
     bit [31:0] status;
     longint deadline = cycle + limit;
@@ -162,8 +248,30 @@ module powerdown_tb;
       limit));
   endtask
 
+  task automatic write_standby(bit value);
+    $display("powerdown: STANDBY = %0d written at cycle %0d, %0d bursts taken and open", value, cycle,
+      lines_in_flight());
+    ahb_write(REG_POWER, {31'd0, value});
+  endtask
+
+  // reads IRQ_STATUS.POWER_DONE and clears it
+  task automatic take_power_done(bit expected, string what);
+    bit [31:0] status;
+    ahb_read(REG_IRQ_STATUS, status);
+    expect_true(status[IRQ_POWER_DONE] == expected, $sformatf("IRQ_STATUS.POWER_DONE is %0d after %s",
+      status[IRQ_POWER_DONE], what));
+    ahb_write(REG_IRQ_STATUS, 32'd1 << IRQ_POWER_DONE);
+  endtask
+
+  task automatic wait_clamp_edges(int count, int limit);
+    longint deadline = cycle + limit;
+    while (clamp_edges < count && cycle < deadline) @(posedge clk_sys);
+    expect_true(clamp_edges >= count, $sformatf("clamp edge %0d not seen within %0d cycles", count, limit));
+  endtask
+
   int reads_before_off;
   int writes_before_off;
+  DmaBurst slow_write;
 
   initial begin
     automatic int unsigned seed = 1;
@@ -209,6 +317,7 @@ module powerdown_tb;
     ahb_write(REG_CTRL, 32'h0000_000a);
     repeat (20) @(posedge clk_sys);
     fill_dirty();
+    take_power_done(1'b0, "the power-up from reset");
     streaming = 1'b1;
     core_events(1'b1);
     repeat (1500) @(posedge clk_sys);
@@ -216,15 +325,94 @@ module powerdown_tb;
     writes_before_off = u_memory.writes;
 
     // standby with traffic and core events running
-    ahb_write(REG_POWER, 32'h0000_0001);
-    wait_status(1, 1'b1, 6000);
+    write_standby(1'b1);
+    wait_status(STATUS_DMA_OFF, 1'b1, 6000);
     repeat (300) @(posedge clk_sys);
     expect_true(supply_off || !pwr_sw_en, "the supply was not switched off in standby");
+    write_standby(1'b0);
+    wait_status(STATUS_DMA_OFF, 1'b0, 2000);
 
-    // back on, and traffic again
-    ahb_write(REG_POWER, 32'h0000_0000);
-    wait_status(1, 1'b0, 2000);
-    repeat (2500) @(posedge clk_sys);
+    // a second standby as soon as the first exit shows in STATUS, while the ports take bursts again
+    write_standby(1'b1);
+    take_power_done(1'b1, "the first entry and exit");
+    wait_status(STATUS_DMA_OFF, 1'b1, 6000);
+    take_power_done(1'b1, "the second entry");
+    repeat (100) @(posedge clk_sys);
+
+    // STANDBY = 1 again while the exit is still under way: the exit completes, the ports take nothing, and the
+    // DMA side goes off again at once
+    write_standby(1'b0);
+    write_standby(1'b1);
+    wait_clamp_edges(5, 2000);
+    expect_true(taken_at_edge[4] == taken_at_edge[3], $sformatf("the ports took %0d bursts while open between two standby requests",
+      taken_at_edge[4] - taken_at_edge[3]));
+    $display("powerdown: clamps open for %0d cycles between the exit and the next entry",
+      clamp_edge_cycle[4] - clamp_edge_cycle[3]);
+    wait_status(STATUS_DMA_OFF, 1'b1, 500);
+    take_power_done(1'b1, "an exit with STANDBY written again during it");
+    repeat (100) @(posedge clk_sys);
+    write_standby(1'b0);
+    wait_status(STATUS_DMA_OFF, 1'b0, 2000);
+    take_power_done(1'b1, "the third exit");
+    repeat (600) @(posedge clk_sys);
+
+    // STANDBY = 0 while the DMA side quiesces with a write in flight whose W data is held back: the
+    // request is withdrawn and the DMA side stays on
+    begin
+      automatic bit [7:0] strobes[$] = '{8'hff, 8'h0f, 8'hf0, 8'h81};
+      automatic int edges = clamp_edges;
+      automatic int cuts = supply_cuts;
+      automatic int taken_before [4];
+      automatic int taken_quiescing;
+      automatic longint deadline = cycle + 2000;
+      bit [31:0] status;
+      slow_write = u_port0.write_strobes({19'h03000, 8'h40, 5'd0}, strobes, 400);
+      while (slow_write.accepted == 0 && cycle < deadline) @(posedge clk_sys);
+      expect_true(slow_write.accepted != 0, "the write with held W data was not taken");
+      write_standby(1'b1);
+      wait_status(STATUS_SYNC_BUSY, 1'b0, 200);
+      taken_quiescing = taken_total();
+      repeat (10) @(posedge clk_sys);
+      ahb_read(REG_STATUS, status);
+      expect_true(!status[STATUS_DMA_OFF], "STATUS.DMA_OFF rose with a line in flight");
+      expect_true(slow_write.finished == NEVER && slow_write.data_sent == NEVER,
+        "the write with held W data finished before STANDBY was withdrawn");
+      taken_quiescing = taken_total() - taken_quiescing;
+      expect_true(taken_quiescing == 0, $sformatf("the ports took %0d bursts while quiescing", taken_quiescing));
+      taken_before = addresses_taken;
+      write_standby(1'b0);
+      wait_status(STATUS_SYNC_BUSY, 1'b0, 200);
+      deadline = cycle + 1000;
+      while (!(addresses_taken[0] > taken_before[0] && addresses_taken[1] > taken_before[1]
+               && addresses_taken[2] > taken_before[2] && addresses_taken[3] > taken_before[3])
+             && cycle < deadline) @(posedge clk_sys);
+      foreach (taken_before[port])
+        expect_true(addresses_taken[port] > taken_before[port], $sformatf("port %0d took nothing after STANDBY was withdrawn",
+          port));
+      while (slow_write.finished == NEVER && cycle < deadline) @(posedge clk_sys);
+      expect_true(slow_write.finished != NEVER, "the write with held W data was not answered");
+      expect_true(clamp_edges == edges && supply_cuts == cuts && pwr_sw_en === 1'b1,
+        "the clamps or the supply moved for a withdrawn standby");
+      ahb_read(REG_STATUS, status);
+      expect_true(!status[STATUS_DMA_OFF], "STATUS.DMA_OFF is set after a withdrawn standby");
+      take_power_done(1'b0, "a withdrawn standby");
+      $display("powerdown: STANDBY withdrawn while quiescing; the write with held W data answered at cycle %0d",
+        slow_write.finished);
+    end
+    repeat (300) @(posedge clk_sys);
+
+    // STANDBY = 0 as soon as the clamps have closed: the entry completes, and the exit follows at once
+    begin
+      automatic int cuts = supply_cuts;
+      write_standby(1'b1);
+      wait_clamp_edges(7, 6000);
+      write_standby(1'b0);
+      wait_clamp_edges(8, 2000);
+      expect_true(supply_cuts == cuts + 1, "the supply was not cut once for an entry withdrawn after the clamps closed");
+      wait_status(STATUS_DMA_OFF, 1'b0, 200);
+      take_power_done(1'b1, "an entry withdrawn after the clamps closed");
+    end
+    repeat (1500) @(posedge clk_sys);
 
     // drain, then check every line in memory and in the cores
     streaming = 1'b0;
@@ -249,22 +437,35 @@ module powerdown_tb;
       "a read burst was not answered");
     expect_true(u_memory.reads > reads_before_off && u_memory.writes > writes_before_off,
       "no memory reads or writes after power-up");
-    check_edge_windows();
+    expect_true(awaiting_ack[0].size() == 0 && awaiting_ack[1].size() == 0, "an event was never acknowledged");
+    check_edge_windows(8);
+    report();
+    $finish;
+  end
 
-    $display("powerdown: %0d of %0d clamped cycles with an unknown always-on register or output", clamped_faults,
-      clamped_cycles);
-    $display("powerdown: %0d events taken, memory %0d reads and %0d writes (%0d and %0d after standby)",
+  task automatic report();
+    $display("powerdown: forced unknown while off: %0d switched registers and cells, %0d arrays and macro registers, %0d partition outputs",
+      SWITCHED_STATE_COUNT, SWITCHED_ARRAY_COUNT, SWITCHED_OUTPUT_COUNT);
+    $display("powerdown: checked while clamped: %0d always-on registers and arrays, %0d block outputs, %0d clamp outputs",
+      ALWAYS_ON_COUNT, OUTPUT_COUNT, CLAMP_COUNT);
+    $display("powerdown: %0d clamp edges, supply cut %0d times for %0d to %0d cycles", clamp_edges, supply_cuts,
+      shortest_cut, longest_cut);
+    $display("powerdown: %0d of %0d clamped cycles with an unknown always-on register or output (registers %0d, block outputs %0d, clamp outputs %0d)",
+      clamped_faults, clamped_cycles, register_faults, output_faults, clamp_faults);
+    $display("powerdown: %0d events taken within %0d cycles of a clamp edge, %0d acknowledgements without an event",
+      window_events, EDGE_WINDOW, stray_acks);
+    $display("powerdown: %0d events taken, memory %0d reads and %0d writes (%0d and %0d after the first standby)",
       u_core0.events_accepted + u_core1.events_accepted, u_memory.reads, u_memory.writes,
       u_memory.reads - reads_before_off, u_memory.writes - writes_before_off);
     if (failures == 0) $display("POWERDOWN PASS: %0d checks", checks);
     else $display("POWERDOWN FAIL: %0d failures, first: %s", failures, first_failure);
-    $finish;
-  end
+  endtask
 
   // watchdog
   initial begin
     #(CLK_PERIOD * 40000);
-    $display("POWERDOWN FAIL: watchdog at cycle %0d", cycle);
+    fail($sformatf("watchdog at cycle %0d", cycle));
+    report();
     $finish;
   end
 
