@@ -39,11 +39,13 @@ if {$mode eq "shift"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-# standby: clamps closed, partition in reset
+# standby: clamps closed, partition in reset, its clock stopped
 if {$mode eq "dma_off"} {
-    # In standby the power controller holds the clamp enable register at 1 and the partition's reset
-    # register at 0, so every u_dma output is clamped and the partition sits in reset.
-    set_case_analysis 1 [get_pins u_power/clamp_on*/Q]
+    # In standby the power controller holds every clamp closed and the partition in reset. The case is
+    # set on the clamps' own enable pins, since synthesis keeps clamp_on inverted in reset-low flops,
+    # where a 1 on Q would have opened them.
+    set_case_analysis 0 [get_pins {u_clamp_link/g_bit*/B u_clamp_scan/g_bit*/B u_clamp_dma*/g_bit*/B u_clamp_mem/g_bit*/B}]
+    set_case_analysis 1 [get_pins u_clamp_idle/g_bit*/B]
     set_case_analysis 0 [get_pins u_power/partition_reset_n*/Q]
 
     # The controller also holds dma_clock_enable at 0 in OFF, so the partition's clock gate is closed and
