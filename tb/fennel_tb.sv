@@ -692,11 +692,15 @@ module fennel_tb;
     end
   end
 
-  // lines of the memory reads, in the order the master issues them
+  // lines and IDs of the memory reads, in the order the master issues them
   line_t memory_read_lines[$];
+  int memory_read_ids[$];
 
   always @(posedge clk_sys)
-    if (mem_arvalid && mem_arready) memory_read_lines.push_back(mem_araddr[31:5]);
+    if (mem_arvalid && mem_arready) begin
+      memory_read_lines.push_back(mem_araddr[31:5]);
+      memory_read_ids.push_back(int'(mem_arid));
+    end
 
   class Steps;
     // Tests act a quarter cycle after the rising edge, once every model has run at the edge.
@@ -1010,6 +1014,27 @@ module fennel_tb;
     static function line_t directed_line(int group, int set, int tag = 0);
       return {19'(19'h03000 + group * 16 + tag), 8'(set)};
     endfunction
+
+    // The table takes its shared entries 8 to ORDER_ENTRIES - 1 in turn, and a memory transaction carries its
+    // entry's number as its ID. One read to memory shows where the turn stands, and reads of further lines move it
+    // on, so that with the table empty the next line operation takes the given entry.
+    static task aim_allocation(int entry);
+      int shared = ORDER_ENTRIES - 8;
+      int count;
+      bit [31:0] address = 32'h0e00_0000;
+      drain(2000);
+      memory_read_ids.delete();
+      void'(u_port3.read(address, 3, 3, 2'b01));
+      drain(400);
+      count = (entry - 8 - (memory_read_ids[0] - 8 + 1) % shared + shared) % shared;
+      while (count > 0) begin
+        int lines = (count > 64) ? 64 : count;
+        address += 32'h800;
+        void'(u_port3.read(address, 4 * lines - 1, 3, 2'b01));
+        drain(1000);
+        count -= lines;
+      end
+    endtask
 
     // ------------------------------------------------------------------
     // workload: every data way of both cores dirty, then all four ports write partial lines over them
@@ -1420,30 +1445,32 @@ module fennel_tb;
     endtask
 
     // Core 1's snoop channel is held off while 24 reads of lines that it owns come in, so its snoop queue fills,
-    // lookups stop and most of the reads wait in the table. A read of a line that no core holds comes after them.
-    // Once the channel opens, the waiting reads are looked up first, oldest first, and a fill of the last read's
-    // line by core 0, presented just after the opening, goes ahead of that read: it is acknowledged before the
-    // read returns, and the read, looked up after the fill, snoops core 0.
-    static task event_ahead_of_waiting_read();
-      line_t line = directed_line(13, 0, 0);
+    // lookups stop and most of the reads wait in the table. A read of a line that no core holds comes after them,
+    // in the given entry. Once the channel opens, the waiting reads are looked up first, oldest first, and a fill
+    // of the last read's line by core 0, presented just after the opening, goes ahead of that read: it is
+    // acknowledged before the read returns, and the read, looked up after the fill, snoops core 0.
+    static task event_ahead_of_waiting_read(int entry, int set);
+      line_t line = directed_line(13, set, 0);
       longint opening;
-      longint deadline;
       DmaBurst read;
       set_update_mode(4'h0);
-      for (int index = 0; index < 24; index++) prepare_line(1, directed_line(13, 10 + index, 0), index % 4, 1'b1, 1'b0);
+      for (int index = 0; index < 24; index++)
+        prepare_line(1, directed_line(13, set + 1 + index, 0), index % 4, 1'b1, 1'b0);
+      aim_allocation(entry - 24);
       opening = cycle + 200;
       u_core1.stall_snoops_until = opening;
-      for (int index = 0; index < 24; index++) void'(port_read(1 + index % 3, directed_line(13, 10 + index, 0)));
+      for (int index = 0; index < 24; index++) void'(port_read(1 + index % 3, directed_line(13, set + 1 + index, 0)));
       repeat (60) tick();
       read = port_read(0, line);
       while (cycle < opening + 5) tick();
       expect_true(core_fill(0, line, 0, 1'b1), "event ahead of a waiting read: could not start the fill");
       drain(3000);
       expect_true(Checks::acknowledged_at(0, line) != NEVER && Checks::acknowledged_at(0, line) < read.finished,
-        $sformatf("event ahead of a waiting read: fill acknowledged at %0d, the read returned at %0d",
-          Checks::acknowledged_at(0, line), read.finished));
+        $sformatf("event ahead of a waiting read in entry %0d: fill acknowledged at %0d, the read returned at %0d",
+          entry, Checks::acknowledged_at(0, line), read.finished));
       expect_true(Checks::kinds_seen(0, line) == (8'd1 << SNP_READ),
-        $sformatf("event ahead of a waiting read: core 0 saw messages %b, expected a READ", Checks::kinds_seen(0, line)));
+        $sformatf("event ahead of a waiting read in entry %0d: core 0 saw messages %b, expected a READ", entry,
+          Checks::kinds_seen(0, line)));
     endtask
 
     // Three writes of one line: the first's W data comes after 60 cycles, the second's at once and the third's
@@ -1476,7 +1503,8 @@ module fennel_tb;
       copy_engine();
       reads_ahead_of_writes();
       writes_behind_held_reads();
-      event_ahead_of_waiting_read();
+      event_ahead_of_waiting_read(68, 0);
+      event_ahead_of_waiting_read(96, 30);
       gate_behind_landed_write();
       final_checks();
     endtask
@@ -1705,6 +1733,7 @@ module fennel_tb;
       bit [7:0] seen;
       set_update_mode(4'hf);
       prepare_line(0, line, 2, 1'b1, 1'b1);
+      aim_allocation(68);
       void'(port_write(0, line, 40, 200));
       repeat (10) tick();
       second = u_port1.write({line, 5'd0}, 3, 3, 2'b01);
