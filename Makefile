@@ -105,6 +105,10 @@ xprop:
 xprop-spoiled:
 	if bash tests/xprop.sh bad; then echo "xprop-spoiled: the run without resets passed" >&2; exit 1; fi
 
+# proofs that the mutants listed as unreachable change nothing in functional use; each spoiled run must fail
+proofs:
+	bash tests/proofs/prove.sh
+
 # testbench on the RTL, as CI runs it, then its coverage and mutants, each in a folder of its own
 bench:
 	signoff run signoff/fennel_scu.toml --only lock,design,bench
@@ -149,5 +153,5 @@ signoff:
 clean:
 	rm -rf $(SYN) build/ci
 
-.PHONY: coverage mutants xprop xprop-spoiled route-check-dma route-check-scu flat-timing syn syn-dma syn-scu equiv equiv-dma equiv-scu bench early early-dma early-scu ci signoff clean \
+.PHONY: proofs coverage mutants xprop xprop-spoiled route-check-dma route-check-scu flat-timing syn syn-dma syn-scu equiv equiv-dma equiv-scu bench early early-dma early-scu ci signoff clean \
 	layout-dma layout-scu gds-dma gds-scu floorplan-check model
