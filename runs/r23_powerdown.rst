@@ -12,6 +12,7 @@ Commands, each on two simulator threads::
     bash checks/powerdown.sh --spoiled
     LAYOUT=build/handoff bash checks/powerdown.sh --netlist
     LAYOUT=build/handoff bash checks/powerdown.sh --netlist --spoiled
+    bash checks/powerdown.sh --netlist
 
 What changed
 ------------
@@ -76,7 +77,9 @@ Results
      - pass, 35 s
      - pass, 8 min (32 min beside layout runs)
 
-The netlist run takes every clamp edge, supply cut and register write in the same cycle as the RTL run::
+The last command ran on the layout folder's netlists after this run's routed ECO stage, and passed with the same
+figures in 8 min 50 s. Every netlist run takes each clamp edge, supply cut and register write in the same cycle as
+the RTL run::
 
     powerdown: clamps closed at cycle 2293; 10 of 331 always-on registers and arrays not yet known: ...
     powerdown: STANDBY = 0 written at cycle 4721, 0 bursts taken and open
@@ -141,5 +144,4 @@ Not checked
   queued and was unknown after a power-up only five cycles old.
 * The regulator model drops ``pwr_good`` on the first cycle of a supply cut. A regulator that ignores a one-cycle
   cut, or drops ``pwr_good`` late, is not simulated.
-* Only the r22 netlists ran. The layout folder's partition netlist was rewritten during this run and was not
-  simulated.
+* The spoiled netlist ran on the r22 netlists only, not on those of the routed ECO stage.
