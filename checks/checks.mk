@@ -20,6 +20,13 @@ powerdown-check:
 powerdown-check-spoiled:
 	$(check_env) bash checks/powerdown.sh --spoiled
 
+# the same standby on both levels' final netlists, outside CI
+powerdown-netlist-check:
+	$(check_env) bash checks/powerdown.sh --netlist
+
+powerdown-netlist-check-spoiled:
+	$(check_env) bash checks/powerdown.sh --netlist --spoiled
+
 # TopMetal2 spacing of wide lines and the top's supply taps
 layout-check:
 	$(check_env) $(KLAYOUT_PYTHON) checks/layout_check.py --layout $(or $(LAYOUT),build/layout) \
@@ -43,13 +50,14 @@ idle-power-check:
 idle-power-check-spoiled:
 	$(check_env) bash checks/idle_power.sh --spoiled
 
-checks: scan-check powerdown-check layout-check clock-check idle-power-check isolation-check \
+checks: scan-check powerdown-check powerdown-netlist-check layout-check clock-check idle-power-check isolation-check \
 	always-on-clock-check upf-check
 
-checks-spoiled: scan-check-spoiled powerdown-check-spoiled layout-check-spoiled clock-check-spoiled \
+checks-spoiled: scan-check-spoiled powerdown-check-spoiled powerdown-netlist-check-spoiled layout-check-spoiled clock-check-spoiled \
 	idle-power-check-spoiled isolation-check-spoiled always-on-clock-check-spoiled upf-check-spoiled
 
-.PHONY: scan-check scan-check-spoiled powerdown-check powerdown-check-spoiled layout-check layout-check-spoiled \
+.PHONY: scan-check scan-check-spoiled powerdown-check powerdown-check-spoiled powerdown-netlist-check \
+	powerdown-netlist-check-spoiled layout-check layout-check-spoiled \
 	clock-check clock-check-spoiled idle-power-check idle-power-check-spoiled checks checks-spoiled
 
 # clamps on every partition output of the routed top, against the isolation strategies

@@ -380,6 +380,33 @@ Writing POWER.STANDBY = 0 switches it on again.
 Core events are served throughout, because the tags, event units and snoop channels stay on VDD. While the DMA side
 is off no DMA line is in flight, so no event waits for one.
 
+STATUS.DMA_OFF stays low while the DMA side quiesces, and a write of STANDBY has reached ``clk_sys`` once STATUS
+shows SYNC_BUSY low. The power-up after ``rst_sys_n`` sets no POWER_DONE, and two completions that software has
+not cleared in between show as one.
+
+Once the clamps have closed, an entry runs to its end, and an exit always does. A change of STANDBY on the way has
+this outcome:
+
+.. list-table::
+   :header-rows: 1
+
+   * - STANDBY changes
+     - Outcome
+   * - to 0 while the DMA side quiesces, before it is idle
+     - The request is withdrawn. The ports take AW and AR again, and the bursts in flight complete as usual. The
+       clamps, the partition's reset and ``pwr_sw_en`` do not move, STATUS.DMA_OFF stays low and POWER_DONE is not
+       set.
+   * - to 0 after the clamps have closed
+     - The entry completes, with STATUS.DMA_OFF and POWER_DONE, and the exit follows at once. ``pwr_sw_en`` can
+       then be low for a single cycle. When ``pwr_good`` is still high at the rise, the block counts its 16 cycles
+       from there, so a regulator that starts to discharge VDD_SW on so short a low must drop ``pwr_good`` within 14
+       cycles of the fall of ``pwr_sw_en``.
+   * - to 1 during an exit
+     - The exit completes and sets POWER_DONE, but the ports take no request, and the entry follows at once. The
+       clamps open for at least five cycles and close again.
+   * - to 1 as soon as an exit has completed
+     - A normal entry. Bursts that the ports took since the exit complete first.
+
 Test mode
 ---------
 
