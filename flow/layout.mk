@@ -177,6 +177,32 @@ handoff: $(DMA)/final.gds $(SCU)/final.gds
 	$(call handoff_level,fennel_dma,$(DMA),$(DMA_SDC),func shift)
 	$(call handoff_level,fennel_scu,$(SCU),$(SCU_SDC),func dma_off shift)
 
+# Results that join the views once sign-off has run: the UPF, the isolation and always-on clock
+# reports, each level's static drop by node from sign-off's ir check, and a manifest that names
+# the run and commit of every file.
+HANDOFF_RUN ?= make-signoff
+SIGNOFF_DIR ?= build/signoff
+handoff_expected = fennel_dma/fennel_dma.gds fennel_dma/fennel_dma.lef fennel_dma/fennel_dma.v fennel_dma/fennel_dma.upf \
+	$(foreach corner,slow typ fast,fennel_dma/fennel_dma_$(corner).lib fennel_dma/fennel_dma_$(corner).spef) \
+	fennel_dma/fennel_dma_func.sdc fennel_dma/fennel_dma_shift.sdc fennel_dma/ir/VDD_SW.voltage.csv fennel_dma/ir/VSS.voltage.csv \
+	fennel_scu/fennel_scu.gds fennel_scu/fennel_scu.lef fennel_scu/fennel_scu.v fennel_scu/fennel_scu.upf \
+	$(foreach corner,slow typ fast,fennel_scu/fennel_scu_$(corner).lib fennel_scu/fennel_scu_$(corner).spef) \
+	fennel_scu/fennel_scu_func.sdc fennel_scu/fennel_scu_dma_off.sdc fennel_scu/fennel_scu_shift.sdc \
+	fennel_scu/ir/VDD.voltage.csv fennel_scu/ir/VDD_SW.voltage.csv fennel_scu/ir/VSS.voltage.csv \
+	results/isolation_report.csv results/clock_tree_cells.csv
+
+handoff-results:
+	$(MAKE) isolation-check always-on-clock-check
+	cp upf/fennel_dma.upf $(HANDOFF)/fennel_dma/
+	cp upf/fennel_scu.upf $(HANDOFF)/fennel_scu/
+	mkdir -p $(HANDOFF)/results $(HANDOFF)/fennel_dma/ir $(HANDOFF)/fennel_scu/ir
+	cp build/checks/isolation/isolation_report.csv build/checks/isolation/isolation_summary.txt \
+		build/checks/always_on_clock/clock_tree_cells.csv build/checks/always_on_clock/always_on_clock_summary.txt \
+		$(HANDOFF)/results/
+	cp $(SIGNOFF_DIR)/fennel_dma/ir/*.voltage.csv $(HANDOFF)/fennel_dma/ir/
+	cp $(SIGNOFF_DIR)/fennel_scu/ir/*.voltage.csv $(HANDOFF)/fennel_scu/ir/
+	python3 flow/handoff_manifest.py --folder $(HANDOFF) --run $(HANDOFF_RUN) --expect $(handoff_expected)
+
 # pictures of the placed levels, 800 pixels wide
 KLAYOUT ?= klayout
 picture_env = QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
@@ -205,4 +231,4 @@ floorplan-check: $(DMA_PLACED_DEF) $(SCU_PLACED_DEF)
 	python3 flow/check_floorplan.py --plan $(LAYOUT)/plan.json --settings flow/settings.tcl --kit $(KIT_DIR) --platform $(PLATFORM_DIR) \
 		--partition-lef $(DMA)/fennel_dma.lef --dma $(DMA_PLACED_DEF) --scu $(SCU_PLACED_DEF) --spoiled
 
-.PHONY: layout-dma layout-scu gds-dma gds-scu handoff pictures floorplan-check
+.PHONY: layout-dma layout-scu gds-dma gds-scu handoff handoff-results pictures floorplan-check
