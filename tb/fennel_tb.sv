@@ -1744,6 +1744,48 @@ module fennel_tb;
           seen));
     endtask
 
+    // A forwarded-line register changing hands. Six writes over core 0's dirty lines hold their W data back, so
+    // they keep the write registers of ports 0 and 1 and the first four shared ones. A read of a line that core 1
+    // owns holds the reads' register while core 1's snoop channel is held off. A read of line E, which core 0 is
+    // filling, then takes the next shared register and is answered RETRY, which frees it. Once the fill is done, E
+    // looks up again, now in the reads' register, and snoops core 0. A read of line F, which core 0 holds dirty,
+    // comes the given number of cycles after that snoop is taken and takes the shared register that E gave up.
+    // For one of the offsets it does so in the cycle of E's answer. F must return core 0's bytes every time.
+    static task register_handover(int group, int offset);
+      line_t writes[6];
+      line_t held = directed_line(group, 10, 0);
+      line_t line_e = directed_line(group, 11, 0);
+      line_t line_f = directed_line(group, 12, 0);
+      longint deadline;
+      DmaBurst read_f;
+      for (int index = 0; index < 6; index++) begin
+        writes[index] = directed_line(group, index, 0);
+        prepare_line(0, writes[index], index % 4, 1'b1, 1'b1);
+      end
+      prepare_line(1, held, 0, 1'b1, 1'b0);
+      prepare_line(0, line_f, 1, 1'b1, 1'b1);
+      for (int index = 0; index < 6; index++) void'(port_write(index % 2, writes[index], 40, 700));
+      repeat (60) tick();
+      u_core1.stall_snoops_until = cycle + 300;
+      void'(port_read(2, held));
+      repeat (20) tick();
+      u_core0.fill_latency = 360;
+      expect_true(core_fill(0, line_e, 2, 1'b1), "register handover: could not start the fill of E");
+      while (Checks::acknowledged_at(0, line_e) == NEVER && !stopped()) tick();
+      void'(port_read(3, line_e));
+      deadline = cycle + 1000;
+      while (!(core0_snp_valid && core0_snp_ready && core0_snp_addr == line_e) && cycle < deadline) tick();
+      repeat (offset) tick();
+      read_f = port_read(3, line_f);
+      drain(3000);
+      u_core0.fill_latency = 6;
+    endtask
+
+    static task register_handovers();
+      set_update_mode(4'h0);
+      for (int offset = 2; offset < 7 && !stopped(); offset++) register_handover(12 + offset, offset);
+    endtask
+
     static task run_data();
       watchdog = 60000;
       start_block();
@@ -1759,6 +1801,7 @@ module fennel_tb;
       error_cases();
       exclusive_cases();
       full_before_lookup();
+      register_handovers();
       final_checks();
     endtask
 
