@@ -119,6 +119,10 @@ coverage:
 mutants:
 	signoff run signoff/fennel_scu.toml --only mutants -j $(THREADS) --out build/signoff/mutants
 
+# occupancy of the workload and the read stream, and where their lines are lost
+occupancy:
+	bash tests/occupancy.sh all
+
 # Constraints and taps of each level before routing, on the placed DEF, or on the netlist where the
 # level has not been placed yet.
 DMA_EARLY = $(if $(DMA_PLACED_DEF),$(DMA_PLACED_DEF),$(DMA_NETLIST))
