@@ -9,7 +9,7 @@ sed 's/^module stage_sram (/module stage_sram_read_always (/; s/a_ren <= a_enabl
     rtl/stage_sram.sv >build/proofs/stage_sram_read_always.sv
 grep -q "a_ren <= 1'b1;" build/proofs/stage_sram_read_always.sv
 
-for proof in wrap_bit test_enable read_enable; do
+for proof in wrap_bit test_enable read_enable idle_clamp; do
     rm -rf "build/proofs/$proof" "build/proofs/${proof}_spoiled"
     sby -f -d "build/proofs/$proof" "tests/proofs/$proof.sby" proof >/dev/null
     echo "$proof: proved"
