@@ -9,7 +9,11 @@ sed 's/^module stage_sram (/module stage_sram_read_always (/; s/a_ren <= a_enabl
     rtl/stage_sram.sv >build/proofs/stage_sram_read_always.sv
 grep -q "a_ren <= 1'b1;" build/proofs/stage_sram_read_always.sv
 
-for proof in wrap_bit test_enable read_enable idle_clamp; do
+# dma_merge without its one concurrent assertion, whose \$onehot0 the proofs' reader does not take
+sed '/assert property (@(posedge clk_sys) disable iff (!rst_n)/{N;d}' rtl/dma_merge.sv >build/proofs/dma_merge_plain.sv
+! grep -q "assert" build/proofs/dma_merge_plain.sv
+
+for proof in wrap_bit test_enable read_enable idle_clamp merge_select; do
     rm -rf "build/proofs/$proof" "build/proofs/${proof}_spoiled"
     sby -f -d "build/proofs/$proof" "tests/proofs/$proof.sby" proof >/dev/null
     echo "$proof: proved"
