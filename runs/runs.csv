@@ -36,3 +36,6 @@ r22a,working tree of 7c06d2e with buffers on the clamp-driven outputs,fennel_scu
 r22b,7c06d2e,fennel_scu,RTL at b5f96b9,GDS,+0.25,0.00,+0.03 (both corners),as r22,0,8355096,"extraction-rule estimates and routed repair at the top; sign-off read -0.21 setup, -0.058 hold fast, 79 slew misses; left out"
 r22,c8d9a2f,fennel_dma,RTL at b5f96b9 (144466 cells),GDS,+0.02,0.00,+0.08 (both corners),"2481 edges over adjusted capacity, all with free tracks",0,4272103,"placed +0.17; -0.10 at global route; -0.15 routed before the routed repair; sign-off setup -0.650 (flow's extraction +0.02); RTL freeze"
 r22,c8d9a2f,fennel_scu,RTL at b5f96b9 (20745 cells),GDS,+0.24,0.00,+0.08 (both corners),"5644 edges over adjusted capacity, all with free tracks",0,8359463,"placed +0.74; sign-off setup +0.032, hold +0.040 in every mode; 4 slew and 1 load misses; 595 outputs without a port buffer; RTL freeze"
+r23,6d3c56b to 04e9320,fennel_dma,RTL at b5f96b9 (144693 cells),GDS after routed ECO,+0.01 (sign-off corners),0.00,+0.09 (both corners),"as r22, all edges with free tracks",0,4335719,"placed +0.08; -0.00 at global route; +0.14 routed (nominal); ECO -0.17 to +0.01 with 306 resized and 2511 hold buffers in three rounds; sign-off setup +0.005, hold +0.086 (first ECO round); LEF via resistance and corner capacitance in every extraction"
+r23,6d3c56b to 04e9320,fennel_scu,RTL at b5f96b9 (20745 cells),GDS after routed ECO,+0.05 (sign-off corners),0.00,+0.08 (both corners),"6955 edges over adjusted capacity, all with free tracks",0,8370391,"placed +0.70; -0.35 at global route; -0.25 routed; ECO -0.31 to +0.05; sign-off setup +0.123, hold +0.072, every slew and load met; 595 outputs without a port buffer"
+r24,770ed15,fennel_scu,RTL at b5f96b9 (20745 cells),GDS after routed ECO,+0.08 (sign-off corners),0.00,+0.07 (both corners),"7150 edges over adjusted capacity, all with free tracks",0,8376743,"partition of r23; port buffers on the 595 clamp-driven outputs; placed +0.55; -0.12 at global route; -0.78 routed; ECO -0.84 to +0.08; sign-off setup +0.144, hold +0.066, electrical passes; flat func slow -0.133 on clamp-enable paths to east outputs"
