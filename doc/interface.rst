@@ -97,6 +97,12 @@ ID, so IDs in flight are unique and responses may come back in any order.
   32 DMA bytes written, or a core's dirty line merged under them), and otherwise marks only the DMA's bytes.
 * The master keeps W in AW order, issues at most one AW and one AR per cycle, and holds ``bready`` and ``rready`` high.
 
+A write whose snoops are answered and whose predecessors have retired starts its memory write 6 cycles after its last
+W beat, when nothing else waits for the master. If later writes of the same line are in the table, the ordering
+table first passes the line's gate on (see the outcome for a read of a line with a write still waiting for W data),
+which takes one cycle for each later write up to and including the first one still waiting for W data, and the
+memory write starts one cycle after that. With n such writes it starts 7 + n cycles after the last W beat.
+
 Core channels
 -------------
 

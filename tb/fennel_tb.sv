@@ -702,6 +702,12 @@ module fennel_tb;
       memory_read_ids.push_back(int'(mem_arid));
     end
 
+  // cycle of each memory write's AW, by ID
+  longint memory_write_at [int];
+
+  always @(posedge clk_sys)
+    if (mem_awvalid && mem_awready) memory_write_at[int'(mem_awid)] = cycle;
+
   class Steps;
     // Tests act a quarter cycle after the rising edge, once every model has run at the edge.
     static task tick();
@@ -1475,13 +1481,17 @@ module fennel_tb;
 
     // Three writes of one line: the first's W data comes after 60 cycles, the second's at once and the third's
     // after 500. Once the first's beats are in, the third is the oldest write still waiting for W data, so a read
-    // that comes then is placed ahead of it and returns before the third's W data is sent.
+    // that comes then is placed ahead of it and returns before the third's W data is sent. The first write, in
+    // entry 78, starts its memory write once the gate has passed over two writes, 9 cycles after its last W beat.
     static task gate_behind_landed_write();
       line_t line = directed_line(13, 60, 0);
+      DmaBurst first;
       DmaBurst third;
       DmaBurst read;
       set_update_mode(4'h0);
-      void'(port_write(0, line, 30, 60));
+      aim_allocation(78);
+      memory_write_at.delete();
+      first = port_write(0, line, 30, 60);
       repeat (4) tick();
       void'(port_write(1, line, 30, 0));
       repeat (4) tick();
@@ -1489,6 +1499,9 @@ module fennel_tb;
       repeat (150) tick();
       read = port_read(3, line);
       drain(3000);
+      expect_true(memory_write_at.exists(78) && memory_write_at[78] == first.data_sent + 9,
+        $sformatf("gate behind a landed write: the first write's memory AW at %0d, expected 9 cycles after its last W beat at %0d",
+          memory_write_at.exists(78) ? memory_write_at[78] : NEVER, first.data_sent));
       expect_true(read.finished != NEVER && read.finished < third.data_sent,
         $sformatf("gate behind a landed write: the read finished at %0d, the third write's W data went at %0d",
           read.finished, third.data_sent));
