@@ -161,10 +161,10 @@ Snoop responses, ``coreN_rsp_*`` (core to block)
    to 7, 8 to 15, 16 to 23 and 24 to 31, the last with ``rsp_last``. Beats may have gaps between them. The block
    always takes a beat.
 
-   The block passes on one answer a cycle, a collected DATA line ahead of single-beat answers. Single-beat answers
-   of both cores in the same cycle are taken in turn: the core whose single-beat answer was not the last one taken
-   goes first, and after ``rst_sys_n`` core 0 goes first. Where two reads wait for nothing else, the read whose
-   answer is taken first makes its memory read first.
+   The block passes on one answer a cycle, a collected DATA line ahead of single-beat answers. When both cores'
+   single-beat answers come in the same cycle, the core whose single-beat answer was not the last one taken goes
+   first, and after ``rst_sys_n`` core 0 goes first. Where two reads wait for nothing else, the read whose answer
+   is taken first makes its memory read first.
 
 Events, ``coreN_evt_*`` (core to block)
    ``evt_type`` is the event, ``evt_addr`` the line and ``evt_way`` the way of the core's cache that it concerns (0 to 3

@@ -191,7 +191,8 @@ reset and its clock gate.
 The partition's clock comes from an always-on clock gate at the top. It opens on any DMA port valid, or while the
 partition is not idle, and closes only after ``dma_idle`` is reported with every ready low. It is kept open for three
 more cycles, so the partition's event-check answer settles to idle. An address that reaches a closed gate therefore
-waits one cycle more while the gate opens (Fennel-SCU interface, section DMA ports). During standby it stays closed. In test mode, ``hclk`` flops are clocked from ``clk_sys`` through ``clock_mux``, clock gates are forced on
+waits one cycle more while the gate opens (Fennel-SCU interface, section DMA ports). During standby it stays
+closed. In test mode, ``hclk`` flops are clocked from ``clk_sys`` through ``clock_mux``, clock gates are forced on
 and the synchronized resets are held released.
 
 .. list-table::
