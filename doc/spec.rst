@@ -94,6 +94,11 @@ one read entry and one write entry, and the rest are shared between ports and di
 forwarded-line registers: one reserved for reads, one for each port's writes, the rest shared. So a port whose W data
 is slow can fill the shared pool, but never stops another port, nor its own reads.
 
+A port's own entries are 0 to 7 (2p for port p's reads, 2p + 1 for its writes) and are used only while no shared entry
+is free. The shared entries 8 to ``ORDER_ENTRIES`` - 1 are taken in turn round the table, each new one the first free
+entry after the last one taken. Since a memory transaction carries its entry's number as its ID, a testbench can see
+where the turn stands and place an operation in a chosen entry.
+
 The tag pipeline reads all 12 macros at once, checks parity, compares the tag in every way of both cores and combines
 the hits of each core, owned over shared. In the same stage the line is compared with the core's pending fills and
 write-backs. The result goes back to the table as ``lk_rsp_kind``:
