@@ -187,7 +187,10 @@ derive (Fennel-SCU budgets, section Scan chains).
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff``. The views are not committed.
+``make handoff`` builds every view from a clean checkout into ``build/handoff``, one folder a level, and ``make
+handoff-results`` adds the power intent and the results once sign-off has run. ``MANIFEST.csv`` names the run and
+the commit that made the folder, and gives each file's kind, source, size and checksum. The views are not
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -217,9 +220,9 @@ Hand-off views
      - ``fennel_scu.upf``, ``fennel_dma.upf``
      - the two supplies, the switched domain and its clamps, with the partition's own supplies
    * - results
-     - isolation, clock and IR reports
-     - the clamp of every partition output, the always-on clock tree, the power-down and power-up simulation with
-       the DMA side forced unknown, and the static IR drop of each rail and level
+     - ``results/isolation_report.csv``, ``results/clock_tree_cells.csv``, ``LEVEL/ir/NET.voltage.csv``
+     - the clamp of every partition output, the always-on clock tree, and the static voltage at every cell's supply
+       pin for each rail and level, from sign-off's IR runs
 
 Isolation and clock reports
 ---------------------------

@@ -9,45 +9,47 @@ switched supply VDD_SW, which the board cuts in standby while the tags on VDD ke
 
 ![Routed top level](doc/routed_fennel_scu.png)
 
-The picture shows the top level routed in run r22, with the tag column on the west and the partition as a block
+The picture shows the top level routed in run r24, with the tag column on the west and the partition as a block
 filling the rest. `doc/routed_fennel_dma.png` shows the partition, and `doc/layout_*.png` both levels as placed.
 
-**The design is not signed off.** The RTL is frozen at b5f96b9 (see below). In run r22 both levels were built from
-it to GDS and the hand-off views, and both route with no router violation and no negative slack in the flow. Every
-sign-off check has run on that layout at both levels, the partition's in two parts because its whole run does not
-fit this machine's memory. DRC (the kit's main rules) and LVS are clean at both levels, and the top meets setup and
-hold in every mode and corner. What is still open stands in `signoff/pending` with its figure.
+**The design is not signed off.** The RTL is frozen at b5f96b9 (see below). In runs r23 and r24 both levels were
+built from it to GDS with a routed ECO stage that repairs on sign-off's own corners, and sign-off's timing and
+electrical checks pass at both levels. What is still open stands in `signoff/pending` with its figure, and in the
+list at the end of this page.
 
 ## Targets and results
 
 Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs.csv` and a page for each run
-that decided something). Bench figures come from `signoff run signoff/fennel_scu.toml --only lock,design,bench`
-on the bench of d4712c3, and sign-off figures from the sign-off runs of the r22 layout (flow and bench at c8d9a2f).
+that decided something). r23 is the partition's last layout and r24 the top's, on r23's partition. Bench figures
+come from `signoff run signoff/fennel_scu.toml --only lock,design,bench`, and sign-off figures from the sign-off
+runs of those layouts that the rows name.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_sys, slow corner, routed, flow | 6.6667 ns, no negative slack | partition +0.02 ns, top +0.24 ns | r22 |
-| Setup and hold at sign-off, top, every mode and corner | no negative slack | setup +0.032 ns (func slow), hold +0.040 ns (func fast) | r22, top sign-off |
-| Setup and hold at sign-off, partition | no negative slack | setup -0.650 ns (306 of 61,767 endpoints), output setup -0.232 ns; hold met: missed | r22, partition sign-off |
-| clk_sys, slow corner, placed | WNS no worse than -0.33 ns | partition +0.17 ns, top +0.74 ns | r22 |
-| Hold, routed, flow | no negative slack | partition +0.08 ns, top +0.08 ns | r22 |
-| Flat timing of both levels | no negative slack | func slow +0.024 ns, fast hold +0.050 ns; dma_off slow -0.460 ns on paths inside the partition, which that mode holds in reset: missed | r22, flat timing |
-| Cells, synthesized | about 105,000 in all | partition 144,466 (30,042 flops), top 20,745 (5,241 flops) | r20, r22 |
-| Sustained rate, workload | min(500, ORDER_ENTRIES x 1000/160) lines per kilocycle | 490 (ORDER_ENTRIES 112, goal 500): missed | bench |
+| Setup and hold at sign-off, partition, func and shift, every corner | no negative slack | setup +0.005 ns, hold +0.086 ns | r23, sign-off slack (first ECO round) |
+| Setup and hold at sign-off, top, every mode and corner | no negative slack | setup +0.144 ns, hold +0.066 ns | r24, sign-off slack |
+| Slew, load, fanout, port buffers, top | within the limits, a buffer at every port | all met | r24, sign-off electrical |
+| clk_sys after the routed ECO, flow's own extraction at sign-off's corners | no negative slack | partition +0.01 ns, top +0.08 ns; hold +0.09 and +0.07 ns | r23, r24 |
+| Flow against sign-off, partition's worst end | within about 0.05 ns | +0.01 against +0.005 ns | r23 |
+| clk_sys, slow corner, placed | WNS no worse than -0.33 ns | partition +0.08 ns, top +0.55 ns | r23, r24 |
+| Flat timing of both levels | no negative slack | dma_off and shift met, every hold met; func slow -0.133 ns on five clamp-enable paths to east outputs: missed | r24, flat timing |
+| Cells, synthesized | about 105,000 in all | partition 144,693 (30,042 flops), top 20,745 (5,241 flops) | r23 |
+| Sustained rate, workload | min(500, ORDER_ENTRIES x 1000/160) lines per kilocycle | 490 (ORDER_ENTRIES 112, goal 500): missed; the forwarded-line registers are the limit (runs/r23_throughput.rst) | bench |
 | Snoop latency | at most 6 cycles | 5 | bench |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.4% of branches | r22, top sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | top 25 of 30 (83%), partition 20 of 30 (67%): missed; control 18 of 20 at both | sign-off mutants, bench of d4712c3 |
+| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 (90%), control 18 of 20 (90%); partition: see the open list | top: sign-off mutants in a clean clone of 57acdc8 |
 | Scan chains | 16, within 5% | 1,747 to 2,311 flops, 32.3% apart: missed | r22, floorplan check |
 | Utilization per region | 62% | partition 57.5%, top 58.7% placed; 62.0% and 61.9% planned | r22 |
-| Die | 3:2 | 3713.76 x 2475.90 um (9.195 mm2) | r22 |
-| Router violations, antennas | none | 0 at both levels; sign-off's antenna check passes at both | r22 |
-| Port buffers | a buffer or pad at every port | the top's 595 outputs that the clamps drive have none: missed | r22, top sign-off |
-| Static IR drop, top | 0.8% | 0.16% (1.9 mV) | r22, top sign-off |
+| Die | 3:2, at most 9,200,000 um2 | 3713.76 x 2475.90 um (9.195 mm2) | r22 to r24 |
+| Router violations, antennas | none | 0 at both levels | r23, r24 |
+| Standby with the switched state unknown | no unknown always-on state or output while clamped, traffic correct after | pass on the RTL and on both levels' final netlists: 5 standby requests, 965 clamped cycles | r23, power-down check |
+| Isolation, always-on clock, power intent | a clamp on every partition output, no switched cell in the always-on clock | pass: 964 outputs and clamps, 1,033 clock tree cells on VDD | r23, own checks |
+| Static IR drop | 0.8% per level | top 0.16% (1.9 mV), partition 0.036% | r22, sign-off ir |
 | Idle cell power | at most 15% of the workload's | 10.8% (28.4 of 262.8 mW) | r22, idle power check |
 | Clock arrival between levels | within 0.3 ns | 0.097 ns slow, 0.041 ns fast | r22, clock check |
 | TopMetal2 spacing, supply taps | 5 um; 6 VDD, 4 VDD_SW | pass; 6 VDD, 4 VDD_SW, 10 VSS | r22, layout check |
-| DRC | clean | clean at both levels with the kit's main rules; the extra and density rules not run | r22, decks runs |
-| LVS | clean | clean at both levels (partition 10 of 10, top 12 of 12 with the partition's inside) | r22, decks runs |
+| DRC | clean | clean at both levels with the kit's main rules on r22; the extra and density rules not run | r22, decks runs |
+| LVS | clean | clean at both levels on r22 (partition 10 of 10, top 12 of 12 with the partition's inside) | r22, decks runs |
 
 ## Documents
 
@@ -69,7 +71,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the steps of `.ci/steps`, each logged in `build/ci`: the bench, coverage and mutants through sign-off, the
-four-state reset run, synthesis and equivalence of both levels, both layouts through detailed routing and GDS,
+four-state reset run, synthesis and equivalence of both levels, both layouts through detailed routing, the routed
+ECO and GDS,
 sign-off's early checks on the placed DEFs, the floorplan check, the route check of each level (router
 violations and routed slack), and the project's own checks, each once on its real input and once on a spoiled
 one that must fail. A step that fails is open only where `signoff/pending` lists it by name.
@@ -80,8 +83,11 @@ Other targets:
 |---|---|
 | `make signoff` | rebuilds every level from a clean build folder to GDS and the hand-off views, runs the full sign-off of the partition and then of the top, then flat timing and every own check |
 | `make flat-timing` | times both routed levels together from the hand-off netlists and parasitics, in func, dma_off and shift at the slow and fast corners, a session each |
-| `make handoff` | writes GDS, LEF, Liberty for each corner (a session each), netlists, SPEF and SDC by mode to `build/handoff` |
-| `make checks` | scan shift through every chain, power-down with the switched side unknown, TopMetal2 spacing and taps, clock arrival between the levels, idle power |
+| `make handoff` | writes GDS, LEF, Liberty for each corner (a session each), netlists, SPEF for each corner and SDC by mode to `build/handoff` |
+| `make handoff-results` | adds the UPF, the isolation and always-on clock reports and sign-off's IR drop to `build/handoff`, with `MANIFEST.csv` naming the run and commit of each file |
+| `make checks` | scan shift through every chain, power-down with the switched side unknown on the RTL and the final netlists, TopMetal2 spacing and taps, clock arrival between the levels, idle power, isolation, the always-on clock and the UPF |
+| `make occupancy` | the workload's and the read stream's resource occupancy, and where their lines are lost |
+| `make proofs` | proofs that the mutants listed as unreachable change nothing in functional use, each also run on a spoiled copy that must fail |
 | `make pictures` | the layout pictures in `doc/` |
 | `make model` | the protocol models (outside CI) |
 
@@ -102,32 +108,28 @@ a failing test.
 
 ## Closed and open
 
-Closed as of run r22 (c8d9a2f): the specification, interface, budgets and review documents; both protocol models;
-the full RTL of every unit at full size, now frozen; the testbench with twelve runs, all passing, also from the
-random and all-ones starts of the gate-level runs; coverage; the constraints of every mode at both levels; both
-levels synthesized, placed, routed to GDS with no router violation and no negative slack in the flow, with their
-hand-off views; DRC (the kit's main rules) and LVS at both levels; the top's setup and hold at sign-off in every
-mode and corner; the partition's constraint, clock and IR checks; flat timing; the UPF and the own checks, each
-seen to fail on its spoiled input.
+Closed as of runs r23 and r24: the specification, interface, budgets and review documents; both protocol models;
+the full RTL of every unit at full size, frozen; the testbench with its runs, all passing; coverage; the top's
+mutant score; the constraints of every mode at both levels, with dma_off closing the clamps and stopping the
+partition's clock as the power controller does; both levels synthesized, placed, routed and repaired on sign-off's
+own corners to GDS, with their hand-off views; setup, hold, slew, load and port buffers at sign-off at both levels;
+the UPF; standby with the switched state unknown on the RTL and on the final netlists; the isolation, always-on
+clock and power intent checks; the other own checks, each seen to fail on its spoiled input.
 
 Open, as `signoff/pending` lists with figures:
 
-* the partition's setup at sign-off (-0.650 ns), which reads worse than the flow's own extraction of the same
-  routes, because sign-off's slow corner takes the extraction rules' capacitance times 1.12;
-* the top's slew and load misses at four pins and the tag macros' data inputs, and the 595 top outputs that the
-  clamps drive without a port buffer (buffers there overflowed the east strip's global route);
-* flat timing in dma_off, on paths inside the partition, which that mode holds in reset;
-* the chain balance, because the flop ratio of the two levels lies in no window of 16 chains;
-* the sustained rate (490 against 500), the top's mutant score (25 of 30) and the partition's (20 of 30), whose
-  bench configuration runs only 4 of the bench's 12 tests;
-* the top's levels check, which needs a whole passing run of the partition;
+* a whole sign-off run of the partition. Its command's own process grows to 31 GB, and at `-j 4` its tools take
+  about 8 GB more, so the run needs this 47 GB machine to itself; r23's run was killed beside other work. Its
+  checks have run in parts, and the top's levels check waits for a whole passing run;
+* the partition's mutant score and the sign-off rtl check at both levels. The rtl check pairs the bits of unpacked
+  arrays of offset vectors (``logic [31:5] x [N]``) by different indices in the RTL and the netlist, and stands in
+  `signoff/pending` as a tool item; the proofs of `make equiv-dma` and `make equiv-scu` (synthesized netlist against
+  the RTL, in CI) and sign-off's own equiv check (final netlist against the synthesized one) stand in for it;
+* the sustained rate (490 against 500). The forwarded-line registers (19 open to writes) are full, and close beats
+  take core request slots that snoops need (runs/r23_throughput.rst); the fix changes the RTL;
+* the chain balance, because the flop ratio of the two levels lies in no window of 16 chains; moving registers
+  between the levels changes the RTL;
+* flat timing in func at the slow corner, on the clamp-enable paths to the east outputs (-0.133 ns);
 * the kit's extra DRC rules and its density rules, which no run has applied (neither level has metal fill). The
   extra rules are left out as the command's release bars do for a design of this size, because with them the
-  partition's deck had not ended after two hours;
-* a whole sign-off run of the partition in one piece. At 8 cores the command's own process grows to 31 GB while
-  the decks run beside it, and this machine's 47 GB ran out, so the partition's checks ran in two parts (the
-  decks, then the rest), and neither part can say SIGNOFF PASS;
-* the sign-off rtl check, which pairs the bits of unpacked arrays of offset vectors (``logic [31:5] x [N]``) by
-  different indices in the RTL and the netlist. It stands in `signoff/pending` as a tool item, and the proofs of
-  `make equiv-dma` and `make equiv-scu` (synthesized netlist against the RTL, in CI) and sign-off's own equiv
-  check (final netlist against the synthesized one) stand in for it.
+  partition's deck had not ended after two hours.
