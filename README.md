@@ -37,7 +37,7 @@ runs of those layouts that the rows name.
 | Sustained rate, workload | min(500, ORDER_ENTRIES x 1000/160) lines per kilocycle | 490 (ORDER_ENTRIES 112, goal 500): missed; the forwarded-line registers are the limit (runs/r23_throughput.rst) | bench |
 | Snoop latency | at most 6 cycles | 5 | bench |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.4% of branches | r22, top sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 (90%), control 18 of 20 (90%); partition: see the open list | top: sign-off mutants in a clean clone of 57acdc8 |
+| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 (93%), partition 26 of 30 (87%), control 18 of 20 at both | sign-off mutants at 86ba1ba (top) and a638dbc (partition) |
 | Scan chains | 16, within 5% | 1,747 to 2,311 flops, 32.3% apart: missed | r22, floorplan check |
 | Utilization per region | 62% | partition 57.5%, top 58.7% placed; 62.0% and 61.9% planned | r22 |
 | Die | 3:2, at most 9,200,000 um2 | 3713.76 x 2475.90 um (9.195 mm2) | r22 to r24 |
@@ -121,7 +121,7 @@ Open, as `signoff/pending` lists with figures:
 * a whole sign-off run of the partition. Its command's own process grows to 31 GB, and at `-j 4` its tools take
   about 8 GB more, so the run needs this 47 GB machine to itself; r23's run was killed beside other work. Its
   checks have run in parts, and the top's levels check waits for a whole passing run;
-* the partition's mutant score and the sign-off rtl check at both levels. The rtl check pairs the bits of unpacked
+* the sign-off rtl check at both levels. It pairs the bits of unpacked
   arrays of offset vectors (``logic [31:5] x [N]``) by different indices in the RTL and the netlist, and stands in
   `signoff/pending` as a tool item; the proofs of `make equiv-dma` and `make equiv-scu` (synthesized netlist against
   the RTL, in CI) and sign-off's own equiv check (final netlist against the synthesized one) stand in for it;
