@@ -150,7 +150,7 @@ signoff:
 	dma=0; scu=0; own=0; \
 	signoff run signoff/fennel_dma.toml -j $(THREADS) || dma=$$?; \
 	signoff run signoff/fennel_scu.toml -j $(THREADS) || scu=$$?; \
-	$(MAKE) -k flat-timing floorplan-check route-check-dma route-check-scu xprop checks handoff-results || own=$$?; \
+	$(MAKE) -k flat-timing floorplan-check route-check-dma route-check-scu xprop proofs checks handoff-results || own=$$?; \
 	echo "sign-off exit: partition $$dma, top $$scu, own checks $$own"; \
 	[ $$dma -eq 0 ] && [ $$scu -eq 0 ] && [ $$own -eq 0 ]
 
