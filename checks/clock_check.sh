@@ -32,7 +32,8 @@ measure() {
     [ $level = fennel_scu ] && extra=(PARTITION_DIR="$layout/fennel_dma")
     [ -n "$limit" ] && extra+=(SLEW_LIMIT="$limit")
     env PLATFORM_DIR="$platform" KIT_DIR="$kit" CORNER=$corner DEF="$layout/$level/final.def" \
-        SDC="flow/sdc/$level.sdc" SDC_MODE=$mode "${extra[@]}" openroad -exit -no_init -threads 2 checks/clock_tree.tcl \
+        SDC="flow/sdc/$level.sdc" SDC_MODE=$mode SPEF="$work/$level.$corner.$mode.spef" "${extra[@]}" \
+        openroad -exit -no_init -threads 2 checks/clock_tree.tcl \
         > "$work/$level.$corner.$mode.log" 2>&1 || { echo "clock: the $level session at $corner, $mode failed" >&2; return 1; }
     grep '^CLOCK' "$work/$level.$corner.$mode.log" | sed "s/^CLOCK /CLOCK level=$level /"
 }

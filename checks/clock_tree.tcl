@@ -5,7 +5,8 @@ set kit_dir $::env(KIT_DIR)
 set corner $::env(CORNER)
 array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
 array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
-array set rules {slow max fast min}
+# sign-off's corners: the platform's nominal rules, capacitance times 1.12 slow and 0.88 fast
+array set cap_scale {slow 1.12 fast 0.88}
 
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
@@ -22,7 +23,23 @@ if {$partition} {
 read_def $::env(DEF)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $kit_dir/../libs.tech/librelane/openrcx/ihp-sg13g2.$rules($corner).magic.rules
+# The corner's scale goes into the SPEF's capacitance unit, as in sign-off's own files, and the timer
+# reads the scaled file. The kit's max and min rule sets, read here before, gave the partition a
+# shorter insertion than its timing model and sign-off give it.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(SPEF).nominal
+set in [open $::env(SPEF).nominal]
+set out [open $::env(SPEF) w]
+while {[gets $in line] >= 0} {
+  if {[string match {\*C_UNIT *} $line]} {
+    set line "*C_UNIT $cap_scale($corner) PF"
+  }
+  puts $out $line
+}
+close $in
+close $out
+file delete $::env(SPEF).nominal
+read_spef $::env(SPEF)
 
 # Arrival of the rising clk_sys edge at every clock pin of the level's registers and macros. At the top
 # the partition's clock pin is reported on its own.
