@@ -42,6 +42,52 @@ the east and west edges, and the partition keeps the same margins inside its own
 holds both regions is then 3,078.72 x 2,052.54 um (6.32 mm2). The requirements' estimate of 4.5 mm2 is too small for
 two reasons. The two-port macro is 0.0963 mm2 rather than 0.07 mm2, and the 17,000 scan flops alone take 1.08 mm2.
 
+Synthesis gives far more than the estimate (run r23, ORDER_ENTRIES 112): 144,701 cells and 30,042 flops in the
+partition against 80,000 and 14,000, and 20,758 cells and 5,241 flops at the top against 25,000 and 3,000. Most of
+the excess is register storage that the estimate left out or sized too small, as the table of units shows.
+
+.. list-table:: Synthesized size of each unit (run r23)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - What the flops hold
+   * - ``dma_order`` (ordering table)
+     - 69,747
+     - 7,141
+     - 112 entries, each with its line, port, phase, predecessor and pending bits, and the compare of every entry
+       against a new line, a completion and two core events
+   * - ``dma_merge``
+     - 15,760
+     - 6,698
+     - 20 forwarded-line registers of 256 bits with their byte masks, and the closing queue
+   * - ``dma_stage`` with its 8 macro wrappers
+     - 21,187
+     - 5,050
+     - read and write registers at every macro pin, and the slot tables
+   * - ``dma_port``, 4 copies with their address splitters
+     - 28,130
+     - 9,464
+     - two W data slots and the read slots of each port, with their IDs and counts
+   * - ``dma_master``
+     - 3,979
+     - 1,688
+     - the memory master's address queue and its W and R staging
+   * - ``scu_link``
+     - 5,049
+     - 1,655
+     - the closing store, close slots and answer turns between the tag pipeline and the partition
+   * - ``scu_snoop``, 2 copies
+     - 6,991
+     - 2,088
+     - request slots and the 64-bit answer assembly of each core
+   * - ``scu_tag``, ``scu_event`` (2), ``scu_regs``, ``scu_power``
+     - 7,186
+     - 1,472
+     - the tag pipeline's stages, the event queues with their pending fills and write-backs, registers and power
+       control
+
 The core is divided as the first floorplan shows.
 
 .. list-table:: Regions of the core (estimate)
