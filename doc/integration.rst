@@ -224,6 +224,43 @@ committed.
      - the clamp of every partition output, the always-on clock tree, and the static voltage at every cell's supply
        pin for each rail and level, from sign-off's IR runs
 
+Modes and timing models
+-----------------------
+
+The block is signed off in three modes, each with its own constraints among the hand-off views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case settings
+     - What is timed
+   * - ``func``
+     - ``test_mode`` and ``scan_en`` at 0
+     - everything, at ``clk_sys`` 6.6667 ns and ``hclk`` 20 ns
+   * - ``dma_off``
+     - as ``func``, every clamp's enable pin at its closed value, the partition's reset and ``dma_clock_enable`` at 0
+     - the always-on side with the DMA side clamped, in reset and unclocked, as in standby
+   * - ``shift``
+     - ``test_mode`` and ``scan_en`` at 1
+     - the chains at the 40 ns shift clock on ``clk_sys``
+
+The chip should time the block through its Liberty models, one a corner, in the same modes. The models were written
+from the routed block with the clock port's driver left out, on parasitics extracted as sign-off extracts them
+(capacitance times 1.12 at slow and 0.88 at fast). They carry the block's pin timing only, not its inside, which
+sign-off has checked. The SRAMs' own models are the kit's Liberty views at the three corners, so figures inside the
+block that rest on them are as good as those views. A flat timing run of both levels with these netlists and
+parasitics (``make flat-timing``) reads -0.133 ns in ``func`` at the slow corner on the clamp-enable paths to the
+east outputs, which the top's models meet (Known open items).
+
+Known open items
+----------------
+
+The block is not signed off. The open items, with their figures, are listed in ``signoff/pending`` and in the
+repository's README. Those that bear on integration are the flat timing miss above, the scan chains, which are
+1,747 to 2,311 flops long rather than within 5% of each other, and the kit's extra and density DRC rules, which have
+not been run, since neither level has metal fill yet.
+
 Isolation and clock reports
 ---------------------------
 

@@ -38,18 +38,18 @@ runs of those layouts that the rows name.
 | Snoop latency | at most 6 cycles | 5 | bench |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.4% of branches | r22, top sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 (93%), partition 26 of 30 (87%), control 18 of 20 at both | sign-off mutants at 86ba1ba (top) and a638dbc (partition) |
-| Scan chains | 16, within 5% | 1,747 to 2,311 flops, 32.3% apart: missed | r22, floorplan check |
+| Scan chains | 16, within 5% | 1,747 to 2,311 flops, 32.3% apart: missed; every chain shifts through the final netlists | r24, floorplan and scan checks |
 | Utilization per region | 62% | partition 57.5%, top 58.7% placed; 62.0% and 61.9% planned | r22 |
 | Die | 3:2, at most 9,200,000 um2 | 3713.76 x 2475.90 um (9.195 mm2) | r22 to r24 |
 | Router violations, antennas | none | 0 at both levels | r23, r24 |
 | Standby with the switched state unknown | no unknown always-on state or output while clamped, traffic correct after | pass on the RTL and on both levels' final netlists: 5 standby requests, 965 clamped cycles | r23, power-down check |
 | Isolation, always-on clock, power intent | a clamp on every partition output, no switched cell in the always-on clock | pass: 964 outputs and clamps, 1,033 clock tree cells on VDD | r23, own checks |
 | Static IR drop | 0.8% per level | top 0.16% (1.9 mV), partition 0.036% | r22, sign-off ir |
-| Idle cell power | at most 15% of the workload's | 10.8% (28.4 of 262.8 mW) | r22, idle power check |
-| Clock arrival between levels | within 0.3 ns | 0.097 ns slow, 0.041 ns fast | r22, clock check |
-| TopMetal2 spacing, supply taps | 5 um; 6 VDD, 4 VDD_SW | pass; 6 VDD, 4 VDD_SW, 10 VSS | r22, layout check |
-| DRC | clean | clean at both levels with the kit's main rules on r22; the extra and density rules not run | r22, decks runs |
-| LVS | clean | clean at both levels on r22 (partition 10 of 10, top 12 of 12 with the partition's inside) | r22, decks runs |
+| Idle cell power | at most 15% of the workload's | 10.8% (28.5 of 264.6 mW) | r24, idle power check in a clean clone of 57acdc8 |
+| Clock arrival between levels | within 0.3 ns | 0.229 ns slow, 0.010 ns fast, on sign-off's extraction | r24, clock check |
+| TopMetal2 spacing, supply taps | 5 um; 6 VDD, 4 VDD_SW | pass; 6 VDD, 4 VDD_SW, 10 VSS | r24, layout check in a clean clone of 57acdc8 |
+| DRC | clean | partition clean with the kit's main rules (r23); top: see the top's sign-off run; the extra and density rules not run | r23, partition decks run |
+| LVS | clean | partition 10 of 10 (r23); top: see the top's sign-off run | r23, partition decks run |
 
 ## Documents
 
