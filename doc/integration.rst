@@ -296,3 +296,40 @@ That share is split between the two levels (Fennel-SCU budgets, section Static I
 block's taps. The chip's drop from its pads to the taps comes on top. A chip budget for the drop from pads to cells
 must therefore set aside 1.6% (19.2 mV) for the block on VDD_SW and VSS, and 0.8% on VDD, at workload power. The tap
 currents are in the block's IR report.
+
+Sign-off's IR runs give these worst static drops at the workload's power (partition from run r23, top from run
+r24). The partition's drop counts from its TopMetal1 pins, and the top's from its TopMetal2 taps, so on VDD_SW and
+VSS the two add where the rails join.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Partition
+     - Top
+     - Sum
+     - Limit at workload power
+   * - VDD
+     - none
+     - 1.96 mV (0.163%)
+     - 0.163%
+     - 1.6%
+   * - VDD_SW
+     - 0.40 mV (0.033%)
+     - 0.00% (its straps carry the partition's current to the taps, which the top's run does not count)
+     - 0.033%
+     - 1.6%
+   * - VSS
+     - 0.40 mV (0.033%)
+     - 1.41 mV (0.118%)
+     - 0.151%
+     - 1.6%
+
+The power behind them is 69.7 mW in the partition and 39.0 mW at the top, whose run counts the partition only as its
+timing model states, so the top's figures are estimates. Each map below shows one rail's worst drop per bin, white
+at none and red at the rail's worst, drawn by ``flow/ir_map.py`` from sign-off's node voltages.
+
+.. image:: ir_fennel_dma_VDD_SW.png
+.. image:: ir_fennel_dma_VSS.png
+.. image:: ir_fennel_scu_VDD.png
+.. image:: ir_fennel_scu_VSS.png
