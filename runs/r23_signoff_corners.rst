@@ -116,6 +116,71 @@ remain::
 
 The flow's reading of the partition (+0.01 ns) and sign-off's (+0.005 ns) now agree within 5 ps at the worst end.
 
+Correlation on the final layout
+-------------------------------
+
+The stage's two further rounds added 258 hold buffers and gained no setup. On the final layout sign-off's slack
+check (``--only slack,...``, ``build/so/dma24rest``) misses by 0.049 ns at two ends that the ECO's own extraction
+reads as met::
+
+    FAIL  slack   29 of 30 items passed
+          fail setup/func/slow_1p08V_125C: -0.048527 ns (at least 0), u_order/close_entry[3]$_DFFE_PP_/Q to
+          u_merge/c_mask[2]$_DFF_P_/D; 2 of 61767 endpoints miss, by 0.05135 ns in all
+
+Slow-corner setup slack of the same routed database, the flow's ten worst ends and sign-off's three worst (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - End
+     - Flow (ECO's extraction)
+     - Sign-off
+   * - ``u_merge/named[12]``
+     - +0.010
+     - +0.022
+   * - ``u_merge/used[15]``
+     - +0.013
+     - +0.024
+   * - ``u_merge/used[17]``
+     - +0.014
+     - +0.024
+   * - ``u_merge/named[14]``
+     - +0.014
+     - +0.008
+   * - ``u_merge/named[7]``
+     - +0.017
+     - +0.008
+   * - ``u_merge/named[5]``
+     - +0.018
+     - +0.012
+   * - ``u_merge/used[19]``
+     - +0.018
+     - +0.012
+   * - ``u_port3/wb_used[1]``
+     - +0.019
+     - +0.053
+   * - ``u_order/pred[72][2]``
+     - +0.020
+     - +0.035
+   * - ``u_order/pred[28][2]``
+     - +0.022
+     - +0.031
+   * - ``u_merge/c_mask[2]``
+     - +0.050
+     - -0.049
+   * - ``u_order/lk_req_addr[22]``
+     - +0.050
+     - -0.003
+   * - ``u_master/mem_araddr[6]``
+     - +0.050
+     - +0.007
+
+Most ends agree within 0.02 ns, but the worst of sign-off's lie 0.05 to 0.10 ns apart, on paths of weak gates
+with slow edges (an ``nand4_1`` into 55 fF at 1.0 ns, an ``o21ai_1`` at 0.69 ns). The ECO's repair stopped at
++0.01 ns, short of its 0.08 ns margin, and left many ends near +0.05 ns in its own reading. The next step is to let
+the ECO read the same extraction as sign-off (the open extractor on the stage's DEF), so that its margin can be
+small, rather than widen the margin.
+
 The partition's whole sign-off run
 ----------------------------------
 

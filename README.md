@@ -26,11 +26,11 @@ runs of those layouts that the rows name.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup and hold at sign-off, partition, func and shift, every corner | no negative slack | setup +0.005 ns, hold +0.086 ns | r23, sign-off slack (first ECO round) |
+| Setup and hold at sign-off, partition, func and shift, every corner | no negative slack | final layout: setup -0.049 ns at 2 of 61,767 ends, hold met; +0.005 ns after the ECO's first round: missed | r23, sign-off slack |
 | Setup and hold at sign-off, top, every mode and corner | no negative slack | setup +0.144 ns, hold +0.066 ns | r24, sign-off slack |
 | Slew, load, fanout, port buffers, top | within the limits, a buffer at every port | all met | r24, sign-off electrical |
 | clk_sys after the routed ECO, flow's own extraction at sign-off's corners | no negative slack | partition +0.01 ns, top +0.08 ns; hold +0.09 and +0.07 ns | r23, r24 |
-| Flow against sign-off, partition's worst end | within about 0.05 ns | +0.01 against +0.005 ns | r23 |
+| Flow against sign-off, partition | within about 0.05 ns | most ends within 0.02 ns; the worst end +0.050 against -0.049 ns | r23, run record |
 | clk_sys, slow corner, placed | WNS no worse than -0.33 ns | partition +0.08 ns, top +0.55 ns | r23, r24 |
 | Flat timing of both levels | no negative slack | dma_off and shift met, every hold met; func slow -0.133 ns on five clamp-enable paths to east outputs: missed | r24, flat timing |
 | Cells, synthesized | about 105,000 in all | partition 144,693 (30,042 flops), top 20,745 (5,241 flops) | r23 |
