@@ -14,7 +14,8 @@ filling the rest. `doc/routed_fennel_dma.png` shows the partition, and `doc/layo
 
 **The design is not signed off.** The RTL is frozen at b5f96b9 (see below). In runs r23 and r24 both levels were
 built from it to GDS with a routed ECO stage that repairs on sign-off's own corners, and sign-off's timing and
-electrical checks pass at both levels. What is still open stands in `signoff/pending` with its figure, and in the
+electrical checks pass at the top. The partition's hold and electrical checks pass, and its setup misses by
+0.049 ns at two ends. What is still open stands in `signoff/pending` with its figure, and in the
 list at the end of this page.
 
 ## Targets and results
@@ -112,12 +113,15 @@ Closed as of runs r23 and r24: the specification, interface, budgets and review 
 the full RTL of every unit at full size, frozen; the testbench with its runs, all passing; coverage; the top's
 mutant score; the constraints of every mode at both levels, with dma_off closing the clamps and stopping the
 partition's clock as the power controller does; both levels synthesized, placed, routed and repaired on sign-off's
-own corners to GDS, with their hand-off views; setup, hold, slew, load and port buffers at sign-off at both levels;
+own corners to GDS, with their hand-off views; the top's setup, hold, slew, load and port buffers at sign-off,
+and the partition's hold and electrical checks;
 the UPF; standby with the switched state unknown on the RTL and on the final netlists; the isolation, always-on
 clock and power intent checks; the other own checks, each seen to fail on its spoiled input.
 
 Open, as `signoff/pending` lists with figures:
 
+* the partition's setup at sign-off on its final layout (-0.049 ns at two ends), which the routed ECO's own
+  extraction reads 0.05 to 0.10 ns better than sign-off does; the ECO should read sign-off's extraction;
 * a whole sign-off run of the partition. Its command's own process grows to 31 GB, and at `-j 4` its tools take
   about 8 GB more, so the run needs this 47 GB machine to itself; r23's run was killed beside other work. Its
   checks have run in parts, and the top's levels check waits for a whole passing run;
