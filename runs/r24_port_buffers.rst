@@ -120,6 +120,28 @@ at 2.92 ns, where the top alone took one at 3.40 ns (r23's top, slow corner), so
 r22. This stays open as a miss of the flat check. A shorter clamp-enable tree (more copies of ``clamp_on`` beside
 the strip) is the likely fix; it was not tried.
 
+The top's whole sign-off run
+----------------------------
+
+Every check of the top ran in one piece on r24 (``signoff run signoff/fennel_scu.toml -j 4 --record``, 42 minutes,
+beside the partition's checks), after the partition's DRC and LVS of r23 had passed in a run of their own::
+
+    PASS  lock, size, design, structure, placement, equiv, antenna, crossings, grid, bench, lvs, parasitics,
+          electrical, slack, corners, routing, drc, power, coverage, macros, ir, gatesim (24 of 24), clocks,
+          exceptions, constrained, sdc, mutants
+    OPEN  rtl      the tool row (offset-vector array bits paired by different indices)
+    OPEN  levels   fennel_dma: build/signoff/fennel_dma/report.json says PARTIAL
+    OPEN  goals    throughput_margin: -10
+    SIGNOFF OPEN fennel_scu (not signed off): 27 passed; open: rtl, levels, goals
+
+Its figures went to ``runs/signoff.csv``. Against r22 the timed endpoints fell from 40,949 to 36,467 and the
+exceptions rose from 12 to 14, because dma_off now stops the partition's clock and closes the clamps at their
+enable pins.
+
+The partition's DRC (main rules) and LVS (10 of 10) passed on r23's layout (``--only drc,lvs``, 66 and 71 minutes
+at ``-j 4``). Its other physical checks ran apart from them (``build/so/dma24rest``): placement, macros, power, ir,
+parasitics, electrical and corners pass, and slack misses by 0.049 ns (r23's record).
+
 Not done
 --------
 

@@ -15,8 +15,9 @@ filling the rest. `doc/routed_fennel_dma.png` shows the partition, and `doc/layo
 **The design is not signed off.** The RTL is frozen at b5f96b9 (see below). In runs r23 and r24 both levels were
 built from it to GDS with a routed ECO stage that repairs on sign-off's own corners, and sign-off's timing and
 electrical checks pass at the top. The partition's hold and electrical checks pass, and its setup misses by
-0.049 ns at two ends. What is still open stands in `signoff/pending` with its figure, and in the
-list at the end of this page.
+0.049 ns at two ends. The top's whole sign-off run says SIGNOFF OPEN: every check passes but the rtl check (a fault of
+the command), levels (the partition has no whole passing run) and the throughput goal. What is still open stands in
+`signoff/pending` with its figure, and in the list at the end of this page.
 
 ## Targets and results
 
@@ -45,12 +46,12 @@ runs of those layouts that the rows name.
 | Router violations, antennas | none | 0 at both levels | r23, r24 |
 | Standby with the switched state unknown | no unknown always-on state or output while clamped, traffic correct after | pass on the RTL and on both levels' final netlists: 5 standby requests, 965 clamped cycles | r23, power-down check |
 | Isolation, always-on clock, power intent | a clamp on every partition output, no switched cell in the always-on clock | pass: 964 outputs and clamps, 1,033 clock tree cells on VDD | r23, own checks |
-| Static IR drop | 0.8% per level | top 0.16% (1.9 mV), partition 0.036% | r22, sign-off ir |
+| Static IR drop | 0.8% per level | top VDD 0.163%, VSS 0.118%; partition VDD_SW 0.033%, VSS 0.033% | r24 top and r23 partition, sign-off ir |
 | Idle cell power | at most 15% of the workload's | 10.8% (28.5 of 264.6 mW) | r24, idle power check in a clean clone of 57acdc8 |
 | Clock arrival between levels | within 0.3 ns | 0.229 ns slow, 0.010 ns fast, on sign-off's extraction | r24, clock check |
 | TopMetal2 spacing, supply taps | 5 um; 6 VDD, 4 VDD_SW | pass; 6 VDD, 4 VDD_SW, 10 VSS | r24, layout check in a clean clone of 57acdc8 |
-| DRC | clean | partition clean with the kit's main rules (r23); top: see the top's sign-off run; the extra and density rules not run | r23, partition decks run |
-| LVS | clean | partition 10 of 10 (r23); top: see the top's sign-off run | r23, partition decks run |
+| DRC | clean | clean at both levels with the kit's main rules; the extra and density rules not run | r23 partition decks run, r24 top sign-off |
+| LVS | clean | partition 10 of 10, top clean with the partition's inside | r23 partition decks run, r24 top sign-off |
 
 ## Documents
 
