@@ -139,8 +139,11 @@ exceptions rose from 12 to 14, because dma_off now stops the partition's clock a
 enable pins.
 
 The partition's DRC (main rules) and LVS (10 of 10) passed on r23's layout (``--only drc,lvs``, 66 and 71 minutes
-at ``-j 4``). Its other physical checks ran apart from them (``build/so/dma24rest``): placement, macros, power, ir,
-parasitics, electrical and corners pass, and slack misses by 0.049 ns (r23's record).
+at ``-j 4``). Its other checks of the layout and constraints ran apart from them (``build/so/dma24rest``, 2 hours
+at ``-j 3``): placement, macros, power, ir, parasitics, electrical, corners, clocks, sdc, constrained, exceptions and
+goals (die area 7,199,900 um2 against 7,200,000) pass, and slack misses by 0.049 ns (r23's record). Routing,
+gatesim, mutants and rtl were not run on r23's partition in these parts; routing's own router reported no violation,
+and the mutants passed on the partition's bench in a run of their own.
 
 Not done
 --------
