@@ -32,6 +32,7 @@ SCU_PLACE_DENSITY ?= 0.80
 layout_env = LEVEL=$(1) LAYOUT_DIR=$(2) FLOW_DIR=flow LAYOUT_PLAN=$(PLAN) KIT_DIR=$(KIT_DIR) \
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PARTITION_DIR=$(DMA) SDC_MODE=func $(LAYOUT_HOOKS)
 common := flow/settings.tcl
+extraction := flow/extraction.tcl flow/extract_open.tcl
 
 # $(call stage,LEVEL,DIR,SCRIPT,LOG,EXTRA_ENV)
 stage = mkdir -p $(2) && $(call layout_env,$(1),$(2)) STAGE=$(4) $(5) $(LAYOUT_RUN) $(3) 2>&1 | tee $(2)/$(4).log
@@ -83,10 +84,10 @@ $(DMA)/5_place.odb $(DMA_PLACED_DEF) &: flow/place.tcl flow/timing.tcl $(common)
 DMA_VIEW_STAGE ?= $(if $(wildcard $(DMA)/10_eco.odb),10_eco,5_place)
 dma_view = SDC_VIEW=1 VIEW_SDC=$(DMA_SDC) VIEW_DIR=$(DMA) VIEW_INPUT=$(DMA)/$(DMA_VIEW_STAGE).odb VIEW_STAGE=$(DMA_VIEW_STAGE)
 
-$(DMA)/fennel_dma_slow.lib $(DMA)/fennel_dma.lef &: flow/views.tcl $(common) $(DMA)/$(DMA_VIEW_STAGE).odb $(DMA_SDC)
+$(DMA)/fennel_dma_slow.lib $(DMA)/fennel_dma.lef &: flow/views.tcl $(extraction) $(common) $(DMA)/$(DMA_VIEW_STAGE).odb $(DMA_SDC)
 	$(call stage,fennel_dma,$(DMA),$<,views_slow,$(dma_view) CORNER=slow)
 
-$(DMA)/fennel_dma_%.lib: flow/views.tcl $(common) $(DMA)/$(DMA_VIEW_STAGE).odb $(DMA_SDC)
+$(DMA)/fennel_dma_%.lib: flow/views.tcl $(extraction) $(common) $(DMA)/$(DMA_VIEW_STAGE).odb $(DMA_SDC)
 	$(call stage,fennel_dma,$(DMA),$<,views_$*,$(dma_view) CORNER=$*)
 
 # top
@@ -121,9 +122,9 @@ ROUTE_SETUP_LIMIT ?= -0.5
 ROUTE_TIME_LIMIT ?= 5400
 
 # The routed ECO repairs on sign-off's corners, in at most ECO_ROUNDS rounds, each routed again.
-# Its margins (ns) cover the difference between its extraction and sign-off's.
+# It extracts as sign-off does, so its margins (ns) only keep a little in hand.
 ECO_ROUNDS ?= 3
-ECO_SETUP_MARGIN ?= 0.08
+ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.03
 CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
 	$(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
@@ -146,7 +147,7 @@ $(1)/8_groute.odb: flow/global_route.tcl flow/timing.tcl $$(common) $(1)/7_hold.
 $(1)/9_route.odb: flow/detailed_route.tcl flow/timing.tcl $$(common) $(1)/8_groute.odb $(3)
 	$$(call stage,$(2),$(1),$$<,9_route,SDC=$(3) $$(both_corners) ROUTE_SETUP_LIMIT=$$(ROUTE_SETUP_LIMIT) ROUTE_TIME_LIMIT=$$(ROUTE_TIME_LIMIT))
 
-$(1)/10_eco.odb $(1)/final.def $(1)/final.v &: flow/eco.tcl flow/timing.tcl $$(common) $(1)/9_route.odb $(3)
+$(1)/10_eco.odb $(1)/final.def $(1)/final.v &: flow/eco.tcl flow/timing.tcl $$(extraction) $$(common) $(1)/9_route.odb $(3)
 	$$(call stage,$(2),$(1),$$<,10_eco,SDC=$(3) $$(both_corners) ECO_ROUNDS=$$(ECO_ROUNDS) ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) \
 		ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ROUTE_TIME_LIMIT=$$(ROUTE_TIME_LIMIT))
 
