@@ -89,10 +89,11 @@ set_load 0.020 [all_outputs]
 #                                       input delay               3.9 (shift 10.6)
 #                                       output delay              4.2 (shift 10.9)
 
-#   Hold at every boundary input and output allows for the same 0.3 ns of skew between the
-#   levels in either direction, so that the partition pads its own ports. Left to the top, that
-#   delay stood in the 40 um east strip beside the clamps and port buffers and overflowed its
-#   global route (run r25).
+#   Hold at the DMA ports and the memory master allows for the same 0.3 ns of skew between the
+#   levels in either direction, so that the partition pads those ports itself. Left to the top,
+#   that delay stood in the 40 um east strip beside the clamps and port buffers and overflowed
+#   its global route (run r25). Signals to and from top registers cross the tag column, whose
+#   wire holds them for longer than the skew, so their hold budget stays at the mean arrival.
 
 source /opt/signoff/sdc.tcl
 set sys [at_mean_arrival clk_sys]
@@ -104,14 +105,14 @@ if {$mode ne "shift"} {
     lappend inputs {*}[get_ports rst_n]
 }
 set_input_delay {*}$sys -max 3.0 $inputs
-set_input_delay {*}$sys -min -$level_skew $inputs
+set_input_delay {*}$sys -min 0.0 $inputs
 
 # boundary outputs to top registers
 set outputs [get_ports {lk_req_* cl_* dma_idle mem_error} -filter "direction == output"]
 set_output_delay {*}$sys -max 5.0 $outputs
-set_output_delay {*}$sys -min $level_skew $outputs
+set_output_delay {*}$sys -min 0.0 $outputs
 set_output_delay {*}$sys -max 2.5 [get_ports evchk_busy*]
-set_output_delay {*}$sys -min $level_skew [get_ports evchk_busy*]
+set_output_delay {*}$sys -min 0.0 [get_ports evchk_busy*]
 
 # DMA ports and memory master, east
 set inputs [get_ports {dma?_* mem_a* mem_w* mem_b* mem_r*} -filter "direction == input"]
