@@ -49,12 +49,12 @@ output_ns = [0.0, 4.1]
 [[timing.port]]
 name = "lk_*"
 input_ns = [0.0, 3.0]
-output_ns = [0.0, 5.0]
+output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = "cl_*"
 input_ns = [0.0, 3.0]
-output_ns = [0.0, 5.0]
+output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = "evchk*"

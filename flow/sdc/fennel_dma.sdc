@@ -64,6 +64,14 @@ set_load 0.020 [all_outputs]
 #                                       output delay              5.0, which leaves
 #                                       the top 3.34 of logic after the clamp
 #
+#   lk_req_* and cl_*, whose top        output delay              4.5, which leaves
+#   registers take them through the     the top 2.84 of logic
+#   clamp with little or no logic
+#
+#   The closing registers lie in the merge path, up to 1.2 mm from their pins, and missed by
+#   0.14 ns at 5.0 (run r25), while the top's paths from these pins had 1.7 ns (lk_req_valid)
+#   to 2.8 ns (cl_data) to spare on r24's routes.
+#
 #   DMA ports and memory master         the block's budget        3.300
 #   inputs                              port buffer into 20 fF    0.215
 #                                       strip wire                0.053
@@ -90,7 +98,8 @@ set_load 0.020 [all_outputs]
 #                                       output delay              4.2 (shift 10.9)
 
 #   Hold at the DMA ports and the memory master allows for the same 0.3 ns of skew between the
-#   levels in either direction, so that the partition pads those ports itself. Left to the top,
+#   levels in either direction (a minimum delay of -0.3 ns on inputs and outputs alike), so that
+#   the partition pads those ports itself. Left to the top,
 #   that delay stood in the 40 um east strip beside the clamps and port buffers and overflowed
 #   its global route (run r25). Signals to and from top registers cross the tag column, whose
 #   wire holds them for longer than the skew, so their hold budget stays at the mean arrival.
@@ -111,6 +120,7 @@ set_input_delay {*}$sys -min 0.0 $inputs
 set outputs [get_ports {lk_req_* cl_* dma_idle mem_error} -filter "direction == output"]
 set_output_delay {*}$sys -max 5.0 $outputs
 set_output_delay {*}$sys -min 0.0 $outputs
+set_output_delay {*}$sys -max 4.5 [get_ports {lk_req_* cl_*} -filter "direction == output"]
 set_output_delay {*}$sys -max 2.5 [get_ports evchk_busy*]
 set_output_delay {*}$sys -min 0.0 [get_ports evchk_busy*]
 
@@ -120,7 +130,7 @@ set outputs [get_ports {dma?_* mem_a* mem_w* mem_b* mem_r*} -filter "direction =
 set_input_delay {*}$sys -max 3.9 $inputs
 set_input_delay {*}$sys -min -$level_skew $inputs
 set_output_delay {*}$sys -max 4.1 $outputs
-set_output_delay {*}$sys -min $level_skew $outputs
+set_output_delay {*}$sys -min -$level_skew $outputs
 
 # scan ports
 if {$mode eq "shift"} {
