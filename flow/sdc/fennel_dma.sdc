@@ -97,9 +97,10 @@ set_load 0.020 [all_outputs]
 #                                       input delay               3.9 (shift 10.6)
 #                                       output delay              4.2 (shift 10.9)
 
-#   Hold at the DMA ports and the memory master allows for the same 0.3 ns of skew between the
-#   levels in either direction (a minimum delay of -0.3 ns on inputs and outputs alike), so that
-#   the partition pads those ports itself. Left to the top,
+#   Hold at the inputs of the DMA ports and the memory master allows for the same 0.3 ns of skew
+#   between the levels (a minimum input delay of -0.3 ns), so that the partition pads them itself.
+#   Their outputs keep 0.0, since a pad there took its setup from registers up to 1.5 mm from
+#   their pins (-0.53 ns at mem_wdata[80] at global route, run r25d). Left to the top,
 #   that delay stood in the 40 um east strip beside the clamps and port buffers and overflowed
 #   its global route (run r25). Signals to and from top registers cross the tag column, whose
 #   wire holds them for longer than the skew, so their hold budget stays at the mean arrival.
@@ -130,7 +131,7 @@ set outputs [get_ports {dma?_* mem_a* mem_w* mem_b* mem_r*} -filter "direction =
 set_input_delay {*}$sys -max 3.9 $inputs
 set_input_delay {*}$sys -min -$level_skew $inputs
 set_output_delay {*}$sys -max 4.1 $outputs
-set_output_delay {*}$sys -min -$level_skew $outputs
+set_output_delay {*}$sys -min 0.0 $outputs
 
 # scan ports
 if {$mode eq "shift"} {
