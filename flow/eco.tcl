@@ -33,11 +33,38 @@ proc net_shapes {} {
   return $shapes
 }
 
+# The best state so far is written out as the stage's result, since a round's reroute can lose
+# more than its repair gained (r25e: -0.02 ns after round 2, -0.15 ns after round 3). States rank
+# by the worse of setup and hold, then by setup's total.
+proc keep_if_best {tag} {
+  set ::latest $tag
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  set tns [total_negative_slack -max]
+  set score [list [expr {min($setup, $hold)}] $tns]
+  if {[info exists ::kept] && ([lindex $score 0] < [lindex $::kept_score 0] ||
+      ([lindex $score 0] == [lindex $::kept_score 0] && $tns <= [lindex $::kept_score 1]))} {
+    return
+  }
+  write_db $::layout_dir/10_eco.odb
+  write_def $::layout_dir/final.def
+  write_verilog $::layout_dir/final.v
+  set report $::layout_dir/10_eco_drc.rpt
+  if {![file exists $report]} {
+    set report $::layout_dir/9_route_drc.rpt
+  }
+  file copy -force $report $::layout_dir/10_eco_kept_drc.rpt
+  set ::kept $tag
+  set ::kept_score $score
+  set ::kept_slack [list $setup $hold $tns]
+}
+
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
 extract_corners $layout_dir/10_eco_start $::env(TIMING_CORNERS)
 report_corners start
+keep_if_best start
 
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set setup [worst_slack -max]
@@ -116,12 +143,17 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   extract_corners $layout_dir/10_eco_round$round $::env(TIMING_CORNERS)
   report_corners round$round
+  keep_if_best round$round
 }
 
-write_db $layout_dir/10_eco.odb
-write_def $layout_dir/final.def
-write_verilog $layout_dir/final.v
+# the kept state, which route_check.sh reads
+lassign $kept_slack setup hold tns
+set violations [llength [regexp -all -inline {violation type} [read [set file [open $layout_dir/10_eco_kept_drc.rpt]]]]]
+close $file
+puts [format "eco kept %s: router violations %d, setup %.4f ns, tns %.4f ns, hold %.4f ns" $kept $violations $setup $tns $hold]
 report_design_area
-if {[info exists ::env(REPORT_HOOK)]} {
+if {$kept ne $latest} {
+  puts "eco: the session ends on $latest, so its failing paths are not those of the kept state"
+} elseif {[info exists ::env(REPORT_HOOK)]} {
   source $::env(REPORT_HOOK)
 }

@@ -123,7 +123,7 @@ ROUTE_TIME_LIMIT ?= 5400
 
 # The routed ECO repairs on sign-off's corners, in at most ECO_ROUNDS rounds, each routed again.
 # It extracts as sign-off does, so its margins (ns) only keep a little in hand.
-ECO_ROUNDS ?= 3
+ECO_ROUNDS ?= 5
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.03
 CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \

@@ -22,6 +22,16 @@ violations=$(grep 'DRT-0199' "$log" | tail -n 1 | sed -n 's/.*Number of violatio
 setup=$(sed -n 's/^worst slack max \(-*[0-9.]*\)$/\1/p' "$eco_log" | tail -n 1)
 hold=$(sed -n 's/^worst slack min \(-*[0-9.]*\)$/\1/p' "$eco_log" | tail -n 1)
 tns=$(sed -n 's/^tns max \(-*[0-9.]*\)$/\1/p' "$eco_log" | tail -n 1)
+
+# The ECO writes out its best state, which need not be its last, and names it in one line.
+kept=$(grep '^eco kept ' "$eco_log" | tail -n 1)
+if [ -n "$kept" ]; then
+    report=$dir/10_eco_kept_drc.rpt
+    violations=$(echo "$kept" | sed -n 's/.*router violations \([0-9]*\),.*/\1/p')
+    setup=$(echo "$kept" | sed -n 's/.* setup \(-*[0-9.]*\) ns.*/\1/p')
+    tns=$(echo "$kept" | sed -n 's/.* tns \(-*[0-9.]*\) ns.*/\1/p')
+    hold=$(echo "$kept" | sed -n 's/.* hold \(-*[0-9.]*\) ns.*/\1/p')
+fi
 if [ -z "$violations" ] || [ -z "$setup" ] || [ -z "$hold" ] || [ -z "$tns" ] || [ ! -f "$report" ]; then
     echo "route check: violations, setup, hold or tns missing from $log and $eco_log"
     exit 2
