@@ -9,31 +9,34 @@ switched supply VDD_SW, which the board cuts in standby while the tags on VDD ke
 
 ![Routed top level](doc/routed_fennel_scu.png)
 
-The picture shows the top level routed in run r24, with the tag column on the west and the partition as a block
+The picture shows the top level routed in run r25e, with the tag column on the west and the partition as a block
 filling the rest. `doc/routed_fennel_dma.png` shows the partition, and `doc/layout_*.png` both levels as placed.
 
-**The design is not signed off.** The RTL is frozen at b5f96b9 (see below). In runs r23 and r24 both levels were
-built from it to GDS with a routed ECO stage that repairs on sign-off's own corners, and sign-off's timing and
-electrical checks pass at the top. The partition's hold and electrical checks pass, and its setup misses by
-0.049 ns at two ends. The top's whole sign-off run says SIGNOFF OPEN: every check passes but the rtl check (a fault of
-the command), levels (the partition has no whole passing run) and the throughput goal. What is still open stands in
-`signoff/pending` with its figure, and in the list at the end of this page.
+**The design is not signed off.** The RTL is frozen at b5f96b9 (see below). In run r25 the routed ECO and the
+partition's timing views extract as sign-off does, the partition pads its east inputs for hold itself, and the ECO
+keeps its best round. In r25e both levels reach GDS, and sign-off's timing and electrical checks pass at both
+levels (`--only slack,electrical,sdc,constrained`): the partition meets setup and hold in every mode and corner, and
+the top reads +0.081 ns setup and +0.043 ns hold. No whole sign-off run passes yet. The partition's whole run of
+r25 was made on an earlier attempt (r25c) whose setup missed, and the top's last whole run (r24, SIGNOFF OPEN) is on
+r23's partition. The throughput (490 against 500) and the chain balance stay open on this RTL; both are fixed on
+the branch `rtl-next`, which is not laid out yet. What is still open stands in `signoff/pending` with its figure,
+and in the list at the end of this page.
 
 ## Targets and results
 
 Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs.csv` and a page for each run
-that decided something). r23 is the partition's last layout and r24 the top's, on r23's partition. Bench figures
+that decided something). r25e is the last layout of both levels; r23 and r24 are the layouts of the last whole runs. Bench figures
 come from `signoff run signoff/fennel_scu.toml --only lock,design,bench`, and sign-off figures from the sign-off
 runs of those layouts that the rows name.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup and hold at sign-off, partition, func and shift, every corner | no negative slack | final layout: setup -0.049 ns at 2 of 61,767 ends, hold met; +0.005 ns after the ECO's first round: missed | r23, sign-off slack |
-| Setup and hold at sign-off, top, every mode and corner | no negative slack | setup +0.144 ns, hold +0.066 ns | r24, sign-off slack |
-| Slew, load, fanout, port buffers, top | within the limits, a buffer at every port | all met | r24, sign-off electrical |
-| clk_sys after the routed ECO, flow's own extraction at sign-off's corners | no negative slack | partition +0.01 ns, top +0.08 ns; hold +0.09 and +0.07 ns | r23, r24 |
-| Flow against sign-off, partition | within about 0.05 ns | most ends within 0.02 ns; the worst end +0.050 against -0.049 ns | r23, run record |
-| clk_sys, slow corner, placed | WNS no worse than -0.33 ns | partition +0.08 ns, top +0.55 ns | r23, r24 |
+| Setup and hold at sign-off, partition, func and shift, every corner | no negative slack | setup +0.0044 ns (func slow), hold +0.091 ns (fast); all 30 items met | r25e, sign-off slack (`--only`) |
+| Setup and hold at sign-off, top, every mode and corner | no negative slack | setup +0.081 ns, hold +0.043 ns; all 66 items met | r25e, sign-off slack (`--only`) |
+| Slew, load, fanout, port buffers | within the limits, a buffer at every port | all met at both levels (19 and 28 items) | r25e, sign-off electrical (`--only`) |
+| clk_sys after the routed ECO, flow's own extraction at sign-off's corners | no negative slack | partition +0.0036 ns, top +0.055 ns; hold +0.091 and +0.089 ns | r25e |
+| Flow against sign-off, partition | within about 0.05 ns | +0.0036 against +0.0044 ns (r25e); -0.05 against -0.049 ns on r23's final layout | r25, run record |
+| clk_sys, slow corner, placed | WNS no worse than -0.33 ns | partition +0.09 ns, top +0.60 ns | r25e |
 | Flat timing of both levels | no negative slack | dma_off and shift met, every hold met; func slow -0.133 ns on five clamp-enable paths to east outputs: missed | r24, flat timing |
 | Cells, synthesized | about 105,000 in all | partition 144,693 (30,042 flops), top 20,745 (5,241 flops) | r23 |
 | Sustained rate, workload | min(500, ORDER_ENTRIES x 1000/160) lines per kilocycle | 490 (ORDER_ENTRIES 112, goal 500): missed; the forwarded-line registers are the limit (runs/r23_throughput.rst) | bench |
@@ -42,8 +45,8 @@ runs of those layouts that the rows name.
 | Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 (93%), partition 26 of 30 (87%), control 18 of 20 at both | sign-off mutants at 86ba1ba (top) and a638dbc (partition) |
 | Scan chains | 16, within 5% | 1,747 to 2,311 flops, 32.3% apart: missed; every chain shifts through the final netlists | r24, floorplan and scan checks |
 | Utilization per region | 62% | partition 57.5%, top 58.7% placed; 62.0% and 61.9% planned | r22 |
-| Die | 3:2, at most 9,200,000 um2 | 3713.76 x 2475.90 um (9.195 mm2) | r22 to r24 |
-| Router violations, antennas | none | 0 at both levels | r23, r24 |
+| Die | 3:2, at most 9,200,000 um2 | 3713.76 x 2475.90 um (9.195 mm2) | r22 to r25 |
+| Router violations, antennas | none | 0 at both levels | r25e |
 | Standby with the switched state unknown | no unknown always-on state or output while clamped, traffic correct after | pass on the RTL and on both levels' final netlists: 5 standby requests, 965 clamped cycles | r23, power-down check |
 | Isolation, always-on clock, power intent | a clamp on every partition output, no switched cell in the always-on clock | pass: 964 outputs and clamps, 1,033 clock tree cells on VDD | r23, own checks |
 | Static IR drop | 0.8% per level | top VDD 0.163%, VSS 0.118%; partition VDD_SW 0.033%, VSS 0.033% | r24 top and r23 partition, sign-off ir |
@@ -110,31 +113,34 @@ a failing test.
 
 ## Closed and open
 
-Closed as of runs r23 and r24: the specification, interface, budgets and review documents; both protocol models;
-the full RTL of every unit at full size, frozen; the testbench with its runs, all passing; coverage; the top's
-mutant score; the constraints of every mode at both levels, with dma_off closing the clamps and stopping the
+Closed as of runs r23 to r25: the specification, interface, budgets and review documents; both protocol models;
+the full RTL of every unit at full size, frozen; the testbench with its runs, all passing; coverage; the mutant
+scores of both levels; the constraints of every mode at both levels, with dma_off closing the clamps and stopping the
 partition's clock as the power controller does; both levels synthesized, placed, routed and repaired on sign-off's
-own corners to GDS, with their hand-off views; the top's setup, hold, slew, load and port buffers at sign-off,
-and the partition's hold and electrical checks;
-the UPF; standby with the switched state unknown on the RTL and on the final netlists; the isolation, always-on
-clock and power intent checks; the other own checks, each seen to fail on its spoiled input.
+own extraction and corners to GDS, with their hand-off views; setup, hold, slew, load and port buffers at sign-off
+at both levels (r25e); the UPF; standby with the switched state unknown on the RTL and on the final netlists; the
+isolation, always-on clock and power intent checks; the other own checks, each seen to fail on its spoiled input.
 
 Open, as `signoff/pending` lists with figures:
 
-* the partition's setup at sign-off on its final layout (-0.049 ns at two ends), which the routed ECO's own
-  extraction reads 0.05 to 0.10 ns better than sign-off does; the ECO should read sign-off's extraction;
-* a whole sign-off run of the partition. Its command's own process grows to 31 GB, and at `-j 4` its tools take
-  about 8 GB more, so the run needs this 47 GB machine to itself; r23's run was killed beside other work. Its
-  checks have run in parts, and the top's levels check waits for a whole passing run;
+* a whole passing sign-off run of each level on r25e. The partition's whole run of r25 (on r25c, made at `-j 3`
+  with swap beside other work) is recorded in runs/r25_extraction_hold.rst; the top's levels check waits for a
+  whole passing run of the partition;
 * the sign-off rtl check at both levels. It pairs the bits of unpacked
   arrays of offset vectors (``logic [31:5] x [N]``) by different indices in the RTL and the netlist, and stands in
-  `signoff/pending` as a tool item; the proofs of `make equiv-dma` and `make equiv-scu` (synthesized netlist against
-  the RTL, in CI) and sign-off's own equiv check (final netlist against the synthesized one) stand in for it;
+  `signoff/pending` as a tool item; signoff 1.6d does the same. The proofs of `make equiv-dma` and `make equiv-scu`
+  (synthesized netlist against the RTL, in CI) and sign-off's own equiv check (final netlist against the synthesized
+  one) stand in for it. The branch `rtl-next` declares those arrays from bit 0, proved equal module by module;
 * the sustained rate (490 against 500). The forwarded-line registers (19 open to writes) are full, and close beats
-  take core request slots that snoops need (runs/r23_throughput.rst); the fix changes the RTL;
-* the chain balance, because the flop ratio of the two levels lies in no window of 16 chains; moving registers
-  between the levels changes the RTL;
-* flat timing in func at the slow corner, on the clamp-enable paths to the east outputs (-0.133 ns);
+  take core request slots that snoops need (runs/r23_throughput.rst). The branch `rtl-next` adds two registers and
+  keeps close beats out of the answer slot, and its bench gives 500 at both levels (runs/r26_throughput_fix.rst on
+  that branch);
+* the chain balance, because the flop ratio of the two levels lies in no window of 16 chains. The branch `rtl-next`
+  moves the snoop engines' line collection (768 flops) into the partition after a review of its own (Fennel-SCU
+  design review, section Scan chain move), which gives chains 0.2% apart at synthesis. Its synthesized netlists size
+  both outlines above the die-area goals with the present sizing rule, which needs a decision before it is laid out;
+* flat timing in func at the slow corner, on the clamp-enable paths to the east outputs (-0.133 ns, r24; not run on
+  r25e);
 * the kit's extra DRC rules and its density rules, which no run has applied (neither level has metal fill). The
   extra rules are left out as the command's release bars do for a design of this size, because with them the
   partition's deck had not ended after two hours.
