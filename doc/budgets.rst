@@ -407,15 +407,23 @@ west column, and we give it 0.8 ns with repeaters.
 
 The partition's constraints split these paths at its pins as follows. Its outputs to the top get an output delay of
 5.0 ns, which leaves the partition 1.47 ns from its clock to the pin (0.49 ns used) and the top 3.34 ns of logic
-after the clamp. Its inputs from the top get an input delay of 3.0 ns, which covers the top's register, wire and
+after the clamp. The lookup requests (``lk_req_*``) and the closing messages (``cl_*``) get 4.5 ns instead. Their
+registers lie in the ordering table and the merge path, up to 1.2 mm from their pins, and missed by 0.14 ns at 5.0
+(run r25), while their top registers take them through the clamp with little or no logic, which left 1.7 to 2.8 ns
+unused on r24's routes. Its inputs from the top get an input delay of 3.0 ns, which covers the top's register, wire and
 skew (1.53 ns) and leaves the partition 3.04 ns of logic before its first register. Its DMA port and memory master
 pins get 3.9 ns on inputs and 4.1 ns on outputs, which is the requirements' 3.3 ns plus the strip's buffers and
 clamps and the skew between the levels. The skew counts there too, because the top's port budgets are measured from
 the mean clock arrival at the top's own registers.
 
-Hold across the boundary needs no added delay. At slow, the launch register's early clock to Q (0.342 ns) exceeds
+Hold between registers of the two levels needs no added delay. At slow, the launch register's early clock to Q (0.342 ns) exceeds
 the 0.130 ns that the capture flop's hold, the hold uncertainty and 0.3 ns of skew ask for. At fast the skew
-shrinks with the tree's delays to about 0.14 ns, and 0.161 ns of clock to Q covers the 0.10 ns needed.
+shrinks with the tree's delays to about 0.14 ns, and 0.161 ns of clock to Q covers the 0.10 ns needed. The DMA ports
+and the memory master's inputs are another matter, because the die's ports have no register ahead of them. Their
+hold delay against the skew has to stand somewhere, and in the 40 um east strip beside the clamps and port buffers
+it overflowed the top's global route (run r25). Those inputs therefore get a minimum input delay of -0.3 ns, and
+the partition pads them itself. Their outputs keep 0.0 and the top's pads, since padding them inside took setup
+from registers up to 1.5 mm from their pins.
 
 Ordering table
 --------------
