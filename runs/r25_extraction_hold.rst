@@ -67,9 +67,74 @@ cells on 1.5 mm from ``u_master/mem_wdata`` to its pin, against an output budget
 output costs setup where its register stands far from the pin, so r25e pads only the east inputs and leaves the
 outputs' hold delay at the top, as in r24.
 
-r25e: RESULTS
+r25e closes both levels. Its partition ECO read -0.23, -0.10, -0.02, -0.15 and -0.03 ns after its start and its
+first four rounds, so the stage now keeps its best state and runs up to five rounds. The fifth reached the margin's
+side of zero, and sign-off agreed within a picosecond:
+
+.. list-table:: r25e at sign-off's corners (flow: the routed ECO's own reading; sign-off: ``--only slack,electrical,sdc,constrained``)
+   :header-rows: 1
+
+   * - Level
+     - Placed
+     - Global route
+     - ECO start
+     - Flow, kept state
+     - Sign-off setup
+     - Sign-off hold
+     - Electrical
+   * - partition
+     - +0.09
+     - -0.34
+     - -0.23
+     - +0.0036 (round 5), hold +0.091
+     - +0.0044 (func slow)
+     - +0.091 (func fast)
+     - 19 of 19
+   * - top
+     - +0.60
+     - -0.05
+     - -0.36
+     - +0.055 (round 2), hold +0.089
+     - +0.081
+     - +0.043
+     - 28 of 28
+
+The partition's ECO added 1,574, 181, 56, 56 and 26 cells in its five rounds (4,339,312 um2 of cells, 61% of its
+core). The top's second global route had every edge with free tracks, its tightest place at the die's west edge
+(137%), no longer at the east strip. Setup at sign-off by corner, partition: func slow +0.0044, typ +0.663, fast
++0.943 ns; shift slow +26.27 ns. Hold: func and shift slow +0.191, typ +0.147, fast +0.091 ns. The sdc and
+constrained checks pass at the top (30 and 26 items).
+
+Whole sign-off run of the partition
+-----------------------------------
+
+The partition's whole sign-off run (``signoff run signoff/fennel_dma.toml -j 3 --record``) was made on r25c, from a
+clean clone of f2b1ea6, beside the r25d and r25e builds. The command's own process held 30 GB, and a swap file of
+16 GB carried the peaks (up to 8 GB of it in use), where the r23 attempt had been killed at 48 GB. These checks
+passed, with their seconds from the start::
+
+    PASS  lock 2/2, design 14/14, size 2/2, structure 7/7
+    PASS  equiv        6 of 6 items passed, 1410 s
+    PASS  bench        10 of 10 items passed, 1431 s
+    PASS  coverage     3 of 3 items passed, 3536 s
+    PASS  crossings    2 of 2 items passed, 3630 s
+    PASS  lvs          10 of 10 items passed, 4558 s
+    PASS  drc          3 of 3 items passed, 5566 s
+    PASS  antenna, placement 3/3, gatesim 14/14, power 3/3, grid 7/7, parasitics 3/3, electrical 19/19,
+          corners 12/12, macros 7/7, ir 2/2, mutants 2/2
+    OPEN  slack        29 of 30 items passed, 6728 s      (r25c's -0.14 ns, under the old pending row)
+    OPEN  rtl          4 of 6 items passed, 7646 s        (27 registers of each side without a partner)
+
+The routing check (the router's own DRC in tiles) and the constraint checks were still running two hours after the
+start, when the stop ended the run, so the run gave no verdict. Its routing, clocks, sdc, constrained, exceptions,
+goals and faults checks are unknown on r25c. A whole run of r25e at both levels is the next step, on the machine
+alone.
 
 What was not run
 ----------------
 
-A whole sign-off run of the partition ran on r25c (see below). No whole sign-off run was made on r25e.
+No whole sign-off run was made on r25e at either level, nor flat timing or the hand-off views. The own checks on
+r25e's netlists and layouts ran in CI's steps in a clean clone of 37e8403, whose DEFs equal r25e's byte for byte:
+scan shift through every chain, power-down, TopMetal2 and taps, and the clock arrival between the levels (0.001 ns
+slow, 0.007 ns fast, against 0.3) passed, each also failing on its spoiled input. The idle power, isolation, always-on clock and UPF steps had not ended when this
+record was written.

@@ -39,3 +39,11 @@ r22,c8d9a2f,fennel_scu,RTL at b5f96b9 (20745 cells),GDS,+0.24,0.00,+0.08 (both c
 r23,6d3c56b to 04e9320,fennel_dma,RTL at b5f96b9 (144693 cells),GDS after routed ECO,+0.01 (sign-off corners),0.00,+0.09 (both corners),"as r22, all edges with free tracks",0,4335719,"placed +0.08; -0.00 at global route; +0.14 routed (nominal); ECO -0.17 to +0.01 with 306 resized and 2511 hold buffers in three rounds; sign-off setup +0.005, hold +0.086 (first ECO round); LEF via resistance and corner capacitance in every extraction"
 r23,6d3c56b to 04e9320,fennel_scu,RTL at b5f96b9 (20745 cells),GDS after routed ECO,+0.05 (sign-off corners),0.00,+0.08 (both corners),"6955 edges over adjusted capacity, all with free tracks",0,8370391,"placed +0.70; -0.35 at global route; -0.25 routed; ECO -0.31 to +0.05; sign-off setup +0.123, hold +0.072, every slew and load met; 595 outputs without a port buffer"
 r24,770ed15,fennel_scu,RTL at b5f96b9 (20745 cells),GDS after routed ECO,+0.08 (sign-off corners),0.00,+0.07 (both corners),"7150 edges over adjusted capacity, all with free tracks",0,8376743,"partition of r23; port buffers on the 595 clamp-driven outputs; placed +0.55; -0.12 at global route; -0.78 routed; ECO -0.84 to +0.08; sign-off setup +0.144, hold +0.066, electrical passes; flat func slow -0.133 on clamp-enable paths to east outputs"
+r25a,c7a92cf,fennel_dma,RTL at b5f96b9 (144693 cells),GDS after routed ECO on r23's routes,+0.04 (sign-off's extraction),0.00,+0.09 (both corners),"as r23, all edges with free tracks",0,,"ECO extracting as sign-off does: -0.22 to +0.03, +0.04, +0.04 in three rounds (2562, 213, 17 cells); on r23's final layout the flow reads -0.05 where sign-off read -0.049"
+r25a,c7a92cf,fennel_scu,RTL at b5f96b9 (20745 cells),failed at global route,-0.76 at global route before repair,-9.49,,"second global route congested: up to 216% near (3628.8, 460.8) um, 346 edges short of free tracks",,,"730 cells in the east strip's south corner, 196 of them hold cells (r24: 654 and 112)"
+r25b,3b16a2d,fennel_dma,RTL at b5f96b9 (144693 cells),GDS after routed ECO,-0.03 (sign-off's extraction),-0.08,+0.08 (both corners),,0,,"every boundary port padded for hold (-0.3 in, +0.3 out); ECO stalled at cl_data[126], u_order/job_copy and job_entry[0]"
+r25c,f2b1ea6,fennel_dma,RTL at b5f96b9 (144693 cells),GDS after routed ECO,-0.14 (sign-off's extraction),-3.79,+0.07 (both corners),,0,,"east ports only, outputs +0.3 by mistake (eases hold); cl_data[109] register 1.2 mm from its pin; whole sign-off run of r25 made on this layout"
+r25c,f2b1ea6,fennel_scu,RTL at b5f96b9 (20745 cells),detailed route (stopped),,,,"second global route passed, tightest 176% at the east edge",,,top on r25c's partition; stopped for r25d
+r25d,132b378,fennel_dma,RTL at b5f96b9 (144693 cells),global route,-0.53 at global route,,,,,,"east outputs padded too (-0.3): mem_wdata[80] 2.1 ns of buffers and delay cells over 1.5 mm; stopped by the router's gate of -0.5"
+r25e,37e8403,fennel_dma,RTL at b5f96b9 (144693 cells),GDS after routed ECO,+0.0036 (sign-off's extraction),0.00,+0.091 (both corners),all edges with free tracks,0,4339312,"placed +0.09; -0.34 at global route; +0.11 routed (router's extraction); ECO -0.23 to +0.0036 in five rounds, best kept; sign-off setup +0.0044, hold +0.091, electrical passes"
+r25e,37e8403,fennel_scu,RTL at b5f96b9 (20745 cells),GDS after routed ECO,+0.055 (sign-off's extraction),0.00,+0.089 (both corners),"5222 edges over adjusted capacity, all with free tracks",0,8360661,"placed +0.60; -0.05 at global route; -0.17 routed; ECO -0.36 to +0.055 in two rounds; sign-off setup +0.081, hold +0.043, electrical, sdc and constrained pass"

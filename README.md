@@ -39,11 +39,11 @@ runs of those layouts that the rows name.
 | clk_sys, slow corner, placed | WNS no worse than -0.33 ns | partition +0.09 ns, top +0.60 ns | r25e |
 | Flat timing of both levels | no negative slack | dma_off and shift met, every hold met; func slow -0.133 ns on five clamp-enable paths to east outputs: missed | r24, flat timing |
 | Cells, synthesized | about 105,000 in all | partition 144,693 (30,042 flops), top 20,745 (5,241 flops) | r23 |
-| Sustained rate, workload | min(500, ORDER_ENTRIES x 1000/160) lines per kilocycle | 490 (ORDER_ENTRIES 112, goal 500): missed; the forwarded-line registers are the limit (runs/r23_throughput.rst) | bench |
+| Sustained rate, workload | min(500, ORDER_ENTRIES x 1000/160) lines per kilocycle | 490 (ORDER_ENTRIES 112, goal 500): missed; the forwarded-line registers are the limit (runs/r23_throughput.rst); 500 on the branch rtl-next | bench |
 | Snoop latency | at most 6 cycles | 5 | bench |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.4% of branches | r22, top sign-off |
 | Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 (93%), partition 26 of 30 (87%), control 18 of 20 at both | sign-off mutants at 86ba1ba (top) and a638dbc (partition) |
-| Scan chains | 16, within 5% | 1,747 to 2,311 flops, 32.3% apart: missed; every chain shifts through the final netlists | r24, floorplan and scan checks |
+| Scan chains | 16, within 5% | 1,747 to 2,311 flops, 32.3% apart: missed; every chain shifts through the final netlists; 2,236 to 2,240 flops (0.2%) at synthesis on the branch rtl-next | r25e, floorplan and scan checks; rtl-next synthesis |
 | Utilization per region | 62% | partition 57.5%, top 58.7% placed; 62.0% and 61.9% planned | r22 |
 | Die | 3:2, at most 9,200,000 um2 | 3713.76 x 2475.90 um (9.195 mm2) | r22 to r25 |
 | Router violations, antennas | none | 0 at both levels | r25e |
@@ -51,8 +51,8 @@ runs of those layouts that the rows name.
 | Isolation, always-on clock, power intent | a clamp on every partition output, no switched cell in the always-on clock | pass: 964 outputs and clamps, 1,033 clock tree cells on VDD | r23, own checks |
 | Static IR drop | 0.8% per level | top VDD 0.163%, VSS 0.118%; partition VDD_SW 0.033%, VSS 0.033% | r24 top and r23 partition, sign-off ir |
 | Idle cell power | at most 15% of the workload's | 10.8% (28.5 of 264.6 mW) | r24, idle power check in a clean clone of 57acdc8 |
-| Clock arrival between levels | within 0.3 ns | 0.229 ns slow, 0.010 ns fast, on sign-off's extraction | r24, clock check |
-| TopMetal2 spacing, supply taps | 5 um; 6 VDD, 4 VDD_SW | pass; 6 VDD, 4 VDD_SW, 10 VSS | r24, layout check in a clean clone of 57acdc8 |
+| Clock arrival between levels | within 0.3 ns | 0.001 ns slow, 0.007 ns fast, on sign-off's extraction | r25e, clock check in a clean clone of 37e8403 |
+| TopMetal2 spacing, supply taps | 5 um; 6 VDD, 4 VDD_SW | pass; 6 VDD, 4 VDD_SW, 10 VSS | r25e, layout check in a clean clone of 37e8403 |
 | DRC | clean | clean at both levels with the kit's main rules; the extra and density rules not run | r23 partition decks run, r24 top sign-off |
 | LVS | clean | partition 10 of 10, top clean with the partition's inside | r23 partition decks run, r24 top sign-off |
 
