@@ -125,7 +125,7 @@ passed, with their seconds from the start::
     OPEN  slack        29 of 30 items passed, 6728 s      (r25c's -0.14 ns, under the old pending row)
     OPEN  rtl          4 of 6 items passed, 7646 s        (27 registers of each side without a partner)
 
-The routing check (the router's own DRC in tiles) and the constraint checks were still running two hours after the
+The routing check (the router's own DRC in tiles) and the constraint checks were still running over three hours after the
 start, when the stop ended the run, so the run gave no verdict. Its routing, clocks, sdc, constrained, exceptions,
 goals and faults checks are unknown on r25c. A whole run of r25e at both levels is the next step, on the machine
 alone.
