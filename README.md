@@ -50,7 +50,7 @@ runs of those layouts that the rows name.
 | Standby with the switched state unknown | no unknown always-on state or output while clamped, traffic correct after | pass on the RTL and on both levels' final netlists: 5 standby requests, 965 clamped cycles | r23, power-down check |
 | Isolation, always-on clock, power intent | a clamp on every partition output, no switched cell in the always-on clock | pass: 964 outputs and clamps, 1,033 clock tree cells on VDD | r23, own checks |
 | Static IR drop | 0.8% per level | top VDD 0.163%, VSS 0.118%; partition VDD_SW 0.033%, VSS 0.033% | r24 top and r23 partition, sign-off ir |
-| Idle cell power | at most 15% of the workload's | 10.8% (28.5 of 264.6 mW) | r24, idle power check in a clean clone of 57acdc8 |
+| Idle cell power | at most 15% of the workload's | 10.8% | r25e, idle power check in a clean clone of 37e8403 |
 | Clock arrival between levels | within 0.3 ns | 0.001 ns slow, 0.007 ns fast, on sign-off's extraction | r25e, clock check in a clean clone of 37e8403 |
 | TopMetal2 spacing, supply taps | 5 um; 6 VDD, 4 VDD_SW | pass; 6 VDD, 4 VDD_SW, 10 VSS | r25e, layout check in a clean clone of 37e8403 |
 | DRC | clean | clean at both levels with the kit's main rules; the extra and density rules not run | r23 partition decks run, r24 top sign-off |
