@@ -125,10 +125,16 @@ passed, with their seconds from the start::
     OPEN  slack        29 of 30 items passed, 6728 s      (r25c's -0.14 ns, under the old pending row)
     OPEN  rtl          4 of 6 items passed, 7646 s        (27 registers of each side without a partner)
 
-The routing check (the router's own DRC in tiles) and the constraint checks were still running over three hours after the
-start, when the stop ended the run, so the run gave no verdict. Its routing, clocks, sdc, constrained, exceptions,
-goals and faults checks are unknown on r25c. A whole run of r25e at both levels is the next step, on the machine
-alone.
+    PASS  exceptions 3/3, clocks 10/10, constrained 19/19, routing 6/6 (12254 s), goals 1/1
+    FAIL  sdc          18 of 20 items passed, 11896 s
+          fail output_delay/func: dma0_arready, dma0_awready, dma0_bid[0] and 553 more: [0.3, 4.1] ns against the
+          mean clock arrival at slow_1p08V_125C (min at most 0, max at least 4.1)
+    SIGNOFF FAIL fennel_dma (not signed off): 26 passed; failed: sdc; open: rtl, slack
+
+So the whole run fits on this machine and takes 3 h 24 min at ``-j 3``. Its sdc failure is r25c's minimum output
+delay of +0.3 ns on the east outputs, the mistake that r25d and r25e undo. Sign-off read r25c's setup at -0.078 ns
+(the flow -0.14 ns on its last round). Its figures went to ``runs/signoff.csv`` by ``--record``. A whole run of r25e at
+both levels is the next step, on the machine alone.
 
 What was not run
 ----------------
@@ -136,5 +142,5 @@ What was not run
 No whole sign-off run was made on r25e at either level, nor flat timing or the hand-off views. The own checks on
 r25e's netlists and layouts ran in CI's steps in a clean clone of 37e8403, whose DEFs equal r25e's byte for byte:
 scan shift through every chain, power-down, TopMetal2 and taps, and the clock arrival between the levels (0.001 ns
-slow, 0.007 ns fast, against 0.3) passed, each also failing on its spoiled input. The idle power, isolation, always-on clock and UPF steps had not ended when this
-record was written.
+slow, 0.007 ns fast, against 0.3) passed, each also failing on its spoiled input. So did idle power (10.8% of the workload's, against 15%), isolation, the always-on
+clock and the UPF: 34 steps passed, none failed, and floorplan-check stays open as listed.

@@ -4,18 +4,18 @@ fennel_dma,bench_order_entries,112
 fennel_dma,bench_snoop_latency_cycles,5
 fennel_dma,bench_workload_end_ns,73580
 fennel_dma,bench_workload_start_ns,46914
-fennel_dma,cell_area_um2,3.50197e+06
-fennel_dma,core_area_um2,7.10412e+06
-fennel_dma,die_area_um2,7.19757e+06
+fennel_dma,cell_area_um2,3.56175e+06
+fennel_dma,core_area_um2,7.10642e+06
+fennel_dma,die_area_um2,7.19988e+06
 fennel_dma,excepted_endpoints,0
 fennel_dma,exceptions,5
-fennel_dma,hold_slack_ns,0.001911
+fennel_dma,hold_slack_ns,0.072904
 fennel_dma,period_ns,6.6667
-fennel_dma,power_mw,69.8591
-fennel_dma,setup_slack_ns,-0.650442
-fennel_dma,synth_cells,144466
+fennel_dma,power_mw,70.1639
+fennel_dma,setup_slack_ns,-0.078352
+fennel_dma,synth_cells,144693
 fennel_dma,timed_endpoints,125409
-fennel_dma,wire_length_um,1.72249e+07
+fennel_dma,wire_length_um,1.73876e+07
 fennel_scu,bench_lines_per_kcycle,490
 fennel_scu,bench_order_entries,112
 fennel_scu,bench_snoop_latency_cycles,5
