@@ -122,7 +122,7 @@ passed, with their seconds from the start::
     PASS  drc          3 of 3 items passed, 5566 s
     PASS  antenna, placement 3/3, gatesim 14/14, power 3/3, grid 7/7, parasitics 3/3, electrical 19/19,
           corners 12/12, macros 7/7, ir 2/2, mutants 2/2
-    OPEN  slack        29 of 30 items passed, 6728 s      (r25c's -0.14 ns, under the old pending row)
+    OPEN  slack        29 of 30 items passed, 6728 s      (r25c's -0.078 ns, under the old pending row)
     OPEN  rtl          4 of 6 items passed, 7646 s        (27 registers of each side without a partner)
 
     PASS  exceptions 3/3, clocks 10/10, constrained 19/19, routing 6/6 (12254 s), goals 1/1
