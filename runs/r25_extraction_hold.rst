@@ -103,7 +103,8 @@ The partition's ECO added 1,574, 181, 56, 56 and 26 cells in its five rounds (4,
 core). The top's second global route had every edge with free tracks, its tightest place at the die's west edge
 (137%), no longer at the east strip. Setup at sign-off by corner, partition: func slow +0.0044, typ +0.663, fast
 +0.943 ns; shift slow +26.27 ns. Hold: func and shift slow +0.191, typ +0.147, fast +0.091 ns. The sdc and
-constrained checks pass at the top (30 and 26 items).
+constrained checks pass at the top (30 and 26 items). At the partition they were still in the shift mode's
+constraint audit after 110 minutes and were stopped, so they are not judged on r25e.
 
 Whole sign-off run of the partition
 -----------------------------------

@@ -15,9 +15,11 @@ filling the rest. `doc/routed_fennel_dma.png` shows the partition, and `doc/layo
 **The design is not signed off.** The RTL is frozen at b5f96b9 (see below). In run r25 the routed ECO and the
 partition's timing views extract as sign-off does, the partition pads its east inputs for hold itself, and the ECO
 keeps its best round. In r25e both levels reach GDS, and sign-off's timing and electrical checks pass at both
-levels (`--only slack,electrical,sdc,constrained`): the partition meets setup and hold in every mode and corner, and
+levels (`--only slack,electrical`, and at the top sdc and constrained too): the partition meets setup and hold in
+every mode and corner, and
 the top reads +0.081 ns setup and +0.043 ns hold. No whole sign-off run passes yet. The partition's whole run of
-r25 was made on an earlier attempt (r25c) whose setup missed, and the top's last whole run (r24, SIGNOFF OPEN) is on
+r25 was made on an earlier attempt (r25c): 26 checks passed, DRC, LVS and routing among them, and it failed on setup
+and on a hold budget of the east outputs that r25e corrects. The top's last whole run (r24, SIGNOFF OPEN) is on
 r23's partition. The throughput (490 against 500) and the chain balance stay open on this RTL; both are fixed on
 the branch `rtl-next`, which is not laid out yet. What is still open stands in `signoff/pending` with its figure,
 and in the list at the end of this page.
