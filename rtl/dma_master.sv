@@ -109,7 +109,7 @@ module dma_master
   // A write's AW is queued when its merge starts, so it is taken well before the line's data arrives. AW and W
   // both leave in the order of the merges.
   logic [ENTRY_W-1:0] aq_entry [LINES];
-  logic [31:5]        aq_line [LINES];
+  logic [26:0]        aq_line [LINES];
   logic [1:0]         aq_head;
   logic [1:0]         aq_tail;
   logic [2:0]         aq_used;

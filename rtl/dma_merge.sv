@@ -355,7 +355,7 @@ module dma_merge
   logic [ENTRY_W-1:0] c_entry [3];
   logic [2:0]         c_type [3];
   logic [1:0]         c_cores [3];
-  logic [31:5]        c_line [3];
+  logic [26:0]        c_line [3];
   logic [31:0]        c_mask;
   logic [1:0]         cq_used;
   logic [2:0]         c_credit;

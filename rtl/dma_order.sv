@@ -1080,7 +1080,7 @@ module dma_order
   end
 
   // core event checks: any entry of the line whose lookup was accepted, two edges after the address
-  logic [31:5] check_line [2];
+  logic [26:0] check_line [2];
 
   always_ff @(posedge clk_sys) begin
     check_line[0] <= evchk0_addr;

@@ -50,7 +50,7 @@ module scu_event
 
   // event queue
   logic [2:0]  slot_type [2];
-  logic [31:5] slot_line [2];
+  logic [26:0] slot_line [2];
   logic [2:0]  slot_way [2];
   logic [1:0]  slot_cancel;
   logic        read_index;
@@ -180,9 +180,9 @@ module scu_event
 
   // pending fills and write-backs
   logic [PENDING_FILLS-1:0]      fill_valid;
-  logic [31:5]                   fill_line [PENDING_FILLS];
+  logic [26:0]                   fill_line [PENDING_FILLS];
   logic [PENDING_WRITEBACKS-1:0] writeback_valid;
-  logic [31:5]                   writeback_line [PENDING_WRITEBACKS];
+  logic [26:0]                   writeback_line [PENDING_WRITEBACKS];
   logic [PENDING_FILLS-1:0]      fill_free;
   logic [PENDING_WRITEBACKS-1:0] writeback_free;
   logic [PENDING_FILLS-1:0]      fill_done;

@@ -79,7 +79,7 @@ module scu_snoop
 
   // request queue
   logic [2:0]         request_slot_type [REQUEST_SLOTS];
-  logic [31:5]        request_slot_line [REQUEST_SLOTS];
+  logic [26:0]        request_slot_line [REQUEST_SLOTS];
   logic [ENTRY_W-1:0] request_slot_entry [REQUEST_SLOTS];
   logic [REQUEST_SLOTS-1:0] request_read_select;
   logic                 queued;

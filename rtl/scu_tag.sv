@@ -104,7 +104,7 @@ module scu_tag
   // lookup being accepted and the four before it; a head that waits for its busy answer has kept its line for three
   // cycles, so the match still holds for it.
   logic [RECENT-2:0] recent_valid;
-  logic [31:5]       recent_line [RECENT-1];
+  logic [26:0]       recent_line [RECENT-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
