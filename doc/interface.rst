@@ -154,6 +154,11 @@ Snoop requests, ``coreN_snp_*`` (block to core)
    Every HOLD and HOLD_DATA is followed by exactly one closing message for the same line, and every line held by a
    DMA write is closed before the next HOLD of that line is sent to the same core.
 
+   The block keeps free the cycle in which a core that answers at the 16-cycle bound can take its next request. A
+   closing message is never first presented in the fourth cycle after the handshake of the last READ, HOLD or
+   HOLD_DATA on the channel, and a CLOSE_UPDATE never in the third, where its second beat would fall in the fourth.
+   A beat that the core has kept waiting may still stand in that cycle.
+
 Snoop responses, ``coreN_rsp_*`` (core to block)
    The core answers READ, HOLD and HOLD_DATA in the order it accepted them, each within 16 cycles (the first beat's
    valid no later than the 16th cycle after the request's handshake). ``rsp_resp`` is MISS (0), HIT (1) or DATA (2) on

@@ -175,11 +175,19 @@ Snoop channel
 Each ``scu_snoop`` queues up to eight requests of the tag pipeline and sends them on ``coreN_snp_*``. The tag
 pipeline issues a lookup only while both queues have room for it. Closing messages from the partition wait in one
 store of four slots in ``scu_link``, shared by both cores, with an order queue per core, so ``cl_ready`` depends only
-on that store. A closing message to two cores is reported done once both have accepted it. On each core's channel a
-closing message goes ahead of a request until the second cycle after a request's handshake, and requests go first
-after that, so a close never waits for an answer slot and the answers of requests stay back to back. Answers come back
-in request order, so the engine keeps a queue of the entries and types that it awaits, and takes an answer place at
-the request's handshake.
+on that store. A closing message to two cores is reported done once both have accepted it. Answers come back in request
+order, so the engine keeps a queue of the entries and types that it awaits, and takes an answer place at the
+request's handshake.
+
+On each core's channel a closing message goes ahead of a request until the second cycle after a request's
+handshake, and requests go first after that, so the answers of requests stay back to back. A core that answers at
+the 16-cycle bound can take its next request exactly four cycles after the last one, and a request that misses that
+cycle costs the core an answer for good. The engine therefore loads no closing beat for that cycle, and starts no
+CLOSE_UPDATE in the cycle before it, where the second beat would fall. The interface document gives the rule as the
+core sees it (Fennel-SCU interface, section Core channels). Both conditions come from the engine's count of cycles
+since the last request handshake, because ``snp_ready`` arrives late, and a close waits at most two cycles for them.
+For example, with a request taken in cycle 0, a CLOSE_UPDATE can take cycles 1 and 2 and the next request cycle 4,
+while a CLOSE_UPDATE that could have been loaded at the end of cycle 2 first appears in cycle 5.
 
 The request channel carries at most three beats a line (a hold, then two update beats), and the response channel four.
 At the sustained rate of one line every two cycles, alternating between the cores, each core's response channel is

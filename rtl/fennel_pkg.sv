@@ -10,7 +10,7 @@ package fennel_pkg;
   // ordering table
   localparam int ORDER_ENTRIES = 112;
   localparam int ENTRY_W = 7;
-  localparam int MERGE_LINES = 20;
+  localparam int MERGE_LINES = 22;
 
   // duplicate tags
   localparam int WAYS = 6;                 // per core: ways 0-3 data, 4-5 instruction

@@ -138,16 +138,22 @@ module scu_snoop
   // the last one was taken only waits at the core and blocks closing beats behind it. Closing messages therefore go
   // first until the second cycle after a request's handshake, and requests go first from then on. The choice is
   // made from registers alone, because snp_ready arrives late.
+  //
+  // A core that answers at the bound takes its next request exactly four cycles after the last one, so no close beat
+  // is loaded for that cycle and no CLOSE_UPDATE starts in the cycle before it. A snoop that reaches the queue a
+  // cycle late would otherwise lose the slot, and its core an answer for good. A close waits at most two cycles.
   logic       queued_available;
   logic       close_wins;
+  logic       close_fits;
   logic [1:0] request_age;
   logic       request_due;
 
   assign queued_available = queued & credit_ok;
   assign request_due = (request_age != 2'd0) & ~(snp_valid & out_request);
-  assign close_wins = update_half | (close_available & ~(request_due & queued_available));
+  assign close_fits = (request_age != 2'd2) & ~((request_age == 2'd1) & head_update);
+  assign close_wins = update_half | (close_available & close_fits & ~(request_due & queued_available));
   assign load_second = out_free & update_half;
-  assign load_close = out_free & ~update_half & close_available & ~(request_due & queued_available);
+  assign load_close = out_free & ~update_half & close_available & close_fits & ~(request_due & queued_available);
   assign load_request = out_free & ~close_wins & request_available;
 
   // The queue's fill is kept as a thermometer code (request_used[i] is set while more than i requests wait), so a
