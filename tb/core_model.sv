@@ -339,6 +339,7 @@ module core_model
   assign snp_ready = ready_any && (ready_answer || snp_type >= SNP_CLOSE_INVALIDATE);
 
   bit previous_snp_wait;
+  longint request_taken_at = NEVER;
   bit [2:0] previous_snp_type;
   line_t previous_snp_addr;
   bit [127:0] previous_snp_data;
@@ -427,7 +428,22 @@ module core_model
     endcase
   endfunction
 
+  // A core that answers at the bound takes its next request four cycles after the last one. The block must not
+  // put a closing message on the channel for that cycle, nor start a CLOSE_UPDATE in the cycle before it. A beat
+  // that the core kept waiting may still stand there.
+  function automatic void check_answer_slot();
+    if (previous_snp_wait || !snp_valid || snp_type < SNP_CLOSE_INVALIDATE || message_second) return;
+    if (request_taken_at == NEVER) return;
+    expect_true(cycle != request_taken_at + 4, $sformatf("%s: closing message %0d for %s starts in the answer slot",
+      name(), snp_type, line_name(snp_addr)));
+    if (snp_type == SNP_CLOSE_UPDATE)
+      expect_true(cycle != request_taken_at + 3, $sformatf("%s: CLOSE_UPDATE for %s starts the cycle before the answer slot",
+        name(), line_name(snp_addr)));
+  endfunction
+
   task automatic receive_snoop();
+    check_answer_slot();
+    if (snp_valid && snp_ready && snp_type < SNP_CLOSE_INVALIDATE) request_taken_at = cycle;
     if (previous_snp_wait)
       expect_true(snp_valid && snp_type == previous_snp_type && snp_addr == previous_snp_addr && snp_data == previous_snp_data
         && snp_strb == previous_snp_strb && snp_last == previous_snp_last,
@@ -665,6 +681,7 @@ module core_model
     answer_end = 0;
     message_second = 1'b0;
     previous_snp_wait = 1'b0;
+    request_taken_at = NEVER;
     ready_any <= 1'b0;
     ready_answer <= 1'b0;
     rsp_valid <= 1'b0;
