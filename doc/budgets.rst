@@ -88,6 +88,9 @@ the excess is register storage that the estimate left out or sized too small, as
      - the tag pipeline's stages, the event queues with their pending fills and write-backs, registers and power
        control
 
+Run r25 adds two forwarded-line registers (``MERGE_LINES`` = 22). Its synthesis gives ``dma_merge`` 7,238 flops,
+540 more, and the partition 145,968 cells and 30,582 flops. The top has 20,703 cells and still 5,241 flops.
+
 The core is divided as the first floorplan shows.
 
 .. list-table:: Regions of the core (estimate)
@@ -426,44 +429,82 @@ at most 16 cycles, so the lifetime is at most 188 cycles. One line every two cyc
 holding writes. Each port also owns one read entry, which writes can never use, so the table needs 94 + 4 = 98
 entries. The requirements' plan of 96 entries falls short.
 
-.. list-table:: Sustained snooped writes against table size, at S = 16
+The workload measures more than this plan. With the close rule of the snoop channel and 22 forwarded-line registers
+(run r25), a snooped write lives 215 cycles: 1 waiting for its lookup, 4 in the tag pipeline, 26 for its snoop and
+answer, 2 for its merge, 168.5 for its B response, 2 until its close is picked, 9.5 closing and 2 to retire. The B
+wait is the memory's 160 cycles, the W beats after the merge and two response registers. One line every two cycles
+then needs 107.5 entries holding writes, so the table needs 112 with the four read reserves. A read stream's entry
+lives about 188 cycles when it hardly waits for the master's AR register (lookup, round trip and the port's R
+beats), so reads need about 94 entries, and the table 98 with the four write reserves. The stream measures 498 at
+98 entries and 500 from 100 entries on.
+
+.. list-table:: Sustained rate against table size, measured with 22 forwarded-line registers (run r25)
    :header-rows: 1
 
    * - ``ORDER_ENTRIES``
      - Entries open to writes
-     - Rate the writes can sustain (lines per kilocycle)
-     - Goal, min(500, entries x 1000 / 160)
+     - Workload (lines per kilocycle)
+     - Read stream (lines per kilocycle)
    * - 96
      - 92
-     - 489
-     - 500, missed
+     - 426
+     - 492
    * - 98
      - 94
+     - 436
+     - 498
+   * - 100
+     - 96
+     - 444
      - 500
+   * - 104
+     - 100
+     - 462
+     - 500
+   * - 108
+     - 104
+     - 481
+     - 500
+   * - 110
+     - 106
+     - 491
+     - 500
+   * - 111
+     - 107
+     - 497
      - 500
    * - 112
      - 108
-     - 500 (574 before the pipeline's limit)
+     - 500
+     - 500
+   * - 116
+     - 112
+     - 500
+     - 500
+   * - 120
+     - 116
+     - 499
      - 500
    * - 128
      - 124
-     - 500 (660 before the pipeline's limit)
+     - 489
      - 500
 
-At ``ORDER_ENTRIES`` = 112, the value set now, the sustained rate survives a memory round trip of up to 188 cycles. A sustained read
-stream holds each entry for about 170 cycles (lookup, round trip and the port's R beats), so it needs 85 entries and
-finds 94 open to reads at 98 entries.
+The goal is min(500, entries x 1000 / 160), which is 500 over the whole range. ``ORDER_ENTRIES`` is 112, the
+smallest size at which both streams hold 500. The writes then use 107.5 of the 108 entries open to them, so the
+table has no margin, and a memory round trip longer than 160 cycles lowers the rate at once. Above 116 entries the
+rate falls again, because the extra lines wait for a forwarded-line register before their lookup (12 cycles at 120
+entries, 31 at 128) and reach their cores after the answer slot.
 
 A write also holds a forwarded-line register from its lookup's issue until the master reads and merges its slot.
 Counting from the pipeline edges, the snoop request leaves 4 cycles after allocation, the first answer beat up to S
 cycles later, the four beats and the forwarding take 5 more, and the slot read and merge 4 more. That is 13 + S = 29
-cycles if the line's W beats are in by then, so one line every two cycles needs 15 registers for writes, and 16 with the read reserve. ``MERGE_LINES`` of
-20 leaves 4 spare.
-
-Measured in the workload run, an entry lives about 220 cycles, 169 of them waiting for its B response, against the
-188 cycles planned. At 112 entries that gives 490 lines per kilocycle instead of 500, which the sign-off goal
-reports as a margin of -10. A trial at 120 entries gave 478, so the table's size alone is not what limits the
-rate, and the time an entry spends after its close is what the next change must shorten.
+cycles if the line's W beats are in by then. The workload measures 36, because a snoop also waits for its core's
+slot in the engine's queue, so one line every two cycles holds 18 registers. ``MERGE_LINES`` is 22. Register 0 is
+kept for reads and registers 1 to 4 for each port's writes, so writes may use 21, and the workload holds 18 of them
+in 99.5% of cycles. With 20 registers (19 open to writes) a line often found none open to its port, waited for its
+lookup and reached its core after the answer slot. The workload then lost 147 answer slots in 4,000 cycles and
+sustained 490 lines per kilocycle (run r23).
 
 Bandwidth and occupancy
 -----------------------
@@ -547,15 +588,16 @@ The estimate of 14,000 partition flops against 3,000 at the top gives 4.67, whic
 top chains (``DMA_CHAINS`` = 13) and inside no window. Landing in it needs about 350 fewer partition flops or 80
 more at the top. Each ordering entry carries at least its line address and byte mask (59 flops). If the estimate
 was made at 112 entries, six entries fewer (``ORDER_ENTRIES`` = 106) would do it, still above the 98 that throughput needs. Moving the forwarded-line
-registers to the top (5,120 flops at ``MERGE_LINES`` = 20) gives 1.09, which is in no window either. The first
+registers to the top (5,632 flops at ``MERGE_LINES`` = 22) gives 0.97, which is in no window either. The first
 synthesis counts decide. A chain then holds about 1,060 flops and loads in 42 us at the shift clock.
 
-The synthesis of run r20 counts 30,042 partition flops against 5,241 at the top, a ratio of 5.73, which lies in no
-window. The partition's flops are twice the estimate, most of them in the ordering table, the staging path and the
-32 read operations of each port. The 13 partition chains hold 2,310 or 2,311 flops and the 3 top chains 1,747, so
-the chains are 32.3% apart. The window of two top chains needs the ratio between 6.67 and 7.35, which is about 740
-flops fewer at the top or 4,900 more in the partition, and the window of three needs it below 4.55, about 1,360
-flops more at the top or 6,200 fewer in the partition. Neither can be reached with ``ORDER_ENTRIES`` inside 96 to
+The synthesis of run r25 counts 30,582 partition flops against 5,241 at the top (30,042 in run r20), a ratio of
+5.84, which lies in no window. The partition's flops are twice the estimate, most of them in the ordering table, the
+staging path and the 32 read operations of each port. The 13 partition chains would hold 2,352 or 2,353 flops and
+the 3 top chains 1,747, so the chains would be 34.7% apart (32.3% with r20's 2,310 or 2,311). The window of two top
+chains needs the ratio between 6.67 and 7.35, which is about 660 flops fewer at the top or 4,380 more in the
+partition, and the window of three needs it below 4.55, about 1,480 flops more at the top or 6,740 fewer in the
+partition. Neither can be reached with ``ORDER_ENTRIES`` inside 96 to
 128 alone, and the move of registers between the levels that reaches one is the next change of the chain plan.
 
 Static IR drop

@@ -346,7 +346,9 @@ the core's rule on a write-back dropped by a close. Each counterexample is a dir
 Sizing
 ------
 
-``ORDER_ENTRIES`` sets the table. A snooped write holds its entry for about 172 + S cycles, where S is the core's
-answer time (at most 16), so one line every two cycles needs 94 write entries, and 98 with the four read reserves. It
-is set within 98 to 128 at the first synthesis. ``MERGE_LINES`` sets the forwarded-line registers and
-``DMA_CHAINS`` the partition's share of the 16 scan chains.
+``ORDER_ENTRIES`` sets the table, within 98 to 128, and ``MERGE_LINES`` the forwarded-line registers. A snooped
+write was planned to hold its entry for about 172 + S cycles, where S is the core's answer time (at most 16), so one
+line every two cycles would need 94 write entries, and 98 with the four read reserves. The workload measures 215
+cycles, so the table has 112 entries and 22 forwarded-line registers. That is the smallest table at which both the
+workload and the read stream hold one line every two cycles (Fennel-SCU budgets, section Ordering table).
+``DMA_CHAINS`` sets the partition's share of the 16 scan chains.
