@@ -1,8 +1,9 @@
-// Forwarded-line registers and the line-wide data paths around the staging buffer.
-// A lookup that may bring back a core's line takes one of the MERGE_LINES registers, found later by its owning entry.
-// When the master reads a write's slot, each byte comes from the DMA where the mask is set and from the core's line
-// elsewhere. A read's forwarded line is copied into its slot instead, and closing messages collect their update bytes
-// from the slot on the way out.
+// Line collection, forwarded-line registers and the line-wide data paths around the staging buffer.
+// The beats of a core's DATA answer are collected from the snoop engines' beat registers, and the forwarding register
+// takes the line that the top's arbitration picks. A lookup that may bring back a core's line takes one of the
+// MERGE_LINES registers, found later by its owning entry. When the master reads a write's slot, each byte comes from
+// the DMA where the mask is set and from the core's line elsewhere. A read's forwarded line is copied into its slot
+// instead, and closing messages collect their update bytes from the slot on the way out.
 module dma_merge
   import fennel_pkg::*;
 (
@@ -15,7 +16,14 @@ module dma_merge
   input  logic [ENTRY_W-1:0]     fwd_entry,
   input  logic                   fwd_core,
   input  logic                   fwd_dirty,
-  input  logic [255:0]           fwd_data,
+  input  logic [1:0]             fwd_beat_valid,
+  input  logic [3:0]             fwd_beat_resp,
+  input  logic [127:0]           fwd_beat_data,
+  input  logic [3:0]             fwd_beat_index,
+  input  logic [1:0]             fwd_beat_last,
+  input  logic [1:0]             fwd_held,
+  input  logic [7:0]             fwd_held_select,
+  input  logic [7:0]             fwd_line_select,
   output logic                   answer_valid,
   output logic [ENTRY_W-1:0]     answer_entry,
   output logic                   answer_core,
@@ -83,6 +91,61 @@ module dma_merge
 );
 
   localparam int SHARED_FIRST = 5;
+
+  // line collection, four beat registers for each engine, each clocked only when its beat arrives
+  logic [255:0] engine_line [2];
+
+  for (genvar e = 0; e < 2; e++) begin : g_engine
+    logic         beat_line;
+    logic [63:0]  line_beat [4];
+    logic [255:0] collected;
+
+    assign beat_line = fwd_beat_valid[e] && (fwd_beat_resp[2 * e +: 2] == RSP_DATA);
+
+    for (genvar b = 0; b < 4; b++) begin : g_beat
+      logic        beat_clk;
+      logic [63:0] beat_word;
+
+      clock_gate u_gate (
+        .clk         (clk_sys),
+        .enable      (beat_line && (fwd_beat_index[2 * e +: 2] == 2'(b))),
+        .test_enable (test_mode),
+        .gated_clk   (beat_clk)
+      );
+
+      always_ff @(posedge beat_clk) begin
+        beat_word <= fwd_beat_data[64 * e +: 64];
+      end
+
+      assign line_beat[b] = beat_word;
+    end
+
+    // A held line takes its last beat from its register, a new line straight from the engine's beat register.
+    for (genvar q = 0; q < 4; q++) begin : g_last_beat
+      assign collected[192 + 16 * q +: 16] = fwd_held_select[4 * e + q] ? line_beat[3][16 * q +: 16]
+                                                                       : fwd_beat_data[64 * e + 16 * q +: 16];
+    end
+
+    assign collected[191:0] = {line_beat[2], line_beat[1], line_beat[0]};
+    assign engine_line[e] = collected;
+  end
+
+  // forwarding register, clocked only when a line is forwarded
+  logic         forward_clk;
+  logic [255:0] fwd_data;
+
+  clock_gate u_forward_gate (
+    .clk         (clk_sys),
+    .enable      ((fwd_held != 2'b00) || (fwd_beat_last != 2'b00)),
+    .test_enable (test_mode),
+    .gated_clk   (forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
+    for (int g = 0; g < 8; g++) begin
+      fwd_data[32 * g +: 32] <= engine_line[fwd_line_select[g]][32 * g +: 32];
+    end
+  end
 
   // answers are registered for the table, while a DATA line goes straight into its register
   logic               fq_valid;

@@ -30,12 +30,19 @@ module fennel_dma
   input  logic [1:0]             lk_rsp_cores,
   input  logic                   lk_wake,
 
-  // snoop answers and forwarded lines
+  // snoop answers, and the beats of forwarded lines
   input  logic                   fwd_valid,
   input  logic [ENTRY_W-1:0]     fwd_entry,
   input  logic                   fwd_core,
   input  logic                   fwd_dirty,
-  input  logic [255:0]           fwd_data,
+  input  logic [1:0]             fwd_beat_valid,
+  input  logic [3:0]             fwd_beat_resp,
+  input  logic [127:0]           fwd_beat_data,
+  input  logic [3:0]             fwd_beat_index,
+  input  logic [1:0]             fwd_beat_last,
+  input  logic [1:0]             fwd_held,
+  input  logic [7:0]             fwd_held_select,
+  input  logic [7:0]             fwd_line_select,
 
   // closing messages
   output logic                   cl_valid,
@@ -747,7 +754,14 @@ module fennel_dma
     .fwd_entry       (fwd_entry),
     .fwd_core        (fwd_core),
     .fwd_dirty       (fwd_dirty),
-    .fwd_data        (fwd_data),
+    .fwd_beat_valid  (fwd_beat_valid),
+    .fwd_beat_resp   (fwd_beat_resp),
+    .fwd_beat_data   (fwd_beat_data),
+    .fwd_beat_index  (fwd_beat_index),
+    .fwd_beat_last   (fwd_beat_last),
+    .fwd_held        (fwd_held),
+    .fwd_held_select (fwd_held_select),
+    .fwd_line_select (fwd_line_select),
     .answer_valid    (answer_valid),
     .answer_entry    (answer_entry),
     .answer_core     (answer_core),

@@ -21,7 +21,7 @@ package fennel_pkg;
   localparam int PENDING_WRITEBACKS = 4;
 
   // scan chains inside the partition
-  localparam int DMA_CHAINS = 13;
+  localparam int DMA_CHAINS = 14;
 
   // duplicate tag states
   localparam logic [1:0] TAG_INVALID = 2'd0;

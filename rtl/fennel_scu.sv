@@ -468,7 +468,14 @@ module fennel_scu
   logic [ENTRY_W-1:0]    fwd_entry;
   logic                  fwd_core;
   logic                  fwd_dirty;
-  logic [255:0]          fwd_data;
+  logic [1:0]            fwd_beat_valid;
+  logic [3:0]            fwd_beat_resp;
+  logic [127:0]          fwd_beat_data;
+  logic [3:0]            fwd_beat_index;
+  logic [1:0]            fwd_beat_last;
+  logic [1:0]            fwd_held;
+  logic [7:0]            fwd_held_select;
+  logic [7:0]            fwd_line_select;
   logic                  cl_ready;
   logic                  cl_done_valid;
   logic [ENTRY_W-1:0]    cl_done_entry;
@@ -580,7 +587,14 @@ module fennel_scu
     .fwd_entry       (fwd_entry),
     .fwd_core        (fwd_core),
     .fwd_dirty       (fwd_dirty),
-    .fwd_data        (fwd_data),
+    .fwd_beat_valid  (fwd_beat_valid),
+    .fwd_beat_resp   (fwd_beat_resp),
+    .fwd_beat_data   (fwd_beat_data),
+    .fwd_beat_index  (fwd_beat_index),
+    .fwd_beat_last   (fwd_beat_last),
+    .fwd_held        (fwd_held),
+    .fwd_held_select (fwd_held_select),
+    .fwd_line_select (fwd_line_select),
     .cl_valid        (cl_valid_raw),
     .cl_ready        (cl_ready),
     .cl_entry        (cl_entry_raw),
@@ -869,7 +883,6 @@ module fennel_scu
   logic [1:0]                    line_valid_next;
   logic [1:0]                    line_urgent_next;
   logic [1:0][ENTRY_W-1:0]       line_entry;
-  logic [1:0][255:0]             line_data;
   logic [1:0]                    line_grant;
 
   scu_tag #(
@@ -982,8 +995,14 @@ module fennel_scu
     .line_valid_next     (line_valid_next[0]),
     .line_urgent_next    (line_urgent_next[0]),
     .line_entry          (line_entry[0]),
-    .line_data           (line_data[0]),
-    .line_grant          (line_grant[0])
+    .line_grant          (line_grant[0]),
+    .beat_valid          (fwd_beat_valid[0]),
+    .beat_resp           (fwd_beat_resp[1:0]),
+    .beat_data           (fwd_beat_data[63:0]),
+    .beat_index          (fwd_beat_index[1:0]),
+    .beat_line_last      (fwd_beat_last[0]),
+    .held                (fwd_held[0]),
+    .held_select         (fwd_held_select[3:0])
   );
 
   scu_event u_event1 (
@@ -1059,8 +1078,14 @@ module fennel_scu
     .line_valid_next     (line_valid_next[1]),
     .line_urgent_next    (line_urgent_next[1]),
     .line_entry          (line_entry[1]),
-    .line_data           (line_data[1]),
-    .line_grant          (line_grant[1])
+    .line_grant          (line_grant[1]),
+    .beat_valid          (fwd_beat_valid[1]),
+    .beat_resp           (fwd_beat_resp[3:2]),
+    .beat_data           (fwd_beat_data[127:64]),
+    .beat_index          (fwd_beat_index[3:2]),
+    .beat_line_last      (fwd_beat_last[1]),
+    .held                (fwd_held[1]),
+    .held_select         (fwd_held_select[7:4])
   );
 
   scu_link #(
@@ -1094,7 +1119,7 @@ module fennel_scu
     .fwd_entry           (fwd_entry),
     .fwd_core            (fwd_core),
     .fwd_dirty           (fwd_dirty),
-    .fwd_data            (fwd_data),
+    .line_select         (fwd_line_select),
     .small_valid         (small_valid),
     .small_entry         (small_entry),
     .small_pop           (small_pop),
@@ -1103,7 +1128,6 @@ module fennel_scu
     .line_valid_next     (line_valid_next),
     .line_urgent_next    (line_urgent_next),
     .line_entry          (line_entry),
-    .line_data           (line_data),
     .line_grant          (line_grant)
   );
 

@@ -2,8 +2,8 @@
 // A closing message on cl_* is written into one slot of a closing store shared by both cores, and the slot's number
 // joins the order queue of every core that the message goes to, so a full queue of one core never holds back a
 // message for the other. Once every targeted core has accepted the message, cl_done reports its entry and the slot
-// is freed. The answers of both engines share the forwarding register, with collected lines ahead of single-beat
-// answers.
+// is freed. The answers of both engines share the forwarding bus, with collected lines ahead of single-beat answers.
+// The partition collects and registers the line itself, steered by the engine select made here.
 module scu_link
   import fennel_pkg::*;
 #(
@@ -43,7 +43,7 @@ module scu_link
   output logic [ENTRY_W-1:0]      fwd_entry,
   output logic                    fwd_core,
   output logic                    fwd_dirty,
-  output logic [255:0]            fwd_data,
+  output logic [7:0]              line_select,
   input  logic [1:0]              small_valid,
   input  logic [1:0][ENTRY_W-1:0] small_entry,
   output logic [1:0]              small_pop,
@@ -52,7 +52,6 @@ module scu_link
   input  logic [1:0]              line_valid_next,
   input  logic [1:0]              line_urgent_next,
   input  logic [1:0][ENTRY_W-1:0] line_entry,
-  input  logic [1:0][255:0]       line_data,
   output logic [1:0]              line_grant
 );
 
@@ -321,21 +320,10 @@ module scu_link
     end
   end
 
-  // the line register is clocked only when a line is forwarded
-  logic data_clk;
-
-  clock_gate u_data_clock_gate (
-    .clk         (clk),
-    .enable      (any_line),
-    .test_enable (test_mode),
-    .gated_clk   (data_clk)
-  );
-
-  // The line multiplexer's select is worked out a cycle ahead from the engines' next line flags, so that the wide
-  // select starts from registers, one for each 32 bits; it always equals line_pick.
+  // The partition's line multiplexer takes its select from registers, one copy for each 32 bits. The select is
+  // therefore worked out a cycle ahead from the engines' next line flags, and it always equals line_pick.
   logic       line_turn_next;
   logic       line_pick_next;
-  logic [7:0] line_select;
 
   assign line_turn_next = any_line ? ~line_pick : line_turn;
 
@@ -358,12 +346,6 @@ module scu_link
           else $error("forwarding select differs from the pick");
       end
       line_select <= {8{line_pick_next}};
-    end
-  end
-
-  always_ff @(posedge data_clk) begin
-    for (int g = 0; g < 8; g++) begin
-      fwd_data[32 * g +: 32] <= line_data[line_select[g]][32 * g +: 32];
     end
   end
 

@@ -2,8 +2,9 @@
 // Requests from the tag pipeline wait in a queue, and closing messages in the link's closing store, and both take
 // turns at the request channel's output register, which reloads in the cycle its beat is taken, so the channel
 // carries back to back beats. A CLOSE_UPDATE leaves as two beats of 16 bytes. Each READ, HOLD or HOLD_DATA reserves
-// a place for its answer before it is sent, and the answers come back in request order. A DATA answer's four beats
-// are collected into one line, which goes to the forwarding bus ahead of any single-beat answer of this engine.
+// a place for its answer before it is sent, and the answers come back in request order. The partition collects a
+// DATA answer's four beats from the beat register here, and the line goes to the forwarding bus ahead of any
+// single-beat answer of this engine.
 module scu_snoop
   import fennel_pkg::*;
 #(
@@ -59,8 +60,16 @@ module scu_snoop
   output logic               line_valid_next,
   output logic               line_urgent_next,
   output logic [ENTRY_W-1:0] line_entry,
-  output logic [255:0]       line_data,
-  input  logic               line_grant
+  input  logic               line_grant,
+
+  // beat register and held line, for the line collection in the partition
+  output logic               beat_valid,
+  output logic [1:0]         beat_resp,
+  output logic [63:0]        beat_data,
+  output logic [1:0]         beat_index,
+  output logic               beat_line_last,
+  output logic               held,
+  output logic [3:0]         held_select
 );
 
   localparam int REQUEST_SLOTS = REQUEST_DEPTH + 1;
@@ -339,19 +348,13 @@ module scu_snoop
   end
 
   // response beats are registered at the port first
-  logic        beat_valid;
-  logic [1:0]  beat_resp;
-  logic [63:0] beat_data;
   logic        beat_last;
   logic        beat_line;
-  logic [1:0]  beat_index;
   logic        line_done;
   logic        small_done;
 
   // The end of a DATA answer is decoded as its last beat is registered, because it steers the forwarding bus's
   // wide multiplexer in the next cycle.
-  logic beat_line_last;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
@@ -402,41 +405,18 @@ module scu_snoop
     end
   end
 
-  // line collection, each beat register clocked only when its beat arrives
-  logic [63:0] line_beat [4];
-
-  for (genvar b = 0; b < 4; b++) begin : g_beat
-    logic        beat_clk;
-    logic [63:0] beat_word;
-
-    clock_gate u_beat_clock_gate (
-      .clk         (clk),
-      .enable      (beat_line & (beat_index == 2'(b))),
-      .test_enable (test_mode),
-      .gated_clk   (beat_clk)
-    );
-
-    always_ff @(posedge beat_clk) begin
-      beat_word <= beat_data;
-    end
-
-    assign line_beat[b] = beat_word;
-  end
-
   // A line that loses the forwarding bus is held one cycle and then goes first. Only the last beat differs between
-  // a held line and a new one, and its multiplexer has copies of the held flag of its own, so that the select does
-  // not load the arbitration.
-  logic               held;
-  logic [3:0]         held_data;
+  // a held line and a new one. The partition's multiplexer for that beat has copies of the held flag of its own, so
+  // that its select does not load the arbitration.
   logic [ENTRY_W-1:0] held_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held <= 1'b0;
-      held_data <= '0;
+      held_select <= '0;
     end else begin
       held <= line_urgent_next;
-      held_data <= {4{line_urgent_next}};
+      held_select <= {4{line_urgent_next}};
     end
   end
 
@@ -451,11 +431,6 @@ module scu_snoop
   assign line_urgent_next = line_done & ~line_grant;
   assign line_valid_next = line_urgent_next | (rsp_valid & (rsp_resp == RSP_DATA) & rsp_last);
   assign line_entry = held ? held_entry : awaited_head;
-  for (genvar q = 0; q < 4; q++) begin : g_last_beat
-    assign line_data[192 + 16 * q +: 16] = held_data[q] ? line_beat[3][16 * q +: 16] : beat_data[16 * q +: 16];
-  end
-
-  assign line_data[191:0] = {line_beat[2], line_beat[1], line_beat[0]};
 
   // single-beat answers
   logic [ENTRY_W-1:0] small_slot [ANSWER_DEPTH];

@@ -1,4 +1,4 @@
-// The line registers' clock gates pass every edge here, which the select never reads
+// Clock gates pass every edge here, since the select never reads the registers behind them
 module sg13g2_slgcp_1 (
   input  logic CLK,
   input  logic GATE,
