@@ -473,6 +473,7 @@ module fennel_tb;
   longint snoop_waits [2] = '{0, 0};
   longint answer_beats [2] = '{0, 0};
   longint memory_write_beats = 0;
+  longint data_answers_together = 0;
 
   longint last_r_beat = 0;
   longint last_w_beat = 0;
@@ -497,6 +498,9 @@ module fennel_tb;
     answer_beats[0] <= answer_beats[0] + core0_rsp_valid;
     answer_beats[1] <= answer_beats[1] + core1_rsp_valid;
     memory_write_beats <= memory_write_beats + (mem_wvalid && mem_wready);
+    data_answers_together <= data_answers_together
+                         + (core0_rsp_valid && core0_rsp_last && core0_rsp_resp == RSP_DATA
+                            && core1_rsp_valid && core1_rsp_last && core1_rsp_resp == RSP_DATA);
   end
 
   always @(posedge clk_sys)
@@ -1526,7 +1530,40 @@ module fennel_tb;
 
   class DataRun extends Steps;
     // ------------------------------------------------------------------
-    // data cases: merges, cancels, stale tags, updates, W lag, errors, exclusive access
+    // data cases: answers that end together, merges, cancels, stale tags, updates, W lag, errors, exclusive access
+
+    // Both cores end a DATA answer in the same cycle, twice. Their snoop channels are held off while two reads of
+    // each core's dirty lines queue up, then open together, so the answers start and end together. One line waits a
+    // cycle for the forwarding bus each time, and its fourth beat must come from its held register, because the
+    // next answer's first beat already stands in the beat register. The two engines take turns at losing.
+    static task answers_end_together();
+      line_t lines[2][2];
+      longint together = data_answers_together;
+      longint deadline;
+      set_update_mode(4'h0);
+      u_core0.response_latency = 6;
+      u_core1.response_latency = 6;
+      for (int core = 0; core < 2; core++)
+        for (int index = 0; index < 2; index++) begin
+          lines[core][index] = directed_line(20, 2 * core + index, 0);
+          prepare_line(core, lines[core][index], index, 1'b1, 1'b1);
+        end
+      u_core0.stall_snoops_until = cycle + 100;
+      u_core1.stall_snoops_until = cycle + 100;
+      for (int index = 0; index < 2; index++) begin
+        void'(port_read(2 * index, lines[0][index]));
+        void'(port_read(2 * index + 1, lines[1][index]));
+      end
+      deadline = cycle + 90;
+      while (!(core0_snp_valid && core1_snp_valid) && cycle < deadline) tick();
+      expect_true(core0_snp_valid && core1_snp_valid, "answers end together: the READs did not wait at both cores");
+      drain(2000);
+      expect_true(data_answers_together - together == 2,
+        $sformatf("answers end together: both cores ended a DATA answer in the same cycle %0d times, expected 2",
+          data_answers_together - together));
+      u_core0.response_latency = 4;
+      u_core1.response_latency = 4;
+    endtask
 
     // A full-length burst with sparse strobes over dirty lines of both cores, in invalidate mode.
     static task full_burst();
@@ -1804,6 +1841,7 @@ module fennel_tb;
       start_block();
       u_memory.latency = 10;
       u_memory.latency_jitter = 20;
+      answers_end_together();
       full_burst();
       sparse_last_beat();
       cancel_cases();
