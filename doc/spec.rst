@@ -25,7 +25,8 @@ Levels and domains
        the clamps, the partition's clock gate, and the partition ``u_dma``
    * - ``fennel_dma`` (hardened partition ``u_dma``)
      - VDD_SW
-     - four ``dma_port``, ``dma_order``, ``dma_stage`` with its 8 macros, ``dma_merge``, ``dma_master``
+     - four ``dma_port``, ``dma_order``, ``dma_stage`` with its 8 macros, ``dma_merge`` with the collection of
+       forwarded lines, ``dma_master``
 
 Every cell of the partition is on VDD_SW and every top-level cell on VDD. Both rails are 1.2 V over a shared VSS, so
 no level shifters are needed. Every output of ``u_dma`` passes an always-on clamp at the top (``clamp_and``, or
@@ -113,10 +114,11 @@ write-backs. The result goes back to the table as ``lk_rsp_kind``:
   never from the burst's length or size, so a partial write whose beats are all in still collects the core's data.
 * NONE otherwise. A read goes to memory at once, a write once its W data is in.
 
-``scu_snoop`` sends the requests, collects each core's answer (four 64-bit DATA beats into a 256-bit line, or a single
-MISS or HIT beat) and passes it to the partition on the forwarding bus ``fwd_*``, one answer a cycle, shared by both
-cores. ``scu_link`` takes a collected line ahead of single-beat answers, and single-beat answers of the two engines
-in turn, core 0 first after reset. ``dma_merge`` writes a DATA line into the entry's forwarded-line register.
+``scu_snoop`` sends the requests and registers each core's answer beats at the core channel. An answer is four
+64-bit DATA beats, which ``dma_merge`` collects into a 256-bit line, or a single MISS or HIT beat. Answers pass to the
+partition on the forwarding bus ``fwd_*``, one answer a cycle, shared by both cores. ``scu_link`` takes a collected
+line ahead of single-beat answers, and single-beat answers of the two engines in turn, core 0 first after reset.
+``dma_merge`` writes a DATA line into the entry's forwarded-line register.
 
 When all answers of a read are in, the table either has a line from a core (the port returns it from the forwarded
 register) or sends the read to memory, whose two 128-bit beats are written into the slot through port A. When all
@@ -192,6 +194,65 @@ while a CLOSE_UPDATE that could have been loaded at the end of cycle 2 first app
 The request channel carries at most three beats a line (a hold, then two update beats), and the response channel four.
 At the sustained rate of one line every two cycles, alternating between the cores, each core's response channel is
 fully busy, so neither loses a cycle to anything but data.
+
+Line collection
+---------------
+
+The top decides which answer is forwarded and when, and the partition holds the data. Each engine keeps its
+response beat register (``beat_data``, with the beat's valid, response, last DATA flag and index) at the core
+channel, since it is the port register of the core's response channel. The four 64-bit collection registers of each
+engine and the 256-bit forwarding register ``fwd_data`` sit in ``dma_merge``, in front of the forwarded-line
+registers. These 768 flops carry nothing but core answers to DMA lines, so they belong on the switched side, and
+moving them there balances the scan chains (Fennel-SCU budgets, section Scan chains). No flop was added or removed
+by the move, and every register loads in the same edge as before.
+
+The top drives the collection from its own registers. A beat register loads the collection register of its index
+when it holds a DATA beat. The forwarding register loads when either engine has a line to forward, that is when an
+engine holds a line or its last DATA beat flag is set, and it takes the line of the engine that ``scu_link`` picked.
+Each collection register and the forwarding register runs on a clock gate of its own.
+
+.. list-table:: A DATA answer, counted from the edge that takes its last beat at the core's pins
+   :header-rows: 1
+
+   * - Edge
+     - Register that loads
+     - Level
+   * - 1
+     - response beat register with the last DATA beat flag
+     - top
+   * - 2
+     - forwarding register and the fourth collection register, and the forwarding sideband (``fwd_valid``,
+       ``fwd_entry``, ``fwd_core``, ``fwd_dirty``)
+     - partition, with the sideband at the top
+   * - 3
+     - forwarded-line register and answer register
+     - partition
+
+Beats 0 to 2 are written one edge after their own beat register. When both engines end a DATA answer in the same
+cycle, ``scu_link`` forwards one line and holds the other for a cycle. The held line is forwarded first in the next
+cycle, and only its fourth beat differs from a new line's. It comes from the fourth collection register, which took
+it at edge 2, because by then the engine's beat register may already hold the first beat of its next answer. For
+example, when both cores answer two READs back to back, one core's first line goes out at edge 2 and the other's at
+edge 3. Bytes 24 to 31 of the second line then come from its fourth collection register, while its engine's beat
+register already holds bytes 0 to 7 of the next answer. The held fourth beat is read one edge after it was written
+and before it can be overwritten. The snoop request path contains no collection register, so a snoop request stays
+valid five cycles after the port register.
+
+The moved registers have no reset. After power-up they hold unknown values, which are never read.
+
+* A collection register of beats 0 to 2 is used only when its engine forwards a line, after all four beats of the
+  answer were written.
+* The fourth collection register is used only while the held-line flag is set, and that flag rises in the edge in
+  which the register takes the fourth beat.
+* A forwarded-line register takes ``fwd_data`` only on an answer that ``fwd_valid`` and ``fwd_dirty`` mark, and those
+  load in the same edge as ``fwd_data``.
+
+Every clock gate enable and multiplexer select of the collection comes from a top register with a reset, so none is
+unknown while the partition powers up. A core answers only a snoop of a DMA line in the ordering table, the DMA side
+goes off only with the table empty, and an entry retires only after its answers are forwarded. The collection
+registers therefore hold no live data when the clamps close, and no top register or block output reads them. The
+partition's clock runs while beats arrive, because the answer's entry keeps ``dma_idle`` low from its allocation to
+its retirement.
 
 Registers, power and clocks
 ---------------------------
@@ -297,9 +358,12 @@ signals cross between ``fennel_scu`` and ``u_dma``. All are registered on the si
    * - ``lk_rsp_*``, ``lk_wake``
      - into ``u_dma``
      - lookup result (NONE, SNOOP with cores, RETRY); a completion event was taken
-   * - ``fwd_*``
+   * - ``fwd_valid``, ``fwd_entry``, ``fwd_core``, ``fwd_dirty``
      - into ``u_dma``
-     - one core's answer for an entry, with the 256-bit line when DATA
+     - one core's answer for an entry, and whether it brings a line
+   * - ``fwd_beat_*``, ``fwd_held*``, ``fwd_line_select``
+     - into ``u_dma``
+     - each engine's response beat and held line, and the engine whose line is forwarded (see below)
    * - ``cl_*``
      - out, with ``cl_ready``, ``cl_done_*`` in
      - closing message of an entry to its held cores, with the DMA bytes and mask in update mode; done when accepted
@@ -307,23 +371,67 @@ signals cross between ``fennel_scu`` and ``u_dma``. All are registered on the si
      - both ways
      - each core's head event line; whether a DMA line of it is in flight
 
+The forwarding signals that feed the line collection come straight from the snoop engines' and ``scu_link``'s
+registers. Each signal of one engine (index 0 for core 0, 1 for core 1) takes its share of the vector, from bit 0.
+
+.. list-table:: Forwarding inputs of the partition
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Driven by
+   * - ``fwd_valid``, ``fwd_entry``, ``fwd_core``, ``fwd_dirty``
+     - 1, 7, 1, 1
+     - forwarding sideband register in ``scu_link``
+   * - ``fwd_beat_data``
+     - 2 x 64
+     - response beat register of each engine
+   * - ``fwd_beat_valid``
+     - 2 x 1
+     - beat valid register of each engine
+   * - ``fwd_beat_resp``
+     - 2 x 2
+     - beat response register of each engine
+   * - ``fwd_beat_index``
+     - 2 x 2
+     - beat index register of each engine
+   * - ``fwd_beat_last``
+     - 2 x 1
+     - last DATA beat register of each engine
+   * - ``fwd_held``
+     - 2 x 1
+     - held-line flag of each engine
+   * - ``fwd_held_select``
+     - 2 x 4
+     - copies of the held-line flag, one for each 16 bits of the fourth beat
+   * - ``fwd_line_select``
+     - 8
+     - copies of the engine select in ``scu_link``, one for each 32 bits of the line
+
+The beat, held and select bits, 158 in all, take the place of the 256-bit line that the top forwarded before, so the
+partition has 245 inputs and 367 outputs on its west edge. The ``fwd_`` prefix keeps them in the partition's group of
+boundary inputs and of west pins.
+
 Floorplan
 ---------
 
 The die is 3,713.76 x 2,475.90 um (9.195 mm2, 3:2), as runs r20 and r22 laid it out, and it is fixed with the RTL
-freeze. The partition ``u_dma`` is a block of
-2,979.84 x 2,415.42 um at x = 683.52 um, below the top's north band and west of its east strip.
-West of it stands the tag column, the 12 tag macros stacked in pairs with their pins facing the channels between
-them, and the tag, event and snoop logic east of the column, next to the partition's west pins. The registers, the
-power controller, the clock gate and the test clock multiplexer sit in a north band, and the output clamps and
-the input buffers in the east strip. Core channels come in on the west edge, the DMA ports and the memory master on
-the east edge, and the AHB slave, clocks, resets, supplies' control and test pins on the north edge.
+freeze. The partition ``u_dma`` is a block of 2,979.84 x 2,415.42 um at x = 683.52 um, below the top's north band and
+west of its east strip. West of it stands the tag column, the 12 tag macros stacked in pairs with their pins facing
+the channels between them, and the tag, event and snoop logic east of the column, next to the partition's west pins.
+The snoop engines' response beat registers are the exception. They are the port registers of the core response
+channels and stay at the west edge beside those pins, and the ``fwd_beat_*`` bits they drive cross the tag column to
+the partition. The registers, the power controller, the clock gate and the test clock multiplexer sit in a north band,
+and the output clamps and the input buffers in the east strip. Core channels come in on the west edge, the DMA ports
+and the memory master on the east edge, and the AHB slave, clocks, resets, supplies' control and test pins on the
+north edge.
 
-Inside the partition the eight staging macros stand in two columns of two back-to-back pairs (lower macro N, upper
-FS, so both pin edges face logic). Edge bands of 150 um lie under the lower and over the upper pairs, for the read
-registers and the logic at the macros' outer pins, and the middle band between the pairs holds the ordering table
-and most of the logic. The columns stand 240 um apart. The merge path lies west of the macros, facing the top's
-snoop logic, and the ports and the master east of them. The sizes behind this are derived in the budgets document
+Inside the partition the eight staging macros stand in two columns of two back-to-back pairs (lower macro N, upper FS,
+so both pin edges face logic). Edge bands of 150 um lie under the lower and over the upper pairs, for the read
+registers and the logic at the macros' outer pins, and the middle band between the pairs holds the ordering table and
+most of the logic. The columns stand 240 um apart. The merge path lies west of the macros, facing the top's snoop
+logic, with the line collection and the forwarding register next to the ``fwd_`` pins, in front of the forwarded-line
+registers. The ports and the master lie east of the macros. The sizes behind this are derived in the budgets document
 (Fennel-SCU budgets, section Area and outline), and the layout stages in the flow's notes.
 
 Clocking
@@ -333,6 +441,16 @@ Clocking
 tree drives the partition's clock pin through the always-on gate, and both trees are balanced so that the
 registers of the two levels see their clock within 0.3 ns of each other (Fennel-SCU budgets, section Boundary
 between the levels). In shift every flop runs on ``clk_sys``.
+
+Scan chains
+-----------
+
+Test mode gives 16 chains from ``scan_in[i]`` to ``scan_out[i]``. ``DMA_CHAINS`` is 14: the partition's chains use bits
+15 to 2 and pass the top's clamps on the way out, and the top's two chains use bits 1 and 0. A chain holds the flops
+of one level, so it stays in one power domain, and in shift every flop runs on ``clk_sys``. The flow stitches the
+chains by location after placement, with equal counts within a level. With the line collection in the partition,
+synthesis gives 31,350 partition flops and 4,473 top flops, so the chains hold 2,236 to 2,240 flops, 0.2% apart
+against the 5% allowed. The RTL ties each ``scan_out`` bit low until the flow stitches its chain.
 
 Protocol models
 ---------------
@@ -346,9 +464,15 @@ the core's rule on a write-back dropped by a close. Each counterexample is a dir
 Sizing
 ------
 
-``ORDER_ENTRIES`` sets the table, within 98 to 128, and ``MERGE_LINES`` the forwarded-line registers. A snooped
-write was planned to hold its entry for about 172 + S cycles, where S is the core's answer time (at most 16), so one
-line every two cycles would need 94 write entries, and 98 with the four read reserves. The workload measures 215
-cycles, so the table has 112 entries and 22 forwarded-line registers. That is the smallest table at which both the
-workload and the read stream hold one line every two cycles (Fennel-SCU budgets, section Ordering table).
-``DMA_CHAINS`` sets the partition's share of the 16 scan chains.
+``ORDER_ENTRIES`` sets the table, within the range of 96 to 128 that the plan allows, and ``MERGE_LINES`` the
+forwarded-line registers. A snooped write was planned to hold its entry for about 172 + S cycles, where S is the
+core's answer time (at most 16), so one line every two cycles would need 94 write entries, and 98 with the four read
+reserves. The workload measures 215 cycles, so the table has 112 entries and 22 forwarded-line registers. That is the
+smallest table at which both the workload and the read stream hold one line every two cycles (Fennel-SCU budgets,
+section Ordering table).
+
+The scan chains bound the table from both sides. Every entry adds 97 partition flops, and the chains stay within 5%
+from 105 to 119 entries when both levels may come out of synthesis 100 flops off in the worst direction (Fennel-SCU
+budgets, section Scan chains). The workload and the chain window together set ``ORDER_ENTRIES`` at 112, and the
+table is no longer sized by the block's cell count, which at 166,565 synthesized cells would have kept it at 96,
+where the chains are 5.1% apart.
