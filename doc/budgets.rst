@@ -91,6 +91,53 @@ the excess is register storage that the estimate left out or sized too small, as
 Run r25 adds two forwarded-line registers (``MERGE_LINES`` = 22). Its synthesis gives ``dma_merge`` 7,238 flops,
 540 more, and the partition 145,968 cells and 30,582 flops. The top has 20,703 cells and still 5,241 flops.
 
+The move of the line collection into the partition (section Scan chains) takes 768 flops, nine clock gates and the
+fourth-beat and engine multiplexers from ``scu_snoop`` and ``scu_link`` into ``dma_merge``. We take its area from
+synthesis, which maps the multiplexers onto AND-OR cells rather than ``sg13g2_mux2_1``. The partition then has
+147,529 cells and 31,350 flops, and the top 19,036 cells and 4,473 flops. The floorplan script sizes the regions
+from these netlists as the table shows.
+
+.. list-table:: Regions sized from the synthesized netlists, before and after the move (um2 unless noted)
+   :header-rows: 1
+
+   * - Figure
+     - Partition before
+     - Partition after
+     - Top before
+     - Top after
+   * - standard cells as synthesized
+     - 2,627,897
+     - 2,670,661
+     - 403,860
+     - 358,926
+   * - growth of the flops into scan flops
+     - 443,904
+     - 455,052
+     - 76,074
+     - 64,926
+   * - cells with 20% for the clock tree and repair
+     - 3,686,161
+     - 3,750,855
+     - 575,921
+     - 508,623
+   * - region at 62%, with the macros
+     - 7,187,571
+     - 7,291,916
+     - 1,886,747
+     - 1,778,202
+   * - outline
+     - 3,000.48 x 2,426.76 um
+     - 3,043.68 x 2,426.76 um
+     - 3,731.04 x 2,487.24 um
+     - 3,731.04 x 2,487.24 um
+
+As synthesized, the partition's cells grow by 42,764 um2 and the top's shrink by 44,934 um2, which makes 0.054 and
+0.056 mm2 once the 768 moved flops become scan flops (63.504 um2 each). With the 20% allowance the partition's region
+grows by 0.104 mm2 and the top's shrinks by 0.109 mm2. That widens the partition by 43.2 um at its height and leaves
+the die as it is. Note that both outlines derived from r25's netlists already exceed the outline frozen at r22
+(partition 2,979.84 x 2,415.42 um, die 3,713.76 x 2,475.90 um), because of the two forwarded-line registers that r25
+added. The partition at 7.386 mm2 and the die at 9.280 mm2 then lie above their goals of 7.2 and 9.2 mm2.
+
 The core is divided as the first floorplan shows.
 
 .. list-table:: Regions of the core (estimate)
@@ -171,28 +218,29 @@ The counts come from the port lists of both levels. Pins on the east and west ed
      - 3.3
    * - partition
      - west (``lk_*``, ``fwd_*``, ``cl_*``, ``evchk*``)
-     - 343
+     - 245
      - 367
-     - 710
+     - 612
      - 1,977
-     - 2.78
-     - 6.6
+     - 3.23
+     - 7.7
    * - partition
      - north (clock, reset, test, scan, settings, state)
-     - 22
-     - 15
-     - 37
+     - 23
+     - 16
+     - 39
      - 2,239
-     - 60.5
-     - 126
+     - 57.4
+     - 120
 
 The east edge binds. One pin on every third Metal3 track carries all 1,446 signals, and alternating them between
 Metal3 and Metal5 leaves five free tracks between neighbours on each layer. The die's east pins should sit level
 with the partition's east pins, so that each net crosses the strip in a straight line.
 
-The partition's 710 west signals must reach the snoop and tag logic across the tag column, where the macros block
+The partition's 612 west signals must reach the snoop and tag logic across the tag column, where the macros block
 Metal1 to Metal4. Metal5 offers 4,700 tracks over the column's height and the seven channels another 1,310 tracks on
-Metal3. The crossing nets take 15% of the Metal5 tracks, on top of what the power grid takes there.
+Metal3. The crossing nets take 13% of the Metal5 tracks, on top of what the power grid takes there. Before the line
+collection moved into the partition, the 256-bit forwarded line made 710 west signals and 15% of the tracks.
 
 Macro timing
 ------------
@@ -420,6 +468,44 @@ Hold across the boundary needs no added delay. At slow, the launch register's ea
 the 0.130 ns that the capture flop's hold, the hold uncertainty and 0.3 ns of skew ask for. At fast the skew
 shrinks with the tree's delays to about 0.14 ns, and 0.161 ns of clock to Q covers the 0.10 ns needed.
 
+The inputs of the line collection follow the same budget. The ``fwd_beat_*`` bits start at the snoop engines'
+response beat registers, which stand at the west edge beside the core response pins, so they cross the whole tag
+column to the partition's west pins. That crossing is the 0.84 ns wire at the top in the table above, within the
+top's 1.53 ns share, and ``fwd_held*`` and ``fwd_line_select``, which start in the snoop logic nearer the pins, are
+held to the same share. Inside the partition these paths end as follows.
+
+.. list-table:: Paths from the top's registers into the line collection
+   :header-rows: 1
+
+   * - From
+     - Logic inside the partition
+     - Captured by
+   * - response beat register
+     - none
+     - collection register
+   * - response beat register
+     - two 2:1 multiplexers (held or live fourth beat, then engine)
+     - forwarding register
+   * - held-line select copies
+     - select buffering for 16 bits a copy, two multiplexers (held or live fourth beat, then engine)
+     - forwarding register
+   * - engine select copies
+     - select buffering for 32 bits a copy, one multiplexer
+     - forwarding register
+   * - beat valid, response and index
+     - decode of DATA and the beat index
+     - enable of a collection clock gate
+   * - held-line and last-beat flags
+     - four-input OR
+     - enable of the forwarding clock gate
+
+The clock gate enables are the tightest of these on the layout, because a gate sees the clock earlier than the
+flops behind it. Even with 0.5 ns of branch delay, a decode of two gate levels leaves more than 2 ns of the 3.04 ns.
+Synthesis, with ideal clocks, reads 1.80 ns of slack on the worst of these paths, from ``fwd_line_select`` to
+``fwd_data``. Hold needs no added delay, by the same figures as the other crossings. The widest crossing before the
+move, the 256-bit line into all 22 forwarded-line registers, is now a path inside the partition from a register
+placed beside them.
+
 Ordering table
 --------------
 
@@ -491,7 +577,8 @@ beats), so reads need about 94 entries, and the table 98 with the four write res
      - 500
 
 The goal is min(500, entries x 1000 / 160), which is 500 over the whole range. ``ORDER_ENTRIES`` is 112, the
-smallest size at which both streams hold 500. The writes then use 107.5 of the 108 entries open to them, so the
+smallest size at which both streams hold 500. The scan chains, with their margin, allow 105 to 119 entries (section
+Scan chains), so 112 meets both. The writes then use 107.5 of the 108 entries open to them, so the
 table has no margin, and a memory round trip longer than 160 cycles lowers the rate at once. Above 116 entries the
 rate falls again, because the extra lines wait for a forwarded-line register before their lookup (12 cycles at 120
 entries, 31 at 128) and reach their cores after the answer slot.
@@ -584,21 +671,189 @@ the partition, the partition-to-top flop ratio must lie within 5% of (16 - k) / 
      - 12
      - 2.86 to 3.15
 
-The estimate of 14,000 partition flops against 3,000 at the top gives 4.67, which is 2.6% above the window of three
-top chains (``DMA_CHAINS`` = 13) and inside no window. Landing in it needs about 350 fewer partition flops or 80
-more at the top. Each ordering entry carries at least its line address and byte mask (59 flops). If the estimate
-was made at 112 entries, six entries fewer (``ORDER_ENTRIES`` = 106) would do it, still above the 98 that throughput needs. Moving the forwarded-line
-registers to the top (5,632 flops at ``MERGE_LINES`` = 22) gives 0.97, which is in no window either. The first
-synthesis counts decide. A chain then holds about 1,060 flops and loads in 42 us at the shift clock.
+The first estimate, 14,000 partition flops against 3,000 at the top, gave 4.67 and lay in no window, so the
+synthesized counts decide. Run r25 counts 30,582 partition flops against 5,241 at the top, a ratio of 5.84, which
+lies in no window either. The 13 partition chains would hold 2,352 or 2,353 flops and the 3 top chains 1,747, 34.7%
+apart. An ordering entry costs 97 partition flops, 61 in the table (line 27, phase 4, tag 6, predecessor 7, port 2,
+pending cores 2, held cores 2 and eleven single bits) and 36 in the staging buffer's byte mask (32 mask and 4 fresh
+bits). Over the allowed 96 to 128 entries the ratio therefore moves only between 5.54 and 6.13, and the table size
+alone reaches no window. The window of three top chains would need the partition below 23,850 flops at that top.
 
-The synthesis of run r25 counts 30,582 partition flops against 5,241 at the top (30,042 in run r20), a ratio of
-5.84, which lies in no window. The partition's flops are twice the estimate, most of them in the ordering table, the
-staging path and the 32 read operations of each port. The 13 partition chains would hold 2,352 or 2,353 flops and
-the 3 top chains 1,747, so the chains would be 34.7% apart (32.3% with r20's 2,310 or 2,311). The window of two top
-chains needs the ratio between 6.67 and 7.35, which is about 660 flops fewer at the top or 4,380 more in the
-partition, and the window of three needs it below 4.55, about 1,480 flops more at the top or 6,740 fewer in the
-partition. Neither can be reached with ``ORDER_ENTRIES`` inside 96 to
-128 alone, and the move of registers between the levels that reaches one is the next change of the chain plan.
+We therefore move the collection of forwarded lines into the partition (Fennel-SCU specification, section Line
+collection). Each snoop engine's four 64-bit collection registers (512 flops for both) and the 256-bit forwarding
+register of ``scu_link`` go into ``dma_merge``. They have no reset and every bit of them is read, so synthesis keeps
+all 768, and no flop is added anywhere.
+
+.. list-table:: Synthesized flops by unit, ``ORDER_ENTRIES`` 112, ``MERGE_LINES`` 22
+   :header-rows: 1
+
+   * - Unit
+     - Before the move (r25)
+     - After the move
+   * - ``scu_snoop``, 2 copies
+     - 2,088
+     - 1,576
+   * - ``scu_link``
+     - 1,655
+     - 1,399
+   * - rest of the top
+     - 1,498
+     - 1,498
+   * - top
+     - 5,241
+     - 4,473
+   * - ``dma_merge``
+     - 7,238
+     - 8,006
+   * - rest of the partition
+     - 23,344
+     - 23,344
+   * - partition
+     - 30,582
+     - 31,350
+   * - ratio
+     - 5.84
+     - 7.01
+
+The ratio of 7.01 lies in the window of two top chains, so ``DMA_CHAINS`` is 14. The 14 partition chains hold
+2,239 or 2,240 flops and the 2 top chains 2,236 or 2,237, which is 0.2% apart. A chain of 2,240 flops loads in
+89.6 us at the 25 MHz shift clock.
+
+Other moves were weighed at 112 entries and found worse.
+
+.. list-table:: Other moves
+   :header-rows: 1
+
+   * - Move
+     - Flops
+     - Ratio
+     - Why not
+   * - the forwarding register alone, with or without its sideband
+     - 256 or 266
+     - 6.19 or 6.20
+     - reaches no window
+   * - data and masks of the four closing store slots in ``scu_link`` into the partition
+     - 1,152
+     - 7.76
+     - above the window, and the update bytes for the cores would come from switched registers through 576 clamped
+       outputs in place of 288
+   * - closing pipeline, queue and ``cl_*`` register of ``dma_merge`` to the top, for three top chains
+     - 1,209
+     - 4.554
+     - just above the window, and it puts state that only the switched side uses on the always-on rail
+   * - snoop request queues and the awaited and single-beat answer queues
+     - about 1,000
+     -
+     - the top's snoop channel and answer credits would depend on switched registers
+   * - collecting the beats straight into the forwarded-line registers
+     - 768 fewer in all
+     -
+     - removes registers to meet a check instead of moving them
+
+One top flop weighs about seven partition flops here, so the top's count sets the margin. Each entry fewer takes
+97 flops off the partition and none off the top. An arrangement passes when its longest chain is at most 1.05 times
+its shortest, and we test each table size also with both levels 100 flops off in the worst direction, which
+synthesis of a later change may well bring.
+
+.. list-table:: Chains of 14 and 2 against ``ORDER_ENTRIES``, top at 4,473 flops
+   :header-rows: 1
+
+   * - ``ORDER_ENTRIES``
+     - Partition flops
+     - Ratio
+     - Partition chains
+     - Spread
+     - Top counts that pass
+     - Worst spread, both levels 100 flops off
+     - Result
+   * - 96
+     - 29,798
+     - 6.66
+     - 2,128 to 2,129
+     - 5.1%
+     - 4,056 to 4,468
+     - 7.8%
+     - fails
+   * - 100
+     - 30,186
+     - 6.75
+     - 2,156 to 2,157
+     - 3.8%
+     - 4,110 to 4,526
+     - 6.4%
+     - fails the margin
+   * - 104
+     - 30,574
+     - 6.84
+     - 2,183 to 2,184
+     - 2.5%
+     - 4,160 to 4,584
+     - 5.1%
+     - fails the margin
+   * - 105
+     - 30,671
+     - 6.86
+     - 2,190 to 2,191
+     - 2.2%
+     - 4,174 to 4,598
+     - 4.8%
+     - passes
+   * - 108
+     - 30,962
+     - 6.92
+     - 2,211 to 2,212
+     - 1.2%
+     - 4,214 to 4,642
+     - 3.8%
+     - passes
+   * - 112
+     - 31,350
+     - 7.01
+     - 2,239 to 2,240
+     - 0.2%
+     - 4,268 to 4,700
+     - 2.8%
+     - passes
+   * - 116
+     - 31,738
+     - 7.10
+     - 2,267
+     - 1.4%
+     - 4,320 to 4,760
+     - 4.1%
+     - passes
+   * - 119
+     - 32,029
+     - 7.16
+     - 2,287 to 2,288
+     - 2.3%
+     - 4,360 to 4,802
+     - 5.0%
+     - passes
+   * - 120
+     - 32,126
+     - 7.18
+     - 2,294 to 2,295
+     - 2.6%
+     - 4,372 to 4,816
+     - 5.3%
+     - fails the margin
+   * - 128
+     - 32,902
+     - 7.36
+     - 2,350 to 2,351
+     - 5.1%
+     - 4,480 to 4,934
+     - 7.9%
+     - fails
+
+The chains pass from 97 to 127 entries at the synthesized counts, and from 105 to 119 entries under the margin test.
+The workload needs at least 112 entries (section Ordering table), so the chain window and the workload together set
+``ORDER_ENTRIES`` at 112. There the top may come out 227 flops higher or 205 lower, or the partition about 1,500
+flops either way, and the chains still pass. This replaces the plan's rule of sizing the table within 96 to 128 to
+come nearest 105,000 cells. Synthesis now gives 166,565 cells in all (147,529 in the partition and 19,036 at the
+top), so that rule would keep 96 entries, where the chains are 5.1% apart and the workload reaches only 426 lines
+per kilocycle.
 
 Static IR drop
 --------------
