@@ -57,6 +57,10 @@ set_load 0.020 [all_outputs]
 #                                       input delay               3.0, which leaves
 #                                       the partition 3.04 of logic before its register
 #
+#   The fwd_beat_* bits start at the snoop engines' response beat registers beside the core
+#   pins at the die's west edge, so the wire term is their crossing of the whole tag column.
+#   fwd_held* and fwd_line_select are held to the same share.
+#
 #   out of u_dma to top registers       clamp                     0.196
 #   (lk_req_*, cl_*,                    wire                      0.840
 #    dma_idle, mem_error)               setup                     0.325
