@@ -6,7 +6,8 @@ through it (area and pins against the floorplan, timing across the boundary and 
 the coherence hazards), recomputed its budgets and reports only faults shown with a failing case. The findings are
 grouped by kind: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). A second review of
 the same kind, on the plan as fixed, found the cases S1 to S6. The protocol models (Protocol models, section
-Counterexamples) added the cases M1 to M5.
+Counterexamples) added the cases M1 to M5. The move of the line collection into the partition, which balances the
+scan chains, changed the architecture and had a review of its own (C1 to C5).
 
 A finding is *critical* where it loses or corrupts data in normal operation, deadlocks or breaks a sign-off mode,
 *major* where it misses a target or loses data only after an error response, and *minor* where the behaviour stays
@@ -189,10 +190,11 @@ First review
        no window of 16 balanced chains.
      - major
      - The windows are stated, and ``ORDER_ENTRIES`` and the side of the forwarded-line registers are set at the
-       first synthesis. The flops counted at synthesis in run r20 give a ratio of 5.73, which is still outside every
-       window (Fennel-SCU budgets, section Scan chains), so this stays open.
+       first synthesis. The flops counted at synthesis in run r20 gave a ratio of 5.73, outside every window. The
+       line collection then moved into the partition, and synthesis gives 31,350 and 4,473 flops, a ratio of 7.01
+       in the window of 14 and 2 chains (Fennel-SCU budgets, section Scan chains).
      -
-       * chain check of ``make floorplan-check`` in CI
+       * chain check of ``make floorplan-check`` in CI (not yet run on a layout of the moved RTL)
 
 Second review
 -------------
@@ -325,3 +327,75 @@ Protocol models
      -
        * cycle model with two entries (``make model``)
        * ``tests/cases/model/event_check_window.txt``, replayed by ``+test=model``
+
+Scan chain move
+---------------
+
+This review took the requirements and the revised plan only, with the move of each snoop engine's collection
+registers and of the forwarding register into ``dma_merge``. It found the move itself sound at the boundary, in
+standby and at power-up, worked the case of both engines ending a DATA answer in the same cycle through cycle by
+cycle, and recomputed the flop totals, ratios and chain lengths. Its faults lay in the budgets and the plan's own
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan chose 112 entries partly because the workload gave 490 lines per kilocycle there, which misses the
+       goal of 500. By the planned lifetime of 172 + S cycles, 94 entries would carry the rate, so the table size did
+       not seem to be the limit, and the shortfall had another cause.
+     - major
+     - The cause was the forwarded-line registers and close beats in the cores' answer slots, fixed before the move
+       in run r25 by the close rule and 22 registers, which give 500. The workload's measured write lifetime of 215
+       cycles makes 112 the smallest table that holds 500, so the rate does bear on the table size (Fennel-SCU
+       budgets, section Ordering table).
+     -
+       * ``+test=workload``: 500 lines per kilocycle at 112 entries, judged by sign-off's throughput goal
+       * ``+test=flow``: the read stream at 500
+   * - C2
+     - With the top at 4,473 flops the chains pass only from 97 to 127 entries, and from 105 to 119 with 100 flops of
+       margin on both levels. The plan's rule sizes the table within 96 to 128 to come nearest 105,000 cells, and
+       with 166,565 synthesized cells it keeps 96, where the chains are 2,128 to 2,129 and 2,236 to 2,237 flops long,
+       5.1% apart. The plan also gave the allowed range as 98 to 128.
+     - major
+     - The chain window and the workload together set ``ORDER_ENTRIES`` at 112, with a passing range of 105 to 119
+       under the margin test, in place of the rule by cell count. The allowed range is 96 to 128, and the planned
+       cell count is taken from the synthesis of the moved RTL (Fennel-SCU budgets, section Scan chains).
+     -
+       * chain lengths from synthesis (``make syn-dma syn-scu``), 2,236 to 2,240 flops
+       * chain check of ``make floorplan-check`` in CI, on the next layout
+   * - C3
+     - The plan put the response beat registers in the snoop logic east of the tag column, while the floorplan
+       brings the core channels in at the west edge. The core response inputs, with 2.7 ns of input delay, would
+       then cross the column before their port register, where no buffer can stand on the macros. With the
+       registers at the west edge instead, the 158 new boundary bits cross the column, which the plan's timing did
+       not count.
+     - minor
+     - The beat registers stay at the west edge beside the core response pins. The column crossing of the
+       ``fwd_beat_*``, ``fwd_held*`` and ``fwd_line_select`` bits is counted in the top's 1.53 ns share of the
+       boundary paths (Fennel-SCU budgets, section Boundary between the levels, and the partition's constraints).
+     -
+       * sign-off timing of both levels and flat timing, on the next layout
+   * - C4
+     - The plan took the moved cells as 0.053 mm2, with some 400 multiplexer cells guessed. At the library's
+       18.144 um2 for ``sg13g2_mux2_1`` the 384 multiplexers alone take 6,967 um2, so the cells come to about
+       0.056 mm2, 0.108 mm2 of region at 62% and 45 um of partition width rather than 43 um.
+     - minor
+     - The area is taken from synthesis: 0.054 mm2 added to the partition with scan flops and 0.056 mm2 taken from
+       the top, 0.104 mm2 of partition region and 43.2 um of width (Fennel-SCU budgets, section Area and outline).
+     -
+       * ``flow/plan_floorplan.py`` on the synthesized netlists
+   * - C5
+     - At 104 entries the lowest passing top count is 4,160, not 4,162, because 1.05 times a top chain of 2,080 is
+       exactly 2,184. In the table of new paths, the held-line select passes two multiplexers (held or live fourth
+       beat, then engine) before the forwarding register, not one.
+     - minor
+     - Both entries are corrected (Fennel-SCU budgets, sections Scan chains and Boundary between the levels).
+     -
+       * recomputed tables
