@@ -181,8 +181,9 @@ Test
 ``test_mode`` comes from the chip's boundary-scan TAP, selected by its internal-scan instruction, and must be low
 whenever the TAP is reset. It must stay static during a test. With ``test_mode`` high the block opens its clamps
 and holds its resets released, so VDD_SW must be on for every scan test. ``scan_en`` selects shift, and the 16
-chains run from ``scan_in[i]`` to ``scan_out[i]``, each in one power domain. Chains are balanced as the budgets
-derive (Fennel-SCU budgets, section Scan chains).
+chains run from ``scan_in[i]`` to ``scan_out[i]``, each in one power domain. Chains 15 to 2 hold the DMA side's
+flops and chains 1 and 0 the always-on side's, about 2,240 flops each, as the budgets derive (Fennel-SCU budgets,
+section Scan chains).
 
 Hand-off views
 --------------
@@ -257,9 +258,10 @@ Known open items
 ----------------
 
 The block is not signed off. The open items, with their figures, are listed in ``signoff/pending`` and in the
-repository's README. Those that bear on integration are the flat timing miss above, the scan chains, which are
-1,747 to 2,311 flops long rather than within 5% of each other, and the kit's extra and density DRC rules, which have
-not been run, since neither level has metal fill yet.
+repository's README. Those that bear on integration are the flat timing miss above, the scan chains, and the kit's
+extra and density DRC rules, which have not been run, since neither level has metal fill yet. The chains of the last
+layout are 1,747 to 2,311 flops long rather than within 5% of each other. The RTL has since moved the line collection
+into the partition, which by synthesis gives 14 and 2 chains of 2,236 to 2,240 flops, and has not been laid out.
 
 Isolation and clock reports
 ---------------------------

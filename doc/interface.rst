@@ -424,4 +424,5 @@ Test mode
 ``test_mode`` comes from the chip's boundary-scan TAP. With it high, every flop is clocked from ``clk_sys`` (the
 register flops through a clock multiplexer), clock gates are forced on, the synchronized resets are held released
 and the clamps are open. ``scan_en`` selects shift. There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each in
-one power domain, with lengths within 5% of each other.
+one power domain, with lengths within 5% of each other. Chains 15 to 2 run through the DMA side and chains 1 and 0
+through the always-on side.
