@@ -88,7 +88,7 @@ the excess is register storage that the estimate left out or sized too small, as
      - the tag pipeline's stages, the event queues with their pending fills and write-backs, registers and power
        control
 
-Run r25 adds two forwarded-line registers (``MERGE_LINES`` = 22). Its synthesis gives ``dma_merge`` 7,238 flops,
+Run r26 adds two forwarded-line registers (``MERGE_LINES`` = 22). Its synthesis gives ``dma_merge`` 7,238 flops,
 540 more, and the partition 145,968 cells and 30,582 flops. The top has 20,703 cells and still 5,241 flops.
 
 The move of the line collection into the partition (section Scan chains) takes 768 flops, nine clock gates and the
@@ -134,8 +134,8 @@ from these netlists as the table shows.
 As synthesized, the partition's cells grow by 42,764 um2 and the top's shrink by 44,934 um2, which makes 0.054 and
 0.056 mm2 once the 768 moved flops become scan flops (63.504 um2 each). With the 20% allowance the partition's region
 grows by 0.104 mm2 and the top's shrinks by 0.109 mm2. That widens the partition by 43.2 um at its height and leaves
-the die as it is. Note that both outlines derived from r25's netlists already exceed the outline frozen at r22
-(partition 2,979.84 x 2,415.42 um, die 3,713.76 x 2,475.90 um), because of the two forwarded-line registers that r25
+the die as it is. Note that both outlines derived from r26's netlists already exceed the outline frozen at r22
+(partition 2,979.84 x 2,415.42 um, die 3,713.76 x 2,475.90 um), because of the two forwarded-line registers that r26
 added. The partition at 7.386 mm2 and the die at 9.280 mm2 then lie above their goals of 7.2 and 9.2 mm2.
 
 The core is divided as the first floorplan shows.
@@ -516,7 +516,7 @@ holding writes. Each port also owns one read entry, which writes can never use, 
 entries. The requirements' plan of 96 entries falls short.
 
 The workload measures more than this plan. With the close rule of the snoop channel and 22 forwarded-line registers
-(run r25), a snooped write lives 215 cycles: 1 waiting for its lookup, 4 in the tag pipeline, 26 for its snoop and
+(run r26), a snooped write lives 215 cycles: 1 waiting for its lookup, 4 in the tag pipeline, 26 for its snoop and
 answer, 2 for its merge, 168.5 for its B response, 2 until its close is picked, 9.5 closing and 2 to retire. The B
 wait is the memory's 160 cycles, the W beats after the merge and two response registers. One line every two cycles
 then needs 107.5 entries holding writes, so the table needs 112 with the four read reserves. A read stream's entry
@@ -524,7 +524,7 @@ lives about 188 cycles when it hardly waits for the master's AR register (lookup
 beats), so reads need about 94 entries, and the table 98 with the four write reserves. The stream measures 498 at
 98 entries and 500 from 100 entries on.
 
-.. list-table:: Sustained rate against table size, measured with 22 forwarded-line registers (run r25)
+.. list-table:: Sustained rate against table size, measured with 22 forwarded-line registers (run r26)
    :header-rows: 1
 
    * - ``ORDER_ENTRIES``
@@ -672,7 +672,7 @@ the partition, the partition-to-top flop ratio must lie within 5% of (16 - k) / 
      - 2.86 to 3.15
 
 The first estimate, 14,000 partition flops against 3,000 at the top, gave 4.67 and lay in no window, so the
-synthesized counts decide. Run r25 counts 30,582 partition flops against 5,241 at the top, a ratio of 5.84, which
+synthesized counts decide. Run r26 counts 30,582 partition flops against 5,241 at the top, a ratio of 5.84, which
 lies in no window either. The 13 partition chains would hold 2,352 or 2,353 flops and the 3 top chains 1,747, 34.7%
 apart. An ordering entry costs 97 partition flops, 61 in the table (line 27, phase 4, tag 6, predecessor 7, port 2,
 pending cores 2, held cores 2 and eleven single bits) and 36 in the staging buffer's byte mask (32 mask and 4 fresh
@@ -688,7 +688,7 @@ all 768, and no flop is added anywhere.
    :header-rows: 1
 
    * - Unit
-     - Before the move (r25)
+     - Before the move (r26)
      - After the move
    * - ``scu_snoop``, 2 copies
      - 2,088

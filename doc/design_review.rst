@@ -352,7 +352,7 @@ figures.
        not seem to be the limit, and the shortfall had another cause.
      - major
      - The cause was the forwarded-line registers and close beats in the cores' answer slots, fixed before the move
-       in run r25 by the close rule and 22 registers, which give 500. The workload's measured write lifetime of 215
+       in run r26 by the close rule and 22 registers, which give 500. The workload's measured write lifetime of 215
        cycles makes 112 the smallest table that holds 500, so the rate does bear on the table size (Fennel-SCU
        budgets, section Ordering table).
      -

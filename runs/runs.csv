@@ -39,5 +39,5 @@ r22,c8d9a2f,fennel_scu,RTL at b5f96b9 (20745 cells),GDS,+0.24,0.00,+0.08 (both c
 r23,6d3c56b to 04e9320,fennel_dma,RTL at b5f96b9 (144693 cells),GDS after routed ECO,+0.01 (sign-off corners),0.00,+0.09 (both corners),"as r22, all edges with free tracks",0,4335719,"placed +0.08; -0.00 at global route; +0.14 routed (nominal); ECO -0.17 to +0.01 with 306 resized and 2511 hold buffers in three rounds; sign-off setup +0.005, hold +0.086 (first ECO round); LEF via resistance and corner capacitance in every extraction"
 r23,6d3c56b to 04e9320,fennel_scu,RTL at b5f96b9 (20745 cells),GDS after routed ECO,+0.05 (sign-off corners),0.00,+0.08 (both corners),"6955 edges over adjusted capacity, all with free tracks",0,8370391,"placed +0.70; -0.35 at global route; -0.25 routed; ECO -0.31 to +0.05; sign-off setup +0.123, hold +0.072, every slew and load met; 595 outputs without a port buffer"
 r24,770ed15,fennel_scu,RTL at b5f96b9 (20745 cells),GDS after routed ECO,+0.08 (sign-off corners),0.00,+0.07 (both corners),"7150 edges over adjusted capacity, all with free tracks",0,8376743,"partition of r23; port buffers on the 595 clamp-driven outputs; placed +0.55; -0.12 at global route; -0.78 routed; ECO -0.84 to +0.08; sign-off setup +0.144, hold +0.066, electrical passes; flat func slow -0.133 on clamp-enable paths to east outputs"
-r25,64cd382,fennel_dma,RTL at f346ef6 (145968 cells),synthesized,-1.35 (synthesis estimate),-1417.06,not run,not run,not run,3396931,"30,582 flops, 540 more for MERGE_LINES 22; area is synthesized cells and macros; bench 500 lines per kilocycle at ORDER_ENTRIES 112 (490 before); worst paths from the burst splitters as before"
-r25,64cd382,fennel_scu,RTL at f346ef6 (20703 cells),synthesized,+0.49 (synthesis estimate),0.00,not run,not run,not run,997559,"5,241 flops; close rule in scu_snoop; area is synthesized cells and macros, the partition a black box; bench 500 lines per kilocycle"
+r26,64cd382,fennel_dma,RTL at f346ef6 (145968 cells),synthesized,-1.35 (synthesis estimate),-1417.06,not run,not run,not run,3396931,"30,582 flops, 540 more for MERGE_LINES 22; area is synthesized cells and macros; bench 500 lines per kilocycle at ORDER_ENTRIES 112 (490 before); worst paths from the burst splitters as before"
+r26,64cd382,fennel_scu,RTL at f346ef6 (20703 cells),synthesized,+0.49 (synthesis estimate),0.00,not run,not run,not run,997559,"5,241 flops; close rule in scu_snoop; area is synthesized cells and macros, the partition a black box; bench 500 lines per kilocycle"

@@ -1,7 +1,7 @@
-r25: the close rule and two more forwarded-line registers
+r26: the close rule and two more forwarded-line registers
 ========================================================
 
-r25 puts the two changes that r23 measured on patched copies (runs/r23_throughput.rst) into the RTL at f346ef6,
+r26 puts the two changes that r23 measured on patched copies (runs/r23_throughput.rst) into the RTL at f346ef6,
 then measures the table size that both the workload and the read stream need. The bench check of the close rule
 follows at 64cd382.
 
