@@ -10,7 +10,7 @@ package fennel_pkg;
   // ordering table
   localparam int ORDER_ENTRIES = 112;
   localparam int ENTRY_W = 7;
-  localparam int MERGE_LINES = 20;
+  localparam int MERGE_LINES = 22;
 
   // duplicate tags
   localparam int WAYS = 6;                 // per core: ways 0-3 data, 4-5 instruction
@@ -21,7 +21,7 @@ package fennel_pkg;
   localparam int PENDING_WRITEBACKS = 4;
 
   // scan chains inside the partition
-  localparam int DMA_CHAINS = 13;
+  localparam int DMA_CHAINS = 14;
 
   // duplicate tag states
   localparam logic [1:0] TAG_INVALID = 2'd0;

@@ -47,3 +47,5 @@ r25c,f2b1ea6,fennel_scu,RTL at b5f96b9 (20745 cells),detailed route (stopped),,,
 r25d,132b378,fennel_dma,RTL at b5f96b9 (144693 cells),global route,-0.53 at global route,,,,,,"east outputs padded too (-0.3): mem_wdata[80] 2.1 ns of buffers and delay cells over 1.5 mm; stopped by the router's gate of -0.5"
 r25e,37e8403,fennel_dma,RTL at b5f96b9 (144693 cells),GDS after routed ECO,+0.0036 (sign-off's extraction),0.00,+0.091 (both corners),all edges with free tracks,0,4339312,"placed +0.09; -0.34 at global route; +0.11 routed (router's extraction); ECO -0.23 to +0.0036 in five rounds, best kept; sign-off setup +0.0044, hold +0.091, electrical passes"
 r25e,37e8403,fennel_scu,RTL at b5f96b9 (20745 cells),GDS after routed ECO,+0.055 (sign-off's extraction),0.00,+0.089 (both corners),"5222 edges over adjusted capacity, all with free tracks",0,8360661,"placed +0.60; -0.05 at global route; -0.17 routed; ECO -0.36 to +0.055 in two rounds; sign-off setup +0.081, hold +0.043, electrical, sdc and constrained pass"
+r26,64cd382,fennel_dma,RTL at f346ef6 (145968 cells),synthesized,-1.35 (synthesis estimate),-1417.06,not run,not run,not run,3396931,"30,582 flops, 540 more for MERGE_LINES 22; area is synthesized cells and macros; bench 500 lines per kilocycle at ORDER_ENTRIES 112 (490 before); worst paths from the burst splitters as before"
+r26,64cd382,fennel_scu,RTL at f346ef6 (20703 cells),synthesized,+0.49 (synthesis estimate),0.00,not run,not run,not run,997559,"5,241 flops; close rule in scu_snoop; area is synthesized cells and macros, the partition a black box; bench 500 lines per kilocycle"
