@@ -30,6 +30,17 @@ CORE_MARGIN_SITES = 21
 NORTH_BAND_ROWS = 12
 EAST_STRIP_SITES = 84
 
+# The outline is frozen at the freeze run's (r22): the die-area goals of both levels lock it
+# (top 3713.76 x 2475.90 um, the partition's block 2978.88 um wide). Later netlists keep it, and
+# the plan gives the utilization they reach in it; sized by the rule above, the netlists of the
+# line collection move (r27) would need 9.28 mm2. The final layouts of run r25 measured a growth
+# of 17% (partition) over the scan netlist, under the 20% assumed, and placed at 57.5% in a
+# region planned at 62%, so the frozen outline has that room. Above MAX_UTILIZATION the plan
+# fails rather than give a region that the router cannot finish.
+FROZEN_DIE_HEIGHT = 2475.90
+FROZEN_DMA_WIDTH = 2978.88
+MAX_UTILIZATION = 0.66
+
 
 def lef_sizes(paths):
     sizes = {}
@@ -131,9 +142,18 @@ def solve(dma, scu):
             low = middle
         else:
             high = middle
-    die_width, die_height, core_width, core_height, dma_width, dma_height, top_area = layout(high)
+    sized = layout(high)
+    die_width, die_height, core_width, core_height, dma_width, dma_height, top_area = layout(FROZEN_DIE_HEIGHT)
+    dma_width = FROZEN_DMA_WIDTH
+    top_area = core_width * core_height - dma_width * dma_height
     dma_x = snap(margin_x + core_width - east - dma_width, SITE)
     dma_core = (dma_width - 2 * margin_x) * (dma_height - 2 * margin_y)
+    dma_utilization = (dma['cells_grown'] + dma['macros']) / dma_core
+    scu_utilization = (scu['cells_grown'] + scu['macros']) / top_area
+    for name, value in (('partition', dma_utilization), ('top', scu_utilization)):
+        if value > MAX_UTILIZATION:
+            sys.exit(f'plan_floorplan: the {name} needs {value:.3f} of its region in the frozen outline, '
+                     f'above {MAX_UTILIZATION}')
     return {
         'row_height': ROW, 'site_width': SITE, 'utilization_target': UTILIZATION,
         'die_width': die_width, 'die_height': die_height,
@@ -141,8 +161,9 @@ def solve(dma, scu):
         'north_band': north, 'east_strip': east,
         'dma_x': dma_x, 'dma_y': margin_y, 'dma_width': dma_width, 'dma_height': round(dma_height, 3),
         'west_width': round(dma_x - margin_x, 3),
-        'dma_planned_utilization': round((dma['cells_grown'] + dma['macros']) / dma_core, 4),
-        'scu_planned_utilization': round((scu['cells_grown'] + scu['macros']) / top_area, 4),
+        'dma_planned_utilization': round(dma_utilization, 4),
+        'scu_planned_utilization': round(scu_utilization, 4),
+        'sized_die_area': round(sized[0] * snap(sized[1], ROW)),
         'fennel_dma': dma, 'fennel_scu': scu,
     }
 
