@@ -138,6 +138,13 @@ the die as it is. Note that both outlines derived from r26's netlists already ex
 (partition 2,979.84 x 2,415.42 um, die 3,713.76 x 2,475.90 um), because of the two forwarded-line registers that r26
 added. The partition at 7.386 mm2 and the die at 9.280 mm2 then lie above their goals of 7.2 and 9.2 mm2.
 
+The outline therefore stays as frozen at r22, which the die-area goals of both levels name, and the floorplan script
+gives the utilization that the netlists reach in it instead of sizing the outline. Neither level is shrunk or padded:
+the same netlists fill more of the same outline. With the 20% allowance the partition plans at 63.7% of its core and
+the top at 58.2% of its region. The 20% is on the high side: r25's final partition had grown by 17% over its scan
+netlist. Run r27 laid the moved netlists out in the frozen outline. The partition was 59% used when placed and 62%
+after the routed ECO, and both levels routed with no router violation.
+
 The core is divided as the first floorplan shows.
 
 .. list-table:: Regions of the core (estimate)
