@@ -415,8 +415,9 @@ boundary inputs and of west pins.
 Floorplan
 ---------
 
-The die is 3,713.76 x 2,475.90 um (9.195 mm2, 3:2), as runs r20 and r22 laid it out, and it is fixed with the RTL
-freeze. The partition ``u_dma`` is a block of 2,979.84 x 2,415.42 um at x = 683.52 um, below the top's north band and
+The die is 3,713.76 x 2,475.90 um (9.195 mm2, 3:2), as runs r20 and r22 laid it out, and the die-area goals keep it
+(at most 9.2 mm2 for the die and 7.2 mm2 for the partition's block). The partition ``u_dma`` is a block of 2,978.88 x
+2,415.42 um at x = 684.48 um (run r27; r22 had 2,979.84 um at 683.52 um), below the top's north band and
 west of its east strip. West of it stands the tag column, the 12 tag macros stacked in pairs with their pins facing
 the channels between them, and the tag, event and snoop logic east of the column, next to the partition's west pins.
 The snoop engines' response beat registers are the exception. They are the port registers of the core response
