@@ -49,13 +49,21 @@ if {$level eq "fennel_scu"} {
       continue
     }
     if {[$iterm isInputSignal]} {
-      # beside the pin, pushed out of the partition and its halo
+      # beside the pin, pushed out of the partition and its halo across the edge that the pin
+      # stands on. A pin's shape lies inside the outline, so the nearest edge decides: taken by
+      # the centre alone, every west pin counted as a north one, and its diode stood up to 190 um
+      # away at the north edge, too far to guard the partition's wire at the pin (r27: seven
+      # nets over the ratio at the top's sign-off).
       set box [$iterm getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {$x <= [$partition_box xMin]} {
+      set west [expr {$x - [$partition_box xMin]}]
+      set east [expr {[$partition_box xMax] - $x}]
+      set north [expr {[$partition_box yMax] - $y}]
+      set nearest [tcl::mathfunc::min $west $east $north]
+      if {$west == $nearest} {
         set x [expr {[$partition_box xMin] - $clearance}]
-      } elseif {$x >= [$partition_box xMax]} {
+      } elseif {$east == $nearest} {
         set x [expr {[$partition_box xMax] + $clearance}]
       } else {
         set y [expr {[$partition_box yMax] + $clearance}]
