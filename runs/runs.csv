@@ -49,3 +49,8 @@ r25e,37e8403,fennel_dma,RTL at b5f96b9 (144693 cells),GDS after routed ECO,+0.00
 r25e,37e8403,fennel_scu,RTL at b5f96b9 (20745 cells),GDS after routed ECO,+0.055 (sign-off's extraction),0.00,+0.089 (both corners),"5222 edges over adjusted capacity, all with free tracks",0,8360661,"placed +0.60; -0.05 at global route; -0.17 routed; ECO -0.36 to +0.055 in two rounds; sign-off setup +0.081, hold +0.043, electrical, sdc and constrained pass"
 r26,64cd382,fennel_dma,RTL at f346ef6 (145968 cells),synthesized,-1.35 (synthesis estimate),-1417.06,not run,not run,not run,3396931,"30,582 flops, 540 more for MERGE_LINES 22; area is synthesized cells and macros; bench 500 lines per kilocycle at ORDER_ENTRIES 112 (490 before); worst paths from the burst splitters as before"
 r26,64cd382,fennel_scu,RTL at f346ef6 (20703 cells),synthesized,+0.49 (synthesis estimate),0.00,not run,not run,not run,997559,"5,241 flops; close rule in scu_snoop; area is synthesized cells and macros, the partition a black box; bench 500 lines per kilocycle"
+r27,618c7e6,fennel_dma,RTL at 3c460cc (147626 cells),GDS after routed ECO,+0.0107 (sign-off's extraction),0.00,+0.094 (both corners),"1,670 edges over adjusted capacity, all with free tracks",0,4383532,"frozen outline, planned 63.7%, placed 59%, final 62%; placed +0.08; -0.04 after the global route's repair; +0.08 routed; ECO -0.54 to +0.0107 in five rounds; 14 chains of 2,239 to 2,240"
+r27a,618c7e6,fennel_scu,RTL at 3c460cc (19036 cells),GDS after routed ECO,+0.036 (sign-off's extraction),0.00,+0.092 (both corners),"3,646 edges over adjusted capacity, tightest 170% in the east strip",0,8298400,"placed +0.57; -0.25 after the global route's repair; -0.31 routed; ECO -0.40 to +0.036; sign-off setup +0.159, hold +0.092, electrical passes; sign-off antenna fails on 7 west partition inputs (diodes at the north edge)"
+r27b,dacd8de,fennel_scu,RTL at 3c460cc (19036 cells),GDS after routed ECO,+0.050 (sign-off's extraction),0.00,+0.080 (both corners),"1,829 edges over adjusted capacity, tightest 142% at the west edge",0,8291514,"diodes beside the partition's pins on their own edge; -0.30 after the global route's repair; -0.25 routed; ECO -0.32 to +0.050 in two rounds; sign-off antenna passes"
+r28,fb0e8e1 (branch),fennel_dma,RTL at 3c460cc (147626 cells),GDS after routed ECO,+0.0020 (sign-off's extraction),0.00,+0.060 (both corners),,0,,"outline sized from r27's measured growth: block 2989.44 x 2396.52 um in a die of 3685.44 x 2457.00 um; placed -0.05; -0.13 after the global route's repair; ECO -0.35 to +0.0020"
+r28,fb0e8e1 (branch),fennel_scu,RTL at 3c460cc (19036 cells),failed at global route,-0.43 at global route,,,"up to 447% near (3600.0, 1540.8) um, 1.8% of the die above 100%",,,"built with the old diode placement; 1,005 nets to cross y = 1915 um over 738 tracks"
