@@ -53,4 +53,4 @@ r27,618c7e6,fennel_dma,RTL at 3c460cc (147626 cells),GDS after routed ECO,+0.010
 r27a,618c7e6,fennel_scu,RTL at 3c460cc (19036 cells),GDS after routed ECO,+0.036 (sign-off's extraction),0.00,+0.092 (both corners),"3,646 edges over adjusted capacity, tightest 170% in the east strip",0,8298400,"placed +0.57; -0.25 after the global route's repair; -0.31 routed; ECO -0.40 to +0.036; sign-off setup +0.159, hold +0.092, electrical passes; sign-off antenna fails on 7 west partition inputs (diodes at the north edge)"
 r27b,dacd8de,fennel_scu,RTL at 3c460cc (19036 cells),GDS after routed ECO,+0.050 (sign-off's extraction),0.00,+0.080 (both corners),"1,829 edges over adjusted capacity, tightest 142% at the west edge",0,8291514,"diodes beside the partition's pins on their own edge; -0.30 after the global route's repair; -0.25 routed; ECO -0.32 to +0.050 in two rounds; sign-off antenna passes"
 r28,fb0e8e1 (branch),fennel_dma,RTL at 3c460cc (147626 cells),GDS after routed ECO,+0.0020 (sign-off's extraction),0.00,+0.060 (both corners),,0,,"outline sized from r27's measured growth: block 2989.44 x 2396.52 um in a die of 3685.44 x 2457.00 um; placed -0.05; -0.13 after the global route's repair; ECO -0.35 to +0.0020"
-r28,fb0e8e1 (branch),fennel_scu,RTL at 3c460cc (19036 cells),failed at global route,-0.43 at global route,,,"up to 447% near (3600.0, 1540.8) um, 1.8% of the die above 100%",,,"built with the old diode placement; 1,005 nets to cross y = 1915 um over 738 tracks"
+r28,fb0e8e1 (branch),fennel_scu,RTL at 3c460cc (19036 cells),failed at global route,-1.19 at the first global route (placed +0.45),,,"up to 447% near (3600.0, 1540.8) um, 1.8% of the die above 100%",,,"built with the old diode placement; 1,005 nets to cross y = 1915 um over 738 tracks"
