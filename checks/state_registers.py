@@ -274,11 +274,25 @@ def write_patched(modules, clamp_enables, patched, spoil):
     if spoil:
         partition_pins = dict(PIN.findall(next(pins for master, name, pins in instances(top) if master == PARTITION)))
         cl_type = {clean(net) for net in partition_pins['cl_type'].strip('{}').split(',')}
+        # Since r24 a port buffer, and hold delay cells, may stand between a clamp and its output, so an
+        # output is followed back through buffers and delay cells to the clamp that drives it.
+        buffer_input = {}
+        for master, name, pins in instances(top):
+            connections = {pin: clean(net) for pin, net in PIN.findall(pins)}
+            if master.startswith(('sg13g2_buf_', 'sg13g2_dlygate')) and 'X' in connections and 'A' in connections:
+                buffer_input[connections['X']] = connections['A']
+        rdata = set()
+        for bit in range(64):
+            net = f'dma2_rdata[{bit}]'
+            while net not in rdata and net in buffer_input:
+                rdata.add(net)
+                net = buffer_input[net]
+            rdata.add(net)
         opened = 0
         for master, name, pins in instances(top):
             connections = {pin: clean(net) for pin, net in PIN.findall(pins)}
             if CLAMP_CELL.match(clean(name)) and (connections.get('A') in cl_type
-                                                   or re.fullmatch(r'dma2_rdata\[\d+\]', connections.get('X', ''))):
+                                                   or connections.get('X', '') in rdata):
                 top, hit = re.subn(r'(' + re.escape(name) + r'\s*\([^;]*?\.B\()[^()]*?(\s*\))', r"\g<1>1'b1\g<2>",
                                    top, count=1, flags=re.S)
                 opened += hit
