@@ -140,9 +140,10 @@ the top): a die of 3,685.44 x 2,457.00 um (9.06 mm2) and a partition block of 2,
 both inside their goals. The partition placed at 59% with -0.05 ns, read -0.13 ns after the global route's repair,
 and closed in the routed ECO at +0.0020 ns setup and +0.0598 ns hold (round 4 kept). The top, built with the old
 diode placement, failed its global route: up to 447% near (3600.0, 1540.8) um, 1.8% of the die above 100%, and
-1,005 nets to cross y = 1915 um where the router counted 738 tracks. That is where the east inputs' wires to
-their diodes at the north-east corner run, as above, in a die 19 um lower. The trial has not been built again with
-the diode fix, so this reading is not yet confirmed.
+1,005 nets to cross y = 1915 um where the router counted 738 tracks. Built again with the diode fix (r28b, top
+only, on the same partition), it failed the same way: up to 469% near (3600.0, 1526.4) um, 1.5% of the die above
+100%. So the diodes are not the cause there. The hot spot lies over the partition, 7 to 35 um inside its east edge,
+and its cause has not been found yet.
 
 Sign-off and own checks
 -----------------------
