@@ -54,3 +54,4 @@ r27a,618c7e6,fennel_scu,RTL at 3c460cc (19036 cells),GDS after routed ECO,+0.036
 r27b,dacd8de,fennel_scu,RTL at 3c460cc (19036 cells),GDS after routed ECO,+0.050 (sign-off's extraction),0.00,+0.080 (both corners),"1,829 edges over adjusted capacity, tightest 142% at the west edge",0,8291514,"diodes beside the partition's pins on their own edge; -0.30 after the global route's repair; -0.25 routed; ECO -0.32 to +0.050 in two rounds; sign-off antenna passes"
 r28,fb0e8e1 (branch),fennel_dma,RTL at 3c460cc (147626 cells),GDS after routed ECO,+0.0020 (sign-off's extraction),0.00,+0.060 (both corners),,0,,"outline sized from r27's measured growth: block 2989.44 x 2396.52 um in a die of 3685.44 x 2457.00 um; placed -0.05; -0.13 after the global route's repair; ECO -0.35 to +0.0020"
 r28,fb0e8e1 (branch),fennel_scu,RTL at 3c460cc (19036 cells),failed at global route,-1.19 at the first global route (placed +0.45),,,"up to 447% near (3600.0, 1540.8) um, 1.8% of the die above 100%",,,"built with the old diode placement; 1,005 nets to cross y = 1915 um over 738 tracks"
+r28b,c4c4f98 (branch),fennel_scu,RTL at 3c460cc (19036 cells),failed at global route,-0.45 at the first global route,,,"up to 469% near (3600.0, 1526.4) um, 1.5% of the die above 100%",,,"r28 rebuilt with the diodes beside their pins: the overflow over the partition's east edge stays; cause not found"
