@@ -67,6 +67,7 @@ HANDOFF_DIR ?= build/handoff
 FLAT := build/flat
 FLAT_MODES := func dma_off shift
 FLAT_CORNERS := slow fast
+FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/flat_$(mode)_$(corner).txt))
 flat_run = LEVEL=fennel_flat LAYOUT_DIR=$(FLAT) FLOW_DIR=flow KIT_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 THREADS=$(THREADS) REPORT_DIR=$(FLAT) SDC=flow/sdc/fennel_scu.sdc \
 	DMA_NETLIST=$(HANDOFF_DIR)/fennel_dma/fennel_dma.v SCU_NETLIST=$(HANDOFF_DIR)/fennel_scu/fennel_scu.v \
@@ -77,6 +78,10 @@ flat-timing:
 	mkdir -p $(FLAT)
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_run,$(mode),$(corner)) && )) true
 	cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/flat_$(mode)_$(corner).txt))
+	awk '/^(setup|hold)_wns / { n++; if ($$2 !~ /^-?[0-9.]+$$/ || $$2 < 0) bad++ } \
+		END { if (n != 2 * $(words $(FLAT_RUNS)) || bad) { print "flat timing: FAIL, " bad + 0 " of " n + 0 " figures negative or unread"; exit 1 } \
+		print "flat timing: PASS, " n " figures" }' \
+		$(FLAT_RUNS)
 
 # router violations and routed slack of each level, from its detailed route
 route-check-dma:
