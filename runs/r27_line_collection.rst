@@ -145,15 +145,98 @@ only, on the same partition), it failed the same way: up to 469% near (3600.0, 1
 100%. So the diodes are not the cause there. The hot spot lies over the partition, 7 to 35 um inside its east edge,
 and its cause has not been found yet.
 
-Sign-off and own checks
------------------------
+Sign-off, partition: whole run
+------------------------------
 
-Top, ``signoff run signoff/fennel_scu.toml --only slack,electrical``::
+``signoff run signoff/fennel_dma.toml -j 3 --record`` on r27's partition (a clean clone at 618c7e6 with the build
+folder of r27; the layout files it reads were not changed by later commits), alone on the machine but for the
+top's builds and checks: 3 h 56 min, peak memory of the command's own process 31.7 GB, with a 24 GB swap file::
+
+    PASS  lvs          10 of 10 items passed, 5073 s
+    PASS  rtl          6 of 6 items passed, 5635 s
+    PASS  drc          3 of 3 items passed, 6136 s
+    PASS  gatesim      14 of 14 items passed, 7157 s
+    PASS  electrical   19 of 19 items passed, 7472 s
+    PASS  slack        30 of 30 items passed, 7482 s
+    PASS  ir           2 of 2 items passed, 8355 s
+    PASS  mutants      2 of 2 items passed, 8886 s
+    PASS  sdc          20 of 20 items passed, 13970 s
+    figures: ... setup_slack_ns=0.015737 hold_slack_ns=0.093777 timed_endpoints=1.3066e+05 ...
+    SIGNOFF PASS fennel_dma: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The worst setup and hold slack (ns) of each mode and corner, over setup, output and recovery checks and over hold,
+output hold and removal checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - slow 1.08 V 125 C
+     - +0.0157
+     - +0.1997
+   * - func
+     - typ 1.20 V 25 C
+     - +0.7589
+     - +0.1631
+   * - func
+     - fast 1.32 V -40 C
+     - +1.0010
+     - +0.0938
+   * - shift
+     - slow
+     - +26.641
+     - +0.1997
+   * - shift
+     - typ
+     - +27.147
+     - +0.1632
+   * - shift
+     - fast
+     - +27.432
+     - +0.0938
+
+Other figures of the run: the rtl check proves 31,350 of 31,350 registers and 951 of 951 outputs equal to the RTL,
+now that the arrays of line addresses are declared from bit 0; mutants 26 of 30 (86.7%), control 18 of 20 (90%);
+coverage through the partition 99.0% of lines, 98.4% of branches; IR drop VDD_SW 0.037%, VSS 0.039%; gatesim 14 of 14
+(seven tests on the synthesized and the final netlists, from three random starts and all ones); LVS compares 469,151
+instances; DRC with the kit's main rules (590 rules), the extra rules and density not run, as the command's notes
+say. The flow read +0.0107 ns after the ECO, and sign-off +0.0157 ns.
+
+Sign-off, top: whole runs
+-------------------------
+
+A whole run of r27a's top (``-j 4``, not recorded) failed antenna, as above, and passed equiv and rtl (6 of 6:
+the rtl check pairs every register now) before it was stopped for r27b. A whole run of r27b's top (``-j 3``, not
+recorded, beside the partition's run) passed lock, design, size, structure, antenna, grid, crossings, equiv,
+routing, rtl, placement, power, parasitics, electrical (28 of 28), corners, slack (66 of 66), macros, bench (16 of
+16), sdc (30 of 30), ir, coverage and gatesim (24 of 24); its LVS stopped with an error on the partition's inside,
+which waits for the partition's signed-off run::
+
+    ERROR lvs          11 of 12 items passed, 1379 s
+        error inside/fennel_dma: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds
+        and sign that off first
+
+It was stopped when the partition's run passed, for the recorded whole run of the top.
+
+Top, ``signoff run signoff/fennel_scu.toml --only slack,electrical`` on r27a::
 
     PASS  electrical   28 of 28 items passed, 316 s
     PASS  slack        66 of 66 items passed, 317 s
     figures: period_ns=6.6667 setup_slack_ns=0.159 hold_slack_ns=0.092118
 
-Own checks on these layouts, run as CI runs them: early checks of both placed DEFs, route checks, scan shift of all
-16 chains, power-down with the switched state unknown, TopMetal2 spacing and taps, and each one's spoiled input pass;
-the floorplan check fails only the planned utilization, as above.
+Own checks
+----------
+
+On r27's partition and r27b's top, run as CI runs them: early checks of both placed DEFs, route checks, scan shift
+of all 16 chains, power-down with the switched state unknown on the RTL and on both final netlists, TopMetal2
+spacing and taps, clock arrival between the levels (0.231 ns slow, 0.051 ns fast), idle power (10.9%), isolation
+(965 outputs and clamps), the always-on clock, the UPF, and each one's spoiled input pass. The floorplan check fails
+only the planned utilization, as above. The spoiled power-down run on the final netlists had stopped with an error
+since r24's port buffers, finding 3 of the 67 clamps it opens; it now follows the outputs back through buffers and
+delay cells and fails as it must. Flat timing (``make handoff`` and ``make flat-timing`` on r27b): func slow -0.070 ns
+(tns -0.699 ns) on five clamp-enable paths to east outputs, worst ``u_power/clamp_on[6]`` to ``mem_araddr[13]``;
+dma_off +0.195 ns, every hold +0.060 ns or more. The flat-timing target now fails on a negative figure.

@@ -1,21 +1,21 @@
 name,figure,value
-fennel_dma,bench_lines_per_kcycle,490
+fennel_dma,bench_lines_per_kcycle,500
 fennel_dma,bench_order_entries,112
 fennel_dma,bench_snoop_latency_cycles,5
 fennel_dma,bench_workload_end_ns,73580
 fennel_dma,bench_workload_start_ns,46914
-fennel_dma,cell_area_um2,3.56175e+06
-fennel_dma,core_area_um2,7.10642e+06
-fennel_dma,die_area_um2,7.19988e+06
+fennel_dma,cell_area_um2,3.6134e+06
+fennel_dma,core_area_um2,7.10182e+06
+fennel_dma,die_area_um2,7.19525e+06
 fennel_dma,excepted_endpoints,0
 fennel_dma,exceptions,5
-fennel_dma,hold_slack_ns,0.072904
+fennel_dma,hold_slack_ns,0.093777
 fennel_dma,period_ns,6.6667
-fennel_dma,power_mw,70.1639
-fennel_dma,setup_slack_ns,-0.078352
-fennel_dma,synth_cells,144693
-fennel_dma,timed_endpoints,125409
-fennel_dma,wire_length_um,1.73876e+07
+fennel_dma,power_mw,71.2684
+fennel_dma,setup_slack_ns,0.015737
+fennel_dma,synth_cells,147626
+fennel_dma,timed_endpoints,130665
+fennel_dma,wire_length_um,1.66436e+07
 fennel_scu,bench_lines_per_kcycle,490
 fennel_scu,bench_order_entries,112
 fennel_scu,bench_snoop_latency_cycles,5
