@@ -222,6 +222,42 @@ which waits for the partition's signed-off run::
 
 It was stopped when the partition's run passed, for the recorded whole run of the top.
 
+The recorded whole run of r27b's top came after the partition's (``signoff run signoff/fennel_scu.toml -j 12
+--record``, from the same clean clone with the levels row taken out of its pending list, 26 min, peak 7.9 GB)::
+
+    PASS  lvs, drc, mutants, antenna, equiv, rtl, electrical (28 of 28), slack (66 of 66), gatesim (24 of 24),
+          sdc (30 of 30), constrained (26 of 26), ir (3 of 3), coverage, bench (16 of 16) and the rest
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: ... die_area_um2=9.1949e+06 ... power_mw=106.38 period_ns=6.6667 setup_slack_ns=0.19467
+             hold_slack_ns=0.078886 timed_endpoints=31622 ... throughput_margin=0
+    SIGNOFF PASS fennel_scu: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table:: Top, worst setup and hold slack (ns) of each mode and corner
+   :header-rows: 1
+
+   * - Mode
+     - Slow 1.08 V 125 C
+     - Typ 1.20 V 25 C
+     - Fast 1.32 V -40 C
+   * - func
+     - +0.2037 / +0.2306
+     - +1.3990 / +0.1360
+     - +2.0113 / +0.0799
+   * - dma_off
+     - +0.1947 / +0.2306
+     - +1.5171 / +0.1360
+     - +2.0741 / +0.0799
+   * - shift
+     - +5.5050 / +0.1966
+     - +5.9860 / +0.1113
+     - +6.2487 / +0.0789
+
+Other figures of the top's run: mutants 27 of 30 (90%), control 18 of 20; coverage 98.9% of lines, 98.4% of
+branches; IR drop VDD 0.169%, VDD_SW 0.324%, VSS 0.274%; LVS compares 84,844 instances with the partition's inside
+accepted by its signed-off run (levels: its report says PASS); goals: throughput margin 0, snoop latency 5 cycles,
+die area 9,194,900 um2 against at most 9,200,000.
+
 Top, ``signoff run signoff/fennel_scu.toml --only slack,electrical`` on r27a::
 
     PASS  electrical   28 of 28 items passed, 316 s

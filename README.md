@@ -9,54 +9,50 @@ switched supply VDD_SW, which the board cuts in standby while the tags on VDD ke
 
 ![Routed top level](doc/routed_fennel_scu.png)
 
-The picture shows the top level routed in run r25e, with the tag column on the west and the partition as a block
+The picture shows the top level routed in run r27 (top r27b), with the tag column on the west and the partition as a block
 filling the rest. `doc/routed_fennel_dma.png` shows the partition, and `doc/layout_*.png` both levels as placed.
 
-**The design is not signed off.** The RTL is frozen at b5f96b9 (see below). In run r25 the routed ECO and the
-partition's timing views extract as sign-off does, the partition pads its east inputs for hold itself, and the ECO
-keeps its best round. In r25e both levels reach GDS, and sign-off's timing and electrical checks pass at both
-levels (`--only slack,electrical`, and at the top sdc and constrained too): the partition meets setup and hold in
-every mode and corner, and
-the top reads +0.081 ns setup and +0.043 ns hold. No whole sign-off run passes yet. The partition's whole run of
-r25 was made on an earlier attempt (r25c): 26 checks passed, DRC, LVS and routing among them, and it failed on setup
-and on a hold budget of the east outputs that r25e corrects. The top's last whole run (r24, SIGNOFF OPEN) is on
-r23's partition. The throughput (490 against 500) and the chain balance stay open on this RTL; both are fixed on
-the branch `rtl-next`, which is not laid out yet. What is still open stands in `signoff/pending` with its figure,
-and in the list at the end of this page.
+**Both levels give SIGNOFF PASS; release 1.0 has not been made.** Run r27 lays out the RTL at 3c460cc, which sustains 500 lines per kilocycle and
+collects forwarded lines in the partition, so that the 16 scan chains hold 2,236 to 2,240 flops each (0.2% apart).
+Both levels reach GDS in the outline frozen at r22, with no router violation, and the flow meets setup and hold at
+sign-off's extraction after the routed ECO (partition +0.011 ns, top +0.050 ns). Both levels are signed off on r27: the partition's whole sign-off run gives SIGNOFF PASS (29 checks; setup +0.0157 ns and hold +0.0938 ns over func and shift at every corner), and the top's, made after it, SIGNOFF PASS (30 checks, levels among them; setup +0.195 ns and hold +0.079 ns over func, dma_off and shift at every corner). Two of the project's own checks still miss: the floorplan
+check fails only the planned utilization of the frozen outline (63.7% and 58.2% against 62%), and flat timing misses
+by 0.070 ns on the clamp-enable paths to the east outputs. Neither run was a `--release` run, and `make signoff`
+has not yet been run from a clean checkout. What is still open stands in `signoff/pending` with its
+figure, and in the list at the end of this page.
 
 ## Targets and results
 
 Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs.csv` and a page for each run
-that decided something). r25e is the last layout of both levels; r23 and r24 are the layouts of the last whole runs. Bench figures
-come from `signoff run signoff/fennel_scu.toml --only lock,design,bench`, and sign-off figures from the sign-off
-runs of those layouts that the rows name.
+that decided something). r27 is the layout of both levels (the top as rebuilt in r27b); its record is
+runs/r27_line_collection.rst. Bench figures come from `signoff run signoff/fennel_scu.toml --only lock,design,bench`,
+and sign-off figures from the sign-off runs that the rows name.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup and hold at sign-off, partition, func and shift, every corner | no negative slack | setup +0.0044 ns (func slow), hold +0.091 ns (fast); all 30 items met | r25e, sign-off slack (`--only`) |
-| Setup and hold at sign-off, top, every mode and corner | no negative slack | setup +0.081 ns, hold +0.043 ns; all 66 items met | r25e, sign-off slack (`--only`) |
-| Slew, load, fanout, port buffers | within the limits, a buffer at every port | all met at both levels (19 and 28 items) | r25e, sign-off electrical (`--only`) |
-| clk_sys after the routed ECO, flow's own extraction at sign-off's corners | no negative slack | partition +0.0036 ns, top +0.055 ns; hold +0.091 and +0.089 ns | r25e |
-| Flow against sign-off, partition | within about 0.05 ns | +0.0036 against +0.0044 ns (r25e); -0.05 against -0.049 ns on r23's final layout | r25, run record |
-| clk_sys, slow corner, placed | WNS no worse than -0.33 ns | partition +0.09 ns, top +0.60 ns | r25e |
-| Flat timing of both levels | no negative slack | dma_off and shift met, every hold met; func slow -0.133 ns on five clamp-enable paths to east outputs: missed | r24, flat timing |
-| Cells, synthesized | about 105,000 in all | partition 144,693 (30,042 flops), top 20,745 (5,241 flops) | r23 |
-| Sustained rate, workload | min(500, ORDER_ENTRIES x 1000/160) lines per kilocycle | 490 (ORDER_ENTRIES 112, goal 500): missed; the forwarded-line registers are the limit (runs/r23_throughput.rst); 500 on the branch rtl-next | bench |
-| Snoop latency | at most 6 cycles | 5 | bench |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.4% of branches | r22, top sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 (93%), partition 26 of 30 (87%), control 18 of 20 at both | sign-off mutants at 86ba1ba (top) and a638dbc (partition) |
-| Scan chains | 16, within 5% | 1,747 to 2,311 flops, 32.3% apart: missed; every chain shifts through the final netlists; 2,236 to 2,240 flops (0.2%) at synthesis on the branch rtl-next | r25e, floorplan and scan checks; rtl-next synthesis |
-| Utilization per region | 62% | partition 57.5%, top 58.7% placed; 62.0% and 61.9% planned | r22 |
-| Die | 3:2, at most 9,200,000 um2 | 3713.76 x 2475.90 um (9.195 mm2) | r22 to r25 |
-| Router violations, antennas | none | 0 at both levels | r25e |
-| Standby with the switched state unknown | no unknown always-on state or output while clamped, traffic correct after | pass on the RTL and on both levels' final netlists: 5 standby requests, 965 clamped cycles | r23, power-down check |
-| Isolation, always-on clock, power intent | a clamp on every partition output, no switched cell in the always-on clock | pass: 964 outputs and clamps, 1,033 clock tree cells on VDD | r23, own checks |
-| Static IR drop | 0.8% per level | top VDD 0.163%, VSS 0.118%; partition VDD_SW 0.033%, VSS 0.033% | r24 top and r23 partition, sign-off ir |
-| Idle cell power | at most 15% of the workload's | 10.8% | r25e, idle power check in a clean clone of 37e8403 |
-| Clock arrival between levels | within 0.3 ns | 0.001 ns slow, 0.007 ns fast, on sign-off's extraction | r25e, clock check in a clean clone of 37e8403 |
-| TopMetal2 spacing, supply taps | 5 um; 6 VDD, 4 VDD_SW | pass; 6 VDD, 4 VDD_SW, 10 VSS | r25e, layout check in a clean clone of 37e8403 |
-| DRC | clean | clean at both levels with the kit's main rules; the extra and density rules not run | r23 partition decks run, r24 top sign-off |
-| LVS | clean | partition 10 of 10, top clean with the partition's inside | r23 partition decks run, r24 top sign-off |
+| Setup and hold at sign-off, partition, func and shift, every corner | no negative slack | setup +0.0157 ns (func slow), hold +0.0938 ns (fast); all 30 items met | r27, partition's whole sign-off run |
+| Setup and hold at sign-off, top, every mode and corner | no negative slack | setup +0.195 ns (dma_off slow), hold +0.079 ns (shift fast); all 66 items met | r27, top's whole sign-off run |
+| Slew, load, fanout, port buffers | within the limits, a buffer at every port | all met at both levels (19 and 28 items) | r27, sign-off electrical |
+| clk_sys after the routed ECO, flow's own extraction at sign-off's corners | no negative slack | partition +0.0107 ns, top +0.0502 ns; hold +0.0937 and +0.0799 ns | r27 (top r27b) |
+| clk_sys, slow corner, placed | WNS no worse than -0.33 ns | partition +0.08 ns, top +0.57 ns | r27 |
+| Flat timing of both levels | no negative slack | dma_off and shift met, every hold met (+0.060 ns worst); func slow -0.070 ns (tns -0.699 ns) on five clamp-enable paths to east outputs: missed | r27b, flat timing |
+| Cells, synthesized | about 105,000 in all | partition 147,626 (31,350 flops), top 19,036 (4,473 flops) | r27 |
+| Sustained rate, workload | min(500, ORDER_ENTRIES x 1000/160) lines per kilocycle | 500 (ORDER_ENTRIES 112) | bench at 3c460cc |
+| Snoop latency | at most 6 cycles | 5 | bench at 3c460cc |
+| Coverage | 90% of lines and branches | 98.9% of lines, 98.4% of branches | top sign-off coverage at 3c460cc |
+| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 (90%), control 18 of 20 (90%); partition 26 of 30 (86.7%), control 18 of 20 (90%) | sign-off mutants at 3c460cc (top), r27 whole run (partition) |
+| Scan chains | 16, within 5% | 14 in the partition of 2,239 to 2,240 flops, 2 at the top of 2,236 to 2,237: 0.2% apart; every chain shifts through the final netlists | r27, floorplan and scan checks |
+| Utilization per region | 62% | planned 63.7% (partition) and 58.2% (top) in the frozen outline: missed; placed 59% and 55.9%, routed 62% and 58% | r27, floorplan check |
+| Die | 3:2, at most 9,200,000 um2 (partition block at most 7,200,000 um2) | 3713.76 x 2475.90 um (9.195 mm2); block 2978.88 x 2415.42 um (7.195 mm2) | r22 to r27 |
+| Router violations, antennas | none | 0 at both levels | r27 |
+| Standby with the switched state unknown | no unknown always-on state or output while clamped, traffic correct after | pass on the RTL and on both levels' final netlists: 965 clamped cycles with no unknown always-on state or output, 65,173 checks each, 67 core events within 10 cycles of a clamp edge | r27b, power-down checks |
+| Isolation, always-on clock, power intent | a clamp on every partition output, no switched cell in the always-on clock | pass: 965 outputs and clamps, 855 clock tree cells to the top registers, none in the partition | r27, own checks |
+| Static IR drop | 0.8% per level | partition VDD_SW 0.037%, VSS 0.039%; top VDD 0.169%, VDD_SW 0.324%, VSS 0.274% | r27, sign-off ir |
+| Idle cell power | at most 15% of the workload's | 10.9% (28.3 mW against 259.6 mW) | r27, idle power check |
+| Clock arrival between levels | within 0.3 ns | 0.231 ns slow, 0.051 ns fast, on sign-off's extraction | r27, clock check |
+| TopMetal2 spacing, supply taps | 5 um; 6 VDD, 4 VDD_SW | pass; 6 VDD, 4 VDD_SW, 10 VSS | r27, layout check |
+| DRC | clean | clean at both levels with the kit's main rules (590 rules); the extra and density rules not run | r27, sign-off drc |
+| LVS | clean | clean at both levels: partition 469,151 instances, top 84,844 with the partition signed off inside | r27, sign-off lvs |
 
 ## Documents
 
@@ -106,43 +102,41 @@ with the IHP SG13G2 kit under `$PDK_ROOT`, KLayout with its Python module, rumur
 synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with their versions. Build
 results go to `build/`, which may be a link to a cache folder.
 
-## RTL freeze
+## RTL
 
-The RTL is frozen at b5f96b9, the RTL of runs r20 and r22 (runs/r22_rtl_freeze.rst). The die is 3713.76 x 2475.90
-um (9.195 mm2), the partition block 2979.84 x 2415.42 um at x = 683.52 um; the partition's region is placed at
-57.5% and the top's at 58.7% (62.0% and 61.9% planned). Later RTL changes need a reason from a report, a review or
-a failing test.
+The RTL was frozen at b5f96b9 for runs r20 to r25 (runs/r22_rtl_freeze.rst). Two misses of that RTL had their
+cause in it, so it changed once more, at 3c460cc: the sustained rate (490 against 500 lines per kilocycle;
+runs/r23_throughput.rst and runs/r26_throughput_fix.rst) and the chain balance (a flop ratio between the levels
+that no window of 16 chains holds; Fennel-SCU design review, section Scan chain move). The same change declares the
+registered arrays of line addresses from bit 0, proved equal module by module, which lets sign-off's rtl check pair
+their bits. The die stays 3713.76 x 2475.90 um (9.195 mm2), with the partition block 2978.88 x 2415.42 um at
+x = 684.48 um, as the die-area goals keep it; the floorplan's notes say how the regions are filled (flow/README.rst,
+Outline and regions).
 
 ## Closed and open
 
-Closed as of runs r23 to r25: the specification, interface, budgets and review documents; both protocol models;
-the full RTL of every unit at full size, frozen; the testbench with its runs, all passing; coverage; the mutant
-scores of both levels; the constraints of every mode at both levels, with dma_off closing the clamps and stopping the
-partition's clock as the power controller does; both levels synthesized, placed, routed and repaired on sign-off's
-own extraction and corners to GDS, with their hand-off views; setup, hold, slew, load and port buffers at sign-off
-at both levels (r25e); the UPF; standby with the switched state unknown on the RTL and on the final netlists; the
-isolation, always-on clock and power intent checks; the other own checks, each seen to fail on its spoiled input.
+Closed as of run r27: the specification, interface, budgets and review documents; both protocol models; the full
+RTL of every unit at full size; the testbench with its runs, all passing; coverage; the mutant scores; the sustained
+rate of 500 lines per kilocycle at ORDER_ENTRIES 112; 16 scan chains within 0.2% of each other; the constraints of
+every mode at both levels, with dma_off closing the clamps and stopping the partition's clock as the power
+controller does; both levels synthesized, placed, routed and repaired on sign-off's own extraction and corners to
+GDS, with their hand-off views; the UPF; standby with the switched state unknown on the RTL and on the final
+netlists; the isolation, always-on clock and power intent checks; the other own checks, each seen to fail on its
+spoiled input. Sign-off: SIGNOFF PASS at both levels on r27 (partition, then the top with its levels check), both recorded with --record.
 
 Open, as `signoff/pending` lists with figures:
 
-* a whole passing sign-off run of each level on r25e. The partition's whole run of r25 (on r25c, made at `-j 3`
-  with swap beside other work) is recorded in runs/r25_extraction_hold.rst; the top's levels check waits for a
-  whole passing run of the partition;
-* the sign-off rtl check at both levels. It pairs the bits of unpacked
-  arrays of offset vectors (``logic [31:5] x [N]``) by different indices in the RTL and the netlist, and stands in
-  `signoff/pending` as a tool item; signoff 1.6d does the same. The proofs of `make equiv-dma` and `make equiv-scu`
-  (synthesized netlist against the RTL, in CI) and sign-off's own equiv check (final netlist against the synthesized
-  one) stand in for it. The branch `rtl-next` declares those arrays from bit 0, proved equal module by module;
-* the sustained rate (490 against 500). The forwarded-line registers (19 open to writes) are full, and close beats
-  take core request slots that snoops need (runs/r23_throughput.rst). The branch `rtl-next` adds two registers and
-  keeps close beats out of the answer slot, and its bench gives 500 at both levels (runs/r26_throughput_fix.rst on
-  that branch);
-* the chain balance, because the flop ratio of the two levels lies in no window of 16 chains. The branch `rtl-next`
-  moves the snoop engines' line collection (768 flops) into the partition after a review of its own (Fennel-SCU
-  design review, section Scan chain move), which gives chains 0.2% apart at synthesis. Its synthesized netlists size
-  both outlines above the die-area goals with the present sizing rule, which needs a decision before it is laid out;
-* flat timing in func at the slow corner, on the clamp-enable paths to the east outputs (-0.133 ns, r24; not run on
-  r25e);
+* the planned utilization per region (floorplan check). The die-area goals keep the outline of r22, and the
+  netlists with the line collection in the partition plan at 63.7% and 58.2% in it with the plan's 20% allowance
+  for the clock tree and repair; sized at 62% each with that allowance they would need 9.28 mm2. The growth
+  measured in r27 (15.6% for the partition) gives an outline of 9.06 mm2 with both regions at 62%; its trial
+  (r28) closed the partition, but the top's global route overflowed over the partition's east edge (469% near
+  (3600, 1526) um), for a cause not yet found;
+* flat timing in func at the slow corner, on the clamp-enable paths to the east outputs (-0.070 ns, r27b). The top's
+  own sign-off meets them;
+* release 1.0: `make signoff` from a clean checkout and `signoff run --release` at both levels, then the hand-off
+  folder from the final layouts; the hand-off views and flat timing have been built on r27b, the manifest of
+  hand-off results not yet;
 * the kit's extra DRC rules and its density rules, which no run has applied (neither level has metal fill). The
   extra rules are left out as the command's release bars do for a design of this size, because with them the
   partition's deck had not ended after two hours.
