@@ -225,8 +225,15 @@ It was stopped when the partition's run passed, for the recorded whole run of th
 The recorded whole run of r27b's top came after the partition's (``signoff run signoff/fennel_scu.toml -j 12
 --record``, from the same clean clone with the levels row taken out of its pending list, 26 min, peak 7.9 GB)::
 
-    PASS  lvs, drc, mutants, antenna, equiv, rtl, electrical (28 of 28), slack (66 of 66), gatesim (24 of 24),
-          sdc (30 of 30), constrained (26 of 26), ir (3 of 3), coverage, bench (16 of 16) and the rest
+    PASS  antenna      1 of 1 items passed, 66 s
+    PASS  electrical   28 of 28 items passed, 242 s
+    PASS  slack        66 of 66 items passed, 245 s
+    PASS  rtl          6 of 6 items passed, 286 s
+    PASS  gatesim      24 of 24 items passed, 474 s
+    PASS  sdc          30 of 30 items passed, 1200 s
+    PASS  mutants      2 of 2 items passed, 1500 s
+    PASS  drc          3 of 3 items passed, 1550 s
+    PASS  lvs          11 of 11 items passed, 1567 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        3 of 3 items passed, 0 s
     figures: ... die_area_um2=9.1949e+06 ... power_mw=106.38 period_ns=6.6667 setup_slack_ns=0.19467
