@@ -101,6 +101,7 @@ module dma_order
   // core event checks
   input  logic [31:5]              evchk0_addr,
   input  logic [31:5]              evchk1_addr,
+  input  logic [1:0]               evchk_hold,
   output logic [1:0]               evchk_busy,
 
   output logic                     idle
@@ -410,6 +411,48 @@ module dma_order
   assign new_has_pred = ahead ? gate_has_pred : (any_tail && !tail_landed);
 
   // ---------------------------------------------------------------------------------------------------------------
+  // lines of the core events at the head of each core's queue
+
+  logic [26:0]  check_line [2];
+  logic [1:0]   check_hold;
+  logic [N-1:0] check_match [2];
+  logic         new_fenced;
+  logic [N-1:0] fenced;
+
+  always_ff @(posedge clk_sys) begin
+    check_line[0] <= evchk0_addr;
+    check_line[1] <= evchk1_addr;
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (!rst_n) begin
+      check_hold <= 2'b00;
+    end else begin
+      check_hold <= evchk_hold;
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      for (int i = 0; i < N; i++) begin
+        check_match[c][i] = line[i] == check_line[c];
+      end
+    end
+  end
+
+  // An entry of a held line waits for its first lookup until the event has issued, so that the event reaches the
+  // issue stage ahead of it. Entries already looked up are never held, since the event waits for them to retire.
+  // The flag follows the check by a cycle, and a new entry takes it from its own line.
+  assign new_fenced = (check_hold[0] && (new_line == check_line[0])) || (check_hold[1] && (new_line == check_line[1]));
+
+  always_ff @(posedge clk_sys) begin
+    for (int i = 0; i < N; i++) begin
+      fenced[i] <= alloc_onehot[i] ? new_fenced
+                                   : ((check_hold[0] && check_match[0][i]) || (check_hold[1] && check_match[1][i]));
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
   // lookup requests: the registered pick of a waiting entry goes first, then a new entry straight from allocation.
   // The entry held in the pick register is left out of the next pick even if it does not issue, which keeps the
   // issue decision out of the pick.
@@ -450,16 +493,17 @@ module dma_order
     for (int i = 0; i < N; i++) begin
       direct_busy[i] = direct_sent && (lk_req_entry == ENTRY_W'(i));
       room[i] = write[i] ? room_write[port[i]] : room_read;
-      lk_cand[i] = (phase[i] == LK_WAIT) && !direct_busy[i] && !has_pred[i] && room[i]
+      lk_cand[i] = (phase[i] == LK_WAIT) && !direct_busy[i] && !has_pred[i] && !(fenced[i] && !accepted[i]) && room[i]
                    && !(sel_valid && (sel_entry == ENTRY_W'(i)));
     end
     any_waiting = 1'b0;
     for (int i = 0; i < N; i++) begin
-      any_waiting = any_waiting || ((phase[i] == LK_WAIT) && !direct_busy[i] && !has_pred[i]);
+      any_waiting = any_waiting || ((phase[i] == LK_WAIT) && !direct_busy[i] && !has_pred[i]
+                                    && !(fenced[i] && !accepted[i]));
     end
   end
 
-  assign direct_go = alloc_valid && !new_has_pred && !any_waiting && new_room && !sel_go;
+  assign direct_go = alloc_valid && !new_has_pred && !new_fenced && !any_waiting && new_room && !sel_go;
   assign direct = direct_go && lk_free;
 
   // every pick takes the oldest entry, reserved ones first, so none can be passed over for ever
@@ -1080,13 +1124,6 @@ module dma_order
   end
 
   // core event checks: any entry of the line whose lookup was accepted, two edges after the address
-  logic [26:0] check_line [2];
-
-  always_ff @(posedge clk_sys) begin
-    check_line[0] <= evchk0_addr;
-    check_line[1] <= evchk1_addr;
-  end
-
   always_ff @(posedge clk_sys) begin
     if (!rst_n) begin
       evchk_busy <= 2'b00;
@@ -1095,7 +1132,7 @@ module dma_order
         logic busy;
         busy = 1'b0;
         for (int i = 0; i < N; i++) begin
-          busy = busy || (valid[i] && accepted[i] && (line[i] == check_line[c]));
+          busy = busy || (valid[i] && accepted[i] && check_match[c][i]);
         end
         evchk_busy[c] <= busy;
       end

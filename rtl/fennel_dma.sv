@@ -59,6 +59,7 @@ module fennel_dma
   // core event checks
   input  logic [31:5]            evchk0_addr,
   input  logic [31:5]            evchk1_addr,
+  input  logic [1:0]             evchk_hold,
   output logic [1:0]             evchk_busy,
 
   // dma0 write address
@@ -681,6 +682,7 @@ module fennel_dma
     .cl_done_entry   (cl_done_entry),
     .evchk0_addr     (evchk0_addr),
     .evchk1_addr     (evchk1_addr),
+    .evchk_hold      (evchk_hold),
     .evchk_busy      (evchk_busy),
     .idle            (order_idle)
   );

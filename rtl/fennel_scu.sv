@@ -481,6 +481,7 @@ module fennel_scu
   logic [ENTRY_W-1:0]    cl_done_entry;
   logic [31:5]           evchk0_addr;
   logic [31:5]           evchk1_addr;
+  logic [1:0]            evchk_hold;
 
   // power control and the partition's clock
   logic [6:0] clamp_pass;
@@ -607,6 +608,7 @@ module fennel_scu
     .cl_done_entry   (cl_done_entry),
     .evchk0_addr     (evchk0_addr),
     .evchk1_addr     (evchk1_addr),
+    .evchk_hold      (evchk_hold),
     .evchk_busy      (evchk_busy_raw),
     .dma0_awvalid    (dma0_awvalid),
     .dma0_awready    (dma0_awready_raw),
@@ -937,6 +939,7 @@ module fennel_scu
     .ack_valid        (core0_ack_valid),
     .ack_cancel       (core0_ack_cancel),
     .evchk_addr       (evchk0_addr),
+    .evchk_hold       (evchk_hold[0]),
     .evchk_busy       (evchk_busy[0]),
     .head_eligible    (head_eligible[0]),
     .head_cancel      (head_cancel[0]),
@@ -1020,6 +1023,7 @@ module fennel_scu
     .ack_valid        (core1_ack_valid),
     .ack_cancel       (core1_ack_cancel),
     .evchk_addr       (evchk1_addr),
+    .evchk_hold       (evchk_hold[1]),
     .evchk_busy       (evchk_busy[1]),
     .head_eligible    (head_eligible[1]),
     .head_cancel      (head_cancel[1]),

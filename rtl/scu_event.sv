@@ -26,6 +26,7 @@ module scu_event
 
   // event check in the partition
   output logic [31:5] evchk_addr,
+  output logic        evchk_hold,
   input  logic        evchk_busy,
 
   // head event to the issue stage
@@ -263,6 +264,17 @@ module scu_event
   assign room = head_fill ? |fill_free : (head_writeback ? |writeback_free : 1'b1);
 
   assign head_eligible = head_valid & ~issued & room & ((head_type == EVT_EVICT) | ((check_age == 2'd3) & ~check_busy));
+
+  // While a checked event heads the queue, the partition picks no first lookup of its line, so that DMA operations
+  // arriving after the event cannot keep it waiting. The hold is low in the cycle after an issue, when evchk_addr
+  // moves to the next head, so a high hold always goes with the line shown in the cycle before.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      evchk_hold <= 1'b0;
+    end else begin
+      evchk_hold <= head_valid & ~issued & (head_type != EVT_EVICT);
+    end
+  end
 
   // acknowledgement once the macro has taken the tag write
   logic issued_cancel;
