@@ -52,7 +52,7 @@ set_load 0.020 [all_outputs]
 #   into u_dma from top registers       clock to output           0.389
 #   (cfg_*, lk_req_ready, lk_rsp_*,     wire across the tag
 #    lk_wake, fwd_*, cl_ready,           column, 1.2 mm           0.840
-#    cl_done_*, evchk*_addr, rst_n)     skew between the levels   0.300
+#    cl_done_*, evchk*, rst_n)          skew between the levels   0.300
 #                                       top's share               1.529
 #                                       input delay               3.0, which leaves
 #                                       the partition 3.04 of logic before its register
@@ -114,7 +114,7 @@ set sys [at_mean_arrival clk_sys]
 set level_skew 0.3
 
 # boundary inputs from top registers
-set inputs [get_ports {cfg_* lk_req_ready lk_rsp_* lk_wake fwd_* cl_ready cl_done_* evchk*_addr}]
+set inputs [get_ports {cfg_* lk_req_ready lk_rsp_* lk_wake fwd_* cl_ready cl_done_* evchk*_addr evchk_hold*}]
 if {$mode ne "shift"} {
     lappend inputs {*}[get_ports rst_n]
 }
