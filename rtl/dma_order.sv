@@ -441,8 +441,13 @@ module dma_order
   end
 
   // An entry of a held line waits for its first lookup until the event has issued, so that the event reaches the
-  // issue stage ahead of it. Entries already looked up are never held, since the event waits for them to retire.
-  // The flag follows the check by a cycle, and a new entry takes it from its own line.
+  // issue stage ahead of it. Entries already looked up are never held back, since the event waits for them to
+  // retire, and neither is a read placed ahead of a write that waits for its data: the write may have been looked
+  // up, and a copy engine's W data may wait for that read. The flag follows the check by a cycle, and a new entry
+  // takes it from its own line.
+  logic [N-1:0] passing;
+  logic [N-1:0] held_back;
+
   assign new_fenced = (check_hold[0] && (new_line == check_line[0])) || (check_hold[1] && (new_line == check_line[1]));
 
   always_ff @(posedge clk_sys) begin
@@ -451,6 +456,8 @@ module dma_order
                                    : ((check_hold[0] && check_match[0][i]) || (check_hold[1] && check_match[1][i]));
     end
   end
+
+  assign held_back = fenced & ~accepted & ~passing;
 
   // ---------------------------------------------------------------------------------------------------------------
   // lookup requests: the registered pick of a waiting entry goes first, then a new entry straight from allocation.
@@ -493,17 +500,16 @@ module dma_order
     for (int i = 0; i < N; i++) begin
       direct_busy[i] = direct_sent && (lk_req_entry == ENTRY_W'(i));
       room[i] = write[i] ? room_write[port[i]] : room_read;
-      lk_cand[i] = (phase[i] == LK_WAIT) && !direct_busy[i] && !has_pred[i] && !(fenced[i] && !accepted[i]) && room[i]
+      lk_cand[i] = (phase[i] == LK_WAIT) && !direct_busy[i] && !has_pred[i] && !held_back[i] && room[i]
                    && !(sel_valid && (sel_entry == ENTRY_W'(i)));
     end
     any_waiting = 1'b0;
     for (int i = 0; i < N; i++) begin
-      any_waiting = any_waiting || ((phase[i] == LK_WAIT) && !direct_busy[i] && !has_pred[i]
-                                    && !(fenced[i] && !accepted[i]));
+      any_waiting = any_waiting || ((phase[i] == LK_WAIT) && !direct_busy[i] && !has_pred[i] && !held_back[i]);
     end
   end
 
-  assign direct_go = alloc_valid && !new_has_pred && !new_fenced && !any_waiting && new_room && !sel_go;
+  assign direct_go = alloc_valid && !new_has_pred && !(new_fenced && !ahead) && !any_waiting && new_room && !sel_go;
   assign direct = direct_go && lk_free;
 
   // every pick takes the oldest entry, reserved ones first, so none can be passed over for ever
@@ -1021,6 +1027,7 @@ module dma_order
     for (int i = 0; i < N; i++) begin
       if (alloc_onehot[i]) begin
         tail[i] <= !ahead;
+        passing[i] <= ahead;
         gate[i] <= new_write && !any_open;
         pred[i] <= new_pred;
         has_pred[i] <= new_has_pred;
