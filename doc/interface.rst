@@ -70,8 +70,8 @@ Each port is an AXI4 slave with 64-bit data and 4-bit IDs.
 * B responses leave in AW order and R data in AR order, whatever the IDs. That is stricter than AXI requires. A burst's
   B response leaves once every line of it has reached memory and every core that held one of its lines has accepted
   the closing message.
-* ``BRESP`` is the worst memory response over the burst's lines (SLVERR over OKAY). ``RRESP`` of each beat is the
-  memory's response for its line, or OKAY where a core supplied the line.
+* ``RRESP`` of a beat is SLVERR where memory answered its line with SLVERR or DECERR, and OKAY otherwise, also where a
+  core supplied the line. ``BRESP`` is SLVERR where memory did so for any line of the burst, and OKAY otherwise.
 * Exclusive access is not supported. A request with ``awlock`` or ``arlock`` set is served as a normal one and answered
   OKAY, which AXI allows, so an exclusive write never reports success (EXOKAY).
 * While the port's logic is in reset, clearing the tags, or off, ``awready``, ``wready`` and ``arready`` are low and no
@@ -79,8 +79,33 @@ Each port is an AXI4 slave with 64-bit data and 4-bit IDs.
   reset or the standby request. The DMA masters are reset with the block by ``rst_sys_n``, so no transfer is lost. W data may arrive before its AW, as AXI allows; it is accepted once its line operations are in
   the ordering table.
 
-A port raises AWREADY or ARREADY in the cycle after it first samples the valid, once it has split its previous burst
-on that channel. The DMA side's clock is stopped while the side is idle, and an address that finds it stopped waits
+A port splits a burst one line a cycle. It raises AWREADY or ARREADY in the cycle after it first samples the valid,
+once it has split its previous burst on that channel. The next address on a channel is taken at the earliest n + 2
+edges after the handshake of a burst of n lines, so single-line bursts presented back to back are taken every third
+edge. A port also stops splitting, and keeps the ready of that channel low, while it holds as many line operations
+as the limits below allow.
+
+.. list-table:: Limits of each port, in single-line bursts
+   :header-rows: 1
+
+   * - Line operations that a port holds
+     - At most
+     - Ready held low
+   * - writes waiting for W data
+     - 4
+     - AWREADY
+   * - reads whose R beats are not all sent
+     - 32, plus one for each line whose last beat is among the three R beats that the port holds (35 for one-beat
+       reads)
+     - ARREADY
+   * - writes whose B response has not left
+     - 66
+     - AWREADY
+
+Each figure counts the burst that has been taken and waits to be split. A longer burst is split only as far as the
+limits allow, so a 64-line write burst is split four lines ahead of its W data.
+
+The DMA side's clock is stopped while the side is idle, and an address that finds it stopped waits
 one cycle more while the clock starts. The clock stops a few cycles after the last line has left the table, provided
 no port valid and no memory response has been seen meanwhile. For example, an AR presented to an idle block, 12 or
 more cycles after its last R beat and B response, is taken at the third rising edge that samples ARVALID high, while
@@ -97,11 +122,13 @@ ID, so IDs in flight are unique and responses may come back in any order.
   32 DMA bytes written, or a core's dirty line merged under them), and otherwise marks only the DMA's bytes.
 * The master keeps W in AW order, issues at most one AW and one AR per cycle, and holds ``bready`` and ``rready`` high.
 
-A write whose snoops are answered and whose predecessors have retired starts its memory write 6 cycles after its last
-W beat, when nothing else waits for the master. If later writes of the same line are in the table, the ordering
-table first passes the line's gate on (see the outcome for a read of a line with a write still waiting for W data),
-which takes one cycle for each later write up to and including the first one still waiting for W data, and the
-memory write starts one cycle after that. With n such writes it starts 7 + n cycles after the last W beat.
+A write whose snoops are answered and whose predecessors have retired starts its memory write once its last W beat
+is in, when nothing else waits for the master. Counting the edge that takes the last W beat as edge 0,
+``mem_awvalid`` is first sampled high at edge 6, or at edge 7 + n where later writes of the same line are in the
+table. The ordering table then first passes the line's gate on (see the outcome for a read of a line with a write
+still waiting for W data), and n counts the later writes up to and including the first one still waiting for W
+data. Where none of them waits for W data, n is their number plus one, so one later write whose W data is in gives
+edge 9.
 
 Core channels
 -------------

@@ -92,8 +92,9 @@ table only if its port is within quota. Its lookup, which may return a core's li
 forwarded-line register is free for it, and takes the register at issue. Until then the entry waits in the table.
 Quotas: each port owns
 one read entry and one write entry, and the rest are shared between ports and directions. The same holds for the
-forwarded-line registers: one reserved for reads, one for each port's writes, the rest shared. So a port whose W data
-is slow can fill the shared pool, but never stops another port, nor its own reads.
+forwarded-line registers: one reserved for reads, one for each port's writes, the rest shared. A port's limits bound
+the entries that wait for its W data to a few (Fennel-SCU interface, section DMA ports), so a port whose W data is
+slow cannot fill the shared pool, and it never stops another port, nor its own reads.
 
 A port's own entries are 0 to 7 (2p for port p's reads, 2p + 1 for its writes) and are used only while no shared entry
 is free. The shared entries 8 to ``ORDER_ENTRIES`` - 1 are taken in turn round the table, each new one the first free
