@@ -173,7 +173,9 @@ section Standby). Two board-level rules follow from it.
   drop it before software can end standby. Software can ensure this by keeping STANDBY set for at least the
   regulator's discharge time.
 * DMA masters should be idle before STANDBY is written. A master that presents a request while the DMA side is off
-  stalls until standby ends, because the ports take nothing then.
+  stalls until standby ends, because the ports take nothing then. A master must not make the W data of a burst
+  already taken wait for a read that it presents after STANDBY is written. That read waits for the end of standby,
+  and the DMA side stays on until STANDBY is cleared.
 
 Test
 ----

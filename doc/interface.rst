@@ -361,6 +361,7 @@ Unlisted offsets read as zero and ignore writes.
      - [7:0] set, [11:8] way (0 to 5 core 0, 6 to 11 core 1), [31] VALID. Holds the first error since PARITY was
        cleared.
 
+Every write of CTRL or POWER that covers byte 0 is sent, changed or not, and SYNC_BUSY is high until it has arrived.
 A setting takes effect in ``clk_sys`` within 8 ``clk_sys`` cycles plus 3 ``hclk`` cycles of the write. UPDATE_MODE is
 sampled for each line operation when it enters the ordering table. Status seen on ``hclk`` is at most 3 ``hclk``
 cycles old.
@@ -368,30 +369,39 @@ cycles old.
 Resets
 ------
 
-Both resets are asserted asynchronously. ``rst_sys_n`` is released through a two-flop synchronizer. ``hresetn`` goes
-straight to the register flops, because AHB-Lite releases it in step with ``hclk``, so an access in the first
-``hclk`` cycle after its release is served. The handshakes that cross to ``clk_sys`` keep their synchronizers.
+Both resets are asserted asynchronously, and either of them restarts the register link, the handshakes that carry
+settings and events between ``hclk`` and ``clk_sys``.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
+     - Release
      - Minimum low time
      - Clears
      - Keeps
    * - ``rst_sys_n``
+     - through a two-flop synchronizer
      - 10 ``clk_sys`` cycles and 3 ``hclk`` cycles
      - every ``clk_sys`` register, the ordering table, the partition, the pending fills and write-backs. The tags are
        then cleared, 256 cycles, with every port and core channel closed.
      - registers on ``hclk``; their settings are sent again when the reset ends
    * - ``hresetn``
+     - in step with ``hclk``, meeting the timing of the AHB inputs. It goes straight to the register flops, so an
+       access in the first ``hclk`` cycle after the release is served. The register link takes it through a
+       two-flop synchronizer on each clock, ``clk_sys`` included.
      - 4 ``hclk`` cycles
      - registers (back to reset values, so a standby request is withdrawn), ``irq``
-     - all ``clk_sys`` state; traffic goes on, and lines that enter the table after the new settings arrive use them
+     - ``clk_sys`` state other than the register link. Traffic goes on, and lines that enter the table after the new
+       settings arrive use them.
    * - partition reset
+     - synchronously, on ``clk_sys``
      - 16 ``clk_sys`` cycles, applied by the block itself
      - the DMA side, in standby only
      - everything on VDD
+
+Events raised in ``clk_sys`` (PARITY, MEM_ERROR, POWER_DONE) while ``hresetn`` is low or in the two ``clk_sys``
+cycles after its release, and events still on their way to ``hclk`` when either reset falls, are lost.
 
 ``rst_sys_n`` must last long enough for both clock domains to see it, because the register side drops any setting
 transfer in progress and starts it again. While ``rst_sys_n`` is low or the tags are being cleared, ``coreN_evt_ready``
@@ -404,7 +414,9 @@ Standby
 Writing POWER.STANDBY = 1 switches the DMA side off.
 
 #. The DMA ports stop taking AW and AR. Bursts already taken complete, including their W, B and R beats. An AW or
-   AR that a master presents from then on waits, and does not keep the DMA side from going off.
+   AR that a master presents from then on waits, and does not keep the DMA side from going off. A master must not
+   make the W data of a burst already taken wait for a read that it presents after STANDBY is written. That read
+   waits for the end of standby, and the DMA side stays on until STANDBY is cleared.
 #. Once the DMA side is idle the outputs of the DMA side are clamped (every DMA port and memory output low), the
    partition is held in reset, its clock is stopped and ``pwr_sw_en`` falls. STATUS.DMA_OFF rises and
    IRQ_STATUS.POWER_DONE is set.
