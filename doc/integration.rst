@@ -27,12 +27,14 @@ Resets
 ------
 
 ``rst_sys_n`` resets the ``clk_sys`` side and ``hresetn`` the registers. Both may be asserted asynchronously. The
-block releases ``rst_sys_n`` through its own synchronizers, while ``hresetn`` must be released in step with ``hclk``,
-as AHB-Lite requires, because it reaches the register flops directly. Inside, its wire is bounded by the
-``clk_sys`` period like those of the asynchronous inputs. The minimum low times and what each reset clears are in the
-interface document (Fennel-SCU interface, section Resets). ``rst_sys_n`` must also reset the cores, the DMA masters
-and the memory interconnect, because the block forgets every line in flight. After ``rst_sys_n`` the block clears
-its tag copies before any port or core channel accepts a request, so software that starts DMA early simply waits.
+block releases ``rst_sys_n`` through its own synchronizers. ``hresetn`` must be released in step with ``hclk``, as
+AHB-Lite requires, because it reaches the register flops directly. It is timed as an AHB input, with 9 ns of the
+``hclk`` cycle left to the chip, and the block checks recovery and removal against it at every register flop. On
+the ``clk_sys`` side it only restarts the register link, through a synchronizer of its own. The minimum low times
+and what each reset clears are in the interface document (Fennel-SCU interface, section Resets). ``rst_sys_n`` must
+also reset the cores, the DMA masters and the memory interconnect, because the block forgets every line in flight.
+After ``rst_sys_n`` the block clears its tag copies before any port or core channel accepts a request, so software
+that starts DMA early simply waits.
 
 Port timing
 -----------
@@ -57,7 +59,7 @@ the chip's side rests on the chip's own wiring and skew.
      - east
      - ``clk_sys``
      - 3.3
-   * - register slave ``ahb_*`` and ``irq``
+   * - register slave ``ahb_*``, its reset ``hresetn``, and ``irq``
      - north
      - ``hclk``
      - 9.0
@@ -71,8 +73,8 @@ the chip's side rests on the chip's own wiring and skew.
      - 3.3, and 10.0 in scan shift
 
 Every budget assumes an sg13g2_buf_4 driving each input and 20 fF on each output. A pin that sees a heavier load or
-a weaker driver needs a buffer on the chip side. ``pwr_good``, ``rst_sys_n`` and ``hresetn`` are asynchronous and
-bounded by the ``clk_sys`` period inside, and ``test_mode`` and ``scan_en`` are static in function.
+a weaker driver needs a buffer on the chip side. ``pwr_good`` and ``rst_sys_n`` are asynchronous and bounded by
+the ``clk_sys`` period inside, and ``test_mode`` and ``scan_en`` are static in function.
 
 Core side
 ---------
@@ -249,8 +251,9 @@ The block is signed off in three modes, each with its own constraints among the 
 The chip should time the block through its Liberty models, one a corner, in the same modes. The models were written
 from the routed block with the clock port's driver left out, on parasitics extracted as sign-off extracts them
 (capacitance times 1.12 at slow and 0.88 at fast). They carry the block's pin timing only, not its inside, which
-sign-off has checked. The SRAMs' own models are the kit's Liberty views at the three corners, so figures inside the
-block that rest on them are as good as those views. A flat timing run of both levels with these netlists and
+sign-off has checked. ``hresetn`` has setup and hold arcs to ``hclk`` alone, like the other AHB inputs. The SRAMs'
+own models are the kit's Liberty views at the three corners, so figures inside the block that rest on them are as
+good as those views. A flat timing run of both levels with these netlists and
 parasitics (``make flat-timing``) reads -0.133 ns in ``func`` at the slow corner on the clamp-enable paths to the
 east outputs, which the top's models meet (Known open items).
 

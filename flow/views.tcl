@@ -29,6 +29,14 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 
+# hresetn is an hclk input, apart from its path into the clk_sys link reset synchronizer, which
+# the constraints bound as asynchronous by an exception to the synchronizer's pins. A timing model
+# keeps no exception that ends on inner pins and would show that path as a clk_sys check, so its
+# recovery and removal arcs are cut here and the model gives hresetn its hclk arcs alone.
+if {$level eq "fennel_scu"} {
+  set_disable_timing -from CLK -to RESET_B [get_cells u_sys_link_reset_sync/stage_*]
+}
+
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef

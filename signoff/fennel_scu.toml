@@ -41,6 +41,10 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 [[timing.port]]
+name = "hresetn"
+input_ns = [0.0, 9.0]
+
+[[timing.port]]
 name = "pwr_sw_en"
 output_ns = [0.0, 3.3]
 
@@ -114,7 +118,7 @@ scheme = "other"
 from = ["hresetn"]
 to = ["u_regs/*"]
 modes = ["func", "dma_off"]
-reason = "AHB-Lite releases hresetn in step with hclk, so the register flops take it directly, bounded by the clk_sys period"
+reason = "AHB-Lite releases hresetn in step with hclk, so it is timed as an AHB input on hclk (9 ns) and the register flops take it directly, with recovery and removal checked at each of them"
 
 [[crossing]]
 scheme = "other"

@@ -86,8 +86,11 @@ set_input_delay {*}$sys -min 0.0 $inputs
 set_output_delay {*}$sys -max 3.3 $outputs
 set_output_delay {*}$sys -min 0.0 $outputs
 
-# AHB register slave and interrupt, north
-set inputs [get_ports ahb_* -filter "direction == input"]
+# AHB register slave, its reset and interrupt, north
+# hresetn is released in step with hclk, as AHB-Lite requires, and drives the register flops' reset
+# pins directly, so it takes the AHB budget and is checked for recovery and removal there.
+set ::sta_recovery_removal_checks_enabled 1
+set inputs [get_ports {ahb_* hresetn} -filter "direction == input"]
 set outputs [get_ports {ahb_* irq} -filter "direction == output"]
 set_input_delay {*}$reg -max 9.0 $inputs
 set_input_delay {*}$reg -min 0.0 $inputs
@@ -110,12 +113,22 @@ set_output_delay {*}$sys -max $scan [get_ports scan_out*]
 set_output_delay {*}$sys -min 0.0 [get_ports scan_out*]
 
 # asynchronous inputs
-# pwr_good comes from the board regulator and the resets from the chip's reset controller, all
-# asynchronous to our clocks. pwr_good and rst_sys_n meet two-flop synchronizers. hresetn meets one
-# on the clk_sys side and goes straight to the register flops on hclk, because AHB-Lite releases it
-# in step with hclk. We bound every such wire by the shorter period (clk_sys) and leave hold unchecked.
-set_max_delay 6.6667 -ignore_clock_latency -from [get_ports {pwr_good rst_sys_n hresetn}]
-set_false_path -hold -from [get_ports {pwr_good rst_sys_n hresetn}]
+# pwr_good comes from the board regulator and rst_sys_n from the chip's reset controller, both
+# asynchronous to our clocks, and each meets two-flop synchronizers. We bound their wires by the
+# shorter period (clk_sys) and leave hold unchecked.
+set_max_delay 6.6667 -ignore_clock_latency -from [get_ports {pwr_good rst_sys_n}]
+set_false_path -hold -from [get_ports {pwr_good rst_sys_n}]
+
+# hresetn into the clk_sys link reset synchronizer
+if {$mode ne "shift"} {
+    # hresetn also restarts the clk_sys half of the register link through u_sys_link_reset_sync. Its
+    # release is asynchronous to clk_sys there and the synchronizer's first stage resolves it, so this
+    # path alone is bounded as asynchronous: the 9 ns AHB input delay plus one clk_sys period, with
+    # removal unchecked. Every other end of hresetn stays on hclk.
+    set link_sync [get_pins u_sys_link_reset_sync/stage_*/RESET_B]
+    set_max_delay 15.6667 -ignore_clock_latency -from [get_ports hresetn] -to $link_sync
+    set_false_path -hold -from [get_ports hresetn] -to $link_sync
+}
 
 # hclk and clk_sys crossings
 if {$mode ne "shift"} {
