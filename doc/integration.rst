@@ -299,12 +299,14 @@ Static IR drop
 The block's own drop limit is 2% per rail at 1.25 times peak power, which is 1.6% at the sustained workload's power.
 That share is split between the two levels (Fennel-SCU budgets, section Static IR drop), and it is measured from the
 block's taps. The chip's drop from its pads to the taps comes on top. A chip budget for the drop from pads to cells
-must therefore set aside 1.6% (19.2 mV) for the block on VDD_SW and VSS, and 0.8% on VDD, at workload power. The tap
-currents are in the block's IR report.
+must therefore set aside 1.6% (19.2 mV) for the block on VDD_SW and VSS, and 0.8% on VDD, at workload power.
 
-Sign-off's IR runs give these worst static drops at the workload's power (partition from run r23, top from run
-r24). The partition's drop counts from its TopMetal1 pins, and the top's from its TopMetal2 taps, so on VDD_SW and
-VSS the two add where the rails join.
+Sign-off takes power and the static drop over the workload's streaming window, from the bench figure
+``workload_start_ns`` to ``workload_end_ns``, which is the peak. The figures below and the tap currents in the
+block's IR report are still those of the earlier runs (partition from run r23, top from run r24), which averaged
+power over the whole workload run, reset, fill of dirty lines and drain included. They are too low, and will be
+replaced by the windowed runs. The partition's drop counts from its TopMetal1 pins, and the top's from its TopMetal2
+taps, so on VDD_SW and VSS the two add where the rails join.
 
 .. list-table::
    :header-rows: 1
@@ -330,9 +332,10 @@ VSS the two add where the rails join.
      - 0.151%
      - 1.6%
 
-The power behind them is 69.7 mW in the partition and 39.0 mW at the top, whose run counts the partition only as its
-timing model states, so the top's figures are estimates. Each map below shows one rail's worst drop per bin, white
-at none and red at the rail's worst, drawn by ``flow/ir_map.py`` from sign-off's node voltages.
+The whole-run average power behind them is 69.7 mW in the partition and 39.0 mW at the top, whose run counts the
+partition only as its timing model states, so the top's figures are estimates. Each map below, from the same runs,
+shows one rail's worst drop per bin, white at none and red at the rail's worst, drawn by ``flow/ir_map.py`` from
+sign-off's node voltages.
 
 .. image:: ir_fennel_dma_VDD_SW.png
 .. image:: ir_fennel_dma_VSS.png

@@ -123,6 +123,12 @@ what = "unread_input"
 names = ["mem_bresp[0]", "mem_rresp[0]"]
 reason = "SLVERR and DECERR are both taken as an error, and EXOKAY never comes back for a normal access"
 
+# Power and the static drop are taken over the workload's streaming window, which is its peak. The run
+# spends its first part in reset and filling dirty lines with the partition idle, and drains at the end.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # The deck's extra rules are left out at this size, as the release bars do. With them the
 # partition's deck ran for over two hours and, beside the other checks, past the machine's memory.
 [decks]

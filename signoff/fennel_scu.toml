@@ -190,6 +190,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
 
+# Power and the static drop are taken over the workload's streaming window, which is its peak. The run
+# spends its first part in reset and filling dirty lines with the partition idle, and drains at the end.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # The deck's extra rules are left out at this size, as the release bars do. With them the
 # partition's deck ran for over two hours and, beside the other checks, past the machine's memory.
 [decks]

@@ -47,7 +47,7 @@ and sign-off figures from the sign-off runs that the rows name.
 | Router violations, antennas | none | 0 at both levels | r27 |
 | Standby with the switched state unknown | no unknown always-on state or output while clamped, traffic correct after | pass on the RTL and on both levels' final netlists: 965 clamped cycles with no unknown always-on state or output, 65,173 checks each, 67 core events within 10 cycles of a clamp edge | r27b, power-down checks |
 | Isolation, always-on clock, power intent | a clamp on every partition output, no switched cell in the always-on clock | pass: 965 outputs and clamps, 855 clock tree cells to the top registers, none in the partition | r27, own checks |
-| Static IR drop | 0.8% per level | partition VDD_SW 0.037%, VSS 0.039%; top VDD 0.169%, VDD_SW 0.324%, VSS 0.274% | r27, sign-off ir |
+| Static IR drop | 0.8% per level, at the power of the workload's streaming window (`workload_start_ns` to `workload_end_ns`) | partition VDD_SW 0.037%, VSS 0.039%; top VDD 0.169%, VDD_SW 0.324%, VSS 0.274%, at the whole run's average power, to be replaced by runs over the window | r27, sign-off ir over the whole workload run |
 | Idle cell power | at most 15% of the workload's | 10.9% (28.3 mW against 259.6 mW) | r27, idle power check |
 | Clock arrival between levels | within 0.3 ns | 0.231 ns slow, 0.051 ns fast, on sign-off's extraction | r27, clock check |
 | TopMetal2 spacing, supply taps | 5 um; 6 VDD, 4 VDD_SW | pass; 6 VDD, 4 VDD_SW, 10 VSS | r27, layout check |
