@@ -225,11 +225,11 @@ The counts come from the port lists of both levels. Pins on the east and west ed
      - 3.3
    * - partition
      - west (``lk_*``, ``fwd_*``, ``cl_*``, ``evchk*``)
-     - 245
+     - 247
      - 367
-     - 612
+     - 614
      - 1,977
-     - 3.23
+     - 3.22
      - 7.7
    * - partition
      - north (clock, reset, test, scan, settings, state)
@@ -244,7 +244,7 @@ The east edge binds. One pin on every third Metal3 track carries all 1,446 signa
 Metal3 and Metal5 leaves five free tracks between neighbours on each layer. The die's east pins should sit level
 with the partition's east pins, so that each net crosses the strip in a straight line.
 
-The partition's 612 west signals must reach the snoop and tag logic across the tag column, where the macros block
+The partition's 614 west signals must reach the snoop and tag logic across the tag column, where the macros block
 Metal1 to Metal4. Metal5 offers 4,700 tracks over the column's height and the seven channels another 1,310 tracks on
 Metal3. The crossing nets take 13% of the Metal5 tracks, on top of what the power grid takes there. Before the line
 collection moved into the partition, the 256-bit forwarded line made 710 west signals and 15% of the tracks.

@@ -367,9 +367,9 @@ signals cross between ``fennel_scu`` and ``u_dma``. All are registered on the si
    * - ``cl_*``
      - out, with ``cl_ready``, ``cl_done_*`` in
      - closing message of an entry to its held cores, with the DMA bytes and mask in update mode; done when accepted
-   * - ``evchk0_addr``, ``evchk1_addr``, ``evchk_busy[1:0]``
+   * - ``evchk0_addr``, ``evchk1_addr``, ``evchk_hold[1:0]``, ``evchk_busy[1:0]``
      - both ways
-     - each core's head event line; whether a DMA line of it is in flight
+     - each core's head event line, and whether that event waits to issue; whether a DMA line of it is in flight
 
 The forwarding signals that feed the line collection come straight from the snoop engines' and ``scu_link``'s
 registers. Each signal of one engine (index 0 for core 0, 1 for core 1) takes its share of the vector, from bit 0.
@@ -409,7 +409,7 @@ registers. Each signal of one engine (index 0 for core 0, 1 for core 1) takes it
      - copies of the engine select in ``scu_link``, one for each 32 bits of the line
 
 The beat, held and select bits, 158 in all, take the place of the 256-bit line that the top forwarded before, so the
-partition has 245 inputs and 367 outputs on its west edge. The ``fwd_`` prefix keeps them in the partition's group of
+partition has 247 inputs and 367 outputs on its west edge. The ``fwd_`` prefix keeps them in the partition's group of
 boundary inputs and of west pins.
 
 Floorplan

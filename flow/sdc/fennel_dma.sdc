@@ -52,8 +52,8 @@ set_load 0.020 [all_outputs]
 #   into u_dma from top registers       clock to output           0.389
 #   (cfg_*, lk_req_ready, lk_rsp_*,     wire across the tag
 #    lk_wake, fwd_*, cl_ready,           column, 1.2 mm           0.840
-#    cl_done_*, evchk*, rst_n)          skew between the levels   0.300
-#                                       top's share               1.529
+#    cl_done_*, evchk*_addr,            skew between the levels   0.300
+#    evchk_hold, rst_n)                 top's share               1.529
 #                                       input delay               3.0, which leaves
 #                                       the partition 3.04 of logic before its register
 #
