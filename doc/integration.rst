@@ -27,12 +27,14 @@ Resets
 ------
 
 ``rst_sys_n`` resets the ``clk_sys`` side and ``hresetn`` the registers. Both may be asserted asynchronously. The
-block releases ``rst_sys_n`` through its own synchronizers, while ``hresetn`` must be released in step with ``hclk``,
-as AHB-Lite requires, because it reaches the register flops directly. Inside, its wire is bounded by the
-``clk_sys`` period like those of the asynchronous inputs. The minimum low times and what each reset clears are in the
-interface document (Fennel-SCU interface, section Resets). ``rst_sys_n`` must also reset the cores, the DMA masters
-and the memory interconnect, because the block forgets every line in flight. After ``rst_sys_n`` the block clears
-its tag copies before any port or core channel accepts a request, so software that starts DMA early simply waits.
+block releases ``rst_sys_n`` through its own synchronizers. ``hresetn`` must be released in step with ``hclk``, as
+AHB-Lite requires, because it reaches the register flops directly. It is timed as an AHB input, with 9 ns of the
+``hclk`` cycle left to the chip, and the block checks recovery and removal against it at every register flop. On
+the ``clk_sys`` side it only restarts the register link, through a synchronizer of its own. The minimum low times
+and what each reset clears are in the interface document (Fennel-SCU interface, section Resets). ``rst_sys_n`` must
+also reset the cores, the DMA masters and the memory interconnect, because the block forgets every line in flight.
+After ``rst_sys_n`` the block clears its tag copies before any port or core channel accepts a request, so software
+that starts DMA early simply waits.
 
 Port timing
 -----------
@@ -57,7 +59,7 @@ the chip's side rests on the chip's own wiring and skew.
      - east
      - ``clk_sys``
      - 3.3
-   * - register slave ``ahb_*`` and ``irq``
+   * - register slave ``ahb_*``, its reset ``hresetn``, and ``irq``
      - north
      - ``hclk``
      - 9.0
@@ -71,8 +73,8 @@ the chip's side rests on the chip's own wiring and skew.
      - 3.3, and 10.0 in scan shift
 
 Every budget assumes an sg13g2_buf_4 driving each input and 20 fF on each output. A pin that sees a heavier load or
-a weaker driver needs a buffer on the chip side. ``pwr_good``, ``rst_sys_n`` and ``hresetn`` are asynchronous and
-bounded by the ``clk_sys`` period inside, and ``test_mode`` and ``scan_en`` are static in function.
+a weaker driver needs a buffer on the chip side. ``pwr_good`` and ``rst_sys_n`` are asynchronous and bounded by
+the ``clk_sys`` period inside, and ``test_mode`` and ``scan_en`` are static in function.
 
 Core side
 ---------
@@ -251,8 +253,9 @@ The block is signed off in three modes, each with its own constraints among the 
 The chip should time the block through its Liberty models, one a corner, in the same modes. The models were written
 from the routed block with the clock port's driver left out, on parasitics extracted as sign-off extracts them
 (capacitance times 1.12 at slow and 0.88 at fast). They carry the block's pin timing only, not its inside, which
-sign-off has checked. The SRAMs' own models are the kit's Liberty views at the three corners, so figures inside the
-block that rest on them are as good as those views. A flat timing run of both levels with these netlists and
+sign-off has checked. ``hresetn`` has setup and hold arcs to ``hclk`` alone, like the other AHB inputs. The SRAMs'
+own models are the kit's Liberty views at the three corners, so figures inside the block that rest on them are as
+good as those views. A flat timing run of both levels with these netlists and
 parasitics (``make flat-timing``) reads -0.133 ns in ``func`` at the slow corner on the clamp-enable paths to the
 east outputs, which the top's models meet (Known open items).
 
@@ -298,12 +301,14 @@ Static IR drop
 The block's own drop limit is 2% per rail at 1.25 times peak power, which is 1.6% at the sustained workload's power.
 That share is split between the two levels (Fennel-SCU budgets, section Static IR drop), and it is measured from the
 block's taps. The chip's drop from its pads to the taps comes on top. A chip budget for the drop from pads to cells
-must therefore set aside 1.6% (19.2 mV) for the block on VDD_SW and VSS, and 0.8% on VDD, at workload power. The tap
-currents are in the block's IR report.
+must therefore set aside 1.6% (19.2 mV) for the block on VDD_SW and VSS, and 0.8% on VDD, at workload power.
 
-Sign-off's IR runs give these worst static drops at the workload's power (partition from run r23, top from run
-r24). The partition's drop counts from its TopMetal1 pins, and the top's from its TopMetal2 taps, so on VDD_SW and
-VSS the two add where the rails join.
+Sign-off takes power and the static drop over the workload's streaming window, from the bench figure
+``workload_start_ns`` to ``workload_end_ns``, which is the peak. The figures below and the tap currents in the
+block's IR report are still those of the earlier runs (partition from run r23, top from run r24), which averaged
+power over the whole workload run, reset, fill of dirty lines and drain included. They are too low, and will be
+replaced by the windowed runs. The partition's drop counts from its TopMetal1 pins, and the top's from its TopMetal2
+taps, so on VDD_SW and VSS the two add where the rails join.
 
 .. list-table::
    :header-rows: 1
@@ -329,9 +334,10 @@ VSS the two add where the rails join.
      - 0.151%
      - 1.6%
 
-The power behind them is 69.7 mW in the partition and 39.0 mW at the top, whose run counts the partition only as its
-timing model states, so the top's figures are estimates. Each map below shows one rail's worst drop per bin, white
-at none and red at the rail's worst, drawn by ``flow/ir_map.py`` from sign-off's node voltages.
+The whole-run average power behind them is 69.7 mW in the partition and 39.0 mW at the top, whose run counts the
+partition only as its timing model states, so the top's figures are estimates. Each map below, from the same runs,
+shows one rail's worst drop per bin, white at none and red at the rail's worst, drawn by ``flow/ir_map.py`` from
+sign-off's node voltages.
 
 .. image:: ir_fennel_dma_VDD_SW.png
 .. image:: ir_fennel_dma_VSS.png

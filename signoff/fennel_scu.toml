@@ -41,6 +41,10 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 [[timing.port]]
+name = "hresetn"
+input_ns = [0.0, 9.0]
+
+[[timing.port]]
 name = "pwr_sw_en"
 output_ns = [0.0, 3.3]
 
@@ -114,7 +118,7 @@ scheme = "other"
 from = ["hresetn"]
 to = ["u_regs/*"]
 modes = ["func", "dma_off"]
-reason = "AHB-Lite releases hresetn in step with hclk, so the register flops take it directly, bounded by the clk_sys period"
+reason = "AHB-Lite releases hresetn in step with hclk, so it is timed as an AHB input on hclk (9 ns) and the register flops take it directly, with recovery and removal checked at each of them"
 
 [[crossing]]
 scheme = "other"
@@ -185,6 +189,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
+
+# Power and the static drop are taken over the workload's streaming window, which is its peak. The run
+# spends its first part in reset and filling dirty lines with the partition idle, and drains at the end.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 # The deck's extra rules are left out at this size, as the release bars do. With them the
 # partition's deck ran for over two hours and, beside the other checks, past the machine's memory.
