@@ -74,9 +74,9 @@
       "+test=data",
       "+test=flow",
       "+test=reset",
-      "+test=standby",
+      "+test=standby,ahead",
       "+test=registers",
-      "+test=model"
+      "+test=model,polling"
     ]
   },
   "spec": "doc/spec.rst",

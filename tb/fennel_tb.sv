@@ -541,6 +541,8 @@ module fennel_tb;
 
   // +keep_going runs on after a mismatch, for triage; the verdict is the same
   longint watchdog = 100000;
+  longint watchdog_from = 0;
+  string current_test = "";
   bit finished = 1'b0;
   bit keep_going = 1'b0;
 
@@ -561,8 +563,8 @@ module fennel_tb;
 
   always @(posedge clk_sys) begin
     if (!finished && failures != 0 && !keep_going) finish_run();
-    if (!finished && cycle > watchdog) begin
-      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog));
+    if (!finished && cycle > watchdog_from + watchdog) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", current_test, watchdog));
       finish_run();
     end
   end
@@ -711,6 +713,21 @@ module fennel_tb;
 
   always @(posedge clk_sys)
     if (mem_awvalid && mem_awready) memory_write_at[int'(mem_awid)] = cycle;
+
+  // snoop messages taken by the cores, by line, core and kind
+  int snoop_count [bit [30:0]];
+
+  function automatic int snoops_of(line_t line, int core, bit [2:0] kind);
+    bit [30:0] key = {line, 1'(core), kind};
+    return snoop_count.exists(key) ? snoop_count[key] : 0;
+  endfunction
+
+  always @(posedge clk_sys) begin
+    if (core0_snp_valid && core0_snp_ready && core0_snp_last)
+      snoop_count[{core0_snp_addr, 1'b0, core0_snp_type}] = snoops_of(core0_snp_addr, 0, core0_snp_type) + 1;
+    if (core1_snp_valid && core1_snp_ready && core1_snp_last)
+      snoop_count[{core1_snp_addr, 1'b1, core1_snp_type}] = snoops_of(core1_snp_addr, 1, core1_snp_type) + 1;
+  end
 
   class Steps;
     // Tests act a quarter cycle after the rising edge, once every model has run at the edge.
@@ -2520,6 +2537,489 @@ module fennel_tb;
     endtask
   endclass
 
+  // ------------------------------------------------------------------
+  // polling: masters keep two bursts of a line outstanding while a core's event of that line waits
+
+  // A master that keeps two bursts outstanding, over its lines in turn, and presents the next one as soon as one has
+  // finished. Its bursts finish in the order it presents them.
+  class Poller;
+    int port;
+    bit write;
+    line_t lines[$];
+    DmaBurst bursts[$];
+    bit running = 1'b1;
+    int first_open = 0;
+
+    function new(int port, bit write, line_t lines[$]);
+      this.port = port;
+      this.write = write;
+      this.lines = lines;
+    endfunction
+
+    function void step();
+      while (first_open < bursts.size() && bursts[first_open].finished != NEVER) first_open++;
+      while (running && bursts.size() - first_open < 2) begin
+        line_t line = lines[bursts.size() % lines.size()];
+        bursts.push_back(write ? Steps::port_write(port, line, 40) : Steps::port_read(port, line));
+      end
+    endfunction
+
+    function Poller again();
+      Poller copy = new(port, write, lines);
+      return copy;
+    endfunction
+  endclass
+
+  // A burst taken up to this many cycles after a core's event may still be looked up ahead of it.
+  localparam int EVENT_REACH = 1;
+  // An event is acknowledged at most this many cycles after the last R beat of a read, or the B response of a write,
+  // looked up ahead of it, or after its own handshake where there is none.
+  localparam int READ_SETTLE = 9;
+  localparam int WRITE_SETTLE = 4;
+
+  class PollingRun extends Checks;
+    // the mailbox line 0x5008_4440 and a second line in the next set
+    static line_t mailbox = 27'h280_4222;
+    static line_t second = 27'h280_4223;
+
+    static function string event_name(bit [2:0] kind);
+      case (kind)
+        EVT_FILL_SHARED: return "FILL_SHARED";
+        EVT_FILL_OWNED: return "FILL_OWNED";
+        EVT_UPGRADE: return "UPGRADE";
+        EVT_EVICT: return "EVICT";
+        default: return "WRITEBACK";
+      endcase
+    endfunction
+
+    static function bit [255:0] flag_of(int core);
+      return {224'd0, 32'hf1a6_0000 | 32'(core)};
+    endfunction
+
+    static function bit has_flag(DmaBurst burst, int core);
+      return burst.ops[0].read_data[31:0] == flag_of(core)[31:0];
+    endfunction
+
+    static task run_pollers(Poller pollers[$], longint end_cycle);
+      while (cycle < end_cycle && !stopped()) begin
+        foreach (pollers[i]) pollers[i].step();
+        tick();
+      end
+    endtask
+
+    // An owning core is done once it has stored its flag, which it tries in every cycle from the acknowledgement on.
+    // Other events are done when their fill or write-back completes.
+    static function bit event_done(int core, line_t line, bit [2:0] kind, int way, int done_before);
+      if (kind inside {EVT_FILL_OWNED, EVT_UPGRADE}) begin
+        if (core == 0) return u_core0.way_dirty[line[7:0]][way] || u_core0.store(line, flag_of(0), 32'h0000_000f);
+        return u_core1.way_dirty[line[7:0]][way] || u_core1.store(line, flag_of(1), 32'h0000_000f);
+      end
+      if (core == 0) return u_core0.fills_done + u_core0.writebacks_done != done_before;
+      return u_core1.fills_done + u_core1.writebacks_done != done_before;
+    endfunction
+
+    // From reset the pollers run, and at cycle 200 of their stream each core of the list presents its event of its
+    // line. Each core that gains ownership then stores its flag into the line, and the pollers go on for 600 cycles
+    // after the last event is done. Returns the cycle of each event's handshake and acknowledgement, and the cycle
+    // from which the stream after the events is measured.
+    static task events_in_stream(string name, Poller pollers[$], int cores[$], line_t lines[$], bit [2:0] kinds[$],
+                                 int ways[$], output longint accepted[2], output longint acknowledged[2],
+                                 output longint start, output longint after);
+      longint acknowledged_before[2];
+      int done_before[2];
+      longint deadline;
+      bit waiting;
+      start = cycle;
+      accepted = '{NEVER, NEVER};
+      acknowledged = '{NEVER, NEVER};
+      run_pollers(pollers, start + 200);
+      clear_taken();
+      foreach (cores[i]) begin
+        int core = cores[i];
+        acknowledged_before[core] = acknowledged_at(core, lines[i]);
+        done_before[core] = (core == 0) ? u_core0.fills_done + u_core0.writebacks_done
+                                        : u_core1.fills_done + u_core1.writebacks_done;
+        case (kinds[i])
+          EVT_FILL_SHARED, EVT_FILL_OWNED:
+            expect_true(core_fill(core, lines[i], ways[i], kinds[i] == EVT_FILL_OWNED),
+              $sformatf("%s: could not start the fill", name));
+          EVT_UPGRADE: expect_true(core_upgrade(core, lines[i]), $sformatf("%s: could not start the upgrade", name));
+          default: expect_true(core_evict(core, lines[i]), $sformatf("%s: could not start the write-back", name));
+        endcase
+      end
+
+      // each event acknowledged and done
+      deadline = cycle + 2000;
+      do begin
+        foreach (pollers[i]) pollers[i].step();
+        tick();
+        waiting = 1'b0;
+        foreach (cores[i]) begin
+          int core = cores[i];
+          if (accepted[core] == NEVER) accepted[core] = (core == 0) ? u_core0.event_taken : u_core1.event_taken;
+          if (acknowledged[core] == NEVER && acknowledged_at(core, lines[i]) != acknowledged_before[core])
+            acknowledged[core] = acknowledged_at(core, lines[i]);
+          if (acknowledged[core] == NEVER || !event_done(core, lines[i], kinds[i], ways[i], done_before[core]))
+            waiting = 1'b1;
+        end
+      end while (waiting && cycle < deadline && !stopped());
+      foreach (cores[i]) begin
+        int core = cores[i];
+        int served = 0;
+        if (acknowledged[core] != NEVER) continue;
+        foreach (pollers[p])
+          foreach (pollers[p].bursts[b])
+            if (pollers[p].bursts[b].ops[0].line == lines[i] && pollers[p].bursts[b].finished != NEVER
+                && pollers[p].bursts[b].finished > accepted[core]) served++;
+        fail($sformatf("%s: core %0d's %s of %s was not acknowledged within 2000 cycles of its handshake at cycle %0d, while %0d bursts of the line were served",
+          name, core, event_name(kinds[i]), line_name(lines[i]), accepted[core] - start, served));
+        return;
+      end
+      expect_true(!waiting, $sformatf("%s: an event was not done within 2000 cycles", name));
+      after = cycle + 100;
+      run_pollers(pollers, after + 500);
+      foreach (pollers[i]) pollers[i].running = 1'b0;
+      drain(2000);
+    endtask
+
+    // Every burst looked up ahead of the event was taken by its port no later than EVENT_REACH cycles after the
+    // event's handshake, the event was acknowledged within the settling time of the last of them, and some bursts
+    // came after it.
+    static function void check_order(string name, DmaBurst bursts[$], bit ahead[$], longint start, longint accepted,
+                                     longint acknowledged);
+      longint due = accepted + READ_SETTLE;
+      longint last_end = accepted;
+      int later = 0;
+      foreach (bursts[i]) begin
+        if (!ahead[i]) begin
+          later++;
+          continue;
+        end
+        expect_true(bursts[i].accepted <= accepted + EVENT_REACH,
+          $sformatf("%s: a burst taken at cycle %0d went ahead of the event taken at cycle %0d", name,
+            bursts[i].accepted - start, accepted - start));
+        if (bursts[i].finished > last_end) begin
+          last_end = bursts[i].finished;
+          due = last_end + (bursts[i].write ? WRITE_SETTLE : READ_SETTLE);
+        end
+      end
+      $display("%s: event taken at cycle %0d, acknowledged %0d cycles later and %0d after the last of %0d bursts ahead of it",
+        name, accepted - start, acknowledged - accepted, acknowledged - last_end, bursts.size() - later);
+      expect_true(acknowledged <= due,
+        $sformatf("%s: event acknowledged at cycle %0d, %0d cycles after the last burst looked up ahead of it finished",
+          name, acknowledged - start, acknowledged - last_end));
+      expect_true(later != 0, $sformatf("%s: no burst of the line came after the event", name));
+    endfunction
+
+    static function int finished_in(Poller pollers[$], longint from, longint to);
+      int count = 0;
+      foreach (pollers[p])
+        foreach (pollers[p].bursts[b])
+          if (pollers[p].bursts[b].finished != NEVER && pollers[p].bursts[b].finished >= from
+              && pollers[p].bursts[b].finished < to) count++;
+      return count;
+    endfunction
+
+    // Once the event is done, the stream must finish as many bursts in 500 cycles as the same stream started again
+    // with no event, give or take one. The rate before the event is shown too, but the event may change who serves
+    // the line.
+    static task check_rate(string name, Poller pollers[$], longint start, longint after);
+      Poller again[$];
+      longint restart_at = cycle;
+      int before_count = finished_in(pollers, start + 40, start + 200);
+      int after_count = finished_in(pollers, after, after + 500);
+      int again_count;
+      foreach (pollers[i]) again.push_back(pollers[i].again());
+      run_pollers(again, restart_at + 540);
+      foreach (again[i]) again[i].running = 1'b0;
+      drain(2000);
+      again_count = finished_in(again, restart_at + 40, restart_at + 540);
+      $display("%s: %0d bursts per kilocycle before the event, %0d after it and %0d in the same stream again", name,
+        before_count * 1000 / 160, after_count * 2, again_count * 2);
+      expect_true(after_count >= again_count - 1,
+        $sformatf("%s: %0d bursts in 500 cycles once the event was done, against %0d in the same stream with no event",
+          name, after_count, again_count));
+    endtask
+
+    static function void gather(Poller pollers[$], line_t line, output DmaBurst bursts[$]);
+      bursts.delete();
+      foreach (pollers[p])
+        foreach (pollers[p].bursts[b])
+          if (pollers[p].bursts[b].ops[0].line == line) bursts.push_back(pollers[p].bursts[b]);
+    endfunction
+
+    static task restart();
+      pulse_resets(1'b1, 1'b0);
+      wait_open();
+    endtask
+
+    // Where a core's snoop count tells how many bursts went ahead of the event, they are the single poller's first.
+    static function void first_bursts(Poller poller, int count, output DmaBurst bursts[$], output bit ahead[$]);
+      bursts = poller.bursts;
+      ahead.delete();
+      foreach (bursts[i]) ahead.push_back(i < count);
+    endfunction
+
+    static function void flagged_bursts(Poller pollers[$], line_t line, int core, output DmaBurst bursts[$],
+                                        output bit ahead[$]);
+      gather(pollers, line, bursts);
+      ahead.delete();
+      foreach (bursts[i]) ahead.push_back(!has_flag(bursts[i], core));
+    endfunction
+
+    // Port 0 reads the mailbox, and core 0 presents FILL_OWNED of it in way 2. Reads looked up after the fill snoop
+    // core 0 and return its flag.
+    static task read_poll();
+      string name = "read poll";
+      Poller poller = new(0, 1'b0, '{mailbox});
+      DmaBurst bursts[$];
+      bit ahead[$];
+      longint accepted[2];
+      longint acknowledged[2];
+      longint start;
+      longint after;
+      restart();
+      set_update_mode(4'h0);
+      events_in_stream(name, '{poller}, '{0}, '{mailbox}, '{EVT_FILL_OWNED}, '{2}, accepted, acknowledged, start,
+        after);
+      if (stopped()) return;
+      flagged_bursts('{poller}, mailbox, 0, bursts, ahead);
+      check_order(name, bursts, ahead, start, accepted[0], acknowledged[0]);
+      check_rate(name, '{poller}, start, after);
+    endtask
+
+    // Core 0 holds the mailbox shared, port 0 writes it in update mode, which leaves the core its copy, and core 0
+    // presents UPGRADE. Writes looked up before the upgrade hold the core with HOLD, later ones with HOLD_DATA, and
+    // those after the flag merge it.
+    static task write_poll();
+      string name = "write poll";
+      Poller poller = new(0, 1'b1, '{mailbox});
+      DmaBurst bursts[$];
+      bit ahead[$];
+      longint accepted[2];
+      longint acknowledged[2];
+      longint start;
+      longint after;
+      int holds;
+      restart();
+      set_update_mode(4'h1);
+      prepare_line(0, mailbox, 2, 1'b0, 1'b0);
+      holds = snoops_of(mailbox, 0, SNP_HOLD);
+      events_in_stream(name, '{poller}, '{0}, '{mailbox}, '{EVT_UPGRADE}, '{2}, accepted, acknowledged, start, after);
+      if (stopped()) return;
+      first_bursts(poller, snoops_of(mailbox, 0, SNP_HOLD) - holds, bursts, ahead);
+      check_order(name, bursts, ahead, start, accepted[0], acknowledged[0]);
+      expect_true(snoops_of(mailbox, 0, SNP_HOLD_DATA) != 0,
+        $sformatf("%s: no write held core 0 with HOLD_DATA", name));
+      check_rate(name, '{poller}, start, after);
+    endtask
+
+    // Ports 1 to 3 read the mailbox, and core 1 presents FILL_OWNED of it in way 3.
+    static task ports_poll();
+      string name = "three ports poll";
+      Poller pollers[$];
+      DmaBurst bursts[$];
+      bit ahead[$];
+      longint accepted[2];
+      longint acknowledged[2];
+      longint start;
+      longint after;
+      restart();
+      set_update_mode(4'h0);
+      for (int port = 1; port < 4; port++) begin
+        Poller poller = new(port, 1'b0, '{mailbox});
+        pollers.push_back(poller);
+      end
+      events_in_stream(name, pollers, '{1}, '{mailbox}, '{EVT_FILL_OWNED}, '{3}, accepted, acknowledged, start, after);
+      if (stopped()) return;
+      flagged_bursts(pollers, mailbox, 1, bursts, ahead);
+      check_order(name, bursts, ahead, start, accepted[1], acknowledged[1]);
+      check_rate(name, pollers, start, after);
+    endtask
+
+    // Core 1 holds the mailbox dirty, port 3 reads it, and core 1 writes it back. Reads looked up before the
+    // write-back snoop core 1, later ones go to memory once the write-back is done.
+    static task writeback_poll();
+      string name = "write-back poll";
+      Poller poller = new(3, 1'b0, '{mailbox});
+      DmaBurst bursts[$];
+      bit ahead[$];
+      longint accepted[2];
+      longint acknowledged[2];
+      longint start;
+      longint after;
+      int reads;
+      restart();
+      set_update_mode(4'h0);
+      prepare_line(1, mailbox, 0, 1'b1, 1'b1);
+      reads = snoops_of(mailbox, 1, SNP_READ);
+      events_in_stream(name, '{poller}, '{1}, '{mailbox}, '{EVT_WRITEBACK}, '{0}, accepted, acknowledged, start, after);
+      if (stopped()) return;
+      first_bursts(poller, snoops_of(mailbox, 1, SNP_READ) - reads, bursts, ahead);
+      check_order(name, bursts, ahead, start, accepted[1], acknowledged[1]);
+      check_rate(name, '{poller}, start, after);
+    endtask
+
+    // Port 2 writes the mailbox in invalidate mode, and core 1 presents FILL_SHARED of it in way 1. Writes looked up
+    // after the fill hold core 1, the first of them taking its copy away.
+    static task shared_fill_poll();
+      string name = "shared fill poll";
+      Poller poller = new(2, 1'b1, '{mailbox});
+      DmaBurst bursts[$];
+      bit ahead[$];
+      longint accepted[2];
+      longint acknowledged[2];
+      longint start;
+      longint after;
+      int holds;
+      restart();
+      set_update_mode(4'h0);
+      holds = snoops_of(mailbox, 1, SNP_HOLD);
+      events_in_stream(name, '{poller}, '{1}, '{mailbox}, '{EVT_FILL_SHARED}, '{1}, accepted, acknowledged, start,
+        after);
+      if (stopped()) return;
+      first_bursts(poller, poller.bursts.size() - (snoops_of(mailbox, 1, SNP_HOLD) - holds), bursts, ahead);
+      check_order(name, bursts, ahead, start, accepted[1], acknowledged[1]);
+      check_rate(name, '{poller}, start, after);
+    endtask
+
+    // Ports 0 and 1 read the mailbox and the second line in turn, in opposite orders, and both cores present
+    // FILL_OWNED in the same cycle, core 0 of the mailbox and core 1 of the second line. Each event waits only for
+    // reads of its own line, so neither waits for the other.
+    static task crossing_poll();
+      string name = "crossing poll";
+      Poller pollers[$];
+      Poller first = new(0, 1'b0, '{mailbox, second});
+      Poller other = new(1, 1'b0, '{second, mailbox});
+      DmaBurst bursts[$];
+      bit ahead[$];
+      longint accepted[2];
+      longint acknowledged[2];
+      longint start;
+      longint after;
+      restart();
+      set_update_mode(4'h0);
+      pollers = '{first, other};
+      events_in_stream(name, pollers, '{0, 1}, '{mailbox, second}, '{EVT_FILL_OWNED, EVT_FILL_OWNED}, '{2, 1},
+        accepted, acknowledged, start, after);
+      if (stopped()) return;
+      flagged_bursts(pollers, mailbox, 0, bursts, ahead);
+      check_order({name, ", core 0"}, bursts, ahead, start, accepted[0], acknowledged[0]);
+      flagged_bursts(pollers, second, 1, bursts, ahead);
+      check_order({name, ", core 1"}, bursts, ahead, start, accepted[1], acknowledged[1]);
+      check_rate(name, pollers, start, after);
+    endtask
+
+    static task run_polling();
+      watchdog = 30000;
+      start_block();
+      configure_ports(0, 0, 0, 1'b0);
+      configure_cores(4, 1'b0, 100, 0);
+      u_core0.fill_latency = 6;
+      u_core1.fill_latency = 6;
+      u_core0.writeback_latency = 6;
+      u_core1.writeback_latency = 6;
+      u_memory.latency = 20;
+      u_memory.latency_jitter = 0;
+      u_memory.ready_percent = 100;
+      read_poll();
+      write_poll();
+      ports_poll();
+      writeback_poll();
+      shared_fill_poll();
+      crossing_poll();
+      final_checks();
+    endtask
+  endclass
+
+  // ------------------------------------------------------------------
+  // a read placed ahead of a looked-up write while an event of the line waits
+
+  class AheadRun extends Checks;
+    // A write of the line has been looked up and waits 150 cycles for its W data when the core presents its event,
+    // and a read of the line comes 20 cycles after the event. The read is placed ahead of the write, which cannot
+    // finish before the read has its line, so the read goes ahead of the event as well. The read returns before the
+    // write's W data is sent and snoops no core, and the event is acknowledged once the write has retired.
+    static task read_ahead_of_write(int core, bit owned, line_t line);
+      string name = $sformatf("read ahead of a write, core %0d", core);
+      string kind = owned ? "FILL_OWNED" : "FILL_SHARED";
+      longint acknowledged_before = acknowledged_at(core, line);
+      longint deadline;
+      DmaBurst write;
+      DmaBurst read;
+      write = port_write(1, line, 40, 150);
+      while (write.accepted == 0 && !stopped()) tick();
+      repeat (20) tick();
+      expect_true(core_fill(core, line, 2, owned), $sformatf("%s: could not start the fill", name));
+      repeat (20) tick();
+      read = port_read(2, line);
+      deadline = cycle + 1000;
+      while (acknowledged_at(core, line) == acknowledged_before && cycle < deadline && !stopped()) tick();
+      if (acknowledged_at(core, line) == acknowledged_before) begin
+        fail($sformatf("%s: the %s of %s was not acknowledged within 1000 cycles; the write looked up ahead of it %s, and the read placed ahead of that write %s",
+          name, kind, line_name(line),
+          (write.finished == NEVER) ? "has no B response" : $sformatf("was answered at cycle %0d", write.finished),
+          (read.finished == NEVER) ? "has not returned" : $sformatf("returned at cycle %0d", read.finished)));
+        return;
+      end
+      drain(2000);
+      expect_true(read.finished < write.data_sent,
+        $sformatf("%s: the read returned at cycle %0d, after the write's last W beat at %0d", name, read.finished,
+          write.data_sent));
+      expect_true(acknowledged_at(core, line) <= write.finished + WRITE_SETTLE,
+        $sformatf("%s: acknowledged %0d cycles after the write's B response", name,
+          acknowledged_at(core, line) - write.finished));
+      expect_true(snoops_of(line, core, SNP_READ) == 0, $sformatf("%s: the read snooped core %0d", name, core));
+    endtask
+
+    static task run_ahead();
+      watchdog = 10000;
+      start_block();
+      configure_ports(0, 0, 0, 1'b0);
+      configure_cores(4, 1'b0, 100, 0);
+      u_memory.latency = 20;
+      u_memory.latency_jitter = 0;
+      set_update_mode(4'h0);
+      read_ahead_of_write(0, 1'b1, directed_line(30, 1, 0));
+      read_ahead_of_write(1, 1'b0, directed_line(30, 2, 0));
+      final_checks();
+    endtask
+  endclass
+
+  // +test names one test or several, separated by commas, each run from its own reset
+  string tests[$];
+
+  function automatic void split_tests();
+    string name = "";
+    for (int i = 0; i < test_name.len(); i++) begin
+      if (test_name[i] == ",") begin
+        tests.push_back(name);
+        name = "";
+      end else begin
+        name = {name, string'(test_name[i])};
+      end
+    end
+    tests.push_back(name);
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": LatencyAndWorkload::run_workload();
+      "latency": LatencyAndWorkload::run_latency();
+      "random": RandomRun::run_random();
+      "ordering": OrderingRun::run_ordering();
+      "data": DataRun::run_data();
+      "flow": FlowRun::run_flow();
+      "reset": ResetRun::run_reset();
+      "standby": StandbyRun::run_standby();
+      "registers": RegisterRun::run_registers();
+      "model": ModelRun::run_model();
+      "polling": PollingRun::run_polling();
+      "ahead": AheadRun::run_ahead();
+      default: fail($sformatf("unknown test '%s'", name));
+    endcase
+  endtask
+
   // Both resets fall just after time zero, so that flops with an asynchronous reset see an edge
   // whatever their start value.
   initial begin
@@ -2532,19 +3032,13 @@ module fennel_tb;
     #1;
     random_seed(seed);
     bench_seed = seed;
-    case (test_name)
-      "workload": LatencyAndWorkload::run_workload();
-      "latency": LatencyAndWorkload::run_latency();
-      "random": RandomRun::run_random();
-      "ordering": OrderingRun::run_ordering();
-      "data": DataRun::run_data();
-      "flow": FlowRun::run_flow();
-      "reset": ResetRun::run_reset();
-      "standby": StandbyRun::run_standby();
-      "registers": RegisterRun::run_registers();
-      "model": ModelRun::run_model();
-      default: fail($sformatf("unknown test '%s'", test_name));
-    endcase
+    split_tests();
+    foreach (tests[i]) begin
+      if (stopped()) break;
+      current_test = tests[i];
+      watchdog_from = cycle;
+      run_test(tests[i]);
+    end
     finish_run();
   end
 
