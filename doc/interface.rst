@@ -290,12 +290,17 @@ Outcomes where requests meet
      - B is sent only after the core has accepted the closing message, so a master that sees B can rely on every core
        seeing the new bytes.
    * - DMA operation and a core's FILL, UPGRADE or WRITEBACK on one line
-     - Whichever reaches the tag pipeline's issue stage first goes first. A DMA operation reaches it when its
-       lookup is taken. Lookups are taken one a cycle, oldest first, and none while a core's snoop queue is full,
-       so an operation may wait in the table for a while. Such an operation holds back no event, and its lookup
-       sees the event's tag write. A DMA lookup that meets a pending fill or write-back waits for that core's
-       completion event. An event that meets a DMA operation whose lookup was taken waits until the operation
-       retires, which is after the core has accepted its closing message.
+     - Whichever reaches the tag pipeline's issue stage first goes first. A DMA operation reaches it when its lookup
+       is taken, and an event when it heads its core's queue. Operations of the line that still wait in the table are
+       then not looked up until the event has issued, so an operation whose AR or AW is taken from the second cycle
+       after the event's handshake on, and after the acknowledgement of the core's previous event, sees the event's
+       tag write. A read of a line that a core fills owned snoops that core, for example. A read placed ahead of a
+       write that still waits for W data is never held back, though, because the write may already have been looked
+       up and cannot finish before the read has its line. The event waits for the operations of its line whose lookup
+       was taken before it, and is acknowledged at most 9 cycles after the last R beat of those reads and 4 cycles
+       after the B response of those writes. Each other entry that retires first adds a cycle, and the other core's
+       event at the issue stage up to two. A DMA lookup that meets a pending fill or write-back waits for that core's
+       completion event. An operation retires after the core has accepted its closing message.
    * - Two lines in one set
      - Independent. Tag writes name their way, so an event on one line never changes another line's entry.
    * - A line that the tags show owned in both cores, or in two ways of one core

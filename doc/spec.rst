@@ -161,6 +161,17 @@ beyond the answer's own delay, and five leave two of margin. An event issues onl
 changes to another line it waits for the new answer. EVICT needs no check. A FILL, UPGRADE or WRITEBACK that meets a DMA line waits, and holds back its
 core's later events.
 
+So that DMA operations arriving after it cannot keep such an event waiting, ``scu_event`` raises ``evchk_hold`` from
+a register while the event heads the queue and has not issued. The partition registers it beside the line and keeps a
+``fenced`` flag in each entry of a held line, which a new entry takes from its compare at allocation. A fenced entry
+whose lookup was never accepted is left out of the lookup pick and of the direct lookup path. Entries already looked
+up, retried ones included, are never held, because the event waits for them to retire. Nor is a read placed ahead of
+a write that waits for its W data (``passing``, set at allocation), because that write may have been looked up and
+cannot finish before the read has its line, and a copy engine's W data may wait for the read. Once the last entry
+looked up before the event retires, the busy answer falls through the table's and the event unit's registers in three
+cycles, the event issues in the next slot that the lookups leave it, and it is acknowledged two cycles after that.
+With nothing else competing, that is 9 cycles after a read's last R beat and 4 after a write's B response.
+
 The issue stage of the tag pipeline is the one point where DMA lookups and core events are put in order. It takes one
 operation a cycle, alternating priority between the lookup and the two cores' head events, so lookups get at least half
 the slots. An event's tag write and its pending entry are made at issue, so the next lookup already sees them.
