@@ -125,6 +125,8 @@ package fennel_ref;
     Episode candidates[$];
     int choice;
     longint order_number;
+    bit close_seen;
+    bit [2:0] close_kind;
   endclass
 
   function automatic bit [31:0] burst_beat_address(DmaBurst burst, int beat);
@@ -538,11 +540,29 @@ package fennel_ref;
     return resp != AXI_OKAY || ((op.read_data ^ expected) & byte_mask_bits(op.read_mask)) == '0;
   endfunction
 
-  // A write with no strobe set looks like any other such write at the memory master. The model lets these
-  // writes go in any order, and where a burst's B finds one of them unmatched it exchanges it with a matched
-  // one of a burst that has not been answered.
+  // A write with no strobe set looks like any other such write at the memory master, and only its closing
+  // message, which follows the port's mode, tells it apart. The model lets these writes go in any order. Where a
+  // closing does not fit the mode of the write it was matched with, or a burst's B finds one of its writes not
+  // retired, the model exchanges that write with a like one that could have been served in its place.
   function automatic bit same_effect(DmaOp first, DmaOp second);
     return first.mask == '0 && second.mask == '0;
+  endfunction
+
+  function automatic bit closing_fits(DmaOp op, longint start, bit [2:0] kind);
+    bit [1:0] modes = allowed_modes(op.port, op.accepted, start);
+    case (kind)
+      SNP_CLOSE_INVALIDATE: return modes[0];
+      SNP_CLOSE_UPDATE: return modes[1];
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // Whether op could have been served where place was, under the closing that place's episode has sent so far.
+  function automatic bit fits_place(DmaOp op, DmaOp place);
+    if (!same_effect(op, place)) return 1'b0;
+    if (!place.matched) return 1'b1;
+    if (op.accepted > place.served) return 1'b0;
+    return !place.close_seen || closing_fits(op, place.served, place.close_kind);
   endfunction
 
   function automatic void insert_pending(LineState state, DmaOp op);
@@ -551,33 +571,79 @@ package fennel_ref;
     state.pending.insert(index, op);
   endfunction
 
+  // trade episode, response, retirement and closing
+  function automatic void exchange(LineState state, DmaOp first, DmaOp second);
+    bit matched = first.matched;
+    longint served = first.served;
+    bit resp_valid = first.resp_valid;
+    bit [1:0] resp = first.resp;
+    bit done = first.done;
+    bit close_seen = first.close_seen;
+    bit [2:0] close_kind = first.close_kind;
+
+    first.matched = second.matched;
+    first.served = second.served;
+    first.resp_valid = second.resp_valid;
+    first.resp = second.resp;
+    first.done = second.done;
+    first.close_seen = second.close_seen;
+    first.close_kind = second.close_kind;
+    second.matched = matched;
+    second.served = served;
+    second.resp_valid = resp_valid;
+    second.resp = resp;
+    second.done = done;
+    second.close_seen = close_seen;
+    second.close_kind = close_kind;
+
+    if (state.write.op == first) state.write.op = second;
+    else if (state.write.op == second) state.write.op = first;
+    foreach (state.served_writes[i]) begin
+      if (state.served_writes[i] == first) state.served_writes[i] = second;
+      else if (state.served_writes[i] == second) state.served_writes[i] = first;
+    end
+    if (first.done != second.done) begin
+      remove_pending(state, first.done ? first : second);
+      insert_pending(state, first.done ? second : first);
+    end
+  endfunction
+
+  // Called at a burst's B for a write of it that has not retired. A like write of a burst not yet answered may
+  // have retired in its place.
   function automatic bit swap_in(LineState state, DmaOp op);
     DmaOp other;
-    foreach (state.pending[i])
-      if (other == null && state.pending[i].write && state.pending[i].matched && state.pending[i].burst != op.burst
-          && !state.pending[i].burst.answered && same_effect(op, state.pending[i]))
-        other = state.pending[i];
-    foreach (state.served_writes[i])
-      if (other == null && state.served_writes[i].burst != op.burst && !state.served_writes[i].burst.answered
-          && same_effect(op, state.served_writes[i]))
-        other = state.served_writes[i];
+    foreach (state.served_writes[i]) begin
+      DmaOp candidate = state.served_writes[i];
+      if (other == null && candidate.burst != op.burst && !candidate.burst.answered && fits_place(op, candidate)
+          && fits_place(candidate, op))
+        other = candidate;
+    end
     if (other == null) return 1'b0;
     trace(op.line, $sformatf("port %0d write without strobes takes the place of one of port %0d", op.port, other.port));
-    op.matched = 1'b1;
-    op.served = other.served;
-    op.resp_valid = other.resp_valid;
-    op.resp = other.resp;
-    op.done = other.done;
-    other.matched = 1'b0;
-    other.resp_valid = 1'b0;
-    other.done = 1'b0;
-    if (state.write.op == other) state.write.op = op;
-    if (op.done) begin
-      remove_pending(state, op);
-      foreach (state.served_writes[i])
-        if (state.served_writes[i] == other) state.served_writes[i] = op;
-      insert_pending(state, other);
+    exchange(state, op, other);
+    return 1'b1;
+  endfunction
+
+  // Called where a closing message does not fit the mode of the write that its episode was matched with. The
+  // table may have served another like write there, either one still waiting or one already retired.
+  function automatic bit swap_for_closing(LineState state, DmaOp op, bit [2:0] kind);
+    DmaOp other;
+    foreach (state.pending[i]) begin
+      DmaOp candidate = state.pending[i];
+      if (other == null && candidate.write && !candidate.matched && !older_unmatched(state, candidate)
+          && fits_place(candidate, op) && closing_fits(candidate, op.served, kind))
+        other = candidate;
     end
+    foreach (state.served_writes[i]) begin
+      DmaOp candidate = state.served_writes[i];
+      if (other == null && !candidate.burst.answered && fits_place(candidate, op) && fits_place(op, candidate)
+          && closing_fits(candidate, op.served, kind))
+        other = candidate;
+    end
+    if (other == null) return 1'b0;
+    trace(op.line, $sformatf("port %0d write without strobes takes the closing in place of one of port %0d",
+      other.port, op.port));
+    exchange(state, op, other);
     return 1'b1;
   endfunction
 
@@ -688,7 +754,7 @@ package fennel_ref;
     string where = $sformatf("port %0d B for AW %08h", burst.port, burst.addr);
     expect_true(id == burst.id, $sformatf("%s: BID %0d, expected %0d", where, id, burst.id));
     foreach (burst.ops[i]) begin
-      if (!burst.ops[i].matched) void'(swap_in(line_state(burst.ops[i].line), burst.ops[i]));
+      if (!burst.ops[i].done) void'(swap_in(line_state(burst.ops[i].line), burst.ops[i]));
       if (!burst.ops[i].resp_valid || !burst.ops[i].done) begin
         fail($sformatf("%s came before its write of %s retired", where, line_name(burst.ops[i].line)));
         return;
@@ -816,6 +882,7 @@ package fennel_ref;
         expect_true(!core_certain(core, line, 1'b1, from, episode.start),
           $sformatf("%s: core %0d got HOLD for a partial write although its tags show the line owned", where, core));
 
+    trace(line, $sformatf("memory write taken as port %0d's, burst %08h", chosen.port, chosen.burst.addr));
     chosen.matched = 1'b1;
     chosen.served = episode.start;
     episode.op = chosen;
@@ -881,6 +948,8 @@ package fennel_ref;
         fail($sformatf("%s: closing message before memory answered the write", where));
         return;
       end
+      if (episode.memory_resp == AXI_OKAY && !closing_fits(episode.op, episode.start, kind))
+        void'(swap_for_closing(state, episode.op, kind));
       modes = allowed_modes(episode.op.port, episode.op.accepted, episode.start);
       if (episode.memory_resp != AXI_OKAY)
         expect_true(kind == SNP_RELEASE, $sformatf("%s after a memory error, expected RELEASE", where));
@@ -898,6 +967,8 @@ package fennel_ref;
       end else begin
         expect_true(data == '0 && strobes == '0, $sformatf("%s carries data or strobes", where));
       end
+      episode.op.close_seen = 1'b1;
+      episode.op.close_kind = kind;
       if (kind == SNP_CLOSE_INVALIDATE) state.close_invalidate_at[core] = cycle;
       episode.closed[core] = 1'b1;
       if (episode.closed == episode.snooped) close_episode(state, episode);
@@ -994,6 +1065,7 @@ package fennel_ref;
       state.memory_busy = 1'b0;
       state.reads.delete();
       state.returned.delete();
+      state.served_writes.delete();
       for (int port = 0; port < 4; port++) state.bound_after[port] = cycle;
       state.write.open = 1'b0;
       state.read_release = cycle;
