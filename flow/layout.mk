@@ -26,9 +26,9 @@ SCU_PLACED_DEF := $(SCU)/5_place.def
 # Target densities of global placement. The partition is filled evenly at 62%. The top's
 # region counts the north band and the east strip, which hold few cells, so its west
 # column runs near 70% and needs room above that, or its logic spreads along the bands.
-# The ordering table's cells take a site of padding a side in the partition's global placement.
+# The ordering table's cells take a site of padding on their left in the partition's global placement.
 DMA_PLACE_DENSITY ?= 0.68
-DMA_PLACE_PADDING ?= 1
+DMA_PLACE_PADDING ?= 1 0
 SCU_PLACE_DENSITY ?= 0.80
 
 layout_env = LEVEL=$(1) LAYOUT_DIR=$(2) FLOW_DIR=flow LAYOUT_PLAN=$(PLAN) KIT_DIR=$(KIT_DIR) \
@@ -72,7 +72,7 @@ $(DMA)/3_grid.odb: flow/grid_dma.tcl $(common) $(DMA)/2_scan.odb
 
 $(DMA)/4_global.odb: flow/global_place.tcl flow/timing.tcl flow/macro_registers.tcl $(common) $(DMA)/3_grid.odb $(DMA_SDC)
 	$(call stage,fennel_dma,$(DMA),$<,4_global,SDC=$(DMA_SDC) PLACE_DENSITY=$(DMA_PLACE_DENSITY) \
-		PLACE_PADDING=$(DMA_PLACE_PADDING) PLACE_PADDED_CELLS='u_order/*')
+		PLACE_PADDING='$(DMA_PLACE_PADDING)' PLACE_PADDED_CELLS='u_order/*')
 
 $(DMA)/4_stitch.odb: flow/scan_stitch.tcl $(common) $(DMA)/4_global.odb
 	$(call stage,fennel_dma,$(DMA),$<,4_stitch)
