@@ -308,8 +308,8 @@ package fennel_ref;
   // what each line is doing
 
   // One DMA line operation as seen at the ports of the block. A line has at most one write in flight, and at
-  // most one read that has not yet taken its data. A write behind a read may start once the read has its data,
-  // so reads that still return R beats can stay open beside it.
+  // most one read that has not yet taken its data. An operation behind a read may start once the read has its
+  // data, so reads that still return R beats can stay open beside it.
   class Episode;
     bit open;
     longint start;
@@ -339,8 +339,7 @@ package fennel_ref;
     DmaOp served_writes[$];
     longint bound_after [4];
     Episode write;
-    longint read_release;
-    longint write_release;
+    longint released;
     bit core_pending [CORES];
     longint close_invalidate_at [CORES];
   endclass
@@ -353,8 +352,7 @@ package fennel_ref;
       state.line = line;
       state.value.push_back(memory_line(line));
       state.since.push_back(0);
-      state.read_release = 0;
-      state.write_release = 0;
+      state.released = 0;
       state.write = new;
       for (int port = 0; port < 4; port++) state.bound_after[port] = NEVER;
       for (int core = 0; core < CORES; core++) state.close_invalidate_at[core] = NEVER;
@@ -396,24 +394,23 @@ package fennel_ref;
   endfunction
 
   // An operation is looked up no earlier than its oldest waiting operation was accepted, nor before the
-  // operation ahead of it let it go: a read waits for every earlier operation to retire, and a write for
-  // earlier writes to retire and earlier reads to take their data.
-  function automatic longint window_start(LineState state, bit write);
+  // operation ahead of it let it go. A write lets it go when it retires, and a read once it has its data, which
+  // can be well before its port takes the last R beat.
+  function automatic longint window_start(LineState state);
     longint from = cycle;
-    longint released = write ? state.write_release : state.read_release;
     foreach (state.pending[i])
       if (state.pending[i].accepted < from) from = state.pending[i].accepted;
-    return (released > from) ? released : from;
+    return (state.released > from) ? state.released : from;
   endfunction
 
   function automatic string line_name(line_t line);
     return $sformatf("line %08h", {line, 5'd0});
   endfunction
 
-  function automatic void open_episode(LineState state, Episode episode, bit write);
+  function automatic void open_episode(LineState state, Episode episode);
     episode.open = 1'b1;
     episode.start = cycle;
-    episode.from = window_start(state, write);
+    episode.from = window_start(state);
     episode.data_taken = 1'b0;
     episode.snooped = '0;
     episode.answered = '0;
@@ -446,13 +443,12 @@ package fennel_ref;
         break;
       end
     end
-    state.read_release = cycle;
-    if (episode == state.write) state.write_release = cycle;
+    state.released = cycle;
   endfunction
 
   function automatic void take_read_data(LineState state, Episode episode);
     episode.data_taken = 1'b1;
-    state.write_release = cycle;
+    state.released = cycle;
   endfunction
 
   // The read that has not taken its data yet; there is at most one.
@@ -481,7 +477,7 @@ package fennel_ref;
     expect_true(!(state.write.open && state.write.memory_access),
       $sformatf("%s while a write of the line is past its memory write", where));
     episode = new;
-    open_episode(state, episode, 1'b0);
+    open_episode(state, episode);
     state.reads.push_back(episode);
     return episode;
   endfunction
@@ -490,7 +486,7 @@ package fennel_ref;
   function automatic void start_write(LineState state, string where);
     if (state.write.open) return;
     expect_true(reads_have_data(state), $sformatf("%s while a read of the line has not taken its data", where));
-    open_episode(state, state.write, 1'b1);
+    open_episode(state, state.write);
   endfunction
 
   // ------------------------------------------------------------------
@@ -649,7 +645,6 @@ package fennel_ref;
     trace(op.line, $sformatf("port %0d read returned %h under %h, resp %0d", op.port, op.read_data, op.read_mask, op.read_resp));
     op.done = 1'b1;
     remove_pending(state, op);
-    state.read_release = cycle;
     op.candidates.delete();
     foreach (state.reads[i]) begin
       Episode episode = state.reads[i];
@@ -996,8 +991,7 @@ package fennel_ref;
       state.returned.delete();
       for (int port = 0; port < 4; port++) state.bound_after[port] = cycle;
       state.write.open = 1'b0;
-      state.read_release = cycle;
-      state.write_release = cycle;
+      state.released = cycle;
       for (int core = 0; core < CORES; core++) begin
         state.core_pending[core] = 1'b0;
         state.close_invalidate_at[core] = NEVER;
