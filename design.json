@@ -74,7 +74,7 @@
       "+test=data",
       "+test=flow",
       "+test=reset",
-      "+test=standby,ahead",
+      "+test=standby,ahead +seed=25",
       "+test=registers",
       "+test=model,polling"
     ]
