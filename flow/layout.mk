@@ -118,10 +118,10 @@ $(SCU)/5_place.odb $(SCU_PLACED_DEF) &: flow/place.tcl flow/timing.tcl $(common)
 # the functional and then the shift mode, global route with antenna repair and fill, detailed
 # route, GDS. $(call route_stages,DIR,LEVEL,SDC,CELL_GDS)
 # Detailed routing starts only where the global route's worst setup slack is above
-# ROUTE_SETUP_LIMIT (ns), and stops after ROUTE_TIME_LIMIT (s). The top's global route reads
-# -0.35 ns with the LEF's via resistance, and its routed ECO +0.05 ns (run r23), so the gate
-# leaves the ECO that much to close.
-ROUTE_SETUP_LIMIT ?= -0.5
+# ROUTE_SETUP_LIMIT (ns), and stops after ROUTE_TIME_LIMIT (s). The top's global route has
+# read -0.35 ns (run r23) to -0.58 ns (run r29) with the LEF's via resistance, and its routed
+# ECO closed each to +0.05 ns or more, so the gate leaves the ECO that much to close.
+ROUTE_SETUP_LIMIT ?= -0.6
 ROUTE_TIME_LIMIT ?= 5400
 
 # The routed ECO repairs on sign-off's corners, in at most ECO_ROUNDS rounds, each routed again.
