@@ -45,13 +45,14 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -
 # over the partition, VSS is one piece of metal over both levels, and VDD_SW lands
 # only where the partition's pins are. The straps take 23 of each 100 um, the most that
 # 10 um spacing leaves, since VSS and VDD_SW carry the partition's current from four
-# taps. The pattern starts so that a VDD strap and the VSS strap above it both cross
-# the north band's rows, which have no other feed where they pass over the partition:
-# the VDD strap ends 9 um into them and the VSS strap starts 19 um in.
+# taps. The pattern (offsets count to a strap's centre) starts so that a VDD strap and
+# the VSS strap above it both cross the north band's rows, which have no other feed
+# where they pass over the partition: the VDD strap ends 4 um into them and the VSS
+# strap starts 14 um in and ends inside the core.
 set band_rows [expr {$plan(dma_y) + $plan(dma_height) + $macro_halo}]
 set tm2_width 23.0
 set tm2_spacing 10.0
-set tm2_offset [expr {fmod($band_rows + 9.0 - $tm2_width - $plan(core_margin_y), $strap_pitch)}]
+set tm2_offset [expr {fmod($band_rows - 7.5 - $plan(core_margin_y), $strap_pitch)}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -spacing $tm2_spacing -pitch $strap_pitch \
   -offset $tm2_offset -nets {VDD VSS VDD_SW}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
