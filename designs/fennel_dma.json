@@ -59,9 +59,11 @@
       "+test=latency",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=12",
       "+test=ordering",
       "+test=data",
-      "+test=standby"
+      "+test=standby,ahead +seed=25",
+      "+test=model,polling"
     ]
   },
   "spec": "doc/spec.rst",
