@@ -620,6 +620,24 @@ package fennel_ref;
     return 1'b1;
   endfunction
 
+  // Called where a burst's BRESP disagrees with the responses of its writes. A like write of a burst not yet
+  // answered may have taken the memory write, and its response, that this burst's write was matched with.
+  function automatic bit swap_for_response(LineState state, DmaOp op, bit error);
+    DmaOp other;
+    foreach (state.served_writes[i]) begin
+      DmaOp candidate = state.served_writes[i];
+      if (other == null && candidate.burst != op.burst && !candidate.burst.answered && candidate.done
+          && candidate.resp_valid && ((candidate.resp == AXI_SLVERR) == error) && fits_place(op, candidate)
+          && fits_place(candidate, op))
+        other = candidate;
+    end
+    if (other == null) return 1'b0;
+    trace(op.line, $sformatf("port %0d write without strobes takes the response of one of port %0d", op.port,
+      other.port));
+    exchange(state, op, other);
+    return 1'b1;
+  endfunction
+
   // Called where a closing message does not fit the mode of the write that its episode was matched with. The
   // table may have served another like write there, either one still waiting or one already retired.
   function automatic bit swap_for_closing(LineState state, DmaOp op, bit [2:0] kind);
@@ -755,6 +773,18 @@ package fennel_ref;
         return;
       end
       if (burst.ops[i].resp == AXI_SLVERR) expected = AXI_SLVERR;
+    end
+    if (resp != expected) begin
+      foreach (burst.ops[i]) begin
+        bit error = burst.ops[i].resp == AXI_SLVERR;
+        if (burst.ops[i].mask == '0 && error != (resp == AXI_SLVERR)
+            && swap_for_response(line_state(burst.ops[i].line), burst.ops[i], resp == AXI_SLVERR)
+            && resp == AXI_SLVERR)
+          break;
+      end
+      expected = AXI_OKAY;
+      foreach (burst.ops[i])
+        if (burst.ops[i].resp == AXI_SLVERR) expected = AXI_SLVERR;
     end
     expect_true(resp == expected, $sformatf("%s: BRESP %0d, expected %0d", where, resp, expected));
     burst.answered = 1'b1;
