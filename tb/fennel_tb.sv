@@ -1528,6 +1528,44 @@ module fennel_tb;
           read.finished, third.data_sent));
     endtask
 
+    // Two writes of one line that core 0 holds shared: the first sends its W data at once, the second, in the given
+    // entry, only after 400 cycles. Once the first's beats are in, the second is the oldest write of the line still
+    // waiting for W data, so a read that comes while the first waits for core 0's answer is placed between the two.
+    // It returns the line with the first write's bytes and without the second's, before the second's W data is sent.
+    static task read_between_writes(int entry);
+      line_t line = directed_line(14, entry, 0);
+      bit [255:0] original;
+      bit [255:0] expected;
+      DmaBurst first;
+      DmaBurst second;
+      DmaBurst read;
+      set_update_mode(4'h0);
+      u_memory.latency = 60;
+      prepare_line(0, line, 0, 1'b0, 1'b0);
+      aim_allocation(entry - 1);
+      memory_write_at.delete();
+      original = coherent_value(line);
+      u_core0.response_latency = 16;
+      first = port_write(0, line, 30, 0);
+      repeat (2) tick();
+      second = port_write(1, line, 30, 400);
+      while (first.data_sent == NEVER && !stopped()) tick();
+      repeat (2) tick();
+      read = port_read(2, line);
+      drain(3000);
+      u_core0.response_latency = 4;
+      u_memory.latency = 20;
+      expected = merge(original, first.ops[0].data, first.ops[0].mask);
+      expect_true(memory_write_at.exists(entry - 1) && memory_write_at.exists(entry),
+        $sformatf("read between writes: the writes did not take entries %0d and %0d", entry - 1, entry));
+      expect_true(read.finished != NEVER && read.finished < second.data_sent,
+        $sformatf("read between writes in entry %0d: the read finished at %0d, the second write's W data went at %0d",
+          entry, read.finished, second.data_sent));
+      expect_true(read.ops[0].read_data == expected,
+        $sformatf("read between writes in entry %0d: the read returned %h, expected the first write's bytes in %h",
+          entry, read.ops[0].read_data, expected));
+    endtask
+
     static task run_ordering();
       watchdog = 60000;
       start_block();
@@ -1540,6 +1578,8 @@ module fennel_tb;
       event_ahead_of_waiting_read(68, 0);
       event_ahead_of_waiting_read(96, 30);
       gate_behind_landed_write();
+      read_between_writes(11);
+      read_between_writes(111);
       final_checks();
     endtask
 
