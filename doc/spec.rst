@@ -71,7 +71,9 @@ operation a cycle from the eight requesters (each port's reads and writes) in ro
 the line with every entry. The entry that is the youngest of its line carries a *tail* bit. If a valid tail of the same
 line exists, the new entry records that entry as its predecessor and waits until it retires. Otherwise, when no older
 entry waits for a lookup, the new entry goes straight to the lookup request register, which saves the selection cycle
-on an idle table. Waiting entries are picked for lookup oldest first, one a cycle.
+on an idle table. Waiting entries are picked for lookup oldest first, one a cycle, while the lookup request
+register is free. While the tag pipeline stalls, the pick register takes a new waiting entry each cycle and leaves
+out the one it held, so a younger entry of another line can be looked up first. Order is kept only within a line.
 
 One exception keeps a copy engine from deadlocking. Each entry has a bit that is set once the last W beat of its line
 is written (always set for a read). A new read whose line has a write with that bit clear is placed ahead of the oldest
