@@ -55,3 +55,5 @@ r27b,dacd8de,fennel_scu,RTL at 3c460cc (19036 cells),GDS after routed ECO,+0.050
 r28,fb0e8e1 (branch),fennel_dma,RTL at 3c460cc (147626 cells),GDS after routed ECO,+0.0020 (sign-off's extraction),0.00,+0.060 (both corners),,0,,"outline sized from r27's measured growth: block 2989.44 x 2396.52 um in a die of 3685.44 x 2457.00 um; placed -0.05; -0.13 after the global route's repair; ECO -0.35 to +0.0020"
 r28,fb0e8e1 (branch),fennel_scu,RTL at 3c460cc (19036 cells),failed at global route,-1.19 at the first global route (placed +0.45),,,"up to 447% near (3600.0, 1540.8) um, 1.8% of the die above 100%",,,"built with the old diode placement; 1,005 nets to cross y = 1915 um over 738 tracks"
 r28b,c4c4f98 (branch),fennel_scu,RTL at 3c460cc (19036 cells),failed at global route,-0.45 at the first global route,,,"up to 469% near (3600.0, 1526.4) um, 1.5% of the die above 100%",,,"r28 rebuilt with the diodes beside their pins: the overflow over the partition's east edge stays; cause not found"
+r29,b91b646,fennel_dma,RTL at 6e8a193 (149659 cells),GDS after routed ECO,+0.0311 (sign-off's extraction),0.00,+0.088 (both corners),"915 edges over adjusted capacity, none short of tracks",0,4442001,"event hold; u_order cells padded a site on their left (2,889 edges, 61 short, -2.28 ns at global route without); placed +0.11; -0.05 after the global route's repair; +0.10 routed; ECO -0.29 to +0.0311 in five rounds; built again from scratch at 4 threads with the same final DEF"
+r29,feaefc4,fennel_scu,RTL at 6e8a193 (19075 cells),GDS after routed ECO,+0.0298 (sign-off's extraction),0.00,+0.096 (both corners),"1,856 edges over adjusted capacity, 171 short of tracks",0,8296057,"TopMetal2 straps of 23 um; placed +0.47; -0.15 after the global route's repair; -0.36 routed; ECO -0.41 to +0.0298 in one round; sign-off slack +0.088, hold +0.050 (--only); built again from scratch with the same final DEF"

@@ -1,0 +1,167 @@
+r29: the event hold, hresetn on hclk and power at the workload's peak
+=====================================================================
+
+r29 lays out the RTL with the event hold (ff0e05e and 6e8a193): while a core's FILL, UPGRADE or WRITEBACK heads
+its queue, the ordering table picks no first lookup of that line, so a master that keeps reading or writing the line
+can no longer hold the event back for ever (Fennel-SCU specification, section Core events). The same run takes three
+changes of the constraints and the sign-off configuration: ``hresetn`` is timed as the AHB input it is, 9 ns on
+``hclk`` with recovery and removal at the register flops, and only its path into the ``clk_sys`` link reset
+synchronizer is bounded as asynchronous (72b22bf); both sign-off configurations take power and IR drop over the
+workload's streaming window, from ``workload_start_ns`` to ``workload_end_ns`` (40569f0); and the partition input
+``evchk_hold[1:0]`` has the budget of the event check's address. The outline stays as frozen at r22.
+
+Bench
+-----
+
+All 16 bench items pass at 3c460cc's figures: 500 lines per kilocycle with ``ORDER_ENTRIES`` 112, snoop latency 5.
+The new polling runs (``+test=polling`` and ``+test=ahead``, run after the model and standby runs) fail on the RTL of
+b5b7a55 with::
+
+    BENCH FAIL read poll: core 0's FILL_OWNED of line 50084440 was not acknowledged within 2000 cycles of its
+    handshake at cycle 201, while 59 bursts of the line were served
+
+and pass now, each event acknowledged 9 cycles after the last R beat, or 4 after the last B response, of the
+operations looked up before it. The first form of the hold (ff0e05e) deadlocked the standby run: a write looked up
+before the event had a later read placed ahead of it, which the hold kept from its lookup. Reads placed ahead of a
+write that waits for its data now pass the hold (6e8a193); ``+test=ahead`` keeps that case.
+
+With the hold the random runs met two faults of the reference model, which the RTL had not exercised before: writes
+without strobes from ports in different modes were matched to their closing messages in AW order rather than table
+order (seeds 8 and 21; 1da3ea6), and a read's snoop window opened when the read ahead of it returned its last R beat
+rather than when it had its data (standby seed 25; 9b17c47). The bench's standby run now starts from seed 25.
+Random seeds 1 to 60 pass. Seed 64 still fails in the model ("second snoop of this core for one line operation",
+a read answered with DATA by one core and snooped in the other), as does seed 192 on the RTL of b5b7a55; neither is
+in the bench and neither is diagnosed.
+
+Synthesis
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops
+     - Synthesized area (um2, with macros)
+   * - partition
+     - 149,659 (r27: 147,626)
+     - 31,576 (31,350)
+     - 3,460,709
+   * - top
+     - 19,075 (19,036)
+     - 4,475 (4,473)
+     - 952,628
+
+The partition's 226 new flops are the hold registers and a fenced and a passing flag for each of the 112 table
+entries. The plan puts the partition at 64.1% in the frozen outline (r27: 63.7%).
+
+Layout
+------
+
+Built from an empty folder as ``make gds-dma`` and ``make gds-scu`` do. The partition's stages from global
+placement to the routed ECO first ran at 5 threads in a trial folder and were taken over; a later rebuild of the
+partition from its synthesis on, at 4 threads (started by a change of its bench list), gave a byte-identical final
+DEF and identical views. The top was built at 8 threads (flow at feaefc4) and built again from its synthesis with
+the same final DEF.
+
+The partition's first build overflowed its global route over the ordering table (2,889 gcell edges over capacity,
+61 short of tracks, -2.28 ns after repair). Padding the table's cells in global placement cleared it (b91b646, then
+the left side only):
+
+.. list-table:: Partition from the same power grid, through the routed ECO
+   :header-rows: 1
+
+   * - Padding of ``u_order`` cells
+     - Gcell edges over capacity
+     - Global route after repair (ns)
+     - After the routed ECO (ns)
+   * - none
+     - 2,889 (61 short)
+     - -2.28
+     - not routed
+   * - one site each side
+     - 1,702
+     - -0.16
+     - -0.08 (the lookup pick, fed by the forwarded-line room, spans the widened table)
+   * - one site on the left
+     - 915
+     - -0.05
+     - +0.031, hold +0.088
+   * - registers only, one site each side
+     - 2,671 (73 short)
+     - -3.41
+     - stopped
+   * - one site each side, density 0.72
+     - 4,190
+     - -0.63
+     - stopped
+
+.. list-table:: Worst setup slack (ns) of clk_sys at the slow corner; from the ECO on, on sign-off's extraction
+   :header-rows: 1
+
+   * - Stage
+     - Partition
+     - Top
+   * - placed, after repair
+     - +0.11
+     - +0.47
+   * - clock tree
+     - +0.09
+     - +0.12
+   * - global route, before / after repair
+     - -0.24 / -0.05
+     - -1.11 / -0.15
+   * - gcell edges over capacity at global route
+     - 915, none short of tracks
+     - 1,856, 171 short of tracks
+   * - detailed route (router's extraction)
+     - +0.10, hold +0.05
+     - -0.36, hold +0.06
+   * - ECO start
+     - -0.29
+     - -0.41
+   * - ECO rounds, cells added
+     - 523, 49, 19, 17, 3
+     - 141, 4, 3, 1, 0
+   * - ECO kept
+     - round 5: +0.0311, tns 0, hold +0.0883
+     - round 1: +0.0298, tns 0, hold +0.0960
+
+Router violations are 0 at both levels after the ECO. A trial of the top with the first 23 um grid read -0.58 ns
+after the global route's repair, beyond the detailed-route gate of -0.5 ns, and +0.075 ns after its routed ECO, so
+the gate now stands at -0.6 ns.
+
+Top grid for the partition's peak current
+------------------------------------------
+
+Over the streaming window the partition draws about three times its whole-run average, and the top's VSS and
+VDD_SW carry it from their taps. Before the partition's own run, the top's ir check ran with the partition's power
+set to 210 mW (``power.macro_mw``, in a copy of the configuration that was not kept)::
+
+    fail drop/VDD_SW: 0.95533 % (at most 0.8), 11.5 mV at u_dma (2174.56, 1215.47)
+
+.. list-table:: Top ir check at 210 mW in the partition
+   :header-rows: 1
+
+   * - TopMetal2 straps
+     - VDD
+     - VDD_SW
+     - VSS
+   * - 16 um at 10 um spacing
+     - 0.235%
+     - 0.955%
+     - 0.747%
+   * - 23 um at 10 um spacing (eb776b6)
+     - 0.231%
+     - 0.907%
+     - 0.710%
+
+23 um is the most that three straps at 10 um spacing leave in the 100 um pitch. The first form of the wider pattern
+counted the offset to a strap's edge, but pdngen counts it to the centre, which left a 2 um sliver of VDD 4.1 um from
+VSS at the north band (layout check: fail); feaefc4 places the pattern by centre, and the layout check passes with
+the closest wide lines 10 um apart. VDD_SW stays above 0.8%. Its cause is not found: in the project's own estimate
+(PDNSim on the top's grid with the kit's resistances, which reads 0.40% where sign-off reads 0.91%) the drop moved
+little with longer taps (40 um 0.37%, 200 um 0.33%), grew with a 50 um strap pitch of 11 um straps (0.56%), and did
+not change when the partition's TopMetal1 pins were widened from 2.2 to 6 um in a copy of its abstract; the
+explanation in eb776b6's message, that the drop lies in those pins, is therefore not borne out. Ten times lower
+sheet resistance of TopMetal1 or TopMetal2 in the estimate halves it.
