@@ -123,6 +123,7 @@ package fennel_ref;
     bit [1:0] read_resp;
     bit read_resp_mixed;
     Episode candidates[$];
+    Episode kept[$];
     int choice;
     longint order_number;
     bit close_seen;
@@ -310,8 +311,9 @@ package fennel_ref;
   // what each line is doing
 
   // One DMA line operation as seen at the ports of the block. A line has at most one write in flight, and at
-  // most one read that has not yet taken its data. An operation behind a read may start once the read has its
-  // data, so reads that still return R beats can stay open beside it.
+  // most one read that has not yet taken its data. A read has its line once its data is in and every core that it
+  // snooped has answered. An operation behind a read may start from then on, so reads that still return R beats
+  // can stay open beside it.
   class Episode;
     bit open;
     longint start;
@@ -396,7 +398,7 @@ package fennel_ref;
   endfunction
 
   // An operation is looked up no earlier than its oldest waiting operation was accepted, nor before the
-  // operation ahead of it let it go. A write lets it go when it retires, and a read once it has its data, which
+  // operation ahead of it let it go. A write lets it go when it retires, and a read once it has its line, which
   // can be well before its port takes the last R beat.
   function automatic longint window_start(LineState state);
     longint from = cycle;
@@ -448,9 +450,14 @@ package fennel_ref;
     state.released = cycle;
   endfunction
 
+  // The table copies a core's line into the slot only once every snooped core has answered.
+  function automatic bit has_line(Episode episode);
+    return episode.data_taken && episode.answered == episode.snooped;
+  endfunction
+
   function automatic void take_read_data(LineState state, Episode episode);
     episode.data_taken = 1'b1;
-    state.released = cycle;
+    if (has_line(episode)) state.released = cycle;
   endfunction
 
   // The read that has not taken its data yet; there is at most one.
@@ -460,9 +467,9 @@ package fennel_ref;
     return null;
   endfunction
 
-  function automatic bit reads_have_data(LineState state);
+  function automatic bit reads_have_lines(LineState state);
     foreach (state.reads[i])
-      if (!state.reads[i].data_taken) return 1'b0;
+      if (!has_line(state.reads[i])) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -472,22 +479,23 @@ package fennel_ref;
         $sformatf("%s while core %0d's fill or write-back of the line is pending", what, core));
   endfunction
 
-  // A read starts only while no write of the line has reached memory.
+  // A read starts only while no write of the line has reached memory, and once the reads ahead have their lines.
   function automatic Episode start_read(LineState state, string where);
     Episode episode = current_read(state);
     if (episode != null) return episode;
     expect_true(!(state.write.open && state.write.memory_access),
       $sformatf("%s while a write of the line is past its memory write", where));
+    expect_true(reads_have_lines(state), $sformatf("%s while a read of the line has not taken its line", where));
     episode = new;
     open_episode(state, episode);
     state.reads.push_back(episode);
     return episode;
   endfunction
 
-  // A write starts only once every read ahead of it has its line in its slot.
-  function automatic void start_write(LineState state, string where);
+  // A read placed ahead of a write that waits for W data can follow the write's lookup, so the write may hold
+  // cores before that read has its line. Its memory write still waits for the read.
+  function automatic void start_write(LineState state);
     if (state.write.open) return;
-    expect_true(reads_have_data(state), $sformatf("%s while a read of the line has not taken its data", where));
     open_episode(state, state.write);
   endfunction
 
@@ -833,9 +841,9 @@ package fennel_ref;
     string tried = "";
     trace(line, $sformatf("memory write data %h strobes %h, planned resp %0d", data, strobes, resp));
     check_not_pending(state, where);
-    start_write(state, where);
+    start_write(state);
     from = episode.from;
-    expect_true(reads_have_data(state), $sformatf("%s while a read of the line has not taken its data", where));
+    expect_true(reads_have_lines(state), $sformatf("%s while a read of the line has not taken its line", where));
     if (episode.memory_access) begin
       fail($sformatf("%s issued twice for one line operation", where));
       return;
@@ -907,6 +915,45 @@ package fennel_ref;
   // ------------------------------------------------------------------
   // snoop channels
 
+  // Whether the returned reads still pair off once none of them takes this episode. If not, the pairing is left
+  // as it was.
+  function automatic bit unclaimed(LineState state, Episode episode);
+    foreach (state.returned[k]) begin
+      DmaOp op = state.returned[k];
+      op.kept = op.candidates;
+      foreach (op.candidates[j]) begin
+        if (op.candidates[j] == episode) begin
+          op.candidates.delete(j);
+          break;
+        end
+      end
+    end
+    if (pair_reads(state)) return 1'b1;
+    foreach (state.returned[k]) state.returned[k].candidates = state.returned[k].kept;
+    void'(pair_reads(state));
+    return 1'b0;
+  endfunction
+
+  // A lookup queues its READs for every core at once, and each core's channel sends them in order. So a READ can
+  // reach one core after another core has answered the same read with DATA, and the read then waits for that
+  // answer too. Such a READ goes to the oldest read that took a core's line without snooping this core and that
+  // no returned read must have been.
+  function automatic Episode read_for_snoop(LineState state, int core, string where, output bit late);
+    Episode episode = current_read(state);
+    late = 1'b0;
+    if (episode != null) return episode;
+    foreach (state.reads[i]) begin
+      Episode earlier = state.reads[i];
+      if (!late && earlier.data_taken && !earlier.memory_access && !earlier.snooped[core]
+          && unclaimed(state, earlier)) begin
+        episode = earlier;
+        late = 1'b1;
+      end
+    end
+    if (late) return episode;
+    return start_read(state, where);
+  endfunction
+
   function automatic void snoop_accepted(int core, bit [2:0] kind, line_t line, bit [255:0] data, bit [31:0] strobes);
     LineState state = line_state(line);
     string where = $sformatf("core %0d snoop %0d for %s", core, kind, line_name(line));
@@ -914,11 +961,22 @@ package fennel_ref;
     if (kind == SNP_READ || kind == SNP_HOLD || kind == SNP_HOLD_DATA) begin
       Episode episode;
       longint from;
+      longint settle = cycle;
+      bit late = 1'b0;
       check_not_pending(state, where);
       if (kind == SNP_READ) begin
-        episode = start_read(state, where);
+        episode = read_for_snoop(state, core, where, late);
+        // that read was looked up before its first snoop
+        if (late) begin
+          trace(line, $sformatf("core %0d READ belongs to the read that started at cycle %0d", core, episode.start));
+          settle = episode.start;
+        end
       end else begin
-        start_write(state, where);
+        // a write looked up ahead of a read reaches each core before that read does
+        foreach (state.reads[i])
+          expect_true(has_line(state.reads[i]) || !state.reads[i].snooped[core],
+            $sformatf("%s while a read of the line that snooped this core has not taken its line", where));
+        start_write(state);
         episode = state.write;
       end
       from = episode.from;
@@ -926,7 +984,7 @@ package fennel_ref;
       expect_true(!episode.memory_access, $sformatf("%s after the memory access of the operation", where));
       expect_true(data == '0 && strobes == '0, $sformatf("%s carries data or strobes", where));
       case (kind)
-        SNP_READ: expect_true(core_possible(core, line, 1'b1, from, cycle), $sformatf("%s: READ, but the tags never showed the line owned", where));
+        SNP_READ: expect_true(core_possible(core, line, 1'b1, from, settle), $sformatf("%s: READ, but the tags never showed the line owned", where));
         SNP_HOLD: expect_true(core_possible(core, line, 1'b0, from, cycle), $sformatf("%s: HOLD, but the tags never showed the line", where));
         default: expect_true(core_possible(core, line, 1'b1, from, cycle), $sformatf("%s: HOLD_DATA, but the tags never showed the line owned", where));
       endcase
@@ -986,7 +1044,7 @@ package fennel_ref;
     episode.answered[core] = 1'b1;
     episode.answer[core] = answer;
     episode.answer_data[core] = data;
-    if (kind == SNP_READ && answer == RSP_DATA) take_read_data(state, episode);
+    if (kind == SNP_READ && (answer == RSP_DATA || episode.data_taken)) take_read_data(state, episode);
   endfunction
 
   // ------------------------------------------------------------------
