@@ -284,8 +284,11 @@ Outcomes where requests meet
        deadlock.
    * - A read followed by a write of one line
      - The read takes its data first, from memory or from a core. The write's snoop and memory write come only
-       after the read's last memory beat or the core's last DATA beat, but may come before the port has returned
-       the read's R beats.
+       after the read's last memory beat, or once every core that the read snooped has answered and the last DATA
+       beat is in, but may come before the port has returned the read's R beats. A read placed ahead of a write
+       whose lookup was already taken (see a read of a line with a write still waiting for W data) is the
+       exception for the snoop: that write may hold a core before the read has its line, and only its memory write
+       waits.
    * - A write whose B response is due while a core still holds the line
      - B is sent only after the core has accepted the closing message, so a master that sees B can rely on every core
        seeing the new bytes.
