@@ -9,50 +9,53 @@ switched supply VDD_SW, which the board cuts in standby while the tags on VDD ke
 
 ![Routed top level](doc/routed_fennel_scu.png)
 
-The picture shows the top level routed in run r27 (top r27b), with the tag column on the west and the partition as a block
+The picture shows the top level routed in run r29, with the tag column on the west and the partition as a block
 filling the rest. `doc/routed_fennel_dma.png` shows the partition, and `doc/layout_*.png` both levels as placed.
 
-**Both levels give SIGNOFF PASS; release 1.0 has not been made.** Run r27 lays out the RTL at 3c460cc, which sustains 500 lines per kilocycle and
-collects forwarded lines in the partition, so that the 16 scan chains hold 2,236 to 2,240 flops each (0.2% apart).
-Both levels reach GDS in the outline frozen at r22, with no router violation, and the flow meets setup and hold at
-sign-off's extraction after the routed ECO (partition +0.011 ns, top +0.050 ns). Both levels are signed off on r27: the partition's whole sign-off run gives SIGNOFF PASS (29 checks; setup +0.0157 ns and hold +0.0938 ns over func and shift at every corner), and the top's, made after it, SIGNOFF PASS (30 checks, levels among them; setup +0.195 ns and hold +0.079 ns over func, dma_off and shift at every corner). Two of the project's own checks still miss: the floorplan
-check fails only the planned utilization of the frozen outline (63.7% and 58.2% against 62%), and flat timing misses
-by 0.070 ns on the clamp-enable paths to the east outputs. Neither run was a `--release` run, and `make signoff`
-has not yet been run from a clean checkout. What is still open stands in `signoff/pending` with its
-figure, and in the list at the end of this page.
+**Neither level is signed off on r29 yet, and release 1.0 has not been made.** Run r29 lays out the RTL with the
+event hold (6e8a193): a core's FILL, UPGRADE or WRITEBACK that waits for the DMA operations of its line is no longer
+passed for ever by later lookups of that line. The same run times `hresetn` as the AHB input it is and takes power
+and IR drop over the workload's streaming window. Both levels reach GDS in the outline frozen at r22, with no router
+violation, and the flow meets setup and hold at sign-off's extraction after the routed ECO (partition +0.031 ns,
+top +0.030 ns). The partition's first whole sign-off run of r29 failed its mutants (25 of 30) and one gate-level
+run, a reference-model fault; both are answered (a better ordering test, 26 of 30, and the model mended), and the
+whole runs of both levels that follow are recorded in runs/r29_event_hold.rst. The top's static drop on VDD_SW at
+peak power misses (0.907% against 0.8%). What is still open stands in `signoff/pending` with its figure, and in the
+list at the end of this page.
 
 ## Targets and results
 
 Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs.csv` and a page for each run
-that decided something). r27 is the layout of both levels (the top as rebuilt in r27b); its record is
-runs/r27_line_collection.rst. Bench figures come from `signoff run signoff/fennel_scu.toml --only lock,design,bench`,
-and sign-off figures from the sign-off runs that the rows name.
+that decided something). r29 is the layout of both levels with the event hold; its record is
+runs/r29_event_hold.rst. Bench figures come from `signoff run signoff/fennel_scu.toml --only lock,design,bench`,
+and sign-off figures from the whole sign-off runs that the rows name.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup and hold at sign-off, partition, func and shift, every corner | no negative slack | setup +0.0157 ns (func slow), hold +0.0938 ns (fast); all 30 items met | r27, partition's whole sign-off run |
-| Setup and hold at sign-off, top, every mode and corner | no negative slack | setup +0.195 ns (dma_off slow), hold +0.079 ns (shift fast); all 66 items met | r27, top's whole sign-off run |
-| Slew, load, fanout, port buffers | within the limits, a buffer at every port | all met at both levels (19 and 28 items) | r27, sign-off electrical |
-| clk_sys after the routed ECO, flow's own extraction at sign-off's corners | no negative slack | partition +0.0107 ns, top +0.0502 ns; hold +0.0937 and +0.0799 ns | r27 (top r27b) |
-| clk_sys, slow corner, placed | WNS no worse than -0.33 ns | partition +0.08 ns, top +0.57 ns | r27 |
-| Flat timing of both levels | no negative slack | dma_off and shift met, every hold met (+0.060 ns worst); func slow -0.070 ns (tns -0.699 ns) on five clamp-enable paths to east outputs: missed | r27b, flat timing |
-| Cells, synthesized | about 105,000 in all | partition 147,626 (31,350 flops), top 19,036 (4,473 flops) | r27 |
-| Sustained rate, workload | min(500, ORDER_ENTRIES x 1000/160) lines per kilocycle | 500 (ORDER_ENTRIES 112) | bench at 3c460cc |
-| Snoop latency | at most 6 cycles | 5 | bench at 3c460cc |
-| Coverage | 90% of lines and branches | 98.9% of lines, 98.4% of branches | top sign-off coverage at 3c460cc |
-| Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 (90%), control 18 of 20 (90%); partition 26 of 30 (86.7%), control 18 of 20 (90%) | sign-off mutants at 3c460cc (top), r27 whole run (partition) |
-| Scan chains | 16, within 5% | 14 in the partition of 2,239 to 2,240 flops, 2 at the top of 2,236 to 2,237: 0.2% apart; every chain shifts through the final netlists | r27, floorplan and scan checks |
-| Utilization per region | 62% | planned 63.7% (partition) and 58.2% (top) in the frozen outline: missed; placed 59% and 55.9%, routed 62% and 58% | r27, floorplan check |
-| Die | 3:2, at most 9,200,000 um2 (partition block at most 7,200,000 um2) | 3713.76 x 2475.90 um (9.195 mm2); block 2978.88 x 2415.42 um (7.195 mm2) | r22 to r27 |
-| Router violations, antennas | none | 0 at both levels | r27 |
-| Standby with the switched state unknown | no unknown always-on state or output while clamped, traffic correct after | pass on the RTL and on both levels' final netlists: 965 clamped cycles with no unknown always-on state or output, 65,173 checks each, 67 core events within 10 cycles of a clamp edge | r27b, power-down checks |
-| Isolation, always-on clock, power intent | a clamp on every partition output, no switched cell in the always-on clock | pass: 965 outputs and clamps, 855 clock tree cells to the top registers, none in the partition | r27, own checks |
-| Static IR drop | 0.8% per level, at the power of the workload's streaming window (`workload_start_ns` to `workload_end_ns`) | partition VDD_SW 0.037%, VSS 0.039%; top VDD 0.169%, VDD_SW 0.324%, VSS 0.274%, at the whole run's average power, to be replaced by runs over the window | r27, sign-off ir over the whole workload run |
-| Idle cell power | at most 15% of the workload's | 10.9% (28.3 mW against 259.6 mW) | r27, idle power check |
-| Clock arrival between levels | within 0.3 ns | 0.231 ns slow, 0.051 ns fast, on sign-off's extraction | r27, clock check |
-| TopMetal2 spacing, supply taps | 5 um; 6 VDD, 4 VDD_SW | pass; 6 VDD, 4 VDD_SW, 10 VSS | r27, layout check |
-| DRC | clean | clean at both levels with the kit's main rules (590 rules); the extra and density rules not run | r27, sign-off drc |
-| LVS | clean | clean at both levels: partition 469,151 instances, top 84,844 with the partition signed off inside | r27, sign-off lvs |
+| Setup and hold at sign-off, partition, func and shift, every corner | no negative slack | setup +0.0029 ns, hold +0.0881 ns; all 30 items met (first whole run) | r29, partition's whole sign-off run |
+| Setup and hold at sign-off, top, every mode and corner | no negative slack | setup +0.088 ns (func slow), hold +0.050 ns (shift fast); all 69 items met, recovery and removal from `hresetn` among them | r29, top's whole sign-off run |
+| Slew, load, fanout, port buffers | within the limits, a buffer at every port | all met at both levels (19 and 28 items) | r29, sign-off electrical |
+| clk_sys after the routed ECO, flow's own extraction at sign-off's corners | no negative slack | partition +0.0311 ns, top +0.0298 ns; hold +0.0883 and +0.0960 ns | r29 |
+| clk_sys, slow corner, placed | WNS no worse than -0.33 ns | partition +0.11 ns, top +0.47 ns | r29 |
+| Flat timing of both levels | no negative slack | dma_off and shift met, every hold met (+0.048 ns worst); func slow -0.031 ns (tns -0.104 ns) on five clamp-enable paths to outputs: missed | r29, flat timing |
+| Cells, synthesized | about 105,000 in all | partition 149,659 (31,576 flops), top 19,075 (4,475 flops) | r29 |
+| Sustained rate, workload | min(500, ORDER_ENTRIES x 1000/160) lines per kilocycle | 500 (ORDER_ENTRIES 112) | bench at aa369ea |
+| Snoop latency | at most 6 cycles | 5 | bench at aa369ea |
+| Core event against DMA operations of its line | acknowledged after the operations looked up before it | at most 9 cycles after their last R beat, 4 after their last B response; a master polling the line holds no event back | bench at aa369ea, polling run |
+| Coverage | 90% of lines and branches | partition's run: passes (3 of 3 items) | r29, top's whole sign-off run |
+| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 with the ordering run's new case (25 of 30 before), control 18 of 20; top 27 of 30 at 5fc0f87 | r29, whole sign-off runs |
+| Scan chains | 16, within 5% | 14 in the partition and 2 at the top, of 2,237 to 2,256 flops: 0.8% apart; every chain shifts through the final netlists | r29, floorplan and scan checks |
+| Utilization per region | 62% | planned 64.1% (partition) and 58.2% (top) in the frozen outline: missed; placed 59.6% and 55.9% | r29, floorplan check |
+| Die | 3:2, at most 9,200,000 um2 (partition block at most 7,200,000 um2) | 3713.76 x 2475.90 um (9.195 mm2); block 2978.88 x 2415.42 um (7.195 mm2) | r22 to r29 |
+| Router violations, antennas | none | 0 at both levels | r29 |
+| Standby with the switched state unknown | no unknown always-on state or output while clamped, traffic correct after | pass on the RTL and on both levels' final netlists (65,173 checks) | r29, power-down checks |
+| Isolation, always-on clock, power intent | a clamp on every partition output, no switched cell in the always-on clock | pass | r29, own checks |
+| Static IR drop | 0.8% per level, at the power of the workload's streaming window (`workload_start_ns` to `workload_end_ns`) | top VDD 0.220%, VDD_SW 0.907%: missed, VSS 0.711%, with the partition at 210 mW (206.35 mW in its own run); partition passes | r29, sign-off ir |
+| Idle cell power | at most 15% of the workload's | 11.2% (29.4 mW against 263.8 mW) | r29, idle power check |
+| Clock arrival between levels | within 0.3 ns | 0.132 ns slow, 0.021 ns fast, on sign-off's extraction | r29, clock check |
+| TopMetal2 spacing, supply taps | 5 um; 6 VDD, 4 VDD_SW | pass, closest wide lines 10 um apart; 6 VDD, 4 VDD_SW, 10 VSS | r29, layout check |
+| DRC | clean | clean at the partition with the kit's main rules; the extra and density rules not run | r29, sign-off drc |
+| LVS | clean | clean at the partition (10 of 10) | r29, sign-off lvs |
 
 ## Documents
 
@@ -104,39 +107,39 @@ results go to `build/`, which may be a link to a cache folder.
 
 ## RTL
 
-The RTL was frozen at b5f96b9 for runs r20 to r25 (runs/r22_rtl_freeze.rst). Two misses of that RTL had their
-cause in it, so it changed once more, at 3c460cc: the sustained rate (490 against 500 lines per kilocycle;
-runs/r23_throughput.rst and runs/r26_throughput_fix.rst) and the chain balance (a flop ratio between the levels
-that no window of 16 chains holds; Fennel-SCU design review, section Scan chain move). The same change declares the
-registered arrays of line addresses from bit 0, proved equal module by module, which lets sign-off's rtl check pair
-their bits. The die stays 3713.76 x 2475.90 um (9.195 mm2), with the partition block 2978.88 x 2415.42 um at
-x = 684.48 um, as the die-area goals keep it; the floorplan's notes say how the regions are filled (flow/README.rst,
-Outline and regions).
+The RTL was frozen at b5f96b9 for runs r20 to r25 (runs/r22_rtl_freeze.rst) and changed at 3c460cc for the
+sustained rate and the chain balance (runs/r23_throughput.rst, runs/r26_throughput_fix.rst; Fennel-SCU design
+review, section Scan chain move). It changed again at 6e8a193 for the event hold: a core's FILL, UPGRADE or
+WRITEBACK that waited for the DMA operations of its line could be passed for ever by later lookups of that line,
+and the ordering table now picks no first lookup of the line while the event heads its core's queue (Fennel-SCU
+specification, section Core events). The die stays 3713.76 x 2475.90 um (9.195 mm2), with the partition block
+2978.88 x 2415.42 um at x = 684.48 um, as the die-area goals keep it; the floorplan's notes say how the regions are
+filled (flow/README.rst, Outline and regions).
 
 ## Closed and open
 
-Closed as of run r27: the specification, interface, budgets and review documents; both protocol models; the full
-RTL of every unit at full size; the testbench with its runs, all passing; coverage; the mutant scores; the sustained
-rate of 500 lines per kilocycle at ORDER_ENTRIES 112; 16 scan chains within 0.2% of each other; the constraints of
-every mode at both levels, with dma_off closing the clamps and stopping the partition's clock as the power
-controller does; both levels synthesized, placed, routed and repaired on sign-off's own extraction and corners to
-GDS, with their hand-off views; the UPF; standby with the switched state unknown on the RTL and on the final
-netlists; the isolation, always-on clock and power intent checks; the other own checks, each seen to fail on its
-spoiled input. Sign-off: SIGNOFF PASS at both levels on r27 (partition, then the top with its levels check), both recorded with --record.
+Closed as of run r29: the specification, interface, budgets and review documents; both protocol models; the full
+RTL of every unit at full size, with the event hold; the testbench with its runs, all passing, the polling and
+ahead runs among them; coverage; the mutant scores; the sustained rate of 500 lines per kilocycle at ORDER_ENTRIES
+112; 16 scan chains within 0.8% of each other; the constraints of every mode at both levels, with `hresetn` timed
+as an AHB input and dma_off closing the clamps and stopping the partition's clock as the power controller does; both
+levels synthesized, placed, routed and repaired on sign-off's own extraction and corners to GDS, with their hand-off
+views; the UPF; standby with the switched state unknown on the RTL and on the final netlists; the isolation,
+always-on clock and power intent checks; the other own checks, each seen to fail on its spoiled input. Sign-off:
+the partition passes every check of its first whole run of r29 but the mutants and one gate-level run, both since answered.
 
 Open, as `signoff/pending` lists with figures:
 
+* the top's static drop on VDD_SW at the workload's peak power, 0.907% against 0.8% with the partition at 210 mW
+  (its own run over the window gives 206.35 mW); VDD and VSS meet. The top's TopMetal2 straps went from 16 to 23 um,
+  which took VDD_SW from 0.955% and VSS from 0.747%; the cause of the rest is not found (runs/r29_event_hold.rst,
+  Top grid for the partition's peak current);
 * the planned utilization per region (floorplan check). The die-area goals keep the outline of r22, and the
-  netlists with the line collection in the partition plan at 63.7% and 58.2% in it with the plan's 20% allowance
-  for the clock tree and repair; sized at 62% each with that allowance they would need 9.28 mm2. The growth
-  measured in r27 (15.6% for the partition) gives an outline of 9.06 mm2 with both regions at 62%; its trial
-  (r28) closed the partition, but the top's global route overflowed over the partition's east edge (469% near
-  (3600, 1526) um), for a cause not yet found;
-* flat timing in func at the slow corner, on the clamp-enable paths to the east outputs (-0.070 ns, r27b). The top's
-  own sign-off meets them;
-* release 1.0: `make signoff` from a clean checkout and `signoff run --release` at both levels, then the hand-off
-  folder from the final layouts; the hand-off views and flat timing have been built on r27b, the manifest of
-  hand-off results not yet;
+  netlists plan at 64.1% (partition) and 58.2% (top) in it with the plan's 20% allowance for the clock tree and
+  repair. An outline sized from measured growth (trial r28, 9.06 mm2 with both regions at 62%) closed the
+  partition, but the top's global route overflowed over the partition's east edge, for a cause not yet found;
+* flat timing in func at the slow corner, on the clamp-enable paths to the outputs (-0.031 ns, r29). The top's own
+  sign-off meets them;
+* release 1.0: `make signoff` from a clean checkout and `signoff run --release` at both levels;
 * the kit's extra DRC rules and its density rules, which no run has applied (neither level has metal fill). The
-  extra rules are left out as the command's release bars do for a design of this size, because with them the
-  partition's deck had not ended after two hours.
+  extra rules are left out as the command's release bars do for a design of this size.
