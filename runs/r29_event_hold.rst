@@ -165,3 +165,62 @@ little with longer taps (40 um 0.37%, 200 um 0.33%), grew with a 50 um strap pit
 not change when the partition's TopMetal1 pins were widened from 2.2 to 6 um in a copy of its abstract; the
 explanation in eb776b6's message, that the drop lies in those pins, is therefore not borne out. Ten times lower
 sheet resistance of TopMetal1 or TopMetal2 in the estimate halves it.
+
+Sign-off, partition: whole runs
+-------------------------------
+
+The first whole run (``signoff run signoff/fennel_dma.toml -j 4 --record`` from a clean clone at b8047f0, 108 min)
+failed two checks::
+
+    FAIL  mutants      1 of 2 items passed, 3045 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    FAIL  gatesim      12 of 14 items passed, 1990 s
+        fail synth/test=random,seed=2: fails from ones: BENCH FAIL port 2 B for AW 0080c848: BRESP 0, expected 2
+    SIGNOFF FAIL fennel_dma (not signed off): 26 passed; failed: mutants, gatesim
+
+The partition's mutants are drawn from its RTL, which the event hold changed. Of the survivors, only mutant 14
+(``has_pred[11]`` stuck at 0 where a read placed ahead of a gate takes the gate's predecessor) breaks a documented
+rule: the read went to memory ahead of an older write of its line. The ordering run now places such a read between a
+landed and a waiting write, with the waiting write in entries 11 and 111, and checks that it returns the older
+write's bytes (cd49835). Mutants 26, 95 and 97 change no port behaviour that the documents state: 95 reads a term of
+an entry that never reaches the READY phase, 26 delays one read allocation by a cycle in a full table, and 97 lets a
+new entry of another line go to lookup a cycle ahead of one waiting entry, which the real RTL also does when the tag
+pipeline stalls (the specification now says so). The gate-level fault came from the reference model, which matched
+writes without strobes to memory responses in AW order (34dd15c). The partition's bench also runs random seed 12,
+the standby run with the read placed ahead, and the polling run.
+
+The second whole run (same command, clean clone at a1686ff with the lock beside it, 124 min, peak about 31 GB)::
+
+    PASS  drc          3 of 3 items passed, 2140 s
+    PASS  gatesim      18 of 18 items passed, 2328 s
+    PASS  lvs          10 of 10 items passed, 2669 s
+    PASS  mutants      2 of 2 items passed, 3052 s
+    PASS  slack        30 of 30 items passed, 3076 s
+    PASS  sdc          20 of 20 items passed, 5946 s
+    PASS  ir           2 of 2 items passed, 6392 s
+    PASS  routing      6 of 6 items passed, 7344 s
+    figures: ... power_mw=206.35 ... setup_slack_ns=0.002887 hold_slack_ns=0.088138 timed_endpoints=131569 ...
+    SIGNOFF PASS fennel_dma: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Partition, worst setup and hold slack (ns) of each mode and corner
+   :header-rows: 1
+
+   * - Mode
+     - Slow 1.08 V 125 C
+     - Typ 1.20 V 25 C
+     - Fast 1.32 V -40 C
+   * - func
+     - +0.0029 / +0.1967
+     - +0.7298 / +0.1580
+     - +1.0008 / +0.0881
+   * - shift
+     - +26.861 / +0.1967
+     - +27.283 / +0.1580
+     - +27.522 / +0.0882
+
+Other figures: power over the streaming window 206.35 mW (r27's whole-run average was 71.27 mW); IR drop VDD_SW
+0.081%, VSS 0.081% (0.97 mV each); mutants 26 of 30 (86.7%), control 18 of 20; coverage through the partition
+99.0% of lines, 98.6% of branches; gatesim 18 of 18 (nine runs on the synthesized and the final netlists, from three
+random starts and all ones); LVS compares 472,001 instances; DRC with the kit's main rules (590 rules), the extra
+rules and density not run, as the command's notes say. The worst setup path runs from ``dma0_wvalid`` to
+``u_port0/w_addr[0]``; the flow read +0.0311 ns after the ECO.

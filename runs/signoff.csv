@@ -4,18 +4,18 @@ fennel_dma,bench_order_entries,112
 fennel_dma,bench_snoop_latency_cycles,5
 fennel_dma,bench_workload_end_ns,73580
 fennel_dma,bench_workload_start_ns,46914
-fennel_dma,cell_area_um2,3.6134e+06
+fennel_dma,cell_area_um2,3.67187e+06
 fennel_dma,core_area_um2,7.10182e+06
 fennel_dma,die_area_um2,7.19525e+06
 fennel_dma,excepted_endpoints,0
 fennel_dma,exceptions,5
-fennel_dma,hold_slack_ns,0.093777
+fennel_dma,hold_slack_ns,0.088138
 fennel_dma,period_ns,6.6667
-fennel_dma,power_mw,71.2684
-fennel_dma,setup_slack_ns,0.015737
-fennel_dma,synth_cells,147626
-fennel_dma,timed_endpoints,130665
-fennel_dma,wire_length_um,1.66436e+07
+fennel_dma,power_mw,206.352
+fennel_dma,setup_slack_ns,0.002887
+fennel_dma,synth_cells,149659
+fennel_dma,timed_endpoints,131569
+fennel_dma,wire_length_um,1.71744e+07
 fennel_scu,bench_lines_per_kcycle,500
 fennel_scu,bench_order_entries,112
 fennel_scu,bench_snoop_latency_cycles,5
