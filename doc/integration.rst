@@ -304,11 +304,9 @@ block's taps. The chip's drop from its pads to the taps comes on top. A chip bud
 must therefore set aside 1.6% (19.2 mV) for the block on VDD_SW and VSS, and 0.8% on VDD, at workload power.
 
 Sign-off takes power and the static drop over the workload's streaming window, from the bench figure
-``workload_start_ns`` to ``workload_end_ns``, which is the peak. The figures below and the tap currents in the
-block's IR report are still those of the earlier runs (partition from run r23, top from run r24), which averaged
-power over the whole workload run, reset, fill of dirty lines and drain included. They are too low, and will be
-replaced by the windowed runs. The partition's drop counts from its TopMetal1 pins, and the top's from its TopMetal2
-taps, so on VDD_SW and VSS the two add where the rails join.
+``workload_start_ns`` to ``workload_end_ns``, which is the peak: 206.35 mW in the partition and 260.42 mW in the
+whole block (run r29). The partition's drop counts from its TopMetal1 pins, and the top's from its TopMetal2 taps,
+so on VDD_SW and VSS the two add where the rails join.
 
 .. list-table::
    :header-rows: 1
@@ -320,24 +318,41 @@ taps, so on VDD_SW and VSS the two add where the rails join.
      - Limit at workload power
    * - VDD
      - none
-     - 1.96 mV (0.163%)
-     - 0.163%
+     - 2.64 mV (0.220%)
+     - 0.220%
      - 1.6%
    * - VDD_SW
-     - 0.40 mV (0.033%)
-     - 0.00% (its straps carry the partition's current to the taps, which the top's run does not count)
-     - 0.033%
+     - 0.97 mV (0.081%)
+     - 10.70 mV (0.892%), above the top's share of 0.8%
+     - 0.973%
      - 1.6%
    * - VSS
-     - 0.40 mV (0.033%)
-     - 1.41 mV (0.118%)
-     - 0.151%
+     - 0.97 mV (0.081%)
+     - 8.39 mV (0.699%)
+     - 0.780%
      - 1.6%
 
-The whole-run average power behind them is 69.7 mW in the partition and 39.0 mW at the top, whose run counts the
-partition only as its timing model states, so the top's figures are estimates. Each map below, from the same runs,
-shows one rail's worst drop per bin, white at none and red at the rail's worst, drawn by ``flow/ir_map.py`` from
-sign-off's node voltages.
+The current of each tap at that power, from the same run, is below. The chip's grid must deliver it to each tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Taps (um, centre)
+     - Current (mA)
+   * - VDD
+     - (171.1, 623.0), (513.4, 623.0), (171.1, 1823.0), (513.4, 1823.0), (1237.9, 2423.0), (2475.8, 2423.0)
+     - 9.1, 10.4, 10.6, 12.0, 2.1, 0.8; 44.9 in all
+   * - VDD_SW
+     - (1429.2, 589.0), (1429.2, 1789.0), (2918.6, 589.0), (2918.6, 1789.0)
+     - 41.7, 44.7, 41.3, 44.3; 172.0 in all
+   * - VSS
+     - beside the VDD and VDD_SW taps in the same order, 33 um above or below them
+     - 21.9, 26.9, 18.8, 24.1, 3.0, 1.6, 24.2, 30.8, 30.7, 35.5; 217.5 in all
+
+Each map below, from the same run, shows one rail's worst drop per bin, white at none and red at the rail's worst,
+drawn by ``flow/ir_map.py`` from sign-off's node voltages. The top's VDD_SW has no map, since its only load node is
+the partition.
 
 .. image:: ir_fennel_dma_VDD_SW.png
 .. image:: ir_fennel_dma_VSS.png

@@ -224,3 +224,58 @@ Other figures: power over the streaming window 206.35 mW (r27's whole-run averag
 random starts and all ones); LVS compares 472,001 instances; DRC with the kit's main rules (590 rules), the extra
 rules and density not run, as the command's notes say. The worst setup path runs from ``dma0_wvalid`` to
 ``u_port0/w_addr[0]``; the flow read +0.0311 ns after the ECO.
+
+Sign-off, top: whole run
+------------------------
+
+``signoff run signoff/fennel_scu.toml -j 12 --record`` from a clean clone at 00b3852 with the lock beside it, after
+the partition's passing run, 16 min::
+
+    PASS  lvs          11 of 11 items passed, 804 s
+    PASS  mutants      2 of 2 items passed, 928 s
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  ir           2 of 3 items passed
+        fail drop/VDD_SW: 0.89158 % (at most 0.8), 10.7 mV at u_dma (2174.56, 1215.47)
+    figures: ... power_mw=260.42 period_ns=6.6667 setup_slack_ns=0.087915 hold_slack_ns=0.050241 ...
+    SIGNOFF OPEN fennel_scu (not signed off): 29 passed; open: ir; not applicable: frozen, rebuilt, faults, record
+
+.. list-table:: Top, worst setup and hold slack (ns) of each mode and corner
+   :header-rows: 1
+
+   * - Mode
+     - Slow 1.08 V 125 C
+     - Typ 1.20 V 25 C
+     - Fast 1.32 V -40 C
+   * - func
+     - +0.0879 / +0.2674
+     - +1.3554 / +0.1742
+     - +1.9848 / +0.0845
+   * - dma_off
+     - +0.0904 / +0.2674
+     - +1.4769 / +0.1742
+     - +2.0570 / +0.0788
+   * - shift
+     - +5.3521 / +0.2050
+     - +5.8864 / +0.1092
+     - +6.1858 / +0.0502
+
+The slack items include recovery and removal from ``hresetn`` at the register flops and the link synchronizer on
+``hclk`` (removal +0.590 ns at func slow, +0.057 ns at shift fast). Other figures: power 260.42 mW over the streaming
+window with the partition's 206.35 mW; IR drop VDD 0.220%, VDD_SW 0.892% (open, listed), VSS 0.699%; tap currents
+VDD 44.9 mA, VDD_SW 172.0 mA, VSS 217.5 mA in all (doc/integration.rst has each tap); mutants 28 of 30, control 17 of
+20; coverage 98.9% of lines, 98.5% of branches; gatesim 24 of 24; LVS compares 85,126 instances with the partition's
+inside accepted by its signed-off run; electrical 28 of 28; goals: throughput margin 0, snoop latency 5 cycles, die
+area 9,194,898 um2 against at most 9,200,000.
+
+Own checks
+----------
+
+On r29's final layouts, run as CI runs them: early checks of both placed DEFs, route checks, equivalence of both
+levels, scan shift of all 16 chains, power-down with the switched state unknown (65,173 checks), TopMetal2 spacing
+and taps (closest wide lines 10 um apart; 6 VDD, 4 VDD_SW, 10 VSS taps), clock arrival between the levels
+(0.132 ns slow, 0.021 ns fast), idle power (11.2%, 29.4 mW against 263.8 mW), isolation, the always-on clock, the
+UPF, the four-state reset run and the proofs pass, each with its spoiled input failing. The floorplan check fails
+only the planned utilization (64.1% and 58.2%). Flat timing (``make handoff`` and ``make flat-timing``): func slow
+-0.031 ns (tns -0.104 ns) on five clamp-enable paths to outputs, worst ``u_power/clamp_on[1]`` to ``scan_out[6]``;
+dma_off +0.091 ns, every hold +0.048 ns or more. Not run on r29: ``make signoff`` from a clean checkout, ``--release``
+runs, and the hand-off results manifest.

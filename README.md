@@ -12,16 +12,17 @@ switched supply VDD_SW, which the board cuts in standby while the tags on VDD ke
 The picture shows the top level routed in run r29, with the tag column on the west and the partition as a block
 filling the rest. `doc/routed_fennel_dma.png` shows the partition, and `doc/layout_*.png` both levels as placed.
 
-**Neither level is signed off on r29 yet, and release 1.0 has not been made.** Run r29 lays out the RTL with the
-event hold (6e8a193): a core's FILL, UPGRADE or WRITEBACK that waits for the DMA operations of its line is no longer
-passed for ever by later lookups of that line. The same run times `hresetn` as the AHB input it is and takes power
-and IR drop over the workload's streaming window. Both levels reach GDS in the outline frozen at r22, with no router
-violation, and the flow meets setup and hold at sign-off's extraction after the routed ECO (partition +0.031 ns,
-top +0.030 ns). The partition's first whole sign-off run of r29 failed its mutants (25 of 30) and one gate-level
-run, a reference-model fault; both are answered (a better ordering test, 26 of 30, and the model mended), and the
-whole runs of both levels that follow are recorded in runs/r29_event_hold.rst. The top's static drop on VDD_SW at
-peak power misses (0.907% against 0.8%). What is still open stands in `signoff/pending` with its figure, and in the
-list at the end of this page.
+**The partition gives SIGNOFF PASS on r29 and the top SIGNOFF OPEN, with one item open; release 1.0 has not been
+made.** Run r29 lays out the RTL with the event hold (6e8a193): a core's FILL, UPGRADE or WRITEBACK that waits for
+the DMA operations of its line is no longer passed for ever by later lookups of that line. The same run times
+`hresetn` as the AHB input it is and takes power and IR drop over the workload's streaming window. Both levels
+reach GDS in the outline frozen at r22, with no router violation. The partition's whole sign-off run passes all 29
+checks (setup +0.0029 ns, hold +0.0881 ns), and the top's, made after it, passes 29 of 30 checks, levels, LVS with
+the partition inside and DRC among them (setup +0.088 ns, hold +0.050 ns). The open one is the top's static drop on
+VDD_SW at peak power, 0.892% against 0.8%, listed in `signoff/pending`. Two of the project's own checks still miss:
+the planned utilization of the frozen outline (64.1% and 58.2% against 62%), and flat timing by 0.031 ns on the
+clamp-enable paths. What is still open stands in `signoff/pending` with its figure, and in the list at the end of
+this page.
 
 ## Targets and results
 
@@ -32,7 +33,7 @@ and sign-off figures from the whole sign-off runs that the rows name.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup and hold at sign-off, partition, func and shift, every corner | no negative slack | setup +0.0029 ns, hold +0.0881 ns; all 30 items met (first whole run) | r29, partition's whole sign-off run |
+| Setup and hold at sign-off, partition, func and shift, every corner | no negative slack | setup +0.0029 ns (func slow), hold +0.0881 ns (fast); all 30 items met | r29, partition's whole sign-off run |
 | Setup and hold at sign-off, top, every mode and corner | no negative slack | setup +0.088 ns (func slow), hold +0.050 ns (shift fast); all 69 items met, recovery and removal from `hresetn` among them | r29, top's whole sign-off run |
 | Slew, load, fanout, port buffers | within the limits, a buffer at every port | all met at both levels (19 and 28 items) | r29, sign-off electrical |
 | clk_sys after the routed ECO, flow's own extraction at sign-off's corners | no negative slack | partition +0.0311 ns, top +0.0298 ns; hold +0.0883 and +0.0960 ns | r29 |
@@ -42,20 +43,20 @@ and sign-off figures from the whole sign-off runs that the rows name.
 | Sustained rate, workload | min(500, ORDER_ENTRIES x 1000/160) lines per kilocycle | 500 (ORDER_ENTRIES 112) | bench at aa369ea |
 | Snoop latency | at most 6 cycles | 5 | bench at aa369ea |
 | Core event against DMA operations of its line | acknowledged after the operations looked up before it | at most 9 cycles after their last R beat, 4 after their last B response; a master polling the line holds no event back | bench at aa369ea, polling run |
-| Coverage | 90% of lines and branches | partition's run: passes (3 of 3 items) | r29, top's whole sign-off run |
-| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 with the ordering run's new case (25 of 30 before), control 18 of 20; top 27 of 30 at 5fc0f87 | r29, whole sign-off runs |
+| Coverage | 90% of lines and branches | partition 99.0% of lines, 98.6% of branches; top 98.9% of lines, 98.5% of branches | r29, top's whole sign-off run |
+| Mutants | 85% of 30, 70% of 20 in control | partition 26 of 30 (86.7%), control 18 of 20; top 28 of 30 (93.3%), control 17 of 20 (85%) | r29, whole sign-off runs |
 | Scan chains | 16, within 5% | 14 in the partition and 2 at the top, of 2,237 to 2,256 flops: 0.8% apart; every chain shifts through the final netlists | r29, floorplan and scan checks |
 | Utilization per region | 62% | planned 64.1% (partition) and 58.2% (top) in the frozen outline: missed; placed 59.6% and 55.9% | r29, floorplan check |
 | Die | 3:2, at most 9,200,000 um2 (partition block at most 7,200,000 um2) | 3713.76 x 2475.90 um (9.195 mm2); block 2978.88 x 2415.42 um (7.195 mm2) | r22 to r29 |
 | Router violations, antennas | none | 0 at both levels | r29 |
 | Standby with the switched state unknown | no unknown always-on state or output while clamped, traffic correct after | pass on the RTL and on both levels' final netlists (65,173 checks) | r29, power-down checks |
 | Isolation, always-on clock, power intent | a clamp on every partition output, no switched cell in the always-on clock | pass | r29, own checks |
-| Static IR drop | 0.8% per level, at the power of the workload's streaming window (`workload_start_ns` to `workload_end_ns`) | top VDD 0.220%, VDD_SW 0.907%: missed, VSS 0.711%, with the partition at 210 mW (206.35 mW in its own run); partition passes | r29, sign-off ir |
+| Static IR drop | 0.8% per level, at the power of the workload's streaming window (`workload_start_ns` to `workload_end_ns`) | partition VDD_SW 0.081%, VSS 0.081% at 206.35 mW; top VDD 0.220%, VDD_SW 0.892%: missed, VSS 0.699%, at 260.42 mW in the block | r29, whole sign-off runs |
 | Idle cell power | at most 15% of the workload's | 11.2% (29.4 mW against 263.8 mW) | r29, idle power check |
 | Clock arrival between levels | within 0.3 ns | 0.132 ns slow, 0.021 ns fast, on sign-off's extraction | r29, clock check |
 | TopMetal2 spacing, supply taps | 5 um; 6 VDD, 4 VDD_SW | pass, closest wide lines 10 um apart; 6 VDD, 4 VDD_SW, 10 VSS | r29, layout check |
-| DRC | clean | clean at the partition with the kit's main rules; the extra and density rules not run | r29, sign-off drc |
-| LVS | clean | clean at the partition (10 of 10) | r29, sign-off lvs |
+| DRC | clean | clean at the partition with the kit's main rules (590 rules); top clean; the extra and density rules not run | r29, sign-off drc |
+| LVS | clean | clean: partition 472,001 instances; top 85,126 with the partition signed off inside | r29, sign-off lvs |
 
 ## Documents
 
@@ -126,12 +127,13 @@ as an AHB input and dma_off closing the clamps and stopping the partition's cloc
 levels synthesized, placed, routed and repaired on sign-off's own extraction and corners to GDS, with their hand-off
 views; the UPF; standby with the switched state unknown on the RTL and on the final netlists; the isolation,
 always-on clock and power intent checks; the other own checks, each seen to fail on its spoiled input. Sign-off:
-the partition passes every check of its first whole run of r29 but the mutants and one gate-level run, both since answered.
+SIGNOFF PASS of the partition on r29, and SIGNOFF OPEN of the top with only its VDD_SW drop open, both recorded
+with `--record`.
 
 Open, as `signoff/pending` lists with figures:
 
-* the top's static drop on VDD_SW at the workload's peak power, 0.907% against 0.8% with the partition at 210 mW
-  (its own run over the window gives 206.35 mW); VDD and VSS meet. The top's TopMetal2 straps went from 16 to 23 um,
+* the top's static drop on VDD_SW at the workload's peak power, 0.892% against 0.8% (r29, top's whole run, with
+  the partition at its own run's 206.35 mW); VDD and VSS meet. The top's TopMetal2 straps went from 16 to 23 um,
   which took VDD_SW from 0.955% and VSS from 0.747%; the cause of the rest is not found (runs/r29_event_hold.rst,
   Top grid for the partition's peak current);
 * the planned utilization per region (floorplan check). The die-area goals keep the outline of r22, and the
