@@ -260,7 +260,7 @@ the partition's passing run, 16 min::
      - +6.1858 / +0.0502
 
 The slack items include recovery and removal from ``hresetn`` at the register flops and the link synchronizer on
-``hclk`` (removal +0.590 ns at func slow, +0.057 ns at shift fast). Other figures: power 260.42 mW over the streaming
+``hclk`` (removal +0.529 ns at func slow, +0.050 ns at shift fast, the worst hold item of the run). Other figures: power 260.42 mW over the streaming
 window with the partition's 206.35 mW; IR drop VDD 0.220%, VDD_SW 0.892% (open, listed), VSS 0.699%; tap currents
 VDD 44.9 mA, VDD_SW 172.0 mA, VSS 217.5 mA in all (doc/integration.rst has each tap); mutants 28 of 30, control 17 of
 20; coverage 98.9% of lines, 98.5% of branches; gatesim 24 of 24; LVS compares 85,126 instances with the partition's
