@@ -93,9 +93,9 @@ Run r26 adds two forwarded-line registers (``MERGE_LINES`` = 22). Its synthesis 
 
 The move of the line collection into the partition (section Scan chains) takes 768 flops, nine clock gates and the
 fourth-beat and engine multiplexers from ``scu_snoop`` and ``scu_link`` into ``dma_merge``. We take its area from
-synthesis, which maps the multiplexers onto AND-OR cells rather than ``sg13g2_mux2_1``. The partition then has
-147,529 cells and 31,350 flops, and the top 19,036 cells and 4,473 flops. The floorplan script sizes the regions
-from these netlists as the table shows.
+synthesis, which maps the multiplexers onto AND-OR cells rather than ``sg13g2_mux2_1``. Run r27's netlists, the
+first after the move, give the partition 147,529 cells and 31,350 flops, and the top 19,036 cells and 4,473 flops.
+The floorplan script sizes the regions from these netlists as the table shows.
 
 .. list-table:: Regions sized from the synthesized netlists, before and after the move (um2 unless noted)
    :header-rows: 1
@@ -140,8 +140,8 @@ added. The partition at 7.386 mm2 and the die at 9.280 mm2 then lie above their 
 
 The outline therefore stays as frozen at r22, which the die-area goals of both levels name, and the floorplan script
 gives the utilization that the netlists reach in it instead of sizing the outline. Neither level is shrunk or padded:
-the same netlists fill more of the same outline. With the 20% allowance the partition plans at 63.7% of its core and
-the top at 58.2% of its region. The 20% is on the high side: r25's final partition had grown by 17% over its scan
+the same netlists fill more of the same outline. With the 20% allowance, run r27's netlists planned at 63.7% of the
+partition's core and 58.2% of the top's region, and run r29's, with the event hold, plan at 64.1% and 58.2%. The 20% is on the high side: r25's final partition had grown by 17% over its scan
 netlist. Run r27 laid the moved netlists out in the frozen outline. The partition was 59% used when placed and 62%
 after the routed ECO, and both levels routed with no router violation.
 
@@ -704,7 +704,7 @@ all 768, and no flop is added anywhere.
 
    * - Unit
      - Before the move (r26)
-     - After the move
+     - After the move (r27)
    * - ``scu_snoop``, 2 copies
      - 2,088
      - 1,576
@@ -730,8 +730,8 @@ all 768, and no flop is added anywhere.
      - 5.84
      - 7.01
 
-The ratio of 7.01 lies in the window of two top chains, so ``DMA_CHAINS`` is 14. The 14 partition chains hold
-2,239 or 2,240 flops and the 2 top chains 2,236 or 2,237, which is 0.2% apart. A chain of 2,240 flops loads in
+The ratio of 7.01 lies in the window of two top chains, so ``DMA_CHAINS`` is 14. In run r27's netlists the 14
+partition chains hold 2,239 or 2,240 flops and the 2 top chains 2,236 or 2,237, which is 0.2% apart. A chain of 2,240 flops loads in
 89.6 us at the 25 MHz shift clock.
 
 Other moves were weighed at 112 entries and found worse.
@@ -770,7 +770,7 @@ One top flop weighs about seven partition flops here, so the top's count sets th
 its shortest, and we test each table size also with both levels 100 flops off in the worst direction, which
 synthesis of a later change may well bring.
 
-.. list-table:: Chains of 14 and 2 against ``ORDER_ENTRIES``, top at 4,473 flops
+.. list-table:: Chains of 14 and 2 against ``ORDER_ENTRIES``, with run r27's top of 4,473 flops
    :header-rows: 1
 
    * - ``ORDER_ENTRIES``

@@ -191,10 +191,10 @@ First review
      - major
      - The windows are stated, and ``ORDER_ENTRIES`` and the side of the forwarded-line registers are set at the
        first synthesis. The flops counted at synthesis in run r20 gave a ratio of 5.73, outside every window. The
-       line collection then moved into the partition, and synthesis gives 31,350 and 4,473 flops, a ratio of 7.01
-       in the window of 14 and 2 chains (Fennel-SCU budgets, section Scan chains).
+       line collection then moved into the partition, and run r27's synthesis gave 31,350 and 4,473 flops, a ratio
+       of 7.01 in the window of 14 and 2 chains (Fennel-SCU budgets, section Scan chains).
      -
-       * chain check of ``make floorplan-check`` in CI (not yet run on a layout of the moved RTL)
+       * chain check of ``make floorplan-check`` in CI (run r29: 16 chains of 2,237 to 2,256 flops, 0.8% apart)
 
 Second review
 -------------
@@ -368,8 +368,8 @@ figures.
        under the margin test, in place of the rule by cell count. The allowed range is 96 to 128, and the planned
        cell count is taken from the synthesis of the moved RTL (Fennel-SCU budgets, section Scan chains).
      -
-       * chain lengths from synthesis (``make syn-dma syn-scu``), 2,236 to 2,240 flops
-       * chain check of ``make floorplan-check`` in CI, on the next layout
+       * chain lengths from synthesis (``make syn-dma syn-scu``), 2,236 to 2,240 flops in run r27
+       * chain check of ``make floorplan-check`` in CI on every layout, 2,237 to 2,256 flops in run r29
    * - C3
      - The plan put the response beat registers in the snoop logic east of the tag column, while the floorplan
        brings the core channels in at the west edge. The core response inputs, with 2.7 ns of input delay, would

@@ -255,18 +255,17 @@ from the routed block with the clock port's driver left out, on parasitics extra
 (capacitance times 1.12 at slow and 0.88 at fast). They carry the block's pin timing only, not its inside, which
 sign-off has checked. ``hresetn`` has setup and hold arcs to ``hclk`` alone, like the other AHB inputs. The SRAMs'
 own models are the kit's Liberty views at the three corners, so figures inside the block that rest on them are as
-good as those views. A flat timing run of both levels with these netlists and
-parasitics (``make flat-timing``) reads -0.133 ns in ``func`` at the slow corner on the clamp-enable paths to the
-east outputs, which the top's models meet (Known open items).
+good as those views. A flat timing run of both levels with these netlists and parasitics (``make flat-timing``)
+reads -0.031 ns in ``func`` at the slow corner in run r29, on the clamp-enable paths to the east outputs, which the
+top's models meet (Known open items).
 
 Known open items
 ----------------
 
 The block is not signed off. The open items, with their figures, are listed in ``signoff/pending`` and in the
-repository's README. Those that bear on integration are the flat timing miss above, the scan chains, and the kit's
-extra and density DRC rules, which have not been run, since neither level has metal fill yet. The chains of the last
-layout are 1,747 to 2,311 flops long rather than within 5% of each other. The RTL has since moved the line collection
-into the partition, which by synthesis gives 14 and 2 chains of 2,236 to 2,240 flops, and has not been laid out.
+repository's README. Those that bear on integration are the flat timing miss above, the top's static drop on
+VDD_SW (section Static IR drop), and the kit's extra and density DRC rules, which have not been run, since neither
+level has metal fill yet.
 
 Isolation and clock reports
 ---------------------------

@@ -463,9 +463,8 @@ Scan chains
 Test mode gives 16 chains from ``scan_in[i]`` to ``scan_out[i]``. ``DMA_CHAINS`` is 14: the partition's chains use bits
 15 to 2 and pass the top's clamps on the way out, and the top's two chains use bits 1 and 0. A chain holds the flops
 of one level, so it stays in one power domain, and in shift every flop runs on ``clk_sys``. The flow stitches the
-chains by location after placement, with equal counts within a level. With the line collection in the partition,
-synthesis gives 31,350 partition flops and 4,473 top flops, so the chains hold 2,236 to 2,240 flops, 0.2% apart
-against the 5% allowed. The RTL ties each ``scan_out`` bit low until the flow stitches its chain.
+chains by location after placement, with equal counts within a level. The netlists of run r29 have 31,576 partition
+flops and 4,475 top flops, and the laid-out chains hold 2,237 to 2,256 flops, 0.8% apart against the 5% allowed. The RTL ties each ``scan_out`` bit low until the flow stitches its chain.
 
 Protocol models
 ---------------
