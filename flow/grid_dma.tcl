@@ -25,6 +25,39 @@ add_pdn_connect -grid stage -layers {Metal4 Metal5}
 add_pdn_connect -grid stage -layers {Metal5 TopMetal1}
 
 pdngen
+
+# TopMetal1 straps widened
+# The straps are the partition's pins. At the top they carry its current north and south
+# from the TopMetal2 straps that hold the four VDD_SW taps, so they are widened from 2.2
+# to 4.4 um once the grid is built. pdngen sizes the stacks below a strap from its width,
+# and widening afterwards keeps the stacks of a 2.2 um strap and the Metal5 tracks beside them.
+set block [ord::get_db_block]
+set tm1 [[ord::get_db_tech] findLayer TopMetal1]
+set grow [dbu [expr {(4.4 - 2.2) / 2}]]
+foreach name {VDD_SW VSS} {
+  set net [$block findNet $name]
+  foreach swire [$net getSWires] {
+    set straps {}
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [$sbox getTechLayer] eq $tm1} {
+        lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+    foreach strap $straps {
+      lassign $strap x0 y0 x1 y1
+      odb::dbSBox_create $swire $tm1 [expr {$x0 - $grow}] $y0 [expr {$x1 + $grow}] $y1 STRIPE
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $tm1} {
+          odb::dbBox_create $bpin $tm1 [expr {[$box xMin] - $grow}] [$box yMin] [expr {[$box xMax] + $grow}] [$box yMax]
+        }
+      }
+    }
+  }
+}
 check_power_grid -net VDD_SW
 check_power_grid -net VSS
 
