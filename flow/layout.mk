@@ -173,7 +173,9 @@ handoff_corner = $(call stage,$(1),$(2),flow/views.tcl,handoff_$(4),SDC_VIEW=1 V
 	VIEW_INPUT=$(2)/10_eco.odb VIEW_STAGE=10_eco CORNER=$(4))
 handoff_mode = $(call stage,$(1),$(2),flow/view_sdc.tcl,handoff_$(4),VIEW_SDC=$(3) VIEW_DIR=$(HANDOFF)/$(1) \
 	VIEW_INPUT=$(2)/10_eco.odb SDC_MODE=$(4))
+# The corners' extraction leaves its log beside the views; it goes back to the layout folder.
 handoff_level = $(foreach corner,slow typ fast,$(call handoff_corner,$(1),$(2),$(3),$(corner)) && ) \
+	mv $(HANDOFF)/$(1)/$(1)_extract.log $(2)/handoff_extract.log && \
 	$(foreach mode,$(4),$(call handoff_mode,$(1),$(2),$(3),$(mode)) && ) \
 	cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
 
