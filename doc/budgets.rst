@@ -141,8 +141,9 @@ added. The partition at 7.386 mm2 and the die at 9.280 mm2 then lie above their 
 The outline therefore stays as frozen at r22, which the die-area goals of both levels name, and the floorplan script
 gives the utilization that the netlists reach in it instead of sizing the outline. Neither level is shrunk or padded:
 the same netlists fill more of the same outline. With the 20% allowance, run r27's netlists planned at 63.7% of the
-partition's core and 58.2% of the top's region, and run r29's, with the event hold, plan at 64.1% and 58.2%. The 20% is on the high side: r25's final partition had grown by 17% over its scan
-netlist. Run r27 laid the moved netlists out in the frozen outline. The partition was 59% used when placed and 62%
+partition's core and 58.2% of the top's region, and run r29's, with the event hold, plan at 64.1% and 58.2%. The
+20% is on the high side: r25's final partition had grown by 17% over its scan netlist. Run r27 laid the moved
+netlists out in the frozen outline. The partition was 59% used when placed and 62%
 after the routed ECO, and both levels routed with no router violation.
 
 The core is divided as the first floorplan shows.
@@ -878,3 +879,14 @@ current, so at workload power each rail may drop 2% / 1.25 = 1.6%. VDD_SW is fed
 the partition's TopMetal1 pins, and VSS is shared and joined in metal, so on those rails the drops of the two
 levels add. Each level is therefore held to 0.8% (9.6 mV at 1.2 V) at workload power. VDD feeds the top alone and
 could take 1.6%, but it is held to the same 0.8%, which keeps one limit per level.
+
+Sign-off analyses the top with the partition as one cell, whose whole current enters its VDD_SW pins along the
+partition's centre row (y = 1,215 um). The taps stand on the TopMetal2 straps at y = 589 and 1,789 um, so the
+current runs 600 um north and south through the partition's 59 TopMetal1 pins, and the TopMetal2 straps only spread
+it along x. A 2.2 um pin (0.021 ohm a square) is 5.7 ohm over 600 um, and 59 of them in each direction give
+0.049 ohm, which at 172 mA (206 mW) is 8.4 mV. The tap straps add about 2.5 mV, for the 10.7 mV (0.892%) that
+sign-off read in run r29. At 4.4 um the pins give 4.2 mV, about 6.7 mV (0.56%) in all, so the pins are 4.4 um
+wide. Sign-off reads 0.728% in run r30, for a reason of its analysis that the integration notes give (section
+Static IR drop). The cells draw their current over the partition's whole height, so in the chip the pins carry less than in
+this analysis. The taps at a quarter and three quarters of the partition's height give that spread current its
+shortest paths.

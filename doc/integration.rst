@@ -256,16 +256,16 @@ from the routed block with the clock port's driver left out, on parasitics extra
 sign-off has checked. ``hresetn`` has setup and hold arcs to ``hclk`` alone, like the other AHB inputs. The SRAMs'
 own models are the kit's Liberty views at the three corners, so figures inside the block that rest on them are as
 good as those views. A flat timing run of both levels with these netlists and parasitics (``make flat-timing``)
-reads -0.031 ns in ``func`` at the slow corner in run r29, on the clamp-enable paths to the east outputs, which the
+reads -0.130 ns in ``func`` at the slow corner in run r30, on the clamp-enable paths to the east outputs, which the
 top's models meet (Known open items).
 
 Known open items
 ----------------
 
 The block is not signed off. The open items, with their figures, are listed in ``signoff/pending`` and in the
-repository's README. Those that bear on integration are the flat timing miss above, the top's static drop on
-VDD_SW (section Static IR drop), and the kit's extra and density DRC rules, which have not been run, since neither
-level has metal fill yet.
+repository's README. Both levels pass sign-off, and two of the project's own checks miss. Those that bear on
+integration are the flat timing miss above and the kit's extra and density DRC rules, which have not been run,
+since neither level has metal fill yet.
 
 Isolation and clock reports
 ---------------------------
@@ -303,8 +303,8 @@ block's taps. The chip's drop from its pads to the taps comes on top. A chip bud
 must therefore set aside 1.6% (19.2 mV) for the block on VDD_SW and VSS, and 0.8% on VDD, at workload power.
 
 Sign-off takes power and the static drop over the workload's streaming window, from the bench figure
-``workload_start_ns`` to ``workload_end_ns``, which is the peak: 206.35 mW in the partition and 260.42 mW in the
-whole block (run r29). The partition's drop counts from its TopMetal1 pins, and the top's from its TopMetal2 taps,
+``workload_start_ns`` to ``workload_end_ns``, which is the peak: 205.34 mW in the partition and 258.55 mW in the
+whole block (run r30). The partition's drop counts from its TopMetal1 pins, and the top's from its TopMetal2 taps,
 so on VDD_SW and VSS the two add where the rails join.
 
 .. list-table::
@@ -317,19 +317,28 @@ so on VDD_SW and VSS the two add where the rails join.
      - Limit at workload power
    * - VDD
      - none
-     - 2.64 mV (0.220%)
-     - 0.220%
+     - 2.66 mV (0.222%)
+     - 0.222%
      - 1.6%
    * - VDD_SW
-     - 0.97 mV (0.081%)
-     - 10.70 mV (0.892%), above the top's share of 0.8%
-     - 0.973%
+     - 1.03 mV (0.086%)
+     - 8.73 mV (0.728%)
+     - 0.814%
      - 1.6%
    * - VSS
-     - 0.97 mV (0.081%)
-     - 8.39 mV (0.699%)
-     - 0.780%
+     - 0.89 mV (0.074%)
+     - 6.74 mV (0.561%)
+     - 0.635%
      - 1.6%
+
+Sign-off loads the partition at the top as one sink on its VDD_SW and VSS pins along the partition's centre row,
+so the top's figures for those rails are those of the whole partition's current 600 um from the tap straps. The
+cells draw it over the partition's whole height, and in the chip the drop is lower. In the same analysis, where
+the column of a pin's TopMetal2 vias lies beside the pin's centre line, the pin is cut between the centre row and
+the next strap north. The north VDD_SW taps therefore carry less than half of the south ones' current below, and
+the drop reads 0.728%. A copy of r30's top whose TopMetal2 vias over the pins have one column, centred, reads 0.54%
+in the same analysis. In run r29, whose pins the analysis kept whole, each VDD_SW tap carried 41 to 45 mA, and a
+chip grid should plan for that split.
 
 The current of each tap at that power, from the same run, is below. The chip's grid must deliver it to each tap.
 
@@ -341,13 +350,13 @@ The current of each tap at that power, from the same run, is below. The chip's g
      - Current (mA)
    * - VDD
      - (171.1, 623.0), (513.4, 623.0), (171.1, 1823.0), (513.4, 1823.0), (1237.9, 2423.0), (2475.8, 2423.0)
-     - 9.1, 10.4, 10.6, 12.0, 2.1, 0.8; 44.9 in all
+     - 9.0, 10.3, 10.4, 11.8, 2.1, 0.7; 44.3 in all
    * - VDD_SW
      - (1429.2, 589.0), (1429.2, 1789.0), (2918.6, 589.0), (2918.6, 1789.0)
-     - 41.7, 44.7, 41.3, 44.3; 172.0 in all
+     - 59.8, 26.2, 59.1, 25.9; 171.1 in all
    * - VSS
      - beside the VDD and VDD_SW taps in the same order, 33 um above or below them
-     - 21.9, 26.9, 18.8, 24.1, 3.0, 1.6, 24.2, 30.8, 30.7, 35.5; 217.5 in all
+     - 19.8, 26.8, 15.4, 20.6, 4.0, 2.1, 35.6, 23.1, 43.6, 24.4; 215.5 in all
 
 Each map below, from the same run, shows one rail's worst drop per bin, white at none and red at the rail's worst,
 drawn by ``flow/ir_map.py`` from sign-off's node voltages. The top's VDD_SW has no map, since its only load node is

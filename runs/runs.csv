@@ -57,3 +57,6 @@ r28,fb0e8e1 (branch),fennel_scu,RTL at 3c460cc (19036 cells),failed at global ro
 r28b,c4c4f98 (branch),fennel_scu,RTL at 3c460cc (19036 cells),failed at global route,-0.45 at the first global route,,,"up to 469% near (3600.0, 1526.4) um, 1.5% of the die above 100%",,,"r28 rebuilt with the diodes beside their pins: the overflow over the partition's east edge stays; cause not found"
 r29,b91b646,fennel_dma,RTL at 6e8a193 (149659 cells),GDS after routed ECO,+0.0311 (sign-off's extraction),0.00,+0.088 (both corners),"915 edges over adjusted capacity, none short of tracks",0,4442001,"event hold; u_order cells padded a site on their left (2,889 edges, 61 short, -2.28 ns at global route without); placed +0.11; -0.05 after the global route's repair; +0.10 routed; ECO -0.29 to +0.0311 in five rounds; built again from scratch at 4 threads with the same final DEF"
 r29,feaefc4,fennel_scu,RTL at 6e8a193 (19075 cells),GDS after routed ECO,+0.0298 (sign-off's extraction),0.00,+0.096 (both corners),"1,856 edges over adjusted capacity, 171 short of tracks",0,8296057,"TopMetal2 straps of 23 um; placed +0.47; -0.15 after the global route's repair; -0.36 routed; ECO -0.41 to +0.0298 in one round; sign-off slack +0.088, hold +0.050 (--only); built again from scratch with the same final DEF"
+r30a,be1de6c with an uncommitted grid script,fennel_dma,RTL at 6e8a193 (149659 cells),GDS after routed ECO,-0.0387 (flow's own extraction),-0.0593,+0.093 (both corners),"765 edges over adjusted capacity, none short of tracks",0,4402134,"TopMetal1 straps of 4.4 um drawn by pdngen with stacks capped at five columns, so four TopVia1 cuts and 3.1 um Metal5 pads; placed +0.12; -0.08 after the global route's repair; +0.08 routed; ECO -0.25 to -0.0387, kept round 4 of 5 on u_order/sel_entry; abandoned"
+r30,11e19df,fennel_dma,RTL at 6e8a193 (149659 cells),GDS after routed ECO,+0.0506 (flow's own extraction),0.00,+0.090 (both corners),"766 edges over adjusted capacity, none short of tracks",0,4414394,"TopMetal1 straps widened to 4.4 um after pdngen, stacks as for 2.2 um; placed +0.10; -0.19 after the global route's repair; +0.12 routed; ECO -0.25 to +0.0506, kept round 3; the same final DEF at 4 and 8 threads; sign-off setup +0.0495, hold +0.0202"
+r30,11e19df,fennel_scu,RTL at 6e8a193 (19075 cells),GDS after routed ECO,+0.0523 (flow's own extraction),0.00,+0.091 (both corners),"2,007 edges over adjusted capacity, none short of tracks",0,8294515,"on r30's partition views; placed +0.53; -0.18 after the global route's repair; 0.00 routed; ECO to +0.0523 in one round; the same result at 4 and 8 threads"
