@@ -153,8 +153,9 @@ Two stay open. The floorplan check misses the planned utilization as before (64.
 -0.031 ns in r29, on the clamp-enable paths from ``u_power/clamp_on`` to the east outputs (worst ``dma0_rdata[55]``).
 Flat, the output budgets count from the mean clock arrival of the port registers, the partition's among them, and
 the top's registers now come 0.251 ns after the partition's. The top's own sign-off meets the same paths at
-+0.323 ns. The top's clock tree was built by the same script on the new views, and we have not yet found why its
-registers came out later.
++0.323 ns. The partition's own tree is shorter in r30: its slow timing model gives a clock tree path of 2.10 ns at
+the smallest input slew, against 2.23 ns in r29. The top's tree, built by the same script on the new views, still
+reaches its registers at up to 3.60 ns (3.61 ns in r29), so the two levels' registers drew 0.12 ns further apart.
 
 Not run: ``make signoff`` from an empty build folder (the runs reused the synthesized netlists, which synthesis
 rebuilds unchanged), the ``--release`` runs, and the kit's extra and density DRC rules.

@@ -140,7 +140,7 @@ Open, as `signoff/pending` lists with figures:
 * flat timing in func at the slow corner, on the clamp-enable paths to the outputs (-0.130 ns, r30; -0.031 ns in
   r29). The top's own sign-off meets them. Flat, the output budgets count from the mean clock arrival of the port
   registers, the partition's among them, and the top's tree reaches its own registers 0.251 ns later than the
-  partition's at the slow corner (0.132 ns in r29);
+  partition's at the slow corner (0.132 ns in r29, before the partition's own tree came out 0.13 ns shorter);
 * release 1.0: `make signoff` from a clean checkout and `signoff run --release` at both levels. The r30 runs
   reused the synthesized netlists of the build folder rather than starting from an empty one;
 * the kit's extra DRC rules and its density rules, which no run has applied (neither level has metal fill). The
@@ -154,4 +154,4 @@ Weaknesses that no check fails on:
   (doc/integration.rst, Static IR drop);
 * the partition's hold margin at sign-off is +0.0202 ns (r29 +0.0881 ns), and its setup +0.0495 ns;
 * the top's registers get the clock 0.251 ns after the partition's at the slow corner (0.132 ns in r29), within the
-  0.3 ns budget, for a cause not yet found.
+  0.3 ns budget. The partition's own tree came out 0.13 ns shorter in r30, and the top's tree did not follow it.
