@@ -867,9 +867,9 @@ The chains pass from 97 to 127 entries at the synthesized counts, and from 105 t
 The workload needs at least 112 entries (section Ordering table), so the chain window and the workload together set
 ``ORDER_ENTRIES`` at 112. There the top may come out 227 flops higher or 205 lower, or the partition about 1,500
 flops either way, and the chains still pass. This replaces the plan's rule of sizing the table within 96 to 128 to
-come nearest 105,000 cells. Synthesis now gives 166,565 cells in all (147,529 in the partition and 19,036 at the
-top), so that rule would keep 96 entries, where the chains are 5.1% apart and the workload reaches only 426 lines
-per kilocycle.
+come nearest 105,000 cells. Run r27's synthesis gave 166,565 cells in all (147,529 in the partition and 19,036 at
+the top), and r29's gives 168,734 (149,659 and 19,075), so that rule would keep 96 entries, where the chains are
+5.1% apart and the workload reaches only 426 lines per kilocycle.
 
 Static IR drop
 --------------
