@@ -28,8 +28,8 @@ against 62%) and flat timing, by 0.130 ns on the clamp-enable paths to the outpu
 Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs.csv` and a page for each run
 that decided something). r30 is the layout of both levels with the wider partition pins; its record is
 runs/r30_partition_pins.rst, and r29's (runs/r29_event_hold.rst) covers the event hold. Bench figures come from
-`signoff run signoff/fennel_scu.toml --only lock,design,bench`,
-and sign-off figures from the whole sign-off runs that the rows name.
+`signoff run signoff/fennel_scu.toml --only lock,design,bench`, and sign-off figures from the whole sign-off runs
+that the rows name.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
