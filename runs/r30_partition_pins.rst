@@ -157,5 +157,8 @@ the top's registers now come 0.251 ns after the partition's. The top's own sign-
 the smallest input slew, against 2.23 ns in r29. The top's tree, built by the same script on the new views, still
 reaches its registers at up to 3.60 ns (3.61 ns in r29), so the two levels' registers drew 0.12 ns further apart.
 
+The top's ``--release`` run on the same layouts (clean clone at 7abf57a, -j 6, into a folder of its own) gives
+``SIGNOFF PASS fennel_scu: 31 passed``, its record check comparing 21 figures with ``runs/signoff.csv``.
+
 Not run: ``make signoff`` from an empty build folder (the runs reused the synthesized netlists, which synthesis
-rebuilds unchanged), the ``--release`` runs, and the kit's extra and density DRC rules.
+rebuilds unchanged), the partition's ``--release`` run, and the kit's extra and density DRC rules.

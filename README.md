@@ -142,7 +142,9 @@ Open, as `signoff/pending` lists with figures:
   registers, the partition's among them, and the top's tree reaches its own registers 0.251 ns later than the
   partition's at the slow corner (0.132 ns in r29, before the partition's own tree came out 0.13 ns shorter);
 * release 1.0: `make signoff` from a clean checkout and `signoff run --release` at both levels. The r30 runs
-  reused the synthesized netlists of the build folder rather than starting from an empty one;
+  reused the synthesized netlists of the build folder rather than starting from an empty one. The top's
+  `--release` run on r30 (at 7abf57a, into its own folder) gives SIGNOFF PASS with all 31 checks, the record among
+  them; the partition's has not been run;
 * the kit's extra DRC rules and its density rules, which no run has applied (neither level has metal fill). The
   extra rules are left out as the command's release bars do for a design of this size.
 
