@@ -9,7 +9,9 @@ source $::env(FLOW_DIR)/timing.tcl
 # larger. The skew bound stops the builder from spending skew on data paths, since the port
 # registers must stay within 2% of the period of their mean arrival. At the top the partition's
 # clock pin is a sink whose insertion delay comes from its timing model, and the tree is
-# balanced against it through the always-on clock gate.
+# balanced against it through the always-on clock gate; the top's hook (CTS_HOOK,
+# flow/partition_clock.tcl) then delays the pin by what the partition's measured mean
+# insertion asks for.
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.13 -max_sink_slew 0.2
 if {[info exists ::env(CTS_HOOK)]} {
   source $::env(CTS_HOOK)

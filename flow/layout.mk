@@ -93,6 +93,11 @@ $(DMA)/fennel_dma_slow.lib $(DMA)/fennel_dma.lef &: flow/views.tcl $(extraction)
 $(DMA)/fennel_dma_%.lib: flow/views.tcl $(extraction) $(common) $(DMA)/$(DMA_VIEW_STAGE).odb $(DMA_SDC)
 	$(call stage,fennel_dma,$(DMA),$<,views_$*,$(dma_view) CORNER=$*)
 
+# The partition's mean clock insertion at the slow corner, on the slow view's wires, which the
+# top's clock pin follows (flow/partition_clock.tcl)
+$(DMA)/fennel_dma_insertion.txt: flow/insertion.tcl $(common) $(DMA)/fennel_dma_slow.lib
+	$(call stage,fennel_dma,$(DMA),$<,insertion,$(dma_view) VIEW_SPEF=$(DMA)/fennel_dma_slow.spef INSERTION_OUT=$@)
+
 # top
 $(SCU)/1_floorplan.odb: flow/floorplan_scu.tcl flow/tracks.tcl $(common) $(PLAN) $(SCU_LAYOUT_NETLIST) $(SCU_SDC) \
 		$(DMA)/fennel_dma.lef $(DMA)/fennel_dma_slow.lib
@@ -138,7 +143,7 @@ both_corners := TIMING_CORNERS='slow fast'
 
 define route_stages
 $(1)/6_cts.odb: flow/clock_tree.tcl flow/timing.tcl $$(common) $(1)/5_place.odb $(3)
-	$$(call stage,$(2),$(1),$$<,6_cts,SDC=$(3))
+	$$(call stage,$(2),$(1),$$<,6_cts,SDC=$(3) $$(cts_env_$(2)))
 
 $(1)/7_hold.odb: flow/hold.tcl $$(common) $(1)/6_cts.odb $(3)
 	$$(call stage,$(2),$(1),$$<,7_hold_func,SDC=$(3) $$(both_corners) HOLD_INPUT=$(1)/6_cts.odb HOLD_OUTPUT=$(1)/7_hold_func.odb)
@@ -162,8 +167,10 @@ endef
 $(eval $(call route_stages,$(DMA),fennel_dma,$(DMA_SDC),$(CELL_GDS),))
 $(eval $(call route_stages,$(SCU),fennel_scu,$(SCU_SDC),$(CELL_GDS) $(DMA)/final.gds,$(DMA)/fennel_dma.lef))
 
-# the top's stages read the partition's views of every corner that they time
-$(SCU)/6_cts.odb: $(DMA)/fennel_dma_slow.lib
+# the top's stages read the partition's views of every corner that they time, and its tree delays
+# the partition's clock pin by the partition's own insertion
+cts_env_fennel_scu = CTS_HOOK=flow/partition_clock.tcl PARTITION_INSERTION=$(DMA)/fennel_dma_insertion.txt
+$(SCU)/6_cts.odb: $(DMA)/fennel_dma_slow.lib flow/partition_clock.tcl $(DMA)/fennel_dma_insertion.txt
 $(SCU)/7_hold.odb $(SCU)/8_groute.odb $(SCU)/9_route.odb $(SCU)/10_eco.odb: $(DMA)/fennel_dma_slow.lib $(DMA)/fennel_dma_fast.lib
 
 # hand-off views of both routed levels: abstract, one timing model and one SPEF a corner (each in
