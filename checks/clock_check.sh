@@ -29,6 +29,10 @@ done
 # LEVEL CORNER MODE: the CLOCK lines of one session
 measure() {
     local level=$1 corner=$2 mode=$3 extra=()
+    # The partition's insertion is read without the constraints' driving cell on its clock port, as
+    # its timing views are: at the top the pin's arrival already counts the top's own driver. Slews
+    # keep the driver.
+    [ $level = fennel_dma ] && [ $mode = func ] && extra=(SDC_VIEW=1)
     [ $level = fennel_scu ] && extra=(PARTITION_DIR="$layout/fennel_dma")
     [ -n "$limit" ] && extra+=(SLEW_LIMIT="$limit")
     env PLATFORM_DIR="$platform" KIT_DIR="$kit" CORNER=$corner DEF="$layout/$level/final.def" \
@@ -41,7 +45,7 @@ measure() {
 # the figures of an earlier session on the same layouts and scripts are reused
 results=$work/results.txt
 if [ -f "$results" ] && [ "$(cat "$work/layout" 2>/dev/null)" = "$layout" ] \
-    && [ -z "$(find "$layout/fennel_dma/final.def" "$layout/fennel_scu/final.def" checks/clock_tree.tcl flow/sdc \
+    && [ -z "$(find "$layout/fennel_dma/final.def" "$layout/fennel_scu/final.def" checks/clock_tree.tcl checks/clock_check.sh flow/sdc \
         -newer "$results" 2>/dev/null)" ]; then
     echo "clock: figures of $layout as measured before"
 else
