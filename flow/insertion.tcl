@@ -1,31 +1,33 @@
-# Clock insertion of the partition as laid out, for the top's clock tree: the arrival of the rising
-# clk_sys edge at each register clock pin, measured from the partition's clock pin at the slow
-# corner on the wires of its slow timing view. Written as one line,
-#   clk_sys slow mean M earliest E latest L registers N stage STAGE
+# Clock insertion of the partition as laid out, for the top: the arrival of the rising clk_sys edge
+# at each register clock pin, measured from the partition's clock pin at one corner (CORNER) on the
+# wires of that corner's timing view, in a session of its own. Written as one line,
+#   clk_sys CORNER mean M earliest E latest L registers N stage STAGE
 # in ns, with late (derated) arrivals as the clock check counts them. A placed partition has no
-# tree yet, and its line says so: "clk_sys slow none stage 5_place".
+# tree yet, and its line says so: "clk_sys CORNER none stage 5_place".
 source $::env(FLOW_DIR)/settings.tcl
+
+set corner $::env(CORNER)
 
 set out $::env(INSERTION_OUT)
 file delete $out
 set stage $::env(VIEW_STAGE)
 if {$stage eq "5_place"} {
   set file [open $out w]
-  puts $file "clk_sys slow none stage $stage"
+  puts $file "clk_sys $corner none stage $stage"
   close $file
   puts "insertion: the partition is placed only, so it has no clock tree to measure"
   exit
 }
 
 read_db $::env(VIEW_INPUT)
-read_libraries slow
+read_libraries $corner
 set ::clock_tree_built 1
 # the views' constraints, without the drivers: the top drives the clock pin
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 source $::env(FLOW_DIR)/extraction.tcl
-# the slow view's wires, extracted by the same session that wrote the slow timing model
+# the wires of the corner's view, extracted by the session that wrote its timing model
 read_spef $::env(VIEW_SPEF)
 
 proc rising_late {pin} {
@@ -55,8 +57,8 @@ foreach pin [all_registers -clock_pins -clock clk_sys] {
 if {$count == 0} {
   error "insertion: clk_sys reaches no register clock pin"
 }
-set line [format "clk_sys slow mean %.4f earliest %.4f latest %.4f registers %d stage %s" \
-  [expr {$sum / $count}] $earliest $latest $count $stage]
+set line [format "clk_sys %s mean %.4f earliest %.4f latest %.4f registers %d stage %s" \
+  $corner [expr {$sum / $count}] $earliest $latest $count $stage]
 set file [open $out w]
 puts $file $line
 close $file

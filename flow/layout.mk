@@ -93,10 +93,11 @@ $(DMA)/fennel_dma_slow.lib $(DMA)/fennel_dma.lef &: flow/views.tcl $(extraction)
 $(DMA)/fennel_dma_%.lib: flow/views.tcl $(extraction) $(common) $(DMA)/$(DMA_VIEW_STAGE).odb $(DMA_SDC)
 	$(call stage,fennel_dma,$(DMA),$<,views_$*,$(dma_view) CORNER=$*)
 
-# The partition's mean clock insertion at the slow corner, on the slow view's wires, which the
-# top's clock pin follows (flow/partition_clock.tcl)
-$(DMA)/fennel_dma_insertion.txt: flow/insertion.tcl $(common) $(DMA)/fennel_dma_slow.lib
-	$(call stage,fennel_dma,$(DMA),$<,insertion,$(dma_view) VIEW_SPEF=$(DMA)/fennel_dma_slow.spef INSERTION_OUT=$@)
+# The partition's mean clock insertion at one corner, on that view's wires: the top's clock pin
+# follows the slow one (flow/partition_clock.tcl), and the top's output hold counts from the fast one
+# (flow/block_ports.tcl).
+$(DMA)/fennel_dma_insertion_%.txt: flow/insertion.tcl $(common) $(DMA)/fennel_dma_%.lib
+	$(call stage,fennel_dma,$(DMA),$<,insertion_$*,$(dma_view) CORNER=$* VIEW_SPEF=$(DMA)/fennel_dma_$*.spef INSERTION_OUT=$@)
 
 # top
 $(SCU)/1_floorplan.odb: flow/floorplan_scu.tcl flow/tracks.tcl $(common) $(PLAN) $(SCU_LAYOUT_NETLIST) $(SCU_SDC) \
@@ -167,11 +168,13 @@ endef
 $(eval $(call route_stages,$(DMA),fennel_dma,$(DMA_SDC),$(CELL_GDS),))
 $(eval $(call route_stages,$(SCU),fennel_scu,$(SCU_SDC),$(CELL_GDS) $(DMA)/final.gds,$(DMA)/fennel_dma.lef))
 
-# the top's stages read the partition's views of every corner that they time, and its tree delays
-# the partition's clock pin by the partition's own insertion
-cts_env_fennel_scu = CTS_HOOK=flow/partition_clock.tcl PARTITION_INSERTION=$(DMA)/fennel_dma_insertion.txt
-$(SCU)/6_cts.odb: $(DMA)/fennel_dma_slow.lib flow/partition_clock.tcl $(DMA)/fennel_dma_insertion.txt
-$(SCU)/7_hold.odb $(SCU)/8_groute.odb $(SCU)/9_route.odb $(SCU)/10_eco.odb: $(DMA)/fennel_dma_slow.lib $(DMA)/fennel_dma_fast.lib
+# The top's stages read the partition's views of every corner that they time. Its tree delays the
+# partition's clock pin by the partition's own insertion, and from the tree on its output hold counts
+# from the partition's registers.
+cts_env_fennel_scu = CTS_HOOK=flow/partition_clock.tcl PARTITION_INSERTION=$(DMA)/fennel_dma_insertion_slow.txt
+$(SCU)/6_cts.odb: $(DMA)/fennel_dma_slow.lib flow/partition_clock.tcl $(DMA)/fennel_dma_insertion_slow.txt
+$(SCU)/7_hold.odb $(SCU)/8_groute.odb $(SCU)/9_route.odb $(SCU)/10_eco.odb: $(DMA)/fennel_dma_slow.lib $(DMA)/fennel_dma_fast.lib \
+	flow/block_ports.tcl $(DMA)/fennel_dma_insertion_fast.txt
 
 # hand-off views of both routed levels: abstract, one timing model and one SPEF a corner (each in
 # a session of its own, without the drivers), constraints by mode, netlist and GDS

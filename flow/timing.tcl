@@ -13,6 +13,9 @@ if {[info exists ::env(TIMING_CORNERS)] && [llength $::env(TIMING_CORNERS)] > 1}
 read_sdc $::env(SDC)
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
+  if {$level eq "fennel_scu"} {
+    source $::env(FLOW_DIR)/block_ports.tcl
+  }
 }
 source $platform_dir/setRC.tcl
 source $::env(FLOW_DIR)/extraction.tcl
