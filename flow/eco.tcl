@@ -1,7 +1,11 @@
 # Routed ECO: repair on the parasitics of sign-off's corners, then an incremental route
 source $::env(FLOW_DIR)/settings.tcl
 
-read_db $layout_dir/9_route.odb
+# The input is the detailed route, or another ECO's result (ECO_INPUT) with that ECO's router report
+# (ECO_INPUT_DRC).
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$layout_dir/9_route.odb"}]
+set eco_input_drc [expr {[info exists ::env(ECO_INPUT_DRC)] ? $::env(ECO_INPUT_DRC) : "$layout_dir/9_route_drc.rpt"}]
+read_db $eco_input
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
 set block [ord::get_db_block]
@@ -51,7 +55,7 @@ proc keep_if_best {tag} {
   write_verilog $::layout_dir/final.v
   set report $::layout_dir/10_eco_drc.rpt
   if {![file exists $report]} {
-    set report $::layout_dir/9_route_drc.rpt
+    set report $::eco_input_drc
   }
   file copy -force $report $::layout_dir/10_eco_kept_drc.rpt
   set ::kept $tag

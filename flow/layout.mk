@@ -141,6 +141,17 @@ LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.l
 	$(KIT_DIR)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(KIT_DIR)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
 both_corners := TIMING_CORNERS='slow fast'
+eco_args = ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT)
+
+# The top's routed ECO first repairs the shift mode on the detailed route, in a folder of its own,
+# and then the functional mode on that result. Its outputs whose hold counts from the partition's
+# registers (flow/block_ports.tcl) lose up to 0.14 ns from the placement's estimates to the extracted
+# wires, which the functional ECO repairs in func alone: trial r31b kept the hold stage's +0.13 ns on
+# irq in shift and read -0.017 ns on the routed top.
+eco_before_fennel_scu = mkdir -p $(SCU)/eco_shift && $(call stage,fennel_scu,$(SCU)/eco_shift,flow/eco.tcl,10_eco,\
+	SDC=$(SCU_SDC) $(both_corners) SDC_MODE=shift $(eco_args) ECO_INPUT=$(SCU)/9_route.odb ECO_INPUT_DRC=$(SCU)/9_route_drc.rpt)
+eco_env_fennel_scu = ECO_INPUT=$(SCU)/eco_shift/10_eco.odb ECO_INPUT_DRC=$(SCU)/eco_shift/10_eco_kept_drc.rpt
 
 define route_stages
 $(1)/6_cts.odb: flow/clock_tree.tcl flow/timing.tcl $$(common) $(1)/5_place.odb $(3)
@@ -157,8 +168,8 @@ $(1)/9_route.odb: flow/detailed_route.tcl flow/timing.tcl $$(common) $(1)/8_grou
 	$$(call stage,$(2),$(1),$$<,9_route,SDC=$(3) $$(both_corners) ROUTE_SETUP_LIMIT=$$(ROUTE_SETUP_LIMIT) ROUTE_TIME_LIMIT=$$(ROUTE_TIME_LIMIT))
 
 $(1)/10_eco.odb $(1)/final.def $(1)/final.v &: flow/eco.tcl flow/timing.tcl $$(extraction) $$(common) $(1)/9_route.odb $(3)
-	$$(call stage,$(2),$(1),$$<,10_eco,SDC=$(3) $$(both_corners) ECO_ROUNDS=$$(ECO_ROUNDS) ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) \
-		ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ROUTE_TIME_LIMIT=$$(ROUTE_TIME_LIMIT))
+	$$(eco_before_$(2))
+	$$(call stage,$(2),$(1),$$<,10_eco,SDC=$(3) $$(both_corners) $$(eco_args) $$(eco_env_$(2)))
 
 $(1)/final.gds: flow/gds.py $(1)/final.def $(4)
 	QT_QPA_PLATFORM=offscreen $$(KLAYOUT) -zz -rd source=$(1)/final.def -rd tech=$$(PLATFORM_DIR)/sg13g2.lyt \
