@@ -412,8 +412,11 @@ Boundary between the levels
 Every signal between ``fennel_scu`` and ``u_dma`` is registered on the side that drives it, and every output of
 ``u_dma`` passes a clamp (sg13g2_and2_1, 0.187 ns at slow into 5 fF). The partition's clock passes the top's clock
 gate and then the partition's own tree, which the top's tree builder sees only through the partition's timing model.
-We allow 0.3 ns of skew between the levels for that mismatch. A wire between the levels runs up to 1.2 mm across the
-west column, and we give it 0.8 ns with repeaters.
+The top's flow therefore delays the partition's clock pin until the partition's measured mean insertion meets the
+top's registers at the slow corner (the flow's notes, section Clock tree and hold). We allow 0.3 ns of skew
+between the levels for what remains: the fast corner, at which the two trees scale apart (0.109 ns in run r31), and
+the spread of each tree. A wire between the levels runs up to 1.2 mm across the west column, and we give it 0.8 ns
+with repeaters.
 
 .. list-table:: Crossings at the slow corner (ns)
    :header-rows: 1

@@ -21,7 +21,10 @@ specification, section Registers, power and clocks).
   is unused.
 
 The block's timing models give the insertion delay of each clock pin, and the chip's clock tree should balance it
-against the flops that meet the block's ports.
+against the flops that meet the block's ports. The port budgets count from the mean clock arrival of the block's
+registers, 31,592 of whose 36,001 lie in the partition. Inside the block the partition's registers and the top's get
+``clk_sys`` together at the slow corner (0.015 ns apart in run r31); at the fast corner the partition's come
+0.109 ns later, since the two trees scale apart between the corners.
 
 Resets
 ------
@@ -256,16 +259,16 @@ from the routed block with the clock port's driver left out, on parasitics extra
 sign-off has checked. ``hresetn`` has setup and hold arcs to ``hclk`` alone, like the other AHB inputs. The SRAMs'
 own models are the kit's Liberty views at the three corners, so figures inside the block that rest on them are as
 good as those views. A flat timing run of both levels with these netlists and parasitics (``make flat-timing``)
-reads -0.130 ns in ``func`` at the slow corner in run r30, on the clamp-enable paths to the east outputs, which the
-top's models meet (Known open items).
+meets every mode and corner in run r31; its least margin is +0.007 ns in ``func`` at the slow corner, on the input
+``core1_evt_done_addr[25]``.
 
 Known open items
 ----------------
 
 The block is not signed off. The open items, with their figures, are listed in ``signoff/pending`` and in the
-repository's README. Both levels pass sign-off, and two of the project's own checks miss. Those that bear on
-integration are the flat timing miss above and the kit's extra and density DRC rules, which have not been run,
-since neither level has metal fill yet.
+repository's README. Both levels pass sign-off, flat timing passes, and one of the project's own checks, the
+planned utilization, misses. What bears on integration is the kit's extra and density DRC rules, which have not
+been run, since neither level has metal fill yet.
 
 Isolation and clock reports
 ---------------------------
@@ -303,8 +306,8 @@ block's taps. The chip's drop from its pads to the taps comes on top. A chip bud
 must therefore set aside 1.6% (19.2 mV) for the block on VDD_SW and VSS, and 0.8% on VDD, at workload power.
 
 Sign-off takes power and the static drop over the workload's streaming window, from the bench figure
-``workload_start_ns`` to ``workload_end_ns``, which is the peak: 205.34 mW in the partition and 258.55 mW in the
-whole block (run r30). The partition's drop counts from its TopMetal1 pins, and the top's from its TopMetal2 taps,
+``workload_start_ns`` to ``workload_end_ns``, which is the peak: 205.34 mW in the partition and 259.14 mW in the
+whole block (run r31). The partition's drop counts from its TopMetal1 pins, and the top's from its TopMetal2 taps,
 so on VDD_SW and VSS the two add where the rails join.
 
 .. list-table::
@@ -317,8 +320,8 @@ so on VDD_SW and VSS the two add where the rails join.
      - Limit at workload power
    * - VDD
      - none
-     - 2.66 mV (0.222%)
-     - 0.222%
+     - 2.82 mV (0.235%)
+     - 0.235%
      - 1.6%
    * - VDD_SW
      - 1.03 mV (0.086%)
@@ -327,8 +330,8 @@ so on VDD_SW and VSS the two add where the rails join.
      - 1.6%
    * - VSS
      - 0.89 mV (0.074%)
-     - 6.74 mV (0.561%)
-     - 0.635%
+     - 6.74 mV (0.562%)
+     - 0.636%
      - 1.6%
 
 Sign-off loads the partition at the top as one sink on its VDD_SW and VSS pins along the partition's centre row,
@@ -350,13 +353,13 @@ The current of each tap at that power, from the same run, is below. The chip's g
      - Current (mA)
    * - VDD
      - (171.1, 623.0), (513.4, 623.0), (171.1, 1823.0), (513.4, 1823.0), (1237.9, 2423.0), (2475.8, 2423.0)
-     - 9.0, 10.3, 10.4, 11.8, 2.1, 0.7; 44.3 in all
+     - 9.1, 10.4, 10.5, 11.9, 2.1, 0.7; 44.8 in all
    * - VDD_SW
      - (1429.2, 589.0), (1429.2, 1789.0), (2918.6, 589.0), (2918.6, 1789.0)
      - 59.8, 26.2, 59.1, 25.9; 171.1 in all
    * - VSS
      - beside the VDD and VDD_SW taps in the same order, 33 um above or below them
-     - 19.8, 26.8, 15.4, 20.6, 4.0, 2.1, 35.6, 23.1, 43.6, 24.4; 215.5 in all
+     - 19.9, 26.9, 15.4, 20.6, 4.0, 2.1, 35.7, 23.1, 43.6, 24.4; 216.0 in all
 
 Each map below, from the same run, shows one rail's worst drop per bin, white at none and red at the rail's worst,
 drawn by ``flow/ir_map.py`` from sign-off's node voltages. The top's VDD_SW has no map, since its only load node is

@@ -60,3 +60,7 @@ r29,feaefc4,fennel_scu,RTL at 6e8a193 (19075 cells),GDS after routed ECO,+0.0298
 r30a,be1de6c with an uncommitted grid script,fennel_dma,RTL at 6e8a193 (149659 cells),GDS after routed ECO,-0.0387 (flow's own extraction),-0.0593,+0.093 (both corners),"765 edges over adjusted capacity, none short of tracks",0,4402134,"TopMetal1 straps of 4.4 um drawn by pdngen with stacks capped at five columns, so four TopVia1 cuts and 3.1 um Metal5 pads; placed +0.12; -0.08 after the global route's repair; +0.08 routed; ECO -0.25 to -0.0387, kept round 4 of 5 on u_order/sel_entry; abandoned"
 r30,11e19df,fennel_dma,RTL at 6e8a193 (149659 cells),GDS after routed ECO,+0.0506 (flow's own extraction),0.00,+0.090 (both corners),"766 edges over adjusted capacity, none short of tracks",0,4414394,"TopMetal1 straps widened to 4.4 um after pdngen, stacks as for 2.2 um; placed +0.10; -0.19 after the global route's repair; +0.12 routed; ECO -0.25 to +0.0506, kept round 3; the same final DEF at 4 and 8 threads; sign-off setup +0.0495, hold +0.0202"
 r30,11e19df,fennel_scu,RTL at 6e8a193 (19075 cells),GDS after routed ECO,+0.0523 (flow's own extraction),0.00,+0.091 (both corners),"2,007 edges over adjusted capacity, none short of tracks",0,8294515,"on r30's partition views; placed +0.53; -0.18 after the global route's repair; 0.00 routed; ECO to +0.0523 in one round; the same result at 4 and 8 threads"
+r31a,42dbae3,fennel_scu,RTL at 6e8a193 (19075 cells),GDS after routed ECO,+0.1536 (flow's own extraction),0.00,+0.0435 (both corners),"1,917 edges over adjusted capacity, none short of tracks",0,8294225,"on r30's partition; two buffers ahead of the partition's clock pin (gap at the tree +0.294 to -0.007 ns); -0.30 after the global route's repair; +0.19 routed; ECO to +0.1536 in one round; flat: func slow +0.051, hold -0.109 on 99 outputs at the fast corner; abandoned"
+r31b,c315c6a,fennel_scu,RTL at 6e8a193 (19075 cells),GDS after routed ECO,+0.0882 (flow's own extraction),0.00,+0.0795 (both corners),"2,165 edges over adjusted capacity, none short of tracks",0,8308970,"as r31a, with the outputs' hold counted from the partition's registers from the tree on; -0.11 after the global route's repair; 0.00 routed; ECO in func, 609 cells; flat: func slow +0.007, shift hold -0.012 on irq and ahb_hrdata[29]; abandoned"
+r31,42dbae3,fennel_dma,RTL at 6e8a193 (149659 cells),GDS after routed ECO,+0.0506 (flow's own extraction),0.00,+0.090 (both corners),"766 edges over adjusted capacity, none short of tracks",0,4414394,"r30's layout, not laid out again; sign-off run again: setup +0.0495, hold +0.0202"
+r31,4c6e406,fennel_scu,RTL at 6e8a193 (19075 cells),GDS after routed ECO,+0.0874 (flow's own extraction),0.00,+0.0806 (both corners),"2,165 edges over adjusted capacity, none short of tracks",0,8310850,"r31b's route; routed ECO in shift (612 cells) and then in func (137); flat timing passes all 12 figures (func slow +0.007); sign-off setup +0.144, hold +0.081"

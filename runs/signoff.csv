@@ -21,17 +21,17 @@ fennel_scu,bench_order_entries,112
 fennel_scu,bench_snoop_latency_cycles,5
 fennel_scu,bench_workload_end_ns,73580
 fennel_scu,bench_workload_start_ns,46914
-fennel_scu,cell_area_um2,505407
+fennel_scu,cell_area_um2,521742
 fennel_scu,core_area_um2,9.08914e+06
 fennel_scu,die_area_um2,9.1949e+06
 fennel_scu,excepted_endpoints,380
 fennel_scu,exceptions,16
-fennel_scu,hold_slack_ns,0.070132
+fennel_scu,hold_slack_ns,0.081327
 fennel_scu,max_delays_ns,22.3334
 fennel_scu,period_ns,6.6667
-fennel_scu,power_mw,258.549
-fennel_scu,setup_slack_ns,0.15196
+fennel_scu,power_mw,259.143
+fennel_scu,setup_slack_ns,0.143559
 fennel_scu,synth_cells,19075
 fennel_scu,throughput_margin,0
 fennel_scu,timed_endpoints,31636
-fennel_scu,wire_length_um,2.33512e+06
+fennel_scu,wire_length_um,2.34408e+06
