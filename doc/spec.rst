@@ -442,7 +442,7 @@ and the memory master on the east edge, and the AHB slave, clocks, resets, suppl
 north edge.
 
 Inside the partition the eight staging macros stand in two columns of two back-to-back pairs (lower macro N, upper FS,
-so both pin edges face logic). Edge bands of 150 um lie under the lower and over the upper pairs, for the read
+so both pin edges face logic, their tops 2 um apart to keep the kit's NWell and Metal2 spacing). Edge bands of 150 um lie under the lower and over the upper pairs, for the read
 registers and the logic at the macros' outer pins, and the middle band between the pairs holds the ordering table and
 most of the logic. The columns stand 240 um apart. The merge path lies west of the macros, facing the top's snoop
 logic, with the line collection and the forwarding register next to the ``fwd_`` pins, in front of the forwarded-line

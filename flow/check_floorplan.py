@@ -195,6 +195,7 @@ def check_level(report, level, layout, plan, macros, settings):
                      f"{'' if inside else ', outside the core'}")
 
     # channels between macros
+    pair_gap = float(settings['macro_pair_gap'])
     names = sorted(blocks)
     worst = None
     faults = []
@@ -218,13 +219,15 @@ def check_level(report, level, layout, plan, macros, settings):
                 facing = blocks[a_name]['master'] == 'fennel_dma' or blocks[b_name]['master'] == 'fennel_dma'
             else:
                 continue
-            if abs(gap) < 1e-3 and not facing:
+            # the backs of a pair stand the pair gap apart, not closer: abutted, the kit's
+            # macros break its NWell and Metal2 spacing rules
+            if abs(gap - pair_gap) < 1e-3 and not facing:
                 continue
             if worst is None or gap < worst[0]:
                 worst = (gap, a_name, b_name)
             if gap < CHANNEL_MIN - 1e-3:
                 faults.append(f'{gap:.2f} um between {a_name} and {b_name}'
-                              f'{", pins facing" if abs(gap) < 1e-3 else ""}')
+                              f'{", pins facing" if facing else f", backs not {pair_gap} um apart"}')
     text = '; '.join(faults[:5]) if faults else (
         f'narrowest {worst[0]:.2f} um ({worst[1]}, {worst[2]})' if worst else 'no neighbouring macros')
     report.check('channels', not faults, text)

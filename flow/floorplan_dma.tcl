@@ -31,7 +31,7 @@ source $::env(FLOW_DIR)/tracks.tcl
 
 # staging macros
 # Two columns of two back-to-back pairs. Each pair has its lower macro upright and
-# its upper one mirrored, so both pin edges face a logic band: an edge band under the
+# its upper one mirrored, their tops macro_pair_gap apart, so both pin edges face a logic band: an edge band under the
 # lower pairs, the middle band and an edge band over the upper pairs. The ordering table
 # alone takes 1.2 mm2 and spread across a middle band of a third of the height, so its
 # entries' clock trees crossed the lower pairs (run r14). The edge bands now hold only
@@ -43,7 +43,7 @@ if {[llength $macros] != 8} {
 set master [[lindex $macros 0] getMaster]
 set macro_width [microns [$master getWidth]]
 set macro_height [microns [$master getHeight]]
-set pair_height [expr {2 * $macro_height}]
+set pair_height [expr {2 * $macro_height + $macro_pair_gap}]
 
 set core_width [expr {$width - 2 * $margin_x}]
 set core_height [expr {$height - 2 * $margin_y}]
@@ -70,7 +70,8 @@ foreach row_y $rows {
     set lower [lindex $macros $index]
     set upper [lindex $macros [expr {$index + 1}]]
     place_macro -macro_name [$lower getName] -location [list $x $y] -orientation R0 -exact
-    place_macro -macro_name [$upper getName] -location [list $x [expr {$y + $macro_height}]] -orientation MX -exact
+    place_macro -macro_name [$upper getName] -location [list $x [expr {$y + $macro_height + $macro_pair_gap}]] \
+      -orientation MX -exact
     $lower setPlacementStatus FIRM
     $upper setPlacementStatus FIRM
     incr index 2

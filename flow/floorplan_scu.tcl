@@ -41,8 +41,9 @@ set partition_top [expr {$plan(dma_y) + $plan(dma_height)}]
 
 # tag macros
 # One column against the west edge, core 1's ways over core 0's, each core's in three
-# back-to-back pairs whose pin edges face the channels between them. The read
-# registers and way compare sit in those channels, the hit logic in the middle one.
+# back-to-back pairs, tops macro_pair_gap apart, whose pin edges face the channels
+# between them. The read registers and way compare sit in those channels, the hit
+# logic in the middle one.
 # The macros close Metal1 to Metal4, so the tag, event and snoop logic stands east of
 # the column, where wires between channels run straight; the core channels' pins
 # reach it across the column on Metal5 and through the channels.
@@ -56,7 +57,7 @@ set macro_height [microns [$master getHeight]]
 
 set column_x $margin_x
 set column_height [expr {$partition_top - $margin_y}]
-set unit [expr {($column_height - 12 * $macro_height) / 12}]
+set unit [expr {($column_height - 12 * $macro_height - 6 * $macro_pair_gap) / 12}]
 if {2 * $unit < $channel_min} {
   error "floorplan: channels of [format %.1f [expr {2 * $unit}]] um between tag pairs are under $channel_min um"
 }
@@ -71,10 +72,11 @@ foreach gap $gaps {
   set lower [lindex $macros $index]
   set upper [lindex $macros [expr {$index + 1}]]
   place_macro -macro_name [$lower getName] -location [list $column_x $y] -orientation R0 -exact
-  place_macro -macro_name [$upper getName] -location [list $column_x [expr {$y + $macro_height}]] -orientation MX -exact
+  place_macro -macro_name [$upper getName] -location [list $column_x [expr {$y + $macro_height + $macro_pair_gap}]] \
+    -orientation MX -exact
   $lower setPlacementStatus FIRM
   $upper setPlacementStatus FIRM
-  set y [expr {$y + 2 * $macro_height}]
+  set y [expr {$y + 2 * $macro_height + $macro_pair_gap}]
   incr index 2
 }
 

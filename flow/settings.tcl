@@ -16,6 +16,11 @@ set partition_inst u_dma
 set channel_min 40.0
 set macro_halo 7.56
 set row_min_width 14.0
+# Back-to-back macros of a pair stand this far apart. Both kit SRAMs draw NWell and Metal4
+# up to their top edge and Metal2 within 0.03 um of it, so abutted tops leave NWell notches
+# under 0.62 um (NW.b) and Metal2 0.06 um apart (M2.b). 2 um clears the widest spacing
+# between the layers drawn there, 1.8 um of PWell between NWells of different nets (NW.b1).
+set macro_pair_gap 2.0
 
 # power grid: pitches of the supply pairs on both levels
 set tm1_pitch 50.0
