@@ -26,10 +26,13 @@ SCU_PLACED_DEF := $(SCU)/5_place.def
 # Target densities of global placement. The partition is filled evenly at 62%. The top's
 # region counts the north band and the east strip, which hold few cells, so its west
 # column runs near 70% and needs room above that, or its logic spreads along the bands.
+# At 0.80 the event unit of core 0 packed the middle tag channel to 66%, and the global
+# route there ran at up to 171% of capacity: tag read and clock wires detoured and missed
+# setup by 0.75 ns (run r32a). At 0.70 the channel holds 49% and the route meets setup.
 # The ordering table's cells take a site of padding on their left in the partition's global placement.
 DMA_PLACE_DENSITY ?= 0.68
 DMA_PLACE_PADDING ?= 1 0
-SCU_PLACE_DENSITY ?= 0.80
+SCU_PLACE_DENSITY ?= 0.70
 
 layout_env = LEVEL=$(1) LAYOUT_DIR=$(2) FLOW_DIR=flow LAYOUT_PLAN=$(PLAN) KIT_DIR=$(KIT_DIR) \
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PARTITION_DIR=$(DMA) SDC_MODE=func $(LAYOUT_HOOKS)
