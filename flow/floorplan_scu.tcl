@@ -83,6 +83,29 @@ foreach gap $gaps {
 # rows: cut around the macros and the partition with their halo
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
+# no Metal1 in the tag macros' halos
+# The macros draw Metal1 up to their pin edge, and the router, which sees their Metal1
+# only as an obstruction, ran Metal1 wires 0.18 um from the mirrored macros' pin edges
+# along the channels, under the 0.22 um that the kit asks beside lines wider than 0.3 um
+# (M1.e, 7 markers on trial r32b). Their pins are on Metal2 and Metal4, and the halos hold
+# no rows, so Metal1 is blocked over each halo.
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set halo [dbu $macro_halo]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  foreach strip [list [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] $y0] \
+                      [list [expr {$x0 - $halo}] $y1 [expr {$x1 + $halo}] [expr {$y1 + $halo}]] \
+                      [list [expr {$x0 - $halo}] $y0 $x0 $y1] [list $x1 $y0 [expr {$x1 + $halo}] $y1]] {
+    lassign $strip a b c d
+    odb::dbObstruction_create $block $metal1 [expr {max($a, 0)}] [expr {max($b, 0)}] $c $d
+  }
+}
+puts "floorplan: Metal1 blocked over the halos of [llength $macros] tag macros"
+
 # power controller
 # scu_power reads the valid of every DMA port, at the east edge, and drives the clamps,
 # most of them in the east strip, and the partition's clock gate and reset. It is held

@@ -28,7 +28,7 @@ SCU_PLACED_DEF := $(SCU)/5_place.def
 # column runs near 70% and needs room above that, or its logic spreads along the bands.
 # At 0.80 the event unit of core 0 packed the middle tag channel to 66%, and the global
 # route there ran at up to 171% of capacity: tag read and clock wires detoured and missed
-# setup by 0.75 ns (run r32a). At 0.70 the channel holds 49% and the route meets setup.
+# setup by 0.75 ns (run r32a). At 0.70 the channel holds 49% and the routed ECO closes setup.
 # The ordering table's cells take a site of padding on their left in the partition's global placement.
 DMA_PLACE_DENSITY ?= 0.68
 DMA_PLACE_PADDING ?= 1 0
