@@ -50,15 +50,29 @@ idle-power-check:
 idle-power-check-spoiled:
 	$(check_env) bash checks/idle_power.sh --spoiled
 
+# the kit's main deck and its extra rules on bands round every macro edge of both levels' final GDS;
+# its windows are checked one a core, each deck on one thread, and the verdict does not depend on how many
+DRC_DECKS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+DRC_THREADS ?= $(shell nproc)
+drc-windows-check:
+	$(KLAYOUT_PYTHON) checks/drc_windows.py --layout $(or $(LAYOUT),build/layout) --decks $(DRC_DECKS) \
+		--threads $(DRC_THREADS) --python $(KLAYOUT_PYTHON)
+
+drc-windows-check-spoiled:
+	$(KLAYOUT_PYTHON) checks/drc_windows.py --layout $(or $(LAYOUT),build/layout) --decks $(DRC_DECKS) \
+		--threads $(DRC_THREADS) --python $(KLAYOUT_PYTHON) --spoiled
+
 checks: scan-check powerdown-check powerdown-netlist-check layout-check clock-check idle-power-check isolation-check \
-	always-on-clock-check upf-check
+	always-on-clock-check upf-check drc-windows-check
 
 checks-spoiled: scan-check-spoiled powerdown-check-spoiled powerdown-netlist-check-spoiled layout-check-spoiled clock-check-spoiled \
-	idle-power-check-spoiled isolation-check-spoiled always-on-clock-check-spoiled upf-check-spoiled
+	idle-power-check-spoiled isolation-check-spoiled always-on-clock-check-spoiled upf-check-spoiled \
+	drc-windows-check-spoiled
 
 .PHONY: scan-check scan-check-spoiled powerdown-check powerdown-check-spoiled powerdown-netlist-check \
 	powerdown-netlist-check-spoiled layout-check layout-check-spoiled \
-	clock-check clock-check-spoiled idle-power-check idle-power-check-spoiled checks checks-spoiled
+	clock-check clock-check-spoiled idle-power-check idle-power-check-spoiled drc-windows-check \
+	drc-windows-check-spoiled checks checks-spoiled
 
 # clamps on every partition output of the routed top, against the isolation strategies
 isolation-check:
