@@ -197,12 +197,12 @@ def prepare(level, gds, args, work):
     todo = tiles(cores, die, layout.dbu)
     jobs = []
     area = 0.0
-    for name, cores in todo:
+    for name, window in todo:
         path = os.path.join(work, name, 'windows.gds')
         os.makedirs(os.path.dirname(path), exist_ok=True)
         cell = f'DRC_WINDOWS_{name}'
-        area += cut(layout, top, cores, die, cell, path)
-        jobs.append((level, name, cell, path, cores, layout.dbu))
+        area += cut(layout, top, window, die, cell, path)
+        jobs.append((level, name, cell, path, window, layout.dbu))
     notes.append(f'{len(cores)} bands in {len(todo)} windows of up to {TILE:.0f} um with a {BORDER:.0f} um border, '
                  f'{area / 1e6:.3f} mm2 cut, in {work}')
     return jobs, notes, seam, failures
