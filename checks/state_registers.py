@@ -273,14 +273,25 @@ def write_patched(modules, clamp_enables, patched, spoil):
     # and the unknown rdata reaches the block's outputs.
     if spoil:
         partition_pins = dict(PIN.findall(next(pins for master, name, pins in instances(top) if master == PARTITION)))
-        cl_type = {clean(net) for net in partition_pins['cl_type'].strip('{}').split(',')}
-        # Since r24 a port buffer, and hold delay cells, may stand between a clamp and its output, so an
-        # output is followed back through buffers and delay cells to the clamp that drives it.
+        # A port buffer and hold delay cells may stand between a clamp and its output, and hold cells between a
+        # partition pin and its clamp, so an output is followed back, and a partition pin forward, through
+        # buffers and delay cells to its clamp.
         buffer_input = {}
+        buffer_outputs = {}
         for master, name, pins in instances(top):
             connections = {pin: clean(net) for pin, net in PIN.findall(pins)}
             if master.startswith(('sg13g2_buf_', 'sg13g2_dlygate')) and 'X' in connections and 'A' in connections:
                 buffer_input[connections['X']] = connections['A']
+                buffer_outputs.setdefault(connections['A'], []).append(connections['X'])
+        cl_type = set()
+        for net in (clean(net) for net in partition_pins['cl_type'].strip('{}').split(',')):
+            todo = [net]
+            while todo:
+                net = todo.pop()
+                if net not in cl_type:
+                    cl_type.add(net)
+                    todo += buffer_outputs.get(net, [])
+        cl_type_bits = len(partition_pins['cl_type'].strip('{}').split(','))
         rdata = set()
         for bit in range(64):
             net = f'dma2_rdata[{bit}]'
@@ -296,8 +307,8 @@ def write_patched(modules, clamp_enables, patched, spoil):
                 top, hit = re.subn(r'(' + re.escape(name) + r'\s*\([^;]*?\.B\()[^()]*?(\s*\))', r"\g<1>1'b1\g<2>",
                                    top, count=1, flags=re.S)
                 opened += hit
-        if opened != len(cl_type) + 64:
-            sys.exit(f'state_registers: {opened} clamps of cl_type and dma2_rdata found in the top netlist, not {len(cl_type) + 64}')
+        if opened != cl_type_bits + 64:
+            sys.exit(f'state_registers: {opened} clamps of cl_type and dma2_rdata found in the top netlist, not {cl_type_bits + 64}')
     with open(patched, 'w') as out:
         for name, body in modules.items():
             out.write(f'module {name}{top if name == TOP else body}endmodule\n\n')
