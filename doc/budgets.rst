@@ -414,7 +414,7 @@ Every signal between ``fennel_scu`` and ``u_dma`` is registered on the side that
 gate and then the partition's own tree, which the top's tree builder sees only through the partition's timing model.
 The top's flow therefore delays the partition's clock pin until the partition's measured mean insertion meets the
 top's registers at the slow corner (the flow's notes, section Clock tree and hold). We allow 0.3 ns of skew
-between the levels for what remains: the fast corner, at which the two trees scale apart (0.109 ns in run r31), and
+between the levels for what remains: the fast corner, at which the two trees scale apart (0.113 ns in run r32), and
 the spread of each tree. A wire between the levels runs up to 1.2 mm across the west column, and we give it 0.8 ns
 with repeaters.
 

@@ -23,8 +23,8 @@ specification, section Registers, power and clocks).
 The block's timing models give the insertion delay of each clock pin, and the chip's clock tree should balance it
 against the flops that meet the block's ports. The port budgets count from the mean clock arrival of the block's
 registers, 31,592 of whose 36,001 lie in the partition. Inside the block the partition's registers and the top's get
-``clk_sys`` together at the slow corner (0.015 ns apart in run r31); at the fast corner the partition's come
-0.109 ns later, since the two trees scale apart between the corners.
+``clk_sys`` within 0.097 ns of each other at the slow corner (run r32); at the fast corner the partition's come
+0.113 ns later, since the two trees scale apart between the corners.
 
 Resets
 ------
@@ -259,16 +259,19 @@ from the routed block with the clock port's driver left out, on parasitics extra
 sign-off has checked. ``hresetn`` has setup and hold arcs to ``hclk`` alone, like the other AHB inputs. The SRAMs'
 own models are the kit's Liberty views at the three corners, so figures inside the block that rest on them are as
 good as those views. A flat timing run of both levels with these netlists and parasitics (``make flat-timing``)
-meets every mode and corner in run r31; its least margin is +0.007 ns in ``func`` at the slow corner, on the input
-``core1_evt_done_addr[25]``.
+meets every mode and corner in run r32; its least margin is +0.017 ns in ``func`` at the slow corner, on the
+recovery check of ``u_snoop1/request_read_select[2]`` against the synchronized reset.
 
 Known open items
 ----------------
 
 The block is not signed off. The open items, with their figures, are listed in ``signoff/pending`` and in the
 repository's README. Both levels pass sign-off, flat timing passes, and one of the project's own checks, the
-planned utilization, misses. What bears on integration is the kit's extra and density DRC rules, which have not
-been run, since neither level has metal fill yet.
+planned utilization, misses. What bears on integration is the kit's density DRC rules, which have not been run,
+since neither level has metal fill yet, and its extra rules, which have run only on bands round every macro edge
+(none found a marker in run r32). Sign-off's DRC runs the kit's main deck over each whole level with the kit's
+SRAMs as black boxes. The backs of each macro pair stand 2 um apart, since the kit's staging SRAMs, abutted,
+break its NWell spacing rule (NW.b) at their seam.
 
 Isolation and clock reports
 ---------------------------
@@ -306,8 +309,8 @@ block's taps. The chip's drop from its pads to the taps comes on top. A chip bud
 must therefore set aside 1.6% (19.2 mV) for the block on VDD_SW and VSS, and 0.8% on VDD, at workload power.
 
 Sign-off takes power and the static drop over the workload's streaming window, from the bench figure
-``workload_start_ns`` to ``workload_end_ns``, which is the peak: 205.34 mW in the partition and 259.14 mW in the
-whole block (run r31). The partition's drop counts from its TopMetal1 pins, and the top's from its TopMetal2 taps,
+``workload_start_ns`` to ``workload_end_ns``, which is the peak: 204.88 mW in the partition and 258.79 mW in the
+whole block (run r32). The partition's drop counts from its TopMetal1 pins, and the top's from its TopMetal2 taps,
 so on VDD_SW and VSS the two add where the rails join.
 
 .. list-table::
@@ -320,16 +323,16 @@ so on VDD_SW and VSS the two add where the rails join.
      - Limit at workload power
    * - VDD
      - none
-     - 2.82 mV (0.235%)
-     - 0.235%
+     - 4.71 mV (0.392%)
+     - 0.392%
      - 1.6%
    * - VDD_SW
-     - 1.03 mV (0.086%)
-     - 8.73 mV (0.728%)
-     - 0.814%
+     - 1.16 mV (0.097%)
+     - 8.71 mV (0.726%)
+     - 0.823%
      - 1.6%
    * - VSS
-     - 0.89 mV (0.074%)
+     - 0.88 mV (0.074%)
      - 6.74 mV (0.562%)
      - 0.636%
      - 1.6%
@@ -339,11 +342,11 @@ so the top's figures for those rails are those of the whole partition's current 
 cells draw it over the partition's whole height, and in the chip the drop is lower. In the same analysis, where
 the column of a pin's TopMetal2 vias lies beside the pin's centre line, the pin is cut between the centre row and
 the next strap north. The north VDD_SW taps therefore carry less than half of the south ones' current below, and
-the drop reads 0.728%. A copy of r30's top whose TopMetal2 vias over the pins have one column, centred, reads 0.54%
+the drop reads 0.726% (run r32). A copy of r30's top whose TopMetal2 vias over the pins have one column, centred, reads 0.54%
 in the same analysis. In run r29, whose pins the analysis kept whole, each VDD_SW tap carried 41 to 45 mA, and a
 chip grid should plan for that split.
 
-The current of each tap at that power, from the same run, is below. The chip's grid must deliver it to each tap.
+The current of each tap at that power, from run r31 and not derived again on r32's layouts, is below. The chip's grid must deliver it to each tap.
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +364,7 @@ The current of each tap at that power, from the same run, is below. The chip's g
      - beside the VDD and VDD_SW taps in the same order, 33 um above or below them
      - 19.9, 26.9, 15.4, 20.6, 4.0, 2.1, 35.7, 23.1, 43.6, 24.4; 216.0 in all
 
-Each map below, from the same run, shows one rail's worst drop per bin, white at none and red at the rail's worst,
+Each map below, from run r32, shows one rail's worst drop per bin, white at none and red at the rail's worst,
 drawn by ``flow/ir_map.py`` from sign-off's node voltages. The top's VDD_SW has no map, since its only load node is
 the partition.
 

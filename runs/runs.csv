@@ -64,3 +64,7 @@ r31a,42dbae3,fennel_scu,RTL at 6e8a193 (19075 cells),GDS after routed ECO,+0.153
 r31b,c315c6a,fennel_scu,RTL at 6e8a193 (19075 cells),GDS after routed ECO,+0.0882 (flow's own extraction),0.00,+0.0795 (both corners),"2,165 edges over adjusted capacity, none short of tracks",0,8308970,"as r31a, with the outputs' hold counted from the partition's registers from the tree on; -0.11 after the global route's repair; 0.00 routed; ECO in func, 609 cells; flat: func slow +0.007, shift hold -0.012 on irq and ahb_hrdata[29]; abandoned"
 r31,42dbae3,fennel_dma,RTL at 6e8a193 (149659 cells),GDS after routed ECO,+0.0506 (flow's own extraction),0.00,+0.090 (both corners),"766 edges over adjusted capacity, none short of tracks",0,4414394,"r30's layout, not laid out again; sign-off run again: setup +0.0495, hold +0.0202"
 r31,4c6e406,fennel_scu,RTL at 6e8a193 (19075 cells),GDS after routed ECO,+0.0874 (flow's own extraction),0.00,+0.0806 (both corners),"2,165 edges over adjusted capacity, none short of tracks",0,8310850,"r31b's route; routed ECO in shift (612 cells) and then in func (137); flat timing passes all 12 figures (func slow +0.007); sign-off setup +0.144, hold +0.081"
+r32a,c8e7f40,fennel_scu,RTL at 6e8a193 (19075 cells),GDS after routed ECO (global route gate lifted to -1.0 ns),-0.5319 (flow's own extraction),-17.07,+0.0857 (both corners),"2,841 edges over adjusted capacity at global route, none short of tracks",0,8313980,"pair gap 2 um, density 0.80, on r32's partition; placed +0.36; -0.749 at global route from u_tag/read_word[6][1] (core 0's event unit fills the middle tag channel, gated clock and data nets detour); ECO kept round 2"
+r32b,2a6b464,fennel_scu,RTL at 6e8a193 (19075 cells),GDS after routed ECO,+0.0406 (flow's own extraction),0.00,+0.0453 (both corners),"1,280 edges over adjusted capacity, none short of tracks",0,,"density 0.70; placed +0.71; +0.116 at global route; shift hold +0.0013; the rule-deck check finds 7 M1.e markers at the pin edges of tag macros 3 and 5; area not kept"
+r32,c8e7f40,fennel_dma,RTL at 6e8a193 (149659 cells),GDS after routed ECO,+0.0173 (flow's own extraction),0.00,+0.0882 (both corners),"768 edges over adjusted capacity, none short of tracks",0,4429879,"pair gap 2 um; placed +0.10; -0.153 at global route; ECO kept round 3; sign-off setup +0.0178, hold +0.0882; rule decks round the macros: 0 markers in 15 windows; the same final DEF from an empty build folder in a clean clone"
+r32,53a8675,fennel_scu,RTL at 6e8a193 (19075 cells),GDS after routed ECO,+0.0545 (flow's own extraction),0.00,+0.0401 (both corners),"1,173 edges over adjusted capacity, none short of tracks",0,8313700,"density 0.70, Metal1 blocked over the tag halos; one buffer ahead of the partition's clock pin; placed +0.56; -0.207 at global route; ECO in shift (331 cells, hold +0.0404) then func (188 cells); sign-off setup +0.251, hold +0.091; flat timing passes (func slow +0.017); rule decks: 0 markers in 34 windows; the same final DEF in a clean clone at 8 threads"
