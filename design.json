@@ -66,6 +66,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=early_answers +seed=19",
+      "+test=early_answers +seed=36",
+      "+test=early_answers +seed=101",
+      "+test=early_answers +seed=187",
+      "+test=early_invalidate +seed=1",
       "+test=latency",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -216,6 +216,11 @@ module dma_master_model
          + ((aw_current != null) ? 1 : 0) + ((ar_current != null) ? 1 : 0);
   endfunction
 
+  // bursts offered or queued at AW and not yet taken
+  function automatic int aw_waiting();
+    return aw_queue.size() + ((aw_current != null) ? 1 : 0);
+  endfunction
+
   // What the port still waits for, for the drain message.
   function automatic string describe();
     string text = $sformatf("port %0d:", PORT);

@@ -1150,6 +1150,105 @@ module fennel_tb;
   endclass
 
   // ------------------------------------------------------------------
+  // the peak workload with cores that answer before the bound
+
+  class EarlyAnswerRun extends Steps;
+    // 512 lines from 20000000, the even ones in core 0 and the odd ones in core 1, in ways 0 and 1
+    static function line_t early_line(int index);
+      return line_t'(32'h2000_0000 >> 5) + line_t'(index);
+    endfunction
+
+    static function int port_aw_waiting(int port);
+      case (port)
+        0: return u_port0.aw_waiting();
+        1: return u_port1.aw_waiting();
+        2: return u_port2.aw_waiting();
+        default: return u_port3.aw_waiting();
+      endcase
+    endfunction
+
+    static task fill_lines();
+      int next[2] = '{0, 1};
+      longint deadline = cycle + 20000;
+      while ((next[0] < 512 || next[1] < 512) && cycle < deadline) begin
+        while (next[0] < 512 && u_core0.start_fill(early_line(next[0]), next[0] / 256, 1'b1)) next[0] += 2;
+        while (next[1] < 512 && u_core1.start_fill(early_line(next[1]), next[1] / 256, 1'b1)) next[1] += 2;
+        tick();
+      end
+      while (!(u_core0.idle() && u_core1.idle()) && cycle < deadline) tick();
+      for (int index = 0; index < 512; index++) begin
+        bit [255:0] bytes = {random64(), random64(), random64(), random64()};
+        if (index % 2 == 0)
+          expect_true(u_core0.store(early_line(index), bytes, 32'h0f0f_f00f),
+            "early answers: core 0 could not store to a line that it filled owned");
+        else
+          expect_true(u_core1.store(early_line(index), bytes, 32'hf00f_0ff0),
+            "early answers: core 1 could not store to a line that it filled owned");
+      end
+    endtask
+
+    // Port p writes lines 4g + p in turn, every strobe set but the top byte of beat g mod 4, and keeps two
+    // bursts waiting at AW. Returns the memory writes counted over the window.
+    static task stream(int warmup, int window, output int lines_written, output longint window_start);
+      int group[4] = '{0, 0, 0, 0};
+      int writes_before = 0;
+      longint start = cycle;
+      window_start = start + warmup;
+      while (cycle < start + warmup + window && !stopped()) begin
+        for (int port = 0; port < 4; port++) begin
+          while (port_aw_waiting(port) < 2) begin
+            bit [7:0] strobes[$] = '{8'hff, 8'hff, 8'hff, 8'hff};
+            line_t line = early_line((4 * group[port] + port) % 512);
+            strobes[group[port] % 4] = 8'h7f;
+            case (port)
+              0: void'(u_port0.write_strobes({line, 5'd0}, strobes));
+              1: void'(u_port1.write_strobes({line, 5'd0}, strobes));
+              2: void'(u_port2.write_strobes({line, 5'd0}, strobes));
+              default: void'(u_port3.write_strobes({line, 5'd0}, strobes));
+            endcase
+            group[port]++;
+          end
+        end
+        tick();
+        if (cycle == window_start) writes_before = u_memory.writes;
+      end
+      lines_written = u_memory.writes - writes_before;
+    endtask
+
+    // Cores answer every request 1 to 16 cycles after its handshake, at random; the rate must still be
+    // min(500, ORDER_ENTRIES x 1000 / 160) lines per kilocycle, in update and in invalidate mode.
+    // A window of 4,000 cycles may cut one line off at its edges.
+    static task run_early_answers(string kind);
+      int lines_written;
+      longint window_start;
+      int window;
+      int goal = (ORDER_ENTRIES * 1000 / 160 < 500) ? ORDER_ENTRIES * 1000 / 160 : 500;
+      if (!$value$plusargs("early_window=%d", window)) window = 4000;
+      watchdog = 36000 + window;
+      start_block();
+      u_memory.latency = 160;
+      u_memory.latency_jitter = 0;
+      configure_cores(16, !$test$plusargs("answers_at_bound"), 100, 0);
+      u_core0.fill_latency = 2;
+      u_core1.fill_latency = 2;
+      set_update_mode((kind == "update") ? 4'hf : 4'h0);
+      fill_lines();
+      expect_true(u_core0.dirty_lines() == 256 && u_core1.dirty_lines() == 256,
+        $sformatf("early answers: %0d and %0d dirty lines after the fill, expected 256 each", u_core0.dirty_lines(),
+          u_core1.dirty_lines()));
+      stream(2000, window, lines_written, window_start);
+      $display("early answers, %s: window from cycle %0d to %0d", kind, window_start, window_start + window);
+      $display("early answers, %s: %0d lines in %0d cycles, %0.2f per kilocycle, answers up to %0d cycles", kind,
+        lines_written, window, real'(lines_written) * 1000.0 / real'(window),
+        u_core0.max_answer_delay > u_core1.max_answer_delay ? u_core0.max_answer_delay : u_core1.max_answer_delay);
+      expect_true((lines_written + 1) * 1000 >= goal * window,
+        $sformatf("early answers, %s: %0d lines in %0d cycles, %0.2f per kilocycle, below %0d", kind, lines_written,
+          window, real'(lines_written) * 1000.0 / real'(window), goal));
+      final_checks();
+    endtask
+  endclass
+
+  // ------------------------------------------------------------------
   // steps shared by the directed runs
 
   class Checks extends Steps;
@@ -3045,6 +3144,8 @@ module fennel_tb;
   task automatic run_test(string name);
     case (name)
       "workload": LatencyAndWorkload::run_workload();
+      "early_answers": EarlyAnswerRun::run_early_answers("update");
+      "early_invalidate": EarlyAnswerRun::run_early_answers("invalidate");
       "latency": LatencyAndWorkload::run_latency();
       "random": RandomRun::run_random();
       "ordering": OrderingRun::run_ordering();
