@@ -145,8 +145,10 @@ module scu_snoop
 
   // A DATA answer fills the response channel for four cycles, so a request presented sooner than three cycles after
   // the last one was taken only waits at the core and blocks closing beats behind it. Closing messages therefore go
-  // first until the second cycle after a request's handshake, and requests go first from then on. The choice is
-  // made from registers alone, because snp_ready arrives late.
+  // first until the second cycle after a request's handshake, and requests go first from then on. While the core
+  // answers with data, a request that may get DATA is also not followed by another before then, even with no close
+  // waiting, because a close that arrives a cycle later would wait behind it. The choice is made from registers
+  // alone, because snp_ready arrives late.
   //
   // A core that answers at the bound takes its next request exactly four cycles after the last one, so no close beat
   // is loaded for that cycle and no CLOSE_UPDATE starts in the cycle before it. A snoop that reaches the queue a
@@ -156,14 +158,18 @@ module scu_snoop
   logic       close_fits;
   logic [1:0] request_age;
   logic       request_due;
+  logic       request_go;
+  logic       data_request;
+  logic       data_answered;
 
   assign queued_available = queued & credit_ok;
   assign request_due = (request_age != 2'd0) & ~(snp_valid & out_request);
+  assign request_go = request_due | ~(data_request & data_answered);
   assign close_fits = (request_age != 2'd2) & ~((request_age == 2'd1) & head_update);
   assign close_wins = update_half | (close_available & close_fits & ~(request_due & queued_available));
   assign load_second = out_free & update_half;
   assign load_close = out_free & ~update_half & close_available & close_fits & ~(request_due & queued_available);
-  assign load_request = out_free & ~close_wins & request_available;
+  assign load_request = out_free & ~close_wins & request_available & request_go;
 
   // The queue's fill is kept as a thermometer code (request_used[i] is set while more than i requests wait), so a
   // push or pop only shifts it. The tag pipeline's request arrives late, after the tag compare, and snp_ready late
@@ -173,7 +179,7 @@ module scu_snoop
   logic [REQUEST_DEPTH-1:0] used_down;
 
   assign queued = request_used[0];
-  assign request_slot_open = out_free & ~close_wins & credit_ok;
+  assign request_slot_open = out_free & ~close_wins & credit_ok & request_go;
   assign request_pop = request_slot_open & queued;
   assign request_push = request_valid & (queued | ~request_slot_open);
   assign used_up = {request_used[REQUEST_DEPTH-2:0], 1'b1};
@@ -215,6 +221,7 @@ module scu_snoop
       update_half <= 1'b0;
       update_half_data <= 1'b0;
       request_age <= 2'd3;
+      data_request <= 1'b0;
     end else begin
       if (request_pop) begin
         request_read_select <= {request_read_select[REQUEST_SLOTS-2:0], request_read_select[REQUEST_SLOTS-1]};
@@ -234,6 +241,7 @@ module scu_snoop
         update_half_data <= 1'b1;
       end
       if (out_taken & out_request) begin
+        data_request <= (snp_type == SNP_READ) | (snp_type == SNP_HOLD_DATA);
         request_age <= 2'd0;
       end else if (request_age != 2'd3) begin
         request_age <= request_age + 2'd1;
@@ -263,8 +271,8 @@ module scu_snoop
       out_entry <= '0;
       out_slot <= '0;
     end else begin
-      snp_valid <= close_wins | request_available;
-      out_request <= ~close_wins & request_available;
+      snp_valid <= close_wins | (request_available & request_go);
+      out_request <= ~close_wins & request_available & request_go;
       if (close_wins) begin
         snp_type <= close_type;
         snp_addr <= close_addr;
@@ -361,11 +369,15 @@ module scu_snoop
       beat_resp <= RSP_MISS;
       beat_last <= 1'b0;
       beat_line_last <= 1'b0;
+      data_answered <= 1'b0;
     end else begin
       beat_valid <= rsp_valid;
       beat_resp <= rsp_resp;
       beat_last <= rsp_last;
       beat_line_last <= rsp_valid & (rsp_resp == RSP_DATA) & rsp_last;
+      if (rsp_valid & rsp_last) begin
+        data_answered <= rsp_resp == RSP_DATA;
+      end
     end
   end
 
