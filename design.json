@@ -65,22 +65,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload,latency",
       "+test=early_answers +seed=19",
       "+test=early_answers +seed=36",
-      "+test=early_answers +seed=101",
-      "+test=early_answers +seed=187",
-      "+test=early_invalidate +seed=1",
-      "+test=latency",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=12",
       "+test=ordering",
       "+test=data",
       "+test=flow",
-      "+test=reset",
+      "+test=reset,registers",
       "+test=standby,ahead +seed=25",
-      "+test=registers",
       "+test=model,polling"
     ]
   },

@@ -24,6 +24,13 @@ LVS with the partition inside and DRC among them (setup +0.251 ns, hold +0.091 n
 figures, with +0.017 ns in func at the slow corner. The planned utilization of the frozen outline (64.1% and 58.2%
 against 62%) stands in `signoff/pending` with its figures, and in the list at the end of this page.
 
+**Run r33 (RTL at d23e2f5) is not signed off.** A request that follows a READ or HOLD_DATA now waits until the
+second cycle after that handshake while its core answers with data, so the peak workload holds 500 lines per
+kilocycle with cores answering 1 to 16 cycles after each request (bench runs `early_answers`, seeds 19 and 36,
+which lose 5 and 7 lines on the RTL of r32). The top was laid out again and its whole sign-off run passes every
+check of its own layout, but LVS and the levels check stay open in `signoff/pending`, since no partition run has
+judged the partition's GDS as written again. The figures below are still r32's unless a row says otherwise.
+
 ## Targets and results
 
 Each figure names the run that made it. Runs are recorded in `runs/` (`runs/runs.csv` and a page for each run
@@ -44,6 +51,7 @@ that the rows name.
 | Flat timing of both levels | no negative slack | all 12 figures met: func slow +0.017 ns, dma_off slow +0.099 ns, every hold +0.042 ns or more | r32, flat timing |
 | Cells, synthesized | about 105,000 in all | partition 149,659 (31,576 flops), top 19,075 (4,475 flops) | r32, synthesized anew (as in r29 and r30) |
 | Sustained rate, workload | min(500, ORDER_ENTRIES x 1000/160) lines per kilocycle | 500 (ORDER_ENTRIES 112) | bench at aa369ea |
+| Sustained rate, workload with answers 1 to 16 cycles after each request | as above | 500 on seeds 19 and 36 (4,000 cycles); at most one line short on 499 of seeds 1 to 500 | bench at d23e2f5 |
 | Snoop latency | at most 6 cycles | 5 | bench at aa369ea |
 | Core event against DMA operations of its line | acknowledged after the operations looked up before it | at most 9 cycles after their last R beat, 4 after their last B response; a master polling the line holds no event back | bench at aa369ea, polling run |
 | Coverage | 90% of lines and branches | partition 99.0% of lines, 98.6% of branches; top 98.9% of lines, 98.5% of branches | r32, whole sign-off runs |
